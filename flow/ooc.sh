@@ -36,6 +36,11 @@ grep -E "LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD" "$build/syn
 # Place and route, one process per seed
 # ----------------------------------------------------------------------------
 
+# A log left from an earlier run must not pass for this one
+for seed in $seeds; do
+  rm -f "$build/nextpnr_seed$seed.log" "$build/report_seed$seed.json"
+done
+
 for seed in $seeds; do
   timeout 2400 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
     --placer static --freq "$freq" --seed "$seed" --threads 1 \

@@ -3,6 +3,8 @@
 // Publish framer, MAC and RGMII transmit
 // ============================================================================
 
+// The unit testbench compiles only this file of the port, so the core that
+// the out-of-context timing run places lives here too.
 module publish_port
   import cda_pkg::*;
 #(
@@ -32,6 +34,77 @@ module publish_port
   output reg_status_e       reg_status
 );
 
+  logic [7:0]               tx_byte;
+  logic                     tx_enable;
+
+  publish_core #(.PORT(PORT)) core (
+    .clk_eng     (clk_eng),
+    .rst_eng     (rst_eng),
+    .delta_valid (delta_valid),
+    .delta_ready (delta_ready),
+    .delta       (delta),
+    .used        (used),
+    .tx_in_reset (tx_in_reset),
+    .clk_tx      (clk_tx),
+    .rst_tx      (rst_tx),
+    .tx_byte     (tx_byte),
+    .tx_enable   (tx_enable),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .reg_status  (reg_status)
+  );
+
+  // RGMII: low nibble in the high half of TXC, TX_CTL carries TX_EN on both
+  // edges because TX_ER is never used.
+  for (genvar i = 0; i < 4; i++) begin : g_txd
+    cda_oddr txd (.clk(clk_tx), .rst(rst_tx), .d0(tx_byte[i]), .d1(tx_byte[i+4]), .q(rgmii_txd[i]));
+  end
+
+  cda_oddr tx_ctl (.clk(clk_tx), .rst(rst_tx), .d0(tx_enable), .d1(tx_enable), .q(rgmii_tx_ctl));
+
+  // TXC keeps running through a transmit reset so the PHY never loses its
+  // clock, while TX_CTL is held low.
+  cda_oddr txc (.clk(clk_tx90), .rst(1'b0), .d0(1'b1), .d1(1'b0), .q(rgmii_txc));
+
+endmodule
+
+// ============================================================================
+// Core, everything but the ODDR stage
+// ============================================================================
+
+/* verilator lint_off DECLFILENAME */
+module publish_core
+  import cda_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic              clk_eng,
+  input  logic              rst_eng,
+  input  logic              delta_valid,
+  output logic              delta_ready,
+  input  delta_wire_t       delta,
+  output logic [7:0]        used,
+  output logic              tx_in_reset,
+
+  input  logic              clk_tx,
+  input  logic              rst_tx,
+  output logic [7:0]        tx_byte,
+  output logic              tx_enable,
+
+  input  logic              reg_req,
+  input  logic              reg_write,
+  input  logic [7:0]        reg_addr,
+  input  logic [31:0]       reg_wdata,
+  output logic              reg_ack,
+  output logic [31:0]       reg_rdata,
+  output reg_status_e       reg_status
+);
+/* verilator lint_on DECLFILENAME */
+
   localparam int FIFO_ADDR_W  = 9;
   localparam int FIFO_DEPTH   = 1 << FIFO_ADDR_W;
   localparam int MAX_DELTAS   = 20;
@@ -40,16 +113,18 @@ module publish_port
 
   // The delta count is taken at this header byte, after the preamble has
   // started, so deltas that arrive while the preamble goes out join the
-  // frame. It must stay at 13 or below, because the IPv4 total length goes
-  // out at byte 16 and the checksum, five registers after the count, at 24.
+  // frame. It must stay at 12 or below, because the header mux reads the IPv4
+  // total length two cycles ahead of byte 16.
   localparam int COUNT_BYTE   = 11;
 
-  // Divide a word count by three as x * 683 / 2048, exact below 1,024.
-  function automatic logic [7:0] third(input logic [9:0] words);
-    logic [20:0] wide;
-    wide = 21'(words);
-    wide = (wide << 9) + (wide << 7) + (wide << 5) + (wide << 3) + (wide << 1) + wide;
-    return wide[18:11];
+  // Word counts are divided by three as x * 683 / 2048, exact below 1,024,
+  // in two registered steps.
+  function automatic logic [20:0] third_high(input logic [9:0] words);
+    return (21'(words) << 9) + (21'(words) << 7) + (21'(words) << 5);
+  endfunction
+
+  function automatic logic [20:0] third_low(input logic [9:0] words);
+    return (21'(words) << 3) + (21'(words) << 1) + 21'(words);
   endfunction
 
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
@@ -68,7 +143,6 @@ module publish_port
   // FIFO fits one block RAM. The count of whole deltas is derived from the
   // word count on each side.
   logic                     write_valid;
-  logic                     write_ready;
   logic [31:0]              write_data;
   logic [FIFO_ADDR_W:0]     write_used;
   logic                     read_valid;
@@ -82,7 +156,7 @@ module publish_port
     .write_clk        (clk_eng),
     .write_rst        (rst_eng),
     .write_valid      (write_valid),
-    .write_ready      (write_ready),
+    .write_ready      (),
     .write_data       (write_data),
     .write_used       (write_used),
     .read_clk         (clk_tx),
@@ -101,33 +175,104 @@ module publish_port
   // Word serializer, clk_eng
   // --------------------------------------------------------------------------
 
-  logic [1:0]               word_phase;
-  logic [63:0]              word_rest;
+  // The delta is registered on acceptance and leaves as three words in the
+  // next three cycles. The FIFO write_ready is left open, because the
+  // serializer only accepts a delta while the FIFO has room for it.
+  logic                     accept;
+  logic                     accept_ready;
+  logic [2:0]               words_left;
+  logic [95:0]              word_shift;
+  logic                     room;
 
-  assign delta_ready = word_phase == 2'd0 && !write_side_reset
-                       && write_used <= (FIFO_ADDR_W + 1)'(FIFO_DEPTH - 3);
-  assign write_valid = (delta_valid && delta_ready) || word_phase != 2'd0;
-  assign write_data  = word_phase == 2'd0 ? delta[95:64]
-                     : word_phase == 2'd1 ? word_rest[63:32] : word_rest[31:0];
+  assign delta_ready = accept_ready && !write_side_reset;
+  assign accept      = delta_valid && delta_ready;
+  assign write_valid = words_left != '0;
+  assign write_data  = word_shift[95:64];
 
   always_ff @(posedge clk_eng) begin
-    if (rst_eng || write_side_reset) begin
-      word_phase <= 2'd0;
-    end else if (word_phase == 2'd0) begin
-      if (delta_valid && delta_ready) begin
-        word_phase <= 2'd1;
-        word_rest  <= delta[63:0];
-      end
-    end else if (write_ready) begin
-      word_phase <= word_phase == 2'd2 ? 2'd0 : word_phase + 1'b1;
+    word_shift <= accept ? delta : {word_shift[63:0], 32'd0};
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (write_side_reset) begin
+      words_left   <= '0;
+      accept_ready <= 1'b0;
+    end else begin
+      words_left   <= accept ? 3'b100 : words_left >> 1;
+      accept_ready <= !accept && !words_left[2] && room;
     end
   end
 
-  assign used = third(write_used + 10'd2);
+  // --------------------------------------------------------------------------
+  // Deltas held, clk_eng
+  // --------------------------------------------------------------------------
+
+  // The word count reaches used three cycles late. Deltas accepted in those
+  // cycles and the current one are added back, so used never lags the
+  // handshake. It may stay high for a few cycles after a read.
+  logic [FIFO_ADDR_W:0]     write_words;
+  logic [20:0]              write_high;
+  logic [20:0]              write_low;
+  logic [7:0]               write_deltas;
+  logic [4:1]               accept_history;
+  logic [7:0]               held;
+
+  always_comb begin
+    held = write_deltas;
+    for (int k = 1; k <= 4; k++) held = held + 8'(accept_history[k]);
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (write_side_reset) begin
+      write_words    <= '0;
+      write_high     <= '0;
+      write_low      <= '0;
+      write_deltas   <= '0;
+      accept_history <= '0;
+      room           <= 1'b0;
+      used           <= '0;
+    end else begin
+      write_words    <= write_used;
+      write_high     <= third_high(write_words);
+      write_low      <= third_low(write_words) + 21'd1366;
+      write_deltas   <= 8'((write_high + write_low) >> 11);
+      accept_history <= {accept_history[3:1], accept};
+      room           <= write_words <= (FIFO_ADDR_W + 1)'(FIFO_DEPTH - 16);
+      used           <= accept ? held + 8'd1 : held;
+    end
+  end
 
   // ==========================================================================
   // Registers
   // ==========================================================================
+
+  // rst_tx arrives from across the die, so it is registered here first.
+  // Register requests cannot arrive before the second cycle after its
+  // release, by which time this copy has released too.
+  logic                     tx_reset;
+
+  always_ff @(posedge clk_tx) tx_reset <= rst_tx;
+
+  // Requests are decoded into one hit per register as they are registered
+  localparam int REGISTERS = 10;
+  localparam int WRITABLE  = 7;
+
+  localparam logic [7:0] OFFSET [REGISTERS] = '{
+    8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h10, 8'h11
+  };
+
+  logic                     request;
+  logic                     request_write;
+  logic [REGISTERS-1:0]     request_hit;
+  logic [31:0]              request_data;
+
+  always_ff @(posedge clk_tx) begin
+    request_write <= reg_write;
+    request_data  <= reg_wdata;
+    for (int k = 0; k < REGISTERS; k++) request_hit[k] <= reg_addr == OFFSET[k];
+    if (tx_reset) request <= 1'b0;
+    else          request <= reg_req;
+  end
 
   logic [47:0]              dst_mac;
   logic [47:0]              src_mac;
@@ -138,8 +283,23 @@ module publish_port
   logic [31:0]              tx_frames;
   logic [31:0]              tx_deltas;
 
+  logic [31:0]              register_value [REGISTERS];
+  logic [31:0]              read_value;
+  logic                     refused;
+
+  assign register_value = '{
+    {16'd0, dst_mac[47:32]}, dst_mac[31:0], {16'd0, src_mac[47:32]}, src_mac[31:0],
+    src_ip, dst_ip, udp_ports, frame_seq, tx_frames, tx_deltas
+  };
+
+  always_comb begin
+    read_value = '0;
+    for (int k = 0; k < REGISTERS; k++) read_value |= {32{request_hit[k]}} & register_value[k];
+    refused = request_hit == '0 || (request_write && request_hit[WRITABLE-1:0] == '0);
+  end
+
   always_ff @(posedge clk_tx) begin
-    if (rst_tx) begin
+    if (tx_reset) begin
       dst_mac    <= '0;
       src_mac    <= '0;
       src_ip     <= '0;
@@ -149,36 +309,18 @@ module publish_port
       reg_rdata  <= '0;
       reg_status <= STATUS_OK;
     end else begin
-      reg_ack    <= reg_req;
-      reg_rdata  <= '0;
-      reg_status <= STATUS_OK;
-      if (reg_req) begin
-        case (reg_addr)
-          8'h00: reg_rdata <= {16'd0, dst_mac[47:32]};
-          8'h01: reg_rdata <= dst_mac[31:0];
-          8'h02: reg_rdata <= {16'd0, src_mac[47:32]};
-          8'h03: reg_rdata <= src_mac[31:0];
-          8'h04: reg_rdata <= src_ip;
-          8'h05: reg_rdata <= dst_ip;
-          8'h06: reg_rdata <= udp_ports;
-          8'h07: reg_rdata <= frame_seq;
-          8'h10: reg_rdata <= tx_frames;
-          8'h11: reg_rdata <= tx_deltas;
-          default: reg_status <= STATUS_ADDRESS;
-        endcase
+      reg_ack    <= request;
+      reg_rdata  <= request ? read_value : '0;
+      reg_status <= request && refused ? STATUS_ADDRESS : STATUS_OK;
 
-        if (reg_write) begin
-          case (reg_addr)
-            8'h00: dst_mac[47:32] <= reg_wdata[15:0];
-            8'h01: dst_mac[31:0]  <= reg_wdata;
-            8'h02: src_mac[47:32] <= reg_wdata[15:0];
-            8'h03: src_mac[31:0]  <= reg_wdata;
-            8'h04: src_ip         <= reg_wdata;
-            8'h05: dst_ip         <= reg_wdata;
-            8'h06: udp_ports      <= reg_wdata;
-            default: reg_status   <= STATUS_ADDRESS;
-          endcase
-        end
+      if (request && request_write) begin
+        if (request_hit[0]) dst_mac[47:32] <= request_data[15:0];
+        if (request_hit[1]) dst_mac[31:0]  <= request_data;
+        if (request_hit[2]) src_mac[47:32] <= request_data[15:0];
+        if (request_hit[3]) src_mac[31:0]  <= request_data;
+        if (request_hit[4]) src_ip         <= request_data;
+        if (request_hit[5]) dst_ip         <= request_data;
+        if (request_hit[6]) udp_ports      <= request_data;
       end
     end
   end
@@ -200,11 +342,15 @@ module publish_port
   logic [7:0]               position;
   logic [4:0]               count;
   logic [7:0]               data_last;
+  logic [7:0]               data_before_last;
   logic [7:0]               ready_deltas;
   logic                     frame_bad;
+  logic                     frame_end;
+  logic                     frame_counted;
 
-  // Addresses are latched at frame start so a register write cannot split a
-  // header from its checksum.
+  // Addresses follow the registers while the framer is idle and are frozen
+  // from frame start, so a register write cannot split a header from its
+  // checksum.
   logic [47:0]              frame_dst_mac;
   logic [47:0]              frame_src_mac;
   logic [31:0]              frame_src_ip;
@@ -214,25 +360,41 @@ module publish_port
   logic [15:0]              udp_length;
   logic [15:0]              checksum;
 
-  // The whole-delta count is taken through two registers to keep the
+  always_ff @(posedge clk_tx) begin
+    if (frame_state == FRAME_IDLE) begin
+      frame_dst_mac <= dst_mac;
+      frame_src_mac <= src_mac;
+      frame_src_ip  <= src_ip;
+      frame_dst_ip  <= dst_ip;
+      frame_ports   <= udp_ports;
+    end
+  end
+
+  // The whole-delta count is taken through three registers to keep the
   // pointer crossing and the division out of one cycle. It is only ever
   // late, never high. A frame starts on the first word of a delta, and the
   // serializer writes its other two words in the next two clk_eng cycles, so
   // the delta is counted long before COUNT_BYTE.
-  logic [FIFO_ADDR_W:0]     read_used_q;
+  logic [FIFO_ADDR_W:0]     read_words;
+  logic [20:0]              read_high;
+  logic [20:0]              read_low;
 
   always_ff @(posedge clk_tx) begin
-    if (rst_tx) begin
-      read_used_q  <= '0;
+    if (tx_reset) begin
+      read_words   <= '0;
+      read_high    <= '0;
+      read_low     <= '0;
       ready_deltas <= '0;
     end else begin
-      read_used_q  <= read_side_reset ? '0 : read_used;
-      ready_deltas <= third(read_used_q);
+      read_words   <= read_side_reset ? '0 : read_used;
+      read_high    <= third_high(read_words);
+      read_low     <= third_low(read_words);
+      ready_deltas <= 8'((read_high + read_low) >> 11);
     end
   end
 
   // IPv4 header checksum, pipelined over four cycles. Its inputs are fixed
-  // from header byte 13 on, and the result is first used at header byte 24.
+  // from header byte 13 on, and the result is first read at header byte 22.
   logic [17:0]              checksum_low;
   logic [17:0]              checksum_high;
   logic [18:0]              checksum_sum;
@@ -247,117 +409,85 @@ module publish_port
     checksum      <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
   end
 
-  // Header bytes, registered one byte ahead of their slot
-  logic [5:0]               header_pointer;
-  logic [7:0]               header_byte;
-  logic [7:0]               header_q;
-
-  always_ff @(posedge clk_tx) header_q <= header_byte;
-
-  always_comb begin
-    case (header_pointer)
-      6'd0:  header_byte = frame_dst_mac[47:40];
-      6'd1:  header_byte = frame_dst_mac[39:32];
-      6'd2:  header_byte = frame_dst_mac[31:24];
-      6'd3:  header_byte = frame_dst_mac[23:16];
-      6'd4:  header_byte = frame_dst_mac[15:8];
-      6'd5:  header_byte = frame_dst_mac[7:0];
-      6'd6:  header_byte = frame_src_mac[47:40];
-      6'd7:  header_byte = frame_src_mac[39:32];
-      6'd8:  header_byte = frame_src_mac[31:24];
-      6'd9:  header_byte = frame_src_mac[23:16];
-      6'd10: header_byte = frame_src_mac[15:8];
-      6'd11: header_byte = frame_src_mac[7:0];
-      6'd12: header_byte = 8'h08;
-      6'd13: header_byte = 8'h00;
-      6'd14: header_byte = 8'h45;
-      6'd15: header_byte = 8'h00;
-      6'd16: header_byte = ip_length[15:8];
-      6'd17: header_byte = ip_length[7:0];
-      6'd18: header_byte = 8'h00;
-      6'd19: header_byte = 8'h00;
-      6'd20: header_byte = 8'h40;
-      6'd21: header_byte = 8'h00;
-      6'd22: header_byte = 8'd64;
-      6'd23: header_byte = 8'd17;
-      6'd24: header_byte = checksum[15:8];
-      6'd25: header_byte = checksum[7:0];
-      6'd26: header_byte = frame_src_ip[31:24];
-      6'd27: header_byte = frame_src_ip[23:16];
-      6'd28: header_byte = frame_src_ip[15:8];
-      6'd29: header_byte = frame_src_ip[7:0];
-      6'd30: header_byte = frame_dst_ip[31:24];
-      6'd31: header_byte = frame_dst_ip[23:16];
-      6'd32: header_byte = frame_dst_ip[15:8];
-      6'd33: header_byte = frame_dst_ip[7:0];
-      6'd34: header_byte = frame_ports[31:24];
-      6'd35: header_byte = frame_ports[23:16];
-      6'd36: header_byte = frame_ports[15:8];
-      6'd37: header_byte = frame_ports[7:0];
-      6'd38: header_byte = udp_length[15:8];
-      6'd39: header_byte = udp_length[7:0];
-      6'd40: header_byte = 8'h00;
-      6'd41: header_byte = 8'h00;
-      6'd42: header_byte = 8'd1;
-      6'd43: header_byte = 8'(PORT);
-      6'd44: header_byte = {3'd0, count};
-      6'd45: header_byte = 8'h00;
-      6'd46: header_byte = frame_seq[31:24];
-      6'd47: header_byte = frame_seq[23:16];
-      6'd48: header_byte = frame_seq[15:8];
-      default: header_byte = frame_seq[7:0];
-    endcase
-  end
-
-  // Byte stage: one byte per clk_tx cycle
-  logic                     stage_enable;
-  logic [7:0]               stage_byte;
-  logic                     stage_crc;
-  logic                     stage_crc_start;
-  logic                     stage_fcs;
-  logic [1:0]               stage_fcs_index;
-  logic                     stage_bad;
-
   // Lengths follow the count, which is fixed from COUNT_BYTE on
   always_ff @(posedge clk_tx) begin
-    data_last  <= ({3'd0, count} << 3) + ({3'd0, count} << 2) - 8'd1;
-    ip_length  <= 16'd36 + ({11'd0, count} << 3) + ({11'd0, count} << 2);
-    udp_length <= 16'd16 + ({11'd0, count} << 3) + ({11'd0, count} << 2);
+    data_last        <= ({3'd0, count} << 3) + ({3'd0, count} << 2) - 8'd1;
+    data_before_last <= ({3'd0, count} << 3) + ({3'd0, count} << 2) - 8'd2;
+    ip_length        <= 16'd36 + ({11'd0, count} << 3) + ({11'd0, count} << 2);
+    udp_length       <= 16'd16 + ({11'd0, count} << 3) + ({11'd0, count} << 2);
   end
 
+  // --------------------------------------------------------------------------
+  // Header bytes
+  // --------------------------------------------------------------------------
+
+  // The header is read through two registered mux stages, eight bytes wide
+  // and then seven groups wide, so the pointer runs two bytes ahead.
+  localparam int HEADER_GROUPS = (HEADER_BYTES + 7) / 8;
+
+  logic [8*8*HEADER_GROUPS-1:0] header_image;
+  logic [5:0]               header_pointer;
+  logic [7:0]               header_group [HEADER_GROUPS];
+  logic [2:0]               header_select;
+  logic [7:0]               header_q;
+
+  assign header_image = {
+    frame_dst_mac, frame_src_mac, 16'h0800,
+    8'h45, 8'h00, ip_length, 16'h0000, 16'h4000, 8'd64, 8'd17, checksum,
+    frame_src_ip, frame_dst_ip,
+    frame_ports, udp_length, 16'h0000,
+    8'd1, 8'(PORT), 3'd0, count, 8'h00, frame_seq,
+    {(8 * (8 * HEADER_GROUPS - HEADER_BYTES)){1'b0}}
+  };
+
+  always_ff @(posedge clk_tx) begin
+    for (int g = 0; g < HEADER_GROUPS; g++)
+      header_group[g] <= header_image[8 * (8 * (HEADER_GROUPS - g) - 32'(header_pointer[2:0])) - 1 -: 8];
+    header_select <= header_pointer[5:3];
+    header_q      <= header_group[header_select];
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame state
+  // --------------------------------------------------------------------------
+
+  // A word is taken from the FIFO on the last header byte and on the last
+  // byte of every word but the final one, and held in data_word while its
+  // bytes go out. read_slot marks those cycles one cycle ahead.
   // A FIFO reset during a frame leaves the frame without its data, so it runs
   // to its length without reading and ends with a bad FCS.
-  always_comb begin
-    read_ready = frame_state == FRAME_DATA && position[1:0] == 2'd3 && read_valid
-                 && !frame_bad && !read_side_reset;
+  logic                     read_slot;
+  logic [31:0]              data_word;
+
+  assign read_ready = read_slot && read_valid && !frame_bad && !read_side_reset;
+
+  always_ff @(posedge clk_tx) begin
+    if (read_ready) data_word <= read_data;
   end
 
   always_ff @(posedge clk_tx) begin
-    if (rst_tx) begin
-      frame_state     <= FRAME_GAP;
-      position        <= '0;
-      count           <= '0;
-      header_pointer  <= '0;
-      frame_seq       <= '0;
-      tx_frames       <= '0;
-      tx_deltas       <= '0;
-      stage_enable    <= 1'b0;
-      stage_byte      <= '0;
-      stage_crc       <= 1'b0;
-      stage_crc_start <= 1'b0;
-      stage_fcs       <= 1'b0;
-      stage_fcs_index <= '0;
-      stage_bad       <= 1'b0;
-      frame_bad       <= 1'b0;
+    if (tx_reset) begin
+      frame_state   <= FRAME_GAP;
+      position      <= '0;
+      frame_seq     <= '0;
+      tx_frames     <= '0;
+      tx_deltas     <= '0;
+      frame_bad     <= 1'b0;
+      frame_end     <= 1'b0;
+      frame_counted <= 1'b0;
+      read_slot     <= 1'b0;
     end else begin
-      stage_enable    <= 1'b0;
-      stage_byte      <= 8'h00;
-      stage_crc       <= 1'b0;
-      stage_crc_start <= 1'b0;
-      stage_fcs       <= 1'b0;
-      stage_fcs_index <= position[1:0];
-      stage_bad       <= frame_bad || read_side_reset;
-      position        <= position + 1'b1;
+      position      <= position + 1'b1;
+      frame_end     <= 1'b0;
+      frame_counted <= 1'b0;
+      read_slot     <= 1'b0;
+
+      // Counters, a cycle after the frame
+      if (frame_end)     frame_seq <= frame_seq + 1'b1;
+      if (frame_counted) begin
+        tx_frames <= tx_frames + 1'b1;
+        tx_deltas <= tx_deltas + 32'(count);
+      end
 
       // FIFO reset inside a frame
       if (read_side_reset && frame_state != FRAME_IDLE && frame_state != FRAME_GAP)
@@ -367,42 +497,25 @@ module publish_port
         FRAME_IDLE: begin
           position <= '0;
           if (read_valid && !read_side_reset) begin
-            frame_state   <= FRAME_PREAMBLE;
-            frame_bad     <= 1'b0;
-            frame_dst_mac <= dst_mac;
-            frame_src_mac <= src_mac;
-            frame_src_ip  <= src_ip;
-            frame_dst_ip  <= dst_ip;
-            frame_ports   <= udp_ports;
+            frame_state <= FRAME_PREAMBLE;
+            frame_bad   <= 1'b0;
           end
         end
 
         FRAME_PREAMBLE: begin
-          stage_enable   <= 1'b1;
-          stage_byte     <= position == 8'd7 ? 8'hD5 : 8'h55;
-          header_pointer <= position == 8'd7 ? 6'd1 : 6'd0;
           if (position == 8'd7) begin
-            stage_crc_start <= 1'b1;
-            position        <= '0;
-            frame_state     <= FRAME_HEADER;
+            position    <= '0;
+            frame_state <= FRAME_HEADER;
           end
         end
 
         FRAME_HEADER: begin
-          stage_enable   <= 1'b1;
-          stage_byte     <= header_q;
-          stage_crc      <= 1'b1;
-          header_pointer <= header_pointer + 1'b1;
-
           // Delta count. None ready here only follows a FIFO reset.
-          if (position == 8'(COUNT_BYTE)) begin
-            if (ready_deltas == '0) begin
-              count     <= 5'd1;
-              frame_bad <= 1'b1;
-            end else begin
-              count <= ready_deltas > 8'(MAX_DELTAS) ? 5'(MAX_DELTAS) : ready_deltas[4:0];
-            end
-          end
+          if (position == 8'(COUNT_BYTE) && ready_deltas == '0)
+            frame_bad <= 1'b1;
+
+          if (position == 8'(HEADER_BYTES - 2))
+            read_slot <= 1'b1;
 
           if (position == 8'(HEADER_BYTES - 1)) begin
             position    <= '0;
@@ -411,14 +524,9 @@ module publish_port
         end
 
         FRAME_DATA: begin
-          stage_enable <= 1'b1;
-          stage_crc    <= 1'b1;
-          case (position[1:0])
-            2'd0:    stage_byte <= read_data[31:24];
-            2'd1:    stage_byte <= read_data[23:16];
-            2'd2:    stage_byte <= read_data[15:8];
-            default: stage_byte <= read_data[7:0];
-          endcase
+          if (position[1:0] == 2'd2 && position != data_before_last)
+            read_slot <= 1'b1;
+
           if (position == data_last) begin
             position    <= '0;
             frame_state <= FRAME_FCS;
@@ -426,16 +534,11 @@ module publish_port
         end
 
         FRAME_FCS: begin
-          stage_enable <= 1'b1;
-          stage_fcs    <= 1'b1;
           if (position == 8'd3) begin
-            position    <= '0;
-            frame_state <= FRAME_GAP;
-            frame_seq   <= frame_seq + 1'b1;
-            if (!frame_bad && !read_side_reset) begin
-              tx_frames <= tx_frames + 1'b1;
-              tx_deltas <= tx_deltas + 32'(count);
-            end
+            position      <= '0;
+            frame_state   <= FRAME_GAP;
+            frame_end     <= 1'b1;
+            frame_counted <= !frame_bad && !read_side_reset;
           end
         end
 
@@ -446,46 +549,86 @@ module publish_port
     end
   end
 
+  always_ff @(posedge clk_tx) begin
+    if (frame_state == FRAME_PREAMBLE)
+      header_pointer <= position == 8'd6 ? 6'd1 : position == 8'd7 ? 6'd2 : 6'd0;
+    else
+      header_pointer <= header_pointer + 1'b1;
+
+    if (frame_state == FRAME_HEADER && position == 8'(COUNT_BYTE))
+      count <= ready_deltas == '0 ? 5'd1
+             : ready_deltas > 8'(MAX_DELTAS) ? 5'(MAX_DELTAS) : ready_deltas[4:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Byte stage, one byte per clk_tx cycle
+  // --------------------------------------------------------------------------
+
+  logic                     stage_enable;
+  logic [7:0]               stage_byte;
+  logic                     stage_crc;
+  logic                     stage_crc_start;
+  logic                     stage_fcs;
+  logic [1:0]               stage_fcs_index;
+  logic                     stage_bad;
+
+  always_ff @(posedge clk_tx) begin
+    if (tx_reset) begin
+      stage_enable    <= 1'b0;
+      stage_crc       <= 1'b0;
+      stage_crc_start <= 1'b0;
+      stage_fcs       <= 1'b0;
+    end else begin
+      stage_enable    <= frame_state inside {FRAME_PREAMBLE, FRAME_HEADER, FRAME_DATA, FRAME_FCS};
+      stage_crc       <= frame_state inside {FRAME_HEADER, FRAME_DATA};
+      stage_crc_start <= frame_state == FRAME_PREAMBLE && position == 8'd7;
+      stage_fcs       <= frame_state == FRAME_FCS;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    stage_fcs_index <= position[1:0];
+    stage_bad       <= frame_bad || read_side_reset;
+    case (frame_state)
+      FRAME_PREAMBLE: stage_byte <= position == 8'd7 ? 8'hD5 : 8'h55;
+      FRAME_HEADER:   stage_byte <= header_q;
+      FRAME_DATA: begin
+        case (position[1:0])
+          2'd0:    stage_byte <= data_word[31:24];
+          2'd1:    stage_byte <= data_word[23:16];
+          2'd2:    stage_byte <= data_word[15:8];
+          default: stage_byte <= data_word[7:0];
+        endcase
+      end
+      default:        stage_byte <= 8'h00;
+    endcase
+  end
+
   // ==========================================================================
   // MAC output
   // ==========================================================================
 
   logic [31:0]              crc;
-  logic [7:0]               tx_byte;
-  logic                     tx_enable;
 
   always_ff @(posedge clk_tx) begin
-    if (rst_tx) begin
-      crc       <= '1;
-      tx_byte   <= '0;
-      tx_enable <= 1'b0;
-    end else begin
-      tx_enable <= stage_enable;
-      tx_byte   <= stage_byte;
-      if (stage_crc_start) crc <= '1;
-      else if (stage_crc)  crc <= crc_byte(crc, stage_byte);
-      // A bad frame sends the FCS uncomplemented, which never matches
-      if (stage_fcs) begin
-        case (stage_fcs_index)
-          2'd0:    tx_byte <= crc[7:0]   ^ {8{!stage_bad}};
-          2'd1:    tx_byte <= crc[15:8]  ^ {8{!stage_bad}};
-          2'd2:    tx_byte <= crc[23:16] ^ {8{!stage_bad}};
-          default: tx_byte <= crc[31:24] ^ {8{!stage_bad}};
-        endcase
-      end
+    if (stage_crc_start) crc <= '1;
+    else if (stage_crc)  crc <= crc_byte(crc, stage_byte);
+  end
+
+  // A bad frame sends the FCS uncomplemented, which never matches
+  always_ff @(posedge clk_tx) begin
+    if (tx_reset) tx_enable <= 1'b0;
+    else          tx_enable <= stage_enable;
+
+    tx_byte <= stage_byte;
+    if (stage_fcs) begin
+      case (stage_fcs_index)
+        2'd0:    tx_byte <= crc[7:0]   ^ {8{!stage_bad}};
+        2'd1:    tx_byte <= crc[15:8]  ^ {8{!stage_bad}};
+        2'd2:    tx_byte <= crc[23:16] ^ {8{!stage_bad}};
+        default: tx_byte <= crc[31:24] ^ {8{!stage_bad}};
+      endcase
     end
   end
-
-  // RGMII: low nibble in the high half of TXC, TX_CTL carries TX_EN on both
-  // edges because TX_ER is never used.
-  for (genvar i = 0; i < 4; i++) begin : g_txd
-    cda_oddr txd (.clk(clk_tx), .rst(rst_tx), .d0(tx_byte[i]), .d1(tx_byte[i+4]), .q(rgmii_txd[i]));
-  end
-
-  cda_oddr tx_ctl (.clk(clk_tx), .rst(rst_tx), .d0(tx_enable), .d1(tx_enable), .q(rgmii_tx_ctl));
-
-  // TXC keeps running through a transmit reset so the PHY never loses its
-  // clock, while TX_CTL is held low.
-  cda_oddr txc (.clk(clk_tx90), .rst(1'b0), .d0(1'b1), .d1(1'b0), .q(rgmii_txc));
 
 endmodule

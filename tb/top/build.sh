@@ -8,7 +8,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${TB_BUILD:-$root/build/tb}
+build=$(realpath -m "${TB_BUILD:-$root/build/tb}")
 mode=${1:-short}
 shift || true
 jobs=${TB_JOBS:-3}
