@@ -21,18 +21,23 @@ module delta_skid
   completion_t  spare;
   logic         spare_valid;
 
-  assign in_ready = !spare_valid && !rst;
-
+  // in_ready is the registered inverse of the next spare_valid, so the
+  // upstream unit sees a flop and the stage refuses transfers in reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
+      in_ready    <= 1'b0;
     end else begin
       if (!out_valid || out_ready) begin
         out_valid   <= spare_valid || in_valid;
         spare_valid <= 1'b0;
+        in_ready    <= 1'b1;
       end else if (in_valid && in_ready) begin
         spare_valid <= 1'b1;
+        in_ready    <= 1'b0;
+      end else begin
+        in_ready    <= !spare_valid;
       end
     end
   end

@@ -151,7 +151,6 @@ module delta_unit
   // ==========================================================================
 
   entry_t               ring [STORE_SIZE];
-  logic [SEQ_W-1:0]     ring_seq [STORE_SIZE];
   instrument_t          state_ram [NUM_INSTRUMENTS];
 
   logic                 ring_write;
@@ -170,18 +169,29 @@ module delta_unit
   instrument_t          state_write_data;
 
   always_ff @(posedge clk_eng) begin
-    if (ring_write) begin
-      ring[ring_write_address]     <= ring_write_entry;
-      ring_seq[ring_write_address] <= ring_write_seq;
-    end
+    if (ring_write) ring[ring_write_address] <= ring_write_entry;
   end
 
   always_ff @(posedge clk_eng) begin
-    if (ring_read) begin
-      ring_q     <= ring[ring_read_address];
-      ring_seq_q <= ring_seq[ring_read_address];
-    end
+    if (ring_read) ring_q <= ring[ring_read_address];
   end
+
+  // The merge sequence number of each delta is kept for the trace only. It
+  // takes eleven block RAMs, which the full design never connects, so an
+  // out-of-context build leaves it out as well.
+`ifdef CDA_SYNTH
+  assign ring_seq_q = '0;
+`else
+  logic [SEQ_W-1:0]     ring_seq [STORE_SIZE];
+
+  always_ff @(posedge clk_eng) begin
+    if (ring_write) ring_seq[ring_write_address] <= ring_write_seq;
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (ring_read) ring_seq_q <= ring_seq[ring_read_address];
+  end
+`endif
 
   always_ff @(posedge clk_eng) begin
     if (state_write) state_ram[state_write_address] <= state_write_data;
@@ -189,6 +199,33 @@ module delta_unit
 
   always_ff @(posedge clk_eng) begin
     state_q <= state_ram[state_read_address];
+  end
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  // The port table is copied, so the instrument lookup starts from local
+  // registers. The copy is a cycle behind, which the three-cycle domain reset
+  // covers for the reset sweep.
+  logic [NUM_INSTRUMENTS-1:0]  table_copy;
+  logic [1:0]                  port_room;
+  logic [1:0]                  port_room_after_send;
+  logic [1:0]                  pub_taken;
+  logic [7:0]                  port_used [2];
+
+  always_ff @(posedge clk_eng) begin
+    table_copy <= port_table;
+    for (int p = 0; p < NUM_PUBLISH; p++) begin
+      port_room[p]            <= pub_used[p] < 8'(PUBLISH_LIMIT);
+      port_room_after_send[p] <= pub_used[p] < 8'(PUBLISH_LIMIT - 1);
+      port_used[p]            <= pub_used[p];
+    end
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) pub_taken <= '0;
+    else         pub_taken <= pub_valid & pub_ready;
   end
 
   // ==========================================================================
@@ -218,11 +255,11 @@ module delta_unit
   always_comb begin
     init_state             = '0;
     init_state.mode        = MODE_REQUEST;
-    init_state.port        = port_table[init_pointer];
+    init_state.port        = table_copy[init_pointer];
     init_state.flush_epoch = sweep_epoch;
     init_state.bid_epoch   = sweep_epoch;
     init_state.ask_epoch   = sweep_epoch;
-    init_state.reset_epoch = tx_epoch[port_table[init_pointer]];
+    init_state.reset_epoch = tx_epoch[table_copy[init_pointer]];
   end
 
   // Epochs mark every instrument at once, and each instrument catches up
@@ -302,26 +339,62 @@ module delta_unit
     );
   end
 
+  // The beats of the op with the next merge sequence number are taken into
+  // one ordered stage, which the action logic reads.
   logic [SEQ_W-1:0]     next_seq;
   logic                 in_op;
   logic                 op_select;
-  logic                 beat_select;
+  logic                 take_select;
+  logic                 take_valid;
+  logic                 take_ready;
   logic                 beat_valid;
   completion_t          beat;
+  logic                 consume;
 
   always_comb begin
     if (in_op) begin
-      beat_select = op_select;
-      beat_valid  = stream_valid[op_select];
+      take_select = op_select;
+      take_valid  = stream_valid[op_select];
     end else if (stream_valid[0] && stream[0].merge_seq == next_seq) begin
-      beat_select = 1'b0;
-      beat_valid  = 1'b1;
+      take_select = 1'b0;
+      take_valid  = 1'b1;
     end else begin
-      beat_select = 1'b1;
-      beat_valid  = stream_valid[1] && stream[1].merge_seq == next_seq;
+      take_select = 1'b1;
+      take_valid  = stream_valid[1] && stream[1].merge_seq == next_seq;
     end
-    beat = stream[beat_select];
   end
+
+  always_comb begin
+    stream_ready = '0;
+    stream_ready[take_select] = take_valid && take_ready;
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      next_seq  <= '0;
+      in_op     <= 1'b0;
+      op_select <= 1'b0;
+    end else if (take_valid && take_ready) begin
+      if (stream[take_select].last) begin
+        in_op    <= 1'b0;
+        next_seq <= next_seq + 1'b1;
+      end else begin
+        in_op     <= 1'b1;
+        op_select <= take_select;
+      end
+    end
+  end
+
+  delta_skid ordered (
+    .clk       (clk_eng),
+    .rst       (rst_eng),
+    .in_valid  (take_valid),
+    .in_ready  (take_ready),
+    .in_beat   (stream[take_select]),
+    .out_valid (beat_valid),
+    .out_ready (consume),
+    .out_beat  (beat)
+  );
 
   logic beat_host;
   logic beat_level;
@@ -338,10 +411,10 @@ module delta_unit
   // Action pipeline
   // ==========================================================================
 
-  // An action is granted every second cycle and passes five stages: grant
-  // (state read), fetch (state word registered off the RAM), prepare (bypass
-  // from the action before, whose write lands after this read, and the ring
-  // positions), update (new state written) and store (ring written or read).
+  // An action is granted at most every second cycle and passes six stages:
+  // grant, issue (state read), fetch (state word registered off the RAM),
+  // prepare (bypass and ring positions), update (new state) and store (state
+  // and ring written, or ring read).
   logic                 fetch_valid;
   action_e              fetch_kind;
   logic [INSTR_W-1:0]   fetch_instrument;
@@ -390,12 +463,7 @@ module delta_unit
   logic                 update_held;
 
   logic                 store_valid;
-  logic                 store_ring_write;
   logic                 store_dequeue;
-  logic [4:0]           store_index;
-  logic [STORE_W-1:0]   store_row;
-  entry_t               store_entry;
-  logic [SEQ_W-1:0]     store_seq;
   logic                 store_port;
   logic [INSTR_W-1:0]   store_instrument;
   logic                 store_old_port;
@@ -407,9 +475,11 @@ module delta_unit
   logic                 store_wait;
   logic [3:0]           store_push;
 
-  logic                 written_valid;
-  logic [INSTR_W-1:0]   written_instrument;
-  instrument_t          written_state;
+  // Bypass history, newest first
+  logic [1:0]           recent_valid;
+  logic [INSTR_W-1:0]   recent_instrument [3];
+  instrument_t          recent_state [3];
+  logic [2:0]           prepare_hit;
 
   // ==========================================================================
   // Completion beats
@@ -419,14 +489,16 @@ module delta_unit
   logic                 input_request;
   action_e              input_action;
   logic                 input_grant;
-  logic                 consume;
   logic                 direct_write;
+  logic                 negative_seen;
 
   logic                 op_started;
   logic                 op_write;
   logic                 op_level_written;
   logic                 op_changed;
   logic [4:0]           op_base;
+  logic [4:0]           op_position;
+  logic                 store_owns_ring;
   logic [4:0]           op_count;
   logic [STORE_W-1:0]   op_row;
   logic                 start_done;
@@ -453,7 +525,7 @@ module delta_unit
           input_request = 1'b1;
           input_action  = ACT_START;
         end else if (beat.level_valid && op_write && !op_level_written) begin
-          direct_write = !(store_valid && store_ring_write);
+          direct_write = !store_owns_ring;
           consume      = direct_write && !beat.last;
         end else if (!beat.last) begin
           consume = 1'b1;
@@ -468,23 +540,18 @@ module delta_unit
     end
   end
 
-  always_comb begin
-    stream_ready = '0;
-    stream_ready[beat_select] = consume;
-  end
-
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      next_seq         <= '0;
-      in_op            <= 1'b0;
-      op_select        <= 1'b0;
       op_level_written <= 1'b0;
       op_changed       <= 1'b0;
       op_count         <= '0;
       negative_count   <= '0;
+      negative_seen    <= 1'b0;
       host_read_valid  <= 1'b0;
     end else begin
       host_read_valid <= consume && beat_host;
+      negative_seen   <= consume && !beat_host && beat.level_valid && beat.quantity[AGG_W-1];
+      if (negative_seen) negative_count <= negative_count + 1'b1;
 
       if (direct_write) begin
         op_count         <= op_count + 1'b1;
@@ -493,16 +560,9 @@ module delta_unit
 
       if (consume) begin
         op_changed <= op_changed | beat.changed;
-        if (!beat_host && beat.level_valid && beat.quantity[AGG_W-1])
-          negative_count <= negative_count + 1'b1;
         if (beat.last) begin
-          in_op            <= 1'b0;
-          next_seq         <= next_seq + 1'b1;
           op_level_written <= 1'b0;
           op_changed       <= 1'b0;
-        end else begin
-          in_op     <= 1'b1;
-          op_select <= beat_select;
         end
       end
 
@@ -518,6 +578,9 @@ module delta_unit
   // Grant
   // ==========================================================================
 
+  // The grant is decided in one cycle and issued from registers in the next,
+  // which pops the list, takes the beat and reads the state word. Grants
+  // are at least two cycles apart, so the next decision sees the result.
   logic                 table_pending;
   logic [INSTR_W-1:0]   table_pending_instrument;
   logic [INSTR_W-1:0]   scan_pointer;
@@ -528,35 +591,51 @@ module delta_unit
   logic [1:0]           out_load;
   logic [1:0]           dequeue_request;
   logic [2:0]           dequeue_holdoff [2];
+  logic [1:0]           use_priority;
 
-  logic                 grant;
+  logic                 decide;
   action_e              grant_kind;
   logic [INSTR_W-1:0]   grant_instrument;
   logic                 grant_port;
   logic                 grant_priority;
-  logic [1:0]           use_priority;
   logic                 grant_scan;
   logic                 grant_table;
+  logic                 grant_input;
 
+  logic                 issue_valid;
+  action_e              issue_kind;
+  logic [INSTR_W-1:0]   issue_instrument;
+  logic                 issue_port;
+  logic                 issue_priority;
+  logic                 issue_scan;
+  logic                 issue_input;
+  logic                 issue_side;
+  logic                 issue_read_refresh;
+  logic                 issue_read;
+  logic                 issue_changed;
+  entry_t               issue_entry;
+  logic [SEQ_W-1:0]     issue_seq;
+
+  // A transfer in the last cycle is not yet in the registered FIFO level
   always_comb begin
     for (int p = 0; p < NUM_PUBLISH; p++) begin
       use_priority[p]    = active_valid[2 + p] && (sweep_active || !active_valid[p]);
       dequeue_request[p] = (active_valid[p] || active_valid[2 + p]) && !out_valid[p] && !out_busy[p]
-                           && !tx_in_reset[p] && dequeue_holdoff[p] == '0
-                           && pub_used[p] < 8'(PUBLISH_LIMIT);
+                           && !tx_reset_seen[p] && dequeue_holdoff[p] == '0
+                           && (pub_taken[p] ? port_room_after_send[p] : port_room[p]);
     end
   end
 
   // Priority: starved scan, table write, dequeue, completion, idle scan
   always_comb begin
-    grant            = !fetch_valid && !init_active;
+    decide           = !issue_valid && !init_active;
     grant_kind       = ACT_SCAN;
     grant_instrument = scan_pointer;
     grant_port       = 1'b0;
     grant_priority   = 1'b0;
     grant_scan       = 1'b0;
     grant_table      = 1'b0;
-    input_grant      = 1'b0;
+    grant_input      = 1'b0;
 
     if (scan_wait == 5'(SCAN_GAP)) begin
       grant_scan = 1'b1;
@@ -571,21 +650,25 @@ module delta_unit
     end else if (input_request) begin
       grant_kind       = input_action;
       grant_instrument = beat.instrument;
-      input_grant      = grant;
+      grant_input      = 1'b1;
     end else begin
       grant_scan = 1'b1;
     end
   end
 
+  // Issue
+  assign input_grant = issue_valid && issue_input;
+
   always_comb begin
     active_pop = '0;
-    if (grant && grant_kind == ACT_DEQUEUE) active_pop[{grant_priority, grant_port}] = 1'b1;
+    if (issue_valid && issue_kind == ACT_DEQUEUE) active_pop[{issue_priority, issue_port}] = 1'b1;
   end
 
-  assign state_read_address = grant_instrument;
+  assign state_read_address = issue_instrument;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
+      issue_valid   <= 1'b0;
       fetch_valid   <= 1'b0;
       input_wait    <= 1'b0;
       table_pending <= 1'b0;
@@ -593,43 +676,59 @@ module delta_unit
       scan_wait     <= '0;
       dequeue_turn  <= 1'b0;
     end else begin
-      fetch_valid <= grant;
+      issue_valid <= decide;
+      fetch_valid <= issue_valid;
 
-      if (input_grant && input_action == ACT_START) input_wait <= 1'b1;
-      else if (start_done)                          input_wait <= 1'b0;
+      if (input_grant && issue_kind == ACT_START) input_wait <= 1'b1;
+      else if (start_done)                        input_wait <= 1'b0;
 
       if (table_write) begin
         table_pending            <= 1'b1;
         table_pending_instrument <= table_instrument;
-      end else if (grant && grant_table) begin
+      end else if (decide && grant_table) begin
         table_pending <= 1'b0;
       end
 
-      if (grant) begin
-        if (grant_scan) begin
+      if (issue_valid) begin
+        if (issue_scan) begin
           scan_pointer <= scan_pointer + 1'b1;
           scan_wait    <= '0;
         end else begin
           scan_wait    <= scan_wait + 1'b1;
         end
-        if (grant_kind == ACT_DEQUEUE) dequeue_turn <= !grant_port;
+        if (issue_kind == ACT_DEQUEUE) dequeue_turn <= !issue_port;
       end
     end
   end
 
   always_ff @(posedge clk_eng) begin
-    if (grant) begin
-      fetch_kind         <= grant_kind;
-      fetch_instrument   <= grant_instrument;
-      fetch_port         <= grant_port;
-      fetch_priority     <= grant_priority;
-      fetch_side         <= beat.side;
-      fetch_read_refresh <= beat_read_refresh;
-      fetch_read         <= beat.kind == OP_READ;
-      fetch_changed      <= op_changed | beat.changed;
-      fetch_entry        <= level_entry(beat.side, beat.map, beat.price, beat.quantity);
-      fetch_seq          <= beat.merge_seq;
+    if (decide) begin
+      issue_kind         <= grant_kind;
+      issue_instrument   <= grant_instrument;
+      issue_port         <= grant_port;
+      issue_priority     <= grant_priority;
+      issue_scan         <= grant_scan;
+      issue_input        <= grant_input;
+      issue_side         <= beat.side;
+      issue_read_refresh <= beat_read_refresh;
+      issue_read         <= beat.kind == OP_READ;
+      issue_changed      <= op_changed | beat.changed;
+      issue_entry        <= level_entry(beat.side, beat.map, beat.price, beat.quantity);
+      issue_seq          <= beat.merge_seq;
     end
+  end
+
+  always_ff @(posedge clk_eng) begin
+    fetch_kind         <= issue_kind;
+    fetch_instrument   <= issue_instrument;
+    fetch_port         <= issue_port;
+    fetch_priority     <= issue_priority;
+    fetch_side         <= issue_side;
+    fetch_read_refresh <= issue_read_refresh;
+    fetch_read         <= issue_read;
+    fetch_changed      <= issue_changed;
+    fetch_entry        <= issue_entry;
+    fetch_seq          <= issue_seq;
   end
 
   // ==========================================================================
@@ -655,14 +754,26 @@ module delta_unit
     prepare_raw          <= state_q;
   end
 
+  always_ff @(posedge clk_eng) begin
+    prepare_hit[0] <= update_valid && update_instrument == fetch_instrument;
+    prepare_hit[1] <= recent_valid[0] && recent_instrument[0] == fetch_instrument;
+    prepare_hit[2] <= recent_valid[1] && recent_instrument[1] == fetch_instrument;
+  end
+
   // ==========================================================================
   // Prepare
   // ==========================================================================
 
   instrument_t          prepared;
 
-  assign prepared = (written_valid && written_instrument == prepare_instrument)
-                    ? written_state : prepare_raw;
+  // The state word is written a cycle after its update, so any of the three
+  // updates before this one can be missing from the word read.
+  always_comb begin
+    if      (prepare_hit[0]) prepared = recent_state[0];
+    else if (prepare_hit[1]) prepared = recent_state[1];
+    else if (prepare_hit[2]) prepared = recent_state[2];
+    else                     prepared = prepare_raw;
+  end
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) update_valid <= 1'b0;
@@ -684,7 +795,7 @@ module delta_unit
     update_tail         <= ring_index(prepared.head, prepared.count);
     update_protect_tail <= ring_index(prepared.head, prepared.protect);
     update_head_next    <= ring_index(prepared.head, 5'd1);
-    update_table_port   <= port_table[prepare_instrument];
+    update_table_port   <= table_copy[prepare_instrument];
     update_row          <= ring_row(prepare_instrument);
     update_flush        <= sweep_active && prepared.flush_epoch != sweep_epoch;
     update_stale        <= prepared.reset_epoch != tx_epoch[prepared.port];
@@ -707,23 +818,32 @@ module delta_unit
   logic [15:0]          port_written [2];
   logic [15:0]          port_fence [2];
   logic [1:0]           port_sent;
+  logic [15:0]          port_written_seen [2];
+  logic [15:0]          port_framed [2];
+  logic [31:0]          high_water_seen;
 
   // port_sent is registered, so it lags a fence update by a cycle. The
   // update stage ignores it in the cycle after a fence moves.
   logic [1:0]           fence_moved;
+  logic                 mark_seen;
+  logic                 refresh_seen;
 
+  // The framed count pairs the written count with the FIFO level of the
+  // same cycle, so its lag only delays a move.
   always_ff @(posedge clk_eng) begin
+    high_water_seen <= high_water;
     for (int p = 0; p < NUM_PUBLISH; p++) begin
-      fence_moved[p] <= store_valid && store_wait && store_old_port == p[0];
-      port_sent[p]  <= $signed(port_written[p] - 16'(pub_used[p]) - port_fence[p]) >= 0;
-      port_above[p] <= {{(32 - COUNT_W){1'b0}}, port_count[p]} > high_water;
+      port_written_seen[p] <= port_written[p];
+      port_framed[p]       <= port_written_seen[p] - 16'(port_used[p]);
+      fence_moved[p]       <= store_valid && store_wait && store_old_port == p[0];
+      port_sent[p]         <= $signed(port_framed[p] - port_fence[p]) >= 0;
+      port_above[p]        <= {{(32 - COUNT_W){1'b0}}, port_count[p]} > high_water_seen;
     end
   end
 
   instrument_t          next;
   logic                 request;
   logic                 ring_store;
-  logic [4:0]           ring_store_index;
   entry_t               ring_store_entry;
   logic                 dequeue_read;
   logic [4:0]           start_base;
@@ -741,7 +861,6 @@ module delta_unit
     request          = 1'b0;
     wait_start       = 1'b0;
     ring_store       = 1'b0;
-    ring_store_index = tail;
     ring_store_entry = update_entry;
     dequeue_read     = 1'b0;
     start_write      = 1'b0;
@@ -798,7 +917,6 @@ module delta_unit
         else                 next.listed      = 1'b0;
         if (next.port == update_port && next.count != '0) begin
           dequeue_read     = 1'b1;
-          ring_store_index = next.head;
           next.head        = update_head_next;
           next.count       = next.count - 1'b1;
           if (next.protect != '0) next.protect = next.protect - 1'b1;
@@ -902,28 +1020,36 @@ module delta_unit
   assign refresh_push            = init_active || (store_valid && store_request);
   assign refresh_push_instrument = init_active ? init_pointer : store_instrument;
 
-  assign state_write         = init_active || update_valid;
-  assign state_write_address = init_active ? init_pointer : update_instrument;
-  assign state_write_data    = init_active ? init_state : next;
-
+  // State write port
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      written_valid <= 1'b0;
+      state_write  <= 1'b0;
+      recent_valid <= '0;
     end else begin
-      written_valid <= update_valid;
+      state_write  <= init_active || update_valid;
+      recent_valid <= {recent_valid[0], update_valid};
     end
   end
 
   always_ff @(posedge clk_eng) begin
-    written_instrument <= update_instrument;
-    written_state      <= next;
+    state_write_address  <= init_active ? init_pointer : update_instrument;
+    state_write_data     <= init_active ? init_state : next;
+    recent_instrument[0] <= update_instrument;
+    recent_state[0]      <= next;
+    for (int k = 1; k < 3; k++) begin
+      recent_instrument[k] <= recent_instrument[k - 1];
+      recent_state[k]      <= recent_state[k - 1];
+    end
   end
 
   always_ff @(posedge clk_eng) begin
     if (start_done) begin
-      op_write <= start_write;
-      op_base  <= start_base;
-      op_row   <= update_row;
+      op_write    <= start_write;
+      op_base     <= start_base;
+      op_row      <= update_row;
+      op_position <= start_write ? ring_index(start_base, 5'd1) : start_base;
+    end else if (direct_write) begin
+      op_position <= ring_index(op_position, 5'd1);
     end
   end
 
@@ -945,6 +1071,8 @@ module delta_unit
       port_fence[1]   <= '0;
       mark_count      <= '0;
       refresh_count   <= '0;
+      mark_seen       <= 1'b0;
+      refresh_seen    <= 1'b0;
     end else begin
       for (int p = 0; p < NUM_PUBLISH; p++) begin
         if (pub_valid[p] && pub_ready[p]) port_written[p] <= port_written[p] + 1'b1;
@@ -952,8 +1080,10 @@ module delta_unit
           port_fence[p] <= port_written[p] + 16'(out_valid[p])
                            + 16'(store_dequeue && store_port == p[0]);
       end
-      if (store_valid && store_request) mark_count    <= mark_count + 1'b1;
-      if (store_valid && store_refresh) refresh_count <= refresh_count + 1'b1;
+      mark_seen    <= store_valid && store_request;
+      refresh_seen <= store_valid && store_refresh;
+      if (mark_seen)    mark_count    <= mark_count + 1'b1;
+      if (refresh_seen) refresh_count <= refresh_count + 1'b1;
     end
   end
 
@@ -967,12 +1097,7 @@ module delta_unit
   end
 
   always_ff @(posedge clk_eng) begin
-    store_ring_write <= ring_store;
     store_dequeue    <= dequeue_read;
-    store_index      <= ring_store_index;
-    store_row        <= update_row;
-    store_entry      <= ring_store_entry;
-    store_seq        <= update_seq;
     store_port       <= update_port;
     store_instrument <= update_instrument;
     store_old_port   <= update_state.port;
@@ -986,24 +1111,32 @@ module delta_unit
     store_push[{relist_priority, next.port}] <= relist || relist_priority;
   end
 
-  // Ring write port, shared by actions and refresh levels
-  always_comb begin
-    ring_write         = 1'b0;
-    ring_write_address = op_row + STORE_W'(ring_index(op_base, op_count));
-    ring_write_entry   = level_entry(beat.side, beat.map, beat.price, beat.quantity);
-    ring_write_seq     = beat.merge_seq;
-    if (store_valid && store_ring_write) begin
-      ring_write         = 1'b1;
-      ring_write_address = store_row + STORE_W'(store_index);
-      ring_write_entry   = store_entry;
-      ring_write_seq     = store_seq;
-    end else if (direct_write) begin
-      ring_write = 1'b1;
+  // Ring write port, shared by actions and refresh levels. An update that
+  // may store owns the port in the next cycle, and a refresh level waits.
+  assign store_owns_ring = update_valid && (update_kind == ACT_ENQUEUE || update_kind == ACT_START);
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      ring_write <= 1'b0;
+      ring_read  <= 1'b0;
+    end else begin
+      ring_write <= store_owns_ring ? ring_store : direct_write;
+      ring_read  <= update_valid && dequeue_read;
     end
   end
 
-  assign ring_read         = store_valid && store_dequeue;
-  assign ring_read_address = store_row + STORE_W'(store_index);
+  always_ff @(posedge clk_eng) begin
+    if (store_owns_ring) begin
+      ring_write_address <= update_row + STORE_W'(update_flush ? update_protect_tail : update_tail);
+      ring_write_entry   <= ring_store_entry;
+      ring_write_seq     <= update_seq;
+    end else begin
+      ring_write_address <= op_row + STORE_W'(op_position);
+      ring_write_entry   <= level_entry(beat.side, beat.map, beat.price, beat.quantity);
+      ring_write_seq     <= beat.merge_seq;
+    end
+    ring_read_address <= update_row + STORE_W'(update_state.head);
+  end
 
   // Queue lengths
   always_ff @(posedge clk_eng) begin
@@ -1023,9 +1156,8 @@ module delta_unit
   // ==========================================================================
 
   logic [INSTR_W-1:0]   out_instrument;
-  entry_t               out_entry [2];
+  delta_wire_t          out_delta [2];
   logic [SEQ_W-1:0]     out_seq [2];
-  logic [INSTR_W-1:0]   out_entry_instrument [2];
 
   // A dequeue that finds nothing to send holds its port off for a few
   // cycles, so instruments waiting on a port move cannot starve the input.
@@ -1043,7 +1175,7 @@ module delta_unit
         else if (dequeue_holdoff[p] != '0)
           dequeue_holdoff[p] <= dequeue_holdoff[p] - 1'b1;
 
-        if (grant && grant_kind == ACT_DEQUEUE && grant_port == p[0])
+        if (issue_valid && issue_kind == ACT_DEQUEUE && issue_port == p[0])
           out_busy[p] <= 1'b1;
         else if (update_valid && update_kind == ACT_DEQUEUE && update_port == p[0] && !dequeue_read)
           out_busy[p] <= 1'b0;
@@ -1063,26 +1195,22 @@ module delta_unit
     if (ring_read) out_instrument <= store_instrument;
     for (int p = 0; p < NUM_PUBLISH; p++) begin
       if (out_load[p]) begin
-        out_entry[p]            <= ring_q;
+        out_delta[p].kind       <= ring_q.clear ? DELTA_CLEAR : DELTA_LEVEL;
+        out_delta[p].side       <= ring_q.side;
+        out_delta[p].reserved   <= 1'b0;
+        out_delta[p].map        <= ring_q.map;
+        out_delta[p].instrument <= 16'(out_instrument);
+        out_delta[p].price      <= 32'(ring_q.price);
+        out_delta[p].quantity   <= 32'(ring_q.quantity);
         out_seq[p]              <= ring_seq_q;
-        out_entry_instrument[p] <= out_instrument;
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < NUM_PUBLISH; p++) begin
-      pub_delta[p].kind       = out_entry[p].clear ? DELTA_CLEAR : DELTA_LEVEL;
-      pub_delta[p].side       = out_entry[p].side;
-      pub_delta[p].reserved   = 1'b0;
-      pub_delta[p].map        = out_entry[p].map;
-      pub_delta[p].instrument = 16'(out_entry_instrument[p]);
-      pub_delta[p].price      = 32'(out_entry[p].price);
-      pub_delta[p].quantity   = 32'(out_entry[p].quantity);
-    end
-  end
-
-  assign pub_valid = out_valid & ~tx_in_reset;
+  // The publish port refuses a transfer while its logic is in reset, so
+  // pub_valid can stay up for the cycle in which tx_in_reset rises.
+  assign pub_valid = out_valid;
+  assign pub_delta = out_delta;
 
   // ==========================================================================
   // Trace

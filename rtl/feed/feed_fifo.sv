@@ -98,13 +98,14 @@ module feed_fifo
   // --------------------------------------------------------------------------
 
   logic [ADDR_W:0]     write_pointer;
+  logic [ADDR_W:0]     write_pointer_next;
   logic [ADDR_W:0]     write_committed;
   logic [ADDR_W:0]     write_visible;
   logic [ADDR_W:0]     write_visible_gray;
   logic [ADDR_W:0]     read_gray;
   logic [ADDR_W:0]     read_gray_at_write;
   logic [ADDR_W:0]     read_pointer_at_write;
-  logic [ADDR_W:0]     write_used;
+  logic [ADDR_W:0]     write_used_next;
   logic [1:0]          write_word;
   logic [PADDED_W-1:0] write_shift;
   logic                write_start;
@@ -115,14 +116,33 @@ module feed_fifo
     );
   end
 
-  assign read_pointer_at_write = from_gray(read_gray_at_write);
-  assign write_used            = write_pointer - read_pointer_at_write;
-  assign write_full            = write_in_reset || write_used[ADDR_W];
-  assign write_start           = write_valid && !write_busy && !write_full;
+  always_comb begin
+    write_pointer_next = write_pointer;
+    if (write_busy && write_word == 2'd3) write_pointer_next = write_pointer + 1'b1;
+    if (write_rollback)                   write_pointer_next = write_committed;
+  end
 
+  assign write_used_next = write_pointer_next - read_pointer_at_write;
+  assign write_start     = write_valid && !write_busy && !write_full;
+
+  // Full is taken from the next write pointer, so it is exact in the cycle
+  // after an entry completes. The read pointer is a cycle older, which only
+  // delays freed space.
+  always_ff @(posedge rx_clk or posedge write_reset) begin
+    if (write_reset) begin
+      read_pointer_at_write <= '0;
+      write_full            <= 1'b1;
+    end else begin
+      read_pointer_at_write <= from_gray(read_gray_at_write);
+      write_full            <= write_used_next[ADDR_W];
+    end
+  end
+
+  // The shift register loads whenever the writer is idle, because a row is
+  // written only while busy.
   always_ff @(posedge rx_clk) begin
-    if (write_start)     write_shift <= PADDED_W'(write_entry);
-    else if (write_busy) write_shift <= write_shift >> WORD_W;
+    if (!write_busy) write_shift <= PADDED_W'(write_entry);
+    else             write_shift <= write_shift >> WORD_W;
   end
 
   always_ff @(posedge rx_clk) begin
@@ -139,6 +159,7 @@ module feed_fifo
       write_visible      <= '0;
       write_visible_gray <= '0;
     end else begin
+      write_pointer <= write_pointer_next;
 
       // Entry rows
       if (write_start) begin
@@ -146,15 +167,11 @@ module feed_fifo
         write_word <= '0;
       end else if (write_busy) begin
         write_word <= write_word + 2'd1;
-        if (write_word == 2'd3) begin
-          write_busy    <= 1'b0;
-          write_pointer <= write_pointer + 1'b1;
-        end
+        if (write_word == 2'd3) write_busy <= 1'b0;
       end
 
       // Frame end
-      if (write_commit)   write_committed <= write_pointer;
-      if (write_rollback) write_pointer   <= write_committed;
+      if (write_commit) write_committed <= write_pointer;
 
       // A commit can move the pointer by a whole frame, which a gray crossing
       // cannot carry, so the pointer shown to the read side follows it one
@@ -171,8 +188,9 @@ module feed_fifo
   // --------------------------------------------------------------------------
 
   logic [ADDR_W:0]     write_gray_at_read;
-  logic [ADDR_W:0]     write_visible_at_read;
+  logic                fetch_allowed;
   logic [ADDR_W:0]     read_pointer;
+  logic [3:0]          fetch_phase;
   logic [1:0]          fetch_word;
   logic                fetch_active;
   logic                fetch_start;
@@ -190,12 +208,16 @@ module feed_fifo
     );
   end
 
-  assign write_visible_at_read = from_gray(write_gray_at_read);
+  // One-hot row phase of the fetch, zero while idle
+  assign fetch_active  = |fetch_phase;
+  assign fetch_word    = {fetch_phase[3] || fetch_phase[2], fetch_phase[3] || fetch_phase[1]};
 
+  // fetch_allowed is a register, so rec_ready meets one gate before the fetch
+  // registers. It can be stale only in the first row of a fetch, which is
+  // excluded here.
   assign staged_moving = staged_valid && (!output_valid || rec_ready);
-  assign fetch_start   = !fetch_active && !capture_valid
-                         && (write_visible_at_read != read_pointer)
-                         && (!staged_valid || staged_moving);
+  assign fetch_start   = fetch_allowed && !fetch_phase[0]
+                         && (!staged_valid || !output_valid || rec_ready);
 
   always_ff @(posedge clk_eng) begin
     if (fetch_active) read_word <= memory[{read_pointer[ADDR_W-1:0], fetch_word}];
@@ -210,30 +232,28 @@ module feed_fifo
     if (read_reset) begin
       read_pointer  <= '0;
       read_gray     <= '0;
-      fetch_active  <= 1'b0;
-      fetch_word    <= '0;
+      fetch_allowed <= 1'b0;
+      fetch_phase   <= '0;
       capture_valid <= 1'b0;
       capture_last  <= 1'b0;
       staged_valid  <= 1'b0;
       output_valid  <= 1'b0;
     end else begin
 
-      // Row fetch
-      capture_valid <= fetch_active;
-      capture_last  <= fetch_active && fetch_word == 2'd3;
-      if (fetch_start) begin
-        fetch_active <= 1'b1;
-        fetch_word   <= '0;
-      end else if (fetch_active) begin
-        fetch_word <= fetch_word + 2'd1;
+      // Fetch condition a cycle early. The read pointer moves only during a
+      // fetch, so the empty test on the gray codes is exact for the read side.
+      fetch_allowed <= !fetch_active && write_gray_at_read != read_gray;
 
-        // Free the entry only after its last row is read, so the writer can
-        // never overwrite a row still to be fetched.
-        if (fetch_word == 2'd3) begin
-          fetch_active <= 1'b0;
-          read_pointer <= read_pointer + 1'b1;
-          read_gray    <= to_gray(read_pointer + 1'b1);
-        end
+      // Row fetch
+      fetch_phase   <= {fetch_phase[2:0], fetch_start};
+      capture_valid <= fetch_active;
+      capture_last  <= fetch_phase[3];
+
+      // Free the entry only after its last row is read, so the writer can
+      // never overwrite a row still to be fetched.
+      if (fetch_phase[3]) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_gray    <= to_gray(read_pointer + 1'b1);
       end
 
       // Staging and output
@@ -245,8 +265,9 @@ module feed_fifo
     end
   end
 
-  // rst_eng sets read_reset asynchronously, so the output shows empty from the
-  // first cycle of an engine reset.
-  assign rec_valid = output_valid && !read_reset;
+  // rst_eng sets read_reset asynchronously and read_reset clears
+  // output_valid, so the output shows empty from the first cycle of an
+  // engine reset.
+  assign rec_valid = output_valid;
 
 endmodule

@@ -126,14 +126,41 @@ module feed_parser
   logic        malformed;
   logic [19:0] checksum;
   logic [16:0] checksum_carry;
-  logic [15:0] checksum_folded;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
   logic [6:0]  record_count;
   logic [10:0] required_length;
 
-  assign checksum_carry  = {1'b0, checksum[15:0]} + 17'(checksum[19:16]);
-  assign checksum_folded = checksum_carry[15:0] + 16'(checksum_carry[16]);
+  logic        mac_differs;
+  logic        type_differs;
+  logic        ihl_differs;
+  logic        fragmented;
+  logic        protocol_differs;
+  logic        ip_differs;
+  logic        port_differs;
+  logic        version_differs;
+  logic        venue_differs;
+  logic        count_invalid;
+  logic        ip_length_differs;
+  logic        udp_length_differs;
+
+  // Header compares, each applied one byte after its field
+  always_ff @(posedge rx_clk) begin
+    if (data_byte) begin
+      mac_differs        <= window[47:0] != feed_mac;
+      type_differs       <= window[15:0] != 16'h0800;
+      ihl_differs        <= byte_data != 8'h45;
+      fragmented         <= (window[15:0] & 16'h3FFF) != 16'd0;
+      protocol_differs   <= byte_data != 8'd17;
+      ip_differs         <= window[31:0] != feed_ip;
+      port_differs       <= window[15:0] != feed_udp_port;
+      version_differs    <= byte_data != 8'd1;
+      venue_differs      <= byte_data != 8'(PORT);
+      count_invalid      <= byte_data == 8'd0 || byte_data > 8'd64;
+      ip_length_differs  <= ip_length  != 16'd36 + {5'd0, record_count, 4'd0};
+      udp_length_differs <= udp_length != 16'd16 + {5'd0, record_count, 4'd0};
+    end
+  end
 
   always_ff @(posedge rx_clk) begin
     if (frame_start) begin
@@ -144,33 +171,37 @@ module feed_parser
       required_length <= '1;
     end else if (data_byte) begin
       case (offset)
-        11'd5:  if (window[47:0] != feed_mac)             filtered <= 1'b1;
-        11'd13: if (window[15:0] != 16'h0800)             filtered <= 1'b1;
-        11'd14: if (byte_data != 8'h45)                   filtered <= 1'b1;
+        11'd6:  if (mac_differs)        filtered  <= 1'b1;
+        11'd14: if (type_differs)       filtered  <= 1'b1;
+        11'd15: if (ihl_differs)        filtered  <= 1'b1;
         11'd17: ip_length <= window[15:0];
-        11'd21: if ((window[15:0] & 16'h3FFF) != 16'd0)   filtered <= 1'b1;
-        11'd23: if (byte_data != 8'd17)                   filtered <= 1'b1;
-        11'd33: if (window[31:0] != feed_ip)              filtered <= 1'b1;
-        11'd37: if (window[15:0] != feed_udp_port)        filtered <= 1'b1;
+        11'd22: if (fragmented)         filtered  <= 1'b1;
+        11'd24: if (protocol_differs)   filtered  <= 1'b1;
+        11'd34: if (ip_differs)         filtered  <= 1'b1;
+        11'd38: if (port_differs)       filtered  <= 1'b1;
         11'd39: udp_length <= window[15:0];
-        11'd42: if (byte_data != 8'd1)                    malformed <= 1'b1;
-        11'd43: if (byte_data != 8'(PORT))                malformed <= 1'b1;
+        11'd43: if (version_differs)    malformed <= 1'b1;
         11'd44: begin
-          if (byte_data == 8'd0 || byte_data > 8'd64) malformed <= 1'b1;
+          if (venue_differs) malformed <= 1'b1;
           record_count <= byte_data[6:0];
         end
         11'd45: begin
-          if (ip_length  != 16'd36 + {5'd0, record_count, 4'd0}) malformed <= 1'b1;
-          if (udp_length != 16'd16 + {5'd0, record_count, 4'd0}) malformed <= 1'b1;
+          if (count_invalid) malformed <= 1'b1;
           required_length <= 11'd54 + {record_count, 4'd0};
         end
+        11'd46: if (ip_length_differs || udp_length_differs) malformed <= 1'b1;
         default: ;
       endcase
 
       // IPv4 header checksum over offsets 14 to 33
       if (offset >= 11'd15 && offset <= 11'd33 && offset[0])
         checksum <= checksum + 20'(window[15:0]);
-      if (offset == 11'd34 && checksum_folded != 16'hFFFF)
+      if (offset == 11'd34)
+        checksum_carry <= {1'b0, checksum[15:0]} + 17'(checksum[19:16]);
+
+      // Ten header words stay below 2^20, so the folded sum is 0xFFFF only
+      // when the first carry sum is exactly 0xFFFF.
+      if (offset == 11'd35 && checksum_carry != 17'h0FFFF)
         malformed <= 1'b1;
     end
   end
@@ -183,7 +214,7 @@ module feed_parser
   logic         collecting;
   logic [3:0]   record_byte;
   logic [6:0]   record_index;
-  logic [127:0] record_bytes;
+  logic [119:0] record_bytes;
   logic         record_ready;
   logic [31:0]  record_seq;
   logic [31:0]  next_seq;
@@ -191,7 +222,7 @@ module feed_parser
   assign collecting = data_byte && records_open;
 
   always_ff @(posedge rx_clk) begin
-    if (collecting) record_bytes <= {record_bytes[119:0], byte_data};
+    if (collecting) record_bytes <= {record_bytes[111:0], byte_data};
 
     if (data_byte && offset == 11'(FIRST_RECORD - 1)) begin
       next_seq <= window[31:0];
@@ -230,33 +261,71 @@ module feed_parser
   // Sequence check and entries
   // ==========================================================================
 
-  logic [7:0]         field_kind;
+  // The range checks read the fields as their bytes arrive, so only the low
+  // bits of the fields and the sign of the difference are used here.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]         field_side;
   logic [15:0]        field_instrument;
-  logic [31:0]        field_price;
   logic [31:0]        field_old;
   logic [31:0]        field_new;
-  logic signed [31:0] distance;
-  logic               snapshot_begin;
+  logic [31:0]        seq_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]        field_price;
   logic               accept;
   logic               gap;
   logic               bad;
   logic               over_limit;
+
   logic               is_level;
+  logic               snapshot_begin;
+  logic               snapshot_end;
+  logic               side_bad;
+  logic               instrument_bad;
+  logic               old_over;
+  logic               new_over;
+  logic               seq_behind;
+  logic               seq_equal;
 
   logic [31:0]        working_expected;
   logic               working_synchronized;
 
-  assign {field_kind, field_side, field_instrument, field_price, field_old, field_new} = record_bytes;
+  assign {field_side, field_instrument, field_price, field_old, field_new} = record_bytes;
 
-  assign distance       = record_seq - working_expected;
-  assign snapshot_begin = field_kind == KIND_SNAP_BEGIN;
-  assign is_level       = field_kind == KIND_LEVEL;
-  assign accept         = snapshot_begin || !working_synchronized || distance >= 0;
-  assign gap            = !snapshot_begin && working_synchronized && distance > 0;
-  assign bad            = !(is_level || snapshot_begin || field_kind == KIND_SNAP_END)
-                          || (is_level && (field_side > 8'd1 || field_instrument > 16'd511));
-  assign over_limit     = is_level && (field_old > 32'(QTY_LIMIT) || field_new > 32'(QTY_LIMIT));
+  // Field checks as the bytes arrive
+  always_ff @(posedge rx_clk) begin
+    if (collecting) begin
+      case (record_byte)
+        4'd0: begin
+          is_level       <= byte_data == KIND_LEVEL;
+          snapshot_begin <= byte_data == KIND_SNAP_BEGIN;
+          snapshot_end   <= byte_data == KIND_SNAP_END;
+        end
+        4'd1:  side_bad       <= byte_data > 8'd1;
+        4'd2:  instrument_bad <= byte_data > 8'd1;
+        // Above the limit of 2^28 - 1 exactly when the top nibble is set
+        4'd8:  old_over       <= byte_data[7:4] != 4'd0;
+        4'd12: new_over       <= byte_data[7:4] != 4'd0;
+        default: ;
+      endcase
+    end
+  end
+
+  // The compare is registered from next_seq, which holds the record's number
+  // until its last byte. working_expected cannot move in that cycle, because
+  // the previous record ended 16 cycles earlier and the previous frame
+  // resolves within the header of this one.
+  assign seq_difference = next_seq - working_expected;
+
+  always_ff @(posedge rx_clk) begin
+    seq_behind <= seq_difference[31];
+    seq_equal  <= next_seq == working_expected;
+  end
+
+  assign accept     = snapshot_begin || !working_synchronized || !seq_behind;
+  assign gap        = !snapshot_begin && working_synchronized && !seq_behind && !seq_equal;
+  assign bad        = !(is_level || snapshot_begin || snapshot_end)
+                      || (is_level && (side_bad || instrument_bad));
+  assign over_limit = is_level && (old_over || new_over);
 
   feed_record_t gap_entry;
   feed_record_t main_entry;

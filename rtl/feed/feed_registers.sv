@@ -61,6 +61,28 @@ module feed_registers
   localparam logic [7:0] RX_FIFO_FULL      = 8'h1A;
 
   // ==========================================================================
+  // Request capture
+  // ==========================================================================
+
+  // The bus fields come from the host side and are stable from before
+  // reg_req until the answer, so they are captured without a valid.
+  logic        request;
+  logic        request_write;
+  logic [7:0]  request_addr;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge rx_clk) begin
+    request_write <= reg_write;
+    request_addr  <= reg_addr;
+    request_wdata <= reg_wdata;
+  end
+
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) request <= 1'b0;
+    else        request <= reg_req;
+  end
+
+  // ==========================================================================
   // Filter registers
   // ==========================================================================
 
@@ -74,12 +96,12 @@ module feed_registers
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge rx_clk) begin
-    if (reg_req && reg_write) begin
-      case (reg_addr)
-        FEED_MAC_HI:   mac_high   <= reg_wdata[15:0];
-        FEED_MAC_LO:   mac_low    <= reg_wdata;
-        FEED_IP:       ip_value   <= reg_wdata;
-        FEED_UDP_PORT: port_value <= reg_wdata[15:0];
+    if (request && request_write) begin
+      case (request_addr)
+        FEED_MAC_HI:   mac_high   <= request_wdata[15:0];
+        FEED_MAC_LO:   mac_low    <= request_wdata;
+        FEED_IP:       ip_value   <= request_wdata;
+        FEED_UDP_PORT: port_value <= request_wdata[15:0];
         default: ;
       endcase
     end
@@ -139,48 +161,76 @@ module feed_registers
   // Register access
   // ==========================================================================
 
-  logic [31:0] read_value;
+  // The read mux is split into a configuration bank and a counter bank,
+  // both registered. The bank is chosen with the answer a cycle later.
+  logic [31:0] config_value;
+  logic [31:0] counter_value;
   logic        known;
   logic        writable;
 
+  assign known    = request_addr <= FEED_EXPECTED_SEQ
+                    || (request_addr >= RX_FRAMES && request_addr <= RX_FIFO_FULL);
+  assign writable = request_addr <= FEED_UDP_PORT;
+
   always_comb begin
-    read_value = '0;
-    known      = 1'b1;
-    writable   = 1'b0;
-    case (reg_addr)
-      FEED_MAC_HI:       begin read_value = {16'd0, mac_high};   writable = 1'b1; end
-      FEED_MAC_LO:       begin read_value = mac_low;             writable = 1'b1; end
-      FEED_IP:           begin read_value = ip_value;            writable = 1'b1; end
-      FEED_UDP_PORT:     begin read_value = {16'd0, port_value}; writable = 1'b1; end
-      FEED_STATUS:       read_value = {30'd0, synchronized, link_up};
-      FEED_EXPECTED_SEQ: read_value = expected_seq;
-      RX_FRAMES:         read_value = rx_frames;
-      RX_ERROR:          read_value = rx_error;
-      RX_FCS:            read_value = rx_fcs;
-      RX_FILTERED:       read_value = rx_filtered;
-      RX_MALFORMED:      read_value = rx_malformed;
-      RX_RECORDS:        read_value = rx_records;
-      RX_DUPLICATE:      read_value = rx_duplicate;
-      RX_GAP:            read_value = rx_gap;
-      RX_LIMIT:          read_value = rx_limit;
-      RX_BAD_RECORD:     read_value = rx_bad_record;
-      RX_FIFO_FULL:      read_value = rx_fifo_full;
-      default:           known = 1'b0;
+    case (request_addr[2:0])
+      FEED_MAC_HI[2:0]:       config_value = {16'd0, mac_high};
+      FEED_MAC_LO[2:0]:       config_value = mac_low;
+      FEED_IP[2:0]:           config_value = ip_value;
+      FEED_UDP_PORT[2:0]:     config_value = {16'd0, port_value};
+      FEED_STATUS[2:0]:       config_value = {30'd0, synchronized, link_up};
+      FEED_EXPECTED_SEQ[2:0]: config_value = expected_seq;
+      default:                config_value = '0;
     endcase
+
+    case (request_addr[3:0])
+      RX_FRAMES[3:0]:     counter_value = rx_frames;
+      RX_ERROR[3:0]:      counter_value = rx_error;
+      RX_FCS[3:0]:        counter_value = rx_fcs;
+      RX_FILTERED[3:0]:   counter_value = rx_filtered;
+      RX_MALFORMED[3:0]:  counter_value = rx_malformed;
+      RX_RECORDS[3:0]:    counter_value = rx_records;
+      RX_DUPLICATE[3:0]:  counter_value = rx_duplicate;
+      RX_GAP[3:0]:        counter_value = rx_gap;
+      RX_LIMIT[3:0]:      counter_value = rx_limit;
+      RX_BAD_RECORD[3:0]: counter_value = rx_bad_record;
+      RX_FIFO_FULL[3:0]:  counter_value = rx_fifo_full;
+      default:            counter_value = '0;
+    endcase
+  end
+
+  logic        answer;
+  logic [31:0] answer_config;
+  logic [31:0] answer_counter;
+  logic        answer_counter_bank;
+  logic        answer_known;
+  logic        answer_writable;
+
+  always_ff @(posedge rx_clk) begin
+    answer_config       <= config_value;
+    answer_counter      <= counter_value;
+    answer_counter_bank <= request_addr[4];
+    answer_known        <= known;
+    answer_writable     <= writable;
   end
 
   // A write to a read-only register changes nothing and answers ADDRESS.
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
+      answer     <= 1'b0;
       reg_ack    <= 1'b0;
       reg_rdata  <= '0;
       reg_status <= STATUS_OK;
     end else begin
-      reg_ack <= reg_req;
-      if (reg_req) begin
-        reg_rdata  <= reg_write ? 32'd0 : read_value;
-        if (!known || (reg_write && !writable)) reg_status <= STATUS_ADDRESS;
-        else                                    reg_status <= STATUS_OK;
+      answer  <= request;
+      reg_ack <= answer;
+      if (answer) begin
+        if (request_write || !answer_known) reg_rdata <= '0;
+        else if (answer_counter_bank)       reg_rdata <= answer_counter;
+        else                                reg_rdata <= answer_config;
+
+        if (!answer_known || (request_write && !answer_writable)) reg_status <= STATUS_ADDRESS;
+        else                                                      reg_status <= STATUS_OK;
       end
     end
   end

@@ -76,31 +76,38 @@ module merge_adjust
   // Engine credit
   // ==========================================================================
 
-  // Ops in flight toward each side queue are counted, and a side has room
-  // when two more fit. The count is registered, so it lags one grant, and
-  // the second place covers that grant. The stages never stall.
-  logic [QUEUE_INDEX_W:0] queue_count [2];
-  logic                   commit_valid;
-  logic                   commit_needs_room;
-  logic                   commit_side;
+  // An op holds a credit of its side from the cycle after it is chosen until
+  // its engine takes it or the range check drops it. Credits are taken and
+  // returned a cycle late, so a side has room only when two more fit: one
+  // for the choice still uncounted and one for the choice being made.
+  logic [QUEUE_INDEX_W:0] credit [2];
+  logic [1:0]             credit_take;
+  logic [1:0]             credit_pop;
+  logic [1:0]             credit_drop;
+  logic [1:0]             side_room;
+  logic [1:0]             queue_pop;
+  logic                   range_drop;
   logic                   stage1_valid;
   engine_op_t             stage1_op;
   logic                   stage2_valid;
   engine_op_t             stage2_op;
   logic                   stage3_valid;
   engine_op_t             stage3_op;
-  logic [1:0]             side_room;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      side_room <= '0;
+      credit_pop  <= '0;
+      credit_drop <= '0;
+      side_room   <= '0;
+      for (int s = 0; s < 2; s++) credit[s] <= '0;
     end else begin
+      credit_pop  <= queue_pop;
+      credit_drop <= {range_drop && stage3_op.side, range_drop && !stage3_op.side};
       for (int s = 0; s < 2; s++) begin
-        side_room[s] <= 32'(queue_count[s])
-                        + 32'(commit_valid && commit_needs_room && commit_side == s[0])
-                        + 32'(stage1_valid && stage1_op.side == s[0])
-                        + 32'(stage2_valid && stage2_op.side == s[0])
-                        + 32'(stage3_valid && stage3_op.side == s[0]) + 2 <= QUEUE_DEPTH;
+        credit[s]    <= credit[s] + (QUEUE_INDEX_W+1)'(credit_take[s])
+                        - (QUEUE_INDEX_W+1)'(credit_pop[s]) - (QUEUE_INDEX_W+1)'(credit_drop[s]);
+        side_room[s] <= credit[s] + (QUEUE_INDEX_W+1)'(credit_take[s])
+                        <= (QUEUE_INDEX_W+1)'(QUEUE_DEPTH - 2);
       end
     end
   end
@@ -109,16 +116,17 @@ module merge_adjust
   // Port choice
   // ==========================================================================
 
-  // The port is chosen a cycle before it is popped, so rec_ready comes
-  // straight from a flop. A port is never chosen in the cycle it is popped,
-  // because its next head is not visible yet.
+  // Every source is chosen a cycle before it is taken, so every ready output
+  // comes straight from a flop. A source is never chosen in the cycle it is
+  // taken, because its next head is not visible yet.
   logic [2:0]            holdoff [NUM_VENUES];
+  logic [NUM_VENUES-1:0] port_held;
   logic                  cost_read_pending;
   logic [VENUE_W-1:0]    cost_venue_held;
-  logic [VENUE_W-1:0]    commit_port;
   logic [NUM_VENUES-1:0] port_eligible;
   logic [NUM_VENUES-1:0] port_is_level;
   logic [NUM_VENUES-1:0] port_is_marker;
+  logic [NUM_VENUES-1:0] port_needs_room;
   logic [INSTR_W-1:0]    head_instrument [NUM_VENUES];
 
   logic [NUM_VENUES-1:0] head_side;
@@ -136,10 +144,9 @@ module merge_adjust
       port_is_level[n]   = head.kind == FEED_LEVEL;
       port_is_marker[n]  = head.kind == FEED_SNAP_BEGIN || head.kind == FEED_SNAP_END
                            || head.kind == FEED_GAP || head.kind == FEED_LIMIT;
-      port_eligible[n]   = rec_valid[n] && holdoff[n] == 0
-                           && !(commit_valid && commit_port == VENUE_W'(n))
-                           && !(cost_read_pending && cost_venue_held == VENUE_W'(n))
-                           && !(port_is_level[n] && venue_accept[n] && !side_room[head.side]);
+      port_needs_room[n] = port_is_level[n] && venue_accept[n];
+      port_eligible[n]   = rec_valid[n] && !port_held[n]
+                           && !(port_needs_room[n] && !side_room[head.side]);
     end
   end
 
@@ -153,34 +160,40 @@ module merge_adjust
   logic [1:0]            class_turn;
   logic [NUM_VENUES-1:0] class_eligible [CLASSES];
   logic [CLASSES-1:0]    class_found;
+  logic [NUM_VENUES-1:0] class_grant [CLASSES];
   logic [VENUE_W-1:0]    class_pick [CLASSES];
   logic                  port_found;
+  logic [NUM_VENUES-1:0] port_grant;
   logic [VENUE_W-1:0]    port_pick;
   logic [1:0]            pick_class;
+
+  function automatic logic [NUM_VENUES-1:0] lowest(input logic [NUM_VENUES-1:0] request);
+    lowest = '0;
+    for (int i = NUM_VENUES - 1; i >= 0; i--)
+      if (request[i]) lowest = NUM_VENUES'(1) << i;
+  endfunction
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) class_eligible[c] = '0;
     for (int n = 0; n < NUM_VENUES; n++) begin
-      if (port_is_level[n] && venue_accept[n])
+      if (port_needs_room[n])
         class_eligible[head_side[n] ? 1 : 0][n] = port_eligible[n];
       else
         class_eligible[2][n] = port_eligible[n];
     end
   end
 
+  // Ports at or after the pointer are searched first
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      class_found[c] = 1'b0;
+      logic [NUM_VENUES-1:0] upper;
+      for (int n = 0; n < NUM_VENUES; n++)
+        upper[n] = class_eligible[c][n] && VENUE_W'(n) >= round_robin[c];
+      class_found[c] = |class_eligible[c];
+      class_grant[c] = lowest(upper != '0 ? upper : class_eligible[c]);
       class_pick[c]  = '0;
-      for (int i = NUM_VENUES - 1; i >= 0; i--) begin
-        logic [VENUE_W:0] n;
-        n = {1'b0, round_robin[c]} + (VENUE_W+1)'(i);
-        if (n >= (VENUE_W+1)'(NUM_VENUES)) n = n - (VENUE_W+1)'(NUM_VENUES);
-        if (class_eligible[c][n[VENUE_W-1:0]]) begin
-          class_found[c] = 1'b1;
-          class_pick[c]  = n[VENUE_W-1:0];
-        end
-      end
+      for (int n = 0; n < NUM_VENUES; n++)
+        if (class_grant[c][n]) class_pick[c] = class_pick[c] | VENUE_W'(n);
     end
 
     port_found = |class_found;
@@ -191,16 +204,14 @@ module merge_adjust
       if (c >= 3'(CLASSES)) c = c - 3'(CLASSES);
       if (class_found[c[1:0]]) pick_class = c[1:0];
     end
-    port_pick = class_pick[pick_class];
+    port_pick  = class_pick[pick_class];
+    port_grant = class_grant[pick_class];
   end
 
   // ==========================================================================
   // Internal sources
   // ==========================================================================
 
-  // An internal source that can go keeps the next cycle free of ports, and
-  // a port already chosen keeps the internal sources out for one cycle.
-  //
   // While ports have records, an internal source goes only after PORT_SHARE
   // port grants. A READ costs the delta unit about 16 cycles, so a plain
   // priority let the 1,024 READs after a reset hold the ports off long enough
@@ -209,6 +220,7 @@ module merge_adjust
 
   lock_e      lock;
   logic       refresh_ask;
+  logic       refresh_taken;
   logic       internal_ok;
   logic       refresh_ok;
   logic       host_ok;
@@ -220,9 +232,9 @@ module merge_adjust
   logic       host_go;
   logic       port_choose;
 
-  assign internal_ok     = int_op_valid && side_room[int_op.side];
-  assign refresh_ok      = refresh_valid && side_room[refresh_ask];
-  assign host_ok         = host_read_valid && side_room[host_read_side];
+  assign internal_ok     = int_op_valid && !int_op_ready && side_room[int_op.side];
+  assign refresh_ok      = refresh_valid && !refresh_taken && side_room[refresh_ask];
+  assign host_ok         = host_read_valid && !host_read_ready && side_room[host_read_side];
   assign any_internal_ok = internal_ok || refresh_ok || host_ok;
   assign internal_turn   = !port_found || port_streak == 3'(PORT_SHARE);
 
@@ -230,7 +242,7 @@ module merge_adjust
     internal_go = 1'b0;
     refresh_go  = 1'b0;
     host_go     = 1'b0;
-    if (!rst_eng && !commit_valid) begin
+    if (!rst_eng) begin
       unique case (lock)
         LOCK_INTERNAL: internal_go = internal_ok;
         LOCK_REFRESH:  refresh_go  = refresh_ok;
@@ -245,31 +257,50 @@ module merge_adjust
     end
   end
 
-  assign port_choose = port_found && !rst_eng && lock == LOCK_NONE
-                       && !(any_internal_ok && internal_turn);
-
-  assign int_op_ready    = internal_go;
-  assign refresh_ready   = refresh_go && refresh_ask;
-  assign host_read_ready = host_go;
+  assign port_choose = port_found && lock == LOCK_NONE
+                       && !(any_internal_ok && port_streak == 3'(PORT_SHARE));
 
   // ==========================================================================
   // Grant registers
   // ==========================================================================
 
-  logic commit_marker;
+  logic                  commit_valid;
+  logic [VENUE_W-1:0]    commit_port;
+  logic                  commit_needs_room;
+  logic                  commit_marker;
+  logic                  commit_refresh;
+  logic                  commit_refresh_side;
+  logic [NUM_VENUES-1:0] cost_borrow;
+  logic [2:0]            holdoff_less [NUM_VENUES];
+
+  assign refresh_taken = refresh_ready;
+
+  always_comb begin
+    for (int n = 0; n < NUM_VENUES; n++) begin
+      cost_borrow[n]  = cost_req && !cost_write && cost_venue == VENUE_W'(n);
+      holdoff_less[n] = holdoff[n] == 0 ? 3'd0 : holdoff[n] - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      lock              <= LOCK_NONE;
-      refresh_ask       <= 1'b0;
-      port_streak       <= '0;
+      lock                <= LOCK_NONE;
+      refresh_ask         <= 1'b0;
+      port_streak         <= '0;
       for (int c = 0; c < CLASSES; c++) round_robin[c] <= '0;
-      class_turn        <= '0;
-      commit_valid      <= 1'b0;
-      commit_port       <= '0;
-      commit_needs_room <= 1'b0;
-      commit_side       <= 1'b0;
-      commit_marker     <= 1'b0;
+      class_turn          <= '0;
+      commit_valid        <= 1'b0;
+      commit_port         <= '0;
+      commit_needs_room   <= 1'b0;
+      commit_marker       <= 1'b0;
+      commit_refresh      <= 1'b0;
+      commit_refresh_side <= 1'b0;
+      credit_take         <= '0;
+      rec_ready           <= '0;
+      int_op_ready        <= 1'b0;
+      refresh_ready       <= 1'b0;
+      host_read_ready     <= 1'b0;
+      port_held           <= '0;
       for (int n = 0; n < NUM_VENUES; n++) holdoff[n] <= '0;
     end else begin
       if (internal_go) begin
@@ -287,28 +318,39 @@ module merge_adjust
       if (internal_go || refresh_go || host_go)              port_streak <= '0;
       else if (port_choose && port_streak != 3'(PORT_SHARE)) port_streak <= port_streak + 1'b1;
 
-      commit_valid      <= port_choose;
-      commit_port       <= port_pick;
-      commit_needs_room <= port_is_level[port_pick] && venue_accept[port_pick];
-      commit_side       <= head_side[port_pick];
-      commit_marker     <= port_is_marker[port_pick];
+      // Choice, taken in the next cycle
+      commit_valid        <= port_choose;
+      commit_port         <= port_pick;
+      commit_needs_room   <= |(port_grant & port_needs_room);
+      commit_marker       <= |(port_grant & port_is_marker);
+      commit_refresh      <= refresh_go;
+      commit_refresh_side <= refresh_ask;
+      rec_ready           <= port_choose ? port_grant : '0;
+      int_op_ready        <= internal_go;
+      refresh_ready       <= refresh_go && refresh_ask;
+      host_read_ready     <= host_go;
+      for (int s = 0; s < 2; s++)
+        credit_take[s] <= (internal_go && int_op.side == s[0])
+                          || (refresh_go && refresh_ask == s[0])
+                          || (host_go && host_read_side == s[0])
+                          || (port_choose && |(port_grant & port_needs_room
+                                                & (s == 0 ? ~head_side : head_side)));
+
       if (port_choose) begin
         round_robin[pick_class] <= (port_pick == VENUE_W'(NUM_VENUES - 1)) ? '0 : port_pick + 1'b1;
         class_turn              <= (pick_class == 2'(CLASSES - 1)) ? '0 : pick_class + 1'b1;
       end
 
-      // After a marker the port waits three choices, so the next choice sees
-      // the venue state two cycles after the marker reached venue control
+      // After a marker the port sits out three more choices, which is the
+      // time venue control takes to register the marker and change the state
       for (int n = 0; n < NUM_VENUES; n++) begin
         if (port_choose && port_pick == VENUE_W'(n) && port_is_marker[n]) holdoff[n] <= 3'd3;
-        else if (holdoff[n] != 0)                                          holdoff[n] <= holdoff[n] - 1'b1;
+        else                                                               holdoff[n] <= holdoff_less[n];
+
+        // A host cost read borrows the port's cost RAM in the cycle after
+        port_held[n] <= (port_choose && port_grant[n]) || holdoff[n] > 3'd1 || cost_borrow[n];
       end
     end
-  end
-
-  always_comb begin
-    rec_ready = '0;
-    if (commit_valid) rec_ready[commit_port] = 1'b1;
   end
 
   // ==========================================================================
@@ -339,6 +381,7 @@ module merge_adjust
   logic                cost_write_go;
   logic                cost_write_allowed;
   logic                cost_read_slot;
+  logic                cost_read_wait;
   logic                cost_read_return;
   logic [INSTR_W-1:0]  cost_instrument_held;
   logic                cost_side_held;
@@ -370,6 +413,7 @@ module merge_adjust
     if (rst_eng) begin
       cost_read_pending <= 1'b0;
       cost_read_slot    <= 1'b0;
+      cost_read_wait    <= 1'b0;
       cost_read_return  <= 1'b0;
       cost_ack          <= 1'b0;
       cost_status       <= STATUS_OK;
@@ -396,7 +440,8 @@ module merge_adjust
       end
 
       cost_read_slot   <= cost_read_pending;
-      cost_read_return <= cost_read_slot;
+      cost_read_wait   <= cost_read_slot;
+      cost_read_return <= cost_read_wait;
       if (cost_read_pending) cost_read_pending <= 1'b0;
 
       if (cost_read_return) begin
@@ -420,14 +465,14 @@ module merge_adjust
 
   always_comb begin
     source_op = '0;
-    if (internal_go) begin
+    if (int_op_ready) begin
       source_op = int_op;
-    end else if (refresh_go) begin
+    end else if (commit_refresh) begin
       source_op.kind       = OP_READ;
-      source_op.side       = refresh_ask;
+      source_op.side       = commit_refresh_side;
       source_op.instrument = refresh_instrument;
       source_op.origin     = READ_REFRESH;
-    end else if (host_go) begin
+    end else if (host_read_ready) begin
       source_op.kind       = OP_READ;
       source_op.side       = host_read_side;
       source_op.instrument = host_read_instrument;
@@ -442,19 +487,40 @@ module merge_adjust
     end
   end
 
-  // A record goes on when its venue accepts it as it leaves the port
+  // A record goes on when its venue accepted it at the choice
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       stage1_valid <= 1'b0;
     end else begin
-      stage1_valid <= internal_go || refresh_go || host_go
-                      || (commit_valid && picked.kind == FEED_LEVEL && venue_accept[commit_port]);
+      stage1_valid <= int_op_ready || commit_refresh || host_read_ready
+                      || (commit_valid && commit_needs_room);
     end
     stage1_op         <= source_op;
     stage1_adjust     <= commit_valid;
     stage1_venue      <= commit_port;
     stage1_raw_price  <= picked.raw_price;
     stage1_record_seq <= picked.record_seq;
+  end
+
+  // ==========================================================================
+  // Cost read wait
+  // ==========================================================================
+
+  logic                wait_valid;
+  engine_op_t          wait_op;
+  logic                wait_adjust;
+  logic [VENUE_W-1:0]  wait_venue;
+  logic signed [31:0]  wait_raw_price;
+  logic [31:0]         wait_record_seq;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) wait_valid <= 1'b0;
+    else         wait_valid <= stage1_valid;
+    wait_op         <= stage1_op;
+    wait_adjust     <= stage1_adjust;
+    wait_venue      <= stage1_venue;
+    wait_raw_price  <= stage1_raw_price;
+    wait_record_seq <= stage1_record_seq;
   end
 
   // ==========================================================================
@@ -468,13 +534,13 @@ module merge_adjust
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) stage2_valid <= 1'b0;
-    else         stage2_valid <= stage1_valid;
-    stage2_op         <= stage1_op;
-    stage2_adjust     <= stage1_adjust;
-    stage2_raw_price  <= stage1_raw_price;
-    stage2_record_seq <= stage1_adjust ? stage1_record_seq : '0;
-    stage2_cost       <= stage1_op.side ? cost_word[stage1_venue][2*COST_W-1:COST_W]
-                                        : cost_word[stage1_venue][COST_W-1:0];
+    else         stage2_valid <= wait_valid;
+    stage2_op         <= wait_op;
+    stage2_adjust     <= wait_adjust;
+    stage2_raw_price  <= wait_raw_price;
+    stage2_record_seq <= wait_adjust ? wait_record_seq : '0;
+    stage2_cost       <= wait_op.side ? cost_word[wait_venue][2*COST_W-1:COST_W]
+                                      : cost_word[wait_venue][COST_W-1:0];
   end
 
   // ==========================================================================
@@ -484,7 +550,6 @@ module merge_adjust
   logic signed [33:0] adjusted;
   logic               in_range;
   logic [31:0]        stage3_record_seq;
-  logic               range_drop;
 
   always_comb begin
     if (stage2_op.side) adjusted = 34'(stage2_raw_price) + 34'(stage2_cost);
@@ -512,7 +577,7 @@ module merge_adjust
   engine_op_t               numbered;
   logic [QUEUE_INDEX_W-1:0] queue_write [2];
   logic [QUEUE_INDEX_W-1:0] queue_read [2];
-  logic [1:0]               queue_pop;
+  logic [QUEUE_INDEX_W:0]   queue_count [2];
 
   always_comb begin
     numbered           = stage3_op;

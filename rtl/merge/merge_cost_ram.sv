@@ -31,6 +31,12 @@ module merge_cost_ram
     if (write_ask) memory[write_address][2*COST_W-1:COST_W] <= write_data;
   end
 
-  always_ff @(posedge clk) read_data <= memory[read_address];
+  // The second register keeps the block RAM output off the cost select
+  logic [2*COST_W-1:0] read_word;
+
+  always_ff @(posedge clk) begin
+    read_word <= memory[read_address];
+    read_data <= read_word;
+  end
 
 endmodule

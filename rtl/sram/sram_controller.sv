@@ -47,41 +47,70 @@ module sram_controller
 );
 
   localparam int RETURN_DEPTH  = 1 << RETURN_ADDR_WIDTH;
-  localparam int STAGES        = READ_LATENCY + 1;
   localparam int FORWARD_DEPTH = 3;
 
-  // The return FIFO's fill level is seen late, so a request is taken only
-  // while every token that can still be in flight fits behind it.
-  localparam int RETURN_LIMIT  = RETURN_DEPTH - STAGES - 4;
+  // Token stages, counted in cycles after issue. The bus outputs and the
+  // read data each pass one register of this block.
+  localparam int CAPTURE  = READ_LATENCY + 2;
+  localparam int SYNDROME = CAPTURE + 1;
+  localparam int CORRECT  = CAPTURE + 2;
+  localparam int COMPARE  = CAPTURE + 3;
+  localparam int STAGES   = COMPARE;
+
+  // The return FIFO's fill level reaches the issue logic through two
+  // registers, so a request is taken only while every token issued since,
+  // up to the return register, still fits behind it.
+  localparam int RETURN_LIMIT = RETURN_DEPTH - STAGES - 8;
 
   // ==========================================================================
   // Request crossings
   // ==========================================================================
 
   logic [2:0]    request_valid;
-  logic [2:0]    request_pop;
+  logic [2:0]    request_ready;
   sram_request_t request [3];
+  logic [2:0]    request_reset;
 
-  // Fill levels and reset views of these FIFOs are not needed here
+  logic          return_reset;
+
+  // Fill levels of these FIFOs are not needed here
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar source = 0; source < 3; source++) begin : g_request
+    logic          slice_valid;
+    logic          slice_ready;
+    sram_request_t slice_request;
+
+    // Engine side, so sreq_ready comes from a register
+    sram_skid_buffer #(
+      .WIDTH ($bits(sram_request_t))
+    ) slice (
+      .clk       (clk_eng),
+      .clear     (request_reset[source]),
+      .in_valid  (sreq_valid[source]),
+      .in_ready  (sreq_ready[source]),
+      .in_data   (sreq[source]),
+      .out_valid (slice_valid),
+      .out_ready (slice_ready),
+      .out_data  (slice_request)
+    );
+
     cda_async_fifo #(
       .WIDTH      ($bits(sram_request_t)),
       .ADDR_WIDTH (REQUEST_ADDR_WIDTH)
     ) fifo (
       .write_clk        (clk_eng),
       .write_rst        (rst_eng),
-      .write_valid      (sreq_valid[source]),
-      .write_ready      (sreq_ready[source]),
-      .write_data       (sreq[source]),
+      .write_valid      (slice_valid),
+      .write_ready      (slice_ready),
+      .write_data       (slice_request),
       .write_used       (),
       .read_clk         (clk_sram),
       .read_rst         (rst_sram),
       .read_valid       (request_valid[source]),
-      .read_ready       (request_pop[source]),
+      .read_ready       (request_ready[source]),
       .read_data        (request[source]),
       .read_used        (),
-      .write_side_reset (),
+      .write_side_reset (request_reset[source]),
       .read_side_reset  ()
     );
   end
@@ -93,49 +122,45 @@ module sram_controller
 
   logic                       return_valid;
   sram_return_t               return_entry;
-  logic                       return_ready;
   logic [RETURN_ADDR_WIDTH:0] return_used;
-  logic                       return_reset;
+  logic                       returned_valid;
+  logic                       returned_ready;
+  sram_return_t               returned;
 
+  // The credit check keeps the FIFO from filling, so write_ready is not read
   /* verilator lint_off PINCONNECTEMPTY */
-  cda_async_fifo #(
+  sram_return_fifo #(
     .WIDTH      ($bits(sram_return_t)),
     .ADDR_WIDTH (RETURN_ADDR_WIDTH)
   ) return_fifo (
     .write_clk        (clk_sram),
     .write_rst        (rst_sram),
     .write_valid      (return_valid),
-    .write_ready      (return_ready),
+    .write_ready      (),
     .write_data       (return_entry),
     .write_used       (return_used),
     .read_clk         (clk_eng),
     .read_rst         (rst_eng),
-    .read_valid       (sret_valid),
-    .read_ready       (sret_ready),
-    .read_data        (sret),
-    .read_used        (),
+    .read_valid       (returned_valid),
+    .read_ready       (returned_ready),
+    .read_data        (returned),
     .write_side_reset (return_reset),
     .read_side_reset  (in_reset)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // ==========================================================================
-  // ECC
-  // ==========================================================================
-
-  logic [QTY_W-1:0] encode_data;
-  logic [35:0]      encode_word;
-  logic [QTY_W-1:0] decode_data;
-  logic             decode_corrected;
-  logic             decode_uncorrectable;
-
-  sram_ecc ecc (
-    .write_data    (encode_data),
-    .write_word    (encode_word),
-    .read_word     (bus_read_data),
-    .read_data     (decode_data),
-    .corrected     (decode_corrected),
-    .uncorrectable (decode_uncorrectable)
+  // Engine side, so sret leaves from flops rather than the block RAM
+  sram_skid_buffer #(
+    .WIDTH ($bits(sram_return_t))
+  ) return_slice (
+    .clk       (clk_eng),
+    .clear     (in_reset),
+    .in_valid  (returned_valid),
+    .in_ready  (returned_ready),
+    .in_data   (returned),
+    .out_valid (sret_valid),
+    .out_ready (sret_ready),
+    .out_data  (sret)
   );
 
   // ==========================================================================
@@ -148,24 +173,40 @@ module sram_controller
     TOKEN_FENCE
   } token_kind_e;
 
+  // Address bits 17:0 are {venue, instrument, side, slot}, and a FENCE keeps
+  // its tag in the instrument field.
   typedef struct packed {
-    logic              valid;
     token_kind_e       kind;
     logic              forward;
+    logic [1:0]        forward_index;
     logic [QTY_W-1:0]  forward_value;
-    logic [SLOT_W-1:0] word;
     logic              last;
-    sram_request_t     request;
+    logic [17:0]       address;
+    logic [GEN_W-1:0]  generation;
+    logic              purge_buffer;
+    logic [QTY_W-1:0]  old_qty;
   } token_t;
 
   typedef struct packed {
-    logic              valid;
     logic [19:0]       address;
     logic [QTY_W-1:0]  value;
   } pending_write_t;
 
-  token_t         stage   [1:STAGES];
-  pending_write_t pending [1:FORWARD_DEPTH];
+  logic [STAGES:1]          stage_valid;
+  token_t                   stage [1:STAGES];
+  logic [FORWARD_DEPTH+1:1] pending_valid;
+  pending_write_t           pending [1:FORWARD_DEPTH+1];
+
+  // Back end, declared here for the zero sweep
+  logic [QTY_W-1:0]        check_value;
+  logic                    check_error;
+  logic                    check_corrected;
+
+  logic [QTY_W-1:0]        compare_value;
+  logic signed [AGG_W-1:0] compare_difference;
+  logic                    compare_mismatch;
+  logic                    compare_error;
+  logic                    compare_corrected;
 
   function automatic logic [19:0] word_address(logic [VENUE_W-1:0] venue, logic [INSTR_W-1:0] instrument,
                                               logic side, logic [SLOT_W-1:0] slot);
@@ -173,46 +214,31 @@ module sram_controller
   endfunction
 
   // ==========================================================================
-  // Issue
+  // Arbiter and head request
   // ==========================================================================
 
-  logic                  zero_active;
-  logic [ZERO_ADDR_WIDTH-1:0] zero_address;
-  logic                  zero_pending;
+  typedef struct packed {
+    logic [19:0]       address;
+    logic              check;
+    logic              write;
+    logic              purge;
+    logic              read;
+    logic [GEN_W-1:0]  generation;
+    logic              purge_buffer;
+    logic [QTY_W-1:0]  old_qty;
+    logic [QTY_W-1:0]  new_qty;
+  } head_t;
 
-  logic                  write_next;
-  logic [19:0]           write_next_address;
-  logic [QTY_W-1:0]      write_next_value;
+  logic [1:0]        grant_last;
+  logic              grant_valid;
+  logic [1:0]        grant;
+  sram_request_t     granted;
+  head_t             granted_head;
+  logic              head_space;
+  logic              take_request;
 
-  logic                  purge_active;
-  sram_request_t         purge_request;
-  logic [SLOT_W-1:0]     purge_word;
-
-  logic [1:0]            grant_last;
-  logic                  grant_valid;
-  logic [1:0]            grant;
-  sram_request_t         head;
-
-  logic                  credit;
-  logic                  pipeline_empty;
-
-  logic                  issue_read;
-  logic                  issue_write;
-  logic [19:0]           issue_address;
-  logic [QTY_W-1:0]      issue_value;
-  token_t                issue_token;
-  logic                  take_request;
-
-  logic                  forward_hit;
-  logic [QTY_W-1:0]      forward_value;
-
-  assign credit = return_ready && return_used <= RETURN_LIMIT[RETURN_ADDR_WIDTH:0];
-
-  always_comb begin
-    pipeline_empty = !write_next && !purge_active;
-    for (int k = 1; k <= STAGES; k++)
-      if (stage[k].valid) pipeline_empty = 1'b0;
-  end
+  logic              head_valid;
+  head_t             head;
 
   // Round robin, starting after the last grant
   always_comb begin
@@ -226,28 +252,119 @@ module sram_controller
         grant       = source;
       end
     end
-    head = request[grant];
   end
+
+  always_comb begin
+    request_ready = '0;
+    if (grant_valid && head_space) request_ready[grant] = 1'b1;
+  end
+
+  always_ff @(posedge clk_sram) begin
+    if (rst_sram || return_reset)      grant_last <= 2'd2;
+    else if (grant_valid && head_space) grant_last <= grant;
+  end
+
+  // Kind decoded once, on the way in
+  always_comb begin
+    granted                   = request[grant];
+    granted_head.address      = word_address(granted.venue, granted.instrument, granted.side, granted.slot);
+    granted_head.check        = granted.kind == SREQ_UPDATE && granted.bit_set;
+    granted_head.write        = granted.kind == SREQ_UPDATE && !granted.bit_set;
+    granted_head.purge        = granted.kind == SREQ_PURGE;
+    granted_head.read         = (granted.kind == SREQ_UPDATE && granted.bit_set) || granted.kind == SREQ_PURGE;
+    granted_head.generation   = granted.generation;
+    granted_head.purge_buffer = granted.purge_buffer;
+    granted_head.old_qty      = granted.old_qty;
+    granted_head.new_qty      = granted.new_qty;
+  end
+
+  // Two places, so the FIFO read pointers never wait on the issue decision
+  sram_skid_buffer #(
+    .WIDTH ($bits(head_t))
+  ) head_queue (
+    .clk       (clk_sram),
+    .clear     (return_reset),
+    .in_valid  (grant_valid),
+    .in_ready  (head_space),
+    .in_data   (granted_head),
+    .out_valid (head_valid),
+    .out_ready (take_request),
+    .out_data  (head)
+  );
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  logic                       zero_active;
+  logic [ZERO_ADDR_WIDTH-1:0] zero_address;
+  logic                       zero_pending;
+
+  logic                       write_next;
+  logic [19:0]                write_next_address;
+  logic [QTY_W-1:0]           write_next_value;
+
+  logic                       purge_active;
+  logic [SLOT_W-1:0]          purge_word;
+  logic                       purge_last;
+
+  logic [RETURN_ADDR_WIDTH:0] return_used_seen;
+  logic                       credit;
+  logic                       pipeline_empty;
+
+  logic                       head_ready;
+  logic                       issue_head;
+  logic                       issue_read;
+  logic                       issue_write;
+  logic [19:0]                issue_address;
+  logic [QTY_W-1:0]           issue_value;
+  logic                       issue_valid;
+  token_t                     issue_token;
+
+  logic [19:0]                read_address;
+  logic                       forward_hit;
+  logic [1:0]                 forward_index;
+
+  always_ff @(posedge clk_sram) begin
+    return_used_seen <= return_used;
+    credit           <= !return_reset && return_used_seen <= RETURN_LIMIT[RETURN_ADDR_WIDTH:0];
+  end
+
+  always_comb begin
+    pipeline_empty = !write_next && !purge_active;
+    for (int k = 1; k <= STAGES; k++)
+      if (stage_valid[k]) pipeline_empty = 1'b0;
+  end
+
+  // A purge read takes its slot from the word counter
+  assign read_address = {head.address[19:5], head.purge ? purge_word : head.address[4:0]};
 
   // Youngest pending write to the address being read
   always_comb begin
     forward_hit   = 1'b0;
-    forward_value = '0;
+    forward_index = '0;
     for (int k = FORWARD_DEPTH; k >= 1; k--)
-      if (pending[k].valid && pending[k].address == issue_address) begin
+      if (pending_valid[k] && pending[k].address == read_address) begin
         forward_hit   = 1'b1;
-        forward_value = pending[k].value;
+        forward_index = 2'(k);
       end
   end
 
+  // A read never follows a write in the next slot, because the data pins
+  // need one deselect cycle to turn round. A purge, once started, runs to
+  // its last word even with a zero sweep pending.
+  assign head_ready = head_valid && credit
+                      && (purge_active || !zero_pending)
+                      && !(head.read && pending_valid[1]);
+
   // One bus slot per cycle: the write half of a checked update, then the
-  // zero sweep, then purge words, then a new request.
+  // zero sweep, then the head request.
   always_comb begin
+    issue_head    = 1'b0;
     issue_read    = 1'b0;
     issue_write   = 1'b0;
-    issue_address = '0;
-    issue_value   = '0;
-    issue_token   = '0;
+    issue_address = read_address;
+    issue_value   = head.new_qty;
     take_request  = 1'b0;
 
     if (write_next) begin
@@ -258,70 +375,36 @@ module sram_controller
     end else if (zero_active) begin
       issue_write   = 1'b1;
       issue_address = 20'(zero_address);
+      issue_value   = '0;
 
-    end else if (purge_active) begin
-      if (credit) begin
-        issue_read          = 1'b1;
-        issue_address       = word_address(purge_request.venue, purge_request.instrument, purge_request.side, purge_word);
-        issue_token.valid   = 1'b1;
-        issue_token.kind    = TOKEN_WORD;
-        issue_token.word    = purge_word;
-        issue_token.last    = &purge_word;
-        issue_token.request = purge_request;
-      end
-
-    end else if (grant_valid && credit && !zero_pending) begin
-      take_request        = 1'b1;
-      issue_token.request = head;
-      case (head.kind)
-        SREQ_UPDATE: begin
-          issue_address = word_address(head.venue, head.instrument, head.side, head.slot);
-          if (head.bit_set) begin
-            issue_read        = 1'b1;
-            issue_token.valid = 1'b1;
-            issue_token.kind  = TOKEN_CHECK;
-          end else begin
-            issue_write = 1'b1;
-            issue_value = head.new_qty;
-          end
-        end
-        SREQ_PURGE: begin
-          issue_read          = 1'b1;
-          issue_address       = word_address(head.venue, head.instrument, head.side, '0);
-          issue_token.valid   = 1'b1;
-          issue_token.kind    = TOKEN_WORD;
-          issue_token.word    = '0;
-        end
-        default: begin
-          issue_token.valid = 1'b1;
-          issue_token.kind  = TOKEN_FENCE;
-        end
-      endcase
+    end else if (head_ready) begin
+      issue_head   = 1'b1;
+      issue_read   = head.read;
+      issue_write  = head.write;
+      take_request = !head.purge || purge_last;
     end
 
+    issue_valid               = issue_head && !head.write;
+    issue_token               = '0;
+    issue_token.kind          = head.purge ? TOKEN_WORD : head.check ? TOKEN_CHECK : TOKEN_FENCE;
+    issue_token.last          = head.purge && purge_last;
+    issue_token.address       = read_address[17:0];
+    issue_token.generation    = head.generation;
+    issue_token.purge_buffer  = head.purge_buffer;
+    issue_token.old_qty       = head.old_qty;
     issue_token.forward       = issue_read && forward_hit;
-    issue_token.forward_value = forward_value;
-  end
-
-  assign encode_data = issue_value;
-
-  always_comb begin
-    request_pop = '0;
-    if (take_request) request_pop[grant] = 1'b1;
+    issue_token.forward_index = forward_index;
   end
 
   always_ff @(posedge clk_sram) begin
     if (rst_sram) begin
-      zero_active        <= 1'b1;
-      zero_address       <= '0;
-      zero_pending       <= 1'b0;
-      write_next         <= 1'b0;
-      write_next_address <= '0;
-      write_next_value   <= '0;
-      purge_active       <= 1'b0;
-      purge_request      <= '0;
-      purge_word         <= '0;
-      grant_last         <= 2'd2;
+      zero_active  <= 1'b1;
+      zero_address <= '0;
+      zero_pending <= 1'b0;
+      write_next   <= 1'b0;
+      purge_active <= 1'b0;
+      purge_word   <= '0;
+      purge_last   <= 1'b0;
     end else begin
 
       // Zero sweep after reset and after an uncorrectable word
@@ -333,95 +416,154 @@ module sram_controller
         zero_pending <= 1'b0;
         zero_active  <= 1'b1;
       end
-      if (stage[READ_LATENCY].valid && stage[READ_LATENCY].kind != TOKEN_FENCE
-          && !stage[READ_LATENCY].forward && decode_uncorrectable)
+      if (stage_valid[COMPARE] && stage[COMPARE].kind != TOKEN_FENCE && compare_error)
         zero_pending <= 1'b1;
 
       // Write half of a checked update
-      write_next <= 1'b0;
-      if (take_request && head.kind == SREQ_UPDATE && head.bit_set) begin
-        write_next         <= 1'b1;
-        write_next_address <= issue_address;
-        write_next_value   <= head.new_qty;
-      end
+      write_next <= issue_head && head.check;
 
       // Purge words
-      if (take_request && head.kind == SREQ_PURGE) begin
-        purge_active  <= 1'b1;
-        purge_request <= head;
-        purge_word    <= 5'd1;
-      end else if (purge_active && issue_read) begin
-        purge_word <= purge_word + 1'b1;
-        if (&purge_word) purge_active <= 1'b0;
+      if (issue_head && head.purge) begin
+        purge_word   <= purge_word + 1'b1;
+        purge_active <= !purge_last;
+        purge_last   <= purge_word == 5'd30;
       end
 
       // A reset of the clk_eng side drops the purge in progress, because its
       // words would land in the emptied return stream.
-      if (return_reset) purge_active <= 1'b0;
+      if (return_reset) begin
+        purge_active <= 1'b0;
+        purge_word   <= '0;
+        purge_last   <= 1'b0;
+      end
+    end
+  end
 
-      if (take_request) grant_last <= grant;
+  always_ff @(posedge clk_sram) begin
+    if (issue_head && head.check) begin
+      write_next_address <= head.address;
+      write_next_value   <= head.new_qty;
     end
   end
 
   // ==========================================================================
-  // Pipeline
+  // Bus
   // ==========================================================================
 
-  logic [1:0]  drive_delay;
-  logic [35:0] data_delay [2];
+  logic        drive_delay;
+  logic [35:0] encode_word;
+  logic [35:0] data_delay;
 
   always_ff @(posedge clk_sram) begin
     if (rst_sram) begin
-      for (int k = 1; k <= STAGES; k++) stage[k] <= '0;
-      for (int k = 1; k <= FORWARD_DEPTH; k++) pending[k] <= '0;
-      drive_delay <= '0;
+      stage_valid   <= '0;
+      pending_valid <= '0;
+      bus_address   <= '0;
+      bus_select    <= 1'b0;
+      bus_write     <= 1'b0;
+      drive_delay   <= 1'b0;
+      bus_drive     <= 1'b0;
     end else begin
-      stage[1] <= issue_token;
-      for (int k = 2; k <= STAGES; k++) stage[k] <= stage[k-1];
-      if (return_reset)
-        for (int k = 1; k <= STAGES; k++) stage[k].valid <= 1'b0;
+      stage_valid   <= return_reset ? '0 : {stage_valid[STAGES-1:1], issue_valid};
+      pending_valid <= {pending_valid[FORWARD_DEPTH:1], issue_write};
 
-      pending[1] <= '{valid: issue_write, address: issue_address, value: issue_value};
-      for (int k = 2; k <= FORWARD_DEPTH; k++) pending[k] <= pending[k-1];
-
-      drive_delay <= {drive_delay[0], issue_write};
+      bus_address   <= issue_address;
+      bus_select    <= issue_read || issue_write;
+      bus_write     <= issue_write;
+      drive_delay   <= pending_valid[1];
+      bus_drive     <= drive_delay;
     end
   end
 
-  // Write data goes out two slots after its address
+  // The forwarded value is picked one cycle after issue, from the write
+  // that has moved one place down the pending list since.
   always_ff @(posedge clk_sram) begin
-    data_delay[0] <= encode_word;
-    data_delay[1] <= data_delay[0];
+    stage[1] <= issue_token;
+    for (int k = 2; k <= STAGES; k++) stage[k] <= stage[k-1];
+    stage[2].forward_value <= pending[3'(stage[1].forward_index) + 3'd1].value;
+
+    pending[1] <= '{address: issue_address, value: issue_value};
+    for (int k = 2; k <= FORWARD_DEPTH + 1; k++) pending[k] <= pending[k-1];
   end
 
-  assign bus_address    = issue_address;
-  assign bus_select     = issue_read || issue_write;
-  assign bus_write      = issue_write;
-  assign bus_write_data = data_delay[1];
-  assign bus_drive      = drive_delay[1];
+  // Write data goes out two slots after its address
+  sram_ecc_encode encode (
+    .write_data (pending[1].value),
+    .write_word (encode_word)
+  );
+
+  always_ff @(posedge clk_sram) begin
+    data_delay     <= encode_word;
+    bus_write_data <= data_delay;
+  end
+
+  // ==========================================================================
+  // Decode
+  // ==========================================================================
+
+  logic [35:0]      read_word;
+  logic [5:0]       syndrome;
+  logic             odd;
+  logic [QTY_W-1:0] word_bits;
+  logic [5:0]       word_syndrome;
+  logic             word_odd;
+  logic [QTY_W-1:0] fixed_data;
+  logic             fixed_corrected;
+  logic             fixed_uncorrectable;
+
+  always_ff @(posedge clk_sram) read_word <= bus_read_data;
+
+  sram_ecc_syndrome check (
+    .read_word (read_word),
+    .syndrome  (syndrome),
+    .odd       (odd)
+  );
+
+  always_ff @(posedge clk_sram) begin
+    word_bits     <= read_word[QTY_W-1:0];
+    word_syndrome <= syndrome;
+    word_odd      <= odd;
+  end
+
+  sram_ecc_correct fix (
+    .read_bits     (word_bits),
+    .syndrome      (word_syndrome),
+    .odd           (word_odd),
+    .read_data     (fixed_data),
+    .corrected     (fixed_corrected),
+    .uncorrectable (fixed_uncorrectable)
+  );
 
   // ==========================================================================
   // Compare and return
   // ==========================================================================
 
-  token_t           check;
-  logic [QTY_W-1:0] check_value;
-  logic             check_error;
+  always_ff @(posedge clk_sram) begin
+    check_value     <= stage[SYNDROME].forward ? stage[SYNDROME].forward_value : fixed_data;
+    check_error     <= !stage[SYNDROME].forward && fixed_uncorrectable;
+    check_corrected <= !stage[SYNDROME].forward && fixed_corrected;
 
-  always_comb begin
-    check       = stage[READ_LATENCY];
-    check_value = check.forward ? check.forward_value : decode_data;
-    check_error = !check.forward && decode_uncorrectable;
+    compare_value      <= check_value;
+    compare_difference <= AGG_W'(stage[CORRECT].old_qty) - AGG_W'(check_value);
+    compare_mismatch   <= check_value != stage[CORRECT].old_qty;
+    compare_error      <= check_error;
+    compare_corrected  <= check_corrected;
   end
 
-  logic mismatch;
-  logic corrected;
-  logic uncorrectable;
+  logic   mismatch;
+  logic   corrected;
+  logic   uncorrectable;
+
+  // Forward fields and old_qty are spent by now
+  /* verilator lint_off UNUSEDSIGNAL */
+  token_t done;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign done = stage[COMPARE];
 
   always_ff @(posedge clk_sram) begin
     if (rst_sram) begin
       return_valid  <= 1'b0;
-      return_entry  <= '0;
       mismatch      <= 1'b0;
       corrected     <= 1'b0;
       uncorrectable <= 1'b0;
@@ -431,46 +573,44 @@ module sram_controller
       corrected     <= 1'b0;
       uncorrectable <= 1'b0;
 
-      return_entry.venue        <= check.request.venue;
-      return_entry.side         <= check.request.side;
-      return_entry.instrument   <= check.request.instrument;
-      return_entry.slot         <= check.request.slot;
-      return_entry.generation   <= check.request.generation;
-      return_entry.purge_buffer <= check.request.purge_buffer;
-      return_entry.last         <= 1'b0;
-      return_entry.amount       <= '0;
-      return_entry.kind         <= SRET_CORRECT;
+      if (stage_valid[COMPARE] && !return_reset) begin
+        corrected     <= done.kind != TOKEN_FENCE && compare_corrected;
+        uncorrectable <= done.kind != TOKEN_FENCE && compare_error;
 
-      if (check.valid && !return_reset) begin
-        corrected     <= check.kind != TOKEN_FENCE && !check.forward && decode_corrected;
-        uncorrectable <= check.kind != TOKEN_FENCE && check_error;
-
-        case (check.kind)
+        case (done.kind)
           TOKEN_CHECK: begin
-            if (check_error) begin
-              return_valid      <= 1'b1;
-              return_entry.kind <= SRET_UNCORRECTABLE;
-            end else if (check_value != check.request.old_qty) begin
-              return_valid        <= 1'b1;
-              mismatch            <= 1'b1;
-              return_entry.kind   <= SRET_CORRECT;
-              return_entry.amount <= AGG_W'(check.request.old_qty) - AGG_W'(check_value);
-            end
+            return_valid <= compare_error || compare_mismatch;
+            mismatch     <= !compare_error && compare_mismatch;
           end
-          TOKEN_WORD: begin
-            return_valid        <= 1'b1;
-            return_entry.kind   <= check_error ? SRET_UNCORRECTABLE : SRET_PURGE_WORD;
-            return_entry.slot   <= check.word;
-            return_entry.last   <= check.last;
-            return_entry.amount <= AGG_W'(check_value);
-          end
-          default: begin
-            return_valid      <= 1'b1;
-            return_entry.kind <= SRET_FENCE_DONE;
-          end
+          default:
+            return_valid <= 1'b1;
         endcase
       end
     end
+  end
+
+  always_ff @(posedge clk_sram) begin
+    return_entry.venue        <= done.address[17:15];
+    return_entry.instrument   <= done.address[14:6];
+    return_entry.side         <= done.address[5];
+    return_entry.slot         <= done.address[4:0];
+    return_entry.generation   <= done.generation;
+    return_entry.purge_buffer <= done.purge_buffer;
+    return_entry.last         <= done.kind == TOKEN_WORD && done.last;
+    return_entry.amount       <= '0;
+    return_entry.kind         <= SRET_FENCE_DONE;
+
+    case (done.kind)
+      TOKEN_CHECK: begin
+        return_entry.kind   <= compare_error ? SRET_UNCORRECTABLE : SRET_CORRECT;
+        return_entry.amount <= compare_error ? '0 : compare_difference;
+      end
+      TOKEN_WORD: begin
+        return_entry.kind   <= compare_error ? SRET_UNCORRECTABLE : SRET_PURGE_WORD;
+        return_entry.amount <= AGG_W'(compare_value);
+      end
+      default: ;
+    endcase
   end
 
   // ==========================================================================
@@ -479,8 +619,11 @@ module sram_controller
 
   logic idle_sram;
 
-  assign idle_sram = pipeline_empty && !zero_active && !zero_pending && !return_valid
-                     && request_valid == '0;
+  always_ff @(posedge clk_sram) begin
+    if (rst_sram) idle_sram <= 1'b0;
+    else          idle_sram <= pipeline_empty && !zero_active && !zero_pending && !return_valid
+                               && !head_valid && request_valid == '0;
+  end
 
   cda_sync_bit sync_idle (
     .clk (clk_eng),
@@ -489,6 +632,8 @@ module sram_controller
     .q   (sram_idle)
   );
 
+  logic        counted_request;
+  logic        counted_purge_read;
   logic [31:0] count_requests;
   logic [31:0] count_mismatch;
   logic [31:0] count_corrected;
@@ -497,18 +642,22 @@ module sram_controller
 
   always_ff @(posedge clk_sram) begin
     if (rst_sram) begin
+      counted_request     <= 1'b0;
+      counted_purge_read  <= 1'b0;
       count_requests      <= '0;
       count_mismatch      <= '0;
       count_corrected     <= '0;
       count_uncorrectable <= '0;
       count_purge_reads   <= '0;
     end else begin
-      if (take_request) count_requests <= count_requests + 1'b1;
-      if (mismatch)     count_mismatch <= count_mismatch + 1'b1;
-      if (corrected)    count_corrected <= count_corrected + 1'b1;
-      if (uncorrectable) count_uncorrectable <= count_uncorrectable + 1'b1;
-      if (issue_read && issue_token.kind == TOKEN_WORD)
-        count_purge_reads <= count_purge_reads + 1'b1;
+      counted_request    <= take_request;
+      counted_purge_read <= issue_head && head.purge;
+
+      if (counted_request)    count_requests      <= count_requests + 1'b1;
+      if (mismatch)           count_mismatch      <= count_mismatch + 1'b1;
+      if (corrected)          count_corrected     <= count_corrected + 1'b1;
+      if (uncorrectable)      count_uncorrectable <= count_uncorrectable + 1'b1;
+      if (counted_purge_read) count_purge_reads   <= count_purge_reads + 1'b1;
     end
   end
 
@@ -516,17 +665,28 @@ module sram_controller
   // Registers
   // ==========================================================================
 
+  logic       access;
+  logic       access_write;
+  logic [7:0] access_addr;
+
   always_ff @(posedge clk_sram) begin
     if (rst_sram) begin
-      reg_ack    <= 1'b0;
-      reg_rdata  <= '0;
-      reg_status <= STATUS_OK;
+      access       <= 1'b0;
+      access_write <= 1'b0;
+      access_addr  <= '0;
+      reg_ack      <= 1'b0;
+      reg_rdata    <= '0;
+      reg_status   <= STATUS_OK;
     end else begin
-      reg_ack    <= reg_req;
+      access       <= reg_req;
+      access_write <= reg_write;
+      access_addr  <= reg_addr;
+
+      reg_ack    <= access;
       reg_rdata  <= '0;
       reg_status <= STATUS_OK;
-      if (reg_req) begin
-        case (reg_addr)
+      if (access) begin
+        case (access_addr)
           8'h00:   reg_rdata <= {31'b0, idle_sram};
           8'h10:   reg_rdata <= count_requests;
           8'h11:   reg_rdata <= count_mismatch;
@@ -535,7 +695,7 @@ module sram_controller
           8'h14:   reg_rdata <= count_purge_reads;
           default: reg_status <= STATUS_ADDRESS;
         endcase
-        if (reg_write) reg_status <= STATUS_ADDRESS;
+        if (access_write) reg_status <= STATUS_ADDRESS;
       end
     end
   end
@@ -545,3 +705,211 @@ module sram_controller
   assign unused_wdata = ^reg_wdata;
 
 endmodule
+
+// ============================================================================
+// Two-entry buffer with a registered ready
+// ============================================================================
+
+/* verilator lint_off DECLFILENAME */
+module sram_skid_buffer #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             clear,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             hold_valid;
+  logic [WIDTH-1:0] hold_data;
+
+  assign in_ready = !hold_valid && !clear;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      out_valid  <= 1'b0;
+      hold_valid <= 1'b0;
+    end else if (out_ready || !out_valid) begin
+      out_valid  <= hold_valid || in_valid;
+      hold_valid <= 1'b0;
+    end else if (in_valid) begin
+      hold_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_ready || !out_valid) out_data <= hold_valid ? hold_data : in_data;
+    if (!hold_valid)             hold_data <= in_data;
+  end
+
+endmodule
+
+// ============================================================================
+// Return FIFO with a registered write ready
+// ============================================================================
+
+// Same pointers, reset rules and read side as cda_async_fifo. The write side
+// judges room from a registered view of the read pointer and registers its
+// ready, so the block RAM write enable is one gate from flops.
+/* verilator lint_off SYNCASYNCNET */
+module sram_return_fifo #(
+  parameter int WIDTH      = 32,
+  parameter int ADDR_WIDTH = 9
+) (
+  input  logic                  write_clk,
+  input  logic                  write_rst,
+  input  logic                  write_valid,
+  output logic                  write_ready,
+  input  logic [WIDTH-1:0]      write_data,
+  output logic [ADDR_WIDTH:0]   write_used,
+
+  input  logic                  read_clk,
+  input  logic                  read_rst,
+  output logic                  read_valid,
+  input  logic                  read_ready,
+  output logic [WIDTH-1:0]      read_data,
+
+  output logic                  write_side_reset,
+  output logic                  read_side_reset
+);
+
+  localparam int DEPTH = 1 << ADDR_WIDTH;
+
+  // --------------------------------------------------------------------------
+  // Shared reset
+  // --------------------------------------------------------------------------
+
+  logic read_rst_at_write;
+  logic write_rst_at_read;
+
+  cda_sync_bit #(.RESET_VALUE(1'b1)) sync_read_rst (
+    .clk (write_clk), .rst (write_rst), .d (read_rst), .q (read_rst_at_write)
+  );
+  cda_sync_bit #(.RESET_VALUE(1'b1)) sync_write_rst (
+    .clk (read_clk), .rst (read_rst), .d (write_rst), .q (write_rst_at_read)
+  );
+
+  logic write_reset;
+  logic read_reset;
+
+  always_ff @(posedge write_clk or posedge write_rst) begin
+    if (write_rst) write_reset <= 1'b1;
+    else           write_reset <= read_rst_at_write;
+  end
+
+  always_ff @(posedge read_clk or posedge read_rst) begin
+    if (read_rst) read_reset <= 1'b1;
+    else          read_reset <= write_rst_at_read;
+  end
+
+  assign write_side_reset = write_reset;
+  assign read_side_reset  = read_reset;
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // --------------------------------------------------------------------------
+  // Write side
+  // --------------------------------------------------------------------------
+
+  logic [ADDR_WIDTH:0] write_binary;
+  logic [ADDR_WIDTH:0] write_gray;
+  logic [ADDR_WIDTH:0] read_binary;
+  logic [ADDR_WIDTH:0] read_gray;
+  logic [ADDR_WIDTH:0] read_binary_at_write;
+  logic [ADDR_WIDTH:0] read_binary_seen;
+  logic                write_room;
+
+  (* async_reg = "true" *) logic [ADDR_WIDTH:0] read_gray_stage [2];
+
+  always_ff @(posedge write_clk) begin
+    if (write_valid && write_ready)
+      memory[write_binary[ADDR_WIDTH-1:0]] <= write_data;
+  end
+
+  always_comb begin
+    read_binary_at_write[ADDR_WIDTH] = read_gray_stage[1][ADDR_WIDTH];
+    for (int i = ADDR_WIDTH - 1; i >= 0; i--)
+      read_binary_at_write[i] = read_binary_at_write[i+1] ^ read_gray_stage[1][i];
+  end
+
+  assign write_used = write_binary - read_binary_seen;
+
+  // One write can land between the count and its use, so room means two
+  // entries free.
+  always_ff @(posedge write_clk or posedge write_reset) begin
+    if (write_reset) begin
+      write_binary       <= '0;
+      write_gray         <= '0;
+      read_gray_stage[0] <= '0;
+      read_gray_stage[1] <= '0;
+      read_binary_seen   <= '0;
+      write_room         <= 1'b0;
+    end else begin
+      if (write_valid && write_ready) begin
+        write_binary <= write_binary + 1'b1;
+        write_gray   <= (write_binary + 1'b1) ^ ((write_binary + 1'b1) >> 1);
+      end
+      read_gray_stage[0] <= read_gray;
+      read_gray_stage[1] <= read_gray_stage[0];
+      read_binary_seen   <= read_binary_at_write;
+      write_room         <= write_used < (ADDR_WIDTH+1)'(DEPTH - 2);
+    end
+  end
+
+  assign write_ready = write_room;
+
+  // --------------------------------------------------------------------------
+  // Read side
+  // --------------------------------------------------------------------------
+
+  logic [ADDR_WIDTH:0] write_binary_at_read;
+  logic                fetch;
+
+  (* async_reg = "true" *) logic [ADDR_WIDTH:0] write_gray_stage [2];
+
+  always_comb begin
+    write_binary_at_read[ADDR_WIDTH] = write_gray_stage[1][ADDR_WIDTH];
+    for (int i = ADDR_WIDTH - 1; i >= 0; i--)
+      write_binary_at_read[i] = write_binary_at_read[i+1] ^ write_gray_stage[1][i];
+  end
+
+  assign fetch = !read_reset && (write_binary_at_read != read_binary)
+                 && (!read_valid || read_ready);
+
+  always_ff @(posedge read_clk) begin
+    if (fetch) read_data <= memory[read_binary[ADDR_WIDTH-1:0]];
+  end
+
+  always_ff @(posedge read_clk or posedge read_reset) begin
+    if (read_reset) begin
+      read_binary         <= '0;
+      read_gray           <= '0;
+      read_valid          <= 1'b0;
+      write_gray_stage[0] <= '0;
+      write_gray_stage[1] <= '0;
+    end else begin
+      write_gray_stage[0] <= write_gray;
+      write_gray_stage[1] <= write_gray_stage[0];
+      if (fetch) begin
+        read_binary <= read_binary + 1'b1;
+        read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
+        read_valid  <= 1'b1;
+      end else if (read_ready) begin
+        read_valid  <= 1'b0;
+      end
+    end
+  end
+
+endmodule
+/* verilator lint_on SYNCASYNCNET */
+/* verilator lint_on DECLFILENAME */

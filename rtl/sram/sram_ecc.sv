@@ -3,21 +3,9 @@
 // SECDED code of the SRAM word
 // ============================================================================
 
-module sram_ecc
+/* verilator lint_off DECLFILENAME */
+package sram_ecc_pkg;
   import cda_pkg::*;
-(
-  input  logic [QTY_W-1:0] write_data,
-  output logic [35:0]      write_word,
-
-  input  logic [35:0]      read_word,
-  output logic [QTY_W-1:0] read_data,
-  output logic             corrected,
-  output logic             uncorrectable
-);
-
-  // --------------------------------------------------------------------------
-  // Code positions
-  // --------------------------------------------------------------------------
 
   localparam int CODE_BITS = 34;
 
@@ -51,9 +39,20 @@ module sram_ecc
     return syndrome;
   endfunction
 
-  // --------------------------------------------------------------------------
-  // Encode
-  // --------------------------------------------------------------------------
+endpackage
+/* verilator lint_on DECLFILENAME */
+
+// ============================================================================
+// Encode
+// ============================================================================
+
+module sram_ecc_encode
+  import cda_pkg::*;
+  import sram_ecc_pkg::*;
+(
+  input  logic [QTY_W-1:0] write_data,
+  output logic [35:0]      write_word
+);
 
   logic [5:0] write_check;
 
@@ -62,14 +61,19 @@ module sram_ecc
     write_word  = {1'b0, ^{write_check, write_data}, write_check, write_data};
   end
 
-  // --------------------------------------------------------------------------
-  // Decode
-  // --------------------------------------------------------------------------
+endmodule
 
-  logic [CODE_BITS:1] read_code;
-  logic [CODE_BITS:1] fixed_code;
-  logic [5:0]         syndrome;
-  logic               odd;
+// ============================================================================
+// Decode, syndrome half
+// ============================================================================
+
+module sram_ecc_syndrome
+  import sram_ecc_pkg::*;
+(
+  input  logic [35:0] read_word,
+  output logic [5:0]  syndrome,
+  output logic        odd
+);
 
   // The spare bit is written 0 and ignored on read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -78,18 +82,76 @@ module sram_ecc
   assign spare = read_word[35];
 
   always_comb begin
-    read_code = place(read_word[27:0], read_word[33:28]);
-    syndrome  = syndrome_of(read_code);
-    odd       = ^read_word[34:0];
+    syndrome = syndrome_of(place(read_word[27:0], read_word[33:28]));
+    odd      = ^read_word[34:0];
+  end
 
-    fixed_code = read_code;
-    if (odd && syndrome != 0 && syndrome <= 6'(CODE_BITS))
-      fixed_code[syndrome] = ~read_code[syndrome];
+endmodule
 
-    for (int i = 0; i < QTY_W; i++) read_data[i] = fixed_code[data_position(i)];
+// ============================================================================
+// Decode, correction half
+// ============================================================================
+
+module sram_ecc_correct
+  import cda_pkg::*;
+  import sram_ecc_pkg::*;
+(
+  input  logic [QTY_W-1:0] read_bits,
+  input  logic [5:0]       syndrome,
+  input  logic             odd,
+  output logic [QTY_W-1:0] read_data,
+  output logic             corrected,
+  output logic             uncorrectable
+);
+
+  // Only a data bit is flipped, because the check bits are not returned
+  always_comb begin
+    for (int i = 0; i < QTY_W; i++)
+      read_data[i] = read_bits[i] ^ (odd && syndrome == 6'(data_position(i)));
 
     corrected     = odd && syndrome <= 6'(CODE_BITS);
     uncorrectable = (syndrome != 0 && !odd) || syndrome > 6'(CODE_BITS);
   end
+
+endmodule
+
+// ============================================================================
+// Whole code, without registers
+// ============================================================================
+
+module sram_ecc
+  import cda_pkg::*;
+(
+  input  logic [QTY_W-1:0] write_data,
+  output logic [35:0]      write_word,
+
+  input  logic [35:0]      read_word,
+  output logic [QTY_W-1:0] read_data,
+  output logic             corrected,
+  output logic             uncorrectable
+);
+
+  logic [5:0] syndrome;
+  logic       odd;
+
+  sram_ecc_encode encode (
+    .write_data (write_data),
+    .write_word (write_word)
+  );
+
+  sram_ecc_syndrome check (
+    .read_word (read_word),
+    .syndrome  (syndrome),
+    .odd       (odd)
+  );
+
+  sram_ecc_correct fix (
+    .read_bits     (read_word[QTY_W-1:0]),
+    .syndrome      (syndrome),
+    .odd           (odd),
+    .read_data     (read_data),
+    .corrected     (corrected),
+    .uncorrectable (uncorrectable)
+  );
 
 endmodule

@@ -77,6 +77,7 @@ module venue_control
   logic [NUM_VENUES-1:0] fence_needed;
   logic [NUM_VENUES-1:0] fence_wait;
   logic [GEN_W-1:0]      fence_tag [NUM_VENUES];
+  logic [GEN_W-1:0]      fence_tag_next [NUM_VENUES];
   logic [NUM_VENUES-1:0] fence_done_bid;
   logic [NUM_VENUES-1:0] fence_done_ask;
 
@@ -137,6 +138,13 @@ module venue_control
   logic                  second_valid;
   engine_op_t            second_op;
   logic                  second_leave;
+  logic [NUM_VENUES-1:0] leave_seen;
+
+  logic [15:0]           table_word;
+  logic [3:0]            table_index;
+  logic                  table_bit;
+  logic [1:0]            table_wait;
+  logic                  table_ready;
 
   logic                  sweep_idle;
   logic                  pairs_free;
@@ -151,7 +159,17 @@ module venue_control
 
   logic                  sram_reset_seen;
   logic                  sram_reset_rise;
+
+  logic                  marker_seen;
+  logic [VENUE_W-1:0]    marker_seen_venue;
+  feed_kind_e            marker_seen_kind;
+  logic [NUM_VENUES-1:0] port_fault_seen;
   logic                  take_return;
+  logic                  return_valid;
+  // The generation is only needed by a CORRECT, which is held from the live return
+  /* verilator lint_off UNUSEDSIGNAL */
+  sram_return_t          returned;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                  uncorrectable;
   logic                  start_clear;
 
@@ -165,8 +183,11 @@ module venue_control
 
   logic                  out_taken;
   logic                  word_return;
+  venue_state_e          state_next [NUM_VENUES];
+  logic [NUM_VENUES-1:0] enter_drain;
+  logic [NUM_VENUES-1:0] enter_purge;
+  logic [NUM_VENUES-1:0] snapshot_ignored;
 
-  logic                  load_out;
   logic                  fence_issue;
   logic [VENUE_W-1:0]    fence_venue;
   logic                  fence_pending;
@@ -177,39 +198,63 @@ module venue_control
 
   engine_op_t            first_op;
   engine_op_t            pair_op;
-  logic                  first_lock;
-  logic                  pair_valid;
+  logic                  first_valid;
+  logic                  first_pair;
   logic                  pair_leave;
+  logic                  issue;
 
-  assign out_taken       = out_valid && int_op_ready;
   assign sram_reset_rise = sram_in_reset && !sram_reset_seen;
 
   // Only a CORRECT can wait, and only on the internal op channel
   assign sret_ready  = !(sret.kind == SRET_CORRECT && !clearing && correct_valid);
   assign take_return = sret_valid && sret_ready;
 
-  assign uncorrectable = take_return && sret.kind == SRET_UNCORRECTABLE;
+  // A CORRECT is held as it is taken. Everything else acts on the return a
+  // cycle later, from a register, because the return FIFO sits in the SRAM
+  // controller.
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) return_valid <= 1'b0;
+    else         return_valid <= take_return;
+    returned <= sret;
+  end
+
+  assign uncorrectable = return_valid && returned.kind == SRET_UNCORRECTABLE;
   assign start_clear   = uncorrectable || sram_reset_rise;
+
+  // Markers and port faults come from across the die
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      marker_seen     <= 1'b0;
+      port_fault_seen <= '0;
+    end else begin
+      marker_seen     <= marker_valid;
+      port_fault_seen <= port_fault;
+    end
+    marker_seen_venue <= marker_venue;
+    marker_seen_kind  <= marker_kind;
+  end
 
   always_comb begin
     for (int v = 0; v < NUM_VENUES; v++) begin
-      marker_begin[v] = marker_valid && marker_venue == VENUE_W'(v) && marker_kind == FEED_SNAP_BEGIN;
-      marker_end[v]   = marker_valid && marker_venue == VENUE_W'(v) && marker_kind == FEED_SNAP_END;
-      marker_fault[v] = marker_valid && marker_venue == VENUE_W'(v)
-                        && (marker_kind == FEED_GAP || marker_kind == FEED_LIMIT);
-      mismatch[v]     = take_return && sret.kind == SRET_CORRECT && sret.venue == VENUE_W'(v);
+      marker_begin[v] = marker_seen && marker_seen_venue == VENUE_W'(v)
+                        && marker_seen_kind == FEED_SNAP_BEGIN;
+      marker_end[v]   = marker_seen && marker_seen_venue == VENUE_W'(v)
+                        && marker_seen_kind == FEED_SNAP_END;
+      marker_fault[v] = marker_seen && marker_seen_venue == VENUE_W'(v)
+                        && (marker_seen_kind == FEED_GAP || marker_seen_kind == FEED_LIMIT);
+      mismatch[v]     = return_valid && returned.kind == SRET_CORRECT && returned.venue == VENUE_W'(v);
 
       // A snapshot that begins while the venue is applied would be added on
       // top of its levels, so it faults the venue.
-      fault[v] = marker_fault[v] || port_fault[v] || host_fault[v] || mismatch[v]
+      fault[v] = marker_fault[v] || port_fault_seen[v] || host_fault[v] || mismatch[v]
                  || (marker_begin[v] && (state[v] == VENUE_LIVE || state[v] == VENUE_SNAPSHOT));
 
-      fence_complete[v] = take_return && sret.kind == SRET_FENCE_DONE && sret.venue == VENUE_W'(v)
+      fence_complete[v] = return_valid && returned.kind == SRET_FENCE_DONE && returned.venue == VENUE_W'(v)
                           && state[v] == VENUE_DRAIN && fence_wait[v]
-                          && sret.instrument == INSTR_W'(fence_tag[v])
-                          && ((sret.side ? fence_done_bid[v] : fence_done_ask[v]));
+                          && returned.instrument == INSTR_W'(fence_tag[v])
+                          && ((returned.side ? fence_done_bid[v] : fence_done_ask[v]));
 
-      leave[v] = out_taken && out_leave && out_op.venue == VENUE_W'(v);
+      leave[v] = leave_seen[v];
     end
   end
 
@@ -217,12 +262,65 @@ module venue_control
   // Venue states
   // ==========================================================================
 
+  always_comb begin
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      state_next[v]       = state[v];
+      enter_drain[v]      = 1'b0;
+      enter_purge[v]      = 1'b0;
+      snapshot_ignored[v] = 1'b0;
+
+      if (start_clear) begin
+        if (state[v] != VENUE_OUT)
+          state_next[v] = venue_enable[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
+      end else begin
+        case (state[v])
+          VENUE_OUT:
+            if (venue_enable[v]) state_next[v] = VENUE_WAIT_SNAPSHOT;
+
+          VENUE_WAIT_SNAPSHOT:
+            if (!venue_enable[v]) begin
+              state_next[v] = VENUE_OUT;
+            end else if (marker_begin[v]) begin
+              if (port_fault_seen[v] || clearing) snapshot_ignored[v] = 1'b1;
+              else                                state_next[v]       = VENUE_SNAPSHOT;
+            end
+
+          VENUE_SNAPSHOT, VENUE_LIVE:
+            if (fault[v] || !venue_enable[v]) begin
+              state_next[v]  = VENUE_DRAIN;
+              enter_drain[v] = 1'b1;
+            end else if (state[v] == VENUE_SNAPSHOT && marker_end[v]) begin
+              state_next[v] = VENUE_LIVE;
+            end
+
+          VENUE_DRAIN: begin
+            if (fence_complete[v]) begin
+              state_next[v]  = VENUE_PURGE;
+              enter_purge[v] = 1'b1;
+            end
+            snapshot_ignored[v] = marker_begin[v];
+          end
+
+          VENUE_PURGE: begin
+            if (leave[v]) state_next[v] = venue_enable[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
+            snapshot_ignored[v] = marker_begin[v];
+          end
+
+          default: state_next[v] = VENUE_OUT;
+        endcase
+      end
+    end
+  end
+
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       for (int v = 0; v < NUM_VENUES; v++) begin
-        state[v]     <= venue_enable[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
-        fence_tag[v] <= '0;
+        state[v]          <= venue_enable[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
+        fence_tag[v]      <= '0;
+        fence_tag_next[v] <= GEN_W'(1);
       end
+      venue_accept           <= '0;
+      venue_wait             <= venue_enable;
       fence_needed           <= '0;
       fence_wait             <= '0;
       fence_done_bid         <= '0;
@@ -232,79 +330,40 @@ module venue_control
       snapshot_ignored_count <= '0;
     end else begin
       fault_status   <= (fault_status & ~clear_fault_status) | fault;
-      ignored_status <= ignored_status & ~clear_ignored_status;
+      ignored_status <= (ignored_status & ~clear_ignored_status) | snapshot_ignored;
+      if (snapshot_ignored != '0) snapshot_ignored_count <= snapshot_ignored_count + 1'b1;
 
       for (int v = 0; v < NUM_VENUES; v++) begin
+        state[v]        <= state_next[v];
+        venue_accept[v] <= state_next[v] == VENUE_SNAPSHOT || state_next[v] == VENUE_LIVE;
+        venue_wait[v]   <= state_next[v] == VENUE_WAIT_SNAPSHOT;
 
         // Fence completions, one side at a time
-        if (take_return && sret.kind == SRET_FENCE_DONE && sret.venue == VENUE_W'(v)
-            && fence_wait[v] && sret.instrument == INSTR_W'(fence_tag[v])) begin
-          if (sret.side) fence_done_ask[v] <= 1'b1;
+        if (return_valid && returned.kind == SRET_FENCE_DONE && returned.venue == VENUE_W'(v)
+            && fence_wait[v] && returned.instrument == INSTR_W'(fence_tag[v])) begin
+          if (returned.side) fence_done_ask[v] <= 1'b1;
           else           fence_done_bid[v] <= 1'b1;
         end
 
         if (start_clear) begin
-          if (state[v] != VENUE_OUT)
-            state[v] <= venue_enable[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
           fence_needed[v]   <= 1'b0;
           fence_wait[v]     <= 1'b0;
           fence_done_bid[v] <= 1'b0;
           fence_done_ask[v] <= 1'b0;
         end else begin
-          case (state[v])
-            VENUE_OUT:
-              if (venue_enable[v]) state[v] <= VENUE_WAIT_SNAPSHOT;
-
-            VENUE_WAIT_SNAPSHOT:
-              if (!venue_enable[v]) begin
-                state[v] <= VENUE_OUT;
-              end else if (marker_begin[v]) begin
-                if (port_fault[v] || clearing) begin
-                  ignored_status[v]      <= 1'b1;
-                  snapshot_ignored_count <= snapshot_ignored_count + 1'b1;
-                end else begin
-                  state[v] <= VENUE_SNAPSHOT;
-                end
-              end
-
-            VENUE_SNAPSHOT, VENUE_LIVE:
-              if (fault[v] || !venue_enable[v]) begin
-                state[v]        <= VENUE_DRAIN;
-                fence_needed[v] <= 1'b1;
-              end else if (state[v] == VENUE_SNAPSHOT && marker_end[v]) begin
-                state[v] <= VENUE_LIVE;
-              end
-
-            VENUE_DRAIN: begin
-              if (fence_complete[v]) begin
-                state[v]          <= VENUE_PURGE;
-                fence_wait[v]     <= 1'b0;
-                fence_done_bid[v] <= 1'b0;
-                fence_done_ask[v] <= 1'b0;
-              end
-              if (marker_begin[v]) begin
-                ignored_status[v]      <= 1'b1;
-                snapshot_ignored_count <= snapshot_ignored_count + 1'b1;
-              end
-            end
-
-            VENUE_PURGE: begin
-              if (leave[v])
-                state[v] <= venue_enable[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
-              if (marker_begin[v]) begin
-                ignored_status[v]      <= 1'b1;
-                snapshot_ignored_count <= snapshot_ignored_count + 1'b1;
-              end
-            end
-
-            default: state[v] <= VENUE_OUT;
-          endcase
+          if (enter_drain[v]) fence_needed[v] <= 1'b1;
+          if (enter_purge[v]) begin
+            fence_wait[v]     <= 1'b0;
+            fence_done_bid[v] <= 1'b0;
+            fence_done_ask[v] <= 1'b0;
+          end
 
           // FENCE pair handed to the output
           if (fence_issue && fence_venue == VENUE_W'(v)) begin
             fence_needed[v]   <= 1'b0;
             fence_wait[v]     <= 1'b1;
-            fence_tag[v]      <= fence_tag[v] + 1'b1;
+            fence_tag[v]      <= fence_tag_next[v];
+            fence_tag_next[v] <= fence_tag_next[v] + 1'b1;
             fence_done_bid[v] <= 1'b0;
             fence_done_ask[v] <= 1'b0;
           end
@@ -314,18 +373,12 @@ module venue_control
   end
 
   always_comb begin
-    for (int v = 0; v < NUM_VENUES; v++) begin
-      venue_accept[v]       = state[v] == VENUE_SNAPSHOT || state[v] == VENUE_LIVE;
-      venue_wait[v]         = state[v] == VENUE_WAIT_SNAPSHOT;
-      venue_state[3*v +: 3] = state[v];
-    end
+    for (int v = 0; v < NUM_VENUES; v++) venue_state[3*v +: 3] = state[v];
   end
 
   // ==========================================================================
   // Internal op selection
   // ==========================================================================
-
-  assign load_out = !out_valid || int_op_ready;
 
   always_comb begin
     fence_pending = 1'b0;
@@ -341,52 +394,56 @@ module venue_control
   // FENCE carries its tag in the instrument field, which the engines and the
   // SRAM controller pass through for every request kind.
   always_comb begin
-    clear_issue       = 1'b0;
-    correct_issue     = 1'b0;
-    fence_issue       = 1'b0;
-    clear_fence_issue = 1'b0;
-    purge_issue       = 1'b0;
-    first_op          = '0;
-    pair_op           = '0;
-    first_lock        = 1'b0;
-    pair_valid        = 1'b0;
-    pair_leave        = 1'b0;
+    first_valid = 1'b0;
+    first_pair  = 1'b1;
+    first_op    = '0;
+    pair_leave  = 1'b0;
 
-    if (load_out && !second_valid && !start_clear) begin
-      if (clearing && clear_phase == CLEAR_OPS) begin
-        clear_issue         = 1'b1;
-        first_op.kind       = OP_CLEAR;
-        first_op.instrument = clear_index;
-      end else if (correct_valid) begin
-        correct_issue       = 1'b1;
-        first_op            = correct_op;
-      end else if (clearing && clear_phase == CLEAR_FENCE) begin
-        clear_fence_issue   = 1'b1;
-        first_op.kind       = OP_FENCE;
-        first_op.venue      = CLEAR_VENUE;
-        first_op.instrument = INSTR_W'(clear_tag);
-      end else if (!clearing && fence_pending) begin
-        fence_issue         = 1'b1;
-        first_op.kind       = OP_FENCE;
-        first_op.venue      = fence_venue;
-        first_op.instrument = INSTR_W'(fence_tag[fence_venue] + 1'b1);
-      end else if (!clearing && pair_state[issue_pointer] == PAIR_FULL) begin
-        purge_issue           = 1'b1;
-        first_op.kind         = OP_PURGE;
-        first_op.venue        = pair_venue[issue_pointer];
-        first_op.instrument   = pair_instrument[issue_pointer];
-        first_op.purge_buffer = issue_pointer;
-        pair_leave            = pair_final[issue_pointer];
-      end
-
-      if (!correct_issue && (clear_issue || clear_fence_issue || fence_issue || purge_issue)) begin
-        first_lock   = 1'b1;
-        pair_valid   = 1'b1;
-        pair_op      = first_op;
-        pair_op.side = 1'b1;
-      end
+    if (clearing && clear_phase == CLEAR_OPS) begin
+      first_valid         = 1'b1;
+      first_op.kind       = OP_CLEAR;
+      first_op.instrument = clear_index;
+    end else if (correct_valid) begin
+      first_valid         = 1'b1;
+      first_pair          = 1'b0;
+      first_op            = correct_op;
+    end else if (clearing && clear_phase == CLEAR_FENCE) begin
+      first_valid         = 1'b1;
+      first_op.kind       = OP_FENCE;
+      first_op.venue      = CLEAR_VENUE;
+      first_op.instrument = INSTR_W'(clear_tag);
+    end else if (!clearing && fence_pending) begin
+      first_valid         = 1'b1;
+      first_op.kind       = OP_FENCE;
+      first_op.venue      = fence_venue;
+      first_op.instrument = INSTR_W'(fence_tag_next[fence_venue]);
+    end else if (!clearing && pair_state[issue_pointer] == PAIR_FULL) begin
+      first_valid           = 1'b1;
+      first_op.kind         = OP_PURGE;
+      first_op.venue        = pair_venue[issue_pointer];
+      first_op.instrument   = pair_instrument[issue_pointer];
+      first_op.purge_buffer = issue_pointer;
+      pair_leave            = pair_final[issue_pointer];
     end
+
+    pair_op      = first_op;
+    pair_op.side = 1'b1;
   end
+
+  // An op is issued only into room that is free whatever the merge does this
+  // cycle, so int_op_ready steers the output registers and nothing else. A
+  // pair needs both registers, a CORRECT the second one.
+  assign issue = first_valid && !second_valid && !start_clear && (!first_pair || !out_valid);
+
+  always_comb begin
+    clear_issue       = issue && first_op.kind == OP_CLEAR;
+    correct_issue     = issue && !first_pair;
+    clear_fence_issue = issue && first_pair && first_op.kind == OP_FENCE && clearing;
+    fence_issue       = issue && first_op.kind == OP_FENCE && !clearing;
+    purge_issue       = issue && first_op.kind == OP_PURGE;
+  end
+
+  assign out_taken = out_valid && int_op_ready;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -397,22 +454,39 @@ module venue_control
       second_valid <= 1'b0;
       second_op    <= '0;
       second_leave <= 1'b0;
-    end else if (load_out) begin
-      if (second_valid) begin
-        out_valid    <= 1'b1;
+      leave_seen   <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VENUES; v++)
+        leave_seen[v] <= out_taken && out_leave && out_op.venue == VENUE_W'(v);
+
+      if (out_taken) begin
+        out_valid    <= second_valid;
         out_op       <= second_op;
         out_lock     <= 1'b0;
         out_leave    <= second_leave;
         second_valid <= 1'b0;
         second_leave <= 1'b0;
-      end else begin
-        out_valid    <= clear_issue || correct_issue || clear_fence_issue || fence_issue || purge_issue;
-        out_op       <= first_op;
-        out_lock     <= first_lock;
-        out_leave    <= 1'b0;
-        second_valid <= pair_valid;
-        second_op    <= pair_op;
-        second_leave <= pair_leave;
+      end
+
+      if (issue) begin
+        if (first_pair) begin
+          out_valid    <= 1'b1;
+          out_op       <= first_op;
+          out_lock     <= 1'b1;
+          out_leave    <= 1'b0;
+          second_valid <= 1'b1;
+          second_op    <= pair_op;
+          second_leave <= pair_leave;
+        end else if (!out_valid || out_taken) begin
+          out_valid    <= 1'b1;
+          out_op       <= first_op;
+          out_lock     <= 1'b0;
+          out_leave    <= 1'b0;
+        end else begin
+          second_valid <= 1'b1;
+          second_op    <= first_op;
+          second_leave <= 1'b0;
+        end
       end
     end
   end
@@ -431,7 +505,7 @@ module venue_control
       correct_op    <= '0;
     end else begin
       if (correct_issue || start_clear) correct_valid <= 1'b0;
-      if (take_return && sret.kind == SRET_CORRECT && !clearing) begin
+      if (take_return && sret.kind == SRET_CORRECT && !clearing && !start_clear) begin
         correct_valid         <= 1'b1;
         correct_op            <= '0;
         correct_op.kind       <= OP_CORRECT;
@@ -474,11 +548,11 @@ module venue_control
         CLEAR_FENCE:
           if (clear_fence_issue) clear_phase <= CLEAR_FENCE_WAIT;
         default: begin
-          if (take_return && sret.kind == SRET_FENCE_DONE && sret.venue == CLEAR_VENUE
-              && sret.instrument == INSTR_W'(clear_tag)) begin
-            if (sret.side) clear_done[1] <= 1'b1;
+          if (return_valid && returned.kind == SRET_FENCE_DONE && returned.venue == CLEAR_VENUE
+              && returned.instrument == INSTR_W'(clear_tag)) begin
+            if (returned.side) clear_done[1] <= 1'b1;
             else           clear_done[0] <= 1'b1;
-            if (clear_done[!sret.side]) clearing <= 1'b0;
+            if (clear_done[!returned.side]) clearing <= 1'b0;
           end
         end
       endcase
@@ -504,7 +578,7 @@ module venue_control
 
     read_start  = sweep_running && !clearing && todo != '0 && !read_pending
                   && pair_state[alloc_pointer] == PAIR_FREE;
-    select_step = sweep_running && !clearing && !have_instrument;
+    select_step = sweep_running && !clearing && !have_instrument && table_ready;
 
     arriving = fence_complete;
   end
@@ -549,7 +623,7 @@ module venue_control
           cursor[1] <= '0;
         end else if (cursor[turn][POSITION_W-1]) begin
           turn <= !turn;
-        end else if (sweep_table[cursor[turn][INSTR_W-1:0]] == turn) begin
+        end else if (table_bit == turn) begin
           have_instrument <= 1'b1;
           instrument      <= cursor[turn][INSTR_W-1:0];
           cursor[turn]    <= cursor[turn] + 1'b1;
@@ -578,6 +652,22 @@ module venue_control
         sweep_running <= 1'b0;
     end
   end
+
+  // The table bit under the cursor is looked up in two registered steps, a
+  // word of 16 and then the bit, so a step waits two cycles after every move
+  // of a cursor or the turn.
+  always_ff @(posedge clk_eng) begin
+    table_word  <= sweep_table[cursor[turn][INSTR_W-1:0] / 16 * 16 +: 16];
+    table_index <= cursor[turn][3:0];
+    table_bit   <= table_word[table_index];
+
+    if (rst_eng || start_clear || select_step || (arriving != '0 && !sweep_running))
+      table_wait <= 2'd2;
+    else if (table_wait != 0)
+      table_wait <= table_wait - 1'b1;
+  end
+
+  assign table_ready = table_wait == 0;
 
   assign sweep_active = sweep_running;
   assign clear_active = clearing;
@@ -621,13 +711,13 @@ module venue_control
   // ==========================================================================
 
   // An uncorrectable purge word still counts toward the last flag of its read
-  assign word_return = take_return
-                       && (sret.kind == SRET_PURGE_WORD
-                           || (sret.kind == SRET_UNCORRECTABLE && sret.last));
+  assign word_return = return_valid
+                       && (returned.kind == SRET_PURGE_WORD
+                           || (returned.kind == SRET_UNCORRECTABLE && returned.last));
 
   always_ff @(posedge clk_eng) begin
-    if (word_return && sret.kind == SRET_PURGE_WORD)
-      words[sret.side][sret.purge_buffer][sret.slot] <= sret.amount[QTY_W-1:0];
+    if (word_return && returned.kind == SRET_PURGE_WORD)
+      words[returned.side][returned.purge_buffer][returned.slot] <= returned.amount[QTY_W-1:0];
   end
 
   always_ff @(posedge clk_eng) begin
@@ -658,9 +748,9 @@ module venue_control
         end
 
         // Last words of both sides
-        if (word_return && sret.last && sret.purge_buffer == b[0] && pair_state[b] == PAIR_READING) begin
-          pair_seen[b][sret.side] <= 1'b1;
-          if (pair_seen[b][!sret.side])
+        if (word_return && returned.last && returned.purge_buffer == b[0] && pair_state[b] == PAIR_READING) begin
+          pair_seen[b][returned.side] <= 1'b1;
+          if (pair_seen[b][!returned.side])
             pair_state[b] <= pair_stale[b] || start_clear ? PAIR_FREE : PAIR_FULL;
         end
 
