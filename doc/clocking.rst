@@ -72,8 +72,9 @@ bounded as section 2 states instead.
 Every crossing between domains uses one of four synchronizers from the shared
 crossing library: the two-flop synchronizer for a level, the toggle pulse
 synchronizer, the gray-pointer dual-clock FIFO, and the four-phase toggle
-handshake of the register bus. The crossings are given in the following
-table.
+handshake of the register bus. The SRAM return FIFO is a copy of the library
+FIFO (sram_return_fifo) whose write-side status comes from registers. The
+crossings are given in the following table.
 
 ==== ============================ ======================== ===== ============================ =========================================
 No.  Crossing                     Direction                Count Synchronizer                 Bound
@@ -322,8 +323,9 @@ The window row gives the earliest end (min) and the latest start (max) of the
 valid data at the input register, after the return trace, the input buffer
 and the PIO step. The read latency is therefore 3 clk_sram cycles. The data
 of an address launched by the output registers on edge n is captured by the
-input registers on edge n + 3 (parameter READ_LATENCY = 3 of the SRAM
-controller).
+input registers on edge n + 3. The SRAM controller counts the same delay from
+its own address register, one stage before the output registers, so its
+parameter READ_LATENCY is 4.
 Both margins stay positive for any one-way trace from 0 to 2.0 ns.
 
 The data bus turns around without a dead cycle only from read to write. The

@@ -580,7 +580,7 @@ the specification and has not yet been checked against the RTL. A row marked
      - Completed in the order they were issued. A read after a write still in
        the controller takes the written value. Requests to different
        addresses are in free order.
-     - implied
+     - design
    * - A PURGE against live updates of other venues
      - Ordered by merge sequence number on each ladder. The PURGE subtracts
        only the words of its venue from slots whose map bit is set, so the

@@ -412,7 +412,9 @@ CORRECT ops, fence completions, purge words and faults in the order they were
 produced, so a CORRECT caused by a request always reaches the merge ahead of
 the completion of any FENCE issued after that request. The return FIFO holds
 512 entries and the controller takes a request only while the FIFO has room
-for every return that the requests already accepted can give. The venue
+for every return that the requests already accepted can give. The check is
+made on a registered count, so 17 entries are held back and the limit is 495
+returns in flight. The venue
 protocol model showed that a shallower return stream deadlocks: venue
 control holds a CORRECT for the merge, the merge holds a FENCE pair for an
 engine, the engine waits on its full request FIFO and the controller on
@@ -420,7 +422,8 @@ return credit. Only a CORRECT may therefore wait in venue control.
 
 The bus needs one deselect cycle between a write and a following read, to
 keep the appliance's release of the data pins clear of the SRAM's first
-driven read data. A read may follow a read, and a write a read or a write, in
+driven read data. The controller inserts it after every write that a read
+follows, so a checked update followed by a read takes three bus cycles. A read may follow a read, and a write a read or a write, in
 the next cycle. Read data reaches the input flops 3 clk_sram cycles after the
 address leaves the output flops (the clock and reset plan, section on the
 SRAM budget).
@@ -792,23 +795,25 @@ records in flight of commit.
 ------------
 
 The unloaded path from the last byte of a feed frame to the first byte of the
-publish preamble, as measured on one record by the top-level testbench
-(scenario tb_interleave), is given in the following table.
+publish preamble is given in the following table. The steps are counted from
+the RTL, and the last row is the median that the top-level testbench measured
+on one record at a time (scenario tb_interleave, commit 53d8d09).
 
 ============================================== ==========
 Step                                           ns
 ============================================== ==========
 Frame end seen, FCS check and FIFO commit      48
-Pointer crossing and four-row FIFO read        112
-Merge and adjust (cost RAM read)               43
+Pointer crossing and four-row FIFO read        123
+Merge and adjust (cost RAM read)               53
 Merge to engine                                21
 Engine pipeline to completion (13 cycles)      139
-Order restore and delta queue (16 cycles)      171
-Publish FIFO crossing to preamble on the pins  58
-Total                                          592
+Order restore and delta queue (18 cycles)      192
+Publish FIFO crossing to preamble on the pins  69
+Sum of the steps                               645
+Measured median                                628
 ============================================== ==========
 
-The requirements' 1 us therefore leaves about 400 ns of margin for one record.
+The requirements' 1 us therefore leaves about 350 ns of margin for one record.
 When six venues update at the same instant the delta unit serves a port one
 delta per 8 clk_eng cycles, so the last of them can reach 1.39 us; that case
 is in the known issues. At full rate the
