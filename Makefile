@@ -7,6 +7,7 @@ SHELL      := /bin/bash
 BUILD      ?= build
 SEED       ?= 1
 SEEDS      ?= 1 2 3 4
+ROUTER     ?= router1
 JOBS       ?= 4
 
 RTL_FILES  := rtl/cda_pkg.sv \
@@ -98,8 +99,8 @@ pack: synth
 # ----------------------------------------------------------------------------
 
 pnr: synth
-	@scripts/stage.sh $(BUILD)/pnr/seed$(SEED)/pnr.stamp "$(BUILD)/synth/cda_top.json $(LPF) flow/pnr.sh" \
-	  flow/pnr.sh $(BUILD)/synth/cda_top.json $(LPF) $(BUILD)/pnr/seed$(SEED) $(SEED)
+	@scripts/stage.sh $(BUILD)/pnr/seed$(SEED)/pnr.stamp "$(BUILD)/synth/cda_top.json $(LPF) flow/pnr.sh flow/floorplan.py" \
+	  flow/pnr.sh $(BUILD)/synth/cda_top.json $(LPF) $(BUILD)/pnr/seed$(SEED) $(SEED) $(ROUTER)
 
 pnr-seeds: synth
 	$(MAKE) -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))

@@ -9,12 +9,15 @@ netlist=$1
 lpf=$2
 out=$3
 seed=$4
+router=${5:-router1}
 mkdir -p "$out"
 
-# Static placement: quicker than the default here, less wire
+# Static placement: quicker than the default here, less wire. The block RAMs
+# are placed first by the floorplan.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
-  --placer static --seed "$seed" \
+  --pre-place "$(dirname "$0")/floorplan.py" \
+  --placer static --seed "$seed" --router "$router" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/cda_top.config" \
   --log "$out/pnr.log" 2> "$out/pnr.stderr" || status=$?

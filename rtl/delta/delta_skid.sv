@@ -15,11 +15,14 @@ module delta_skid
 
   output logic          out_valid,
   input  logic          out_ready,
-  output completion_t   out_beat
+  output completion_t   out_beat,
+
+  output logic          head_load,
+  output logic          spare_valid,
+  output completion_t   spare
 );
 
-  completion_t  spare;
-  logic         spare_valid;
+  assign head_load = !out_valid || out_ready;
 
   // in_ready is the registered inverse of the next spare_valid, so the
   // upstream unit sees a flop and the stage refuses transfers in reset.
@@ -29,8 +32,8 @@ module delta_skid
       spare_valid <= 1'b0;
       in_ready    <= 1'b0;
     end else begin
-      if (!out_valid || out_ready) begin
-        out_valid   <= spare_valid || in_valid;
+      if (head_load) begin
+        out_valid   <= spare_valid || (in_valid && in_ready);
         spare_valid <= 1'b0;
         in_ready    <= 1'b1;
       end else if (in_valid && in_ready) begin
@@ -42,9 +45,11 @@ module delta_skid
     end
   end
 
+  // The spare copies the input whenever it is empty, which keeps out_ready
+  // off its enable.
   always_ff @(posedge clk) begin
-    if (!out_valid || out_ready) out_beat <= spare_valid ? spare : in_beat;
-    if (out_valid && !out_ready && in_valid && in_ready) spare <= in_beat;
+    if (head_load)    out_beat <= spare_valid ? spare : in_beat;
+    if (!spare_valid) spare    <= in_beat;
   end
 
 endmodule

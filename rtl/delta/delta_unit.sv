@@ -55,6 +55,10 @@ module delta_unit
   localparam int STORE_W    = 14;
   localparam int COUNT_W    = 14;
   localparam int SCAN_GAP   = 31;
+  localparam int BANK_W     = 10;
+  localparam int BANK_SIZE  = 1 << BANK_W;
+  localparam int BANKS      = STORE_SIZE / BANK_SIZE;
+  localparam int BANK_SEL_W = STORE_W - BANK_W;
 
   typedef struct packed {
     logic                   clear;
@@ -93,6 +97,29 @@ module delta_unit
     ACT_START   = 3'd3,
     ACT_COMMIT  = 3'd4
   } action_e;
+
+  // Sums and compares of a count, made a stage ahead of the update
+  typedef struct packed {
+    logic [4:0]   up;
+    logic [4:0]   down;
+    logic [4:0]   commit;
+    logic         zero;
+    logic         one;
+    logic         over_half;
+    logic         commit_zero;
+  } count_info_t;
+
+  function automatic count_info_t count_info(input logic [4:0] count, input logic [4:0] added);
+    count_info_t info;
+    info.up          = count + 1'b1;
+    info.down        = count - 1'b1;
+    info.commit      = count + added;
+    info.zero        = count == '0;
+    info.one         = count == 5'd1;
+    info.over_half   = count > 5'(HALF_RING);
+    info.commit_zero = info.commit == '0;
+    return info;
+  endfunction
 
   function automatic logic [4:0] ring_index(input logic [4:0] base, input logic [4:0] offset);
     logic [5:0] sum;
@@ -150,15 +177,15 @@ module delta_unit
   // Storage
   // ==========================================================================
 
-  entry_t               ring [STORE_SIZE];
   instrument_t          state_ram [NUM_INSTRUMENTS];
 
   logic                 ring_write;
   logic [STORE_W-1:0]   ring_write_address;
   entry_t               ring_write_entry;
   logic [SEQ_W-1:0]     ring_write_seq;
-  logic                 ring_read;
   logic [STORE_W-1:0]   ring_read_address;
+  logic [3:0]           read_bank [2];
+  entry_t               bank_q [BANKS];
   entry_t               ring_q;
   logic [SEQ_W-1:0]     ring_seq_q;
 
@@ -168,13 +195,31 @@ module delta_unit
   logic [INSTR_W-1:0]   state_write_address;
   instrument_t          state_write_data;
 
-  always_ff @(posedge clk_eng) begin
-    if (ring_write) ring[ring_write_address] <= ring_write_entry;
+  // The ring is split into banks of 1,024 entries, and each bank's output is
+  // registered in the fabric before the bank select. Every bank is read in
+  // every cycle from the address made in the prepare stage, so the read needs
+  // no enable and a dequeued entry is in the fabric by its store stage.
+  for (genvar b = 0; b < BANKS; b++) begin : g_ring
+    entry_t  memory [BANK_SIZE];
+    entry_t  memory_q;
+
+    always_ff @(posedge clk_eng) begin
+      if (ring_write && ring_write_address[STORE_W-1:BANK_W] == BANK_SEL_W'(b))
+        memory[ring_write_address[BANK_W-1:0]] <= ring_write_entry;
+    end
+
+    always_ff @(posedge clk_eng) begin
+      memory_q  <= memory[ring_read_address[BANK_W-1:0]];
+      bank_q[b] <= memory_q;
+    end
   end
 
   always_ff @(posedge clk_eng) begin
-    if (ring_read) ring_q <= ring[ring_read_address];
+    read_bank[0] <= ring_read_address[STORE_W-1:BANK_W];
+    read_bank[1] <= read_bank[0];
   end
+
+  assign ring_q = bank_q[read_bank[1]];
 
   // The merge sequence number of each delta is kept for the trace only. It
   // takes eleven block RAMs, which the full design never connects, so an
@@ -183,13 +228,15 @@ module delta_unit
   assign ring_seq_q = '0;
 `else
   logic [SEQ_W-1:0]     ring_seq [STORE_SIZE];
+  logic [SEQ_W-1:0]     ring_seq_memory_q;
 
   always_ff @(posedge clk_eng) begin
     if (ring_write) ring_seq[ring_write_address] <= ring_write_seq;
   end
 
   always_ff @(posedge clk_eng) begin
-    if (ring_read) ring_seq_q <= ring_seq[ring_read_address];
+    ring_seq_memory_q <= ring_seq[ring_read_address];
+    ring_seq_q        <= ring_seq_memory_q;
   end
 `endif
 
@@ -205,14 +252,16 @@ module delta_unit
   // Input registers
   // ==========================================================================
 
-  // The port table is copied, so the instrument lookup starts from local
-  // registers. The copy is a cycle behind, which the three-cycle domain reset
-  // covers for the reset sweep.
+  // The port table is copied, so the instrument lookups start from local
+  // registers. A port read a cycle or two late only delays a move, because
+  // every action compares the table with the state word again.
   logic [NUM_INSTRUMENTS-1:0]  table_copy;
   logic [1:0]                  port_room;
   logic [1:0]                  port_room_after_send;
   logic [1:0]                  pub_taken;
   logic [7:0]                  port_used [2];
+  logic                        sweep_on;
+  logic                        sweep_begin;
 
   always_ff @(posedge clk_eng) begin
     table_copy <= port_table;
@@ -223,9 +272,18 @@ module delta_unit
     end
   end
 
+  // Both sweep inputs are delayed by the same cycle, so the epoch count and
+  // the active flag stay in step.
   always_ff @(posedge clk_eng) begin
-    if (rst_eng) pub_taken <= '0;
-    else         pub_taken <= pub_valid & pub_ready;
+    if (rst_eng) begin
+      pub_taken   <= '0;
+      sweep_on    <= 1'b0;
+      sweep_begin <= 1'b0;
+    end else begin
+      pub_taken   <= pub_valid & pub_ready;
+      sweep_on    <= sweep_active;
+      sweep_begin <= sweep_start;
+    end
   end
 
   // ==========================================================================
@@ -236,6 +294,9 @@ module delta_unit
   // deltas go out on both ports once the engines answer the READ pairs.
   logic                 init_active;
   logic [INSTR_W-1:0]   init_pointer;
+  logic [INSTR_W-1:0]   init_lookahead [2];
+  logic [15:0]          init_group;
+  logic                 init_port;
   instrument_t          init_state;
 
   logic [2:0]           sweep_epoch;
@@ -244,22 +305,39 @@ module delta_unit
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      init_active  <= 1'b1;
-      init_pointer <= '0;
+      init_active       <= 1'b1;
+      init_pointer      <= '0;
+      init_lookahead[0] <= INSTR_W'(1);
+      init_lookahead[1] <= INSTR_W'(2);
     end else if (init_active) begin
-      init_pointer <= init_pointer + 1'b1;
+      init_pointer      <= init_pointer + 1'b1;
+      init_lookahead[0] <= init_lookahead[0] + 1'b1;
+      init_lookahead[1] <= init_lookahead[1] + 1'b1;
       if (init_pointer == INSTR_W'(NUM_INSTRUMENTS - 1)) init_active <= 1'b0;
+    end
+  end
+
+  // The port of each instrument is looked up in two registered steps ahead
+  // of its write, a group of 16 and then the bit, which keeps the 512-way
+  // table mux off the state RAM write data.
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      init_group <= table_copy[15:0];
+      init_port  <= table_copy[0];
+    end else begin
+      init_group <= table_copy[{init_lookahead[1][INSTR_W-1:4], 4'd0} +: 16];
+      init_port  <= init_group[init_lookahead[0][3:0]];
     end
   end
 
   always_comb begin
     init_state             = '0;
     init_state.mode        = MODE_REQUEST;
-    init_state.port        = table_copy[init_pointer];
+    init_state.port        = init_port;
     init_state.flush_epoch = sweep_epoch;
     init_state.bid_epoch   = sweep_epoch;
     init_state.ask_epoch   = sweep_epoch;
-    init_state.reset_epoch = tx_epoch[table_copy[init_pointer]];
+    init_state.reset_epoch = tx_epoch[init_port];
   end
 
   // Epochs mark every instrument at once, and each instrument catches up
@@ -272,7 +350,7 @@ module delta_unit
       tx_epoch[1]   <= '0;
       tx_reset_seen <= '0;
     end else begin
-      if (sweep_start) sweep_epoch <= sweep_epoch + 1'b1;
+      if (sweep_begin) sweep_epoch <= sweep_epoch + 1'b1;
       tx_reset_seen <= tx_in_reset;
       for (int p = 0; p < NUM_PUBLISH; p++)
         if (tx_reset_seen[p] && !tx_in_reset[p] && !init_active) tx_epoch[p] <= tx_epoch[p] + 1'b1;
@@ -325,44 +403,83 @@ module delta_unit
   logic [1:0]           stream_valid;
   logic [1:0]           stream_ready;
   completion_t          stream [2];
+  logic [1:0]           stream_load;
+  logic [1:0]           stream_spare_valid;
+  completion_t          stream_spare [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
     delta_skid skid (
-      .clk       (clk_eng),
-      .rst       (rst_eng),
-      .in_valid  (comp_valid[s]),
-      .in_ready  (comp_ready[s]),
-      .in_beat   (comp[s]),
-      .out_valid (stream_valid[s]),
-      .out_ready (stream_ready[s]),
-      .out_beat  (stream[s])
+      .clk         (clk_eng),
+      .rst         (rst_eng),
+      .in_valid    (comp_valid[s]),
+      .in_ready    (comp_ready[s]),
+      .in_beat     (comp[s]),
+      .out_valid   (stream_valid[s]),
+      .out_ready   (stream_ready[s]),
+      .out_beat    (stream[s]),
+      .head_load   (stream_load[s]),
+      .spare_valid (stream_spare_valid[s]),
+      .spare       (stream_spare[s])
     );
   end
 
   // The beats of the op with the next merge sequence number are taken into
   // one ordered stage, which the action logic reads.
   logic [SEQ_W-1:0]     next_seq;
+  logic [SEQ_W-1:0]     next_seq_plus;
   logic                 in_op;
   logic                 op_select;
   logic                 take_select;
   logic                 take_valid;
   logic                 take_ready;
+  logic                 seq_step;
   logic                 beat_valid;
   completion_t          beat;
   logic                 consume;
+
+  // Whether each stream head carries next_seq is known from registers. A
+  // head still in the skid is compared a cycle ahead, and a beat loaded
+  // straight from the port uses the port compare of the cycle before.
+  logic [1:0]           stream_match;
+  logic [1:0]           match_held;
+  logic [1:0]           head_from_port;
+  logic [1:0]           port_is_next [2];
+  logic                 seq_stepped;
+
+  always_ff @(posedge clk_eng) begin
+    seq_stepped <= seq_step;
+    for (int s = 0; s < 2; s++) begin
+      port_is_next[s][0] <= comp[s].merge_seq == next_seq;
+      port_is_next[s][1] <= comp[s].merge_seq == next_seq_plus;
+      head_from_port[s]  <= stream_load[s] && !stream_spare_valid[s];
+      if (stream_load[s])
+        match_held[s] <= seq_step ? stream_spare[s].merge_seq == next_seq_plus
+                                  : stream_spare[s].merge_seq == next_seq;
+      else
+        match_held[s] <= seq_step ? stream[s].merge_seq == next_seq_plus
+                                  : stream[s].merge_seq == next_seq;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      stream_match[s] = head_from_port[s] ? port_is_next[s][seq_stepped] : match_held[s];
+  end
 
   always_comb begin
     if (in_op) begin
       take_select = op_select;
       take_valid  = stream_valid[op_select];
-    end else if (stream_valid[0] && stream[0].merge_seq == next_seq) begin
+    end else if (stream_valid[0] && stream_match[0]) begin
       take_select = 1'b0;
       take_valid  = 1'b1;
     end else begin
       take_select = 1'b1;
-      take_valid  = stream_valid[1] && stream[1].merge_seq == next_seq;
+      take_valid  = stream_valid[1] && stream_match[1];
     end
   end
+
+  assign seq_step = take_valid && take_ready && stream[take_select].last;
 
   always_comb begin
     stream_ready = '0;
@@ -371,13 +488,15 @@ module delta_unit
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      next_seq  <= '0;
-      in_op     <= 1'b0;
-      op_select <= 1'b0;
+      next_seq      <= '0;
+      next_seq_plus <= SEQ_W'(1);
+      in_op         <= 1'b0;
+      op_select     <= 1'b0;
     end else if (take_valid && take_ready) begin
       if (stream[take_select].last) begin
-        in_op    <= 1'b0;
-        next_seq <= next_seq + 1'b1;
+        in_op         <= 1'b0;
+        next_seq      <= next_seq_plus;
+        next_seq_plus <= next_seq_plus + 1'b1;
       end else begin
         in_op     <= 1'b1;
         op_select <= take_select;
@@ -386,14 +505,17 @@ module delta_unit
   end
 
   delta_skid ordered (
-    .clk       (clk_eng),
-    .rst       (rst_eng),
-    .in_valid  (take_valid),
-    .in_ready  (take_ready),
-    .in_beat   (stream[take_select]),
-    .out_valid (beat_valid),
-    .out_ready (consume),
-    .out_beat  (beat)
+    .clk         (clk_eng),
+    .rst         (rst_eng),
+    .in_valid    (take_valid),
+    .in_ready    (take_ready),
+    .in_beat     (stream[take_select]),
+    .out_valid   (beat_valid),
+    .out_ready   (consume),
+    .out_beat    (beat),
+    .head_load   (),
+    .spare_valid (),
+    .spare       ()
   );
 
   logic beat_host;
@@ -413,8 +535,8 @@ module delta_unit
 
   // An action is granted at most every second cycle and passes six stages:
   // grant, issue (state read), fetch (state word registered off the RAM),
-  // prepare (bypass and ring positions), update (new state) and store (state
-  // and ring written, or ring read).
+  // prepare (bypass and ring positions), update (new state and ring read)
+  // and store (state and ring written).
   logic                 fetch_valid;
   action_e              fetch_kind;
   logic [INSTR_W-1:0]   fetch_instrument;
@@ -439,6 +561,9 @@ module delta_unit
   entry_t               prepare_entry;
   logic [SEQ_W-1:0]     prepare_seq;
   instrument_t          prepare_raw;
+  logic [STORE_W-1:0]   prepare_row;
+  logic [15:0]          fetch_table_group;
+  logic                 prepare_table_port;
 
   logic                 update_valid;
   action_e              update_kind;
@@ -458,11 +583,16 @@ module delta_unit
   logic                 update_table_port;
   logic [STORE_W-1:0]   update_row;
   logic                 update_flush;
-  logic                 update_stale;
-  logic                 update_leftover;
+  logic                 update_mark;
+  logic                 update_move;
   logic                 update_held;
+  logic                 update_same_protect;
+  count_info_t          update_count_info;
+  count_info_t          update_protect_info;
+  logic                 update_added_zero;
 
   logic                 store_valid;
+  logic                 store_read;
   logic                 store_dequeue;
   logic                 store_port;
   logic [INSTR_W-1:0]   store_instrument;
@@ -619,7 +749,7 @@ module delta_unit
   // A transfer in the last cycle is not yet in the registered FIFO level
   always_comb begin
     for (int p = 0; p < NUM_PUBLISH; p++) begin
-      use_priority[p]    = active_valid[2 + p] && (sweep_active || !active_valid[p]);
+      use_priority[p]    = active_valid[2 + p] && (sweep_on || !active_valid[p]);
       dequeue_request[p] = (active_valid[p] || active_valid[2 + p]) && !out_valid[p] && !out_busy[p]
                            && !tx_reset_seen[p] && dequeue_holdoff[p] == '0
                            && (pub_taken[p] ? port_room_after_send[p] : port_room[p]);
@@ -729,6 +859,7 @@ module delta_unit
     fetch_changed      <= issue_changed;
     fetch_entry        <= issue_entry;
     fetch_seq          <= issue_seq;
+    fetch_table_group  <= table_copy[{issue_instrument[INSTR_W-1:4], 4'd0} +: 16];
   end
 
   // ==========================================================================
@@ -752,6 +883,8 @@ module delta_unit
     prepare_entry        <= fetch_entry;
     prepare_seq          <= fetch_seq;
     prepare_raw          <= state_q;
+    prepare_row          <= ring_row(fetch_instrument);
+    prepare_table_port   <= fetch_table_group[fetch_instrument[3:0]];
   end
 
   always_ff @(posedge clk_eng) begin
@@ -765,6 +898,8 @@ module delta_unit
   // ==========================================================================
 
   instrument_t          prepared;
+  logic                 stale;
+  logic                 leftover;
 
   // The state word is written a cycle after its update, so any of the three
   // updates before this one can be missing from the word read.
@@ -775,11 +910,16 @@ module delta_unit
     else                     prepared = prepare_raw;
   end
 
+  assign stale    = prepared.reset_epoch != tx_epoch[prepared.port];
+  assign leftover = !sweep_on && prepared.absorbed != '0;
+
   always_ff @(posedge clk_eng) begin
     if (rst_eng) update_valid <= 1'b0;
     else         update_valid <= prepare_valid;
   end
 
+  // The commit sums read op_count here, a cycle early. It is final by then,
+  // because the last level of an op is written before its COMMIT is granted.
   always_ff @(posedge clk_eng) begin
     update_kind         <= prepare_kind;
     update_instrument   <= prepare_instrument;
@@ -795,13 +935,19 @@ module delta_unit
     update_tail         <= ring_index(prepared.head, prepared.count);
     update_protect_tail <= ring_index(prepared.head, prepared.protect);
     update_head_next    <= ring_index(prepared.head, 5'd1);
-    update_table_port   <= table_copy[prepare_instrument];
-    update_row          <= ring_row(prepare_instrument);
-    update_flush        <= sweep_active && prepared.flush_epoch != sweep_epoch;
-    update_stale        <= prepared.reset_epoch != tx_epoch[prepared.port];
-    update_leftover     <= !sweep_active && prepared.absorbed != '0;
-    update_held         <= sweep_active
+    update_table_port   <= prepare_table_port;
+    update_row          <= prepare_row;
+    update_flush        <= sweep_on && prepared.flush_epoch != sweep_epoch;
+    update_mark         <= prepared.mode == MODE_NORMAL && (stale || leftover);
+    update_move         <= prepared.mode == MODE_NORMAL && !(stale || leftover)
+                           && prepare_table_port != prepared.port;
+    update_held         <= sweep_on
                            && (prepare_side ? prepared.ask_epoch : prepared.bid_epoch) != sweep_epoch;
+    update_same_protect <= prepared.count == prepared.protect;
+    update_count_info   <= count_info(prepared.count, op_count);
+    update_protect_info <= count_info(prepared.protect, op_count);
+    update_added_zero   <= op_count == '0;
+    ring_read_address   <= prepare_row + STORE_W'(prepared.head);
   end
 
   // ==========================================================================
@@ -822,9 +968,8 @@ module delta_unit
   logic [15:0]          port_framed [2];
   logic [31:0]          high_water_seen;
 
-  // port_sent is registered, so it lags a fence update by a cycle. The
-  // update stage ignores it in the cycle after a fence moves.
-  logic [1:0]           fence_moved;
+  // port_sent lags a fence update by a cycle, so it is held low in the
+  // cycle after a fence moves.
   logic                 mark_seen;
   logic                 refresh_seen;
 
@@ -835,8 +980,8 @@ module delta_unit
     for (int p = 0; p < NUM_PUBLISH; p++) begin
       port_written_seen[p] <= port_written[p];
       port_framed[p]       <= port_written_seen[p] - 16'(port_used[p]);
-      fence_moved[p]       <= store_valid && store_wait && store_old_port == p[0];
-      port_sent[p]         <= $signed(port_framed[p] - port_fence[p]) >= 0;
+      port_sent[p]         <= $signed(port_framed[p] - port_fence[p]) >= 0
+                              && !(store_valid && store_wait && store_old_port == p[0]);
       port_above[p]        <= {{(32 - COUNT_W){1'b0}}, port_count[p]} > high_water_seen;
     end
   end
@@ -852,12 +997,23 @@ module delta_unit
   logic                 relist_priority;
   logic                 wait_start;
 
+  logic                 tail_at_base;
+
+  assign tail_at_base = update_flush ? update_protect_tail == op_base : update_tail == op_base;
+
+  // The count and protect of the new state are chosen among sums made in
+  // the prepare stage, and count_zero and protect_zero follow them, so no
+  // adder or compare sits behind the choice.
   always_comb begin
-    logic [4:0] tail;
-    logic       held;
+    logic [4:0]   tail;
+    logic         held;
+    count_info_t  counted;
+    logic         count_zero;
+    logic         protect_zero;
 
     next             = update_state;
     tail             = update_tail;
+    counted          = update_count_info;
     request          = 1'b0;
     wait_start       = 1'b0;
     ring_store       = 1'b0;
@@ -869,29 +1025,38 @@ module delta_unit
 
     // Sweep flush
     if (update_flush) begin
-      if (next.count != next.protect) next.absorbed = 2'b11;
+      if (!update_same_protect) next.absorbed = 2'b11;
       next.count       = next.protect;
       next.flush_epoch = sweep_epoch;
       tail             = update_protect_tail;
+      counted          = update_protect_info;
     end
 
     // Pending marks and moves
-    if (next.mode == MODE_NORMAL) begin
-      if (update_stale || update_leftover) begin
-        next    = marked(next, tail);
-        request = 1'b1;
-      end else if (update_table_port != next.port) begin
-        if (next.count == '0) begin
-          next.mode  = MODE_WAIT;
-          wait_start = 1'b1;
-        end else begin
-          next.mode = MODE_MOVING;
-        end
+    if (update_mark) begin
+      next    = marked(next, tail);
+      request = 1'b1;
+    end else if (update_move) begin
+      if (counted.zero) begin
+        next.mode  = MODE_WAIT;
+        wait_start = 1'b1;
+      end else begin
+        next.mode = MODE_MOVING;
       end
-    end else if (next.mode == MODE_WAIT && port_sent[next.port] && !fence_moved[next.port]) begin
+    end else if (next.mode == MODE_WAIT && port_sent[next.port]) begin
       next.port = update_table_port;
       next      = marked(next, tail);
       request   = 1'b1;
+    end
+
+    // A mark empties the ring, so its sums start from zero
+    count_zero   = counted.zero;
+    protect_zero = update_protect_info.zero;
+    if (request) begin
+      count_zero          = 1'b1;
+      protect_zero        = 1'b1;
+      counted.commit      = op_count;
+      counted.commit_zero = update_added_zero;
     end
 
     held = update_held;
@@ -903,11 +1068,13 @@ module delta_unit
             next.absorbed[update_side] = 1'b1;
           end else if (next.count == 5'(RING_SIZE)
                        || (next.count == 5'(RING_SIZE - 1) && port_above[next.port])) begin
-            next    = conflated(next, tail);
-            request = next.mode == MODE_REQUEST;
+            next       = conflated(next, tail);
+            request    = next.mode == MODE_REQUEST;
+            count_zero = protect_zero;
           end else begin
             ring_store = 1'b1;
-            next.count = next.count + 1'b1;
+            next.count = counted.up;
+            count_zero = 1'b0;
           end
         end
       end
@@ -915,11 +1082,15 @@ module delta_unit
       ACT_DEQUEUE: begin
         if (update_priority) next.prioritized = 1'b0;
         else                 next.listed      = 1'b0;
-        if (next.port == update_port && next.count != '0) begin
-          dequeue_read     = 1'b1;
-          next.head        = update_head_next;
-          next.count       = next.count - 1'b1;
-          if (next.protect != '0) next.protect = next.protect - 1'b1;
+        if (next.port == update_port && !count_zero) begin
+          dequeue_read = 1'b1;
+          next.head    = update_head_next;
+          next.count   = counted.down;
+          count_zero   = counted.one;
+          if (!protect_zero) begin
+            next.protect = update_protect_info.down;
+            protect_zero = update_protect_info.one;
+          end
         end
       end
 
@@ -927,9 +1098,10 @@ module delta_unit
         if (update_read_refresh) begin
           start_write = 1'b1;
         end else if (next.mode == MODE_NORMAL) begin
-          if (next.count > 5'(HALF_RING)) begin
-            next    = conflated(next, tail);
-            request = next.mode == MODE_REQUEST;
+          if (counted.over_half) begin
+            next       = conflated(next, tail);
+            request    = next.mode == MODE_REQUEST;
+            count_zero = protect_zero;
           end else begin
             start_write = 1'b1;
           end
@@ -948,20 +1120,24 @@ module delta_unit
           // A bid half that starts an empty ring is newer than any publish
           // reset so far. The ask half inherits that, so a reset between the
           // halves still forces a new refresh.
-          if (op_write && tail == op_base) begin
-            if (!update_side && next.count == '0) next.reset_epoch = tx_epoch[next.port];
-            next.count     = next.count + op_count;
-            next.protect   = next.count;
+          if (op_write && tail_at_base) begin
+            if (!update_side && count_zero) next.reset_epoch = tx_epoch[next.port];
+            next.count     = counted.commit;
+            next.protect   = counted.commit;
+            count_zero     = counted.commit_zero;
+            protect_zero   = counted.commit_zero;
             commit_refresh = 1'b1;
           end else begin
             next.absorbed[update_side] = 1'b1;
           end
           if (update_side && next.mode == MODE_REQUEST) next.mode = MODE_NORMAL;
         end else begin
-          if (op_write && tail == op_base && next.mode == MODE_NORMAL
+          if (op_write && tail_at_base && next.mode == MODE_NORMAL
               && (update_changed || update_read || (held && next.absorbed[update_side]))) begin
-            next.count     = next.count + op_count;
-            next.protect   = next.count;
+            next.count     = counted.commit;
+            next.protect   = counted.commit;
+            count_zero     = counted.commit_zero;
+            protect_zero   = counted.commit_zero;
             commit_refresh = 1'b1;
           end
 
@@ -982,7 +1158,7 @@ module delta_unit
     endcase
 
     // Move once drained
-    if (next.mode == MODE_MOVING && next.count == '0) begin
+    if (next.mode == MODE_MOVING && count_zero) begin
       if (update_table_port == next.port) begin
         next.mode = MODE_REQUEST;
         request   = 1'b1;
@@ -998,8 +1174,8 @@ module delta_unit
     // Relist
     relist          = 1'b0;
     relist_priority = 1'b0;
-    if (next.count != '0) begin
-      if (sweep_active && next.protect != '0 && !next.prioritized) begin
+    if (!count_zero) begin
+      if (sweep_on && !protect_zero && !next.prioritized) begin
         next.prioritized = 1'b1;
         relist_priority  = 1'b1;
       end else if (!next.listed && !next.prioritized) begin
@@ -1013,6 +1189,12 @@ module delta_unit
   end
 
   assign start_done = update_valid && update_kind == ACT_START;
+
+  // Both next positions are summed from registers, ahead of the choice
+  logic [4:0]           start_next;
+
+  assign start_next = update_flush ? ring_index(update_protect_tail, 5'd1)
+                                   : ring_index(update_tail, 5'd1);
 
   // List pushes
   assign active_push             = store_valid ? store_push : '0;
@@ -1047,7 +1229,7 @@ module delta_unit
       op_write    <= start_write;
       op_base     <= start_base;
       op_row      <= update_row;
-      op_position <= start_write ? ring_index(start_base, 5'd1) : start_base;
+      op_position <= start_write ? start_next : start_base;
     end else if (direct_write) begin
       op_position <= ring_index(op_position, 5'd1);
     end
@@ -1118,10 +1300,10 @@ module delta_unit
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       ring_write <= 1'b0;
-      ring_read  <= 1'b0;
+      store_read <= 1'b0;
     end else begin
       ring_write <= store_owns_ring ? ring_store : direct_write;
-      ring_read  <= update_valid && dequeue_read;
+      store_read <= update_valid && dequeue_read;
     end
   end
 
@@ -1135,7 +1317,6 @@ module delta_unit
       ring_write_entry   <= level_entry(beat.side, beat.map, beat.price, beat.quantity);
       ring_write_seq     <= beat.merge_seq;
     end
-    ring_read_address <= update_row + STORE_W'(update_state.head);
   end
 
   // Queue lengths
@@ -1182,7 +1363,7 @@ module delta_unit
         else if (out_load[p])
           out_busy[p] <= 1'b0;
 
-        out_load[p] <= ring_read && store_port == p[0];
+        out_load[p] <= store_read && store_port == p[0];
 
         if (tx_in_reset[p])          out_valid[p] <= 1'b0;
         else if (out_load[p])        out_valid[p] <= 1'b1;
@@ -1192,7 +1373,7 @@ module delta_unit
   end
 
   always_ff @(posedge clk_eng) begin
-    if (ring_read) out_instrument <= store_instrument;
+    if (store_read) out_instrument <= store_instrument;
     for (int p = 0; p < NUM_PUBLISH; p++) begin
       if (out_load[p]) begin
         out_delta[p].kind       <= ring_q.clear ? DELTA_CLEAR : DELTA_LEVEL;

@@ -13,8 +13,10 @@ package engine_slot_pkg;
   localparam int GROUP_SLOTS = NUM_SLOTS / GROUPS;
 
   // The low write lane of a level holds rank, valid and the low map bits, so
-  // a rank change never rewrites price or quantity.
+  // a rank change never rewrites price or quantity. The top lane holds the
+  // upper 27 price bits, which change only when a level is placed.
   localparam int LOW_LANE = 9;
+  localparam int TOP_LANE = 27;
   localparam int MAP_LOW  = LOW_LANE - 1 - SLOT_W;
 
   localparam logic [SLOT_W-1:0] TOP_RANK  = SLOT_W'(TOP_LEVELS);
@@ -33,19 +35,19 @@ package engine_slot_pkg;
     logic [SLOT_W-1:0]        rank;
   } key_t;
 
-  // Op fields that every group keeps its own copy of
+  // Op fields held for the slots
   typedef struct packed {
     logic                     update;
     logic                     correct;
     logic                     purge;
     logic [PRICE_W-1:0]       price;
     logic [NUM_VENUES-1:0]    mask;
+    logic                     new_nonzero;
     logic [GEN_W-1:0]         generation;
   } slot_op_t;
 
   typedef struct packed {
     slot_op_t                 slot;
-    logic                     new_nonzero;
     logic signed [AGG_W-1:0]  set_addend;
     logic signed [AGG_W-1:0]  clear_addend;
   } group_op_t;
@@ -59,9 +61,7 @@ package engine_slot_pkg;
     logic                     place;
     logic [SLOT_W-1:0]        rank;
     logic                     valid;
-    logic [PRICE_W-1:0]       price;
     logic signed [AGG_W-1:0]  quantity;
-    logic [NUM_VENUES-1:0]    map;
   } write_t;
 
   typedef struct packed {
@@ -73,6 +73,25 @@ package engine_slot_pkg;
     logic                     member;
     logic                     emptied;
   } slot_flags_t;
+
+  // Per-group reduction of the slot flags for the central decision
+  typedef struct packed {
+    logic                     hit;
+    logic                     full;
+    logic                     any_valid;
+    logic                     blocked;
+    logic                     only_hit;
+    logic                     matched_top;
+    logic                     purge_top;
+  } summary_t;
+
+  // Decision bits that pick the selected slot of an update write
+  typedef struct packed {
+    logic                     clear;
+    logic                     hit;
+    logic                     insert;
+    logic                     full;
+  } choice_t;
 
   typedef struct packed {
     logic                     found;
@@ -102,7 +121,7 @@ module engine_slot
   input  logic               rst_eng,
 
   input  logic [INSTR_W-1:0] address,
-  input  logic               capture,
+  input  logic               read,
   input  logic [GEN_W-1:0]   stored_generation,
   input  slot_op_t           op,
   input  logic               named,
@@ -125,32 +144,32 @@ module engine_slot
   logic [GEN_W-1:0]          generation;
   logic                      write_low;
   logic                      write_high;
+  logic                      write_top;
 
   engine_ram #(
     .WIDTH      ($bits(level_t)),
     .LOW_WIDTH  (LOW_LANE),
+    .TOP_WIDTH  (TOP_LANE),
     .ADDR_WIDTH (INSTR_W)
   ) ladder_ram (
     .clk           (clk_eng),
+    .rst           (rst_eng),
+    .read_enable   (read),
     .read_address  (address),
     .read_data     (read_word),
     .write_low     (write_low),
     .write_high    (write_high),
+    .write_top     (write_top),
     .write_address (address),
     .write_data    (write_level)
   );
 
-  // The read register loads once per op, because a purge keeps keying on the
-  // old ranks while it rewrites the RAM. Reset clears it, so the reset sweep
-  // writes zeros through the normal write path.
+  // The RAM output latch reads once per op and then holds, because a purge
+  // keeps keying on the old ranks while it rewrites the RAM. The registers
+  // behind it therefore load every cycle, with no enable and no reset.
   always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      level      <= '0;
-      generation <= '0;
-    end else if (capture) begin
-      level      <= level_t'(read_word);
-      generation <= stored_generation;
-    end
+    level      <= level_t'(read_word);
+    generation <= stored_generation;
   end
 
   // ==========================================================================
@@ -224,13 +243,22 @@ module engine_slot
   assign bump   = (write.clear && flags.valid) || (write.deleting && flags.match) ||
                   (write.insert && select && flags.valid) || (op.purge && flags.emptied);
 
-  // Price, quantity and the high map bits come straight from the group
-  // broadcast and are written only into the selected slot.
+  // Only the quantity comes from the group broadcast. Price and map are
+  // formed here from the slot's own level and op copy, and the top price
+  // lane is written only when a level is placed by an insert or the sweep.
+  logic                  new_level;
+  logic [NUM_VENUES-1:0] kept_map;
+  logic [NUM_VENUES-1:0] new_map;
+
+  assign new_level = write.place && write.all;
+  assign kept_map  = write.insert ? '0 : level.map;
+  assign new_map   = write.valid ? (kept_map & ~op.mask) | (op.new_nonzero ? op.mask : '0) : '0;
+
   always_comb begin
-    write_level.price    = write.price;
+    write_level.price    = {op.price[PRICE_W-1:1], new_level ? op.price[0] : level.price[0]};
     write_level.quantity = write.quantity;
-    write_level.map      = {write.map[NUM_VENUES-1:MAP_LOW],
-                            select ? write.map[MAP_LOW-1:0] : level.map[MAP_LOW-1:0]};
+    write_level.map      = {new_map[NUM_VENUES-1:MAP_LOW],
+                            select ? new_map[MAP_LOW-1:0] : level.map[MAP_LOW-1:0]};
     write_level.valid    = place ? write.valid
                                  : flags.valid && !write.clear && !(write.deleting && flags.match);
     if (place)       write_level.rank = write.rank;
@@ -241,6 +269,7 @@ module engine_slot
 
   assign write_low       = write.write && (write.all || select);
   assign write_high      = write.write && select;
+  assign write_top       = write.write && select && new_level;
   assign next_generation = generation + GEN_W'(bump);
 
 endmodule
@@ -260,6 +289,7 @@ module engine_slot_group
   input  logic                   rst_eng,
 
   input  logic                   load,
+  input  logic                   new_nonzero,
   input  logic signed [AGG_W-1:0] set_addend,
   input  logic signed [AGG_W-1:0] clear_addend,
   // Each group takes only its own fields of the op
@@ -272,10 +302,12 @@ module engine_slot_group
   input  key_t                   next_key,
   input  write_t                 next_write,
   input  logic                   next_local,
+  input  choice_t                choice,
+  input  logic                   first_free,
   input  logic [3:0]             counts [GROUPS],
   input  logic [GROUP_SLOTS-1:0] next_select,
 
-  output slot_flags_t            flags [GROUP_SLOTS],
+  output summary_t               summary,
   output logic [3:0]             better_count,
   output bus_t                   gathered,
   output logic [QTY_W-1:0]       gathered_word
@@ -283,76 +315,98 @@ module engine_slot_group
 
   localparam int GENERATION_BITS = GROUP_SLOTS * GEN_W;
 
+  function automatic logic [GROUP_SLOTS-1:0] lowest(logic [GROUP_SLOTS-1:0] vector);
+    return vector & (~vector + 1'b1);
+  endfunction
+
   // ==========================================================================
-  // Local copies
+  // Op and broadcast registers
   // ==========================================================================
 
-  // Each group has its own address, op, key and broadcast registers, so no
-  // register drives logic on the far side of the die.
+  // Synthesis keeps one of the four groups' identical copies, which routes
+  // better because the groups' RAMs interleave across the die. Only control
+  // state and the price are reset. The sweep writes the price into the top
+  // lane, and the other datapath registers are reloaded by every op.
   logic [INSTR_W-1:0]     address;
   group_op_t              group_op;
   logic [GROUP_SLOTS-1:0] named;
   logic                   buffer;
   logic                   loaded;
-  logic                   capture;
   key_t                   key;
   write_t                 write;
   write_t                 local_write;
   logic [GROUP_SLOTS-1:0] select;
+  logic [GROUP_SLOTS-1:0] local_select;
 
-  (* keep *)
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      address  <= '0;
-      group_op <= '0;
-      named    <= '0;
-      buffer   <= 1'b0;
-      loaded   <= 1'b0;
-      capture  <= 1'b0;
-      key      <= '0;
-      write    <= '0;
-      select   <= '0;
+      group_op.slot.update  <= 1'b0;
+      group_op.slot.correct <= 1'b0;
+      group_op.slot.purge   <= 1'b0;
+      group_op.slot.price   <= '0;
+      loaded                <= 1'b0;
+      key                   <= '0;
+      write.write           <= 1'b0;
+      write.all             <= 1'b0;
+      write.clear           <= 1'b0;
+      write.insert          <= 1'b0;
+      write.deleting        <= 1'b0;
+      write.place           <= 1'b0;
+      select                <= '0;
     end else begin
-      if (sweep_write) address <= sweep_address;
-      else if (load)   address <= op.instrument;
-
       if (load) begin
-        group_op.slot.update     <= op.kind == OP_UPDATE;
-        group_op.slot.correct    <= op.kind == OP_CORRECT;
-        group_op.slot.purge      <= op.kind == OP_PURGE;
-        group_op.slot.price      <= op.price;
-        group_op.slot.mask       <= op.kind == OP_UPDATE || op.kind == OP_PURGE ?
-                               NUM_VENUES'(1) << op.venue : '0;
-        group_op.slot.generation <= op.generation;
-        group_op.new_nonzero <= op.kind == OP_UPDATE && op.new_qty != '0;
-        buffer               <= op.purge_buffer;
-        named               <= op.kind == OP_CORRECT && op.slot[SLOT_W-1:3] == 2'(GROUP) ?
-                               GROUP_SLOTS'(1) << op.slot[2:0] : '0;
+        group_op.slot.update  <= op.kind == OP_UPDATE;
+        group_op.slot.correct <= op.kind == OP_CORRECT;
+        group_op.slot.purge   <= op.kind == OP_PURGE;
+        group_op.slot.price   <= op.price;
       end
 
-      // The addends follow a cycle later from the central front registers
-      if (loaded) begin
-        group_op.set_addend   <= set_addend;
-        group_op.clear_addend <= clear_addend;
-      end
-
-      loaded  <= load;
-      capture <= loaded;
-      key     <= next_key;
-      write   <= local_write;
-      select  <= next_select;
+      loaded         <= load;
+      key            <= next_key;
+      write.write    <= local_write.write;
+      write.all      <= local_write.all;
+      write.clear    <= local_write.clear;
+      write.insert   <= local_write.insert;
+      write.deleting <= local_write.deleting;
+      write.place    <= local_write.place;
+      select         <= local_select;
     end
   end
 
+  always_ff @(posedge clk_eng) begin
+    if (sweep_write) address <= sweep_address;
+    else if (load)   address <= op.instrument;
+
+    if (load) begin
+      group_op.slot.mask        <= op.kind == OP_UPDATE || op.kind == OP_PURGE ?
+                                   NUM_VENUES'(1) << op.venue : '0;
+      group_op.slot.generation  <= op.generation;
+      buffer                    <= op.purge_buffer;
+      named                     <= op.kind == OP_CORRECT && op.slot[SLOT_W-1:3] == 2'(GROUP) ?
+                                   GROUP_SLOTS'(1) << op.slot[2:0] : '0;
+    end
+
+    // The addends follow a cycle later from the central front registers
+    if (loaded) begin
+      group_op.slot.new_nonzero <= new_nonzero;
+      group_op.set_addend       <= set_addend;
+      group_op.clear_addend     <= clear_addend;
+    end
+
+    write.rank     <= local_write.rank;
+    write.valid    <= local_write.valid;
+    write.quantity <= local_write.quantity;
+  end
+
   // ==========================================================================
-  // Local level
+  // Local quantity
   // ==========================================================================
 
-  // The level an update or correct writes is built here from this group's
-  // own gather, so it reaches the slots without crossing the die. Only the
-  // group holding the matched slot sees a nonzero gather, and an insert
-  // finds none, so the same sum gives the new level. The insert rank is
-  // summed here too, from the four groups' counts of better levels.
+  // The quantity an update or correct writes is built here from this
+  // group's own gather, so it reaches the slots without crossing the die.
+  // Only the group holding the matched slot sees a nonzero gather, and an
+  // insert finds none, so the same sum gives the new quantity. The insert
+  // rank is summed here too, from the four groups' counts of better levels.
   logic                    local_bit;
   logic signed [AGG_W-1:0] local_addend;
 
@@ -362,10 +416,7 @@ module engine_slot_group
   always_comb begin
     local_write = next_write;
     if (next_local) begin
-      local_write.price    = next_write.insert ? group_op.slot.price : gathered.price;
       local_write.quantity = gathered.quantity + local_addend;
-      local_write.map      = (gathered.map & ~group_op.slot.mask) |
-                             (group_op.new_nonzero ? group_op.slot.mask : '0);
       local_write.rank     = SLOT_W'(counts[0] + counts[1] + counts[2] + counts[3]);
     end
   end
@@ -380,13 +431,17 @@ module engine_slot_group
   engine_ram #(
     .WIDTH      (GENERATION_BITS),
     .LOW_WIDTH  (GEN_W),
+    .TOP_WIDTH  (GEN_W),
     .ADDR_WIDTH (INSTR_W)
   ) generation_ram (
     .clk           (clk_eng),
+    .rst           (rst_eng),
+    .read_enable   (loaded),
     .read_address  (address),
     .read_data     (generation_word),
     .write_low     (write.write),
     .write_high    (write.write),
+    .write_top     (write.write),
     .write_address (address),
     .write_data    (next_generation_word)
   );
@@ -395,7 +450,8 @@ module engine_slot_group
   // Slots
   // ==========================================================================
 
-  bus_t                   slot_bus [GROUP_SLOTS];
+  slot_flags_t flags    [GROUP_SLOTS];
+  bus_t        slot_bus [GROUP_SLOTS];
 
   for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : slot_cells
     engine_slot #(
@@ -405,7 +461,7 @@ module engine_slot_group
       .clk_eng           (clk_eng),
       .rst_eng           (rst_eng),
       .address           (address),
-      .capture           (capture),
+      .read              (loaded),
       .stored_generation (generation_word[slot*GEN_W +: GEN_W]),
       .op                (group_op.slot),
       .named             (named[slot]),
@@ -419,26 +475,123 @@ module engine_slot_group
   end
 
   // ==========================================================================
+  // Flag summary and update select
+  // ==========================================================================
+
+  // The flags hold from the decision step to the write step, so the slot an
+  // update writes is picked here from the same flags the decision saw, and
+  // only a few decision bits cross from the centre.
+  logic [GROUP_SLOTS-1:0] valid_vector;
+  logic [GROUP_SLOTS-1:0] match_vector;
+  logic [GROUP_SLOTS-1:0] worst_vector;
+
+  always_comb begin
+    summary = '0;
+    for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+      valid_vector[slot]  = flags[slot].valid;
+      match_vector[slot]  = flags[slot].match;
+      worst_vector[slot]  = flags[slot].worst;
+      summary.blocked     = summary.blocked     | (flags[slot].better && flags[slot].worst);
+      summary.only_hit    = summary.only_hit    | (flags[slot].match && flags[slot].emptied);
+      summary.matched_top = summary.matched_top | (flags[slot].match && flags[slot].top);
+      summary.purge_top   = summary.purge_top   | (flags[slot].member && flags[slot].top);
+    end
+    summary.hit       = match_vector != '0;
+    summary.full      = valid_vector == '1;
+    summary.any_valid = valid_vector != '0;
+  end
+
+  always_comb begin
+    local_select = next_select;
+    if (next_local) begin
+      if (choice.clear)        local_select = '0;
+      else if (choice.hit)     local_select = match_vector;
+      else if (!choice.insert) local_select = '0;
+      else if (choice.full)    local_select = worst_vector;
+      else if (first_free)     local_select = lowest(~valid_vector);
+      else                     local_select = '0;
+    end
+  end
+
+  // ==========================================================================
   // Group gathers
   // ==========================================================================
 
-  // The purge word of the keyed slot is picked here, so each group takes
-  // only its own eighth of the word buffers.
+  // Each slot's purge word is registered from the buffer of the op, so the
+  // word buffers drive one mux level, and the keyed slot's word is then
+  // picked with the one-hot found bits. The words are held from before the
+  // op is offered until purge_consumed.
+  logic [QTY_W-1:0] slot_words [GROUP_SLOTS];
+
   always_ff @(posedge clk_eng) begin
-    logic [3:0] count;
-    bus_t       any;
-    logic [2:0] index;
+    for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+      slot_words[slot] <= buffer ? words[(GROUP_SLOTS + slot)*QTY_W +: QTY_W]
+                                 : words[slot*QTY_W +: QTY_W];
+    end
+  end
+
+  always_ff @(posedge clk_eng) begin
+    logic [3:0]       count;
+    bus_t             any;
+    logic [QTY_W-1:0] word;
     count = '0;
     any   = '0;
-    index = '0;
+    word  = '0;
     for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
       count = count + 4'(flags[slot].better);
       any   = any | slot_bus[slot];
-      index = index | (slot_bus[slot].found ? 3'(slot) : 3'd0);
+      word  = word | (slot_bus[slot].found ? slot_words[slot] : '0);
     end
     better_count  <= count;
     gathered      <= any;
-    gathered_word <= any.found ? words[{buffer, index}*QTY_W +: QTY_W] : '0;
+    gathered_word <= word;
+  end
+
+endmodule
+
+// ============================================================================
+// Output register with a spare entry
+// ============================================================================
+
+// The ready to the source is registered, so a ready from the neighbouring
+// unit only steers the output and spare registers.
+module engine_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             open;
+
+  assign in_ready = !spare_valid;
+  assign open     = !out_valid || out_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (open) begin
+      out_valid   <= spare_valid || in_valid;
+      spare_valid <= 1'b0;
+    end else if (in_valid && !spare_valid) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open)         out_data   <= spare_valid ? spare_data : in_data;
+    if (!spare_valid) spare_data <= in_data;
   end
 
 endmodule
@@ -541,8 +694,7 @@ module ladder_engine
     logic                     matched_top;
     logic                     any_valid;
     logic                     purge_top;
-    logic [NUM_SLOTS-1:0]     match;
-    logic [NUM_SLOTS-1:0]     candidate;
+    logic [GROUPS-1:0]        first_free;
   } decision_t;
 
   typedef struct packed {
@@ -572,10 +724,6 @@ module ladder_engine
     beat_level_t              first;
     beat_level_t              second;
   } record_t;
-
-  function automatic logic [NUM_SLOTS-1:0] lowest(logic [NUM_SLOTS-1:0] vector);
-    return vector & (~vector + 1'b1);
-  endfunction
 
   function automatic logic is_multi(op_kind_e kind);
     return kind == OP_PURGE || kind == OP_READ || kind == OP_CLEAR;
@@ -607,6 +755,33 @@ module ladder_engine
   assign busy_clear    = sweep_active;
 
   // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  // An offered op is registered before the engine takes it, so the op bus
+  // and op_valid from the merge drive no logic of their own. The register
+  // is refilled long before the loop opens again, so the rate is unchanged.
+  logic       pending;
+  engine_op_t pending_op;
+  logic       load;
+
+  assign op_ready = !rst_eng && !sweep_active && !pending;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      pending <= 1'b0;
+    end else if (op_valid && op_ready) begin
+      pending <= 1'b1;
+    end else if (load) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (op_valid && op_ready) pending_op <= op;
+  end
+
+  // ==========================================================================
   // Acceptance
   // ==========================================================================
 
@@ -615,8 +790,10 @@ module ladder_engine
   logic                  open;
   logic                  room;
   logic                  short_op;
+  logic                  at_decide;
+  logic                  at_write;
+  logic                  at_entry;
   logic                  short_write;
-  logic                  load;
   logic                  done;
   logic [RECORD_ADDR:0]  record_free;
   logic [BEAT_ADDR:0]    beat_free;
@@ -629,14 +806,12 @@ module ladder_engine
   logic                  load_requests;
 
   // Room for a record, ten beats and a request is held before any op is
-  // taken, so op_ready never depends on the kind of the op offered. Both
-  // terms are registered. The room term lags the credits by a cycle, which
-  // is safe because two loads are always at least LOOP_STEP cycles apart.
-  assign op_ready = !rst_eng && !sweep_active && open && room;
-
-  assign load          = op_valid && op_ready;
-  assign load_multi    = is_multi(op.kind);
-  assign load_requests = op.kind == OP_UPDATE || op.kind == OP_FENCE;
+  // taken, so the load never depends on the kind of the op. Both terms are
+  // registered. The room term lags the credits by a cycle, which is safe
+  // because two loads are always at least LOOP_STEP cycles apart.
+  assign load          = pending && open && room;
+  assign load_multi    = is_multi(pending_op.kind);
+  assign load_requests = pending_op.kind == OP_UPDATE || pending_op.kind == OP_FENCE;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -645,6 +820,9 @@ module ladder_engine
       open         <= 1'b1;
       room         <= 1'b1;
       short_op     <= 1'b0;
+      at_decide    <= 1'b0;
+      at_write     <= 1'b0;
+      at_entry     <= 1'b0;
       record_free  <= (RECORD_ADDR + 1)'(RECORD_DEPTH);
       beat_free    <= (BEAT_ADDR + 1)'(BEAT_DEPTH);
       request_free <= (REQUEST_ADDR + 1)'(REQUEST_DEPTH);
@@ -661,6 +839,10 @@ module ladder_engine
       end else begin
         open <= 1'b1;
       end
+
+      at_decide <= busy && !load && step == DECIDE_STEP - 1'b1;
+      at_write  <= busy && !load && step == WRITE_STEP - 1'b1;
+      at_entry  <= busy && !load && step == FIRST_ENTRY - 1'b1;
 
       room <= record_free != '0 && beat_free >= (BEAT_ADDR + 1)'(TOP_LEVELS) && request_free != '0;
 
@@ -690,30 +872,32 @@ module ladder_engine
       front <= '0;
     end else if (load) begin
       front              <= '0;
-      front.kind         <= op.kind;
-      front.merge_seq    <= op.merge_seq;
-      front.venue        <= op.venue;
-      front.instrument   <= op.instrument;
-      front.price        <= op.price;
-      front.old_qty      <= op.old_qty;
-      front.new_qty      <= op.new_qty;
-      front.purge_buffer <= op.purge_buffer;
-      front.origin       <= op.origin;
+      front.kind         <= pending_op.kind;
+      front.merge_seq    <= pending_op.merge_seq;
+      front.venue        <= pending_op.venue;
+      front.instrument   <= pending_op.instrument;
+      front.price        <= pending_op.price;
+      front.old_qty      <= pending_op.old_qty;
+      front.new_qty      <= pending_op.new_qty;
+      front.purge_buffer <= pending_op.purge_buffer;
+      front.origin       <= pending_op.origin;
 
-      if (op.kind == OP_UPDATE) begin
-        front.new_nonzero   <= op.new_qty != '0;
-        front.set_addend    <= $signed({4'b0, op.new_qty}) - $signed({4'b0, op.old_qty});
-        front.clear_addend  <= $signed({4'b0, op.new_qty});
-        front.set_nonzero   <= op.new_qty != op.old_qty;
-        front.clear_nonzero <= op.new_qty != '0;
+      if (pending_op.kind == OP_UPDATE) begin
+        front.new_nonzero   <= pending_op.new_qty != '0;
+        front.set_addend    <= $signed({4'b0, pending_op.new_qty}) -
+                               $signed({4'b0, pending_op.old_qty});
+        front.clear_addend  <= $signed({4'b0, pending_op.new_qty});
+        front.set_nonzero   <= pending_op.new_qty != pending_op.old_qty;
+        front.clear_nonzero <= pending_op.new_qty != '0;
       end
-      if (op.kind == OP_CORRECT) begin
-        front.set_addend    <= op.amount;
-        front.clear_addend  <= op.amount;
-        front.set_nonzero   <= op.amount != '0;
-        front.clear_nonzero <= op.amount != '0;
+      if (pending_op.kind == OP_CORRECT) begin
+        front.set_addend    <= pending_op.amount;
+        front.clear_addend  <= pending_op.amount;
+        front.set_nonzero   <= pending_op.amount != '0;
+        front.clear_nonzero <= pending_op.amount != '0;
       end
-      if (op.kind == OP_UPDATE || op.kind == OP_PURGE) front.mask <= NUM_VENUES'(1) << op.venue;
+      if (pending_op.kind == OP_UPDATE || pending_op.kind == OP_PURGE)
+        front.mask <= NUM_VENUES'(1) << pending_op.venue;
     end
   end
 
@@ -724,14 +908,14 @@ module ladder_engine
   key_t                 next_key;
   write_t               next_write;
   logic [NUM_SLOTS-1:0] next_select;
-  slot_flags_t          flags          [NUM_SLOTS];
+  choice_t              choice;
+  decision_t            decision;
+  summary_t             summaries      [GROUPS];
   logic [3:0]           better_counts  [GROUPS];
   bus_t                 group_gathered [GROUPS];
   logic [QTY_W-1:0]     group_words    [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : bank
-    slot_flags_t group_flags [GROUP_SLOTS];
-
     engine_slot_group #(
       .SIDE  (SIDE),
       .GROUP (group)
@@ -739,27 +923,26 @@ module ladder_engine
       .clk_eng       (clk_eng),
       .rst_eng       (rst_eng),
       .load          (load),
+      .new_nonzero   (front.new_nonzero),
       .set_addend    (front.set_addend),
       .words         ({purge_words[BUFFER_BITS + group*GROUP_BITS +: GROUP_BITS],
                        purge_words[group*GROUP_BITS +: GROUP_BITS]}),
       .clear_addend  (front.clear_addend),
-      .op            (op),
+      .op            (pending_op),
       .sweep_write   (sweep_write),
       .sweep_address (sweep_address),
       .next_key      (next_key),
       .next_write    (next_write),
       .next_local    (short_write),
+      .choice        (choice),
+      .first_free    (decision.first_free[group]),
       .counts        (better_counts),
       .next_select   (next_select[group*GROUP_SLOTS +: GROUP_SLOTS]),
-      .flags         (group_flags),
+      .summary       (summaries[group]),
       .better_count  (better_counts[group]),
       .gathered      (group_gathered[group]),
       .gathered_word (group_words[group])
     );
-
-    for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : gather
-      assign flags[group*GROUP_SLOTS + slot] = group_flags[slot];
-    end
   end
 
   // ==========================================================================
@@ -791,7 +974,8 @@ module ladder_engine
   always_comb begin
     next_key = '0;
     if (load) begin
-      next_key.mode = op.kind == OP_READ || op.kind == OP_PURGE ? KEY_RANK : KEY_MATCH;
+      next_key.mode = pending_op.kind == OP_READ || pending_op.kind == OP_PURGE ? KEY_RANK
+                                                                                : KEY_MATCH;
     end else if (busy && walking) begin
       next_key.mode = KEY_RANK;
       next_key.rank = SLOT_W'(step - 7'd2);
@@ -816,74 +1000,78 @@ module ladder_engine
   // Decision
   // ==========================================================================
 
-  logic [NUM_SLOTS-1:0] valid_vector;
-  logic [NUM_SLOTS-1:0] match_vector;
-  logic [NUM_SLOTS-1:0] worst_vector;
-  logic                 blocked;
-  logic                 only_hit;
-  logic                 matched_top;
-  logic                 purge_top;
-  logic                 hit;
-  logic                 full;
-  logic                 insert;
-  decision_t            decision;
+  summary_t          summary;
+  logic              insert;
+  logic [GROUPS-1:0] group_free;
 
   always_comb begin
-    blocked     = 1'b0;
-    only_hit    = 1'b0;
-    matched_top = 1'b0;
-    purge_top   = 1'b0;
-    for (int k = 0; k < NUM_SLOTS; k++) begin
-      valid_vector[k] = flags[k].valid;
-      match_vector[k] = flags[k].match;
-      worst_vector[k] = flags[k].worst;
-      blocked         = blocked     | (flags[k].better && flags[k].worst);
-      only_hit        = only_hit    | (flags[k].match && flags[k].emptied);
-      matched_top     = matched_top | (flags[k].match && flags[k].top);
-      purge_top       = purge_top   | (flags[k].member && flags[k].top);
+    summary      = '0;
+    summary.full = 1'b1;
+    for (int group = 0; group < GROUPS; group++) begin
+      summary.hit         = summary.hit         | summaries[group].hit;
+      summary.full        = summary.full        & summaries[group].full;
+      summary.any_valid   = summary.any_valid   | summaries[group].any_valid;
+      summary.blocked     = summary.blocked     | summaries[group].blocked;
+      summary.only_hit    = summary.only_hit    | summaries[group].only_hit;
+      summary.matched_top = summary.matched_top | summaries[group].matched_top;
+      summary.purge_top   = summary.purge_top   | summaries[group].purge_top;
+      group_free[group]   = !summaries[group].full;
     end
   end
 
-  assign hit    = match_vector != '0;
-  assign full   = valid_vector == '1;
-  assign insert = front.kind == OP_UPDATE && !hit && front.new_nonzero && (!full || !blocked);
+  assign insert = front.kind == OP_UPDATE && !summary.hit && front.new_nonzero &&
+                  (!summary.full || !summary.blocked);
 
   // The group counts of better levels arrive a cycle after the flags
   logic [SLOT_W:0] insert_rank;
 
   always_ff @(posedge clk_eng) begin
-    if (busy && step == WRITE_STEP) begin
+    if (at_write) begin
       insert_rank <= (SLOT_W + 1)'(better_counts[0]) + (SLOT_W + 1)'(better_counts[1]) +
                      (SLOT_W + 1)'(better_counts[2]) + (SLOT_W + 1)'(better_counts[3]);
     end
   end
 
+  // The lowest free slot lies in the lowest group with one
   always_ff @(posedge clk_eng) begin
-    if (busy && step == DECIDE_STEP) begin
-      decision.hit         <= hit;
-      decision.full        <= full;
+    if (at_decide) begin
+      decision.hit         <= summary.hit;
+      decision.full        <= summary.full;
       decision.insert      <= insert;
-      decision.deleting    <= front.kind == OP_UPDATE && only_hit && !front.new_nonzero;
-      decision.matched_top <= matched_top;
-      decision.any_valid   <= valid_vector != '0;
-      decision.purge_top   <= purge_top;
-      decision.match       <= match_vector;
-      decision.candidate   <= full ? worst_vector : lowest(~valid_vector);
+      decision.deleting    <= front.kind == OP_UPDATE && summary.only_hit && !front.new_nonzero;
+      decision.matched_top <= summary.matched_top;
+      decision.any_valid   <= summary.any_valid;
+      decision.purge_top   <= summary.purge_top;
+      decision.first_free  <= group_free & (~group_free + 1'b1);
     end
   end
+
+  assign choice.clear  = front.kind == OP_CLEAR;
+  assign choice.hit    = decision.hit;
+  assign choice.insert = decision.insert;
+  assign choice.full   = decision.full;
 
   // ==========================================================================
   // Counters
   // ==========================================================================
 
+  // The events are registered at the decision and counted a cycle later, so
+  // the 32-bit carry never follows the flag gather.
+  logic depth_drop;
+  logic correct_stale;
+
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
+      depth_drop          <= 1'b0;
+      correct_stale       <= 1'b0;
       depth_drop_count    <= '0;
       correct_stale_count <= '0;
-    end else if (busy && step == DECIDE_STEP) begin
-      depth_drop_count    <= depth_drop_count +
-                             32'(front.kind == OP_UPDATE && !hit && front.new_nonzero && full && blocked);
-      correct_stale_count <= correct_stale_count + 32'(front.kind == OP_CORRECT && !hit);
+    end else begin
+      depth_drop          <= at_decide && front.kind == OP_UPDATE && !summary.hit &&
+                             front.new_nonzero && summary.full && summary.blocked;
+      correct_stale       <= at_decide && front.kind == OP_CORRECT && !summary.hit;
+      depth_drop_count    <= depth_drop_count + 32'(depth_drop);
+      correct_stale_count <= correct_stale_count + 32'(correct_stale);
     end
   end
 
@@ -929,7 +1117,7 @@ module ladder_engine
   assign processing  = busy && walking && step >= FIRST_ENTRY;
   assign position    = step - FIRST_ENTRY;
   assign purge_write = processing && is_purge && entry.found;
-  assign short_write = busy && step == WRITE_STEP &&
+  assign short_write = at_write &&
                        (front.kind == OP_UPDATE || front.kind == OP_CORRECT || front.kind == OP_CLEAR);
   assign walk_end    = processing &&
                        (is_purge ? !entry.found || position == 7'(NUM_SLOTS - 1)
@@ -945,7 +1133,7 @@ module ladder_engine
       beat_count <= '0;
       survivors  <= '0;
     end else if (load) begin
-      walking    <= op.kind == OP_READ || op.kind == OP_PURGE;
+      walking    <= pending_op.kind == OP_READ || pending_op.kind == OP_PURGE;
       padding    <= 1'b0;
       beat_count <= '0;
       survivors  <= '0;
@@ -984,13 +1172,10 @@ module ladder_engine
   // Broadcast
   // ==========================================================================
 
-  logic [NUM_SLOTS-1:0] short_select;
-
-  assign short_select = decision.hit ? decision.match : decision.insert ? decision.candidate : '0;
-
   // A purge write is staged in a register before it crosses to the groups,
   // so the central sums never drive a long route in the same cycle. The
-  // update write carries only control, because the groups build the level.
+  // update write carries only control, because the groups build its
+  // quantity and pick its slot.
   write_t               staged_write;
   logic [NUM_SLOTS-1:0] staged_select;
 
@@ -1007,18 +1192,19 @@ module ladder_engine
     staged_write.place    <= 1'b1;
     staged_write.rank     <= survivors[SLOT_W-1:0];
     staged_write.valid    <= !emptied;
-    staged_write.price    <= entry.price;
     staged_write.quantity <= new_quantity;
-    staged_write.map      <= new_map;
     staged_select         <= NUM_SLOTS'(1) << entry.slot;
   end
 
   always_comb begin
     next_write  = '0;
     next_select = '0;
+    // The sweep places an invalid rank 0 level in every slot, which writes
+    // zeros whatever the unreset read registers hold.
     if (sweep_write) begin
       next_write.write = 1'b1;
       next_write.all   = 1'b1;
+      next_write.place = 1'b1;
       next_select      = '1;
     end else if (short_write) begin
       next_write.write    = 1'b1;
@@ -1028,7 +1214,6 @@ module ladder_engine
       next_write.deleting = decision.deleting;
       next_write.place    = decision.insert;
       next_write.valid    = 1'b1;
-      next_select         = front.kind == OP_CLEAR ? '0 : short_select;
     end else begin
       next_write  = staged_write;
       next_select = staged_select;
@@ -1056,7 +1241,7 @@ module ladder_engine
   assign tail_load = (busy && short_op && step == LOOP_STEP) || done;
 
   always_ff @(posedge clk_eng) begin
-    if (busy && step == FIRST_ENTRY) begin
+    if (at_entry) begin
       result.price           <= decision.insert ? front.price : entry.price;
       result.quantity        <= new_quantity;
       result.map             <= new_map;
@@ -1221,6 +1406,7 @@ module ladder_engine
   logic        output_ready;
   logic        output_last;
   beat_level_t output_level;
+  completion_t output_beat_word;
 
   engine_fifo #(
     .WIDTH      ($bits(record_t)),
@@ -1248,8 +1434,6 @@ module ladder_engine
     .read_data   (beat_out)
   );
 
-  assign comp_valid     = output_valid && !rst_eng;
-  assign output_advance = !output_valid || comp_ready;
   assign output_ready   = record_valid && (!record_out.multi || beat_valid);
   assign output_last    = record_out.multi ? output_beat == BEATS - 1'b1
                                            : (output_second || !record_out.two);
@@ -1260,43 +1444,54 @@ module ladder_engine
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      output_valid  <= 1'b0;
       output_second <= 1'b0;
       output_beat   <= '0;
-    end else if (output_advance) begin
-      output_valid <= output_ready;
-      if (output_ready) begin
-        if (record_out.multi) output_beat   <= output_last ? '0 : output_beat + 1'b1;
-        else                  output_second <= !output_last;
-      end
+    end else if (output_advance && output_ready) begin
+      if (record_out.multi) output_beat   <= output_last ? '0 : output_beat + 1'b1;
+      else                  output_second <= !output_last;
     end
   end
 
-  always_ff @(posedge clk_eng) begin
-    if (output_advance) begin
-      comp             <= '0;
-      comp.kind        <= record_out.kind;
-      comp.merge_seq   <= record_out.merge_seq;
-      comp.side        <= SIDE;
-      comp.instrument  <= record_out.instrument;
-      comp.origin      <= record_out.origin;
-      comp.last        <= output_last;
-      comp.changed     <= record_out.changed;
-      comp.level_valid <= output_level.level_valid;
-      comp.price       <= output_level.price;
-      comp.quantity    <= output_level.quantity;
-      comp.map         <= output_level.map;
-    end
+  always_comb begin
+    output_beat_word             = '0;
+    output_beat_word.kind        = record_out.kind;
+    output_beat_word.merge_seq   = record_out.merge_seq;
+    output_beat_word.side        = SIDE;
+    output_beat_word.instrument  = record_out.instrument;
+    output_beat_word.origin      = record_out.origin;
+    output_beat_word.last        = output_last;
+    output_beat_word.changed     = record_out.changed;
+    output_beat_word.level_valid = output_level.level_valid;
+    output_beat_word.price       = output_level.price;
+    output_beat_word.quantity    = output_level.quantity;
+    output_beat_word.map         = output_level.map;
   end
+
+  engine_skid #(
+    .WIDTH ($bits(completion_t))
+  ) completion_skid (
+    .clk       (clk_eng),
+    .rst       (rst_eng),
+    .in_valid  (output_ready),
+    .in_ready  (output_advance),
+    .in_data   (output_beat_word),
+    .out_valid (output_valid),
+    .out_ready (comp_ready),
+    .out_data  (comp)
+  );
+
+  assign comp_valid = output_valid && !rst_eng;
 
   // ==========================================================================
   // SRAM requests
   // ==========================================================================
 
-  logic request_valid;
+  logic          request_valid;
+  sram_request_t request_head;
+  logic          request_accept;
+  logic          request_loaded;
 
-  assign sreq_valid  = request_valid && !rst_eng;
-  assign request_pop = sreq_valid && sreq_ready;
+  assign request_pop = request_valid && request_accept;
 
   engine_fifo #(
     .WIDTH      ($bits(sram_request_t)),
@@ -1308,7 +1503,22 @@ module ladder_engine
     .write_data  (format_request),
     .read_valid  (request_valid),
     .read_ready  (request_pop),
-    .read_data   (sreq)
+    .read_data   (request_head)
   );
+
+  engine_skid #(
+    .WIDTH ($bits(sram_request_t))
+  ) request_skid (
+    .clk       (clk_eng),
+    .rst       (rst_eng),
+    .in_valid  (request_valid),
+    .in_ready  (request_accept),
+    .in_data   (request_head),
+    .out_valid (request_loaded),
+    .out_ready (sreq_ready),
+    .out_data  (sreq)
+  );
+
+  assign sreq_valid = request_loaded && !rst_eng;
 
 endmodule

@@ -248,9 +248,11 @@ module publish_core
 
   // rst_tx arrives from across the die, so it is registered here first.
   // Register requests cannot arrive before the second cycle after its
-  // release, by which time this copy has released too.
+  // release, by which time this copy has released too. The copy is kept,
+  // because synthesis would otherwise share one flop between both ports.
   logic                     tx_reset;
 
+  (* keep *)
   always_ff @(posedge clk_tx) tx_reset <= rst_tx;
 
   // Requests are decoded into one hit per register as they are registered

@@ -159,3 +159,44 @@ The engine alone therefore meets the target of a third above its clock on one
 seed of three, and the other two do not finish routing. The limiting path of
 seed 2 is outside the loop, from the result register into the completion
 record, with three spare cycles in which to split it.
+
+## 7 Routability and closure
+
+The committed engine of section 6 routed on one seed of three. Ten changes
+were then made, each checked with the unit testbench and its three planted
+faults, and the result was timed by `flow/ooc.sh ladder_engine 125` on seeds
+1 to 3 with the static placer and router1. The main ones were these. The RAM
+output latch reads once per op through the read enable and is cleared by the
+RAM's own reset, so the per-slot read registers load every cycle with no
+enable and no reset (the `capture` fan-out of about 600 per group and 2,432
+resets are gone). Each group reduces its own slot flags and picks its own
+update slot. Price and map are formed inside each slot, so the group write
+broadcast fell from 77 to 43 bits. The event counters add a registered event
+a cycle late. Ops are registered on arrival, and completions and SRAM
+requests leave through a small output register. The change that made every
+seed route was to let synthesis merge the four groups' identical op, key,
+address and write-control registers into one, because each group's RAMs span
+65 to 70 columns and four copies meant four die-wide trees per bit.
+
+The results are given in the following table.
+
+| Figure | Section 6 | Closure |
+|---|---|---|
+| LUT4 / CCU2C | 7,232 / 846 | 7,551 / 846 |
+| TRELLIS_FF | 5,307 | 6,001 |
+| TRELLIS_COMB after packing | 9,986 | 10,317 |
+| Seed 1 | not routed in 25 minutes | 130.40 MHz, routed in 438 s |
+| Seed 2 | 129.53 MHz | 143.55 MHz, routed in 221 s |
+| Seed 3 | not routed in 25 minutes | 125.44 MHz, routed in 526 s |
+| Loop on one ladder | 6 cycles | 6 cycles |
+| Op taken to first completion beat | 12 cycles | 13 cycles |
+| Op taken to SRAM request | 11 cycles | 13 cycles |
+
+Seed 3 passes by 0.44 MHz. Its path runs from the shared key register through
+the key decode, which synthesis shares between slots, across the die:
+
+    routing 1.22  Net bank[0].slot_group.key[5] (64,62) -> (64,50)
+    routing 2.10  ... (22,44) -> (68,44)   1.42 ns logic, 6.55 ns routing   125.44 MHz
+
+A one-hot key mode held in the key register is the next step for it. Hold
+and the paths to the neighbouring units were not checked out of context.
