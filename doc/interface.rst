@@ -118,11 +118,11 @@ sram_dq[35:0]    inout word (section 5.1)                               released
 sram_adv_ld      out   low on every cycle, no burst is used             low
 sram_we_n        out   low in a write cycle                             high
 sram_cke_n       out   low                                              low
-sram_oe_n        out   low out of reset                                 high
+sram_oe_n        out   low, the SRAM drives only in selected reads       low
 sram_ce1_n       out   low in a read or write cycle                     high
 sram_ce2         out   high                                             high
 sram_ce3_n       out   low                                              low
-sram_bw_n[3:0]   out   0000 in a write cycle, 1111 otherwise            1111
+sram_bw_n[3:0]   out   0000, every write is a whole word                0000
 ================ ===== ================================================ ================================
 
 MODE and ZZ are tied on the board. While clk_sram is in reset the bus shows
@@ -366,9 +366,9 @@ sram_ce3_n low and sram_cke_n low in all of them.
 =========== ========== =========== ========= =========== =========================================
 Cycle       sram_ce1_n sram_adv_ld sram_we_n sram_bw_n   sram_dq
 =========== ========== =========== ========= =========== =========================================
-read        0          0           1         1111        driven by the SRAM for its data cycle
+read        0          0           1         0000        driven by the SRAM for its data cycle
 write       0          0           0         0000        driven by the appliance for its data cycle
-deselect    1          0           1         1111        released
+deselect    1          0           1         0000        released
 =========== ========== =========== ========= =========== =========================================
 
 As the NoBL protocol gives, the data of a read or write address is on the bus

@@ -733,7 +733,8 @@ holds a level in every side.
 10.2 Engine
 -----------
 
-Each engine takes one op at a time. The loop from one op's RAM read address
+Each engine takes one op at a time and holds the next one in its input
+register. The loop from one op's RAM read address
 to the next op's is 6 clk_eng cycles on any ladder, which gives 93.75 MHz / 6
 = 15.6 M ops/s per side, 77% busy at 12 M/s on one side. READ and CLEAR take
 17 cycles, and a PURGE takes 8 + n cycles for a ladder of n levels (39 for a
@@ -797,7 +798,7 @@ records in flight of commit.
 The unloaded path from the last byte of a feed frame to the first byte of the
 publish preamble is given in the following table. The steps are counted from
 the RTL, and the last row is the median that the top-level testbench measured
-on one record at a time (scenario tb_interleave, commit 53d8d09).
+on one record at a time (scenario tb_interleave, commit fffe463).
 
 ============================================== ==========
 Step                                           ns
@@ -806,11 +807,11 @@ Frame end seen, FCS check and FIFO commit      48
 Pointer crossing and four-row FIFO read        123
 Merge and adjust (cost RAM read)               53
 Merge to engine                                21
-Engine pipeline to completion (13 cycles)      139
+Engine pipeline to completion (14 cycles)      149
 Order restore and delta queue (18 cycles)      192
 Publish FIFO crossing to preamble on the pins  69
-Sum of the steps                               645
-Measured median                                628
+Sum of the steps                               655
+Measured median                                639
 ============================================== ==========
 
 The requirements' 1 us therefore leaves about 350 ns of margin for one record.
