@@ -11,13 +11,13 @@ Test command: `make ci`
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review table, pinout, clock and reset plan |
+| doc/ | specification, interface, design review table, pinout, clock and reset plan, floorplan |
 | rtl/ | SystemVerilog design, top level `cda_top` |
 | constraints/ | pin and bank plan (LPF) |
 | model/ | C++ reference model, replay driver and unit tests |
 | tb/ | unit smoke testbenches (tb/unit) and the top-level Verilator testbench (tb/top) |
 | formal/ | Murphi models of the venue protocol and the SRAM request pipeline |
-| flow/ | synthesis, packing and place-and-route scripts |
+| flow/ | synthesis, packing, floorplan, place-and-route and out-of-context timing scripts |
 | scripts/ | checks, reports and CI steps |
 | tests/ | scenario files (cases/), the planted-fault table and the listed misses |
 | runs/ | short records of the runs that decided something |
@@ -28,7 +28,8 @@ Test command: `make ci`
 |---|---|
 | `make ci` | lint, pin check, model tests, unit tests, short top-level testbench, synthesis, packing, planted faults |
 | `make model` | the two Murphi models (needs Debian's rumur) |
-| `make pnr SEED=n` | full place and route of one seed into build/pnr/seedn |
+| `make pnr SEED=n` | full place and route of one seed into build/pnr/seedn (`ROUTER=router2` to change the router) |
+| `flow/ooc.sh TOP MHZ DIR SEEDS` | one unit placed and routed alone, every clock at MHZ (the feed and publish ports have their own scripts under tb/unit) |
 | `make tb-long` | the long top-level runs (full rate, hot instrument, purge under traffic) |
 | `make release` | every full-size result from committed files: CI, models, four seeds, long runs, bitstream |
 
@@ -39,25 +40,39 @@ ecppack and Verilator on the path, as the machine image provides them.
 
 ## Status
 
-Figures below come from commit 13d32e9, whose RTL is that of 05f19a7 (the
-engine that takes one op at a time), unless a line names another run. Place-and-route figures are in
-runs/pnr_full.md with the commit they come from.
+Each row names the commit or run its figure comes from. The RTL of commit
+fffe463 is the current design; later commits change documents and records
+only, unless a row says otherwise.
 
 What is met, as the runs named here show:
 
 | Check | Result | Run |
 |---|---|---|
-| CI on a clean clone | 8 steps pass in about 15 minutes | `.ci/run` with an empty HOME, commit 13d32e9 |
-| Lint of the whole design | clean (Verilator -Wall) | `make lint` |
+| CI on a clean clone | 8 steps pass in 774 s | `.ci/run` with an empty HOME, commit 1b3eadc (before the unit pipelining) |
+| Lint of the whole design | clean (Verilator -Wall) | `make lint`, commit fffe463 |
 | Pin plan | 190 ports on 190 of 259 pins, 13 bad cases rejected | `make lpf-check` |
 | Reference model tests | 103 passed, 0 failed | `make model-test` |
-| Unit smoke tests | 8 of 8 units pass, each seen to fail on planted faults | `make unit` |
-| Top-level testbench, short | 14 of 14 scenarios pass against the model, no listed miss | `make tb` |
-| Unloaded latency, one record | 576 ns median, 588 ns max (limit 1 us) | tb_interleave |
-| Protocol models | both pass in under 3 minutes | `make model`, runs/models.md |
-| Synthesis | 33,263 LUT4, 33,020 FF, 203 DP16KD, 1 EHXPLLL | `make synth` |
-| Placement | 47,221 LUT cells, 32,854 FF, 203 of 208 DP16KD, 190 I/O; routing not finished | runs/pnr_full.md |
+| Unit smoke tests | 8 of 8 units pass, each seen to fail on planted faults | `make unit`, commit fffe463 |
+| Top-level testbench, short | 14 of 14 scenarios pass against the model, no listed miss | `make tb`, commit fffe463 |
+| Unloaded latency, one record | 639 ns median, 649 ns max (limit 1 us) | tb_interleave, commit fffe463 |
+| Protocol models | both pass in under 3 minutes | `make model`, commit 13d32e9 |
+| Synthesis | 35,142 LUT4, 4,901 CCU2C, 39,662 FF, 203 DP16KD, 1 EHXPLLL | `make synth`, commit fffe463 |
+| Full place and route | routed on seeds 1 and 2 with the RAM floorplan; 49,724 LUT cells, 39,496 FF, 203 of 208 DP16KD, 190 I/O | Whole Design, Place and Route (runs/pnr_full.md), commit fffe463 |
+| Routed clocks met | clk_sram 151.9 / 166.0, clk_tx 158.3 / 147.9, feed_rxc 128.0 to 176.7, usb_clkout 112.4 / 104.3 MHz (seeds 1 / 2) | same run |
 | Planted faults in CI | 3 of 3 caught (two RTL, one pin) | `make mutation` |
+
+Every unit was also placed and routed alone, at a target a third above its
+clock, with the results in the following table (seeds 1 / 2 / 3, MHz).
+
+| Unit | Clock, target | Result | Run |
+|---|---|---|---|
+| ladder_engine | clk_eng, 125 | 130.40 / 143.55 / 125.44 | `flow/ooc.sh`, commit fffe463 |
+| delta_unit | clk_eng, 125 | 144.13 / 143.06 / 137.80 | `flow/ooc.sh`, commit fffe463 |
+| merge_adjust | clk_eng, 125 | 127.47 / 127.36 / 133.87 | `flow/ooc.sh`, commit 53d8d09 |
+| venue_control | clk_eng, 125 | 140.10 / 144.01 / 144.20 | `flow/ooc.sh`, commit 53d8d09 |
+| sram_controller | clk_sram, 166 | 171.14 / 191.31 / 191.46 | `flow/ooc.sh`, commit 53d8d09 |
+| feed_port | rx_clk, 166 | 210.0 / 191.2 / 192.2 | `tb/unit/feed/ooc.sh`, commit 53d8d09 |
+| publish_port | clk_tx, 166 | 195.4 / 189.1 / 188.0 | `tb/unit/publish/ooc.sh`, commit 8832dcf |
 
 What is not met or not run is listed under known issues.
 
@@ -66,44 +81,47 @@ What is not met or not run is listed under known issues.
 
 Targets are never eased; each item says what was run and what limits it.
 
-1. **p99.9 latency at full rate is 7.7 us against 5 us.** tb_long_rate at
+1. **clk_eng misses its target on the device.** The routed design of commit
+   fffe463 reaches 73.27 and 71.06 MHz on seeds 1 and 2 against 93.75 MHz.
+   On both seeds the worst path runs from a feed port's FIFO output register
+   through the merge's source choice into its marker holdoff registers (17
+   LUT levels, 13.65 ns, 9.88 ns of it routing). The merge takes the six
+   ports' records straight into its choice, because registering them made
+   every port wait three cycles between records and hid a planted fault of
+   the merge test. Every other clock meets its target on both seeds.
+2. **p99.9 latency at full rate is 7.7 us against 5 us.** tb_long_rate at
    12 M updates/s spread over all sides gave a median of 3.70 us and a p99.9
    of 7.70 us (commit 05f19a7). Most of the wait is before the merge (median
    1.76 us), behind the engines and the publish ports; the heavier port runs
    near its capacity (specification 10.4).
-2. **A purge beside full traffic took 1.69 ms against 1 ms.** tb_long_purge
-   measured 1,685 us from the fault to the last refresh. The one-op engine
-   spends up to 39 cycles on a PURGE of a full ladder and 17 on a READ
-   (specification 10.2); the pipelined engines that carried the sweep did not
-   place (runs/engine_ooc.md).
-3. **A single-instrument burst at 12 M/s overloads its side.** tb_long_burst
-   applied 31,056 of 61,548 records: the hot ladder's updates (6 cycles each)
-   plus the conflation READ pairs (17 cycles each) need more than the side's
-   93.75 M cycles/s, the port FIFOs overflow, gaps fault the venues, and the
-   fairness check then fails 319 times. A READ that takes the 6-cycle loop is
-   the fix in view.
-4. **When six venues update at one instant** the last delta can take 1.39 us,
+   It has not yet been re-run on commit fffe463.
+3. **A purge beside full traffic took 1.69 ms against 1 ms.** tb_long_purge
+   measured 1,685 us from the fault to the last refresh (commit 05f19a7). The
+   one-op engine spends up to 39 cycles on a PURGE of a full ladder and 17 on
+   a READ (specification 10.2).
+   It has not yet been re-run on commit fffe463.
+4. **A single-instrument burst at 12 M/s overloads its side.** tb_long_burst
+   applied 31,056 of 61,548 records (commit 05f19a7): the hot ladder's
+   updates (6 cycles each) plus the conflation READ pairs (17 cycles each)
+   need more than the side's 93.75 M cycles/s, the port FIFOs overflow, gaps
+   fault the venues, and the fairness check then fails 319 times. A READ that
+   takes the 6-cycle loop is the fix in view.
+   It has not yet been re-run on commit fffe463.
+5. **When six venues update at one instant** the last delta can take 1.39 us,
    because the delta unit serves a port one delta per 8 clk_eng cycles
    (measured before the engine change, with the old simultaneous stream).
-5. **Place and route does not finish.** The whole design of commit 05f19a7
-   places (47,221 LUT cells, 32,854 FF, 203 of 208 DP16KD, 190 I/O), but
-   routing did not finish in 30 minutes on three seeds with router1 or in 18
-   minutes with router2 (29,187 wires still overused). The placer's estimate
-   for clk_eng is 46 MHz against 93.75 and for clk_sram 58 MHz against 125, so
-   no clock is claimed as met and no routed Fmax or hold figure exists
-   (runs/pnr_full.md). With 97% of the RAMs used, each engine's RAMs spread
-   over the die; a floorplan that keeps each engine together is the next step.
-   The engine alone meets 125 MHz on one seed of three (runs/engine_ooc.md).
-6. **Engine size**: 7,232 LUT4 and 846 CCU2C per side against the estimate
-   of 7,500 LUTs; the two pipelined designs used 22,000 to 25,000 flip-flops
-   per side and the whole design did not place with them.
+6. **Engine size and margin**: 7,551 LUT4 and 846 CCU2C per side against the
+   estimate of 7,500 LUTs. Alone, seed 3 passes 125 MHz by 0.44 MHz, on a
+   path from the shared key register through the key decode across the die.
 7. **Generation wrap**: a CORRECT held long enough for its slot to be reused
    16 times lands on another level. Not modelled and not tested.
 8. **Purge load with several venues**: the one-refresh-per-instrument bound
    holds for one venue per sweep; each further venue's PURGE that changes the
    top ten adds a side refresh.
 9. **Delta scanner**: under full load an idle instrument's refresh after a
-   publish reset or a sweep can wait up to about 0.35 ms.
+   publish reset or a sweep can wait up to about 0.35 ms. A port-table write
+   is held in one pending register, so of several quick writes only the last
+   is applied at once and the others wait for a later action or scan.
 10. **Zero or negative aggregates** are published as quantity 0, which a
     consumer reads as a removal, so it briefly sees fewer than ten levels.
 11. **Zero sweep after an SRAM reset** takes 2.1 ms; requests wait, port
@@ -113,10 +131,32 @@ Targets are never eased; each item says what was run and what limits it.
     rely on their straps, in-band status included.
 13. **Directed tests missing** for two model counterexamples (return-stream
     credit deadlock, stale CLEAR fence); they are covered by the models only.
+    The SRAM pipeline model does not include the deselect cycle after a write
+    or the deeper read pipeline of the current controller.
 14. **Not run**: the Icarus four-state run, the netlist smoke test, line
-    coverage, hold analysis (nextpnr reports setup only here), routed delays
-    of the clock crossings, and the release's four-seed place and route.
+    coverage, hold analysis (nextpnr reports setup only), the routed delays of
+    the clock crossings, and the release's four seeds. The out-of-context
+    scripts are not part of CI.
 15. **Minimum size** (specification section 12) is specified and not built.
 16. **Block RAMs**: 203 of 208 are used, so the held map of the minimum size
     (12 more) does not fit as specified.
 17. **SRAM feedback clock pair** is sampled by one flop and used by nothing.
+18. **Merge record taken without a recheck**: if a feed FIFO's read side is
+    reset between the merge's choice and its pop, the stale record is taken.
+    Found by reading the RTL; not tested.
+19. **Unregistered boundary inputs left**: venue control takes host_fault and
+    venue_enable straight into logic (its unit test checks the state one
+    cycle after they change), the delta unit compares each completion's
+    16-bit merge number before its match register, and the delta unit's
+    trace valid is a gate of pub_valid and pub_ready.
+20. **Two gray-pointer FIFOs**: the SRAM return FIFO is a copy of the library
+    FIFO with a registered write-ready. The library FIFO's write-ready is
+    combinational and limits the SRAM, publish and feed units alone at 160 to
+    170 MHz on clk_eng, above their 125 MHz target.
+21. **Publish FIFO level** (`used`) is an upper bound that can stay high four
+    clk_eng cycles after a read. No test checks it directly, and no test
+    offers a delta in the first cycle after a reset.
+22. **Out-of-context feed timing** models the IDDR stage with fabric flops,
+    which adds a half-cycle path that exists only in that build. Its boundary
+    check counts LUT4 and the first carry cell of a chain as levels and does
+    not count PFUMX or L6MUX21.
