@@ -90,23 +90,20 @@ Targets are never eased; each item says what was run and what limits it.
    every port wait three cycles between records and hid a planted fault of
    the merge test. Every other clock meets its target on both seeds.
 2. **p99.9 latency at full rate is 7.7 us against 5 us.** tb_long_rate at
-   12 M updates/s spread over all sides gave a median of 3.70 us and a p99.9
-   of 7.70 us (commit 05f19a7). Most of the wait is before the merge (median
-   1.76 us), behind the engines and the publish ports; the heavier port runs
-   near its capacity (specification 10.4).
-   It has not yet been re-run on commit fffe463.
+   12 M updates/s spread over all sides gave a median of 2.90 us and a p99.9
+   of 7.68 us on commit fffe463 (7.70 us on 05f19a7). Half of the median
+   wait is before the merge (1.42 us), behind the engines and the publish
+   ports; the heavier port runs near its capacity (specification 10.4).
 3. **A purge beside full traffic took 1.69 ms against 1 ms.** tb_long_purge
-   measured 1,685 us from the fault to the last refresh (commit 05f19a7). The
-   one-op engine spends up to 39 cycles on a PURGE of a full ladder and 17 on
-   a READ (specification 10.2).
-   It has not yet been re-run on commit fffe463.
-4. **A single-instrument burst at 12 M/s overloads its side.** tb_long_burst
-   applied 31,056 of 61,548 records (commit 05f19a7): the hot ladder's
-   updates (6 cycles each) plus the conflation READ pairs (17 cycles each)
-   need more than the side's 93.75 M cycles/s, the port FIFOs overflow, gaps
-   fault the venues, and the fairness check then fails 319 times. A READ that
-   takes the 6-cycle loop is the fix in view.
-   It has not yet been re-run on commit fffe463.
+   measured 1,692 us from the fault to the last refresh on commit fffe463
+   (1,685 us on 05f19a7). The one-op engine spends up to 39 cycles on a PURGE
+   of a full ladder and 17 on a READ (specification 10.2).
+4. **Hot-instrument burst latency is not checked.** tb_long_burst (12 M/s on
+   one instrument) passes on commit fffe463, with 61,536 of 61,548 records
+   applied and the fairness and model checks clean, where commit 05f19a7
+   applied 31,056 and failed the fairness check 319 times. The change was
+   not traced to one cause. Its p99.9 latency is 9.85 us, above the 5 us of
+   the requirements, and the scenario has no latency check.
 5. **When six venues update at one instant** the last delta can take 1.39 us,
    because the delta unit serves a port one delta per 8 clk_eng cycles
    (measured before the engine change, with the old simultaneous stream).
