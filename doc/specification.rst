@@ -500,6 +500,12 @@ clears. A snapshot that began before its venue reached WAIT_SNAPSHOT is
 ignored, and the status bit ``snapshot_ignored`` tells the host to ask the
 feed handler for another.
 
+The merge takes each port's records through a one-entry buffer. After it
+takes a marker from a port, the next record of that port is chosen no sooner
+than four clk_eng cycles later, so the venue state has changed before that
+record is judged. A record already in the buffer when the port's read side is
+reset is still processed, ahead of any later GAP marker.
+
 FENCE completions carry a 4-bit tag per venue in the instrument field, so a
 late completion of an earlier fence cannot end a later DRAIN. The CLEAR sweep
 after a reset or an uncorrectable word is closed by a FENCE pair on venue 7
@@ -805,12 +811,12 @@ Step                                           ns
 ============================================== ==========
 Frame end seen, FCS check and FIFO commit      48
 Pointer crossing and four-row FIFO read        123
-Merge and adjust (cost RAM read)               53
+Merge and adjust (cost RAM read)               64
 Merge to engine                                21
 Engine pipeline to completion (14 cycles)      149
 Order restore and delta queue (18 cycles)      192
 Publish FIFO crossing to preamble on the pins  69
-Sum of the steps                               655
+Sum of the steps                               666
 Measured median                                639
 ============================================== ==========
 

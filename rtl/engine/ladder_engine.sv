@@ -123,7 +123,7 @@ module engine_slot
   input  logic [INSTR_W-1:0] address,
   input  logic               read,
   input  logic [GEN_W-1:0]   stored_generation,
-  input  slot_op_t           op,
+  input  slot_op_t           group_op,
   input  logic               named,
   input  key_t               key,
   input  write_t             write,
@@ -170,6 +170,38 @@ module engine_slot
   always_ff @(posedge clk_eng) begin
     level      <= level_t'(read_word);
     generation <= stored_generation;
+  end
+
+  // ==========================================================================
+  // Local op copy
+  // ==========================================================================
+
+  // The op fields are copied into every slot a cycle after the group loads
+  // them, because the merged group register may sit far across the die from
+  // this slot's RAMs. The RAM read takes that cycle anyway. Both blocks are
+  // kept, or synthesis merges the 32 copies back into one.
+  slot_op_t op;
+
+  (* keep *)
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      op.update  <= 1'b0;
+      op.correct <= 1'b0;
+      op.purge   <= 1'b0;
+      op.price   <= '0;
+    end else begin
+      op.update  <= group_op.update;
+      op.correct <= group_op.correct;
+      op.purge   <= group_op.purge;
+      op.price   <= group_op.price;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_eng) begin
+    op.mask        <= group_op.mask;
+    op.new_nonzero <= group_op.new_nonzero;
+    op.generation  <= group_op.generation;
   end
 
   // ==========================================================================
@@ -463,7 +495,7 @@ module engine_slot_group
       .address           (address),
       .read              (loaded),
       .stored_generation (generation_word[slot*GEN_W +: GEN_W]),
-      .op                (group_op.slot),
+      .group_op          (group_op.slot),
       .named             (named[slot]),
       .key               (key),
       .write             (write),

@@ -113,13 +113,58 @@ module merge_adjust
   end
 
   // ==========================================================================
+  // Port head buffers
+  // ==========================================================================
+
+  // The FIFO output registers sit at the die edges, so the choice works on a
+  // local copy of each head. A buffer is refilled in the cycle its record is
+  // taken, which keeps the rate of one record every other cycle per port.
+  logic [NUM_VENUES-1:0] buffer_valid;
+  feed_record_t          buffer_record [NUM_VENUES];
+  logic [NUM_VENUES-1:0] buffer_level;
+  logic [NUM_VENUES-1:0] buffer_marker;
+  logic [NUM_VENUES-1:0] buffer_side;
+  logic [NUM_VENUES-1:0] buffer_load;
+  logic [NUM_VENUES-1:0] buffer_full_next;
+  logic [NUM_VENUES-1:0] port_take;
+  logic [NUM_VENUES-1:0] refill_ready;
+  logic [NUM_VENUES-1:0] refill_hold;
+  logic [2:0]            holdoff [NUM_VENUES];
+
+  // The record after a marker is left in its FIFO until the holdoff has run
+  // down, which costs the port nothing because it could not be chosen earlier.
+  // This gate is the only logic between a flop and rec_ready.
+  always_comb begin
+    for (int n = 0; n < NUM_VENUES; n++) refill_hold[n] = holdoff[n] > 3'd1;
+  end
+
+  assign rec_ready        = refill_ready & ~refill_hold;
+  assign buffer_load      = rec_valid & rec_ready;
+  assign buffer_full_next = buffer_load | (buffer_valid & ~port_take);
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) buffer_valid <= '0;
+    else         buffer_valid <= buffer_full_next;
+
+    // Kind decoded on the way in
+    for (int n = 0; n < NUM_VENUES; n++) begin
+      if (buffer_load[n]) begin
+        buffer_record[n] <= rec[n];
+        buffer_level[n]  <= rec[n].kind == FEED_LEVEL;
+        buffer_marker[n] <= rec[n].kind == FEED_SNAP_BEGIN || rec[n].kind == FEED_SNAP_END
+                            || rec[n].kind == FEED_GAP || rec[n].kind == FEED_LIMIT;
+        buffer_side[n]   <= rec[n].side;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Port choice
   // ==========================================================================
 
-  // Every source is chosen a cycle before it is taken, so every ready output
-  // comes straight from a flop. A source is never chosen in the cycle it is
+  // Every source is chosen a cycle before it is taken, so the ready outputs
+  // come from flops. A source is never chosen in the cycle it is
   // taken, because its next head is not visible yet.
-  logic [2:0]            holdoff [NUM_VENUES];
   logic [NUM_VENUES-1:0] port_held;
   logic                  cost_read_pending;
   logic [VENUE_W-1:0]    cost_venue_held;
@@ -128,25 +173,22 @@ module merge_adjust
   logic [NUM_VENUES-1:0] port_is_marker;
   logic [NUM_VENUES-1:0] port_needs_room;
   logic [INSTR_W-1:0]    head_instrument [NUM_VENUES];
-
   logic [NUM_VENUES-1:0] head_side;
 
   // Heads are copied whole before a field is taken, which Icarus needs
   always_comb begin
     for (int n = 0; n < NUM_VENUES; n++) begin
-      // Only the fields the choice needs are taken
       /* verilator lint_off UNUSEDSIGNAL */
       feed_record_t head;
       /* verilator lint_on UNUSEDSIGNAL */
-      head               = rec[n];
+      head               = buffer_record[n];
       head_instrument[n] = head.instrument;
-      head_side[n]       = head.side;
-      port_is_level[n]   = head.kind == FEED_LEVEL;
-      port_is_marker[n]  = head.kind == FEED_SNAP_BEGIN || head.kind == FEED_SNAP_END
-                           || head.kind == FEED_GAP || head.kind == FEED_LIMIT;
+      head_side[n]       = buffer_side[n];
+      port_is_level[n]   = buffer_level[n];
+      port_is_marker[n]  = buffer_marker[n];
       port_needs_room[n] = port_is_level[n] && venue_accept[n];
-      port_eligible[n]   = rec_valid[n] && !port_held[n]
-                           && !(port_needs_room[n] && !side_room[head.side]);
+      port_eligible[n]   = buffer_valid[n] && !port_held[n]
+                           && !(port_needs_room[n] && !side_room[head_side[n]]);
     end
   end
 
@@ -161,7 +203,6 @@ module merge_adjust
   logic [NUM_VENUES-1:0] class_eligible [CLASSES];
   logic [CLASSES-1:0]    class_found;
   logic [NUM_VENUES-1:0] class_grant [CLASSES];
-  logic [VENUE_W-1:0]    class_pick [CLASSES];
   logic                  port_found;
   logic [NUM_VENUES-1:0] port_grant;
   logic [VENUE_W-1:0]    port_pick;
@@ -191,9 +232,6 @@ module merge_adjust
         upper[n] = class_eligible[c][n] && VENUE_W'(n) >= round_robin[c];
       class_found[c] = |class_eligible[c];
       class_grant[c] = lowest(upper != '0 ? upper : class_eligible[c]);
-      class_pick[c]  = '0;
-      for (int n = 0; n < NUM_VENUES; n++)
-        if (class_grant[c][n]) class_pick[c] = class_pick[c] | VENUE_W'(n);
     end
 
     port_found = |class_found;
@@ -204,8 +242,10 @@ module merge_adjust
       if (c >= 3'(CLASSES)) c = c - 3'(CLASSES);
       if (class_found[c[1:0]]) pick_class = c[1:0];
     end
-    port_pick  = class_pick[pick_class];
     port_grant = class_grant[pick_class];
+    port_pick  = '0;
+    for (int n = 0; n < NUM_VENUES; n++)
+      if (port_grant[n]) port_pick = port_pick | VENUE_W'(n);
   end
 
   // ==========================================================================
@@ -296,7 +336,8 @@ module merge_adjust
       commit_refresh      <= 1'b0;
       commit_refresh_side <= 1'b0;
       credit_take         <= '0;
-      rec_ready           <= '0;
+      port_take           <= '0;
+      refill_ready        <= '0;
       int_op_ready        <= 1'b0;
       refresh_ready       <= 1'b0;
       host_read_ready     <= 1'b0;
@@ -325,7 +366,8 @@ module merge_adjust
       commit_marker       <= |(port_grant & port_is_marker);
       commit_refresh      <= refresh_go;
       commit_refresh_side <= refresh_ask;
-      rec_ready           <= port_choose ? port_grant : '0;
+      port_take           <= port_choose ? port_grant : '0;
+      refill_ready        <= (port_choose ? port_grant : '0) | ~buffer_full_next;
       int_op_ready        <= internal_go;
       refresh_ready       <= refresh_go && refresh_ask;
       host_read_ready     <= host_go;
@@ -359,7 +401,7 @@ module merge_adjust
 
   feed_record_t picked;
 
-  assign picked = rec[commit_port];
+  assign picked = buffer_record[commit_port];
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin

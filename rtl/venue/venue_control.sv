@@ -579,8 +579,14 @@ module venue_control
     read_start  = sweep_running && !clearing && todo != '0 && !read_pending
                   && pair_state[alloc_pointer] == PAIR_FREE;
     select_step = sweep_running && !clearing && !have_instrument && table_ready;
+  end
 
-    arriving = fence_complete;
+  // A venue joins the sweep a cycle after it enters PURGE, which keeps the
+  // fence return compare off the sweep registers. The sweep must not stop in
+  // the cycle between.
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng || start_clear) arriving <= '0;
+    else                        arriving <= enter_purge;
   end
 
   always_ff @(posedge clk_eng) begin
@@ -648,7 +654,7 @@ module venue_control
       if (have_instrument && todo == '0 && !select_step)
         have_instrument <= 1'b0;
 
-      if (sweep_running && sweep_idle && arriving == '0)
+      if (sweep_running && sweep_idle && arriving == '0 && fence_complete == '0)
         sweep_running <= 1'b0;
     end
   end

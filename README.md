@@ -48,7 +48,7 @@ What is met, as the runs named here show:
 
 | Check | Result | Run |
 |---|---|---|
-| CI on a clean clone | 8 steps pass in 774 s | `.ci/run` with an empty HOME, commit 1b3eadc (before the unit pipelining) |
+| CI on a clean clone | 8 steps pass in 944 s | `.ci/run` with an empty HOME, commit 3df8707 |
 | Lint of the whole design | clean (Verilator -Wall) | `make lint`, commit fffe463 |
 | Pin plan | 190 ports on 190 of 259 pins, 13 bad cases rejected | `make lpf-check` |
 | Reference model tests | 103 passed, 0 failed | `make model-test` |
