@@ -804,7 +804,7 @@ records in flight of commit.
 The unloaded path from the last byte of a feed frame to the first byte of the
 publish preamble is given in the following table. The steps are counted from
 the RTL, and the last row is the median that the top-level testbench measured
-on one record at a time (scenario tb_interleave, commit fffe463).
+on one record at a time (scenario tb_interleave, commit 5f6253f).
 
 ============================================== ==========
 Step                                           ns
@@ -817,7 +817,7 @@ Engine pipeline to completion (14 cycles)      149
 Order restore and delta queue (18 cycles)      192
 Publish FIFO crossing to preamble on the pins  69
 Sum of the steps                               666
-Measured median                                639
+Measured median                                649
 ============================================== ==========
 
 The requirements' 1 us therefore leaves about 350 ns of margin for one record.

@@ -41,22 +41,23 @@ ecppack and Verilator on the path, as the machine image provides them.
 ## Status
 
 Each row names the commit or run its figure comes from. The RTL of commit
-fffe463 is the current design; later commits change documents and records
-only, unless a row says otherwise.
+5f6253f is the current design; later commits change documents and records
+only. Rows that name fffe463 were not repeated on 5f6253f, which changed the
+engine, merge and venue control only.
 
 What is met, as the runs named here show:
 
 | Check | Result | Run |
 |---|---|---|
 | CI on a clean clone | 8 steps pass in 944 s | `.ci/run` with an empty HOME, commit 3df8707 |
-| Lint of the whole design | clean (Verilator -Wall) | `make lint`, commit fffe463 |
+| Lint of the whole design | clean (Verilator -Wall) | `make lint`, commit 5f6253f |
 | Pin plan | 190 ports on 190 of 259 pins, 13 bad cases rejected | `make lpf-check` |
 | Reference model tests | 103 passed, 0 failed | `make model-test` |
 | Unit smoke tests | 8 of 8 units pass, each seen to fail on planted faults | `make unit`, commit fffe463 |
-| Top-level testbench, short | 14 of 14 scenarios pass against the model, no listed miss | `make tb`, commit fffe463 |
-| Unloaded latency, one record | 639 ns median, 649 ns max (limit 1 us) | tb_interleave, commit fffe463 |
+| Top-level testbench, short | 14 of 14 scenarios pass against the model, no listed miss | `make tb`, commit 5f6253f |
+| Unloaded latency, one record | 649 ns median, 662 ns max (limit 1 us) | tb_interleave, commit 5f6253f |
 | Protocol models | both pass in under 3 minutes | `make model`, commit 13d32e9 |
-| Synthesis | 35,142 LUT4, 4,901 CCU2C, 39,662 FF, 203 DP16KD, 1 EHXPLLL | `make synth`, commit fffe463 |
+| Synthesis | 35,262 LUT4, 4,904 CCU2C, 42,986 FF, 203 DP16KD, 1 EHXPLLL | `make synth`, commit 5f6253f |
 | Full place and route | routed on seeds 1 and 2 with the RAM floorplan; 49,724 LUT cells, 39,496 FF, 203 of 208 DP16KD, 190 I/O | Whole Design, Place and Route (runs/pnr_full.md), commit fffe463 |
 | Routed clocks met | clk_sram 151.9 / 166.0, clk_tx 158.3 / 147.9, feed_rxc 128.0 to 176.7, usb_clkout 112.4 / 104.3 MHz (seeds 1 / 2) | same run |
 | Planted faults in CI | 3 of 3 caught (two RTL, one pin) | `make mutation` |
@@ -66,10 +67,10 @@ clock, with the results in the following table (seeds 1 / 2 / 3, MHz).
 
 | Unit | Clock, target | Result | Run |
 |---|---|---|---|
-| ladder_engine | clk_eng, 125 | 130.40 / 143.55 / 125.44 | `flow/ooc.sh`, commit fffe463 |
+| ladder_engine | clk_eng, 125 | 131.27 / 133.21 / 135.10 | `flow/ooc.sh`, commit 5f6253f |
 | delta_unit | clk_eng, 125 | 144.13 / 143.06 / 137.80 | `flow/ooc.sh`, commit fffe463 |
-| merge_adjust | clk_eng, 125 | 127.47 / 127.36 / 133.87 | `flow/ooc.sh`, commit 53d8d09 |
-| venue_control | clk_eng, 125 | 140.10 / 144.01 / 144.20 | `flow/ooc.sh`, commit 53d8d09 |
+| merge_adjust | clk_eng, 125 | 126.97 / 117.66 / 133.51 (seed 2 missed) | `flow/ooc.sh`, commit 5f6253f |
+| venue_control | clk_eng, 125 | 147.34 / 149.08 / 151.79 | `flow/ooc.sh`, commit 5f6253f |
 | sram_controller | clk_sram, 166 | 171.14 / 191.31 / 191.46 | `flow/ooc.sh`, commit 53d8d09 |
 | feed_port | rx_clk, 166 | 210.0 / 191.2 / 192.2 | `tb/unit/feed/ooc.sh`, commit 53d8d09 |
 | publish_port | clk_tx, 166 | 195.4 / 189.1 / 188.0 | `tb/unit/publish/ooc.sh`, commit 8832dcf |
@@ -107,9 +108,13 @@ Targets are never eased; each item says what was run and what limits it.
 5. **When six venues update at one instant** the last delta can take 1.39 us,
    because the delta unit serves a port one delta per 8 clk_eng cycles
    (measured before the engine change, with the old simultaneous stream).
-6. **Engine size and margin**: 7,551 LUT4 and 846 CCU2C per side against the
-   estimate of 7,500 LUTs. Alone, seed 3 passes 125 MHz by 0.44 MHz, on a
-   path from the shared key register through the key decode across the die.
+6. **Engine size and margin**: 7,648 LUT4 and 846 CCU2C per side against the
+   estimate of 7,500 LUTs, and 7,345 flip-flops. Alone, the worst seed passes
+   125 MHz by 5%, on a path from the shared key register through the key
+   decode, which synthesis shares between slots, across the die. The slots'
+   op copies rely on rst_eng lasting at least two cycles, so that the sweep
+   writes a zero price. The reset synchronizer holds it for at least three
+   cycles and a domain reset for 16.
 7. **Generation wrap**: a CORRECT held long enough for its slot to be reused
    16 times lands on another level. Not modelled and not tested.
 8. **Purge load with several venues**: the one-refresh-per-instrument bound
