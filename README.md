@@ -43,23 +43,23 @@ ecppack and Verilator on the path, as the machine image provides them.
 Each row names the commit or run its figure comes from. The RTL of commit
 5f6253f is the current design; later commits change documents and records
 only. Rows that name fffe463 were not repeated on 5f6253f, which changed the
-engine, merge and venue control only.
+engine, merge and venue control only. Commit 90f8667 has the RTL of 5f6253f.
 
 What is met, as the runs named here show:
 
 | Check | Result | Run |
 |---|---|---|
-| CI on a clean clone | 8 steps pass in 944 s | `.ci/run` with an empty HOME, commit 3df8707 |
+| CI on a clean clone | 8 steps pass in 793 s | `.ci/run` with an empty HOME, commit 90f8667 |
 | Lint of the whole design | clean (Verilator -Wall) | `make lint`, commit 5f6253f |
 | Pin plan | 190 ports on 190 of 259 pins, 13 bad cases rejected | `make lpf-check` |
 | Reference model tests | 103 passed, 0 failed | `make model-test` |
-| Unit smoke tests | 8 of 8 units pass, each seen to fail on planted faults | `make unit`, commit fffe463 |
+| Unit smoke tests | 8 of 8 units pass, each seen to fail on planted faults | `make unit`, commit 90f8667 (in CI) |
 | Top-level testbench, short | 14 of 14 scenarios pass against the model, no listed miss | `make tb`, commit 5f6253f |
 | Unloaded latency, one record | 649 ns median, 662 ns max (limit 1 us) | tb_interleave, commit 5f6253f |
 | Protocol models | both pass in under 3 minutes | `make model`, commit 13d32e9 |
 | Synthesis | 35,262 LUT4, 4,904 CCU2C, 42,986 FF, 203 DP16KD, 1 EHXPLLL | `make synth`, commit 5f6253f |
-| Full place and route | routed on seeds 1 and 2 with the RAM floorplan; 49,724 LUT cells, 39,496 FF, 203 of 208 DP16KD, 190 I/O | Whole Design, Place and Route (runs/pnr_full.md), commit fffe463 |
-| Routed clocks met | clk_sram 151.9 / 166.0, clk_tx 158.3 / 147.9, feed_rxc 128.0 to 176.7, usb_clkout 112.4 / 104.3 MHz (seeds 1 / 2) | same run |
+| Full place and route | routed on seeds 1 to 3 with the RAM floorplan; 49,842 LUT cells, 42,820 FF, 203 of 208 DP16KD, 190 I/O (seed 1) | Whole Design, Place and Route (runs/pnr_full.md), commit 5f6253f |
+| Routed clocks met | clk_sram 156.0 / 168.3 / 156.0, clk_tx 146.0 / 142.8 / 145.1, feed_rxc 135.9 to 178.3, usb_clkout 127.9 / 119.1 / 133.8 MHz (seeds 1 / 2 / 3) | same run |
 | Planted faults in CI | 3 of 3 caught (two RTL, one pin) | `make mutation` |
 
 Every unit was also placed and routed alone, at a target a third above its
@@ -83,13 +83,15 @@ What is not met or not run is listed under known issues.
 Targets are never eased; each item says what was run and what limits it.
 
 1. **clk_eng misses its target on the device.** The routed design of commit
-   fffe463 reaches 73.27 and 71.06 MHz on seeds 1 and 2 against 93.75 MHz.
-   On both seeds the worst path runs from a feed port's FIFO output register
-   through the merge's source choice into its marker holdoff registers (17
-   LUT levels, 13.65 ns, 9.88 ns of it routing). The merge takes the six
-   ports' records straight into its choice, because registering them made
-   every port wait three cycles between records and hid a planted fault of
-   the merge test. Every other clock meets its target on both seeds.
+   5f6253f reaches 80.99, 78.83 and 79.29 MHz on seeds 1 to 3 against
+   93.75 MHz (73.27 and 71.06 on fffe463). Seeds 1 and 2 are limited by the
+   merge's source choice, from its port head buffers into the marker holdoff
+   registers (17 LUT levels, 12.35 ns on seed 1, 8.60 ns of it routing), and
+   seed 3 by the delta unit's update stage into its state RAM write data
+   (12.61 ns). Splitting the choice over two cycles is constrained by the
+   merge's planted-fault test, which patches the holdoff and round-robin
+   lines by their text. Alone, the merge misses 125 MHz on seed 2 (117.66).
+   Every other clock meets its target on every seed.
 2. **p99.9 latency at full rate is 7.7 us against 5 us.** tb_long_rate at
    12 M updates/s spread over all sides gave a median of 2.90 us and a p99.9
    of 7.68 us on commit fffe463 (7.70 us on 05f19a7). Half of the median

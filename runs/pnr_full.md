@@ -2,29 +2,33 @@
 
 ## 1 Runs
 
-The whole design of commit fffe463 was synthesized by `flow/synth.sh` and
-placed and routed on the LFE5U-85F-8BG554 with `constraints/cda.lpf`, every
-clock constrained and no allow-fail or allow-unconstrained option. The
-nextpnr-ecp5 0.11 options were those of `flow/pnr.sh` at that commit: the
+The whole design was synthesized by `flow/synth.sh` and placed and routed
+on the LFE5U-85F-8BG554 with `constraints/cda.lpf`, every and no allow-fail or allow-unconstrained option. The
+nextpnr-ecp5 0.11 options were those of `flow/pnr.sh` at those commits: the
 block RAM floorplan of `flow/floorplan.py` before placement, the static
-placer and router1. Seeds 1 and 2 were run side by side. Both routed, seed 1
-in 1,802 s and seed 2 in 1,797 s of routing, about 42 minutes each from the
-start. The placement picture is `placement_seed1.png` (engine 0 red, engine 1
-blue, feed ports green, merge orange, venue control purple, SRAM controller
-cyan, delta unit yellow, publish ports brown, bridge and registers grey).
+placer and router1, with the seeds run side by side. Commit fffe463 was run on
+seeds 1 and 2, and commit 5f6253f, which adds the engine slots' op copies and
+the merge's head buffers, on seeds 1 to 3. Every run routed, in 1,229 to
+1,802 s of routing, about 35 to 45 minutes from the start. The placement
+picture is `placement_seed1.png`, from commit 5f6253f seed 1 (engine 0 red,
+engine 1 blue, feed ports green, merge orange, venue control purple, SRAM
+controller cyan, delta unit yellow, publish ports brown, bridge and registers
+grey).
 
-nextpnr ends each run with "ERROR: Max frequency for clock '$glbnet$clk_eng':
-73.27 MHz (FAIL at 93.76 MHz)" and exit status 1, because clk_eng misses its
-target. The routed netlist and the report were written before that.
+nextpnr ends each run with a line such as "ERROR: Max frequency for clock
+'$glbnet$clk_eng': 80.99 MHz (FAIL at 93.76 MHz)" and exit status 1, because
+clk_eng misses its target. The routed netlist and the report were written
+before that.
 
 ## 2 Utilization
 
-The routed design uses the resources in the following table (seed 1).
+The routed design uses the resources in the following table (seed 1; commit
+fffe463 used 49,724 LUT cells and 39,496 flip-flops).
 
-| Resource | Used | Available | Share |
+| Resource | Used, 5f6253f | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB (LUT cells) | 49,724 | 83,640 | 59% |
-| TRELLIS_FF | 39,496 | 83,640 | 47% |
+| TRELLIS_COMB (LUT cells) | 49,842 | 83,640 | 60% |
+| TRELLIS_FF | 42,820 | 83,640 | 51% |
 | DP16KD | 203 | 208 | 98% |
 | TRELLIS_IO | 190 | 365 | 52% |
 | IOLOGIC / SIOLOGIC | 59 / 69 | 224 / 141 | |
@@ -33,20 +37,20 @@ The routed design uses the resources in the following table (seed 1).
 
 ## 3 Clocks
 
-The routed maximum frequencies are given in the following table.
+The routed maximum frequencies are given in the following table (MHz).
 
-| Clock | Target (MHz) | Seed 1 | Seed 2 | Result |
+| Clock | Target | fffe463 seed 1 / 2 | 5f6253f seed 1 / 2 / 3 | Result |
 |---|---|---|---|---|
-| clk_eng | 93.75 | 73.27 | 71.06 | missed on both |
-| clk_sram | 125 | 151.91 | 166.00 | met |
-| clk_tx | 125 | 158.33 | 147.89 | met |
-| feed_rxc[0] | 125 | 165.32 | 161.24 | met |
-| feed_rxc[1] | 125 | 171.50 | 163.08 | met |
-| feed_rxc[2] | 125 | 127.98 | 158.73 | met |
-| feed_rxc[3] | 125 | 176.71 | 173.43 | met |
-| feed_rxc[4] | 125 | 163.80 | 164.50 | met |
-| feed_rxc[5] | 125 | 163.64 | 163.37 | met |
-| usb_clkout | 60 | 112.36 | 104.25 | met |
+| clk_eng | 93.75 | 73.27 / 71.06 | 80.99 / 78.83 / 79.29 | missed on every seed |
+| clk_sram | 125 | 151.91 / 166.00 | 156.01 / 168.32 / 156.01 | met |
+| clk_tx | 125 | 158.33 / 147.89 | 146.03 / 142.84 / 145.05 | met |
+| feed_rxc[0] | 125 | 165.32 / 161.24 | 155.38 / 152.58 / 153.68 | met |
+| feed_rxc[1] | 125 | 171.50 / 163.08 | 147.56 / 155.71 / 143.78 | met |
+| feed_rxc[2] | 125 | 127.98 / 158.73 | 164.18 / 159.62 / 178.25 | met |
+| feed_rxc[3] | 125 | 176.71 / 173.43 | 160.85 / 157.16 / 135.92 | met |
+| feed_rxc[4] | 125 | 163.80 / 164.50 | 163.85 / 155.74 / 161.08 | met |
+| feed_rxc[5] | 125 | 163.64 / 163.37 | 176.62 / 170.79 / 162.60 | met |
+| usb_clkout | 60 | 112.36 / 104.25 | 127.91 / 119.09 / 133.78 | met |
 
 The clk_tx90 and the forwarded SRAM clock have no internal paths. nextpnr
 reports setup only, so hold was not analysed, and the cross-clock delays
@@ -55,9 +59,10 @@ plan.
 
 ## 4 Worst paths
 
-On both seeds the worst clk_eng path runs from a feed port's FIFO output
-register through the merge's source choice into the marker holdoff
-registers, 17 LUT levels with about half a nanosecond of routing per level:
+On fffe463 both seeds were limited by the same clk_eng path, from a feed
+port's FIFO output register through the merge's source choice into the
+marker holdoff registers, 17 LUT levels with about half a nanosecond of
+routing per level:
 
     Info:   clk-to-q  0.40  0.40 Source feed[4].port.fifo.rec_TRELLIS_FF_Q_90.Q
     Info:    routing  0.88  1.28 Net rec[265] (74,41) -> (73,39)
@@ -66,12 +71,20 @@ registers, 17 LUT levels with about half a nanosecond of routing per level:
     Info:      setup  0.29 13.65 Source merge.holdoff[1]_TRELLIS_FF_Q.LSR
     Info: 3.77 ns logic, 9.88 ns routing
 
-Seed 2 gives the same path from feed[1] (14.07 ns). The slack histogram of
-seed 1 puts fewer than 800 endpoints in the three bins wholly below zero. The merge
-takes records from the six ports straight into its choice, because
-registering them made each port wait three cycles between records. The
-other clocks' worst paths are between 5.7 and 7.8 ns, for example the
-transmit frame state of publish port 0 (6.32 ns, 0.94 ns logic).
+Commit 5f6253f takes each port's record into a merge-local head buffer first,
+which removed the route from the port (13.65 to 12.35 ns on seed 1). The
+choice itself is still 17 levels deep and limits seeds 1 and 2:
+
+    Info:   clk-to-q  0.40  0.40 Source merge.buffer_level_TRELLIS_FF_Q.Q
+    Info:    routing  0.73  1.12 Net merge.buffer_level[2] (74,42) -> (72,41)
+    ...
+    Info: 3.74 ns logic, 8.60 ns routing        12.35 ns, 80.99 MHz
+
+Seed 3 is limited by the delta unit's update stage into its state RAM write
+data (deltas.update_state to deltas.state_write_data, 12.61 ns, 3.30 ns
+logic). The slack histogram of seed 1 puts at most about 1,200 endpoints in
+the bins wholly below zero. On seed 1 the other clocks' worst paths are 5.7
+to 6.9 ns.
 
 ## 5 Before and after
 
@@ -83,7 +96,8 @@ The earlier whole-design runs are compared in the following table.
 | same netlist, engine regions | as above, each engine and slot group held to a region | static legalisation did not finish in 30 minutes | not reached |
 | same netlist, RAM floorplan | as above, RAMs placed | wire length 398,000 against 517,000 | router2 fell to 5,339 overused wires at iteration 26 and rose again |
 | commit fffe463, no floorplan | units pipelined, engine reworked | estimate clk_eng 68 MHz | router1 119,000 arcs left after 23 minutes, stopped |
-| commit fffe463, RAM floorplan | as above | estimate clk_eng 61 and 65 MHz | router1 finished on seeds 1 and 2 (this record), router2 stalled near 6,000 overused wires and was stopped |
+| commit fffe463, RAM floorplan | as above | estimate clk_eng 61 and 65 MHz | router1 finished on seeds 1 and 2, router2 stalled near 6,000 overused wires and was stopped |
+| commit 5f6253f, RAM floorplan | slot op copies, merge head buffers | estimate clk_eng 63 to 71 MHz | router1 finished on seeds 1 to 3 |
 
 The floorplan cut the placed wire length by about a fifth, and the units'
 own pipelining (each timed alone, as Ladder Engine, Out-of-Context Timing,
@@ -92,7 +106,8 @@ other clocks fail.
 
 ## 6 Next steps
 
-clk_eng needs the merge's inputs taken into merge-local registers without
-costing a port its consecutive pops. No other clock needs a change. The four
-release seeds, hold analysis and the routed delays of the clock crossings
-were not run.
+clk_eng needs the merge's source choice split over two cycles, which the
+merge's planted-fault test constrains because it patches the holdoff and
+round-robin lines by their text, and the delta unit's update stage shortened.
+No other clock needs a change. The four release seeds, hold analysis and the
+routed delays of the clock crossings were not run.
