@@ -63,11 +63,14 @@ package cda_pkg;
     OP_FENCE   = 3'd5
   } op_kind_e;
 
-  // READ origin, returned with the completion
+  // READ and PURGE origin, returned with the completion. Of the PURGE pairs
+  // that a sweep issues together for one instrument, only the last one makes
+  // the instrument's refresh.
   typedef enum logic [1:0] {
     READ_REFRESH = 2'd0,
     READ_HOST    = 2'd1,
-    READ_PURGE   = 2'd2
+    PURGE_LAST   = 2'd2,
+    PURGE_EARLY  = 2'd3
   } read_origin_e;
 
   typedef struct packed {
@@ -182,6 +185,23 @@ package cda_pkg;
     logic [31:0]              price;
     logic [31:0]              quantity;
   } delta_wire_t;                                   // 96 bits
+
+  // ==========================================================================
+  // Publish delta, 10 bytes on the wire, most significant byte first
+  // ==========================================================================
+
+  localparam logic [1:0] PUBLISH_LEVEL = 2'd1;
+  localparam logic [1:0] PUBLISH_CLEAR = 2'd2;
+
+  typedef struct packed {
+    logic [1:0]               kind;
+    logic                     side;
+    logic [NUM_VENUES-1:0]    map;
+    logic [INSTR_W-1:0]       instrument;
+    logic [PRICE_W-1:0]       price;
+    logic [30:0]              quantity;
+    logic [2:0]               reserved;
+  } publish_delta_t;                                // 80 bits
 
   // ==========================================================================
   // Register bus, one per clock domain after the bridge crossing
