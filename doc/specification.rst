@@ -531,35 +531,128 @@ from then until their PURGE completions.
 7 Delta unit and conflation
 ===========================
 
-The delta unit restores merge order across the two engines' completions and
-appends each delta to the queue of its instrument's port. Conflation is done
-per instrument, so bid and ask changes of one instrument keep their order.
-When a port queue is above its high-water mark, an instrument with 22 queued
-deltas (the size of a two-sided refresh) is marked, so marking never adds
-load. A marked instrument's queued deltas are skipped, its new deltas are
-absorbed, and in the place of its first skipped delta a refresh of both sides
-is sent, read by a READ pair that takes adjacent merge sequence numbers.
-The store holds 22 deltas for each of the 512 instruments (11,264), the most
-that the marking rule can leave unconflated.
+7.1 Order restore
+-----------------
 
-While a purge sweep runs, refreshes have priority on both ports, and every
-instrument the sweep has not yet passed stays marked.
+The delta unit takes the completions of both engines and releases them in
+merge sequence order, one completion beat per clk_eng cycle. The first merge
+sequence number after an engine reset is 0, and the expected number advances
+by one with the last beat of each completion. A completion of the engine that
+holds the expected number is accepted in the cycle it is offered, so neither
+engine waits on the delta unit while its completion is next. Host READ beats go
+to the host READ registers and FENCE completions are consumed without effect.
 
-A refresh pair is read bid first. An instrument is marked when its queued
-count reaches 22 while its port's queue is above ``HIGH_WATER``, and a delta
-that finds the instrument's ring full marks it whatever the queue, so nothing
-is ever dropped or stalled. A refresh already in a ring is never cut short,
-because a consumer would briefly hold a book that never existed. A PURGE or
-CLEAR completion becomes a refresh of its side when the top ten changed or
-when deltas of that side were absorbed while it was held. Each port is served
-round robin, one delta per instrument per turn, so order within an instrument
-is kept and order across instruments is not merge order. The first merge
-sequence number after an engine reset is 0.
+7.2 Queues
+----------
 
-The store is a ring of 22 entries of 67 bits per instrument (clear flag, side,
-map, price and quantity; the instrument is implicit), 11,264 entries in 44
-DP16KD, with one DP16KD of per-instrument state and five of instrument lists
-(refresh requests, and a normal and a priority list per port): 50 in all.
+Each publish port has two queues in the delta unit, given in the following
+table.
+
+============ ========= ===============================================================
+Queue        Entries   Contents
+============ ========= ===============================================================
+live         512       deltas of UPDATE and CORRECT completions, each with the merge
+                       sequence number of its op
+refresh      512       refreshes, each a CLEAR delta of one side followed by the LEVEL
+                       deltas of that side's valid ranks 0 to 9, bid side first
+============ ========= ===============================================================
+
+An UPDATE or CORRECT completion appends its deltas (section 4.5) to the live
+queue of its instrument's port, unless the instrument is absorbing (7.3). A
+READ_REFRESH pair, a PURGE_LAST pair or a CLEAR pair that ends a mark appends
+a two-sided refresh of at most 22 deltas to the refresh queue. A refresh is
+sent to its end once its first delta has left the delta unit, and no other
+delta of its port is sent between its first and last delta, so a consumer
+never holds half a side.
+
+7.3 Conflation
+--------------
+
+Conflation works per instrument, so bid and ask changes of one instrument keep
+their order. An instrument is marked in exactly three cases:
+
+- its port's live queue holds more than ``HIGH_WATER`` deltas and the
+  instrument has 22 live deltas queued (the size of its refresh), so marking
+  never adds load,
+- a new delta of the instrument finds its live queue full,
+- a purge sweep starts (``sweep_start``), which marks every instrument.
+
+A marked instrument absorbs its new deltas (they are counted and discarded)
+until its refresh pair has passed the merge, and the completions of that pair
+make its refresh. Every live delta of the instrument queued before the
+refresh pair is dropped unsent when the port reads it, and every live delta
+queued after the pair is sent after the refresh. The port therefore never
+sends a live delta of an instrument whose refresh is queued and has not yet
+been sent. It serves its refresh queue first in that case.
+
+The drop is made by a skip number and a skip-valid bit per instrument. The
+skip number is set to the merge sequence number of the refresh pair's first op,
+and a live delta of that instrument with skip valid and an older merge
+sequence number is dropped. The skip-valid bit is cleared when the port has
+read past the last live delta queued before the refresh, so a skip number never
+outlives the entries it refers to, and a wrap of the 16-bit merge sequence
+number can never drop a delta. An engine reset clears the state of every
+instrument.
+
+An instrument has at most one refresh requested or queued at a time. A mark
+that arises while its previous refresh is queued and not yet started is held,
+the new deltas are absorbed meanwhile, and the mark takes effect when that
+refresh starts on the wire. A hot instrument therefore never stacks refreshes.
+
+7.4 Refresh requests and port service
+-------------------------------------
+
+Outside a purge sweep, a marked instrument waits in its port's request list.
+The READ pair of the list's head is requested from the merge (bid first, with
+adjacent merge sequence numbers) only when the port is about to need it: when
+its refresh queue holds fewer than 22 deltas and no other READ pair of the port
+is outstanding. The port sends from its live queue while that holds more than
+``HIGH_WATER`` deltas, and from its refresh queue otherwise, subject to the
+ordering rule of 7.3 and to a started refresh being finished first. A port
+therefore never settles into sending refreshes only.
+
+During a purge sweep (``sweep_active``) the refresh queue is served first.
+The sweep issues an instrument's PURGE pairs only when the instrument's port
+has room for 22 deltas in its refresh queue (``refresh_room``), so the sweep runs
+at the pace of the publish wire. For an instrument not yet passed, the PURGE
+pairs of every venue in the sweep carry adjacent merge sequence numbers and
+only the last pair (origin ``PURGE_LAST``) makes the refresh. The earlier pairs
+(origin ``PURGE_EARLY``) make no deltas. A PURGE_LAST pair makes a refresh when
+either side's top ten changed or the instrument absorbed deltas since
+its mark, and otherwise ends the mark with no refresh. Live deltas of the
+instruments that the sweep has passed wait in the live queue, and when it is
+full they mark their instruments, which are refreshed after the sweep in the
+capacity that the live queue leaves. The CLEAR sweep after an engine reset or
+an uncorrectable word is paced by ``refresh_room`` in the same way, and each
+CLEAR pair makes a refresh of two CLEAR deltas.
+
+Each port's service offers a delta to its publish FIFO at least every fourth
+clk_eng cycle while it has one to send, which is more than twice the 9.12 M
+deltas/s of the wire. The delta unit stops filling a publish FIFO while that
+holds 40 or more deltas, so deltas wait in the delta unit, where they can still
+be conflated.
+
+7.5 Port move and transmit reset
+--------------------------------
+
+A write of an instrument's ``PORT_TABLE`` entry takes effect once neither
+queue of the old port holds an entry of the instrument and no refresh of it is
+requested. Until then its new deltas are absorbed. The old port then sends a
+CLEAR delta of the bid side and of the ask side as the instrument's last
+deltas there, and the instrument is marked on the new port, whose first deltas
+of it are a refresh. Several writes in a row are applied in turn.
+
+A reset of clk_tx empties that port's publish FIFO, and every instrument of the
+port is marked, so each is refreshed as the request list reaches it.
+
+7.6 Resources
+-------------
+
+The delta unit holds the state of an instrument (skip number and valid bit,
+queued count, mark, held mark, requested and port move) in one DP16KD. The
+two live queues take three DP16KD each, the two refresh queues three each, and
+the request lists one, which is 14 DP16KD of the 16 that the architecture
+allows.
 
 8 Resets
 ========
