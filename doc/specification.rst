@@ -820,14 +820,153 @@ Offset           Name                         Type Meaning
 10.1 Traffic model
 ------------------
 
-The long runs use the following full-rate model. LEVEL records arrive at
-12 M/s in total, 2 M/s per port, in frames of 16 records, with exponential
-gaps between frames. Each record picks one of the 1,024 instrument sides
-uniformly, a price among the 40 best of that side, and an old and new quantity
-that keep the venue's own book consistent. About one record in ten inserts or
-deletes a level. The hot-instrument model sends every record to one
-instrument side at 12 M/s. The purge model adds a gap fault on a venue that
-holds a level in every side.
+The long runs drive the feed pins with the models of this section and judge
+the results against the requirements' 1 us unloaded latency, 5 us at the 99.9th
+percentile at full rate, and 1 ms for a purge. Figures marked (assumed) are not
+given by the requirements and are chosen here.
+
+The full-rate model sends 2 M LEVEL records/s from each of the six ports,
+12 M/s in total. The frame starts of each port form a Poisson process, so the
+gaps between frames are exponential (assumed). A frame carries 4, 8 or 16
+records (assumed). The runs are made at all three framings, and the hot and
+purge models use 8. Each record picks one of the 1,024 instrument sides
+uniformly. Every side has a grid of 24 prices one tick apart and a book of
+about 14 levels, which every venue's snapshot sets up before the traffic
+starts. A record changes, adds or removes its venue's quantity at one of the
+ten best levels of its side. A share of 7.5% of the records (assumed) instead
+inserts a level at a free price inside the top ten, or deletes a level that
+only its venue holds. Such a record publishes two deltas (section 4.5) and
+every other record one, so the model gives about 1.067 deltas per update and
+the 12.8 M deltas/s of the requirements. Old quantities always match the
+venue's own book, so no record causes an SRAM mismatch.
+
+Because the gaps are random, the six ports together exceed the 12 M/s average
+of the feed contract (2.6) in about half of the 100 us windows, and a port
+sometimes bursts more than 64 records above its average. The model is
+therefore harder than the contract. Every full-rate run counts the updates
+applied and the deltas of their completions in the reference model, from the
+first to the last traffic record. It fails when either rate is more than 5%
+from 12 M/s or 12.8 M/s, or when fewer than 95% of the updates change the top
+ten.
+
+The hot model sends every record to one instrument side (instrument 5, bid) at
+12 M/s from the six ports, with the prices chosen as in the full-rate model.
+All of its deltas go to one publish port, whose capacity (10.4) is below the
+delta rate, so the instrument is conflated throughout.
+
+In the purge model the faulted venue (venue 5) holds a quantity at every level
+of every side, so it holds every top-ten rank of the 1,024 sides and its purge
+changes every top ten. While it is live, it sends its share of the traffic and
+is the only venue that inserts or deletes levels, and it never leaves a level,
+so the book keeps that property. The fault comes 3 ms into the traffic. The
+faulted venue then stops sending, and the other five ports carry the 12 M/s
+between them. The purge cases are given in the following table.
+
+=================== ============= =========== =====================================
+Case                Traffic       Split       Fault
+=================== ============= =========== =====================================
+tb_long_purge_rate  full rate     balanced    sequence gap
+tb_long_purge_hot   hot           balanced    sequence gap
+tb_long_purge_split full rate     60/40       sequence gap
+tb_long_purge_link  full rate     balanced    lost link
+tb_long_purge_clock full rate     balanced    stopped receive clock
+tb_long_purge_join  full rate     balanced    sequence gap, then a gap of venue 4
+                                              after 512 PURGE ops of venue 5
+=================== ============= =========== =====================================
+
+A balanced split puts even instruments on port 0 and odd ones on port 1. The
+60/40 split puts instruments with i mod 5 below 3 on port 0, 308 of the 512.
+
+The unloaded model sends one-record frames from the six ports in turn, one
+every 3.3 us (assumed), so each record passes through an otherwise idle design.
+Its instruments are spread over both publish ports.
+
+Latency is taken for every record that changes the top ten in the reference
+model. It runs from the last byte of the record's feed frame on the feed pins
+to the first preamble byte, on the publish pins, of the frame that carries the
+record's first delta. When conflation has dropped or absorbed that delta, the
+record is measured to the frame that carries the delta of its price in the
+refresh of its side that replaces it. When its price is not in that refresh,
+it is measured to the frame that carries the refresh's CLEAR. A record that
+changes no top-ten level has no delta and is not measured.
+
+A purge is timed from the fault to the last byte of the publish frame that
+carries the last refresh of a side whose top ten the purge changed. The fault
+is the last byte of the feed frame that shows the gap, the moment the in-band
+status on the feed pins first shows the link down, or the last edge of the
+stopped receive clock. A second venue is timed from its own fault.
+
+During a purge, and while the instruments it marked are refreshed after it,
+live deltas wait, so the 5 us figure is judged only on records outside these
+windows. The purge window runs from the first fault to the end of the last
+purge, and a record belongs to it when its feed frame ends or its publish
+frame starts inside it. The records of each publish port that arrive after the window are taken
+in groups of 1,000 in feed order. The port has recovered at the first record
+of the earliest group from which every later group has a p99.9 within 5 us.
+The latency inside the window, the latency while each port recovers and the
+recovery time are reported beside the judged figure.
+
+After the sweep every instrument that received a live delta after its PURGE
+pair is marked again (7.3), and its refresh of 22 deltas goes out in the
+capacity that the live traffic leaves on its port. At full rate every
+instrument receives a delta about every 40 us, so each one is marked. The
+recovery bound is the time to send those refreshes at a port capacity of
+9.12 M deltas/s (10.4), as given in the following table.
+
+============================ ========= ========= =================== ==========
+Case                         Load      Spare     Refresh deltas      Bound
+============================ ========= ========= =================== ==========
+balanced, either port        6.40 M/s  2.72 M/s  256 x 22 = 5,632    2.1 ms
+60/40, heavier port          7.68 M/s  1.44 M/s  308 x 22 = 6,776    4.7 ms
+hot                          saturated           512 + 22 = 534      60 us
+============================ ========= ========= =================== ==========
+
+In the hot model only the hot instrument has live traffic, so after the sweep
+the port sends at most a full refresh queue and one more refresh of it. The
+bound of a case is checked on every publish port that carries records.
+
+The runs and their checks are given in the following table. Every run except
+the unloaded one sends 204,000 traffic records after its warm-up. The
+unloaded run sends 1,800, because 200,000 records at 3.3 us apart would take
+0.66 s of design time.
+
+==================== ======================================================================
+Case                 Checks
+==================== ======================================================================
+tb_long_rate_4,      p99.9 within 5 us, rates of the full-rate model
+tb_long_rate_8,
+tb_long_rate_16
+tb_long_idle         every record within 1 us, reported per feed port and per publish port,
+                     and every port measured
+tb_long_hot          p99.9 within 5 us, 12 M updates/s applied
+tb_long_purge_*      purge within 1 ms per venue, p99.9 within 5 us outside the windows,
+                     recovery within the bound of each port, rates of the model
+tb_long_drop         one record in 500 of venue 0 adjusted out of range (section 4.1),
+                     ``adjust_range`` equal to their number, every later change published,
+                     p99.9 within 5 us, rates of the full-rate model
+==================== ======================================================================
+
+Every run also compares the published book with the model for every
+instrument, checks every record against the merge and every SRAM word of the
+live venues, as the short runs do.
+
+The long runs also report where records wait, from probes of the top-level
+handshakes in the testbench. The stages are given in the following table, and
+each is reported as its median, p99 and p99.9 over the records outside purge
+windows.
+
+================================ ================================================================
+Stage                            From, to
+================================ ================================================================
+feed FIFO                        last feed byte, merge takes the record from the port FIFO
+merge and adjust                 merge sequence number assigned
+merge queue to engine            engine input register loaded
+engine input register and loop   completion offered to the delta unit
+order restore                    completion accepted in merge order
+port queue (delta unit)          publish FIFO write of the delta that carries the record
+publish FIFO and wire            first preamble byte of its frame, negative when the delta
+                                 joined a frame whose preamble had started
+================================ ================================================================
 
 10.2 Engine
 -----------

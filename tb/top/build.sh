@@ -45,6 +45,7 @@ verilator --cc --exe --build --timing \
   "$root/tb/top/tb_top.sv" \
   "$root/tb/top/tb_main.cpp" "$root/tb/top/tb_pins.cpp" \
   "$root/tb/top/tb_checker.cpp" "$root/tb/top/tb_scenario.cpp" \
+  "$root/tb/top/tb_long.cpp" "$root/tb/top/tb_book.cpp" \
   > "$build/verilator.log" 2>&1 || { tail -40 "$build/verilator.log"; exit 1; }
 
 simulator=$build/obj/tb_sim
@@ -135,6 +136,22 @@ fi
 
 results=$(printf '%s\n' $scenarios | xargs -P "$jobs" -I{} bash -c 'run_one {}')
 echo "$results"
+
+# Figures of the long runs and the stage waits at full rate, as the run
+# records quote them
+if [ "$mode" = long ]; then
+  for scenario in $scenarios; do
+    name=$(basename "$scenario" .txt)
+    echo "$name:"
+    grep -E '^(NOTE|FAIL) .*(p99\.9 latency|purge of venue|back at|never back|traffic:|feed port [0-9]:|publish port [0-9]:|adjust_range)' \
+      "$build/runs/$name.log" | sed 's/^\([A-Z]*\) [0-9.]* us /  \1 /' || echo "  no figures in $build/runs/$name.log"
+  done
+  for scenario in $scenarios; do
+    case $scenario in
+      */tb_long_rate_*) sed -n '/^STAGE TABLE/,/^STAGE TABLE END/p' "$build/runs/$(basename "$scenario" .txt).log" ;;
+    esac
+  done
+fi
 
 # A scenario listed in known_misses.tsv with its reason may fail; it is
 # reported as a listed miss, and any other failure fails the run.

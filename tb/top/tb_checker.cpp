@@ -103,6 +103,7 @@ void feed_frame_done(int port, SentFrame& frame, int64_t now) {
     expected.last_byte = now;
     if (entry.kind == cda::FeedKind::Gap || entry.kind == cda::FeedKind::Limit)
       open_drop_window(track, track.entries.size());
+    if (entry.kind == cda::FeedKind::Gap) long_gap_seen(port, now);
     track.entries.push_back(expected);
   }
 }
@@ -144,7 +145,7 @@ static void check_fairness(int venue, int side) {
   }
 }
 
-static bool match_update(cda::EngineOp& op, uint32_t record_seq, uint64_t tag, int64_t now) {
+static bool match_update(cda::EngineOp& op, uint32_t record_seq, int64_t now, int64_t& feed) {
   int venue = op.venue;
   if (venue >= cda::NUM_VENUES) {
     fail("UPDATE with venue " + std::to_string(venue));
@@ -228,8 +229,7 @@ static bool match_update(cda::EngineOp& op, uint32_t record_seq, uint64_t tag, i
 
   track.cursor = found + 1;
   track.applied++;
-  harness.update_feed_time[tag] = track.entries[found].last_byte;
-  harness.update_merge_time[tag] = now;
+  feed = track.entries[found].last_byte;
   return true;
 }
 
@@ -278,9 +278,10 @@ void trace_op(int64_t now, const cda::EngineOp& traced, uint16_t seq16, uint32_t
 
   cda::EngineOp op = traced;
   op.merge_seq = tag;
+  int64_t feed = 0;
   switch (op.kind) {
     case cda::OpKind::Update:
-      match_update(op, record_seq, tag, now);
+      match_update(op, record_seq, now, feed);
       break;
     case cda::OpKind::Correct:
       if (harness.clears_pending == 0) match_correct(op);
@@ -311,7 +312,10 @@ void trace_op(int64_t now, const cda::EngineOp& traced, uint16_t seq16, uint32_t
     note(text.str());
   }
 
+  if (feed) latency_op(tag, op, record_seq, feed, now, result.completion.deltas.size());
+
   if (op.kind == cda::OpKind::Purge) {
+    purge_op_seen(op.venue, now);
     for (auto& watch : harness.purges) {
       if (watch.venue != op.venue) continue;
       watch.sweep_seen = true;
@@ -405,26 +409,7 @@ void publish_frame(int port, int64_t start, const cda::PublishFrame& frame) {
     harness.checker.publish(delta, traced.tag);
     forward_checker_errors();
 
-    // Latency of the first delta of an UPDATE
-    auto feed = harness.update_feed_time.find(traced.tag);
-    if (feed != harness.update_feed_time.end() && !harness.latency_done.count(traced.tag)) {
-      harness.latency_done.insert(traced.tag);
-      harness.latencies_ns.push_back(static_cast<double>(start - feed->second) / PS_PER_NS);
-      int64_t merged = harness.update_merge_time[traced.tag];
-      harness.merge_ns.push_back(static_cast<double>(merged - feed->second) / PS_PER_NS);
-      harness.queue_ns.push_back(static_cast<double>(traced.time - merged) / PS_PER_NS);
-    }
-
-    // Purge refreshes
-    for (auto& watch : harness.purges) {
-      for (int side = 0; side < 2; side++) {
-        auto need = watch.needed.find(delta.instrument * 2 + side);
-        if (need != watch.needed.end() && need->second <= traced.tag) {
-          watch.needed.erase(need);
-          watch.last_refresh = start;
-        }
-      }
-    }
+    latency_delta(port, start, traced, delta);
   }
 }
 
@@ -531,13 +516,6 @@ void venue_summary() {
   }
 }
 
-static double percentile(std::vector<double> values, double fraction) {
-  if (values.empty()) return 0.0;
-  std::sort(values.begin(), values.end());
-  size_t index = static_cast<size_t>(fraction * static_cast<double>(values.size() - 1) + 0.5);
-  return values[std::min(index, values.size() - 1)];
-}
-
 void final_checks() {
   // Records never applied
   for (int venue = 0; venue < cda::NUM_VENUES; venue++) {
@@ -623,42 +601,7 @@ void final_checks() {
     }
   }
 
-  // Purge timing
-  for (const auto& watch : harness.purges) {
-    std::ostringstream text;
-    text << "purge of venue " << watch.venue;
-    if (!watch.sweep_seen) {
-      fail(text.str() + ": no PURGE op seen");
-    } else if (!watch.needed.empty()) {
-      fail(text.str() + ": " + std::to_string(watch.needed.size()) +
-           " sides never refreshed");
-    } else {
-      double micro = static_cast<double>(watch.last_refresh - watch.fault_time) / PS_PER_US;
-      text << ": last refresh " << micro << " us after the fault";
-      if (micro > watch.limit_us) fail(text.str() + ", limit " + std::to_string(watch.limit_us));
-      else note(text.str());
-    }
-  }
-
-  // Latency
-  if (!harness.latencies_ns.empty()) {
-    double maximum = percentile(harness.latencies_ns, 1.0);
-    std::ostringstream text;
-    text << "latency over " << harness.latencies_ns.size() << " updates: median "
-         << percentile(harness.latencies_ns, 0.5) << " ns, p99.9 "
-         << percentile(harness.latencies_ns, 0.999) << " ns, max " << maximum
-         << " ns; medians of its parts: feed to merge " << percentile(harness.merge_ns, 0.5)
-         << " ns, merge to publish FIFO " << percentile(harness.queue_ns, 0.5) << " ns";
-    note(text.str());
-    if (harness.latency_limit_ns > 0.0 && maximum > harness.latency_limit_ns)
-      fail("latency above " + std::to_string(static_cast<int>(harness.latency_limit_ns)) + " ns");
-    if (harness.latency_p999_limit_ns > 0.0 &&
-        percentile(harness.latencies_ns, 0.999) > harness.latency_p999_limit_ns)
-      fail("p99.9 latency above " + std::to_string(static_cast<int>(harness.latency_p999_limit_ns)) +
-           " ns");
-  } else if (harness.latency_limit_ns > 0.0 || harness.latency_p999_limit_ns > 0.0) {
-    fail("latency limit set but no update was published");
-  }
+  long_final();
 
   uint64_t applied = 0;
   uint64_t skipped = 0;

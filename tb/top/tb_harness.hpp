@@ -227,29 +227,27 @@ struct Harness {
   int      clears_pending  = 0;          // CLEAR ops owed after an SRAM reset
   uint64_t ops_seen        = 0;
   int64_t  last_op_time    = 0;
-  std::map<uint64_t, int64_t> update_feed_time;
-  std::map<uint64_t, int64_t> update_merge_time;
-  std::set<uint64_t>          latency_done;
   std::deque<cda::EngineOp>   expected_corrects;
 
   // Fairness
   bool fairness_check = true;
 
   // Latency
-  std::vector<double> latencies_ns;
-  std::vector<double> merge_ns;          // last feed byte to the merge output
-  std::vector<double> queue_ns;          // merge output to the publish FIFO write
   double latency_limit_ns      = 0.0;
   double latency_p999_limit_ns = 0.0;
 
-  // Purge timing
+  // Purge timing, from the fault to the last byte of the last refresh
   struct PurgeWatch {
-    int     venue        = 0;
-    int64_t fault_time   = 0;
+    int         venue        = 0;
+    std::string kind         = "host";
+    bool        started      = true;     // fault_time known
+    int64_t     fault_time   = 0;
     std::map<int, uint64_t> needed;      // instrument * 2 + side to tag
-    int64_t last_refresh = 0;
-    bool    sweep_seen   = false;
-    double  limit_us     = 1000.0;
+    int64_t     first_purge  = 0;
+    int64_t     last_refresh = 0;
+    uint64_t    refreshed    = 0;
+    bool        sweep_seen   = false;
+    double      limit_us     = 1000.0;
   };
   std::vector<PurgeWatch> purges;
 
@@ -286,5 +284,20 @@ void venue_summary();
 bool scenario_load(const std::string& path);
 bool scenario_step(int64_t now);
 std::string scenario_summary();
+
+// Long runs: traffic model, latency records and purge timing
+enum class LongVerb { NotMine, Done, Wait, Error };
+bool long_verb(const std::string& verb, size_t& low, size_t& high);
+LongVerb long_execute(const std::vector<std::string>& words, int64_t now, std::string& error);
+bool long_wait_done(const std::vector<std::string>& words, int64_t now, std::string& error);
+void traffic_step(int64_t now);
+bool traffic_idle();
+void long_gap_seen(int port, int64_t now);
+void latency_op(uint64_t tag, const cda::EngineOp& op, uint32_t record_seq, int64_t feed,
+                int64_t now, size_t deltas);
+void latency_delta(int port, int64_t start, const TracePublish& traced, const cda::Delta& delta);
+void latency_clear();
+void purge_op_seen(int venue, int64_t now);
+void long_final();
 
 }  // namespace tb

@@ -249,13 +249,16 @@ static void configure(const Options& options) {
     bridge_send(std::move(last));
   }
 
-  // Instrument split, even to port 0 unless the scenario asks for halves
+  // Instrument split, even to port 0 unless the scenario asks for halves or
+  // for three instruments in five on port 0
   bool halves = options.count("split") && options.at("split") == "halves";
+  bool sixty = options.count("split") && options.at("split") == "60";
   for (int block = 0; block < 2; block++) {
     std::vector<uint32_t> data;
     for (int i = 0; i < 256; i++) {
       int instrument = 256 * block + i;
-      data.push_back(static_cast<uint32_t>(halves ? instrument / 256 : instrument & 1));
+      int port = halves ? instrument / 256 : sixty ? (instrument % 5 < 3 ? 0 : 1) : instrument & 1;
+      data.push_back(static_cast<uint32_t>(port));
     }
     BridgeCommand write = burst_write(static_cast<uint16_t>(REG_PORT_TABLE + 256 * block), data);
     write.done = [block, data](const BridgeCommand&) {
@@ -460,8 +463,9 @@ bool scenario_load(const std::string& path) {
         ok = false;
         continue;
       }
+      size_t low = 0, high = 0;
       if (!wanted) {
-        if (!word_counts.count(command.words[0])) {
+        if (!word_counts.count(command.words[0]) && !long_verb(command.words[0], low, high)) {
           fail(path + ":" + std::to_string(line) + ": unknown command " + command.words[0]);
           ok = false;
         }
@@ -470,8 +474,14 @@ bool scenario_load(const std::string& path) {
     }
 
     auto known = word_counts.find(command.words[0]);
-    if (known == word_counts.end() || command.words.size() < known->second.first ||
-        command.words.size() > known->second.second) {
+    size_t low = 0, high = 0;
+    if (known != word_counts.end()) {
+      low  = known->second.first;
+      high = known->second.second;
+    } else if (!long_verb(command.words[0], low, high)) {
+      low = SIZE_MAX;
+    }
+    if (command.words.size() < low || command.words.size() > high) {
       fail(path + ":" + std::to_string(line) + ": cannot parse '" + text + "'");
       ok = false;
       continue;
@@ -517,6 +527,20 @@ static bool execute(const Command& command, int64_t now) {
   const auto& words = command.words;
   const std::string& verb = words[0];
   int64_t value = 0;
+
+  std::string error;
+  switch (long_execute(words, now, error)) {
+    case LongVerb::Error:
+      return bad_line(command, error);
+    case LongVerb::Wait:
+      wait_deadline = now + 100000 * PS_PER_US;
+      waiting = true;
+      return true;
+    case LongVerb::Done:
+      return true;
+    case LongVerb::NotMine:
+      break;
+  }
 
   if (verb == "seed") {
     if (!number_at(command, 1, value)) return false;
@@ -767,9 +791,7 @@ static bool execute(const Command& command, int64_t now) {
     if (!parse_double(words[1], limit)) return bad_line(command, "latency limit");
     harness.latency_p999_limit_ns = limit;
   } else if (verb == "latency_reset") {
-    harness.latencies_ns.clear();
-    harness.merge_ns.clear();
-    harness.queue_ns.clear();
+    latency_clear();
   } else if (verb == "check_feed_counters") {
     if (!number_at(command, 1, value)) return false;
     for (int port = 0; port < cda::NUM_VENUES; port++) {
@@ -937,6 +959,20 @@ static bool host_read_done(const Command& command, int64_t now) {
 
 static bool wait_done(const Command& command, int64_t now) {
   const std::string& verb = command.words[0];
+  size_t low = 0, high = 0;
+  if (long_verb(verb, low, high)) {
+    std::string error;
+    bool done = long_wait_done(command.words, now, error);
+    if (!error.empty()) {
+      bad_line(command, error);
+      return true;
+    }
+    if (!done && now > wait_deadline) {
+      bad_line(command, "condition not reached in time");
+      return true;
+    }
+    return done;
+  }
   if (verb == "host_read") return host_read_done(command, now);
   if (verb == "wait_us") return now >= wait_until;
   if (verb == "wait_ready" || verb == "wait_venue") return poll_done(command, now);
@@ -945,7 +981,7 @@ static bool wait_done(const Command& command, int64_t now) {
       bad_line(command, "traffic did not drain in time");
       return true;
     }
-    return feeds_idle() && bridge_idle() && publish_idle(quiet_ps);
+    return feeds_idle() && traffic_idle() && bridge_idle() && publish_idle(quiet_ps);
   }
   return true;
 }
@@ -954,6 +990,7 @@ static bool wait_done(const Command& command, int64_t now) {
 bool scenario_step(int64_t now) {
   static bool checked = false;
   stream_frames(now);
+  traffic_step(now);
 
   while (true) {
     if (waiting) {
@@ -973,7 +1010,8 @@ bool scenario_step(int64_t now) {
     quiet_ps = 20 * PS_PER_US;
     wait_deadline = now + 3000 * PS_PER_US;
   }
-  if (now <= wait_deadline && !(feeds_idle() && bridge_idle() && publish_idle(quiet_ps)))
+  if (now <= wait_deadline &&
+      !(feeds_idle() && traffic_idle() && bridge_idle() && publish_idle(quiet_ps)))
     return true;
   if (now > wait_deadline) fail("traffic did not drain before the final checks");
   if (!checked) {

@@ -512,6 +512,39 @@ module tb_top;
     end
   end
 
+  // ==========================================================================
+  // Stage probes, long runs only
+  // ==========================================================================
+
+  import "DPI-C" function void tb_probe_pop(input longint now, input int port,
+                                            input int record_seq);
+  import "DPI-C" function void tb_probe_engine(input longint now, input int merge_seq);
+  import "DPI-C" function void tb_probe_completion(input longint now, input int merge_seq,
+                                                   input int accepted);
+
+  localparam logic [2:0] OP_UPDATE = 3'd0;
+
+  bit probes_on;
+
+  initial probes_on = $test$plusargs("long");
+
+  for (genvar port = 0; port < 6; port++) begin : pop_probe
+    always @(posedge `TB_CLK_ENG) begin
+      if (probes_on && dut.rec_valid[port] && dut.rec_ready[port])
+        tb_probe_pop($time, port, dut.rec[port].record_seq);
+    end
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : engine_probe
+    always @(posedge `TB_CLK_ENG) begin
+      if (probes_on && dut.op_valid[side] && dut.op_ready[side] && dut.op.kind == OP_UPDATE)
+        tb_probe_engine($time, {16'd0, dut.op.merge_seq});
+      if (probes_on && dut.comp_valid[side] && dut.comp[side].kind == OP_UPDATE)
+        tb_probe_completion($time, {16'd0, dut.comp[side].merge_seq},
+                            {31'd0, dut.comp_ready[side]});
+    end
+  end
+
   // Domain resets, as seen inside the design
   always @(`TB_RST_ENG)  tb_domain_reset($time, DOMAIN_ENG,  {31'd0, `TB_RST_ENG});
   always @(`TB_RST_SRAM) tb_domain_reset($time, DOMAIN_SRAM, {31'd0, `TB_RST_SRAM});
