@@ -852,44 +852,69 @@ ladder case is in the known issues.
 ---------
 
 An UPDATE needs at most two SRAM accesses, so 12 M/s needs at most 24 M/s of
-the 125 M/s available (19%). A purge reads 32 words for each of the 1,024
-ladders, 32,768 reads, which take 0.26 ms alone and 0.33 ms beside full live
-traffic (101 M/s spare).
+the 125 M/s available, and 34 M cycles/s at the 70% efficiency that the
+requirements assume. A purge reads 32 words for each of the 1,024 ladders,
+32,768 reads, which take 0.26 ms alone and 0.36 ms in the 91 M cycles/s that
+live traffic leaves. The sweep is paced by the publish wire (10.5), which is
+slower, so the SRAM does not limit a purge of one venue. Two venues in one
+sweep need 65,536 reads, 0.72 ms beside live traffic, which is just inside the
+wire's pace at a 60/40 split.
 
 10.4 Publish
 ------------
 
-A frame of 20 deltas is 8 bytes of preamble, 14 of Ethernet header, 20 of
-IPv4, 8 of UDP, 8 of publish header, 240 of deltas, 4 of FCS and 12 of gap,
-which is 314 bytes or 2.512 us at 1 Gb/s. One port carries 7.96 M deltas/s and
-the two ports 15.9 M/s. The requirements' 12.8 M deltas/s split within 60/40
-puts 7.68 M/s on the heavier port, 96.5% of its capacity. That is the reason
-for the split limit in 3.3.
+A frame of n deltas takes 74 + 10 n bytes on the wire: 8 of preamble, 14 of
+Ethernet header, 20 of IPv4, 8 of UDP, 8 of publish header, 10 n of deltas, 4
+of FCS and 12 of gap. A frame of 20 is 274 bytes, 2.192 us at 1 Gb/s, so one
+port carries 9.124 M deltas/s and the two 18.25 M/s. The requirements' 12.8 M
+deltas/s split evenly loads each port to 70.1%, and a 60/40 split puts
+7.68 M/s, 84.2%, on the heavier port. That is the reason for the split limit
+in 3.3. The count of a frame is fixed 24 bytes after its start, when the
+framer reaches the IPv4 total length field, so a delta that reaches the
+publish FIFO during the first 192 ns of a frame still joins it.
 
 10.5 Purge
 ----------
 
-A purge publishes at most one two-sided refresh per instrument: 512 x 22 =
-11,264 deltas, 5,632 per port with a balanced split, 0.708 ms at 7.96 M/s. With
-a 60/40 split of instruments the heavier port sends 6,758, 0.849 ms. The time
-to detection is at most 57 us for a gap (128 records ahead of the marker at
-the 2.23 M/s that round robin guarantees each port on a saturated hot ladder),
-10.9 us for a stopped receive clock and 0.2 us for a lost link. The FENCE
-returns within about 2 us. While ports have records, an internal source goes only after four port
-grants, so refresh READs after a reset cannot starve the feed ports. A port
-on a saturated hot ladder is then guaranteed 13.39 x 4/5 / 6 = 1.79 M
-records/s, and a gap behind 128 records is detected within 72 us. The worst
-total is therefore 0.849 + 0.072 + 0.002 = 0.923 ms, inside the requirements'
-1 ms.
+A gap is detected when its marker leaves the port FIFO, behind at most 128
+records. While six ports keep a hot ladder saturated, the hot side has
+(93.75 M - 4.98 M) / 6 = 14.79 M UPDATE ops/s after its refresh READs, and an
+internal source takes at most one grant in five, so each port is guaranteed
+14.79 x 4/5 / 6 = 1.97 M records/s and the marker leaves within 65 us. A
+stopped receive clock is detected within 10.9 us and a lost link within
+0.2 us. The FENCE returns within about 2 us.
+
+The sweep publishes at most one two-sided refresh per instrument. With a
+balanced split a port sends 256 x 22 = 5,632 refresh deltas, 0.617 ms at
+9.124 M/s, and with a 60/40 split the heavier port sends 307 x 22 = 6,754,
+0.740 ms. Refreshes have priority during the sweep and the sweep is paced by
+the refresh queue, so the wire sends refreshes without a pause. The worst
+total for a gap at 60/40 is 0.065 + 0.002 + 0.740 + 0.002 (the last frame)
+= 0.81 ms, inside the requirements' 1 ms.
+
+The sweep's engine load is 512 PURGE ops per side of at most 12 cycles,
+6,144 cycles in 0.74 ms, which is 8.9% of a side and fits in the 17.9% that a
+hot ladder leaves (10.2). Two venues in one sweep issue 1,024 PURGE ops per
+side, 16.6 M cycles/s over 0.74 ms, which fits in the 23.2% that the hot
+ladder leaves while the sweep holds its refresh READs back. A second venue
+that faults half way through a sweep is published within one sweep length of
+its own fault, because its pairs join those of every unpassed instrument and
+the passed ones are visited again in a pass of their own (6.1).
+
+Live deltas of instruments that the sweep has passed wait in the live queue
+and, once it is full, mark their instruments. Those are refreshed after the
+sweep in the capacity the live traffic leaves: about 5,600 deltas at 30%
+spare, 2.0 ms, with a balanced split, and 6,750 deltas at 15.8% spare,
+4.7 ms, on the heavier port of a 60/40 split.
 
 10.6 Port FIFO
 --------------
 
 With the feed contract of 2.6, a port bursts at most 96 records above its
 average. Frames of 64 records at line rate bring 7.3 M records/s, and round
-robin removes at least 2.23 M/s from the port while six ports keep a hot ladder
-saturated. The FIFO of 128 records holds the burst of 96 plus one frame of 32
-records in flight of commit.
+robin removes at least 1.97 M/s from the port while six ports keep a hot
+ladder saturated. The FIFO of 128 records holds the burst of 96 plus one
+frame of 32 records in flight of commit.
 
 10.7 Latency
 ------------
