@@ -20,7 +20,7 @@ RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
 .PHONY: all ci lint unit tb tb-long synth pack pnr pnr-seeds bitstream \
-        model model-lib model-test lpf-check mutation release clean
+        model model-lib model-test lpf-check pll-check mutation release clean
 
 all: ci
 
@@ -89,6 +89,10 @@ model:
 synth:
 	@scripts/stage.sh $(BUILD)/synth/synth.stamp "$(RTL_FILES) flow/synth.sh" \
 	  flow/synth.sh $(BUILD)/synth $(RTL_FILES)
+
+# PLL settings of the synthesized netlist against the clock plan
+pll-check: synth
+	scripts/test_check_pll.sh $(BUILD)/synth/cda_top.json
 
 pack: synth
 	@scripts/stage.sh $(BUILD)/pack/pack.stamp "$(BUILD)/synth/cda_top.json $(LPF) flow/pack.sh" \

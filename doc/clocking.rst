@@ -63,6 +63,12 @@ derives them from the 25 MHz input, as its log shows for the probe design:
    Info:     Derived frequency constraint of 125.0 MHz for net clk_sram
    Info:     Derived frequency constraint of 125.0 MHz for net clk_tx90
 
+Because the derived constraints follow the dividers, a wrong divider would be
+timed at its wrong frequency without an error. ``make pll-check``, a CI step,
+therefore reads the PLL of the synthesized netlist and fails unless the VCO is
+within 400 to 800 MHz and every output's divider, phase and FREQUENCY_PIN
+attribute match the table of 1.1.
+
 No false path is declared, because nextpnr ignores it. The crossings are
 bounded as section 2 states instead.
 

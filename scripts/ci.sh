@@ -34,6 +34,7 @@ step model-test  make --no-print-directory model-test
 step unit        make --no-print-directory unit
 step tb          make --no-print-directory tb
 step synth       make --no-print-directory synth
+step pll-check   make --no-print-directory pll-check
 step pack        make --no-print-directory pack
 step mutation    make --no-print-directory mutation
 

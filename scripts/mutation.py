@@ -4,6 +4,7 @@
 # Planted faults: draw rows, apply them to copies, expect failures
 # ============================================================================
 import argparse
+import concurrent.futures
 import hashlib
 import random
 import re
@@ -24,7 +25,17 @@ OPERATORS = {
     "io-type-swap":       (r"LVCMOS25", "LVCMOS33", "lpf"),
     "site-swap":          (r'SITE "([A-Z]+)(\d+)"', None, "lpf"),
     "frequency-halve":    (r"FREQUENCY PORT (\S+) (\d+(?:\.\d+)?) MHz", None, "lpf"),
+    "divider-plus-one":   (r"(\.\w+_DIV\s*\()(\d+)(\))", None, "pll"),
 }
+
+# Files of the flow settings and the kind of operator they take
+SETTINGS = {"cda_pll.sv": "pll"}
+
+
+def file_kind(path):
+    if path.suffix == ".lpf":
+        return "lpf"
+    return SETTINGS.get(path.name, "sv")
 
 HEADER = "id\tfile\toperator\toccurrence\tline_sha\tcheck\tnote\n"
 
@@ -59,6 +70,8 @@ def mutate_line(operator, text, occurrence):
         new = f'SITE "{match.group(1)}{int(match.group(2)) + 1}"'
     elif operator == "frequency-halve":
         new = f"FREQUENCY PORT {match.group(1)} {float(match.group(2)) / 2:g} MHz"
+    elif operator == "divider-plus-one":
+        new = f"{match.group(1)}{int(match.group(2)) + 1}{match.group(3)}"
     else:
         new = replacement
     return text[:match.start()] + new + text[match.end():]
@@ -79,7 +92,7 @@ def draw(args):
     while added < args.draw and attempts < 10000:
         attempts += 1
         path = rng.choice(candidates)
-        kind = "lpf" if path.suffix == ".lpf" else "sv"
+        kind = file_kind(path)
         operators = [name for name, (_, _, applies) in OPERATORS.items() if applies == kind]
         operator = rng.choice(operators)
         lines = path.read_text().splitlines()
@@ -91,7 +104,7 @@ def draw(args):
             continue
         index = rng.choice(eligible)
         occurrence = rng.randrange(len(re.findall(OPERATORS[operator][0], lines[index])))
-        check = args.check_lpf if kind == "lpf" else args.check_rtl
+        check = {"lpf": args.check_lpf, "pll": args.check_pll}.get(kind, args.check_rtl)
         rows.append({"id": str(len(rows) + 1), "file": str(path), "operator": operator,
                      "occurrence": str(occurrence), "line_sha": line_sha(lines[index]),
                      "check": check, "note": ""})
@@ -103,61 +116,70 @@ def draw(args):
     print(f"mutation: {added} rows drawn, {len(rows)} in the table")
 
 
+def run_row(row, work, tracked, timeout):
+    """Apply one row to a copy and run its check; returns (verdict, message)."""
+    source = Path(row["file"])
+    lines = source.read_text().splitlines() if source.exists() else []
+    index = find_line(lines, row["line_sha"])
+    if index is None:
+        return "gone", f"row {row['id']}: line gone in {row['file']}, listed, not run"
+    mutated = mutate_line(row["operator"], lines[index], int(row["occurrence"]))
+    if mutated is None:
+        return "gone", f"row {row['id']}: operator no longer applies, listed, not run"
+    copy = work / f"row{row['id']}"
+    if copy.exists():
+        shutil.rmtree(copy)
+    for name in tracked:
+        target = copy / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if Path(name).is_file():
+            shutil.copy2(name, target)
+    lines[index] = mutated
+    (copy / row["file"]).write_text("\n".join(lines) + "\n")
+    try:
+        result = subprocess.run(["bash", "-c", row["check"]], cwd=copy,
+                                capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return "missed", f"row {row['id']}: check timed out after {timeout} s"
+    (work / f"row{row['id']}.log").write_text(result.stdout + result.stderr)
+    if re.search(r"build failed|%Error", result.stdout + result.stderr):
+        return "missed", f"row {row['id']}: does not build, to be removed from the table"
+    verdict = "caught" if result.returncode != 0 else "missed"
+    return verdict, (f"row {row['id']}: {row['operator']} at {row['file']}:{index + 1} "
+                     f"under '{row['check']}': {'caught' if verdict == 'caught' else 'MISSED'}")
+
+
 def run(args):
     rows = read_table(Path(args.table))
     work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True,
                              check=True).stdout.split()
-    caught = missed = gone = 0
+    live_rows = []
     equivalent = 0
     for row in rows:
         if row["note"].startswith("equivalent"):
             print(f"row {row['id']}: listed as {row['note']}, not run")
             equivalent += 1
-            continue
-        source = Path(row["file"])
-        lines = source.read_text().splitlines() if source.exists() else []
-        index = find_line(lines, row["line_sha"])
-        if index is None:
-            print(f"row {row['id']}: line gone in {row['file']}, listed, not run")
-            gone += 1
-            continue
-        mutated = mutate_line(row["operator"], lines[index], int(row["occurrence"]))
-        if mutated is None:
-            print(f"row {row['id']}: operator no longer applies, listed, not run")
-            gone += 1
-            continue
-        copy = work / f"row{row['id']}"
-        if copy.exists():
-            shutil.rmtree(copy)
-        for name in tracked:
-            target = copy / name
-            target.parent.mkdir(parents=True, exist_ok=True)
-            if Path(name).is_file():
-                shutil.copy2(name, target)
-        lines[index] = mutated
-        (copy / row["file"]).write_text("\n".join(lines) + "\n")
-        result = subprocess.run(["bash", "-c", row["check"]], cwd=copy,
-                                capture_output=True, text=True, timeout=args.timeout)
-        (work / f"row{row['id']}.log").write_text(result.stdout + result.stderr)
-        if re.search(r"build failed|%Error", result.stdout + result.stderr):
-            print(f"row {row['id']}: does not build, to be removed from the table")
-            missed += 1
-            continue
-        verdict = "caught" if result.returncode != 0 else "MISSED"
-        print(f"row {row['id']}: {row['operator']} at {row['file']}:{index + 1} "
-              f"under '{row['check']}': {verdict}")
-        if result.returncode != 0:
-            caught += 1
         else:
-            missed += 1
+            live_rows.append(row)
+
+    # Rows run side by side, each in its own copy
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_row(row, work, tracked, args.timeout), live_rows))
+    counts = {"caught": 0, "missed": 0, "gone": 0}
+    for verdict, message in results:
+        print(message)
+        counts[verdict] += 1
+    caught, missed, gone = counts["caught"], counts["missed"], counts["gone"]
+
     print(f"mutation: {caught} passed, {missed} failed")
     if gone:
         print(f"mutation: {gone} rows not run (line gone)")
     if equivalent:
         print(f"mutation: {equivalent} rows listed as equivalent")
     live = caught + missed
-    constraint_rows = [row for row in rows if row["file"].endswith(".lpf")
+    constraint_rows = [row for row in rows if file_kind(Path(row["file"])) != "sv"
                        and not row["note"].startswith("equivalent")]
     if not constraint_rows:
         print("mutation: no row in the constraints or flow settings")
@@ -173,10 +195,12 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--work", default="build/mutation")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--draw", type=int, default=0)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--check-rtl", default="make unit")
     parser.add_argument("--check-lpf", default="make lpf-check")
+    parser.add_argument("--check-pll", default="bash scripts/test_check_pll.sh")
     parser.add_argument("files", nargs="*")
     args = parser.parse_args()
     if args.draw:

@@ -129,28 +129,78 @@ module eng_regs
   logic [NUM_VENUES-1:0] fault_latched;
   logic [NUM_VENUES-1:0] snapshot_ignored;
   logic                  cost_pending;
+  logic [4:0]            result_offset;
+
+  // Rank and field of a result address, from a table, because a divide by
+  // three in the decode took 17 LUT levels
+  function automatic logic [191:0] result_table();
+    logic [191:0] table_bits;
+    for (int offset = 0; offset < 32; offset++)
+      table_bits[6*offset +: 6] = {4'(offset / 3), 2'(offset % 3)};
+    return table_bits;
+  endfunction
+
+  localparam logic [191:0] RESULT_SPLIT = result_table();
+
+  assign result_offset = 5'(reg_addr[7:0] - ADDR_RESULT_FIRST);
+
+  // Request and decode registered
+  // The crossing holds a request's fields until its answer, so the decode
+  // takes a cycle of its own and keeps the address compares off the read mux.
+  logic                  access;
+  logic                  access_write;
+  logic [12:0]           access_addr;
+  logic [31:0]           access_wdata;
   logic [7:0]            offset;
-  logic [7:0]            result_offset;
+  logic                  access_registers;
+  logic                  access_port_table;
+  logic                  access_cost;
+  logic                  access_result;
+  logic                  access_counter;
   logic [3:0]            result_index;
   logic [1:0]            result_field;
   logic                  read_only;
 
-  assign offset        = reg_addr[7:0];
-  assign result_offset = offset - ADDR_RESULT_FIRST;
-  assign result_index  = 4'(result_offset / 3);
-  assign result_field  = 2'(result_offset % 3);
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      access <= 1'b0;
+    end else begin
+      access <= reg_req;
+    end
 
-  assign read_only = in_registers
-                     && ((offset >= ADDR_RESULT_FIRST && offset <= ADDR_RESULT_LAST)
-                         || (offset >= ADDR_COUNTER_FIRST && offset <= ADDR_COUNTER_LAST)
-                         || offset == ADDR_VENUE_STATE || offset == ADDR_HOST_READ_STATUS
-                         || offset == ADDR_MERGE_SEQ);
+    if (reg_req) begin
+      access_write      <= reg_write;
+      access_addr       <= reg_addr[12:0];
+      access_wdata      <= reg_wdata;
+      offset            <= reg_addr[7:0];
+      access_registers  <= in_registers;
+      access_port_table <= in_port_table;
+      access_cost       <= in_cost;
+      access_result     <= reg_addr[7:0] >= ADDR_RESULT_FIRST && reg_addr[7:0] <= ADDR_RESULT_LAST;
+      access_counter    <= reg_addr[7:0] >= ADDR_COUNTER_FIRST && reg_addr[7:0] <= ADDR_COUNTER_LAST;
+      {result_index, result_field} <= RESULT_SPLIT[6*result_offset +: 6];
+      read_only         <= in_registers
+                           && ((reg_addr[7:0] >= ADDR_RESULT_FIRST && reg_addr[7:0] <= ADDR_RESULT_LAST)
+                               || (reg_addr[7:0] >= ADDR_COUNTER_FIRST && reg_addr[7:0] <= ADDR_COUNTER_LAST)
+                               || reg_addr[7:0] == ADDR_VENUE_STATE || reg_addr[7:0] == ADDR_HOST_READ_STATUS
+                               || reg_addr[7:0] == ADDR_MERGE_SEQ);
+    end
+  end
+
+  // Counter sums
+  logic [31:0] depth_drop;
+  logic [31:0] correct_stale;
+
+  always_ff @(posedge clk_eng) begin
+    depth_drop    <= depth_drop_bid + depth_drop_ask;
+    correct_stale <= correct_stale_bid + correct_stale_ask;
+  end
 
   function automatic logic [31:0] counter_value(logic [3:0] index);
     unique case (index)
       4'd0:    return adjust_range;
-      4'd1:    return depth_drop_bid + depth_drop_ask;
-      4'd2:    return correct_stale_bid + correct_stale_ask;
+      4'd1:    return depth_drop;
+      4'd2:    return correct_stale;
       4'd3:    return delta_negative;
       4'd4:    return delta_marks;
       4'd5:    return delta_refreshes;
@@ -196,73 +246,73 @@ module eng_regs
         reg_rdata    <= cost_status == STATUS_OK ? 32'(signed'(cost_rdata)) : '0;
       end
 
-      if (reg_req) begin
+      if (access) begin
         reg_ack    <= 1'b1;
         reg_status <= STATUS_OK;
         reg_rdata  <= '0;
 
-        if (in_registers) begin
-          if (offset >= ADDR_RESULT_FIRST && offset <= ADDR_RESULT_LAST) begin
+        if (access_registers) begin
+          if (access_result) begin
             unique case (result_field)
               2'd0:    reg_rdata <= result_price[result_index];
               2'd1:    reg_rdata <= result_quantity[result_index];
               default: reg_rdata <= 32'(result_map[result_index]);
             endcase
-          end else if (offset >= ADDR_COUNTER_FIRST && offset <= ADDR_COUNTER_LAST) begin
+          end else if (access_counter) begin
             reg_rdata <= counter_value(4'(offset - ADDR_COUNTER_FIRST));
           end else begin
             unique case (offset)
               ADDR_VENUE_STATE: reg_rdata <= 32'(venue_state);
               ADDR_VENUE_STATUS: begin
                 reg_rdata <= {10'd0, port_fault, 2'b00, snapshot_ignored, 2'b00, fault_latched};
-                if (reg_write) begin
-                  fault_latched    <= (fault_latched & ~reg_wdata[5:0]) | venue_fault_event;
-                  snapshot_ignored <= (snapshot_ignored & ~reg_wdata[13:8]) | snapshot_ignored_event;
+                if (access_write) begin
+                  fault_latched    <= (fault_latched & ~access_wdata[5:0]) | venue_fault_event;
+                  snapshot_ignored <= (snapshot_ignored & ~access_wdata[13:8]) | snapshot_ignored_event;
                 end
               end
               ADDR_HOST_READ: begin
-                if (reg_write) begin
+                if (access_write) begin
                   if (read_busy) begin
                     reg_status <= STATUS_STATE;
                   end else begin
                     read_busy            <= 1'b1;
                     host_read_valid      <= 1'b1;
-                    host_read_instrument <= reg_wdata[INSTR_W-1:0];
-                    host_read_side       <= reg_wdata[INSTR_W];
+                    host_read_instrument <= access_wdata[INSTR_W-1:0];
+                    host_read_side       <= access_wdata[INSTR_W];
                   end
                 end
               end
               ADDR_HOST_READ_STATUS: reg_rdata <= {read_seq, 15'd0, read_busy};
               ADDR_HIGH_WATER: begin
                 reg_rdata <= high_water;
-                if (reg_write) high_water <= reg_wdata;
+                if (access_write) high_water <= access_wdata;
               end
               ADDR_MERGE_SEQ: reg_rdata <= 32'(merge_seq_next);
               default:        reg_status <= STATUS_ADDRESS;
             endcase
           end
-        end else if (in_port_table) begin
-          reg_rdata <= 32'(port_table[reg_addr[INSTR_W-1:0]]);
-          if (reg_write) begin
-            port_table[reg_addr[INSTR_W-1:0]] <= reg_wdata[0];
+        end else if (access_port_table) begin
+          reg_rdata <= 32'(port_table[access_addr[INSTR_W-1:0]]);
+          if (access_write) begin
+            port_table[access_addr[INSTR_W-1:0]] <= access_wdata[0];
             port_table_write                  <= 1'b1;
-            port_table_instrument             <= reg_addr[INSTR_W-1:0];
+            port_table_instrument             <= access_addr[INSTR_W-1:0];
           end
-        end else if (in_cost) begin
+        end else if (access_cost) begin
           reg_ack         <= 1'b0;
           cost_req        <= 1'b1;
           cost_pending    <= 1'b1;
-          cost_write      <= reg_write;
-          cost_venue      <= reg_addr[12:10];
-          cost_instrument <= reg_addr[9:1];
-          cost_side       <= reg_addr[0];
-          cost_wdata      <= reg_wdata[COST_W-1:0];
+          cost_write      <= access_write;
+          cost_venue      <= access_addr[12:10];
+          cost_instrument <= access_addr[9:1];
+          cost_side       <= access_addr[0];
+          cost_wdata      <= access_wdata[COST_W-1:0];
         end else begin
           reg_status <= STATUS_ADDRESS;
         end
 
         // Read-only registers refuse writes
-        if (reg_write && read_only) begin
+        if (access_write && read_only) begin
           reg_rdata  <= '0;
           reg_status <= STATUS_ADDRESS;
         end
