@@ -20,7 +20,7 @@ RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
 .PHONY: all ci lint unit tb tb-long synth pack pnr pnr-seeds bitstream \
-        model model-lib model-test lpf-check pll-check mutation release clean
+        model model-lib model-test lpf-check pll-check coverage mutation release clean
 
 all: ci
 
@@ -69,6 +69,9 @@ tb:
 
 tb-long:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh long
+
+coverage:
+	COVERAGE_BUILD=$(abspath $(BUILD))/coverage tb/top/coverage.sh all
 
 tb-plants:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh plants

@@ -32,7 +32,7 @@ else
 fi
 
 verilator --cc --exe --build --timing \
-  -j "$jobs" \
+  -j "$jobs" ${TB_VFLAGS:-} \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --timescale 1ps/1ps \
   --x-assign unique --x-initial unique \
@@ -76,6 +76,7 @@ case $mode in
     ;;
 esac
 
+wall=${TB_WALL:-$wall}
 mkdir -p "$build/runs"
 
 # Every scenario file must parse in both modes, the long ones included
@@ -93,7 +94,8 @@ run_one() {
   log=$build/runs/$name.log
   status=0
   timeout $((wall + 60)) "$simulator" +scenario="$scenario" +wall_seconds=$wall \
-    $plusargs ${plant:++plant=$plant} > "$log" 2>&1 || status=$?
+    $plusargs ${plant:++plant=$plant} ${TB_COVERAGE:++verilator+coverage+file+$TB_COVERAGE/$name.dat} \
+    > "$log" 2>&1 || status=$?
   if [ $status -eq 0 ] && grep -q '^RESULT .* PASS' "$log"; then
     echo "PASS $name"
   else
@@ -102,7 +104,7 @@ run_one() {
   fi
 }
 export -f run_one
-export build simulator plusargs wall
+export build simulator plusargs wall TB_COVERAGE
 
 # A planted fault is caught when its run ends with more failed checks than
 # the same run without it, or, for a bad scenario line, with a parse failure.

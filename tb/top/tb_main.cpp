@@ -155,6 +155,9 @@ int main(int argc, char** argv) {
     }
   }
   top->final();
+#if VM_COVERAGE
+  context->coveragep()->write();
+#endif
 
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
   if (timed_out) fail("wall-clock limit of " + std::to_string(wall_limit) + " s reached");
