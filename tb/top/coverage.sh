@@ -17,15 +17,15 @@ export TB_BUILD=$build/tb
 export TB_VFLAGS="--coverage-line"
 export TB_COVERAGE=$build/data
 
-# The instrumented model runs at about half speed
-export TB_WALL=${TB_WALL:-400}
-
-# A failing scenario still counts its lines; its failure is reported by make tb
+# A failing scenario still counts its lines; its failure is reported by make
+# tb. The instrumented model runs at about half speed, so the wall-clock
+# limits are raised.
+short() { TB_WALL=400 "$root/tb/top/build.sh" short || true; }
+long()  { TB_WALL=3600 "$root/tb/top/build.sh" long || true; }
 case $scope in
-  short) "$root/tb/top/build.sh" short || true ;;
-  long)  "$root/tb/top/build.sh" long || true ;;
-  all)   "$root/tb/top/build.sh" short || true
-         "$root/tb/top/build.sh" long || true ;;
+  short) short ;;
+  long)  long ;;
+  all)   short; long ;;
   *)     echo "coverage.sh: unknown scope $scope" >&2; exit 2 ;;
 esac
 
