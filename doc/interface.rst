@@ -267,29 +267,46 @@ held before the reset.
 ----------
 
 A publish frame has the format of the specification, section 3.1. On the
-wire a frame of n deltas takes 8 + 50 + 12 n + 4 bytes, and at least 12 idle
-byte times (96 ns) follow it. The fixed header fields are given in the
-following table.
+wire a frame of n deltas takes 8 + 54 + 10 n bytes, from 72 bytes for one
+delta to 262 for 20, and at least 12 idle byte times (96 ns) follow it. The
+fixed header fields are given in the following table.
 
 =========================== ===============================
 Field                       Value
 =========================== ===============================
 EtherType                   0x0800
 IPv4 version, IHL, TOS      4, 5, 0
-IPv4 total length           36 + 12 n
+IPv4 total length           36 + 10 n
 IPv4 identification, flags  0, DF set, offset 0
 IPv4 TTL, protocol          64, 17
-UDP length                  16 + 12 n
+UDP length                  16 + 10 n
 UDP checksum                0
 publish header flags        0
 =========================== ===============================
 
-An idle port starts a frame as soon as one whole delta is in its FIFO, once
-the gap after the previous frame has passed. The frame carries the deltas
-queued at its start, up to 20, and a delta that arrives during the frame
-waits for the next one. The delta unit stops filling a publish FIFO at 40
-deltas, so a busy port sends frames of 20 deltas back to back. The addresses
-and UDP ports are latched from the registers at the start of each frame.
+An idle port starts a frame as soon as one accepted delta is waiting, once
+the gap after the previous frame has passed. A delta is accepted at the
+clk_eng edge of its handshake with the delta unit. The frame bytes are
+numbered from 0 at the first preamble byte, and the framer handles each byte
+three clk_tx cycles before it is on TXD.
+
+The count of a frame is fixed at the clk_tx edge at which the framer leaves
+byte 24, the high byte of the IPv4 total length. The count is the number of
+waiting deltas, up to 20, and it includes every delta accepted before the
+framer began byte 20 and no delta accepted after it began byte 21. The
+cycles between are the two-flop crossing of the accepted count from clk_eng
+to clk_tx. At the pins this means the following:
+
+* a delta accepted less than 136 ns after byte 0 is on TXD joins the frame,
+  unless the frame already has 20,
+* a delta accepted 144 ns or more after byte 0 is on TXD waits for the next
+  frame,
+* a delta accepted in between joins or waits, depending on the crossing.
+
+Deltas are sent in the order they are accepted. The delta unit stops filling
+a publish FIFO at 40 deltas, so a busy port sends frames of 20 deltas back to
+back. The addresses and UDP ports are latched from the registers at the start
+of each frame.
 
 The first frame after a reset of clk_tx carries frame_seq 0. frame_seq then
 rises by one per frame and wraps at 2^32. ``PUB_FRAME_SEQ`` reads the value
@@ -298,11 +315,11 @@ that the next frame will carry, and no other reset changes it.
 4.2 Deltas
 ----------
 
-A delta has the format of the specification, section 3.2. Bit 6 of side_map
-is 0. A CLEAR delta carries its instrument and side, with price, quantity and
-map 0. A LEVEL delta with quantity 0 has map 0, except for a level whose
-aggregate is negative, which is published with quantity 0 and its map
-(specification, section 4.5).
+A delta has the format of the specification, section 3.2, and its reserved
+bits are 0. A CLEAR delta carries its instrument and side, with price,
+quantity and map 0. A LEVEL delta with quantity 0 has map 0, except for a
+level whose aggregate is negative, which is published with quantity 0 and its
+map (specification, section 4.5).
 
 After a reset of clk_eng, power-up included, every instrument is refreshed on
 its port. With empty ladders that is one CLEAR delta per side, 1,024 in all.

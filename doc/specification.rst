@@ -189,7 +189,10 @@ A publish frame is an Ethernet II, IPv4 (no options) and UDP frame. The
 addresses and ports come from the publish port registers. The IPv4 header has
 TTL 64, DF set, identification 0 and a correct header checksum. The UDP
 checksum is 0. The UDP payload is an 8-byte publish header and 1 to 20 deltas
-of 12 bytes. No padding is needed, because the shortest payload is 48 bytes.
+of 10 bytes, so a frame of n deltas is 54 + 10 n bytes from destination MAC
+to FCS. The shortest payload, one delta, is 18 bytes, which makes an IPv4
+datagram of 46 bytes and a frame of exactly 64 bytes, so no frame is ever
+padded.
 
 The publish header is given in the following table.
 
@@ -203,20 +206,34 @@ Offset Bytes  Field          Meaning
 4      4      frame_seq      per-port frame sequence number, from 0 after reset
 ====== ====== ============== ==============================================
 
+The frame length is carried in the IPv4 header, so the count of a frame is
+fixed when the framer reaches the IPv4 total length field, 24 bytes into the
+frame with the preamble. Deltas that reach the publish port while the
+framer sends the preamble and the two MAC addresses therefore still join the
+frame, up to 20. An idle port starts a frame as soon as one delta is queued.
+The exact timing at the port is given in the interface, section 4.1.
+
 3.2 Delta
 ---------
 
-A delta is 12 bytes, as given in the following table.
+A delta is 80 bits, sent as 10 bytes with bits 79:72 first. Its fields are
+given in the following table.
 
-====== ====== ============== ==============================================
-Offset Bytes  Field          Meaning
-====== ====== ============== ==============================================
-0      1      kind           1 LEVEL, 2 CLEAR
-1      1      side_map       bit 7 side (0 bid, 1 ask), bits 5:0 venue map
-2      2      instrument     0 to 511
-4      4      price          adjusted price, 0 to 2^28 - 1 (LEVEL only)
-8      4      quantity       aggregate quantity, 0 means the level left
-====== ====== ============== ==============================================
+====== ===== ============== =================================================
+Bits   Width Field          Meaning
+====== ===== ============== =================================================
+79:78  2     kind           1 LEVEL, 2 CLEAR
+77     1     side           0 bid, 1 ask
+76:71  6     map            venue contribution map, bit n for venue n
+70:62  9     instrument     0 to 511
+61:34  28    price          adjusted price in ticks (LEVEL only)
+33:3   31    quantity       published quantity, 0 for a removal (LEVEL only)
+2:0    3     reserved       0
+====== ===== ============== =================================================
+
+The published quantity is the aggregate quantity of the level, or 0 when the
+level has left the top ten or its aggregate is negative (section 4.5). A
+non-negative aggregate always fits the 31 bits (section 2.3).
 
 A consumer keeps for every instrument side a set of levels keyed by price. A
 LEVEL delta with a nonzero quantity sets the level at that price to the

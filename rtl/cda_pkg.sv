@@ -170,23 +170,6 @@ package cda_pkg;
   } sram_return_t;
 
   // ==========================================================================
-  // Publish delta, 12 bytes on the wire
-  // ==========================================================================
-
-  localparam logic [7:0] DELTA_LEVEL = 8'd1;
-  localparam logic [7:0] DELTA_CLEAR = 8'd2;
-
-  typedef struct packed {
-    logic [7:0]               kind;
-    logic                     side;
-    logic                     reserved;
-    logic [NUM_VENUES-1:0]    map;
-    logic [15:0]              instrument;
-    logic [31:0]              price;
-    logic [31:0]              quantity;
-  } delta_wire_t;                                   // 96 bits
-
-  // ==========================================================================
   // Publish delta, 10 bytes on the wire, most significant byte first
   // ==========================================================================
 

@@ -285,7 +285,7 @@ module cda_top
   logic [31:0]              trace_record_seq;
   logic [1:0]               trace_pub_valid;
   logic [SEQ_W-1:0]         trace_pub_seq [2];
-  delta_wire_t              trace_pub_delta [2];
+  publish_delta_t           trace_pub_delta [2];
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar v = 0; v < NUM_VENUES; v++) begin : venue_view
@@ -548,10 +548,10 @@ module cda_top
   logic [31:0] high_water;
   logic        host_beat_valid;
   completion_t host_beat;
-  logic [1:0]  pub_valid;
-  logic [1:0]  pub_ready;
-  delta_wire_t pub_delta [2];
-  logic [7:0]  pub_used [2];
+  logic [1:0]     pub_valid;
+  logic [1:0]     pub_ready;
+  publish_delta_t pub_delta [2];
+  logic [7:0]     pub_used [2];
   logic [1:0]  tx_in_reset;
   logic [31:0] delta_negative;
   logic [31:0] delta_marks;

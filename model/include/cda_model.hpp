@@ -35,13 +35,14 @@ constexpr int GEN_W   = 4;
 constexpr int SEQ_W   = 16;
 constexpr int COST_W  = 18;
 
-constexpr uint32_t PRICE_MAX = (1u << PRICE_W) - 1;
-constexpr uint32_t QTY_LIMIT = (1u << QTY_W) - 1;
+constexpr uint32_t PRICE_MAX       = (1u << PRICE_W) - 1;
+constexpr uint32_t QTY_LIMIT       = (1u << QTY_W) - 1;
+constexpr uint32_t PUBLISH_QTY_MAX = (1u << 31) - 1;
 
 constexpr int MAX_FEED_RECORDS    = 64;
 constexpr int MAX_PUBLISH_DELTAS  = 20;
 constexpr int FEED_RECORD_BYTES   = 16;
-constexpr int DELTA_BYTES         = 12;
+constexpr int DELTA_BYTES         = 10;
 constexpr int MIN_FRAME_BYTES     = 64;
 constexpr int MAX_FRAME_BYTES     = 1518;
 

@@ -91,14 +91,19 @@ Bytes encode_publish_frame(const PublishFrame& frame,
   bytes.push_back(0);
   put32(bytes, frame.frame_seq);
 
-  // Deltas
+  // Deltas, 80 bits each, most significant byte first
   for (const Delta& source : frame.deltas) {
     const Delta delta = published(source);
-    bytes.push_back(uint8_t(delta.kind));
-    bytes.push_back(uint8_t((delta.side << 7) | (delta.map & 0x3F)));
-    put16(bytes, delta.instrument);
-    put32(bytes, delta.price);
-    put32(bytes, uint32_t(delta.quantity));
+    const uint64_t high = uint64_t(uint8_t(delta.kind) & 0x3) << 14 |
+                          uint64_t(delta.side & 0x1) << 13 |
+                          uint64_t(delta.map & 0x3F) << 7 |
+                          uint64_t(delta.instrument & 0x1FF) >> 2;
+    const uint64_t low = uint64_t(delta.instrument & 0x3) << 62 |
+                         uint64_t(delta.price & PRICE_MAX) << 34 |
+                         uint64_t(uint32_t(delta.quantity) & PUBLISH_QTY_MAX) << 3;
+    put16(bytes, uint32_t(high));
+    put32(bytes, uint32_t(low >> 32));
+    put32(bytes, uint32_t(low));
   }
 
   // FCS
@@ -210,26 +215,22 @@ bool PublishDecoder::decode(const Bytes& frame, PublishFrame& out) {
   // Deltas
   for (uint32_t i = 0; i < count; ++i) {
     const size_t offset = DELTA_OFFSET + DELTA_BYTES * i;
+    const uint32_t high = get16(frame, offset);
+    const uint64_t low = uint64_t(get32(frame, offset + 2)) << 32 |
+                         get32(frame, offset + 6);
+    const uint8_t kind = uint8_t(high >> 14);
     Delta delta;
-    const uint8_t kind = frame[offset];
-    const uint8_t side_map = frame[offset + 1];
     delta.kind = kind == uint8_t(DeltaKind::Clear) ? DeltaKind::Clear
                                                    : DeltaKind::Level;
-    delta.side = side_map >> 7;
-    delta.map = side_map & 0x3F;
-    delta.instrument = uint16_t(get16(frame, offset + 2));
-    delta.price = get32(frame, offset + 4);
-    delta.quantity = int32_t(get32(frame, offset + 8));
+    delta.side = uint8_t(high >> 13 & 0x1);
+    delta.map = uint8_t(high >> 7 & 0x3F);
+    delta.instrument = uint16_t((high & 0x7F) << 2 | low >> 62);
+    delta.price = uint32_t(low >> 34) & PRICE_MAX;
+    delta.quantity = int32_t(uint32_t(low >> 3) & PUBLISH_QTY_MAX);
     if (kind != uint8_t(DeltaKind::Level) && kind != uint8_t(DeltaKind::Clear))
       fail("delta kind", kind);
-    if (side_map & 0x40)
-      fail("delta reserved bit", side_map);
-    if (delta.instrument >= NUM_INSTRUMENTS)
-      fail("delta instrument", delta.instrument);
-    if (delta.kind == DeltaKind::Level && delta.price > PRICE_MAX)
-      fail("delta price", delta.price);
-    if (delta.quantity < 0)
-      fail("delta quantity", uint32_t(delta.quantity));
+    if (low & 0x7)
+      fail("delta reserved bits", low & 0x7);
     out.deltas.push_back(delta);
   }
   return errors_.size() == first_error;

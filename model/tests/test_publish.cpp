@@ -113,14 +113,14 @@ TEST_CASE(publish_frame_layout) {
   Bytes bytes = encode_publish_frame(frame, address);
 
   // Ethernet, IPv4 and UDP
-  REQUIRE(bytes.size() == 14 + 20 + 8 + 8 + 2 * 12 + 4u);
+  REQUIRE(bytes.size() == 14 + 20 + 8 + 8 + 2 * 10 + 4u);
   for (int i = 0; i < 6; ++i) {
     CHECK_EQUAL(bytes[i], static_cast<uint8_t>(address.destination_mac >> (40 - 8 * i)));
     CHECK_EQUAL(bytes[6 + i], static_cast<uint8_t>(address.source_mac >> (40 - 8 * i)));
   }
   CHECK_EQUAL(get_be(bytes, ETHERTYPE_AT, 2), 0x0800u);
   CHECK_EQUAL(bytes[IP_AT], 0x45);
-  CHECK_EQUAL(get_be(bytes, IP_LENGTH_AT, 2), 20u + 8 + 8 + 24);
+  CHECK_EQUAL(get_be(bytes, IP_LENGTH_AT, 2), 20u + 8 + 8 + 20);
   CHECK_EQUAL(get_be(bytes, IP_ID_AT, 2), 0u);
   CHECK_EQUAL(get_be(bytes, IP_FLAGS_AT, 2), 0x4000u);
   CHECK_EQUAL(bytes[IP_TTL_AT], 64);
@@ -129,7 +129,7 @@ TEST_CASE(publish_frame_layout) {
   CHECK_EQUAL(get_be(bytes, 30, 4), address.destination_ip);
   CHECK_EQUAL(get_be(bytes, UDP_AT, 2), address.source_port);
   CHECK_EQUAL(get_be(bytes, UDP_AT + 2, 2), address.destination_port);
-  CHECK_EQUAL(get_be(bytes, UDP_LENGTH_AT, 2), 8u + 8 + 24);
+  CHECK_EQUAL(get_be(bytes, UDP_LENGTH_AT, 2), 8u + 8 + 20);
   CHECK_EQUAL(get_be(bytes, UDP_CHECKSUM_AT, 2), 0u);
 
   // Publish header
@@ -139,23 +139,36 @@ TEST_CASE(publish_frame_layout) {
   CHECK_EQUAL(bytes[PAYLOAD_AT + 3], 0);
   CHECK_EQUAL(get_be(bytes, PAYLOAD_AT + 4, 4), 0x01020304u);
 
-  // Deltas
+  // Deltas: kind 2, side 1, map 6, instrument 9, price 28, quantity 31 and
+  // reserved 3 bits, most significant first
+  const uint8_t level_bytes[10] = {0x75, 0x7F, 0xFF, 0xFF, 0xFF, 0xFC,
+                                   0x91, 0xA2, 0xB3, 0xC0};
+  const uint8_t clear_bytes[10] = {0x80, 0x00, 0xC0, 0x00, 0x00, 0x00,
+                                   0x00, 0x00, 0x00, 0x00};
   size_t first = PAYLOAD_AT + 8;
-  CHECK_EQUAL(bytes[first + 0], 1);
-  CHECK_EQUAL(bytes[first + 1], 0xAA);
-  CHECK_EQUAL(get_be(bytes, first + 2, 2), 0x1FFu);
-  CHECK_EQUAL(get_be(bytes, first + 4, 4), PRICE_MAX);
-  CHECK_EQUAL(get_be(bytes, first + 8, 4), 0x12345678u);
-  size_t second = first + 12;
-  CHECK_EQUAL(bytes[second + 0], 2);
-  CHECK_EQUAL(bytes[second + 1], 0x00);
-  CHECK_EQUAL(get_be(bytes, second + 2, 2), 3u);
+  for (size_t i = 0; i < 10; ++i) {
+    CHECK_EQUAL(bytes[first + i], level_bytes[i]);
+    CHECK_EQUAL(bytes[first + 10 + i], clear_bytes[i]);
+  }
 
   // Checksums
   CHECK_EQUAL(frame_fcs(bytes), crc32(bytes.data(), bytes.size() - 4));
   Bytes resealed = bytes;
   reseal(resealed);
   CHECK(resealed == bytes);
+}
+
+TEST_CASE(publish_shortest_frame_unpadded) {
+  PublishFrame frame;
+  frame.deltas.push_back(level_delta(SIDE_ASK, 511, PRICE_MAX, PUBLISH_QTY_MAX, 0x3F));
+  Bytes bytes = encode_publish_frame(frame, publish_address());
+  CHECK_EQUAL(bytes.size(), size_t(MIN_FRAME_BYTES));
+  CHECK_EQUAL(get_be(bytes, UDP_LENGTH_AT, 2) - 8, 18u);
+
+  PublishDecoder decoder(0);
+  PublishFrame out;
+  REQUIRE(decoder.decode(bytes, out));
+  CHECK(same_deltas(out.deltas, frame.deltas));
 }
 
 TEST_CASE(publish_round_trip) {
@@ -238,8 +251,9 @@ TEST_CASE(publish_decoder_rejects) {
       {PAYLOAD_AT + 0, 2},             // version 1
       {PAYLOAD_AT + 2, 2},             // count against lengths
       {PAYLOAD_AT + 3, 1},             // flags 0
-      {PAYLOAD_AT + 8, 3},             // kind LEVEL or CLEAR
-      {PAYLOAD_AT + 12, 0x10},         // price above 2^28 - 1
+      {PAYLOAD_AT + 8, 0xC0},          // kind 3
+      {PAYLOAD_AT + 8, 0x00},          // kind 0
+      {PAYLOAD_AT + 17, 0x01},         // reserved bits 0
   };
   for (const auto& edit : edits) {
     Bytes edited = good;

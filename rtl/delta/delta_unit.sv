@@ -32,13 +32,13 @@ module delta_unit
 
   output logic [1:0]                  pub_valid,
   input  logic [1:0]                  pub_ready,
-  output delta_wire_t                 pub_delta [2],
+  output publish_delta_t              pub_delta [2],
   input  logic [7:0]                  pub_used [2],
   input  logic [1:0]                  tx_in_reset,
 
   output logic [1:0]                  trace_pub_valid,
   output logic [SEQ_W-1:0]            trace_pub_seq [2],
-  output delta_wire_t                 trace_pub_delta [2],
+  output publish_delta_t              trace_pub_delta [2],
 
   output logic [31:0]                 negative_count,
   output logic [31:0]                 mark_count,
@@ -1337,7 +1337,7 @@ module delta_unit
   // ==========================================================================
 
   logic [INSTR_W-1:0]   out_instrument;
-  delta_wire_t          out_delta [2];
+  publish_delta_t       out_delta [2];
   logic [SEQ_W-1:0]     out_seq [2];
 
   // A dequeue that finds nothing to send holds its port off for a few
@@ -1376,13 +1376,13 @@ module delta_unit
     if (store_read) out_instrument <= store_instrument;
     for (int p = 0; p < NUM_PUBLISH; p++) begin
       if (out_load[p]) begin
-        out_delta[p].kind       <= ring_q.clear ? DELTA_CLEAR : DELTA_LEVEL;
+        out_delta[p].kind       <= ring_q.clear ? PUBLISH_CLEAR : PUBLISH_LEVEL;
         out_delta[p].side       <= ring_q.side;
-        out_delta[p].reserved   <= 1'b0;
         out_delta[p].map        <= ring_q.map;
-        out_delta[p].instrument <= 16'(out_instrument);
-        out_delta[p].price      <= 32'(ring_q.price);
-        out_delta[p].quantity   <= 32'(ring_q.quantity);
+        out_delta[p].instrument <= out_instrument;
+        out_delta[p].price      <= ring_q.price;
+        out_delta[p].quantity   <= ring_q.quantity;
+        out_delta[p].reserved   <= '0;
         out_seq[p]              <= ring_seq_q;
       end
     end

@@ -14,7 +14,7 @@ module publish_port
   input  logic              rst_eng,
   input  logic              delta_valid,
   output logic              delta_ready,
-  input  delta_wire_t       delta,
+  input  publish_delta_t    delta,
   output logic [7:0]        used,
   output logic              tx_in_reset,
 
@@ -86,7 +86,7 @@ module publish_core
   input  logic              rst_eng,
   input  logic              delta_valid,
   output logic              delta_ready,
-  input  delta_wire_t       delta,
+  input  publish_delta_t    delta,
   output logic [7:0]        used,
   output logic              tx_in_reset,
 
@@ -106,25 +106,20 @@ module publish_core
 /* verilator lint_on DECLFILENAME */
 
   localparam int FIFO_ADDR_W  = 9;
-  localparam int FIFO_DEPTH   = 1 << FIFO_ADDR_W;
   localparam int MAX_DELTAS   = 20;
+  localparam int DELTA_BYTES  = 10;
   localparam int HEADER_BYTES = 50;
   localparam int GAP_BYTES    = 12;
 
-  // The delta count is taken at this header byte, after the preamble has
-  // started, so deltas that arrive while the preamble goes out join the
-  // frame. It must stay at 12 or below, because the header mux reads the IPv4
-  // total length two cycles ahead of byte 16.
-  localparam int COUNT_BYTE   = 11;
+  // Header byte of the IPv4 total length, frame byte 24 with the preamble.
+  // The delta count is fixed as the framer reaches it.
+  localparam int LENGTH_BYTE  = 16;
 
-  // Word counts are divided by three as x * 683 / 2048, exact below 1,024,
-  // in two registered steps.
-  function automatic logic [20:0] third_high(input logic [9:0] words);
-    return (21'(words) << 9) + (21'(words) << 7) + (21'(words) << 5);
-  endfunction
-
-  function automatic logic [20:0] third_low(input logic [9:0] words);
-    return (21'(words) << 3) + (21'(words) << 1) + 21'(words);
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    logic [7:0] value;
+    value[7] = gray[7];
+    for (int i = 6; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
   endfunction
 
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
@@ -139,16 +134,13 @@ module publish_core
   // Delta FIFO
   // ==========================================================================
 
-  // A delta is stored as three 32-bit words, most significant first, so the
-  // FIFO fits one block RAM. The count of whole deltas is derived from the
-  // word count on each side.
+  // A delta is stored as three 32-bit words, most significant first, with the
+  // low half of the third word unused, so the FIFO fits one block RAM.
   logic                     write_valid;
   logic [31:0]              write_data;
-  logic [FIFO_ADDR_W:0]     write_used;
   logic                     read_valid;
   logic                     read_ready;
   logic [31:0]              read_data;
-  logic [FIFO_ADDR_W:0]     read_used;
   logic                     write_side_reset;
   logic                     read_side_reset;
 
@@ -158,13 +150,13 @@ module publish_core
     .write_valid      (write_valid),
     .write_ready      (),
     .write_data       (write_data),
-    .write_used       (write_used),
+    .write_used       (),
     .read_clk         (clk_tx),
     .read_rst         (rst_tx),
     .read_valid       (read_valid),
     .read_ready       (read_ready),
     .read_data        (read_data),
-    .read_used        (read_used),
+    .read_used        (),
     .write_side_reset (write_side_reset),
     .read_side_reset  (read_side_reset)
   );
@@ -190,7 +182,7 @@ module publish_core
   assign write_data  = word_shift[95:64];
 
   always_ff @(posedge clk_eng) begin
-    word_shift <= accept ? delta : {word_shift[63:0], 32'd0};
+    word_shift <= accept ? {delta, 16'd0} : {word_shift[63:0], 32'd0};
   end
 
   always_ff @(posedge clk_eng) begin
@@ -204,41 +196,50 @@ module publish_core
   end
 
   // --------------------------------------------------------------------------
-  // Deltas held, clk_eng
+  // Delta counts, clk_eng
   // --------------------------------------------------------------------------
 
-  // The word count reaches used three cycles late. Deltas accepted in those
-  // cycles and the current one are added back, so used never lags the
-  // handshake. It may stay high for a few cycles after a read.
-  logic [FIFO_ADDR_W:0]     write_words;
-  logic [20:0]              write_high;
-  logic [20:0]              write_low;
-  logic [7:0]               write_deltas;
-  logic [4:1]               accept_history;
-  logic [7:0]               held;
-
-  always_comb begin
-    held = write_deltas;
-    for (int k = 1; k <= 4; k++) held = held + 8'(accept_history[k]);
-  end
+  // The framer counts deltas from the accepted count and not from the FIFO
+  // words, which arrive later and would need a division. The words of a
+  // counted delta reach the FIFO output more than 25 clk_tx cycles before the
+  // framer reads them, which the unit testbench checks.
+  logic [7:0]               accepted;
+  logic [7:0]               accepted_gray;
 
   always_ff @(posedge clk_eng) begin
     if (write_side_reset) begin
-      write_words    <= '0;
-      write_high     <= '0;
-      write_low      <= '0;
-      write_deltas   <= '0;
-      accept_history <= '0;
-      room           <= 1'b0;
-      used           <= '0;
+      accepted      <= '0;
+      accepted_gray <= '0;
+    end else if (accept) begin
+      accepted      <= accepted + 1'b1;
+      accepted_gray <= (accepted + 1'b1) ^ ((accepted + 1'b1) >> 1);
+    end
+  end
+
+  // used counts a delta from its handshake until the framer has read its
+  // last word. The read count arrives four cycles late, so used may stay
+  // high that long after a read. The FIFO holds 170 deltas, and room keeps
+  // the serializer at 162 or fewer.
+  (* async_reg = "true" *) logic [7:0] read_deltas_stage [2];
+  logic [7:0]               read_deltas_gray;
+  logic [7:0]               read_deltas_at_eng;
+  logic [7:0]               held;
+
+  assign held = accepted - read_deltas_at_eng;
+
+  always_ff @(posedge clk_eng) begin
+    if (write_side_reset) begin
+      read_deltas_stage[0] <= '0;
+      read_deltas_stage[1] <= '0;
+      read_deltas_at_eng   <= '0;
+      room                 <= 1'b0;
+      used                 <= '0;
     end else begin
-      write_words    <= write_used;
-      write_high     <= third_high(write_words);
-      write_low      <= third_low(write_words) + 21'd1366;
-      write_deltas   <= 8'((write_high + write_low) >> 11);
-      accept_history <= {accept_history[3:1], accept};
-      room           <= write_words <= (FIFO_ADDR_W + 1)'(FIFO_DEPTH - 16);
-      used           <= accept ? held + 8'd1 : held;
+      read_deltas_stage[0] <= read_deltas_gray;
+      read_deltas_stage[1] <= read_deltas_stage[0];
+      read_deltas_at_eng   <= gray_to_binary(read_deltas_stage[1]);
+      room                 <= held < 8'd160;
+      used                 <= held + 8'(accept);
     end
   end
 
@@ -342,13 +343,18 @@ module publish_core
 
   frame_state_e             frame_state;
   logic [7:0]               position;
+  logic [3:0]               delta_byte;
   logic [4:0]               count;
+  logic [7:0]               length_low;
   logic [7:0]               data_last;
   logic [7:0]               data_before_last;
-  logic [7:0]               ready_deltas;
+  logic                     decide;
+  logic                     length_slot;
   logic                     frame_bad;
   logic                     frame_end;
   logic                     frame_counted;
+
+  assign decide = frame_state == FRAME_HEADER && position == 8'(LENGTH_BYTE);
 
   // Addresses follow the registers while the framer is idle and are frozen
   // from frame start, so a register write cannot split a header from its
@@ -358,8 +364,7 @@ module publish_core
   logic [31:0]              frame_src_ip;
   logic [31:0]              frame_dst_ip;
   logic [31:0]              frame_ports;
-  logic [15:0]              ip_length;
-  logic [15:0]              udp_length;
+  logic [7:0]               udp_length_low;
   logic [15:0]              checksum;
 
   always_ff @(posedge clk_tx) begin
@@ -372,38 +377,60 @@ module publish_core
     end
   end
 
-  // The whole-delta count is taken through three registers to keep the
-  // pointer crossing and the division out of one cycle. It is only ever
-  // late, never high. A frame starts on the first word of a delta, and the
-  // serializer writes its other two words in the next two clk_eng cycles, so
-  // the delta is counted long before COUNT_BYTE.
-  logic [FIFO_ADDR_W:0]     read_words;
-  logic [20:0]              read_high;
-  logic [20:0]              read_low;
+  // --------------------------------------------------------------------------
+  // Deltas waiting, clk_tx
+  // --------------------------------------------------------------------------
+
+  // waiting is the number of accepted deltas not yet given to a frame. It is
+  // stale for two cycles after a frame takes its count, long before the next
+  // frame can start.
+  (* async_reg = "true" *) logic [7:0] accepted_stage [2];
+  logic [7:0]               waiting;
+  logic [7:0]               framed;
+  logic [4:0]               ready_count;
+  logic [7:0]               ready_length;
 
   always_ff @(posedge clk_tx) begin
-    if (tx_reset) begin
-      read_words   <= '0;
-      read_high    <= '0;
-      read_low     <= '0;
-      ready_deltas <= '0;
+    if (read_side_reset) begin
+      accepted_stage[0] <= '0;
+      accepted_stage[1] <= '0;
+      waiting           <= '0;
+      framed            <= '0;
+      ready_count       <= '0;
+      ready_length      <= '0;
     end else begin
-      read_words   <= read_side_reset ? '0 : read_used;
-      read_high    <= third_high(read_words);
-      read_low     <= third_low(read_words);
-      ready_deltas <= 8'((read_high + read_low) >> 11);
+      accepted_stage[0] <= accepted_gray;
+      accepted_stage[1] <= accepted_stage[0];
+      waiting           <= gray_to_binary(accepted_stage[1]) - framed;
+      ready_count       <= waiting > 8'(MAX_DELTAS) ? 5'(MAX_DELTAS) : waiting[4:0];
+      ready_length      <= waiting > 8'(MAX_DELTAS) ? 8'(36 + DELTA_BYTES * MAX_DELTAS)
+                         : 8'd36 + {waiting[4:0], 3'd0} + {2'd0, waiting[4:0], 1'b0};
+      if (decide && !frame_bad) framed <= framed + 8'(ready_count);
     end
   end
 
-  // IPv4 header checksum, pipelined over four cycles. Its inputs are fixed
-  // from header byte 13 on, and the result is first read at header byte 22.
+  // Deltas whose last word has been read, for used in clk_eng
+  logic [7:0]               read_deltas;
+
+  always_ff @(posedge clk_tx) begin
+    if (read_side_reset) begin
+      read_deltas      <= '0;
+      read_deltas_gray <= '0;
+    end else if (read_ready && frame_state == FRAME_DATA && delta_byte == 4'd7) begin
+      read_deltas      <= read_deltas + 1'b1;
+      read_deltas_gray <= (read_deltas + 1'b1) ^ ((read_deltas + 1'b1) >> 1);
+    end
+  end
+
+  // IPv4 header checksum, pipelined over four cycles from the count. The
+  // result is first read at header byte 22.
   logic [17:0]              checksum_low;
   logic [17:0]              checksum_high;
   logic [18:0]              checksum_sum;
   logic [16:0]              checksum_fold;
 
   always_ff @(posedge clk_tx) begin
-    checksum_low  <= 18'h4500 + 18'(ip_length) + 18'h4000 + 18'h4011;
+    checksum_low  <= 18'h4500 + 18'h4000 + 18'h4011 + 18'(length_low);
     checksum_high <= 18'(frame_src_ip[31:16]) + 18'(frame_src_ip[15:0])
                    + 18'(frame_dst_ip[31:16]) + 18'(frame_dst_ip[15:0]);
     checksum_sum  <= 19'(checksum_low) + 19'(checksum_high);
@@ -411,12 +438,12 @@ module publish_core
     checksum      <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
   end
 
-  // Lengths follow the count, which is fixed from COUNT_BYTE on
+  // Lengths follow the count, which is fixed from LENGTH_BYTE on. The high
+  // bytes of both lengths are 0 for every count.
   always_ff @(posedge clk_tx) begin
-    data_last        <= ({3'd0, count} << 3) + ({3'd0, count} << 2) - 8'd1;
-    data_before_last <= ({3'd0, count} << 3) + ({3'd0, count} << 2) - 8'd2;
-    ip_length        <= 16'd36 + ({11'd0, count} << 3) + ({11'd0, count} << 2);
-    udp_length       <= 16'd16 + ({11'd0, count} << 3) + ({11'd0, count} << 2);
+    udp_length_low   <= length_low - 8'd20;
+    data_last        <= ({3'd0, count} << 3) + ({3'd0, count} << 1) - 8'd1;
+    data_before_last <= ({3'd0, count} << 3) + ({3'd0, count} << 1) - 8'd2;
   end
 
   // --------------------------------------------------------------------------
@@ -424,7 +451,8 @@ module publish_core
   // --------------------------------------------------------------------------
 
   // The header is read through two registered mux stages, eight bytes wide
-  // and then seven groups wide, so the pointer runs two bytes ahead.
+  // and then seven groups wide, so the pointer runs two bytes ahead. The low
+  // byte of the total length is too late for that and joins at the byte stage.
   localparam int HEADER_GROUPS = (HEADER_BYTES + 7) / 8;
 
   logic [8*8*HEADER_GROUPS-1:0] header_image;
@@ -435,9 +463,9 @@ module publish_core
 
   assign header_image = {
     frame_dst_mac, frame_src_mac, 16'h0800,
-    8'h45, 8'h00, ip_length, 16'h0000, 16'h4000, 8'd64, 8'd17, checksum,
+    8'h45, 8'h00, 8'h00, length_low, 16'h0000, 16'h4000, 8'd64, 8'd17, checksum,
     frame_src_ip, frame_dst_ip,
-    frame_ports, udp_length, 16'h0000,
+    frame_ports, 8'h00, udp_length_low, 16'h0000,
     8'd1, 8'(PORT), 3'd0, count, 8'h00, frame_seq,
     {(8 * (8 * HEADER_GROUPS - HEADER_BYTES)){1'b0}}
   };
@@ -455,7 +483,9 @@ module publish_core
 
   // A word is taken from the FIFO on the last header byte and on the last
   // byte of every word but the final one, and held in data_word while its
-  // bytes go out. read_slot marks those cycles one cycle ahead.
+  // bytes go out. read_slot marks those cycles one cycle ahead. Within a
+  // delta the words start at bytes 0, 4 and 8, so delta_byte[1:0] is the byte
+  // of the word.
   // A FIFO reset during a frame leaves the frame without its data, so it runs
   // to its length without reading and ends with a bad FCS.
   logic                     read_slot;
@@ -471,6 +501,7 @@ module publish_core
     if (tx_reset) begin
       frame_state   <= FRAME_GAP;
       position      <= '0;
+      delta_byte    <= '0;
       frame_seq     <= '0;
       tx_frames     <= '0;
       tx_deltas     <= '0;
@@ -498,7 +529,7 @@ module publish_core
       case (frame_state)
         FRAME_IDLE: begin
           position <= '0;
-          if (read_valid && !read_side_reset) begin
+          if (waiting != '0 && !read_side_reset) begin
             frame_state <= FRAME_PREAMBLE;
             frame_bad   <= 1'b0;
           end
@@ -512,8 +543,8 @@ module publish_core
         end
 
         FRAME_HEADER: begin
-          // Delta count. None ready here only follows a FIFO reset.
-          if (position == 8'(COUNT_BYTE) && ready_deltas == '0)
+          // None ready here only follows a FIFO reset
+          if (decide && ready_count == '0)
             frame_bad <= 1'b1;
 
           if (position == 8'(HEADER_BYTES - 2))
@@ -521,12 +552,16 @@ module publish_core
 
           if (position == 8'(HEADER_BYTES - 1)) begin
             position    <= '0;
+            delta_byte  <= '0;
             frame_state <= FRAME_DATA;
           end
         end
 
         FRAME_DATA: begin
-          if (position[1:0] == 2'd2 && position != data_before_last)
+          delta_byte <= delta_byte == 4'(DELTA_BYTES - 1) ? '0 : delta_byte + 1'b1;
+
+          if ((delta_byte == 4'd2 || delta_byte == 4'd6 || delta_byte == 4'd8)
+              && position != data_before_last)
             read_slot <= 1'b1;
 
           if (position == data_last) begin
@@ -557,9 +592,11 @@ module publish_core
     else
       header_pointer <= header_pointer + 1'b1;
 
-    if (frame_state == FRAME_HEADER && position == 8'(COUNT_BYTE))
-      count <= ready_deltas == '0 ? 5'd1
-             : ready_deltas > 8'(MAX_DELTAS) ? 5'(MAX_DELTAS) : ready_deltas[4:0];
+    length_slot <= decide;
+    if (decide) begin
+      count      <= ready_count == '0 ? 5'd1 : ready_count;
+      length_low <= ready_count == '0 ? 8'(36 + DELTA_BYTES) : ready_length;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -593,9 +630,9 @@ module publish_core
     stage_bad       <= frame_bad || read_side_reset;
     case (frame_state)
       FRAME_PREAMBLE: stage_byte <= position == 8'd7 ? 8'hD5 : 8'h55;
-      FRAME_HEADER:   stage_byte <= header_q;
+      FRAME_HEADER:   stage_byte <= length_slot ? length_low : header_q;
       FRAME_DATA: begin
-        case (position[1:0])
+        case (delta_byte[1:0])
           2'd0:    stage_byte <= data_word[31:24];
           2'd1:    stage_byte <= data_word[23:16];
           2'd2:    stage_byte <= data_word[15:8];

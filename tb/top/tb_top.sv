@@ -503,12 +503,12 @@ module tb_top;
     for (int port = 0; port < 2; port++) begin
       if (dut.trace_pub_valid[port])
         tb_trace_publish($time, port, {16'd0, dut.trace_pub_seq[port]},
-                         {24'd0, dut.trace_pub_delta[port].kind},
+                         {30'd0, dut.trace_pub_delta[port].kind},
                          {31'd0, dut.trace_pub_delta[port].side},
                          {26'd0, dut.trace_pub_delta[port].map},
-                         {16'd0, dut.trace_pub_delta[port].instrument},
-                         dut.trace_pub_delta[port].price,
-                         dut.trace_pub_delta[port].quantity);
+                         {23'd0, dut.trace_pub_delta[port].instrument},
+                         {4'd0, dut.trace_pub_delta[port].price},
+                         {1'b0, dut.trace_pub_delta[port].quantity});
     end
   end
 

@@ -37,12 +37,12 @@ module tb_delta;
   completion_t                 host_read_beat;
   logic [1:0]                  pub_valid;
   logic [1:0]                  pub_ready;
-  delta_wire_t                 pub_delta [2];
+  publish_delta_t              pub_delta [2];
   logic [7:0]                  pub_used [2];
   logic [1:0]                  tx_in_reset;
   logic [1:0]                  trace_pub_valid;
   logic [SEQ_W-1:0]            trace_pub_seq [2];
-  delta_wire_t                 trace_pub_delta [2];
+  publish_delta_t              trace_pub_delta [2];
   logic [31:0]                 negative_count;
   logic [31:0]                 mark_count;
   logic [31:0]                 refresh_count;
@@ -352,7 +352,7 @@ module tb_delta;
             for (int k = 0; k < PRICES; k++) consumer_quantity[p][s][i][k] = 0;
         end
       end else if (trace_pub_valid[p] && !rst) begin
-        delta_wire_t d;
+        publish_delta_t d;
         int seq;
         int i;
         int s;
@@ -370,7 +370,7 @@ module tb_delta;
         // An instrument that changes port starts with a refresh there
         if (last_port[i] >= 0 && last_port[i] != p) begin
           moves++;
-          if (d.kind != DELTA_CLEAR) fail($sformatf("instrument %0d moved without a refresh", i));
+          if (d.kind != PUBLISH_CLEAR) fail($sformatf("instrument %0d moved without a refresh", i));
           foreach (fifo_content[last_port[i]][k])
             if (fifo_content[last_port[i]][k] == i)
               fail($sformatf("instrument %0d moved before its old deltas were sent", i));
@@ -383,10 +383,10 @@ module tb_delta;
         pending_seq[p][i]  = seq;
         pending_side[p][i] = s;
 
-        if (d.kind == DELTA_CLEAR) begin
+        if (d.kind == PUBLISH_CLEAR) begin
           clears[p]++;
           for (int k = 0; k < PRICES; k++) consumer_quantity[p][s][i][k] = 0;
-        end else if (d.kind == DELTA_LEVEL) begin
+        end else if (d.kind == PUBLISH_LEVEL) begin
           if (d.price < 1000 || d.price >= 1000 + PRICES) fail("price out of range");
           else begin
             consumer_quantity[p][s][i][d.price - 1000] = int'(d.quantity);

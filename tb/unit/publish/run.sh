@@ -20,7 +20,7 @@ rtl="$root/rtl/publish/publish_port.sv"
 # The planted bug leaves the protocol word out of the IPv4 header checksum.
 if [[ $planted -eq 1 ]]; then
   cp "$rtl" "$build/publish_port.sv"
-  sed -i "s/ + 18'h4000 + 18'h4011;/ + 18'h4000;/" "$build/publish_port.sv"
+  sed -i "s/ + 18'h4011 + 18'(length_low);/ + 18'(length_low);/" "$build/publish_port.sv"
   if cmp -s "$rtl" "$build/publish_port.sv"; then
     echo "planted bug not applied"
     exit 1

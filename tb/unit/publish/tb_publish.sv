@@ -28,9 +28,9 @@ module tb_publish;
   // Device under test
   // ==========================================================================
 
-  logic         delta_valid = 1'b0;
-  logic         delta_ready;
-  delta_wire_t  delta;
+  logic           delta_valid = 1'b0;
+  logic           delta_ready;
+  publish_delta_t delta;
   logic [7:0]   used;
   logic         tx_in_reset;
   logic         rgmii_txc;
@@ -135,19 +135,20 @@ module tb_publish;
   // Delta source
   // ==========================================================================
 
-  delta_wire_t expected [$];
-  int          written = 0;
+  publish_delta_t expected [$];
+  realtime        accepted_at [$];
+  int             written = 0;
 
-  function automatic delta_wire_t random_delta();
-    delta_wire_t d;
+  function automatic publish_delta_t random_delta();
+    publish_delta_t d;
     d            = '0;
-    d.kind       = $urandom_range(3) == 0 ? DELTA_CLEAR : DELTA_LEVEL;
+    d.kind       = $urandom_range(3) == 0 ? PUBLISH_CLEAR : PUBLISH_LEVEL;
     d.side       = 1'($urandom_range(1));
-    d.instrument = 16'($urandom_range(511));
-    if (d.kind == DELTA_LEVEL) begin
+    d.instrument = 9'($urandom_range(511));
+    if (d.kind == PUBLISH_LEVEL) begin
       d.map      = 6'($urandom_range(63));
-      d.price    = 32'($urandom_range(32'h0FFF_FFFF));
-      d.quantity = $urandom;
+      d.price    = 28'($urandom);
+      d.quantity = 31'($urandom);
     end
     return d;
   endfunction
@@ -168,6 +169,7 @@ module tb_publish;
   always @(posedge clk_eng) begin
     if (delta_valid && delta_ready) begin
       expected.push_back(delta);
+      accepted_at.push_back($realtime);
       written++;
     end
   end
@@ -176,17 +178,35 @@ module tb_publish;
   // RGMII receiver
   // ==========================================================================
 
+  localparam realtime BYTE_NS = 8.0;
+
+  // The count is fixed with every delta accepted before the framer begins
+  // byte 20 and none accepted after it begins byte 21. frame_start is taken
+  // at the TXC edge, 2 ns after the first preamble byte is on TXD, where those
+  // bytes begin 136 and 144 ns later.
+  localparam realtime JOIN_BEFORE_NS = 136.0 - 2.0;
+  localparam realtime MISS_FROM_NS   = 144.0 - 2.0;
+
   logic [3:0] low_nibble;
   logic       low_control;
   logic [7:0] frame [$];
-  logic       in_frame     = 1'b0;
-  int         idle_cycles  = 100;
-  int         frames       = 0;
-  int         frame_deltas = 0;
+  logic       in_frame       = 1'b0;
+  int         idle_cycles    = 100;
+  int         frames         = 0;
+  int         frame_deltas   = 0;
   int         next_frame_seq = 0;
-  int         first_count  = 0;
-  int         bad_frames   = 0;
-  bit         cut_allowed  = 1'b0;
+  int         first_count    = 0;
+  int         last_count     = 0;
+  int         full_frames    = 0;
+  int         bad_frames     = 0;
+  bit         cut_allowed    = 1'b0;
+  realtime    frame_start    = 0;
+  int         counts [$];
+
+  // Latest acceptance that joined a frame and earliest that missed one, in ns
+  // after the frame's first preamble byte on the pins
+  realtime    latest_joined  = -1.0;
+  realtime    earliest_missed = 1.0e9;
 
   always @(posedge rgmii_txc) begin
     low_nibble  <= rgmii_txd;
@@ -222,7 +242,7 @@ module tb_publish;
     logic [31:0] fcs;
     length = frame.size();
 
-    if (length < 8 + 66) begin
+    if (length < 8 + 64) begin
       fail($sformatf("frame of %0d bytes", length));
       return;
     end
@@ -250,10 +270,10 @@ module tb_publish;
     // IPv4
     count = int'(frame[14 + 20 + 8 + 2]);
     if (count < 1 || count > 20) fail($sformatf("count %0d", count));
-    if (length != 14 + 20 + 8 + 8 + 12 * count + 4)
+    if (length != 14 + 20 + 8 + 8 + 10 * count + 4)
       fail($sformatf("length %0d for %0d deltas", length, count));
     if (frame[14] != 8'h45 || frame[15] != 8'h00) fail("IPv4 version or TOS");
-    if (field(16, 2) != 36 + 12 * count) fail("IPv4 total length");
+    if (field(16, 2) != 36 + 10 * count) fail("IPv4 total length");
     if (field(18, 2) != 0) fail("IPv4 identification");
     if (field(20, 2) != 16'h4000) fail("IPv4 flags");
     if (frame[22] != 8'd64 || frame[23] != 8'd17) fail("IPv4 TTL or protocol");
@@ -265,24 +285,44 @@ module tb_publish;
 
     // UDP and publish header
     if (field(34, 4) != int'(frame_ports)) fail("UDP ports");
-    if (field(38, 2) != 16 + 12 * count) fail("UDP length");
+    if (field(38, 2) != 16 + 10 * count) fail("UDP length");
     if (field(40, 2) != 0) fail("UDP checksum");
     if (frame[42] != 8'd1 || frame[43] != 8'(PORT) || frame[45] != 8'd0) fail("publish header");
     if (field(46, 4) != next_frame_seq)
       fail($sformatf("frame_seq %0d, expected %0d", field(46, 4), next_frame_seq));
     next_frame_seq = field(46, 4) + 1;
 
+    // Deltas, in order, none accepted after the count was fixed
     for (int k = 0; k < count; k++) begin
-      delta_wire_t d;
-      for (int b = 0; b < 12; b++) d[95 - 8 * b -: 8] = frame[50 + 12 * k + b];
+      publish_delta_t d;
+      for (int b = 0; b < 10; b++) d[79 - 8 * b -: 8] = frame[50 + 10 * k + b];
       if (expected.size() == 0) begin
         fail("delta not written");
       end else begin
         if (d != expected[0]) fail($sformatf("delta %h, expected %h", d, expected[0]));
+        if (accepted_at[0] - frame_start >= MISS_FROM_NS)
+          fail($sformatf("delta accepted %0.1f ns after the frame start joined it",
+                         accepted_at[0] - frame_start));
+        if (accepted_at[0] > frame_start && accepted_at[0] - frame_start > latest_joined)
+          latest_joined = accepted_at[0] - frame_start;
         void'(expected.pop_front());
+        void'(accepted_at.pop_front());
       end
     end
+
+    // A frame short of 20 takes every delta accepted in time
+    if (count < 20 && accepted_at.size() != 0) begin
+      if (accepted_at[0] - frame_start < JOIN_BEFORE_NS)
+        fail($sformatf("delta accepted %0.1f ns after the frame start left out of a frame of %0d",
+                       accepted_at[0] - frame_start, count));
+      if (accepted_at[0] - frame_start < earliest_missed)
+        earliest_missed = accepted_at[0] - frame_start;
+    end
+
     if (frames == 0) first_count = count;
+    if (count == 20) full_frames++;
+    last_count = count;
+    counts.push_back(count);
     frames++;
     frame_deltas += count;
   endfunction
@@ -293,6 +333,7 @@ module tb_publish;
       frame.delete();
     end else if (low_control && rgmii_tx_ctl) begin
       if (!in_frame && idle_cycles < 12) fail($sformatf("inter-frame gap of %0d", idle_cycles));
+      if (!in_frame) frame_start = $realtime - BYTE_NS / 2;
       in_frame    <= 1'b1;
       idle_cycles <= 0;
       frame.push_back({rgmii_txd, low_nibble});
@@ -305,6 +346,45 @@ module tb_publish;
       in_frame    <= 1'b0;
       idle_cycles <= idle_cycles + 1;
     end
+  end
+
+  // ==========================================================================
+  // Port checks
+  // ==========================================================================
+
+  // Deltas are counted before their words reach the FIFO output, so a read
+  // slot must never find the FIFO empty.
+  always @(posedge clk_tx) begin
+    if (dut.core.read_slot && !dut.core.frame_bad && !dut.core.read_side_reset
+        && !dut.core.read_valid)
+      fail("framer read slot found the FIFO empty");
+  end
+
+  // used never falls below the deltas accepted and not yet read in full
+  int words_read = 0;
+
+  always @(posedge clk_tx) begin
+    if (dut.core.read_side_reset)  words_read <= 0;
+    else if (dut.core.read_ready) words_read <= words_read + 1;
+  end
+
+  int accepted_since_reset = 0;
+
+  always @(posedge clk_eng) begin
+    if (tx_in_reset)                     accepted_since_reset <= 0;
+    else if (delta_valid && delta_ready) accepted_since_reset <= accepted_since_reset + 1;
+  end
+
+  always @(negedge clk_eng) begin
+    if (!tx_in_reset && !rst_eng && !dut.core.read_side_reset
+        && int'(used) < accepted_since_reset - words_read / 3)
+      fail($sformatf("used %0d below the %0d deltas held", used,
+                     accepted_since_reset - words_read / 3));
+  end
+
+  // No transfer while the logic behind the port is in reset
+  always @(posedge clk_eng) begin
+    if (delta_ready && (rst_eng || tx_in_reset)) fail("delta_ready in reset");
   end
 
   // ==========================================================================
@@ -321,10 +401,37 @@ module tb_publish;
     if (quiet < 200) fail("port did not go idle");
   endtask
 
+  // One delta starts a frame on an idle port and a second is offered a number
+  // of clk_tx cycles after the frame reaches the pins. The phase between the
+  // clocks at the frame start follows the clk_eng cycle of the first delta.
+  // Returns 1 when the second delta joined the first frame.
+  task automatic offer_after_start(input int phase, input int cycles, output bit joined,
+                                   output realtime offset);
+    int frames_before;
+    realtime start;
+    frames_before = frames;
+    repeat (phase) @(negedge clk_eng);
+    send_deltas(1, 0);
+    while (!rgmii_tx_ctl) @(posedge clk_tx);
+    start = $realtime;
+    repeat (cycles) @(posedge clk_tx);
+    send_deltas(1, 0);
+    offset = accepted_at[accepted_at.size() - 1] - frame_start;
+    wait_idle();
+    joined = frames == frames_before + 1 && last_count == 2;
+    if (frames != frames_before + (joined ? 1 : 2))
+      fail($sformatf("%0d frames for two deltas", frames - frames_before));
+  endtask
+
   initial begin
     logic [31:0] value;
     reg_status_e status;
     realtime     start;
+    bit          joined;
+    realtime     offset;
+    realtime     cutoff_joined;
+    realtime     cutoff_missed;
+    int          frames_before;
 
     #50;
     rst_eng = 1'b0;
@@ -332,7 +439,7 @@ module tb_publish;
     #200;
     configure();
 
-    // One delta on an idle port goes out at once
+    // One delta on an idle port goes out at once, in a frame of 64 bytes
     start = $realtime;
     send_deltas(1, 0);
     while (!rgmii_tx_ctl) @(posedge clk_tx);
@@ -340,6 +447,33 @@ module tb_publish;
     if ($realtime - start > 400.0) fail("idle port too slow to start a frame");
     wait_idle();
     if (frames != 1 || first_count != 1) fail("single delta not sent alone");
+
+    // Count fixed at the total length field: a delta offered at every clk_tx
+    // cycle from the frame start on joins up to a cutoff and waits after it
+    cutoff_joined = -1.0;
+    cutoff_missed = 1.0e9;
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int cycles = 0; cycles < 28; cycles++) begin
+        offer_after_start(phase, cycles, joined, offset);
+        if (joined && offset > cutoff_joined)  cutoff_joined = offset;
+        if (!joined && offset < cutoff_missed) cutoff_missed = offset;
+      end
+    end
+    $display("count cutoff: joined at %0.1f ns, missed at %0.1f ns after the frame start",
+             cutoff_joined, cutoff_missed);
+    if (cutoff_joined < 8 * BYTE_NS || cutoff_missed > 24 * BYTE_NS || cutoff_joined > cutoff_missed)
+      fail("no single cutoff between the preamble and byte 24");
+
+    // 41 deltas back to back: the first frame takes those counted by its
+    // total length field, the second exactly 20, the third the rest
+    frames_before = frames;
+    counts.delete();
+    send_deltas(41, 0);
+    wait_idle();
+    if (counts.size() != 3 || counts[1] != 20 || counts[0] + counts[2] != 21)
+      fail($sformatf("41 deltas sent in %0d frames", counts.size()));
+    else
+      $display("41 deltas sent in frames of %0d, %0d and %0d", counts[0], counts[1], counts[2]);
 
     // Back-to-back deltas fill frames of 20
     send_deltas(200, 0);
@@ -349,6 +483,7 @@ module tb_publish;
     send_deltas(300, 70);
     wait_idle();
     if (expected.size() != 0) fail($sformatf("%0d deltas not sent", expected.size()));
+    if (full_frames < 10) fail($sformatf("only %0d frames of 20", full_frames));
 
     register_access(1'b0, 8'h10, '0, value, status);
     if (value != 32'(frames)) fail($sformatf("tx_frames %0d, expected %0d", value, frames));
@@ -357,7 +492,8 @@ module tb_publish;
     register_access(1'b0, 8'h07, '0, value, status);
     if (value != 32'(next_frame_seq)) fail("PUB_FRAME_SEQ");
 
-    // Engine reset inside a frame
+    // Engine reset inside a frame, with a delta offered throughout the reset
+    // so it is taken in the first cycle after
     fork
       send_deltas(40, 0);
       begin
@@ -367,6 +503,7 @@ module tb_publish;
         cut_allowed = 1'b1;
         @(negedge clk_eng);
         expected.delete();
+        accepted_at.delete();
         repeat (16) @(negedge clk_eng);
         rst_eng = 1'b0;
       end
@@ -392,6 +529,7 @@ module tb_publish;
         @(posedge clk_eng);
         if (!tx_in_reset) fail("tx_in_reset not seen in clk_eng");
         expected.delete();
+        accepted_at.delete();
         next_frame_seq = 0;
         @(posedge clk_tx);
         rst_tx = 1'b0;
@@ -404,7 +542,31 @@ module tb_publish;
     wait_idle();
     if (expected.size() != 0) fail($sformatf("%0d deltas not sent after reset", expected.size()));
 
-    $display("frames %0d, deltas %0d, written %0d", frames, frame_deltas, written);
+    // A delta offered while the port is in a transmit reset is taken after
+    // it and sent
+    @(posedge clk_tx);
+    rst_tx        = 1'b1;
+    frame_dst_mac = '0;
+    frame_src_mac = '0;
+    frame_src_ip  = '0;
+    frame_dst_ip  = '0;
+    frame_ports   = '0;
+    while (!tx_in_reset) @(posedge clk_eng);
+    @(negedge clk_eng);
+    delta       = random_delta();
+    delta_valid = 1'b1;
+    repeat (16) @(posedge clk_tx);
+    rst_tx         = 1'b0;
+    next_frame_seq = 0;
+    @(posedge clk_eng);
+    while (!(delta_valid && delta_ready)) @(posedge clk_eng);
+    @(negedge clk_eng);
+    delta_valid = 1'b0;
+    wait_idle();
+    if (expected.size() != 0) fail("delta offered in a transmit reset not sent");
+
+    $display("frames %0d, deltas %0d, written %0d, joined up to %0.1f ns, missed from %0.1f ns",
+             frames, frame_deltas, written, latest_joined, earliest_missed);
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);

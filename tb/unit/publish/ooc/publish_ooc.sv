@@ -12,7 +12,7 @@ module publish_ooc
   input  logic              rst_eng,
   input  logic              delta_valid,
   output logic              delta_ready,
-  input  delta_wire_t       delta,
+  input  publish_delta_t    delta,
   output logic [7:0]        used,
   output logic              tx_in_reset,
 
