@@ -928,14 +928,14 @@ pair is marked again (7.3), and its refresh of 22 deltas goes out in the
 capacity that the live traffic leaves on its port. At full rate every
 instrument receives a delta about every 40 us, so each one is marked. The
 recovery bound is the time to send those refreshes at a port capacity of
-9.12 M deltas/s (10.4), as given in the following table.
+9.124 M deltas/s (10.4), as given in the following table.
 
 ============================ ========= ========= =================== ==========
 Case                         Load      Spare     Refresh deltas      Bound
 ============================ ========= ========= =================== ==========
-balanced, either port        6.40 M/s  2.72 M/s  256 x 22 = 5,632    2.1 ms
-60/40, heavier port          7.68 M/s  1.44 M/s  308 x 22 = 6,776    4.7 ms
-hot                          saturated           512 + 22 = 534      60 us
+balanced, either port        6.40 M/s  2.72 M/s  256 x 22 = 5,632    2,070 us
+60/40, heavier port          7.70 M/s  1.42 M/s  308 x 22 = 6,776    4,760 us
+hot                          saturated           512 + 22 = 534      59 us
 ============================ ========= ========= =================== ==========
 
 In the hot model only the hot instrument has live traffic, so after the sweep
