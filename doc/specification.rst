@@ -849,7 +849,8 @@ records (assumed). The runs are made at all three framings, and the hot and
 purge models use 8. Each record picks one of the 1,024 instrument sides
 uniformly. Every side has a grid of 24 prices one tick apart and a book of
 about 14 levels, which every venue's snapshot sets up before the traffic
-starts. A record changes, adds or removes its venue's quantity at one of the
+starts. The snapshots share 12 M records/s in proportion to their sizes with
+no port above 4 M/s, so the warm-up keeps to the feed contract (2.6). A record changes, adds or removes its venue's quantity at one of the
 ten best levels of its side. A share of 7.5% of the records (assumed) instead
 inserts a level at a free price inside the top ten, or deletes a level that
 only its venue holds. Such a record publishes two deltas (section 4.5) and

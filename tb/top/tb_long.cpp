@@ -215,9 +215,11 @@ static int live_count() { return __builtin_popcount(traffic.live & traffic.venue
 // Book warm-up
 // ============================================================================
 
-// Every venue sends its part of the model book as one snapshot
+// Every venue sends its part of the model book as one snapshot. The total
+// rate is shared in proportion to the records of each venue, and no port
+// goes above 4 M records/s, so the snapshots keep to the feed contract.
 static void book_snapshots(uint32_t venues, int anchor, int first, int last, int levels,
-                           int per_frame, double rate) {
+                           int per_frame, double total_rate) {
   FeedBook::Settings settings = feed_book.settings();
   settings.target_levels = levels;
   feed_book.configure(settings);
@@ -227,9 +229,23 @@ static void book_snapshots(uint32_t venues, int anchor, int first, int last, int
     for (int side = 0; side < 2; side++)
       feed_book.fill_side(instrument * 2 + side, venues, anchor, harness.random);
 
+  uint64_t held[cda::NUM_VENUES] = {};
+  uint64_t held_total = 0;
+  for (int venue = 0; venue < cda::NUM_VENUES; venue++) {
+    if (!(venues >> venue & 1)) continue;
+    for (int instrument = first; instrument <= last; instrument++)
+      for (int index = instrument * 2; index < instrument * 2 + 2; index++)
+        for (int position = 0; position < FeedBook::GRID; position++)
+          if (feed_book.quantity(venue, index, position)) held[venue]++;
+    held_total += held[venue];
+  }
+
   for (int venue = 0; venue < cda::NUM_VENUES; venue++) {
     if (!(venues >> venue & 1)) continue;
     FeedHandler& handler = harness.handlers[venue];
+    double share = static_cast<double>(held[venue]) / static_cast<double>(std::max<uint64_t>(1, held_total));
+    double rate = std::min(4.0, total_rate * share);
+    if (rate <= 0.0) rate = 1.0;
     std::vector<cda::FeedRecord> records;
     int64_t paced = std::max(now_ps(), handler.paced_until);
     auto flush = [&](bool last_frame) {
@@ -363,7 +379,7 @@ void long_gap_seen(int port, int64_t now) {
     if (watch.venue != port || watch.started || watch.kind != "gap") continue;
     watch.started = true;
     watch.fault_time = now;
-    note("purge of venue " + std::to_string(port) + ": gap shown by the frame ending now");
+    note("venue " + std::to_string(port) + ": gap shown by the feed frame ending now");
   }
 }
 
@@ -609,7 +625,7 @@ static bool book_command(const std::vector<std::string>& words, std::string& err
   if (!options_of(words, 1, options, error)) return false;
   int64_t venues = 0x3f, anchor = -1, levels = 14, per_frame = 32;
   int first = 0, last = 511;
-  double rate = 2.0;
+  double rate = 12.0;
   for (const auto& [key, text] : options) {
     bool ok = key == "venues"      ? parse_int(text, venues)
             : key == "anchor"      ? parse_int(text, anchor) && anchor >= 0 && anchor < 6
