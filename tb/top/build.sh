@@ -145,7 +145,7 @@ if [ "$mode" = long ]; then
   for scenario in $scenarios; do
     name=$(basename "$scenario" .txt)
     echo "$name:"
-    grep -E '^(NOTE|FAIL) .*(p99\.9 latency|purge of venue|back at|never back|traffic:|feed port [0-9]:|publish port [0-9]:|adjust_range)' \
+    grep -E '^(NOTE|FAIL) .*(p99\.9 latency|purge of venue|purge window|recovers|back at|never back|traffic:|feed port [0-9]:|publish port [0-9]:|adjust_range)' \
       "$build/runs/$name.log" | sed 's/^\([A-Z]*\) [0-9.]* us /  \1 /' || echo "  no figures in $build/runs/$name.log"
   done
   for scenario in $scenarios; do
