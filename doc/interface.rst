@@ -83,23 +83,23 @@ pub_rx_ctl[p]      in    LVCMOS25   not used by the logic
 2.4 PHY management
 ------------------
 
-The management pins are placed in bank 3 at 2.5 V. They are given in the
-following table.
+The management pins are placed in bank 3 at 2.5 V and are shared by the
+eight PHYs. They are given in the following table.
 
 ============ ===== ============== ============================================ ==============================
 Port         Dir   Standard       Function                                     State in reset
 ============ ===== ============== ============================================ ==============================
-phy_mdc      out   LVCMOS25       held low
-phy_mdio     inout LVCMOS25, up   not driven
-phy_reset_n  out   LVCMOS25       low while clk_tx is in reset, high one       low
-                                  clk_tx cycle after its release
+phy_mdc      out   LVCMOS25       MDC, 1.875 MHz during a management frame,    low
+                                  low otherwise (section 8)
+phy_mdio     inout LVCMOS25, up   MDIO (section 8)                             released
+phy_reset_n  out   LVCMOS25       low during the board reset and while         low
+                                  ``PHY_RESET`` bit 0 is set (section 8)
 ============ ===== ============== ============================================ ==============================
 
-The appliance does not use MDIO. Every PHY must therefore come up from its
-strap pins in RGMII mode with the receive delay on, the transmit delay off
-and in-band status enabled, because the link check of section 3.3 reads the
-in-band status. Note that a reset of clk_tx alone (``DOMAIN_RESET`` bit 8)
-also pulls phy_reset_n low for 16 clk_tx cycles.
+Every PHY must come up from its strap pins in RGMII mode with the receive
+delay on, the transmit delay off and in-band status enabled, because the link
+check of section 3.3 reads the in-band status. The host can read and change
+the PHY registers over MDIO.
 
 2.5 SRAM
 --------
@@ -510,6 +510,8 @@ feed filters         0 after configuration   no reset             for headers ch
                      i mod 2                                      section 3.3
 cost entries         0 after configuration   no reset             from the next record of the venue
 ``PUB_*``            0                       clk_tx reset         from the next frame started
+``PHY_RESET``        0                       clk_host reset       phy_reset_n within 4 clk_tx cycles
+``MDIO_COMMAND``     0                       clk_host reset       the frame starts at once (section 8.3)
 ==================== ======================= ==================== ================================================
 
 The feed filters are ``FEED_MAC_HI``, ``FEED_MAC_LO``, ``FEED_IP`` and
@@ -564,7 +566,8 @@ clk_eng      ``VENUE_STATUS``, ``HOST_READ_STATUS`` and results,            cost
              counters
 clk_sram     ``SRAM_STATUS``, SRAM counters
 clk_tx       ``PUB_*`` registers, ``PUB_FRAME_SEQ``, publish counters
-clk_host     ``SCRATCH``, ``VENUE_ENABLE``, bridge state
+clk_host     ``SCRATCH``, ``VENUE_ENABLE``, ``PHY_RESET``, MDIO
+             registers and master, bridge state
 ============ ============================================================== =====================================
 
 Counters and status registers read 0 after their reset, and ``SRAM_STATUS``
@@ -683,3 +686,110 @@ the specification and has not yet been checked against the RTL. A row marked
      - The second ``HOST_READ`` write is refused with ``STATUS_STATE`` while
        the first is busy.
      - design
+   * - An MDIO command while a frame runs
+     - The write of ``MDIO_COMMAND`` is refused with ``STATUS_STATE`` and has
+       no effect. The running frame completes and its result is kept.
+     - design
+
+8 PHY management
+================
+
+8.1 Design
+----------
+
+A clause 22 management master drives MDC and MDIO for the host, and a
+register bit holds the PHY reset. The master runs on clk_host beside its
+registers in the host block, so a command and its busy rule need no clock
+crossing. It is used only by the host, which can reach it only while clk_host
+runs. MDC is clk_host divided by 32.
+
+8.2 Registers
+-------------
+
+The registers are in the host block (specification, section 9.3). Their
+fields are given in the following table.
+
+================== ======= ====== ================== ==========================================================
+Register           Address Bits   Field              Meaning
+================== ======= ====== ================== ==========================================================
+``PHY_RESET``      0x0010  0      reset              1 holds phy_reset_n low
+``MDIO_COMMAND``   0x0011  31     read               1 read, 0 write
+                           28:24  PHY address
+                           20:16  register address
+                           15:0   write data         ignored by a read
+``MDIO_STATUS``    0x0012  0      busy               set from the accepted command until its frame has ended
+                           1      turnaround error   MDIO was high in the second turnaround bit of the read
+                           31:16  read data          data of the read, valid while busy is clear
+================== ======= ====== ================== ==========================================================
+
+Bits not listed read 0 and are ignored on write. ``MDIO_COMMAND`` reads the
+last accepted command. Read data and the turnaround error are cleared when a
+command is accepted, so both read 0 after a write frame. After a read of an
+address where no PHY answers, the turnaround error is set and the read data
+is 0xFFFF from the pull-up.
+
+8.3 Sequence
+------------
+
+A management access takes the following steps:
+
+1. The host writes ``MDIO_COMMAND``. The write is answered ``STATUS_OK`` and
+   busy is set.
+2. The master sends 32 ones, the start bits 01, the opcode (10 read, 01
+   write), the PHY address and the register address, each most significant
+   bit first. A write continues with the turnaround 10 and the 16 data bits.
+   A read releases MDIO for the turnaround and the data, and the PHY drives
+   0 in the second turnaround bit and then the data.
+3. One more bit time follows with MDC low and MDIO released, and busy is
+   cleared 2,082 clk_host cycles (34.7 us) after the write.
+4. The host reads ``MDIO_STATUS`` until busy is clear, and then takes the
+   read data and the turnaround error.
+
+A write of ``MDIO_COMMAND`` while busy is set is refused with
+``STATUS_STATE`` and has no effect, and the frame in progress completes.
+Busy is set from the cycle after an accepted write, so a second write can
+never slip in before the frame starts.
+
+8.4 Timing
+----------
+
+MDC and MDIO are driven by fabric flops on clk_host, so the two pins move on
+the same clock edge. The timing at the pins is given in the following table.
+
+=================================== ================================================
+Figure                              Value
+=================================== ================================================
+MDC frequency                       1.875 MHz, 533.3 ns period, 266.7 ns high and low
+MDIO from the appliance             changes with the falling edge of MDC
+MDIO setup and hold at the PHY      266.7 ns less the skew of the two pins, against
+                                    10 ns required
+MDIO sampled by the appliance       one clk_host cycle (16.7 ns) before MDC rises
+PHY output delay allowed            up to 516 ns after the rising edge, less board
+                                    delays, against 300 ns in clause 22
+=================================== ================================================
+
+The read data is therefore sampled more than 200 ns after the latest time a
+clause 22 PHY may change it, and 16.7 ns before the earliest.
+
+8.5 PHY reset
+-------------
+
+phy_reset_n is driven by a clk_tx flop. It is low while the board reset holds
+clk_tx in reset (reset_n low or the PLL not locked) and while ``PHY_RESET``
+bit 0 is set, and high one clk_tx cycle after both have cleared. The
+register bit reaches clk_tx through a two-flop synchronizer, so the pin
+follows a write within 4 clk_tx cycles. A ``DOMAIN_RESET`` of clk_tx does not
+change phy_reset_n. The host must hold the bit for the reset time that its
+PHYs need. The reset is shared by all eight PHYs, so while it is held every
+feed link is down and every enabled venue is faulted (section 3.3).
+
+8.6 Resets
+----------
+
+A reset of clk_host, which only the board reset causes, sets MDC low and
+releases MDIO at once, clears ``PHY_RESET``, ``MDIO_COMMAND`` and
+``MDIO_STATUS``, and ends a frame in progress where it is. The PHY sees an
+incomplete frame, and the preamble of the next frame resynchronizes it. The
+first command after the reset is carried out normally. If clk_host stops
+while the bridge is reconfigured, a frame in progress pauses with MDC and
+MDIO held, and resumes when the clock runs again.

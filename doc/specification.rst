@@ -773,6 +773,11 @@ Offset           Name                         Type Meaning
 0x03             VENUE_FAULT                  W1P  bit v faults venue v (host fault command)
 0x04             DOMAIN_RESET                 W1P  bits 5:0 rx_clk[n], 6 clk_eng, 7 clk_sram, 8 clk_tx
 0x05             RESET_STATUS                 RO   same bits, set while that domain is in reset, 9 PLL lock
+0x10             PHY_RESET                    RW   bit 0 holds phy_reset_n low
+0x11             MDIO_COMMAND                 RW   a write starts a management frame: bit 31 read (1) or
+                                                   write (0), bits 28:24 PHY address, 20:16 register
+                                                   address, 15:0 write data
+0x12             MDIO_STATUS                  RO   bit 0 busy, bit 1 turnaround error, bits 31:16 read data
 **feed port n**
 0x00             FEED_MAC_HI                  RW   destination MAC bits 47:32
 0x01             FEED_MAC_LO                  RW   destination MAC bits 31:0

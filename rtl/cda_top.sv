@@ -143,6 +143,11 @@ module cda_top
 
   logic [NUM_VENUES-1:0] venue_enable;
   logic [NUM_VENUES-1:0] host_fault;
+  logic                  phy_reset_request;
+  logic                  mdc;
+  logic                  mdio_out;
+  logic                  mdio_release;
+  logic                  mdio_in;
 
   host_regs host_registers (
     .clk_host         (clk_host),
@@ -158,8 +163,13 @@ module cda_top
     .reset_status     (reset_status),
     .clk_eng          (clk_eng),
     .rst_eng          (rst_eng),
-    .venue_enable_eng (venue_enable),
-    .venue_fault_eng  (host_fault)
+    .venue_enable_eng  (venue_enable),
+    .venue_fault_eng   (host_fault),
+    .phy_reset_request (phy_reset_request),
+    .mdc               (mdc),
+    .mdio_out          (mdio_out),
+    .mdio_release      (mdio_release),
+    .mdio_in           (mdio_in)
   );
 
   // ==========================================================================
@@ -757,24 +767,22 @@ module cda_top
   // PHY management and LEDs
   // ==========================================================================
 
-  // MDIO is released and its input is not used
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic mdio_in;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // MDC and MDIO come from clk_host fabric flops that the host reset sets
+  // idle asynchronously, so the pins are idle before the bridge clock runs
+  assign phy_mdc = mdc;
 
-  assign phy_mdc = 1'b0;
+`ifdef CDA_SYNTH
+  BB mdio_buffer (.I(mdio_out), .T(mdio_release), .O(mdio_in), .B(phy_mdio));
+`else
+  assign phy_mdio = mdio_release ? 1'bz : mdio_out;
+  assign mdio_in  = phy_mdio;
+`endif
 
-  cda_io_reg mdio_pad (
-    .clk         (clk_tx),
-    .out_data    (1'b0),
-    .out_release (1'b1),
-    .in_data     (mdio_in),
-    .pad         (phy_mdio)
-  );
-
-  // The PHYs follow the board reset and PLL lock only, so a DOMAIN_RESET of
-  // clk_tx does not take the feed PHYs down with the publish logic
+  // The PHYs follow the board reset, PLL lock and PHY_RESET only, so a
+  // DOMAIN_RESET of clk_tx does not take the feed PHYs down with the
+  // publish logic
   logic phy_reset;
+  logic phy_reset_request_tx;
 
   cda_reset_sync phy_reset_sync (
     .clk     (clk_tx),
@@ -782,9 +790,13 @@ module cda_top
     .rst_out (phy_reset)
   );
 
+  cda_sync_bit phy_reset_request_sync (
+    .clk (clk_tx), .rst (phy_reset), .d (phy_reset_request), .q (phy_reset_request_tx)
+  );
+
   always_ff @(posedge clk_tx or posedge phy_reset) begin
     if (phy_reset) phy_reset_n <= 1'b0;
-    else           phy_reset_n <= 1'b1;
+    else           phy_reset_n <= !phy_reset_request_tx;
   end
 
   // LED 1 all enabled venues live, 2 a port fault, 3 every feed link up
