@@ -518,15 +518,49 @@ SNAPSHOT_BEGIN is ignored and counted as in PURGE.
 6.1 Purge sweep
 ---------------
 
-The sweep visits the 512 instruments in an order that alternates between the
-two publish ports, and for each instrument issues the bid and ask PURGE ops of
-every venue in PURGE with adjacent merge sequence numbers. A venue that enters
-PURGE while a sweep runs joins it at the next instrument, and the sweep then
-wraps around to visit the instruments it had passed for that venue only. The
-port table is copied when a sweep starts, and two cursors take the
-instruments of port 0 and port 1 in turn. ``sweep_start`` pulses at the start
-and at every join, and the delta unit holds both sides of every instrument
-from then until their PURGE completions.
+The port table is copied when a sweep starts. Each publish port has a cursor
+over the copy that takes the port's instruments in rising order and wraps from
+511 to 0, and the two cursors take turns, so the sweep alternates between the
+ports. A venue that enters PURGE joins at the next instrument of each cursor
+and stays on a port until that cursor is back where the venue joined. Every
+instrument is therefore visited exactly once for every venue. The instruments
+that the sweep had passed when a venue joined are visited for that venue in a
+pass of its own, once the earlier venues have left. ``sweep_start`` pulses at
+the start and at every join, and the delta unit holds both sides of every
+instrument from then until their PURGE completions.
+
+At each visit the 32 words of both sides are read for every venue that still
+needs the instrument, and one PURGE pair (bid, then ask) is issued per venue.
+The pairs of one instrument form a group with adjacent merge sequence numbers,
+which ``int_op_lock`` keeps together at the merge. The last pair of a group
+carries origin ``PURGE_LAST`` and the earlier pairs ``PURGE_EARLY``. A group of
+one venue, which includes every pair of a joining venue's own pass, is a single
+``PURGE_LAST`` pair. A venue leaves PURGE once it has been round both ports and
+its last PURGE op has been taken by the merge.
+
+A group starts only while ``refresh_room`` of its port is set and is then
+issued to its end. After the merge takes a ``PURGE_LAST`` pair, that port's
+``refresh_room`` is ignored for 64 clk_eng cycles, and after a CLEAR pair for
+8 cycles, because the delta unit counts a refresh only once its pair has
+passed the merge. The delta unit must therefore show a refresh in
+``refresh_room`` within 64 cycles of the merge taking its pair. A cursor whose
+port has no room, or still has a pair waiting to be issued, hands the turn to
+the other cursor, so a port that waits for room does not hold up the other.
+
+Venue control has two word buffers. A group of two starts only when the words
+of both pairs are in, so it never holds the merge while words are read. A
+group of three or more holds the merge while its later words are read. While
+it waits, a CORRECT held by venue control is issued inside the group and
+separates two of its merge sequence numbers, because the words can be queued
+behind a second CORRECT in the return stream. A group of two or more that
+waits for room can fill both buffers, and the other port then waits with it.
+
+The CLEAR sweep after a reset or an uncorrectable word takes instruments 0 to
+511 in order and issues each CLEAR pair only while ``refresh_room`` of the
+instrument's port in the live table is set, so it waits with that port. An
+abort can leave the merge locked by a PURGE group that was cut short. The
+first CLEAR pair is then issued without waiting for room, because the merge
+takes nothing else until that pair's ask op.
 
 7 Delta unit and conflation
 ===========================

@@ -400,6 +400,10 @@ module cda_top
   logic [NUM_VENUES-1:0]      snapshot_ignored_event;
   logic [31:0]                purge_sweeps;
   logic [31:0]                snapshot_ignored_count;
+  logic [1:0]                 refresh_room;
+
+  // Driven by the delta unit once it has its refresh queues
+  assign refresh_room = 2'b11;
 
   venue_control venues (
     .clk_eng                   (clk_eng),
@@ -435,6 +439,7 @@ module cda_top
     .sram_in_reset             (sram_in_reset),
     .sram_idle                 (sram_idle),
     .port_table                (port_table),
+    .refresh_room              (refresh_room),
     .clear_fault_status        ({NUM_VENUES{1'b1}}),
     .clear_ignored_status      ({NUM_VENUES{1'b1}}),
     .fault_status              (venue_fault_event),

@@ -48,6 +48,7 @@ module venue_control
 
   // Sweep order and the delta unit
   input  logic [NUM_INSTRUMENTS-1:0]    port_table,
+  input  logic [1:0]                    refresh_room,
   output logic                          sweep_active,
   output logic                          sweep_start,
   output logic                          clear_active,
@@ -66,7 +67,15 @@ module venue_control
 );
 
   localparam logic [VENUE_W-1:0] CLEAR_VENUE = '1;
-  localparam int                 POSITION_W  = $clog2(NUM_INSTRUMENTS) + 1;
+
+  // After the merge takes the pair that makes a refresh, the port's
+  // refresh_room is not trusted for this many cycles, because the delta unit
+  // counts the refresh only once the pair has passed the merge. A PURGE_LAST
+  // refresh fills 22 entries of the 22 that refresh_room promises, a CLEAR
+  // refresh two.
+  localparam int                SETTLE_W     = 7;
+  localparam logic [SETTLE_W-1:0] PURGE_SETTLE = SETTLE_W'(64);
+  localparam logic [SETTLE_W-1:0] CLEAR_SETTLE = SETTLE_W'(8);
 
   // ==========================================================================
   // Declarations
@@ -93,6 +102,7 @@ module venue_control
   logic [INSTR_W-1:0]    clear_index;
   logic [GEN_W-1:0]      clear_tag;
   logic [1:0]            clear_done;
+  logic                  clear_go;
 
   typedef enum logic [1:0] {
     PAIR_FREE,
@@ -104,25 +114,33 @@ module venue_control
   pair_state_e           pair_state      [2];
   logic [VENUE_W-1:0]    pair_venue      [2];
   logic [INSTR_W-1:0]    pair_instrument [2];
-  logic                  pair_final      [2];
+  logic                  pair_port       [2];
+  logic                  pair_first      [2];
+  logic                  pair_last       [2];
   logic                  pair_stale      [2];
   logic [1:0]            pair_seen       [2];
   logic [1:0]            pair_consumed   [2];
   logic                  alloc_pointer;
+  logic                  alloc_buffer;
   logic                  issue_pointer;
 
   logic [QTY_W-1:0]      words [2][2][NUM_SLOTS];
 
-  logic                  sweep_running;
+  logic                       sweep_running;
   logic [NUM_INSTRUMENTS-1:0] sweep_table;
-  logic [POSITION_W-1:0] cursor [2];
-  logic                  turn;
-  logic                  have_instrument;
-  logic [INSTR_W-1:0]    instrument;
-  logic [NUM_VENUES-1:0] member;
-  logic [NUM_VENUES-1:0] joining;
-  logic [NUM_VENUES-1:0] todo;
-  logic [POSITION_W-1:0] visits [NUM_VENUES];
+  logic [INSTR_W-1:0]         cursor [2];
+  logic                       turn;
+  logic                       have_instrument;
+  logic                       instrument_started;
+  logic [INSTR_W-1:0]         instrument;
+  logic                       instrument_port;
+  logic [NUM_VENUES-1:0]      todo;
+  logic [NUM_VENUES-1:0]      active  [2];
+  logic [NUM_VENUES-1:0]      wrapped [2];
+  logic [INSTR_W-1:0]         start   [2][NUM_VENUES];
+  logic [NUM_VENUES-1:0]      done    [2];
+  logic [NUM_VENUES-1:0]      visit_members;
+  logic [1:0]                 port_waiting;
 
   logic                  read_pending;
   logic                  read_side;
@@ -134,17 +152,29 @@ module venue_control
   logic                  out_valid;
   engine_op_t            out_op;
   logic                  out_lock;
-  logic                  out_leave;
+  logic [SETTLE_W-1:0]   out_settle;
+  logic                  out_port;
   logic                  second_valid;
   engine_op_t            second_op;
-  logic                  second_leave;
-  logic [NUM_VENUES-1:0] leave_seen;
+  logic                  second_lock;
+  logic [SETTLE_W-1:0]   second_settle;
+  logic                  second_port;
+  logic                  merge_locked;
+  logic [SETTLE_W-1:0]   settle [2];
+  logic [1:0]            room_ok;
+
+  logic                  group_open;
+  logic                  group_next;
+  logic [1:0]            group_start_ok;
+  logic                  start_buffer;
+  logic                  issue_buffer;
 
   logic [15:0]           table_word;
   logic [3:0]            table_index;
   logic                  table_bit;
   logic [1:0]            table_wait;
   logic                  table_ready;
+  logic [INSTR_W-1:0]    lookup_index;
 
   logic                  sweep_idle;
   logic                  pairs_free;
@@ -152,6 +182,26 @@ module venue_control
   logic [VENUE_W-1:0]    read_venue;
   logic                  read_start;
   logic [NUM_VENUES-1:0] arriving;
+  logic [NUM_VENUES-1:0] venue_queued;
+  logic [NUM_VENUES-1:0] leave_seen;
+
+  // ==========================================================================
+  // Boundary registers
+  // ==========================================================================
+
+  // The enables and fault pulses come from the register crossing and the
+  // room flags from the delta unit, each across the die. The enables are
+  // sampled in reset too, so the reset state is taken from this copy.
+  logic [NUM_VENUES-1:0] enable_seen;
+  logic [NUM_VENUES-1:0] host_fault_seen;
+  logic [1:0]            room_seen;
+
+  always_ff @(posedge clk_eng) begin
+    enable_seen <= venue_enable;
+    room_seen   <= refresh_room;
+    if (rst_eng) host_fault_seen <= '0;
+    else         host_fault_seen <= host_fault;
+  end
 
   // ==========================================================================
   // Events
@@ -179,7 +229,6 @@ module venue_control
   logic [NUM_VENUES-1:0] mismatch;
   logic [NUM_VENUES-1:0] fault;
   logic [NUM_VENUES-1:0] fence_complete;
-  logic [NUM_VENUES-1:0] leave;
 
   logic                  out_taken;
   logic                  word_return;
@@ -200,7 +249,11 @@ module venue_control
   engine_op_t            pair_op;
   logic                  first_valid;
   logic                  first_pair;
-  logic                  pair_leave;
+  logic                  first_lock;
+  logic                  purge_pick;
+  logic                  pair_lock;
+  logic [SETTLE_W-1:0]   pair_settle;
+  logic                  pair_settle_port;
   logic                  issue;
 
   assign sram_reset_rise = sram_in_reset && !sram_reset_seen;
@@ -246,15 +299,13 @@ module venue_control
 
       // A snapshot that begins while the venue is applied would be added on
       // top of its levels, so it faults the venue.
-      fault[v] = marker_fault[v] || port_fault_seen[v] || host_fault[v] || mismatch[v]
+      fault[v] = marker_fault[v] || port_fault_seen[v] || host_fault_seen[v] || mismatch[v]
                  || (marker_begin[v] && (state[v] == VENUE_LIVE || state[v] == VENUE_SNAPSHOT));
 
       fence_complete[v] = return_valid && returned.kind == SRET_FENCE_DONE && returned.venue == VENUE_W'(v)
                           && state[v] == VENUE_DRAIN && fence_wait[v]
                           && returned.instrument == INSTR_W'(fence_tag[v])
                           && ((returned.side ? fence_done_bid[v] : fence_done_ask[v]));
-
-      leave[v] = leave_seen[v];
     end
   end
 
@@ -271,14 +322,14 @@ module venue_control
 
       if (start_clear) begin
         if (state[v] != VENUE_OUT)
-          state_next[v] = venue_enable[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
+          state_next[v] = enable_seen[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
       end else begin
         case (state[v])
           VENUE_OUT:
-            if (venue_enable[v]) state_next[v] = VENUE_WAIT_SNAPSHOT;
+            if (enable_seen[v]) state_next[v] = VENUE_WAIT_SNAPSHOT;
 
           VENUE_WAIT_SNAPSHOT:
-            if (!venue_enable[v]) begin
+            if (!enable_seen[v]) begin
               state_next[v] = VENUE_OUT;
             end else if (marker_begin[v]) begin
               if (port_fault_seen[v] || clearing) snapshot_ignored[v] = 1'b1;
@@ -286,7 +337,7 @@ module venue_control
             end
 
           VENUE_SNAPSHOT, VENUE_LIVE:
-            if (fault[v] || !venue_enable[v]) begin
+            if (fault[v] || !enable_seen[v]) begin
               state_next[v]  = VENUE_DRAIN;
               enter_drain[v] = 1'b1;
             end else if (state[v] == VENUE_SNAPSHOT && marker_end[v]) begin
@@ -302,7 +353,7 @@ module venue_control
           end
 
           VENUE_PURGE: begin
-            if (leave[v]) state_next[v] = venue_enable[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
+            if (leave_seen[v]) state_next[v] = enable_seen[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
             snapshot_ignored[v] = marker_begin[v];
           end
 
@@ -315,12 +366,12 @@ module venue_control
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       for (int v = 0; v < NUM_VENUES; v++) begin
-        state[v]          <= venue_enable[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
+        state[v]          <= enable_seen[v] ? VENUE_WAIT_SNAPSHOT : VENUE_OUT;
         fence_tag[v]      <= '0;
         fence_tag_next[v] <= GEN_W'(1);
       end
       venue_accept           <= '0;
-      venue_wait             <= venue_enable;
+      venue_wait             <= enable_seen;
       fence_needed           <= '0;
       fence_wait             <= '0;
       fence_done_bid         <= '0;
@@ -342,7 +393,7 @@ module venue_control
         if (return_valid && returned.kind == SRET_FENCE_DONE && returned.venue == VENUE_W'(v)
             && fence_wait[v] && returned.instrument == INSTR_W'(fence_tag[v])) begin
           if (returned.side) fence_done_ask[v] <= 1'b1;
-          else           fence_done_bid[v] <= 1'b1;
+          else               fence_done_bid[v] <= 1'b1;
         end
 
         if (start_clear) begin
@@ -377,6 +428,32 @@ module venue_control
   end
 
   // ==========================================================================
+  // Refresh pacing
+  // ==========================================================================
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) room_ok[p] = room_seen[p] && settle[p] == '0;
+  end
+
+  // The merge is held from a locked op until it takes an unlocked one. An
+  // abort can leave it held by a cut-short PURGE group, and the first CLEAR
+  // pair then goes without waiting for room, because the delta unit may need
+  // the merge to make room.
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      merge_locked <= 1'b0;
+      settle[0]    <= '0;
+      settle[1]    <= '0;
+    end else begin
+      if (out_taken) merge_locked <= out_lock;
+      for (int p = 0; p < 2; p++) begin
+        if (out_taken && out_settle != '0 && out_port == p[0]) settle[p] <= out_settle;
+        else if (settle[p] != '0)                              settle[p] <= settle[p] - 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Internal op selection
   // ==========================================================================
 
@@ -390,23 +467,50 @@ module venue_control
       end
   end
 
+  // A PURGE group starts with the instrument's first pair once its port has
+  // room, and only when its second pair is in too, so a group of two never
+  // holds the merge while words are read.
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      group_start_ok[b] = pair_state[b] == PAIR_FULL && pair_first[b] && room_ok[pair_port[b]]
+                          && (pair_last[b] || (pair_state[1-b] == PAIR_FULL && !pair_first[1-b]));
+    start_buffer = group_start_ok[issue_pointer] ? issue_pointer : !issue_pointer;
+  end
+
   // Priority CLEAR, CORRECT, FENCE, PURGE, the same order as the merge. A
   // FENCE carries its tag in the instrument field, which the engines and the
-  // SRAM controller pass through for every request kind.
+  // SRAM controller pass through for every request kind. An open PURGE group
+  // keeps the merge locked and takes its next pair before anything else. A
+  // held CORRECT may go between two of its pairs while the later words are
+  // still on their way, because they can sit behind a second CORRECT in the
+  // return stream.
   always_comb begin
-    first_valid = 1'b0;
-    first_pair  = 1'b1;
-    first_op    = '0;
-    pair_leave  = 1'b0;
+    first_valid      = 1'b0;
+    first_pair       = 1'b1;
+    first_op         = '0;
+    first_lock       = 1'b1;
+    purge_pick       = 1'b0;
+    pair_lock        = 1'b0;
+    pair_settle      = '0;
+    pair_settle_port = table_bit;
+    issue_buffer     = start_buffer;
 
     if (clearing && clear_phase == CLEAR_OPS) begin
-      first_valid         = 1'b1;
+      first_valid         = clear_go;
       first_op.kind       = OP_CLEAR;
       first_op.instrument = clear_index;
+      pair_settle         = CLEAR_SETTLE;
+    end else if (group_open && pair_state[group_next] == PAIR_FULL) begin
+      first_valid  = 1'b1;
+      purge_pick   = 1'b1;
+      issue_buffer = group_next;
     end else if (correct_valid) begin
-      first_valid         = 1'b1;
-      first_pair          = 1'b0;
-      first_op            = correct_op;
+      first_valid = 1'b1;
+      first_pair  = 1'b0;
+      first_op    = correct_op;
+      first_lock  = group_open;
+    end else if (group_open) begin
+      first_valid = 1'b0;
     end else if (clearing && clear_phase == CLEAR_FENCE) begin
       first_valid         = 1'b1;
       first_op.kind       = OP_FENCE;
@@ -417,13 +521,20 @@ module venue_control
       first_op.kind       = OP_FENCE;
       first_op.venue      = fence_venue;
       first_op.instrument = INSTR_W'(fence_tag_next[fence_venue]);
-    end else if (!clearing && pair_state[issue_pointer] == PAIR_FULL) begin
-      first_valid           = 1'b1;
+    end else if (!clearing && group_start_ok != '0) begin
+      first_valid = 1'b1;
+      purge_pick  = 1'b1;
+    end
+
+    if (purge_pick) begin
       first_op.kind         = OP_PURGE;
-      first_op.venue        = pair_venue[issue_pointer];
-      first_op.instrument   = pair_instrument[issue_pointer];
-      first_op.purge_buffer = issue_pointer;
-      pair_leave            = pair_final[issue_pointer];
+      first_op.venue        = pair_venue[issue_buffer];
+      first_op.instrument   = pair_instrument[issue_buffer];
+      first_op.purge_buffer = issue_buffer;
+      first_op.origin       = pair_last[issue_buffer] ? PURGE_LAST : PURGE_EARLY;
+      pair_lock             = !pair_last[issue_buffer];
+      pair_settle           = pair_last[issue_buffer] ? PURGE_SETTLE : '0;
+      pair_settle_port      = pair_port[issue_buffer];
     end
 
     pair_op      = first_op;
@@ -436,58 +547,70 @@ module venue_control
   assign issue = first_valid && !second_valid && !start_clear && (!first_pair || !out_valid);
 
   always_comb begin
-    clear_issue       = issue && first_op.kind == OP_CLEAR;
+    clear_issue       = issue && first_pair && first_op.kind == OP_CLEAR;
     correct_issue     = issue && !first_pair;
     clear_fence_issue = issue && first_pair && first_op.kind == OP_FENCE && clearing;
-    fence_issue       = issue && first_op.kind == OP_FENCE && !clearing;
-    purge_issue       = issue && first_op.kind == OP_PURGE;
+    fence_issue       = issue && first_pair && first_op.kind == OP_FENCE && !clearing;
+    purge_issue       = issue && purge_pick;
   end
 
   assign out_taken = out_valid && int_op_ready;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      out_valid    <= 1'b0;
-      out_op       <= '0;
-      out_lock     <= 1'b0;
-      out_leave    <= 1'b0;
-      second_valid <= 1'b0;
-      second_op    <= '0;
-      second_leave <= 1'b0;
-      leave_seen   <= '0;
+      out_valid     <= 1'b0;
+      out_op        <= '0;
+      out_lock      <= 1'b0;
+      out_settle    <= '0;
+      out_port      <= 1'b0;
+      second_valid  <= 1'b0;
+      second_op     <= '0;
+      second_lock   <= 1'b0;
+      second_settle <= '0;
+      second_port   <= 1'b0;
+      group_open    <= 1'b0;
+      group_next    <= 1'b0;
     end else begin
-      for (int v = 0; v < NUM_VENUES; v++)
-        leave_seen[v] <= out_taken && out_leave && out_op.venue == VENUE_W'(v);
-
       if (out_taken) begin
-        out_valid    <= second_valid;
-        out_op       <= second_op;
-        out_lock     <= 1'b0;
-        out_leave    <= second_leave;
-        second_valid <= 1'b0;
-        second_leave <= 1'b0;
+        out_valid     <= second_valid;
+        out_op        <= second_op;
+        out_lock      <= second_lock;
+        out_settle    <= second_settle;
+        out_port      <= second_port;
+        second_valid  <= 1'b0;
+        second_settle <= '0;
       end
 
       if (issue) begin
         if (first_pair) begin
-          out_valid    <= 1'b1;
-          out_op       <= first_op;
-          out_lock     <= 1'b1;
-          out_leave    <= 1'b0;
-          second_valid <= 1'b1;
-          second_op    <= pair_op;
-          second_leave <= pair_leave;
+          out_valid     <= 1'b1;
+          out_op        <= first_op;
+          out_lock      <= 1'b1;
+          out_settle    <= '0;
+          second_valid  <= 1'b1;
+          second_op     <= pair_op;
+          second_lock   <= pair_lock;
+          second_settle <= pair_settle;
+          second_port   <= pair_settle_port;
         end else if (!out_valid || out_taken) begin
-          out_valid    <= 1'b1;
-          out_op       <= first_op;
-          out_lock     <= 1'b0;
-          out_leave    <= 1'b0;
+          out_valid     <= 1'b1;
+          out_op        <= first_op;
+          out_lock      <= first_lock;
+          out_settle    <= '0;
         end else begin
-          second_valid <= 1'b1;
-          second_op    <= first_op;
-          second_leave <= 1'b0;
+          second_valid  <= 1'b1;
+          second_op     <= first_op;
+          second_lock   <= first_lock;
+          second_settle <= '0;
         end
       end
+
+      // PURGE group
+      if (purge_issue) begin
+        group_open <= !pair_last[issue_buffer];
+        group_next <= !issue_buffer;
+      end
+      if (start_clear) group_open <= 1'b0;
     end
   end
 
@@ -523,6 +646,10 @@ module venue_control
   // CLEAR sweep
   // ==========================================================================
 
+  // Each CLEAR pair makes a refresh on its instrument's port, so it waits
+  // for that port's room like a PURGE group
+  assign clear_go = table_ready && (room_ok[table_bit] || merge_locked);
+
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       clearing    <= 1'b1;
@@ -551,7 +678,7 @@ module venue_control
           if (return_valid && returned.kind == SRET_FENCE_DONE && returned.venue == CLEAR_VENUE
               && returned.instrument == INSTR_W'(clear_tag)) begin
             if (returned.side) clear_done[1] <= 1'b1;
-            else           clear_done[0] <= 1'b1;
+            else               clear_done[0] <= 1'b1;
             if (clear_done[!returned.side]) clearing <= 1'b0;
           end
         end
@@ -568,17 +695,36 @@ module venue_control
   // Purge sweep
   // ==========================================================================
 
+  // Each port has its own cursor over the copied table, so a port that waits
+  // for room leaves the other going. A venue is visited on a port from the
+  // cursor position at which it joined, round to the same position again.
   always_comb begin
     pairs_free = pair_state[0] == PAIR_FREE && pair_state[1] == PAIR_FREE;
-    sweep_idle = member == '0 && joining == '0 && todo == '0 && !read_pending && pairs_free;
+    sweep_idle = active[0] == '0 && active[1] == '0 && todo == '0 && !have_instrument
+                 && !read_pending && pairs_free;
 
     read_venue = '0;
     for (int v = NUM_VENUES - 1; v >= 0; v--)
       if (todo[v]) read_venue = VENUE_W'(v);
 
-    read_start  = sweep_running && !clearing && todo != '0 && !read_pending
-                  && pair_state[alloc_pointer] == PAIR_FREE;
-    select_step = sweep_running && !clearing && !have_instrument && table_ready;
+    alloc_buffer = pair_state[alloc_pointer] == PAIR_FREE ? alloc_pointer : !alloc_pointer;
+    read_start   = sweep_running && !clearing && todo != '0 && !read_pending
+                   && pair_state[alloc_buffer] == PAIR_FREE;
+    select_step  = sweep_running && !clearing && !have_instrument && table_ready && arriving == '0;
+
+    // A port with a pair not yet issued gets no further instrument
+    for (int p = 0; p < 2; p++) begin
+      port_waiting[p] = 1'b0;
+      for (int b = 0; b < 2; b++)
+        if ((pair_state[b] == PAIR_READING || pair_state[b] == PAIR_FULL) && pair_port[b] == p[0])
+          port_waiting[p] = 1'b1;
+    end
+
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      for (int p = 0; p < 2; p++)
+        done[p][v] = active[p][v] && wrapped[p][v] && cursor[p] >= start[p][v];
+      visit_members[v] = active[turn][v] && !done[turn][v];
+    end
   end
 
   // A venue joins the sweep a cycle after it enters PURGE, which keeps the
@@ -591,65 +737,75 @@ module venue_control
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng || start_clear) begin
-      sweep_running   <= 1'b0;
-      sweep_table     <= '0;
-      cursor[0]       <= '0;
-      cursor[1]       <= '0;
-      turn            <= 1'b0;
-      have_instrument <= 1'b0;
-      instrument      <= '0;
-      member          <= '0;
-      joining         <= '0;
-      todo            <= '0;
-      for (int v = 0; v < NUM_VENUES; v++) visits[v] <= '0;
-      sweep_start     <= 1'b0;
+      sweep_running      <= 1'b0;
+      cursor[0]          <= '0;
+      cursor[1]          <= '0;
+      turn               <= 1'b0;
+      have_instrument    <= 1'b0;
+      instrument_started <= 1'b0;
+      instrument         <= '0;
+      instrument_port    <= 1'b0;
+      todo               <= '0;
+      active[0]          <= '0;
+      active[1]          <= '0;
+      wrapped[0]         <= '0;
+      wrapped[1]         <= '0;
+      sweep_start        <= 1'b0;
       if (rst_eng) purge_sweeps <= '0;
     end else begin
       sweep_start <= 1'b0;
+
+      // Venues that finished a round on a port
+      for (int p = 0; p < 2; p++) begin
+        active[p]  <= active[p] & ~done[p];
+        wrapped[p] <= wrapped[p] & ~done[p];
+      end
 
       // Start or join
       if (arriving != '0) begin
         sweep_start <= 1'b1;
         if (!sweep_running) begin
           sweep_running   <= 1'b1;
-          sweep_table     <= port_table;
           cursor[0]       <= '0;
           cursor[1]       <= '0;
           turn            <= 1'b0;
-          have_instrument <= 1'b0;
           purge_sweeps    <= purge_sweeps + 1'b1;
         end
-        joining <= joining | arriving;
+        for (int p = 0; p < 2; p++) begin
+          active[p]  <= (active[p] & ~done[p]) | arriving;
+          wrapped[p] <= wrapped[p] & ~done[p] & ~arriving;
+          for (int v = 0; v < NUM_VENUES; v++)
+            if (arriving[v]) start[p][v] <= sweep_running ? cursor[p] : '0;
+        end
       end
 
-      // Next instrument in an order that alternates between the ports
+      // Next step on the port whose turn it is: skip an instrument of the
+      // other port, hand the turn over while this port has nothing to do or
+      // must wait, or visit the instrument
       if (select_step) begin
-        if (cursor[0][POSITION_W-1] && cursor[1][POSITION_W-1]) begin
-          cursor[0] <= '0;
-          cursor[1] <= '0;
-        end else if (cursor[turn][POSITION_W-1]) begin
+        if (active[turn] == '0) begin
           turn <= !turn;
-        end else if (table_bit == turn) begin
-          have_instrument <= 1'b1;
-          instrument      <= cursor[turn][INSTR_W-1:0];
-          cursor[turn]    <= cursor[turn] + 1'b1;
-          turn            <= !turn;
-          member          <= member | joining;
-          todo            <= member | joining;
-          joining         <= arriving;
-          for (int v = 0; v < NUM_VENUES; v++)
-            if (joining[v]) visits[v] <= '0;
-        end else begin
+        end else if (table_bit != turn) begin
           cursor[turn] <= cursor[turn] + 1'b1;
+          if (&cursor[turn]) wrapped[turn] <= (wrapped[turn] | active[turn]) & ~done[turn];
+        end else if (!room_seen[turn] || port_waiting[turn]) begin
+          turn <= !turn;
+        end else begin
+          have_instrument    <= visit_members != '0;
+          instrument_started <= 1'b0;
+          instrument         <= cursor[turn];
+          instrument_port    <= turn;
+          todo               <= visit_members;
+          cursor[turn]       <= cursor[turn] + 1'b1;
+          if (&cursor[turn]) wrapped[turn] <= (wrapped[turn] | active[turn]) & ~done[turn];
+          turn               <= !turn;
         end
       end
 
       // One venue's reads at a time; the instrument is done when all are out
       if (read_start) begin
         todo[read_venue]   <= 1'b0;
-        visits[read_venue] <= visits[read_venue] + 1'b1;
-        if (visits[read_venue] == POSITION_W'(NUM_INSTRUMENTS - 1))
-          member[read_venue] <= 1'b0;
+        instrument_started <= 1'b1;
       end
       if (have_instrument && todo == '0 && !select_step)
         have_instrument <= 1'b0;
@@ -659,15 +815,41 @@ module venue_control
     end
   end
 
-  // The table bit under the cursor is looked up in two registered steps, a
-  // word of 16 and then the bit, so a step waits two cycles after every move
-  // of a cursor or the turn.
+  // A venue leaves PURGE once it has been round both ports and none of its
+  // ops is still short of the merge
+  always_comb begin
+    venue_queued = '0;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      for (int b = 0; b < 2; b++)
+        if ((pair_state[b] == PAIR_READING || pair_state[b] == PAIR_FULL) && pair_venue[b] == VENUE_W'(v))
+          venue_queued[v] = 1'b1;
+      if (out_valid && out_op.kind == OP_PURGE && out_op.venue == VENUE_W'(v))
+        venue_queued[v] = 1'b1;
+      if (second_valid && second_op.kind == OP_PURGE && second_op.venue == VENUE_W'(v))
+        venue_queued[v] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_eng) begin
-    table_word  <= sweep_table[cursor[turn][INSTR_W-1:0] / 16 * 16 +: 16];
-    table_index <= cursor[turn][3:0];
+    for (int v = 0; v < NUM_VENUES; v++)
+      leave_seen[v] <= !rst_eng && !start_clear && state[v] == VENUE_PURGE && !arriving[v]
+                       && !active[0][v] && !active[1][v] && !todo[v] && !venue_queued[v];
+  end
+
+  // The table bit under a cursor, or under the CLEAR sweep's instrument, is
+  // looked up in two registered steps, a word of 16 and then the bit, so a
+  // step waits two cycles after every move of the index. During the CLEAR
+  // sweep the copy follows the live table.
+  assign lookup_index = clearing ? clear_index : cursor[turn];
+
+  always_ff @(posedge clk_eng) begin
+    if (clearing || (arriving != '0 && !sweep_running)) sweep_table <= port_table;
+
+    table_word  <= sweep_table[lookup_index / 16 * 16 +: 16];
+    table_index <= lookup_index[3:0];
     table_bit   <= table_word[table_index];
 
-    if (rst_eng || start_clear || select_step || (arriving != '0 && !sweep_running))
+    if (rst_eng || start_clear || select_step || clear_issue || (arriving != '0 && !sweep_running))
       table_wait <= 2'd2;
     else if (table_wait != 0)
       table_wait <= table_wait - 1'b1;
@@ -693,7 +875,7 @@ module venue_control
       if (read_start) begin
         read_pending <= 1'b1;
         read_side    <= 1'b0;
-        read_pair    <= alloc_pointer;
+        read_pair    <= alloc_buffer;
       end else if (read_pending && sreq_ready) begin
         read_side <= 1'b1;
         if (read_side) read_pending <= 1'b0;
@@ -732,7 +914,9 @@ module venue_control
         pair_state[b]      <= PAIR_FREE;
         pair_venue[b]      <= '0;
         pair_instrument[b] <= '0;
-        pair_final[b]      <= 1'b0;
+        pair_port[b]       <= 1'b0;
+        pair_first[b]      <= 1'b0;
+        pair_last[b]       <= 1'b0;
         pair_stale[b]      <= 1'b0;
         pair_seen[b]       <= '0;
         pair_consumed[b]   <= '0;
@@ -743,11 +927,13 @@ module venue_control
       for (int b = 0; b < 2; b++) begin
 
         // Allocate
-        if (read_start && alloc_pointer == b[0]) begin
+        if (read_start && alloc_buffer == b[0]) begin
           pair_state[b]      <= PAIR_READING;
           pair_venue[b]      <= read_venue;
           pair_instrument[b] <= instrument;
-          pair_final[b]      <= visits[read_venue] == POSITION_W'(NUM_INSTRUMENTS - 1);
+          pair_port[b]       <= instrument_port;
+          pair_first[b]      <= !instrument_started;
+          pair_last[b]       <= (todo & ~(NUM_VENUES'(1) << read_venue)) == '0;
           pair_stale[b]      <= 1'b0;
           pair_seen[b]       <= '0;
           pair_consumed[b]   <= '0;
@@ -761,7 +947,7 @@ module venue_control
         end
 
         // Handed to the merge
-        if (purge_issue && issue_pointer == b[0])
+        if (purge_issue && issue_buffer == b[0])
           pair_state[b] <= PAIR_ISSUED;
 
         // Consumed by both engines
@@ -784,8 +970,8 @@ module venue_control
         end
       end
 
-      if (read_start)  alloc_pointer <= !alloc_pointer;
-      if (purge_issue) issue_pointer <= !issue_pointer;
+      if (read_start)  alloc_pointer <= !alloc_buffer;
+      if (purge_issue) issue_pointer <= !issue_buffer;
       if (start_clear) begin
         alloc_pointer <= 1'b0;
         issue_pointer <= 1'b0;

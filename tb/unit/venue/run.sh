@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# Build and run the venue control smoke test
+# Build and run the venue control test
 # ============================================================================
 
 # Usage: run.sh [--plant]
-# --plant lets a venue leave PURGE one pair early in a copy of venue_control
-# and passes only if the smoke test then fails.
+# --plant lets a PURGE group start without its port's refresh_room in a copy
+# of venue_control and passes only if the test then fails.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -20,8 +20,8 @@ if [ "$mode" = "--plant" ]; then
   build=$build-plant
   mkdir -p "$build/rtl"
   cp "$source_file" "$build/rtl/"
-  sed -i 's/POSITION_W'"'"'(NUM_INSTRUMENTS - 1);$/POSITION_W'"'"'(NUM_INSTRUMENTS - 2);/' "$build/rtl/venue_control.sv"
-  grep -q "NUM_INSTRUMENTS - 2);" "$build/rtl/venue_control.sv" \
+  sed -i 's/pair_first\[b\] \&\& room_ok\[pair_port\[b\]\]/pair_first[b]/' "$build/rtl/venue_control.sv"
+  grep -q "PAIR_FULL && pair_first\[b\]$" "$build/rtl/venue_control.sv" \
     || { echo "FAIL: planted bug did not apply"; exit 2; }
   source_file=$build/rtl/venue_control.sv
 elif [ -n "$mode" ]; then
@@ -37,7 +37,7 @@ verilator --binary --timing -j 2 --x-assign unique --x-initial unique \
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; echo "FAIL: build"; exit 1; }
 
 set +e
-timeout 600 "$build/obj/tb" +verilator+rand+reset+2 > "$build/run.log" 2>&1
+timeout 1200 "$build/obj/tb" +verilator+rand+reset+2 > "$build/run.log" 2>&1
 status=$?
 set -e
 cat "$build/run.log"
