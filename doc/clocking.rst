@@ -69,31 +69,60 @@ bounded as section 2 states instead.
 2 Clock crossings
 =================
 
-Every crossing between domains uses one of four synchronizers from the shared
-crossing library: the two-flop synchronizer for a level, the toggle pulse
-synchronizer, the gray-pointer dual-clock FIFO, and the four-phase toggle
-handshake of the register bus. The SRAM return FIFO is a copy of the library
-FIFO (sram_return_fifo) whose write-side status comes from registers. The
-crossings are given in the following table.
+Every crossing between domains uses one of five synchronizers: the two-flop
+synchronizer for a level, the toggle pulse synchronizer, the library
+dual-clock FIFO (cda_async_fifo), the feed port's own FIFO, and the
+four-phase toggle handshake of the register bus. The crossings are given in
+the following table.
 
-==== ============================ ======================== ===== ============================ =========================================
-No.  Crossing                     Direction                Count Synchronizer                 Bound
-==== ============================ ======================== ===== ============================ =========================================
-1    feed record FIFO             rx_clk[n] to clk_eng     6     gray-pointer FIFO, 128 deep  pointer path at most 8.0
-2    link up, clock alive         rx_clk[n] to clk_eng     12    two-flop                     clock alive toggles every 64 ns
-3    SRAM request FIFOs           clk_eng to clk_sram      3     gray-pointer FIFO            pointer path at most 8.0
-4    SRAM return FIFO             clk_sram to clk_eng      1     gray-pointer FIFO            pointer path at most 8.0
-5    sram_idle, SRAM in reset     clk_sram to clk_eng      2     two-flop                     level
-6    publish FIFOs                clk_eng to clk_tx        2     gray-pointer FIFO, 1 DP16KD  pointer path at most 8.0
-7    register bus                 clk_host to each slave   9     four-phase toggle handshake  field path at most the slave period
-8    register response            each slave to clk_host   9     same handshake               field path at most 16.7
-9    venue enables                clk_host to clk_eng      6     two-flop per bit             independent levels
-10   host fault command           clk_host to clk_eng      6     toggle pulse                 pulses at least 3 clk_eng cycles apart
-11   DOMAIN_RESET                 clk_host to each domain  9     toggle pulse                 stretched to 16 cycles in the domain
-12   RESET_STATUS, PLL lock       each domain to clk_host  10    two-flop                     level
-13   FIFO reset coupling          both sides of each FIFO  12    two-flop each way            level
-14   reset pin, PLL lock          pin to every domain      10    reset synchronizer           asynchronous assert
-==== ============================ ======================== ===== ============================ =========================================
+==== ============================ ======================== ===== ============================== =========================================
+No.  Crossing                     Direction                Count Synchronizer                   Bound
+==== ============================ ======================== ===== ============================== =========================================
+1    feed record FIFO             rx_clk[n] to clk_eng     6     feed FIFO, 128 records         pointer path at most 8.0
+2    link up, clock alive         rx_clk[n] to clk_eng     12    two-flop                       clock alive toggles every 64 ns
+3    SRAM request FIFOs           clk_eng to clk_sram      3     cda_async_fifo, 16 deep        pointer path at most 8.0
+4    SRAM return FIFO             clk_sram to clk_eng      1     cda_async_fifo, 512 deep       pointer path at most 8.0
+5    sram_idle, SRAM in reset     clk_sram to clk_eng      2     two-flop                       level
+6    publish FIFOs                clk_eng to clk_tx        2     cda_async_fifo, 512 words      pointer path at most 8.0
+7    register bus                 clk_host to each slave   9     four-phase toggle handshake    field path at most the slave period
+8    register response            each slave to clk_host   9     same handshake                 field path at most 16.7
+9    venue enables                clk_host to clk_eng      6     two-flop per bit               independent levels
+10   host fault command           clk_host to clk_eng      6     toggle pulse                   pulses at least 3 clk_eng cycles apart
+11   DOMAIN_RESET                 clk_host to each domain  9     toggle pulse                   stretched to 16 cycles in the domain
+12   RESET_STATUS, PLL lock       each domain to clk_host  10    two-flop                       level
+13   cda_async_fifo reset         both sides of each FIFO  18    two-flop, three per FIFO       level, held until seen
+14   feed FIFO reset              both sides of each FIFO  12    two-flop, two per FIFO         level, held until seen
+15   reset pin, PLL lock          pin to every domain      10    reset synchronizer             asynchronous assert
+==== ============================ ======================== ===== ============================== =========================================
+
+cda_async_fifo is the one FIFO for every crossing but the feed ports. Its
+write_ready and write_used are registers. They count a write from the next
+cycle and see a read on the fourth write clock edge after it, so write_used
+is an upper bound on the words in the memory, and a writer may test
+write_ready in the same cycle as it raises write_valid. read_valid is a
+register, and read_used is a lower bound taken from read-side flops. The
+word held in the read data register is not counted in either. Its reset is a
+handshake. The side that is reset holds its request until it has seen the
+other side in reset. The write side clears its pointers only while it sees
+the read side in reset, and it leaves reset, showing full until then, only
+after the read side has left. The read side shows empty while in reset and
+while the write side is in reset. A reader therefore never samples a write
+pointer that jumps back, and a short reset of either side cannot be missed.
+
+The feed FIFO stays a separate design for two reasons. It commits a frame
+only when its FCS is good and rolls back a bad one, together with the
+expected sequence number (specification, sections 2.4 and 10.6), and the
+pointer that the read side sees follows the commit one record per cycle,
+because a commit moves the write pointer by a whole frame and a gray pointer
+may change by one step only. A 133-bit record is also written and read as
+four 36-bit rows, so 128 records fit one DP16KD, where the library FIFO keeps
+one entry per word and would need four. Its write-side full flag is a
+register. An engine reset holds its read side until the write side has been
+seen in reset, so a stopped receive clock keeps the engine side empty until
+the clock returns. A port reset, however, clears the write pointers at once
+and resets the read side two or three clk_eng cycles later, so in hardware
+the read side can sample the jumping pointer in that gap. The library FIFO
+no longer has this gap and the feed FIFO still does.
 
 The register slaves are the six feed ports, the clk_eng block, the SRAM
 controller and the publish ports, which share clk_tx. Every register access
@@ -139,9 +168,9 @@ bit holds its domain in reset for 16 cycles of that domain's clock. A loss of
 PLL lock resets clk_eng, clk_sram and clk_tx at once, and they are released
 independently after lock returns.
 
-Each dual-clock FIFO holds both of its sides in reset until both have seen
-the reset through their own two-flop synchronizers, so neither side accepts a
-transfer while the other is in reset. The register handshake answers
+Each dual-clock FIFO holds a reset of either side until the other side has
+seen it through its own two-flop synchronizer, so neither side accepts a
+transfer while the other is in reset (section 2). The register handshake answers
 STATUS_TIMEOUT while its slave domain is in reset. What a reset of each
 domain does to the appliance's state is stated in the specification,
 section 8.
