@@ -142,7 +142,8 @@ bounds must be checked in the routed delays of every seed.
 
 clk_tx and clk_tx90 do not exchange data. The TXC output flops take the
 constants 1 and 0, so no path starts in clk_tx and ends in clk_tx90. The SRAM
-read data is captured by clk_sram itself, so it is not a crossing.
+read data is captured by clk_sram itself, and the returned SRAM clock clocks
+nothing, so neither is a crossing.
 
 3 Resets
 ========
@@ -386,10 +387,15 @@ the enable reaches the pad buffer within 4.7 ns of the clock edge.
 sram_clk_fb_out is driven exactly like sram_clk, and the board routes it back
 to sram_clk_fb_in on PCLKT0_1 with the length of the sram_clk trace plus a DQ
 trace. The returned clock therefore has the phase of read data at the FPGA
-pins. It is a probe point for measuring the round trip at bring-up, and it
-lets a board whose traces fall outside the 0 to 2.0 ns range capture read data
-on the returned clock without a pin change. The read capture above does not
-use it.
+pins, and it is a probe point for measuring the round trip at bring-up.
+
+Read data is captured on clk_sram, and sram_clk_fb_in is left without a load
+in the logic. The budget above keeps 2.977 ns of setup and 1.521 ns of hold
+on clk_sram edge 3 for any one-way trace from 0 to 2.0 ns, so a capture on
+the returned clock would only add a clock domain and a crossing into
+clk_sram. The pair stays in the pin plan and its input keeps its pin, I/O
+standard and FREQUENCY constraint, so a board whose traces fall outside that
+range can move the capture to the returned clock without a pin change.
 
 4.5 USB FIFO bridge
 -------------------

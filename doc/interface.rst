@@ -112,7 +112,7 @@ Port             Dir   Function                                         State in
 ================ ===== ================================================ ================================
 sram_clk         out   clk_sram, rising at the falling edge of clk_sram runs while the PLL is locked
 sram_clk_fb_out  out   driven like sram_clk                             runs while the PLL is locked
-sram_clk_fb_in   in    returned clock, not used by the logic
+sram_clk_fb_in   in    sram_clk_fb_out returned, no load in the logic
 sram_a[19:0]     out   word address (section 5.1)                       0
 sram_dq[35:0]    inout word (section 5.1)                               released
 sram_adv_ld      out   low on every cycle, no burst is used             low

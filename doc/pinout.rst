@@ -115,9 +115,10 @@ Columns      Bank         Signals
 
 The clock group sits at the centre of the top edge, so its traces to the
 SRAM are short and the clock lands near the middle of the bus that it times.
-Each data lane keeps its byte write beside it. The feedback input is on a
-PCLKT pin, so it can drive the primary clock network if the read data is ever
-captured on the returned clock.
+Each data lane keeps its byte write beside it. Read data is captured on
+clk_sram and the feedback input has no load in the logic (clock and reset
+plan, section 4.4). It is on a PCLKT pin, so it can drive the primary clock
+network if the read data is ever captured on the returned clock.
 
 3.3 Bank 7
 ----------

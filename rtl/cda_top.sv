@@ -521,10 +521,6 @@ module cda_top
     .clk_sram        (clk_sram),
     .clk_sram_forward(clk_sram),
     .rst_sram        (rst_sram),
-    // The feedback clock is sampled only to keep its pad and route
-    /* verilator lint_off PINCONNECTEMPTY */
-    .feedback_sample (),
-    /* verilator lint_on PINCONNECTEMPTY */
     .bus_address     (bus_address),
     .bus_select      (bus_select),
     .bus_write       (bus_write),

@@ -15,12 +15,14 @@ module sram_io (
   input  logic [35:0] bus_write_data,
   input  logic        bus_drive,
   output logic [35:0] bus_read_data,
-  output logic        feedback_sample,
 
   // Pins
   output logic        sram_clk,
   output logic        sram_clk_fb_out,
+  // Returned clock, kept on its pin and not used by the read capture
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        sram_clk_fb_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0] sram_a,
   inout  wire  [35:0] sram_dq,
   output logic        sram_adv_ld,
@@ -45,11 +47,6 @@ module sram_io (
 
   cda_oddr forward_feedback (
     .clk (clk_sram_forward), .rst (rst_sram), .d0 (1'b0), .d1 (1'b1), .q (sram_clk_fb_out)
-  );
-
-  // The returned clock is sampled by clk_sram for a later phase check only
-  cda_in_reg #(.WIDTH(1)) feedback_flop (
-    .clk (clk_sram), .d (sram_clk_fb_in), .q (feedback_sample)
   );
 
   // --------------------------------------------------------------------------

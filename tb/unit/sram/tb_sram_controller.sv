@@ -62,7 +62,6 @@ module tb_sram_controller;
   logic          sram_ce2;
   logic          sram_ce3_n;
   logic [3:0]    sram_bw_n;
-  logic          feedback_sample;
 
   sram_controller #(.ZERO_ADDR_WIDTH(10)) dut (
     .clk_sram, .rst_sram, .clk_eng, .rst_eng,
@@ -75,7 +74,6 @@ module tb_sram_controller;
   sram_io pins (
     .clk_sram, .clk_sram_forward, .rst_sram,
     .bus_address, .bus_select, .bus_write, .bus_write_data, .bus_drive, .bus_read_data,
-    .feedback_sample,
     .sram_clk, .sram_clk_fb_out (sram_clk_fb), .sram_clk_fb_in (sram_clk_fb),
     .sram_a, .sram_dq, .sram_adv_ld, .sram_we_n, .sram_cke_n, .sram_oe_n,
     .sram_ce1_n, .sram_ce2, .sram_ce3_n, .sram_bw_n
