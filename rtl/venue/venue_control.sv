@@ -69,10 +69,10 @@ module venue_control
   localparam logic [VENUE_W-1:0] CLEAR_VENUE = '1;
 
   // After the merge takes the pair that makes a refresh, the port's
-  // refresh_room is not trusted for this many cycles, because the delta unit
+  // refresh_room is ignored for this many cycles, because the delta unit
   // counts the refresh only once the pair has passed the merge. A PURGE_LAST
-  // refresh fills 22 entries of the 22 that refresh_room promises, a CLEAR
-  // refresh two.
+  // refresh takes all 22 entries that refresh_room promises. A CLEAR refresh
+  // takes two, so the eight CLEAR pairs that fit in 64 cycles still fit in 22.
   localparam int                SETTLE_W     = 7;
   localparam logic [SETTLE_W-1:0] PURGE_SETTLE = SETTLE_W'(64);
   localparam logic [SETTLE_W-1:0] CLEAR_SETTLE = SETTLE_W'(8);
@@ -436,9 +436,9 @@ module venue_control
   end
 
   // The merge is held from a locked op until it takes an unlocked one. An
-  // abort can leave it held by a cut-short PURGE group, and the first CLEAR
-  // pair then goes without waiting for room, because the delta unit may need
-  // the merge to make room.
+  // abort can leave it held by a cut-short PURGE group. The first CLEAR pair
+  // then goes without waiting for room, because the merge takes nothing else
+  // until that pair's ask op.
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       merge_locked <= 1'b0;
