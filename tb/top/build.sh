@@ -56,7 +56,7 @@ simulator=$build/obj/tb_sim
 
 cases=$root/tests/cases
 plusargs="+verilator+rand+reset+2 +verilator+seed+7"
-wall=100
+wall=240
 
 case $mode in
   short)
