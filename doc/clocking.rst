@@ -99,6 +99,9 @@ No.  Crossing                     Direction                Count Synchronizer   
 13   cda_async_fifo reset         both sides of each FIFO  18    two-flop, three per FIFO       level, held until seen
 14   feed FIFO reset              both sides of each FIFO  12    two-flop, two per FIFO         level, held until seen
 15   reset pin, PLL lock          pin to every domain      10    reset synchronizer             asynchronous assert
+16   accepted-delta count         clk_eng to clk_tx        2     8-bit gray count, two-flop     changes by one per clk_eng cycle at most
+17   read-delta count             clk_tx to clk_eng        2     8-bit gray count, two-flop     changes by one per delta, every 80 ns at most
+18   PHY reset                    clk_host to clk_tx       1     two-flop                       level
 ==== ============================ ======================== ===== ============================== =========================================
 
 cda_async_fifo is the one FIFO for every crossing but the feed ports. Its
