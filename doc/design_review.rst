@@ -230,3 +230,62 @@ the following table.
      - M
      - A round-robin pointer per side class (2.6).
      - tb_basic (fairness check)
+
+5 Findings of the review of revision 2
+======================================
+
+Revision 2 of the plan (10-byte deltas, the delta unit of two queues per port
+with a skip number per instrument, READ, PURGE and CLEAR of at most 12 cycles,
+and every internal stage at twice its full-rate load) was reviewed in the same
+way. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 4 34 20
+
+   * - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - A record dropped by adjust at full rate would, had it taken merge
+       number m, leave the order restore waiting for m for ever.
+     - S
+     - Already fixed: a dropped record takes no merge number (4.1).
+     - tb_long_drop, merge unit test
+   * - A skip number left after a purge drops every live delta of its
+       instrument half a wrap of the merge number later, and an engine reset
+       restarts the numbers under stale skip numbers.
+     - S
+     - A skip-valid bit, cleared when the port reads past the last live
+       delta queued before the refresh; the engine reset clears the state
+       (7.3).
+     - delta unit test (d2_wrap, d2_reset)
+   * - Strict refresh priority after a sweep at a 60/40 split keeps the
+       heavier port sending refreshes only, so every update waits up to
+       0.75 ms.
+     - S
+     - Refresh priority only during a sweep; outside it the live queue is
+       served first above ``HIGH_WATER`` and refresh READs are issued just in
+       time (7.4).
+     - delta unit test (d3_split), tb_long_purge_split
+   * - A hot instrument at 12 M/s stacked its refreshes in the refresh queue,
+       so every update waited about 54 us.
+     - S
+     - One refresh requested or queued per instrument; a new mark only after
+       the previous refresh has started (7.3).
+     - delta unit test (d4_hot), tb_long_hot
+   * - A venue joining a sweep gave each unpassed instrument two PURGE pairs
+       and two refreshes, so the first venue finished after 1.5 ms.
+     - S
+     - The PURGE pairs of every venue are issued together and only the last
+       pair makes the refresh; passed instruments get a pass of their own
+       (6.1, 7.4).
+     - delta unit test (d5_venues), venue unit test, tb_long_purge_join
+   * - A port move put the instrument's new refresh ahead of an older one
+       still queued on the old port, and a consumer of the old port alone kept
+       the instrument's book for ever.
+     - M
+     - The move waits until neither queue of the old port holds the
+       instrument, and the old port sends a CLEAR of both sides as its last
+       deltas for it (7.5).
+     - delta unit test (d6_move)
