@@ -27,6 +27,7 @@ module delta_port
   input  logic                  refresh_write,
   input  logic [8:0]            refresh_write_address,
   input  logic                  refresh_write_first,
+  input  logic                  refresh_write_last,
   input  logic                  refresh_write_clear,
   input  logic                  refresh_write_both,
   input  logic [13:0]           refresh_tail,
@@ -78,16 +79,18 @@ module delta_port
     level_word_t              word;
   } live_word_t;                                    // 92 bits
 
-  // first: first entry of a refresh. clear: a CLEAR of the side goes out
-  // before the level. level: the entry holds a level. both: a CLEAR of each
-  // side, the last deltas of an instrument that leaves the port.
+  // first and last: the entry begins or ends a refresh. clear: a CLEAR of
+  // the side goes out before the level. level: the entry holds a level.
+  // both: a CLEAR of each side, the last deltas of an instrument that leaves
+  // the port.
   typedef struct packed {
     logic                     first;
+    logic                     last;
     logic                     clear;
     logic                     level;
     logic                     both;
     level_word_t              word;
-  } refresh_word_t;                                 // 95 bits
+  } refresh_word_t;                                 // 96 bits
 
   // A negative aggregate is published as 0
   function automatic level_word_t level_word(input logic side, input logic [NUM_VENUES-1:0] map,
@@ -144,6 +147,7 @@ module delta_port
   always_comb begin
     refresh_write_word       = '0;
     refresh_write_word.first = refresh_write_first;
+    refresh_write_word.last  = refresh_write_last;
     refresh_write_word.clear = refresh_write_clear;
     refresh_write_word.level = refresh_write_beat.level_valid && !refresh_write_both;
     refresh_write_word.both  = refresh_write_both;
@@ -176,61 +180,64 @@ module delta_port
   // Live head slots
   // ==========================================================================
 
-  // Up to four live deltas wait here, in queue order, while the skip and
-  // pending state of their instrument is looked up. A delta queued before its
-  // instrument's last refresh pair is dropped, and one queued after it waits
-  // until that refresh has started.
+  // Up to four live deltas wait here, in queue order with the oldest in
+  // slot 0, while the skip and pending state of their instrument is looked
+  // up. A delta queued before its instrument's last refresh pair is dropped,
+  // and one queued after it waits until that refresh has started. A lookup
+  // names its slot by a tag, because the slots move down on every pop.
   localparam logic [1:0] CLASS_UNKNOWN = 2'd0;
   localparam logic [1:0] CLASS_SEND    = 2'd1;
   localparam logic [1:0] CLASS_OLD     = 2'd2;
 
-  live_word_t           slot_word [4];
-  logic [13:0]          slot_position [4];
-  logic [1:0]           slot_class [4];
-  logic [3:0]           slot_asked;
-  logic [1:0]           slot_head;
+  typedef struct packed {
+    logic                     valid;
+    logic                     asked;
+    logic [1:0]               class_code;
+    logic [2:0]               tag;
+    logic [13:0]              position;
+    live_word_t               word;
+  } slot_t;
+
+  slot_t                slot [4];
+  slot_t                slot_updated [4];
   logic [2:0]           slot_count;
   logic [1:0]           fetch_stage;
-  logic [1:0]           fetch_flight;
   logic [13:0]          fetch_position [2];
+  logic [2:0]           fetch_tag [2];
+  logic [2:0]           next_tag;
+  live_word_t           live_fetched;
 
   logic                 live_take;
   logic                 live_drop;
   logic                 live_pop;
   logic                 send_owed;
   logic                 drop_owed;
-  logic                 head_free;
   logic [1:0]           lookup_epoch;
   logic                 epoch_bump;
 
-  // The two deltas of an op are sent or dropped together, whatever the
-  // second one's own lookup says, so a consumer never sees half an op. A
-  // slot is only popped once no lookup of it is in flight.
-  assign head_free  = slot_count != '0 && !slot_asked[slot_head];
-  assign live_pop   = live_take || live_drop;
-  assign live_drop  = head_free && !send_owed && (drop_owed || slot_class[slot_head] == CLASS_OLD);
   assign live_fetch = live_fetch_pointer != live_written
-                      && 3'(slot_count) + 3'(fetch_flight) < 3'd4;
+                      && slot_count + 3'(fetch_stage[0]) + 3'(fetch_stage[1]) < 3'd4;
 
-  // Fetch
+  // The RAM output is registered before it is steered into a slot
   always_ff @(posedge clk) begin
     if (rst) begin
       live_fetch_pointer <= '0;
       fetch_stage        <= '0;
+      next_tag           <= '0;
     end else begin
-      if (live_fetch) live_fetch_pointer <= live_fetch_pointer + 1'b1;
+      if (live_fetch) begin
+        live_fetch_pointer <= live_fetch_pointer + 1'b1;
+        next_tag           <= next_tag + 1'b1;
+      end
       fetch_stage <= {fetch_stage[0], live_fetch};
     end
   end
 
-  always_comb fetch_flight = 2'(fetch_stage[0]) + 2'(fetch_stage[1]);
-
-  // The RAM output is registered before it is steered into a slot
-  live_word_t           live_fetched;
-
   always_ff @(posedge clk) begin
     fetch_position[0] <= live_fetch_pointer;
     fetch_position[1] <= fetch_position[0];
+    fetch_tag[0]      <= next_tag;
+    fetch_tag[1]      <= fetch_tag[0];
     live_fetched      <= live_q;
   end
 
@@ -240,75 +247,75 @@ module delta_port
 
   always_comb begin
     ask_found = 1'b0;
-    ask_slot  = slot_head;
+    ask_slot  = '0;
     for (int k = 3; k >= 0; k--) begin
-      logic [1:0] index;
-      index = slot_head + 2'(k);
-      if (3'(k) < slot_count && slot_class[index] == CLASS_UNKNOWN && !slot_asked[index]) begin
+      if (slot[k].valid && slot[k].class_code == CLASS_UNKNOWN && !slot[k].asked) begin
         ask_found = 1'b1;
-        ask_slot  = index;
+        ask_slot  = 2'(k);
       end
     end
   end
 
   assign lookup_valid      = lookup_turn && ask_found;
-  assign lookup_instrument = slot_word[ask_slot].word.level.instrument;
+  assign lookup_instrument = slot[ask_slot].word.word.level.instrument;
 
-  logic [1:0]           ask_tag_slot [2];
-  logic [1:0]           ask_tag_epoch [2];
+  logic [2:0]           asked_tag [2];
+  logic [1:0]           asked_epoch [2];
 
   always_ff @(posedge clk) begin
-    ask_tag_slot[0]  <= ask_slot;
-    ask_tag_epoch[0] <= lookup_epoch;
-    ask_tag_slot[1]  <= ask_tag_slot[0];
-    ask_tag_epoch[1] <= ask_tag_epoch[0];
+    asked_tag[0]   <= slot[ask_slot].tag;
+    asked_epoch[0] <= lookup_epoch;
+    asked_tag[1]   <= asked_tag[0];
+    asked_epoch[1] <= asked_epoch[0];
   end
 
-  // Classification
-  logic [13:0]          skip_distance;
-  logic                 returned_old;
-  logic [1:0]           answer_slot;
-
-  assign answer_slot   = ask_tag_slot[1];
-  assign skip_distance = lookup_position - slot_position[answer_slot];
-  assign returned_old  = lookup_skip && !skip_distance[13] && skip_distance != '0;
+  // Classification, then the shift and the insert
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [13:0] distance;
+      slot_updated[k] = slot[k];
+      distance        = lookup_position - slot[k].position;
+      if (lookup_valid && ask_slot == 2'(k)) slot_updated[k].asked = 1'b1;
+      if (lookup_return && slot[k].valid && slot[k].asked && slot[k].tag == asked_tag[1]) begin
+        slot_updated[k].asked = 1'b0;
+        if (asked_epoch[1] == lookup_epoch && !epoch_bump) begin
+          if (lookup_skip && !distance[13] && distance != '0) slot_updated[k].class_code = CLASS_OLD;
+          else if (!lookup_pending)                           slot_updated[k].class_code = CLASS_SEND;
+        end
+      end
+      // A refresh that starts makes every classification of a send stale
+      if (epoch_bump && slot[k].class_code == CLASS_SEND) slot_updated[k].class_code = CLASS_UNKNOWN;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_head  <= '0;
       slot_count <= '0;
-      slot_asked <= '0;
-      for (int k = 0; k < 4; k++) slot_class[k] <= CLASS_UNKNOWN;
+      for (int k = 0; k < 4; k++) slot[k].valid <= 1'b0;
     end else begin
-      if (lookup_valid) slot_asked[ask_slot] <= 1'b1;
-
-      if (lookup_return) begin
-        slot_asked[answer_slot] <= 1'b0;
-        if (ask_tag_epoch[1] == lookup_epoch && !epoch_bump) begin
-          if (returned_old)        slot_class[answer_slot] <= CLASS_OLD;
-          else if (!lookup_pending) slot_class[answer_slot] <= CLASS_SEND;
-        end
+      for (int k = 0; k < 4; k++) begin
+        if (live_pop) slot[k] <= k < 3 ? slot_updated[k + 1] : '0;
+        else          slot[k] <= slot_updated[k];
       end
-
-      // A refresh that starts makes every classification of a send stale
-      if (epoch_bump)
-        for (int k = 0; k < 4; k++)
-          if (slot_class[k] == CLASS_SEND) slot_class[k] <= CLASS_UNKNOWN;
-
-      if (fetch_stage[1]) slot_class[2'(slot_head + 2'(slot_count))] <= CLASS_UNKNOWN;
-      if (live_pop)       slot_class[slot_head] <= CLASS_UNKNOWN;
-
+      if (fetch_stage[1]) begin
+        slot[2'(slot_count - 3'(live_pop))] <= '{valid: 1'b1, asked: 1'b0, class_code: CLASS_UNKNOWN,
+                                                 tag: fetch_tag[1], position: fetch_position[1],
+                                                 word: live_fetched};
+      end
       slot_count <= slot_count + 3'(fetch_stage[1]) - 3'(live_pop);
-      if (live_pop) slot_head <= slot_head + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_stage[1]) begin
-      slot_word[2'(slot_head + 2'(slot_count))]     <= live_fetched;
-      slot_position[2'(slot_head + 2'(slot_count))] <= fetch_position[1];
-    end
-  end
+  // The two deltas of an op are sent or dropped together, whatever the
+  // second one's own lookup says, so a consumer never sees half an op. A
+  // slot is only popped once no lookup of it is in flight.
+  logic                 head_free;
+  logic                 live_ready;
+
+  assign head_free  = slot[0].valid && !slot[0].asked;
+  assign live_ready = head_free && !drop_owed && (send_owed || slot[0].class_code == CLASS_SEND);
+  assign live_drop  = head_free && !send_owed && (drop_owed || slot[0].class_code == CLASS_OLD);
+  assign live_pop   = live_take || live_drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -318,9 +325,9 @@ module delta_port
       drop_owed     <= 1'b0;
     end else begin
       live_consume <= live_pop;
-      if (live_pop) live_consumed <= live_consumed + 1'b1;
-      if (live_take) send_owed <= slot_word[slot_head].joined;
-      if (live_drop) drop_owed <= slot_word[slot_head].joined;
+      if (live_pop)  live_consumed <= live_consumed + 1'b1;
+      if (live_take) send_owed     <= slot[0].word.joined;
+      if (live_drop) drop_owed     <= slot[0].word.joined;
     end
   end
 
@@ -329,19 +336,16 @@ module delta_port
   // ==========================================================================
 
   refresh_word_t        refresh_slot [3];
-  logic [13:0]          refresh_slot_position [3];
-  logic [1:0]           refresh_head;
-  logic [1:0]           refresh_count;
+  logic [2:0]           refresh_valid;
   logic [1:0]           refresh_stage;
-  logic [13:0]          refresh_fetch_position [2];
+  refresh_word_t        refresh_fetched;
   logic                 refresh_pop;
   logic                 refresh_half;
+  logic [1:0]           refresh_count;
 
-  function automatic logic [1:0] slot_plus(input logic [1:0] slot, input logic [1:0] offset);
-    logic [2:0] sum;
-    sum = 3'(slot) + 3'(offset);
-    return sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
-  endfunction
+  always_comb begin
+    refresh_count = 2'(refresh_valid[0]) + 2'(refresh_valid[1]) + 2'(refresh_valid[2]);
+  end
 
   assign refresh_fetch = refresh_fetch_pointer != refresh_tail
                          && 3'(refresh_count) + 3'(refresh_stage[0]) + 3'(refresh_stage[1]) < 3'd3;
@@ -350,49 +354,22 @@ module delta_port
     if (rst) begin
       refresh_fetch_pointer <= '0;
       refresh_stage         <= '0;
-      refresh_head          <= '0;
-      refresh_count         <= '0;
+      refresh_valid         <= '0;
     end else begin
       if (refresh_fetch) refresh_fetch_pointer <= refresh_fetch_pointer + 1'b1;
       refresh_stage <= {refresh_stage[0], refresh_fetch};
-      refresh_count <= refresh_count + 2'(refresh_stage[1]) - 2'(refresh_pop);
-      if (refresh_pop) refresh_head <= slot_plus(refresh_head, 2'd1);
+      if (refresh_pop) refresh_valid <= {1'b0, refresh_valid[2:1]};
+      if (refresh_stage[1]) refresh_valid[2'(refresh_count - 2'(refresh_pop))] <= 1'b1;
     end
   end
-
-  refresh_word_t        refresh_fetched;
 
   always_ff @(posedge clk) begin
-    refresh_fetch_position[0] <= refresh_fetch_pointer;
-    refresh_fetch_position[1] <= refresh_fetch_position[0];
-    refresh_fetched           <= refresh_q;
-    if (refresh_stage[1]) begin
-      refresh_slot[slot_plus(refresh_head, refresh_count)]          <= refresh_fetched;
-      refresh_slot_position[slot_plus(refresh_head, refresh_count)] <= refresh_fetch_position[1];
+    refresh_fetched <= refresh_q;
+    if (refresh_pop) begin
+      refresh_slot[0] <= refresh_slot[1];
+      refresh_slot[1] <= refresh_slot[2];
     end
-  end
-
-  // The head entry ends its refresh when the next entry starts another one
-  // or when nothing more has been committed. Commits are whole refreshes.
-  refresh_word_t        refresh_entry;
-  logic                 refresh_ready_head;
-  logic                 refresh_last;
-  logic                 refresh_end_known;
-  logic                 refresh_two;
-  logic                 refresh_final;
-
-  always_comb begin
-    refresh_entry      = refresh_slot[refresh_head];
-    refresh_ready_head = refresh_count != '0;
-    refresh_two        = refresh_entry.both || (refresh_entry.clear && refresh_entry.level);
-    refresh_final      = !refresh_two || refresh_half;
-    if (refresh_count >= 2'd2) begin
-      refresh_end_known = 1'b1;
-      refresh_last      = refresh_slot[slot_plus(refresh_head, 2'd1)].first;
-    end else begin
-      refresh_end_known = refresh_slot_position[refresh_head] + 1'b1 == refresh_tail;
-      refresh_last      = 1'b1;
-    end
+    if (refresh_stage[1]) refresh_slot[2'(refresh_count - 2'(refresh_pop))] <= refresh_fetched;
   end
 
   always_ff @(posedge clk) begin
@@ -407,6 +384,12 @@ module delta_port
   // Service
   // ==========================================================================
 
+  refresh_word_t        refresh_entry;
+  logic                 refresh_two;
+  logic                 refresh_final;
+  logic                 refresh_starts;
+  logic                 refresh_can;
+
   logic                 out_valid;
   publish_delta_t       out_delta;
   logic [SEQ_W-1:0]     out_seq;
@@ -416,10 +399,6 @@ module delta_port
   logic                 fifo_room;
   logic                 out_free;
   logic                 in_refresh;
-
-  logic                 live_ready;
-  logic                 refresh_can;
-  logic                 refresh_starts;
   logic                 choose_refresh;
   logic                 choose_live;
 
@@ -438,12 +417,12 @@ module delta_port
     end
   end
 
-  // A refresh delta may leave once the end of its entry's refresh is known,
-  // and the first delta of a refresh needs room for its start event.
-  assign live_ready     = head_free && !drop_owed && (send_owed || slot_class[slot_head] == CLASS_SEND);
+  // The first delta of a refresh needs room for its start event
+  assign refresh_entry  = refresh_slot[0];
+  assign refresh_two    = refresh_entry.both || (refresh_entry.clear && refresh_entry.level);
+  assign refresh_final  = !refresh_two || refresh_half;
   assign refresh_starts = refresh_entry.first && !refresh_half;
-  assign refresh_can    = refresh_ready_head && (!refresh_final || refresh_end_known)
-                          && (!refresh_starts || start_room);
+  assign refresh_can    = refresh_valid[0] && (!refresh_starts || start_room);
 
   always_comb begin
     choose_refresh = 1'b0;
@@ -457,10 +436,10 @@ module delta_port
     end
   end
 
-  assign live_take    = choose_live;
-  assign refresh_pop  = choose_refresh && refresh_final;
-  assign epoch_bump   = choose_refresh && refresh_starts;
-  assign start_valid  = epoch_bump;
+  assign live_take        = choose_live;
+  assign refresh_pop      = choose_refresh && refresh_final;
+  assign epoch_bump       = choose_refresh && refresh_starts;
+  assign start_valid      = epoch_bump;
   assign start_instrument = refresh_entry.word.level.instrument;
 
   always_ff @(posedge clk) begin
@@ -474,7 +453,7 @@ module delta_port
       if (epoch_bump) lookup_epoch <= lookup_epoch + 1'b1;
       if (choose_refresh) begin
         refresh_half <= !refresh_final;
-        in_refresh   <= !(refresh_final && refresh_last);
+        in_refresh   <= !(refresh_final && refresh_entry.last);
       end
     end
   end
@@ -490,8 +469,8 @@ module delta_port
 
   always_ff @(posedge clk) begin
     if (choose_live) begin
-      out_delta <= level_delta(slot_word[slot_head].word.level);
-      out_seq   <= slot_word[slot_head].word.seq;
+      out_delta <= level_delta(slot[0].word.word.level);
+      out_seq   <= slot[0].word.word.seq;
     end else if (choose_refresh) begin
       out_seq <= refresh_entry.word.seq;
       if (refresh_entry.both)

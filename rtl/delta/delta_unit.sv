@@ -65,7 +65,7 @@ module delta_unit
     logic                 marked;
     logic                 listed;
     logic                 requested;
-    logic [1:0]           pending;
+    logic                 pending;
     logic                 sweep_hold;
     logic [2:0]           sweep_epoch;
     logic                 tx_epoch;
@@ -73,7 +73,7 @@ module delta_unit
     logic                 skip;
     position_t            position;
     logic [4:0]           count;
-  } instrument_t;                                   // 33 bits
+  } instrument_t;                                   // 32 bits
 
   typedef struct packed {
     logic                 skip;
@@ -520,7 +520,7 @@ module delta_unit
       state_ram[state_write_address]  <= state_write_data;
       lookup_ram[state_write_address] <= '{skip:     state_write_data.skip,
                                            position: state_write_data.position,
-                                           pending:  state_write_data.pending != '0};
+                                           pending:  state_write_data.pending};
     end
   end
 
@@ -730,14 +730,14 @@ module delta_unit
       end
 
       ACT_START: begin
-        x_pair_ok = pair_room[state.port] && state.pending != 2'd3;
+        x_pair_ok = pair_room[state.port] && !state.pending;
       end
 
       ACT_END: begin
         make = action_x.pair != PAIR_PURGE || state.dirty || action_x.changed || tx_mark;
         if (make && pair_ok && !action_x.orphan && pair_port == state.port) begin
           x_commit       = 1'b1;
-          state.pending  = state.pending + 1'b1;
+          state.pending  = 1'b1;
           state.skip     = 1'b1;
           state.position = alloc[state.port];
           state.count    = '0;
@@ -757,13 +757,13 @@ module delta_unit
       end
 
       ACT_STARTED: begin
-        if (state.pending != '0) state.pending = state.pending - 1'b1;
+        state.pending = 1'b0;
       end
 
       ACT_REQUEST: begin
         state.listed = 1'b0;
         if ((state.marked || mark) && !state.requested && !state.sweep_hold && !state.move
-            && state.pending == '0 && state.port == action_x.port && !outstanding[action_x.port]
+            && !state.pending && state.port == action_x.port && !outstanding[action_x.port]
             && !sweep_on) begin
           state.requested = 1'b1;
           x_request       = 1'b1;
@@ -778,14 +778,14 @@ module delta_unit
         end
 
         // Move once the old port holds nothing of the instrument
-        if (state.move && !state.skip && !unread_below && state.pending == '0 && !state.requested
+        if (state.move && !state.skip && !unread_below && !state.pending && !state.requested
             && !state.listed && !lock && move_room[state.port]) begin
           x_move         = 1'b1;
           state.port     = table_x;
           state.move     = 1'b0;
           state.tx_epoch = tx_epoch[table_x];
           state.count    = '0;
-          state.pending  = 2'd1;
+          state.pending  = 1'b1;
           mark           = 1'b1;
         end
       end
@@ -798,7 +798,7 @@ module delta_unit
     end
 
     if (state.marked && !state.listed && !state.requested && !state.sweep_hold && !state.move
-        && state.pending == '0) begin
+        && !state.pending) begin
       state.listed = 1'b1;
       x_push       = 1'b1;
     end
@@ -946,6 +946,7 @@ module delta_unit
   logic [8:0]           refresh_write_address;
   completion_t          refresh_write_beat;
   logic                 refresh_write_first;
+  logic                 refresh_write_last;
   logic                 refresh_write_clear;
   logic                 refresh_write_both;
   position_t            refresh_tail [2];
@@ -998,14 +999,19 @@ module delta_unit
   end
 
   // Refresh entries are written beyond the committed tail and become
-  // visible to the port only when the pair commits. A move clear is written
-  // and committed at once, and never meets a pair because moves wait for
-  // the lock.
+  // visible to the port only when the pair commits. The pair's last entry
+  // is marked when its END beat is written, or written again with the mark
+  // when that beat holds no level. A move clear is written and committed at
+  // once, and never meets a pair because moves wait for the lock.
   logic                 pair_write_port;
   logic                 pair_write_ok;
   position_t            pair_write_position;
   logic [4:0]           pair_write_deltas;
   logic                 pair_writes;
+  completion_t          previous_beat;
+  logic                 previous_first;
+  logic                 previous_clear;
+  logic [8:0]           previous_address;
 
   always_comb begin
     pair_write_port     = carried_w.pair_first ? w_pair_port : tentative_port;
@@ -1015,24 +1021,44 @@ module delta_unit
     pair_writes         = carried_w.valid && carried_w.pair && pair_write_ok
                           && (carried_w.side_first || carried_w.beat.level_valid);
 
-    refresh_write_beat  = carried_w.beat;
-    refresh_write_first = carried_w.pair_first;
-    refresh_write_clear = carried_w.side_first;
-    refresh_write_both  = 1'b0;
+    refresh_write_beat    = carried_w.beat;
+    refresh_write_first   = carried_w.pair_first;
+    refresh_write_last    = carried_w.pair_end;
+    refresh_write_clear   = carried_w.side_first;
+    refresh_write_both    = 1'b0;
     refresh_write_address = pair_write_position[8:0];
     for (int p = 0; p < NUM_PUBLISH; p++)
       refresh_write[p] = pair_writes && pair_write_port == p[0];
 
+    if (carried_w.valid && carried_w.pair_end && pair_write_ok && !pair_writes) begin
+      refresh_write_beat    = previous_beat;
+      refresh_write_first   = previous_first;
+      refresh_write_clear   = previous_clear;
+      refresh_write_address = previous_address;
+      for (int p = 0; p < NUM_PUBLISH; p++)
+        refresh_write[p] = pair_write_port == p[0];
+    end
+
     if (w_move) begin
-      refresh_write_beat             = '0;
-      refresh_write_beat.instrument  = w_instrument;
-      refresh_write_beat.merge_seq   = released_seq;
-      refresh_write_first            = 1'b1;
-      refresh_write_clear            = 1'b1;
-      refresh_write_both             = 1'b1;
-      refresh_write_address          = refresh_tail[w_move_port][8:0];
+      refresh_write_beat            = '0;
+      refresh_write_beat.instrument = w_instrument;
+      refresh_write_beat.merge_seq  = released_seq;
+      refresh_write_first           = 1'b1;
+      refresh_write_last            = 1'b1;
+      refresh_write_clear           = 1'b1;
+      refresh_write_both            = 1'b1;
+      refresh_write_address         = refresh_tail[w_move_port][8:0];
       for (int p = 0; p < NUM_PUBLISH; p++)
         refresh_write[p] = w_move_port == p[0];
+    end
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (pair_writes) begin
+      previous_beat    <= carried_w.beat;
+      previous_first   <= carried_w.pair_first;
+      previous_clear   <= carried_w.side_first;
+      previous_address <= pair_write_position[8:0];
     end
   end
 
@@ -1191,6 +1217,7 @@ module delta_unit
       .refresh_write_address (refresh_write_address),
       .refresh_write_beat    (refresh_write_beat),
       .refresh_write_first   (refresh_write_first),
+      .refresh_write_last    (refresh_write_last),
       .refresh_write_clear   (refresh_write_clear),
       .refresh_write_both    (refresh_write_both),
       .refresh_tail          (refresh_tail[p]),
