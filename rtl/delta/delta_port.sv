@@ -396,24 +396,29 @@ module delta_port
   logic                 accept;
   logic                 accepted;
   logic [7:0]           used_seen;
+  logic [8:0]           used_bound;
   logic                 fifo_room;
-  logic                 out_free;
   logic                 in_refresh;
   logic                 choose_refresh;
   logic                 choose_live;
 
-  assign accept    = pub_valid && pub_ready;
-  assign fifo_room = 9'(used_seen) + 9'(accepted) < 9'(PUBLISH_LIMIT);
-  assign pub_valid = out_valid && fifo_room;
-  assign out_free  = !out_valid || accept;
+  // used_seen lags the FIFO by the handshake of the cycle before, which is
+  // added back. The room for the next cycle is registered, and a delta is
+  // only chosen into an empty output register, so neither the handshake
+  // nor the FIFO level reaches the choice.
+  assign accept     = pub_valid && pub_ready;
+  assign used_bound = 9'(used_seen) + 9'(accepted);
+  assign pub_valid  = out_valid && fifo_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       used_seen <= '0;
       accepted  <= 1'b0;
+      fifo_room <= 1'b0;
     end else begin
       used_seen <= pub_used;
       accepted  <= accept;
+      fifo_room <= accept ? used_bound < 9'(PUBLISH_LIMIT - 1) : used_bound < 9'(PUBLISH_LIMIT);
     end
   end
 
@@ -427,7 +432,7 @@ module delta_port
   always_comb begin
     choose_refresh = 1'b0;
     choose_live    = 1'b0;
-    if (out_free) begin
+    if (!out_valid) begin
       if (in_refresh)                                    choose_refresh = refresh_can;
       else if (send_owed)                                choose_live    = live_ready;
       else if ((sweep_on || !live_above) && refresh_can) choose_refresh = 1'b1;
@@ -460,11 +465,9 @@ module delta_port
 
   // Output register
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= choose_refresh || choose_live;
-    end
+    if (rst)                             out_valid <= 1'b0;
+    else if (choose_refresh || choose_live) out_valid <= 1'b1;
+    else if (accept)                     out_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
