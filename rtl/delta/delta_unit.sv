@@ -332,7 +332,11 @@ module delta_unit
       .used        (started_used[p])
     );
 
-    assign started_room[p] = started_used[p] < 3'd4;
+    // Registered, so it allows one push more than the FIFO holds now
+    always_ff @(posedge clk_eng) begin
+      if (rst_eng) started_room[p] <= 1'b0;
+      else         started_room[p] <= started_used[p] <= 3'd2;
+    end
   end
 
   // Request lists, one per port, in one block RAM
@@ -549,6 +553,7 @@ module delta_unit
   logic                 raw_below_x;
   logic                 raw_at_x;
   logic [HISTORY-1:0]   hit_x;
+  logic                 hit_none_x;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -597,9 +602,21 @@ module delta_unit
     raw_at_x     <= !distance[POSITION_W-1];
     raw_below_x <= !distance[POSITION_W-1] && distance != '0;
     table_x      <= table_p;
-    hit_x[0]     <= action_x.valid && action_x.instrument == action_p.instrument;
+  end
+
+  // The newest write of the instrument wins, so the hits are made one-hot
+  always_ff @(posedge clk_eng) begin
+    logic [HISTORY-1:0] hit;
+    logic               newer;
+    hit[0] = action_x.valid && action_x.instrument == action_p.instrument;
     for (int k = 1; k < HISTORY; k++)
-      hit_x[k] <= history_valid[k - 1] && history_instrument[k - 1] == action_p.instrument;
+      hit[k] = history_valid[k - 1] && history_instrument[k - 1] == action_p.instrument;
+    newer = 1'b0;
+    for (int k = 0; k < HISTORY; k++) begin
+      hit_x[k] <= hit[k] && !newer;
+      newer    = newer || hit[k];
+    end
+    hit_none_x <= !newer;
   end
 
   // ==========================================================================
@@ -634,15 +651,13 @@ module delta_unit
   logic                 x_read_done;
 
   always_comb begin
-    prev        = raw_x;
-    prev_below = raw_below_x;
-    prev_at    = raw_at_x;
-    for (int k = HISTORY - 1; k >= 0; k--) begin
-      if (hit_x[k]) begin
-        prev        = history_state[k];
-        prev_below = history_below[k];
-        prev_at    = history_at[k];
-      end
+    prev       = hit_none_x ? raw_x : '0;
+    prev_below = hit_none_x && raw_below_x;
+    prev_at    = hit_none_x && raw_at_x;
+    for (int k = 0; k < HISTORY; k++) begin
+      prev       = prev | (hit_x[k] ? history_state[k] : '0);
+      prev_below = prev_below | (hit_x[k] && history_below[k]);
+      prev_at    = prev_at | (hit_x[k] && history_at[k]);
     end
   end
 
@@ -711,7 +726,7 @@ module delta_unit
         absorb = state.marked || state.sweep_hold || state.move || tx_mark;
         room   = action_x.two ? live_free[state.port] > 10'd1 : live_free[state.port] != '0;
         queued = (state.skip || unread_at) ? state.count : '0;
-        grown  = 6'(state.count) + (action_x.two ? 6'd2 : 6'd1);
+        grown  = {1'b0, state.count} + (action_x.two ? 6'd2 : 6'd1);
         if (absorb) begin
           state.dirty = 1'b1;
         end else if (!room || (live_above[state.port] && queued >= 5'(REFRESH_SIZE))) begin
@@ -908,6 +923,8 @@ module delta_unit
   logic [1:0]           live_consume;
   position_t            live_consumed [2];
 
+  // The sums for every count the action can take are formed from registers
+  // beside the execute stage, which then only selects one.
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       for (int p = 0; p < NUM_PUBLISH; p++) begin
@@ -916,18 +933,27 @@ module delta_unit
       end
     end else begin
       for (int p = 0; p < NUM_PUBLISH; p++) begin
-        logic [1:0] taken;
-        taken = (action_x.valid && x_append && prev.port == p[0]) ? (action_x.two ? 2'd2 : 2'd1) : 2'd0;
-        alloc[p]     <= alloc[p] + POSITION_W'(taken);
-        live_free[p] <= live_free[p] + 10'(live_consume[p]) - 10'(taken);
+        logic [9:0] free_base;
+        free_base = live_free[p] + 10'(live_consume[p]);
+        if (action_x.valid && x_append && prev.port == p[0]) begin
+          alloc[p]     <= action_x.two ? alloc[p] + POSITION_W'(2) : alloc[p] + 1'b1;
+          live_free[p] <= action_x.two ? free_base - 10'd2 : free_base - 1'b1;
+        end else begin
+          live_free[p] <= free_base;
+        end
       end
     end
   end
 
+  // A mark above HIGH_WATER may come one delta late, because the flag is
+  // formed from the free count of the cycle before.
+  logic [9:0]           high_water_limit;
+
   always_ff @(posedge clk_eng) begin
+    high_water_limit <= high_water_seen[31:10] != '0 ? 10'h3ff : high_water_seen[9:0];
     for (int p = 0; p < NUM_PUBLISH; p++) begin
       live_consumed_seen[p] <= live_consumed[p];
-      live_above[p]         <= 32'(10'(QUEUE_SIZE) - live_free[p]) > high_water_seen;
+      live_above[p]         <= 10'(QUEUE_SIZE) - live_free[p] > high_water_limit;
     end
   end
 
