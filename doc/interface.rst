@@ -306,9 +306,10 @@ aggregate is negative, which is published with quantity 0 and its map
 
 After a reset of clk_eng, power-up included, every instrument is refreshed on
 its port. With empty ladders that is one CLEAR delta per side, 1,024 in all.
-After a reset of clk_tx, every instrument is refreshed when the delta unit
-next reaches it. The delta unit reaches all 512 within 32,768 clk_eng cycles
-(350 us) at full load.
+After a reset of clk_tx, every instrument of the port is marked within two
+passes of the delta unit's walker, about 1,200 clk_eng cycles (13 us) at full
+load, and is refreshed as the port's request list reaches it (specification,
+section 7.5).
 
 4.3 Consumer
 ------------
@@ -488,7 +489,7 @@ Register             Reset value             Cleared by           Write takes ef
 feed filters         0 after configuration   no reset             for headers checked after the write
 ``VENUE_STATUS``     0                       clk_eng reset        W1C at once (section 6.5)
 ``HOST_READ``        W1P                     clk_eng reset        the READ enters the merge as an op
-``HIGH_WATER``       40                      clk_eng reset        at the next delta unit action
+``HIGH_WATER``       40                      clk_eng reset        within three clk_eng cycles
 ``PORT_TABLE``       instrument i on port    clk_eng reset        after the drain of the specification,
                      i mod 2                                      section 3.3
 cost entries         0 after configuration   no reset             from the next record of the venue
@@ -528,8 +529,8 @@ with ``STATUS_STATE``. The result registers are filled as the READ completes
 and hold a consistent top ten only while the busy bit is clear. They hold the
 top ten at the merge sequence number in ``HOST_READ_STATUS`` bits 31:16, and
 the quantities are the raw signed aggregates. ``MERGE_SEQ`` is 16 bits wide
-and wraps. ``HIGH_WATER`` is compared with the number of deltas that the delta
-unit holds for a port.
+and wraps. ``HIGH_WATER`` is compared with the number of deltas in the live
+queue of a port (specification, section 7.3).
 
 6.6 Domain resets
 -----------------
@@ -619,11 +620,12 @@ the specification and has not yet been checked against the RTL. A row marked
        WAIT_SNAPSHOT ignores the snapshot and counts it.
      - implied
    * - A port-table change against queued deltas
-     - Every delta of the instrument queued for the old port is sent there
-       first. The new port then starts with a refresh of both sides, which
-       replaces the deltas produced meanwhile. A second change before the
-       move is done takes the table value at the time of the move, and the
-       refresh is sent even if the table was set back.
+     - Every delta of the instrument queued for the old port leaves there
+       first, sent or dropped by conflation, and the old port then sends a
+       CLEAR of each side. The new port starts with a refresh of both sides,
+       which replaces the deltas produced meanwhile. A second change before
+       the move is done takes the table value at the time of the move, and
+       the clears and the refresh are sent even if the table was set back.
      - design
    * - A register access to a domain in reset
      - Answered ``STATUS_TIMEOUT`` within two clk_host cycles, with no effect.

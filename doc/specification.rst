@@ -537,10 +537,19 @@ from then until their PURGE completions.
 The delta unit takes the completions of both engines and releases them in
 merge sequence order, one completion beat per clk_eng cycle. The first merge
 sequence number after an engine reset is 0, and the expected number advances
-by one with the last beat of each completion. A completion of the engine that
-holds the expected number is accepted in the cycle it is offered, so neither
-engine waits on the delta unit while its completion is next. Host READ beats go
-to the host READ registers and FENCE completions are consumed without effect.
+by one with the last beat of each completion. Each engine's beats are
+registered and held in a buffer of 16 beats, and the engine is held off only
+while its buffer holds more than 12. A completion has at most ten beats, so
+the engine that holds the expected number is never held off and neither
+engine waits on the delta unit while its completion is next. Host READ beats
+go to the host READ registers and FENCE completions are consumed without
+effect.
+
+For the first 512 cycles after an engine reset the unit writes the initial
+state of every instrument (each on its ``PORT_TABLE`` port, nothing marked).
+Completions other than FENCE and host READ wait meanwhile, and
+``refresh_room`` is low, so the CLEAR sweep of the reset sends nothing before
+the state is ready.
 
 7.2 Queues
 ----------
@@ -558,46 +567,61 @@ refresh      512       refreshes, each a CLEAR delta of one side followed by the
 ============ ========= ===============================================================
 
 An UPDATE or CORRECT completion appends its deltas (section 4.5) to the live
-queue of its instrument's port, unless the instrument is absorbing (7.3). A
-READ_REFRESH pair, a PURGE_LAST pair or a CLEAR pair that ends a mark appends
-a two-sided refresh of at most 22 deltas to the refresh queue. A refresh is
-sent to its end once its first delta has left the delta unit, and no other
-delta of its port is sent between its first and last delta, so a consumer
-never holds half a side.
+queue of its instrument's port, unless the instrument is absorbing (7.3). The
+two deltas of one op are always sent together or dropped together, so a
+consumer never sees half an op. A READ_REFRESH pair, a PURGE_LAST pair or a
+CLEAR pair appends a two-sided refresh of at most 22 deltas to the refresh
+queue, as 7.4 gives. A refresh is sent to its end once its first delta has
+left the delta unit, and no other delta of its port is sent between its first
+and last delta, so a consumer never holds half a side.
 
 7.3 Conflation
 --------------
 
 Conflation works per instrument, so bid and ask changes of one instrument keep
-their order. An instrument is marked in exactly three cases:
+their order. An instrument is marked in the following cases:
 
 - its port's live queue holds more than ``HIGH_WATER`` deltas and the
   instrument has 22 live deltas queued (the size of its refresh), so marking
   never adds load,
 - a new delta of the instrument finds its live queue full,
-- a purge sweep starts (``sweep_start``), which marks every instrument.
+- a reset of clk_tx or a port move (7.5).
 
-A marked instrument absorbs its new deltas (they are counted and discarded)
-until its refresh pair has passed the merge, and the completions of that pair
-make its refresh. Every live delta of the instrument queued before the
-refresh pair is dropped unsent when the port reads it, and every live delta
-queued after the pair is sent after the refresh. The port therefore never
-sends a live delta of an instrument whose refresh is queued and has not yet
-been sent. It serves its refresh queue first in that case.
+A purge sweep holds every instrument in the same way from ``sweep_start``
+until its PURGE_LAST pair (7.4). A marked or held instrument absorbs its new
+deltas, which are discarded, until its refresh pair has passed the merge, and
+the completions of that pair make its refresh. Every live delta of the
+instrument queued before the refresh pair is dropped unsent when the port
+reads it, and every live delta queued after the pair is sent after the
+refresh. The port therefore never sends a live delta of an instrument whose
+refresh is queued and has not yet been sent. It serves its refresh queue first
+in that case.
 
-The drop is made by a skip number and a skip-valid bit per instrument. The
-skip number is set to the merge sequence number of the refresh pair's first op,
-and a live delta of that instrument with skip valid and an older merge
-sequence number is dropped. The skip-valid bit is cleared when the port has
-read past the last live delta queued before the refresh, so a skip number never
-outlives the entries it refers to, and a wrap of the 16-bit merge sequence
-number can never drop a delta. An engine reset clears the state of every
-instrument.
+The drop is made by a skip position and a skip-valid bit per instrument. The
+live queue positions count the deltas appended to a port, modulo 2^14. When a
+refresh is appended, the skip position is set to the live queue's next
+position and the skip-valid bit is set. Before the port sends a live delta it
+reads the skip and pending state of the delta's instrument, and it drops the
+delta when the skip is valid and the delta's position is below the skip
+position. Positions are compared within half their range. The skip-valid bit
+is cleared once the port has read up to the skip position, at the next action
+on the instrument or the next visit of the walker (7.4), so a skip never
+outlives the entries it refers to, and no wrap of a position or of the 16-bit
+merge sequence number can drop a delta. An engine reset clears the state of
+every instrument.
+
+The count of live deltas queued for the 22 rule runs from the refresh, or
+from the first delta of a run that the port has not yet reached. When the port
+has read part of a run, the count starts again at the next delta, so a mark
+can come later than at 22 deltas but never earlier.
 
 An instrument has at most one refresh requested or queued at a time. A mark
 that arises while its previous refresh is queued and not yet started is held,
 the new deltas are absorbed meanwhile, and the mark takes effect when that
 refresh starts on the wire. A hot instrument therefore never stacks refreshes.
+A refresh pair that finds the instrument's previous refresh still queued makes
+no refresh, and the instrument is marked instead. So is one whose port's
+refresh queue has fewer than 24 free entries when the pair begins.
 
 7.4 Refresh requests and port service
 -------------------------------------
@@ -609,50 +633,84 @@ its refresh queue holds fewer than 22 deltas and no other READ pair of the port
 is outstanding. The port sends from its live queue while that holds more than
 ``HIGH_WATER`` deltas, and from its refresh queue otherwise, subject to the
 ordering rule of 7.3 and to a started refresh being finished first. A port
-therefore never settles into sending refreshes only.
+therefore never settles into sending refreshes only. A READ_REFRESH pair
+always makes a refresh.
 
 During a purge sweep (``sweep_active``) the refresh queue is served first.
 The sweep issues an instrument's PURGE pairs only when the instrument's port
-has room for 22 deltas in its refresh queue (``refresh_room``), so the sweep runs
-at the pace of the publish wire. For an instrument not yet passed, the PURGE
-pairs of every venue in the sweep carry adjacent merge sequence numbers and
-only the last pair (origin ``PURGE_LAST``) makes the refresh. The earlier pairs
-(origin ``PURGE_EARLY``) make no deltas. A PURGE_LAST pair makes a refresh when
-either side's top ten changed or the instrument absorbed deltas since
-its mark, and otherwise ends the mark with no refresh. Live deltas of the
+has room in its refresh queue (``refresh_room``), so the sweep runs at the
+pace of the publish wire. ``refresh_room`` is set while the refresh queue,
+counting 22 entries for an outstanding READ pair, holds at most 336 entries,
+which leaves room for eight refreshes of 22 between the sweep's check and
+their completions. For an instrument not yet passed, the PURGE pairs of every
+venue in the sweep carry adjacent merge sequence numbers and only the last
+pair (origin ``PURGE_LAST``) makes the refresh. The earlier pairs (origin
+``PURGE_EARLY``) make no deltas. A PURGE_LAST pair makes a refresh when either
+side's top ten was changed by it or by the PURGE_EARLY pairs just before it,
+or when the instrument absorbed deltas since its mark or hold. Otherwise it
+ends the mark and the hold with no refresh. A PURGE_LAST pair of an instrument
+that is not held, such as a pass for a joining venue after the instrument's
+hold has ended, makes a refresh when its top ten changed. Live deltas of the
 instruments that the sweep has passed wait in the live queue, and when it is
 full they mark their instruments, which are refreshed after the sweep in the
-capacity that the live queue leaves. The CLEAR sweep after an engine reset or
-an uncorrectable word is paced by ``refresh_room`` in the same way, and each
-CLEAR pair makes a refresh of two CLEAR deltas.
+capacity that the live queue leaves. A hold that is still set when the sweep
+has ended is released by the walker, and the instrument is marked if it
+absorbed deltas.
 
-Each port's service offers a delta to its publish FIFO at least every fourth
-clk_eng cycle while it has one to send, which is more than twice the 9.12 M
-deltas/s of the wire. The delta unit stops filling a publish FIFO while that
-holds 40 or more deltas, so deltas wait in the delta unit, where they can still
-be conflated.
+The CLEAR sweep after an engine reset or an uncorrectable word is paced by
+``refresh_room`` in the same way. Each CLEAR pair makes a refresh of two CLEAR
+deltas, which ends any mark or hold of its instrument.
+
+Every action on an instrument's state is taken in the cycle its completion
+beat arrives. Other work uses the cycles that no beat needs, in the order
+refresh start events, READ requests, ``PORT_TABLE`` writes and a walker that
+visits every instrument in turn. At 12 M UPDATEs/s about one cycle in seven
+carries an action, so a walker pass of 512 instruments takes about 600
+clk_eng cycles (6.4 us).
+
+Each port's service can hand its publish FIFO a delta every second clk_eng
+cycle, from either queue. A live delta is looked up before it is sent, and
+the two ports take turns at the lookup, so a port reads one live delta every
+second cycle whether it sends or drops it. That is more than twice the
+9.12 M deltas/s of the wire. The delta unit stops filling a publish FIFO while
+that holds 40 or more deltas, so deltas wait in the delta unit, where they can
+still be conflated.
 
 7.5 Port move and transmit reset
 --------------------------------
 
-A write of an instrument's ``PORT_TABLE`` entry takes effect once neither
-queue of the old port holds an entry of the instrument and no refresh of it is
-requested. Until then its new deltas are absorbed. The old port then sends a
-CLEAR delta of the bid side and of the ask side as the instrument's last
-deltas there, and the instrument is marked on the new port, whose first deltas
-of it are a refresh. Several writes in a row are applied in turn.
+A write of an instrument's ``PORT_TABLE`` entry that differs from its port
+takes effect once neither queue of the old port holds an entry of the
+instrument and no refresh of it is requested or listed. Until then its new
+deltas are absorbed. The old port then sends a CLEAR delta of the bid side and
+of the ask side as the instrument's last deltas there, and the instrument is
+marked on the new port, whose first deltas of it are a refresh. The two CLEAR
+deltas count as the instrument's queued refresh, so the new port's READ pair
+is requested only once the old port has started to send them. They carry the
+merge sequence number of the last op released before the move. The move goes
+to the table value at the time it takes effect, so several writes in a row are
+applied in turn, and a move is completed even when the table was set back.
 
 A reset of clk_tx empties that port's publish FIFO, and every instrument of the
-port is marked, so each is refreshed as the request list reaches it.
+port is marked, so each is refreshed as the request list reaches it. The mark
+is applied by the walker from the start of its next pass, so every instrument
+of the port is marked within two passes.
 
 7.6 Resources
 -------------
 
-The delta unit holds the state of an instrument (skip number and valid bit,
-queued count, mark, held mark, requested and port move) in one DP16KD. The
-two live queues take three DP16KD each, the two refresh queues three each, and
-the request lists one, which is 14 DP16KD of the 16 that the architecture
-allows.
+The block RAMs of the delta unit are given in the following table.
+
+========================= ======= ==========================================================
+RAM                       DP16KD  Contents
+========================= ======= ==========================================================
+live queues               6       512 x 92 per port, level, merge number, joined flag
+refresh queues            6       512 x 96 per port, level, merge number, entry flags
+instrument state          1       512 x 32, port, marks, hold, pending, skip and count
+skip and pending copy     1       512 x 16, read by the two ports' live queues
+request lists             1       1,024 x 9, one list of 512 per port
+total                     15      of the 16 that the architecture allows
+========================= ======= ==========================================================
 
 8 Resets
 ========

@@ -269,6 +269,11 @@ module delta_port
     asked_epoch[1] <= asked_epoch[0];
   end
 
+  slot_t                fetched_slot;
+
+  assign fetched_slot = '{valid: 1'b1, asked: 1'b0, class_code: CLASS_UNKNOWN, tag: fetch_tag[1],
+                          position: fetch_position[1], word: live_fetched};
+
   // Classification, then the shift and the insert
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -288,19 +293,28 @@ module delta_port
     end
   end
 
+  // The insert targets are decoded from registers for both outcomes of the
+  // pop, so the pop only selects.
+  logic [3:0]           insert_still;
+  logic [3:0]           insert_shifted;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      insert_still[k]   = fetch_stage[1] && slot_count == 3'(k);
+      insert_shifted[k] = fetch_stage[1] && slot_count == 3'(k + 1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_count <= '0;
-      for (int k = 0; k < 4; k++) slot[k].valid <= 1'b0;
+      for (int k = 0; k < 4; k++) slot[k] <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (live_pop) slot[k] <= k < 3 ? slot_updated[k + 1] : '0;
-        else          slot[k] <= slot_updated[k];
-      end
-      if (fetch_stage[1]) begin
-        slot[2'(slot_count - 3'(live_pop))] <= '{valid: 1'b1, asked: 1'b0, class_code: CLASS_UNKNOWN,
-                                                 tag: fetch_tag[1], position: fetch_position[1],
-                                                 word: live_fetched};
+        if (live_pop)
+          slot[k] <= insert_shifted[k] ? fetched_slot : (k < 3 ? slot_updated[k + 1] : '0);
+        else
+          slot[k] <= insert_still[k] ? fetched_slot : slot_updated[k];
       end
       slot_count <= slot_count + 3'(fetch_stage[1]) - 3'(live_pop);
     end

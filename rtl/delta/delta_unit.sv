@@ -52,7 +52,7 @@ module delta_unit
   localparam int QUEUE_SIZE     = 512;
   localparam int REFRESH_SIZE   = 2 * (TOP_LEVELS + 1);
   localparam int ROOM_REFRESHES = 8;
-  localparam int HISTORY        = 4;
+  localparam int HISTORY        = 3;
 
   typedef logic [POSITION_W-1:0] position_t;
 
@@ -549,11 +549,10 @@ module delta_unit
   logic                 table_p;
   logic                 table_x;
   instrument_t          raw_p;
-  instrument_t          raw_x;
-  logic                 raw_below_x;
-  logic                 raw_at_x;
-  logic [HISTORY-1:0]   hit_x;
-  logic                 hit_none_x;
+  instrument_t          prepared_x;
+  logic                 prepared_below_x;
+  logic                 prepared_at_x;
+  logic                 hit_last_x;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -587,7 +586,8 @@ module delta_unit
     raw_p   <= state_q;
   end
 
-  // P: distances from the port's read point, and the bypass hits
+  // P: distances from the port's read point, and the bypass of the three
+  // writes before the last one. The last one is bypassed in X.
   position_t            live_consumed_seen [2];
   logic [INSTR_W-1:0]   history_instrument [HISTORY];
   logic [HISTORY-1:0]   history_valid;
@@ -596,27 +596,23 @@ module delta_unit
   logic [HISTORY-1:0]   history_at;
 
   always_ff @(posedge clk_eng) begin
-    position_t distance;
-    distance     = raw_p.position - live_consumed_seen[raw_p.port];
-    raw_x        <= raw_p;
-    raw_at_x     <= !distance[POSITION_W-1];
-    raw_below_x <= !distance[POSITION_W-1] && distance != '0;
-    table_x      <= table_p;
-  end
-
-  // The newest write of the instrument wins, so the hits are made one-hot
-  always_ff @(posedge clk_eng) begin
-    logic [HISTORY-1:0] hit;
-    logic               newer;
-    hit[0] = action_x.valid && action_x.instrument == action_p.instrument;
-    for (int k = 1; k < HISTORY; k++)
-      hit[k] = history_valid[k - 1] && history_instrument[k - 1] == action_p.instrument;
-    newer = 1'b0;
+    position_t  distance;
+    logic       taken;
+    distance         = raw_p.position - live_consumed_seen[raw_p.port];
+    prepared_x       <= raw_p;
+    prepared_at_x    <= !distance[POSITION_W-1];
+    prepared_below_x <= !distance[POSITION_W-1] && distance != '0;
+    taken            = 1'b0;
     for (int k = 0; k < HISTORY; k++) begin
-      hit_x[k] <= hit[k] && !newer;
-      newer    = newer || hit[k];
+      if (!taken && history_valid[k] && history_instrument[k] == action_p.instrument) begin
+        prepared_x       <= history_state[k];
+        prepared_at_x    <= history_at[k];
+        prepared_below_x <= history_below[k];
+        taken            = 1'b1;
+      end
     end
-    hit_none_x <= !newer;
+    hit_last_x <= action_x.valid && action_x.instrument == action_p.instrument;
+    table_x    <= table_p;
   end
 
   // ==========================================================================
@@ -650,16 +646,9 @@ module delta_unit
   logic                 x_mark;
   logic                 x_read_done;
 
-  always_comb begin
-    prev       = hit_none_x ? raw_x : '0;
-    prev_below = hit_none_x && raw_below_x;
-    prev_at    = hit_none_x && raw_at_x;
-    for (int k = 0; k < HISTORY; k++) begin
-      prev       = prev | (hit_x[k] ? history_state[k] : '0);
-      prev_below = prev_below | (hit_x[k] && history_below[k]);
-      prev_at    = prev_at | (hit_x[k] && history_at[k]);
-    end
-  end
+  assign prev       = hit_last_x ? history_state[0] : prepared_x;
+  assign prev_below = hit_last_x ? history_below[0] : prepared_below_x;
+  assign prev_at    = hit_last_x ? history_at[0] : prepared_at_x;
 
   always_comb begin
     instrument_t  state;
