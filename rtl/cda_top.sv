@@ -285,7 +285,7 @@ module cda_top
   logic [31:0]              trace_record_seq;
   logic [1:0]               trace_pub_valid;
   logic [SEQ_W-1:0]         trace_pub_seq [2];
-  delta_wire_t              trace_pub_delta [2];
+  publish_delta_t           trace_pub_delta [2];
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar v = 0; v < NUM_VENUES; v++) begin : venue_view
@@ -392,6 +392,12 @@ module cda_top
   logic                       sweep_active;
   logic                       sweep_start;
   logic                       sram_in_reset;
+
+  // Sweep pacing from the delta unit, to be read by venue control
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]                 refresh_room;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic                       sram_idle;
   logic [NUM_INSTRUMENTS-1:0] port_table;
   logic                       port_table_write;
@@ -545,17 +551,17 @@ module cda_top
   // Delta unit
   // ==========================================================================
 
-  logic [31:0] high_water;
-  logic        host_beat_valid;
-  completion_t host_beat;
-  logic [1:0]  pub_valid;
-  logic [1:0]  pub_ready;
-  delta_wire_t pub_delta [2];
-  logic [7:0]  pub_used [2];
-  logic [1:0]  tx_in_reset;
-  logic [31:0] delta_negative;
-  logic [31:0] delta_marks;
-  logic [31:0] delta_refreshes;
+  logic [31:0]    high_water;
+  logic           host_beat_valid;
+  completion_t    host_beat;
+  logic [1:0]     pub_valid;
+  logic [1:0]     pub_ready;
+  publish_delta_t pub_delta [2];
+  logic [7:0]     pub_used [2];
+  logic [1:0]     tx_in_reset;
+  logic [31:0]    delta_negative;
+  logic [31:0]    delta_marks;
+  logic [31:0]    delta_refreshes;
 
   delta_unit deltas (
     .clk_eng            (clk_eng),
@@ -568,6 +574,7 @@ module cda_top
     .refresh_instrument (refresh_instrument),
     .sweep_active       (sweep_active),
     .sweep_start        (sweep_start),
+    .refresh_room       (refresh_room),
     .port_table         (port_table),
     .table_write        (port_table_write),
     .table_instrument   (port_table_instrument),
