@@ -328,7 +328,8 @@ module delta_port
 
   assign head_free  = slot[0].valid && !slot[0].asked;
   assign live_ready = head_free && !drop_owed && (send_owed || slot[0].class_code == CLASS_SEND);
-  assign live_drop  = head_free && !send_owed && (drop_owed || slot[0].class_code == CLASS_OLD);
+  assign live_drop  = head_free && !live_take && !send_owed
+                      && (drop_owed || slot[0].class_code == CLASS_OLD);
   assign live_pop   = live_take || live_drop;
 
   always_ff @(posedge clk) begin
@@ -455,20 +456,25 @@ module delta_port
     end
   end
 
-  assign live_take        = choose_live;
-  assign refresh_pop      = choose_refresh && refresh_final;
   assign epoch_bump       = choose_refresh && refresh_starts;
   assign start_valid      = epoch_bump;
   assign start_instrument = refresh_entry.word.level.instrument;
 
+  // A chosen entry leaves its slot in the next cycle, so the slot enables
+  // come from a register. The output register holds the delta for at least
+  // that cycle, so nothing is chosen meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_refresh   <= 1'b0;
       refresh_half <= 1'b0;
       lookup_epoch <= '0;
       refresh_sent <= 1'b0;
+      live_take    <= 1'b0;
+      refresh_pop  <= 1'b0;
     end else begin
       refresh_sent <= choose_refresh;
+      live_take    <= choose_live;
+      refresh_pop  <= choose_refresh && refresh_final;
       if (epoch_bump) lookup_epoch <= lookup_epoch + 1'b1;
       if (choose_refresh) begin
         refresh_half <= !refresh_final;

@@ -621,6 +621,8 @@ module delta_unit
 
   position_t            alloc [2];
   logic [9:0]           live_free [2];
+  logic [1:0]           taken_w [2];
+  logic [3:0]           live_room [2];
   logic [1:0]           live_above;
   logic [1:0]           pair_room;
   logic [1:0]           move_room;
@@ -713,7 +715,7 @@ module delta_unit
     case (action_x.kind)
       ACT_DELTA: begin
         absorb = state.marked || state.sweep_hold || state.move || tx_mark;
-        room   = action_x.two ? live_free[state.port] > 10'd1 : live_free[state.port] != '0;
+        room   = live_room[state.port][2'(action_x.two) + taken_w[state.port]];
         queued = (state.skip || unread_at) ? state.count : '0;
         grown  = {1'b0, state.count} + (action_x.two ? 6'd2 : 6'd1);
         if (absorb) begin
@@ -912,30 +914,36 @@ module delta_unit
   logic [1:0]           live_consume;
   position_t            live_consumed [2];
 
-  // The sums for every count the action can take are formed from registers
-  // beside the execute stage, which then only selects one.
+  // The queue position moves in the execute stage. The free count follows a
+  // cycle later, so the room test subtracts what the action just ahead
+  // took, from flags formed beside the execute stage.
+  always_comb begin
+    for (int p = 0; p < NUM_PUBLISH; p++)
+      for (int k = 0; k < 4; k++)
+        live_room[p][k] = live_free[p] > 10'(k);
+  end
+
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
       for (int p = 0; p < NUM_PUBLISH; p++) begin
         alloc[p]     <= '0;
         live_free[p] <= 10'(QUEUE_SIZE);
+        taken_w[p]   <= '0;
       end
     end else begin
       for (int p = 0; p < NUM_PUBLISH; p++) begin
-        logic [9:0] free_base;
-        free_base = live_free[p] + 10'(live_consume[p]);
+        taken_w[p]   <= '0;
+        live_free[p] <= live_free[p] + 10'(live_consume[p]) - 10'(taken_w[p]);
         if (action_x.valid && x_append && prev.port == p[0]) begin
-          alloc[p]     <= action_x.two ? alloc[p] + POSITION_W'(2) : alloc[p] + 1'b1;
-          live_free[p] <= action_x.two ? free_base - 10'd2 : free_base - 1'b1;
-        end else begin
-          live_free[p] <= free_base;
+          alloc[p]   <= alloc[p] + (action_x.two ? POSITION_W'(2) : POSITION_W'(1));
+          taken_w[p] <= action_x.two ? 2'd2 : 2'd1;
         end
       end
     end
   end
 
-  // A mark above HIGH_WATER may come one delta late, because the flag is
-  // formed from the free count of the cycle before.
+  // A mark above HIGH_WATER may come up to three deltas late, because the
+  // flag is formed from the free count of the cycle before.
   logic [9:0]           high_water_limit;
 
   always_ff @(posedge clk_eng) begin
