@@ -534,7 +534,8 @@ module delta_unit
 
   // Stages: arbitration (A), RAM address (R), RAM data (M), prepare (P),
   // execute (X) and write (W). A word read in M can miss the writes of the
-  // four actions ahead of it, which are bypassed in X.
+  // four actions ahead of it. The three older ones are bypassed in P and the
+  // last one in X, which keeps the loop through X to a two-way select.
   action_t              action_r;
   action_t              action_m;
   action_t              action_p;
