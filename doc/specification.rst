@@ -683,7 +683,10 @@ beat arrives. Other work uses the cycles that no beat needs, in the order
 refresh start events, READ requests, ``PORT_TABLE`` writes and a walker that
 visits every instrument in turn. At 12 M UPDATEs/s about one cycle in seven
 carries an action, so a walker pass of 512 instruments takes about 600
-clk_eng cycles (6.4 us).
+clk_eng cycles (6.4 us). Because skip positions are compared within half of
+their range, a pass must end before its port appends another 7,680 live
+deltas. A port appends at most one per cycle, and the simulation model of the
+unit stops on any pass longer than 7,680 cycles.
 
 Each port's service can hand its publish FIFO a delta every second clk_eng
 cycle, from either queue. A live delta is looked up before it is sent, and

@@ -506,6 +506,21 @@ module delta_unit
     end
   end
 
+`ifndef CDA_SYNTH
+  // A skip position is compared within half of its 14-bit range, so every
+  // instrument must be visited before its port appends another 7,680 live
+  // deltas. One append per cycle is the most a port can take, so a pass that
+  // takes fewer cycles is safe. The testbench stops on a longer one.
+  int unsigned walk_cycles;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng || walk_wrap) walk_cycles <= 0;
+    else                      walk_cycles <= walk_cycles + 1;
+    if (!rst_eng && walk_cycles == (1 << (POSITION_W - 1)) - QUEUE_SIZE)
+      $error("delta_unit: walker pass longer than %0d cycles", walk_cycles);
+  end
+`endif
+
   // ==========================================================================
   // State RAMs
   // ==========================================================================
