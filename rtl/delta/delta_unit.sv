@@ -680,24 +680,24 @@ module delta_unit
     logic         make;
     logic [5:0]   grown;
 
-    state       = prev;
+    state        = prev;
     unread_below = prev_below;
     unread_at    = prev_at;
-    x_append    = 1'b0;
-    x_pair_port = prev.port;
-    x_pair_ok   = 1'b0;
-    x_commit    = 1'b0;
-    x_request   = 1'b0;
-    x_move      = 1'b0;
-    x_move_port = prev.port;
-    x_push      = 1'b0;
-    x_mark      = 1'b0;
-    x_read_done = 1'b0;
-    make        = 1'b0;
-    absorb      = 1'b0;
-    room        = 1'b0;
-    queued      = '0;
-    grown       = '0;
+    x_append     = 1'b0;
+    x_pair_port  = prev.port;
+    x_pair_ok    = 1'b0;
+    x_commit     = 1'b0;
+    x_request    = 1'b0;
+    x_move       = 1'b0;
+    x_move_port  = prev.port;
+    x_push       = 1'b0;
+    x_mark       = 1'b0;
+    x_read_done  = 1'b0;
+    make         = 1'b0;
+    absorb       = 1'b0;
+    room         = 1'b0;
+    queued       = '0;
+    grown        = '0;
 
     // Catch up with sweeps, publish resets and table writes
     if (state.sweep_epoch != sweep_epoch) begin
@@ -713,8 +713,8 @@ module delta_unit
       state.skip = 1'b0;
       if (state.move) begin
         state.position = alloc[state.port];
-        unread_below = 1'b1;
-        unread_at    = 1'b1;
+        unread_below   = 1'b1;
+        unread_at      = 1'b1;
       end
     end
 
@@ -723,8 +723,8 @@ module delta_unit
       state.count = '0;
       if (!state.skip) begin
         state.position = alloc[state.port];
-        unread_below = 1'b1;
-        unread_at    = 1'b1;
+        unread_below   = 1'b1;
+        unread_at      = 1'b1;
       end
     end
 
@@ -745,8 +745,8 @@ module delta_unit
           end else begin
             state.position = alloc[state.port];
             state.count    = action_x.two ? 5'd2 : 5'd1;
-            unread_below = 1'b1;
-            unread_at    = 1'b1;
+            unread_below   = 1'b1;
+            unread_at      = 1'b1;
           end
         end
       end
@@ -765,8 +765,8 @@ module delta_unit
           state.count    = '0;
           state.marked   = 1'b0;
           state.dirty    = 1'b0;
-          unread_below = 1'b1;
-          unread_at    = 1'b1;
+          unread_below   = 1'b1;
+          unread_at      = 1'b1;
           mark           = 1'b0;
         end else if (make) begin
           mark = 1'b1;
@@ -825,7 +825,7 @@ module delta_unit
       x_push       = 1'b1;
     end
 
-    next        = state;
+    next       = state;
     next_below = unread_below;
     next_at    = unread_at;
   end
