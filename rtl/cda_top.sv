@@ -402,11 +402,7 @@ module cda_top
   logic                       sweep_active;
   logic                       sweep_start;
   logic                       sram_in_reset;
-
-  // Sweep pacing from the delta unit, to be read by venue control
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]                 refresh_room;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                       sram_idle;
   logic [NUM_INSTRUMENTS-1:0] port_table;
@@ -416,10 +412,6 @@ module cda_top
   logic [NUM_VENUES-1:0]      snapshot_ignored_event;
   logic [31:0]                purge_sweeps;
   logic [31:0]                snapshot_ignored_count;
-  logic [1:0]                 refresh_room;
-
-  // Driven by the delta unit once it has its refresh queues
-  assign refresh_room = 2'b11;
 
   venue_control venues (
     .clk_eng                   (clk_eng),
