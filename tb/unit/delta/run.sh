@@ -1,60 +1,132 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# Delta unit smoke test, optionally against a planted bug
+# Build and run the delta unit testbench
 # ============================================================================
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-planted=0
-if [[ "${1:-}" == "--planted" ]]; then
-  planted=1
-  shift
-fi
-build=$(realpath -m "${1:-$root/build/unit/delta}")
+here=$root/tb/unit/delta
+build=$(realpath -m "${BUILD_DIR:-$root/build/unit/delta}")
+rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 
-rtl=("$root/rtl/delta/delta_fifo.sv" "$root/rtl/delta/delta_skid.sv" "$root/rtl/delta/delta_unit.sv")
-
-# The planted bug lets an instrument's ring take a 23rd delta, which
-# overwrites its oldest queued delta.
-if [[ $planted -eq 1 ]]; then
-  cp "$root/rtl/delta/delta_unit.sv" "$build/delta_unit.sv"
-  sed -i 's/(next.count == 5'"'"'(RING_SIZE)$/(next.count == 5'"'"'(RING_SIZE + 1)/' "$build/delta_unit.sv"
-  if cmp -s "$root/rtl/delta/delta_unit.sv" "$build/delta_unit.sv"; then
-    echo "planted bug not applied"
-    exit 1
-  fi
-  rtl=("$root/rtl/delta/delta_fifo.sv" "$root/rtl/delta/delta_skid.sv" "$build/delta_unit.sv")
-fi
-
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  -O2 --x-assign unique --x-initial unique \
-  -I"$root/rtl" "$root/rtl/cda_pkg.sv" "${rtl[@]}" \
-  "$root/tb/unit/delta/tb_delta.sv" \
-  --top-module tb_delta -Mdir "$build/obj" -o tb_delta > "$build/build.log" 2>&1 \
-  || { cat "$build/build.log"; echo "FAIL: build"; exit 1; }
-
-# Three seeds, each a different random interleaving
-status=0
-for seed in 1 2 3; do
-  timeout 600 "$build/obj/tb_delta" +verilator+seed+$seed +verilator+rand+reset+2 \
-    > "$build/run_seed$seed.log" 2>&1 || status=1
-  grep -q '^PASS' "$build/run_seed$seed.log" || status=1
-  grep -m 6 -E '^(PASS|FAIL|ERROR|ops|hot|frames|first|update)' "$build/run_seed$seed.log" || true
+mode=ci
+only=
+seeds=1
+while [ $# -gt 0 ]; do
+  case $1 in
+    --soak)      mode=soak; seeds="1 2 3 4" ;;
+    --self-test) mode=self-test ;;
+    --scenario)  only=$2; shift ;;
+    --seed)      seeds=$2; shift ;;
+    *) echo "run.sh: unknown option $1" >&2; exit 2 ;;
+  esac
+  shift
 done
 
-if [[ $planted -eq 1 ]]; then
-  if [[ $status -ne 0 ]]; then
-    echo "planted bug caught"
-    exit 0
-  fi
-  echo "FAIL: planted bug not caught"
-  exit 1
+scenarios="rates d2_wrap d2_reset d3_split d4_hot d5_venues d6_move rewire full_live tx_reset room random"
+[ -n "$only" ] && scenarios=$only
+sources=("$here/delta_tb.cpp" "$here/delta_bench.cpp")
+
+# ----------------------------------------------------------------------------
+# Checks against the behavioral model
+# ----------------------------------------------------------------------------
+
+# Each plant is a fault of the model, the scenario that meets it and the
+# check that must fail
+plants=(
+  "skip_wrap   d2_wrap   live"
+  "reset_state d2_reset  live"
+  "stall       rates     stall"
+  "slow        rates     rate"
+  "order       random    order"
+  "drop        full_live book"
+  "cut         rewire    contiguous"
+  "stack       d4_hot    one_refresh"
+  "early       d5_venues early"
+  "move        d6_move   move"
+  "port        random    port"
+  "room        room      room"
+  "fill        random    fill"
+  "host        random    host"
+  "txreset     tx_reset  refresh"
+  "norefresh   random    made"
+  "count       random    counter"
+  "trace       random    trace"
+  "format      random    format"
+  "chatter     random    quiet"
+)
+
+if [ "$mode" = self-test ]; then
+  g++ -std=c++17 -O2 -Wall -Wextra -o "$build/delta_model_tb" "${sources[@]}" "$here/delta_model.cpp"
+  status=0
+  for scenario in $scenarios; do
+    if "$build/delta_model_tb" +scenario="$scenario" > "$build/model_$scenario.log" 2>&1; then
+      echo "model $scenario: pass"
+    else
+      echo "model $scenario: FAIL (log $build/model_$scenario.log)"
+      status=1
+    fi
+  done
+  for entry in "${plants[@]}"; do
+    read -r plant scenario check <<< "$entry"
+    log=$build/plant_$plant.log
+    "$build/delta_model_tb" +scenario="$scenario" +plant="$plant" > "$log" 2>&1 || true
+    if grep -q "^FAIL $scenario .*failed checks .*\b$check:" "$log"; then
+      echo "plant $plant: caught by $check"
+    else
+      echo "plant $plant: MISSED by $check (log $log)"
+      status=1
+    fi
+  done
+  exit $status
 fi
 
-if [[ $status -ne 0 ]]; then
-  echo "FAIL: delta unit smoke test"
-  exit 1
-fi
+# ----------------------------------------------------------------------------
+# Checks against the RTL
+# ----------------------------------------------------------------------------
+
+verilator --cc --exe --build -j 2 -O2 -Wno-fatal --x-assign unique --x-initial unique \
+  --top-module delta_harness -Mdir "$build/obj" -CFLAGS "-O2 -std=c++17" \
+  "$rtl/cda_pkg.sv" "$rtl"/delta/*.sv "$here/delta_harness.sv" \
+  "${sources[@]}" "$here/delta_verilated.cpp" > "$build/build.log" 2>&1 \
+  || { tail -30 "$build/build.log"; echo "FAIL delta: build"; exit 1; }
+
+soak=0
+[ "$mode" = soak ] && soak=1
+runs=()
+for seed in $seeds; do
+  for scenario in $scenarios; do runs+=("$scenario $seed"); done
+done
+
+printf '%s\n' "${runs[@]}" | xargs -P 2 -L 1 bash -c \
+  'timeout 1800 "$0/obj/Vdelta_harness" +scenario=$1 +seed=$2 +soak='"$soak"' > "$0/$1_seed$2.log" 2>&1 || true' \
+  "$build"
+
+# A scenario that failed is reported with its row in known_misses.tsv, if it
+# has one, and fails the run all the same
+misses=$root/tests/known_misses.tsv
+failed=0
+for run in "${runs[@]}"; do
+  read -r scenario seed <<< "$run"
+  log=$build/${scenario}_seed$seed.log
+  grep -v '^ERROR' "$log" | grep -E "^$scenario: " || true
+  grep -m 12 '^ERROR' "$log" || true
+  result=$(grep -E "^(PASS|FAIL) $scenario " "$log" || true)
+  if [ -z "$result" ]; then
+    echo "FAIL $scenario seed $seed: no result (crash or time-out), log $log"
+    failed=$((failed + 1))
+    continue
+  fi
+  echo "$result"
+  if [[ $result == FAIL* ]]; then
+    failed=$((failed + 1))
+    reason=$(awk -F '\t' -v name="delta_$scenario" '$1 == name { print $2 }' "$misses" 2>/dev/null || true)
+    [ -n "$reason" ] && echo "  listed miss delta_$scenario: $reason"
+  fi
+done
+
+echo "delta: ${#runs[@]} runs, $failed failed"
+[ "$failed" -eq 0 ]
