@@ -661,12 +661,6 @@ void Bench::sweep_step() {
 // Port table
 // ============================================================================
 
-void Bench::set_table(const std::bitset<INSTRUMENTS> &table) {
-  // Only while quiet: the unit takes the table from the pins at each write
-  for (int i = 0; i < INSTRUMENTS; i++)
-    if (table[i] != table_[i]) move(i, table[i]);
-}
-
 void Bench::move(int instrument, int port) {
   if (owner_[instrument] == port || moves_[instrument].active) {
     fail(CHECK_SCENARIO, "move of instrument " + std::to_string(instrument) + " not possible");

@@ -136,8 +136,8 @@ class Bench {
   // ==========================================================================
 
   void populate(const std::vector<int> &instruments, int levels);
-  void set_table(const std::bitset<INSTRUMENTS> &table);
   void move(int instrument, int port);
+  bool moving(int instrument) const { return moves_[instrument].active; }
   void start_sweep(int venue);
   bool sweep_running() const { return sweep_.active || sweep_.clearing; }
 

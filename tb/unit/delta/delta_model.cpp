@@ -39,6 +39,8 @@ struct Instrument {
   int      queued        = 0;
   int      refreshes     = 0;      // queued, not started
   bool     skip_valid    = false;
+  bool     sent          = false;
+  uint16_t sent_seq      = 0;
   uint16_t skip          = 0;
   uint64_t skip_until    = 0;
   uint64_t last_live     = 0;
@@ -197,6 +199,7 @@ class ModelDevice : public Device {
     instruments_.assign(INSTRUMENTS, Instrument());
     for (int i = 0; i < INSTRUMENTS; i++) instruments_[i].port = i & 1;
     moving_.clear();
+    ask_.clear();
     negative_ = marks_ = refreshes_ = 0;
     host_valid_ = false;
   }
@@ -205,8 +208,15 @@ class ModelDevice : public Device {
 
   bool older(uint16_t seq, uint16_t skip) const { return static_cast<int16_t>(seq - skip) < 0; }
 
+  // The rest of an op whose first delta went out is never held or dropped,
+  // so a consumer never sees part of an op
+  bool continuing(const Entry &entry) const {
+    const Instrument &instrument = instruments_[entry.delta.instrument];
+    return instrument.sent && instrument.sent_seq == entry.seq;
+  }
+
   bool blocked(const Entry &entry) const {
-    if (plant_ == "order") return false;
+    if (plant_ == "order" || continuing(entry)) return false;
     return instruments_[entry.delta.instrument].refreshes > 0;
   }
 
@@ -233,6 +243,9 @@ class ModelDevice : public Device {
       Entry entry = port.live.front();
       port.live.pop_front();
       read_past(p, entry);
+      Instrument &instrument = instruments_[entry.delta.instrument];
+      instrument.sent = true;
+      instrument.sent_seq = entry.seq;
       return;
     }
     Entry entry = port.refresh.front();
@@ -431,7 +444,7 @@ class ModelDevice : public Device {
         Instrument &instrument = instruments_[head.delta.instrument];
         bool skipped = instrument.skip_valid && older(head.seq, instrument.skip);
         bool marked = instrument.marked || instrument.held || instrument.sweep_marked;
-        if (!skipped && !marked) break;
+        if ((!skipped && !marked) || continuing(head)) break;
         if (marked) instrument.absorbed = true;
         Entry entry = head;
         port.live.pop_front();

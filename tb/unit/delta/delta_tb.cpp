@@ -71,10 +71,9 @@ void scenario_random(Bench &b, bool soak) {
       b.start_sweep(static_cast<int>(random() % 6));
       swept = true;
     }
-    if (!b.sweep_running() && random() % 4 == 0) {
-      int instrument = random() % INSTRUMENTS;
+    int instrument = random() % INSTRUMENTS;
+    if (!b.sweep_running() && !b.moving(instrument) && random() % 4 == 0)
       b.move(instrument, 1 - b.port_of(instrument));
-    }
     b.run(phase);
     b.stall[port] = false;
   }
