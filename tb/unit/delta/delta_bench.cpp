@@ -13,6 +13,10 @@ namespace {
 
 const int PRINT_LIMIT = 6;
 
+// Cycles from a beat's acceptance to its release, input register, buffer and
+// head register included
+const uint64_t RELEASE_SLACK = 4;
+
 int ladder(int instrument, int side) { return instrument * 2 + side; }
 
 PubDelta published(const Beat &beat) {
@@ -509,7 +513,7 @@ void Bench::merge_step() {
     issue_pair(OP_READ, READ_REFRESH, instrument);
     return;
   }
-  if (sweep_.active || sweep_.clearing) {
+  if ((sweep_.active || sweep_.clearing) && !sweep_hold) {
     size_t before = ops_.size();
     sweep_step();
     if (ops_.size() != before) return;
@@ -712,10 +716,13 @@ void Bench::drive() {
 void Bench::sample() {
   if (in_reset_) return;
 
-  // Never stalled: the engine holding the expected merge number is taken
+  // Never stalled: the engine offering the lowest merge number not yet taken
+  // is taken once every earlier beat could have left the order restore
+  release_step();
   for (int e = 0; e < 2; e++) {
     if (!pins_.comp_valid[e]) continue;
-    bool expected = engine_[e].front().op == expected_;
+    bool expected = engine_[e].front().op == expected_ && ideal_op_ == expected_ &&
+                    ideal_time_ + RELEASE_SLACK <= cycle_;
     bool required = expected || broken("stall");
     if (required && !pins_.comp_ready[e]) {
       const Op &op = ops_[engine_[e].front().op];
@@ -773,9 +780,19 @@ void Bench::sample() {
   }
 }
 
+// Release of every fully taken op in merge order, at most one beat a cycle
+void Bench::release_step() {
+  for (; ideal_op_ < expected_; ideal_op_++) {
+    Op &op = ops_[ideal_op_];
+    for (uint64_t taken : op.accepted_at) ideal_time_ = std::max(ideal_time_ + 1, taken + 1);
+    op.release_cycle = ideal_time_;
+  }
+}
+
 void Bench::accept(int e) {
   Pending &head = engine_[e].front();
   beats_accepted++;
+  ops_[head.op].accepted_at.push_back(cycle_);
   if (++head.beat < ops_[head.op].beats.size()) return;
   Op &op = ops_[head.op];
   engine_[e].pop_front();
@@ -1171,6 +1188,8 @@ void Bench::engine_reset(int cycles) {
   }
   for (auto &op : ops_) op.accepted = true;
   expected_ = ops_.size();
+  ideal_op_ = ops_.size();
+  ideal_time_ = cycle_;
   merge_queue_.clear();
   refresh_pairs_.clear();
   host_expect_.clear();

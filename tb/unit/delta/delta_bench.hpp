@@ -67,6 +67,8 @@ struct Op {
   int      group      = -1;
   uint64_t issue_cycle  = 0;
   uint64_t accept_cycle = 0;
+  uint64_t release_cycle = 0;           // its last beat, at one beat a cycle
+  std::vector<uint64_t> accepted_at;
   std::vector<Beat>     beats;
   std::vector<PubDelta> deltas;    // UPDATE, CORRECT
   std::vector<PubDelta> refresh;   // PURGE, READ, CLEAR: this side of a refresh
@@ -170,6 +172,7 @@ class Bench {
   Traffic traffic;
   bool   stall[2]          = {false, false};   // publish FIFO refuses
   bool   instant_drain     = false;            // publish FIFO empties at once
+  bool   sweep_hold        = false;            // sweep issues no pair
   double refresh_accept    = 0.6;              // probability of refresh_ready
   bool   refresh_hold      = false;            // refresh_ready low
   int    engine_gap_short  = 6;                // engine loop, UPDATE and CORRECT
@@ -289,6 +292,7 @@ class Bench {
   void     issue_pair(uint8_t kind, uint8_t origin, int instrument);
   void     finish_op(Op &op);
   void     accept(int engine);
+  void     release_step();
   void     on_accepted(Op &op);
   void     merge_step();
   void     sweep_step();
@@ -328,6 +332,8 @@ class Bench {
   std::vector<std::pair<uint64_t, size_t>> epochs_;
   uint64_t next_seq_ = 0;
   size_t   expected_ = 0;
+  size_t   ideal_op_ = 0;
+  uint64_t ideal_time_ = 0;
   std::deque<Spec> merge_queue_;
   std::deque<std::pair<uint64_t, int>> refresh_pairs_;   // ready cycle, instrument
   std::deque<Pending> engine_[2];

@@ -168,32 +168,32 @@ void scenario_rates(Bench &b) {
   }
   b.quiet();
 
-  // Refresh queues filled by a sweep behind a stalled publish side
+  // Refresh queues filled by a sweep behind a stalled publish side, then
+  // released with the sweep held, so that no completion competes
   b.instant_drain = false;
   b.purge_change = 1.0;
   b.stall[0] = b.stall[1] = true;
   b.start_sweep(0);
   b.run(6000);
+  b.sweep_hold = true;
+  wait_accepted(b);
+  b.run(100);
   uint64_t filled[2] = {b.refresh_occupancy(0), b.refresh_occupancy(1)};
   b.instant_drain = true;
   b.stall[0] = b.stall[1] = false;
   released = b.cycle();
   gap[0] = gap[1] = 0;
   uint64_t worst_refresh[2] = {0, 0};
-  // A refresh counts as queued 8 cycles after its pair has completed
-  uint64_t since[2] = {0, 0};
-  while (b.sweep_running() && b.cycle() < released + 200000) {
-    bool waiting[2];
-    for (int p = 0; p < 2; p++) {
-      if (b.refresh_occupancy(p) == 0) since[p] = b.cycle() + 1;
-      waiting[p] = b.cycle() >= since[p] + 8;
-    }
+  while ((b.refresh_occupancy(0) > 0 || b.refresh_occupancy(1) > 0) && b.cycle() < released + 20000) {
+    bool waiting[2] = {b.refresh_occupancy(0) > 0, b.refresh_occupancy(1) > 0};
     b.step();
     for (int p = 0; p < 2; p++) {
       gap[p] = b.pins().pub_valid[p] ? 0 : gap[p] + 1;
       if (waiting[p] && b.cycle() > released + 8) worst_refresh[p] = std::max(worst_refresh[p], gap[p]);
     }
   }
+  b.sweep_hold = false;
+  b.run_until([&] { return !b.sweep_running(); }, 400000, "end of the sweep");
   for (int p = 0; p < 2; p++)
     b.note("refresh service port " + std::to_string(p) + ": " + std::to_string(filled[p]) +
            " refresh deltas queued at release, longest gap " + std::to_string(worst_refresh[p]) +
