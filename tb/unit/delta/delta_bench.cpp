@@ -98,8 +98,9 @@ const char *check_name(int check) {
 // ============================================================================
 
 Bench::Bench(const std::string &scenario, uint64_t seed, const std::string &plant,
-             const std::string &broken)
-    : scenario_(scenario), broken_(broken), device_(make_device(plant)), random_(seed) {
+             const std::string &broken, int traced)
+    : scenario_(scenario), broken_(broken), traced_(traced), device_(make_device(plant)),
+      random_(seed) {
   ladders_.resize(INSTRUMENTS * 2);
   books_.resize(2 * INSTRUMENTS * 2);
   tracks_.resize(2 * INSTRUMENTS);
@@ -119,6 +120,13 @@ void Bench::fail(int check, const std::string &message) {
   if (printed_[check]++ < PRINT_LIMIT)
     std::printf("ERROR %s %s cycle %llu: %s\n", scenario_.c_str(), check_name(check),
                 static_cast<unsigned long long>(cycle_), message.c_str());
+}
+
+// One instrument's requests, pairs, moves and deltas, for a failure report
+void Bench::trace(int instrument, const std::string &line) {
+  if (instrument == traced_)
+    std::printf("TRACE %llu instrument %d: %s\n", static_cast<unsigned long long>(cycle_), instrument,
+                line.c_str());
 }
 
 void Bench::note(const std::string &line) {
@@ -673,6 +681,7 @@ void Bench::move(int instrument, int port) {
   table_[instrument] = port;
   table_write_ = true;
   table_instrument_ = instrument;
+  trace(instrument, "table write to port " + std::to_string(port));
   Move &m = moves_[instrument];
   m = Move();
   m.active = true;
@@ -739,6 +748,7 @@ void Bench::sample() {
     int instrument = pins_.refresh_instrument;
     requests++;
     requests_of[instrument]++;
+    trace(instrument, "refresh request");
     if (outstanding_[instrument])
       fail(CHECK_ONE_REFRESH, "refresh of instrument " + std::to_string(instrument) +
                                   " requested while one is requested or queued");
@@ -807,10 +817,15 @@ void Bench::on_accepted(Op &op) {
                  op.kind == OP_CLEAR;
   if (!pair_op || op.side != 1) return;
   Op &bid = ops_[index_of(op.seq - 1)];
+  trace(op.instrument, "pair " + std::to_string(bid.seq & 0xFFFF) + " kind " + std::to_string(op.kind) +
+                           " origin " + std::to_string(op.origin) + " taken");
   if (op.kind == OP_PURGE && op.origin == PURGE_EARLY) return;
 
+  // A PURGE_LAST pair that finds a refresh of its instrument still queued
+  // may mark it instead, so only one refresh is queued at a time
   bool certain = op.kind != OP_PURGE;
-  if (op.kind == OP_PURGE && op.group >= 0) certain = groups[op.group].changed;
+  if (op.kind == OP_PURGE && op.group >= 0)
+    certain = groups[op.group].changed && !outstanding_[op.instrument];
   if (!certain) return;
   required_[bid.seq] = op.instrument;
   outstanding_[op.instrument] = true;
@@ -1006,6 +1021,7 @@ void Bench::start_refresh(int port, size_t bid_index, const PubDelta &delta) {
 
   Track &t = tracks_[port * INSTRUMENTS + instrument];
   if (t.first_after_move) t.first_after_move = false;
+  if (moves_[instrument].active && moves_[instrument].to == port) moves_[instrument].new_started = true;
 }
 
 void Bench::finish_refresh(int port) {
@@ -1015,13 +1031,19 @@ void Bench::finish_refresh(int port) {
   Track &t = tracks_[port * INSTRUMENTS + instrument];
   if (!lost_refresh_[port]) {
     t.stale = false;
-    if (moves_[instrument].active && moves_[instrument].to == port) moves_[instrument].active = false;
+    Move &m = moves_[instrument];
+    if (m.active && m.to == port) {
+      m.new_refreshed = true;
+      if (m.old_finished) m.active = false;
+    }
   }
   lost_refresh_[port] = false;
   check_book(port, instrument, ops_[r.bid_op + 1].seq, "after refresh");
 }
 
 void Bench::handoff(int port, const PubDelta &delta, uint16_t seq16) {
+  trace(delta.instrument, "port " + std::to_string(port) + " seq " + std::to_string(seq16) + " " +
+                              text(delta));
   int what = consume(port, delta, seq16);
   if (on_handoff) on_handoff(port, delta, what);
 }
@@ -1122,10 +1144,14 @@ int Bench::consume(int port, const PubDelta &delta, uint16_t seq16) {
       m.old_finished = true;
       owner_[instrument] = m.to;
       Track &next = tracks_[m.to * INSTRUMENTS + instrument];
-      next.first_after_move = true;
-      next.stale = true;
-      next.open = false;
       next.candidate = std::max(next.candidate, t.candidate);
+      if (m.new_refreshed) {
+        m.active = false;
+      } else if (!m.new_started) {
+        next.first_after_move = true;
+        next.stale = true;
+        next.open = false;
+      }
       moved_.insert(instrument);
       return HANDOFF_MOVE;
     }

@@ -117,7 +117,7 @@ struct Traffic {
 class Bench {
  public:
   Bench(const std::string &scenario, uint64_t seed, const std::string &plant,
-        const std::string &broken);
+        const std::string &broken, int traced = -1);
   ~Bench();
 
   // ==========================================================================
@@ -283,6 +283,8 @@ class Bench {
     uint64_t cycle = 0;
     uint64_t old_done = 0;
     bool old_finished = false;
+    bool new_started = false;
+    bool new_refreshed = false;
   };
 
   void     drive();
@@ -320,8 +322,11 @@ class Bench {
   void     update_levels(Op &op, int action, int rank, bool correct, bool negative);
   uint32_t price_between(int side, const std::vector<Level> &levels, int rank, bool &ok);
 
+  void     trace(int instrument, const std::string &line);
+
   std::string scenario_;
   std::string broken_;
+  int      traced_ = -1;
   std::unique_ptr<Device> device_;
   Pins     pins_;
   uint64_t cycle_ = 0;

@@ -243,19 +243,27 @@ void scenario_wrap(Bench &b) {
               "refresh of the marked instrument");
   uint64_t skip = b.refresh_seqs[marked].empty() ? 0 : b.refresh_seqs[marked].back();
 
-  // More than half a wrap of merge numbers on other instruments
+  // More than half a wrap of merge numbers on other instruments, and more
+  // than half a wrap of a 14-bit queue position on each port
+  b.populate(range(100, 300), 12);
   b.engine_gap_short = 1;
   b.latency_min = 1;
   b.latency_max = 3;
+  b.instant_drain = true;
   b.traffic.rate = 0.9;
-  b.traffic.pool = range(100, 400);
-  b.traffic.quiet_below = true;
+  b.traffic.pool = range(100, 300);
+  b.traffic.top_share = 0.6;
   b.traffic.fence_share = 0;
   b.traffic.correct_share = 0;
+  uint64_t live_before[2] = {b.counts[0].live, b.counts[1].live};
   b.run_until([&] { return b.next_seq() > skip + 40000; }, 400000, "40,000 ops");
   b.traffic.rate = 0;
-  b.traffic.quiet_below = false;
   wait_accepted(b);
+  b.quiet();
+  b.instant_drain = false;
+  b.note("live deltas of other instruments during the wrap: port 0 " +
+         std::to_string(b.counts[0].live - live_before[0]) + ", port 1 " +
+         std::to_string(b.counts[1].live - live_before[1]));
   b.engine_gap_short = 6;
   b.latency_min = 4;
   b.latency_max = 14;
@@ -563,6 +571,14 @@ void scenario_move(Bench &b) {
   b.move(idle, 0);
   b.quiet();
 
+  // The old port stalled when the move takes effect, so its CLEAR pair waits
+  const int blocked = 36;
+  b.stall[0] = true;
+  b.move(blocked, 1);
+  b.run(3000);
+  b.stall[0] = false;
+  b.quiet();
+
   // Several writes in a row under traffic
   b.traffic.rate = 0.05;
   b.traffic.pool = range(0, 64);
@@ -737,6 +753,7 @@ int main(int argc, char **argv) {
   std::string plant = option(argc, argv, "plant", "");
   std::string broken = option(argc, argv, "break", "");
   bool soak = option(argc, argv, "soak", "0") == "1";
+  int traced = std::atoi(option(argc, argv, "trace", "-1").c_str());
 
   bool known = false;
   int failed = 0;
@@ -744,7 +761,7 @@ int main(int argc, char **argv) {
     if (which != "all" && which != scenario.name) continue;
     known = true;
     auto begin = std::chrono::steady_clock::now();
-    Bench bench(scenario.name, seed, plant, broken);
+    Bench bench(scenario.name, seed, plant, broken, traced);
     scenario.body(bench, soak);
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
     std::string result = bench.failures() ? "FAIL" : "PASS";

@@ -14,7 +14,7 @@ mkdir -p "$build"
 
 mode=ci
 only=
-seeds=1
+seeds="1 2"
 while [ $# -gt 0 ]; do
   case $1 in
     --soak)      mode=soak; seeds="1 2 3 4" ;;
