@@ -98,8 +98,8 @@ const char *check_name(int check) {
 // ============================================================================
 
 Bench::Bench(const std::string &scenario, uint64_t seed, const std::string &plant,
-             const std::string &broken, int traced)
-    : scenario_(scenario), broken_(broken), traced_(traced), device_(make_device(plant)),
+             int traced)
+    : scenario_(scenario), traced_(traced), device_(make_device(plant)),
       random_(seed) {
   ladders_.resize(INSTRUMENTS * 2);
   books_.resize(2 * INSTRUMENTS * 2);
@@ -732,8 +732,7 @@ void Bench::sample() {
     if (!pins_.comp_valid[e]) continue;
     bool expected = engine_[e].front().op == expected_ && ideal_op_ == expected_ &&
                     ideal_time_ + RELEASE_SLACK <= cycle_;
-    bool required = expected || broken("stall");
-    if (required && !pins_.comp_ready[e]) {
+    if (expected && !pins_.comp_ready[e]) {
       const Op &op = ops_[engine_[e].front().op];
       fail(CHECK_STALL, "engine " + std::to_string(e) + " held off with expected merge number " +
                             std::to_string(op.seq & 0xFFFF) + " (instrument " +
@@ -946,13 +945,8 @@ bool Bench::find(int port, int instrument, uint16_t seq16, size_t &index, std::s
 void Bench::check_book(int port, int instrument, uint64_t seq, const std::string &what) {
   Track &t = tracks_[port * INSTRUMENTS + instrument];
   if (t.stale) return;
-  static bool spoiled = false;
   for (int side = 0; side < 2; side++) {
     View expect = view_at(instrument, side, seq);
-    if (broken("book") && !spoiled && !expect.empty()) {
-      expect[0].quantity++;
-      spoiled = true;
-    }
     View seen = book_view(port, instrument, side);
     if (!(expect == seen))
       fail(CHECK_BOOK, what + ": port " + std::to_string(port) + " instrument " +
@@ -1005,7 +999,6 @@ void Bench::start_refresh(int port, size_t bid_index, const PubDelta &delta) {
     r.expect.push_back(d);
     r.seqs.push_back(ask.seq);
   }
-  if (broken("contiguous")) r.expect.push_back(r.expect.back());
 
   required_.erase(bid.seq);
   outstanding_[instrument] = false;
@@ -1178,8 +1171,6 @@ int Bench::consume(int port, const PubDelta &delta, uint16_t seq16) {
     apply(port, delta);
     return HANDOFF_OTHER;
   }
-  if (broken("order") && t.has_last && op.seq == t.last_seq)
-    fail(CHECK_ORDER, "merge number repeated");
   if (t.open && t.open_op != index) close_group(port, instrument);
   if (!t.open) {
     t.open = true;

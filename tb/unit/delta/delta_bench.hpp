@@ -117,7 +117,7 @@ struct Traffic {
 class Bench {
  public:
   Bench(const std::string &scenario, uint64_t seed, const std::string &plant,
-        const std::string &broken, int traced = -1);
+        int traced = -1);
   ~Bench();
 
   // ==========================================================================
@@ -161,7 +161,6 @@ class Bench {
   void note(const std::string &line);
   int  failures() const;
   int  failures(int check) const { return failures_[check]; }
-  bool broken(const std::string &what) const { return broken_ == what; }
   uint64_t cycle() const { return cycle_; }
   const Pins &pins() const { return pins_; }
   std::mt19937_64 &random() { return random_; }
@@ -325,7 +324,6 @@ class Bench {
   void     trace(int instrument, const std::string &line);
 
   std::string scenario_;
-  std::string broken_;
   int      traced_ = -1;
   std::unique_ptr<Device> device_;
   Pins     pins_;

@@ -122,7 +122,7 @@ void scenario_rates(Bench &b) {
   uint64_t cycles = end - start + 1;
   b.note("order restore: " + std::to_string(beats) + " beats in " + std::to_string(cycles) +
          " cycles" + figure(" (%.3f a cycle)", double(beats) / cycles));
-  if (beats + 2 < cycles || b.broken("rate"))
+  if (beats + 2 < cycles)
     b.fail(CHECK_RATE, "order restore took " + std::to_string(cycles) + " cycles for " +
                            std::to_string(beats) + " beats");
   b.quiet();
@@ -150,7 +150,7 @@ void scenario_rates(Bench &b) {
   b.stall[0] = b.stall[1] = false;
   uint64_t released = b.cycle();
   uint64_t gap[2] = {0, 0}, worst[2] = {0, 0};
-  const uint64_t limit = b.broken("rate") ? 1 : 4;
+  const uint64_t limit = 4;
   auto left = [&](int p) { return b.counts[p].live - sent_before[p] < queued[p]; };
   while ((left(0) || left(1)) && b.cycle() < released + 20000) {
     bool waiting[2] = {left(0), left(1)};
@@ -751,7 +751,6 @@ int main(int argc, char **argv) {
   std::string which = option(argc, argv, "scenario", "all");
   uint64_t seed = std::strtoull(option(argc, argv, "seed", "1").c_str(), nullptr, 0);
   std::string plant = option(argc, argv, "plant", "");
-  std::string broken = option(argc, argv, "break", "");
   bool soak = option(argc, argv, "soak", "0") == "1";
   int traced = std::atoi(option(argc, argv, "trace", "-1").c_str());
 
@@ -761,7 +760,7 @@ int main(int argc, char **argv) {
     if (which != "all" && which != scenario.name) continue;
     known = true;
     auto begin = std::chrono::steady_clock::now();
-    Bench bench(scenario.name, seed, plant, broken, traced);
+    Bench bench(scenario.name, seed, plant, traced);
     scenario.body(bench, soak);
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
     std::string result = bench.failures() ? "FAIL" : "PASS";
