@@ -15,7 +15,7 @@ plants=(
   "delta_unit.sv@if (state.skip && !unread_below) begin@if (state.skip && !unread_below && 1'b0) begin@d2_wrap@live"
   "delta_unit.sv@beat_early  = beat.kind == OP_PURGE && beat.origin == PURGE_EARLY;@beat_early  = 1'b0;@d5_venues@early"
   "delta_unit.sv@make = action_x.pair != PAIR_PURGE || state.dirty || action_x.changed@make = action_x.pair != PAIR_PURGE || action_x.changed@full_live@book"
-  "delta_port.sv@assign fifo_room = 9'(used_seen) + 9'(accepted) < 9'(PUBLISH_LIMIT);@assign fifo_room = 9'(used_seen) + 9'(accepted) <= 9'(PUBLISH_LIMIT);@random@fill"
+  "delta_port.sv@used_bound < 9'(PUBLISH_LIMIT - 1) : used_bound < 9'(PUBLISH_LIMIT);@used_bound < 9'(PUBLISH_LIMIT) : used_bound < 9'(PUBLISH_LIMIT + 1);@random@fill"
   "delta_unit.sv@<= POSITION_W'(QUEUE_SIZE - ROOM_REFRESHES * REFRESH_SIZE);@<= POSITION_W'(QUEUE_SIZE);@room@room"
 )
 
