@@ -950,8 +950,9 @@ purge models use 8. Each record picks one of the 1,024 instrument sides
 uniformly. Every side has a grid of 24 prices one tick apart and a book of
 about 14 levels, which every venue's snapshot sets up before the traffic
 starts. The snapshots share 12 M records/s in proportion to their sizes with
-no port above 4 M/s, so the warm-up keeps to the feed contract (2.6). A record changes, adds or removes its venue's quantity at one of the
-ten best levels of its side. A share of 7.5% of the records (assumed) instead
+no port above 4 M/s, so the warm-up keeps to the feed contract (2.6). A
+record changes, adds or removes its venue's quantity at one of the ten best
+levels of its side. A share of 7.5% of the records (assumed) instead
 inserts a level at a free price inside the top ten, or deletes a level that
 only its venue holds. Such a record publishes two deltas (section 4.5) and
 every other record one, so the model gives about 1.067 deltas per update and
@@ -1018,11 +1019,11 @@ During a purge, and while the instruments it marked are refreshed after it,
 live deltas wait, so the 5 us figure is judged only on records outside these
 windows. The purge window runs from the first fault to the end of the last
 purge, and a record belongs to it when its feed frame ends or its publish
-frame starts inside it. The records of each publish port that arrive after the window are taken
-in groups of 1,000 in feed order. The port has recovered at the first record
-of the earliest group from which every later group has a p99.9 within 5 us.
-The latency inside the window, the latency while each port recovers and the
-recovery time are reported beside the judged figure.
+frame starts inside it. The records of each publish port that arrive after the
+window are taken in groups of 1,000 in feed order. The port has recovered at
+the first record of the earliest group from which every later group has a
+p99.9 within 5 us. The latency inside the window, the latency while each port
+recovers and the recovery time are reported beside the judged figure.
 
 After the sweep every instrument that received a live delta after its PURGE
 pair is marked again (7.3), and its refresh of 22 deltas goes out in the
@@ -1058,32 +1059,34 @@ tb_long_idle         every record within 1 us, reported per feed port and per pu
                      and every port measured
 tb_long_hot          p99.9 within 5 us, 12 M updates/s applied
 tb_long_purge_*      purge within 1 ms per venue, p99.9 within 5 us outside the windows,
-                     recovery within the bound of each port, rates of the model
+                     recovery within the bound of each port, rates of the model (the
+                     update rate alone in the hot model)
 tb_long_drop         one record in 500 of venue 0 adjusted out of range (section 4.1),
                      ``adjust_range`` equal to their number, every later change published,
                      p99.9 within 5 us, rates of the full-rate model
 ==================== ======================================================================
 
 Every run also compares the published book with the model for every
-instrument, checks every record against the merge and every SRAM word of the
+instrument and checks every record at the merge and every SRAM word of the
 live venues, as the short runs do.
 
 The long runs also report where records wait, from probes of the top-level
-handshakes in the testbench. The stages are given in the following table, and
-each is reported as its median, p99 and p99.9 over the records outside purge
-windows.
+handshakes in the testbench. Each stage runs from the end of the one before
+it, and the first from the last byte of the feed frame. The stages are given
+in the following table, and each is reported as its median, p99 and p99.9 over
+the records outside purge windows.
 
 ================================ ================================================================
-Stage                            From, to
+Stage                            Ends when
 ================================ ================================================================
-feed FIFO                        last feed byte, merge takes the record from the port FIFO
-merge and adjust                 merge sequence number assigned
-merge queue to engine            engine input register loaded
-engine input register and loop   completion offered to the delta unit
-order restore                    completion accepted in merge order
-port queue (delta unit)          publish FIFO write of the delta that carries the record
-publish FIFO and wire            first preamble byte of its frame, negative when the delta
-                                 joined a frame whose preamble had started
+feed FIFO                        the merge takes the record from the port FIFO
+merge and adjust                 its merge sequence number is assigned
+merge queue to engine            the engine input register takes it
+engine input register and loop   its completion is offered to the delta unit
+order restore                    the completion is accepted in merge order
+port queue (delta unit)          the delta that carries the record is written to the publish FIFO
+publish FIFO and wire            the first preamble byte of its frame is on the pins, which can
+                                 come first when the delta joins a frame already started
 ================================ ================================================================
 
 10.2 Engine
