@@ -1021,8 +1021,8 @@ windows. The purge window runs from the first fault to the end of the last
 purge, and a record belongs to it when its feed frame ends or its publish
 frame starts inside it. The records of each publish port that arrive after the
 window are taken in groups of 1,000 in feed order. The port has recovered at
-the first record of the earliest group from which every later group has a
-p99.9 within 5 us. The latency inside the window, the latency while each port
+the first record of the earliest group that has a p99.9 within 5 us and from
+which all later records of the port together have a p99.9 within 5 us. The latency inside the window, the latency while each port
 recovers and the recovery time are reported beside the judged figure.
 
 After the sweep every instrument that received a live delta after its PURGE

@@ -360,6 +360,13 @@ static bool same_wire(const cda::Delta& a, const cda::Delta& b) {
          a.instrument == b.instrument && a.price == b.price && a.quantity == b.quantity;
 }
 
+static bool read_by_op(uint64_t tag, const cda::Delta& delta) {
+  auto op = harness.ladders.op_at(tag);
+  if (!op || op->instrument != delta.instrument || op->side != delta.side) return false;
+  return (op->kind == cda::OpKind::Read && op->origin != cda::ReadOrigin::Host) ||
+         op->kind == cda::OpKind::Purge || op->kind == cda::OpKind::Clear;
+}
+
 void publish_frame(int port, int64_t start, const cda::PublishFrame& frame) {
   static bool planted = false;
   PublishReceiver& receiver = harness.receivers[port];
@@ -386,6 +393,16 @@ void publish_frame(int port, int64_t start, const cda::PublishFrame& frame) {
     // A moved instrument may finish on its old port until its first delta on
     // the new port, which is the CLEAR of a refresh when the port changed.
     int owner = harness.port_table[delta.instrument];
+
+    // The old port closes a moved instrument with a CLEAR of each side that no
+    // op read (specification 7.5). The new port's refresh rebuilds the book,
+    // so these two deltas are kept from the conflation check.
+    if (owner >= 0 && owner != port && harness.port_moving[delta.instrument] &&
+        delta.kind == cda::DeltaKind::Clear && !read_by_op(traced.tag, delta)) {
+      harness.deltas_published++;
+      continue;
+    }
+
     if (owner == port && harness.port_moving[delta.instrument]) {
       harness.port_moving[delta.instrument] = false;
       if (harness.port_refresh_due[delta.instrument] && delta.kind != cda::DeltaKind::Clear)

@@ -855,21 +855,21 @@ static void stage_table(const std::vector<const Sample*>& chosen) {
   if (values[NUM_STAGES].empty()) fail("stage table: no record has every probe time");
 }
 
-// First feed time from which every group of records of the port meets the
-// limit, or INT64_MAX when none does
+// Feed time of the first record of the earliest group that meets the limit
+// and from which all later records of the port meet it together, or INT64_MAX
 static int64_t return_time(const std::vector<const Sample*>& after, double limit_ns) {
-  if (after.empty()) return INT64_MAX;
   size_t groups = std::max<size_t>(1, after.size() / RETURN_GROUP);
-  int64_t back = INT64_MAX;
-  for (size_t group = groups; group-- > 0;) {
+  for (size_t group = 0; group < groups; group++) {
     size_t first = group * RETURN_GROUP;
     size_t last = group + 1 == groups ? after.size() : first + RETURN_GROUP;
     std::vector<double> values;
     for (size_t i = first; i < last; i++) values.push_back(after[i]->total_ns);
-    if (percentile(values, 0.999) > limit_ns) break;
-    back = after[first]->feed;
+    if (percentile(values, 0.999) > limit_ns) continue;
+    for (size_t i = last; i < after.size(); i++) values.push_back(after[i]->total_ns);
+    if (percentile(values, 0.999) > limit_ns) continue;
+    return after[first]->feed;
   }
-  return back;
+  return INT64_MAX;
 }
 
 static void purge_report(int64_t& window_start, int64_t& window_end) {
@@ -944,6 +944,22 @@ void long_final() {
         fail(text + ", bound " + number(return_bound_us) + " us");
       else
         note(text + (return_bound_us > 0.0 ? ", bound " + number(return_bound_us) + " us" : ""));
+    }
+  }
+
+  // Latency by 250 us of feed time from the first fault, to show where each
+  // port recovers
+  if (windowed) {
+    constexpr int64_t BIN = 250 * PS_PER_US;
+    std::map<std::pair<int, int64_t>, std::vector<double>> bins;
+    for (const auto& sample : samples)
+      if (sample.feed >= window_start - 2 * BIN)
+        bins[{sample.port, (sample.feed - window_start + 2 * BIN) / BIN - 2}].push_back(sample.total_ns);
+    for (auto& [key, values] : bins) {
+      Summary summary = summarize(values);
+      std::printf("PROFILE publish %d, %6.0f us from the fault: %5zu records, p99.9 %9.0f ns, max %9.0f ns\n",
+                  key.first, static_cast<double>(key.second * BIN) / PS_PER_US, summary.count,
+                  summary.p999, summary.maximum);
     }
   }
 
