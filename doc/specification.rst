@@ -500,11 +500,16 @@ clears. A snapshot that began before its venue reached WAIT_SNAPSHOT is
 ignored, and the status bit ``snapshot_ignored`` tells the host to ask the
 feed handler for another.
 
-The merge takes each port's records through a one-entry buffer. After it
-takes a marker from a port, the next record of that port is chosen no sooner
-than four clk_eng cycles later, so the venue state has changed before that
-record is judged. A record already in the buffer when the port's read side is
-reset is still processed, ahead of any later GAP marker.
+The merge takes each port's records through a one-entry buffer. Up to 16
+numbered ops wait ahead of each engine, so a record for a busy side does not
+hold back the records behind it in its port until that side holds 16. After
+it takes a marker from a port, the next record of that port is chosen no
+sooner than four clk_eng cycles later, so the venue state has changed before
+that record is judged. The buffer is treated as the last stage of the port
+FIFO. A reset of the FIFO's read side empties the buffer too, and a record
+chosen before the reset but not yet taken gives no op and no marker. Dropping
+it loses nothing, because the port reset also faults the venue and its levels
+are purged.
 
 FENCE completions carry a 4-bit tag per venue in the instrument field, so a
 late completion of an earlier fence cannot end a later DRAIN. The CLEAR sweep

@@ -13,6 +13,7 @@ module merge_adjust
   input  logic [NUM_VENUES-1:0]     rec_valid,
   output logic [NUM_VENUES-1:0]     rec_ready,
   input  feed_record_t              rec [NUM_VENUES],
+  input  logic [NUM_VENUES-1:0]     rec_in_reset = '0,
 
   // Venue state
   input  logic [NUM_VENUES-1:0]     venue_accept,
@@ -63,8 +64,8 @@ module merge_adjust
   output logic [31:0]               adjust_range
 );
 
-  localparam int QUEUE_DEPTH   = 8;
-  localparam int QUEUE_INDEX_W = 3;
+  localparam int QUEUE_DEPTH   = 16;
+  localparam int QUEUE_INDEX_W = 4;
 
   typedef enum logic [1:0] {
     LOCK_NONE,
@@ -76,11 +77,14 @@ module merge_adjust
   // Engine credit
   // ==========================================================================
 
-  // An op holds a credit of its side from the cycle after it is chosen until
-  // its engine takes it or the range check drops it. Credits are taken and
-  // returned a cycle late, so a side has room only when two more fit: one
-  // for the choice still uncounted and one for the choice being made.
+  // An op holds a credit of its side from its take, the cycle after its
+  // choice, until its engine takes it or the range check drops it. The count
+  // lags the choice by two cycles and is returned a cycle late, so a side has
+  // room only when three more fit: two choices not yet counted and the one
+  // being made. Ports are backed up only when a side holds 16 ops, so a busy
+  // engine rarely stops records for the other side.
   logic [QUEUE_INDEX_W:0] credit [2];
+  logic [1:0]             credit_enter;
   logic [1:0]             credit_take;
   logic [1:0]             credit_pop;
   logic [1:0]             credit_drop;
@@ -96,18 +100,20 @@ module merge_adjust
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
+      credit_take <= '0;
       credit_pop  <= '0;
       credit_drop <= '0;
       side_room   <= '0;
       for (int s = 0; s < 2; s++) credit[s] <= '0;
     end else begin
+      credit_take <= credit_enter;
       credit_pop  <= queue_pop;
       credit_drop <= {range_drop && stage3_op.side, range_drop && !stage3_op.side};
       for (int s = 0; s < 2; s++) begin
         credit[s]    <= credit[s] + (QUEUE_INDEX_W+1)'(credit_take[s])
                         - (QUEUE_INDEX_W+1)'(credit_pop[s]) - (QUEUE_INDEX_W+1)'(credit_drop[s]);
         side_room[s] <= credit[s] + (QUEUE_INDEX_W+1)'(credit_take[s])
-                        <= (QUEUE_INDEX_W+1)'(QUEUE_DEPTH - 2);
+                        <= (QUEUE_INDEX_W+1)'(QUEUE_DEPTH - 3);
       end
     end
   end
@@ -126,7 +132,7 @@ module merge_adjust
   logic [NUM_VENUES-1:0] buffer_side;
   logic [NUM_VENUES-1:0] buffer_load;
   logic [NUM_VENUES-1:0] buffer_full_next;
-  logic [NUM_VENUES-1:0] port_take;
+  logic [NUM_VENUES-1:0] commit_grant;
   logic [NUM_VENUES-1:0] refill_ready;
   logic [NUM_VENUES-1:0] refill_hold;
   logic [2:0]            holdoff [NUM_VENUES];
@@ -139,12 +145,14 @@ module merge_adjust
   end
 
   assign rec_ready        = refill_ready & ~refill_hold;
-  assign buffer_load      = rec_valid & rec_ready;
-  assign buffer_full_next = buffer_load | (buffer_valid & ~port_take);
+  assign buffer_load      = rec_valid & rec_ready & ~rec_in_reset;
+  assign buffer_full_next = buffer_load | (buffer_valid & ~commit_grant);
 
+  // A read-side reset of a port empties its buffer as well as its FIFO,
+  // because the buffer holds a record that the FIFO has already given up.
   always_ff @(posedge clk_eng) begin
     if (rst_eng) buffer_valid <= '0;
-    else         buffer_valid <= buffer_full_next;
+    else         buffer_valid <= buffer_full_next & ~rec_in_reset;
 
     // Kind decoded on the way in
     for (int n = 0; n < NUM_VENUES; n++) begin
@@ -168,12 +176,7 @@ module merge_adjust
   logic [NUM_VENUES-1:0] port_held;
   logic                  cost_read_pending;
   logic [VENUE_W-1:0]    cost_venue_held;
-  logic [NUM_VENUES-1:0] port_eligible;
-  logic [NUM_VENUES-1:0] port_is_level;
-  logic [NUM_VENUES-1:0] port_is_marker;
-  logic [NUM_VENUES-1:0] port_needs_room;
   logic [INSTR_W-1:0]    head_instrument [NUM_VENUES];
-  logic [NUM_VENUES-1:0] head_side;
 
   // Heads are copied whole before a field is taken, which Icarus needs
   always_comb begin
@@ -183,30 +186,24 @@ module merge_adjust
       /* verilator lint_on UNUSEDSIGNAL */
       head               = buffer_record[n];
       head_instrument[n] = head.instrument;
-      head_side[n]       = buffer_side[n];
-      port_is_level[n]   = buffer_level[n];
-      port_is_marker[n]  = buffer_marker[n];
-      port_needs_room[n] = port_is_level[n] && venue_accept[n];
-      port_eligible[n]   = buffer_valid[n] && !port_held[n]
-                           && !(port_needs_room[n] && !side_room[head_side[n]]);
     end
   end
 
   // Ports are grouped by what their head record needs: a bid level, an ask
   // level, or neither (markers and dropped records). Each group has its own
-  // round-robin pointer and the groups take turns, so a port that waits for
-  // room on a busy side keeps its place against the other ports of that side.
+  // round-robin mask and the groups take turns, so a port that waits for
+  // room on a busy side keeps its place against the other ports of that
+  // side. Room is checked per group, which keeps it out of the port terms.
   localparam int CLASSES = 3;
 
-  logic [VENUE_W-1:0]    round_robin [CLASSES];
-  logic [1:0]            class_turn;
-  logic [NUM_VENUES-1:0] class_eligible [CLASSES];
-  logic [CLASSES-1:0]    class_found;
+  logic [NUM_VENUES-1:0] class_request [CLASSES];
+  logic [NUM_VENUES-1:0] class_after [CLASSES];
   logic [NUM_VENUES-1:0] class_grant [CLASSES];
+  logic [CLASSES-1:0]    class_found;
+  logic [CLASSES-1:0]    class_turn;
+  logic [CLASSES-1:0]    class_pick;
   logic                  port_found;
   logic [NUM_VENUES-1:0] port_grant;
-  logic [VENUE_W-1:0]    port_pick;
-  logic [1:0]            pick_class;
 
   function automatic logic [NUM_VENUES-1:0] lowest(input logic [NUM_VENUES-1:0] request);
     lowest = '0;
@@ -214,38 +211,50 @@ module merge_adjust
       if (request[i]) lowest = NUM_VENUES'(1) << i;
   endfunction
 
+  function automatic logic [NUM_VENUES-1:0] above(input logic [NUM_VENUES-1:0] grant);
+    above = '0;
+    for (int i = 1; i < NUM_VENUES; i++) above[i] = above[i-1] | grant[i-1];
+  endfunction
+
   always_comb begin
-    for (int c = 0; c < CLASSES; c++) class_eligible[c] = '0;
     for (int n = 0; n < NUM_VENUES; n++) begin
-      if (port_needs_room[n])
-        class_eligible[head_side[n] ? 1 : 0][n] = port_eligible[n];
-      else
-        class_eligible[2][n] = port_eligible[n];
+      logic ready;
+      logic applied;
+      ready   = buffer_valid[n] && !port_held[n];
+      applied = buffer_level[n] && venue_accept[n];
+      class_request[0][n] = ready && applied && !buffer_side[n];
+      class_request[1][n] = ready && applied && buffer_side[n];
+      class_request[2][n] = ready && !applied;
     end
+
+    class_found[0] = class_request[0] != '0 && side_room[0];
+    class_found[1] = class_request[1] != '0 && side_room[1];
+    class_found[2] = class_request[2] != '0;
+    port_found     = class_found != '0;
   end
 
-  // Ports at or after the pointer are searched first
+  // Ports after the last grant of a group are searched first
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       logic [NUM_VENUES-1:0] upper;
-      for (int n = 0; n < NUM_VENUES; n++)
-        upper[n] = class_eligible[c][n] && VENUE_W'(n) >= round_robin[c];
-      class_found[c] = |class_eligible[c];
-      class_grant[c] = lowest(upper != '0 ? upper : class_eligible[c]);
+      upper          = class_request[c] & class_after[c];
+      class_grant[c] = lowest(upper != '0 ? upper : class_request[c]);
     end
 
-    port_found = |class_found;
-    pick_class = class_turn;
-    for (int i = CLASSES - 1; i >= 0; i--) begin
-      logic [2:0] c;
-      c = {1'b0, class_turn} + 3'(i);
-      if (c >= 3'(CLASSES)) c = c - 3'(CLASSES);
-      if (class_found[c[1:0]]) pick_class = c[1:0];
+    for (int c = 0; c < CLASSES; c++) begin
+      logic [1:0] previous;
+      logic [1:0] first;
+      previous      = 2'((c + CLASSES - 1) % CLASSES);
+      first         = 2'((c + CLASSES - 2) % CLASSES);
+      class_pick[c] = class_found[c]
+                      && (class_turn[c]
+                          || (class_turn[previous] && !class_found[previous])
+                          || (class_turn[first] && !class_found[first] && !class_found[previous]));
     end
-    port_grant = class_grant[pick_class];
-    port_pick  = '0;
-    for (int n = 0; n < NUM_VENUES; n++)
-      if (port_grant[n]) port_pick = port_pick | VENUE_W'(n);
+
+    port_grant = '0;
+    for (int c = 0; c < CLASSES; c++)
+      if (class_pick[c]) port_grant = port_grant | class_grant[c];
   end
 
   // ==========================================================================
@@ -304,10 +313,7 @@ module merge_adjust
   // Grant registers
   // ==========================================================================
 
-  logic                  commit_valid;
-  logic [VENUE_W-1:0]    commit_port;
   logic                  commit_needs_room;
-  logic                  commit_marker;
   logic                  commit_refresh;
   logic                  commit_refresh_side;
   logic [NUM_VENUES-1:0] cost_borrow;
@@ -327,16 +333,12 @@ module merge_adjust
       lock                <= LOCK_NONE;
       refresh_ask         <= 1'b0;
       port_streak         <= '0;
-      for (int c = 0; c < CLASSES; c++) round_robin[c] <= '0;
-      class_turn          <= '0;
-      commit_valid        <= 1'b0;
-      commit_port         <= '0;
+      for (int c = 0; c < CLASSES; c++) class_after[c] <= '0;
+      class_turn          <= CLASSES'(1);
+      commit_grant        <= '0;
       commit_needs_room   <= 1'b0;
-      commit_marker       <= 1'b0;
       commit_refresh      <= 1'b0;
       commit_refresh_side <= 1'b0;
-      credit_take         <= '0;
-      port_take           <= '0;
       refill_ready        <= '0;
       int_op_ready        <= 1'b0;
       refresh_ready       <= 1'b0;
@@ -360,48 +362,70 @@ module merge_adjust
       else if (port_choose && port_streak != 3'(PORT_SHARE)) port_streak <= port_streak + 1'b1;
 
       // Choice, taken in the next cycle
-      commit_valid        <= port_choose;
-      commit_port         <= port_pick;
-      commit_needs_room   <= |(port_grant & port_needs_room);
-      commit_marker       <= |(port_grant & port_is_marker);
+      commit_grant        <= port_choose ? port_grant : '0;
+      commit_needs_room   <= class_pick[0] || class_pick[1];
       commit_refresh      <= refresh_go;
       commit_refresh_side <= refresh_ask;
-      port_take           <= port_choose ? port_grant : '0;
-      refill_ready        <= (port_choose ? port_grant : '0) | ~buffer_full_next;
+      refill_ready        <= (port_choose ? port_grant & ~buffer_marker : '0) | ~buffer_full_next;
       int_op_ready        <= internal_go;
       refresh_ready       <= refresh_go && refresh_ask;
       host_read_ready     <= host_go;
-      for (int s = 0; s < 2; s++)
-        credit_take[s] <= (internal_go && int_op.side == s[0])
-                          || (refresh_go && refresh_ask == s[0])
-                          || (host_go && host_read_side == s[0])
-                          || (port_choose && |(port_grant & port_needs_room
-                                                & (s == 0 ? ~head_side : head_side)));
 
       if (port_choose) begin
-        round_robin[pick_class] <= (port_pick == VENUE_W'(NUM_VENUES - 1)) ? '0 : port_pick + 1'b1;
-        class_turn              <= (pick_class == 2'(CLASSES - 1)) ? '0 : pick_class + 1'b1;
+        for (int c = 0; c < CLASSES; c++)
+          if (class_pick[c]) class_after[c] <= above(class_grant[c]);
+        class_turn <= {class_pick[CLASSES-2:0], class_pick[CLASSES-1]};
       end
 
       // After a marker the port sits out three more choices, which is the
-      // time venue control takes to register the marker and change the state
+      // time venue control takes to register the marker and change the state.
+      // The holdoff starts at the take, a cycle after the choice, so it is
+      // loaded with one less.
       for (int n = 0; n < NUM_VENUES; n++) begin
-        if (port_choose && port_pick == VENUE_W'(n) && port_is_marker[n]) holdoff[n] <= 3'd3;
-        else                                                               holdoff[n] <= holdoff_less[n];
+        if (commit_grant[n] && buffer_marker[n]) holdoff[n] <= 3'd2;
+        else                                     holdoff[n] <= holdoff_less[n];
 
         // A host cost read borrows the port's cost RAM in the cycle after
-        port_held[n] <= (port_choose && port_grant[n]) || holdoff[n] > 3'd1 || cost_borrow[n];
+        port_held[n] <= (port_choose && port_grant[n]) || (commit_grant[n] && buffer_marker[n])
+                        || holdoff[n] > 3'd1 || cost_borrow[n];
       end
     end
   end
 
   // ==========================================================================
-  // Markers
+  // Take
   // ==========================================================================
 
-  feed_record_t picked;
+  // A port whose read side was reset after the choice gives nothing, so its
+  // record is dropped here with its marker and op, and takes no credit.
+  logic [VENUE_W-1:0] commit_port;
+  logic               commit_taken;
+  logic               commit_marker;
+  logic               commit_side;
+  feed_record_t       picked;
 
-  assign picked = buffer_record[commit_port];
+  always_comb begin
+    commit_port = '0;
+    for (int n = 0; n < NUM_VENUES; n++)
+      if (commit_grant[n]) commit_port = commit_port | VENUE_W'(n);
+  end
+
+  assign commit_taken  = (commit_grant & buffer_valid & ~rec_in_reset) != '0;
+  assign commit_marker = (commit_grant & buffer_marker) != '0;
+  assign commit_side   = (commit_grant & buffer_side) != '0;
+  assign picked        = buffer_record[commit_port];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      credit_enter[s] = (commit_taken && commit_needs_room && commit_side == s[0])
+                        || (int_op_ready && int_op.side == s[0])
+                        || (commit_refresh && commit_refresh_side == s[0])
+                        || (host_read_ready && host_read_side == s[0]);
+  end
+
+  // ==========================================================================
+  // Markers
+  // ==========================================================================
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -409,7 +433,7 @@ module merge_adjust
       marker_venue <= '0;
       marker_kind  <= FEED_LEVEL;
     end else begin
-      marker_valid <= commit_valid && commit_marker;
+      marker_valid <= commit_taken && commit_marker;
       marker_venue <= commit_port;
       marker_kind  <= picked.kind;
     end
@@ -535,10 +559,10 @@ module merge_adjust
       stage1_valid <= 1'b0;
     end else begin
       stage1_valid <= int_op_ready || commit_refresh || host_read_ready
-                      || (commit_valid && commit_needs_room);
+                      || (commit_taken && commit_needs_room);
     end
     stage1_op         <= source_op;
-    stage1_adjust     <= commit_valid;
+    stage1_adjust     <= commit_taken;
     stage1_venue      <= commit_port;
     stage1_raw_price  <= picked.raw_price;
     stage1_record_seq <= picked.record_seq;

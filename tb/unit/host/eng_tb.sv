@@ -67,6 +67,7 @@ module eng_tb;
   logic [NUM_VENUES-1:0] rec_valid = '0;
   logic [NUM_VENUES-1:0] rec_ready;
   feed_record_t          rec [NUM_VENUES];
+  logic [NUM_VENUES-1:0] rec_in_reset = '0;
   logic [1:0]            op_valid;
   engine_op_t            op;
   logic [NUM_VENUES-1:0] venue_accept;

@@ -18,6 +18,7 @@ module merge_tb;
   logic [NUM_VENUES-1:0] rec_valid;
   logic [NUM_VENUES-1:0] rec_ready;
   feed_record_t          rec [NUM_VENUES];
+  logic [NUM_VENUES-1:0] rec_in_reset;
   logic [NUM_VENUES-1:0] venue_accept;
   logic [NUM_VENUES-1:0] venue_wait;
   logic [NUM_VENUES-1:0] venue_out;
@@ -74,6 +75,7 @@ module merge_tb;
 
   initial begin
     rec_valid     = '0;
+    rec_in_reset  = '0;
     marker_popped = '0;
     for (int n = 0; n < NUM_VENUES; n++) begin
       last_pop[n]  = 0;
@@ -110,6 +112,7 @@ module merge_tb;
         port_head[n]++;
         grants[n]++;
       end
+      if (rec_in_reset[n]) port_head[n] = port_tail[n];
       rec_valid[n] = port_head[n] != port_tail[n];
       rec[n]       = rec_valid[n] ? port_store[n][port_head[n] % 1024] : '0;
     end
@@ -125,6 +128,51 @@ module merge_tb;
         taken.push_back(op);
         if (taken.size() == 1)   taken_first = cycle;
         if (taken.size() == 240) taken_last  = cycle;
+      end
+    end
+  end
+
+  // Engine model: one op in a 6-cycle loop and one held in the input
+  // register, ready only while that register is empty
+  bit         engine_model = 0;
+  logic [1:0] engine_took;
+  logic [1:0] engine_held;
+  int         engine_left [2];
+
+  always @(posedge clk) engine_took <= op_valid & op_ready;
+
+  always @(negedge clk) begin
+    if (!engine_model) begin
+      engine_held    = '0;
+      engine_left[0] = 0;
+      engine_left[1] = 0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (engine_left[s] > 0) engine_left[s]--;
+        if (engine_held[s] && engine_left[s] == 0) begin
+          engine_held[s] = 1'b0;
+          engine_left[s] = 6;
+        end
+        if (engine_took[s]) engine_held[s] = 1'b1;
+        op_ready[s] = !engine_held[s];
+      end
+    end
+  end
+
+  // Longest run of cycles in which records waited at the ports, both engines
+  // could take an op and no port record was taken
+  bit rate_watch = 0;
+  int rate_idle = 0;
+  int rate_idle_worst = 0;
+
+  always @(posedge clk) begin
+    if (rate_watch) begin
+      if (pending(0) + pending(1) + pending(2) + pending(3) + pending(4) + pending(5) != 0
+          && op_ready == 2'b11 && (rec_valid & rec_ready) == '0) begin
+        rate_idle++;
+        if (rate_idle > rate_idle_worst) rate_idle_worst = rate_idle;
+      end else begin
+        rate_idle = 0;
       end
     end
   end
@@ -145,6 +193,15 @@ module merge_tb;
   task automatic push(int port, feed_record_t r);
     port_store[port][port_tail[port] % 1024] = r;
     port_tail[port]++;
+  endtask
+
+  // The FIFO read side of a port in reset shows empty and loses its records
+  task automatic read_reset(int port, int cycles);
+    rec_in_reset[port] = 1'b1;
+    port_head[port]    = port_tail[port];
+    rec_valid[port]    = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rec_in_reset[port] = 1'b0;
   endtask
 
   function automatic int pending(int port);
@@ -188,6 +245,7 @@ module merge_tb;
     int          ops_before;
     int          range_before;
     int          seq_before;
+    int          stall_passed;
 
     venue_accept         = '1;
     venue_wait           = '0;
@@ -313,18 +371,34 @@ module merge_tb;
             $sformatf("%0d refresh READs beside 360 port records, expected 180", reads));
     end
 
-    // Engine stall on one side
+    // Engine stall on one side. Two ports send bids, so that choices for the
+    // stalled side can fall in consecutive cycles.
     taken = {};
     op_ready = 2'b10;
-    for (int n = 0; n < NUM_VENUES; n++) grants[n] = 0;
-    for (int i = 0; i < 20; i++) push(0, level(0, 0, 3, 100, 2000 + i));
+    for (int i = 0; i < 15; i++) push(0, level(0, 0, 3, 100 + i, 2000 + i));
+    for (int i = 0; i < 15; i++) push(2, level(2, 0, 3, 200 + i, 2100 + i));
+    wait_idle(40);
     for (int i = 0; i < 20; i++) push(1, level(1, 1, 3, 100, 3000 + i));
-    wait_idle(80);
+    wait_idle(60);
     check(pending(1) == 0, "ask records blocked by a stalled bid engine");
-    check(pending(0) >= 11, $sformatf("%0d bid records passed a stalled bid engine", 20 - pending(0)));
+    check(pending(0) + pending(2) >= 12,
+          $sformatf("%0d bid records passed a stalled bid engine", 30 - pending(0) - pending(2)));
     op_ready = 2'b11;
     wait_idle(60);
-    check(taken.size() == 40, $sformatf("stall run delivered %0d ops of 40", taken.size()));
+    check(taken.size() == 50, $sformatf("stall run delivered %0d ops of 50", taken.size()));
+    begin
+      int next [2];
+      next = '{100, 200};
+      foreach (taken[i]) begin
+        if (!taken[i].side) begin
+          int k;
+          k = taken[i].venue == 3'd0 ? 0 : 1;
+          check(taken[i].price == 28'(next[k]), "bid op lost, repeated or out of order after a stall");
+          next[k]++;
+        end
+      end
+      check(next[0] == 115 && next[1] == 215, "bid ops missing after a stall");
+    end
 
     // Engine that stops with its op on the bus
     taken = {};
@@ -338,6 +412,31 @@ module merge_tb;
     op_ready = 2'b11;
     wait_idle(60);
     check(taken.size() == 40, $sformatf("withdrawal run delivered %0d ops of 40", taken.size()));
+
+    // Take rate against two engine models. Three ports send four bids and
+    // then four asks each, so a merge that stops at the busy bid side leaves
+    // the ask engine idle behind them.
+    taken = {};
+    @(negedge clk);
+    engine_model = 1;
+    @(negedge clk);
+    rate_idle_worst = 0;
+    rate_watch      = 1;
+    for (int n = 0; n < 3; n++) begin
+      for (int i = 0; i < 4; i++) push(n, level(n, 0, 20 + n, 100 + i, 8000 + i));
+      for (int i = 4; i < 8; i++) push(n, level(n, 1, 20 + n, 100 + i, 8000 + i));
+    end
+    while (pending(0) + pending(1) + pending(2) + pending(3) + pending(4) + pending(5) != 0)
+      @(negedge clk);
+    rate_watch = 0;
+    check(rate_idle_worst <= 1,
+          $sformatf("no record taken for %0d cycles while records waited and both engines were ready",
+                    rate_idle_worst));
+    wait_idle(200);
+    check(taken.size() == 24, $sformatf("rate run delivered %0d ops of 24", taken.size()));
+    engine_model = 0;
+    @(negedge clk);
+    op_ready = 2'b11;
 
     // Cost write refusal and readback
     cost_access(1'b1, 2, 5, 1'b0, 77, status, data);
@@ -405,9 +504,81 @@ module merge_tb;
       end
       check(seen.size() == 3 && seen[0] == FEED_GAP && seen[1] == FEED_SNAP_BEGIN
             && seen[2] == FEED_SNAP_END, "markers out of order or missing");
-      check(min_gap_after_marker >= 3,
+      check(min_gap_after_marker >= 4,
             $sformatf("port popped %0d cycles after its marker", min_gap_after_marker));
       check(taken.size() == 3, "records around markers lost");
+    end
+
+    // Ask records that pass two stalled engines from one port
+    taken = {};
+    op_ready = 2'b00;
+    for (int i = 0; i < 30; i++) push(5, level(5, 1, 12, 100, 8800 + i));
+    wait_idle(40);
+    stall_passed = 30 - pending(5);
+    op_ready = 2'b11;
+    wait_idle(60);
+
+    // Read-side reset of a port in the cycle its record is taken
+    taken = {};
+    push(5, level(5, 1, 12, 100, 9000));
+    push(5, level(5, 1, 12, 101, 9001));
+    push(5, level(5, 1, 12, 102, 9002));
+    @(negedge clk);
+    while (!popped[5]) @(negedge clk);
+    @(negedge clk);
+    while (!rec_ready[5]) @(negedge clk);
+    read_reset(5, 3);
+    push(5, level(5, 1, 12, 103, 9003));
+    wait_idle(30);
+    check(taken.size() == 1 && taken[0].price == 103,
+          $sformatf("read-side reset at the take: %0d ops, first price %0d", taken.size(),
+                    taken.size() != 0 ? int'(taken[0].price) : -1));
+
+    // Read-side reset of a port whose record waits in the buffer. A credit
+    // kept by the cancelled take above would let one record fewer through.
+    taken = {};
+    op_ready = 2'b00;
+    for (int i = 0; i < 30; i++) push(5, level(5, 1, 13, 200 + i, 9100 + i));
+    wait_idle(40);
+    begin
+      int passed;
+      passed = 30 - pending(5);
+      check(passed == stall_passed,
+            $sformatf("%0d ask records passed stalled engines, %0d before a cancelled take", passed,
+                      stall_passed));
+      read_reset(5, 2);
+      op_ready = 2'b11;
+      wait_idle(40);
+      check(taken.size() == passed - 1,
+            $sformatf("read-side reset with a full buffer: %0d ops of %0d", taken.size(), passed - 1));
+      foreach (taken[i])
+        check(taken[i].price < 28'(200 + passed - 1), "buffered record taken after its port was reset");
+    end
+
+    // Read-side reset of a port that has just given a marker
+    taken = {};
+    begin
+      feed_record_t marker;
+      int           markers;
+      marker      = '0;
+      marker.kind = FEED_SNAP_END;
+      markers     = 0;
+      push(5, marker);
+      push(5, level(5, 1, 14, 300, 9400));
+      @(negedge clk);
+      while (!popped[5]) @(negedge clk);
+      fork
+        read_reset(5, 2);
+        repeat (20) begin
+          @(negedge clk);
+          if (marker_valid) markers++;
+        end
+      join
+      check(markers == 0, "marker taken after its port was reset");
+      push(5, level(5, 1, 14, 301, 9401));
+      wait_idle(30);
+      check(taken.size() == 1 && taken[0].price == 301,
+            $sformatf("port after a read-side reset: %0d ops", taken.size()));
     end
 
     // Records of a venue not accepted are dropped

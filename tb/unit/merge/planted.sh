@@ -11,13 +11,15 @@ build=${1:-$root/build/unit/merge_planted}
 # Each entry is a pattern of merge_adjust.sv and its faulty replacement, split
 # by @@
 plants=(
-  "round_robin[pick_class] <= (port_pick == VENUE_W'(NUM_VENUES - 1)) ? '0 : port_pick + 1'b1;@@round_robin[pick_class] <= '0;"
+  "if (class_pick[c]) class_after[c] <= above(class_grant[c]);@@if (class_pick[c]) class_after[c] <= '0;"
   "else                adjusted = 34'(stage2_raw_price) - 34'(stage2_cost);@@else                adjusted = 34'(stage2_raw_price) + 34'(stage2_cost);"
   "assign cost_write_allowed = venue_wait[cost_venue] || venue_out[cost_venue];@@assign cost_write_allowed = 1'b1;"
-  "if (port_choose \&\& port_pick == VENUE_W'(n) \&\& port_is_marker[n]) holdoff[n] <= 3'd3;@@if (port_choose \&\& port_pick == VENUE_W'(n) \&\& port_is_marker[n]) holdoff[n] <= 3'd1;"
+  "if (commit_grant[n] \&\& buffer_marker[n]) holdoff[n] <= 3'd2;@@if (commit_grant[n] \&\& buffer_marker[n]) holdoff[n] <= 3'd0;"
   "else if (refresh_ok)  refresh_go  = 1'b1;\n            else if (host_ok)     host_go     = 1'b1;@@else if (host_ok)     host_go     = 1'b1;\n            else if (refresh_ok)  refresh_go  = 1'b1;"
   "assign internal_turn   = !port_found || port_streak == 3'(PORT_SHARE);@@assign internal_turn   = 1'b1;"
   "      op_valid   <= '0;\n      if (offer) begin@@      if (op_valid == 2'b00 || queue_pop != 2'b00) op_valid <= '0;\n      if (offer \&\& (op_valid == 2'b00 || queue_pop != 2'b00)) begin"
+  "assign commit_taken  = (commit_grant \& buffer_valid \& ~rec_in_reset) != '0;@@assign commit_taken  = (commit_grant \& buffer_valid) != '0;"
+  "<= (QUEUE_INDEX_W+1)'(QUEUE_DEPTH - 3);@@<= (QUEUE_INDEX_W+1)'(QUEUE_DEPTH - 2);"
 )
 
 status=0
