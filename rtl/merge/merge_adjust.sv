@@ -78,10 +78,10 @@ module merge_adjust
   // ==========================================================================
 
   // An op holds a credit of its side from its take, the cycle after its
-  // choice, until its engine takes it or the range check drops it. The count
-  // lags the choice by two cycles and is returned a cycle late, so a side has
-  // room only when three more fit: two choices not yet counted and the one
-  // being made. Ports are backed up only when a side holds 16 ops, so a busy
+  // choice, until its engine takes it or the range check drops it. Credits
+  // are counted two cycles after the choice and returned a cycle late, so a
+  // side has room only when three more fit: two choices not yet counted and
+  // the one being made. Ports are backed up only when a side holds 16 ops, so a busy
   // engine rarely stops records for the other side.
   logic [QUEUE_INDEX_W:0] credit [2];
   logic [1:0]             credit_enter;
@@ -148,6 +148,22 @@ module merge_adjust
   assign buffer_load      = rec_valid & rec_ready & ~rec_in_reset;
   assign buffer_full_next = buffer_load | (buffer_valid & ~commit_grant);
 
+  // Records are passed whole to these, which Icarus needs
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic is_level(input feed_record_t record);
+    is_level = record.kind == FEED_LEVEL;
+  endfunction
+
+  function automatic logic is_marker(input feed_record_t record);
+    is_marker = record.kind == FEED_SNAP_BEGIN || record.kind == FEED_SNAP_END
+                || record.kind == FEED_GAP || record.kind == FEED_LIMIT;
+  endfunction
+
+  function automatic logic side_of(input feed_record_t record);
+    side_of = record.side;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // A read-side reset of a port empties its buffer as well as its FIFO,
   // because the buffer holds a record that the FIFO has already given up.
   always_ff @(posedge clk_eng) begin
@@ -158,10 +174,9 @@ module merge_adjust
     for (int n = 0; n < NUM_VENUES; n++) begin
       if (buffer_load[n]) begin
         buffer_record[n] <= rec[n];
-        buffer_level[n]  <= rec[n].kind == FEED_LEVEL;
-        buffer_marker[n] <= rec[n].kind == FEED_SNAP_BEGIN || rec[n].kind == FEED_SNAP_END
-                            || rec[n].kind == FEED_GAP || rec[n].kind == FEED_LIMIT;
-        buffer_side[n]   <= rec[n].side;
+        buffer_level[n]  <= is_level(rec[n]);
+        buffer_marker[n] <= is_marker(rec[n]);
+        buffer_side[n]   <= side_of(rec[n]);
       end
     end
   end
@@ -279,6 +294,7 @@ module merge_adjust
   logic       internal_go;
   logic       refresh_go;
   logic       host_go;
+  logic       port_allowed;
   logic       port_choose;
 
   assign internal_ok     = int_op_valid && !int_op_ready && side_room[int_op.side];
@@ -306,8 +322,10 @@ module merge_adjust
     end
   end
 
-  assign port_choose = port_found && lock == LOCK_NONE
-                       && !(any_internal_ok && port_streak == 3'(PORT_SHARE));
+  // port_grant is empty when no port is found, so the grant registers are
+  // gated by port_allowed alone
+  assign port_allowed = lock == LOCK_NONE && !(any_internal_ok && port_streak == 3'(PORT_SHARE));
+  assign port_choose  = port_found && port_allowed;
 
   // ==========================================================================
   // Grant registers
@@ -362,11 +380,11 @@ module merge_adjust
       else if (port_choose && port_streak != 3'(PORT_SHARE)) port_streak <= port_streak + 1'b1;
 
       // Choice, taken in the next cycle
-      commit_grant        <= port_choose ? port_grant : '0;
+      commit_grant        <= port_allowed ? port_grant : '0;
       commit_needs_room   <= class_pick[0] || class_pick[1];
       commit_refresh      <= refresh_go;
       commit_refresh_side <= refresh_ask;
-      refill_ready        <= (port_choose ? port_grant & ~buffer_marker : '0) | ~buffer_full_next;
+      refill_ready        <= (port_allowed ? port_grant & ~buffer_marker : '0) | ~buffer_full_next;
       int_op_ready        <= internal_go;
       refresh_ready       <= refresh_go && refresh_ask;
       host_read_ready     <= host_go;
@@ -386,7 +404,7 @@ module merge_adjust
         else                                     holdoff[n] <= holdoff_less[n];
 
         // A host cost read borrows the port's cost RAM in the cycle after
-        port_held[n] <= (port_choose && port_grant[n]) || (commit_grant[n] && buffer_marker[n])
+        port_held[n] <= (port_allowed && port_grant[n]) || (commit_grant[n] && buffer_marker[n])
                         || holdoff[n] > 3'd1 || cost_borrow[n];
       end
     end
