@@ -12,7 +12,9 @@ clk_eng. In out-of-context mode the clock is ideal and the ports are not
 routed, so only the merge's own register-to-register paths are timed.
 
 Commit 079e982 has the merge of 5f6253f and gave the same figures as the run
-recorded for that commit. Commit 0bffa65 has the reworked choice.
+recorded for that commit. Commit 0bffa65 has the reworked choice, and
+4220d38 gates the grant registers without the port search and decodes the
+record kind in a form that Icarus elaborates, with the same logic.
 
 ## 2 Results
 
@@ -22,6 +24,7 @@ The routed maximum frequencies are given in the following table.
 |---|---|---|---|---|
 | 079e982 | 126.97 | 117.66 | 133.51 | missed on seed 2 |
 | 0bffa65 | 150.51 | 140.75 | 153.66 | met on every seed |
+| 4220d38 | 147.73 | 150.42 | 141.68 | met on every seed |
 
 The worst paths of the two commits are compared in the following table.
 Cells are the LUT4, PFUMX and L6MUX21 cells that nextpnr lists on the path.
@@ -34,8 +37,11 @@ Cells are the LUT4, PFUMX and L6MUX21 cells that nextpnr lists on the path.
 | 0bffa65 | 1 | port_held to refill_ready | 9 | 6.64 | 4.66 |
 | 0bffa65 | 2 | buffer_level to port_held | 7 | 7.11 | 5.30 |
 | 0bffa65 | 3 | buffer_valid to port_held | 8 | 6.51 | 4.59 |
+| 4220d38 | 1 | port_held to lock | 9 | 6.77 | 4.58 |
+| 4220d38 | 2 | buffer_valid to lock | 8 | 6.65 | 4.64 |
+| 4220d38 | 3 | buffer_level to lock | 8 | 7.06 | 5.06 |
 
-The synthesized merge of 0bffa65 uses 1,725 LUT4, 170 PFUMX, 33 L6MUX21, 94
+The synthesized merge of 4220d38 uses 1,728 LUT4, 169 PFUMX, 39 L6MUX21, 94
 CCU2C, 80 TRELLIS_DPR16X4, 2,458 flip-flops and 6 DP16KD (079e982: 1,765
 LUT4, 223 PFUMX, 28 L6MUX21, 72 CCU2C, 80 TRELLIS_DPR16X4, 2,448
 flip-flops). The side queues went from 8 to 16 entries in the same number of
@@ -59,8 +65,13 @@ after its last grant, the class turn is one-hot, and the grant stays one-hot
 up to the take, where it is encoded for the marker venue and the op. The
 holdoff is loaded at the take from the registered grant, one cycle later
 and one lower, and the port is held in that cycle by the same term, so the
-record after a marker is still chosen four cycles after it. What remains
-is seven to nine cells, and three quarters of the delay is routing.
+record after a marker is still chosen four cycles after it. The grant,
+refill and hold registers are gated by the lock and the port share only,
+because the grant is already empty when no port is found. What remains is
+seven to nine cells, and about 70% of the delay is routing. On 4220d38 the
+worst path on every seed runs through the port search into the internal
+source lock (port_found, internal_turn, internal_go), with 13% margin on
+seed 3.
 
 ```
 079e982 seed 2
@@ -73,6 +84,11 @@ is seven to nine cells, and three quarters of the delay is routing.
    routing  1.09  5.63 Net class_after[0]_TRELLIS_FF_Q_4_DI_LUT4_Z_C[3] (64,45) -> (63,40)
      setup  0.00  7.11 Source port_held_TRELLIS_FF_Q.M
   1.81 ns logic, 5.30 ns routing
+4220d38 seed 3
+  clk-to-q  0.40  0.40 Source buffer_level_TRELLIS_FF_Q.Q
+   routing  1.05  5.31 Net port_streak_TRELLIS_FF_Q_LSR_LUT4_Z_C[5] (76,47) -> (71,52)
+     setup  0.00  7.06 Source lock_TRELLIS_FF_Q.M
+  2.00 ns logic, 5.06 ns routing
 ```
 
 ## 4 Side queues and the full-rate run
@@ -93,7 +109,7 @@ in the following table.
 | Commit | Median (ns) | p99.9 (ns) | Feed to merge, median (ns) | Merge to publish FIFO, median (ns) |
 |---|---|---|---|---|
 | 079e982 | 2,909 | 7,686 | 1,431 | 1,088 |
-| 0bffa65 | 2,915 | 7,683 | 973 | 1,525 |
+| 0bffa65, 4220d38 | 2,915 | 7,683 | 973 | 1,525 |
 
 The wait moved from before the merge to the side queues, and the total did
 not change. The records wait for the engines in the bursts of the model,
