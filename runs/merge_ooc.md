@@ -26,7 +26,7 @@ The routed maximum frequencies are given in the following table.
 | 0bffa65 | 150.51 | 140.75 | 153.66 | met on every seed |
 | 4220d38 | 147.73 | 150.42 | 141.68 | met on every seed |
 
-The worst paths of the two commits are compared in the following table.
+The worst paths of the three commits are compared in the following table.
 Cells are the LUT4, PFUMX and L6MUX21 cells that nextpnr lists on the path.
 
 | Commit | Seed | Path | Cells | Delay (ns) | Routing (ns) |
@@ -99,8 +99,8 @@ every port whose next record was for that side stopped, with its records for
 the other side behind it. The queues now hold 16 ops. Credits are counted at
 the take, two cycles after the choice, so room is kept for three choices
 not yet counted. With room for only two, the unit test's two-port stall
-overruns the queue and loses an op, which is why that margin is a planted
-fault.
+overruns the queue and loses an op. That margin is one of the merge's
+planted faults.
 
 tb_long_rate was run alone before and after with `TB_JOBS=2
 tb/top/build.sh long tests/cases/tb_long_rate.txt`. Its figures are given
@@ -133,3 +133,7 @@ cycles fell from 10,692 and 12,155 to 2,579 and 2,565.
 The whole design was not placed and routed with this merge, so its clk_eng
 figure on the device is not known. The out-of-context figures time no path
 from or to the port FIFOs, the engines or venue control.
+
+The merge's read-side reset input (rec_in_reset) is not yet driven by the
+feed ports in cda_top and stays at its default of 0, so the top-level runs
+above do not exercise the recheck. Only the merge unit testbench does.
