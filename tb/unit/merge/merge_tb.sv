@@ -375,6 +375,7 @@ module merge_tb;
     // stalled side can fall in consecutive cycles.
     taken = {};
     op_ready = 2'b10;
+    for (int n = 0; n < NUM_VENUES; n++) grants[n] = 0;
     for (int i = 0; i < 15; i++) push(0, level(0, 0, 3, 100 + i, 2000 + i));
     for (int i = 0; i < 15; i++) push(2, level(2, 0, 3, 200 + i, 2100 + i));
     wait_idle(40);
