@@ -178,6 +178,7 @@ module cda_top
 
   logic [NUM_VENUES-1:0] rec_valid;
   logic [NUM_VENUES-1:0] rec_ready;
+  logic [NUM_VENUES-1:0] rec_in_reset;
   feed_record_t          rec [NUM_VENUES];
   logic [NUM_VENUES-1:0] port_fault;
   logic [NUM_VENUES-1:0] link_up;
@@ -223,6 +224,7 @@ module cda_top
       .rst_eng      (rst_eng),
       .rec_valid    (rec_valid[n]),
       .rec_ready    (rec_ready[n]),
+      .rec_in_reset (rec_in_reset[n]),
       .rec          (rec[n]),
       .port_fault   (port_fault[n]),
       .link_up      (link_up[n]),
@@ -313,6 +315,7 @@ module cda_top
     .rst_eng              (rst_eng),
     .rec_valid            (rec_valid),
     .rec_ready            (rec_ready),
+    .rec_in_reset         (rec_in_reset),
     .rec                  (rec),
     .venue_accept         (venue_accept),
     .venue_wait           (venue_wait),

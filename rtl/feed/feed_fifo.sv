@@ -20,7 +20,8 @@ module feed_fifo
   input  logic         rst_eng,
   output logic         rec_valid,
   input  logic         rec_ready,
-  output feed_record_t rec
+  output feed_record_t rec,
+  output logic         read_in_reset
 );
 
   localparam int ENTRY_W  = $bits(feed_record_t);
@@ -55,6 +56,8 @@ module feed_fifo
   logic write_reset;
   logic write_reset_at_read;
   logic read_reset;
+
+  assign read_in_reset = read_reset;
 
   cda_sync_bit #(.RESET_VALUE(1'b1)) sync_read_hold (
     .clk (rx_clk), .rst (rx_rst), .d (read_hold), .q (read_hold_at_write)

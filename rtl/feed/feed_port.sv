@@ -17,6 +17,7 @@ module feed_port
   input  logic         rst_eng,
   output logic         rec_valid,
   input  logic         rec_ready,
+  output logic         rec_in_reset,
   output feed_record_t rec,
   output logic         port_fault,
   output logic         link_up,
@@ -128,7 +129,8 @@ module feed_port
     .rst_eng        (rst_eng),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
-    .rec            (rec)
+    .rec            (rec),
+    .read_in_reset  (rec_in_reset)
   );
 
   // ==========================================================================
