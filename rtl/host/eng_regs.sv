@@ -196,6 +196,32 @@ module eng_regs
     correct_stale <= correct_stale_bid + correct_stale_ask;
   end
 
+  // Port table access over three cycles
+  // The table's flops sit beside the units that read them, across the die,
+  // so the write decode and the read select each get a cycle of their own.
+  logic                  table_pending;
+  logic                  table_answer;
+  logic                  table_write_now;
+  logic [INSTR_W-1:0]    table_index;
+  logic                  table_data;
+  logic [31:0]           table_group;
+  logic [15:0]           table_slice;
+
+  always_ff @(posedge clk_eng) begin
+    if (access && access_port_table) begin
+      table_write_now <= access_write;
+      table_index     <= access_addr[INSTR_W-1:0];
+      table_data      <= access_wdata[0];
+      table_group     <= 32'b1 << access_addr[INSTR_W-1:4];
+    end
+
+    if (table_pending) begin
+      table_slice <= '0;
+      for (int group = 0; group < 32; group++)
+        if (table_group[group]) table_slice <= port_table[16*group +: 16];
+    end
+  end
+
   function automatic logic [31:0] counter_value(logic [3:0] index);
     unique case (index)
       4'd0:    return adjust_range;
@@ -226,11 +252,29 @@ module eng_regs
       port_table_instrument <= '0;
       cost_req              <= 1'b0;
       cost_pending          <= 1'b0;
+      table_pending         <= 1'b0;
+      table_answer          <= 1'b0;
       for (int i = 0; i < NUM_INSTRUMENTS; i++) port_table[i] <= i[0];
     end else begin
       reg_ack          <= 1'b0;
       port_table_write <= 1'b0;
       cost_req         <= 1'b0;
+      table_pending    <= 1'b0;
+      table_answer     <= table_pending;
+
+      // Port table write and answer
+      if (table_pending && table_write_now) begin
+        for (int i = 0; i < NUM_INSTRUMENTS; i++)
+          if (table_group[i / 16] && table_index[3:0] == 4'(i % 16)) port_table[i] <= table_data;
+        port_table_write      <= 1'b1;
+        port_table_instrument <= table_index;
+      end
+
+      if (table_answer) begin
+        reg_ack    <= 1'b1;
+        reg_status <= STATUS_OK;
+        reg_rdata  <= 32'(table_slice[table_index[3:0]]);
+      end
 
       fault_latched    <= fault_latched | venue_fault_event;
       snapshot_ignored <= snapshot_ignored | snapshot_ignored_event;
@@ -292,12 +336,8 @@ module eng_regs
             endcase
           end
         end else if (access_port_table) begin
-          reg_rdata <= 32'(port_table[access_addr[INSTR_W-1:0]]);
-          if (access_write) begin
-            port_table[access_addr[INSTR_W-1:0]] <= access_wdata[0];
-            port_table_write                  <= 1'b1;
-            port_table_instrument             <= access_addr[INSTR_W-1:0];
-          end
+          reg_ack       <= 1'b0;
+          table_pending <= 1'b1;
         end else if (access_cost) begin
           reg_ack         <= 1'b0;
           cost_req        <= 1'b1;
