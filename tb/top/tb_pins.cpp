@@ -3,12 +3,14 @@
 // Clocks and pin models behind the DPI calls
 // ============================================================================
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <sstream>
 
 #include "svdpi.h"
 #include "tb_harness.hpp"
+#include "tb_top_checks.hpp"
 
 namespace tb {
 
@@ -99,6 +101,7 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
   size_t preamble = 0;
   while (preamble < bytes.size() && bytes[preamble] == 0x55) preamble++;
   if (preamble != 7 || bytes.size() < 8 || bytes[7] != 0xd5 || receiver.line_error) {
+    top_publish_frame(port, false, 0);
     if (!excused) {
       std::ostringstream text;
       text << "publish " << port << ": bad preamble, SFD or TX_ER in frame at "
@@ -123,6 +126,7 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
     decoded = plain;
   }
   if (!good) {
+    top_publish_frame(port, false, 0);
     if (!excused) {
       std::ostringstream text;
       text << "publish " << port << ": malformed frame at "
@@ -134,6 +138,7 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
     return;
   }
 
+  top_publish_frame(port, true, decoded.deltas.size());
   if (engine_cut) {
     note("publish " + std::to_string(port) + ": frame at " + time_text(receiver.frame_start) +
          " finished before the engine reset reached it");
@@ -268,7 +273,9 @@ int tb_feed_cycle(int port, long long now) {
 
 long long tb_sram_read(int address) {
   harness.sram_reads++;
-  return static_cast<long long>(harness.sram_memory.at(address & 0xfffff));
+  uint64_t word = harness.sram_memory.at(address & 0xfffff);
+  top_sram_read(static_cast<uint32_t>(address & 0xfffff), word);
+  return static_cast<long long>(word);
 }
 
 void tb_sram_write(int address, long long data, int byte_enable) {
@@ -279,6 +286,7 @@ void tb_sram_write(int address, long long data, int byte_enable) {
     uint64_t mask = 0x1ffull << (9 * lane);
     word = (word & ~mask) | (static_cast<uint64_t>(data) & mask);
   }
+  top_sram_write(static_cast<uint32_t>(address & 0xfffff), word);
 }
 
 void tb_sram_violation(long long now, int kind) {
@@ -382,6 +390,240 @@ void tb_pin_error(long long now, int pin) {
 
 void tb_domain_reset(long long now, int domain, int level) {
   domain_reset(now, domain, level != 0);
+}
+
+}  // extern "C"
+
+// ============================================================================
+// Reset and crossing checks
+// ============================================================================
+
+namespace tb {
+
+TopChecks top;
+
+static const char* domain_name(int domain) {
+  static const char* names[NUM_WATCH_DOMAINS] = {
+    "rx_clk[0]", "rx_clk[1]", "rx_clk[2]", "rx_clk[3]", "rx_clk[4]", "rx_clk[5]",
+    "clk_eng", "clk_sram", "clk_tx", "clk_host", "reset_n"};
+  return domain >= 0 && domain < NUM_WATCH_DOMAINS ? names[domain] : "unknown";
+}
+
+static std::string crossing_name(int id) {
+  static const char* singles[] = {
+    "publish 0 FIFO write", "publish 1 FIFO write", "publish 0 FIFO read",
+    "publish 1 FIFO read", "SRAM request 0 write", "SRAM request 1 write",
+    "SRAM request 2 write", "SRAM request 0 read", "SRAM request 1 read",
+    "SRAM request 2 read", "SRAM return write", "SRAM return read",
+    "engine register answer", "SRAM register answer", "publish register answer",
+    "engine register request", "SRAM register request", "publish register request",
+    "host fault pulse"};
+  if (id < 6)  return "feed " + std::to_string(id) + " FIFO commit";
+  if (id < 12) return "feed " + std::to_string(id - 6) + " FIFO read";
+  if (id < 18) return "feed " + std::to_string(id - 12) + " register answer";
+  if (id < 24) return "feed " + std::to_string(id - 18) + " register request";
+  if (id - 24 < static_cast<int>(sizeof singles / sizeof singles[0])) return singles[id - 24];
+  return "crossing " + std::to_string(id);
+}
+
+// An uncorrectable word ends every venue's book as an SRAM reset does, and
+// the controller writes zero to every word before it takes requests again.
+static void uncorrectable_found(uint32_t address) {
+  top.uncorrectable_events++;
+  top.last_uncorrectable = now_ps();
+  std::ostringstream text;
+  text << "uncorrectable word read at address 0x" << std::hex << address;
+  note(text.str());
+  for (int venue = 0; venue < cda::NUM_VENUES; venue++) venue_fault_now(venue);
+  harness.expected_corrects.clear();
+  harness.clears_pending = cda::NUM_INSTRUMENTS * 2;
+  harness.sram_model.fill(cda::Sram::encode(0));
+}
+
+void top_sram_read(uint32_t address, uint64_t word) {
+  cda::DecodedWord decoded = cda::Sram::decode(word);
+  if (decoded.status == cda::WordStatus::Corrected) top.corrected_reads++;
+
+  // Reads already issued when the first one is found are discarded, and the
+  // zero sweep that follows takes 2.1 ms, so one event is taken per 1 ms
+  if (decoded.status == cda::WordStatus::Uncorrectable &&
+      (top.last_uncorrectable == INT64_MIN || now_ps() - top.last_uncorrectable > 1000 * PS_PER_US))
+    uncorrectable_found(address);
+}
+
+void top_sram_write(uint32_t address, uint64_t word) {
+  if (word == cda::Sram::encode(0)) {
+    for (auto it = top.flips_after_zero.begin(); it != top.flips_after_zero.end(); ++it) {
+      if (it->address != address) continue;
+      harness.sram_memory[address] ^= it->mask;
+      harness.sram_model.flip(address, it->mask);
+      top.flips_after_zero.erase(it);
+      break;
+    }
+  }
+  for (auto& held : top.held_requests) {
+    if (!held.written && held.address == address && word == cda::Sram::encode(held.quantity))
+      held.written = true;
+  }
+}
+
+void top_publish_frame(int port, bool good, size_t deltas) {
+  PublishCounts& counts = top.publish[port];
+  counts.frames++;
+  if (good) counts.deltas += deltas;
+  else counts.cut++;
+}
+
+}  // namespace tb
+
+extern "C" {
+
+int tb_top_force(long long now) {
+  return (now < top.board_until ? 1 : 0) | (now < top.host_until ? 2 : 0) |
+         (now < top.pll_until ? 4 : 0);
+}
+
+void tb_top_reset(long long now, int domain, int level) {
+  if (domain < 0 || domain >= NUM_WATCH_DOMAINS) return;
+  ReleaseRecord& record = top.domains[domain];
+  record.in_reset = level != 0;
+  if (level) {
+    record.entered = now;
+    if (domain == DOMAIN_ENG) {
+      top.engine = EngineCounts{};
+      top.engine.depth_drop_base    = harness.ladders.depth_drop_count();
+      top.engine.correct_stale_base = harness.ladders.correct_stale_count();
+    } else if (domain == DOMAIN_SRAM) {
+      const cda::SramCounters& model = harness.sram_model.counters();
+      top.sram = SramCounts{};
+      top.sram.mismatch_base      = model.sram_mismatch;
+      top.sram.corrected_base     = model.sram_corrected;
+      top.sram.uncorrectable_base = model.sram_uncorrectable;
+      top.sram.purge_base         = model.sram_purge_reads;
+      top.sram.events_base        = top.uncorrectable_events;
+      top.held_requests.clear();
+      harness.sram_model.fill(cda::Sram::encode(0));
+    } else if (domain == DOMAIN_TX) {
+      top.publish = {};
+    }
+    return;
+  }
+
+  record.left = now;
+  record.count++;
+
+  // Frame offered in the first cycle after a port reset
+  if (domain < cda::NUM_VENUES && top.first_frame[domain].armed && now >= harness.reset_until) {
+    FirstFrame& first = top.first_frame[domain];
+    first.armed = false;
+    FeedTransmitter& transmitter = harness.transmitters[domain];
+    if (transmitter.current) {
+      note(std::string("first frame of ") + domain_name(domain) +
+           " waits behind a frame cut by the reset");
+    }
+    feed_queue_frame(domain, first.frame, cda::FeedFaults{}, false);
+    std::rotate(transmitter.queue.rbegin(), transmitter.queue.rbegin() + 1,
+                transmitter.queue.rend());
+    transmitter.gap  = 0;
+    transmitter.idle = 100;
+  }
+}
+
+void tb_release_edge(long long now, int domain, int channel, int edge_number, int offered,
+                     int accepted) {
+  if (domain < 0 || domain >= NUM_WATCH_DOMAINS || channel < 0 || channel >= NUM_CHANNELS) return;
+  ReleaseChannel& record = top.domains[domain].channels[channel];
+  if (edge_number == 1) {
+    record = ReleaseChannel{};
+    record.first_edge = now;
+    record.offered_at_first = offered != 0;
+  }
+  if (offered && !record.offered) record.offered = edge_number;
+  if (accepted && !record.accepted) record.accepted = edge_number;
+}
+
+void tb_crossing(long long now, int id, int held) {
+  top.crossing_errors++;
+  std::ostringstream text;
+  text << "crossing: " << crossing_name(id) << " took a transfer " << held
+       << " edges into the reset behind it, at " << time_text(now);
+  fail(text.str());
+}
+
+void tb_watch_op(long long now, int kind, int merge_seq, int origin, int side, int instrument) {
+  if (now < harness.reset_until) return;
+  (void)instrument;
+  EngineCounts& counts = top.engine;
+  uint16_t seq = static_cast<uint16_t>(merge_seq);
+  counts.ops++;
+  if (counts.ops == 1) {
+    counts.first_kind = kind;
+    counts.first_seq  = seq;
+  }
+  counts.op_kind[seq] = kind | origin << 4 | side << 8;
+  if (kind == static_cast<int>(cda::OpKind::Read) && origin == 0 && side == 0)
+    counts.refresh_reads++;
+  if (kind == static_cast<int>(cda::OpKind::Purge)) {
+    counts.purge_ops++;
+    if (counts.last_purge == INT64_MIN || now - counts.last_purge > 50 * PS_PER_US) counts.sweeps++;
+    counts.last_purge = now;
+    if (origin == 2 && side == 0) counts.purge_last.insert(seq);
+  }
+}
+
+void tb_watch_delta(long long now, int port, int merge_seq, int kind, int side, int map,
+                    int instrument, int quantity) {
+  if (now < harness.reset_until) return;
+  (void)port;
+  (void)side;
+  (void)instrument;
+  EngineCounts& counts = top.engine;
+  uint16_t seq = static_cast<uint16_t>(merge_seq);
+  if (kind == static_cast<int>(cda::DeltaKind::Level) && quantity == 0 && map != 0)
+    counts.negative++;
+  if (kind != static_cast<int>(cda::DeltaKind::Clear)) return;
+
+  // A refresh of a side starts with its CLEAR, tagged with the op that read
+  // it; the CLEAR pair of a port move has no such op
+  auto op = counts.op_kind.find(seq);
+  int op_kind = op == counts.op_kind.end() ? -1 : (op->second & 0xf);
+  int origin = op == counts.op_kind.end() ? -1 : (op->second >> 4 & 0xf);
+  bool refresh = op_kind == static_cast<int>(cda::OpKind::Clear) ||
+                 op_kind == static_cast<int>(cda::OpKind::Purge) ||
+                 (op_kind == static_cast<int>(cda::OpKind::Read) && origin == 0);
+  if (refresh) {
+    counts.refreshes++;
+    counts.refreshed.insert(seq);
+  } else {
+    counts.move_clears.insert(seq);
+  }
+}
+
+void tb_watch_request(long long now, int source, int kind, int venue, int side, int instrument,
+                      int slot, int bit_set, int new_qty) {
+  if (now < harness.reset_until) return;
+  (void)source;
+  (void)bit_set;
+  top.sram.requests++;
+  if (kind >= 0 && kind < 3) top.sram.offered_kind[kind]++;
+  const ReleaseRecord& sram = top.domains[DOMAIN_SRAM];
+  if (kind == static_cast<int>(cda::SramRequestKind::Update) && sram.left != INT64_MIN &&
+      now - sram.left < 1 * PS_PER_US && new_qty != 0) {
+    TopChecks::HeldRequest held;
+    held.address  = cda::Sram::address(venue, instrument, side, slot);
+    held.quantity = static_cast<uint32_t>(new_qty);
+    top.held_requests.push_back(held);
+  }
+}
+
+void tb_watch_taken(int source, int kind) {
+  (void)source;
+  if (now_ps() < harness.reset_until) return;
+  if (kind >= 0 && kind < 3) top.sram.taken_kind[kind]++;
+}
+
+void tb_return_peak(int used) {
+  top.return_peak = std::max(top.return_peak, used);
 }
 
 }  // extern "C"

@@ -6,9 +6,11 @@
 #include <algorithm>
 #include <cstdio>
 #include <fstream>
+#include <memory>
 #include <sstream>
 
 #include "tb_harness.hpp"
+#include "tb_top_checks.hpp"
 
 namespace tb {
 
@@ -425,6 +427,26 @@ static const std::map<std::string, std::pair<size_t, size_t>> word_counts = {
   {"host_read", {3, 3}},
 };
 
+// Commands of the reset, bridge and venue tests, kept apart from the above
+static const std::map<std::string, std::pair<size_t, size_t>> top_word_counts = {
+  {"host_reset", {1, 3}},        {"board_reset", {1, 3}},      {"pll_unlock", {1, 3}},
+  {"check_release", {3, 8}},     {"arm_first_frame", {2, 2}},  {"sram_flip", {6, 7}},
+  {"check_counters", {1, 11}},   {"reset_probe", {4, 8}},      {"venue_enable", {2, 2}},
+  {"marker", {3, 3}},            {"raw", {2, 80}},             {"burst_costs", {4, 4}},
+  {"check_costs", {4, 6}},       {"burst_read", {3, 9}},       {"burst_write", {4, 6}},
+  {"check_port_table", {1, 1}},  {"check_feed_registers", {2, 2}},
+  {"check_publish_registers", {1, 1}}, {"host_read_twice", {3, 3}},
+  {"expect_uncorrectable", {2, 2}},    {"check_held_requests", {1, 1}},
+  {"check_crossings", {1, 1}},   {"return_peak", {1, 1}},
+};
+
+static const std::pair<size_t, size_t>* word_range(const std::string& verb) {
+  auto known = word_counts.find(verb);
+  if (known != word_counts.end()) return &known->second;
+  auto top_known = top_word_counts.find(verb);
+  return top_known != top_word_counts.end() ? &top_known->second : nullptr;
+}
+
 bool scenario_load(const std::string& path) {
   std::ifstream file(path);
   if (!file) {
@@ -461,7 +483,7 @@ bool scenario_load(const std::string& path) {
         continue;
       }
       if (!wanted) {
-        if (!word_counts.count(command.words[0])) {
+        if (!word_range(command.words[0])) {
           fail(path + ":" + std::to_string(line) + ": unknown command " + command.words[0]);
           ok = false;
         }
@@ -469,9 +491,8 @@ bool scenario_load(const std::string& path) {
       }
     }
 
-    auto known = word_counts.find(command.words[0]);
-    if (known == word_counts.end() || command.words.size() < known->second.first ||
-        command.words.size() > known->second.second) {
+    const auto* range = word_range(command.words[0]);
+    if (!range || command.words.size() < range->first || command.words.size() > range->second) {
       fail(path + ":" + std::to_string(line) + ": cannot parse '" + text + "'");
       ok = false;
       continue;
@@ -512,11 +533,584 @@ static void start_poll(uint32_t mask, uint32_t state) {
   poll_matched = false;
 }
 
+// ============================================================================
+// Top-level checks: resets, bridge, registers and venue lifecycle
+// ============================================================================
+
+constexpr uint16_t REG_SCRATCH          = 0x0001;
+constexpr uint16_t REG_ENGINE_BLOCK     = 0x2040;
+constexpr uint16_t REG_SRAM_BLOCK       = 0x6010;
+constexpr uint16_t REG_PUBLISH_COUNTERS = 0x0010;
+constexpr uint16_t REG_PUB_FRAME_SEQ    = 0x0007;
+
+constexpr int STATUS_OK      = 0;
+constexpr int STATUS_TIMEOUT = 1;
+
+
+// Blocking top-level commands
+struct TopWait {
+  int     stage    = 0;
+  int64_t hold_ps  = 0;
+  int64_t deadline = 0;
+};
+static TopWait top_wait;
+
+static std::string counter_text(const char* name, uint64_t read, uint64_t expected) {
+  return std::string(name) + " reads " + std::to_string(read) + ", expected " +
+         std::to_string(expected);
+}
+
+static bool option_number(const Options& options, const std::string& key, int64_t& value) {
+  auto found = options.find(key);
+  return found != options.end() && parse_number(found->second, value);
+}
+
+// Every engine, SRAM and publish counter against a count kept beside the
+// design, each from the last reset of its domain
+static void check_counters(const Options& options) {
+  int64_t value = 0;
+
+  // Engine counters, adjust_range to merge_ops
+  uint64_t out_of_range = 0;
+  for (int venue = 0; venue < cda::NUM_VENUES; venue++) {
+    for (const auto& expected : harness.venues[venue].entries) {
+      if (expected.entry.kind == cda::FeedKind::Level &&
+          !cda::make_update(harness.costs, venue, expected.entry))
+        out_of_range++;
+    }
+  }
+  std::optional<uint64_t> adjust_range;
+  if (option_number(options, "adjust_range", value)) adjust_range = static_cast<uint64_t>(value);
+  else if (out_of_range == 0) adjust_range = 0;
+  else fail("check_counters: " + std::to_string(out_of_range) +
+            " records were adjusted out of range, so adjust_range needs its count");
+
+  std::optional<uint64_t> sweeps;
+  if (option_number(options, "sweeps", value)) sweeps = static_cast<uint64_t>(value);
+  int64_t ignored = 0;
+  option_number(options, "ignored", ignored);
+  std::optional<uint64_t> negative;
+  if (option_number(options, "negative", value)) negative = static_cast<uint64_t>(value);
+
+  BridgeCommand engine = burst_read(REG_ENGINE_BLOCK, 9);
+  engine.done = [adjust_range, sweeps, ignored, negative](const BridgeCommand& done) {
+    if (done.result.size() != 9) return;
+    // An engine reset refreshes every instrument by a READ pair, and those
+    // pairs are not marks; every later READ pair serves one mark
+    const EngineCounts& counts = top.engine;
+    uint64_t unrefreshed = 0;
+    for (uint16_t seq : counts.purge_last)
+      if (!counts.refreshed.count(seq)) unrefreshed++;
+    const uint64_t expected[9] = {
+      adjust_range.value_or(done.result[0]),
+      harness.ladders.depth_drop_count() - counts.depth_drop_base,
+      harness.ladders.correct_stale_count() - counts.correct_stale_base,
+      negative.value_or(counts.negative),
+      counts.refresh_reads >= cda::NUM_INSTRUMENTS ? counts.refresh_reads - cda::NUM_INSTRUMENTS : 0,
+      counts.refreshes,
+      sweeps.value_or(counts.sweeps),
+      static_cast<uint64_t>(ignored),
+      counts.ops};
+    static const char* names[9] = {"adjust_range", "engine_depth_drop", "engine_correct_stale",
+                                   "delta_negative", "delta_marks", "delta_refreshes",
+                                   "purge_sweeps", "venue_snapshot_ignored", "merge_ops"};
+    for (int i = 0; i < 9; i++) {
+      if (done.result[i] != static_cast<uint32_t>(expected[i]))
+        fail(counter_text(names[i], done.result[i], static_cast<uint32_t>(expected[i])));
+    }
+    note("engine counters compared: " + std::to_string(counts.ops) + " ops, " +
+         std::to_string(counts.refreshes) + " side refreshes, " +
+         std::to_string(counts.refresh_reads) + " refresh READ pairs, " +
+         std::to_string(unrefreshed) + " PURGE_LAST pairs without a refresh, " +
+         std::to_string(counts.sweeps) + " sweeps");
+  };
+  bridge_send(std::move(engine));
+
+  // SRAM counters, sram_requests to sram_purge_reads
+  BridgeCommand sram = burst_read(REG_SRAM_BLOCK, 5);
+  sram.done = [](const BridgeCommand& done) {
+    if (done.result.size() != 5) return;
+    const cda::SramCounters& model = harness.sram_model.counters();
+    const SramCounts& counts = top.sram;
+    const uint64_t expected[5] = {
+      counts.requests,
+      model.sram_mismatch - counts.mismatch_base,
+      model.sram_corrected - counts.corrected_base,
+      top.uncorrectable_events - counts.events_base,
+      32ull * (model.sram_purge_reads - counts.purge_base)};
+    static const char* names[5] = {"sram_requests", "sram_mismatch", "sram_corrected",
+                                   "sram_uncorrectable", "sram_purge_reads"};
+    for (int i = 0; i < 5; i++) {
+      if (done.result[i] != static_cast<uint32_t>(expected[i]))
+        fail(counter_text(names[i], done.result[i], static_cast<uint32_t>(expected[i])));
+    }
+    std::ostringstream text;
+    text << "SRAM requests written to the FIFO by kind " << counts.offered_kind[0] << " "
+         << counts.offered_kind[1] << " " << counts.offered_kind[2] << ", taken "
+         << counts.taken_kind[0] << " " << counts.taken_kind[1] << " " << counts.taken_kind[2];
+    note(text.str());
+  };
+  bridge_send(std::move(sram));
+
+  // Publish counters and the next frame_seq of each port
+  for (int port = 0; port < cda::NUM_PUBLISH; port++) {
+    uint16_t base = static_cast<uint16_t>(REG_PUBLISH_BASE + 0x100 * port);
+    BridgeCommand sequence = register_read(static_cast<uint16_t>(base + REG_PUB_FRAME_SEQ));
+    sequence.done = [port](const BridgeCommand& done) {
+      if (done.result.empty()) return;
+      uint64_t frames = top.publish[port].frames;
+      if (done.result[0] != static_cast<uint32_t>(frames))
+        fail("PUB_FRAME_SEQ of port " + std::to_string(port) + " reads " +
+             std::to_string(done.result[0]) + ", frames seen " + std::to_string(frames));
+    };
+    bridge_send(std::move(sequence));
+
+    BridgeCommand counters = burst_read(static_cast<uint16_t>(base + REG_PUBLISH_COUNTERS), 2);
+    counters.done = [port](const BridgeCommand& done) {
+      if (done.result.size() != 2) return;
+      const PublishCounts& counts = top.publish[port];
+      std::string where = "port " + std::to_string(port) + " ";
+      if (done.result[0] != static_cast<uint32_t>(counts.frames))
+        fail(counter_text((where + "tx_frames").c_str(), done.result[0], counts.frames));
+      if (counts.cut) {
+        note(where + "tx_deltas not compared: " + std::to_string(counts.cut) +
+             " frames were cut by a reset and their deltas are not known");
+      } else if (done.result[1] != static_cast<uint32_t>(counts.deltas)) {
+        fail(counter_text((where + "tx_deltas").c_str(), done.result[1], counts.deltas));
+      }
+    };
+    bridge_send(std::move(counters));
+  }
+}
+
+// Reads of one register across a DOMAIN_RESET: each answer is OK with the
+// expected value or TIMEOUT, and once answers are OK again they stay OK
+struct ProbeState {
+  std::vector<int>      statuses;
+  std::vector<uint32_t> values;
+  int                   count = 0;
+};
+
+static void reset_probe(uint32_t bits, uint16_t address, int count,
+                        std::optional<uint32_t> expect, uint32_t mask) {
+  BridgeCommand reset = register_write(REG_DOMAIN_RESET, bits);
+  bridge_send(std::move(reset));
+  auto state = std::make_shared<ProbeState>();
+  state->count = count;
+  for (int i = 0; i < count; i++) {
+    BridgeCommand read = register_read(address);
+    read.expect_status = -1;
+    read.done = [state, address, expect, mask](const BridgeCommand& done) {
+      state->statuses.push_back(done.status);
+      state->values.push_back(done.result.empty() ? 0 : done.result[0]);
+      if (static_cast<int>(state->statuses.size()) != state->count) return;
+      int timeouts = 0;
+      bool back = false;
+      for (size_t i = 0; i < state->statuses.size(); i++) {
+        int status = state->statuses[i];
+        if (status == STATUS_TIMEOUT) {
+          timeouts++;
+          if (back) fail("reset probe of " + hex(address) + ": TIMEOUT after the domain answered again");
+          if (state->values[i] != 0) fail("reset probe of " + hex(address) + ": TIMEOUT with data");
+        } else if (status == STATUS_OK) {
+          if (timeouts) back = true;
+          if (back && expect && (state->values[i] & mask) != (*expect & mask))
+            fail("reset probe of " + hex(address) + ": reads " + hex(state->values[i]) +
+                 " after the reset, expected " + hex(*expect));
+        } else {
+          fail("reset probe of " + hex(address) + ": status " + std::to_string(status));
+        }
+      }
+      note("reset probe of " + hex(address) + ": " + std::to_string(state->count) + " reads, " +
+           std::to_string(timeouts) + " answered TIMEOUT");
+    };
+    bridge_send(std::move(read));
+  }
+}
+
+static uint16_t cost_address(int venue, int offset) {
+  return static_cast<uint16_t>(REG_COST_BASE + 0x400 * venue + offset);
+}
+
+static bool top_execute(const Command& command, int64_t now) {
+  const auto& words = command.words;
+  const std::string& verb = words[0];
+  int64_t value = 0;
+  Options options;
+
+  if (verb == "host_reset" || verb == "board_reset" || verb == "pll_unlock") {
+    if (!parse_options(words, 1, options)) return bad_line(command, verb + " [for_us N]");
+    double hold = verb == "pll_unlock" ? 20.0 : 1.0;
+    if (options.count("for_us") && !parse_double(options["for_us"], hold))
+      return bad_line(command, "for_us");
+    top_wait = TopWait{};
+    top_wait.hold_ps  = static_cast<int64_t>(hold * PS_PER_US);
+    top_wait.deadline = now + top_wait.hold_ps + 500 * PS_PER_US;
+    waiting = true;
+  } else if (verb == "check_release") {
+    int64_t domain = 0, channel = 0;
+    if (!number_at(command, 1, domain) || domain < 0 || domain >= NUM_WATCH_DOMAINS ||
+        !number_at(command, 2, channel) || channel < 0 || channel >= NUM_CHANNELS)
+      return bad_line(command, "check_release DOMAIN CHANNEL [options]");
+    std::vector<std::string> flags(words.begin() + 3, words.end());
+    const ReleaseChannel& record = top.domains[domain].channels[channel];
+    std::string where = "release of domain " + std::to_string(domain) + " channel " +
+                        std::to_string(channel);
+    if (record.first_edge == INT64_MIN) {
+      fail(where + ": no release seen");
+      return true;
+    }
+    note(where + " at " + time_text(record.first_edge) + ": first offer at edge " +
+         std::to_string(record.offered) + ", first transfer at edge " +
+         std::to_string(record.accepted));
+    for (size_t i = 0; i < flags.size(); i++) {
+      if (flags[i] == "offered_first") {
+        if (!record.offered_at_first)
+          fail(where + ": nothing offered in the first cycle, so the case was not made");
+      } else if (flags[i] == "taken_within" && i + 1 < flags.size() &&
+                 parse_number(flags[i + 1], value)) {
+        i++;
+        if (!record.accepted || record.accepted > value)
+          fail(where + ": first transfer at edge " + std::to_string(record.accepted) +
+               ", limit " + std::to_string(value));
+      } else if (flags[i] == "not_taken_before" && i + 1 < flags.size() &&
+                 parse_number(flags[i + 1], value)) {
+        i++;
+        if (record.accepted && record.accepted < value)
+          fail(where + ": transfer at edge " + std::to_string(record.accepted) +
+               ", before edge " + std::to_string(value));
+      } else if (flags[i] == "first_op_clear") {
+        if (top.engine.first_kind != static_cast<int>(cda::OpKind::Clear) ||
+            top.engine.first_seq != 0)
+          fail(where + ": first op after the engine reset is kind " +
+               std::to_string(top.engine.first_kind) + " with merge number " +
+               std::to_string(top.engine.first_seq) + ", expected CLEAR with 0");
+      } else {
+        return bad_line(command, "check_release option " + flags[i]);
+      }
+    }
+  } else if (verb == "arm_first_frame") {
+    int venue = 0;
+    if (!venue_at(command, 1, venue)) return false;
+    FirstFrame& first = top.first_frame[venue];
+    first.armed = true;
+    first.frame = cda::FeedFrame{};
+    first.frame.venue = static_cast<uint8_t>(venue);
+    first.frame.first_seq = harness.handlers[venue].next_seq++;
+    first.frame.records.push_back(level_record(venue, 0, 511, level_price(511, 0, 30), 1, std::nullopt));
+  } else if (verb == "sram_flip") {
+    int venue = 0, side = 0;
+    int64_t instrument = 0, slot = 0, mask = 0;
+    if (!venue_at(command, 1, venue) || !number_at(command, 2, instrument) ||
+        !parse_side(words[3], side) || side == 2 || !number_at(command, 4, slot) ||
+        !number_at(command, 5, mask))
+      return bad_line(command, "sram_flip VENUE INSTRUMENT bid|ask SLOT MASK [after_zero]");
+    uint32_t address = cda::Sram::address(venue, static_cast<int>(instrument), side,
+                                          static_cast<int>(slot));
+    if (words.size() == 7) {
+      if (words[6] != "after_zero") return bad_line(command, "after_zero");
+      top.flips_after_zero.push_back(SramFlip{address, static_cast<uint64_t>(mask)});
+    } else {
+      harness.sram_memory[address] ^= static_cast<uint64_t>(mask);
+      harness.sram_model.flip(address, static_cast<uint64_t>(mask));
+    }
+  } else if (verb == "check_counters") {
+    if (!parse_options(words, 1, options)) return bad_line(command, "check_counters options");
+    for (const auto& [key, text] : options) {
+      if (key != "ignored" && key != "sweeps" && key != "adjust_range" && key != "negative")
+        return bad_line(command, "check_counters option " + key);
+      if (!parse_number(text, value)) return bad_line(command, "check_counters " + key);
+    }
+    check_counters(options);
+  } else if (verb == "reset_probe") {
+    int64_t bits = 0, address = 0, count = 0;
+    if (!number_at(command, 1, bits) || !number_at(command, 2, address) ||
+        !number_at(command, 3, count) || count < 1 || !parse_options(words, 4, options))
+      return bad_line(command, "reset_probe BITS ADDRESS COUNT [expect V] [mask M]");
+    std::optional<uint32_t> expect;
+    uint32_t mask = 0xffffffff;
+    if (option_number(options, "expect", value)) expect = static_cast<uint32_t>(value);
+    if (option_number(options, "mask", value)) mask = static_cast<uint32_t>(value);
+    reset_probe(static_cast<uint32_t>(bits), static_cast<uint16_t>(address),
+                static_cast<int>(count), expect, mask);
+  } else if (verb == "venue_enable") {
+    if (!number_at(command, 1, value)) return false;
+    for (int venue = 0; venue < cda::NUM_VENUES; venue++)
+      if (!(value >> venue & 1)) venue_fault_now(venue);
+    bridge_send(register_write(REG_VENUE_ENABLE, static_cast<uint32_t>(value)));
+  } else if (verb == "marker") {
+    int venue = 0;
+    if (!venue_at(command, 1, venue) || (words[2] != "begin" && words[2] != "end"))
+      return bad_line(command, "marker VENUE begin|end");
+    cda::FeedRecord record;
+    record.kind = words[2] == "begin" ? cda::WIRE_SNAP_BEGIN : cda::WIRE_SNAP_END;
+    if (words[2] == "begin") harness.handlers[venue].held.clear();
+    harness.handlers[venue].pending.push_back(record);
+  } else if (verb == "raw") {
+    // raw BYTE... [response CODE WORDS STATUS]
+    std::vector<uint8_t> bytes;
+    size_t i = 1;
+    for (; i < words.size() && words[i] != "response"; i++) {
+      if (!parse_number(words[i], value) || value < 0 || value > 255)
+        return bad_line(command, "raw byte " + words[i]);
+      bytes.push_back(static_cast<uint8_t>(value));
+    }
+    if (i == words.size()) {
+      for (auto byte : bytes) harness.bridge.out.push_back(byte);
+    } else {
+      int64_t code = 0, count = 0, status = 0;
+      if (i + 4 != words.size() || !parse_number(words[i + 1], code) ||
+          !parse_number(words[i + 2], count) || !parse_number(words[i + 3], status))
+        return bad_line(command, "raw BYTE... response CODE WORDS STATUS");
+      BridgeCommand raw;
+      raw.bytes = bytes;
+      raw.response_code = static_cast<uint8_t>(code);
+      raw.words = static_cast<int>(count);
+      raw.expect_status = code == 0xff ? -1 : static_cast<int>(status);
+      raw.text = "raw command";
+      bridge_send(std::move(raw));
+    }
+  } else if (verb == "burst_costs") {
+    int venue = 0;
+    int64_t offset = 0, count = 0;
+    if (!venue_at(command, 1, venue) || !number_at(command, 2, offset) ||
+        !number_at(command, 3, count) || count < 0 || count > 256)
+      return bad_line(command, "burst_costs VENUE OFFSET COUNT");
+    int words_sent = count == 0 ? 256 : static_cast<int>(count);
+    std::uniform_int_distribution<int32_t> pick(-(1 << 17), (1 << 17) - 1);
+    std::vector<uint32_t> data;
+    std::vector<int32_t> costs;
+    for (int k = 0; k < words_sent; k++) {
+      costs.push_back(pick(harness.random));
+      data.push_back(static_cast<uint32_t>(costs.back()) & 0x3ffff);
+    }
+    BridgeCommand write = burst_write(cost_address(venue, static_cast<int>(offset)), data);
+    write.done = [venue, offset, costs](const BridgeCommand& done) {
+      if (done.status != STATUS_OK) return;
+      for (size_t k = 0; k < costs.size(); k++) {
+        int entry = static_cast<int>(offset) + static_cast<int>(k);
+        harness.costs.write(venue, entry / 2, entry & 1, costs[k]);
+      }
+    };
+    bridge_send(std::move(write));
+  } else if (verb == "check_costs") {
+    int venue = 0;
+    int64_t offset = 0, count = 0;
+    if (!venue_at(command, 1, venue) || !number_at(command, 2, offset) ||
+        !number_at(command, 3, count) || count < 0 || count > 256 ||
+        !parse_options(words, 4, options))
+      return bad_line(command, "check_costs VENUE OFFSET COUNT [status S]");
+    int expect_status = STATUS_OK;
+    if (option_number(options, "status", value)) expect_status = static_cast<int>(value);
+    BridgeCommand read = burst_read(cost_address(venue, static_cast<int>(offset)),
+                                    static_cast<int>(count));
+    read.words = count == 0 ? 256 : static_cast<int>(count);
+    read.expect_status = expect_status;
+    read.done = [venue, offset](const BridgeCommand& done) {
+      int wrong = 0;
+      for (size_t k = 0; k < done.result.size(); k++) {
+        int entry = static_cast<int>(offset) + static_cast<int>(k);
+        int32_t model = harness.costs.cost(venue, entry / 2, entry & 1);
+        if (static_cast<int32_t>(done.result[k]) == model) continue;
+        if (wrong++ < 4)
+          fail("cost of venue " + std::to_string(venue) + " entry " + std::to_string(entry) +
+               " reads " + hex(done.result[k]) + ", model " + std::to_string(model));
+      }
+    };
+    bridge_send(std::move(read));
+  } else if (verb == "burst_read") {
+    int64_t address = 0, count = 0;
+    if (!number_at(command, 1, address) || !number_at(command, 2, count) || count < 0 ||
+        count > 256 || !parse_options(words, 3, options))
+      return bad_line(command, "burst_read ADDRESS COUNT [status S] [expect V] [mask M]");
+    BridgeCommand read = burst_read(static_cast<uint16_t>(address), static_cast<int>(count));
+    read.words = count == 0 ? 256 : static_cast<int>(count);
+    if (options.count("status")) {
+      if (options["status"] == "any") read.expect_status = -1;
+      else if (option_number(options, "status", value)) read.expect_status = static_cast<int>(value);
+    }
+    std::optional<uint32_t> expect;
+    uint32_t mask = 0xffffffff;
+    if (option_number(options, "expect", value)) expect = static_cast<uint32_t>(value);
+    if (option_number(options, "mask", value)) mask = static_cast<uint32_t>(value);
+    int expected_words = read.words;
+    read.done = [address, expect, mask, expected_words](const BridgeCommand& done) {
+      if (static_cast<int>(done.result.size()) != expected_words)
+        fail("burst read of " + hex(static_cast<uint32_t>(address)) + " returned " +
+             std::to_string(done.result.size()) + " words");
+      if (!expect) return;
+      for (size_t k = 0; k < done.result.size(); k++) {
+        if ((done.result[k] & mask) == (*expect & mask)) continue;
+        fail("burst read of " + hex(static_cast<uint32_t>(address)) + " word " +
+             std::to_string(k) + " reads " + hex(done.result[k]) + ", expected " + hex(*expect));
+        break;
+      }
+    };
+    bridge_send(std::move(read));
+  } else if (verb == "burst_write") {
+    int64_t address = 0, count = 0, data = 0;
+    if (!number_at(command, 1, address) || !number_at(command, 2, count) || count < 0 ||
+        count > 256 || !number_at(command, 3, data) || !parse_options(words, 4, options))
+      return bad_line(command, "burst_write ADDRESS COUNT VALUE [status S]");
+    std::vector<uint32_t> values(count == 0 ? 256 : static_cast<size_t>(count),
+                                 static_cast<uint32_t>(data));
+    BridgeCommand write = burst_write(static_cast<uint16_t>(address), values);
+    if (options.count("status") && options["status"] == "any") write.expect_status = -1;
+    else if (option_number(options, "status", value)) write.expect_status = static_cast<int>(value);
+    bridge_send(std::move(write));
+  } else if (verb == "check_port_table") {
+    for (int block = 0; block < 2; block++) {
+      BridgeCommand read = burst_read(static_cast<uint16_t>(REG_PORT_TABLE + 256 * block), 0);
+      read.words = 256;
+      read.done = [block](const BridgeCommand& done) {
+        int wrong = 0;
+        for (size_t i = 0; i < done.result.size(); i++) {
+          int instrument = 256 * block + static_cast<int>(i);
+          int known = harness.port_table[instrument];
+          uint32_t expected = static_cast<uint32_t>(known >= 0 ? known : instrument & 1);
+          if (done.result[i] == expected) continue;
+          if (wrong++ < 4)
+            fail("PORT_TABLE of instrument " + std::to_string(instrument) + " reads " +
+                 hex(done.result[i]) + ", expected " + hex(expected));
+        }
+      };
+      bridge_send(std::move(read));
+    }
+  } else if (verb == "check_feed_registers") {
+    int port = 0;
+    if (!venue_at(command, 1, port)) return false;
+    BridgeCommand read = burst_read(static_cast<uint16_t>(REG_FEED_BASE + 0x100 * port), 6);
+    read.done = [port](const BridgeCommand& done) {
+      if (done.result.size() != 6) return;
+      const cda::FeedAddress& address = harness.feed_addresses[port];
+      const cda::FeedPort& model = harness.ports[port];
+      uint32_t status = (harness.transmitters[port].link_up ? 1u : 0u) |
+                        (model.synchronized() ? 2u : 0u);
+      const uint32_t expected[6] = {static_cast<uint32_t>(address.destination_mac >> 32) & 0xffff,
+                                    static_cast<uint32_t>(address.destination_mac),
+                                    address.destination_ip, address.destination_port,
+                                    status, model.expected_seq()};
+      static const char* names[6] = {"FEED_MAC_HI", "FEED_MAC_LO", "FEED_IP", "FEED_UDP_PORT",
+                                     "FEED_STATUS", "FEED_EXPECTED_SEQ"};
+      for (int i = 0; i < 6; i++) {
+        if (done.result[i] != expected[i])
+          fail("feed port " + std::to_string(port) + " " + names[i] + " reads " +
+               hex(done.result[i]) + ", expected " + hex(expected[i]));
+      }
+    };
+    bridge_send(std::move(read));
+  } else if (verb == "check_publish_registers") {
+    for (int port = 0; port < cda::NUM_PUBLISH; port++) {
+      BridgeCommand read = burst_read(static_cast<uint16_t>(REG_PUBLISH_BASE + 0x100 * port), 8);
+      read.done = [port](const BridgeCommand& done) {
+        if (done.result.size() != 8) return;
+        bool configured = harness.addresses_from[port] != INT64_MAX;
+        const cda::PublishAddress& address = harness.publish_addresses[port];
+        uint32_t expected[8] = {0, 0, 0, 0, 0, 0, 0, static_cast<uint32_t>(top.publish[port].frames)};
+        if (configured) {
+          expected[0] = static_cast<uint32_t>(address.destination_mac >> 32) & 0xffff;
+          expected[1] = static_cast<uint32_t>(address.destination_mac);
+          expected[2] = static_cast<uint32_t>(address.source_mac >> 32) & 0xffff;
+          expected[3] = static_cast<uint32_t>(address.source_mac);
+          expected[4] = address.source_ip;
+          expected[5] = address.destination_ip;
+          expected[6] = static_cast<uint32_t>(address.source_port) << 16 | address.destination_port;
+        }
+        static const char* names[8] = {"PUB_DST_MAC_HI", "PUB_DST_MAC_LO", "PUB_SRC_MAC_HI",
+                                       "PUB_SRC_MAC_LO", "PUB_SRC_IP", "PUB_DST_IP",
+                                       "PUB_UDP_PORTS", "PUB_FRAME_SEQ"};
+        for (int i = 0; i < 8; i++) {
+          if (done.result[i] != expected[i])
+            fail("publish port " + std::to_string(port) + " " + names[i] + " reads " +
+                 hex(done.result[i]) + ", expected " + hex(expected[i]));
+        }
+      };
+      bridge_send(std::move(read));
+    }
+  } else if (verb == "host_read_twice") {
+    int64_t instrument = 0;
+    int side = 0;
+    if (!number_at(command, 1, instrument) || !parse_side(words[2], side) || side == 2)
+      return bad_line(command, "host_read_twice INSTRUMENT bid|ask");
+    uint32_t data = static_cast<uint32_t>(instrument) | static_cast<uint32_t>(side) << 9;
+    bridge_send(register_write(REG_HOST_READ, data));
+    BridgeCommand second = register_write(REG_HOST_READ, data);
+    second.expect_status = 3;
+    bridge_send(std::move(second));
+  } else if (verb == "expect_uncorrectable") {
+    if (!number_at(command, 1, value)) return false;
+    if (top.uncorrectable_events != static_cast<uint64_t>(value))
+      fail("uncorrectable words found: " + std::to_string(top.uncorrectable_events) +
+           ", expected " + std::to_string(value));
+  } else if (verb == "check_held_requests") {
+    size_t written = 0;
+    for (const auto& held : top.held_requests) written += held.written ? 1 : 0;
+    note(std::to_string(top.held_requests.size()) + " requests taken in the first microsecond "
+         "after the SRAM reset, " + std::to_string(written) + " written to the SRAM");
+    if (top.held_requests.empty()) fail("no request was taken just after the SRAM reset");
+    if (written != top.held_requests.size())
+      fail("requests taken just after the SRAM reset never reached the SRAM");
+  } else if (verb == "check_crossings") {
+    note("crossing checks: " + std::to_string(top.crossing_errors) + " transfers into a reset");
+  } else if (verb == "return_peak") {
+    note("SRAM return FIFO peak fill " + std::to_string(top.return_peak) + " of 512");
+  }
+  return true;
+}
+
+// host_reset, board_reset and pll_unlock: wait for a quiet bridge, hold the
+// reset, then wait for its release. A host reset also offers a command byte
+// in the first clk_host cycle after the release.
+static bool top_wait_done(const Command& command, int64_t now) {
+  const std::string& verb = command.words[0];
+  if (now > top_wait.deadline) {
+    bad_line(command, verb + " did not finish");
+    return true;
+  }
+  int domain = verb == "host_reset" ? DOMAIN_HOST : verb == "board_reset" ? DOMAIN_BOARD : -1;
+  if (top_wait.stage == 0) {
+    if (!bridge_idle() || poll_sent) return false;
+    int64_t until = now + top_wait.hold_ps;
+    if (verb == "host_reset") top.host_until = until;
+    else if (verb == "board_reset") top.board_until = until;
+    else top.pll_until = until;
+    top_wait.stage = 1;
+    return false;
+  }
+  if (top_wait.stage == 1) {
+    if (domain >= 0 && !top.domains[domain].in_reset) return false;
+    if (verb == "host_reset") {
+      harness.bridge.response.clear();
+      BridgeCommand identify = register_read(REG_ID);
+      identify.expect_value = ID_VALUE;
+      identify.text = "first command after the host reset";
+      bridge_send(std::move(identify));
+    }
+    top_wait.stage = 2;
+    return false;
+  }
+  int64_t until = verb == "host_reset" ? top.host_until
+                : verb == "board_reset" ? top.board_until : top.pll_until;
+  if (now < until) return false;
+  if (domain < 0) domain = DOMAIN_ENG;
+  const ReleaseRecord& record = top.domains[domain];
+  if (record.in_reset || record.left < until) return false;
+
+  // The release records cover 64 edges of the slowest watching clock
+  return now >= record.left + 1200 * PS_PER_NS;
+}
+
+static bool top_blocking(const std::string& verb) {
+  return verb == "host_reset" || verb == "board_reset" || verb == "pll_unlock";
+}
+
 // Returns false on a scenario error; sets waiting for blocking commands
 static bool execute(const Command& command, int64_t now) {
   const auto& words = command.words;
   const std::string& verb = words[0];
   int64_t value = 0;
+
+  if (top_word_counts.count(verb)) return top_execute(command, now);
 
   if (verb == "seed") {
     if (!number_at(command, 1, value)) return false;
@@ -937,6 +1531,7 @@ static bool host_read_done(const Command& command, int64_t now) {
 
 static bool wait_done(const Command& command, int64_t now) {
   const std::string& verb = command.words[0];
+  if (top_blocking(verb)) return top_wait_done(command, now);
   if (verb == "host_read") return host_read_done(command, now);
   if (verb == "wait_us") return now >= wait_until;
   if (verb == "wait_ready" || verb == "wait_venue") return poll_done(command, now);

@@ -197,8 +197,9 @@ module tb_top;
 
   longint released_at;
 
+  // A loss of PLL lock resets the PHYs, so it restarts the wait as well
   always @(posedge clk_25m) begin
-    if (!reset_n) begin
+    if (!reset_n || !dut.pll_locked) begin
       released_at = $time;
     end else if ($time - released_at > 64'd10_000_000) begin
       if (feed_tx_ctl != 6'd0 || feed_txd != 24'd0) tb_pin_error($time, PIN_FEED_TX);
@@ -520,6 +521,304 @@ module tb_top;
 
   for (genvar port = 0; port < 6; port++) begin : feed_reset
     always @(`TB_RST_RX[port]) tb_domain_reset($time, port, {31'd0, `TB_RST_RX[port]});
+  end
+
+
+  // ==========================================================================
+  // Reset checks
+  // ==========================================================================
+
+  import "DPI-C" function int  tb_top_force(input longint now);
+  import "DPI-C" function void tb_top_reset(input longint now, input int domain,
+                                            input int level);
+  import "DPI-C" function void tb_watch_op(input longint now, input int kind,
+                                           input int merge_seq, input int origin,
+                                           input int side, input int instrument);
+  import "DPI-C" function void tb_watch_delta(input longint now, input int port,
+                                              input int merge_seq, input int kind,
+                                              input int side, input int map,
+                                              input int instrument, input int quantity);
+  import "DPI-C" function void tb_watch_request(input longint now, input int source,
+                                                input int kind, input int venue,
+                                                input int side, input int instrument,
+                                                input int slot, input int bit_set,
+                                                input int new_qty);
+
+  import "DPI-C" function void tb_return_peak(input int used);
+
+  localparam int DOMAIN_BOARD = 10;
+
+  // Board reset, host reset and PLL lock forced from the harness. The host
+  // domain has no DOMAIN_RESET bit, so its synchronizer is set directly and
+  // releases on three clk_host edges as it does after the pin.
+  logic [2:0] force_request;
+  logic [2:0] force_applied = 3'b000;
+
+  always @(clk_25m) begin
+    force_request = 3'(tb_top_force($time));
+    if (force_request[0] && !force_applied[0]) force reset_n = 1'b0;
+    if (!force_request[0] && force_applied[0]) release reset_n;
+    if (force_request[1] && !force_applied[1]) force dut.clocks.host_reset.stages = 3'b111;
+    if (!force_request[1] && force_applied[1]) release dut.clocks.host_reset.stages;
+    if (force_request[2] && !force_applied[2]) force dut.clocks.pll.locked = 1'b0;
+    if (!force_request[2] && force_applied[2]) release dut.clocks.pll.locked;
+    force_applied = force_request;
+  end
+
+  always @(reset_n) tb_top_reset($time, DOMAIN_BOARD, {31'd0, !reset_n});
+  always @(`TB_RST_ENG)  tb_top_reset($time, DOMAIN_ENG,  {31'd0, `TB_RST_ENG});
+  always @(`TB_RST_SRAM) tb_top_reset($time, DOMAIN_SRAM, {31'd0, `TB_RST_SRAM});
+  always @(`TB_RST_TX)   tb_top_reset($time, DOMAIN_TX,   {31'd0, `TB_RST_TX});
+  always @(`TB_RST_HOST) tb_top_reset($time, DOMAIN_HOST, {31'd0, `TB_RST_HOST});
+
+  for (genvar port = 0; port < 6; port++) begin : feed_reset_watch
+    always @(`TB_RST_RX[port]) tb_top_reset($time, port, {31'd0, `TB_RST_RX[port]});
+  end
+
+  // Ops, deltas and SRAM requests, counted for the register checks
+  always @(posedge `TB_CLK_ENG) begin
+    if (dut.trace_op_valid)
+      tb_watch_op($time, {29'd0, dut.trace_op.kind}, {16'd0, dut.trace_op.merge_seq},
+                  {30'd0, dut.trace_op.origin}, {31'd0, dut.trace_op.side},
+                  {23'd0, dut.trace_op.instrument});
+    for (int port = 0; port < 2; port++) begin
+      if (dut.trace_pub_valid[port])
+        tb_watch_delta($time, port, {16'd0, dut.trace_pub_seq[port]},
+                       {24'd0, 8'(dut.trace_pub_delta[port].kind)},
+                       {31'd0, dut.trace_pub_delta[port].side},
+                       {26'd0, dut.trace_pub_delta[port].map},
+                       {16'd0, 16'(dut.trace_pub_delta[port].instrument)},
+                       32'(dut.trace_pub_delta[port].quantity));
+    end
+  end
+
+  for (genvar source = 0; source < 3; source++) begin : request_watch
+    always @(posedge `TB_CLK_ENG) begin
+      if (dut.sram.g_request[source].fifo.write_valid && dut.sram.g_request[source].fifo.write_ready)
+        tb_watch_request($time, source, {30'd0, dut.sram.g_request[source].slice_request.kind},
+                         {29'd0, dut.sram.g_request[source].slice_request.venue},
+                         {31'd0, dut.sram.g_request[source].slice_request.side},
+                         {23'd0, dut.sram.g_request[source].slice_request.instrument},
+                         {27'd0, dut.sram.g_request[source].slice_request.slot},
+                         {31'd0, dut.sram.g_request[source].slice_request.bit_set},
+                         {4'd0, dut.sram.g_request[source].slice_request.new_qty});
+    end
+  end
+
+  import "DPI-C" function void tb_watch_taken(input int source, input int kind);
+
+  for (genvar source = 0; source < 3; source++) begin : request_taken_watch
+    always @(posedge dut.clk_sram) begin
+      if (dut.sram.request_valid[source] && dut.sram.request_ready[source])
+        tb_watch_taken(source, {30'd0, dut.sram.request[source].kind});
+    end
+  end
+
+  // Return FIFO fill, to show how near the credit limit a run came
+  int return_peak = 0;
+
+  always @(posedge dut.clk_sram) begin
+    if (32'(dut.sram.return_used) > return_peak) begin
+      return_peak = 32'(dut.sram.return_used);
+      tb_return_peak(return_peak);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // First cycles after a release
+  // --------------------------------------------------------------------------
+
+  localparam int CHANNEL_FIFO = 4;
+
+  for (genvar port = 0; port < 6; port++) begin : feed_release
+    tb_release_watch #(.DOMAIN(port), .CHANNEL(0)) frame (
+      .clk (feed_rxc[port]), .reset (`TB_RST_RX[port]),
+      .offered (feed_rx_ctl[port]), .accepted (1'b0)
+    );
+  end
+
+  tb_release_watch #(.DOMAIN(DOMAIN_ENG), .CHANNEL(0)) eng_bid (
+    .clk (`TB_CLK_ENG), .reset (`TB_RST_ENG),
+    .offered (dut.op_valid[0]), .accepted (dut.op_valid[0] && dut.op_ready[0])
+  );
+  tb_release_watch #(.DOMAIN(DOMAIN_ENG), .CHANNEL(1)) eng_ask (
+    .clk (`TB_CLK_ENG), .reset (`TB_RST_ENG),
+    .offered (dut.op_valid[1]), .accepted (dut.op_valid[1] && dut.op_ready[1])
+  );
+
+  for (genvar source = 0; source < 3; source++) begin : sram_release
+    tb_release_watch #(.DOMAIN(DOMAIN_SRAM), .CHANNEL(source)) engine_side (
+      .clk (`TB_CLK_ENG), .reset (`TB_RST_SRAM),
+      .offered (dut.sreq_valid[source]),
+      .accepted (dut.sreq_valid[source] && dut.sreq_ready[source])
+    );
+    tb_release_watch #(.DOMAIN(DOMAIN_SRAM), .CHANNEL(CHANNEL_FIFO + source)) fifo_side (
+      .clk (`TB_CLK_ENG), .reset (`TB_RST_SRAM),
+      .offered (dut.sram.g_request[source].fifo.write_valid),
+      .accepted (dut.sram.g_request[source].fifo.write_valid &&
+                 dut.sram.g_request[source].fifo.write_ready)
+    );
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : publish_release
+    tb_release_watch #(.DOMAIN(DOMAIN_TX), .CHANNEL(port)) delta (
+      .clk (`TB_CLK_ENG), .reset (`TB_RST_TX),
+      .offered (dut.pub_valid[port]), .accepted (dut.pub_valid[port] && dut.pub_ready[port])
+    );
+  end
+
+  tb_release_watch #(.DOMAIN(DOMAIN_HOST), .CHANNEL(0)) command_byte (
+    .clk (usb_clkout), .reset (`TB_RST_HOST),
+    .offered (!usb_rxf_n), .accepted (!usb_rxf_n && !usb_rd_n && !usb_oe_n)
+  );
+
+  // --------------------------------------------------------------------------
+  // Crossings refuse transfers while the other side is in reset
+  // --------------------------------------------------------------------------
+
+  // Identifiers name the crossing in the harness: feed FIFO write 0 to 5,
+  // read 6 to 11, feed register answer 12 to 17, feed register request 18
+  // to 23, then the single crossings from 24 on.
+  for (genvar port = 0; port < 6; port++) begin : feed_crossing
+    tb_cross_watch #(.ID(port)) fifo_write (
+      .clk (feed_rxc[port]), .other_reset (`TB_RST_ENG),
+      .transfer (dut.feed[port].port.fifo.write_commit && !dut.feed[port].port.fifo.write_reset)
+    );
+    tb_cross_watch #(.ID(6 + port)) fifo_read (
+      .clk (`TB_CLK_ENG), .other_reset (`TB_RST_RX[port]),
+      .transfer (dut.rec_valid[port] && dut.rec_ready[port])
+    );
+    tb_cross_watch #(.ID(12 + port)) register_answer (
+      .clk (usb_clkout), .other_reset (`TB_RST_RX[port]),
+      .transfer (dut.feed[port].crossing.host_ack && dut.feed[port].crossing.host_status == 2'd0)
+    );
+    tb_cross_watch #(.ID(18 + port)) register_request (
+      .clk (feed_rxc[port]), .other_reset (`TB_RST_HOST),
+      .transfer (dut.feed[port].crossing.reg_req)
+    );
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : publish_crossing
+    tb_cross_watch #(.ID(24 + port)) fifo_write (
+      .clk (`TB_CLK_ENG), .other_reset (`TB_RST_TX),
+      .transfer (dut.pub_valid[port] && dut.pub_ready[port])
+    );
+    tb_cross_watch #(.ID(26 + port)) fifo_read (
+      .clk (dut.clk_tx), .other_reset (`TB_RST_ENG),
+      .transfer (dut.publish[port].port.core.read_valid && dut.publish[port].port.core.read_ready)
+    );
+  end
+
+  for (genvar source = 0; source < 3; source++) begin : request_crossing
+    tb_cross_watch #(.ID(28 + source)) fifo_write (
+      .clk (`TB_CLK_ENG), .other_reset (`TB_RST_SRAM),
+      .transfer (dut.sram.g_request[source].fifo.write_valid &&
+                 dut.sram.g_request[source].fifo.write_ready)
+    );
+    tb_cross_watch #(.ID(31 + source)) fifo_read (
+      .clk (dut.clk_sram), .other_reset (`TB_RST_ENG),
+      .transfer (dut.sram.request_valid[source] && dut.sram.request_ready[source])
+    );
+  end
+
+  tb_cross_watch #(.ID(34)) return_write (
+    .clk (dut.clk_sram), .other_reset (`TB_RST_ENG),
+    .transfer (dut.sram.return_valid && !dut.sram.return_fifo.write_side_reset)
+  );
+  tb_cross_watch #(.ID(35)) return_read (
+    .clk (`TB_CLK_ENG), .other_reset (`TB_RST_SRAM),
+    .transfer (dut.sram.returned_valid && dut.sram.returned_ready)
+  );
+
+  tb_cross_watch #(.ID(36)) eng_answer (
+    .clk (usb_clkout), .other_reset (`TB_RST_ENG),
+    .transfer (dut.eng_crossing.host_ack && dut.eng_crossing.host_status == 2'd0)
+  );
+  tb_cross_watch #(.ID(37)) sram_answer (
+    .clk (usb_clkout), .other_reset (`TB_RST_SRAM),
+    .transfer (dut.sram_crossing.host_ack && dut.sram_crossing.host_status == 2'd0)
+  );
+  tb_cross_watch #(.ID(38)) tx_answer (
+    .clk (usb_clkout), .other_reset (`TB_RST_TX),
+    .transfer (dut.tx_crossing.host_ack && dut.tx_crossing.host_status == 2'd0)
+  );
+  tb_cross_watch #(.ID(39)) eng_request (
+    .clk (`TB_CLK_ENG), .other_reset (`TB_RST_HOST),
+    .transfer (dut.eng_crossing.reg_req)
+  );
+  tb_cross_watch #(.ID(40)) sram_request (
+    .clk (dut.clk_sram), .other_reset (`TB_RST_HOST),
+    .transfer (dut.sram_crossing.reg_req)
+  );
+  tb_cross_watch #(.ID(41)) tx_request (
+    .clk (dut.clk_tx), .other_reset (`TB_RST_HOST),
+    .transfer (dut.tx_crossing.reg_req)
+  );
+  tb_cross_watch #(.ID(42)) host_fault (
+    .clk (`TB_CLK_ENG), .other_reset (`TB_RST_HOST),
+    .transfer (dut.host_fault != 6'd0)
+  );
+
+endmodule
+
+// ============================================================================
+// Crossing watch
+// ============================================================================
+
+// The accepting side learns of the other side's reset through a two-flop
+// synchronizer and one register, so a transfer is allowed in its first four
+// edges of that reset and refused from then on.
+module tb_cross_watch #(
+  parameter int ID    = 0,
+  parameter int ALLOW = 4
+) (
+  input logic clk,
+  input logic other_reset,
+  input logic transfer
+);
+
+  import "DPI-C" function void tb_crossing(input longint now, input int id, input int held);
+
+  int held = 0;
+
+  always @(posedge clk) begin
+    if (transfer && other_reset && held >= ALLOW) tb_crossing($time, ID, held);
+    held = other_reset ? held + 1 : 0;
+  end
+
+endmodule
+
+// ============================================================================
+// Release watch
+// ============================================================================
+
+// Reports the first 64 edges after a reset ends, with what was offered and
+// taken at each
+module tb_release_watch #(
+  parameter int DOMAIN  = 0,
+  parameter int CHANNEL = 0
+) (
+  input logic clk,
+  input logic reset,
+  input logic offered,
+  input logic accepted
+);
+
+  import "DPI-C" function void tb_release_edge(input longint now, input int domain,
+                                               input int channel, input int edge_number,
+                                               input int offered, input int accepted);
+
+  int   edges     = 0;
+  logic was_reset = 1'b1;
+
+  always @(posedge clk) begin
+    if (reset)                          edges = 0;
+    else if (was_reset)                 edges = 1;
+    else if (edges != 0 && edges < 64)  edges = edges + 1;
+    else                                edges = 0;
+    if (edges != 0)
+      tb_release_edge($time, DOMAIN, CHANNEL, edges, {31'd0, offered}, {31'd0, accepted});
+    was_reset = reset;
   end
 
 endmodule

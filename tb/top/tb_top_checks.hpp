@@ -1,0 +1,139 @@
+// ============================================================================
+// tb_top_checks.hpp
+// Reset, crossing and register checks of the top level
+// ============================================================================
+
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <map>
+#include <set>
+#include <vector>
+
+#include "tb_harness.hpp"
+
+namespace tb {
+
+constexpr int DOMAIN_BOARD      = 10;
+constexpr int NUM_WATCH_DOMAINS = 11;
+constexpr int NUM_CHANNELS      = 8;
+constexpr int RELEASE_EDGES     = 64;
+
+// ============================================================================
+// Release records
+// ============================================================================
+
+// What one channel offered and took in the edges after a reset ended. Edge 1
+// is the first edge of the watching clock with the reset released.
+struct ReleaseChannel {
+  int64_t first_edge = INT64_MIN;
+  int     offered    = 0;                // first edge with a transfer offered
+  int     accepted   = 0;                // first edge with a transfer taken
+  bool    offered_at_first = false;
+};
+
+struct ReleaseRecord {
+  int     count   = 0;                   // releases seen
+  int64_t entered = INT64_MIN;
+  int64_t left    = INT64_MIN;
+  bool    in_reset = false;
+  std::array<ReleaseChannel, NUM_CHANNELS> channels{};
+};
+
+// ============================================================================
+// Counts behind the counter registers
+// ============================================================================
+
+// Each count restarts with the reset of the domain that holds its counter
+struct EngineCounts {
+  uint64_t ops       = 0;
+  uint64_t negative  = 0;
+  uint64_t refreshes = 0;                // refresh of one side, by its CLEAR
+  uint64_t refresh_reads = 0;            // READ pairs of marked instruments
+  uint64_t purge_ops = 0;
+  uint64_t sweeps    = 0;
+  int64_t  last_purge = INT64_MIN;
+  int      first_kind = -1;
+  uint16_t first_seq  = 0;
+  uint32_t depth_drop_base    = 0;
+  uint32_t correct_stale_base = 0;
+  std::map<uint16_t, int> op_kind;       // merge number to kind and origin
+  std::set<uint16_t>      purge_last;    // bid op of each PURGE_LAST pair
+  std::set<uint16_t>      refreshed;     // ops whose refresh left the delta unit
+  std::set<uint16_t>      move_clears;
+};
+
+struct SramCounts {
+  uint64_t requests = 0;
+  std::array<uint64_t, 3> offered_kind{};   // at the request FIFO write, by kind
+  std::array<uint64_t, 3> taken_kind{};     // by the controller, by kind
+  uint32_t mismatch_base      = 0;
+  uint32_t corrected_base     = 0;
+  uint32_t uncorrectable_base = 0;
+  uint32_t purge_base         = 0;
+  uint64_t events_base        = 0;
+};
+
+struct PublishCounts {
+  uint64_t frames    = 0;
+  uint64_t deltas    = 0;
+  uint64_t cut       = 0;                // frames cut short since the reset
+};
+
+// ============================================================================
+// State
+// ============================================================================
+
+struct FirstFrame {
+  bool           armed = false;
+  cda::FeedFrame frame;
+};
+
+struct SramFlip {
+  uint32_t address = 0;
+  uint64_t mask    = 0;
+};
+
+struct TopChecks {
+  // Forced pins, each held until its time
+  int64_t board_until = 0;
+  int64_t host_until  = 0;
+  int64_t pll_until   = 0;
+
+  std::array<ReleaseRecord, NUM_WATCH_DOMAINS> domains{};
+
+  EngineCounts engine;
+  SramCounts   sram;
+  std::array<PublishCounts, cda::NUM_PUBLISH> publish{};
+
+  // Access in the first cycle after a port reset
+  std::array<FirstFrame, cda::NUM_VENUES> first_frame{};
+
+  // SRAM words to damage once the zero sweep has written them
+  std::vector<SramFlip> flips_after_zero;
+  uint64_t uncorrectable_events = 0;
+  int64_t  last_uncorrectable   = INT64_MIN;
+  uint64_t corrected_reads      = 0;
+
+  // Requests accepted in the first edges after an SRAM reset, and the bus
+  // writes that carried them out
+  struct HeldRequest {
+    uint32_t address  = 0;
+    uint32_t quantity = 0;
+    bool     written  = false;
+  };
+  std::vector<HeldRequest> held_requests;
+
+  uint64_t crossing_errors = 0;
+  int      return_peak     = 0;
+};
+
+extern TopChecks top;
+
+// Hooks called from the pin models
+void top_sram_read(uint32_t address, uint64_t word);
+void top_sram_write(uint32_t address, uint64_t word);
+void top_publish_frame(int port, bool good, size_t deltas);
+
+}  // namespace tb
