@@ -101,7 +101,7 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
   size_t preamble = 0;
   while (preamble < bytes.size() && bytes[preamble] == 0x55) preamble++;
   if (preamble != 7 || bytes.size() < 8 || bytes[7] != 0xd5 || receiver.line_error) {
-    top_publish_frame(port, false, 0);
+    top_publish_frame(port, receiver.frame_start, false, 0);
     if (!excused) {
       std::ostringstream text;
       text << "publish " << port << ": bad preamble, SFD or TX_ER in frame at "
@@ -126,7 +126,7 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
     decoded = plain;
   }
   if (!good) {
-    top_publish_frame(port, false, 0);
+    top_publish_frame(port, receiver.frame_start, false, 0);
     if (!excused) {
       std::ostringstream text;
       text << "publish " << port << ": malformed frame at "
@@ -138,7 +138,7 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
     return;
   }
 
-  top_publish_frame(port, true, decoded.deltas.size());
+  top_publish_frame(port, receiver.frame_start, true, decoded.deltas.size());
   if (engine_cut) {
     note("publish " + std::to_string(port) + ": frame at " + time_text(receiver.frame_start) +
          " finished before the engine reset reached it");
@@ -467,7 +467,10 @@ void top_sram_write(uint32_t address, uint64_t word) {
   }
 }
 
-void top_publish_frame(int port, bool good, size_t deltas) {
+void top_publish_frame(int port, int64_t start, bool good, size_t deltas) {
+  // A frame begun before a clk_tx reset belongs to the counts it cleared
+  const ReleaseRecord& tx = top.domains[DOMAIN_TX];
+  if (start < tx.left || (tx.entered != INT64_MIN && start <= tx.entered)) return;
   PublishCounts& counts = top.publish[port];
   counts.frames++;
   if (good) counts.deltas += deltas;
@@ -511,6 +514,7 @@ void tb_top_reset(long long now, int domain, int level) {
 
   record.left = now;
   record.count++;
+  if (domain == DOMAIN_TX || domain == DOMAIN_BOARD) top.first_delta = INT64_MIN;
 
   // Frame offered in the first cycle after a port reset
   if (domain < cda::NUM_VENUES && top.first_frame[domain].armed && now >= harness.reset_until) {
@@ -559,7 +563,9 @@ void tb_watch_op(long long now, int kind, int merge_seq, int origin, int side, i
   if (counts.ops == 1) {
     counts.first_kind = kind;
     counts.first_seq  = seq;
+    counts.first_time = now;
   }
+  if (kind == static_cast<int>(cda::OpKind::Clear)) counts.clear_ops++;
   counts.op_kind[seq] = kind | origin << 4 | side << 8;
   if (kind == static_cast<int>(cda::OpKind::Read) && origin == 0 && side == 0)
     counts.refresh_reads++;
@@ -579,6 +585,7 @@ void tb_watch_delta(long long now, int port, int merge_seq, int kind, int side, 
   (void)instrument;
   EngineCounts& counts = top.engine;
   uint16_t seq = static_cast<uint16_t>(merge_seq);
+  if (top.first_delta == INT64_MIN) top.first_delta = now;
   if (kind == static_cast<int>(cda::DeltaKind::Level) && quantity == 0 && map != 0)
     counts.negative++;
   if (kind != static_cast<int>(cda::DeltaKind::Clear)) return;
@@ -606,6 +613,9 @@ void tb_watch_request(long long now, int source, int kind, int venue, int side, 
   (void)bit_set;
   top.sram.requests++;
   if (kind >= 0 && kind < 3) top.sram.offered_kind[kind]++;
+  const ReleaseRecord& released = top.domains[DOMAIN_SRAM];
+  if (bit_set && released.left != INT64_MIN && now - released.left < 1 * PS_PER_US)
+    top.sram.early_checked++;
   const ReleaseRecord& sram = top.domains[DOMAIN_SRAM];
   if (kind == static_cast<int>(cda::SramRequestKind::Update) && sram.left != INT64_MIN &&
       now - sram.left < 1 * PS_PER_US && new_qty != 0) {
@@ -621,6 +631,8 @@ void tb_watch_taken(int source, int kind) {
   if (now_ps() < harness.reset_until) return;
   if (kind >= 0 && kind < 3) top.sram.taken_kind[kind]++;
 }
+
+void tb_led(int value) { top.led = value; }
 
 void tb_return_peak(int used) {
   top.return_peak = std::max(top.return_peak, used);

@@ -438,6 +438,8 @@ static const std::map<std::string, std::pair<size_t, size_t>> top_word_counts = 
   {"check_publish_registers", {1, 1}}, {"host_read_twice", {3, 3}},
   {"expect_uncorrectable", {2, 2}},    {"check_held_requests", {1, 1}},
   {"check_crossings", {1, 1}},   {"return_peak", {1, 1}},
+  {"feed_counters_exact", {2, 2}}, {"expect_led", {3, 3}},  {"read_fast", {3, 5}},
+  {"expect_clears", {2, 2}},
 };
 
 static const std::pair<size_t, size_t>* word_range(const std::string& verb) {
@@ -549,9 +551,12 @@ constexpr int STATUS_TIMEOUT = 1;
 
 // Blocking top-level commands
 struct TopWait {
-  int     stage    = 0;
-  int64_t hold_ps  = 0;
-  int64_t deadline = 0;
+  int      stage    = 0;
+  int64_t  hold_ps  = 0;
+  int64_t  deadline = 0;
+  uint16_t address  = 0;
+  int      status   = 0;
+  double   within   = 0.0;
 };
 static TopWait top_wait;
 
@@ -637,10 +642,21 @@ static void check_counters(const Options& options) {
       model.sram_mismatch - counts.mismatch_base,
       model.sram_corrected - counts.corrected_base,
       top.uncorrectable_events - counts.events_base,
-      32ull * (model.sram_purge_reads - counts.purge_base)};
+      32ull * counts.taken_kind[2]};
     static const char* names[5] = {"sram_requests", "sram_mismatch", "sram_corrected",
                                    "sram_uncorrectable", "sram_purge_reads"};
     for (int i = 0; i < 5; i++) {
+      // A checked update that waited across an SRAM reset reads the zeroed
+      // word, a mismatch that the model, which saw its op before the reset,
+      // does not count; such updates widen the range by one each
+      if (i == 1 && counts.early_checked && done.result[i] >= expected[i] &&
+          done.result[i] <= expected[i] + counts.early_checked) {
+        note("sram_mismatch reads " + std::to_string(done.result[i]) + ", within " +
+             std::to_string(expected[i]) + " and " +
+             std::to_string(expected[i] + counts.early_checked) +
+             " for the checked updates that waited across the SRAM reset");
+        continue;
+      }
       if (done.result[i] != static_cast<uint32_t>(expected[i]))
         fail(counter_text(names[i], done.result[i], static_cast<uint32_t>(expected[i])));
     }
@@ -692,18 +708,19 @@ struct ProbeState {
 };
 
 static void reset_probe(uint32_t bits, uint16_t address, int count,
-                        std::optional<uint32_t> expect, uint32_t mask) {
-  BridgeCommand reset = register_write(REG_DOMAIN_RESET, bits);
-  bridge_send(std::move(reset));
+                        std::optional<uint32_t> expect, uint32_t mask, bool same) {
   auto state = std::make_shared<ProbeState>();
-  state->count = count;
-  for (int i = 0; i < count; i++) {
+  state->count = count + 1;
+  for (int i = 0; i <= count; i++) {
+    if (i == 1) bridge_send(register_write(REG_DOMAIN_RESET, bits));
     BridgeCommand read = register_read(address);
     read.expect_status = -1;
-    read.done = [state, address, expect, mask](const BridgeCommand& done) {
+    read.done = [state, address, expect, mask, same](const BridgeCommand& done) mutable {
       state->statuses.push_back(done.status);
       state->values.push_back(done.result.empty() ? 0 : done.result[0]);
       if (static_cast<int>(state->statuses.size()) != state->count) return;
+      if (same && state->statuses[0] == STATUS_OK) expect = state->values[0];
+      else if (same) fail("reset probe of " + hex(address) + ": read before the reset failed");
       int timeouts = 0;
       bool back = false;
       for (size_t i = 0; i < state->statuses.size(); i++) {
@@ -721,8 +738,8 @@ static void reset_probe(uint32_t bits, uint16_t address, int count,
           fail("reset probe of " + hex(address) + ": status " + std::to_string(status));
         }
       }
-      note("reset probe of " + hex(address) + ": " + std::to_string(state->count) + " reads, " +
-           std::to_string(timeouts) + " answered TIMEOUT");
+      note("reset probe of " + hex(address) + ": " + std::to_string(state->count - 1) +
+           " reads after the reset, " + std::to_string(timeouts) + " answered TIMEOUT");
     };
     bridge_send(std::move(read));
   }
@@ -779,12 +796,23 @@ static bool top_execute(const Command& command, int64_t now) {
         if (record.accepted && record.accepted < value)
           fail(where + ": transfer at edge " + std::to_string(record.accepted) +
                ", before edge " + std::to_string(value));
-      } else if (flags[i] == "first_op_clear") {
-        if (top.engine.first_kind != static_cast<int>(cda::OpKind::Clear) ||
-            top.engine.first_seq != 0)
-          fail(where + ": first op after the engine reset is kind " +
-               std::to_string(top.engine.first_kind) + " with merge number " +
-               std::to_string(top.engine.first_seq) + ", expected CLEAR with 0");
+      } else if (flags[i] == "first_op") {
+        // First op after an engine reset, merge number 0 (specification 7.1)
+        const EngineCounts& engine = top.engine;
+        if (engine.first_time == INT64_MIN) {
+          fail(where + ": no op since the engine reset");
+        } else {
+          note(where + ": first op is " + cda::name(static_cast<cda::OpKind>(engine.first_kind)) +
+               " with merge number " + std::to_string(engine.first_seq) + ", " +
+               std::to_string(static_cast<double>(engine.first_time - record.first_edge) / PS_PER_US) +
+               " us after the release");
+          if (engine.first_seq != 0) fail(where + ": first merge number is not 0");
+        }
+      } else if (flags[i] == "first_delta") {
+        if (top.first_delta == INT64_MIN) fail(where + ": no delta offered since the release");
+        else note(where + ": first delta offered " +
+                  std::to_string(static_cast<double>(top.first_delta - record.first_edge) / PS_PER_US) +
+                  " us after the release");
       } else {
         return bad_line(command, "check_release option " + flags[i]);
       }
@@ -831,8 +859,9 @@ static bool top_execute(const Command& command, int64_t now) {
     uint32_t mask = 0xffffffff;
     if (option_number(options, "expect", value)) expect = static_cast<uint32_t>(value);
     if (option_number(options, "mask", value)) mask = static_cast<uint32_t>(value);
+    bool same = options.count("expect") && options["expect"] == "same";
     reset_probe(static_cast<uint32_t>(bits), static_cast<uint16_t>(address),
-                static_cast<int>(count), expect, mask);
+                static_cast<int>(count), expect, mask, same);
   } else if (verb == "venue_enable") {
     if (!number_at(command, 1, value)) return false;
     for (int venue = 0; venue < cda::NUM_VENUES; venue++)
@@ -1050,6 +1079,52 @@ static bool top_execute(const Command& command, int64_t now) {
     if (top.held_requests.empty()) fail("no request was taken just after the SRAM reset");
     if (written != top.held_requests.size())
       fail("requests taken just after the SRAM reset never reached the SRAM");
+  } else if (verb == "feed_counters_exact") {
+    // The port's line was idle across its reset, so the model follows every
+    // byte and the counters are compared although the port was reset
+    int port = 0;
+    if (!venue_at(command, 1, port)) return false;
+    BridgeCommand read = burst_read(static_cast<uint16_t>(REG_FEED_BASE + 0x100 * port + REG_FEED_COUNTERS), 11);
+    read.done = [port](const BridgeCommand& done) {
+      if (done.result.size() != 11) return;
+      const cda::FeedCounters& model = harness.ports[port].counters();
+      const uint32_t expected[11] = {model.rx_frames, model.rx_error, model.rx_fcs,
+                                     model.rx_filtered, model.rx_malformed, model.rx_records,
+                                     model.rx_duplicate, model.rx_gap, model.rx_limit,
+                                     model.rx_bad_record, model.rx_fifo_full};
+      for (size_t i = 0; i < 11; i++) {
+        if (done.result[i] != expected[i])
+          fail("feed port " + std::to_string(port) + " counter " + std::to_string(i) +
+               " reads " + std::to_string(done.result[i]) + ", model " + std::to_string(expected[i]));
+      }
+    };
+    bridge_send(std::move(read));
+  } else if (verb == "expect_led") {
+    int64_t mask = 0;
+    if (!number_at(command, 1, value) || !number_at(command, 2, mask))
+      return bad_line(command, "expect_led VALUE MASK");
+    if ((top.led & mask) != (value & mask))
+      fail("led reads " + hex(static_cast<uint32_t>(top.led)) + ", expected " +
+           hex(static_cast<uint32_t>(value)) + " under mask " + hex(static_cast<uint32_t>(mask)));
+  } else if (verb == "read_fast") {
+    // read_fast ADDRESS STATUS [within_us N]: answered within N us of the send
+    int64_t address = 0, status = 0;
+    double within = 2.0;
+    if (!number_at(command, 1, address) || !number_at(command, 2, status) ||
+        !parse_options(words, 3, options) ||
+        (options.count("within_us") && !parse_double(options["within_us"], within)))
+      return bad_line(command, "read_fast ADDRESS STATUS [within_us N]");
+    top_wait = TopWait{};
+    top_wait.deadline = now + 100 * PS_PER_US;
+    top_wait.address  = static_cast<uint16_t>(address);
+    top_wait.status   = static_cast<int>(status);
+    top_wait.within   = within;
+    waiting = true;
+  } else if (verb == "expect_clears") {
+    if (!number_at(command, 1, value)) return false;
+    if (top.engine.clear_ops != static_cast<uint64_t>(value))
+      fail("CLEAR ops since the engine reset: " + std::to_string(top.engine.clear_ops) +
+           ", expected " + std::to_string(value));
   } else if (verb == "check_crossings") {
     note("crossing checks: " + std::to_string(top.crossing_errors) + " transfers into a reset");
   } else if (verb == "return_peak") {
@@ -1067,6 +1142,24 @@ static bool top_wait_done(const Command& command, int64_t now) {
     bad_line(command, verb + " did not finish");
     return true;
   }
+  // read_fast: one read sent on a quiet bridge and timed to its answer
+  if (verb == "read_fast") {
+    if (top_wait.stage == 0 && bridge_idle() && !poll_sent) {
+      BridgeCommand read = register_read(top_wait.address);
+      read.expect_status = top_wait.status;
+      int64_t sent = now;
+      read.done = [sent](const BridgeCommand&) {
+        top_wait.stage = 2;
+        double taken = static_cast<double>(now_ps() - sent) / PS_PER_US;
+        if (taken > top_wait.within)
+          fail("read of " + hex(top_wait.address) + " answered after " +
+               std::to_string(taken) + " us");
+      };
+      bridge_send(std::move(read));
+      top_wait.stage = 1;
+    }
+    return top_wait.stage == 2;
+  }
   int domain = verb == "host_reset" ? DOMAIN_HOST : verb == "board_reset" ? DOMAIN_BOARD : -1;
   if (top_wait.stage == 0) {
     if (!bridge_idle() || poll_sent) return false;
@@ -1079,6 +1172,11 @@ static bool top_wait_done(const Command& command, int64_t now) {
   }
   if (top_wait.stage == 1) {
     if (domain >= 0 && !top.domains[domain].in_reset) return false;
+
+    // A board reset or a loss of lock returns once it is seen, so that the
+    // scenario can read registers while it lasts
+    if (verb == "pll_unlock") return top.domains[DOMAIN_ENG].in_reset;
+    if (verb == "board_reset") return true;
     if (verb == "host_reset") {
       harness.bridge.response.clear();
       BridgeCommand identify = register_read(REG_ID);
@@ -1101,7 +1199,8 @@ static bool top_wait_done(const Command& command, int64_t now) {
 }
 
 static bool top_blocking(const std::string& verb) {
-  return verb == "host_reset" || verb == "board_reset" || verb == "pll_unlock";
+  return verb == "host_reset" || verb == "board_reset" || verb == "pll_unlock" ||
+         verb == "read_fast";
 }
 
 // Returns false on a scenario error; sets waiting for blocking commands

@@ -565,6 +565,10 @@ module tb_top;
     force_applied = force_request;
   end
 
+  import "DPI-C" function void tb_led(input int value);
+
+  always @(led) tb_led({28'd0, led});
+
   always @(reset_n) tb_top_reset($time, DOMAIN_BOARD, {31'd0, !reset_n});
   always @(`TB_RST_ENG)  tb_top_reset($time, DOMAIN_ENG,  {31'd0, `TB_RST_ENG});
   always @(`TB_RST_SRAM) tb_top_reset($time, DOMAIN_SRAM, {31'd0, `TB_RST_SRAM});

@@ -56,6 +56,8 @@ struct EngineCounts {
   int64_t  last_purge = INT64_MIN;
   int      first_kind = -1;
   uint16_t first_seq  = 0;
+  int64_t  first_time = INT64_MIN;
+  uint64_t clear_ops  = 0;
   uint32_t depth_drop_base    = 0;
   uint32_t correct_stale_base = 0;
   std::map<uint16_t, int> op_kind;       // merge number to kind and origin
@@ -66,6 +68,7 @@ struct EngineCounts {
 
 struct SramCounts {
   uint64_t requests = 0;
+  uint64_t early_checked = 0;             // checked updates taken just after the reset
   std::array<uint64_t, 3> offered_kind{};   // at the request FIFO write, by kind
   std::array<uint64_t, 3> taken_kind{};     // by the controller, by kind
   uint32_t mismatch_base      = 0;
@@ -125,6 +128,8 @@ struct TopChecks {
   };
   std::vector<HeldRequest> held_requests;
 
+  int      led             = 0;
+  int64_t  first_delta     = INT64_MIN;  // first delta offered after a clk_tx reset
   uint64_t crossing_errors = 0;
   int      return_peak     = 0;
 };
@@ -134,6 +139,6 @@ extern TopChecks top;
 // Hooks called from the pin models
 void top_sram_read(uint32_t address, uint64_t word);
 void top_sram_write(uint32_t address, uint64_t word);
-void top_publish_frame(int port, bool good, size_t deltas);
+void top_publish_frame(int port, int64_t start, bool good, size_t deltas);
 
 }  // namespace tb
