@@ -433,7 +433,7 @@ static const std::map<std::string, std::pair<size_t, size_t>> top_word_counts = 
   {"check_release", {3, 8}},     {"arm_first_frame", {2, 2}},  {"sram_flip", {6, 7}},
   {"check_counters", {1, 11}},   {"reset_probe", {4, 8}},      {"venue_enable", {2, 2}},
   {"marker", {3, 3}},            {"raw", {2, 80}},             {"burst_costs", {4, 4}},
-  {"check_costs", {4, 6}},       {"burst_read", {3, 9}},       {"burst_write", {4, 6}},
+  {"check_costs", {4, 6}},       {"burst_read", {3, 11}},       {"burst_write", {4, 6}},
   {"check_port_table", {1, 1}},  {"check_feed_registers", {2, 2}},
   {"check_publish_registers", {1, 1}}, {"host_read_twice", {3, 3}},
   {"expect_uncorrectable", {2, 2}},    {"check_held_requests", {1, 1}},
@@ -630,6 +630,16 @@ static void check_counters(const Options& options) {
          std::to_string(counts.sweeps) + " sweeps");
   };
   bridge_send(std::move(engine));
+
+  // Next merge number, 16 bits from 0 after the engine reset
+  BridgeCommand merge_seq = register_read(0x2005);
+  merge_seq.done = [](const BridgeCommand& done) {
+    if (done.result.empty()) return;
+    uint32_t expected = static_cast<uint32_t>(top.engine.ops & 0xffff);
+    if (done.result[0] != expected)
+      fail(counter_text("MERGE_SEQ", done.result[0], expected));
+  };
+  bridge_send(std::move(merge_seq));
 
   // SRAM counters, sram_requests to sram_purge_reads
   BridgeCommand sram = burst_read(REG_SRAM_BLOCK, 5);
@@ -962,11 +972,27 @@ static bool top_execute(const Command& command, int64_t now) {
     uint32_t mask = 0xffffffff;
     if (option_number(options, "expect", value)) expect = static_cast<uint32_t>(value);
     if (option_number(options, "mask", value)) mask = static_cast<uint32_t>(value);
+
+    // values V0,V1,... gives every word in turn
+    std::vector<uint32_t> values;
+    if (options.count("values")) {
+      std::istringstream list(options["values"]);
+      for (std::string item; std::getline(list, item, ',');) {
+        if (!parse_number(item, value)) return bad_line(command, "values " + item);
+        values.push_back(static_cast<uint32_t>(value));
+      }
+      if (static_cast<int>(values.size()) != read.words) return bad_line(command, "values count");
+    }
     int expected_words = read.words;
-    read.done = [address, expect, mask, expected_words](const BridgeCommand& done) {
+    read.done = [address, expect, mask, expected_words, values](const BridgeCommand& done) {
       if (static_cast<int>(done.result.size()) != expected_words)
         fail("burst read of " + hex(static_cast<uint32_t>(address)) + " returned " +
              std::to_string(done.result.size()) + " words");
+      for (size_t k = 0; k < values.size() && k < done.result.size(); k++) {
+        if (done.result[k] != values[k])
+          fail("burst read of " + hex(static_cast<uint32_t>(address)) + " word " +
+               std::to_string(k) + " reads " + hex(done.result[k]) + ", expected " + hex(values[k]));
+      }
       if (!expect) return;
       for (size_t k = 0; k < done.result.size(); k++) {
         if ((done.result[k] & mask) == (*expect & mask)) continue;
