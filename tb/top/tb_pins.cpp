@@ -634,6 +634,18 @@ void tb_watch_taken(int source, int kind) {
 
 void tb_led(int value) { top.led = value; }
 
+void tb_venue_event(long long now, int event_kind, int venues, int states) {
+  (void)now;
+  if (event_kind < 0 || event_kind >= TopChecks::EVENTS) return;
+  for (int venue = 0; venue < cda::NUM_VENUES; venue++) {
+    if (!(venues >> venue & 1)) continue;
+    int state = states >> (3 * venue) & 7;
+    top.venue_events[venue][event_kind][state]++;
+    if (event_kind >= 4 && event_kind <= 7 && (states >> (24 + venue) & 1))
+      top.marker_with_port_fault[venue]++;
+  }
+}
+
 void tb_return_peak(int used) {
   top.return_peak = std::max(top.return_peak, used);
 }

@@ -439,7 +439,8 @@ static const std::map<std::string, std::pair<size_t, size_t>> top_word_counts = 
   {"expect_uncorrectable", {2, 2}},    {"check_held_requests", {1, 1}},
   {"check_crossings", {1, 1}},   {"return_peak", {1, 1}},
   {"feed_counters_exact", {2, 2}}, {"expect_led", {3, 3}},  {"read_fast", {3, 5}},
-  {"expect_clears", {2, 2}},
+  {"expect_clears", {2, 2}},    {"expect_event", {4, 4}},   {"filler", {3, 3}},
+  {"wait_line", {2, 2}},
 };
 
 static const std::pair<size_t, size_t>* word_range(const std::string& verb) {
@@ -883,7 +884,12 @@ static bool top_execute(const Command& command, int64_t now) {
       return bad_line(command, "marker VENUE begin|end");
     cda::FeedRecord record;
     record.kind = words[2] == "begin" ? cda::WIRE_SNAP_BEGIN : cda::WIRE_SNAP_END;
-    if (words[2] == "begin") harness.handlers[venue].held.clear();
+    // A SNAPSHOT_BEGIN ends the venue's book in every state that holds one,
+    // so records from here on may be dropped until a snapshot is applied
+    if (words[2] == "begin") {
+      harness.handlers[venue].held.clear();
+      venue_fault_now(venue);
+    }
     harness.handlers[venue].pending.push_back(record);
   } else if (verb == "raw") {
     // raw BYTE... [response CODE WORDS STATUS]
@@ -1146,6 +1152,46 @@ static bool top_execute(const Command& command, int64_t now) {
     top_wait.status   = static_cast<int>(status);
     top_wait.within   = within;
     waiting = true;
+  } else if (verb == "expect_event") {
+    // expect_event VENUE EVENT STATE: the event reached venue control at
+    // least once while the venue was in STATE, so the case was made
+    static const std::map<std::string, int> events = {
+      {"state", 0}, {"enable_clear", 1}, {"enable_set", 2}, {"fault", 3}, {"begin", 4},
+      {"end", 5}, {"gap", 6}, {"limit", 7}, {"port_fault", 9}};
+    int venue = 0;
+    uint32_t state = 0;
+    if (words[2] == "begin_port_fault") {
+      if (!venue_at(command, 1, venue)) return false;
+      if (!top.marker_with_port_fault[venue])
+        fail("venue " + std::to_string(venue) + ": no marker met port_fault, so the case was not made");
+      return true;
+    }
+    if (!venue_at(command, 1, venue) || !events.count(words[2]) || !parse_state(words[3], state))
+      return bad_line(command, "expect_event VENUE EVENT STATE");
+    if (top.venue_events[venue][events.at(words[2])][state] == 0)
+      fail("venue " + std::to_string(venue) + ": no " + words[2] + " in state " + words[3] +
+           ", so the case was not made");
+  } else if (verb == "filler") {
+    // Records far from every book, for a venue whose records are dropped
+    int venue = 0;
+    if (!venue_at(command, 1, venue) || !number_at(command, 2, value) || value < 1)
+      return bad_line(command, "filler VENUE COUNT");
+    for (int i = 0; i < value; i++) {
+      cda::FeedRecord record;
+      record.kind       = cda::WIRE_LEVEL;
+      record.side       = 0;
+      record.instrument = 500;
+      record.raw_price  = level_price(500, 0, 40 + i % 8);
+      record.new_qty    = 1;
+      harness.handlers[venue].pending.push_back(record);
+    }
+  } else if (verb == "wait_line") {
+    int venue = 0;
+    if (!venue_at(command, 1, venue)) return false;
+    top_wait = TopWait{};
+    top_wait.deadline = now + 200 * PS_PER_US;
+    top_wait.status   = venue;
+    waiting = true;
   } else if (verb == "expect_clears") {
     if (!number_at(command, 1, value)) return false;
     if (top.engine.clear_ops != static_cast<uint64_t>(value))
@@ -1168,6 +1214,12 @@ static bool top_wait_done(const Command& command, int64_t now) {
     bad_line(command, verb + " did not finish");
     return true;
   }
+  // wait_line: the venue's transmitter has sent everything queued
+  if (verb == "wait_line") {
+    const FeedTransmitter& transmitter = harness.transmitters[top_wait.status];
+    return !transmitter.current && transmitter.queue.empty();
+  }
+
   // read_fast: one read sent on a quiet bridge and timed to its answer
   if (verb == "read_fast") {
     if (top_wait.stage == 0 && bridge_idle() && !poll_sent) {
@@ -1226,7 +1278,7 @@ static bool top_wait_done(const Command& command, int64_t now) {
 
 static bool top_blocking(const std::string& verb) {
   return verb == "host_reset" || verb == "board_reset" || verb == "pll_unlock" ||
-         verb == "read_fast";
+         verb == "read_fast" || verb == "wait_line";
 }
 
 // Returns false on a scenario error; sets waiting for blocking commands

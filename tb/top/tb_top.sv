@@ -628,6 +628,45 @@ module tb_top;
     end
   end
 
+  // Venue states, and the state each venue event met in clk_eng
+  import "DPI-C" function void tb_venue_event(input longint now, input int event_kind,
+                                              input int venues, input int states);
+
+  localparam int EVENT_STATE         = 0;
+  localparam int EVENT_ENABLE_CLEAR  = 1;
+  localparam int EVENT_ENABLE_SET    = 2;
+  localparam int EVENT_FAULT         = 3;
+  localparam int EVENT_MARKER        = 4;
+  localparam int EVENT_PORT_FAULT    = 9;
+
+  logic [17:0] venue_state_seen  = '0;
+  logic [5:0]  venue_enable_seen = '0;
+  logic [5:0]  port_fault_seen   = '0;
+
+  always @(posedge `TB_CLK_ENG) begin
+    if (!`TB_RST_ENG) begin
+      if (dut.venue_state != venue_state_seen)
+        tb_venue_event($time, EVENT_STATE, 32'h3f, {14'd0, dut.venue_state});
+      if ((venue_enable_seen & ~dut.venue_enable) != 6'd0)
+        tb_venue_event($time, EVENT_ENABLE_CLEAR, {26'd0, venue_enable_seen & ~dut.venue_enable},
+                       {14'd0, dut.venue_state});
+      if ((~venue_enable_seen & dut.venue_enable) != 6'd0)
+        tb_venue_event($time, EVENT_ENABLE_SET, {26'd0, ~venue_enable_seen & dut.venue_enable},
+                       {14'd0, dut.venue_state});
+      if (dut.host_fault != 6'd0)
+        tb_venue_event($time, EVENT_FAULT, {26'd0, dut.host_fault}, {14'd0, dut.venue_state});
+      if ((dut.port_fault & ~port_fault_seen) != 6'd0)
+        tb_venue_event($time, EVENT_PORT_FAULT, {26'd0, dut.port_fault & ~port_fault_seen},
+                       {14'd0, dut.venue_state});
+      if (dut.marker_valid)
+        tb_venue_event($time, EVENT_MARKER + 32'(dut.marker_kind) - 1,
+                       32'd1 << dut.marker_venue, {14'd0, dut.venue_state} | 32'(dut.port_fault) << 24);
+    end
+    venue_state_seen  = dut.venue_state;
+    venue_enable_seen = dut.venue_enable;
+    port_fault_seen   = dut.port_fault;
+  end
+
   // --------------------------------------------------------------------------
   // First cycles after a release
   // --------------------------------------------------------------------------

@@ -128,6 +128,13 @@ struct TopChecks {
   };
   std::vector<HeldRequest> held_requests;
 
+  // Venue events by kind (state change, enable cleared and set, host fault,
+  // markers SNAPSHOT_BEGIN, SNAPSHOT_END, GAP and LIMIT, port_fault) and
+  // the state each met, with port_fault seen at the markers
+  static constexpr int EVENTS = 10;
+  std::array<std::array<std::array<uint64_t, 8>, EVENTS>, cda::NUM_VENUES> venue_events{};
+  std::array<uint64_t, cda::NUM_VENUES> marker_with_port_fault{};
+
   int      led             = 0;
   int64_t  first_delta     = INT64_MIN;  // first delta offered after a clk_tx reset
   uint64_t crossing_errors = 0;
