@@ -66,13 +66,15 @@ given in the following table.
      - S
      - Faults in every state are defined; an ignored snapshot sets a status
        bit (6).
-     - review_fault_in_every_state, venue unit test, tb_gap
+     - review_fault_in_every_state, venue unit test, tb_gap, tb_venue_states
    * - An engine reset in the middle of a sweep let the old sweep purge a
        new snapshot; an SRAM reset lost the fence and stranded venues.
      - S
      - An engine reset aborts the sweep through a handshake; an SRAM reset is
        handled as a CLEAR with every venue not OUT to WAIT_SNAPSHOT (8).
-     - venue unit test (engine reset mid-sweep), tb_reset_eng and tb_reset_sram
+     - venue unit test (engine reset mid-sweep), tb_reset_eng, tb_reset_sram,
+       tb_reset_rx, tb_reset_tx, tb_reset_host (listed miss), tb_reset_board,
+       tb_reset_rx_join (listed miss)
    * - Two venues at 3,000,000,000 and 2,000,000,000 wrapped a 32-bit
        aggregate.
      - S
@@ -107,7 +109,7 @@ given in the following table.
        rewrote its costs.
      - M
      - The host enable lives in clk_host and survives every other reset (8).
-     - review_engine_reset_keeps_out
+     - review_engine_reset_keeps_out, tb_reset_eng
    * - The publish budget was only a total; one hot instrument puts all its
        deltas on one port.
      - M

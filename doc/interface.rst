@@ -555,6 +555,49 @@ bit 0 stays clear until initialization has finished. ``VENUE_STATE`` follows
 the venue rules of the specification, section 8. ``RESET_STATUS`` shows the
 resets themselves.
 
+6.7 Access after a domain reset
+-------------------------------
+
+A transfer that arrives in the first cycle after a domain leaves reset meets
+crossings whose synchronizers still hold the reset for a few cycles. The
+outcome for each domain is given in the following table. It is fixed by the
+RTL, and in every row the transfer is carried out once.
+
+============ ================================== ==========================================
+Domain       Access in the first cycle          Outcome
+============ ================================== ==========================================
+rx_clk[n]    a frame whose preamble starts in   Received like any other frame. It is
+             the first rx_clk cycle             accepted and counted in ``rx_frames``, and
+                                                its first record sets the expected
+                                                sequence number, because the reset cleared
+                                                the sequence state. The venue is in DRAIN
+                                                or PURGE after the port reset, so the
+                                                merge drops the records.
+clk_eng      an op offered to an engine         No op is offered in the first 64 clk_eng
+                                                cycles. The first op reaches the engines
+                                                nine cycles after the release. It is a
+                                                refresh READ with merge sequence number 0,
+                                                and the CLEAR sweep follows it.
+clk_sram     an SRAM request offered by an      Held at the request crossing and taken in
+             engine                             the fourth clk_eng cycle. It is carried
+                                                out after the initialization of the
+                                                specification, section 5.4. A checked
+                                                update among them reads the zeroed word
+                                                and is counted in ``sram_mismatch``.
+clk_tx       a delta offered to a publish FIFO  No delta is offered in the first 64
+                                                clk_eng cycles, because the reset has
+                                                marked every instrument of the port. The
+                                                first delta is taken 0.76 us after the
+                                                release.
+clk_host     a command byte waiting in the      Read from the fourth clk_host cycle on,
+             bridge (RXF# low)                  and the command is carried out and
+                                                answered as usual.
+============ ================================== ==========================================
+
+No pin or register resets clk_host alone, because ``DOMAIN_RESET`` has no bit
+for it. The clk_host row holds for every release of that domain, the one
+after the reset pin included.
+
 7 Requests that meet on one address or resource
 ===============================================
 
