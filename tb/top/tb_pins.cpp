@@ -438,6 +438,9 @@ static void uncorrectable_found(uint32_t address) {
   harness.expected_corrects.clear();
   harness.clears_pending = cda::NUM_INSTRUMENTS * 2;
   harness.sram_model.fill(cda::Sram::encode(0));
+  for (const auto& refresh : top.open_refresh) {
+    if (refresh.open && refresh.levels < refresh.expected) top.refresh_open_at_uncorrectable++;
+  }
 }
 
 void top_sram_read(uint32_t address, uint64_t word) {
@@ -577,17 +580,27 @@ void tb_watch_op(long long now, int kind, int merge_seq, int origin, int side, i
   }
 }
 
+// The merge number of a delta maps to the model only once ops have passed
+static bool tags_known() { return harness.ops_seen > 0; }
+
 void tb_watch_delta(long long now, int port, int merge_seq, int kind, int side, int map,
                     int instrument, int quantity) {
   if (now < harness.reset_until) return;
-  (void)port;
-  (void)side;
-  (void)instrument;
   EngineCounts& counts = top.engine;
   uint16_t seq = static_cast<uint16_t>(merge_seq);
   if (top.first_delta == INT64_MIN) top.first_delta = now;
   if (kind == static_cast<int>(cda::DeltaKind::Level) && quantity == 0 && map != 0)
     counts.negative++;
+
+  // Follow the refresh being written to this port
+  TopChecks::OpenRefresh& open = top.open_refresh[port];
+  if (open.open) {
+    if (kind == static_cast<int>(cda::DeltaKind::Level) && instrument == open.instrument &&
+        side == open.side && open.levels < open.expected)
+      open.levels++;
+    else
+      open.open = false;
+  }
   if (kind != static_cast<int>(cda::DeltaKind::Clear)) return;
 
   // A refresh of a side starts with its CLEAR, tagged with the op that read
@@ -601,6 +614,15 @@ void tb_watch_delta(long long now, int port, int merge_seq, int kind, int side, 
   if (refresh) {
     counts.refreshes++;
     counts.refreshed.insert(seq);
+    if (tags_known()) {
+      cda::TopTen levels = harness.ladders.top_ten_at(instrument, side, tag_of(seq));
+      open = TopChecks::OpenRefresh{};
+      open.open       = true;
+      open.instrument = instrument;
+      open.side       = side;
+      for (const auto& level : levels) open.expected += level.valid ? 1 : 0;
+      open.open = open.expected > 0;
+    }
   } else {
     counts.move_clears.insert(seq);
   }

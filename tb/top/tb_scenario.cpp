@@ -440,7 +440,7 @@ static const std::map<std::string, std::pair<size_t, size_t>> top_word_counts = 
   {"check_crossings", {1, 1}},   {"return_peak", {1, 1}},
   {"feed_counters_exact", {2, 2}}, {"expect_led", {3, 3}},  {"read_fast", {3, 5}},
   {"expect_clears", {2, 2}},    {"expect_event", {4, 4}},   {"filler", {3, 3}},
-  {"wait_line", {2, 2}},
+  {"wait_line", {2, 2}},        {"expect_refresh_cut_case", {1, 1}},
 };
 
 static const std::pair<size_t, size_t>* word_range(const std::string& verb) {
@@ -1098,6 +1098,12 @@ static bool top_execute(const Command& command, int64_t now) {
     BridgeCommand second = register_write(REG_HOST_READ, data);
     second.expect_status = 3;
     bridge_send(std::move(second));
+  } else if (verb == "expect_refresh_cut_case") {
+    if (top.refresh_open_at_uncorrectable == 0)
+      fail("no refresh was part sent when the uncorrectable word was found, so the case was not made");
+    else
+      note(std::to_string(top.refresh_open_at_uncorrectable) +
+           " refreshes were part sent when the uncorrectable word was found");
   } else if (verb == "expect_uncorrectable") {
     if (!number_at(command, 1, value)) return false;
     if (top.uncorrectable_events != static_cast<uint64_t>(value))

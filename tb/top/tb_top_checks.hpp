@@ -137,6 +137,18 @@ struct TopChecks {
 
   int      led             = 0;
   int64_t  first_delta     = INT64_MIN;  // first delta offered after a clk_tx reset
+  // Refresh being written to each publish FIFO, and the ones still short of
+  // their levels when an uncorrectable word was found
+  struct OpenRefresh {
+    bool     open       = false;
+    int      instrument = 0;
+    int      side       = 0;
+    int      levels     = 0;
+    int      expected   = 0;
+  };
+  std::array<OpenRefresh, cda::NUM_PUBLISH> open_refresh{};
+  uint64_t refresh_open_at_uncorrectable = 0;
+
   uint64_t crossing_errors = 0;
   int      return_peak     = 0;
 };
