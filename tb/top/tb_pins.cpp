@@ -5,6 +5,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdlib>
 #include <cstdio>
 #include <sstream>
 
@@ -243,12 +244,13 @@ int tb_poll(long long now) {
 // RGMII in-band status between frames: link, 1000 Mb/s, full duplex
 int tb_feed_cycle(int port, long long now) {
   FeedTransmitter& transmitter = harness.transmitters.at(port);
-  int status = (transmitter.link_up ? 1 : 0) | (2 << 1) | (1 << 3);
+  bool link_up = transmitter.link_up && !top.phy_in_reset;
+  int status = (link_up ? 1 : 0) | (2 << 1) | (1 << 3);
   int idle_byte = status | status << 4;
 
   if (!transmitter.current) {
     if (transmitter.idle < transmitter.gap || transmitter.queue.empty() ||
-        !transmitter.link_up || now < transmitter.queue.front().not_before) {
+        !link_up || now < transmitter.queue.front().not_before) {
       transmitter.idle++;
       return idle_byte;
     }
@@ -380,8 +382,9 @@ void tb_trace_publish(long long now, int port, int merge_seq, int kind, int side
 }
 
 void tb_pin_error(long long now, int pin) {
-  static const char* names[] = {"feed transmit pins not idle", "PHY reset held",
-                                "MDC not low", "SIWU asserted", "a TXC stopped"};
+  static const char* names[] = {"feed transmit pins not idle",
+                                "phy_reset_n not as reset_n, lock and PHY_RESET give",
+                                "unused", "SIWU asserted", "a TXC stopped"};
   static bool reported[5] = {false, false, false, false, false};
   if (pin < 0 || pin > 4 || reported[pin]) return;
   reported[pin] = true;
@@ -670,6 +673,154 @@ void tb_venue_event(long long now, int event_kind, int venues, int states) {
 
 void tb_return_peak(int used) {
   top.return_peak = std::max(top.return_peak, used);
+}
+
+}  // extern "C"
+
+// ============================================================================
+// PHY management
+// ============================================================================
+
+namespace tb {
+
+constexpr int MDIO_FRAME_EDGES = 64;
+constexpr int64_t MDC_PERIOD_PS = 533333;
+constexpr int64_t MDC_HALF_PS   = 266667;
+constexpr int64_t MDC_SLACK_PS  = 20000;        // one clk_host cycle and the clock's drift
+
+static void mdio_fail(const std::string& text) { fail("MDIO: " + text + " at " + time_text(now_ps())); }
+
+// Sampled bit n of the frame, from 1
+static int frame_bit(const MdioModel& model, int n) {
+  return static_cast<int>(model.bits >> (MDIO_FRAME_EDGES - n) & 1);
+}
+
+static int frame_field(const MdioModel& model, int first, int count) {
+  int value = 0;
+  for (int n = first; n < first + count; n++) value = value << 1 | frame_bit(model, n);
+  return value;
+}
+
+static void mdio_frame_start(MdioModel& model, int64_t now) {
+  if (model.edges != 0 && model.edges != MDIO_FRAME_EDGES) {
+    const ReleaseRecord& host = top.domains[DOMAIN_HOST];
+    if (host.entered != INT64_MIN && host.entered >= model.frame_start) {
+      model.cut_frames++;
+      note("MDIO: frame cut by a host reset after " + std::to_string(model.edges) + " bits");
+    } else {
+      mdio_fail("frame of " + std::to_string(model.edges) + " bits");
+    }
+  }
+  model.edges       = 0;
+  model.bits        = 0;
+  model.read        = false;
+  model.answering   = false;
+  model.frame_start = now;
+}
+
+// Returns what the PHYs drive after this edge: bit 1 drive, bit 0 value
+static int mdio_rising(MdioModel& model, int64_t now, int mdio, bool released) {
+  if (model.last_rise == INT64_MIN || now - model.last_rise > 2 * MDC_PERIOD_PS)
+    mdio_frame_start(model, now);
+  else if (std::llabs(now - model.last_rise - MDC_PERIOD_PS) > MDC_SLACK_PS)
+    mdio_fail("MDC period " + std::to_string(now - model.last_rise) + " ps");
+  if (model.last_fall != INT64_MIN && now - model.last_fall < 2 * MDC_PERIOD_PS &&
+      std::llabs(now - model.last_fall - MDC_HALF_PS) > MDC_SLACK_PS)
+    mdio_fail("MDC low for " + std::to_string(now - model.last_fall) + " ps");
+  model.last_rise = now;
+
+  if (model.edges == MDIO_FRAME_EDGES) {
+    mdio_fail("more than 64 bits in a frame");
+    return 0;
+  }
+  int n = ++model.edges;
+  model.bits |= static_cast<uint64_t>(mdio & 1) << (MDIO_FRAME_EDGES - n);
+
+  // The appliance drives every bit but the turnaround and data of a read
+  bool appliance_bit = !(model.read && n >= 47);
+  if (appliance_bit && released) mdio_fail("MDIO released in bit " + std::to_string(n));
+  if (!appliance_bit && !released) mdio_fail("MDIO driven by the appliance in bit " + std::to_string(n));
+
+  if (n <= 32 && !mdio) mdio_fail("preamble bit " + std::to_string(n) + " is 0");
+  if (n == 34 && frame_field(model, 33, 2) != 1) mdio_fail("start bits are not 01");
+  if (n == 36) {
+    int opcode = frame_field(model, 35, 2);
+    if (opcode != 1 && opcode != 2) mdio_fail("opcode " + std::to_string(opcode));
+    model.read = opcode == 2;
+  }
+  int phy = frame_field(model, 37, 5);
+  int reg = frame_field(model, 42, 5);
+  if (n == 46 && model.read && model.phys.count(phy)) {
+    model.answering = true;
+    model.answer    = model.phys[phy][reg];
+  }
+
+  // A read: the PHY drives 0 in the second turnaround bit, then its data
+  if (model.read) {
+    if (!model.answering || n < 47 || n >= MDIO_FRAME_EDGES) return 0;
+    if (n == 47) return 2;
+    return 2 | (model.answer >> (MDIO_FRAME_EDGES - 1 - n) & 1);
+  }
+
+  // A write: turnaround 10, then the data into the addressed PHY
+  if (n == 48 && frame_field(model, 47, 2) != 2) mdio_fail("write turnaround is not 10");
+  if (n == MDIO_FRAME_EDGES) {
+    uint16_t data = static_cast<uint16_t>(frame_field(model, 49, 16));
+    if (model.phys.count(phy)) model.phys[phy][reg] = data;
+    model.last_write = static_cast<uint64_t>(phy) << 24 | static_cast<uint64_t>(reg) << 16 | data;
+    model.write_count++;
+  }
+  if (n == MDIO_FRAME_EDGES) model.frames++;
+  return 0;
+}
+
+}  // namespace tb
+
+extern "C" {
+
+int tb_mdio_edge(long long now, int mdc, int mdio, int released) {
+  MdioModel& model = top.mdio;
+  if (now < harness.reset_until) return 0;
+
+  // Eight PHYs at addresses 1 to 8, one per feed and publish port
+  if (model.phys.empty()) {
+    for (int address = 1; address <= 8; address++) {
+      std::array<uint16_t, 32> registers{};
+      for (int reg = 0; reg < 32; reg++)
+        registers[reg] = static_cast<uint16_t>(address << 8 | reg << 2 | 1);
+      model.phys[address] = registers;
+    }
+  }
+  if (!mdc) {
+    // A host reset sets MDC low at once, so the high time it cuts is not checked
+    bool host_reset = top.domains[DOMAIN_HOST].entered >= model.last_rise;
+    if (model.last_rise != INT64_MIN && now - model.last_rise < 2 * MDC_PERIOD_PS && !host_reset &&
+        std::llabs(now - model.last_rise - MDC_HALF_PS) > MDC_SLACK_PS)
+      mdio_fail("MDC high for " + std::to_string(now - model.last_rise) + " ps");
+    model.last_fall = now;
+    if (model.read && model.edges == MDIO_FRAME_EDGES) model.frames++, model.read = false;
+    return 0;
+  }
+  return mdio_rising(model, now, mdio, released != 0);
+}
+
+void tb_mdio_error(long long now, int kind, long long value) {
+  static const char* names[] = {"setup or hold at the PHY of", "both sides drive MDIO",
+                                "MDIO driven between frames for", "MDC high between frames for"};
+  std::ostringstream text;
+  text << names[kind < 0 || kind > 3 ? 0 : kind];
+  if (value) text << " " << value << " ps";
+  text << " at " << time_text(now);
+  static int reported = 0;
+  if (reported++ < 8) fail("MDIO: " + text.str());
+}
+
+void tb_phy_reset(long long now, int level) {
+  (void)now;
+  top.phy_in_reset = level == 0;
+  if (top.phy_in_reset && now >= harness.reset_until) {
+    for (int venue = 0; venue < cda::NUM_VENUES; venue++) venue_fault_now(venue);
+  }
 }
 
 }  // extern "C"

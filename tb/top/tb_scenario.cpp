@@ -441,6 +441,8 @@ static const std::map<std::string, std::pair<size_t, size_t>> top_word_counts = 
   {"feed_counters_exact", {2, 2}}, {"expect_led", {3, 3}},  {"read_fast", {3, 5}},
   {"expect_clears", {2, 2}},    {"expect_event", {4, 4}},   {"filler", {3, 3}},
   {"wait_line", {2, 2}},        {"expect_refresh_cut_case", {1, 1}},
+  {"mdio_write", {4, 4}},       {"mdio_read", {3, 4}},      {"expect_phy_reset", {2, 2}},
+  {"expect_mdio_frames", {2, 3}},
 };
 
 static const std::pair<size_t, size_t>* word_range(const std::string& verb) {
@@ -558,7 +560,14 @@ struct TopWait {
   uint16_t address  = 0;
   int      status   = 0;
   double   within   = 0.0;
+  uint32_t command  = 0;                 // MDIO_COMMAND of mdio_read and mdio_write
+  bool     no_phy   = false;
+  int64_t  next_poll = 0;
+  uint32_t result   = 0;
 };
+
+constexpr uint16_t REG_MDIO_COMMAND = 0x0011;
+constexpr uint16_t REG_MDIO_STATUS  = 0x0012;
 static TopWait top_wait;
 
 static std::string counter_text(const char* name, uint64_t read, uint64_t expected) {
@@ -1098,6 +1107,35 @@ static bool top_execute(const Command& command, int64_t now) {
     BridgeCommand second = register_write(REG_HOST_READ, data);
     second.expect_status = 3;
     bridge_send(std::move(second));
+  } else if (verb == "mdio_write" || verb == "mdio_read") {
+    // mdio_write PHY REG DATA, mdio_read PHY REG [none]: one management frame
+    // through MDIO_COMMAND, MDIO_STATUS polled until busy clears
+    int64_t phy = 0, reg = 0, data = 0;
+    bool read = verb == "mdio_read";
+    if (!number_at(command, 1, phy) || phy < 0 || phy > 31 || !number_at(command, 2, reg) ||
+        reg < 0 || reg > 31 || (!read && !number_at(command, 3, data)) ||
+        (read && words.size() == 4 && words[3] != "none"))
+      return bad_line(command, verb + " PHY REG " + (read ? "[none]" : "DATA"));
+    top_wait = TopWait{};
+    top_wait.deadline = now + 300 * PS_PER_US;
+    top_wait.command  = (read ? 1u << 31 : 0u) | static_cast<uint32_t>(phy) << 24 |
+                        static_cast<uint32_t>(reg) << 16 | (static_cast<uint32_t>(data) & 0xffff);
+    top_wait.no_phy   = read && words.size() == 4;
+    waiting = true;
+  } else if (verb == "expect_phy_reset") {
+    if (!number_at(command, 1, value)) return false;
+    if (top.phy_in_reset != (value == 0))
+      fail(std::string("phy_reset_n is ") + (top.phy_in_reset ? "low" : "high") + ", expected " +
+           (value ? "high" : "low"));
+  } else if (verb == "expect_mdio_frames") {
+    int64_t cut = 0;
+    if (!number_at(command, 1, value) || (words.size() == 3 && !number_at(command, 2, cut)))
+      return bad_line(command, "expect_mdio_frames FRAMES [CUT]");
+    if (top.mdio.frames != static_cast<uint64_t>(value) ||
+        top.mdio.cut_frames != static_cast<uint64_t>(cut))
+      fail("MDIO frames seen " + std::to_string(top.mdio.frames) + " whole and " +
+           std::to_string(top.mdio.cut_frames) + " cut, expected " + std::to_string(value) +
+           " and " + std::to_string(cut));
   } else if (verb == "expect_refresh_cut_case") {
     if (top.refresh_open_at_uncorrectable == 0)
       fail("no refresh was part sent when the uncorrectable word was found, so the case was not made");
@@ -1220,6 +1258,62 @@ static bool top_wait_done(const Command& command, int64_t now) {
     bad_line(command, verb + " did not finish");
     return true;
   }
+  // mdio_read and mdio_write: command, then status polls every 2 us
+  if (verb == "mdio_read" || verb == "mdio_write") {
+    if (top_wait.stage == 0 && bridge_idle() && !poll_sent) {
+      uint64_t writes = top.mdio.write_count;
+      BridgeCommand write = register_write(REG_MDIO_COMMAND, top_wait.command);
+      write.done = [](const BridgeCommand&) {
+        top_wait.stage = 2;
+        top_wait.next_poll = now_ps() + 30 * PS_PER_US;
+      };
+      bridge_send(std::move(write));
+      top_wait.result = static_cast<uint32_t>(writes);
+      top_wait.stage = 1;
+    } else if (top_wait.stage == 2 && now >= top_wait.next_poll && bridge_idle()) {
+      BridgeCommand status = register_read(REG_MDIO_STATUS);
+      status.done = [](const BridgeCommand& done) {
+        uint32_t value = done.result.empty() ? 1 : done.result[0];
+        if (value & 1) {
+          top_wait.stage = 2;
+          top_wait.next_poll = now_ps() + 2 * PS_PER_US;
+          return;
+        }
+        top_wait.stage = 4;
+        bool read = top_wait.command >> 31;
+        int phy = static_cast<int>(top_wait.command >> 24 & 31);
+        int reg = static_cast<int>(top_wait.command >> 16 & 31);
+        uint32_t error = value >> 1 & 1;
+        uint32_t data = value >> 16;
+        std::string what = std::string(read ? "read" : "write") + " of PHY " +
+                           std::to_string(phy) + " register " + std::to_string(reg);
+        if (read && top_wait.no_phy) {
+          if (!error || data != 0xffff)
+            fail("MDIO " + what + ": status " + hex(value) + ", expected turnaround error and 0xffff");
+        } else if (read) {
+          auto found = top.mdio.phys.find(phy);
+          uint32_t expected = found == top.mdio.phys.end() ? 0xffff : found->second[reg];
+          if (error || data != expected)
+            fail("MDIO " + what + ": status " + hex(value) + ", PHY holds " + hex(expected));
+        } else {
+          if (value != 0) fail("MDIO " + what + ": status " + hex(value) + ", expected 0");
+          uint64_t sent = top_wait.command & 0x1f1fffff;
+          if (top.mdio.write_count != top_wait.result + 1u || top.mdio.last_write != sent)
+            fail("MDIO " + what + ": the PHY saw " + hex(static_cast<uint32_t>(top.mdio.last_write)));
+        }
+      };
+      bridge_send(std::move(status));
+      top_wait.stage = 3;
+    }
+    if (top_wait.stage != 4) return false;
+
+    // MDIO_COMMAND reads back the last accepted command
+    BridgeCommand echo = register_read(REG_MDIO_COMMAND);
+    echo.expect_value = top_wait.command;
+    bridge_send(std::move(echo));
+    return true;
+  }
+
   // wait_line: the venue's transmitter has sent everything queued
   if (verb == "wait_line") {
     const FeedTransmitter& transmitter = harness.transmitters[top_wait.status];
@@ -1284,7 +1378,8 @@ static bool top_wait_done(const Command& command, int64_t now) {
 
 static bool top_blocking(const std::string& verb) {
   return verb == "host_reset" || verb == "board_reset" || verb == "pll_unlock" ||
-         verb == "read_fast" || verb == "wait_line";
+         verb == "read_fast" || verb == "wait_line" || verb == "mdio_read" ||
+         verb == "mdio_write";
 }
 
 // Returns false on a scenario error; sets waiting for blocking commands

@@ -191,7 +191,6 @@ module tb_top;
   // Idle outputs, checked once the board reset has been released for 10 us
   localparam int PIN_FEED_TX   = 0;
   localparam int PIN_PHY_RESET = 1;
-  localparam int PIN_MDC       = 2;
   localparam int PIN_SIWU      = 3;
   localparam int PIN_TXC       = 4;
 
@@ -203,8 +202,6 @@ module tb_top;
       released_at = $time;
     end else if ($time - released_at > 64'd10_000_000) begin
       if (feed_tx_ctl != 6'd0 || feed_txd != 24'd0) tb_pin_error($time, PIN_FEED_TX);
-      if (!phy_reset_n) tb_pin_error($time, PIN_PHY_RESET);
-      if (phy_mdc)      tb_pin_error($time, PIN_MDC);
       if (!usb_siwu_n)  tb_pin_error($time, PIN_SIWU);
     end
   end
@@ -523,6 +520,93 @@ module tb_top;
     always @(`TB_RST_RX[port]) tb_domain_reset($time, port, {31'd0, `TB_RST_RX[port]});
   end
 
+
+  // ==========================================================================
+  // PHY management
+  // ==========================================================================
+
+  import "DPI-C" function int  tb_mdio_edge(input longint now, input int mdc, input int mdio,
+                                            input int released);
+  import "DPI-C" function void tb_mdio_error(input longint now, input int kind,
+                                             input longint value);
+  import "DPI-C" function void tb_phy_reset(input longint now, input int level);
+
+  localparam int MDIO_SETUP_HOLD  = 0;
+  localparam int MDIO_CONTENTION  = 1;
+  localparam int MDIO_IDLE_DRIVEN = 2;
+  localparam int MDC_STUCK_HIGH   = 3;
+
+  // The PHYs share MDC and MDIO and answer a read after each rising edge
+  // with the 300 ns delay that clause 22 allows at most
+  localparam int     MDIO_PHY_DELAY  = 300000;
+  localparam longint MDIO_MARGIN_PS  = 250000;
+
+  logic   mdio_phy_drive = 1'b0;
+  logic   mdio_phy_bit   = 1'b1;
+  logic   mdio_answer_drive;
+  logic   mdio_answer_bit;
+  logic [1:0] mdio_answer;
+  longint mdio_change    = 0;
+  longint mdc_rise       = 0;
+  longint mdc_edge       = 0;
+
+  assign phy_mdio = mdio_phy_drive ? mdio_phy_bit : 1'bz;
+
+  always @(phy_mdc) begin
+    mdc_edge    = $time;
+    mdio_answer = 2'(tb_mdio_edge($time, {31'd0, phy_mdc}, {31'd0, phy_mdio},
+                                  {31'd0, dut.mdio_release}));
+    if (phy_mdc) begin
+      if (!dut.mdio_release && mdio_change != 0 && $time - mdio_change < MDIO_MARGIN_PS)
+        tb_mdio_error($time, MDIO_SETUP_HOLD, $time - mdio_change);
+      mdc_rise = $time;
+      mdio_answer_drive = mdio_answer[1];
+      mdio_answer_bit   = mdio_answer[0];
+      mdio_phy_drive <= #(MDIO_PHY_DELAY) mdio_answer_drive;
+      mdio_phy_bit   <= #(MDIO_PHY_DELAY) mdio_answer_bit;
+    end
+  end
+
+  // MDIO driven by the appliance keeps its setup and hold at the PHY
+  always @(phy_mdio) begin
+    if (!dut.mdio_release) begin
+      if (mdc_rise != 0 && $time - mdc_rise < MDIO_MARGIN_PS)
+        tb_mdio_error($time, MDIO_SETUP_HOLD, $time - mdc_rise);
+      mdio_change = $time;
+    end
+  end
+
+  always @(mdio_phy_drive or dut.mdio_release) begin
+    if (mdio_phy_drive && !dut.mdio_release) tb_mdio_error($time, MDIO_CONTENTION, 0);
+  end
+
+  // Between frames MDC is low and MDIO released. The appliance may drive
+  // MDIO for up to one bit time before the first rising edge of a frame.
+  longint mdio_driven_since = 0;
+
+  always @(dut.mdio_release) if (!dut.mdio_release) mdio_driven_since = $time;
+
+  always @(posedge clk_25m) begin
+    if (reset_n && $time - mdc_edge > 64'd1_000_000) begin
+      if (phy_mdc) tb_mdio_error($time, MDC_STUCK_HIGH, $time - mdc_edge);
+      if (!dut.mdio_release && $time - mdio_driven_since > 64'd1_000_000)
+        tb_mdio_error($time, MDIO_IDLE_DRIVEN, $time - mdc_edge);
+    end
+  end
+
+  // phy_reset_n follows the board reset, PLL lock and PHY_RESET within a few
+  // clk_tx cycles, and nothing else
+  logic phy_reset_expected;
+  int   phy_reset_wrong = 0;
+
+  assign phy_reset_expected = !reset_n || !dut.pll_locked || dut.phy_reset_request;
+
+  always @(posedge clk_25m) begin
+    if (phy_reset_n != phy_reset_expected) phy_reset_wrong = 0;
+    else if (++phy_reset_wrong == 5)       tb_pin_error($time, PIN_PHY_RESET);
+  end
+
+  always @(phy_reset_n) tb_phy_reset($time, {31'd0, phy_reset_n});
 
   // ==========================================================================
   // Reset checks

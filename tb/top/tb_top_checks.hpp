@@ -98,6 +98,23 @@ struct SramFlip {
   uint64_t mask    = 0;
 };
 
+// Clause 22 PHYs on the shared MDC and MDIO, each with 32 registers
+struct MdioModel {
+  std::map<int, std::array<uint16_t, 32>> phys;
+  int      edges       = 0;               // rising edges of the frame so far
+  uint64_t bits        = 0;               // sampled bits, first in bit 63 down
+  int64_t  frame_start = INT64_MIN;
+  int64_t  last_rise   = INT64_MIN;
+  int64_t  last_fall   = INT64_MIN;
+  bool     read        = false;
+  bool     answering   = false;           // a PHY answers this read
+  uint16_t answer      = 0;
+  uint64_t frames      = 0;
+  uint64_t cut_frames  = 0;
+  uint64_t last_write  = 0;               // phy << 24 | reg << 16 | data
+  uint64_t write_count = 0;
+};
+
 struct TopChecks {
   // Forced pins, each held until its time
   int64_t board_until = 0;
@@ -134,6 +151,9 @@ struct TopChecks {
   static constexpr int EVENTS = 10;
   std::array<std::array<std::array<uint64_t, 8>, EVENTS>, cda::NUM_VENUES> venue_events{};
   std::array<uint64_t, cda::NUM_VENUES> marker_with_port_fault{};
+
+  MdioModel mdio;
+  bool      phy_in_reset   = true;
 
   int      led             = 0;
   int64_t  first_delta     = INT64_MIN;  // first delta offered after a clk_tx reset
