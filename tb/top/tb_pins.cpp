@@ -498,6 +498,17 @@ void tb_top_reset(long long now, int domain, int level) {
   record.in_reset = level != 0;
   if (level) {
     record.entered = now;
+
+    // A domain reset comes from reset_n, a loss of lock for the PLL domains
+    // or a DOMAIN_RESET request, and from nothing else
+    if (domain < DOMAIN_HOST && now >= harness.reset_until) {
+      bool pin = top.domains[DOMAIN_BOARD].in_reset;
+      bool lock = domain >= DOMAIN_ENG && now < top.pll_until;
+      if (top.domain_requests[domain] > 0) top.domain_requests[domain]--;
+      else if (!pin && !lock)
+        fail(std::string("reset: ") + domain_name(domain) + " reset at " + time_text(now) +
+             " with no DOMAIN_RESET request, board reset or loss of lock");
+    }
     if (domain == DOMAIN_ENG) {
       top.engine = EngineCounts{};
       top.engine.depth_drop_base    = harness.ladders.depth_drop_count();
@@ -550,6 +561,12 @@ void tb_release_edge(long long now, int domain, int channel, int edge_number, in
   }
   if (offered && !record.offered) record.offered = edge_number;
   if (accepted && !record.accepted) record.accepted = edge_number;
+}
+
+void tb_domain_request(long long now, int bits) {
+  (void)now;
+  for (int domain = 0; domain < DOMAIN_HOST; domain++)
+    if (bits >> domain & 1) top.domain_requests[domain]++;
 }
 
 void tb_crossing(long long now, int id, int held) {

@@ -654,6 +654,15 @@ module tb_top;
   always @(led) tb_led({28'd0, led});
 
   always @(reset_n) tb_top_reset($time, DOMAIN_BOARD, {31'd0, !reset_n});
+
+  // DOMAIN_RESET requests as the host registers issue them, so that every
+  // domain reset can be traced to its cause
+  import "DPI-C" function void tb_domain_request(input longint now, input int bits);
+
+  always @(posedge usb_clkout) begin
+    if (!`TB_RST_HOST && dut.domain_reset != 9'd0)
+      tb_domain_request($time, {23'd0, dut.domain_reset});
+  end
   always @(`TB_RST_ENG)  tb_top_reset($time, DOMAIN_ENG,  {31'd0, `TB_RST_ENG});
   always @(`TB_RST_SRAM) tb_top_reset($time, DOMAIN_SRAM, {31'd0, `TB_RST_SRAM});
   always @(`TB_RST_TX)   tb_top_reset($time, DOMAIN_TX,   {31'd0, `TB_RST_TX});

@@ -122,6 +122,7 @@ struct TopChecks {
   int64_t pll_until   = 0;
 
   std::array<ReleaseRecord, NUM_WATCH_DOMAINS> domains{};
+  std::array<int, NUM_WATCH_DOMAINS> domain_requests{};  // DOMAIN_RESET bits not yet seen
 
   EngineCounts engine;
   SramCounts   sram;
