@@ -191,19 +191,17 @@ module tb_top;
   // Idle outputs, checked once the board reset has been released for 10 us
   localparam int PIN_FEED_TX   = 0;
   localparam int PIN_PHY_RESET = 1;
-  localparam int PIN_MDC       = 2;
   localparam int PIN_SIWU      = 3;
   localparam int PIN_TXC       = 4;
 
   longint released_at;
 
+  // A loss of PLL lock resets the PHYs, so it restarts the wait as well
   always @(posedge clk_25m) begin
-    if (!reset_n) begin
+    if (!reset_n || !dut.pll_locked) begin
       released_at = $time;
     end else if ($time - released_at > 64'd10_000_000) begin
       if (feed_tx_ctl != 6'd0 || feed_txd != 24'd0) tb_pin_error($time, PIN_FEED_TX);
-      if (!phy_reset_n) tb_pin_error($time, PIN_PHY_RESET);
-      if (phy_mdc)      tb_pin_error($time, PIN_MDC);
       if (!usb_siwu_n)  tb_pin_error($time, PIN_SIWU);
     end
   end
@@ -520,6 +518,443 @@ module tb_top;
 
   for (genvar port = 0; port < 6; port++) begin : feed_reset
     always @(`TB_RST_RX[port]) tb_domain_reset($time, port, {31'd0, `TB_RST_RX[port]});
+  end
+
+
+  // ==========================================================================
+  // PHY management
+  // ==========================================================================
+
+  import "DPI-C" function int  tb_mdio_edge(input longint now, input int mdc, input int mdio,
+                                            input int released);
+  import "DPI-C" function void tb_mdio_error(input longint now, input int kind,
+                                             input longint value);
+  import "DPI-C" function void tb_phy_reset(input longint now, input int level);
+
+  localparam int MDIO_SETUP_HOLD  = 0;
+  localparam int MDIO_CONTENTION  = 1;
+  localparam int MDIO_IDLE_DRIVEN = 2;
+  localparam int MDC_STUCK_HIGH   = 3;
+
+  // The PHYs share MDC and MDIO and answer a read after each rising edge
+  // with the 300 ns delay that clause 22 allows at most
+  localparam int     MDIO_PHY_DELAY  = 300000;
+  localparam longint MDIO_MARGIN_PS  = 250000;
+
+  logic   mdio_phy_drive = 1'b0;
+  logic   mdio_phy_bit   = 1'b1;
+  logic   mdio_answer_drive;
+  logic   mdio_answer_bit;
+  logic [1:0] mdio_answer;
+  longint mdio_change    = 0;
+  longint mdc_rise       = 0;
+  longint mdc_edge       = 0;
+
+  assign phy_mdio = mdio_phy_drive ? mdio_phy_bit : 1'bz;
+
+  always @(phy_mdc) begin
+    mdc_edge    = $time;
+    mdio_answer = 2'(tb_mdio_edge($time, {31'd0, phy_mdc}, {31'd0, phy_mdio},
+                                  {31'd0, dut.mdio_release}));
+    if (phy_mdc) begin
+      if (!dut.mdio_release && mdio_change != 0 && $time - mdio_change < MDIO_MARGIN_PS)
+        tb_mdio_error($time, MDIO_SETUP_HOLD, $time - mdio_change);
+      mdc_rise = $time;
+      mdio_answer_drive = mdio_answer[1];
+      mdio_answer_bit   = mdio_answer[0];
+      mdio_phy_drive <= #(MDIO_PHY_DELAY) mdio_answer_drive;
+      mdio_phy_bit   <= #(MDIO_PHY_DELAY) mdio_answer_bit;
+    end
+  end
+
+  // MDIO driven by the appliance keeps its setup and hold at the PHY
+  always @(phy_mdio) begin
+    if (!dut.mdio_release) begin
+      if (mdc_rise != 0 && $time - mdc_rise < MDIO_MARGIN_PS)
+        tb_mdio_error($time, MDIO_SETUP_HOLD, $time - mdc_rise);
+      mdio_change = $time;
+    end
+  end
+
+  always @(mdio_phy_drive or dut.mdio_release) begin
+    if (mdio_phy_drive && !dut.mdio_release) tb_mdio_error($time, MDIO_CONTENTION, 0);
+  end
+
+  // Between frames MDC is low and MDIO released. The appliance may drive
+  // MDIO for up to one bit time before the first rising edge of a frame.
+  longint mdio_driven_since = 0;
+
+  always @(dut.mdio_release) if (!dut.mdio_release) mdio_driven_since = $time;
+
+  always @(posedge clk_25m) begin
+    if (reset_n && $time - mdc_edge > 64'd1_000_000) begin
+      if (phy_mdc) tb_mdio_error($time, MDC_STUCK_HIGH, $time - mdc_edge);
+      if (!dut.mdio_release && $time - mdio_driven_since > 64'd1_000_000)
+        tb_mdio_error($time, MDIO_IDLE_DRIVEN, $time - mdc_edge);
+    end
+  end
+
+  // phy_reset_n follows the board reset, PLL lock and PHY_RESET within a few
+  // clk_tx cycles, and nothing else
+  logic phy_reset_expected;
+  int   phy_reset_wrong = 0;
+
+  assign phy_reset_expected = !reset_n || !dut.pll_locked || dut.phy_reset_request;
+
+  always @(posedge clk_25m) begin
+    if (phy_reset_n != phy_reset_expected) phy_reset_wrong = 0;
+    else if (++phy_reset_wrong == 5)       tb_pin_error($time, PIN_PHY_RESET);
+  end
+
+  always @(phy_reset_n) tb_phy_reset($time, {31'd0, phy_reset_n});
+
+  // ==========================================================================
+  // Reset checks
+  // ==========================================================================
+
+  import "DPI-C" function int  tb_top_force(input longint now);
+  import "DPI-C" function void tb_top_reset(input longint now, input int domain,
+                                            input int level);
+  import "DPI-C" function void tb_watch_op(input longint now, input int kind,
+                                           input int merge_seq, input int origin,
+                                           input int side, input int instrument);
+  import "DPI-C" function void tb_watch_delta(input longint now, input int port,
+                                              input int merge_seq, input int kind,
+                                              input int side, input int map,
+                                              input int instrument, input int quantity);
+  import "DPI-C" function void tb_watch_request(input longint now, input int source,
+                                                input int kind, input int venue,
+                                                input int side, input int instrument,
+                                                input int slot, input int bit_set,
+                                                input int new_qty);
+
+  import "DPI-C" function void tb_return_peak(input int used);
+
+  localparam int DOMAIN_BOARD = 10;
+
+  // Board reset, host reset and PLL lock forced from the harness. The host
+  // domain has no DOMAIN_RESET bit, so its synchronizer is set directly and
+  // releases on three clk_host edges as it does after the pin.
+  logic [2:0] force_request;
+  logic [2:0] force_applied = 3'b000;
+
+  always @(clk_25m) begin
+    force_request = 3'(tb_top_force($time));
+    if (force_request[0] && !force_applied[0]) force reset_n = 1'b0;
+    if (!force_request[0] && force_applied[0]) release reset_n;
+    if (force_request[1] && !force_applied[1]) force dut.clocks.host_reset.stages = 3'b111;
+    if (!force_request[1] && force_applied[1]) release dut.clocks.host_reset.stages;
+    if (force_request[2] && !force_applied[2]) force dut.clocks.pll.locked = 1'b0;
+    if (!force_request[2] && force_applied[2]) release dut.clocks.pll.locked;
+    force_applied = force_request;
+  end
+
+  import "DPI-C" function void tb_led(input int value);
+
+  always @(led) tb_led({28'd0, led});
+
+  always @(reset_n) tb_top_reset($time, DOMAIN_BOARD, {31'd0, !reset_n});
+
+  // DOMAIN_RESET requests as the host registers issue them, so that every
+  // domain reset can be traced to its cause
+  import "DPI-C" function void tb_domain_request(input longint now, input int bits);
+
+  always @(posedge usb_clkout) begin
+    if (!`TB_RST_HOST && dut.domain_reset != 9'd0)
+      tb_domain_request($time, {23'd0, dut.domain_reset});
+  end
+  always @(`TB_RST_ENG)  tb_top_reset($time, DOMAIN_ENG,  {31'd0, `TB_RST_ENG});
+  always @(`TB_RST_SRAM) tb_top_reset($time, DOMAIN_SRAM, {31'd0, `TB_RST_SRAM});
+  always @(`TB_RST_TX)   tb_top_reset($time, DOMAIN_TX,   {31'd0, `TB_RST_TX});
+  always @(`TB_RST_HOST) tb_top_reset($time, DOMAIN_HOST, {31'd0, `TB_RST_HOST});
+
+  for (genvar port = 0; port < 6; port++) begin : feed_reset_watch
+    always @(`TB_RST_RX[port]) tb_top_reset($time, port, {31'd0, `TB_RST_RX[port]});
+  end
+
+  // Ops, deltas and SRAM requests, counted for the register checks
+  always @(posedge `TB_CLK_ENG) begin
+    if (dut.trace_op_valid)
+      tb_watch_op($time, {29'd0, dut.trace_op.kind}, {16'd0, dut.trace_op.merge_seq},
+                  {30'd0, dut.trace_op.origin}, {31'd0, dut.trace_op.side},
+                  {23'd0, dut.trace_op.instrument});
+    for (int port = 0; port < 2; port++) begin
+      if (dut.trace_pub_valid[port])
+        tb_watch_delta($time, port, {16'd0, dut.trace_pub_seq[port]},
+                       {24'd0, 8'(dut.trace_pub_delta[port].kind)},
+                       {31'd0, dut.trace_pub_delta[port].side},
+                       {26'd0, dut.trace_pub_delta[port].map},
+                       {16'd0, 16'(dut.trace_pub_delta[port].instrument)},
+                       32'(dut.trace_pub_delta[port].quantity));
+    end
+  end
+
+  for (genvar source = 0; source < 3; source++) begin : request_watch
+    always @(posedge `TB_CLK_ENG) begin
+      if (dut.sram.g_request[source].fifo.write_valid && dut.sram.g_request[source].fifo.write_ready)
+        tb_watch_request($time, source, {30'd0, dut.sram.g_request[source].slice_request.kind},
+                         {29'd0, dut.sram.g_request[source].slice_request.venue},
+                         {31'd0, dut.sram.g_request[source].slice_request.side},
+                         {23'd0, dut.sram.g_request[source].slice_request.instrument},
+                         {27'd0, dut.sram.g_request[source].slice_request.slot},
+                         {31'd0, dut.sram.g_request[source].slice_request.bit_set},
+                         {4'd0, dut.sram.g_request[source].slice_request.new_qty});
+    end
+  end
+
+  import "DPI-C" function void tb_watch_taken(input int source, input int kind);
+
+  for (genvar source = 0; source < 3; source++) begin : request_taken_watch
+    always @(posedge dut.clk_sram) begin
+      if (dut.sram.request_valid[source] && dut.sram.request_ready[source])
+        tb_watch_taken(source, {30'd0, dut.sram.request[source].kind});
+    end
+  end
+
+  // Return FIFO fill, to show how near the credit limit a run came
+  int return_peak = 0;
+
+  always @(posedge dut.clk_sram) begin
+    if (32'(dut.sram.return_used) > return_peak) begin
+      return_peak = 32'(dut.sram.return_used);
+      tb_return_peak(return_peak);
+    end
+  end
+
+  // Venue states, and the state each venue event met in clk_eng
+  import "DPI-C" function void tb_venue_event(input longint now, input int event_kind,
+                                              input int venues, input int states);
+
+  localparam int EVENT_STATE         = 0;
+  localparam int EVENT_ENABLE_CLEAR  = 1;
+  localparam int EVENT_ENABLE_SET    = 2;
+  localparam int EVENT_FAULT         = 3;
+  localparam int EVENT_MARKER        = 4;
+  localparam int EVENT_PORT_FAULT    = 9;
+
+  logic [17:0] venue_state_seen  = '0;
+  logic [5:0]  venue_enable_seen = '0;
+  logic [5:0]  port_fault_seen   = '0;
+
+  always @(posedge `TB_CLK_ENG) begin
+    if (!`TB_RST_ENG) begin
+      if (dut.venue_state != venue_state_seen)
+        tb_venue_event($time, EVENT_STATE, 32'h3f, {14'd0, dut.venue_state});
+      if ((venue_enable_seen & ~dut.venue_enable) != 6'd0)
+        tb_venue_event($time, EVENT_ENABLE_CLEAR, {26'd0, venue_enable_seen & ~dut.venue_enable},
+                       {14'd0, dut.venue_state});
+      if ((~venue_enable_seen & dut.venue_enable) != 6'd0)
+        tb_venue_event($time, EVENT_ENABLE_SET, {26'd0, ~venue_enable_seen & dut.venue_enable},
+                       {14'd0, dut.venue_state});
+      if (dut.host_fault != 6'd0)
+        tb_venue_event($time, EVENT_FAULT, {26'd0, dut.host_fault}, {14'd0, dut.venue_state});
+      if ((dut.port_fault & ~port_fault_seen) != 6'd0)
+        tb_venue_event($time, EVENT_PORT_FAULT, {26'd0, dut.port_fault & ~port_fault_seen},
+                       {14'd0, dut.venue_state});
+      if (dut.marker_valid)
+        tb_venue_event($time, EVENT_MARKER + 32'(dut.marker_kind) - 1,
+                       32'd1 << dut.marker_venue, {14'd0, dut.venue_state} | 32'(dut.port_fault) << 24);
+    end
+    venue_state_seen  = dut.venue_state;
+    venue_enable_seen = dut.venue_enable;
+    port_fault_seen   = dut.port_fault;
+  end
+
+  // --------------------------------------------------------------------------
+  // First cycles after a release
+  // --------------------------------------------------------------------------
+
+  localparam int CHANNEL_FIFO = 4;
+
+  for (genvar port = 0; port < 6; port++) begin : feed_release
+    tb_release_watch #(.DOMAIN(port), .CHANNEL(0)) frame (
+      .clk (feed_rxc[port]), .reset (`TB_RST_RX[port]),
+      .offered (feed_rx_ctl[port]), .accepted (1'b0)
+    );
+  end
+
+  tb_release_watch #(.DOMAIN(DOMAIN_ENG), .CHANNEL(0)) eng_bid (
+    .clk (`TB_CLK_ENG), .reset (`TB_RST_ENG),
+    .offered (dut.op_valid[0]), .accepted (dut.op_valid[0] && dut.op_ready[0])
+  );
+  tb_release_watch #(.DOMAIN(DOMAIN_ENG), .CHANNEL(1)) eng_ask (
+    .clk (`TB_CLK_ENG), .reset (`TB_RST_ENG),
+    .offered (dut.op_valid[1]), .accepted (dut.op_valid[1] && dut.op_ready[1])
+  );
+
+  for (genvar source = 0; source < 3; source++) begin : sram_release
+    tb_release_watch #(.DOMAIN(DOMAIN_SRAM), .CHANNEL(source)) engine_side (
+      .clk (`TB_CLK_ENG), .reset (`TB_RST_SRAM),
+      .offered (dut.sreq_valid[source]),
+      .accepted (dut.sreq_valid[source] && dut.sreq_ready[source])
+    );
+    tb_release_watch #(.DOMAIN(DOMAIN_SRAM), .CHANNEL(CHANNEL_FIFO + source)) fifo_side (
+      .clk (`TB_CLK_ENG), .reset (`TB_RST_SRAM),
+      .offered (dut.sram.g_request[source].fifo.write_valid),
+      .accepted (dut.sram.g_request[source].fifo.write_valid &&
+                 dut.sram.g_request[source].fifo.write_ready)
+    );
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : publish_release
+    tb_release_watch #(.DOMAIN(DOMAIN_TX), .CHANNEL(port)) delta (
+      .clk (`TB_CLK_ENG), .reset (`TB_RST_TX),
+      .offered (dut.pub_valid[port]), .accepted (dut.pub_valid[port] && dut.pub_ready[port])
+    );
+  end
+
+  tb_release_watch #(.DOMAIN(DOMAIN_HOST), .CHANNEL(0)) command_byte (
+    .clk (usb_clkout), .reset (`TB_RST_HOST),
+    .offered (!usb_rxf_n), .accepted (!usb_rxf_n && !usb_rd_n && !usb_oe_n)
+  );
+
+  // --------------------------------------------------------------------------
+  // Crossings refuse transfers while the other side is in reset
+  // --------------------------------------------------------------------------
+
+  // Identifiers name the crossing in the harness: feed FIFO write 0 to 5,
+  // read 6 to 11, feed register answer 12 to 17, feed register request 18
+  // to 23, then the single crossings from 24 on.
+  for (genvar port = 0; port < 6; port++) begin : feed_crossing
+    tb_cross_watch #(.ID(port)) fifo_write (
+      .clk (feed_rxc[port]), .other_reset (`TB_RST_ENG),
+      .transfer (dut.feed[port].port.fifo.write_commit && !dut.feed[port].port.fifo.write_reset)
+    );
+    tb_cross_watch #(.ID(6 + port)) fifo_read (
+      .clk (`TB_CLK_ENG), .other_reset (`TB_RST_RX[port]),
+      .transfer (dut.rec_valid[port] && dut.rec_ready[port])
+    );
+    tb_cross_watch #(.ID(12 + port)) register_answer (
+      .clk (usb_clkout), .other_reset (`TB_RST_RX[port]),
+      .transfer (dut.feed[port].crossing.host_ack && dut.feed[port].crossing.host_status == 2'd0)
+    );
+    tb_cross_watch #(.ID(18 + port)) register_request (
+      .clk (feed_rxc[port]), .other_reset (`TB_RST_HOST),
+      .transfer (dut.feed[port].crossing.reg_req)
+    );
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : publish_crossing
+    tb_cross_watch #(.ID(24 + port)) fifo_write (
+      .clk (`TB_CLK_ENG), .other_reset (`TB_RST_TX),
+      .transfer (dut.pub_valid[port] && dut.pub_ready[port])
+    );
+    tb_cross_watch #(.ID(26 + port)) fifo_read (
+      .clk (dut.clk_tx), .other_reset (`TB_RST_ENG),
+      .transfer (dut.publish[port].port.core.read_valid && dut.publish[port].port.core.read_ready)
+    );
+  end
+
+  for (genvar source = 0; source < 3; source++) begin : request_crossing
+    tb_cross_watch #(.ID(28 + source)) fifo_write (
+      .clk (`TB_CLK_ENG), .other_reset (`TB_RST_SRAM),
+      .transfer (dut.sram.g_request[source].fifo.write_valid &&
+                 dut.sram.g_request[source].fifo.write_ready)
+    );
+    tb_cross_watch #(.ID(31 + source)) fifo_read (
+      .clk (dut.clk_sram), .other_reset (`TB_RST_ENG),
+      .transfer (dut.sram.request_valid[source] && dut.sram.request_ready[source])
+    );
+  end
+
+  tb_cross_watch #(.ID(34)) return_write (
+    .clk (dut.clk_sram), .other_reset (`TB_RST_ENG),
+    .transfer (dut.sram.return_valid && !dut.sram.return_fifo.write_side_reset)
+  );
+  tb_cross_watch #(.ID(35)) return_read (
+    .clk (`TB_CLK_ENG), .other_reset (`TB_RST_SRAM),
+    .transfer (dut.sram.returned_valid && dut.sram.returned_ready)
+  );
+
+  tb_cross_watch #(.ID(36)) eng_answer (
+    .clk (usb_clkout), .other_reset (`TB_RST_ENG),
+    .transfer (dut.eng_crossing.host_ack && dut.eng_crossing.host_status == 2'd0)
+  );
+  tb_cross_watch #(.ID(37)) sram_answer (
+    .clk (usb_clkout), .other_reset (`TB_RST_SRAM),
+    .transfer (dut.sram_crossing.host_ack && dut.sram_crossing.host_status == 2'd0)
+  );
+  tb_cross_watch #(.ID(38)) tx_answer (
+    .clk (usb_clkout), .other_reset (`TB_RST_TX),
+    .transfer (dut.tx_crossing.host_ack && dut.tx_crossing.host_status == 2'd0)
+  );
+  tb_cross_watch #(.ID(39)) eng_request (
+    .clk (`TB_CLK_ENG), .other_reset (`TB_RST_HOST),
+    .transfer (dut.eng_crossing.reg_req)
+  );
+  tb_cross_watch #(.ID(40)) sram_request (
+    .clk (dut.clk_sram), .other_reset (`TB_RST_HOST),
+    .transfer (dut.sram_crossing.reg_req)
+  );
+  tb_cross_watch #(.ID(41)) tx_request (
+    .clk (dut.clk_tx), .other_reset (`TB_RST_HOST),
+    .transfer (dut.tx_crossing.reg_req)
+  );
+  tb_cross_watch #(.ID(42)) host_fault (
+    .clk (`TB_CLK_ENG), .other_reset (`TB_RST_HOST),
+    .transfer (dut.host_fault != 6'd0)
+  );
+
+endmodule
+
+// ============================================================================
+// Crossing watch
+// ============================================================================
+
+// The accepting side learns of the other side's reset through a two-flop
+// synchronizer and one register, so a transfer is allowed in its first four
+// edges of that reset and refused from then on.
+module tb_cross_watch #(
+  parameter int ID    = 0,
+  parameter int ALLOW = 4
+) (
+  input logic clk,
+  input logic other_reset,
+  input logic transfer
+);
+
+  import "DPI-C" function void tb_crossing(input longint now, input int id, input int held);
+
+  int held = 0;
+
+  always @(posedge clk) begin
+    if (transfer && other_reset && held >= ALLOW) tb_crossing($time, ID, held);
+    held = other_reset ? held + 1 : 0;
+  end
+
+endmodule
+
+// ============================================================================
+// Release watch
+// ============================================================================
+
+// Reports the first 64 edges after a reset ends, with what was offered and
+// taken at each
+module tb_release_watch #(
+  parameter int DOMAIN  = 0,
+  parameter int CHANNEL = 0
+) (
+  input logic clk,
+  input logic reset,
+  input logic offered,
+  input logic accepted
+);
+
+  import "DPI-C" function void tb_release_edge(input longint now, input int domain,
+                                               input int channel, input int edge_number,
+                                               input int offered, input int accepted);
+
+  int   edges     = 0;
+  logic was_reset = 1'b1;
+
+  always @(posedge clk) begin
+    if (reset)                          edges = 0;
+    else if (was_reset)                 edges = 1;
+    else if (edges != 0 && edges < 64)  edges = edges + 1;
+    else                                edges = 0;
+    if (edges != 0)
+      tb_release_edge($time, DOMAIN, CHANNEL, edges, {31'd0, offered}, {31'd0, accepted});
+    was_reset = reset;
   end
 
 endmodule
