@@ -287,7 +287,7 @@ std::string scenario_summary();
 
 // Long runs: traffic model, latency records and purge timing
 enum class LongVerb { NotMine, Done, Wait, Error };
-bool long_verb(const std::string& verb, size_t& low, size_t& high);
+const std::pair<size_t, size_t>* long_word_range(const std::string& verb);
 LongVerb long_execute(const std::vector<std::string>& words, int64_t now, std::string& error);
 bool long_wait_done(const std::vector<std::string>& words, int64_t now, std::string& error);
 void traffic_step(int64_t now);

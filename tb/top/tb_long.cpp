@@ -592,12 +592,9 @@ static const std::map<std::string, std::pair<size_t, size_t>> long_words = {
   {"delta_rate", {3, 3}},        {"update_rate", {3, 3}},        {"check_adjust_range", {1, 1}},
 };
 
-bool long_verb(const std::string& verb, size_t& low, size_t& high) {
+const std::pair<size_t, size_t>* long_word_range(const std::string& verb) {
   auto known = long_words.find(verb);
-  if (known == long_words.end()) return false;
-  low  = known->second.first;
-  high = known->second.second;
-  return true;
+  return known == long_words.end() ? nullptr : &known->second;
 }
 
 static bool options_of(const std::vector<std::string>& words, size_t from,

@@ -3,12 +3,15 @@
 // Clocks and pin models behind the DPI calls
 // ============================================================================
 
+#include <algorithm>
 #include <cmath>
+#include <cstdlib>
 #include <cstdio>
 #include <sstream>
 
 #include "svdpi.h"
 #include "tb_harness.hpp"
+#include "tb_top_checks.hpp"
 
 namespace tb {
 
@@ -99,6 +102,7 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
   size_t preamble = 0;
   while (preamble < bytes.size() && bytes[preamble] == 0x55) preamble++;
   if (preamble != 7 || bytes.size() < 8 || bytes[7] != 0xd5 || receiver.line_error) {
+    top_publish_frame(port, receiver.frame_start, false, 0);
     if (!excused) {
       std::ostringstream text;
       text << "publish " << port << ": bad preamble, SFD or TX_ER in frame at "
@@ -123,6 +127,7 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
     decoded = plain;
   }
   if (!good) {
+    top_publish_frame(port, receiver.frame_start, false, 0);
     if (!excused) {
       std::ostringstream text;
       text << "publish " << port << ": malformed frame at "
@@ -134,6 +139,7 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
     return;
   }
 
+  top_publish_frame(port, receiver.frame_start, true, decoded.deltas.size());
   if (engine_cut) {
     note("publish " + std::to_string(port) + ": frame at " + time_text(receiver.frame_start) +
          " finished before the engine reset reached it");
@@ -238,12 +244,13 @@ int tb_poll(long long now) {
 // RGMII in-band status between frames: link, 1000 Mb/s, full duplex
 int tb_feed_cycle(int port, long long now) {
   FeedTransmitter& transmitter = harness.transmitters.at(port);
-  int status = (transmitter.link_up ? 1 : 0) | (2 << 1) | (1 << 3);
+  bool link_up = transmitter.link_up && !top.phy_in_reset;
+  int status = (link_up ? 1 : 0) | (2 << 1) | (1 << 3);
   int idle_byte = status | status << 4;
 
   if (!transmitter.current) {
     if (transmitter.idle < transmitter.gap || transmitter.queue.empty() ||
-        !transmitter.link_up || now < transmitter.queue.front().not_before) {
+        !link_up || now < transmitter.queue.front().not_before) {
       transmitter.idle++;
       return idle_byte;
     }
@@ -268,7 +275,9 @@ int tb_feed_cycle(int port, long long now) {
 
 long long tb_sram_read(int address) {
   harness.sram_reads++;
-  return static_cast<long long>(harness.sram_memory.at(address & 0xfffff));
+  uint64_t word = harness.sram_memory.at(address & 0xfffff);
+  top_sram_read(static_cast<uint32_t>(address & 0xfffff), word);
+  return static_cast<long long>(word);
 }
 
 void tb_sram_write(int address, long long data, int byte_enable) {
@@ -279,6 +288,7 @@ void tb_sram_write(int address, long long data, int byte_enable) {
     uint64_t mask = 0x1ffull << (9 * lane);
     word = (word & ~mask) | (static_cast<uint64_t>(data) & mask);
   }
+  top_sram_write(static_cast<uint32_t>(address & 0xfffff), word);
 }
 
 void tb_sram_violation(long long now, int kind) {
@@ -372,8 +382,9 @@ void tb_trace_publish(long long now, int port, int merge_seq, int kind, int side
 }
 
 void tb_pin_error(long long now, int pin) {
-  static const char* names[] = {"feed transmit pins not idle", "PHY reset held",
-                                "MDC not low", "SIWU asserted", "a TXC stopped"};
+  static const char* names[] = {"feed transmit pins not idle",
+                                "phy_reset_n not as reset_n, lock and PHY_RESET give",
+                                "unused", "SIWU asserted", "a TXC stopped"};
   static bool reported[5] = {false, false, false, false, false};
   if (pin < 0 || pin > 4 || reported[pin]) return;
   reported[pin] = true;
@@ -382,6 +393,451 @@ void tb_pin_error(long long now, int pin) {
 
 void tb_domain_reset(long long now, int domain, int level) {
   domain_reset(now, domain, level != 0);
+}
+
+}  // extern "C"
+
+// ============================================================================
+// Reset and crossing checks
+// ============================================================================
+
+namespace tb {
+
+TopChecks top;
+
+static const char* domain_name(int domain) {
+  static const char* names[NUM_WATCH_DOMAINS] = {
+    "rx_clk[0]", "rx_clk[1]", "rx_clk[2]", "rx_clk[3]", "rx_clk[4]", "rx_clk[5]",
+    "clk_eng", "clk_sram", "clk_tx", "clk_host", "reset_n"};
+  return domain >= 0 && domain < NUM_WATCH_DOMAINS ? names[domain] : "unknown";
+}
+
+static std::string crossing_name(int id) {
+  static const char* singles[] = {
+    "publish 0 FIFO write", "publish 1 FIFO write", "publish 0 FIFO read",
+    "publish 1 FIFO read", "SRAM request 0 write", "SRAM request 1 write",
+    "SRAM request 2 write", "SRAM request 0 read", "SRAM request 1 read",
+    "SRAM request 2 read", "SRAM return write", "SRAM return read",
+    "engine register answer", "SRAM register answer", "publish register answer",
+    "engine register request", "SRAM register request", "publish register request",
+    "host fault pulse"};
+  if (id < 6)  return "feed " + std::to_string(id) + " FIFO commit";
+  if (id < 12) return "feed " + std::to_string(id - 6) + " FIFO read";
+  if (id < 18) return "feed " + std::to_string(id - 12) + " register answer";
+  if (id < 24) return "feed " + std::to_string(id - 18) + " register request";
+  if (id - 24 < static_cast<int>(sizeof singles / sizeof singles[0])) return singles[id - 24];
+  return "crossing " + std::to_string(id);
+}
+
+// An uncorrectable word ends every venue's book as an SRAM reset does, and
+// the controller writes zero to every word before it takes requests again.
+static void uncorrectable_found(uint32_t address) {
+  top.uncorrectable_events++;
+  top.last_uncorrectable = now_ps();
+  std::ostringstream text;
+  text << "uncorrectable word read at address 0x" << std::hex << address;
+  note(text.str());
+  for (int venue = 0; venue < cda::NUM_VENUES; venue++) venue_fault_now(venue);
+  harness.expected_corrects.clear();
+  harness.clears_pending = cda::NUM_INSTRUMENTS * 2;
+  harness.sram_model.fill(cda::Sram::encode(0));
+  for (const auto& refresh : top.open_refresh) {
+    if (refresh.open && refresh.levels < refresh.expected) top.refresh_open_at_uncorrectable++;
+  }
+}
+
+void top_sram_read(uint32_t address, uint64_t word) {
+  cda::DecodedWord decoded = cda::Sram::decode(word);
+  if (decoded.status == cda::WordStatus::Corrected) top.corrected_reads++;
+
+  // Reads already issued when the first one is found are discarded, and the
+  // zero sweep that follows takes 2.1 ms, so one event is taken per 1 ms
+  if (decoded.status == cda::WordStatus::Uncorrectable &&
+      (top.last_uncorrectable == INT64_MIN || now_ps() - top.last_uncorrectable > 1000 * PS_PER_US))
+    uncorrectable_found(address);
+}
+
+void top_sram_write(uint32_t address, uint64_t word) {
+  if (word == cda::Sram::encode(0)) {
+    for (auto it = top.flips_after_zero.begin(); it != top.flips_after_zero.end(); ++it) {
+      if (it->address != address) continue;
+      harness.sram_memory[address] ^= it->mask;
+      harness.sram_model.flip(address, it->mask);
+      top.flips_after_zero.erase(it);
+      break;
+    }
+  }
+  for (auto& held : top.held_requests) {
+    if (!held.written && held.address == address && word == cda::Sram::encode(held.quantity))
+      held.written = true;
+  }
+}
+
+void top_publish_frame(int port, int64_t start, bool good, size_t deltas) {
+  // A frame begun before a clk_tx reset belongs to the counts it cleared
+  const ReleaseRecord& tx = top.domains[DOMAIN_TX];
+  if (start < tx.left || (tx.entered != INT64_MIN && start <= tx.entered)) return;
+  PublishCounts& counts = top.publish[port];
+  counts.frames++;
+  if (good) counts.deltas += deltas;
+  else counts.cut++;
+}
+
+}  // namespace tb
+
+extern "C" {
+
+int tb_top_force(long long now) {
+  return (now < top.board_until ? 1 : 0) | (now < top.host_until ? 2 : 0) |
+         (now < top.pll_until ? 4 : 0);
+}
+
+void tb_top_reset(long long now, int domain, int level) {
+  if (domain < 0 || domain >= NUM_WATCH_DOMAINS) return;
+  ReleaseRecord& record = top.domains[domain];
+  record.in_reset = level != 0;
+  if (level) {
+    record.entered = now;
+
+    // A domain reset comes from reset_n, a loss of lock for the PLL domains
+    // or a DOMAIN_RESET request, and from nothing else
+    if (domain < DOMAIN_HOST && now >= harness.reset_until) {
+      bool pin = top.domains[DOMAIN_BOARD].in_reset;
+      bool lock = domain >= DOMAIN_ENG && now < top.pll_until;
+      if (top.domain_requests[domain] > 0) top.domain_requests[domain]--;
+      else if (!pin && !lock)
+        fail(std::string("reset: ") + domain_name(domain) + " reset at " + time_text(now) +
+             " with no DOMAIN_RESET request, board reset or loss of lock");
+    }
+    if (domain == DOMAIN_ENG) {
+      top.engine = EngineCounts{};
+      top.engine.depth_drop_base    = harness.ladders.depth_drop_count();
+      top.engine.correct_stale_base = harness.ladders.correct_stale_count();
+    } else if (domain == DOMAIN_SRAM) {
+      const cda::SramCounters& model = harness.sram_model.counters();
+      top.sram = SramCounts{};
+      top.sram.mismatch_base      = model.sram_mismatch;
+      top.sram.corrected_base     = model.sram_corrected;
+      top.sram.uncorrectable_base = model.sram_uncorrectable;
+      top.sram.purge_base         = model.sram_purge_reads;
+      top.sram.events_base        = top.uncorrectable_events;
+      top.held_requests.clear();
+      harness.sram_model.fill(cda::Sram::encode(0));
+    } else if (domain == DOMAIN_TX) {
+      top.publish = {};
+    }
+    return;
+  }
+
+  record.left = now;
+  record.count++;
+  if (domain == DOMAIN_TX || domain == DOMAIN_BOARD) top.first_delta = INT64_MIN;
+
+  // Frame offered in the first cycle after a port reset
+  if (domain < cda::NUM_VENUES && top.first_frame[domain].armed && now >= harness.reset_until) {
+    FirstFrame& first = top.first_frame[domain];
+    first.armed = false;
+    FeedTransmitter& transmitter = harness.transmitters[domain];
+    if (transmitter.current) {
+      note(std::string("first frame of ") + domain_name(domain) +
+           " waits behind a frame cut by the reset");
+    }
+    feed_queue_frame(domain, first.frame, cda::FeedFaults{}, false);
+    std::rotate(transmitter.queue.rbegin(), transmitter.queue.rbegin() + 1,
+                transmitter.queue.rend());
+    transmitter.gap  = 0;
+    transmitter.idle = 100;
+  }
+}
+
+void tb_release_edge(long long now, int domain, int channel, int edge_number, int offered,
+                     int accepted) {
+  if (domain < 0 || domain >= NUM_WATCH_DOMAINS || channel < 0 || channel >= NUM_CHANNELS) return;
+  ReleaseChannel& record = top.domains[domain].channels[channel];
+  if (edge_number == 1) {
+    record = ReleaseChannel{};
+    record.first_edge = now;
+    record.offered_at_first = offered != 0;
+  }
+  if (offered && !record.offered) record.offered = edge_number;
+  if (accepted && !record.accepted) record.accepted = edge_number;
+}
+
+void tb_domain_request(long long now, int bits) {
+  (void)now;
+  for (int domain = 0; domain < DOMAIN_HOST; domain++)
+    if (bits >> domain & 1) top.domain_requests[domain]++;
+}
+
+void tb_crossing(long long now, int id, int held) {
+  top.crossing_errors++;
+  std::ostringstream text;
+  text << "crossing: " << crossing_name(id) << " took a transfer " << held
+       << " edges into the reset behind it, at " << time_text(now);
+  fail(text.str());
+}
+
+void tb_watch_op(long long now, int kind, int merge_seq, int origin, int side, int instrument) {
+  if (now < harness.reset_until) return;
+  (void)instrument;
+  EngineCounts& counts = top.engine;
+  uint16_t seq = static_cast<uint16_t>(merge_seq);
+  counts.ops++;
+  if (counts.ops == 1) {
+    counts.first_kind = kind;
+    counts.first_seq  = seq;
+    counts.first_time = now;
+  }
+  if (kind == static_cast<int>(cda::OpKind::Clear)) counts.clear_ops++;
+  counts.op_kind[seq] = kind | origin << 4 | side << 8;
+  if (kind == static_cast<int>(cda::OpKind::Read) && origin == 0 && side == 0)
+    counts.refresh_reads++;
+  if (kind == static_cast<int>(cda::OpKind::Purge)) {
+    counts.purge_ops++;
+    if (counts.last_purge == INT64_MIN || now - counts.last_purge > 50 * PS_PER_US) counts.sweeps++;
+    counts.last_purge = now;
+    if (origin == 2 && side == 0) counts.purge_last.insert(seq);
+  }
+}
+
+// The merge number of a delta maps to the model only once ops have passed
+static bool tags_known() { return harness.ops_seen > 0; }
+
+void tb_watch_delta(long long now, int port, int merge_seq, int kind, int side, int map,
+                    int instrument, int quantity) {
+  if (now < harness.reset_until) return;
+  EngineCounts& counts = top.engine;
+  uint16_t seq = static_cast<uint16_t>(merge_seq);
+  if (top.first_delta == INT64_MIN) top.first_delta = now;
+  if (kind == static_cast<int>(cda::DeltaKind::Level) && quantity == 0 && map != 0)
+    counts.negative++;
+
+  // Follow the refresh being written to this port
+  TopChecks::OpenRefresh& open = top.open_refresh[port];
+  if (open.open) {
+    if (kind == static_cast<int>(cda::DeltaKind::Level) && instrument == open.instrument &&
+        side == open.side && open.levels < open.expected)
+      open.levels++;
+    else
+      open.open = false;
+  }
+  if (kind != static_cast<int>(cda::DeltaKind::Clear)) return;
+
+  // A refresh of a side starts with its CLEAR, tagged with the op that read
+  // it; the CLEAR pair of a port move has no such op
+  auto op = counts.op_kind.find(seq);
+  int op_kind = op == counts.op_kind.end() ? -1 : (op->second & 0xf);
+  int origin = op == counts.op_kind.end() ? -1 : (op->second >> 4 & 0xf);
+  bool refresh = op_kind == static_cast<int>(cda::OpKind::Clear) ||
+                 op_kind == static_cast<int>(cda::OpKind::Purge) ||
+                 (op_kind == static_cast<int>(cda::OpKind::Read) && origin == 0);
+  if (refresh) {
+    counts.refreshes++;
+    counts.refreshed.insert(seq);
+    if (tags_known()) {
+      cda::TopTen levels = harness.ladders.top_ten_at(instrument, side, tag_of(seq));
+      open = TopChecks::OpenRefresh{};
+      open.open       = true;
+      open.instrument = instrument;
+      open.side       = side;
+      for (const auto& level : levels) open.expected += level.valid ? 1 : 0;
+      open.open = open.expected > 0;
+    }
+  } else {
+    counts.move_clears.insert(seq);
+  }
+}
+
+void tb_watch_request(long long now, int source, int kind, int venue, int side, int instrument,
+                      int slot, int bit_set, int new_qty) {
+  if (now < harness.reset_until) return;
+  (void)source;
+  (void)bit_set;
+  top.sram.requests++;
+  if (kind >= 0 && kind < 3) top.sram.offered_kind[kind]++;
+  const ReleaseRecord& released = top.domains[DOMAIN_SRAM];
+  if (bit_set && released.left != INT64_MIN && now - released.left < 1 * PS_PER_US)
+    top.sram.early_checked++;
+  const ReleaseRecord& sram = top.domains[DOMAIN_SRAM];
+  if (kind == static_cast<int>(cda::SramRequestKind::Update) && sram.left != INT64_MIN &&
+      now - sram.left < 1 * PS_PER_US && new_qty != 0) {
+    TopChecks::HeldRequest held;
+    held.address  = cda::Sram::address(venue, instrument, side, slot);
+    held.quantity = static_cast<uint32_t>(new_qty);
+    top.held_requests.push_back(held);
+  }
+}
+
+void tb_watch_taken(int source, int kind) {
+  (void)source;
+  if (now_ps() < harness.reset_until) return;
+  if (kind >= 0 && kind < 3) top.sram.taken_kind[kind]++;
+}
+
+void tb_led(int value) { top.led = value; }
+
+void tb_venue_event(long long now, int event_kind, int venues, int states) {
+  (void)now;
+  if (event_kind < 0 || event_kind >= TopChecks::EVENTS) return;
+  for (int venue = 0; venue < cda::NUM_VENUES; venue++) {
+    if (!(venues >> venue & 1)) continue;
+    int state = states >> (3 * venue) & 7;
+    top.venue_events[venue][event_kind][state]++;
+    if (event_kind >= 4 && event_kind <= 7 && (states >> (24 + venue) & 1))
+      top.marker_with_port_fault[venue]++;
+  }
+}
+
+void tb_return_peak(int used) {
+  top.return_peak = std::max(top.return_peak, used);
+}
+
+}  // extern "C"
+
+// ============================================================================
+// PHY management
+// ============================================================================
+
+namespace tb {
+
+constexpr int MDIO_FRAME_EDGES = 64;
+constexpr int64_t MDC_PERIOD_PS = 533333;
+constexpr int64_t MDC_HALF_PS   = 266667;
+constexpr int64_t MDC_SLACK_PS  = 20000;        // one clk_host cycle and the clock's drift
+
+static void mdio_fail(const std::string& text) { fail("MDIO: " + text + " at " + time_text(now_ps())); }
+
+// Sampled bit n of the frame, from 1
+static int frame_bit(const MdioModel& model, int n) {
+  return static_cast<int>(model.bits >> (MDIO_FRAME_EDGES - n) & 1);
+}
+
+static int frame_field(const MdioModel& model, int first, int count) {
+  int value = 0;
+  for (int n = first; n < first + count; n++) value = value << 1 | frame_bit(model, n);
+  return value;
+}
+
+static void mdio_frame_start(MdioModel& model, int64_t now) {
+  if (model.edges != 0 && model.edges != MDIO_FRAME_EDGES) {
+    const ReleaseRecord& host = top.domains[DOMAIN_HOST];
+    if (host.entered != INT64_MIN && host.entered >= model.frame_start) {
+      model.cut_frames++;
+      note("MDIO: frame cut by a host reset after " + std::to_string(model.edges) + " bits");
+    } else {
+      mdio_fail("frame of " + std::to_string(model.edges) + " bits");
+    }
+  }
+  model.edges       = 0;
+  model.bits        = 0;
+  model.read        = false;
+  model.answering   = false;
+  model.frame_start = now;
+}
+
+// Returns what the PHYs drive after this edge: bit 1 drive, bit 0 value
+static int mdio_rising(MdioModel& model, int64_t now, int mdio, bool released) {
+  if (model.last_rise == INT64_MIN || now - model.last_rise > 2 * MDC_PERIOD_PS)
+    mdio_frame_start(model, now);
+  else if (std::llabs(now - model.last_rise - MDC_PERIOD_PS) > MDC_SLACK_PS)
+    mdio_fail("MDC period " + std::to_string(now - model.last_rise) + " ps");
+  if (model.last_fall != INT64_MIN && now - model.last_fall < 2 * MDC_PERIOD_PS &&
+      std::llabs(now - model.last_fall - MDC_HALF_PS) > MDC_SLACK_PS)
+    mdio_fail("MDC low for " + std::to_string(now - model.last_fall) + " ps");
+  model.last_rise = now;
+
+  if (model.edges == MDIO_FRAME_EDGES) {
+    mdio_fail("more than 64 bits in a frame");
+    return 0;
+  }
+  int n = ++model.edges;
+  model.bits |= static_cast<uint64_t>(mdio & 1) << (MDIO_FRAME_EDGES - n);
+
+  // The appliance drives every bit but the turnaround and data of a read
+  bool appliance_bit = !(model.read && n >= 47);
+  if (appliance_bit && released) mdio_fail("MDIO released in bit " + std::to_string(n));
+  if (!appliance_bit && !released) mdio_fail("MDIO driven by the appliance in bit " + std::to_string(n));
+
+  if (n <= 32 && !mdio) mdio_fail("preamble bit " + std::to_string(n) + " is 0");
+  if (n == 34 && frame_field(model, 33, 2) != 1) mdio_fail("start bits are not 01");
+  if (n == 36) {
+    int opcode = frame_field(model, 35, 2);
+    if (opcode != 1 && opcode != 2) mdio_fail("opcode " + std::to_string(opcode));
+    model.read = opcode == 2;
+  }
+  int phy = frame_field(model, 37, 5);
+  int reg = frame_field(model, 42, 5);
+  if (n == 46 && model.read && model.phys.count(phy)) {
+    model.answering = true;
+    model.answer    = model.phys[phy][reg];
+  }
+
+  // A read: the PHY drives 0 in the second turnaround bit, then its data
+  if (model.read) {
+    if (!model.answering || n < 47 || n >= MDIO_FRAME_EDGES) return 0;
+    if (n == 47) return 2;
+    return 2 | (model.answer >> (MDIO_FRAME_EDGES - 1 - n) & 1);
+  }
+
+  // A write: turnaround 10, then the data into the addressed PHY
+  if (n == 48 && frame_field(model, 47, 2) != 2) mdio_fail("write turnaround is not 10");
+  if (n == MDIO_FRAME_EDGES) {
+    uint16_t data = static_cast<uint16_t>(frame_field(model, 49, 16));
+    if (model.phys.count(phy)) model.phys[phy][reg] = data;
+    model.last_write = static_cast<uint64_t>(phy) << 24 | static_cast<uint64_t>(reg) << 16 | data;
+    model.write_count++;
+  }
+  if (n == MDIO_FRAME_EDGES) model.frames++;
+  return 0;
+}
+
+}  // namespace tb
+
+extern "C" {
+
+int tb_mdio_edge(long long now, int mdc, int mdio, int released) {
+  MdioModel& model = top.mdio;
+  if (now < harness.reset_until) return 0;
+
+  // Eight PHYs at addresses 1 to 8, one per feed and publish port
+  if (model.phys.empty()) {
+    for (int address = 1; address <= 8; address++) {
+      std::array<uint16_t, 32> registers{};
+      for (int reg = 0; reg < 32; reg++)
+        registers[reg] = static_cast<uint16_t>(address << 8 | reg << 2 | 1);
+      model.phys[address] = registers;
+    }
+  }
+  if (!mdc) {
+    // A host reset sets MDC low at once, so the high time it cuts is not checked
+    bool host_reset = top.domains[DOMAIN_HOST].entered >= model.last_rise;
+    if (model.last_rise != INT64_MIN && now - model.last_rise < 2 * MDC_PERIOD_PS && !host_reset &&
+        std::llabs(now - model.last_rise - MDC_HALF_PS) > MDC_SLACK_PS)
+      mdio_fail("MDC high for " + std::to_string(now - model.last_rise) + " ps");
+    model.last_fall = now;
+    if (model.read && model.edges == MDIO_FRAME_EDGES) model.frames++, model.read = false;
+    return 0;
+  }
+  return mdio_rising(model, now, mdio, released != 0);
+}
+
+void tb_mdio_error(long long now, int kind, long long value) {
+  static const char* names[] = {"setup or hold at the PHY of", "both sides drive MDIO",
+                                "MDIO driven between frames for", "MDC high between frames for"};
+  std::ostringstream text;
+  text << names[kind < 0 || kind > 3 ? 0 : kind];
+  if (value) text << " " << value << " ps";
+  text << " at " << time_text(now);
+  static int reported = 0;
+  if (reported++ < 8) fail("MDIO: " + text.str());
+}
+
+void tb_phy_reset(long long now, int level) {
+  (void)now;
+  top.phy_in_reset = level == 0;
+  if (top.phy_in_reset && now >= harness.reset_until) {
+    for (int venue = 0; venue < cda::NUM_VENUES; venue++) venue_fault_now(venue);
+  }
 }
 
 }  // extern "C"
