@@ -396,9 +396,11 @@ void publish_frame(int port, int64_t start, const cda::PublishFrame& frame) {
 
     // The old port closes a moved instrument with a CLEAR of each side that no
     // op read (specification 7.5). The new port's refresh rebuilds the book,
-    // so these two deltas are kept from the conflation check.
-    if (owner >= 0 && owner != port && harness.port_moving[delta.instrument] &&
-        delta.kind == cda::DeltaKind::Clear && !read_by_op(traced.tag, delta)) {
+    // so these two deltas are kept from the conflation check. The pair can
+    // leave before the bridge has answered the table write.
+    bool settled_elsewhere = owner >= 0 && owner != port && !harness.port_moving[delta.instrument];
+    if (delta.kind == cda::DeltaKind::Clear && !settled_elsewhere &&
+        !read_by_op(traced.tag, delta)) {
       harness.deltas_published++;
       continue;
     }

@@ -900,11 +900,10 @@ static void purge_report(int64_t& window_start, int64_t& window_end) {
 
 void long_final() {
   // Records that changed the top ten and never reached the wire
-  size_t unfinished = pending.size();
   for (int port = 0; port < cda::NUM_PUBLISH; port++) close_refresh(port);
-  unfinished = pending.size();
-  if (unfinished && harness.long_mode)
-    fail("latency: " + std::to_string(unfinished) + " records changed the top ten and no frame carried them");
+  if (!pending.empty() && harness.long_mode)
+    fail("latency: " + std::to_string(pending.size()) +
+         " records changed the top ten and no frame carried them");
 
   int64_t window_start = INT64_MAX, window_end = 0;
   bool purged = !harness.purges.empty();

@@ -30,7 +30,7 @@ Test command: `make ci`
 | `make model` | the two Murphi models (needs Debian's rumur) |
 | `make pnr SEED=n` | full place and route of one seed into build/pnr/seedn (`ROUTER=router2` to change the router) |
 | `flow/ooc.sh TOP MHZ DIR SEEDS` | one unit placed and routed alone, every clock at MHZ (the feed and publish ports have their own scripts under tb/unit) |
-| `make tb-long` | the long top-level runs (full rate, hot instrument, purge under traffic) |
+| `make tb-long` | the twelve long top-level runs of the traffic models (specification 10.1), with their figures and the stage waits at full rate; 32 minutes with TB_JOBS=2 on a loaded machine, each run 2 to 7 minutes, so about 15 minutes with TB_JOBS=8 |
 | `make release` | every full-size result from committed files: CI, models, four seeds, long runs, bitstream |
 
 `build/` holds every output and may be a link to a cache folder; nothing in it
