@@ -11,6 +11,17 @@ package engine_slot_pkg;
 
   localparam int GROUPS      = 4;
   localparam int GROUP_SLOTS = NUM_SLOTS / GROUPS;
+  localparam int HALVES      = 2;
+  localparam int HALF_SLOTS  = GROUP_SLOTS / HALVES;
+  localparam int PICK_W      = $clog2(HALF_SLOTS);
+
+  // A purge closes up its ranks one block of eight ranks a cycle
+  localparam int BLOCK_RANKS = 8;
+  localparam int BLOCKS      = NUM_SLOTS / BLOCK_RANKS;
+  localparam int BLOCK_W     = $clog2(BLOCKS);
+  localparam int OFFSET_W    = $clog2(BLOCK_RANKS);
+
+  localparam int WALK_W      = $clog2(TOP_LEVELS);
 
   // The low write lane of a level holds rank, valid and the low map bits, so
   // a rank change never rewrites price or quantity. The top lane holds the
@@ -59,9 +70,9 @@ package engine_slot_pkg;
     logic                     insert;
     logic                     deleting;
     logic                     place;
+    logic                     close;
     logic [SLOT_W-1:0]        rank;
     logic                     valid;
-    logic signed [AGG_W-1:0]  quantity;
   } write_t;
 
   typedef struct packed {
@@ -103,6 +114,50 @@ package engine_slot_pkg;
     logic [NUM_VENUES-1:0]    map;
   } bus_t;
 
+  // Purge word pick, one slot of each half of a group a cycle
+  typedef struct packed {
+    logic                     valid;
+    logic [PICK_W-1:0]        index;
+  } pick_t;
+
+  // Purge close-up, asking for the deleted ranks of one block
+  typedef struct packed {
+    logic                     valid;
+    logic [BLOCK_W-1:0]       block;
+  } lane_t;
+
+  // Purge close-up, new rank of the first kept rank of a block and the
+  // kept ranks of the block
+  typedef struct packed {
+    logic                     valid;
+    logic [BLOCK_W-1:0]       block;
+    logic [SLOT_W-1:0]        base;
+    logic [BLOCK_RANKS-1:0]   kept;
+  } scatter_t;
+
+  // Top-ten walk over the ladder copies
+  typedef struct packed {
+    logic                     valid;
+    logic [WALK_W-1:0]        rank;
+  } walk_key_t;
+
+  typedef struct packed {
+    logic                     level_valid;
+    logic [PRICE_W-1:0]       price;
+    logic signed [AGG_W-1:0]  quantity;
+    logic [NUM_VENUES-1:0]    map;
+  } beat_level_t;
+
+  function automatic logic [SLOT_W-1:0] kept_below(logic [BLOCK_RANKS-1:0] kept,
+                                                   logic [OFFSET_W-1:0]    offset);
+    logic [SLOT_W-1:0] count;
+    count = '0;
+    for (int rank = 0; rank < BLOCK_RANKS - 1; rank++) begin
+      if (OFFSET_W'(rank) < offset) count = count + SLOT_W'(kept[rank]);
+    end
+    return count;
+  endfunction
+
 endpackage
 /* verilator lint_on DECLFILENAME */
 
@@ -117,21 +172,29 @@ module engine_slot
   parameter bit SIDE  = 1'b0,
   parameter int INDEX = 0
 ) (
-  input  logic               clk_eng,
-  input  logic               rst_eng,
+  input  logic                    clk_eng,
+  input  logic                    rst_eng,
 
-  input  logic [INSTR_W-1:0] address,
-  input  logic               read,
-  input  logic [GEN_W-1:0]   stored_generation,
-  input  slot_op_t           group_op,
-  input  logic               named,
-  input  key_t               key,
-  input  write_t             write,
-  input  logic               select,
+  input  logic [INSTR_W-1:0]      address,
+  input  logic                    read,
+  input  logic [GEN_W-1:0]        stored_generation,
+  input  slot_op_t                group_op,
+  input  logic                    named,
+  input  key_t                    key,
+  input  logic                    key_select,
+  input  write_t                  write,
+  input  logic                    select,
+  input  logic signed [AGG_W-1:0] quantity,
+  input  lane_t                   lane,
+  input  scatter_t                scatter,
+  input  logic                    capture,
+  input  walk_key_t               walk,
 
-  output slot_flags_t        flags,
-  output bus_t               bus,
-  output logic [GEN_W-1:0]   next_generation
+  output slot_flags_t             flags,
+  output bus_t                    bus,
+  output logic [BLOCK_RANKS-1:0]  deleted,
+  output beat_level_t             walk_bus,
+  output logic [GEN_W-1:0]        next_generation
 );
 
   // ==========================================================================
@@ -246,7 +309,7 @@ module engine_slot
       case (key.mode)
         KEY_MATCH:  key_hit <= match;
         KEY_RANK:   key_hit <= level.valid && level.rank == key.rank;
-        KEY_SELECT: key_hit <= select;
+        KEY_SELECT: key_hit <= key_select;
         default:    key_hit <= 1'b0;
       endcase
     end
@@ -261,23 +324,71 @@ module engine_slot
   assign bus.map        = key_hit ? level.map : '0;
 
   // ==========================================================================
+  // Purge close-up
+  // ==========================================================================
+
+  // A deleted level raises the lane of its rank while its block is asked
+  // for. Every slot then takes its new rank from the kept ranks below it.
+  logic [SLOT_W-1:0] closed_rank;
+
+  always_comb begin
+    deleted = '0;
+    if (lane.valid && flags.emptied && level.rank[SLOT_W-1:OFFSET_W] == lane.block)
+      deleted[level.rank[OFFSET_W-1:0]] = 1'b1;
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (scatter.valid && level.rank[SLOT_W-1:OFFSET_W] == scatter.block)
+      closed_rank <= scatter.base + kept_below(scatter.kept, level.rank[OFFSET_W-1:0]);
+  end
+
+  // ==========================================================================
+  // Copy for the top-ten walk
+  // ==========================================================================
+
+  // The copy is taken from the RAM output latch, after a purge has written
+  // the ladder and read it back, and is walked while the next op runs.
+  level_t copy;
+  logic   copy_load;
+  logic   walk_hit;
+
+  always_ff @(posedge clk_eng) begin
+    copy_load <= capture;
+    if (copy_load) copy <= level_t'(read_word);
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) walk_hit <= 1'b0;
+    else         walk_hit <= walk.valid && copy.valid && copy.rank == SLOT_W'(walk.rank);
+  end
+
+  assign walk_bus.level_valid = walk_hit;
+  assign walk_bus.price       = walk_hit ? copy.price : '0;
+  assign walk_bus.quantity    = walk_hit ? copy.quantity : '0;
+  assign walk_bus.map         = walk_hit ? copy.map : '0;
+
+  // ==========================================================================
   // Write back
   // ==========================================================================
 
   logic place;
   logic grow;
   logic shrink;
+  logic rerank;
   logic bump;
 
   assign place  = select && write.place;
+  assign rerank = write.close;
   assign grow   = write.insert && flags.valid && !flags.better;
   assign shrink = write.deleting && flags.valid && !flags.better && !flags.match;
   assign bump   = (write.clear && flags.valid) || (write.deleting && flags.match) ||
                   (write.insert && select && flags.valid) || (op.purge && flags.emptied);
 
-  // Only the quantity comes from the group broadcast. Price and map are
-  // formed here from the slot's own level and op copy, and the top price
-  // lane is written only when a level is placed by an insert or the sweep.
+  // Only the quantity comes from the group. Price and map are formed here
+  // from the slot's own level and op copy, and the top price lane is written
+  // only when a level is placed by an insert or the sweep. A purge writes
+  // the quantity lanes of its picked slots first, then the rank lane of
+  // every slot at once when it closes up.
   logic                  new_level;
   logic [NUM_VENUES-1:0] kept_map;
   logic [NUM_VENUES-1:0] new_map;
@@ -288,14 +399,16 @@ module engine_slot
 
   always_comb begin
     write_level.price    = {op.price[PRICE_W-1:1], new_level ? op.price[0] : level.price[0]};
-    write_level.quantity = write.quantity;
+    write_level.quantity = quantity;
     write_level.map      = {new_map[NUM_VENUES-1:MAP_LOW],
-                            select ? new_map[MAP_LOW-1:0] : level.map[MAP_LOW-1:0]};
+                            select || rerank ? new_map[MAP_LOW-1:0] : level.map[MAP_LOW-1:0]};
     write_level.valid    = place ? write.valid
-                                 : flags.valid && !write.clear && !(write.deleting && flags.match);
+                                 : flags.valid && !write.clear && !(write.deleting && flags.match) &&
+                                   !(rerank && flags.emptied);
     if (place)       write_level.rank = write.rank;
     else if (grow)   write_level.rank = level.rank + 1'b1;
     else if (shrink) write_level.rank = level.rank - 1'b1;
+    else if (rerank) write_level.rank = closed_rank;
     else             write_level.rank = level.rank;
   end
 
@@ -332,17 +445,25 @@ module engine_slot_group
   input  logic                   sweep_write,
   input  logic [INSTR_W-1:0]     sweep_address,
   input  key_t                   next_key,
+  input  pick_t                  next_pick,
   input  write_t                 next_write,
   input  logic                   next_local,
+  input  logic                   next_picked,
   input  choice_t                choice,
   input  logic                   first_free,
   input  logic [3:0]             counts [GROUPS],
   input  logic [GROUP_SLOTS-1:0] next_select,
+  input  lane_t                  next_lane,
+  input  scatter_t               next_scatter,
+  input  logic                   next_reread,
+  input  logic                   next_capture,
+  input  walk_key_t              next_walk,
 
   output summary_t               summary,
   output logic [3:0]             better_count,
   output bus_t                   gathered,
-  output logic [QTY_W-1:0]       gathered_word
+  output logic [BLOCK_RANKS-1:0] deleted,
+  output beat_level_t            walk_gathered
 );
 
   localparam int GENERATION_BITS = GROUP_SLOTS * GEN_W;
@@ -364,11 +485,17 @@ module engine_slot_group
   logic [GROUP_SLOTS-1:0] named;
   logic                   buffer;
   logic                   loaded;
+  logic                   reread;
   key_t                   key;
   write_t                 write;
   write_t                 local_write;
   logic [GROUP_SLOTS-1:0] select;
   logic [GROUP_SLOTS-1:0] local_select;
+  logic [GROUP_SLOTS-1:0] key_select;
+  lane_t                  lane;
+  scatter_t               scatter;
+  logic                   capture;
+  walk_key_t              walk;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -377,6 +504,7 @@ module engine_slot_group
       group_op.slot.purge   <= 1'b0;
       group_op.slot.price   <= '0;
       loaded                <= 1'b0;
+      reread                <= 1'b0;
       key                   <= '0;
       write.write           <= 1'b0;
       write.all             <= 1'b0;
@@ -384,7 +512,13 @@ module engine_slot_group
       write.insert          <= 1'b0;
       write.deleting        <= 1'b0;
       write.place           <= 1'b0;
+      write.close           <= 1'b0;
       select                <= '0;
+      key_select            <= '0;
+      lane.valid            <= 1'b0;
+      scatter.valid         <= 1'b0;
+      capture               <= 1'b0;
+      walk.valid            <= 1'b0;
     end else begin
       if (load) begin
         group_op.slot.update  <= op.kind == OP_UPDATE;
@@ -394,6 +528,7 @@ module engine_slot_group
       end
 
       loaded         <= load;
+      reread         <= next_reread;
       key            <= next_key;
       write.write    <= local_write.write;
       write.all      <= local_write.all;
@@ -401,7 +536,19 @@ module engine_slot_group
       write.insert   <= local_write.insert;
       write.deleting <= local_write.deleting;
       write.place    <= local_write.place;
+      write.close    <= local_write.close;
       select         <= local_select;
+      lane.valid     <= next_lane.valid;
+      scatter.valid  <= next_scatter.valid;
+      capture        <= next_capture;
+      walk.valid     <= next_walk.valid;
+
+      // A purge keys one slot of each half a cycle while its earlier picks
+      // are still being written through select
+      for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+        key_select[slot] <= next_pick.valid ? PICK_W'(slot % HALF_SLOTS) == next_pick.index
+                                            : local_select[slot];
+      end
     end
   end
 
@@ -425,32 +572,13 @@ module engine_slot_group
       group_op.clear_addend     <= clear_addend;
     end
 
-    write.rank     <= local_write.rank;
-    write.valid    <= local_write.valid;
-    write.quantity <= local_write.quantity;
-  end
-
-  // ==========================================================================
-  // Local quantity
-  // ==========================================================================
-
-  // The quantity an update or correct writes is built here from this
-  // group's own gather, so it reaches the slots without crossing the die.
-  // Only the group holding the matched slot sees a nonzero gather, and an
-  // insert finds none, so the same sum gives the new quantity. The insert
-  // rank is summed here too, from the four groups' counts of better levels.
-  logic                    local_bit;
-  logic signed [AGG_W-1:0] local_addend;
-
-  assign local_bit    = gathered.member;
-  assign local_addend = local_bit ? group_op.set_addend : group_op.clear_addend;
-
-  always_comb begin
-    local_write = next_write;
-    if (next_local) begin
-      local_write.quantity = gathered.quantity + local_addend;
-      local_write.rank     = SLOT_W'(counts[0] + counts[1] + counts[2] + counts[3]);
-    end
+    write.rank    <= local_write.rank;
+    write.valid   <= local_write.valid;
+    lane.block    <= next_lane.block;
+    scatter.block <= next_scatter.block;
+    scatter.base  <= next_scatter.base;
+    scatter.kept  <= next_scatter.kept;
+    walk.rank     <= next_walk.rank;
   end
 
   // ==========================================================================
@@ -468,7 +596,7 @@ module engine_slot_group
   ) generation_ram (
     .clk           (clk_eng),
     .rst           (rst_eng),
-    .read_enable   (loaded),
+    .read_enable   (loaded || reread),
     .read_address  (address),
     .read_data     (generation_word),
     .write_low     (write.write),
@@ -482,8 +610,11 @@ module engine_slot_group
   // Slots
   // ==========================================================================
 
-  slot_flags_t flags    [GROUP_SLOTS];
-  bus_t        slot_bus [GROUP_SLOTS];
+  logic signed [AGG_W-1:0] write_quantity [HALVES];
+  slot_flags_t             flags          [GROUP_SLOTS];
+  bus_t                    slot_bus       [GROUP_SLOTS];
+  logic [BLOCK_RANKS-1:0]  slot_deleted   [GROUP_SLOTS];
+  beat_level_t             slot_walk      [GROUP_SLOTS];
 
   for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : slot_cells
     engine_slot #(
@@ -493,15 +624,23 @@ module engine_slot_group
       .clk_eng           (clk_eng),
       .rst_eng           (rst_eng),
       .address           (address),
-      .read              (loaded),
+      .read              (loaded || reread),
       .stored_generation (generation_word[slot*GEN_W +: GEN_W]),
       .group_op          (group_op.slot),
       .named             (named[slot]),
       .key               (key),
+      .key_select        (key_select[slot]),
       .write             (write),
       .select            (select[slot]),
+      .quantity          (write_quantity[slot / HALF_SLOTS]),
+      .lane              (lane),
+      .scatter           (scatter),
+      .capture           (capture),
+      .walk              (walk),
       .flags             (flags[slot]),
       .bus               (slot_bus[slot]),
+      .deleted           (slot_deleted[slot]),
+      .walk_bus          (slot_walk[slot]),
       .next_generation   (next_generation_word[slot*GEN_W +: GEN_W])
     );
   end
@@ -545,38 +684,120 @@ module engine_slot_group
     end
   end
 
+  always_comb begin
+    local_write = next_write;
+    if (next_local) local_write.rank = SLOT_W'(counts[0] + counts[1] + counts[2] + counts[3]);
+  end
+
   // ==========================================================================
   // Group gathers
   // ==========================================================================
 
-  // Each slot's purge word is registered from the buffer of the op, so the
-  // word buffers drive one mux level, and the keyed slot's word is then
-  // picked with the one-hot found bits. The words are held from before the
-  // op is offered until purge_consumed.
+  // Each slot's purge word is registered negated from the buffer of the op,
+  // and as zero for any other op, so that one operand serves every kind.
+  // The words are held from before the op is offered until purge_consumed.
   logic [QTY_W-1:0] slot_words [GROUP_SLOTS];
 
   always_ff @(posedge clk_eng) begin
     for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
-      slot_words[slot] <= buffer ? words[(GROUP_SLOTS + slot)*QTY_W +: QTY_W]
-                                 : words[slot*QTY_W +: QTY_W];
+      if (!group_op.slot.purge) slot_words[slot] <= '0;
+      else slot_words[slot] <= ~(buffer ? words[(GROUP_SLOTS + slot)*QTY_W +: QTY_W]
+                                        : words[slot*QTY_W +: QTY_W]);
+    end
+  end
+
+  // Quantity, venue bit and purge word are gathered for each half, the
+  // rest of the record for the whole group
+  bus_t                    gathered_rest;
+  logic signed [AGG_W-1:0] half_quantity [HALVES];
+  logic                    half_member   [HALVES];
+  logic [QTY_W-1:0]        half_word     [HALVES];
+
+  always_ff @(posedge clk_eng) begin
+    logic [3:0]              count;
+    bus_t                    any;
+    logic signed [AGG_W-1:0] quantity [HALVES];
+    logic                    member   [HALVES];
+    logic [QTY_W-1:0]        word     [HALVES];
+    count = '0;
+    any   = '0;
+    for (int half = 0; half < HALVES; half++) begin
+      quantity[half] = '0;
+      member[half]   = 1'b0;
+      word[half]     = '0;
+    end
+    for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+      count                       = count + 4'(flags[slot].better);
+      any                         = any | slot_bus[slot];
+      quantity[slot / HALF_SLOTS] = quantity[slot / HALF_SLOTS] | slot_bus[slot].quantity;
+      member[slot / HALF_SLOTS]   = member[slot / HALF_SLOTS] | slot_bus[slot].member;
+      word[slot / HALF_SLOTS]     = word[slot / HALF_SLOTS] |
+                                    (slot_bus[slot].member ? slot_words[slot] : '0);
+    end
+    better_count  <= count;
+    gathered_rest <= any;
+    half_quantity <= quantity;
+    half_member   <= member;
+    half_word     <= word;
+  end
+
+  always_comb begin
+    gathered          = gathered_rest;
+    gathered.quantity = half_quantity[0] | half_quantity[1];
+    gathered.member   = half_member[0] | half_member[1];
+  end
+
+  // ==========================================================================
+  // Local quantity
+  // ==========================================================================
+
+  // The quantity a write carries is built here for each half of the group,
+  // so it reaches the slots without crossing the die. An update or correct
+  // matches at most one slot, and an insert none, so the same sum gives the
+  // new quantity in the half that holds the written slot. A purge adds the
+  // negated word of the picked slot of each half when the slot holds the
+  // venue, and its addends are zero.
+  logic signed [AGG_W-1:0] local_quantity [HALVES];
+
+  always_comb begin
+    for (int half = 0; half < HALVES; half++) begin
+      logic [AGG_W-1:0] operand;
+      logic             carry;
+      // The carry rides in a low bit of both operands, so one adder does it
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [AGG_W:0]   sum;
+      /* verilator lint_on UNUSEDSIGNAL */
+      operand = half_member[half] ?
+                group_op.set_addend | {{(AGG_W - QTY_W){group_op.slot.purge}}, half_word[half]} :
+                group_op.clear_addend;
+      carry   = half_member[half] && group_op.slot.purge;
+      sum     = {half_quantity[half], carry} + {operand, carry};
+      local_quantity[half] = sum[AGG_W:1];
     end
   end
 
   always_ff @(posedge clk_eng) begin
-    logic [3:0]       count;
-    bus_t             any;
-    logic [QTY_W-1:0] word;
-    count = '0;
-    any   = '0;
-    word  = '0;
-    for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
-      count = count + 4'(flags[slot].better);
-      any   = any | slot_bus[slot];
-      word  = word | (slot_bus[slot].found ? slot_words[slot] : '0);
+    for (int half = 0; half < HALVES; half++) begin
+      if (next_local || next_picked) write_quantity[half] <= local_quantity[half];
+      else                           write_quantity[half] <= '0;
     end
-    better_count  <= count;
-    gathered      <= any;
-    gathered_word <= word;
+  end
+
+  // ==========================================================================
+  // Purge close-up and walk gathers
+  // ==========================================================================
+
+  always_ff @(posedge clk_eng) begin
+    logic [BLOCK_RANKS-1:0] any_deleted;
+    beat_level_t            any_level;
+    any_deleted = '0;
+    any_level   = '0;
+    for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+      any_deleted = any_deleted | slot_deleted[slot];
+      any_level   = any_level | slot_walk[slot];
+    end
+    deleted       <= any_deleted;
+    walk_gathered <= any_level;
   end
 
 endmodule
@@ -684,6 +905,24 @@ module ladder_engine
   localparam logic [6:0] LOOP_STEP   = 7'd6;
   localparam logic [6:0] FIRST_ENTRY = 7'd6;
 
+  // A purge picks its words from step 2, asks for the deleted ranks of one
+  // block a cycle from step 3, writes its quantities from step 5 and its
+  // closed-up ranks at step 10, and reads the ladder back for the walk at
+  // step 11, the edge before the next op is taken.
+  localparam logic [6:0] PICK_STEP    = 7'd2;
+  localparam logic [6:0] LANE_STEP    = 7'd3;
+  localparam logic [6:0] SCATTER_STEP = 7'd5;
+  localparam logic [6:0] PICKED_STEP  = 7'd5;
+  localparam logic [6:0] CLOSE_STEP   = 7'd10;
+  localparam logic [6:0] REREAD_STEP  = 7'd11;
+  localparam logic [6:0] PURGE_STEP   = 7'd12;
+
+  // A READ asks for its copy as soon as the RAM has been read. A new copy
+  // must wait until the walk of the last one has read out all ten ranks,
+  // which is eleven cycles after the last one was taken.
+  localparam logic [6:0] CAPTURE_STEP = 7'd1;
+  localparam logic [3:0] WALK_CYCLES  = 4'(TOP_LEVELS);
+
   localparam logic [3:0] BEATS = 4'(TOP_LEVELS);
 
   typedef struct packed {
@@ -715,6 +954,7 @@ module ladder_engine
     logic                     new_nonzero;
     read_origin_e             origin;
     logic                     multi;
+    logic                     blank;
     logic                     changed;
   } tail_t;
 
@@ -739,18 +979,12 @@ module ladder_engine
   } result_t;
 
   typedef struct packed {
-    logic                     level_valid;
-    logic [PRICE_W-1:0]       price;
-    logic signed [AGG_W-1:0]  quantity;
-    logic [NUM_VENUES-1:0]    map;
-  } beat_level_t;
-
-  typedef struct packed {
     op_kind_e                 kind;
     logic [SEQ_W-1:0]         merge_seq;
     logic [INSTR_W-1:0]       instrument;
     read_origin_e             origin;
     logic                     multi;
+    logic                     blank;
     logic                     changed;
     logic                     two;
     beat_level_t              first;
@@ -821,12 +1055,13 @@ module ladder_engine
   logic [6:0]            step;
   logic                  open;
   logic                  room;
-  logic                  short_op;
+  logic                  long_op;
+  logic                  finish;
   logic                  at_decide;
   logic                  at_write;
   logic                  at_entry;
   logic                  short_write;
-  logic                  done;
+  logic                  walk_blocked;
   logic [RECORD_ADDR:0]  record_free;
   logic [BEAT_ADDR:0]    beat_free;
   logic [REQUEST_ADDR:0] request_free;
@@ -834,16 +1069,18 @@ module ladder_engine
   logic                  beat_pop;
   logic                  request_pop;
   logic                  request_unused;
-  logic                  load_multi;
+  logic                  load_walks;
   logic                  load_requests;
 
   // Room for a record, ten beats and a request is held before any op is
   // taken, so the load never depends on the kind of the op. Both terms are
   // registered. The room term lags the credits by a cycle, which is safe
-  // because two loads are always at least LOOP_STEP cycles apart.
-  assign load          = pending && open && room;
-  assign load_multi    = is_multi(pending_op.kind);
+  // because two loads are always at least LOOP_STEP cycles apart. A READ
+  // also waits until the walk can take its copy.
+  assign load          = pending && open && room && !(pending_op.kind == OP_READ && walk_blocked);
+  assign load_walks    = pending_op.kind == OP_PURGE || pending_op.kind == OP_READ;
   assign load_requests = pending_op.kind == OP_UPDATE || pending_op.kind == OP_FENCE;
+  assign finish        = busy && step == (long_op ? PURGE_STEP : LOOP_STEP);
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -851,7 +1088,7 @@ module ladder_engine
       step         <= '0;
       open         <= 1'b1;
       room         <= 1'b1;
-      short_op     <= 1'b0;
+      long_op      <= 1'b0;
       at_decide    <= 1'b0;
       at_write     <= 1'b0;
       at_entry     <= 1'b0;
@@ -860,14 +1097,15 @@ module ladder_engine
       request_free <= (REQUEST_ADDR + 1)'(REQUEST_DEPTH);
     end else begin
       if (load) begin
-        busy     <= 1'b1;
-        step     <= 7'd1;
-        open     <= 1'b0;
-        short_op <= !load_multi;
+        busy    <= 1'b1;
+        step    <= 7'd1;
+        open    <= 1'b0;
+        long_op <= pending_op.kind == OP_PURGE;
       end else if (busy) begin
         step <= step + 1'b1;
-        open <= (short_op && (step == LOOP_STEP - 1'b1 || step == LOOP_STEP)) || done;
-        if ((short_op && step == LOOP_STEP) || done) busy <= 1'b0;
+        open <= long_op ? step == PURGE_STEP - 1'b1 || step == PURGE_STEP
+                        : step == LOOP_STEP - 1'b1 || step == LOOP_STEP;
+        if (finish) busy <= 1'b0;
       end else begin
         open <= 1'b1;
       end
@@ -883,7 +1121,7 @@ module ladder_engine
                    + (RECORD_ADDR + 1)'(record_pop);
 
       beat_free <= beat_free
-                 - (load && load_multi ? (BEAT_ADDR + 1)'(TOP_LEVELS) : '0)
+                 - (load && load_walks ? (BEAT_ADDR + 1)'(TOP_LEVELS) : '0)
                  + (BEAT_ADDR + 1)'(beat_pop);
 
       request_free <= request_free
@@ -934,6 +1172,105 @@ module ladder_engine
   end
 
   // ==========================================================================
+  // Purge schedule
+  // ==========================================================================
+
+  logic     purge_pick;
+  logic     purge_picked;
+  logic     purge_close;
+  logic     capture_request;
+  pick_t    next_pick;
+  lane_t    next_lane;
+  logic     next_reread;
+  logic [PICK_W-1:0] picked_index;
+
+  assign purge_pick      = busy && long_op && step >= PICK_STEP && step < PICK_STEP + 7'(HALF_SLOTS);
+  assign purge_picked    = busy && long_op && step >= PICKED_STEP && step < PICKED_STEP + 7'(HALF_SLOTS);
+  assign purge_close     = busy && long_op && step == CLOSE_STEP;
+  assign picked_index    = PICK_W'(step - PICKED_STEP);
+  assign next_reread     = busy && long_op && step == REREAD_STEP;
+  assign capture_request = busy && (long_op ? step == REREAD_STEP
+                                            : front.kind == OP_READ && step == CAPTURE_STEP);
+
+  assign next_pick.valid = purge_pick;
+  assign next_pick.index = PICK_W'(step - PICK_STEP);
+  assign next_lane.valid = busy && long_op && step >= LANE_STEP && step < LANE_STEP + 7'(BLOCKS);
+  assign next_lane.block = BLOCK_W'(step - LANE_STEP);
+
+  // The groups return the deleted ranks of a block two cycles after they
+  // are asked. Each block's kept ranks follow the new rank of its first
+  // rank, which counts the kept ranks of the blocks before it. Ranks past
+  // the last level count as kept, which can only move blocks with no level.
+  scatter_t               scatter;
+  logic [SLOT_W-1:0]      closed_base;
+  logic [BLOCK_RANKS-1:0] group_deleted [GROUPS];
+  logic [BLOCK_RANKS-1:0] kept;
+  logic                   scatter_step;
+
+  assign kept         = ~(group_deleted[0] | group_deleted[1] | group_deleted[2] | group_deleted[3]);
+  assign scatter_step = busy && long_op && step >= SCATTER_STEP && step < SCATTER_STEP + 7'(BLOCKS);
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      scatter.valid <= 1'b0;
+    end else begin
+      scatter.valid <= scatter_step;
+    end
+    scatter.block <= BLOCK_W'(step - SCATTER_STEP);
+    scatter.base  <= closed_base;
+    scatter.kept  <= kept;
+
+    if (load)              closed_base <= '0;
+    else if (scatter_step) closed_base <= closed_base + SLOT_W'($countones(kept));
+  end
+
+  // ==========================================================================
+  // Top-ten walk
+  // ==========================================================================
+
+  // Every slot keeps a copy of its level for the walk, taken from the RAM
+  // output latch three cycles after the request. The walk keys rank 0 to 9
+  // of the copies, one a cycle, beside the loop, and each beat comes back
+  // four cycles after its key.
+  walk_key_t   walk_key;
+  logic        walk_start;
+  logic [3:0]  walk_stage;
+  logic [3:0]  capture_hold;
+  logic [3:0]  next_hold;
+  beat_level_t walk_entry;
+  beat_level_t group_walk [GROUPS];
+
+  assign next_hold = capture_request     ? WALK_CYCLES :
+                     capture_hold != '0 ? capture_hold - 1'b1 : '0;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      walk_start     <= 1'b0;
+      walk_key.valid <= 1'b0;
+      walk_key.rank  <= '0;
+      walk_stage     <= '0;
+      capture_hold   <= '0;
+      walk_blocked   <= 1'b0;
+    end else begin
+      walk_start <= capture_request;
+      if (walk_start) begin
+        walk_key.valid <= 1'b1;
+        walk_key.rank  <= '0;
+      end else if (walk_key.valid) begin
+        if (walk_key.rank == WALK_W'(TOP_LEVELS - 1)) walk_key.valid <= 1'b0;
+        walk_key.rank <= walk_key.rank + 1'b1;
+      end
+      walk_stage   <= {walk_stage[2:0], walk_key.valid};
+      capture_hold <= next_hold;
+      walk_blocked <= next_hold > 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_eng) begin
+    walk_entry <= group_walk[0] | group_walk[1] | group_walk[2] | group_walk[3];
+  end
+
+  // ==========================================================================
   // Groups
   // ==========================================================================
 
@@ -945,7 +1282,6 @@ module ladder_engine
   summary_t             summaries      [GROUPS];
   logic [3:0]           better_counts  [GROUPS];
   bus_t                 group_gathered [GROUPS];
-  logic [QTY_W-1:0]     group_words    [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : bank
     engine_slot_group #(
@@ -957,23 +1293,31 @@ module ladder_engine
       .load          (load),
       .new_nonzero   (front.new_nonzero),
       .set_addend    (front.set_addend),
-      .words         ({purge_words[BUFFER_BITS + group*GROUP_BITS +: GROUP_BITS],
-                       purge_words[group*GROUP_BITS +: GROUP_BITS]}),
       .clear_addend  (front.clear_addend),
       .op            (pending_op),
+      .words         ({purge_words[BUFFER_BITS + group*GROUP_BITS +: GROUP_BITS],
+                       purge_words[group*GROUP_BITS +: GROUP_BITS]}),
       .sweep_write   (sweep_write),
       .sweep_address (sweep_address),
       .next_key      (next_key),
+      .next_pick     (next_pick),
       .next_write    (next_write),
       .next_local    (short_write),
+      .next_picked   (purge_picked),
       .choice        (choice),
       .first_free    (decision.first_free[group]),
       .counts        (better_counts),
       .next_select   (next_select[group*GROUP_SLOTS +: GROUP_SLOTS]),
+      .next_lane     (next_lane),
+      .next_scatter  (scatter),
+      .next_reread   (next_reread),
+      .next_capture  (capture_request),
+      .next_walk     (walk_key),
       .summary       (summaries[group]),
       .better_count  (better_counts[group]),
       .gathered      (group_gathered[group]),
-      .gathered_word (group_words[group])
+      .deleted       (group_deleted[group]),
+      .walk_gathered (group_walk[group])
     );
   end
 
@@ -982,36 +1326,29 @@ module ladder_engine
   // ==========================================================================
 
   // A key comes back three cycles after it is set: into the slot key, the
-  // group gather and the entry. The purge word travels beside it.
-  bus_t             gathered;
-  bus_t             entry;
-  logic [QTY_W-1:0] word;
+  // group gather and the entry.
+  bus_t gathered;
+  bus_t entry;
 
   assign gathered = group_gathered[0] | group_gathered[1] | group_gathered[2] | group_gathered[3];
 
   always_ff @(posedge clk_eng) begin
     entry <= gathered;
-    word  <= group_words[0] | group_words[1] | group_words[2] | group_words[3];
   end
 
   // ==========================================================================
   // Keys
   // ==========================================================================
 
-  logic walking;
-  logic padding;
-
   // An update keys the matched level, then the levels at ranks 9 and 10,
-  // then the slot it writes. A walk keys one rank a cycle from rank 0.
+  // then the slot it writes. A purge keys the slots it picks.
   always_comb begin
     next_key = '0;
     if (load) begin
-      next_key.mode = pending_op.kind == OP_READ || pending_op.kind == OP_PURGE ? KEY_RANK
-                                                                                : KEY_MATCH;
-    end else if (busy && walking) begin
-      next_key.mode = KEY_RANK;
-      next_key.rank = SLOT_W'(step - 7'd2);
-    end else if (busy && short_op) begin
+      next_key.mode = KEY_MATCH;
+    end else if (purge_pick) begin
+      next_key.mode = KEY_SELECT;
+    end else if (busy && !long_op) begin
       case (step)
         7'd1, 7'd2: next_key.mode = KEY_MATCH;
         7'd3: begin
@@ -1111,122 +1448,29 @@ module ladder_engine
   // New level
   // ==========================================================================
 
-  // The entry is the matched level for an update or correct, or the level
-  // at the walk rank for a purge. An insert finds no match, so its entry is
-  // zero and the same sums give the new level.
+  // The entry is the matched level of an update or correct. An insert finds
+  // no match, so its entry is zero and the same sums give the new level.
   logic                    bit_set;
-  logic signed [AGG_W-1:0] operand;
   logic signed [AGG_W-1:0] set_sum;
   logic signed [AGG_W-1:0] clear_sum;
   logic signed [AGG_W-1:0] new_quantity;
   logic [NUM_VENUES-1:0]   new_map;
-  logic                    emptied;
-  logic                    is_purge;
 
-  assign is_purge     = front.kind == OP_PURGE;
   assign bit_set      = entry.member;
-  assign operand      = is_purge ? ~$signed({{(AGG_W - QTY_W){1'b0}}, word}) : front.set_addend;
-  assign set_sum      = entry.quantity + operand + AGG_W'(is_purge);
+  assign set_sum      = entry.quantity + front.set_addend;
   assign clear_sum    = entry.quantity + front.clear_addend;
   assign new_quantity = bit_set ? set_sum : clear_sum;
   assign new_map      = (entry.map & ~front.mask) | (front.new_nonzero ? front.mask : '0);
-  assign emptied      = new_map == '0;
-
-  // ==========================================================================
-  // Walk
-  // ==========================================================================
-
-  logic              processing;
-  logic [6:0]        position;
-  logic              purge_write;
-  logic              walk_end;
-  logic              beat_write;
-  logic [3:0]        beat_count;
-  logic [SLOT_W:0]   survivors;
-  beat_level_t       beat_in;
-  logic              beat_in_valid;
-
-  assign processing  = busy && walking && step >= FIRST_ENTRY;
-  assign position    = step - FIRST_ENTRY;
-  assign purge_write = processing && is_purge && entry.found;
-  assign short_write = at_write &&
-                       (front.kind == OP_UPDATE || front.kind == OP_CORRECT || front.kind == OP_CLEAR);
-  assign walk_end    = processing &&
-                       (is_purge ? !entry.found || position == 7'(NUM_SLOTS - 1)
-                                 : position == 7'(TOP_LEVELS - 1));
-  assign beat_write  = (processing && (!is_purge || (entry.found && !emptied && beat_count != BEATS))) ||
-                       (padding && beat_count != BEATS);
-  assign done        = padding && beat_count == BEATS;
-
-  always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      walking    <= 1'b0;
-      padding    <= 1'b0;
-      beat_count <= '0;
-      survivors  <= '0;
-    end else if (load) begin
-      walking    <= pending_op.kind == OP_READ || pending_op.kind == OP_PURGE;
-      padding    <= 1'b0;
-      beat_count <= '0;
-      survivors  <= '0;
-    end else begin
-      if (walk_end) walking <= 1'b0;
-      if (walk_end || (short_write && front.kind == OP_CLEAR)) padding <= 1'b1;
-      if (done) padding <= 1'b0;
-      if (beat_write) beat_count <= beat_count + 1'b1;
-      if (purge_write && !emptied) survivors <= survivors + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      beat_in_valid <= 1'b0;
-    end else begin
-      beat_in_valid <= beat_write;
-    end
-    beat_in.level_valid <= processing && entry.found;
-    beat_in.price       <= processing ? entry.price : '0;
-    beat_in.quantity    <= processing ? new_quantity : '0;
-    beat_in.map         <= processing ? new_map : '0;
-  end
-
-  always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      purge_consumed        <= 1'b0;
-      purge_consumed_buffer <= 1'b0;
-    end else begin
-      purge_consumed        <= done && is_purge;
-      purge_consumed_buffer <= front.purge_buffer;
-    end
-  end
 
   // ==========================================================================
   // Broadcast
   // ==========================================================================
 
-  // A purge write is staged in a register before it crosses to the groups,
-  // so the central sums never drive a long route in the same cycle. The
-  // update write carries only control, because the groups build its
-  // quantity and pick its slot.
-  write_t               staged_write;
-  logic [NUM_SLOTS-1:0] staged_select;
-
-  always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      staged_write.write <= 1'b0;
-    end else begin
-      staged_write.write <= purge_write;
-    end
-    staged_write.all      <= 1'b0;
-    staged_write.clear    <= 1'b0;
-    staged_write.insert   <= 1'b0;
-    staged_write.deleting <= 1'b0;
-    staged_write.place    <= 1'b1;
-    staged_write.rank     <= survivors[SLOT_W-1:0];
-    staged_write.valid    <= !emptied;
-    staged_write.quantity <= new_quantity;
-    staged_select         <= NUM_SLOTS'(1) << entry.slot;
-  end
+  // The update write carries only control, because the groups build its
+  // quantity and pick its slot. A purge writes two picked slots of every
+  // group a cycle, then the rank lane of every slot.
+  assign short_write = at_write &&
+                       (front.kind == OP_UPDATE || front.kind == OP_CORRECT || front.kind == OP_CLEAR);
 
   always_comb begin
     next_write  = '0;
@@ -1246,9 +1490,27 @@ module ladder_engine
       next_write.deleting = decision.deleting;
       next_write.place    = decision.insert;
       next_write.valid    = 1'b1;
+    end else if (purge_picked) begin
+      next_write.write = 1'b1;
+      next_write.valid = 1'b1;
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        next_select[slot] = PICK_W'(slot % HALF_SLOTS) == picked_index;
+      end
+    end else if (purge_close) begin
+      next_write.write = 1'b1;
+      next_write.all   = 1'b1;
+      next_write.close = 1'b1;
+      next_write.valid = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      purge_consumed        <= 1'b0;
+      purge_consumed_buffer <= 1'b0;
     end else begin
-      next_write  = staged_write;
-      next_select = staged_select;
+      purge_consumed        <= finish && long_op;
+      purge_consumed_buffer <= front.purge_buffer;
     end
   end
 
@@ -1261,7 +1523,6 @@ module ladder_engine
   // the matched level at FIRST_ENTRY, then ranks 9 and 10 and the written
   // slot on the three cycles after.
   tail_t       tail;
-  logic        tail_load;
   logic        tail_valid;
   logic        tail_wait;
   logic        tail_ready;
@@ -1269,8 +1530,6 @@ module ladder_engine
   logic        edge_found;
   logic [PRICE_W-1:0] edge_price;
   beat_level_t next_level;
-
-  assign tail_load = (busy && short_op && step == LOOP_STEP) || done;
 
   always_ff @(posedge clk_eng) begin
     if (at_entry) begin
@@ -1282,7 +1541,7 @@ module ladder_engine
       result.old_nonpositive <= entry.quantity <= 0;
     end
 
-    if (tail_load) begin
+    if (finish) begin
       tail.kind        <= front.kind;
       tail.merge_seq   <= front.merge_seq;
       tail.venue       <= front.venue;
@@ -1292,7 +1551,8 @@ module ladder_engine
       tail.new_qty     <= front.new_qty;
       tail.new_nonzero <= front.new_nonzero;
       tail.origin      <= front.origin;
-      tail.multi       <= !short_op;
+      tail.multi       <= is_multi(front.kind);
+      tail.blank       <= front.kind == OP_CLEAR;
       tail.changed     <= front.kind == OP_CLEAR ? decision.any_valid :
                           front.kind == OP_PURGE ? decision.purge_top : 1'b0;
     end
@@ -1316,12 +1576,11 @@ module ladder_engine
       tail_wait  <= 1'b0;
       tail_ready <= 1'b0;
     end else begin
-      tail_valid <= tail_load;
+      tail_valid <= finish;
       tail_wait  <= tail_valid;
       tail_ready <= tail_wait;
     end
   end
-
   // ==========================================================================
   // Format
   // ==========================================================================
@@ -1354,6 +1613,7 @@ module ladder_engine
     record_in.instrument = tail.instrument;
     record_in.origin     = tail.origin;
     record_in.multi      = tail.multi;
+    record_in.blank      = tail.blank;
     record_in.changed    = tail.changed;
 
     case (tail.kind)
@@ -1459,20 +1719,22 @@ module ladder_engine
   ) beat_buffer (
     .clk         (clk_eng),
     .rst         (rst_eng),
-    .write_valid (beat_in_valid),
-    .write_data  (beat_in),
+    .write_valid (walk_stage[3]),
+    .write_data  (walk_entry),
     .read_valid  (beat_valid),
     .read_ready  (beat_pop),
     .read_data   (beat_out)
   );
 
-  assign output_ready   = record_valid && (!record_out.multi || beat_valid);
+  // A CLEAR leaves every rank empty, so its ten beats need no walk
+  assign output_ready   = record_valid && (!record_out.multi || record_out.blank || beat_valid);
   assign output_last    = record_out.multi ? output_beat == BEATS - 1'b1
                                            : (output_second || !record_out.two);
-  assign output_level   = record_out.multi ? beat_out :
+  assign output_level   = record_out.blank ? '0 :
+                          record_out.multi ? beat_out :
                           output_second    ? record_out.second : record_out.first;
   assign record_pop     = output_advance && output_ready && output_last;
-  assign beat_pop       = output_advance && output_ready && record_out.multi;
+  assign beat_pop       = output_advance && output_ready && record_out.multi && !record_out.blank;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin

@@ -22,7 +22,7 @@ sources=(
 
 status=0
 for side in $sides; do
-  verilator --cc --exe --build -j 3 -O2 -Wno-fatal --x-assign unique --x-initial unique \
+  verilator --cc --exe --build -j 2 -O2 -Wno-fatal --x-assign unique --x-initial unique \
     -GSIDE=$side --top-module engine_harness -Mdir "$build/side$side" \
     -CFLAGS "-O2 -std=c++17" "${sources[@]}" "$root/tb/unit/engine/engine_tb.cpp" \
     > "$build/side$side.build.log" 2>&1 || { echo "side $side: build failed"; tail -20 "$build/side$side.build.log"; exit 1; }
