@@ -148,16 +148,6 @@ package engine_slot_pkg;
     logic [NUM_VENUES-1:0]    map;
   } beat_level_t;
 
-  function automatic logic [SLOT_W-1:0] kept_below(logic [BLOCK_RANKS-1:0] kept,
-                                                   logic [OFFSET_W-1:0]    offset);
-    logic [SLOT_W-1:0] count;
-    count = '0;
-    for (int rank = 0; rank < BLOCK_RANKS - 1; rank++) begin
-      if (OFFSET_W'(rank) < offset) count = count + SLOT_W'(kept[rank]);
-    end
-    return count;
-  endfunction
-
 endpackage
 /* verilator lint_on DECLFILENAME */
 
@@ -337,9 +327,13 @@ module engine_slot
       deleted[level.rank[OFFSET_W-1:0]] = 1'b1;
   end
 
+  logic [BLOCK_RANKS-1:0] kept_below;
+
+  assign kept_below = scatter.kept & ((BLOCK_RANKS'(1) << level.rank[OFFSET_W-1:0]) - 1'b1);
+
   always_ff @(posedge clk_eng) begin
     if (scatter.valid && level.rank[SLOT_W-1:OFFSET_W] == scatter.block)
-      closed_rank <= scatter.base + kept_below(scatter.kept, level.rank[OFFSET_W-1:0]);
+      closed_rank <= scatter.base + SLOT_W'($countones(kept_below));
   end
 
   // ==========================================================================

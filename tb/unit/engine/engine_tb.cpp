@@ -6,6 +6,7 @@
 #include "Vengine_harness.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -367,6 +368,7 @@ class Bench {
   double comp_ready_rate = 0.8;
   double sreq_ready_rate = 0.8;
   std::map<uint32_t, uint64_t> completion_cycle;
+  std::vector<uint64_t> accept_cycle;
 
   void fail(const std::string &message) {
     if (failures < 20) fprintf(stderr, "side %d cycle %llu: %s\n", side_, (unsigned long long)cycle, message.c_str());
@@ -453,9 +455,10 @@ class Bench {
     } else if (choice < 86) {
       op.kind = PURGE;
       op.venue = (int)uniform(VENUES);
+      op.origin = 2 + (int)uniform(2);
     } else if (choice < 93) {
       op.kind = READ;
-      op.origin = (int)uniform(3);
+      op.origin = (int)uniform(2);
     } else if (choice < 95) {
       op.kind = CLEAR;
     } else {
@@ -558,6 +561,7 @@ class Bench {
   }
 
   void accept(const Op &op) {
+    accept_cycle.push_back(cycle);
     std::vector<Beat> beats;
     std::vector<Request> requests;
     model.apply(op, beats, requests);
@@ -713,6 +717,87 @@ static void check_rate(Bench &bench, const std::vector<int> &instruments, uint64
 }
 
 // ============================================================================
+// Loop occupancy
+// ============================================================================
+
+// Cycles between accepted ops of one kind, with the next op always offered
+// and both outputs always ready. The input register takes an op on the
+// cycle after the engine loads the one before, so the gap between two
+// accepts is the time the loop was held. The first two gaps are left out.
+static uint64_t occupancy(Bench &bench, const std::vector<Op> &ops) {
+  bench.comp_ready_rate = 1.0;
+  bench.sreq_ready_rate = 1.0;
+  size_t first = bench.accept_cycle.size();
+  for (const Op &op : ops) bench.submit(op);
+  bench.run_until_idle(200000);
+  uint64_t worst = 0;
+  for (size_t k = first + 3; k < bench.accept_cycle.size(); k++)
+    worst = std::max(worst, bench.accept_cycle[k] - bench.accept_cycle[k - 1]);
+  return worst;
+}
+
+// Full ladders of 32 levels. Venue 0 holds every level, alone in every
+// third one, and one ladder of the set is held by venue 0 alone, so a
+// PURGE of venue 0 deletes from a third of the levels up to all of them.
+static void fill_ladders(Bench &bench, int first, int count) {
+  for (int instrument = first; instrument < first + count; instrument++) {
+    for (int level = 0; level < SLOTS; level++) {
+      for (int venue = 0; venue < 3; venue++) {
+        if (venue > 0 && (level % 3 == 0 || instrument == first)) continue;
+        Op op;
+        op.kind = UPDATE;
+        op.venue = venue;
+        op.instrument = instrument;
+        op.price = 30000 + (uint32_t)(level * 7 + instrument % 5);
+        op.new_qty = 1000 + (uint32_t)(level * 10 + venue);
+        bench.submit(op);
+      }
+    }
+  }
+  bench.run_until_idle(400000);
+}
+
+static void check_occupancy(Bench &bench) {
+  struct Limit {
+    const char *name;
+    int kind;
+    uint64_t limit;
+  };
+  const Limit limits[] = {{"UPDATE", UPDATE, 6}, {"CORRECT", CORRECT, 6}, {"READ", READ, 12},
+                          {"PURGE, full ladder", PURGE, 12}, {"CLEAR", CLEAR, 12}, {"FENCE", FENCE, 6}};
+  const int first = 400;
+  const int count = 12;
+
+  for (const Limit &limit : limits) {
+    fill_ladders(bench, first, count);
+    std::vector<Op> ops;
+    for (int k = 0; k < 24; k++) {
+      Op op;
+      op.kind = limit.kind;
+      op.instrument = limit.kind == PURGE || limit.kind == CLEAR ? first + k % count : first + k % 3;
+      op.venue = 0;
+      op.origin = limit.kind == PURGE ? 2 + k % 2 : k % 2;
+      if (limit.kind == UPDATE) {
+        op.venue = k % 4;
+        op.price = 30000 + (uint32_t)(k % 9) * 7;
+        op.old_qty = 1000;
+        op.new_qty = k % 5 == 0 ? 0 : 1200 + (uint32_t)k;
+      }
+      if (limit.kind == CORRECT) {
+        op.slot = k % SLOTS;
+        op.generation = bench.model.ladder(op.instrument).generation[op.slot];
+        op.amount = k % 2 ? 25 : -25;
+      }
+      ops.push_back(op);
+    }
+    uint64_t cycles = occupancy(bench, ops);
+    printf("  occupancy %-20s %2llu cycles (at most %llu)\n", limit.name, (unsigned long long)cycles,
+           (unsigned long long)limit.limit);
+    if (cycles > limit.limit) bench.fail(std::string("occupancy over the limit for ") + limit.name);
+  }
+}
+
+// ============================================================================
 // Main
 // ============================================================================
 
@@ -725,6 +810,7 @@ static int run_side(int side, uint32_t seed, int ops) {
   // Single ladder and spread rates
   check_rate(bench, {100}, 7, "single ladder");
   check_rate(bench, {200, 201, 202, 203, 204, 205, 206, 207}, 7, "eight ladders");
+  check_occupancy(bench);
 
   // Random ops on a few ladders, with a reset in the middle
   bench.comp_ready_rate = 0.7;
