@@ -740,20 +740,39 @@ holds a level in every side.
 -----------
 
 Each engine takes one op at a time and holds the next one in its input
-register. The loop from one op's RAM read address
-to the next op's is 6 clk_eng cycles on any ladder, which gives 93.75 MHz / 6
-= 15.6 M ops/s per side, 77% busy at 12 M/s on one side. READ and CLEAR take
-17 cycles, and a PURGE takes 8 + n cycles for a ladder of n levels (39 for a
-full one), plus 10 - s when fewer than s = 10 levels survive. A hot ladder that
-is conflated needs one READ pair per 22 deltas, 0.36 M READs/s on the hot side
-at the heavier port's 7.96 M deltas/s, another 6.5% of the side.
+register. An op holds the loop from its RAM read address to the next op's,
+for the cycles of clk_eng given in the following table on any ladder, full
+or not. Verification holds each op to its limit.
 
-During a purge the side also carries 512 PURGE ops and their share of the
-refresh READs, about 34,000 cycles for full ladders. Beside a hot ladder at
-12 M/s this needs about 1.5 ms of the side's spare capacity, so the 1 ms
-figure of 10.5 holds only when the live traffic leaves the side at least 40%
-idle, as it does with 12 M/s spread over both sides (about 0.6 ms). The hot
-ladder case is in the known issues.
+====================== ======= ======= ==========================================
+Op                     Cycles  Limit   Work after the loop is released
+====================== ======= ======= ==========================================
+UPDATE, CORRECT        6       6       completion and SRAM request
+FENCE                  6       6       SRAM request
+READ                   6 or 11 12      walk of the ladder copy, 11 cycles
+CLEAR                  6       12      ten empty beats
+PURGE                  12      12      walk of the ladder copy, 11 cycles
+====================== ======= ======= ==========================================
+
+Six cycles give 93.75 MHz / 6 = 15.6 M ops/s per side, 77% busy at 12 M/s on
+one side. A READ and a PURGE leave a copy of the ladder after the op in the
+slots, and the ten levels of rank 0 to 9 are read from it one a cycle while
+the following ops run. A new copy can be taken 11 cycles after the previous
+one, so READs back to back hold the loop for 11 cycles each, and a READ that
+directly follows a PURGE waits up to 9 cycles before it is taken. A PURGE picks the
+SRAM words of two slots of every eight-slot group a cycle, closes up the ranks
+of the deleted levels one block of eight ranks a cycle, writes the ladder and
+reads it back for the copy, in 12 cycles whatever the ladder holds.
+
+A hot ladder that is conflated needs one READ pair per 22 deltas of its port.
+At the port capacity of 10.4 these READs take under 3% of the hot side, which
+leaves about 20% of it beside 12 M/s of updates.
+
+During a purge the side also carries 512 PURGE ops, 6,144 cycles. In the 20%
+that a hot ladder at 12 M/s leaves they take 0.32 ms, and a second venue in
+the same sweep doubles that to 0.64 ms. Both are inside the sweep time of
+10.5, which the publish ports set, so the engine does not limit the 1 ms of
+the requirements.
 
 10.3 SRAM
 ---------
