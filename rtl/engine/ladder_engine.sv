@@ -911,10 +911,11 @@ module ladder_engine
   localparam logic [6:0] REREAD_STEP  = 7'd11;
   localparam logic [6:0] PURGE_STEP   = 7'd12;
 
-  // A READ asks for its copy at step 1, as soon as the RAM is read. A new
-  // copy must wait until the walk of the last one has read out all ten
-  // ranks, which is eleven cycles after the last one was taken.
-  localparam logic [3:0] WALK_CYCLES = 4'(TOP_LEVELS);
+  // A READ asks for its copy as soon as the RAM has been read. A new copy
+  // must wait until the walk of the last one has read out all ten ranks,
+  // which is eleven cycles after the last one was taken.
+  localparam logic [6:0] CAPTURE_STEP = 7'd1;
+  localparam logic [3:0] WALK_CYCLES  = 4'(TOP_LEVELS);
 
   localparam logic [3:0] BEATS = 4'(TOP_LEVELS);
 
@@ -1062,18 +1063,14 @@ module ladder_engine
   logic                  beat_pop;
   logic                  request_pop;
   logic                  request_unused;
-  logic                  record_returned;
-  logic                  beat_returned;
-  logic                  request_returned;
   logic                  load_walks;
   logic                  load_requests;
 
   // Room for a record, ten beats and a request is held before any op is
   // taken, so the load never depends on the kind of the op. Both terms are
   // registered. The room term lags the credits by a cycle, which is safe
-  // because two loads are always at least LOOP_STEP cycles apart, and the
-  // credits come back a cycle after their pops, which only delays them. A
-  // READ also waits until the walk can take its copy.
+  // because two loads are always at least LOOP_STEP cycles apart. A READ
+  // also waits until the walk can take its copy.
   assign load          = pending && open && room && !(pending_op.kind == OP_READ && walk_blocked);
   assign load_walks    = pending_op.kind == OP_PURGE || pending_op.kind == OP_READ;
   assign load_requests = pending_op.kind == OP_UPDATE || pending_op.kind == OP_FENCE;
@@ -1089,12 +1086,9 @@ module ladder_engine
       at_decide    <= 1'b0;
       at_write     <= 1'b0;
       at_entry     <= 1'b0;
-      record_free      <= (RECORD_ADDR + 1)'(RECORD_DEPTH);
-      beat_free        <= (BEAT_ADDR + 1)'(BEAT_DEPTH);
-      request_free     <= (REQUEST_ADDR + 1)'(REQUEST_DEPTH);
-      record_returned  <= 1'b0;
-      beat_returned    <= 1'b0;
-      request_returned <= 1'b0;
+      record_free  <= (RECORD_ADDR + 1)'(RECORD_DEPTH);
+      beat_free    <= (BEAT_ADDR + 1)'(BEAT_DEPTH);
+      request_free <= (REQUEST_ADDR + 1)'(REQUEST_DEPTH);
     end else begin
       if (load) begin
         busy    <= 1'b1;
@@ -1116,21 +1110,17 @@ module ladder_engine
 
       room <= record_free != '0 && beat_free >= (BEAT_ADDR + 1)'(TOP_LEVELS) && request_free != '0;
 
-      record_returned  <= record_pop;
-      beat_returned    <= beat_pop;
-      request_returned <= request_pop;
-
       record_free <= record_free
                    - (RECORD_ADDR + 1)'(load)
-                   + (RECORD_ADDR + 1)'(record_returned);
+                   + (RECORD_ADDR + 1)'(record_pop);
 
       beat_free <= beat_free
                  - (load && load_walks ? (BEAT_ADDR + 1)'(TOP_LEVELS) : '0)
-                 + (BEAT_ADDR + 1)'(beat_returned);
+                 + (BEAT_ADDR + 1)'(beat_pop);
 
       request_free <= request_free
                     - (REQUEST_ADDR + 1)'(load && load_requests)
-                    + (REQUEST_ADDR + 1)'(request_returned)
+                    + (REQUEST_ADDR + 1)'(request_pop)
                     + (REQUEST_ADDR + 1)'(request_unused);
     end
   end
@@ -1179,52 +1169,26 @@ module ladder_engine
   // Purge schedule
   // ==========================================================================
 
-  // The flags of each phase are registered a cycle ahead from the step
-  // count, so the broadcasts to the groups start from a register.
-  logic              purge_pick;
-  logic              purge_lane;
-  logic              purge_picked;
-  logic              scatter_step;
-  logic              purge_close;
-  logic              purge_reread;
-  logic              read_capture;
-  logic              capture_request;
-  logic              phase_ahead;
-  pick_t             next_pick;
-  lane_t             next_lane;
+  logic     purge_pick;
+  logic     purge_picked;
+  logic     purge_close;
+  logic     capture_request;
+  pick_t    next_pick;
+  lane_t    next_lane;
+  logic     next_reread;
   logic [PICK_W-1:0] picked_index;
 
-  function automatic logic ahead(logic [6:0] now, logic [6:0] first, logic [6:0] count);
-    return now >= first - 1'b1 && now < first - 1'b1 + count;
-  endfunction
-
-  assign phase_ahead = busy && !load && long_op;
-
-  always_ff @(posedge clk_eng) begin
-    if (rst_eng) begin
-      purge_pick   <= 1'b0;
-      purge_lane   <= 1'b0;
-      purge_picked <= 1'b0;
-      scatter_step <= 1'b0;
-      purge_close  <= 1'b0;
-      purge_reread <= 1'b0;
-      read_capture <= 1'b0;
-    end else begin
-      purge_pick   <= phase_ahead && ahead(step, PICK_STEP, 7'(HALF_SLOTS));
-      purge_lane   <= phase_ahead && ahead(step, LANE_STEP, 7'(BLOCKS));
-      purge_picked <= phase_ahead && ahead(step, PICKED_STEP, 7'(HALF_SLOTS));
-      scatter_step <= phase_ahead && ahead(step, SCATTER_STEP, 7'(BLOCKS));
-      purge_close  <= phase_ahead && ahead(step, CLOSE_STEP, 7'd1);
-      purge_reread <= phase_ahead && ahead(step, REREAD_STEP, 7'd1);
-      read_capture <= load && pending_op.kind == OP_READ;
-    end
-  end
-
-  assign capture_request = purge_reread || read_capture;
+  assign purge_pick      = busy && long_op && step >= PICK_STEP && step < PICK_STEP + 7'(HALF_SLOTS);
+  assign purge_picked    = busy && long_op && step >= PICKED_STEP && step < PICKED_STEP + 7'(HALF_SLOTS);
+  assign purge_close     = busy && long_op && step == CLOSE_STEP;
   assign picked_index    = PICK_W'(step - PICKED_STEP);
+  assign next_reread     = busy && long_op && step == REREAD_STEP;
+  assign capture_request = busy && (long_op ? step == REREAD_STEP
+                                            : front.kind == OP_READ && step == CAPTURE_STEP);
+
   assign next_pick.valid = purge_pick;
   assign next_pick.index = PICK_W'(step - PICK_STEP);
-  assign next_lane.valid = purge_lane;
+  assign next_lane.valid = busy && long_op && step >= LANE_STEP && step < LANE_STEP + 7'(BLOCKS);
   assign next_lane.block = BLOCK_W'(step - LANE_STEP);
 
   // The groups return the deleted ranks of a block two cycles after they
@@ -1235,8 +1199,10 @@ module ladder_engine
   logic [SLOT_W-1:0]      closed_base;
   logic [BLOCK_RANKS-1:0] group_deleted [GROUPS];
   logic [BLOCK_RANKS-1:0] kept;
+  logic                   scatter_step;
 
-  assign kept = ~(group_deleted[0] | group_deleted[1] | group_deleted[2] | group_deleted[3]);
+  assign kept         = ~(group_deleted[0] | group_deleted[1] | group_deleted[2] | group_deleted[3]);
+  assign scatter_step = busy && long_op && step >= SCATTER_STEP && step < SCATTER_STEP + 7'(BLOCKS);
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -1338,7 +1304,7 @@ module ladder_engine
       .next_select   (next_select[group*GROUP_SLOTS +: GROUP_SLOTS]),
       .next_lane     (next_lane),
       .next_scatter  (scatter),
-      .next_reread   (purge_reread),
+      .next_reread   (next_reread),
       .next_capture  (capture_request),
       .next_walk     (walk_key),
       .summary       (summaries[group]),
