@@ -200,3 +200,79 @@ the key decode, which synthesis shares between slots, across the die:
 
 A one-hot key mode held in the key register is the next step for it. Hold
 and the paths to the neighbouring units were not checked out of context.
+
+## 8 One-pass READ and one-op PURGE
+
+The engine of commit 079e982 walked READ and PURGE one rank a cycle on the
+loop's own read registers. A READ or CLEAR held the loop for 17 cycles and a
+PURGE for 8 + n cycles on a ladder of n levels, 39 when full, against the
+limits of 12 in the specification, section 10.2. Commit f35b808 keeps UPDATE
+and CORRECT at 6 cycles and changes the rest. Every slot keeps a copy of its
+level, taken from the RAM output latch, and a second keyed bus walks ranks 0
+to 9 of the copies while the next ops run, so a READ holds the loop for one
+pass. A PURGE picks the SRAM words of one slot in each half of a group a cycle
+and writes the new quantities through two adders per group, asks the slots
+for their deleted ranks one block of eight ranks a cycle, lets every slot
+count the kept ranks below its own, writes all ranks at step 10 and reads the
+ladder back for its copy. CLEAR writes in one pass and its ten empty beats
+come from the output stage. The unit testbench measured the cycles in the
+following table with the input kept full (`tb/unit/engine/run.sh`, sides 0
+and 1, seeds 1 and 2, commit f35b808).
+
+| Op | 079e982 | f35b808 |
+|---|---|---|
+| UPDATE, CORRECT, FENCE | 6 | 6 |
+| READ | 17 | 6 alone, 11 back to back |
+| CLEAR | 17 | 6 |
+| PURGE of a full ladder | 39 | 12 |
+
+The copy and its bus are most of the cost. Removing only the walk bus from a
+copy of the RTL saved 1,685 LUT4 and about 2,700 flip-flops, and removing the
+deleted-rank lanes and the slot rank count as well saved 1,396 LUT4 and 295
+CCU2C more. Counting the kept ranks with one masked count instead of an adder
+loop took 341 LUT4 and 96 CCU2C of that back. Synthesis and the routed runs
+of `flow/ooc.sh ladder_engine 125 DIR "1 2 3"` gave the figures in the
+following table.
+
+| Figure | 079e982 | f35b808 |
+|---|---|---|
+| LUT4 / CCU2C | 7,648 / 846 | 10,780 / 1,123 |
+| PFUMX / L6MUX21 | 599 / 43 | 1,327 / 39 |
+| TRELLIS_FF | 7,345 | 10,491 |
+| TRELLIS_COMB after packing | 10,414 | 14,392 |
+| DP16KD / TRELLIS_DPR16X4 | 68 / 96 | 68 / 96 |
+| Wire length after placement, seeds 1 / 2 / 3 | 132,864 / 127,970 / 129,039 | 155,881 / 143,139 / 157,995 |
+| Router1 time, seeds 1 / 2 / 3 (s) | 470 / 442 / 565 | 846 / 465 / 880 |
+| Fmax, seeds 1 / 2 / 3 (MHz) | 131.27 / 133.21 / 135.10 | 131.61 / 139.12 / 134.92 |
+
+Every seed meets 125 MHz. Each limiting path is outside the loop and mostly
+routing. Seed 1 runs from a slot's flags through its generation increment to
+the group's generation RAM 85 columns away, seed 2 from the step count
+through the purge step decode into capture_request, and seed 3 from the
+output FIFO pops into the beat credit counter:
+
+    seed 1  routing  2.30  5.64 Net bank[2]...slot_cell.next_generation_LUT4_Z_2_D[1] (69,48) -> (114,45)
+            1.49 ns logic, 6.11 ns routing     131.61 MHz
+    seed 2  routing  2.05  6.49 Net capture_request (76,63) -> (90,86)
+            1.76 ns logic, 5.43 ns routing     139.12 MHz
+    seed 3  routing  2.40  6.53 Net beat_buffer.pop (65,37) -> (64,76)
+            1.83 ns logic, 5.58 ns routing     134.92 MHz
+
+Commit 46acb34 registered the purge phase flags and the READ capture a cycle
+ahead and returned the credits a cycle after their pops. Seed 1 then reached
+141.42 MHz, limited by the write decode into the group write register, but
+seeds 2 and 3 placed at 193,752 and 197,617 wire length and still had 18,524
+and 27,840 overused wires at the last report before the 40-minute limit
+stopped them. The change adds nine flip-flops, so the difference is the
+placement draw. Commit 3a7df3b
+restores the RTL of f35b808, whose fresh synthesis gives the same cells,
+connections and nets as the netlist routed above. A placement-only run of the
+46acb34 netlist with the walk bus tied to zero gave 108,770, 108,469 and
+156,315, so the second bus adds tens of thousands to the wire length and
+leaves the engine near the edge of what the static placer routes in 40
+minutes.
+
+Hold, the paths to the neighbouring units and the generation increment path
+were not changed or checked. The whole design has not been placed and routed
+with this engine, which adds about 4,000 LUT cells and 3,150 flip-flops a
+side.
