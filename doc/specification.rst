@@ -759,10 +759,10 @@ one side. A READ and a PURGE leave a copy of the ladder after the op in the
 slots, and the ten levels of rank 0 to 9 are read from it one a cycle while
 the following ops run. A new copy can be taken 11 cycles after the previous
 one, so READs back to back hold the loop for 11 cycles each, and a READ that
-directly follows a PURGE waits up to 9 cycles before it is taken. A PURGE picks the
-SRAM words of two slots of every eight-slot group a cycle, closes up the ranks
-of the deleted levels one block of eight ranks a cycle, writes the ladder and
-reads it back for the copy, in 12 cycles whatever the ladder holds.
+directly follows a PURGE waits up to 9 cycles before it is taken. A PURGE
+picks the SRAM words of two slots of every eight-slot group a cycle, closes up
+the ranks of the deleted levels one block of eight ranks a cycle, writes the
+ladder and reads it back for the copy, in 12 cycles whatever the ladder holds.
 
 A hot ladder that is conflated needs one READ pair per 22 deltas of its port.
 At the port capacity of 10.4 these READs take under 3% of the hot side, which
