@@ -7,7 +7,7 @@ Floorplan
 
 The LFE5U-85F has four rows of block RAM, at tile rows 22, 46, 70 and 82,
 each with 52 DP16KD sites numbered 0 to 51 from the left. The design uses
-203 of the 208. Every RAM except the two of the SRAM return FIFO is placed
+168 of the 208. Every RAM except the two of the SRAM return FIFO is placed
 by ``flow/floorplan.py`` before the placer runs, and the logic is placed
 freely around them. The placement is given in the following table.
 
@@ -24,8 +24,8 @@ Feed FIFOs, ports 0 and 1       46    0-1      2     beside their pins on the le
 Feed FIFOs, ports 2 to 5        46    48-51    4     beside their pins on the right edge
 Merge cost RAMs                 46    19-24    6     one per venue
 Bridge read buffer              46    25       1
-Delta unit                      70    18-50    33    state, refresh and active lists, ring 0-26
-Delta unit                      46    31-47    17    ring 27-43
+Delta unit                      70    18-32    15    live and refresh queues of ports 0 and 1,
+                                                       then the list, lookup and state RAMs
 SRAM return FIFO                free           2     placed by the placer
 =============================== ===== ======== ===== ============================================
 
@@ -41,9 +41,9 @@ generation RAM between slots 3 and 4, so its slot cells and gather stay
 within about 40 columns.
 
 The port FIFOs sit at the ends of the rows next to their RGMII pins, because
-their write side runs on the port's own 125 MHz clock. The delta unit's ring
-is read through 11 registered banks of four RAMs, and the RAMs are placed in
-ring order, so each bank's RAMs are neighbours.
+their write side runs on the port's own 125 MHz clock. The delta unit's RAMs
+are placed together in one row between the two engines' rows, in name order,
+so each queue's three RAMs are neighbours.
 
 3 Logic
 =======

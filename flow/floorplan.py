@@ -2,8 +2,6 @@
 # floorplan.py
 # Block RAM floorplan, run by nextpnr before placement
 # ============================================================================
-import re
-
 # Each of the four RAM rows (Y 22, 46, 70 and 82) holds 52 DP16KD, four to
 # a tile group
 COLUMNS = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42,
@@ -60,22 +58,17 @@ placement["bridge.read_buffer.0.0"] = site(46, 25)
 # Delta unit
 # ----------------------------------------------------------------------------
 
-# Control RAMs first, then the ring in index order, so a ring bank's RAMs
-# are neighbours
+# The queues' RAMs in name order, so each queue's three RAMs are neighbours
 cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
 
-control = sorted(name for name, cell in cells.items()
-                 if name.startswith("deltas.") and cell.type == "DP16KD" and ".ring." not in name)
-ring = sorted((name for name, cell in cells.items()
-               if name.startswith("deltas.ring.") and cell.type == "DP16KD"),
-              key=lambda name: [int(part) for part in re.findall(r"\d+", name)])
-
-delta_sites = [site(70, index) for index in range(18, 51)] + [site(46, index) for index in range(31, 48)]
-if len(control) + len(ring) > len(delta_sites):
-    raise RuntimeError(f"floorplan: {len(control) + len(ring)} delta RAMs for {len(delta_sites)} sites")
-for name, bel in zip(control + ring, delta_sites):
+delta = sorted(name for name, cell in cells.items()
+               if name.startswith("deltas.") and cell.type == "DP16KD")
+delta_sites = [site(70, index) for index in range(18, 51)]
+if len(delta) > len(delta_sites):
+    raise RuntimeError(f"floorplan: {len(delta)} delta RAMs for {len(delta_sites)} sites")
+for name, bel in zip(delta, delta_sites):
     placement[name] = bel
 
 # ----------------------------------------------------------------------------
