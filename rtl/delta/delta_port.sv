@@ -45,6 +45,7 @@ module delta_port
   input  logic                  start_room,
   output logic                  start_valid,
   output logic [INSTR_W-1:0]    start_instrument,
+  output logic                  move_released,
 
   input  logic                  sweep_on,
   input  logic                  live_above,
@@ -442,7 +443,7 @@ module delta_port
   assign refresh_two    = refresh_entry.both || (refresh_entry.clear && refresh_entry.level);
   assign refresh_final  = !refresh_two || refresh_half;
   assign refresh_starts = refresh_entry.first && !refresh_half;
-  assign refresh_can    = refresh_valid[0] && (!refresh_starts || start_room);
+  assign refresh_can    = refresh_valid[0] && (!refresh_starts || (start_room && !move_owed));
 
   always_comb begin
     choose_refresh = 1'b0;
@@ -456,9 +457,7 @@ module delta_port
     end
   end
 
-  assign epoch_bump       = choose_refresh && refresh_starts;
-  assign start_valid      = epoch_bump;
-  assign start_instrument = refresh_entry.word.level.instrument;
+  assign epoch_bump = choose_refresh && refresh_starts;
 
   // A chosen entry leaves its slot in the next cycle, so the slot enables
   // come from a register. The output register holds the delta for at least
@@ -504,6 +503,77 @@ module delta_port
         out_delta <= level_delta(refresh_entry.word.level);
     end
   end
+
+  // ==========================================================================
+  // Start events
+  // ==========================================================================
+
+  // A refresh counts as started when its first delta is handed to the
+  // publish FIFO, not when it enters the output register, where it can wait
+  // behind a full FIFO. The CLEAR pair of a move counts only once the framer
+  // has read past it, so the new port never sends the instrument first.
+  logic                 start_armed;
+  logic                 move_armed;
+  logic [INSTR_W-1:0]   armed_instrument;
+  logic                 move_tracking;
+  logic                 move_owed;
+  logic [7:0]           move_written;
+  logic [INSTR_W-1:0]   move_instrument;
+  logic                 move_push;
+
+  assign move_push        = move_owed && !start_armed && start_room;
+  assign start_valid      = (accept && start_armed) || move_push;
+  assign start_instrument = start_armed ? armed_instrument : move_instrument;
+  assign move_released    = move_push;
+
+  // Both CLEARs have been read once the FIFO holds fewer deltas than were
+  // handed to it from the first CLEAR on, less the two CLEARs. used_bound
+  // counts the same handshakes as move_written and never reads low.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_armed   <= 1'b0;
+      move_armed    <= 1'b0;
+      move_tracking <= 1'b0;
+      move_owed     <= 1'b0;
+      move_written  <= '0;
+    end else begin
+      if (epoch_bump) begin
+        start_armed <= !refresh_entry.both;
+        move_armed  <= refresh_entry.both;
+      end else if (accept) begin
+        start_armed <= 1'b0;
+        move_armed  <= 1'b0;
+      end
+
+      if (accept && move_armed) begin
+        move_tracking <= 1'b1;
+        move_written  <= 8'd1;
+      end else if (accept && move_written != '1) begin
+        move_written  <= move_written + 1'b1;
+      end
+
+      if (move_tracking && used_bound + 9'd2 <= 9'(move_written)) begin
+        move_tracking <= 1'b0;
+        move_owed     <= 1'b1;
+      end else if (move_push) begin
+        move_owed     <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (epoch_bump)           armed_instrument <= refresh_entry.word.level.instrument;
+    if (accept && move_armed) move_instrument  <= armed_instrument;
+  end
+
+`ifndef CDA_SYNTH
+  // The unit starts a move on a port only after the port's previous move
+  // has been released
+  always_ff @(posedge clk) begin
+    if (!rst && epoch_bump && refresh_entry.both && (move_tracking || move_owed))
+      $error("delta_port: move CLEAR pair started while the previous move is tracked");
+  end
+`endif
 
   assign pub_delta = out_delta;
   assign trace_seq = out_seq;

@@ -1181,13 +1181,30 @@ module delta_unit
     .used        ()
   );
 
+  // One move at a time per port, from the move until the port has seen its
+  // CLEAR pair read by the framer
+  logic [1:0]           move_busy;
+  logic [1:0]           move_released;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      move_busy <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PUBLISH; p++) begin
+        if (action_x.valid && x_move && prev.port == p[0]) move_busy[p] <= 1'b1;
+        else if (move_released[p])                         move_busy[p] <= 1'b0;
+      end
+    end
+  end
+
   // Room for the sweep's next pair, counting the READ pair on its way
   always_ff @(posedge clk_eng) begin
     for (int p = 0; p < NUM_PUBLISH; p++) begin
       position_t held;
       held = refresh_tail[p] - refresh_consumed[p];
       pair_room[p]   <= held <= POSITION_W'(QUEUE_SIZE - REFRESH_SIZE - 2);
-      move_room[p]   <= held <= POSITION_W'(QUEUE_SIZE - 4);
+      move_room[p]   <= (held <= POSITION_W'(QUEUE_SIZE - 4)) && !move_busy[p]
+                        && !(action_x.valid && x_move && prev.port == p[0]);
       refresh_low[p] <= refresh_deltas[p] < 10'(REFRESH_SIZE);
       if (rst_eng || init_active)
         refresh_room[p] <= 1'b0;
@@ -1272,6 +1289,7 @@ module delta_unit
       .start_room            (started_room[p]),
       .start_valid           (started_push[p]),
       .start_instrument      (started_push_instrument[p]),
+      .move_released         (move_released[p]),
       .sweep_on              (sweep_on),
       .live_above            (live_above[p]),
       .pub_valid             (pub_valid[p]),
