@@ -405,6 +405,7 @@ module delta_port
   logic                 refresh_final;
   logic                 refresh_starts;
   logic                 refresh_can;
+  logic                 move_owed;
 
   logic                 out_valid;
   publish_delta_t       out_delta;
@@ -516,7 +517,6 @@ module delta_port
   logic                 move_armed;
   logic [INSTR_W-1:0]   armed_instrument;
   logic                 move_tracking;
-  logic                 move_owed;
   logic [7:0]           move_written;
   logic [INSTR_W-1:0]   move_instrument;
   logic                 move_push;
