@@ -247,15 +247,18 @@ sequence number of the op that produced the delta (section 7).
 ----------------------------
 
 A table of 512 bits (``PORT_TABLE``) maps each instrument to publish port 0 or
-1, and every delta of an instrument goes to its port. A change of the entry of
-an instrument takes effect after every delta of the instrument queued for the
-old port has been sent. The first delta on the new port is a refresh of both
-sides of the instrument. Routing desks can rebalance this way without a gap.
-The budgets of section 10 need a split within 60/40 by traffic. The table
-resets to even instruments on port 0 and odd ones on port 1, and an engine
-reset restores that. During a move the instrument's new deltas are absorbed,
-its queue drains on the old port, and the refresh goes out on the new port
-once the old port's framer has read past every delta queued there.
+1, and every delta of an instrument goes to its port. The budgets of section
+10 need a split within 60/40 by traffic. The table resets to even instruments
+on port 0 and odd ones on port 1, and an engine reset restores that.
+
+A change of an instrument's entry moves it to the other port without a gap,
+so routing desks can rebalance. During the move the instrument's new deltas
+are absorbed, and every delta of it already queued for the old port is sent
+there or dropped by conflation. The old port then sends a CLEAR delta of the
+bid side and of the ask side as its last deltas of the instrument. The new
+port sends nothing of the instrument until the old port's framer has read
+both CLEAR deltas, and its first deltas of the instrument are a refresh of
+both sides. Section 7.5 gives the rule in full.
 
 4 Ladder
 ========
@@ -666,10 +669,14 @@ from the first delta of a run that the port has not yet reached. When the port
 has read part of a run, the count starts again at the next delta, so a mark
 can come later than at 22 deltas but never earlier.
 
-An instrument has at most one refresh requested or queued at a time. A mark
-that arises while its previous refresh is queued and not yet started is held,
-the new deltas are absorbed meanwhile, and the mark takes effect when that
-refresh starts on the wire. A hot instrument therefore never stacks refreshes.
+An instrument has at most one refresh requested or queued at a time. A
+refresh counts as started when its first delta is handed to the publish FIFO
+(``pub_valid`` and ``pub_ready`` asserted in the same cycle). A first delta
+that waits in the port's output register for room in the FIFO has not
+started. A mark that arises while the previous refresh is queued and not yet
+started is held, the new deltas are absorbed meanwhile, and the mark takes
+effect once that refresh has started. A hot instrument therefore never stacks
+refreshes.
 A refresh pair that finds the instrument's previous refresh still queued makes
 no refresh, and the instrument is marked instead. So is one whose port's
 refresh queue has fewer than 24 free entries when the pair begins.
@@ -735,20 +742,36 @@ still be conflated.
 
 A write of an instrument's ``PORT_TABLE`` entry that differs from its port
 takes effect once neither queue of the old port holds an entry of the
-instrument and no refresh of it is requested or listed. Until then its new
-deltas are absorbed. The old port then sends a CLEAR delta of the bid side and
-of the ask side as the instrument's last deltas there, and the instrument is
-marked on the new port, whose first deltas of it are a refresh. The two CLEAR
-deltas count as the instrument's queued refresh, so the new port's READ pair
-is requested only once the old port has started to send them. They carry the
-merge sequence number of the last op released before the move. The move goes
+instrument, no refresh of it is requested or listed, and no earlier move from
+the old port is still being tracked. Until then its new deltas are absorbed.
+The old port then sends a CLEAR delta of the bid side and of the ask side as
+the instrument's last deltas there, and the instrument is marked on the new
+port, whose first deltas of it are a refresh. The two CLEAR deltas carry the
+merge sequence number of the last op released before the move. They count as
+the instrument's queued refresh until the old port's framer has read both of
+them, so the new port's READ pair is requested only after that. The move goes
 to the table value at the time it takes effect, so several writes in a row are
 applied in turn, and a move is completed even when the table was set back.
+
+Each port tracks one move at a time. From the handshake of the bid-side CLEAR
+on, the port counts the deltas it hands to its publish FIFO, the CLEAR pair
+included. ``pub_used`` counts a delta from its handshake until the framer has
+read it, and it may read high for a few cycles after a read but never low.
+The deltas read since the bid-side CLEAR entered are the ``pub_used`` at that
+handshake plus the count less the ``pub_used`` now. Both CLEAR deltas have
+been read once this reaches the ``pub_used`` at the handshake plus two, which
+is when ``pub_used`` is at least two below the count. ``pub_used`` is taken
+one cycle late with that cycle's handshake added back. The instrument's
+pending refresh then ends, and the next move from that port may take effect.
+Fewer than 40 deltas are ahead of the pair because of the fill limit, so a
+tracker is busy for about as long as 42 deltas take on the wire, near 5 us.
 
 A reset of clk_tx empties that port's publish FIFO, and every instrument of the
 port is marked, so each is refreshed as the request list reaches it. The mark
 is applied by the walker from the start of its next pass, so every instrument
-of the port is marked within two passes.
+of the port is marked within two passes. A move tracked on the port is
+released by the reset, because ``pub_used`` falls to zero, and its CLEAR pair
+may be lost with the rest of the FIFO.
 
 7.6 Resources
 -------------
