@@ -526,9 +526,9 @@ module delta_port
   assign start_instrument = start_armed ? armed_instrument : move_instrument;
   assign move_released    = move_push;
 
-  // Both CLEARs have been read once the FIFO holds fewer deltas than were
-  // handed to it from the first CLEAR on, less the two CLEARs. used_bound
-  // counts the same handshakes as move_written and never reads low.
+  // Both CLEARs have been read once used_bound is two or more below the
+  // deltas handed over since the first of them. used_bound counts the same
+  // handshakes as move_written and never reads low.
   always_ff @(posedge clk) begin
     if (rst) begin
       start_armed   <= 1'b0;
