@@ -47,4 +47,11 @@ module delta_fifo #(
     end
   end
 
+`ifndef CDA_SYNTH
+  always_ff @(posedge clk) begin
+    if (!rst && write_valid && used == (ADDR_WIDTH + 1)'(DEPTH))
+      $error("delta_fifo: write into a full FIFO");
+  end
+`endif
+
 endmodule

@@ -405,7 +405,6 @@ module delta_port
   logic                 refresh_final;
   logic                 refresh_starts;
   logic                 refresh_can;
-  logic                 move_owed;
 
   logic                 out_valid;
   publish_delta_t       out_delta;
@@ -444,7 +443,7 @@ module delta_port
   assign refresh_two    = refresh_entry.both || (refresh_entry.clear && refresh_entry.level);
   assign refresh_final  = !refresh_two || refresh_half;
   assign refresh_starts = refresh_entry.first && !refresh_half;
-  assign refresh_can    = refresh_valid[0] && (!refresh_starts || (start_room && !move_owed));
+  assign refresh_can    = refresh_valid[0] && (!refresh_starts || start_room);
 
   always_comb begin
     choose_refresh = 1'b0;
@@ -517,6 +516,7 @@ module delta_port
   logic                 move_armed;
   logic [INSTR_W-1:0]   armed_instrument;
   logic                 move_tracking;
+  logic                 move_owed;
   logic [7:0]           move_written;
   logic [INSTR_W-1:0]   move_instrument;
   logic                 move_push;

@@ -315,13 +315,13 @@ module delta_unit
   logic [1:0]           started_valid;
   logic [INSTR_W-1:0]   started_instrument [2];
   logic [1:0]           started_take;
-  logic [2:0]           started_used [2];
+  logic [3:0]           started_used [2];
   logic [1:0]           started_room;
   logic [1:0]           started_push;
   logic [INSTR_W-1:0]   started_push_instrument [2];
 
   for (genvar p = 0; p < NUM_PUBLISH; p++) begin : g_started
-    delta_fifo #(.WIDTH(INSTR_W), .ADDR_WIDTH(2)) events (
+    delta_fifo #(.WIDTH(INSTR_W), .ADDR_WIDTH(3)) events (
       .clk         (clk_eng),
       .rst         (rst_eng),
       .write_valid (started_push[p]),
@@ -332,10 +332,12 @@ module delta_unit
       .used        (started_used[p])
     );
 
-    // Registered, so it allows one push more than the FIFO holds now
+    // A refresh checks the room when it is chosen and pushes its event at
+    // the handshake, and a move release can push in between. The room is
+    // registered, so up to five events can be held, and eight are provided.
     always_ff @(posedge clk_eng) begin
       if (rst_eng) started_room[p] <= 1'b0;
-      else         started_room[p] <= started_used[p] <= 3'd2;
+      else         started_room[p] <= started_used[p] <= 4'd2;
     end
   end
 
