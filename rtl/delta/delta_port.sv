@@ -215,6 +215,7 @@ module delta_port
   logic                 drop_owed;
   logic [1:0]           lookup_epoch;
   logic                 epoch_bump;
+  logic                 epoch_bumped;
 
   assign live_fetch = live_fetch_pointer != live_written
                       && slot_count + 3'(fetch_stage[0]) + 3'(fetch_stage[1]) < 3'd4;
@@ -284,13 +285,17 @@ module delta_port
       if (lookup_valid && ask_slot == 2'(k)) slot_updated[k].asked = 1'b1;
       if (lookup_return && slot[k].valid && slot[k].asked && slot[k].tag == asked_tag[1]) begin
         slot_updated[k].asked = 1'b0;
-        if (asked_epoch[1] == lookup_epoch && !epoch_bump) begin
+        if (asked_epoch[1] == lookup_epoch) begin
           if (lookup_skip && !distance[13] && distance != '0) slot_updated[k].class_code = CLASS_OLD;
           else if (!lookup_pending)                           slot_updated[k].class_code = CLASS_SEND;
         end
       end
-      // A refresh that starts makes every classification of a send stale
-      if (epoch_bump && slot[k].class_code == CLASS_SEND) slot_updated[k].class_code = CLASS_UNKNOWN;
+      // A refresh that starts makes every classification of a send stale.
+      // This is applied a cycle after the choice to keep the choice out of
+      // the slot logic. No live delta can be chosen in that cycle, and a
+      // result returned in the choice cycle was read after the refresh
+      // committed, so it is cleared here too and asked again.
+      if (epoch_bumped && slot[k].class_code == CLASS_SEND) slot_updated[k].class_code = CLASS_UNKNOWN;
     end
   end
 
@@ -467,6 +472,7 @@ module delta_port
       in_refresh   <= 1'b0;
       refresh_half <= 1'b0;
       lookup_epoch <= '0;
+      epoch_bumped <= 1'b0;
       refresh_sent <= 1'b0;
       live_take    <= 1'b0;
       refresh_pop  <= 1'b0;
@@ -474,6 +480,7 @@ module delta_port
       refresh_sent <= choose_refresh;
       live_take    <= choose_live;
       refresh_pop  <= choose_refresh && refresh_final;
+      epoch_bumped <= epoch_bump;
       if (epoch_bump) lookup_epoch <= lookup_epoch + 1'b1;
       if (choose_refresh) begin
         refresh_half <= !refresh_final;
