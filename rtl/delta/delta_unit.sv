@@ -661,6 +661,7 @@ module delta_unit
   logic                 x_commit;
   logic                 x_request;
   logic                 x_move;
+  logic                 w_move;
   logic                 x_move_port;
   logic                 x_push;
   logic                 x_mark;
@@ -803,7 +804,7 @@ module delta_unit
 
         // Move once the old port holds nothing of the instrument
         if (state.move && !state.skip && !unread_below && !state.pending && !state.requested
-            && !state.listed && !lock && move_room[state.port]) begin
+            && !state.listed && !lock && !w_move && move_room[state.port]) begin
           x_move         = 1'b1;
           state.port     = table_x;
           state.move     = 1'b0;
@@ -848,7 +849,6 @@ module delta_unit
   logic                 w_commit;
   logic                 w_request;
   logic                 w_request_port;
-  logic                 w_move;
   logic                 w_move_port;
   logic                 w_push;
   logic                 w_mark;
@@ -1184,7 +1184,8 @@ module delta_unit
   );
 
   // One move at a time per port, from the move until the port has seen its
-  // CLEAR pair read by the framer
+  // CLEAR pair read by the framer. move_room follows move_busy a cycle late,
+  // so a move also waits out the cycle after any other move (w_move).
   logic [1:0]           move_busy;
   logic [1:0]           move_released;
 
@@ -1205,8 +1206,7 @@ module delta_unit
       position_t held;
       held = refresh_tail[p] - refresh_consumed[p];
       pair_room[p]   <= held <= POSITION_W'(QUEUE_SIZE - REFRESH_SIZE - 2);
-      move_room[p]   <= (held <= POSITION_W'(QUEUE_SIZE - 4)) && !move_busy[p]
-                        && !(action_x.valid && x_move && prev.port == p[0]);
+      move_room[p]   <= (held <= POSITION_W'(QUEUE_SIZE - 4)) && !move_busy[p];
       refresh_low[p] <= refresh_deltas[p] < 10'(REFRESH_SIZE);
       if (rst_eng || init_active)
         refresh_room[p] <= 1'b0;
