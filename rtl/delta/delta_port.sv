@@ -521,7 +521,6 @@ module delta_port
   // has read past it, so the new port never sends the instrument first.
   logic                 start_armed;
   logic                 move_armed;
-  logic [INSTR_W-1:0]   armed_instrument;
   logic                 move_tracking;
   logic                 move_owed;
   logic [7:0]           move_written;
@@ -530,7 +529,7 @@ module delta_port
 
   assign move_push        = move_owed && !start_armed && start_room;
   assign start_valid      = (accept && start_armed) || move_push;
-  assign start_instrument = start_armed ? armed_instrument : move_instrument;
+  assign start_instrument = start_armed ? out_delta.instrument : move_instrument;
   assign move_released    = move_push;
 
   // Both CLEARs have been read once used_bound is two or more below the
@@ -569,8 +568,7 @@ module delta_port
   end
 
   always_ff @(posedge clk) begin
-    if (epoch_bump)           armed_instrument <= refresh_entry.word.level.instrument;
-    if (accept && move_armed) move_instrument  <= armed_instrument;
+    if (accept && move_armed) move_instrument <= out_delta.instrument;
   end
 
 `ifndef CDA_SYNTH
