@@ -496,18 +496,22 @@ module delta_port
     else if (accept)                     out_valid <= 1'b0;
   end
 
+  // The register is loaded in every cycle it is empty, so the choice only
+  // selects the data and does not reach the enables
   always_ff @(posedge clk) begin
-    if (choose_live) begin
-      out_delta <= level_delta(slot[0].word.word.level);
-      out_seq   <= slot[0].word.word.seq;
-    end else if (choose_refresh) begin
-      out_seq <= refresh_entry.word.seq;
-      if (refresh_entry.both)
-        out_delta <= clear_delta(refresh_half, refresh_entry.word.level.instrument);
-      else if (refresh_entry.clear && !refresh_half)
-        out_delta <= clear_delta(refresh_entry.word.level.side, refresh_entry.word.level.instrument);
-      else
-        out_delta <= level_delta(refresh_entry.word.level);
+    if (!out_valid) begin
+      if (choose_live) begin
+        out_delta <= level_delta(slot[0].word.word.level);
+        out_seq   <= slot[0].word.word.seq;
+      end else begin
+        out_seq <= refresh_entry.word.seq;
+        if (refresh_entry.both)
+          out_delta <= clear_delta(refresh_half, refresh_entry.word.level.instrument);
+        else if (refresh_entry.clear && !refresh_half)
+          out_delta <= clear_delta(refresh_entry.word.level.side, refresh_entry.word.level.instrument);
+        else
+          out_delta <= level_delta(refresh_entry.word.level);
+      end
     end
   end
 
