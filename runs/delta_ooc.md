@@ -46,3 +46,19 @@ The next limits were the same choice reached from the publish FIFO level and the
 ## 4 Not covered
 
 The run times the unit alone with an ideal clock. Hold time, the paths to the engines, the merge, venue control and the publish ports, and the unit's placement beside the rest of the design were not checked, because the whole device has not been placed and routed with the rebuilt unit. The LUT count is 34% above the 4,000 of the requirements' estimate. It rose from 3,191 in the first version, mostly with the slot shift registers, which replaced distributed RAM, and the prepare-stage bypass.
+
+## 5 Refresh start and port move
+
+The unit was changed so that a refresh counts as started at the handshake of its first delta with the publish FIFO, and so that a port move releases the new port only once the old port's framer has read the CLEAR pair (specification, sections 7.3 and 7.5). The first version of the change reached 107.18, 128.85 and 107.96 MHz, because the move tracker had been added to the refresh choice. Moving it out of the choice, with a start event FIFO of eight, did not recover the margin, so four more paths were taken out of the port's slot logic and the execute stage. The clearing of stale send classes now uses a registered copy of the refresh start, the move room no longer depends on the move made in the same cycle, the start instrument is taken from the output register, and the output register loads whenever it is empty so that the choice no longer drives its enables. The figures below come from `flow/ooc.sh delta_unit 125 build/ooc_delta "1 2 3"` on each commit named, with nextpnr-ecp5 0.11.1. The starting point fc27cab was run again and gave its recorded figures exactly.
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|
+| fc27cab | 135.85 | 128.42 | 134.03 | as in section 2 |
+| 14693b3 | 107.18 | 128.85 | 107.96 | move tracker in the refresh choice |
+| da9b239 | 104.06 | 116.05 | 117.36 | refresh start into the slot classes |
+| 6e98474 | 121.49 | 122.06 | 128.55 | live head into the slot enables, move into move_room |
+| 9ef27c6 | 116.75 | 122.03 | 123.59 | slot enables, request list fetch, lookup compare |
+| 1affb74 | 125.66 | 124.98 | 123.89 | output register enables, lookup compare |
+| e43d2d2 | 128.32 | 137.51 | 126.26 | routing into slot 2, the lookup RAM and out_valid |
+
+The final commit meets 125 MHz on all three seeds with 15 DP16KD, 5,413 LUT4, 5,763 TRELLIS_FF and 58 TRELLIS_DPR16X4. A trial that compared the returned skip once, with the asking delta's position carried beside its tag, cost 134 more LUT4 for the position mux and gave 115.83, 125.55 and 114.52 MHz, so it was dropped. As before, hold time and the paths to the rest of the design were not checked, and `make synth` of the whole design was not run on this change.
