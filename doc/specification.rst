@@ -935,7 +935,7 @@ Offset           Name                         Type Meaning
 0x42             engine_correct_stale         RO
 0x43             delta_negative               RO
 0x44             delta_marks                  RO   instruments marked for refresh
-0x45             delta_refreshes              RO   refreshes sent
+0x45             delta_refreshes              RO   sides refreshed, two per refresh pair queued
 0x46             purge_sweeps                 RO
 0x47             venue_snapshot_ignored       RO
 0x48             merge_ops                    RO

@@ -1226,7 +1226,7 @@ module delta_unit
       refresh_count <= '0;
     end else begin
       if (w_mark)   mark_count    <= mark_count + 1'b1;
-      if (w_commit) refresh_count <= refresh_count + 1'b1;
+      if (w_commit) refresh_count <= refresh_count + 32'd2;
     end
   end
 
