@@ -149,6 +149,27 @@ def run_row(row, work, tracked, timeout):
                      f"under '{row['check']}': {'caught' if verdict == 'caught' else 'MISSED'}")
 
 
+def run_baseline(check, number, work, tracked, timeout):
+    """Run a check on an unchanged copy; returns a message when it fails."""
+    copy = work / f"baseline{number}"
+    if copy.exists():
+        shutil.rmtree(copy)
+    for name in tracked:
+        target = copy / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if Path(name).is_file():
+            shutil.copy2(name, target)
+    try:
+        result = subprocess.run(["bash", "-c", check], cwd=copy, capture_output=True,
+                                text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return f"baseline {number}: '{check}' timed out after {timeout} s"
+    (work / f"baseline{number}.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        return f"baseline {number}: '{check}' fails without a fault (log baseline{number}.log)"
+    return None
+
+
 def run(args):
     rows = read_table(Path(args.table))
     work = Path(args.work)
@@ -164,9 +185,16 @@ def run(args):
         else:
             live_rows.append(row)
 
-    # Rows run side by side, each in its own copy
+    # Each check must pass on the design without a fault, or a failure under a
+    # fault would prove nothing. The baselines run beside the rows.
+    checks = sorted({row["check"] for row in live_rows})
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        baselines = [pool.submit(run_baseline, check, number, work, tracked, args.timeout)
+                     for number, check in enumerate(checks)]
         results = list(pool.map(lambda row: run_row(row, work, tracked, args.timeout), live_rows))
+        baseline_failures = [message for future in baselines for message in [future.result()] if message]
+    for message in baseline_failures:
+        print(message)
     counts = {"caught": 0, "missed": 0, "gone": 0}
     for verdict, message in results:
         print(message)
@@ -174,6 +202,9 @@ def run(args):
     caught, missed, gone = counts["caught"], counts["missed"], counts["gone"]
 
     print(f"mutation: {caught} passed, {missed} failed")
+    if baseline_failures:
+        print(f"mutation: {len(baseline_failures)} checks fail without a fault, so no row is judged")
+        return 1
     if gone:
         print(f"mutation: {gone} rows not run (line gone)")
     if equivalent:
