@@ -191,7 +191,9 @@ module feed_fifo
   // --------------------------------------------------------------------------
 
   logic [ADDR_W:0]     write_gray_at_read;
+  logic [ADDR_W:0]     write_at_read;
   logic                fetch_allowed;
+  logic                fetch_more;
   logic [ADDR_W:0]     read_pointer;
   logic [3:0]          fetch_phase;
   logic [1:0]          fetch_word;
@@ -200,10 +202,21 @@ module feed_fifo
   logic                capture_valid;
   logic                capture_last;
   logic [WORD_W-1:0]   read_word;
-  logic [PADDED_W-1:0] staged;
+  logic [PADDED_W-WORD_W-1:0] assembly;
+  logic [ENTRY_W-1:0]  staged;
+  // Padding bits of the last row
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PADDED_W-1:0] completed;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                staged_valid;
   logic                staged_moving;
   logic                output_valid;
+  logic [1:0]          held;
+`ifndef CDA_SYNTH
+  /* verilator lint_off PROCASSINIT */
+  logic                seen_reset = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+`endif
 
   for (genvar i = 0; i <= ADDR_W; i++) begin : write_gray_bit
     cda_sync_bit sync (
@@ -215,37 +228,49 @@ module feed_fifo
   assign fetch_active  = |fetch_phase;
   assign fetch_word    = {fetch_phase[3] || fetch_phase[2], fetch_phase[3] || fetch_phase[1]};
 
-  // fetch_allowed is a register, so rec_ready meets one gate before the fetch
-  // registers. It can be stale only in the first row of a fetch, which is
-  // excluded here.
+  // Fetches run back to back, a row a cycle, when a second entry is known to
+  // be complete. held counts the records fetched and not yet taken; at most
+  // two are owed, one in staged and one at the output, so a fetch never
+  // waits on rec_ready in its own cycle.
   assign staged_moving = staged_valid && (!output_valid || rec_ready);
-  assign fetch_start   = fetch_allowed && !fetch_phase[0]
-                         && (!staged_valid || !output_valid || rec_ready);
+  assign fetch_start   = held <= 2'd1
+                         && ((fetch_allowed && !fetch_active) || (fetch_more && fetch_phase[3]));
 
   always_ff @(posedge clk_eng) begin
     if (fetch_active) read_word <= memory[{read_pointer[ADDR_W-1:0], fetch_word}];
   end
 
+  assign completed = {read_word, assembly};
+
   always_ff @(posedge clk_eng) begin
-    if (capture_valid) staged <= {read_word, staged[PADDED_W-1:WORD_W]};
-    if (staged_moving) rec    <= feed_record_t'(staged[ENTRY_W-1:0]);
+    if (capture_valid && !capture_last) assembly <= {read_word, assembly[PADDED_W-WORD_W-1:WORD_W]};
+    if (capture_last)                   staged   <= completed[ENTRY_W-1:0];
+    if (staged_moving)                  rec      <= feed_record_t'(staged);
   end
 
   always_ff @(posedge clk_eng or posedge read_reset) begin
     if (read_reset) begin
+      write_at_read <= '0;
       read_pointer  <= '0;
       read_gray     <= '0;
       fetch_allowed <= 1'b0;
+      fetch_more    <= 1'b0;
       fetch_phase   <= '0;
       capture_valid <= 1'b0;
       capture_last  <= 1'b0;
       staged_valid  <= 1'b0;
       output_valid  <= 1'b0;
+      held          <= '0;
+`ifndef CDA_SYNTH
+      seen_reset    <= 1'b1;
+`endif
     end else begin
+      write_at_read <= from_gray(write_gray_at_read);
 
-      // Fetch condition a cycle early. The read pointer moves only during a
-      // fetch, so the empty test on the gray codes is exact for the read side.
+      // Fetch conditions a cycle early. The read pointer moves only during a
+      // fetch, and a stale write pointer only understates what is complete.
       fetch_allowed <= !fetch_active && write_gray_at_read != read_gray;
+      fetch_more    <= fetch_phase[2] && write_at_read - read_pointer >= (ADDR_W + 1)'(2);
 
       // Row fetch
       fetch_phase   <= {fetch_phase[2:0], fetch_start};
@@ -265,8 +290,18 @@ module feed_fifo
 
       if (staged_moving)  output_valid <= 1'b1;
       else if (rec_ready) output_valid <= 1'b0;
+
+      held <= held + 2'(fetch_start) - 2'(output_valid && rec_ready);
+
+      // A record completes only while staged is empty or moving on, because
+      // held never lets a third record be owed.
+`ifndef CDA_SYNTH
+      if (seen_reset && capture_last && staged_valid && !staged_moving)
+        $error("feed_fifo: a record completed while staged was full");
+`endif
     end
   end
+
 
   // rst_eng sets read_reset asynchronously and read_reset clears
   // output_valid, so the output shows empty from the first cycle of an
