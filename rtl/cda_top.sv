@@ -661,6 +661,41 @@ module cda_top
   );
 
   for (genvar p = 0; p < NUM_PUBLISH; p++) begin : publish
+
+    // Register bus, two stages each way
+    // The clk_tx register crossing sits with the host logic in the middle of
+    // the die, and without the stages it drew port 0's register file and
+    // header logic away from its framer at the left edge.
+    logic        stage_req   [2];
+    logic        stage_write [2];
+    logic [7:0]  stage_addr  [2];
+    logic [31:0] stage_wdata [2];
+    logic        stage_ack   [2];
+    logic [31:0] stage_rdata [2];
+    reg_status_e stage_status [2];
+    logic        port_ack;
+    logic [31:0] port_rdata;
+    reg_status_e port_status;
+
+    always_ff @(posedge clk_tx) begin
+      if (rst_tx) begin
+        stage_req <= '{default: 1'b0};
+        stage_ack <= '{default: 1'b0};
+      end else begin
+        stage_req <= '{pub_reg_req[p], stage_req[0]};
+        stage_ack <= '{port_ack, stage_ack[0]};
+      end
+      stage_write  <= '{pub_reg_write, stage_write[0]};
+      stage_addr   <= '{pub_reg_addr, stage_addr[0]};
+      stage_wdata  <= '{pub_reg_wdata, stage_wdata[0]};
+      stage_rdata  <= '{port_rdata, stage_rdata[0]};
+      stage_status <= '{port_status, stage_status[0]};
+    end
+
+    assign pub_reg_ack[p]    = stage_ack[1];
+    assign pub_reg_rdata[p]  = stage_rdata[1];
+    assign pub_reg_status[p] = stage_status[1];
+
     publish_port #(.PORT(p)) port (
       .clk_eng      (clk_eng),
       .rst_eng      (rst_eng),
@@ -675,13 +710,13 @@ module cda_top
       .rgmii_txc    (pub_txc[p]),
       .rgmii_txd    (pub_txd[4*p +: 4]),
       .rgmii_tx_ctl (pub_tx_ctl[p]),
-      .reg_req      (pub_reg_req[p]),
-      .reg_write    (pub_reg_write),
-      .reg_addr     (pub_reg_addr),
-      .reg_wdata    (pub_reg_wdata),
-      .reg_ack      (pub_reg_ack[p]),
-      .reg_rdata    (pub_reg_rdata[p]),
-      .reg_status   (pub_reg_status[p])
+      .reg_req      (stage_req[1]),
+      .reg_write    (stage_write[1]),
+      .reg_addr     (stage_addr[1]),
+      .reg_wdata    (stage_wdata[1]),
+      .reg_ack      (port_ack),
+      .reg_rdata    (port_rdata),
+      .reg_status   (port_status)
     );
   end
 
