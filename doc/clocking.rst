@@ -102,6 +102,7 @@ No.  Crossing                     Direction                Count Synchronizer   
 16   accepted-delta count         clk_eng to clk_tx        2     8-bit gray count, two-flop     changes by one per clk_eng cycle at most
 17   read-delta count             clk_tx to clk_eng        2     8-bit gray count, two-flop     changes by one per delta, every 80 ns at most
 18   PHY reset                    clk_host to clk_tx       1     two-flop                       level
+19   host reset                   clk_host to each slave   24    two-flop, one per toggle       level
 ==== ============================ ======================== ===== ============================== =========================================
 
 cda_async_fifo is the one FIFO for every crossing but the feed ports. Its
@@ -133,6 +134,22 @@ and resets the read side two or three clk_eng cycles later, so in hardware
 the read side can sample the jumping pointer in that gap. The library FIFO
 no longer has this gap and the feed FIFO still does.
 
+A reset of the sending side clears its toggle, which the receiving side
+would read as a new transfer. Each receiver of a toggle from clk_host (the
+nine register crossings and the fifteen toggle pulses of the fault command
+and DOMAIN_RESET) therefore synchronizes the host reset as well. While it
+sees the host in reset it takes the current toggle as its reference and
+accepts nothing, and it trusts a toggle again only after it has seen the
+release. The toggle is compared one register later than the reset is
+seen, so the skew between the two synchronizers cannot let a cleared
+toggle through first. A register crossing also holds its answer toggle
+unequal to the request while it sees the host in reset, so the host sends
+its first request only after the slave has seen the release. A toggle pulse
+sent within three destination cycles of that point is lost, which a host
+write, at least seven bridge cycles long, cannot do. A receive clock that is
+stopped for the whole host reset misses it, and takes the cleared toggle as
+a transfer when it runs again.
+
 The register slaves are the six feed ports, the clk_eng block, the SRAM
 controller and the publish ports, which share clk_tx. Every register access
 of a slave, the cost tables and PORT_TABLE included, crosses through that
@@ -143,7 +160,7 @@ first synchronizer flop. A gray pointer changes one bit per step, so a
 sample is either the old or the new pointer as long as the bits arrive
 within one period of the faster clock, which is 8.0 ns for every FIFO here.
 Handshake fields are held from the request until the acknowledge returns and
-are sampled two destination cycles after the request toggle, so a field path
+are sampled three destination cycles after the request toggle, so a field path
 within one destination period is safe. A toggle pulse survives only if the
 next pulse comes three destination cycles later, and a host write takes at
 least seven bridge cycles (117 ns). Single-bit levels need no bound. These

@@ -56,7 +56,11 @@ module reg_cdc
   logic [31:0]       target_rdata;
   reg_status_e       target_status;
 
-  cda_sync_bit answer_sync (.clk(clk_host), .rst(rst_host), .d(answer_toggle), .q(answer_seen));
+  // Reset to a mismatch, so that after a host reset no request is sent
+  // before the target has answered that it saw the release
+  cda_sync_bit #(.RESET_VALUE(1'b1)) answer_sync (
+    .clk (clk_host), .rst (rst_host), .d (answer_toggle), .q (answer_seen)
+  );
 
   assign expired = waited == 11'(TIMEOUT_CYCLES - 1);
 
@@ -143,35 +147,62 @@ module reg_cdc
   // ==========================================================================
 
   logic request_seen;
+  logic request_late;
   logic request_taken;
   logic busy;
+  logic host_reset_seen;
+  logic host_reset_recent;
+  logic host_quiet;
 
   cda_sync_bit request_sync (.clk(clk), .rst(rst), .d(request_toggle), .q(request_seen));
+
+  cda_sync_bit #(.RESET_VALUE(1'b1)) host_reset_sync (
+    .clk (clk), .rst (rst), .d (rst_host), .q (host_reset_seen)
+  );
 
   assign reg_write = write_held;
   assign reg_addr  = addr_held;
   assign reg_wdata = wdata_held;
 
+  // The host reset clears the request toggle, so a request is trusted only
+  // while the host has been seen out of reset. The toggle is compared one
+  // register later than the reset is seen, which covers the skew of the two
+  // synchronizers. While the host is in reset the answer toggle is held
+  // unequal to the request toggle, and the host sends nothing until it
+  // matches again.
+  assign host_quiet = !host_reset_seen && !host_reset_recent;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_taken <= 1'b0;
-      answer_toggle <= 1'b0;
-      busy          <= 1'b0;
-      reg_req       <= 1'b0;
-      target_rdata  <= '0;
-      target_status <= STATUS_OK;
+      request_late      <= 1'b0;
+      request_taken     <= 1'b0;
+      answer_toggle     <= 1'b0;
+      busy              <= 1'b0;
+      reg_req           <= 1'b0;
+      target_rdata      <= '0;
+      target_status     <= STATUS_OK;
+      host_reset_recent <= 1'b1;
     end else begin
-      reg_req <= 1'b0;
-      if (!busy && request_seen != request_taken) begin
+      reg_req           <= 1'b0;
+      request_late      <= request_seen;
+      host_reset_recent <= host_reset_seen;
+
+      if (busy) begin
+        if (reg_ack) begin
+          target_rdata  <= reg_rdata;
+          target_status <= reg_status;
+          answer_toggle <= request_taken;
+          busy          <= 1'b0;
+        end
+      end else if (!host_quiet) begin
         request_taken <= request_seen;
+        answer_toggle <= !request_seen;
+      end else if (request_late != request_taken) begin
+        request_taken <= request_late;
         reg_req       <= 1'b1;
         busy          <= 1'b1;
-      end
-      if (busy && reg_ack) begin
-        target_rdata  <= reg_rdata;
-        target_status <= reg_status;
+      end else begin
         answer_toggle <= request_taken;
-        busy          <= 1'b0;
       end
     end
   end

@@ -54,6 +54,7 @@ module host_tb;
   logic [8:0]             domain_reset;
   logic [NUM_VENUES-1:0]  venue_enable_eng;
   logic [NUM_VENUES-1:0]  venue_fault_eng;
+  logic [NUM_TARGETS-1:0] target_taken;
 
   host_bridge #(.NUM_TARGETS(NUM_TARGETS)) bridge (
     .clk_host (clk_host), .rst_host (rst_host), .*
@@ -126,7 +127,21 @@ module host_tb;
     );
 
     reg_model #(.ADDR_W(16), .SEED(t)) unit (.*);
+
+    assign target_taken[t] = reg_req;
   end
+
+  assign target_taken[0] = 1'b0;
+
+  // Transfers seen while the host reset window is open
+  logic reset_window = 1'b0;
+  int   taken_in_window = 0;
+  int   faults_in_window = 0;
+  int   faults_seen = 0;
+
+  always @(target_taken)    if (reset_window && target_taken != 0)    taken_in_window++;
+  always @(venue_fault_eng) if (reset_window && venue_fault_eng != 0) faults_in_window++;
+  always @(posedge clk_fast) if (venue_fault_eng != 0) faults_seen++;
 
   // ==========================================================================
   // Bridge chip model
@@ -350,6 +365,35 @@ module host_tb;
     read_word(16'h0001, status, data);
     check(status == 0 && data == 32'h1234_5678, $sformatf("read after a partial command %02x %08x", status, data));
     check(from_device.size() == 0, "bytes left after a partial command");
+
+    // Host reset alone, with the request toggles of targets 3 and 4 and the
+    // fault toggle of venue 0 left odd
+    read_word(16'h1303, status, data);
+    check(status == 0 && data == 32'h5A00_0003, "slow target read before the host reset");
+    write_word(16'h0003, 32'h1, status);
+    repeat (20) @(posedge clk_fast);
+    check(faults_seen == 1, $sformatf("%0d fault pulses for one fault command", faults_seen));
+    @(negedge clk_host);
+    reset_window = 1'b1;
+    rst_host = 1'b1;
+    repeat (30) @(posedge clk_host);
+    rst_host = 1'b0;
+    repeat (60) @(posedge clk_host);
+    reset_window = 1'b0;
+    check(taken_in_window == 0, $sformatf("%0d requests taken around the host reset", taken_in_window));
+    check(faults_in_window == 0, $sformatf("%0d fault pulses around the host reset", faults_in_window));
+
+    // Access in the first cycle after the host reset
+    @(negedge clk_host) rst_host = 1'b1;
+    repeat (30) @(posedge clk_host);
+    rst_host = 1'b0;
+    read_word(16'h1203, status, data);
+    check(status == 0 && data == 32'h5A00_0003, $sformatf("first read after the host reset %02x %08x", status, data));
+    read_word(16'h1303, status, data);
+    check(status == 0 && data == 32'h5A00_0003, $sformatf("slow read after the host reset %02x %08x", status, data));
+    write_word(16'h0003, 32'h1, status);
+    repeat (20) @(posedge clk_fast);
+    check(faults_seen == 2, $sformatf("fault command after the host reset gave %0d pulses", faults_seen - 1));
 
     if (errors != 0) $fatal(1, "host_tb: %0d failures", errors);
     $display("host_tb: PASS");

@@ -16,6 +16,7 @@ plants=(
   "host/host_usb_fifo.sv@@      BUS_READ_OE: oe_low_next = 1'b1;@@      BUS_READ_OE: begin oe_low_next = 1'b1; rd_low_next = rxf_low; end"
   "host/host_usb_fifo.sv@@      if (tx_refused)           tx_issue  <= tx_commit;@@      if (1'b0)                 tx_issue  <= tx_commit;"
   "common/cda_domain_reset.sv@@      remaining <= 4'(PULSE_CYCLES - 1);@@      remaining <= 4'(PULSE_CYCLES - 2);"
+  "host/reg_cdc.sv@@      end else if (!host_quiet) begin@@      end else if (1'b0) begin"
   "host/eng_regs.sv@@          cost_venue      <= access_addr[12:10];@@          cost_venue      <= access_addr[11:9];"
 )
 
