@@ -315,13 +315,13 @@ module delta_unit
   logic [1:0]           started_valid;
   logic [INSTR_W-1:0]   started_instrument [2];
   logic [1:0]           started_take;
-  logic [2:0]           started_used [2];
+  logic [3:0]           started_used [2];
   logic [1:0]           started_room;
   logic [1:0]           started_push;
   logic [INSTR_W-1:0]   started_push_instrument [2];
 
   for (genvar p = 0; p < NUM_PUBLISH; p++) begin : g_started
-    delta_fifo #(.WIDTH(INSTR_W), .ADDR_WIDTH(2)) events (
+    delta_fifo #(.WIDTH(INSTR_W), .ADDR_WIDTH(3)) events (
       .clk         (clk_eng),
       .rst         (rst_eng),
       .write_valid (started_push[p]),
@@ -332,10 +332,12 @@ module delta_unit
       .used        (started_used[p])
     );
 
-    // Registered, so it allows one push more than the FIFO holds now
+    // A refresh checks the room when it is chosen and pushes its event at
+    // the handshake, and a move release can push in between. The room is
+    // registered, so up to five events can be held, and eight are provided.
     always_ff @(posedge clk_eng) begin
       if (rst_eng) started_room[p] <= 1'b0;
-      else         started_room[p] <= started_used[p] <= 3'd2;
+      else         started_room[p] <= started_used[p] <= 4'd2;
     end
   end
 
@@ -659,6 +661,7 @@ module delta_unit
   logic                 x_commit;
   logic                 x_request;
   logic                 x_move;
+  logic                 w_move;
   logic                 x_move_port;
   logic                 x_push;
   logic                 x_mark;
@@ -801,7 +804,7 @@ module delta_unit
 
         // Move once the old port holds nothing of the instrument
         if (state.move && !state.skip && !unread_below && !state.pending && !state.requested
-            && !state.listed && !lock && move_room[state.port]) begin
+            && !state.listed && !lock && !w_move && move_room[state.port]) begin
           x_move         = 1'b1;
           state.port     = table_x;
           state.move     = 1'b0;
@@ -846,7 +849,6 @@ module delta_unit
   logic                 w_commit;
   logic                 w_request;
   logic                 w_request_port;
-  logic                 w_move;
   logic                 w_move_port;
   logic                 w_push;
   logic                 w_mark;
@@ -1181,13 +1183,30 @@ module delta_unit
     .used        ()
   );
 
+  // One move at a time per port, from the move until the port has seen its
+  // CLEAR pair read by the framer. move_room follows move_busy a cycle late,
+  // so a move also waits out the cycle after any other move (w_move).
+  logic [1:0]           move_busy;
+  logic [1:0]           move_released;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      move_busy <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PUBLISH; p++) begin
+        if (action_x.valid && x_move && prev.port == p[0]) move_busy[p] <= 1'b1;
+        else if (move_released[p])                         move_busy[p] <= 1'b0;
+      end
+    end
+  end
+
   // Room for the sweep's next pair, counting the READ pair on its way
   always_ff @(posedge clk_eng) begin
     for (int p = 0; p < NUM_PUBLISH; p++) begin
       position_t held;
       held = refresh_tail[p] - refresh_consumed[p];
       pair_room[p]   <= held <= POSITION_W'(QUEUE_SIZE - REFRESH_SIZE - 2);
-      move_room[p]   <= held <= POSITION_W'(QUEUE_SIZE - 4);
+      move_room[p]   <= (held <= POSITION_W'(QUEUE_SIZE - 4)) && !move_busy[p];
       refresh_low[p] <= refresh_deltas[p] < 10'(REFRESH_SIZE);
       if (rst_eng || init_active)
         refresh_room[p] <= 1'b0;
@@ -1207,7 +1226,7 @@ module delta_unit
       refresh_count <= '0;
     end else begin
       if (w_mark)   mark_count    <= mark_count + 1'b1;
-      if (w_commit) refresh_count <= refresh_count + 1'b1;
+      if (w_commit) refresh_count <= refresh_count + 32'd2;
     end
   end
 
@@ -1272,6 +1291,7 @@ module delta_unit
       .start_room            (started_room[p]),
       .start_valid           (started_push[p]),
       .start_instrument      (started_push_instrument[p]),
+      .move_released         (move_released[p]),
       .sweep_on              (sweep_on),
       .live_above            (live_above[p]),
       .pub_valid             (pub_valid[p]),
