@@ -469,9 +469,14 @@ void domain_reset(int64_t now, int domain, bool level) {
         for (int venue = 0; venue < cda::NUM_VENUES; venue++) venue_fault_now(venue);
         harness.expected_corrects.clear();
       } else {
-        if (tags.started) {
+        // A second reset before any op, such as a board reset while the
+        // CLEAR sweep of a lost lock still waits for the SRAM zero sweep,
+        // finds the ladders already empty and the next epoch still unused
+        if (tags.started && !tags.restarted) {
           harness.ladders.reset(tags.last + EPOCH_STEP);
           tags.restarted = true;
+        } else if (tags.restarted) {
+          note("clk_eng reset again with no op since its last reset");
         }
         std::fill(harness.port_table.begin(), harness.port_table.end(), -1);
       }
