@@ -447,6 +447,20 @@ static void uncorrectable_found(uint32_t address) {
 }
 
 void top_sram_read(uint32_t address, uint64_t word) {
+  // Purge words, slots 0 to 31 of one ladder in order. A purge cut short by
+  // a clk_eng reset is passed over once a later one goes on.
+  auto& open = top.open_purges;
+  for (size_t i = 0; i < open.size(); i++) {
+    if (address != open[i].base + static_cast<uint32_t>(open[i].next)) continue;
+    open.erase(open.begin(), open.begin() + static_cast<long>(i));
+    top.sram.purge_words++;
+    if (++open.front().next == cda::NUM_SLOTS) {
+      top.sram.purges_read++;
+      open.pop_front();
+    }
+    break;
+  }
+
   cda::DecodedWord decoded = cda::Sram::decode(word);
   if (decoded.status == cda::WordStatus::Corrected) top.corrected_reads++;
 
@@ -522,6 +536,7 @@ void tb_top_reset(long long now, int domain, int level) {
       top.sram.purge_base         = model.sram_purge_reads;
       top.sram.events_base        = top.uncorrectable_events;
       top.held_requests.clear();
+      top.open_purges.clear();
       harness.sram_model.fill(cda::Sram::encode(0));
     } else if (domain == DOMAIN_TX) {
       top.publish = {};
@@ -634,6 +649,10 @@ void tb_watch_delta(long long now, int port, int merge_seq, int kind, int side, 
   if (refresh) {
     counts.refreshes++;
     counts.refreshed.insert(seq);
+    if (side == 0) {
+      counts.refresh_pairs++;
+      if (op_kind == static_cast<int>(cda::OpKind::Read)) counts.read_refresh_pairs++;
+    }
     if (tags_known()) {
       cda::TopTen levels = harness.ladders.top_ten_at(instrument, side, tag_of(seq));
       open = TopChecks::OpenRefresh{};
@@ -668,10 +687,12 @@ void tb_watch_request(long long now, int source, int kind, int venue, int side, 
   }
 }
 
-void tb_watch_taken(int source, int kind) {
+void tb_watch_taken(int source, int kind, int venue, int side, int instrument) {
   (void)source;
   if (now_ps() < harness.reset_until) return;
   if (kind >= 0 && kind < 3) top.sram.taken_kind[kind]++;
+  if (kind == static_cast<int>(cda::SramRequestKind::Purge))
+    top.open_purges.push_back(OpenPurge{cda::Sram::address(venue, instrument, side, 0), 0});
 }
 
 void tb_led(int value) { top.led = value; }

@@ -610,8 +610,6 @@ static void check_counters(const Options& options) {
   BridgeCommand engine = burst_read(REG_ENGINE_BLOCK, 9);
   engine.done = [adjust_range, sweeps, ignored, negative](const BridgeCommand& done) {
     if (done.result.size() != 9) return;
-    // An engine reset refreshes every instrument by a READ pair, and those
-    // pairs are not marks; every later READ pair serves one mark
     const EngineCounts& counts = top.engine;
     uint64_t unrefreshed = 0;
     for (uint16_t seq : counts.purge_last)
@@ -621,7 +619,7 @@ static void check_counters(const Options& options) {
       harness.ladders.depth_drop_count() - counts.depth_drop_base,
       harness.ladders.correct_stale_count() - counts.correct_stale_base,
       negative.value_or(counts.negative),
-      counts.refresh_reads >= cda::NUM_INSTRUMENTS ? counts.refresh_reads - cda::NUM_INSTRUMENTS : 0,
+      0,
       counts.refreshes,
       sweeps.value_or(counts.sweeps),
       static_cast<uint64_t>(ignored),
@@ -630,12 +628,25 @@ static void check_counters(const Options& options) {
                                    "delta_negative", "delta_marks", "delta_refreshes",
                                    "purge_sweeps", "venue_snapshot_ignored", "merge_ops"};
     for (int i = 0; i < 9; i++) {
+      if (i == 4) continue;
       if (done.result[i] != static_cast<uint32_t>(expected[i]))
         fail(counter_text(names[i], done.result[i], static_cast<uint32_t>(expected[i])));
     }
+
+    // Marks are bounded rather than counted, because which cause marks an
+    // instrument first depends on queue fill. A READ_REFRESH pair is issued
+    // only for a marked instrument and ends its mark, and every mark ends in
+    // a refresh pair or in a PURGE_LAST pair that makes none.
+    uint64_t fewest = counts.read_refresh_pairs;
+    uint64_t most   = counts.refresh_pairs + unrefreshed;
+    if (done.result[4] < fewest || done.result[4] > most)
+      fail("delta_marks reads " + std::to_string(done.result[4]) + ", expected " +
+           std::to_string(fewest) + " to " + std::to_string(most));
     note("engine counters compared: " + std::to_string(counts.ops) + " ops, " +
          std::to_string(counts.refreshes) + " side refreshes, " +
          std::to_string(counts.refresh_reads) + " refresh READ pairs, " +
+         std::to_string(counts.refresh_pairs) + " refresh pairs sent, " +
+         std::to_string(done.result[4]) + " marks, " +
          std::to_string(unrefreshed) + " PURGE_LAST pairs without a refresh, " +
          std::to_string(counts.sweeps) + " sweeps");
   };
@@ -656,13 +667,19 @@ static void check_counters(const Options& options) {
   sram.done = [](const BridgeCommand& done) {
     if (done.result.size() != 5) return;
     const cda::SramCounters& model = harness.sram_model.counters();
+    // A request counts once the controller has carried it out. Requests lost
+    // in the FIFO by a reset were never taken, and a clk_eng reset drops the
+    // purge being read and those queued behind it, so a purge counts only
+    // once its 32 words were seen on the bus.
     const SramCounts& counts = top.sram;
+    uint64_t taken = counts.taken_kind[0] + counts.taken_kind[1] + counts.taken_kind[2];
+    uint64_t purges_cut = counts.taken_kind[2] - counts.purges_read;
     const uint64_t expected[5] = {
-      counts.requests,
+      taken - purges_cut,
       model.sram_mismatch - counts.mismatch_base,
       model.sram_corrected - counts.corrected_base,
       top.uncorrectable_events - counts.events_base,
-      32ull * counts.taken_kind[2]};
+      counts.purge_words};
     static const char* names[5] = {"sram_requests", "sram_mismatch", "sram_corrected",
                                    "sram_uncorrectable", "sram_purge_reads"};
     for (int i = 0; i < 5; i++) {
@@ -683,7 +700,9 @@ static void check_counters(const Options& options) {
     std::ostringstream text;
     text << "SRAM requests written to the FIFO by kind " << counts.offered_kind[0] << " "
          << counts.offered_kind[1] << " " << counts.offered_kind[2] << ", taken "
-         << counts.taken_kind[0] << " " << counts.taken_kind[1] << " " << counts.taken_kind[2];
+         << counts.taken_kind[0] << " " << counts.taken_kind[1] << " " << counts.taken_kind[2]
+         << ", purges read in full " << counts.purges_read << ", purge words read "
+         << counts.purge_words;
     note(text.str());
   };
   bridge_send(std::move(sram));

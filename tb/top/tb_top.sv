@@ -702,12 +702,17 @@ module tb_top;
     end
   end
 
-  import "DPI-C" function void tb_watch_taken(input int source, input int kind);
+  import "DPI-C" function void tb_watch_taken(input int source, input int kind,
+                                              input int venue, input int side,
+                                              input int instrument);
 
   for (genvar source = 0; source < 3; source++) begin : request_taken_watch
     always @(posedge dut.clk_sram) begin
       if (dut.sram.request_valid[source] && dut.sram.request_ready[source])
-        tb_watch_taken(source, {30'd0, dut.sram.request[source].kind});
+        tb_watch_taken(source, {30'd0, dut.sram.request[source].kind},
+                       {29'd0, dut.sram.request[source].venue},
+                       {31'd0, dut.sram.request[source].side},
+                       {23'd0, dut.sram.request[source].instrument});
     end
   end
 

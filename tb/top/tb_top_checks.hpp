@@ -7,6 +7,7 @@
 
 #include <array>
 #include <cstdint>
+#include <deque>
 #include <map>
 #include <set>
 #include <vector>
@@ -64,6 +65,8 @@ struct EngineCounts {
   std::set<uint16_t>      purge_last;    // bid op of each PURGE_LAST pair
   std::set<uint16_t>      refreshed;     // ops whose refresh left the delta unit
   std::set<uint16_t>      move_clears;
+  uint64_t refresh_pairs     = 0;        // two-sided refreshes, by their bid CLEAR
+  uint64_t read_refresh_pairs = 0;       // of those, made by a READ_REFRESH pair
 };
 
 struct SramCounts {
@@ -76,6 +79,14 @@ struct SramCounts {
   uint32_t uncorrectable_base = 0;
   uint32_t purge_base         = 0;
   uint64_t events_base        = 0;
+  uint64_t purge_words        = 0;        // purge reads seen on the SRAM bus
+  uint64_t purges_read        = 0;        // purges with all 32 words read
+};
+
+// Purge taken by the controller, and its next slot to be read on the bus
+struct OpenPurge {
+  uint32_t base = 0;
+  int      next = 0;
 };
 
 struct PublishCounts {
@@ -126,6 +137,7 @@ struct TopChecks {
 
   EngineCounts engine;
   SramCounts   sram;
+  std::deque<OpenPurge> open_purges;
   std::array<PublishCounts, cda::NUM_PUBLISH> publish{};
 
   // Access in the first cycle after a port reset
