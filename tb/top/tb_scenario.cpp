@@ -550,6 +550,7 @@ constexpr uint16_t REG_PUB_FRAME_SEQ    = 0x0007;
 
 constexpr int STATUS_OK      = 0;
 constexpr int STATUS_TIMEOUT = 1;
+constexpr int STATUS_STATE   = 3;
 
 
 // Blocking top-level commands
@@ -564,7 +565,10 @@ struct TopWait {
   bool     no_phy   = false;
   int64_t  next_poll = 0;
   uint32_t result   = 0;
+  int      attempts = 0;
 };
+
+constexpr int HOST_READ_ATTEMPTS = 8;
 
 constexpr uint16_t REG_MDIO_COMMAND = 0x0011;
 constexpr uint16_t REG_MDIO_STATUS  = 0x0012;
@@ -1121,11 +1125,10 @@ static bool top_execute(const Command& command, int64_t now) {
     int side = 0;
     if (!number_at(command, 1, instrument) || !parse_side(words[2], side) || side == 2)
       return bad_line(command, "host_read_twice INSTRUMENT bid|ask");
-    uint32_t data = static_cast<uint32_t>(instrument) | static_cast<uint32_t>(side) << 9;
-    bridge_send(register_write(REG_HOST_READ, data));
-    BridgeCommand second = register_write(REG_HOST_READ, data);
-    second.expect_status = 3;
-    bridge_send(std::move(second));
+    top_wait = TopWait{};
+    top_wait.deadline = now + 500 * PS_PER_US;
+    top_wait.command  = static_cast<uint32_t>(instrument) | static_cast<uint32_t>(side) << 9;
+    waiting = true;
   } else if (verb == "mdio_write" || verb == "mdio_read") {
     // mdio_write PHY REG DATA, mdio_read PHY REG [none]: one management frame
     // through MDIO_COMMAND, MDIO_STATUS polled until busy clears
@@ -1333,6 +1336,47 @@ static bool top_wait_done(const Command& command, int64_t now) {
     return true;
   }
 
+  // host_read_twice: two HOST_READ writes back to back, then HOST_READ_STATUS
+  // until idle. The second write is refused with STATE only if it lands
+  // while the first READ is busy, and a READ can finish first, so the pair
+  // is sent again until a refusal is seen.
+  if (verb == "host_read_twice") {
+    if (top_wait.stage == 0 && top_wait.attempts == HOST_READ_ATTEMPTS) {
+      fail("HOST_READ never found busy in " + std::to_string(HOST_READ_ATTEMPTS) +
+           " back-to-back pairs, so the STATE case was not made");
+      return true;
+    }
+    if (top_wait.stage == 0 && bridge_idle() && !poll_sent) {
+      bridge_send(register_write(REG_HOST_READ, top_wait.command));
+      BridgeCommand second = register_write(REG_HOST_READ, top_wait.command);
+      second.expect_status = -1;
+      second.done = [](const BridgeCommand& done) {
+        top_wait.status = done.status;
+        if (done.status != STATUS_OK && done.status != STATUS_STATE)
+          fail("second HOST_READ write: status " + std::to_string(done.status) +
+               ", expected STATE while busy or OK after the first READ");
+        top_wait.stage = 2;
+      };
+      bridge_send(std::move(second));
+      top_wait.attempts++;
+      top_wait.stage = 1;
+    } else if (top_wait.stage == 2 && bridge_idle()) {
+      BridgeCommand status = register_read(REG_HOST_READ_STATUS);
+      status.done = [](const BridgeCommand& done) {
+        bool busy = done.result.empty() || (done.result[0] & 1);
+        if (busy) top_wait.stage = 2;
+        else if (top_wait.status == STATUS_STATE) top_wait.stage = 4;
+        else top_wait.stage = 0;
+      };
+      bridge_send(std::move(status));
+      top_wait.stage = 3;
+    }
+    if (top_wait.stage == 4)
+      note("second HOST_READ write refused with STATE in attempt " +
+           std::to_string(top_wait.attempts));
+    return top_wait.stage == 4;
+  }
+
   // wait_line: the venue's transmitter has sent everything queued
   if (verb == "wait_line") {
     const FeedTransmitter& transmitter = harness.transmitters[top_wait.status];
@@ -1398,7 +1442,7 @@ static bool top_wait_done(const Command& command, int64_t now) {
 static bool top_blocking(const std::string& verb) {
   return verb == "host_reset" || verb == "board_reset" || verb == "pll_unlock" ||
          verb == "read_fast" || verb == "wait_line" || verb == "mdio_read" ||
-         verb == "mdio_write";
+         verb == "mdio_write" || verb == "host_read_twice";
 }
 
 // Returns false on a scenario error; sets waiting for blocking commands
