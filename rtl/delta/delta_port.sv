@@ -45,6 +45,7 @@ module delta_port
   input  logic                  start_room,
   output logic                  start_valid,
   output logic [INSTR_W-1:0]    start_instrument,
+  output logic                  move_released,
 
   input  logic                  sweep_on,
   input  logic                  live_above,
@@ -214,6 +215,7 @@ module delta_port
   logic                 drop_owed;
   logic [1:0]           lookup_epoch;
   logic                 epoch_bump;
+  logic                 epoch_bumped;
 
   assign live_fetch = live_fetch_pointer != live_written
                       && slot_count + 3'(fetch_stage[0]) + 3'(fetch_stage[1]) < 3'd4;
@@ -283,13 +285,17 @@ module delta_port
       if (lookup_valid && ask_slot == 2'(k)) slot_updated[k].asked = 1'b1;
       if (lookup_return && slot[k].valid && slot[k].asked && slot[k].tag == asked_tag[1]) begin
         slot_updated[k].asked = 1'b0;
-        if (asked_epoch[1] == lookup_epoch && !epoch_bump) begin
+        if (asked_epoch[1] == lookup_epoch) begin
           if (lookup_skip && !distance[13] && distance != '0) slot_updated[k].class_code = CLASS_OLD;
           else if (!lookup_pending)                           slot_updated[k].class_code = CLASS_SEND;
         end
       end
-      // A refresh that starts makes every classification of a send stale
-      if (epoch_bump && slot[k].class_code == CLASS_SEND) slot_updated[k].class_code = CLASS_UNKNOWN;
+      // A refresh that starts makes every classification of a send stale.
+      // This is applied a cycle after the choice to keep the choice out of
+      // the slot logic. No live delta can be chosen in that cycle, and a
+      // result returned in the choice cycle was read after the refresh
+      // committed, so it is cleared here too and asked again.
+      if (epoch_bumped && slot[k].class_code == CLASS_SEND) slot_updated[k].class_code = CLASS_UNKNOWN;
     end
   end
 
@@ -456,9 +462,7 @@ module delta_port
     end
   end
 
-  assign epoch_bump       = choose_refresh && refresh_starts;
-  assign start_valid      = epoch_bump;
-  assign start_instrument = refresh_entry.word.level.instrument;
+  assign epoch_bump = choose_refresh && refresh_starts;
 
   // A chosen entry leaves its slot in the next cycle, so the slot enables
   // come from a register. The output register holds the delta for at least
@@ -468,6 +472,7 @@ module delta_port
       in_refresh   <= 1'b0;
       refresh_half <= 1'b0;
       lookup_epoch <= '0;
+      epoch_bumped <= 1'b0;
       refresh_sent <= 1'b0;
       live_take    <= 1'b0;
       refresh_pop  <= 1'b0;
@@ -475,6 +480,7 @@ module delta_port
       refresh_sent <= choose_refresh;
       live_take    <= choose_live;
       refresh_pop  <= choose_refresh && refresh_final;
+      epoch_bumped <= epoch_bump;
       if (epoch_bump) lookup_epoch <= lookup_epoch + 1'b1;
       if (choose_refresh) begin
         refresh_half <= !refresh_final;
@@ -490,20 +496,93 @@ module delta_port
     else if (accept)                     out_valid <= 1'b0;
   end
 
+  // The register is loaded in every cycle it is empty, so the choice only
+  // selects the data and does not reach the enables
   always_ff @(posedge clk) begin
-    if (choose_live) begin
-      out_delta <= level_delta(slot[0].word.word.level);
-      out_seq   <= slot[0].word.word.seq;
-    end else if (choose_refresh) begin
-      out_seq <= refresh_entry.word.seq;
-      if (refresh_entry.both)
-        out_delta <= clear_delta(refresh_half, refresh_entry.word.level.instrument);
-      else if (refresh_entry.clear && !refresh_half)
-        out_delta <= clear_delta(refresh_entry.word.level.side, refresh_entry.word.level.instrument);
-      else
-        out_delta <= level_delta(refresh_entry.word.level);
+    if (!out_valid) begin
+      if (choose_live) begin
+        out_delta <= level_delta(slot[0].word.word.level);
+        out_seq   <= slot[0].word.word.seq;
+      end else begin
+        out_seq <= refresh_entry.word.seq;
+        if (refresh_entry.both)
+          out_delta <= clear_delta(refresh_half, refresh_entry.word.level.instrument);
+        else if (refresh_entry.clear && !refresh_half)
+          out_delta <= clear_delta(refresh_entry.word.level.side, refresh_entry.word.level.instrument);
+        else
+          out_delta <= level_delta(refresh_entry.word.level);
+      end
     end
   end
+
+  // ==========================================================================
+  // Start events
+  // ==========================================================================
+
+  // A refresh counts as started when its first delta is handed to the
+  // publish FIFO, not when it enters the output register, where it can wait
+  // behind a full FIFO. The CLEAR pair of a move counts only once the framer
+  // has read past it, so the new port never sends the instrument first.
+  logic                 start_armed;
+  logic                 move_armed;
+  logic                 move_tracking;
+  logic                 move_owed;
+  logic [7:0]           move_written;
+  logic [INSTR_W-1:0]   move_instrument;
+  logic                 move_push;
+
+  assign move_push        = move_owed && !start_armed && start_room;
+  assign start_valid      = (accept && start_armed) || move_push;
+  assign start_instrument = start_armed ? out_delta.instrument : move_instrument;
+  assign move_released    = move_push;
+
+  // Both CLEARs have been read once used_bound is two or more below the
+  // deltas handed over since the first of them. used_bound counts the same
+  // handshakes as move_written and never reads low.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_armed   <= 1'b0;
+      move_armed    <= 1'b0;
+      move_tracking <= 1'b0;
+      move_owed     <= 1'b0;
+      move_written  <= '0;
+    end else begin
+      if (epoch_bump) begin
+        start_armed <= !refresh_entry.both;
+        move_armed  <= refresh_entry.both;
+      end else if (accept) begin
+        start_armed <= 1'b0;
+        move_armed  <= 1'b0;
+      end
+
+      if (accept && move_armed) begin
+        move_tracking <= 1'b1;
+        move_written  <= 8'd1;
+      end else if (accept && move_written != '1) begin
+        move_written  <= move_written + 1'b1;
+      end
+
+      if (move_tracking && used_bound + 9'd2 <= 9'(move_written)) begin
+        move_tracking <= 1'b0;
+        move_owed     <= 1'b1;
+      end else if (move_push) begin
+        move_owed     <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && move_armed) move_instrument <= out_delta.instrument;
+  end
+
+`ifndef CDA_SYNTH
+  // The unit starts a move on a port only after the port's previous move
+  // has been released
+  always_ff @(posedge clk) begin
+    if (!rst && epoch_bump && refresh_entry.both && (move_tracking || move_owed))
+      $error("delta_port: move CLEAR pair started while the previous move is tracked");
+  end
+`endif
 
   assign pub_delta = out_delta;
   assign trace_seq = out_seq;
