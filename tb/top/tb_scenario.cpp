@@ -1418,11 +1418,16 @@ static bool top_wait_done(const Command& command, int64_t now) {
     // scenario can read registers while it lasts
     if (verb == "pll_unlock") return top.domains[DOMAIN_ENG].in_reset;
     if (verb == "board_reset") return true;
+    // The host's random stalls are held off until that command is answered,
+    // because a stall in the first cycle would leave the case unmade
     if (verb == "host_reset") {
       harness.bridge.response.clear();
       BridgeCommand identify = register_read(REG_ID);
       identify.expect_value = ID_VALUE;
       identify.text = "first command after the host reset";
+      int stall = harness.bridge.stall_percent;
+      harness.bridge.stall_percent = 0;
+      identify.done = [stall](const BridgeCommand&) { harness.bridge.stall_percent = stall; };
       bridge_send(std::move(identify));
     }
     top_wait.stage = 2;
