@@ -11,7 +11,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "${TB_BUILD:-$root/build/tb}")
 mode=${1:-short}
 shift || true
-jobs=${TB_JOBS:-3}
+jobs=${TB_JOBS:-6}
 mkdir -p "$build"
 
 # ----------------------------------------------------------------------------
