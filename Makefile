@@ -129,9 +129,9 @@ mutation:
 # Release: every full-size result from committed files
 # ----------------------------------------------------------------------------
 
-release: ci model pnr-seeds tb-long
+release: ci model pnr-seeds tb-long coverage
 	$(MAKE) bitstream SEED=1
-	scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)
+	status=0; for seed in $(SEEDS); do scripts/pnr_report.py $(BUILD)/pnr/seed$$seed || status=1; done; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -26,11 +26,13 @@ Test command: `make ci`
 
 | Target | What it does |
 |---|---|
-| `make ci` | lint, pin check, model tests, unit tests, short top-level testbench, synthesis, packing, planted faults |
+| `make ci` | lint, pin check, model tests, unit tests, short top-level testbench, synthesis, PLL check, packing, planted faults |
 | `make model` | the two Murphi models (needs Debian's rumur) |
 | `make pnr SEED=n` | full place and route of one seed into build/pnr/seedn (`ROUTER=router2` to change the router) |
+| `make pnr-seeds SEEDS="1 2 3"` | several seeds side by side |
 | `flow/ooc.sh TOP MHZ DIR SEEDS` | one unit placed and routed alone, every clock at MHZ (the feed and publish ports have their own scripts under tb/unit) |
-| `make tb-long` | the long top-level runs (full rate, hot instrument, purge under traffic) |
+| `make tb-long` | the long top-level runs: full rate at three feed framings, hot instrument, idle latency, adjust drop and the purge cases |
+| `make coverage` | line coverage of the RTL under the short and long top-level scenarios, per unit |
 | `make release` | every full-size result from committed files: CI, models, four seeds, long runs, bitstream |
 
 `build/` holds every output and may be a link to a cache folder; nothing in it
