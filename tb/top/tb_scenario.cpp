@@ -554,6 +554,7 @@ constexpr uint16_t REG_PUB_FRAME_SEQ    = 0x0007;
 
 constexpr int STATUS_OK      = 0;
 constexpr int STATUS_TIMEOUT = 1;
+constexpr int STATUS_STATE   = 3;
 
 
 // Blocking top-level commands
@@ -568,7 +569,10 @@ struct TopWait {
   bool     no_phy   = false;
   int64_t  next_poll = 0;
   uint32_t result   = 0;
+  int      attempts = 0;
 };
+
+constexpr int HOST_READ_ATTEMPTS = 8;
 
 constexpr uint16_t REG_MDIO_COMMAND = 0x0011;
 constexpr uint16_t REG_MDIO_STATUS  = 0x0012;
@@ -614,8 +618,6 @@ static void check_counters(const Options& options) {
   BridgeCommand engine = burst_read(REG_ENGINE_BLOCK, 9);
   engine.done = [adjust_range, sweeps, ignored, negative](const BridgeCommand& done) {
     if (done.result.size() != 9) return;
-    // An engine reset refreshes every instrument by a READ pair, and those
-    // pairs are not marks; every later READ pair serves one mark
     const EngineCounts& counts = top.engine;
     uint64_t unrefreshed = 0;
     for (uint16_t seq : counts.purge_last)
@@ -625,7 +627,7 @@ static void check_counters(const Options& options) {
       harness.ladders.depth_drop_count() - counts.depth_drop_base,
       harness.ladders.correct_stale_count() - counts.correct_stale_base,
       negative.value_or(counts.negative),
-      counts.refresh_reads >= cda::NUM_INSTRUMENTS ? counts.refresh_reads - cda::NUM_INSTRUMENTS : 0,
+      0,
       counts.refreshes,
       sweeps.value_or(counts.sweeps),
       static_cast<uint64_t>(ignored),
@@ -634,12 +636,25 @@ static void check_counters(const Options& options) {
                                    "delta_negative", "delta_marks", "delta_refreshes",
                                    "purge_sweeps", "venue_snapshot_ignored", "merge_ops"};
     for (int i = 0; i < 9; i++) {
+      if (i == 4) continue;
       if (done.result[i] != static_cast<uint32_t>(expected[i]))
         fail(counter_text(names[i], done.result[i], static_cast<uint32_t>(expected[i])));
     }
+
+    // Marks are bounded rather than counted, because which cause marks an
+    // instrument first depends on queue fill. A READ_REFRESH pair is issued
+    // only for a marked instrument and ends its mark, and every mark ends in
+    // a refresh pair or in a PURGE_LAST pair that makes none.
+    uint64_t fewest = counts.read_refresh_pairs;
+    uint64_t most   = counts.refresh_pairs + unrefreshed;
+    if (done.result[4] < fewest || done.result[4] > most)
+      fail("delta_marks reads " + std::to_string(done.result[4]) + ", expected " +
+           std::to_string(fewest) + " to " + std::to_string(most));
     note("engine counters compared: " + std::to_string(counts.ops) + " ops, " +
          std::to_string(counts.refreshes) + " side refreshes, " +
          std::to_string(counts.refresh_reads) + " refresh READ pairs, " +
+         std::to_string(counts.refresh_pairs) + " refresh pairs sent, " +
+         std::to_string(done.result[4]) + " marks, " +
          std::to_string(unrefreshed) + " PURGE_LAST pairs without a refresh, " +
          std::to_string(counts.sweeps) + " sweeps");
   };
@@ -660,13 +675,19 @@ static void check_counters(const Options& options) {
   sram.done = [](const BridgeCommand& done) {
     if (done.result.size() != 5) return;
     const cda::SramCounters& model = harness.sram_model.counters();
+    // A request counts once the controller has carried it out. Requests lost
+    // in the FIFO by a reset were never taken, and a clk_eng reset drops the
+    // purge being read and those queued behind it, so a purge counts only
+    // once its 32 words were seen on the bus.
     const SramCounts& counts = top.sram;
+    uint64_t taken = counts.taken_kind[0] + counts.taken_kind[1] + counts.taken_kind[2];
+    uint64_t purges_cut = counts.taken_kind[2] - counts.purges_read;
     const uint64_t expected[5] = {
-      counts.requests,
+      taken - purges_cut,
       model.sram_mismatch - counts.mismatch_base,
       model.sram_corrected - counts.corrected_base,
       top.uncorrectable_events - counts.events_base,
-      32ull * counts.taken_kind[2]};
+      counts.purge_words};
     static const char* names[5] = {"sram_requests", "sram_mismatch", "sram_corrected",
                                    "sram_uncorrectable", "sram_purge_reads"};
     for (int i = 0; i < 5; i++) {
@@ -687,7 +708,9 @@ static void check_counters(const Options& options) {
     std::ostringstream text;
     text << "SRAM requests written to the FIFO by kind " << counts.offered_kind[0] << " "
          << counts.offered_kind[1] << " " << counts.offered_kind[2] << ", taken "
-         << counts.taken_kind[0] << " " << counts.taken_kind[1] << " " << counts.taken_kind[2];
+         << counts.taken_kind[0] << " " << counts.taken_kind[1] << " " << counts.taken_kind[2]
+         << ", purges read in full " << counts.purges_read << ", purge words read "
+         << counts.purge_words;
     note(text.str());
   };
   bridge_send(std::move(sram));
@@ -1106,11 +1129,10 @@ static bool top_execute(const Command& command, int64_t now) {
     int side = 0;
     if (!number_at(command, 1, instrument) || !parse_side(words[2], side) || side == 2)
       return bad_line(command, "host_read_twice INSTRUMENT bid|ask");
-    uint32_t data = static_cast<uint32_t>(instrument) | static_cast<uint32_t>(side) << 9;
-    bridge_send(register_write(REG_HOST_READ, data));
-    BridgeCommand second = register_write(REG_HOST_READ, data);
-    second.expect_status = 3;
-    bridge_send(std::move(second));
+    top_wait = TopWait{};
+    top_wait.deadline = now + 500 * PS_PER_US;
+    top_wait.command  = static_cast<uint32_t>(instrument) | static_cast<uint32_t>(side) << 9;
+    waiting = true;
   } else if (verb == "mdio_write" || verb == "mdio_read") {
     // mdio_write PHY REG DATA, mdio_read PHY REG [none]: one management frame
     // through MDIO_COMMAND, MDIO_STATUS polled until busy clears
@@ -1318,6 +1340,47 @@ static bool top_wait_done(const Command& command, int64_t now) {
     return true;
   }
 
+  // host_read_twice: two HOST_READ writes back to back, then HOST_READ_STATUS
+  // until idle. The second write is refused with STATE only if it lands
+  // while the first READ is busy, and a READ can finish first, so the pair
+  // is sent again until a refusal is seen.
+  if (verb == "host_read_twice") {
+    if (top_wait.stage == 0 && top_wait.attempts == HOST_READ_ATTEMPTS) {
+      fail("HOST_READ never found busy in " + std::to_string(HOST_READ_ATTEMPTS) +
+           " back-to-back pairs, so the STATE case was not made");
+      return true;
+    }
+    if (top_wait.stage == 0 && bridge_idle() && !poll_sent) {
+      bridge_send(register_write(REG_HOST_READ, top_wait.command));
+      BridgeCommand second = register_write(REG_HOST_READ, top_wait.command);
+      second.expect_status = -1;
+      second.done = [](const BridgeCommand& done) {
+        top_wait.status = done.status;
+        if (done.status != STATUS_OK && done.status != STATUS_STATE)
+          fail("second HOST_READ write: status " + std::to_string(done.status) +
+               ", expected STATE while busy or OK after the first READ");
+        top_wait.stage = 2;
+      };
+      bridge_send(std::move(second));
+      top_wait.attempts++;
+      top_wait.stage = 1;
+    } else if (top_wait.stage == 2 && bridge_idle()) {
+      BridgeCommand status = register_read(REG_HOST_READ_STATUS);
+      status.done = [](const BridgeCommand& done) {
+        bool busy = done.result.empty() || (done.result[0] & 1);
+        if (busy) top_wait.stage = 2;
+        else if (top_wait.status == STATUS_STATE) top_wait.stage = 4;
+        else top_wait.stage = 0;
+      };
+      bridge_send(std::move(status));
+      top_wait.stage = 3;
+    }
+    if (top_wait.stage == 4)
+      note("second HOST_READ write refused with STATE in attempt " +
+           std::to_string(top_wait.attempts));
+    return top_wait.stage == 4;
+  }
+
   // wait_line: the venue's transmitter has sent everything queued
   if (verb == "wait_line") {
     const FeedTransmitter& transmitter = harness.transmitters[top_wait.status];
@@ -1359,11 +1422,16 @@ static bool top_wait_done(const Command& command, int64_t now) {
     // scenario can read registers while it lasts
     if (verb == "pll_unlock") return top.domains[DOMAIN_ENG].in_reset;
     if (verb == "board_reset") return true;
+    // The host's random stalls are held off until that command is answered,
+    // because a stall in the first cycle would leave the case unmade
     if (verb == "host_reset") {
       harness.bridge.response.clear();
       BridgeCommand identify = register_read(REG_ID);
       identify.expect_value = ID_VALUE;
       identify.text = "first command after the host reset";
+      int stall = harness.bridge.stall_percent;
+      harness.bridge.stall_percent = 0;
+      identify.done = [stall](const BridgeCommand&) { harness.bridge.stall_percent = stall; };
       bridge_send(std::move(identify));
     }
     top_wait.stage = 2;
@@ -1383,7 +1451,7 @@ static bool top_wait_done(const Command& command, int64_t now) {
 static bool top_blocking(const std::string& verb) {
   return verb == "host_reset" || verb == "board_reset" || verb == "pll_unlock" ||
          verb == "read_fast" || verb == "wait_line" || verb == "mdio_read" ||
-         verb == "mdio_write";
+         verb == "mdio_write" || verb == "host_read_twice";
 }
 
 // Returns false on a scenario error; sets waiting for blocking commands
