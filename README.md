@@ -31,7 +31,7 @@ Test command: `make ci`
 | `make pnr SEED=n` | full place and route of one seed into build/pnr/seedn (`ROUTER=router2` to change the router) |
 | `make pnr-seeds SEEDS="1 2 3"` | several seeds side by side |
 | `flow/ooc.sh TOP MHZ DIR SEEDS` | one unit placed and routed alone, every clock at MHZ (the feed and publish ports have their own scripts under tb/unit) |
-| `make tb-long` | the twelve long top-level runs of specification 10.1: full rate at three feed framings, idle latency, hot instrument, six purges and out-of-range records, with their figures and the stage waits; 37 minutes with TB_JOBS=2 on a loaded machine, each run 2 to 7 minutes, so about 15 minutes with TB_JOBS=8 |
+| `make tb-long` | the twelve long top-level runs of specification 10.1: full rate at three feed framings, idle latency, hot instrument, six purges and out-of-range records, with their figures and the stage waits; 34 to 37 minutes with TB_JOBS=2 on a loaded machine, each run 2 to 7 minutes, so about 15 minutes with TB_JOBS=8 |
 | `make coverage` | line coverage of the RTL under the short and long top-level scenarios, per unit |
 | `make release` | every full-size result from committed files: CI, models, four seeds, long runs, bitstream |
 
