@@ -980,11 +980,11 @@ about 14 levels, which every venue's snapshot sets up before the traffic
 starts. The snapshots share 12 M records/s in proportion to their sizes with
 no port above 4 M/s, so the warm-up keeps to the feed contract (2.6). A
 record changes, adds or removes its venue's quantity at one of the ten best
-levels of its side. A share of 7.5% of the records (assumed) instead
+levels of its side. A share of 6.7% of the records (assumed) instead
 inserts a level at a free price inside the top ten, or deletes a level that
 only its venue holds. Such a record publishes two deltas (section 4.5) and
-every other record one, so the model gives about 1.067 deltas per update and
-the 12.8 M deltas/s of the requirements. Old quantities always match the
+every other record one, so the model gives about 1.06 deltas per update,
+close to the 12.8 M deltas/s of the requirements. Old quantities always match the
 venue's own book, so no record causes an SRAM mismatch.
 
 Because the gaps are random, the six ports together exceed the 12 M/s average

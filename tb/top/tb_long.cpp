@@ -652,8 +652,9 @@ static bool traffic_command(const std::vector<std::string>& words, int64_t now, 
     bool ok = true;
     if (key == "venues" && parse_int(text, value)) traffic.venues = static_cast<uint32_t>(value);
     else if (key == "instruments") ok = parse_span(text, traffic.first_instrument, traffic.last_instrument);
-    else if (key == "sides") ok = (text == "bid" || text == "ask" || text == "both") &&
-                                  ((traffic.side_mode = text == "bid" ? 0 : text == "ask" ? 1 : 2), true);
+    else if (key == "sides" && text == "bid") traffic.side_mode = 0;
+    else if (key == "sides" && text == "ask") traffic.side_mode = 1;
+    else if (key == "sides" && text == "both") traffic.side_mode = 2;
     else if (key == "rate" && parse_real(text, real) && real > 0.0) traffic.rate = real;
     else if (key == "per_frame" && parse_int(text, value) && value > 0 && value <= 64)
       traffic.per_frame = static_cast<int>(value);
