@@ -1312,9 +1312,10 @@ void Bench::finish() {
   if (!host_expect_.empty())
     fail(CHECK_HOST, std::to_string(host_expect_.size()) + " host READ beats never passed through");
 
-  // Counters
+  // Counters: refreshed sides, two per refresh pair, a move's CLEAR pair not
+  // counted (specification 9.3)
   uint64_t counted = pins_.refresh_count;
-  if (counted != refreshes_seen_ && counted != refreshes_seen_ + move_pairs_seen_)
+  if (counted != 2 * refreshes_seen_)
     fail(CHECK_COUNTER, "refresh_count " + std::to_string(counted) + " against " +
                             std::to_string(refreshes_seen_) + " refreshes seen (and " +
                             std::to_string(move_pairs_seen_) + " move-out pairs)");

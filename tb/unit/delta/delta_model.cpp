@@ -129,7 +129,7 @@ class ModelDevice : public Device {
     pins.host_read_beat  = host_beat_;
     pins.negative_count  = negative_;
     pins.mark_count      = marks_;
-    pins.refresh_count   = refreshes_ + (plant_ == "count" ? 1 : 0);
+    pins.refresh_count   = 2 * refreshes_ + (plant_ == "count" ? 1 : 0);
   }
 
   void clock(Pins &pins) override {
