@@ -37,10 +37,23 @@ else
   failures=$((failures + 1))
 fi
 
-# Bad settings, each made from the netlist
+# Bad settings, each made from the PLL cell of the netlist alone, because the
+# whole design's netlist takes seconds to read
+python3 - "$netlist" "$work/pll_only.json" <<'PY'
+import json, sys
+netlist = json.load(open(sys.argv[1]))
+modules = {}
+for name, body in netlist["modules"].items():
+    cells = {cell_name: cell for cell_name, cell in body.get("cells", {}).items()
+             if cell.get("type") == "EHXPLLL"}
+    if cells:
+        modules[name] = {"cells": cells}
+json.dump({"modules": modules}, open(sys.argv[2], "w"))
+PY
+
 bad_case() {
   local name=$1 edit=$2
-  python3 - "$netlist" "$work/bad_$name.json" "$edit" <<'PY'
+  python3 - "$work/pll_only.json" "$work/bad_$name.json" "$edit" <<'PY'
 import json, sys
 netlist = json.load(open(sys.argv[1]))
 cells = [cell for body in netlist["modules"].values() for cell in body.get("cells", {}).values()
