@@ -1,0 +1,45 @@
+# Line Coverage, Top-Level Testbench
+
+## 1 Run
+
+`tb/top/coverage.sh short` was run on commit 693d7a1 with `TB_JOBS=6`. It
+builds the top-level testbench with Verilator 5.046 `--coverage-line`, runs
+the 24 short scenarios (all 24 passed in the instrumented build), merges their
+data with `verilator_coverage --write-info` and reports each unit with
+`scripts/coverage_report.py`. Verilator counts a line point for each block of
+statements, so a unit's lines are its blocks, not its source lines. The long
+scenarios (`make coverage` runs both) were not run for this record, because
+the machine was busy with place and route.
+
+## 2 Result
+
+The covered points per unit are given in the following table.
+
+| Unit | Points | Hit | Share |
+|---|---|---|---|
+| common | 93 | 93 | 100.0% |
+| delta | 869 | 839 | 96.5% |
+| engine | 581 | 581 | 100.0% |
+| feed | 441 | 439 | 99.5% |
+| host | 543 | 519 | 95.6% |
+| merge | 312 | 308 | 98.7% |
+| prims | 45 | 41 | 91.1% |
+| publish | 223 | 222 | 99.6% |
+| sram | 250 | 250 | 100.0% |
+| top | 30 | 30 | 100.0% |
+| venue | 471 | 471 | 100.0% |
+| all | 3,858 | 3,793 | 98.3% |
+
+Every unit is above the 90% that the release asks for. The largest uncovered
+groups are the following:
+
+- delta_unit.sv 1084-1093 and 807-814: a port move, which no short scenario
+  makes at the top level (the delta unit test covers it),
+- eng_regs.sv 227-235 and 136-140: the counter select function and the
+  result table function, whose bodies Verilator counts as points although
+  they are evaluated at elaboration or inlined,
+- reg_cdc.sv 116-120: the host side issuing a request in the same cycle as
+  it sees the previous answer,
+- merge_adjust.sv 512-515: a cost access to venue 6 or 7, which the map
+  answers ADDRESS,
+- cda_pll.sv 128-135: the simulation model's lock loss branches.
