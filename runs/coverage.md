@@ -38,8 +38,9 @@ groups are the following:
 - eng_regs.sv 227-235 and 136-140: the counter select function and the
   result table function, whose bodies Verilator counts as points although
   they are evaluated at elaboration or inlined,
-- reg_cdc.sv 116-120: the host side issuing a request in the same cycle as
-  it sees the previous answer,
+- reg_cdc.sv 116-120: a request that waited for the late answer of an
+  earlier, timed-out request (state HOST_PREVIOUS) and is then issued,
 - merge_adjust.sv 512-515: a cost access to venue 6 or 7, which the map
   answers ADDRESS,
-- cda_pll.sv 128-135: the simulation model's lock loss branches.
+- cda_pll.sv 128-135: the simulation model's clock generators, whose
+  delayed starts Verilator counts as points.
