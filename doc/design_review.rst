@@ -133,9 +133,10 @@ the following table.
    * - During a full-rate purge, live deltas of instruments already passed
        queue for 0.73 ms, about 4,400 of them, against a store of 1,455.
      - S
-     - The store holds 22 deltas for each instrument (11,264), the most the
-       marking rule leaves unconflated (7).
-     - delta unit test (full ring), tb_long_purge outside CI
+     - First fixed by a store of 22 deltas per instrument (50 RAMs); in
+       revision 2 the sweep is paced by the refresh queue and a full live
+       queue marks its instruments, in 15 RAMs (7).
+     - delta unit test (full_live), tb_long_purge_rate outside CI
    * - Conflating each side alone sent a bid refresh ahead of an older ask
        removal, so subscribers saw bid 101 against ask 101.
      - S
@@ -184,19 +185,17 @@ the following table.
    * - A hot ladder at 12 M/s plus the 1,024 PURGE and READ ops of a purge
        needed the whole 7-cycle capacity of one engine.
      - S
-     - Partly fixed: the loop is 6 cycles on any ladder (15.6 M ops/s per
-       side). An engine that overlapped ops of different ladders carried the
-       sweep beside a hot ladder, but with two of them the design did not
-       place, so it was replaced. Beside a hot ladder the purge now needs
-       about 1.5 ms (10.2); the case is a known issue.
-     - engine unit test (6 cycles per op); the hot-ladder purge is not run
+     - The loop is 6 cycles for UPDATE and CORRECT, and READ, PURGE of a full
+       ladder and CLEAR hold it at most 12 (4.4, 10.2), so the sweep fits in
+       what a hot ladder leaves.
+     - engine unit test (cycles per op kind), tb_long_purge_hot (627 us)
    * - The heavier publish port runs at 96.5% of its capacity under the
        60/40 split, so its queue wait alone can pass the 5 us p99.9 figure.
      - S
-     - None in the design; the long run measures it (10.4, 10.7). The run
-       before integration showed a p99.9 of 7.4 us, so the figure is listed as
-       not met.
-     - tb_long_rate, outside CI
+     - Deltas of 10 bytes: 84.2% on the heavier port (3.2, 10.4). The long
+       runs still miss 5 us with feed frames of 8 and 16 records and at the
+       60/40 split, so those figures are listed as not met.
+     - tb_long_rate_4, _8, _16, tb_long_purge_split, outside CI
    * - A write-only update followed at once by a checked update of the same
        word read data the SRAM did not yet hold (SRAM pipeline model).
      - S
@@ -209,12 +208,14 @@ the following table.
      - S
      - A 512-entry return FIFO with credit for every accepted request; only a
        CORRECT may wait in venue control (5.2).
-     - venue_protocol model; no directed test yet
+     - venue_protocol model, tb_venue_credit (loads the return FIFO to 384 of
+       512, short of the deadlock path)
    * - A second uncorrectable word during a CLEAR sweep let the first sweep's
        fence end the second one early (venue model).
      - S
      - Fence tags per venue and a tag for the CLEAR sweep's fence (6).
-     - venue_protocol model; no directed test yet
+     - venue_protocol model, tb_venue_sram (a second uncorrectable word while
+       the first fence waits; an early end is not visible at the pins)
    * - A CORRECT held long enough for its slot to be reused 16 times lands on
        another level once the 4-bit generation wraps.
      - M

@@ -1227,9 +1227,10 @@ frame of 32 records in flight of commit.
 ------------
 
 The unloaded path from the last byte of a feed frame to the first byte of the
-publish preamble is given in the following table. The steps are counted from
-the RTL, and the last row is the median that the top-level testbench measured
-on one record at a time (scenario tb_interleave, commit 5f6253f).
+publish preamble is given in the following table. The steps were counted from
+the RTL of commit 5f6253f, whose unloaded median in scenario tb_interleave was
+649 ns. The long run tb_long_idle measured one-record frames on every feed
+port and both publish ports on commit 8cdf8a0, with a maximum of 662 ns.
 
 ============================================== ==========
 Step                                           ns
@@ -1242,16 +1243,15 @@ Engine pipeline to completion (14 cycles)      149
 Order restore and delta queue (18 cycles)      192
 Publish FIFO crossing to preamble on the pins  69
 Sum of the steps                               666
-Measured median                                649
 ============================================== ==========
 
-The requirements' 1 us therefore leaves about 350 ns of margin for one record.
-When six venues update at the same instant the delta unit serves a port one
-delta per 8 clk_eng cycles, so the last of them can reach 1.39 us; that case
-is in the known issues. At full rate the
-p99.9 latency adds the wait at the hot ladder (M/D/1 at 89.6%, a mean of
-0.32 us) and the wait for the publish port. The p99.9 figure is measured by
-the long run and reported with the run that made it.
+The requirements' 1 us therefore leaves about 340 ns of margin for one
+record. Each port's delta service offers a delta at least every fourth
+clk_eng cycle (7.4), so six deltas that reach one port at the same instant
+add at most about 0.2 us. At full rate the tail is made at the publish port,
+because a feed frame's records reach their ports together. The long runs
+measure the p99.9 at each feed framing of 10.1 and report it with the run
+that made it.
 
 11 Internal interfaces
 ======================
