@@ -8,8 +8,7 @@ the 24 short scenarios (all 24 passed in the instrumented build), merges their
 data with `verilator_coverage --write-info` and reports each unit with
 `scripts/coverage_report.py`. Verilator counts a line point for each block of
 statements, so a unit's lines are its blocks, not its source lines. The long
-scenarios (`make coverage` runs both) were not run for this record, because
-the machine was busy with place and route.
+scenarios follow in section 3.
 
 ## 2 Result
 
@@ -44,3 +43,31 @@ groups are the following:
   answers ADDRESS,
 - cda_pll.sv 128-135: the simulation model's clock generators, whose
   delayed starts Verilator counts as points.
+
+## 3 Long scenarios
+
+`tb/top/coverage.sh long` was then run on commit 0dadc2d (the same RTL) with
+`TB_JOBS=4`, in 27 minutes. The twelve long runs gave the same results as
+without coverage (five pass, and the seven listed misses fail on their
+latency figures). Alone they cover 95.2% of the points (host 80.1%, venue
+93.6%). The data of both runs, merged with `verilator_coverage --write-info`,
+give the following table.
+
+| Unit | Points | Hit | Share |
+|---|---|---|---|
+| common | 93 | 93 | 100.0% |
+| delta | 869 | 864 | 99.4% |
+| engine | 581 | 581 | 100.0% |
+| feed | 441 | 439 | 99.5% |
+| host | 543 | 519 | 95.6% |
+| merge | 312 | 308 | 98.7% |
+| prims | 45 | 41 | 91.1% |
+| publish | 223 | 222 | 99.6% |
+| sram | 250 | 250 | 100.0% |
+| top | 30 | 30 | 100.0% |
+| venue | 471 | 471 | 100.0% |
+| all | 3,858 | 3,818 | 99.0% |
+
+The long runs cover the port move, which the 60/40 case makes. The groups
+left uncovered are those of section 2 but the port move, and two lines of the
+order restore (delta_order.sv 31-32).

@@ -3,14 +3,16 @@
 ## 1 Runs
 
 The whole design was synthesized by `flow/synth.sh` and placed and routed
-on the LFE5U-85F-8BG554 with `constraints/cda.lpf`, every and no allow-fail or allow-unconstrained option. The
+on the LFE5U-85F-8BG554 with `constraints/cda.lpf`, every clock constrained and no
+allow-fail or allow-unconstrained option. The
 nextpnr-ecp5 0.11 options were those of `flow/pnr.sh` at those commits: the
 block RAM floorplan of `flow/floorplan.py` before placement, the static
 placer and router1, with the seeds run side by side. Commit fffe463 was run on
 seeds 1 and 2, and commit 5f6253f, which adds the engine slots' op copies and
 the merge's head buffers, on seeds 1 to 3. Every run routed, in 1,229 to
 1,802 s of routing, about 35 to 45 minutes from the start. The placement
-picture is `placement_seed1.png`, from commit 5f6253f seed 1 (engine 0 red,
+picture `placement_seed1.png` showed commit 5f6253f seed 1 until section 7
+replaced it with the current design (engine 0 red,
 engine 1 blue, feed ports green, merge orange, venue control purple, SRAM
 controller cyan, delta unit yellow, publish ports brown, bridge and registers
 grey).
@@ -111,3 +113,58 @@ merge's planted-fault test constrains because it patches the holdoff and
 round-robin lines by their text, and the delta unit's update stage shortened.
 No other clock needs a change. The four release seeds, hold analysis and the
 routed delays of the clock crossings were not run.
+
+## 7 Revision 2
+
+The runs of this section used `flow/pnr.sh` (floorplan, static placer,
+router1) or the same nextpnr command from a scratch script, on netlists of
+`make synth`. The design changed between them as follows: commit 9502150
+added the engine-domain register decode stage; fc27cab the rebuilt delta unit
+(15 RAMs) and paced venue control; 8983161 the merge's side queues and the
+engine's one-pass READ and one-op PURGE; 21623ec the delta unit's fixes, the
+feed FIFO's back-to-back reads, the three-cycle port-table access, the
+publish ports' register stages and the host-reset crossing fix.
+
+| Commit | Seed | clk_eng (MHz) | clk_tx | clk_sram | feed_rxc, lowest | Routing |
+|---|---|---|---|---|---|---|
+| 9502150 | 1 | 77.78 | 149.41 | 170.97 | 147.19 | 1,508 s |
+| 9502150, `--tmg-ripup` | 1 | | | | | 6,719 arcs left after 2,940 s, stopped |
+| fc27cab | 1 | 75.64 | 128.57 | 153.30 | 114.63 | 1,405 s |
+| fc27cab | 2 | 76.80 | 124.08 | 153.07 | 131.65 | 1,258 s |
+| 8983161 | 1 to 3 | | | | | 64,000 to 71,000 arcs left after 2,600 s, stopped for 21623ec |
+| 21623ec, router2 | 1 | | | | | overused wires rose from 40,370 to 51,217 by iteration 17, stopped |
+| 21623ec | 1 to 3 | estimate 44.94 / 50.42 / 57.21 | | | | 32,000 to 33,000 arcs left after 100 minutes, stopped |
+
+On 9502150 the worst clk_eng path was still the merge's choice, from its side
+room into the class turn (12.86 ns). On fc27cab both seeds were limited by
+the engine-domain register block, from the registered address through the
+512-to-1 port table select, whose flops sit beside the delta unit and venue
+control across the die (seed 1: 13.22 ns, 11.18 ns of it routing). The port
+table is now written and read over three cycles. Seed 2 of fc27cab also
+missed clk_tx by 1%: publish port 0's register file and header logic were
+placed beside the clk_tx register crossing at the middle of the die, 90
+columns from its framer, so the framer's state loop crossed the die twice.
+The publish ports' register bus now passes two register stages each way.
+Seed 1 of fc27cab missed one feed port's 125 MHz (114.63 MHz).
+
+The engine of 8983161 adds about 4,000 LUT cells and 3,150 flip-flops a side
+(60,262 LUT cells and 50,970 flip-flops in all, 72% and 61%), and the placed
+wire length rose from about 420,000 to 552,000. Routing then took more than
+twice as long.
+
+The current design, commit 21623ec, was run with `make pnr-seeds SEEDS="1 2
+3"` (flow/pnr.sh, router1). It placed on every seed in about 13 minutes, at
+60,643 LUT cells (72%), 51,768 flip-flops (61%), 168 of 208 DP16KD and 190
+I/O, with a placed wire length of 554,000 to 557,000. Router1 then worked
+down from about 285,000 arcs, fast at first and at about 200 arcs a minute
+below 45,000, and had 32,000 to 33,000 arcs left on the three seeds after
+100 minutes of routing, when the runs were stopped at the end of the
+session's time. No clock of this design therefore has a routed figure, and
+nextpnr wrote no report. The placement picture `placement_seed1.png` is now
+of this design's seed 1 placement, from a run with `--no-route` that gives
+the same placement.
+
+The next step is to cut the engine's routing demand before any further
+timing work: its ladder copy could be kept as ten rank registers written by
+the slots (rather than a second gather bus across each group), or the READ
+walk could be served from the loop's own read registers in a spare cycle.
