@@ -203,7 +203,8 @@ module engine_slot
     .WIDTH      ($bits(level_t)),
     .LOW_WIDTH  (LOW_LANE),
     .TOP_WIDTH  (TOP_LANE),
-    .ADDR_WIDTH (INSTR_W)
+    .ADDR_WIDTH (INSTR_W),
+    .OUTPUT_REG (1'b1)
   ) ladder_ram (
     .clk           (clk_eng),
     .rst           (rst_eng),
@@ -218,10 +219,11 @@ module engine_slot
   );
 
   // The RAM output latch reads once per op and then holds, because a purge
-  // keeps keying on the old ranks while it rewrites the RAM. The registers
-  // behind it therefore load every cycle, with no enable and no reset.
+  // keeps keying on the old ranks while it rewrites the RAM. The level is
+  // the block RAM's own output register, which loads every cycle.
+  assign level = level_t'(read_word);
+
   always_ff @(posedge clk_eng) begin
-    level      <= level_t'(read_word);
     generation <= stored_generation;
   end
 
@@ -340,15 +342,17 @@ module engine_slot
   // Copy for the top-ten walk
   // ==========================================================================
 
-  // The copy is taken from the RAM output latch, after a purge has written
+  // The copy is taken from the level register, after a purge has written
   // the ladder and read it back, and is walked while the next op runs.
   level_t copy;
+  logic   copy_request;
   logic   copy_load;
   logic   walk_hit;
 
   always_ff @(posedge clk_eng) begin
-    copy_load <= capture;
-    if (copy_load) copy <= level_t'(read_word);
+    copy_request <= capture;
+    copy_load    <= copy_request;
+    if (copy_load) copy <= level;
   end
 
   always_ff @(posedge clk_eng) begin
@@ -1222,11 +1226,12 @@ module ladder_engine
   // Top-ten walk
   // ==========================================================================
 
-  // Every slot keeps a copy of its level for the walk, taken from the RAM
-  // output latch three cycles after the request. The walk keys rank 0 to 9
+  // Every slot keeps a copy of its level for the walk, taken from the level
+  // register four cycles after the request. The walk keys rank 0 to 9
   // of the copies, one a cycle, beside the loop, and each beat comes back
   // four cycles after its key.
   walk_key_t   walk_key;
+  logic        walk_delay;
   logic        walk_start;
   logic [3:0]  walk_stage;
   logic [3:0]  capture_hold;
@@ -1239,6 +1244,7 @@ module ladder_engine
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
+      walk_delay     <= 1'b0;
       walk_start     <= 1'b0;
       walk_key.valid <= 1'b0;
       walk_key.rank  <= '0;
@@ -1246,7 +1252,8 @@ module ladder_engine
       capture_hold   <= '0;
       walk_blocked   <= 1'b0;
     end else begin
-      walk_start <= capture_request;
+      walk_delay <= capture_request;
+      walk_start <= walk_delay;
       if (walk_start) begin
         walk_key.valid <= 1'b1;
         walk_key.rank  <= '0;
