@@ -23,6 +23,8 @@ package cda_pkg;
   localparam int VENUE_W  = 3;
   localparam int SLOT_W   = 5;
   localparam int GEN_W    = 4;
+  localparam int EPOCH_W  = 4;      // generation wraps of a slot group
+  localparam int STAMP_W  = 12;     // wrap count of an engine
   localparam int SEQ_W    = 16;     // merge sequence number, wraps
   localparam int COST_W   = 18;
 
@@ -84,6 +86,8 @@ package cda_pkg;
     logic [QTY_W-1:0]         new_qty;        // UPDATE
     logic [SLOT_W-1:0]        slot;           // CORRECT
     logic [GEN_W-1:0]         generation;     // CORRECT
+    logic [EPOCH_W-1:0]       epoch;          // CORRECT
+    logic [STAMP_W-1:0]       stamp;          // CORRECT
     logic signed [AGG_W-1:0]  amount;         // CORRECT
     logic                     purge_buffer;   // PURGE: which word buffer
     read_origin_e             origin;         // READ
@@ -139,6 +143,8 @@ package cda_pkg;
     logic [INSTR_W-1:0]       instrument;
     logic [SLOT_W-1:0]        slot;
     logic [GEN_W-1:0]         generation;
+    logic [EPOCH_W-1:0]       epoch;
+    logic [STAMP_W-1:0]       stamp;
     logic                     bit_set;
     logic [QTY_W-1:0]         old_qty;
     logic [QTY_W-1:0]         new_qty;
@@ -157,6 +163,8 @@ package cda_pkg;
     SRET_UNCORRECTABLE= 3'd4
   } sram_ret_kind_e;
 
+  // The amount is 29 bits, enough for o - word, so that an entry with its
+  // epoch and stamp still fits the 72 bits of the return FIFO's two block RAMs
   typedef struct packed {
     sram_ret_kind_e           kind;
     logic [VENUE_W-1:0]       venue;
@@ -164,10 +172,12 @@ package cda_pkg;
     logic [INSTR_W-1:0]       instrument;
     logic [SLOT_W-1:0]        slot;
     logic [GEN_W-1:0]         generation;
-    logic signed [AGG_W-1:0]  amount;         // CORRECT amount or purge word
+    logic [EPOCH_W-1:0]       epoch;
+    logic [STAMP_W-1:0]       stamp;
+    logic signed [QTY_W:0]    amount;         // CORRECT amount or purge word
     logic                     purge_buffer;
     logic                     last;           // last purge word of a ladder
-  } sram_return_t;
+  } sram_return_t;                                  // 72 bits
 
   // ==========================================================================
   // Publish delta, 10 bytes on the wire, most significant byte first

@@ -369,6 +369,8 @@ module cda_top
   sram_request_t                sreq [3];
   logic [31:0]                  depth_drop_count [2];
   logic [31:0]                  correct_stale_count [2];
+  logic [1:0]                   correct_unsure;
+  logic [31:0]                  correct_unsure_count [2];
 
   for (genvar s = 0; s < 2; s++) begin : engine
     ladder_engine #(.SIDE(s[0])) ladder (
@@ -391,7 +393,9 @@ module cda_top
       .busy_clear            (),
       /* verilator lint_on PINCONNECTEMPTY */
       .depth_drop_count      (depth_drop_count[s]),
-      .correct_stale_count   (correct_stale_count[s])
+      .correct_stale_count   (correct_stale_count[s]),
+      .correct_unsure        (correct_unsure[s]),
+      .correct_unsure_count  (correct_unsure_count[s])
     );
   end
 
@@ -449,6 +453,7 @@ module cda_top
     .sweep_start               (sweep_start),
     .sram_in_reset             (sram_in_reset),
     .sram_idle                 (sram_idle),
+    .correct_unsure            (correct_unsure),
     .port_table                (port_table),
     .refresh_room              (refresh_room),
     .clear_fault_status        ({NUM_VENUES{1'b1}}),
@@ -793,6 +798,8 @@ module cda_top
     .depth_drop_ask         (depth_drop_count[1]),
     .correct_stale_bid      (correct_stale_count[0]),
     .correct_stale_ask      (correct_stale_count[1]),
+    .correct_unsure_bid     (correct_unsure_count[0]),
+    .correct_unsure_ask     (correct_unsure_count[1]),
     .delta_negative         (delta_negative),
     .delta_marks            (delta_marks),
     .delta_refreshes        (delta_refreshes),

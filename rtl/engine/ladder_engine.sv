@@ -454,6 +454,9 @@ module engine_slot_group
   input  walk_key_t              next_walk,
 
   output summary_t               summary,
+  output logic [EPOCH_W-1:0]     gathered_epoch,
+  output logic                   epoch_differs,
+  output logic                   epoch_rise,
   output logic [3:0]             better_count,
   output bus_t                   gathered,
   output logic [BLOCK_RANKS-1:0] deleted,
@@ -579,13 +582,15 @@ module engine_slot_group
   // Generation RAM
   // ==========================================================================
 
-  logic [GENERATION_BITS-1:0] generation_word;
-  logic [GENERATION_BITS-1:0] next_generation_word;
+  // The epoch of the group takes the four spare bits of the word
+  logic [GENERATION_BITS+EPOCH_W-1:0] generation_word;
+  logic [GENERATION_BITS-1:0]         next_generation_word;
+  logic [EPOCH_W-1:0]                 next_epoch;
 
   engine_ram #(
-    .WIDTH      (GENERATION_BITS),
+    .WIDTH      (GENERATION_BITS + EPOCH_W),
     .LOW_WIDTH  (GEN_W),
-    .TOP_WIDTH  (GEN_W),
+    .TOP_WIDTH  (EPOCH_W),
     .ADDR_WIDTH (INSTR_W)
   ) generation_ram (
     .clk           (clk_eng),
@@ -597,7 +602,7 @@ module engine_slot_group
     .write_high    (write.write),
     .write_top     (write.write),
     .write_address (address),
-    .write_data    (next_generation_word)
+    .write_data    ({next_epoch, next_generation_word})
   );
 
   // ==========================================================================
@@ -637,6 +642,44 @@ module engine_slot_group
       .walk_bus          (slot_walk[slot]),
       .next_generation   (next_generation_word[slot*GEN_W +: GEN_W])
     );
+  end
+
+  // ==========================================================================
+  // Wrap epoch
+  // ==========================================================================
+
+  // The epoch rises by one in every op that takes the generation of any of
+  // the group's slots from 15 to 0. A PURGE writes the same word several
+  // times, so its rise is reported only with the close-up write, which like
+  // every other op's single write covers all slots.
+  logic [EPOCH_W-1:0]     epoch;
+  logic [EPOCH_W-1:0]     correct_epoch;
+  logic [GROUP_SLOTS-1:0] at_top;
+  logic [GROUP_SLOTS-1:0] wrap;
+  logic                   any_found;
+
+  always_ff @(posedge clk_eng) begin
+    epoch <= generation_word[GENERATION_BITS +: EPOCH_W];
+    for (int slot = 0; slot < GROUP_SLOTS; slot++)
+      at_top[slot] <= generation_word[slot*GEN_W +: GEN_W] == '1;
+    if (load) correct_epoch <= op.epoch;
+  end
+
+  always_comb begin
+    any_found = 1'b0;
+    for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+      wrap[slot] = at_top[slot] && !next_generation_word[slot*GEN_W + GEN_W - 1];
+      any_found  = any_found | slot_bus[slot].found;
+    end
+  end
+
+  assign next_epoch = epoch + EPOCH_W'(wrap != '0);
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) epoch_rise <= 1'b0;
+    else         epoch_rise <= write.write && write.all && wrap != '0;
+    epoch_differs  <= epoch != correct_epoch;
+    gathered_epoch <= any_found ? epoch : '0;
   end
 
   // ==========================================================================
@@ -874,7 +917,9 @@ module ladder_engine
 
   output logic                            busy_clear,
   output logic [31:0]                     depth_drop_count,
-  output logic [31:0]                     correct_stale_count
+  output logic [31:0]                     correct_stale_count,
+  output logic                            correct_unsure,
+  output logic [31:0]                     correct_unsure_count
 );
 
   // ==========================================================================
@@ -1274,6 +1319,9 @@ module ladder_engine
   choice_t              choice;
   decision_t            decision;
   summary_t             summaries      [GROUPS];
+  logic [EPOCH_W-1:0]   group_epochs   [GROUPS];
+  logic [GROUPS-1:0]    epoch_differs;
+  logic [GROUPS-1:0]    epoch_rises;
   logic [3:0]           better_counts  [GROUPS];
   bus_t                 group_gathered [GROUPS];
 
@@ -1308,6 +1356,9 @@ module ladder_engine
       .next_capture  (capture_request),
       .next_walk     (walk_key),
       .summary       (summaries[group]),
+      .gathered_epoch (group_epochs[group]),
+      .epoch_differs (epoch_differs[group]),
+      .epoch_rise    (epoch_rises[group]),
       .better_count  (better_counts[group]),
       .gathered      (group_gathered[group]),
       .deleted       (group_deleted[group]),
@@ -1321,13 +1372,15 @@ module ladder_engine
 
   // A key comes back three cycles after it is set: into the slot key, the
   // group gather and the entry.
-  bus_t gathered;
-  bus_t entry;
+  bus_t               gathered;
+  bus_t               entry;
+  logic [EPOCH_W-1:0] entry_epoch;
 
   assign gathered = group_gathered[0] | group_gathered[1] | group_gathered[2] | group_gathered[3];
 
   always_ff @(posedge clk_eng) begin
-    entry <= gathered;
+    entry       <= gathered;
+    entry_epoch <= group_epochs[0] | group_epochs[1] | group_epochs[2] | group_epochs[3];
   end
 
   // ==========================================================================
@@ -1398,7 +1451,7 @@ module ladder_engine
   // The lowest free slot lies in the lowest group with one
   always_ff @(posedge clk_eng) begin
     if (at_decide) begin
-      decision.hit         <= summary.hit;
+      decision.hit         <= summary.hit && !unsure;
       decision.full        <= summary.full;
       decision.insert      <= insert;
       decision.deleting    <= front.kind == OP_UPDATE && summary.only_hit && !front.new_nonzero;
@@ -1435,6 +1488,54 @@ module ladder_engine
       correct_stale       <= at_decide && front.kind == OP_CORRECT && !summary.hit;
       depth_drop_count    <= depth_drop_count + 32'(depth_drop);
       correct_stale_count <= correct_stale_count + 32'(correct_stale);
+    end
+  end
+
+  // ==========================================================================
+  // Wrap count and CORRECT trust
+  // ==========================================================================
+
+  // The count rises once for every op that raised the epoch of any group.
+  // An UPDATE takes it at its decision as its stamp, which covers every
+  // earlier op's rise and none of its own, and a CORRECT compares the stamp
+  // it carries with the count at its own decision.
+  localparam logic [STAMP_W-1:0] WRAP_LIMIT = STAMP_W'(16);
+
+  logic [STAMP_W-1:0] wrap_count;
+  logic [STAMP_W-1:0] update_stamp;
+  logic [STAMP_W-1:0] tail_stamp;
+  logic [STAMP_W-1:0] correct_stamp;
+  logic               correct_young;
+  logic               unsure;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) wrap_count <= '0;
+    else         wrap_count <= wrap_count + STAMP_W'(epoch_rises != '0);
+
+    if (load)      correct_stamp <= pending_op.stamp;
+    if (at_decide) update_stamp  <= wrap_count;
+    if (finish)    tail_stamp    <= update_stamp;
+    correct_young <= wrap_count - correct_stamp < WRAP_LIMIT;
+  end
+
+  // A CORRECT whose generation matches is applied only when its group's
+  // epoch matches too and fewer than 16 epoch rises have passed, because 16
+  // rises could have brought both numbers back round. Otherwise the level
+  // may not be the one it was meant for, so it is dropped and venue control
+  // clears the book.
+  always_comb begin
+    logic [GROUPS-1:0] group_hits;
+    for (int group = 0; group < GROUPS; group++) group_hits[group] = summaries[group].hit;
+    unsure = front.kind == OP_CORRECT && (!correct_young || (group_hits & epoch_differs) != '0);
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      correct_unsure       <= 1'b0;
+      correct_unsure_count <= '0;
+    end else begin
+      correct_unsure       <= at_decide && summary.hit && unsure;
+      correct_unsure_count <= correct_unsure_count + 32'(correct_unsure);
     end
   end
 
@@ -1659,6 +1760,9 @@ module ladder_engine
     if (tail.kind == OP_UPDATE) begin
       format_request.slot       <= entry.slot;
       format_request.generation <= entry.generation + GEN_W'(decision.insert && decision.full);
+      format_request.epoch      <= entry_epoch +
+                                   EPOCH_W'(decision.insert && decision.full && entry.generation == '1);
+      format_request.stamp      <= tail_stamp;
       format_request.bit_set    <= decision.hit && result.bit_set;
       format_request.old_qty    <= tail.old_qty;
       format_request.new_qty    <= tail.new_qty;

@@ -58,6 +58,8 @@ module eng_regs
   input  logic [31:0]                 depth_drop_ask,
   input  logic [31:0]                 correct_stale_bid,
   input  logic [31:0]                 correct_stale_ask,
+  input  logic [31:0]                 correct_unsure_bid,
+  input  logic [31:0]                 correct_unsure_ask,
   input  logic [31:0]                 delta_negative,
   input  logic [31:0]                 delta_marks,
   input  logic [31:0]                 delta_refreshes,
@@ -75,7 +77,7 @@ module eng_regs
   localparam logic [7:0] ADDR_RESULT_FIRST     = 8'h10;
   localparam logic [7:0] ADDR_RESULT_LAST      = 8'h2D;
   localparam logic [7:0] ADDR_COUNTER_FIRST    = 8'h40;
-  localparam logic [7:0] ADDR_COUNTER_LAST     = 8'h48;
+  localparam logic [7:0] ADDR_COUNTER_LAST     = 8'h49;
 
   localparam logic [31:0] HIGH_WATER_RESET = 32'd40;
 
@@ -190,10 +192,12 @@ module eng_regs
   // Counter sums
   logic [31:0] depth_drop;
   logic [31:0] correct_stale;
+  logic [31:0] correct_unsure;
 
   always_ff @(posedge clk_eng) begin
-    depth_drop    <= depth_drop_bid + depth_drop_ask;
-    correct_stale <= correct_stale_bid + correct_stale_ask;
+    depth_drop     <= depth_drop_bid + depth_drop_ask;
+    correct_stale  <= correct_stale_bid + correct_stale_ask;
+    correct_unsure <= correct_unsure_bid + correct_unsure_ask;
   end
 
   // Port table access over three cycles
@@ -232,7 +236,8 @@ module eng_regs
       4'd5:    return delta_refreshes;
       4'd6:    return purge_sweeps;
       4'd7:    return snapshot_ignored_count;
-      default: return merge_ops;
+      4'd8:    return merge_ops;
+      default: return correct_unsure;
     endcase
   endfunction
 

@@ -177,20 +177,22 @@ module sram_controller
   // Address bits 17:0 are {venue, instrument, side, slot}, and a FENCE keeps
   // its tag in the instrument field.
   typedef struct packed {
-    token_kind_e       kind;
-    logic              forward;
-    logic [1:0]        forward_index;
-    logic [QTY_W-1:0]  forward_value;
-    logic              last;
-    logic [17:0]       address;
-    logic [GEN_W-1:0]  generation;
-    logic              purge_buffer;
-    logic [QTY_W-1:0]  old_qty;
+    token_kind_e        kind;
+    logic               forward;
+    logic [1:0]         forward_index;
+    logic [QTY_W-1:0]   forward_value;
+    logic               last;
+    logic [17:0]        address;
+    logic [GEN_W-1:0]   generation;
+    logic [EPOCH_W-1:0] epoch;
+    logic [STAMP_W-1:0] stamp;
+    logic               purge_buffer;
+    logic [QTY_W-1:0]   old_qty;
   } token_t;
 
   typedef struct packed {
-    logic [19:0]       address;
-    logic [QTY_W-1:0]  value;
+    logic [19:0]        address;
+    logic [QTY_W-1:0]   value;
   } pending_write_t;
 
   logic [STAGES:1]          stage_valid;
@@ -204,7 +206,7 @@ module sram_controller
   logic                    check_corrected;
 
   logic [QTY_W-1:0]        compare_value;
-  logic signed [AGG_W-1:0] compare_difference;
+  logic signed [QTY_W:0]   compare_difference;
   logic                    compare_mismatch;
   logic                    compare_error;
   logic                    compare_corrected;
@@ -219,15 +221,17 @@ module sram_controller
   // ==========================================================================
 
   typedef struct packed {
-    logic [19:0]       address;
-    logic              check;
-    logic              write;
-    logic              purge;
-    logic              read;
-    logic [GEN_W-1:0]  generation;
-    logic              purge_buffer;
-    logic [QTY_W-1:0]  old_qty;
-    logic [QTY_W-1:0]  new_qty;
+    logic [19:0]        address;
+    logic               check;
+    logic               write;
+    logic               purge;
+    logic               read;
+    logic [GEN_W-1:0]   generation;
+    logic [EPOCH_W-1:0] epoch;
+    logic [STAMP_W-1:0] stamp;
+    logic               purge_buffer;
+    logic [QTY_W-1:0]   old_qty;
+    logic [QTY_W-1:0]   new_qty;
   } head_t;
 
   logic [1:0]        grant_last;
@@ -274,6 +278,8 @@ module sram_controller
     granted_head.purge        = granted.kind == SREQ_PURGE;
     granted_head.read         = (granted.kind == SREQ_UPDATE && granted.bit_set) || granted.kind == SREQ_PURGE;
     granted_head.generation   = granted.generation;
+    granted_head.epoch        = granted.epoch;
+    granted_head.stamp        = granted.stamp;
     granted_head.purge_buffer = granted.purge_buffer;
     granted_head.old_qty      = granted.old_qty;
     granted_head.new_qty      = granted.new_qty;
@@ -391,6 +397,8 @@ module sram_controller
     issue_token.last          = head.purge && purge_last;
     issue_token.address       = read_address[17:0];
     issue_token.generation    = head.generation;
+    issue_token.epoch         = head.epoch;
+    issue_token.stamp         = head.stamp;
     issue_token.purge_buffer  = head.purge_buffer;
     issue_token.old_qty       = head.old_qty;
     issue_token.forward       = issue_read && forward_hit;
@@ -545,7 +553,7 @@ module sram_controller
     check_corrected <= !stage[SYNDROME].forward && fixed_corrected;
 
     compare_value      <= check_value;
-    compare_difference <= AGG_W'(stage[CORRECT].old_qty) - AGG_W'(check_value);
+    compare_difference <= (QTY_W + 1)'(stage[CORRECT].old_qty) - (QTY_W + 1)'(check_value);
     compare_mismatch   <= check_value != stage[CORRECT].old_qty;
     compare_error      <= check_error;
     compare_corrected  <= check_corrected;
@@ -596,6 +604,8 @@ module sram_controller
     return_entry.side         <= done.address[5];
     return_entry.slot         <= done.address[4:0];
     return_entry.generation   <= done.generation;
+    return_entry.epoch        <= done.epoch;
+    return_entry.stamp        <= done.stamp;
     return_entry.purge_buffer <= done.purge_buffer;
     return_entry.last         <= done.kind == TOKEN_WORD && done.last;
     return_entry.amount       <= '0;
@@ -608,7 +618,7 @@ module sram_controller
       end
       TOKEN_WORD: begin
         return_entry.kind   <= compare_error ? SRET_UNCORRECTABLE : SRET_PURGE_WORD;
-        return_entry.amount <= AGG_W'(compare_value);
+        return_entry.amount <= (QTY_W + 1)'(compare_value);
       end
       default: ;
     endcase

@@ -57,6 +57,9 @@ module venue_control
   input  logic                          sram_in_reset,
   input  logic                          sram_idle,
 
+  // CORRECT dropped by an engine that cannot tell its level
+  input  logic [1:0]                    correct_unsure,
+
   // Status and counters
   input  logic [NUM_VENUES-1:0]         clear_fault_status,
   input  logic [NUM_VENUES-1:0]         clear_ignored_status,
@@ -271,8 +274,19 @@ module venue_control
     returned <= sret;
   end
 
+  // An unsure CORRECT leaves a level whose aggregate may be wrong, so it
+  // clears the book as an uncorrectable word does. The SRAM words are sound
+  // and are not rewritten, because after the CLEAR every venue's first
+  // update of a slot writes its word without a read.
+  logic unsure_seen;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) unsure_seen <= 1'b0;
+    else         unsure_seen <= correct_unsure != '0;
+  end
+
   assign uncorrectable = return_valid && returned.kind == SRET_UNCORRECTABLE;
-  assign start_clear   = uncorrectable || sram_reset_rise;
+  assign start_clear   = uncorrectable || sram_reset_rise || unsure_seen;
 
   // Markers and port faults come from across the die
   always_ff @(posedge clk_eng) begin
@@ -637,7 +651,9 @@ module venue_control
         correct_op.instrument <= sret.instrument;
         correct_op.slot       <= sret.slot;
         correct_op.generation <= sret.generation;
-        correct_op.amount     <= sret.amount;
+        correct_op.epoch      <= sret.epoch;
+        correct_op.stamp      <= sret.stamp;
+        correct_op.amount     <= AGG_W'(sret.amount);
       end
     end
   end

@@ -56,6 +56,8 @@ module eng_tb;
     .depth_drop_ask         (32'd7),
     .correct_stale_bid      (32'd1),
     .correct_stale_ask      (32'd2),
+    .correct_unsure_bid     (32'd10),
+    .correct_unsure_ask     (32'd20),
     .delta_negative         (32'd3),
     .delta_marks            (32'd4),
     .delta_refreshes        (32'd6),
@@ -244,6 +246,8 @@ module eng_tb;
     check(value == 12, "engine_depth_drop sums both sides");
     access(1'b0, 16'h2047, 0, status, value);
     check(value == 9, "venue_snapshot_ignored");
+    access(1'b0, 16'h2049, 0, status, value);
+    check(value == 30, "engine_correct_unsure sums both sides");
 
     // Writes to read-only registers
     access(1'b1, 16'h2000, 32'h0, status, value);
@@ -259,7 +263,7 @@ module eng_tb;
     access(1'b1, 16'h2004, 32'd41, status, value);
     check(status == STATUS_OK && high_water == 41, "HIGH_WATER write refused");
 
-    access(1'b0, 16'h2049, 0, status, value);
+    access(1'b0, 16'h204A, 0, status, value);
     check(status == STATUS_ADDRESS, "offset after the counters");
     access(1'b0, 16'h3200, 0, status, value);
     check(status == STATUS_ADDRESS, "address after the port table");

@@ -90,6 +90,16 @@ module tb_sram_controller;
 
   int errors = 0;
 
+  // Epoch and stamp only pass through, so any value that differs per ladder
+  // and slot will do
+  function automatic logic [EPOCH_W-1:0] epoch_of(int instrument, int slot);
+    return EPOCH_W'(3 * slot + instrument + 1);
+  endfunction
+
+  function automatic logic [STAMP_W-1:0] stamp_of(int instrument, int slot);
+    return STAMP_W'(1000 * instrument + 37 * slot + 5);
+  endfunction
+
   function automatic sram_request_t update(int venue, int instrument, int side, int slot,
                                            bit bit_set, int old_qty, int new_qty);
     sram_request_t r;
@@ -100,6 +110,8 @@ module tb_sram_controller;
     r.side       = side[0];
     r.slot       = SLOT_W'(slot);
     r.generation = GEN_W'(slot);
+    r.epoch      = epoch_of(instrument, slot);
+    r.stamp      = stamp_of(instrument, slot);
     r.bit_set    = bit_set;
     r.old_qty    = QTY_W'(old_qty);
     r.new_qty    = QTY_W'(new_qty);
@@ -153,7 +165,9 @@ module tb_sram_controller;
     x.side       = side[0];
     x.slot       = SLOT_W'(slot);
     x.generation = GEN_W'(slot);
-    x.amount     = AGG_W'(amount);
+    x.epoch      = epoch_of(instrument, slot);
+    x.stamp      = stamp_of(instrument, slot);
+    x.amount     = (QTY_W + 1)'(amount);
     expected.push_back(x);
   endfunction
 
@@ -175,7 +189,7 @@ module tb_sram_controller;
     x.instrument   = INSTR_W'(instrument);
     x.side         = side[0];
     x.slot         = SLOT_W'(slot);
-    x.amount       = AGG_W'(value);
+    x.amount       = (QTY_W + 1)'(value);
     x.purge_buffer = buffer[0];
     x.last         = slot == NUM_SLOTS - 1;
     expected.push_back(x);
@@ -199,7 +213,8 @@ module tb_sram_controller;
     case (want.kind)
       SRET_FENCE_DONE: return got.instrument == want.instrument;
       SRET_CORRECT:    return got.instrument == want.instrument && got.slot == want.slot
-                              && got.generation == want.generation && got.amount == want.amount;
+                              && got.generation == want.generation && got.epoch == want.epoch
+                              && got.stamp == want.stamp && got.amount == want.amount;
       SRET_PURGE_WORD: return got.instrument == want.instrument && got.slot == want.slot
                               && got.amount == want.amount && got.last == want.last
                               && got.purge_buffer == want.purge_buffer;
@@ -304,6 +319,14 @@ module tb_sram_controller;
     expect_fence(0, 0, 5);
     drain(100);
 
+    // The largest amounts either way fit the return entry
+    send(0, update(0, 2, 1, 6, 0, 0, QTY_LIMIT));
+    send(0, update(0, 2, 1, 6, 1, 0, 1));
+    send(0, update(0, 2, 1, 6, 1, QTY_LIMIT, 0));
+    expect_correct(0, 2, 1, 6, -int'(QTY_LIMIT));
+    expect_correct(0, 2, 1, 6, int'(QTY_LIMIT) - 1);
+    drain(100);
+
     // Purge reads after the words are written
     for (int slot = 0; slot < NUM_SLOTS; slot++)
       send(0, update(1, 3, 0, slot, 0, 0, 1000 + slot));
@@ -336,7 +359,7 @@ module tb_sram_controller;
     wait (sram_idle);
 
     // Counters and an unknown offset
-    check_counter(8'h11, 2, "sram_mismatch");
+    check_counter(8'h11, 4, "sram_mismatch");
     check_counter(8'h14, 2 * NUM_SLOTS, "sram_purge_reads");
     reg_read(8'h42, value);
     if (reg_status != STATUS_ADDRESS) begin

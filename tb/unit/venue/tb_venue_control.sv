@@ -56,6 +56,7 @@ module tb_venue_control;
   logic                          clear_active;
   logic                          sram_in_reset = 0;
   logic                          sram_idle     = 1;
+  logic [1:0]                    correct_unsure = 0;
   logic [NUM_VENUES-1:0]         fault_status;
   logic [NUM_VENUES-1:0]         ignored_status;
   logic [31:0]                   purge_sweeps;
@@ -83,7 +84,7 @@ module tb_venue_control;
     .purge_consumed_bid, .purge_consumed_buffer_bid,
     .purge_consumed_ask, .purge_consumed_buffer_ask,
     .port_table, .refresh_room, .sweep_active, .sweep_start, .clear_active,
-    .sram_in_reset, .sram_idle,
+    .sram_in_reset, .sram_idle, .correct_unsure,
     .clear_fault_status (6'b0), .clear_ignored_status (6'b0),
     .fault_status, .ignored_status, .purge_sweeps, .snapshot_ignored_count
   );
@@ -192,7 +193,10 @@ module tb_venue_control;
     x.venue      = VENUE_W'(venue);
     x.instrument = INSTR_W'(instrument);
     x.slot       = 5'd3;
-    x.amount     = 32'sd5;
+    x.generation = 4'd6;
+    x.epoch      = 4'd9;
+    x.stamp      = 12'hABC;
+    x.amount     = -29'sd5;
     inject.push_back(x);
   endtask
 
@@ -355,7 +359,13 @@ module tb_venue_control;
             arrival_at.push_back(cycle + QUEUE_LATENCY);
           end
         end
-        OP_CORRECT: corrects++;
+        OP_CORRECT: begin
+          corrects++;
+          if (int_op.slot != 5'd3 || int_op.generation != 4'd6 || int_op.epoch != 4'd9
+              || int_op.stamp != 12'hABC || int_op.amount != -32'sd5)
+            fail($sformatf("CORRECT fields: slot %0d generation %0d epoch %0d stamp %h amount %0d",
+                           int_op.slot, int_op.generation, int_op.epoch, int_op.stamp, int_op.amount));
+        end
         default: fail($sformatf("unexpected op %s", int_op.kind.name()));
       endcase
     end
@@ -566,6 +576,25 @@ module tb_venue_control;
     force_room_low(0, 1'b0);
     force_room_low(1, 1'b0);
     wait_clear_sweep(2 * NUM_INSTRUMENTS, "uncorrectable");
+
+    // An engine that drops a CORRECT it cannot place starts the same CLEAR
+    // sweep, from LIVE and from the middle of a purge
+    clear_purged();
+    snapshot(0);
+    snapshot(1);
+    marker(1, FEED_GAP);
+    wait_state(1, VENUE_PURGE, 200, "GAP before an unsure CORRECT");
+    wait (purge_order.size() > 20);
+    clears = 0;
+    @(negedge clk_eng);
+    correct_unsure = 2'b10;
+    @(negedge clk_eng);
+    correct_unsure = 2'b00;
+    repeat (3) @(posedge clk_eng);
+    check_state(0, VENUE_WAIT_SNAPSHOT, "unsure CORRECT in LIVE");
+    check_state(1, VENUE_WAIT_SNAPSHOT, "unsure CORRECT in PURGE");
+    if (!dut.clearing || sweep_active) fail("no CLEAR sweep, or the purge sweep goes on, after an unsure CORRECT");
+    wait_clear_sweep(2 * NUM_INSTRUMENTS, "unsure CORRECT");
 
     // Host enable cleared in LIVE ends in OUT after the purge
     clear_purged();
