@@ -22,6 +22,8 @@ module engine_harness
   input  logic [QTY_W-1:0]              op_new_qty,
   input  logic [SLOT_W-1:0]             op_slot,
   input  logic [GEN_W-1:0]              op_generation,
+  input  logic [EPOCH_W-1:0]            op_epoch,
+  input  logic [STAMP_W-1:0]            op_stamp,
   input  logic [AGG_W-1:0]              op_amount,
   input  logic                          op_purge_buffer,
   input  logic [1:0]                    op_origin,
@@ -52,6 +54,8 @@ module engine_harness
   output logic [INSTR_W-1:0]            sreq_instrument,
   output logic [SLOT_W-1:0]             sreq_slot,
   output logic [GEN_W-1:0]              sreq_generation,
+  output logic [EPOCH_W-1:0]            sreq_epoch,
+  output logic [STAMP_W-1:0]            sreq_stamp,
   output logic                          sreq_bit_set,
   output logic [QTY_W-1:0]              sreq_old_qty,
   output logic [QTY_W-1:0]              sreq_new_qty,
@@ -59,7 +63,9 @@ module engine_harness
 
   output logic                          busy_clear,
   output logic [31:0]                   depth_drop_count,
-  output logic [31:0]                   correct_stale_count
+  output logic [31:0]                   correct_stale_count,
+  output logic                          correct_unsure,
+  output logic [31:0]                   correct_unsure_count
 );
 
   engine_op_t    op;
@@ -77,6 +83,8 @@ module engine_harness
     op.new_qty      = op_new_qty;
     op.slot         = op_slot;
     op.generation   = op_generation;
+    op.epoch        = op_epoch;
+    op.stamp        = op_stamp;
     op.amount       = op_amount;
     op.purge_buffer = op_purge_buffer;
     op.origin       = read_origin_e'(op_origin);
@@ -101,7 +109,9 @@ module engine_harness
     .sreq                  (sreq),
     .busy_clear            (busy_clear),
     .depth_drop_count      (depth_drop_count),
-    .correct_stale_count   (correct_stale_count)
+    .correct_stale_count   (correct_stale_count),
+    .correct_unsure        (correct_unsure),
+    .correct_unsure_count  (correct_unsure_count)
   );
 
   assign comp_kind         = comp.kind;
@@ -122,6 +132,8 @@ module engine_harness
   assign sreq_instrument   = sreq.instrument;
   assign sreq_slot         = sreq.slot;
   assign sreq_generation   = sreq.generation;
+  assign sreq_epoch        = sreq.epoch;
+  assign sreq_stamp        = sreq.stamp;
   assign sreq_bit_set      = sreq.bit_set;
   assign sreq_old_qty      = sreq.old_qty;
   assign sreq_new_qty      = sreq.new_qty;

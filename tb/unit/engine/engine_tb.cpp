@@ -25,6 +25,10 @@ constexpr int TOP         = 10;
 constexpr int VENUES      = 6;
 constexpr int INSTRUMENTS = 512;
 constexpr int SWEEP       = 512;
+constexpr int GROUP_SLOTS = 8;
+constexpr int GROUPS      = SLOTS / GROUP_SLOTS;
+constexpr int WRAP_LIMIT  = 16;
+constexpr uint32_t STAMP_MASK = 4095;
 
 enum Kind { UPDATE = 0, CORRECT = 1, PURGE = 2, READ = 3, CLEAR = 4, FENCE = 5 };
 enum RequestKind { SREQ_UPDATE = 0, SREQ_FENCE = 1 };
@@ -43,6 +47,8 @@ struct Op {
   uint32_t new_qty = 0;
   int      slot = 0;
   int      generation = 0;
+  int      epoch = 0;
+  uint32_t stamp = 0;
   int32_t  amount = 0;
   int      buffer = 0;
   int      origin = 0;
@@ -71,20 +77,23 @@ struct Beat {
 };
 
 struct Request {
-  int      kind, venue, side, instrument, slot, generation;
+  int      kind, venue, side, instrument, slot, generation, epoch;
+  uint32_t stamp;
   bool     bit_set, purge_buffer;
   uint32_t old_qty, new_qty;
 
   bool operator==(const Request &other) const {
     return kind == other.kind && venue == other.venue && side == other.side &&
-           instrument == other.instrument && slot == other.slot &&
-           generation == other.generation && bit_set == other.bit_set &&
+           instrument == other.instrument && slot == other.slot && generation == other.generation &&
+           epoch == other.epoch && stamp == other.stamp && bit_set == other.bit_set &&
            old_qty == other.old_qty && new_qty == other.new_qty && purge_buffer == other.purge_buffer;
   }
   std::string text() const {
-    char line[200];
-    snprintf(line, sizeof line, "kind %d venue %d side %d instr %d slot %d gen %d b %d old %u new %u buffer %d",
-             kind, venue, side, instrument, slot, generation, bit_set, old_qty, new_qty, purge_buffer);
+    char line[240];
+    snprintf(line, sizeof line,
+             "kind %d venue %d side %d instr %d slot %d gen %d epoch %d stamp %u b %d old %u new %u buffer %d",
+             kind, venue, side, instrument, slot, generation, epoch, stamp, bit_set, old_qty, new_qty,
+             purge_buffer);
     return line;
   }
 };
@@ -104,6 +113,7 @@ struct Level {
 struct Ladder {
   Level slot[SLOTS];
   int   generation[SLOTS] = {};
+  int   epoch[GROUPS] = {};
 };
 
 static int32_t published(int32_t quantity) { return quantity < 0 ? 0 : quantity; }
@@ -118,12 +128,15 @@ class Model {
     ladders_.assign(INSTRUMENTS, Ladder());
     depth_drops = 0;
     stale = 0;
+    unsure = 0;
+    wrap_count = 0;
   }
 
   const Ladder &ladder(int instrument) const { return ladders_[instrument]; }
 
   void apply(const Op &op, std::vector<Beat> &beats, std::vector<Request> &requests) {
     Ladder &ladder = ladders_[op.instrument];
+    for (bool &wrapped : wrapped_) wrapped = false;
     switch (op.kind) {
       case UPDATE:  update(ladder, op, beats, requests); break;
       case CORRECT: correct(ladder, op, beats); break;
@@ -131,9 +144,20 @@ class Model {
       case READ:    top_beats(ladder, op, false, beats); break;
       case CLEAR:   clear(ladder, op, beats); break;
       case FENCE:
-        requests.push_back({SREQ_FENCE, op.venue, side_, op.instrument, 0, 0, false, false, 0, 0});
+        requests.push_back({SREQ_FENCE, op.venue, side_, op.instrument, 0, 0, 0, 0, false, false, 0, 0});
         break;
     }
+
+    // An op raises the epoch of every group in which a generation wrapped,
+    // and adds one to the wrap count if it raised any
+    bool rise = false;
+    for (int group = 0; group < GROUPS; group++) {
+      if (!wrapped_[group]) continue;
+      ladder.epoch[group] = (ladder.epoch[group] + 1) & 15;
+      rise = true;
+    }
+    if (rise) wrap_count = (wrap_count + 1) & STAMP_MASK;
+
     if (beats.empty()) beats.push_back(header(op));
     for (auto &beat : beats) beat.last = false;
     beats.back().last = true;
@@ -141,6 +165,8 @@ class Model {
 
   uint32_t depth_drops = 0;
   uint32_t stale = 0;
+  uint32_t unsure = 0;
+  uint32_t wrap_count = 0;
   std::map<std::string, uint32_t> cases;
 
  private:
@@ -158,10 +184,15 @@ class Model {
     return -1;
   }
 
-  static void remove(Ladder &ladder, int slot) {
+  void bump(Ladder &ladder, int slot) {
+    ladder.generation[slot] = (ladder.generation[slot] + 1) & 15;
+    if (ladder.generation[slot] == 0) wrapped_[slot / GROUP_SLOTS] = true;
+  }
+
+  void remove(Ladder &ladder, int slot) {
     int rank = ladder.slot[slot].rank;
     ladder.slot[slot].valid = false;
-    ladder.generation[slot] = (ladder.generation[slot] + 1) & 15;
+    bump(ladder, slot);
     for (auto &level : ladder.slot)
       if (level.valid && level.rank > rank) level.rank--;
   }
@@ -198,8 +229,8 @@ class Model {
       level.quantity = (int32_t)((uint32_t)level.quantity + op.new_qty - (b ? op.old_qty : 0));
       level.map = op.new_qty ? (level.map | bit) : (level.map & ~bit);
       if (b || op.new_qty)
-        requests.push_back({SREQ_UPDATE, op.venue, side_, op.instrument, m, ladder.generation[m], b, false,
-                            op.old_qty, op.new_qty});
+        requests.push_back({SREQ_UPDATE, op.venue, side_, op.instrument, m, ladder.generation[m],
+                            ladder.epoch[m / GROUP_SLOTS], wrap_count, b, false, op.old_qty, op.new_qty});
       if (level.map == 0) {
         remove(ladder, m);
         cases[rank < TOP ? "delete in top ten" : "delete below"]++;
@@ -234,7 +265,7 @@ class Model {
         return;
       }
       ladder.slot[worst].valid = false;
-      ladder.generation[worst] = (ladder.generation[worst] + 1) & 15;
+      bump(ladder, worst);
       slot = worst;
       cases["eviction"]++;
     }
@@ -243,8 +274,10 @@ class Model {
     for (auto &level : ladder.slot)
       if (level.valid && level.rank >= rank) level.rank++;
     ladder.slot[slot] = {op.price, (int32_t)op.new_qty, bit, true, rank};
-    requests.push_back({SREQ_UPDATE, op.venue, side_, op.instrument, slot, ladder.generation[slot], false,
-                        false, op.old_qty, op.new_qty});
+    int group = slot / GROUP_SLOTS;
+    requests.push_back({SREQ_UPDATE, op.venue, side_, op.instrument, slot, ladder.generation[slot],
+                        (ladder.epoch[group] + (wrapped_[group] ? 1 : 0)) & 15, wrap_count, false, false,
+                        op.old_qty, op.new_qty});
     cases[rank < TOP ? "insert in top ten" : "insert below"]++;
     if (rank < TOP) {
       beats.push_back(level_beat(op, op.price, (int32_t)op.new_qty, bit));
@@ -256,6 +289,12 @@ class Model {
     Level &level = ladder.slot[op.slot];
     if (!level.valid || ladder.generation[op.slot] != op.generation) {
       stale++;
+      return;
+    }
+    uint32_t age = (wrap_count - op.stamp) & STAMP_MASK;
+    if (ladder.epoch[op.slot / GROUP_SLOTS] != op.epoch || age >= WRAP_LIMIT) {
+      unsure++;
+      cases["correct unsure"]++;
       return;
     }
     int32_t old_quantity = level.quantity;
@@ -317,7 +356,7 @@ class Model {
       if (ladder.slot[k].map == 0) {
         deleted++;
         ladder.slot[k].valid = false;
-        ladder.generation[k] = (ladder.generation[k] + 1) & 15;
+        bump(ladder, k);
       } else {
         order.push_back(k);
       }
@@ -335,13 +374,14 @@ class Model {
       if (!ladder.slot[k].valid) continue;
       changed = true;
       ladder.slot[k].valid = false;
-      ladder.generation[k] = (ladder.generation[k] + 1) & 15;
+      bump(ladder, k);
     }
     top_beats(ladder, op, changed, beats);
   }
 
   int side_;
   std::vector<Ladder> ladders_;
+  bool wrapped_[GROUPS] = {};
 };
 
 // ============================================================================
@@ -365,6 +405,7 @@ class Bench {
   int failures = 0;
   uint64_t cycle = 0;
   uint32_t next_seq = 0;
+  uint32_t unsure_pulses = 0;
   double comp_ready_rate = 0.8;
   double sreq_ready_rate = 0.8;
   std::map<uint32_t, uint64_t> completion_cycle;
@@ -385,6 +426,7 @@ class Bench {
     expected_requests_.clear();
     buffer_busy_[0] = buffer_busy_[1] = false;
     model.reset();
+    unsure_pulses = 0;
     sram_.clear();
     book_.clear();
     int busy = 0;
@@ -450,6 +492,13 @@ class Bench {
       op.slot = (int)uniform(SLOTS);
       const Ladder &ladder = model.ladder(op.instrument);
       op.generation = uniform(4) == 0 ? (int)uniform(16) : ladder.generation[op.slot];
+      op.epoch = uniform(8) == 0 ? (int)uniform(16) : ladder.epoch[op.slot / GROUP_SLOTS];
+      switch (uniform(8)) {
+        case 0:  op.stamp = (uint32_t)uniform(STAMP_MASK + 1); break;
+        case 1:  op.stamp = model.wrap_count - WRAP_LIMIT - (uint32_t)uniform(64); break;
+        default: op.stamp = model.wrap_count - (uint32_t)uniform(WRAP_LIMIT); break;
+      }
+      op.stamp &= STAMP_MASK;
       op.amount = (int32_t)uniform(2001) - 1000;
       if (uniform(8) == 0) op.amount = 0;
     } else if (choice < 86) {
@@ -514,6 +563,7 @@ class Bench {
     bool sreq_fire = top_->sreq_valid && top_->sreq_ready;
     Beat beat = sample_beat();
     Request request = sample_request();
+    if (top_->correct_unsure && !top_->rst) unsure_pulses++;
     if (top_->purge_consumed) buffer_busy_[top_->purge_consumed_buffer] = false;
 
     top_->clk = 1;
@@ -555,6 +605,8 @@ class Bench {
     top_->op_new_qty = current_.new_qty;
     top_->op_slot = current_.slot;
     top_->op_generation = current_.generation;
+    top_->op_epoch = current_.epoch;
+    top_->op_stamp = current_.stamp;
     top_->op_amount = (uint32_t)current_.amount;
     top_->op_purge_buffer = current_.buffer;
     top_->op_origin = current_.origin;
@@ -610,6 +662,8 @@ class Bench {
     request.instrument = top_->sreq_instrument;
     request.slot = top_->sreq_slot;
     request.generation = top_->sreq_generation;
+    request.epoch = top_->sreq_epoch;
+    request.stamp = top_->sreq_stamp;
     request.bit_set = top_->sreq_bit_set;
     request.old_qty = top_->sreq_old_qty;
     request.new_qty = top_->sreq_new_qty;
@@ -798,6 +852,113 @@ static void check_occupancy(Bench &bench) {
 }
 
 // ============================================================================
+// Generation wrap
+// ============================================================================
+
+static Op level_op(int instrument, uint32_t price, uint32_t old_qty, uint32_t new_qty) {
+  Op op;
+  op.kind = UPDATE;
+  op.instrument = instrument;
+  op.price = price;
+  op.old_qty = old_qty;
+  op.new_qty = new_qty;
+  return op;
+}
+
+static Op correct_op(int instrument, int slot, int generation, int epoch, uint32_t stamp, int32_t amount) {
+  Op op;
+  op.kind = CORRECT;
+  op.instrument = instrument;
+  op.slot = slot;
+  op.generation = generation & 15;
+  op.epoch = epoch & 15;
+  op.stamp = stamp & STAMP_MASK;
+  op.amount = amount;
+  return op;
+}
+
+// Deletes the one-venue level at price and inserts the next price into the
+// freed slot, which bumps that slot's generation once per round
+static uint32_t churn(Bench &bench, int instrument, uint32_t price, int rounds) {
+  for (int round = 0; round < rounds; round++) {
+    bench.submit(level_op(instrument, price, 100, 0));
+    bench.submit(level_op(instrument, price + 1, 0, 100));
+    price++;
+  }
+  bench.run_until_idle(400000);
+  return price;
+}
+
+// A CORRECT is checked against the model for its outcome, and the beats and
+// counters show whether the RTL agreed: an unsure CORRECT that were applied
+// would change a rank 0 level and give a beat the model does not expect.
+static void expect_outcome(Bench &bench, const Op &op, const char *want, const char *step) {
+  uint32_t stale = bench.model.stale;
+  uint32_t unsure = bench.model.unsure;
+  uint32_t applied = bench.model.cases["correct applied"];
+  bench.submit(op);
+  bench.run_until_idle(100000);
+
+  const char *got = bench.model.stale != stale     ? "stale"
+                    : bench.model.unsure != unsure ? "unsure"
+                    : bench.model.cases["correct applied"] != applied ? "applied" : "nothing";
+  if (std::string(got) != want) bench.fail(std::string(step) + ": model gives " + got + ", expected " + want);
+
+  auto *top = bench.top();
+  if (top->correct_unsure_count != bench.model.unsure || bench.unsure_pulses != bench.model.unsure)
+    bench.fail(std::string(step) + ": correct_unsure_count " + std::to_string(top->correct_unsure_count) +
+               " and " + std::to_string(bench.unsure_pulses) + " recovery pulses, model " +
+               std::to_string(bench.model.unsure));
+  if (top->correct_stale_count != bench.model.stale)
+    bench.fail(std::string(step) + ": correct_stale_count " + std::to_string(top->correct_stale_count) +
+               ", model " + std::to_string(bench.model.stale));
+  printf("  wrap %-34s %s\n", step, got);
+}
+
+static void check_wrap(Bench &bench) {
+  bench.comp_ready_rate = 1.0;
+  bench.sreq_ready_rate = 1.0;
+  const int target = 450;
+  const int other = 451;
+
+  // Level A in slot 0; its request carries the slot's generation and epoch
+  // and the wrap count before it
+  bench.run_until_idle(100000);
+  uint32_t stamp = bench.model.wrap_count;
+  bench.submit(level_op(target, 7000, 0, 100));
+  bench.run_until_idle(100000);
+  int generation = bench.model.ladder(target).generation[0];
+  int epoch = bench.model.ladder(target).epoch[0];
+
+  // Sixteen reuses bring the generation back round and raise the epoch once
+  uint32_t price = churn(bench, target, 7000, 16);
+  const Ladder &ladder = bench.model.ladder(target);
+  if (!ladder.slot[0].valid || ladder.generation[0] != generation || ladder.epoch[0] != ((epoch + 1) & 15))
+    bench.fail("wrap setup: slot 0 not back at its generation with the epoch raised");
+  printf("  wrap setup: slot 0 at generation %d after 16 reuses, epoch %d to %d, price %u\n", generation, epoch,
+         ladder.epoch[0], price);
+
+  expect_outcome(bench, correct_op(target, 0, generation, epoch, stamp, 55), "unsure",
+                 "CORRECT of level A after the wrap");
+  expect_outcome(bench, correct_op(target, 0, generation, epoch + 1, bench.model.wrap_count, 55), "applied",
+                 "CORRECT of the new level");
+  expect_outcome(bench, correct_op(target, 0, generation + 3, epoch + 1, bench.model.wrap_count, 55), "stale",
+                 "CORRECT with an old generation");
+
+  // Sixteen wraps of another ladder age a CORRECT without touching its slot
+  bench.submit(level_op(other, 9000, 0, 100));
+  bench.run_until_idle(100000);
+  uint32_t before = bench.model.wrap_count;
+  churn(bench, other, 9000, 256);
+  if (((bench.model.wrap_count - before) & STAMP_MASK) != WRAP_LIMIT)
+    bench.fail("wrap setup: 256 reuses of one slot did not give 16 wraps");
+  expect_outcome(bench, correct_op(target, 0, generation, epoch + 1, before + 1, -20), "applied",
+                 "CORRECT 15 wraps old");
+  expect_outcome(bench, correct_op(target, 0, generation, epoch + 1, before, -20), "unsure",
+                 "CORRECT 16 wraps old");
+}
+
+// ============================================================================
 // Main
 // ============================================================================
 
@@ -811,6 +972,7 @@ static int run_side(int side, uint32_t seed, int ops) {
   check_rate(bench, {100}, 7, "single ladder");
   check_rate(bench, {200, 201, 202, 203, 204, 205, 206, 207}, 7, "eight ladders");
   check_occupancy(bench);
+  check_wrap(bench);
 
   // Random ops on a few ladders, with a reset in the middle
   bench.comp_ready_rate = 0.7;
@@ -841,10 +1003,14 @@ static int run_side(int side, uint32_t seed, int ops) {
   if (top->correct_stale_count != bench.model.stale)
     bench.fail("correct_stale_count " + std::to_string(top->correct_stale_count) + " expected " +
                std::to_string(bench.model.stale));
+  if (top->correct_unsure_count != bench.model.unsure || bench.unsure_pulses != bench.model.unsure)
+    bench.fail("correct_unsure_count " + std::to_string(top->correct_unsure_count) + " and " +
+               std::to_string(bench.unsure_pulses) + " recovery pulses, expected " +
+               std::to_string(bench.model.unsure));
   for (auto &entry : bench.model.cases) printf("  %-26s %u\n", entry.first.c_str(), entry.second);
-  printf("  %llu cycles, %u ops, %u depth drops, %u stale corrections, %d failures\n",
+  printf("  %llu cycles, %u ops, %u depth drops, %u stale and %u unsure corrections, %u wraps, %d failures\n",
          (unsigned long long)bench.cycle, bench.next_seq, bench.model.depth_drops, bench.model.stale,
-         bench.failures);
+         bench.model.unsure, bench.model.wrap_count, bench.failures);
   return bench.failures;
 }
 
