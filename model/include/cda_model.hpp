@@ -32,6 +32,12 @@ constexpr int TOP_LEVELS      = 10;
 constexpr int PRICE_W = 28;
 constexpr int QTY_W   = 28;
 constexpr int GEN_W   = 4;
+constexpr int EPOCH_W = 4;
+constexpr int STAMP_W = 12;
+
+// A CORRECT is trusted only while fewer epoch rises than this have passed
+constexpr int GROUP_SLOTS = 8;
+constexpr int WRAP_LIMIT  = 16;
 constexpr int SEQ_W   = 16;
 constexpr int COST_W  = 18;
 
@@ -287,6 +293,8 @@ struct EngineOp {
   uint32_t   new_qty     = 0;       // UPDATE
   uint8_t    slot        = 0;       // CORRECT
   uint8_t    generation  = 0;       // CORRECT
+  uint8_t    epoch       = 0;       // CORRECT
+  uint16_t   stamp       = 0;       // CORRECT
   int32_t    amount      = 0;       // CORRECT
   ReadOrigin origin      = ReadOrigin::Refresh;
   std::array<uint32_t, NUM_SLOTS> purge_words{};
@@ -295,7 +303,7 @@ struct EngineOp {
 EngineOp make_update(int venue, int side, int instrument, uint32_t price,
                      uint32_t old_qty, uint32_t new_qty);
 EngineOp make_correct(int side, int instrument, int slot, int generation,
-                      int32_t amount);
+                      int32_t amount, int epoch = 0, int stamp = 0);
 EngineOp make_purge(int venue, int side, int instrument,
                     const std::array<uint32_t, NUM_SLOTS>& words);
 EngineOp make_read(int side, int instrument, ReadOrigin origin);
@@ -363,6 +371,8 @@ struct SramRequest {
   uint16_t        instrument = 0;
   uint8_t         slot       = 0;
   uint8_t         generation = 0;
+  uint8_t         epoch      = 0;
+  uint16_t        stamp      = 0;
   bool            bit_set    = false;
   uint32_t        old_qty    = 0;
   uint32_t        new_qty    = 0;
@@ -374,8 +384,9 @@ std::string to_string(const SramRequest& request);
 struct EngineResult {
   Completion completion;
   std::optional<SramRequest> request;
-  bool depth_drop    = false;
-  bool correct_stale = false;
+  bool depth_drop     = false;
+  bool correct_stale  = false;
+  bool correct_unsure = false;
 };
 
 // ============================================================================
@@ -422,13 +433,20 @@ class Ladders {
   // Drops history older than merge_seq, keeping the state in force then
   void prune(uint64_t merge_seq);
 
-  uint32_t depth_drop_count()    const { return depth_drop_count_; }
-  uint32_t correct_stale_count() const { return correct_stale_count_; }
-  uint32_t op_count()            const { return op_count_; }
+  // Wrap epoch of a group of eight slots, and the count of ops of an engine
+  // that raised an epoch
+  uint8_t  epoch(int instrument, int side, int group) const;
+  uint32_t wrap_count(int side) const { return wrap_counts_.at(size_t(side)); }
+
+  uint32_t depth_drop_count()     const { return depth_drop_count_; }
+  uint32_t correct_stale_count()  const { return correct_stale_count_; }
+  uint32_t correct_unsure_count() const { return correct_unsure_count_; }
+  uint32_t op_count()             const { return op_count_; }
 
  private:
   struct Side {
     std::array<Slot, NUM_SLOTS> slots{};
+    std::array<uint8_t, NUM_SLOTS / GROUP_SLOTS> epochs{};
     std::vector<HistoryEntry> history;
   };
 
@@ -438,9 +456,11 @@ class Ladders {
   std::vector<Side> sides_;
   std::deque<OpRecord> operations_;
   std::optional<uint64_t> last_seq_;
-  uint32_t depth_drop_count_    = 0;
-  uint32_t correct_stale_count_ = 0;
-  uint32_t op_count_            = 0;
+  std::array<uint32_t, NUM_SIDES> wrap_counts_{};
+  uint32_t depth_drop_count_     = 0;
+  uint32_t correct_stale_count_  = 0;
+  uint32_t correct_unsure_count_ = 0;
+  uint32_t op_count_             = 0;
 };
 
 // Consumer view of a top ten, the levels with a published quantity above 0

@@ -86,10 +86,11 @@ EngineOp make_update(int venue, int side, int instrument, uint32_t price,
 }
 
 EngineOp make_correct(int side, int instrument, int slot, int generation,
-                      int32_t amount) {
+                      int32_t amount, int epoch, int stamp) {
   check_ladder(side, instrument);
   if (slot < 0 || slot >= NUM_SLOTS || generation < 0 ||
-      generation >= (1 << GEN_W))
+      generation >= (1 << GEN_W) || epoch < 0 || epoch >= (1 << EPOCH_W) ||
+      stamp < 0 || stamp >= (1 << STAMP_W))
     throw std::invalid_argument("correct field out of range");
   EngineOp op;
   op.kind = OpKind::Correct;
@@ -97,6 +98,8 @@ EngineOp make_correct(int side, int instrument, int slot, int generation,
   op.instrument = uint16_t(instrument);
   op.slot = uint8_t(slot);
   op.generation = uint8_t(generation);
+  op.epoch = uint8_t(epoch);
+  op.stamp = uint16_t(stamp);
   op.amount = amount;
   return op;
 }

@@ -51,10 +51,12 @@ Delta level_delta(int side, int instrument, uint32_t price, int32_t quantity,
   return delta;
 }
 
-// Generation counts every valid level that leaves a slot
-void free_slot(Slot& slot) {
+// Generation counts every valid level that leaves a slot. Returns whether
+// it wrapped to 0.
+bool free_slot(Slot& slot) {
   slot.level = Level{};
   slot.generation = uint8_t((slot.generation + 1) & ((1 << GEN_W) - 1));
+  return slot.generation == 0;
 }
 
 // Renumbers the valid levels 0 to n - 1, keeping their order
@@ -96,8 +98,8 @@ bool operator==(const SramRequest& a, const SramRequest& b) {
   if (a.kind == SramRequestKind::Purge)
     return true;
   return a.slot == b.slot && a.generation == b.generation &&
-         a.bit_set == b.bit_set && a.old_qty == b.old_qty &&
-         a.new_qty == b.new_qty;
+         a.epoch == b.epoch && a.stamp == b.stamp && a.bit_set == b.bit_set &&
+         a.old_qty == b.old_qty && a.new_qty == b.new_qty;
 }
 
 Delta published(const Delta& delta) {
@@ -207,6 +209,8 @@ void Ladders::reset(uint64_t first_seq, bool keep_generations) {
       if (!keep_generations)
         slot.generation = 0;
     }
+    if (!keep_generations)
+      side.epochs.fill(0);
     if (held) {
       HistoryEntry entry;
       entry.merge_seq = first_seq - 1;
@@ -215,7 +219,13 @@ void Ladders::reset(uint64_t first_seq, bool keep_generations) {
       side.history.push_back(entry);
     }
   }
+  if (!keep_generations)
+    wrap_counts_.fill(0);
   last_seq_ = first_seq - 1;
+}
+
+uint8_t Ladders::epoch(int instrument, int side, int group) const {
+  return side_of(instrument, side).epochs.at(size_t(group));
 }
 
 EngineResult Ladders::apply(const EngineOp& op) {
@@ -238,6 +248,8 @@ EngineResult Ladders::apply(const EngineOp& op) {
   completion.instrument = op.instrument;
   completion.origin = op.kind == OpKind::Read ? op.origin : ReadOrigin::Refresh;
   const TopTen before = top_of(slots);
+  uint32_t& wrap_count = wrap_counts_[size_t(op.side)];
+  std::array<bool, NUM_SLOTS / GROUP_SLOTS> wrapped{};
 
   switch (op.kind) {
 
@@ -269,6 +281,8 @@ EngineResult Ladders::apply(const EngineOp& op) {
           request.instrument = op.instrument;
           request.slot = uint8_t(found);
           request.generation = slot.generation;
+          request.epoch = ladder.epochs[size_t(found / GROUP_SLOTS)];
+          request.stamp = uint16_t(wrap_count);
           request.bit_set = bit_set;
           request.old_qty = op.old_qty;
           request.new_qty = op.new_qty;
@@ -281,7 +295,7 @@ EngineResult Ladders::apply(const EngineOp& op) {
                                     : uint8_t(level.map & ~venue_bit);
 
         if (level.map == 0) {
-          free_slot(slot);
+          wrapped[size_t(found / GROUP_SLOTS)] = free_slot(slot);
           for (Slot& other : slots)
             if (other.level.valid && other.level.rank > rank)
               --other.level.rank;
@@ -325,7 +339,7 @@ EngineResult Ladders::apply(const EngineOp& op) {
           ++depth_drop_count_;
           break;
         }
-        free_slot(slots[worst]);
+        wrapped[size_t(worst / GROUP_SLOTS)] = free_slot(slots[worst]);
         target = worst;
       } else {
         for (int i = 0; i < NUM_SLOTS && target < 0; ++i)
@@ -353,6 +367,11 @@ EngineResult Ladders::apply(const EngineOp& op) {
       request.instrument = op.instrument;
       request.slot = uint8_t(target);
       request.generation = slots[target].generation;
+      request.epoch = uint8_t(
+          (ladder.epochs[size_t(target / GROUP_SLOTS)] +
+           (wrapped[size_t(target / GROUP_SLOTS)] ? 1 : 0)) &
+          ((1 << EPOCH_W) - 1));
+      request.stamp = uint16_t(wrap_count);
       request.bit_set = false;
       request.old_qty = op.old_qty;
       request.new_qty = op.new_qty;
@@ -380,6 +399,16 @@ EngineResult Ladders::apply(const EngineOp& op) {
         ++correct_stale_count_;
         break;
       }
+      // A matching generation may have come round 16 times. The level is
+      // trusted only while its group's epoch matches and fewer than 16 ops
+      // of the engine have raised an epoch since the request.
+      const uint32_t age = (wrap_count - op.stamp) & ((1u << STAMP_W) - 1);
+      if (ladder.epochs[size_t(op.slot / GROUP_SLOTS)] != op.epoch ||
+          age >= uint32_t(WRAP_LIMIT)) {
+        result.correct_unsure = true;
+        ++correct_unsure_count_;
+        break;
+      }
       Level& level = slot.level;
       const int32_t old_quantity = level.quantity;
       level.quantity = wrap32(int64_t(level.quantity) + op.amount);
@@ -403,8 +432,8 @@ EngineResult Ladders::apply(const EngineOp& op) {
           continue;
         level.quantity = wrap32(int64_t(level.quantity) - op.purge_words[i]);
         level.map = uint8_t(level.map & ~venue_bit);
-        if (level.map == 0)
-          free_slot(slots[i]);
+        if (level.map == 0 && free_slot(slots[i]))
+          wrapped[size_t(i / GROUP_SLOTS)] = true;
       }
       close_ranks(slots);
       break;
@@ -417,9 +446,9 @@ EngineResult Ladders::apply(const EngineOp& op) {
       break;
 
     case OpKind::Clear:
-      for (Slot& slot : slots)
-        if (slot.level.valid)
-          free_slot(slot);
+      for (int i = 0; i < NUM_SLOTS; ++i)
+        if (slots[i].level.valid && free_slot(slots[i]))
+          wrapped[size_t(i / GROUP_SLOTS)] = true;
       break;
 
     case OpKind::Fence: {
@@ -434,6 +463,18 @@ EngineResult Ladders::apply(const EngineOp& op) {
       break;
     }
   }
+
+  // Every group in which a generation wrapped raises its epoch, and the op
+  // counts once in the engine's wrap count if it raised any
+  bool rise = false;
+  for (size_t group = 0; group < wrapped.size(); ++group) {
+    if (!wrapped[group])
+      continue;
+    ladder.epochs[group] = uint8_t((ladder.epochs[group] + 1) & ((1 << EPOCH_W) - 1));
+    rise = true;
+  }
+  if (rise)
+    wrap_count = (wrap_count + 1) & ((1u << STAMP_W) - 1);
 
   // Completion levels
   const TopTen after = top_of(slots);

@@ -145,7 +145,8 @@ SramResult Sram::update(const SramRequest& request) {
         ++counters_.sram_mismatch;
         result.correct = make_correct(
             request.side, request.instrument, request.slot, request.generation,
-            int32_t(request.old_qty) - int32_t(decoded.data));
+            int32_t(request.old_qty) - int32_t(decoded.data), request.epoch,
+            request.stamp);
       }
     }
   }

@@ -147,8 +147,9 @@ std::string to_string(const EngineOp& op) {
       return head + format(" venue %u price %u old %u new %u", op.venue,
                            op.price, op.old_qty, op.new_qty);
     case OpKind::Correct:
-      return head + format(" slot %u generation %u amount %d", op.slot,
-                           op.generation, op.amount);
+      return head + format(" slot %u generation %u epoch %u stamp %u amount %d",
+                           op.slot, op.generation, op.epoch, op.stamp,
+                           op.amount);
     case OpKind::Purge:
     case OpKind::Fence:
       return head + format(" venue %u", op.venue);
@@ -200,11 +201,12 @@ std::string to_string(const Completion& completion) {
 std::string to_string(const SramRequest& request) {
   switch (request.kind) {
     case SramRequestKind::Update:
-      return format("sram update venue %u %s %u slot %u generation %u b %d "
-                    "old %u new %u",
+      return format("sram update venue %u %s %u slot %u generation %u epoch %u "
+                    "stamp %u b %d old %u new %u",
                     request.venue, side_name(request.side), request.instrument,
-                    request.slot, request.generation, request.bit_set ? 1 : 0,
-                    request.old_qty, request.new_qty);
+                    request.slot, request.generation, request.epoch,
+                    request.stamp, request.bit_set ? 1 : 0, request.old_qty,
+                    request.new_qty);
     case SramRequestKind::Fence:
       return format("sram fence venue %u %s", request.venue,
                     side_name(request.side));

@@ -386,6 +386,61 @@ TEST_CASE(ladder_correct_fresh_and_stale) {
   CHECK_EQUAL(bench.ladders.correct_stale_count(), 3u);
 }
 
+TEST_CASE(ladder_correct_after_generation_wrap) {
+  Bench bench;
+  EngineResult first = bench.update(0, SIDE_BID, 14, 500, 0, 100);
+  REQUIRE(first.request.has_value());
+  const SramRequest held = *first.request;
+  CHECK_EQUAL(held.epoch, 0);
+  CHECK_EQUAL(held.stamp, 0);
+
+  // Sixteen reuses of slot 0 bring its generation back round and raise the
+  // epoch of slots 0 to 7 once
+  uint32_t price = 500;
+  for (int round = 0; round < 16; ++round) {
+    bench.update(0, SIDE_BID, 14, price, 100, 0);
+    bench.update(0, SIDE_BID, 14, price + 1, 0, 100);
+    ++price;
+  }
+  CHECK_EQUAL(bench.slot(14, SIDE_BID, 0).generation, held.generation);
+  CHECK_EQUAL(bench.ladders.epoch(14, SIDE_BID, 0), 1);
+  CHECK_EQUAL(bench.ladders.epoch(14, SIDE_BID, 1), 0);
+  CHECK_EQUAL(bench.ladders.wrap_count(SIDE_BID), 1u);
+
+  // The old CORRECT matches the generation and is still refused
+  EngineResult old = bench.apply(make_correct(SIDE_BID, 14, 0, held.generation, 20,
+                                              held.epoch, held.stamp));
+  CHECK_EQUAL(old.correct_unsure, true);
+  CHECK_EQUAL(old.correct_stale, false);
+  CHECK(old.completion.deltas.empty());
+  CHECK_EQUAL(bench.slot(14, SIDE_BID, 0).level.quantity, 100);
+  CHECK_EQUAL(bench.ladders.correct_unsure_count(), 1u);
+
+  // With the new epoch and stamp it is applied
+  EngineResult fresh = bench.apply(make_correct(SIDE_BID, 14, 0, held.generation, 20, 1, 1));
+  CHECK_EQUAL(fresh.correct_unsure, false);
+  CHECK_EQUAL(bench.slot(14, SIDE_BID, 0).level.quantity, 120);
+
+  // Fifteen more epoch rises leave a CORRECT stamped at 1 young, the
+  // sixteenth makes it unsure
+  bench.update(0, SIDE_BID, 15, 600, 0, 100);
+  for (int round = 0; round < 15 * 16; ++round) {
+    bench.update(0, SIDE_BID, 15, 600 + uint32_t(round), 100, 0);
+    bench.update(0, SIDE_BID, 15, 601 + uint32_t(round), 0, 100);
+  }
+  CHECK_EQUAL(bench.ladders.wrap_count(SIDE_BID), 16u);
+  CHECK_EQUAL(bench.apply(make_correct(SIDE_BID, 14, 0, held.generation, 1, 1, 1)).correct_unsure,
+              false);
+  for (int round = 15 * 16; round < 16 * 16; ++round) {
+    bench.update(0, SIDE_BID, 15, 600 + uint32_t(round), 100, 0);
+    bench.update(0, SIDE_BID, 15, 601 + uint32_t(round), 0, 100);
+  }
+  CHECK_EQUAL(bench.ladders.wrap_count(SIDE_BID), 17u);
+  CHECK_EQUAL(bench.apply(make_correct(SIDE_BID, 14, 0, held.generation, 1, 1, 1)).correct_unsure,
+              true);
+  CHECK_EQUAL(bench.ladders.correct_unsure_count(), 2u);
+}
+
 TEST_CASE(ladder_correct_negative_published_zero) {
   Bench bench;
   bench.update(0, SIDE_ASK, 12, 500, 0, 100);

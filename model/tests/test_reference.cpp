@@ -22,6 +22,7 @@ struct Outcome {
   std::optional<SramRequest> request;
   bool                       depth_drop = false;
   bool                       stale      = false;
+  bool                       unsure     = false;
   TopTen                     levels{};
   bool                       changed    = false;
 };
@@ -40,8 +41,82 @@ class Reference {
   Reference(int side, int instrument) : side_(side), instrument_(instrument) {}
 
   const Slot& slot(int index) const { return slots_[index]; }
+  int epoch(int group) const { return epochs_[group]; }
+  uint32_t wrap_count() const { return wrap_count_; }
 
+  // Every op starts with no wrap seen and ends by raising the epoch of each
+  // group whose generation wrapped, and the wrap count once if any did
   Outcome update(int venue, uint32_t price, uint32_t old_qty, uint32_t new_qty) {
+    start();
+    Outcome out = apply_update(venue, price, old_qty, new_qty);
+    finish();
+    return out;
+  }
+
+  Outcome correct(int index, int generation, int epoch, uint32_t stamp, int32_t amount) {
+    Outcome out;
+    Slot& slot = slots_[index];
+    if (!slot.level.valid || slot.generation != generation) {
+      out.stale = true;
+      return out;
+    }
+    if (epochs_[index / GROUP_SLOTS] != epoch || ((wrap_count_ - stamp) & 4095) >= WRAP_LIMIT) {
+      out.unsure = true;
+      return out;
+    }
+    int32_t before = shown(slot.level.quantity);
+    slot.level.quantity += amount;
+    if (slot.level.rank < TOP_LEVELS && shown(slot.level.quantity) != before)
+      out.deltas.push_back(delta_of(index));
+    return out;
+  }
+
+  Outcome purge(int venue, const std::array<uint32_t, NUM_SLOTS>& words) {
+    start();
+    TopTen before = top_ten();
+    uint8_t bit = static_cast<uint8_t>(1 << venue);
+    for (int i = 0; i < NUM_SLOTS; ++i) {
+      Level& level = slots_[i].level;
+      if (level.valid && (level.map & bit)) {
+        level.quantity -= static_cast<int32_t>(words[i]);
+        level.map &= ~bit;
+      }
+    }
+    for (int i = 0; i < NUM_SLOTS; ++i)
+      if (slots_[i].level.valid && slots_[i].level.map == 0)
+        remove(i);
+    finish();
+    return summary(before);
+  }
+
+  Outcome read() { return summary(top_ten()); }
+
+  Outcome clear() {
+    start();
+    TopTen before = top_ten();
+    for (int i = 0; i < NUM_SLOTS; ++i)
+      if (slots_[i].level.valid)
+        remove(i);
+    finish();
+    return summary(before);
+  }
+
+ private:
+  void start() { wrapped_.fill(false); }
+
+  void finish() {
+    bool rise = false;
+    for (int group = 0; group < NUM_SLOTS / GROUP_SLOTS; ++group) {
+      if (!wrapped_[group])
+        continue;
+      epochs_[group] = (epochs_[group] + 1) % 16;
+      rise = true;
+    }
+    if (rise)
+      wrap_count_ = (wrap_count_ + 1) % 4096;
+  }
+
+  Outcome apply_update(int venue, uint32_t price, uint32_t old_qty, uint32_t new_qty) {
     Outcome out;
     uint8_t bit = static_cast<uint8_t>(1 << venue);
     int index = find(price);
@@ -116,47 +191,6 @@ class Reference {
     return out;
   }
 
-  Outcome correct(int index, int generation, int32_t amount) {
-    Outcome out;
-    Slot& slot = slots_[index];
-    if (!slot.level.valid || slot.generation != generation) {
-      out.stale = true;
-      return out;
-    }
-    int32_t before = shown(slot.level.quantity);
-    slot.level.quantity += amount;
-    if (slot.level.rank < TOP_LEVELS && shown(slot.level.quantity) != before)
-      out.deltas.push_back(delta_of(index));
-    return out;
-  }
-
-  Outcome purge(int venue, const std::array<uint32_t, NUM_SLOTS>& words) {
-    TopTen before = top_ten();
-    uint8_t bit = static_cast<uint8_t>(1 << venue);
-    for (int i = 0; i < NUM_SLOTS; ++i) {
-      Level& level = slots_[i].level;
-      if (level.valid && (level.map & bit)) {
-        level.quantity -= static_cast<int32_t>(words[i]);
-        level.map &= ~bit;
-      }
-    }
-    for (int i = 0; i < NUM_SLOTS; ++i)
-      if (slots_[i].level.valid && slots_[i].level.map == 0)
-        remove(i);
-    return summary(before);
-  }
-
-  Outcome read() { return summary(top_ten()); }
-
-  Outcome clear() {
-    TopTen before = top_ten();
-    for (int i = 0; i < NUM_SLOTS; ++i)
-      if (slots_[i].level.valid)
-        remove(i);
-    return summary(before);
-  }
-
- private:
   bool better(uint32_t a, uint32_t b) const { return side_ == SIDE_BID ? a > b : a < b; }
 
   int find(uint32_t price) const {
@@ -178,6 +212,8 @@ class Reference {
     int rank = slot.level.rank;
     slot.level.valid = false;
     slot.generation = static_cast<uint8_t>((slot.generation + 1) % 16);
+    if (slot.generation == 0)
+      wrapped_[index / GROUP_SLOTS] = true;
     for (auto& other : slots_)
       if (other.level.valid && other.level.rank > rank)
         --other.level.rank;
@@ -196,6 +232,8 @@ class Reference {
     out.instrument = static_cast<uint16_t>(instrument_);
     out.slot       = static_cast<uint8_t>(index);
     out.generation = slots_[index].generation;
+    out.epoch      = static_cast<uint8_t>((epochs_[index / GROUP_SLOTS] + wrapped_[index / GROUP_SLOTS]) % 16);
+    out.stamp      = static_cast<uint16_t>(wrap_count_);
     out.bit_set    = held;
     out.old_qty    = old_qty;
     out.new_qty    = new_qty;
@@ -224,6 +262,9 @@ class Reference {
   int side_;
   int instrument_;
   std::array<Slot, NUM_SLOTS> slots_{};
+  std::array<int, NUM_SLOTS / GROUP_SLOTS> epochs_{};
+  std::array<bool, NUM_SLOTS / GROUP_SLOTS> wrapped_{};
+  uint32_t wrap_count_ = 0;
 };
 
 // ============================================================================
@@ -263,6 +304,8 @@ std::string compare(const Reference& reference, const Ladders& ladders,
     return "depth drop flag";
   if (expected.stale != actual.correct_stale)
     return "stale flag";
+  if (expected.unsure != actual.correct_unsure)
+    return "unsure flag";
 
   if (kind == OpKind::Purge || kind == OpKind::Read || kind == OpKind::Clear) {
     for (int rank = 0; rank < TOP_LEVELS; ++rank)
@@ -289,6 +332,7 @@ TEST_CASE(ladder_random_against_reference) {
   int counts[6] = {};
   uint32_t drops = 0;
   uint32_t stale = 0;
+  uint32_t unsure = 0;
 
   for (int step = 0; step < STEPS; ++step) {
     int side = static_cast<int>(random.next(2));
@@ -316,9 +360,15 @@ TEST_CASE(ladder_random_against_reference) {
       int generation = reference.slot(slot).generation;
       if (random.next(4) == 0)
         generation = static_cast<int>(random.next(16));
+      int epoch = reference.epoch(slot / GROUP_SLOTS);
+      if (random.next(8) == 0)
+        epoch = static_cast<int>(random.next(16));
+      uint32_t age = random.next(8) == 0 ? WRAP_LIMIT + random.next(40) : random.next(WRAP_LIMIT);
+      uint32_t stamp = (reference.wrap_count() - age) % 4096;
       int32_t amount = static_cast<int32_t>(random.next(400)) - 200;
-      expected = reference.correct(slot, generation, amount);
-      actual = bench.apply(make_correct(side, instrument, slot, generation, amount));
+      expected = reference.correct(slot, generation, epoch, stamp, amount);
+      actual = bench.apply(make_correct(side, instrument, slot, generation, amount, epoch,
+                                        static_cast<int>(stamp)));
       kind = OpKind::Correct;
     } else if (choice < 95) {
       int venue = static_cast<int>(random.next(NUM_VENUES));
@@ -344,6 +394,7 @@ TEST_CASE(ladder_random_against_reference) {
     ++counts[static_cast<int>(kind)];
     drops += expected.depth_drop;
     stale += expected.stale;
+    unsure += expected.unsure;
     std::string difference =
         compare(reference, bench.ladders, instrument, side, expected, actual, kind);
     if (!difference.empty()) {
@@ -356,8 +407,11 @@ TEST_CASE(ladder_random_against_reference) {
   // Every kind of op and both full-ladder outcomes were reached
   CHECK_EQUAL(bench.ladders.depth_drop_count(), drops);
   CHECK_EQUAL(bench.ladders.correct_stale_count(), stale);
+  CHECK_EQUAL(bench.ladders.correct_unsure_count(), unsure);
   CHECK(drops > 100);
   CHECK(stale > 100);
+  CHECK(unsure > 100);
+  CHECK(bench.ladders.wrap_count(SIDE_BID) >= WRAP_LIMIT);
   CHECK(counts[static_cast<int>(OpKind::Clear)] > 100);
 }
 

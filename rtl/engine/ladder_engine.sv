@@ -1525,8 +1525,10 @@ module ladder_engine
   // clears the book.
   always_comb begin
     logic [GROUPS-1:0] group_hits;
+    logic              trusted;
     for (int group = 0; group < GROUPS; group++) group_hits[group] = summaries[group].hit;
-    unsure = front.kind == OP_CORRECT && (!correct_young || (group_hits & epoch_differs) != '0);
+    trusted = correct_young && (group_hits & epoch_differs) == '0;
+    unsure  = front.kind == OP_CORRECT && !trusted;
   end
 
   always_ff @(posedge clk_eng) begin

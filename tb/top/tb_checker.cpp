@@ -237,7 +237,8 @@ static bool match_correct(const cda::EngineOp& op) {
   auto& pending = harness.expected_corrects;
   for (auto it = pending.begin(); it != pending.end(); ++it) {
     if (it->side == op.side && it->instrument == op.instrument && it->slot == op.slot &&
-        it->generation == op.generation && it->amount == op.amount) {
+        it->generation == op.generation && it->epoch == op.epoch && it->stamp == op.stamp &&
+        it->amount == op.amount) {
       pending.erase(it);
       return true;
     }
@@ -313,6 +314,16 @@ void trace_op(int64_t now, const cda::EngineOp& traced, uint16_t seq16, uint32_t
   }
 
   if (feed) latency_op(tag, op, record_seq, feed, now, result.completion.deltas.size());
+
+  // An unsure CORRECT clears the book as an uncorrectable word does, with
+  // the SRAM words left as they are
+  if (result.correct_unsure) {
+    note("CORRECT " + op_text(op) + " is unsure, the book is cleared");
+    harness.unsure_corrects++;
+    for (int venue = 0; venue < cda::NUM_VENUES; venue++) venue_fault_now(venue);
+    harness.expected_corrects.clear();
+    harness.clears_pending = cda::NUM_INSTRUMENTS * 2;
+  }
 
   if (op.kind == cda::OpKind::Purge) {
     purge_op_seen(op.venue, now);

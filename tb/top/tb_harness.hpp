@@ -225,6 +225,7 @@ struct Harness {
   int64_t  engine_reset_enter = INT64_MIN;
   int64_t  engine_reset_exit  = INT64_MIN;
   int      clears_pending  = 0;          // CLEAR ops owed after an SRAM reset
+  uint64_t unsure_corrects = 0;          // CORRECT ops the model found unsure
   uint64_t ops_seen        = 0;
   int64_t  last_op_time    = 0;
   std::deque<cda::EngineOp>   expected_corrects;

@@ -353,7 +353,8 @@ void tb_publish_cycle(int port, long long now, int enable, int error, int data) 
 
 void tb_trace_op(long long now, int kind, int merge_seq, int venue, int side,
                  int instrument, int price, int old_qty, int new_qty, int slot,
-                 int generation, int amount, int origin, int record_seq) {
+                 int generation, int epoch, int stamp, int amount, int origin,
+                 int record_seq) {
   cda::EngineOp op;
   op.kind       = static_cast<cda::OpKind>(kind);
   op.venue      = static_cast<uint8_t>(venue);
@@ -364,6 +365,8 @@ void tb_trace_op(long long now, int kind, int merge_seq, int venue, int side,
   op.new_qty    = static_cast<uint32_t>(new_qty);
   op.slot       = static_cast<uint8_t>(slot);
   op.generation = static_cast<uint8_t>(generation);
+  op.epoch      = static_cast<uint8_t>(epoch);
+  op.stamp      = static_cast<uint16_t>(stamp);
   op.amount     = amount;
   op.origin     = static_cast<cda::ReadOrigin>(origin);
   trace_op(now, op, static_cast<uint16_t>(merge_seq), static_cast<uint32_t>(record_seq));
@@ -527,6 +530,7 @@ void tb_top_reset(long long now, int domain, int level) {
       top.engine = EngineCounts{};
       top.engine.depth_drop_base    = harness.ladders.depth_drop_count();
       top.engine.correct_stale_base = harness.ladders.correct_stale_count();
+      top.engine.correct_unsure_base = harness.ladders.correct_unsure_count();
     } else if (domain == DOMAIN_SRAM) {
       const cda::SramCounters& model = harness.sram_model.counters();
       top.sram = SramCounts{};

@@ -31,6 +31,7 @@ constexpr uint16_t REG_HOST_READ_STATUS = 0x2003;
 constexpr uint16_t REG_HIGH_WATER       = 0x2004;
 constexpr uint16_t REG_HOST_READ_LEVELS = 0x2010;
 constexpr uint16_t REG_ENGINE_COUNTERS  = 0x2041;
+constexpr uint16_t REG_ENGINE_UNSURE    = 0x2049;
 constexpr uint16_t REG_PORT_TABLE       = 0x3000;
 constexpr uint16_t REG_COST_BASE        = 0x4000;
 constexpr uint16_t REG_SRAM_STATUS      = 0x6000;
@@ -615,14 +616,14 @@ static void check_counters(const Options& options) {
   std::optional<uint64_t> negative;
   if (option_number(options, "negative", value)) negative = static_cast<uint64_t>(value);
 
-  BridgeCommand engine = burst_read(REG_ENGINE_BLOCK, 9);
+  BridgeCommand engine = burst_read(REG_ENGINE_BLOCK, 10);
   engine.done = [adjust_range, sweeps, ignored, negative](const BridgeCommand& done) {
-    if (done.result.size() != 9) return;
+    if (done.result.size() != 10) return;
     const EngineCounts& counts = top.engine;
     uint64_t unrefreshed = 0;
     for (uint16_t seq : counts.purge_last)
       if (!counts.refreshed.count(seq)) unrefreshed++;
-    const uint64_t expected[9] = {
+    const uint64_t expected[10] = {
       adjust_range.value_or(done.result[0]),
       harness.ladders.depth_drop_count() - counts.depth_drop_base,
       harness.ladders.correct_stale_count() - counts.correct_stale_base,
@@ -631,11 +632,13 @@ static void check_counters(const Options& options) {
       counts.refreshes,
       sweeps.value_or(counts.sweeps),
       static_cast<uint64_t>(ignored),
-      counts.ops};
-    static const char* names[9] = {"adjust_range", "engine_depth_drop", "engine_correct_stale",
-                                   "delta_negative", "delta_marks", "delta_refreshes",
-                                   "purge_sweeps", "venue_snapshot_ignored", "merge_ops"};
-    for (int i = 0; i < 9; i++) {
+      counts.ops,
+      harness.ladders.correct_unsure_count() - counts.correct_unsure_base};
+    static const char* names[10] = {"adjust_range", "engine_depth_drop", "engine_correct_stale",
+                                    "delta_negative", "delta_marks", "delta_refreshes",
+                                    "purge_sweeps", "venue_snapshot_ignored", "merge_ops",
+                                    "engine_correct_unsure"};
+    for (int i = 0; i < 10; i++) {
       if (i == 4) continue;
       if (done.result[i] != static_cast<uint32_t>(expected[i]))
         fail(counter_text(names[i], done.result[i], static_cast<uint32_t>(expected[i])));
@@ -1766,6 +1769,14 @@ static bool execute(const Command& command, int64_t now) {
              std::to_string(harness.ladders.correct_stale_count()));
     };
     bridge_send(std::move(read));
+    BridgeCommand unsure = register_read(REG_ENGINE_UNSURE);
+    unsure.done = [](const BridgeCommand& done) {
+      if (done.result.empty()) return;
+      if (done.result[0] != harness.ladders.correct_unsure_count())
+        fail("engine_correct_unsure reads " + std::to_string(done.result[0]) + ", model " +
+             std::to_string(harness.ladders.correct_unsure_count()));
+    };
+    bridge_send(std::move(unsure));
   } else if (verb == "check_sram_counters") {
     BridgeCommand read = burst_read(REG_SRAM_COUNTERS, 3);
     read.done = [](const BridgeCommand& done) {

@@ -39,7 +39,8 @@ module tb_top;
                                            input int side, input int instrument,
                                            input int price, input int old_qty,
                                            input int new_qty, input int slot,
-                                           input int generation, input int amount,
+                                           input int generation, input int epoch,
+                                           input int stamp, input int amount,
                                            input int origin, input int record_seq);
   import "DPI-C" function void tb_trace_publish(input longint now, input int port,
                                                 input int merge_seq, input int kind,
@@ -495,6 +496,7 @@ module tb_top;
                   {23'd0, dut.trace_op.instrument}, {4'd0, dut.trace_op.price},
                   {4'd0, dut.trace_op.old_qty}, {4'd0, dut.trace_op.new_qty},
                   {27'd0, dut.trace_op.slot}, {28'd0, dut.trace_op.generation},
+                  {28'd0, dut.trace_op.epoch}, {20'd0, dut.trace_op.stamp},
                   dut.trace_op.amount, {30'd0, dut.trace_op.origin},
                   dut.trace_record_seq);
     end

@@ -61,6 +61,7 @@ struct EngineCounts {
   uint64_t clear_ops  = 0;
   uint32_t depth_drop_base    = 0;
   uint32_t correct_stale_base = 0;
+  uint32_t correct_unsure_base = 0;
   std::map<uint16_t, int> op_kind;       // merge number to kind and origin
   std::set<uint16_t>      purge_last;    // bid op of each PURGE_LAST pair
   std::set<uint16_t>      refreshed;     // ops whose refresh left the delta unit

@@ -14,8 +14,8 @@ plants=(
   "entry.generation + GEN_W'(decision.insert \&\& decision.full);|entry.generation;"
   "else if (grow)   write_level.rank = level.rank + 1'b1;|else if (grow)   write_level.rank = level.rank;"
   "localparam logic [6:0] PURGE_STEP   = 7'd12;|localparam logic [6:0] PURGE_STEP   = 7'd13;"
-  "unsure = front.kind == OP_CORRECT \&\& (!correct_young || (group_hits \& epoch_differs) != '0);|unsure = front.kind == OP_CORRECT \&\& !correct_young;"
-  "unsure = front.kind == OP_CORRECT \&\& (!correct_young || (group_hits \& epoch_differs) != '0);|unsure = front.kind == OP_CORRECT \&\& (group_hits \& epoch_differs) != '0;"
+  "trusted = correct_young \&\& (group_hits \& epoch_differs) == '0;|trusted = correct_young;"
+  "trusted = correct_young \&\& (group_hits \& epoch_differs) == '0;|trusted = (group_hits \& epoch_differs) == '0;"
 )
 
 status=0
