@@ -219,9 +219,16 @@ the following table.
    * - A CORRECT held long enough for its slot to be reused 16 times lands on
        another level once the 4-bit generation wraps.
      - M
-     - None; it needs 16 reuses of one slot, about 2.4 us on a hot ladder,
-       while the CORRECT waits.
-     - none, listed in the known issues
+     - A 4-bit epoch per group of eight slots, in the spare bits of the
+       generation RAM, rises with every op that wraps a generation of the
+       group, and each engine counts such ops. Requests and CORRECT ops carry
+       the epoch and the count. A CORRECT whose epoch differs, or that 16
+       rises have passed, is dropped, counted and clears the book (4.2, 4.4,
+       5.3). An age in ops, as first planned at 241, is not enough, because a
+       PURGE or CLEAR frees up to eight slots of a group in one op and eight
+       slots that start at 15 wrap a group 16 times in 151 frees.
+     - engine unit test (generation wrap), model test
+       ladder_correct_after_generation_wrap, tb_correct_wrap
    * - A snapshot that begins while the CLEAR sweep after a reset still runs
        was ignored while ``VENUE_STATE`` already showed WAIT_SNAPSHOT, so a
        host that waited for that state lost its snapshot.

@@ -548,7 +548,13 @@ with ``STATUS_STATE``. The result registers are filled as the READ completes
 and hold a consistent top ten only while the busy bit is clear. They hold the
 top ten at the merge sequence number in ``HOST_READ_STATUS`` bits 31:16, and
 the quantities are the raw signed aggregates. ``MERGE_SEQ`` is 16 bits wide
-and wraps. ``HIGH_WATER`` is compared with the number of deltas in the live
+and wraps.
+
+``engine_correct_unsure`` counts the CORRECT ops that an engine dropped
+because it could not tell that the level was still the one its request saw.
+Each one also cleared every ladder and sent every venue that was not OUT to
+WAIT_SNAPSHOT, so a count above 0 means that the book was rebuilt from
+snapshots since the last engine reset. ``HIGH_WATER`` is compared with the number of deltas in the live
 queue of a port (specification, section 7.3).
 
 6.6 Domain resets
@@ -655,8 +661,12 @@ the specification and has not yet been checked against the RTL. A row marked
    * - A CORRECT against slot reuse
      - A CORRECT whose slot has been freed or reused since its request
        carries an old generation and is dropped and counted in
-       ``engine_correct_stale``. Otherwise it is added to the level. The
-       outcome does not depend on timing.
+       ``engine_correct_stale``. One whose generation matches while its slot
+       group's epoch does not, or that 16 or more epoch rises of its engine
+       have passed, is dropped and counted in ``engine_correct_unsure``, and
+       the book is cleared as after an uncorrectable word but with no SRAM
+       rewrite (specification, sections 4.4 and 5.3). Otherwise it is added
+       to the level. The outcome depends only on the merge order of the ops.
      - design
    * - A cost-table write against traffic of that venue
      - Accepted only while the venue is OUT or WAIT_SNAPSHOT, when none of
@@ -714,6 +724,11 @@ the specification and has not yet been checked against the RTL. A row marked
        ladder is cleared, every venue not OUT goes to WAIT_SNAPSHOT, and the
        SRAM is written to 0 as at initialization.
      - implied
+   * - An unsure CORRECT during a sweep
+     - As an uncorrectable word, except that the SRAM keeps its words. A
+       second unsure CORRECT already past venue control restarts the CLEAR
+       sweep from instrument 0.
+     - design
    * - A FENCE against requests of other venues
      - The FENCE completes after every request issued before it on its side,
        of any venue. Requests of other venues issued after it are in free

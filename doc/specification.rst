@@ -298,6 +298,14 @@ Levels never move between slots. A free slot is any slot with valid clear. The
 generation of a slot is incremented, modulo 16, every time a valid level leaves
 it (delete, eviction, purge or CLEAR).
 
+The slots form four groups of eight (slots 0 to 7, 8 to 15, 16 to 23 and 24 to
+31), and every group of every ladder has a 4-bit epoch. An op that takes the
+generation of one or more slots of a group from 15 to 0 increments the
+group's epoch by one, modulo 16. Each engine keeps a 12-bit wrap count, which
+an op increments by one when it raises the epoch of any group. Generations,
+epochs and the wrap count are 0 after an engine reset, and no other reset
+changes them.
+
 4.3 UPDATE
 ----------
 
@@ -326,15 +334,44 @@ venues' next updates, and a depth drop is never a venue fault.
 The SRAM request of an UPDATE (section 5) is sent when the level existed or
 was inserted, and b = 1 or n != 0. It carries the slot, the generation before
 any increment by this op for an existing level and after the increment for a
-reused slot, and b.
+reused slot, the epoch of the slot's group taken at the same point, the wrap
+count before the op as its stamp, and b.
 
 4.4 CORRECT, PURGE, READ, CLEAR and FENCE
 -----------------------------------------
 
-CORRECT carries side, instrument, slot, generation and a signed 32-bit amount.
-When the slot is valid and its generation equals the one carried, the amount
-is added to its quantity. Otherwise the op is dropped and counted in
-``engine_correct_stale``.
+CORRECT carries side, instrument, slot, generation, epoch, stamp and a signed
+32-bit amount. Its age is the engine's wrap count minus the stamp, modulo
+4,096. The outcome is given in the following table.
+
+================================================ ================================ ===========================
+Slot at the CORRECT                              Outcome                          Counter
+================================================ ================================ ===========================
+free, or generation differs                      dropped                          ``engine_correct_stale``
+generation and epoch equal, age below 16         amount added to the quantity
+generation equal, epoch differs or age 16 or     dropped, every ladder cleared    ``engine_correct_unsure``
+more                                             (5.3)
+================================================ ================================ ===========================
+
+A matching generation alone does not prove that the level is the one the
+request saw, because a CORRECT can wait in the return stream while its slot is
+reused 16 times. A slot reused 16 times has passed from 15 to 0 at least once,
+which raised its group's epoch. The epoch comes back to the value carried only
+after 16 rises, each in an op of its own that the wrap count counts, so an
+equal epoch with an age below 16 proves that the slot was not reused. A PURGE
+or CLEAR can free every slot of a group in one op, which is why the engine
+counts epoch rises rather than ops.
+
+The age is taken modulo 4,096, so the rule holds for a CORRECT that executes
+within 4,080 epoch rises of its UPDATE. That is a design bound, not a proof. A
+CORRECT waits behind at most 495 returns and 16 ops of its side queue (5.2,
+6). Every CORRECT ahead of it takes one internal turn of the merge after at
+most four port records, and up to two PURGE pairs can go between two of them,
+so an estimated 5,000 ops of the engine can pass in the worst case. Only a
+delete, an eviction, a purge or a CLEAR can raise an epoch, and only when it
+takes a generation from 15 to 0, which in steady traffic is about one of them
+in sixteen. The bound is passed only by traffic that frees slots whose
+generation is 15 one after another while the return FIFO is full.
 
 PURGE carries side, instrument, venue v and the 32 SRAM quantities of v at
 that ladder, one per slot. For every valid slot with map[v] set, the slot's
@@ -409,14 +446,15 @@ is corrected.
 5.2 Request and controller rules
 --------------------------------
 
-An UPDATE request carries venue, side, instrument, slot, generation, b, o and
-n. With b = 1 the controller reads the word, compares it with o and writes n.
-With b = 0 it writes n without a read, because the slot can hold a stale word
-of an earlier level. A read that finds a word different from o is a mismatch:
-it is counted in ``sram_mismatch``, faults the venue (section 6), and sends
-CORRECT(side, instrument, slot, generation, o - word) to the merge, so that the
-aggregate again equals the sum of the venue words before a PURGE subtracts
-them.
+An UPDATE request carries venue, side, instrument, slot, generation, epoch,
+stamp, b, o and n. With b = 1 the controller reads the word, compares it with
+o and writes n. With b = 0 it writes n without a read, because the slot can
+hold a stale word of an earlier level. A read that finds a word different from
+o is a mismatch: it is counted in ``sram_mismatch``, faults the venue (section
+6), and sends CORRECT(side, instrument, slot, generation, epoch, stamp,
+o - word) to the merge, so that the aggregate again equals the sum of the
+venue words before a PURGE subtracts them. The amount o - word lies within
+plus or minus 2^28 - 1 and travels in 29 bits.
 
 Requests to one address complete in the order they were issued. A read that
 follows a write still in the controller's pipeline takes the written value
@@ -457,6 +495,18 @@ returned in place of the word and handled like an SRAM domain reset (section
 every venue that is not OUT goes to WAIT_SNAPSHOT. Subtracting a damaged word
 would leave a wrong aggregate that no later update of another venue could
 expose.
+
+An unsure CORRECT (4.4) leaves a level whose aggregate may be wrong, so the
+engine that drops it signals venue control, which starts the same CLEAR sweep
+and sends every venue that is not OUT to WAIT_SNAPSHOT. The SRAM is not
+written again, because its words and check bits are sound. After the CLEAR
+every map bit is clear, so the first update of a venue at a slot writes its
+word without a read (4.3, 5.2), and a word is read only after such a write.
+Requests of one engine reach the controller in order and only that engine
+writes its side's words, so a request issued before the CLEAR never lands
+after one issued behind it. A PURGE subtracts only the words of slots whose
+map bit is set. The engine's request path and the controller's arbiter were
+read against these rules in the RTL.
 
 5.4 Initialization
 ------------------
@@ -533,12 +583,13 @@ are purged.
 
 FENCE completions carry a 4-bit tag per venue in the instrument field, so a
 late completion of an earlier fence cannot end a later DRAIN. The CLEAR sweep
-after a reset or an uncorrectable word is closed by a FENCE pair on venue 7
-with its own tag, and the venues leave it only when that fence returns. The
-venue protocol model found that without the tag, a second uncorrectable word
-during a sweep let the first sweep's fence end the second early. While the
-sweep runs, ``VENUE_STATE`` shows PURGE for every venue that is not OUT, and a
-SNAPSHOT_BEGIN is ignored and counted as in PURGE.
+after a reset, an uncorrectable word or an unsure CORRECT is closed by a FENCE
+pair on venue 7 with its own tag, and the venues leave it only when that fence
+returns. The venue protocol model found that without the tag, a second
+uncorrectable word during a sweep let the first sweep's fence end the second
+early. While the sweep runs, ``VENUE_STATE`` shows PURGE for every venue that
+is not OUT, and a SNAPSHOT_BEGIN is ignored and counted as in PURGE. A CORRECT
+that returns from the SRAM while the sweep runs is dropped in venue control.
 
 6.1 Purge sweep
 ---------------
@@ -580,9 +631,10 @@ separates two of its merge sequence numbers, because the words can be queued
 behind a second CORRECT in the return stream. A group of two or more that
 waits for room can fill both buffers, and the other port then waits with it.
 
-The CLEAR sweep after a reset or an uncorrectable word takes instruments 0 to
-511 in order and issues each CLEAR pair only while ``refresh_room`` of the
-instrument's port in the live table is set, so it waits with that port. An
+The CLEAR sweep after a reset, an uncorrectable word or an unsure CORRECT
+takes instruments 0 to 511 in order and issues each CLEAR pair only while
+``refresh_room`` of the instrument's port in the live table is set, so it
+waits with that port. An
 abort can leave the merge locked by a PURGE group that was cut short. The
 first CLEAR pair is then issued without waiting for room, because the merge
 takes nothing else until that pair's ask op.
@@ -720,7 +772,8 @@ capacity that the live queue leaves. A hold that is still set when the sweep
 has ended is released by the walker, and the instrument is marked if it
 absorbed deltas.
 
-The CLEAR sweep after an engine reset or an uncorrectable word is paced by
+The CLEAR sweep after an engine reset, an uncorrectable word or an unsure
+CORRECT is paced by
 ``refresh_room`` in the same way. Each CLEAR pair makes a refresh of two CLEAR
 deltas, which ends any mark or hold of its instrument.
 
@@ -939,6 +992,7 @@ Offset           Name                         Type Meaning
 0x46             purge_sweeps                 RO
 0x47             venue_snapshot_ignored       RO
 0x48             merge_ops                    RO
+0x49             engine_correct_unsure        RO   CORRECT ops dropped as unsure, both sides
 **clk_sram**
 0x00             SRAM_STATUS                  RO   bit 0 idle
 0x10             sram_requests                RO

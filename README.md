@@ -167,9 +167,19 @@ Targets are never eased; each item says what was run and what limits it.
 9. **Merge.** Internal ops (FENCE, CORRECT, refresh READ) can wait behind up
    to 16 ops in a side queue, about 1 us; the FENCE return time was not
    measured again after the change.
-10. **Generation wrap**: a CORRECT held long enough for its slot to be reused
-    16 times lands on another level. It is neither made impossible nor
-    detected, and no test covers it.
+10. **Generation wrap.** A CORRECT is trusted only while its slot group's
+    epoch matches and fewer than 16 ops of its engine have raised an epoch
+    since its UPDATE (specification 4.4). The age is taken modulo 4,096 in a
+    12-bit stamp, so a CORRECT that waits through 4,080 or more such ops could
+    be judged young again. That is a design bound, not a proof: the worst
+    wait estimated for a full return FIFO is about 5,000 ops of any kind, of
+    which only frees that wrap a generation count, and no test comes near
+    it. The epoch and stamp take the last 13 bits of the return FIFO's
+    72-bit word (the amount was cut to 29 bits for them), so a wider stamp
+    needs another block RAM. An unsure CORRECT clears every ladder and sends
+    every venue to WAIT_SNAPSHOT, even when the level is in fact unchanged
+    and only another slot of its group wrapped (tb_correct_wrap makes exactly
+    that case). A second unsure CORRECT restarts the CLEAR sweep.
 11. **Host-domain reset corners.** A receive clock stopped for the whole of a
     clk_host reset misses it, and its crossing takes the cleared toggle as a
     transfer when the clock returns. A toggle within three destination cycles
