@@ -454,7 +454,7 @@ module engine_slot_group
   input  walk_key_t              next_walk,
 
   output summary_t               summary,
-  output logic [EPOCH_W-1:0]     gathered_epoch,
+  output logic [EPOCH_W-1:0]     found_epoch,
   output logic                   epoch_differs,
   output logic                   epoch_rise,
   output logic [3:0]             better_count,
@@ -678,8 +678,8 @@ module engine_slot_group
   always_ff @(posedge clk_eng) begin
     if (rst_eng) epoch_rise <= 1'b0;
     else         epoch_rise <= write.write && write.all && wrap != '0;
-    epoch_differs  <= epoch != correct_epoch;
-    gathered_epoch <= any_found ? epoch : '0;
+    epoch_differs <= epoch != correct_epoch;
+    found_epoch   <= any_found ? epoch : '0;
   end
 
   // ==========================================================================
@@ -1356,7 +1356,7 @@ module ladder_engine
       .next_capture  (capture_request),
       .next_walk     (walk_key),
       .summary       (summaries[group]),
-      .gathered_epoch (group_epochs[group]),
+      .found_epoch   (group_epochs[group]),
       .epoch_differs (epoch_differs[group]),
       .epoch_rise    (epoch_rises[group]),
       .better_count  (better_counts[group]),
@@ -1418,6 +1418,7 @@ module ladder_engine
 
   summary_t          summary;
   logic              insert;
+  logic              unsure;
   logic [GROUPS-1:0] group_free;
 
   always_comb begin
@@ -1506,7 +1507,6 @@ module ladder_engine
   logic [STAMP_W-1:0] tail_stamp;
   logic [STAMP_W-1:0] correct_stamp;
   logic               correct_young;
-  logic               unsure;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) wrap_count <= '0;

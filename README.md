@@ -174,12 +174,15 @@ Targets are never eased; each item says what was run and what limits it.
     be judged young again. That is a design bound, not a proof: the worst
     wait estimated for a full return FIFO is about 5,000 ops of any kind, of
     which only frees that wrap a generation count, and no test comes near
-    it. The epoch and stamp take the last 13 bits of the return FIFO's
-    72-bit word (the amount was cut to 29 bits for them), so a wider stamp
-    needs another block RAM. An unsure CORRECT clears every ladder and sends
+    it. With the epoch and stamp the return entry fills the 72 bits of the
+    return FIFO's two block RAMs, after the amount was cut to 29 bits, so a
+    wider stamp needs another block RAM. An unsure CORRECT clears every ladder and sends
     every venue to WAIT_SNAPSHOT, even when the level is in fact unchanged
     and only another slot of its group wrapped (tb_correct_wrap makes exactly
-    that case). A second unsure CORRECT restarts the CLEAR sweep.
+    that case). A second unsure CORRECT restarts the CLEAR sweep. Place and
+    route was not run after the change, which puts a wrap detect and a 4-bit
+    increment behind the generation increment on the path into each
+    generation RAM (item 6).
 11. **Host-domain reset corners.** A receive clock stopped for the whole of a
     clk_host reset misses it, and its crossing takes the cleared toggle as a
     transfer when the clock returns. A toggle within three destination cycles
