@@ -28,12 +28,12 @@ for engine, (main_row, second_row, second_base) in ENGINE_ROWS.items():
     for group in range(4):
         row, base = (main_row, 17 * group) if group < 3 else (second_row, second_base)
         prefix = f"engine[{engine}].ladder.bank[{group}].slot_group."
-        placement[prefix + "generation_ram.memory.0.0"] = site(row, base + 8)
+        placement[prefix + "generation_ram.inferred.memory.0.0"] = site(row, base + 8)
         for slot in range(8):
             index = base + 2 * slot + (1 if slot >= 4 else 0)
-            cell = prefix + f"slot_cells[{slot}].slot_cell.ladder_ram.memory.0."
-            placement[cell + "0"] = site(row, index)
-            placement[cell + "1"] = site(row, index + 1)
+            cell = prefix + f"slot_cells[{slot}].slot_cell.ladder_ram.blocks.ram"
+            placement[cell + "[0].memory"] = site(row, index)
+            placement[cell + "[1].memory"] = site(row, index + 1)
 
 # ----------------------------------------------------------------------------
 # Port FIFOs beside their pins
