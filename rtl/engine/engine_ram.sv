@@ -25,10 +25,10 @@ module engine_ram #(
 );
 
   localparam int HIGH_END = WIDTH - TOP_WIDTH;
-  localparam int BLOCKS   = WIDTH / 36;
 
 `ifdef CDA_SYNTH
   if (OUTPUT_REG) begin : blocks
+    localparam int BLOCKS = WIDTH / 36;
 
     // ========================================================================
     // Block RAMs with output registers

@@ -219,10 +219,14 @@ module eng_regs
       table_group     <= 32'b1 << access_addr[INSTR_W-1:4];
     end
 
+    // The group register is one-hot, so the select is a flat AND-OR rather
+    // than a priority chain
     if (table_pending) begin
-      table_slice <= '0;
+      logic [15:0] selected;
+      selected = '0;
       for (int group = 0; group < 32; group++)
-        if (table_group[group]) table_slice <= port_table[16*group +: 16];
+        selected = selected | (table_group[group] ? port_table[16*group +: 16] : '0);
+      table_slice <= selected;
     end
   end
 
