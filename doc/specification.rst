@@ -409,9 +409,12 @@ insert. The level that enters rank 9 after a delete is always sent, even
 when its published quantity is 0, and a consumer ignores the removal of a
 price it does not hold.
 
-A PURGE, READ or CLEAR completion carries the ten levels of rank 0 to 9 after
-the op (empty ranks marked invalid) and a changed flag, set when the top ten
-differs from the one before the op. A FENCE completion is empty.
+A PURGE, READ or CLEAR completion has ten beats and a changed flag, set when
+the top ten differs from the one before the op. The beats of a READ and of a
+PURGE with origin ``PURGE_LAST`` carry the levels of rank 0 to 9 after the op,
+with empty ranks marked invalid. The beats of a CLEAR, and of a PURGE with
+origin ``PURGE_EARLY``, whose levels the delta unit never uses (7.4), are all
+marked invalid. A FENCE completion is empty.
 
 5 SRAM
 ======
@@ -1184,30 +1187,33 @@ Op                     Cycles  Limit   Work after the loop is released
 ====================== ======= ======= ==========================================
 UPDATE, CORRECT        6       6       completion and SRAM request
 FENCE                  6       6       SRAM request
-READ                   6 or 11 12      walk of the ladder copy, 11 cycles
+READ                   11      12      last four levels of the walk
 CLEAR                  6       12      ten empty beats
-PURGE                  12      12      walk of the ladder copy, 11 cycles
+PURGE, PURGE_EARLY     12      12      ten empty beats
+PURGE, PURGE_LAST      22      12      last four levels of the walk
 ====================== ======= ======= ==========================================
 
 Six cycles give 93.75 MHz / 6 = 15.6 M ops/s per side, 77% busy at 12 M/s on
-one side. A READ and a PURGE leave a copy of the ladder after the op in the
-slots, and the ten levels of rank 0 to 9 are read from it one a cycle while
-the following ops run. A new copy can be taken 11 cycles after the previous
-one, so READs back to back hold the loop for 11 cycles each, and a READ that
-directly follows a PURGE waits up to 9 cycles before it is taken. A PURGE
-picks the SRAM words of two slots of every eight-slot group a cycle, closes up
-the ranks of the deleted levels one block of eight ranks a cycle, writes the
-ladder and reads it back for the copy, in 12 cycles whatever the ladder holds.
+one side. A READ walks rank 0 to 9 over the loop's own gather bus, one rank a
+cycle, from the first cycle in which the slots hold its ladder. A PURGE picks
+the SRAM words of two slots of every eight-slot group a cycle, closes up the
+ranks of the deleted levels one block of eight ranks a cycle and writes the
+ladder in 12 cycles whatever the ladder holds. A PURGE_LAST then reads the
+ladder back and walks it as a READ does, which takes it to 22 cycles and past
+its limit. That is a listed miss: the walk used to run over a copy of the
+ladder beside the loop, which kept the PURGE to 12 cycles, but the copy and
+its second gather bus left the whole design unroutable (Whole Design, Place
+and Route, section 8).
 
 A hot ladder that is conflated needs one READ pair per 22 deltas of its port.
 At the port capacity of 10.4 these READs take under 3% of the hot side, which
 leaves about 20% of it beside 12 M/s of updates.
 
-During a purge the side also carries 512 PURGE ops, 6,144 cycles. In the 20%
-that a hot ladder at 12 M/s leaves they take 0.32 ms, and a second venue in
-the same sweep doubles that to 0.64 ms. Both are inside the sweep time of
-10.5, which the publish ports set, so the engine does not limit the 1 ms of
-the requirements.
+During a purge the side also carries 512 PURGE_LAST ops, 11,264 cycles. In
+the 20% that a hot ladder at 12 M/s leaves they take 0.60 ms, inside the
+sweep time of 10.5, which the publish ports set. A second venue in the same
+sweep adds 512 PURGE_EARLY ops, 6,144 cycles, and then the engine sets the
+pace of the sweep on a hot side (10.5).
 
 10.3 SRAM
 ---------
@@ -1253,11 +1259,14 @@ the refresh queue, so the wire sends refreshes without a pause. The worst
 total for a gap at 60/40 is 0.065 + 0.002 + 0.740 + 0.002 (the last frame)
 = 0.81 ms, inside the requirements' 1 ms.
 
-The sweep's engine load is 512 PURGE ops per side of at most 12 cycles,
-6,144 cycles in 0.74 ms, which is 8.9% of a side and fits in the 17.9% that a
-hot ladder leaves (10.2). Two venues in one sweep issue 1,024 PURGE ops per
-side, 16.6 M cycles/s over 0.74 ms, which fits in the 23.2% that the hot
-ladder leaves while the sweep holds its refresh READs back. A second venue
+The sweep's engine load is 512 PURGE_LAST ops per side of 22 cycles, 11,264
+cycles in 0.74 ms, which is 16.2% of a side and fits in the 17.9% that a hot
+ladder leaves (10.2). Two venues in one sweep add 512 PURGE_EARLY ops of 12
+cycles, 17,408 cycles in all, which need 25.1% of a side over 0.74 ms, more
+than the 23.2% that the hot ladder leaves while the sweep holds its refresh
+READs back. On a hot side the engine then sets the pace, 17,408 cycles at
+21.75 M cycles/s or 0.80 ms, and the worst total for a gap of two venues is
+0.065 + 0.002 + 0.80 + 0.002 = 0.87 ms, still inside 1 ms. A second venue
 that faults half way through a sweep is published within one sweep length of
 its own fault, because its pairs join those of every unpassed instrument and
 the passed ones are visited again in a pass of their own (6.1).

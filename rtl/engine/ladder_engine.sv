@@ -135,11 +135,6 @@ package engine_slot_pkg;
     logic [BLOCK_RANKS-1:0]   kept;
   } scatter_t;
 
-  // Top-ten walk over the ladder copies
-  typedef struct packed {
-    logic                     valid;
-    logic [WALK_W-1:0]        rank;
-  } walk_key_t;
 
   typedef struct packed {
     logic                     level_valid;
@@ -177,13 +172,10 @@ module engine_slot
   input  logic signed [AGG_W-1:0] quantity,
   input  lane_t                   lane,
   input  scatter_t                scatter,
-  input  logic                    capture,
-  input  walk_key_t               walk,
 
   output slot_flags_t             flags,
   output bus_t                    bus,
   output logic [BLOCK_RANKS-1:0]  deleted,
-  output beat_level_t             walk_bus,
   output logic [GEN_W-1:0]        next_generation
 );
 
@@ -339,33 +331,6 @@ module engine_slot
   end
 
   // ==========================================================================
-  // Copy for the top-ten walk
-  // ==========================================================================
-
-  // The copy is taken from the level register, after a purge has written
-  // the ladder and read it back, and is walked while the next op runs.
-  level_t copy;
-  logic   copy_request;
-  logic   copy_load;
-  logic   walk_hit;
-
-  always_ff @(posedge clk_eng) begin
-    copy_request <= capture;
-    copy_load    <= copy_request;
-    if (copy_load) copy <= level;
-  end
-
-  always_ff @(posedge clk_eng) begin
-    if (rst_eng) walk_hit <= 1'b0;
-    else         walk_hit <= walk.valid && copy.valid && copy.rank == SLOT_W'(walk.rank);
-  end
-
-  assign walk_bus.level_valid = walk_hit;
-  assign walk_bus.price       = walk_hit ? copy.price : '0;
-  assign walk_bus.quantity    = walk_hit ? copy.quantity : '0;
-  assign walk_bus.map         = walk_hit ? copy.map : '0;
-
-  // ==========================================================================
   // Write back
   // ==========================================================================
 
@@ -454,8 +419,6 @@ module engine_slot_group
   input  lane_t                  next_lane,
   input  scatter_t               next_scatter,
   input  logic                   next_reread,
-  input  logic                   next_capture,
-  input  walk_key_t              next_walk,
 
   output summary_t               summary,
   output logic [EPOCH_W-1:0]     found_epoch,
@@ -463,8 +426,7 @@ module engine_slot_group
   output logic                   epoch_rise,
   output logic [3:0]             better_count,
   output bus_t                   gathered,
-  output logic [BLOCK_RANKS-1:0] deleted,
-  output beat_level_t            walk_gathered
+  output logic [BLOCK_RANKS-1:0] deleted
 );
 
   localparam int GENERATION_BITS = GROUP_SLOTS * GEN_W;
@@ -495,8 +457,6 @@ module engine_slot_group
   logic [GROUP_SLOTS-1:0] key_select;
   lane_t                  lane;
   scatter_t               scatter;
-  logic                   capture;
-  walk_key_t              walk;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -518,8 +478,6 @@ module engine_slot_group
       key_select            <= '0;
       lane.valid            <= 1'b0;
       scatter.valid         <= 1'b0;
-      capture               <= 1'b0;
-      walk.valid            <= 1'b0;
     end else begin
       if (load) begin
         group_op.slot.update  <= op.kind == OP_UPDATE;
@@ -541,8 +499,6 @@ module engine_slot_group
       select         <= local_select;
       lane.valid     <= next_lane.valid;
       scatter.valid  <= next_scatter.valid;
-      capture        <= next_capture;
-      walk.valid     <= next_walk.valid;
 
       // A purge keys one slot of each half a cycle while its earlier picks
       // are still being written through select
@@ -579,7 +535,6 @@ module engine_slot_group
     scatter.block <= next_scatter.block;
     scatter.base  <= next_scatter.base;
     scatter.kept  <= next_scatter.kept;
-    walk.rank     <= next_walk.rank;
   end
 
   // ==========================================================================
@@ -617,7 +572,6 @@ module engine_slot_group
   slot_flags_t             flags          [GROUP_SLOTS];
   bus_t                    slot_bus       [GROUP_SLOTS];
   logic [BLOCK_RANKS-1:0]  slot_deleted   [GROUP_SLOTS];
-  beat_level_t             slot_walk      [GROUP_SLOTS];
 
   for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : slot_cells
     engine_slot #(
@@ -638,12 +592,9 @@ module engine_slot_group
       .quantity          (write_quantity[slot / HALF_SLOTS]),
       .lane              (lane),
       .scatter           (scatter),
-      .capture           (capture),
-      .walk              (walk),
       .flags             (flags[slot]),
       .bus               (slot_bus[slot]),
       .deleted           (slot_deleted[slot]),
-      .walk_bus          (slot_walk[slot]),
       .next_generation   (next_generation_word[slot*GEN_W +: GEN_W])
     );
   end
@@ -825,20 +776,14 @@ module engine_slot_group
   end
 
   // ==========================================================================
-  // Purge close-up and walk gathers
+  // Purge close-up gather
   // ==========================================================================
 
   always_ff @(posedge clk_eng) begin
     logic [BLOCK_RANKS-1:0] any_deleted;
-    beat_level_t            any_level;
     any_deleted = '0;
-    any_level   = '0;
-    for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
-      any_deleted = any_deleted | slot_deleted[slot];
-      any_level   = any_level | slot_walk[slot];
-    end
-    deleted       <= any_deleted;
-    walk_gathered <= any_level;
+    for (int slot = 0; slot < GROUP_SLOTS; slot++) any_deleted = any_deleted | slot_deleted[slot];
+    deleted <= any_deleted;
   end
 
 endmodule
@@ -950,21 +895,27 @@ module ladder_engine
 
   // A purge picks its words from step 2, asks for the deleted ranks of one
   // block a cycle from step 3, writes its quantities from step 5 and its
-  // closed-up ranks at step 10, and reads the ladder back for the walk at
-  // step 11, the edge before the next op is taken.
+  // closed-up ranks at step 10, and reads the ladder back at step 11.
   localparam logic [6:0] PICK_STEP    = 7'd2;
   localparam logic [6:0] LANE_STEP    = 7'd3;
   localparam logic [6:0] SCATTER_STEP = 7'd5;
   localparam logic [6:0] PICKED_STEP  = 7'd5;
   localparam logic [6:0] CLOSE_STEP   = 7'd10;
   localparam logic [6:0] REREAD_STEP  = 7'd11;
-  localparam logic [6:0] PURGE_STEP   = 7'd12;
 
-  // A READ asks for its copy as soon as the RAM has been read. A new copy
-  // must wait until the walk of the last one has read out all ten ranks,
-  // which is eleven cycles after the last one was taken.
-  localparam logic [6:0] CAPTURE_STEP = 7'd1;
-  localparam logic [3:0] WALK_CYCLES  = 4'(TOP_LEVELS);
+  // A READ and a PURGE_LAST walk ranks 0 to 9 over the loop's own gather
+  // bus, one key a cycle. A key is compared with the level registers a
+  // cycle after it is set and the level is put on the bus a cycle later,
+  // so the first key is set a cycle before the level registers hold the
+  // ladder: step 2 of a READ, and step 13 of a PURGE_LAST, two cycles after
+  // its read back. The level registers keep the ladder until two cycles
+  // after the next op is taken, so the op ends at its last key, which takes
+  // the place of the next op's first match key, whose result no op uses.
+  localparam logic [6:0] READ_WALK       = 7'd2;
+  localparam logic [6:0] PURGE_WALK      = 7'd13;
+  localparam logic [6:0] READ_STEP       = READ_WALK + 7'(TOP_LEVELS) - 7'd1;
+  localparam logic [6:0] PURGE_STEP      = 7'd12;
+  localparam logic [6:0] PURGE_LAST_STEP = PURGE_WALK + 7'(TOP_LEVELS) - 7'd1;
 
   localparam logic [3:0] BEATS = 4'(TOP_LEVELS);
 
@@ -1104,7 +1055,8 @@ module ladder_engine
   logic                  at_write;
   logic                  at_entry;
   logic                  short_write;
-  logic                  walk_blocked;
+  logic [6:0]            end_step;
+  logic [6:0]            open_step;
   logic [RECORD_ADDR:0]  record_free;
   logic [BEAT_ADDR:0]    beat_free;
   logic [REQUEST_ADDR:0] request_free;
@@ -1118,12 +1070,13 @@ module ladder_engine
   // Room for a record, ten beats and a request is held before any op is
   // taken, so the load never depends on the kind of the op. Both terms are
   // registered. The room term lags the credits by a cycle, which is safe
-  // because two loads are always at least LOOP_STEP cycles apart. A READ
-  // also waits until the walk can take its copy.
-  assign load          = pending && open && room && !(pending_op.kind == OP_READ && walk_blocked);
-  assign load_walks    = pending_op.kind == OP_PURGE || pending_op.kind == OP_READ;
+  // because two loads are always at least LOOP_STEP cycles apart. A
+  // PURGE_EARLY gives ten empty beats, like a CLEAR, and needs no walk.
+  assign load          = pending && open && room;
+  assign load_walks    = pending_op.kind == OP_READ ||
+                         (pending_op.kind == OP_PURGE && pending_op.origin != PURGE_EARLY);
   assign load_requests = pending_op.kind == OP_UPDATE || pending_op.kind == OP_FENCE;
-  assign finish        = busy && step == (long_op ? PURGE_STEP : LOOP_STEP);
+  assign finish        = busy && step == end_step;
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
@@ -1132,6 +1085,8 @@ module ladder_engine
       open         <= 1'b1;
       room         <= 1'b1;
       long_op      <= 1'b0;
+      end_step     <= LOOP_STEP;
+      open_step    <= LOOP_STEP - 1'b1;
       at_decide    <= 1'b0;
       at_write     <= 1'b0;
       at_entry     <= 1'b0;
@@ -1144,10 +1099,24 @@ module ladder_engine
         step    <= 7'd1;
         open    <= 1'b0;
         long_op <= pending_op.kind == OP_PURGE;
+        case (pending_op.kind)
+          OP_PURGE: begin
+            end_step  <= pending_op.origin == PURGE_EARLY ? PURGE_STEP : PURGE_LAST_STEP;
+            open_step <= pending_op.origin == PURGE_EARLY ? PURGE_STEP - 1'b1
+                                                          : PURGE_LAST_STEP - 1'b1;
+          end
+          OP_READ: begin
+            end_step  <= READ_STEP;
+            open_step <= READ_STEP - 1'b1;
+          end
+          default: begin
+            end_step  <= LOOP_STEP;
+            open_step <= LOOP_STEP - 1'b1;
+          end
+        endcase
       end else if (busy) begin
         step <= step + 1'b1;
-        open <= long_op ? step == PURGE_STEP - 1'b1 || step == PURGE_STEP
-                        : step == LOOP_STEP - 1'b1 || step == LOOP_STEP;
+        open <= step == open_step || step == end_step;
         if (finish) busy <= 1'b0;
       end else begin
         open <= 1'b1;
@@ -1221,7 +1190,6 @@ module ladder_engine
   logic     purge_pick;
   logic     purge_picked;
   logic     purge_close;
-  logic     capture_request;
   pick_t    next_pick;
   lane_t    next_lane;
   logic     next_reread;
@@ -1232,8 +1200,6 @@ module ladder_engine
   assign purge_close     = busy && long_op && step == CLOSE_STEP;
   assign picked_index    = PICK_W'(step - PICKED_STEP);
   assign next_reread     = busy && long_op && step == REREAD_STEP;
-  assign capture_request = busy && (long_op ? step == REREAD_STEP
-                                            : front.kind == OP_READ && step == CAPTURE_STEP);
 
   assign next_pick.valid = purge_pick;
   assign next_pick.index = PICK_W'(step - PICK_STEP);
@@ -1271,49 +1237,34 @@ module ladder_engine
   // Top-ten walk
   // ==========================================================================
 
-  // Every slot keeps a copy of its level for the walk, taken from the level
-  // register four cycles after the request. The walk keys rank 0 to 9
-  // of the copies, one a cycle, beside the loop, and each beat comes back
-  // four cycles after its key.
-  walk_key_t   walk_key;
-  logic        walk_delay;
-  logic        walk_start;
-  logic [3:0]  walk_stage;
-  logic [3:0]  capture_hold;
-  logic [3:0]  next_hold;
-  beat_level_t walk_entry;
-  beat_level_t group_walk [GROUPS];
+  // The walk keys rank 0 to 9 on the gather bus, one a cycle, and each
+  // level comes back in the entry register four cycles after its key, on
+  // its way to the beat buffer. The walk runs on past the op's end while
+  // the next op is taken, so it keeps its own count.
+  logic               walk_start;
+  logic               walk_go;
+  logic [WALK_W-1:0]  walk_rank;
+  logic [3:0]         walk_stage;
+  beat_level_t        walk_entry;
 
-  assign next_hold = capture_request     ? WALK_CYCLES :
-                     capture_hold != '0 ? capture_hold - 1'b1 : '0;
+  assign walk_start = busy && (front.kind == OP_READ ? step == READ_WALK - 1'b1 :
+                               long_op && front.origin == PURGE_LAST && step == PURGE_WALK - 1'b1);
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      walk_delay     <= 1'b0;
-      walk_start     <= 1'b0;
-      walk_key.valid <= 1'b0;
-      walk_key.rank  <= '0;
-      walk_stage     <= '0;
-      capture_hold   <= '0;
-      walk_blocked   <= 1'b0;
+      walk_go    <= 1'b0;
+      walk_rank  <= '0;
+      walk_stage <= '0;
     end else begin
-      walk_delay <= capture_request;
-      walk_start <= walk_delay;
       if (walk_start) begin
-        walk_key.valid <= 1'b1;
-        walk_key.rank  <= '0;
-      end else if (walk_key.valid) begin
-        if (walk_key.rank == WALK_W'(TOP_LEVELS - 1)) walk_key.valid <= 1'b0;
-        walk_key.rank <= walk_key.rank + 1'b1;
+        walk_go   <= 1'b1;
+        walk_rank <= '0;
+      end else if (walk_go) begin
+        if (walk_rank == WALK_W'(TOP_LEVELS - 1)) walk_go <= 1'b0;
+        walk_rank <= walk_rank + 1'b1;
       end
-      walk_stage   <= {walk_stage[2:0], walk_key.valid};
-      capture_hold <= next_hold;
-      walk_blocked <= next_hold > 4'd1;
+      walk_stage <= {walk_stage[2:0], walk_go};
     end
-  end
-
-  always_ff @(posedge clk_eng) begin
-    walk_entry <= group_walk[0] | group_walk[1] | group_walk[2] | group_walk[3];
   end
 
   // ==========================================================================
@@ -1360,16 +1311,13 @@ module ladder_engine
       .next_lane     (next_lane),
       .next_scatter  (scatter),
       .next_reread   (next_reread),
-      .next_capture  (capture_request),
-      .next_walk     (walk_key),
       .summary       (summaries[group]),
       .found_epoch   (group_epochs[group]),
       .epoch_differs (epoch_differs[group]),
       .epoch_rise    (epoch_rises[group]),
       .better_count  (better_counts[group]),
       .gathered      (group_gathered[group]),
-      .deleted       (group_deleted[group]),
-      .walk_gathered (group_walk[group])
+      .deleted       (group_deleted[group])
     );
   end
 
@@ -1395,10 +1343,14 @@ module ladder_engine
   // ==========================================================================
 
   // An update keys the matched level, then the levels at ranks 9 and 10,
-  // then the slot it writes. A purge keys the slots it picks.
+  // then the slot it writes. A purge keys the slots it picks. The walk
+  // comes first, over the first match key of the op after it.
   always_comb begin
     next_key = '0;
-    if (load) begin
+    if (walk_go) begin
+      next_key.mode = KEY_RANK;
+      next_key.rank = SLOT_W'(walk_rank);
+    end else if (load) begin
       next_key.mode = KEY_MATCH;
     end else if (purge_pick) begin
       next_key.mode = KEY_SELECT;
@@ -1656,7 +1608,8 @@ module ladder_engine
       tail.new_nonzero <= front.new_nonzero;
       tail.origin      <= front.origin;
       tail.multi       <= is_multi(front.kind);
-      tail.blank       <= front.kind == OP_CLEAR;
+      tail.blank       <= front.kind == OP_CLEAR ||
+                          (front.kind == OP_PURGE && front.origin == PURGE_EARLY);
       tail.changed     <= front.kind == OP_CLEAR ? decision.any_valid :
                           front.kind == OP_PURGE ? decision.purge_top : 1'b0;
     end
@@ -1833,7 +1786,17 @@ module ladder_engine
     .read_data   (beat_out)
   );
 
-  // A CLEAR leaves every rank empty, so its ten beats need no walk
+  // The walk writes the levels of ranks 0 to 9 as they come back
+  always_comb begin
+    walk_entry             = '0;
+    walk_entry.level_valid = entry.found;
+    walk_entry.price       = entry.price;
+    walk_entry.quantity    = entry.quantity;
+    walk_entry.map         = entry.map;
+  end
+
+  // A CLEAR leaves every rank empty and the delta unit uses only the changed
+  // flag of a PURGE_EARLY, so their ten beats need no walk
   assign output_ready   = record_valid && (!record_out.multi || record_out.blank || beat_valid);
   assign output_last    = record_out.multi ? output_beat == BEATS - 1'b1
                                            : (output_second || !record_out.two);
