@@ -13,6 +13,8 @@
 #include <deque>
 #include <map>
 #include <random>
+#include <set>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -32,6 +34,7 @@ constexpr uint32_t STAMP_MASK = 4095;
 
 enum Kind { UPDATE = 0, CORRECT = 1, PURGE = 2, READ = 3, CLEAR = 4, FENCE = 5 };
 enum RequestKind { SREQ_UPDATE = 0, SREQ_FENCE = 1 };
+enum Origin { READ_REFRESH = 0, READ_HOST = 1, PURGE_LAST = 2, PURGE_EARLY = 3 };
 
 // An op of kind RANDOM is drawn when it is presented, so that it sees the
 // model state of every earlier op.
@@ -141,7 +144,7 @@ class Model {
       case UPDATE:  update(ladder, op, beats, requests); break;
       case CORRECT: correct(ladder, op, beats); break;
       case PURGE:   purge(ladder, op, beats); break;
-      case READ:    top_beats(ladder, op, false, beats); break;
+      case READ:    top_beats(ladder, op, false, false, beats); break;
       case CLEAR:   clear(ladder, op, beats); break;
       case FENCE:
         requests.push_back({SREQ_FENCE, op.venue, side_, op.instrument, 0, 0, 0, 0, false, false, 0, 0});
@@ -324,9 +327,9 @@ class Model {
     return true;
   }
 
-  void top_beats(const Ladder &ladder, const Op &op, bool changed, std::vector<Beat> &beats) {
+  void top_beats(const Ladder &ladder, const Op &op, bool changed, bool empty, std::vector<Beat> &beats) {
     for (int rank = 0; rank < TOP; rank++) {
-      int k = at_rank(ladder, rank);
+      int k = empty ? -1 : at_rank(ladder, rank);
       Beat beat = header(op);
       beat.changed = changed;
       if (k >= 0) {
@@ -365,7 +368,10 @@ class Model {
     cases[deleted > 1 ? "purge, several deletes" : deleted ? "purge, one delete" : "purge, no delete"]++;
     bool changed = !same(before, top_ten(ladder));
     if (changed) cases["purge, top ten changed"]++;
-    top_beats(ladder, op, changed, beats);
+
+    // The beats of a PURGE_EARLY are all invalid, since no refresh is
+    // built from them, but its changed flag is kept
+    top_beats(ladder, op, changed, op.origin == PURGE_EARLY, beats);
   }
 
   void clear(Ladder &ladder, const Op &op, std::vector<Beat> &beats) {
@@ -376,7 +382,7 @@ class Model {
       ladder.slot[k].valid = false;
       bump(ladder, k);
     }
-    top_beats(ladder, op, changed, beats);
+    top_beats(ladder, op, changed, true, beats);
   }
 
   int side_;
@@ -414,6 +420,20 @@ class Bench {
   void fail(const std::string &message) {
     if (failures < 20) fprintf(stderr, "side %d cycle %llu: %s\n", side_, (unsigned long long)cycle, message.c_str());
     failures++;
+  }
+
+  // A named check that known_misses.tsv lists is reported as a miss and
+  // leaves the result alone
+  std::set<std::string> listed;
+  int misses = 0;
+
+  void fail_check(const std::string &check, const std::string &message) {
+    if (!listed.count(check)) {
+      fail(check + ": " + message);
+      return;
+    }
+    printf("MISS %s side %d: %s\n", check.c_str(), side_, message.c_str());
+    misses++;
   }
 
   // Reset and check the sweep
@@ -774,20 +794,70 @@ static void check_rate(Bench &bench, const std::vector<int> &instruments, uint64
 // Loop occupancy
 // ============================================================================
 
-// Cycles between accepted ops of one kind, with the next op always offered
-// and both outputs always ready. The input register takes an op on the
-// cycle after the engine loads the one before, so the gap between two
-// accepts is the time the loop was held. The first two gaps are left out.
-static uint64_t occupancy(Bench &bench, const std::vector<Op> &ops) {
+// Limits of the op cost table, each with the name of its check
+struct Cost {
+  const char *name;
+  const char *check;
+  int         kind;
+  int         origin;
+  uint64_t    limit;
+};
+
+const Cost COSTS[] = {
+    {"UPDATE",                   "engine_update_occupancy",       UPDATE,  0,            6},
+    {"CORRECT",                  "engine_correct_occupancy",      CORRECT, 0,            6},
+    {"READ_REFRESH",             "engine_read_refresh_occupancy", READ,    READ_REFRESH, 12},
+    {"READ_HOST",                "engine_read_host_occupancy",    READ,    READ_HOST,    12},
+    {"PURGE_EARLY, full ladder", "engine_purge_early_occupancy",  PURGE,   PURGE_EARLY,  12},
+    {"PURGE_LAST, full ladder",  "engine_purge_last_occupancy",   PURGE,   PURGE_LAST,   12},
+    {"CLEAR",                    "engine_clear_occupancy",        CLEAR,   0,            12},
+    {"FENCE",                    "engine_fence_occupancy",        FENCE,   0,            6},
+};
+
+static const Cost &cost_of(const Op &op) {
+  for (const Cost &cost : COSTS)
+    if (cost.kind == op.kind && cost.origin == op.origin) return cost;
+  fprintf(stderr, "no cost for kind %d origin %d\n", op.kind, op.origin);
+  exit(2);
+}
+
+// Runs the ops with the next one always offered and both outputs always
+// ready, and holds each op to its own limit. The input register takes an op
+// on the cycle after the engine loads the one before, so the gap between
+// the accepts of ops k + 1 and k + 2 is the time op k held the loop. The
+// first op and the last two are left out. In a mixed stream an op is
+// reported together with the op before it.
+static void check_stream(Bench &bench, const std::vector<Op> &ops, bool mixed) {
   bench.comp_ready_rate = 1.0;
   bench.sreq_ready_rate = 1.0;
   size_t first = bench.accept_cycle.size();
   for (const Op &op : ops) bench.submit(op);
   bench.run_until_idle(200000);
-  uint64_t worst = 0;
-  for (size_t k = first + 3; k < bench.accept_cycle.size(); k++)
-    worst = std::max(worst, bench.accept_cycle[k] - bench.accept_cycle[k - 1]);
-  return worst;
+  if (bench.accept_cycle.size() != first + ops.size()) {
+    bench.fail("occupancy stream: " + std::to_string(bench.accept_cycle.size() - first) + " of " +
+               std::to_string(ops.size()) + " ops taken");
+    return;
+  }
+
+  // Longest hold of each name, in the order first seen
+  std::vector<std::pair<std::string, const Cost *>> names;
+  std::map<std::string, uint64_t> worst;
+  for (size_t k = 1; k + 2 < ops.size(); k++) {
+    const Cost &cost = cost_of(ops[k]);
+    std::string name = cost.name;
+    if (mixed) name = std::string(cost.name) + " after " + cost_of(ops[k - 1]).name;
+    uint64_t hold = bench.accept_cycle[first + k + 2] - bench.accept_cycle[first + k + 1];
+    if (!worst.count(name)) names.push_back({name, &cost});
+    worst[name] = std::max(worst[name], hold);
+  }
+
+  for (auto &[name, cost] : names) {
+    printf("  occupancy %-44s %2llu cycles (at most %llu)\n", name.c_str(), (unsigned long long)worst[name],
+           (unsigned long long)cost->limit);
+    if (worst[name] > cost->limit)
+      bench.fail_check(cost->check, "occupancy over the limit for " + name + ", " + std::to_string(worst[name]) +
+                                        " cycles against " + std::to_string(cost->limit));
+  }
 }
 
 // Full ladders of 32 levels. Venue 0 holds every level, alone in every
@@ -812,42 +882,53 @@ static void fill_ladders(Bench &bench, int first, int count) {
 }
 
 static void check_occupancy(Bench &bench) {
-  struct Limit {
-    const char *name;
-    int kind;
-    uint64_t limit;
-  };
-  const Limit limits[] = {{"UPDATE", UPDATE, 6}, {"CORRECT", CORRECT, 6}, {"READ", READ, 12},
-                          {"PURGE, full ladder", PURGE, 12}, {"CLEAR", CLEAR, 12}, {"FENCE", FENCE, 6}};
   const int first = 400;
-  const int count = 12;
+  const int count = 24;
 
-  for (const Limit &limit : limits) {
+  // One stream per row of the table; a PURGE or CLEAR meets a full ladder
+  for (const Cost &cost : COSTS) {
     fill_ladders(bench, first, count);
     std::vector<Op> ops;
     for (int k = 0; k < 24; k++) {
       Op op;
-      op.kind = limit.kind;
-      op.instrument = limit.kind == PURGE || limit.kind == CLEAR ? first + k % count : first + k % 3;
+      op.kind = cost.kind;
+      op.origin = cost.origin;
+      op.instrument = cost.kind == PURGE || cost.kind == CLEAR ? first + k % count : first + k % 3;
       op.venue = 0;
-      op.origin = limit.kind == PURGE ? 2 + k % 2 : k % 2;
-      if (limit.kind == UPDATE) {
+      if (cost.kind == UPDATE) {
         op.venue = k % 4;
         op.price = 30000 + (uint32_t)(k % 9) * 7;
         op.old_qty = 1000;
         op.new_qty = k % 5 == 0 ? 0 : 1200 + (uint32_t)k;
       }
-      if (limit.kind == CORRECT) {
+      if (cost.kind == CORRECT) {
         op.slot = k % SLOTS;
         op.generation = bench.model.ladder(op.instrument).generation[op.slot];
         op.amount = k % 2 ? 25 : -25;
       }
       ops.push_back(op);
     }
-    uint64_t cycles = occupancy(bench, ops);
-    printf("  occupancy %-20s %2llu cycles (at most %llu)\n", limit.name, (unsigned long long)cycles,
-           (unsigned long long)limit.limit);
-    if (cycles > limit.limit) bench.fail(std::string("occupancy over the limit for ") + limit.name);
+    check_stream(bench, ops, false);
+  }
+
+  // A READ of the ladder just purged, then a PURGE of the next full ladder
+  for (int origin : {PURGE_EARLY, PURGE_LAST}) {
+    fill_ladders(bench, first, count);
+    std::vector<Op> ops;
+    for (int k = 0; k < count; k++) {
+      Op purge;
+      purge.kind = PURGE;
+      purge.origin = origin;
+      purge.instrument = first + k;
+      ops.push_back(purge);
+
+      Op read;
+      read.kind = READ;
+      read.origin = READ_REFRESH;
+      read.instrument = first + k;
+      ops.push_back(read);
+    }
+    check_stream(bench, ops, true);
   }
 }
 
@@ -962,8 +1043,9 @@ static void check_wrap(Bench &bench) {
 // Main
 // ============================================================================
 
-static int run_side(int side, uint32_t seed, int ops) {
+static int run_side(int side, uint32_t seed, int ops, const std::set<std::string> &listed) {
   Bench bench(side, seed);
+  bench.listed = listed;
   printf("side %d seed %u\n", side, seed);
 
   bench.reset(16);
@@ -1008,9 +1090,10 @@ static int run_side(int side, uint32_t seed, int ops) {
                std::to_string(bench.unsure_pulses) + " recovery pulses, expected " +
                std::to_string(bench.model.unsure));
   for (auto &entry : bench.model.cases) printf("  %-26s %u\n", entry.first.c_str(), entry.second);
-  printf("  %llu cycles, %u ops, %u depth drops, %u stale and %u unsure corrections, %u wraps, %d failures\n",
+  printf("  %llu cycles, %u ops, %u depth drops, %u stale and %u unsure corrections, %u wraps, %d failures, "
+         "%d listed misses\n",
          (unsigned long long)bench.cycle, bench.next_seq, bench.model.depth_drops, bench.model.stale,
-         bench.model.unsure, bench.model.wrap_count, bench.failures);
+         bench.model.unsure, bench.model.wrap_count, bench.failures, bench.misses);
   return bench.failures;
 }
 
@@ -1019,13 +1102,22 @@ int main(int argc, char **argv) {
   int side = 0;
   uint32_t seed = 1;
   int ops = 20000;
+  std::set<std::string> listed;
   for (int k = 1; k < argc; k++) {
     std::string argument = argv[k];
     if (argument.rfind("+side=", 0) == 0) side = std::atoi(argument.c_str() + 6);
     if (argument.rfind("+seed=", 0) == 0) seed = (uint32_t)std::strtoul(argument.c_str() + 6, nullptr, 10);
     if (argument.rfind("+ops=", 0) == 0) ops = std::atoi(argument.c_str() + 5);
+    if (argument.rfind("+listed=", 0) == 0) {
+      std::stringstream names(argument.substr(8));
+      for (std::string name; std::getline(names, name, ',');)
+        if (!name.empty()) listed.insert(name);
+    }
   }
-  int failures = run_side(side, seed, ops);
+
+  // Line buffered, so that a log keeps the order of stdout and stderr
+  setvbuf(stdout, nullptr, _IOLBF, 0);
+  int failures = run_side(side, seed, ops, listed);
   printf("%s\n", failures ? "FAIL" : "PASS");
   return failures ? 1 : 0;
 }

@@ -13,7 +13,7 @@ plants=(
   "flags.top     <= level.valid \&\& level.rank < TOP_RANK;|flags.top     <= level.valid \&\& level.rank <= TOP_RANK;"
   "entry.generation + GEN_W'(decision.insert \&\& decision.full);|entry.generation;"
   "else if (grow)   write_level.rank = level.rank + 1'b1;|else if (grow)   write_level.rank = level.rank;"
-  "localparam logic [6:0] PURGE_STEP   = 7'd12;|localparam logic [6:0] PURGE_STEP   = 7'd13;"
+  "localparam logic [6:0] PURGE_STEP      = 7'd12;|localparam logic [6:0] PURGE_STEP      = 7'd13;"
   "trusted = correct_young \&\& (group_hits \& epoch_differs) == '0;|trusted = correct_young;"
   "trusted = correct_young \&\& (group_hits \& epoch_differs) == '0;|trusted = (group_hits \& epoch_differs) == '0;"
 )
@@ -41,7 +41,8 @@ PY
     echo "plant $index: NOT caught ($pattern)"
     status=1
   else
-    echo "plant $index: caught ($(grep -m1 -E 'mismatch|unexpected|rate|no progress|count|over the limit' "$build/plant$index/run.log"))"
+    echo "plant $index: caught ($(grep -v -E '^(MISS|listed miss) ' "$build/plant$index/run.log" \
+      | grep -m1 -E 'mismatch|unexpected|rate|no progress|count|over the limit'))"
   fi
 done
 

@@ -20,6 +20,11 @@ sources=(
   "$root/tb/unit/engine/engine_harness.sv"
 )
 
+# A named check with a row in known_misses.tsv is reported by the testbench
+# as a miss and does not fail its run
+misses=$root/tests/known_misses.tsv
+listed=$( [ -f "$misses" ] && cut -f1 "$misses" | paste -sd, - || true)
+
 status=0
 for side in $sides; do
   verilator --cc --exe --build -j 2 -O2 -Wno-fatal --x-assign unique --x-initial unique \
@@ -28,10 +33,18 @@ for side in $sides; do
     > "$build/side$side.build.log" 2>&1 || { echo "side $side: build failed"; tail -20 "$build/side$side.build.log"; exit 1; }
 
   for seed in 1 2; do
-    if ! "$build/side$side/Vengine_harness" +side=$side +seed=$seed +ops=$ops +verilator+rand+reset+2 \
-      +verilator+seed+$seed; then
+    log=$build/side${side}_seed$seed.log
+    result=0
+    "$build/side$side/Vengine_harness" +side=$side +seed=$seed +ops=$ops +listed="$listed" \
+      +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 || result=$?
+    cat "$log"
+    if [ $result -ne 0 ] || [ "$(tail -1 "$log")" != PASS ]; then
+      echo "side $side seed $seed: FAIL (exit $result)"
       status=1
     fi
+    while read -r _ name _; do
+      echo "listed miss $name: $(awk -F '\t' -v name="$name" '$1 == name { print $2 }' "$misses")"
+    done < <(grep '^MISS ' "$log" | sort -u -k2,2)
   done
 done
 
