@@ -313,20 +313,26 @@ module engine_slot
 
   // A deleted level raises the lane of its rank while its block is asked
   // for. Every slot then takes its new rank from the kept ranks below it.
-  logic [SLOT_W-1:0] closed_rank;
+  // The rank is decoded into its block and lane a cycle after the level
+  // register, like the flags, so the close-up sums start from flip-flops
+  // rather than from the block RAM output.
+  logic [SLOT_W-OFFSET_W-1:0] rank_block;
+  logic [BLOCK_RANKS-1:0]     rank_lane;
+  logic [SLOT_W-1:0]          closed_rank;
 
-  always_comb begin
-    deleted = '0;
-    if (lane.valid && flags.emptied && level.rank[SLOT_W-1:OFFSET_W] == lane.block)
-      deleted[level.rank[OFFSET_W-1:0]] = 1'b1;
+  always_ff @(posedge clk_eng) begin
+    rank_block <= level.rank[SLOT_W-1:OFFSET_W];
+    rank_lane  <= BLOCK_RANKS'(1) << level.rank[OFFSET_W-1:0];
   end
+
+  assign deleted = lane.valid && flags.emptied && rank_block == lane.block ? rank_lane : '0;
 
   logic [BLOCK_RANKS-1:0] kept_below;
 
-  assign kept_below = scatter.kept & ((BLOCK_RANKS'(1) << level.rank[OFFSET_W-1:0]) - 1'b1);
+  assign kept_below = scatter.kept & (rank_lane - 1'b1);
 
   always_ff @(posedge clk_eng) begin
-    if (scatter.valid && level.rank[SLOT_W-1:OFFSET_W] == scatter.block)
+    if (scatter.valid && rank_block == scatter.block)
       closed_rank <= scatter.base + SLOT_W'($countones(kept_below));
   end
 
@@ -1195,16 +1201,32 @@ module ladder_engine
   logic     next_reread;
   logic [PICK_W-1:0] picked_index;
 
-  assign purge_pick      = busy && long_op && step >= PICK_STEP && step < PICK_STEP + 7'(HALF_SLOTS);
-  assign purge_picked    = busy && long_op && step >= PICKED_STEP && step < PICKED_STEP + 7'(HALF_SLOTS);
-  assign purge_close     = busy && long_op && step == CLOSE_STEP;
-  assign picked_index    = PICK_W'(step - PICKED_STEP);
-  assign next_reread     = busy && long_op && step == REREAD_STEP;
+  // The phases are decoded from the step before, because they fan out to
+  // every group. No op is taken before a PURGE's end step, so the next step
+  // of a PURGE is always one more than this one.
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      purge_pick      <= 1'b0;
+      purge_picked    <= 1'b0;
+      purge_close     <= 1'b0;
+      next_reread     <= 1'b0;
+      next_lane.valid <= 1'b0;
+    end else begin
+      purge_pick      <= busy && long_op && step >= PICK_STEP - 1'b1 &&
+                         step < PICK_STEP - 1'b1 + 7'(HALF_SLOTS);
+      purge_picked    <= busy && long_op && step >= PICKED_STEP - 1'b1 &&
+                         step < PICKED_STEP - 1'b1 + 7'(HALF_SLOTS);
+      purge_close     <= busy && long_op && step == CLOSE_STEP - 1'b1;
+      next_reread     <= busy && long_op && step == REREAD_STEP - 1'b1;
+      next_lane.valid <= busy && long_op && step >= LANE_STEP - 1'b1 &&
+                         step < LANE_STEP - 1'b1 + 7'(BLOCKS);
+    end
+    picked_index    <= PICK_W'(step - (PICKED_STEP - 1'b1));
+    next_pick.index <= PICK_W'(step - (PICK_STEP - 1'b1));
+    next_lane.block <= BLOCK_W'(step - (LANE_STEP - 1'b1));
+  end
 
   assign next_pick.valid = purge_pick;
-  assign next_pick.index = PICK_W'(step - PICK_STEP);
-  assign next_lane.valid = busy && long_op && step >= LANE_STEP && step < LANE_STEP + 7'(BLOCKS);
-  assign next_lane.block = BLOCK_W'(step - LANE_STEP);
 
   // The groups return the deleted ranks of a block two cycles after they
   // are asked. Each block's kept ranks follow the new rank of its first
