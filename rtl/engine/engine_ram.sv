@@ -8,7 +8,8 @@ module engine_ram #(
   parameter int LOW_WIDTH  = 9,
   parameter int TOP_WIDTH  = 0,
   parameter int ADDR_WIDTH = 9,
-  parameter bit OUTPUT_REG = 1'b0
+  parameter bit OUTPUT_REG = 1'b0,
+  parameter bit PRIMITIVE  = OUTPUT_REG
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -27,17 +28,18 @@ module engine_ram #(
   localparam int HIGH_END = WIDTH - TOP_WIDTH;
 
 `ifdef CDA_SYNTH
-  if (OUTPUT_REG) begin : blocks
+  if (PRIMITIVE) begin : blocks
     localparam int BLOCKS = WIDTH / 36;
 
     // ========================================================================
-    // Block RAMs with output registers
+    // Pseudo dual-port blocks
     // ========================================================================
 
     // Synthesis cannot fold a register into the block RAM output, so the
-    // pseudo dual-port blocks are instantiated here. The output latch
-    // holds while read_enable is low and the output register loads every
-    // cycle, so the pair reads as one registered copy of the latch.
+    // blocks are instantiated here, and the floorplan names them the same
+    // way with or without the output register. The output latch holds
+    // while read_enable is low and the output register loads every cycle,
+    // so the pair reads as one registered copy of the latch.
     for (genvar block = 0; block < BLOCKS; block++) begin : ram
       logic [35:0] data_in;
       logic [35:0] data_out;
@@ -55,7 +57,7 @@ module engine_ram #(
       PDPW16KD #(
         .DATA_WIDTH_W        (36),
         .DATA_WIDTH_R        (36),
-        .REGMODE             ("OUTREG"),
+        .REGMODE             (OUTPUT_REG ? "OUTREG" : "NOREG"),
         .RESETMODE           ("SYNC"),
         .ASYNC_RESET_RELEASE ("SYNC"),
         .CSDECODE_W          ("0b000"),

@@ -196,7 +196,8 @@ module engine_slot
     .LOW_WIDTH  (LOW_LANE),
     .TOP_WIDTH  (TOP_LANE),
     .ADDR_WIDTH (INSTR_W),
-    .OUTPUT_REG (1'b1)
+    .OUTPUT_REG (1'b0),
+    .PRIMITIVE  (1'b1)
   ) ladder_ram (
     .clk           (clk_eng),
     .rst           (rst_eng),
@@ -211,9 +212,14 @@ module engine_slot
   );
 
   // The RAM output latch reads once per op and then holds, because a purge
-  // keeps keying on the old ranks while it rewrites the RAM. The level is
-  // the block RAM's own output register, which loads every cycle.
-  assign level = level_t'(read_word);
+  // keeps keying on the old ranks while it rewrites the RAM. The level
+  // register loads from it every cycle. It is kept in the fabric rather
+  // than in the block RAM output register, because the compares and the
+  // gather bus that it feeds cannot all sit beside the RAM, and a route
+  // from the block output to each of them costs more than the register.
+  always_ff @(posedge clk_eng) begin
+    level <= level_t'(read_word);
+  end
 
   always_ff @(posedge clk_eng) begin
     generation <= stored_generation;
