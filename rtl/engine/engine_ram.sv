@@ -9,7 +9,10 @@ module engine_ram #(
   parameter int TOP_WIDTH  = 0,
   parameter int ADDR_WIDTH = 9,
   parameter bit OUTPUT_REG = 1'b0,
+  // Only synthesis builds the primitive blocks
+  /* verilator lint_off UNUSEDPARAM */
   parameter bit PRIMITIVE  = OUTPUT_REG
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                  clk,
   input  logic                  rst,
