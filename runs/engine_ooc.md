@@ -276,3 +276,49 @@ Hold, the paths to the neighbouring units and the generation increment path
 were not changed or checked. The whole design has not been placed and routed
 with this engine, which adds about 4,000 LUT cells and 3,150 flip-flops a
 side.
+
+## 9 Walk over the loop's gather bus
+
+The whole design with the engine of section 8 did not finish routing (Whole Design,
+Place and Route, sections 7 and 8), so the ladder copy and its walk bus were
+removed. A READ now keys ranks 0 to 9 on the loop's own gather bus, and a
+PURGE_LAST reads the ladder back and does the same, which holds the loop for
+11 and 22 cycles (specification, section 10.2). The engine was timed alone
+with `flow/ooc_engine.sh` (static placer, router1, 125 MHz, seeds 1 to 3) at
+three commits: 879375c with the level in the block RAM output register,
+bdd3e0a with the purge phase decode and the slot rank decode registered a
+cycle ahead, and f0ca774 with the level register back in the fabric.
+
+| Figure | f35b808 | 879375c | bdd3e0a | f0ca774 |
+|---|---|---|---|---|
+| LUT4 / CCU2C | 10,780 / 1,123 | 9,422 / 1,155 | 9,537 / 1,186 | 9,506 / 1,186 |
+| TRELLIS_FF | 10,491 | 5,738 | 6,069 | 8,373 |
+| Block RAMs | 68 DP16KD | 64 PDPW16KD, 4 DP16KD | same | same |
+| Wire length, seeds 1 / 2 / 3 | 155,881 / 143,139 / 157,995 | 156,977 / 145,909 / 112,487 | 115,428 / 146,732 / 149,462 | 155,119 / 159,851 / 145,015 |
+| Fmax, seeds 1 / 2 / 3 (MHz) | 131.61 / 139.12 / 134.92 | 108.19 / 107.47 / 125.93 | 126.58 / 116.52 / 108.68 | 128.73 / 124.02 / 117.25 |
+
+With the level in the block RAM output register, every compare, rank
+decode and gather gate is driven from the RAM pins, and the placer puts that
+logic where the op copies and the gather bus pull it, up to 88 columns from
+the RAM:
+
+    879375c seed 1  routing  2.27  2.99 Net ...slot_cells[4].slot_cell.key_select_... (37,46) -> (59,47)
+                    2.69 ns logic, 6.55 ns routing    108.19 MHz  (RAM output to closed_rank)
+    bdd3e0a seed 2  routing  3.91  4.63 Net ...slot_cells[5].slot_cell.flags_... (10,46) -> (98,42)
+                    1.74 ns logic, 6.84 ns routing    116.52 MHz  (RAM output to key_hit)
+
+The registered purge decode removed the step-to-group path of 879375c seed 2
+(107.47 MHz, step through next_picked into the group write register), and
+the fabric level register removed the RAM-output paths. At f0ca774 seed 2
+misses by 1% on the path from the group write register through the
+generation increment into the generation RAM, and seed 3 on the shared key
+register, which synthesis keeps once for the four groups, through the rank
+compare into a slot's key_hit 50 columns away:
+
+    f0ca774 seed 3  routing  1.51  1.91 Net bank[0].slot_group.key[6] (53,20) -> (65,33)
+                    routing  2.19  7.95 Net ...slot_cells[2].slot_cell.key_select_... (87,42) -> (39,42)
+                    1.42 ns logic, 7.11 ns routing    117.25 MHz
+
+The engine alone therefore meets 125 MHz on one seed of three, against the
+two that the target asks, and is listed as a known issue. Hold and the paths
+to the neighbouring units were not checked out of context.

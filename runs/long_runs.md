@@ -3,7 +3,7 @@
 ## 1 Run
 
 The twelve long runs of the traffic models (specification 10.1) were made
-with `TB_JOBS=2 make tb-long` on three commits. Every run except the
+with `make tb-long` on four commits. Every run except the
 unloaded one sends 204,000 traffic records after its warm-up.
 
 | Commit | RTL | Testbench | Wall time |
@@ -11,6 +11,7 @@ unloaded one sends 204,000 traffic records after its warm-up.
 | 7d40b5f | deb2c68, 12-byte deltas and the first delta unit | first version | 35 min |
 | 8f739c5 | 10-byte deltas, rebuilt delta unit and merge | 8f739c5, the 60/40 case again on 9c7e8f8 | 37 min |
 | 8cdf8a0 | as 8f739c5 with the faster feed FIFO read and the delta unit's refresh-start and port-move fixes | 8cdf8a0 | 34 min |
+| db03383 | engine walking its top ten over the loop's gather bus (READ 11 cycles, PURGE_LAST 22), generation wrap detection | db03383 | 27 min with `TB_JOBS=4` |
 
 The testbench of 7d40b5f sent up to 15 M records/s in its warm-up, above the
 feed contract, and judged port recovery by a stricter rule, so only its
@@ -24,33 +25,33 @@ unchanged.
 The results are given in the following table. A purge time runs from the
 fault to the last byte of its last refresh, and the p99.9 of a purge run is
 taken outside the purge window and the recovery of each port. The result is
-that of 8cdf8a0.
+that of db03383.
 
-| Case | deb2c68 | 8f739c5 | 8cdf8a0 | Limit | Result |
-|---|---|---|---|---|---|
-| tb_long_rate_4, p99.9 | 6,143 ns | 3,393 ns | 3,270 ns | 5,000 ns | met |
-| tb_long_rate_8, p99.9 | 9,958 ns | 5,067 ns | 5,883 ns | 5,000 ns | missed |
-| tb_long_rate_16, p99.9 | 17,520 ns | 9,611 ns | 10,141 ns | 5,000 ns | missed |
-| tb_long_idle, max over every port | 663 ns | 663 ns | 662 ns | 1,000 ns | met |
-| tb_long_hot, p99.9 | 16,567 ns | 19,331 ns | 15,486 ns | 5,000 ns | missed |
-| tb_long_drop, p99.9 | 9,762 ns | 5,334 ns | 5,688 ns | 5,000 ns | missed |
-| tb_long_purge_rate, purge | 2,555 us | 679 us | 678 us | 1,000 us | met |
-| tb_long_purge_rate, recovery of ports 0 and 1 | | 1,146, 1,162 us | 1,185, 1,182 us | 2,070 us | met |
-| tb_long_purge_rate, p99.9 | 10,004 ns | 4,909 ns | 4,947 ns | 5,000 ns | met |
-| tb_long_purge_link, purge | 2,396 us | 678 us | 679 us | 1,000 us | met |
-| tb_long_purge_link, recovery | | 1,163, 1,179 us | 1,146, 1,129 us | 2,070 us | met |
-| tb_long_purge_link, p99.9 | 8,953 ns | 5,024 ns | 6,693 ns | 5,000 ns | missed |
-| tb_long_purge_clock, purge | 2,500 us | 690 us | 690 us | 1,000 us | met |
-| tb_long_purge_clock, recovery | | 1,024, 1,020 us | 1,168, 1,165 us | 2,070 us | met |
-| tb_long_purge_clock, p99.9 | 7,598 ns | 4,712 ns | 4,991 ns | 5,000 ns | met |
-| tb_long_purge_join, purges of venues 5 and 4 | 3,138, 2,997 us | 772, 876 us | 751, 856 us | 1,000 us | met |
-| tb_long_purge_join, recovery | | 1,173, 1,151 us | 1,152, 1,130 us | 2,070 us | met |
-| tb_long_purge_join, p99.9 | 7,412 ns | 4,430 ns | 4,235 ns | 5,000 ns | met |
-| tb_long_purge_hot, purge | 1,215 us | 626 us | 627 us | 1,000 us | met |
-| tb_long_purge_hot, p99.9 | 17,914 ns | 14,312 ns | 13,877 ns | 5,000 ns | missed, port 1 never recovers |
-| tb_long_purge_split, purge | stopped in warm-up | 803 us | 803 us | 1,000 us | met |
-| tb_long_purge_split, recovery of port 1 | | 665 us | 615 us | 4,760 us | met |
-| tb_long_purge_split, p99.9 | | 16,710 ns | 20,578 ns | 5,000 ns | missed, port 0 never recovers |
+| Case | deb2c68 | 8f739c5 | 8cdf8a0 | db03383 | Limit | Result |
+|---|---|---|---|---|---|---|
+| tb_long_rate_4, p99.9 | 6,143 ns | 3,393 ns | 3,270 ns | 3,270 ns | 5,000 ns | met |
+| tb_long_rate_8, p99.9 | 9,958 ns | 5,067 ns | 5,883 ns | 5,883 ns | 5,000 ns | missed |
+| tb_long_rate_16, p99.9 | 17,520 ns | 9,611 ns | 10,141 ns | 10,141 ns | 5,000 ns | missed |
+| tb_long_idle, max over every port | 663 ns | 663 ns | 662 ns | 662 ns | 1,000 ns | met |
+| tb_long_hot, p99.9 | 16,567 ns | 19,331 ns | 15,486 ns | 16,086 ns | 5,000 ns | missed |
+| tb_long_drop, p99.9 | 9,762 ns | 5,334 ns | 5,688 ns | 5,688 ns | 5,000 ns | missed |
+| tb_long_purge_rate, purge | 2,555 us | 679 us | 678 us | 678 us | 1,000 us | met |
+| tb_long_purge_rate, recovery of ports 0 and 1 | | 1,146, 1,162 us | 1,185, 1,182 us | 1,185, 1,181 us | 2,070 us | met |
+| tb_long_purge_rate, p99.9 | 10,004 ns | 4,909 ns | 4,947 ns | 4,947 ns | 5,000 ns | met |
+| tb_long_purge_link, purge | 2,396 us | 678 us | 679 us | 680 us | 1,000 us | met |
+| tb_long_purge_link, recovery | | 1,163, 1,179 us | 1,146, 1,129 us | 1,146, 1,131 us | 2,070 us | met |
+| tb_long_purge_link, p99.9 | 8,953 ns | 5,024 ns | 6,693 ns | 6,693 ns | 5,000 ns | missed |
+| tb_long_purge_clock, purge | 2,500 us | 690 us | 690 us | 690 us | 1,000 us | met |
+| tb_long_purge_clock, recovery | | 1,024, 1,020 us | 1,168, 1,165 us | 1,168, 1,165 us | 2,070 us | met |
+| tb_long_purge_clock, p99.9 | 7,598 ns | 4,712 ns | 4,991 ns | 4,991 ns | 5,000 ns | met |
+| tb_long_purge_join, purges of venues 5 and 4 | 3,138, 2,997 us | 772, 876 us | 751, 856 us | 751, 853 us | 1,000 us | met |
+| tb_long_purge_join, recovery | | 1,173, 1,151 us | 1,152, 1,130 us | 1,063, 1,083 us | 2,070 us | met |
+| tb_long_purge_join, p99.9 | 7,412 ns | 4,430 ns | 4,235 ns | 4,480 ns | 5,000 ns | met |
+| tb_long_purge_hot, purge | 1,215 us | 626 us | 627 us | 627 us | 1,000 us | met |
+| tb_long_purge_hot, p99.9 | 17,914 ns | 14,312 ns | 13,877 ns | 14,668 ns | 5,000 ns | missed, port 1 never recovers |
+| tb_long_purge_split, purge | stopped in warm-up | 803 us | 803 us | 803 us | 1,000 us | met |
+| tb_long_purge_split, recovery of port 1 | | 665 us | 615 us | 615 us | 4,760 us | met |
+| tb_long_purge_split, p99.9 | | 16,710 ns | 20,578 ns | 17,309 ns | 5,000 ns | missed, port 0 never recovers |
 
 On 8cdf8a0 every full-rate run applied between 11.98 and 12.15 M updates/s,
 and the reference model's completions carried between 12.66 and 12.83 M
@@ -67,7 +68,10 @@ NOTE p99.9 latency 4909 ns within 5000 ns, feed frames of 8 records
 
 ## 3 Stage waits
 
-The waits on 8cdf8a0 are given in the following table, as median and p99.9
+The waits on db03383 are the same as on 8cdf8a0 at full rate to the
+nanosecond, and in the hot model they are 346 / 8,377 ns in the feed FIFO,
+491 / 960 in the merge queue, 160 / 256 in the engine, 2,901 / 5,205 in the
+port queue and 7,152 / 16,086 in all. The waits on 8cdf8a0 are given in the following table, as median and p99.9
 in ns for each feed framing at full rate, with the hot model beside them.
 
 | Stage | 4 records | 8 records | 16 records | hot |
