@@ -175,6 +175,7 @@ module venue_control
   logic [15:0]           table_word;
   logic [3:0]            table_index;
   logic                  table_bit;
+  logic [INSTR_W-1:0]    table_lookup;
   logic [1:0]            table_wait;
   logic                  table_ready;
   logic [INSTR_W-1:0]    lookup_index;
@@ -853,20 +854,22 @@ module venue_control
   end
 
   // The table bit under a cursor, or under the CLEAR sweep's instrument, is
-  // looked up in two registered steps, a word of 16 and then the bit, so a
-  // step waits two cycles after every move of the index. During the CLEAR
-  // sweep the copy follows the live table.
+  // looked up in three registered steps, the index, a word of 16 and then
+  // the bit, so a step waits three cycles after every move of the index.
+  // The index is registered first because the 512-bit copy spreads across
+  // the die. During the CLEAR sweep the copy follows the live table.
   assign lookup_index = clearing ? clear_index : cursor[turn];
 
   always_ff @(posedge clk_eng) begin
     if (clearing || (arriving != '0 && !sweep_running)) sweep_table <= port_table;
 
-    table_word  <= sweep_table[lookup_index / 16 * 16 +: 16];
-    table_index <= lookup_index[3:0];
-    table_bit   <= table_word[table_index];
+    table_lookup <= lookup_index;
+    table_word   <= sweep_table[table_lookup / 16 * 16 +: 16];
+    table_index  <= table_lookup[3:0];
+    table_bit    <= table_word[table_index];
 
     if (rst_eng || start_clear || select_step || clear_issue || (arriving != '0 && !sweep_running))
-      table_wait <= 2'd2;
+      table_wait <= 2'd3;
     else if (table_wait != 0)
       table_wait <= table_wait - 1'b1;
   end
