@@ -357,8 +357,10 @@ module publish_core
   assign decide = frame_state == FRAME_HEADER && position == 8'(LENGTH_BYTE);
 
   // Addresses follow the registers while the framer is idle and are frozen
-  // from frame start, so a register write cannot split a header from its
-  // checksum.
+  // from the first preamble byte, so a register write cannot split a header
+  // from its checksum. The copies load on a registered idle flag, because
+  // their 192 enables sit beside the register file, and a shared idle
+  // decode there put the framer's own state loop across the die.
   logic [47:0]              frame_dst_mac;
   logic [47:0]              frame_src_mac;
   logic [31:0]              frame_src_ip;
@@ -366,9 +368,14 @@ module publish_core
   logic [31:0]              frame_ports;
   logic [7:0]               udp_length_low;
   logic [15:0]              checksum;
+  logic                     addresses_open;
 
   always_ff @(posedge clk_tx) begin
-    if (frame_state == FRAME_IDLE) begin
+    addresses_open <= frame_state == FRAME_IDLE;
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (addresses_open) begin
       frame_dst_mac <= dst_mac;
       frame_src_mac <= src_mac;
       frame_src_ip  <= src_ip;
