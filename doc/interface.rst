@@ -305,8 +305,9 @@ to clk_tx. At the pins this means the following:
 
 Deltas are sent in the order they are accepted. The delta unit stops filling
 a publish FIFO at 40 deltas, so a busy port sends frames of 20 deltas back to
-back. The addresses and UDP ports are latched from the registers at the start
-of each frame.
+back. The addresses and UDP ports are latched from the registers at the first
+preamble byte of each frame, so a register write in that byte's cycle or
+earlier takes effect in that frame.
 
 The first frame after a reset of clk_tx carries frame_seq 0. frame_seq then
 rises by one per frame and wraps at 2^32. ``PUB_FRAME_SEQ`` reads the value
