@@ -182,7 +182,9 @@ Targets are never eased; each item says what was run and what limits it.
     that case). A second unsure CORRECT restarts the CLEAR sweep. Place and
     route was not run after the change, which puts a wrap detect and a 4-bit
     increment behind the generation increment on the path into each
-    generation RAM (item 6).
+    generation RAM (item 6). The epoch and stamp add 16 bits to every engine
+    op and SRAM request. The reference model keeps the group epochs over an
+    engine reset, and no test compares them with the RTL after one.
 11. **Host-domain reset corners.** A receive clock stopped for the whole of a
     clk_host reset misses it, and its crossing takes the cleared toggle as a
     transfer when the clock returns. A toggle within three destination cycles
