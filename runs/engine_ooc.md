@@ -1,7 +1,8 @@
 # Ladder Engine, Out-of-Context Timing
 
-Three engine designs were timed alone. The third is the one in the design;
-sections 1 to 4 record the first, and section 5 the second and third.
+Three engine designs were timed alone. Sections 1 to 4 record the first,
+section 5 the second and third, and sections 6 to 9 the changes to the third.
+The engine in the design is that of commit f0ca774 (section 9).
 
 ## 1 Run
 

@@ -168,3 +168,59 @@ The next step is to cut the engine's routing demand before any further
 timing work: its ladder copy could be kept as ten rank registers written by
 the slots (rather than a second gather bus across each group), or the READ
 walk could be served from the loop's own read registers in a spare cycle.
+
+## 8 Routing demand of the top-ten walk
+
+The runs of this section used the nextpnr command of `flow/pnr.sh` (RAM
+floorplan, static placer, router1, every clock constrained), either through
+`make pnr-seeds` or from a scratch script on a netlist changed for the
+experiment. The first four rows are diagnostic runs on commit 21623ec.
+
+| Run | Netlist | Placed wire length | Routing | Result |
+|---|---|---|---|---|
+| router2 with its congestion report, seed 1 | 21623ec | 554,000 | stopped | overuse gathers at the engine RAM rows 22 and 82, on the slot read words, levels, op copies, ladder copies, walk bus and gather bus |
+| two slot groups per RAM row, seed 1 | 21623ec, scratch floorplan | 634,000 | about ten times slower per iteration, stopped | |
+| heap placer, seed 1 | 21623ec | above the static placer's | stopped | |
+| walk bus tied to zero, seed 1 | 21623ec, scratch netlist, 40,165 LUT4, 46,550 FF | | routed in 2,930 s | clk_eng 90.37 MHz, every other clock met |
+| level in the RAM output register, seeds 1 to 3 | 349d4a5, 43,758 LUT4, 48,297 FF | 546,693 / 553,854 / 551,985 | 64,000 to 85,000 arcs left after about 3,400 s, stopped | |
+| walk over the loop's gather bus, seeds 1 to 3 | 879375c, 40,571 LUT4, 42,943 FF | 485,331 / 481,164 / 486,899 | routed in 5,756 / 7,353 / 6,223 s | see below |
+
+The run with the walk bus tied to zero showed that the ladder copies and
+their walk bus made the difference between a design that routes and one
+that does not. Its clk_eng limit was the engine-domain port table's 32-deep
+read select, which commit 349d4a5 made a flat AND-OR. Keeping the level in
+the block RAM output register (commit ce61179, in 349d4a5) removed 72
+flip-flops a slot but left the copies, and routing went no faster than on
+21623ec.
+
+Commit 879375c removed the copies and the walk bus. A READ and a PURGE_LAST
+now walk their ten ranks on the loop's own gather bus (specification,
+section 10.2), at the cost of 11 and 22 cycles of loop time. It placed at
+58,109 LUT cells (69%), 42,779 flip-flops (51%), 168 of 208 DP16KD sites
+and 190 I/O, and routed on every seed. The routed clocks are given in the
+following table (MHz).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_eng | 93.75 | 94.89 | 94.80 | 94.02 |
+| clk_tx | 125 | 128.83 | 105.89 | 118.13 |
+| clk_sram | 125 | 166.09 | 143.23 | 153.75 |
+| feed_rxc, lowest of six | 125 | 139.18 | 132.35 | 130.70 |
+| usb_clkout | 60 | 119.77 | 122.74 | 123.43 |
+
+Seed 1 meets every clock. Seeds 2 and 3 meet clk_eng and miss clk_tx on the
+same loop in publish port 0, from the framer state through the idle decode
+and back to the state's enable. The idle decode also enables the 192 address
+copies, which sit beside the port's register file near the middle of the
+die, and the placer put the shared LUT there, 85 columns from the framer:
+
+    seed 2  routing  3.82  4.98 Net publish[0].port.core.delta_byte_..._S0[0] (4,71) -> (89,68)
+            routing  3.44  8.60 Net publish[0].port.core.delta_byte_..._Z[0] (89,68) -> (4,68)
+            1.06 ns logic, 8.38 ns routing      105.89 MHz
+
+The clk_eng limit of seeds 1 and 3 is venue control's port table lookup,
+from the cursor of the port whose turn it is through the 32-way word select
+of its 512-bit table copy (10.54 and 10.64 ns, 8.9 ns of it routing), and
+that of seed 2 the engine-domain reset into the merge's offer (10.55 ns).
+Commit b7202a5 registers the lookup index before the word select, and
+commit 91c37fd loads the address copies on a registered idle flag.
