@@ -11,7 +11,7 @@ unloaded one sends 204,000 traffic records after its warm-up.
 | 7d40b5f | deb2c68, 12-byte deltas and the first delta unit | first version | 35 min |
 | 8f739c5 | 10-byte deltas, rebuilt delta unit and merge | 8f739c5, the 60/40 case again on 9c7e8f8 | 37 min |
 | 8cdf8a0 | as 8f739c5 with the faster feed FIFO read and the delta unit's refresh-start and port-move fixes | 8cdf8a0 | 34 min |
-| db03383 | engine walking its top ten over the loop's gather bus (READ 11 cycles, PURGE_LAST 22), generation wrap detection | db03383 | 27 min with `TB_JOBS=4` |
+| 91c37fd | engine walking its top ten over the loop's gather bus (READ 11 cycles, PURGE_LAST 22), generation wrap detection | 91c37fd | 27 min with `TB_JOBS=4` |
 
 The testbench of 7d40b5f sent up to 15 M records/s in its warm-up, above the
 feed contract, and judged port recovery by a stricter rule, so only its
@@ -25,9 +25,12 @@ unchanged.
 The results are given in the following table. A purge time runs from the
 fault to the last byte of its last refresh, and the p99.9 of a purge run is
 taken outside the purge window and the recovery of each port. The result is
-that of db03383.
+that of 91c37fd. Commit db03383, the same design without the venue control
+and publish port changes of section 8 of Whole Design, Place and Route, gave
+the same figures except for the second venue of tb_long_purge_join (853.3 us)
+and its recoveries (1,062.9 and 1,083.0 us).
 
-| Case | deb2c68 | 8f739c5 | 8cdf8a0 | db03383 | Limit | Result |
+| Case | deb2c68 | 8f739c5 | 8cdf8a0 | 91c37fd | Limit | Result |
 |---|---|---|---|---|---|---|
 | tb_long_rate_4, p99.9 | 6,143 ns | 3,393 ns | 3,270 ns | 3,270 ns | 5,000 ns | met |
 | tb_long_rate_8, p99.9 | 9,958 ns | 5,067 ns | 5,883 ns | 5,883 ns | 5,000 ns | missed |
@@ -68,7 +71,7 @@ NOTE p99.9 latency 4909 ns within 5000 ns, feed frames of 8 records
 
 ## 3 Stage waits
 
-The waits on db03383 are the same as on 8cdf8a0 at full rate to the
+The waits on 91c37fd are the same as on 8cdf8a0 at full rate to the
 nanosecond, and in the hot model they are 346 / 8,377 ns in the feed FIFO,
 491 / 960 in the merge queue, 160 / 256 in the engine, 2,901 / 5,205 in the
 port queue and 7,152 / 16,086 in all. The waits on 8cdf8a0 are given in the following table, as median and p99.9
