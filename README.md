@@ -43,27 +43,28 @@ ecppack and Verilator on the path, as the machine image provides them.
 ## Status
 
 Each row names the commit or run its figure comes from. The RTL, constraints
-and flow of commit 21623ec are the current design; later commits change the
-testbench, checks, planted-fault table and documents only, and commits
-8cdf8a0, 61a7440 and 693d7a1 have the same RTL.
+and flow of commit 91c37fd are the current design; later commits change the
+documents only. Commits 879375c, bdd3e0a, f0ca774 and db03383 are its steps
+from 21623ec, and merge commit 43906be has the same RTL.
 
 What is met, as the runs named here show:
 
 | Check | Result | Run |
 |---|---|---|
-| CI on a clean clone | 9 of 9 steps pass in 24 min 37 s, on a machine also running three place-and-route runs and a coverage run | `.ci/run` with an empty HOME, commit fa6c05b |
-| Lint of the whole design | clean (Verilator -Wall) | `make lint`, commit 21623ec |
+| CI on a clean clone | 9 of 9 steps pass in 28 min 39 s, on a machine also running four place-and-route runs | `.ci/run` with an empty HOME, commit 43906be |
+| Lint of the whole design | clean (Verilator -Wall) | `make lint`, commit 91c37fd |
 | Pin plan | 190 ports on 190 of 259 pins, 13 bad cases rejected | `make lpf-check` |
-| PLL settings | dividers, phases and attributes match the clock plan; 11 bad settings rejected | `make pll-check`, commit 21623ec |
-| Reference model tests | 104 passed, 0 failed | `make model-test` |
+| PLL settings | dividers, phases and attributes match the clock plan; 11 bad settings rejected | `make pll-check`, commit 91c37fd |
+| Reference model tests | 105 passed, 0 failed | `make model-test` |
 | Unit tests | 10 of 10 units pass, each seen to fail on planted faults | `make unit` |
-| Top-level testbench, short | 24 of 24 scenarios pass against the model, no listed miss (resets of each domain alone, bridge and every register, venue lifecycle, MDIO among them) | `make tb`, commit 61a7440 |
-| Line coverage | 99.0% of Verilator's line points under the short and long scenarios together, every unit above 90% (Line Coverage, Top-Level Testbench) | `tb/top/coverage.sh short` and `long`, commits 693d7a1 and 0dadc2d |
-| Engine op costs | UPDATE and CORRECT 6 cycles, READ 6 alone and 11 back to back, CLEAR 6, PURGE of a full ladder 12 (limits 6 and 12) | engine unit test, commit f35b808 |
-| Block RAMs | 168 of 208 DP16KD (the architecture allows 172), delta unit 15 | `make synth`, commit 21623ec |
-| Synthesis | 43,481 LUT4, 5,617 CCU2C, 51,932 FF, 168 DP16KD, 1 EHXPLLL | `make synth`, commit 21623ec |
-| Purge within 1 ms | 627 to 856 us in all six purge runs: gap, lost link and stopped clock under full rate, the hot model, a 60/40 split, and a second venue faulting half way through a sweep (each venue timed from its own fault) | Long Runs of the Traffic Models (runs/long_runs.md), commit 8cdf8a0 |
-| Port recovery after a balanced purge | 1.02 to 1.19 ms against the bound of 2.07 ms | same run |
+| Top-level testbench, short | 25 of 25 scenarios pass against the model, no listed miss (resets of each domain alone, bridge and every register, venue lifecycle, MDIO and the generation wrap among them) | `make tb`, commit 91c37fd |
+| Line coverage | 99.0% of Verilator's line points under the short and long scenarios together, every unit above 90% (Line Coverage, Top-Level Testbench), not run again on the current RTL | `tb/top/coverage.sh short` and `long`, commits 693d7a1 and 0dadc2d |
+| Place and route | every clock met on seeds 1, 2 and 4: clk_eng 103.21 / 102.29 / 102.68 MHz (target 93.75), clk_tx 127.40 / 147.45 / 151.29, clk_sram 169.41 / 168.41 / 153.33, feed_rxc at least 136.13 (targets 125), usb_clkout at least 115.41 (60); seed 3 still routing; 58,087 LUT cells (69%), 48,060 FF, 168 of 208 block RAM sites, 190 I/O; no allow-fail or allow-unconstrained option | `make pnr-seeds SEEDS="1 2 3 4"`, commit 91c37fd (Whole Design, Place and Route, section 8) |
+| Engine op costs | UPDATE, CORRECT and FENCE 6 cycles, READ 11, CLEAR 6, PURGE_EARLY of a full ladder 12 (limits 6 and 12); PURGE_LAST 22 is a listed miss | engine unit test, commit 5c14aaa |
+| Block RAMs | 168 of 208 sites, 128 PDPW16KD and 40 DP16KD (the architecture allows 172), delta unit 15 | `make synth`, commit 91c37fd |
+| Synthesis | 40,459 LUT4, 5,754 CCU2C, 48,224 FF, 128 PDPW16KD, 40 DP16KD, 1 EHXPLLL | `make synth`, commit 91c37fd |
+| Purge within 1 ms | 627 to 853 us in all six purge runs: gap, lost link and stopped clock under full rate, the hot model, a 60/40 split, and a second venue faulting half way through a sweep (each venue timed from its own fault) | Long Runs of the Traffic Models (runs/long_runs.md), commit 91c37fd |
+| Port recovery after a balanced purge | 1.06 to 1.19 ms against the bound of 2.07 ms | same run |
 | Full-rate p99.9, 4-record feed frames | 3,270 ns (limit 5 us) | same run |
 | Unloaded latency, one-record frames | 662 ns at most over every feed and publish port (limit 1 us) | tb_long_idle, same run |
 | Full rate counted | 11.98 to 12.15 M updates/s giving 12.66 to 12.83 M deltas/s | same run |
@@ -74,7 +75,7 @@ clock, with the results in the following table (seeds 1 / 2 / 3, MHz).
 
 | Unit | Clock, target | Result | Run |
 |---|---|---|---|
-| ladder_engine | clk_eng, 125 | 131.61 / 139.12 / 134.92 | `flow/ooc.sh`, commit f35b808 (runs/engine_ooc.md, section 8) |
+| ladder_engine | clk_eng, 125 | 128.73 / 124.02 / 117.25, missed on two seeds (known issue 6) | `flow/ooc_engine.sh`, commit f0ca774 (runs/engine_ooc.md, section 9) |
 | delta_unit | clk_eng, 125 | 128.32 / 137.51 / 126.26 | `flow/ooc.sh`, commit e43d2d2 (runs/delta_ooc.md) |
 | merge_adjust | clk_eng, 125 | 147.73 / 150.42 / 141.68 | `flow/ooc.sh`, commit 4220d38 (runs/merge_ooc.md) |
 | venue_control | clk_eng, 125 | 144.40 / 138.75 / 134.68 | `flow/ooc.sh`, commit ac30083 |
@@ -88,32 +89,28 @@ What is not met or not run is listed under known issues.
 
 Targets are never eased; each item says what was run and what limits it.
 
-1. **clk_eng is not closed on the device, and the current design has no
-   routed timing.** The current design (commit 21623ec) was placed on seeds
-   1 to 3 with the RAM floorplan, at 60,643 LUT cells (72%), 51,768
-   flip-flops (61%), 168 DP16KD and 190 I/O, and the placer estimated
-   clk_eng at 44.94 / 50.42 / 57.21 MHz against 93.75. Router1 had 32,000 to 33,000
-   arcs left to route on the three seeds after 100 minutes, when the
-   runs were stopped, so no clock of this design has a routed figure. The
-   last routed runs (Whole Design, Place and Route, section 7) are of commit
-   fc27cab, with the one-op engine before its READ and PURGE change: clk_eng
-   75.64 / 76.80 MHz, limited by the engine-domain port table select (now
-   written and read over three cycles), clk_tx 128.57 / 124.08 (seed 2
-   missed by 1%, publish port 0's register logic placed by the clk_tx
-   register crossing, now behind two register stages), and one feed clock at
-   114.63 MHz on seed 1. Every unit alone meets its target a third above its
-   clock; the whole device takes back more than that, mostly in routing.
-2. **Routing of the current design is slow.** The engine's ladder copy and
-   second gather bus, which make READ and PURGE fit 12 cycles, add about
-   4,000 LUT cells and 3,150 flip-flops a side. The placed wire length rose
-   from about 424,000 to 554,000, and router1 needed more than twice as long
-   as before (over 100 minutes, against 21 to 25). router2 on the same
-   netlist diverged (overused wires rose from 40,370 to 51,217 by iteration
-   17), and `--tmg-ripup` on commit 9502150 had not finished after 49
-   minutes. Both were stopped.
+1. **Timing margin, seeds 3 and 4, hold.** The current design meets every
+   clock on seeds 1, 2 and 4 (Status), clk_eng with 9% and clk_tx on seed 1
+   with 1.9% to spare. Seed 3 had 13,000 arcs left after 7,200 s of routing
+   when the record was written and has no routed figure. Its two predecessors
+   met every clock on seed 1 only: commit 879375c missed clk_tx on seeds 2
+   and 3 (105.89 and 118.13 MHz) and db03383 missed clk_eng on seed 2 by
+   0.02 MHz and clk_tx on seeds 2 and 3, on the two paths that 91c37fd
+   registers (Whole Design, Place and Route, section 8). Every limiting path
+   is mostly routing, so another seed or a small change can move a clock by
+   several percent. nextpnr reports setup only: hold was not analysed, and
+   the routed cross-clock delays were not checked against the clock and
+   reset plan.
+2. **Routing is slow.** Router1 needs 86 to 123 minutes of routing on
+   the current design and its two predecessors (5,150 to 7,353 s on commits
+   879375c and db03383), about two hours a run with placement, and routes
+   the last few thousand arcs slowest. The ladder copies and walk bus that
+   kept PURGE to 12 cycles did not finish routing at all (item 6), so the
+   design has little routing margin left. router2 was not tried on these
+   netlists.
 3. **p99.9 latency at full rate is met only with 4-record feed frames.**
-   On commit 8cdf8a0 (tb_long_rate_4, _8, _16, each 204,000 records on one
-   seed) the p99.9 was 3,270 ns with frames of 4 records, 5,883 ns with 8 and
+   On commits 8cdf8a0 and 91c37fd (tb_long_rate_4, _8, _16, each 204,000
+   records on one seed, the same figures on both) the p99.9 was 3,270 ns with frames of 4 records, 5,883 ns with 8 and
    10,141 ns with 16, against 5 us; the adjust-drop run (8-record frames)
    gave 5,688 ns and the lost-link purge run 6,693 ns outside its purge
    window. All are listed misses. The tail is made at the publish port: a
@@ -124,25 +121,36 @@ Targets are never eased; each item says what was run and what limits it.
    (10.1); the architecture's queueing estimate gave about 4, 7 and 10 us.
    A figure within a few hundred ns of 5 us can pass or fail with the seed.
 4. **Hot instrument latency.** Every update on one instrument side at
-   12 M/s is sustained with the model check clean, but its p99.9 is 15,486 ns
-   against 5 us (tb_long_hot, 8cdf8a0; 13,877 ns in the hot purge run).
+   12 M/s is sustained with the model check clean, but its p99.9 is 16,086 ns
+   against 5 us (tb_long_hot, 91c37fd; 14,668 ns in the hot purge run).
    Every delta goes to one port, which carries 9.12 M deltas/s, half the
    records are carried by a refresh, and records wait in the feed FIFOs
-   behind the saturated ladder for up to 7.7 us at p99.9.
+   behind the saturated ladder for up to 8.4 us at p99.9.
 5. **Return to a 5 us p99.9 after a purge** is met after balanced purges
    (1.02 to 1.19 ms against 2.07 ms), but at a 60/40 split the heavier port
-   misses 5 us before the fault as well (7.2 and 7.6 us) and never returns
-   to it, and after the hot purge port 1 never returns (tb_long_purge_split,
-   tb_long_purge_hot, 8cdf8a0, both listed misses).
-6. **Engine size and margin.** Each engine side is 10,780 LUT4, 1,123 CCU2C
-   and 10,491 flip-flops when synthesized alone (commit f35b808), against the
-   estimate of 7,500 LUTs; the ladder copy for READ and its second gather bus
-   take about 1,700 LUT4 and 2,700 flip-flops, and the one-op rank close-up of
-   PURGE about 1,050 LUT4. A READ holds the loop 6 cycles alone but 11 back to
-   back, and a READ right after a PURGE waits up to 9 cycles; a PURGE of a
-   full ladder takes exactly its limit of 12. Alone, the engine meets 125 MHz
-   on every seed by 5% on its worst; the path from a slot's flags through the
-   generation increment to its group's generation RAM was not changed.
+   misses 5 us before the fault as well (7.2 and 7.6 us on 8cdf8a0) and
+   never returns to it, and after the hot purge port 1 never returns
+   (tb_long_purge_split and tb_long_purge_hot on 91c37fd, 17,309 and
+   14,668 ns, both listed misses).
+6. **Engine op cost, size and margin.** A PURGE_LAST holds the loop 22
+   cycles against its limit of 12 (listed miss
+   engine_purge_last_occupancy). Three designs were tried: the ladder copy
+   in every slot with its own walk bus (f35b808, 12 cycles, but the whole
+   design had 32,000 arcs left after 100 minutes of routing), the same with
+   the level kept in the block RAM output register (349d4a5, 64,000 to
+   85,000 arcs left after 57 minutes), and the walk over the loop's own
+   gather bus after the purge's read back (879375c and later, which routes). READ
+   holds 11 cycles, CLEAR 6 and PURGE_EARLY 12, within their limit. With
+   PURGE_LAST at 22 a sweep of two venues on a hot side is paced by the
+   engine, 0.80 ms by the specification's estimate (10.5), which no long run
+   measures. Each engine side is 9,506 LUT4, 1,186 CCU2C and 8,373
+   flip-flops alone (f0ca774), against the estimate of 7,500 LUTs. Alone it
+   meets 125 MHz on one seed of three (128.73 / 124.02 / 117.25 MHz), after
+   three attempts (879375c, bdd3e0a and f0ca774 in Ladder Engine,
+   Out-of-Context Timing, section 9); the limits are the generation RAM
+   write path and the key register that synthesis shares between the four
+   slot groups. The whole design meets clk_eng on the seeds of item 1
+   regardless.
 7. **Delta unit.** 5,413 LUT4 against the estimate of 4,000. Its skip
    positions are safe only while every pass of its state walker ends within
    7,680 cycles, which a simulation check guards and no proof covers. A
@@ -179,10 +187,10 @@ Targets are never eased; each item says what was run and what limits it.
     wider stamp needs another block RAM. An unsure CORRECT clears every ladder and sends
     every venue to WAIT_SNAPSHOT, even when the level is in fact unchanged
     and only another slot of its group wrapped (tb_correct_wrap makes exactly
-    that case). A second unsure CORRECT restarts the CLEAR sweep. Place and
-    route was not run after the change, which puts a wrap detect and a 4-bit
-    increment behind the generation increment on the path into each
-    generation RAM (item 6). The epoch and stamp add 16 bits to every engine
+    that case). A second unsure CORRECT restarts the CLEAR sweep. The wrap
+    detect and its 4-bit increment sit behind the generation increment on
+    the path into each generation RAM, which limits one seed of the engine
+    alone (item 6). The epoch and stamp add 16 bits to every engine
     op and SRAM request. The reference model keeps the group epochs over an
     engine reset, and no test compares them with the RTL after one.
 11. **Host-domain reset corners.** A receive clock stopped for the whole of a
@@ -210,7 +218,11 @@ Targets are never eased; each item says what was run and what limits it.
     CLEAR fence is not visible at the pins. delta_marks is checked against a
     range, not an exact count. The feed counters after a mid-frame port reset
     are not compared. tb_reset_rx_join does not check that its case was made.
-    The PHY models answer MDIO after a fixed 300 ns with made-up register
+    The engine unit test reports PURGE_LAST as a listed miss whatever its
+    cycle count, so a slower PURGE_LAST would pass unnoticed, and it would
+    not flag the row once PURGE_LAST met its limit. The engine and top-level
+    scripts let a listed miss pass, while the delta unit's script still fails
+    its run on one. The PHY models answer MDIO after a fixed 300 ns with made-up register
     contents. The testbench zeroes its SRAM model when an uncorrectable word
     is read, which can raise false conflation failures when a PURGE whose
     words were already read is still ahead in the engine.
@@ -221,7 +233,9 @@ Targets are never eased; each item says what was run and what limits it.
     WAIT_SNAPSHOT.
 17. **Not run**: the Icarus four-state run, the netlist smoke test, hold
     analysis (nextpnr reports setup only), the routed delays of the clock
-    crossings, and the release's fourth seed. The out-of-context scripts and
+    crossings, and a netlist simulation of the ladder RAMs, which synthesis
+    builds as PDPW16KD instances while every simulation uses the behavioural
+    model in engine_ram.sv. The out-of-context scripts and
     the protocol models are not part of CI, and the two Murphi models were not
     run again after revision 2 (they do not include refresh_room pacing, the
     PURGE_LAST origin or the SRAM controller's deselect cycle).
@@ -231,10 +245,12 @@ Targets are never eased; each item says what was run and what limits it.
     which adds a half-cycle path that exists only in that build.
 20. **Coverage** counts Verilator's line points, which are blocks of
     statements rather than source lines, and the short and long data were
-    merged by hand, not by `make coverage`. The netlist smoke test was not
-    built.
-21. **CI time** was 24 min 37 s on commit fa6c05b, above the aim of about 20
-    minutes, on a machine also running three place-and-route runs and a
-    coverage run; the top-level testbench (430 s), the planted faults (409 s)
-    and synthesis (322 s) take most of it. It was not timed on an idle
-    machine.
+    merged by hand, not by `make coverage`. Coverage was not measured again
+    after the engine's walk moved to the loop's gather bus, the generation
+    wrap detection and the venue control and publish port changes. The
+    netlist smoke test was not built.
+21. **CI time** was 28 min 39 s on commit 43906be, above the aim of about
+    20 minutes, on a machine also running four place-and-route runs; the
+    planted faults (552 s), the top-level testbench (478 s), synthesis
+    (351 s) and the unit tests (261 s) take most of it. It was not timed on
+    an idle machine.

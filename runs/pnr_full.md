@@ -12,7 +12,7 @@ seeds 1 and 2, and commit 5f6253f, which adds the engine slots' op copies and
 the merge's head buffers, on seeds 1 to 3. Every run routed, in 1,229 to
 1,802 s of routing, about 35 to 45 minutes from the start. The placement
 picture `placement_seed1.png` showed commit 5f6253f seed 1 until section 7
-replaced it with the current design (engine 0 red,
+replaced it with 21623ec and section 8 with the current design (engine 0 red,
 engine 1 blue, feed ports green, merge orange, venue control purple, SRAM
 controller cyan, delta unit yellow, publish ports brown, bridge and registers
 grey).
@@ -158,9 +158,8 @@ The current design, commit 21623ec, was run with `make pnr-seeds SEEDS="1 2
 I/O, with a placed wire length of 554,000 to 557,000. Router1 then worked
 down from about 285,000 arcs, fast at first and at about 200 arcs a minute
 below 45,000, and had 32,000 to 33,000 arcs left on the three seeds after
-100 minutes of routing, when the runs were stopped at the end of the
-session's time. No clock of this design therefore has a routed figure, and
-nextpnr wrote no report. The placement picture `placement_seed1.png` is now
+100 minutes of routing, when the runs were stopped. No clock of this design therefore has a routed figure, and
+nextpnr wrote no report. The placement picture `placement_seed1.png` was then
 of this design's seed 1 placement, from a run with `--no-route` that gives
 the same placement.
 
@@ -224,3 +223,39 @@ of its 512-bit table copy (10.54 and 10.64 ns, 8.9 ns of it routing), and
 that of seed 2 the engine-domain reset into the merge's offer (10.55 ns).
 Commit b7202a5 registers the lookup index before the word select, and
 commit 91c37fd loads the address copies on a registered idle flag.
+
+Beside these, commit db03383 (the purge decode registered a cycle ahead and
+the level register back in the fabric, Ladder Engine, Out-of-Context Timing,
+section 9) was routed on seeds 1 to 3. Seed 1 met every clock (clk_eng
+96.22, clk_tx 145.43 MHz). Seed 2 missed clk_eng by 0.02 MHz (93.73) on the
+same table lookup and clk_tx (108.08) on the same idle decode, and seed 3
+met clk_eng (98.06) and missed clk_tx (107.03).
+
+The current design, commit 91c37fd, was run with `make pnr-seeds SEEDS="1 2
+3 4"`. It placed at 58,087 LUT cells (69%), 48,060 flip-flops (57%), 168 of
+208 DP16KD sites and 190 I/O, with a placed wire length of 495,000 to
+497,000, and routed in 6,649, 6,328 and 7,061 s on seeds 1, 2 and 4. The routed
+clocks are given in the following table (MHz).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eng | 93.75 | 103.21 | 102.29 | routing | 102.68 |
+| clk_tx | 125 | 127.40 | 147.45 | routing | 151.29 |
+| clk_sram | 125 | 169.41 | 168.41 | routing | 153.33 |
+| feed_rxc, lowest of six | 125 | 136.13 | 147.02 | routing | 141.96 |
+| usb_clkout | 60 | 115.41 | 117.94 | routing | 119.77 |
+
+Seeds 1, 2 and 4 meet every clock, with no allow-fail or allow-unconstrained
+option, and nextpnr ends normally. Seed 3 had 13,000 arcs left after 7,200 s of routing when this record was written, and has no routed figure. The clk_eng limit of seed 1
+is the delta unit's port service into its lookup RAM (9.69 ns, 25 steps) and
+that of seed 2 a slot group's write register through the generation
+increment into another group's generation RAM (9.78 ns, 7.61 ns of it
+routing). The clk_tx limit of seed 1, 1.9% above its target, is publish
+port 1's read slot flag, placed 44 rows from its framer:
+
+    seed 1  routing  3.06  3.46 Net publish[1].port.core.read_slot_LUT4_A_C[2] (103,25) -> (123,69)
+            7.85 ns, 11 steps, 1.06 ns logic      127.40 MHz
+
+The placement picture `placement_seed1.png` is now of this design's seed 1.
+Hold was not analysed, and the cross-clock delays that nextpnr prints were
+not checked against the bounds of the clock and reset plan.
