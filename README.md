@@ -59,7 +59,7 @@ What is met, as the runs named here show:
 | Unit tests | 10 of 10 units pass, each seen to fail on planted faults | `make unit` |
 | Top-level testbench, short | 25 of 25 scenarios pass against the model, no listed miss (resets of each domain alone, bridge and every register, venue lifecycle, MDIO and the generation wrap among them) | `make tb`, commit 91c37fd |
 | Line coverage | 99.0% of Verilator's line points under the short and long scenarios together, every unit above 90% (Line Coverage, Top-Level Testbench), not run again on the current RTL | `tb/top/coverage.sh short` and `long`, commits 693d7a1 and 0dadc2d |
-| Place and route | every clock met on seeds 1, 2 and 4: clk_eng 103.21 / 102.29 / 102.68 MHz (target 93.75), clk_tx 127.40 / 147.45 / 151.29, clk_sram 169.41 / 168.41 / 153.33, feed_rxc at least 136.13 (targets 125), usb_clkout at least 115.41 (60); seed 3 still routing; 58,087 LUT cells (69%), 48,060 FF, 168 of 208 block RAM sites, 190 I/O; no allow-fail or allow-unconstrained option | `make pnr-seeds SEEDS="1 2 3 4"`, commit 91c37fd (Whole Design, Place and Route, section 8) |
+| Place and route | every clock met on seeds 1 to 4: clk_eng 103.21 / 102.29 / 100.94 / 102.68 MHz (target 93.75), clk_tx 127.40 / 147.45 / 148.17 / 151.29, clk_sram 169.41 / 168.41 / 165.26 / 153.33, feed_rxc at least 136.13 (targets 125), usb_clkout at least 115.41 (60); 58,087 LUT cells (69%), 48,060 FF, 168 of 208 block RAM sites, 190 I/O; no allow-fail or allow-unconstrained option | `make pnr-seeds SEEDS="1 2 3 4"`, commit 91c37fd (Whole Design, Place and Route, section 8) |
 | Engine op costs | UPDATE, CORRECT and FENCE 6 cycles, READ 11, CLEAR 6, PURGE_EARLY of a full ladder 12 (limits 6 and 12); PURGE_LAST 22 is a listed miss | engine unit test, commit 5c14aaa |
 | Block RAMs | 168 of 208 sites, 128 PDPW16KD and 40 DP16KD (the architecture allows 172), delta unit 15 | `make synth`, commit 91c37fd |
 | Synthesis | 40,459 LUT4, 5,754 CCU2C, 48,224 FF, 128 PDPW16KD, 40 DP16KD, 1 EHXPLLL | `make synth`, commit 91c37fd |
@@ -89,10 +89,9 @@ What is not met or not run is listed under known issues.
 
 Targets are never eased; each item says what was run and what limits it.
 
-1. **Timing margin, seeds 3 and 4, hold.** The current design meets every
-   clock on seeds 1, 2 and 4 (Status), clk_eng with 9% and clk_tx on seed 1
-   with 1.9% to spare. Seed 3 had 13,000 arcs left after 7,200 s of routing
-   when the record was written and has no routed figure. Its two predecessors
+1. **Timing margin and hold.** The current design meets every clock on
+   seeds 1 to 4 (Status), clk_eng with at least 7.7% and clk_tx on seed 1
+   with 1.9% to spare. Its two predecessors
    met every clock on seed 1 only: commit 879375c missed clk_tx on seeds 2
    and 3 (105.89 and 118.13 MHz) and db03383 missed clk_eng on seed 2 by
    0.02 MHz and clk_tx on seeds 2 and 3, on the two paths that 91c37fd
@@ -101,9 +100,9 @@ Targets are never eased; each item says what was run and what limits it.
    several percent. nextpnr reports setup only: hold was not analysed, and
    the routed cross-clock delays were not checked against the clock and
    reset plan.
-2. **Routing is slow.** Router1 needs 86 to 123 minutes of routing on
-   the current design and its two predecessors (5,150 to 7,353 s on commits
-   879375c and db03383), about two hours a run with placement, and routes
+2. **Routing is slow.** Router1 needs 86 to 135 minutes of routing on
+   the current design and its two predecessors (5,150 to 8,069 s on commits
+   879375c, db03383 and 91c37fd), about two hours a run with placement, and routes
    the last few thousand arcs slowest. The ladder copies and walk bus that
    kept PURGE to 12 cycles did not finish routing at all (item 6), so the
    design has little routing margin left. router2 was not tried on these

@@ -234,19 +234,19 @@ met clk_eng (98.06) and missed clk_tx (107.03).
 The current design, commit 91c37fd, was run with `make pnr-seeds SEEDS="1 2
 3 4"`. It placed at 58,087 LUT cells (69%), 48,060 flip-flops (57%), 168 of
 208 DP16KD sites and 190 I/O, with a placed wire length of 495,000 to
-497,000, and routed in 6,649, 6,328 and 7,061 s on seeds 1, 2 and 4. The routed
+497,000, and routed in 6,649, 6,328, 7,696 and 7,061 s on seeds 1 to 4. The routed
 clocks are given in the following table (MHz).
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_eng | 93.75 | 103.21 | 102.29 | routing | 102.68 |
-| clk_tx | 125 | 127.40 | 147.45 | routing | 151.29 |
-| clk_sram | 125 | 169.41 | 168.41 | routing | 153.33 |
-| feed_rxc, lowest of six | 125 | 136.13 | 147.02 | routing | 141.96 |
-| usb_clkout | 60 | 115.41 | 117.94 | routing | 119.77 |
+| clk_eng | 93.75 | 103.21 | 102.29 | 100.94 | 102.68 |
+| clk_tx | 125 | 127.40 | 147.45 | 148.17 | 151.29 |
+| clk_sram | 125 | 169.41 | 168.41 | 165.26 | 153.33 |
+| feed_rxc, lowest of six | 125 | 136.13 | 147.02 | 142.59 | 141.96 |
+| usb_clkout | 60 | 115.41 | 117.94 | 119.59 | 119.77 |
 
-Seeds 1, 2 and 4 meet every clock, with no allow-fail or allow-unconstrained
-option, and nextpnr ends normally. Seed 3 had 13,000 arcs left after 7,200 s of routing when this record was written, and has no routed figure. The clk_eng limit of seed 1
+Every seed meets every clock, with no allow-fail or allow-unconstrained
+option, and nextpnr ends normally. The clk_eng limit of seed 1
 is the delta unit's port service into its lookup RAM (9.69 ns, 25 steps) and
 that of seed 2 a slot group's write register through the generation
 increment into another group's generation RAM (9.78 ns, 7.61 ns of it
