@@ -51,7 +51,7 @@ What is met, as the runs named here show:
 
 | Check | Result | Run |
 |---|---|---|
-| CI on a clean clone | 9 of 9 steps pass in 28 min 39 s, on a machine also running four place-and-route runs | `.ci/run` with an empty HOME, commit 43906be |
+| CI on a clean clone | 9 of 9 steps pass in 31 min 32 s on commit 351b15a, with one place-and-route run beside it, and in 28 min 39 s on 43906be, with four | `.ci/run` with an empty HOME, commits 351b15a and 43906be |
 | Lint of the whole design | clean (Verilator -Wall) | `make lint`, commit 91c37fd |
 | Pin plan | 190 ports on 190 of 259 pins, 13 bad cases rejected | `make lpf-check` |
 | PLL settings | dividers, phases and attributes match the clock plan; 11 bad settings rejected | `make pll-check`, commit 91c37fd |
@@ -248,8 +248,8 @@ Targets are never eased; each item says what was run and what limits it.
     after the engine's walk moved to the loop's gather bus, the generation
     wrap detection and the venue control and publish port changes. The
     netlist smoke test was not built.
-21. **CI time** was 28 min 39 s on commit 43906be, above the aim of about
-    20 minutes, on a machine also running four place-and-route runs; the
-    planted faults (552 s), the top-level testbench (478 s), synthesis
-    (351 s) and the unit tests (261 s) take most of it. It was not timed on
-    an idle machine.
+21. **CI time** was 31 min 32 s on commit 351b15a and 28 min 39 s on
+    43906be, above the aim of about 20 minutes, on a machine also running
+    place-and-route runs; the planted faults (552 to 586 s), the top-level
+    testbench (478 to 496 s), synthesis (351 to 398 s) and the unit tests
+    (261 to 333 s) take most of it. It was not timed on an idle machine.
