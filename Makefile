@@ -19,7 +19,7 @@ RTL_FILES  := rtl/cda_pkg.sv \
 RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
-.PHONY: all ci lint unit tb tb-long synth pack pnr pnr-seeds bitstream \
+.PHONY: all ci lint unit tb tb-long synth pack pnr pnr-check pnr-seeds bitstream \
         model model-lib model-test lpf-check pll-check coverage mutation release clean
 
 all: ci
@@ -108,9 +108,14 @@ pack: synth
 pnr: synth
 	@scripts/stage.sh $(BUILD)/pnr/seed$(SEED)/pnr.stamp "$(BUILD)/synth/cda_top.json $(LPF) flow/pnr.sh flow/floorplan.py" \
 	  flow/pnr.sh $(BUILD)/synth/cda_top.json $(LPF) $(BUILD)/pnr/seed$(SEED) $(SEED) $(ROUTER)
+	scripts/pnr_check.sh $(BUILD)/pnr/seed$(SEED)
+
+# Judge a routed seed again without routing it
+pnr-check:
+	scripts/pnr_check.sh $(BUILD)/pnr/seed$(SEED)
 
 pnr-seeds: synth
-	$(MAKE) -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
+	$(MAKE) -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*

@@ -13,17 +13,12 @@ router=${5:-router1}
 mkdir -p "$out"
 
 # Static placement: quicker than the default here, less wire. The block RAMs
-# are placed first by the floorplan.
+# are placed first by the floorplan. The run is judged afterwards by
+# scripts/pnr_check.sh, which also fails a run that nextpnr itself failed.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --pre-place "$(dirname "$0")/floorplan.py" \
   --placer static --seed "$seed" --router "$router" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/cda_top.config" \
-  --log "$out/pnr.log" 2> "$out/pnr.stderr" || status=$?
-
-scripts/pnr_report.py "$out" > "$out/summary.txt" || true
-cat "$out/summary.txt"
-scripts/placement_png.py "$out/routed.json" "$out/placement.png" || true
-
-exit "${status:-0}"
+  --log "$out/pnr.log" 2> "$out/pnr.stderr"

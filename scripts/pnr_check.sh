@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# ============================================================================
+# pnr_check.sh
+# Judge one routed seed: clocks, hold, I/O cells, crossings
+# ============================================================================
+set -uo pipefail
+
+run=$1
+status=0
+
+scripts/pnr_report.py "$run" > "$run/summary.txt" || status=1
+cat "$run/summary.txt"
+
+scripts/check_io_cells.py "$run" > "$run/io_cells.txt" || status=1
+tail -3 "$run/io_cells.txt"
+
+scripts/check_crossings.py "$run" > "$run/crossings.txt" || status=1
+tail -3 "$run/crossings.txt"
+
+scripts/placement_png.py "$run/routed.json" "$run/placement.png" || status=1
+
+echo "pnr_check: $run $([ $status -eq 0 ] && echo passed || echo FAILED)"
+exit $status
