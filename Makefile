@@ -61,8 +61,10 @@ model-test: model-lib
 # Unit and top-level testbenches
 # ----------------------------------------------------------------------------
 
+UNIT_JOBS ?= 4
+
 unit:
-	scripts/run_unit_tests.sh $(BUILD)/unit
+	UNIT_JOBS=$(UNIT_JOBS) scripts/run_unit_tests.sh $(BUILD)/unit
 
 tb:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh short
@@ -127,8 +129,10 @@ bitstream: pnr
 # Planted faults
 # ----------------------------------------------------------------------------
 
+MUTATION_JOBS ?= 4
+
 mutation:
-	scripts/mutation.py --table tests/mutations.tsv --work $(BUILD)/mutation
+	scripts/mutation.py --table tests/mutations.tsv --work $(BUILD)/mutation --jobs $(MUTATION_JOBS)
 
 # ----------------------------------------------------------------------------
 # Release: every full-size result from committed files

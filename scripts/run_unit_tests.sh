@@ -1,19 +1,38 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_unit_tests.sh
-# Run every unit smoke testbench
+# Run every unit smoke testbench, several at once
 # ============================================================================
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-log_dir=${1:-$root/build/unit}
+log_dir=$(realpath -m "${1:-$root/build/unit}")
+jobs=${UNIT_JOBS:-4}
 mkdir -p "$log_dir"
+
+scripts=$(ls "$root"/tb/unit/*/run.sh 2> /dev/null)
+if [ -z "$scripts" ]; then
+  echo "run_unit_tests: no unit testbench found"
+  exit 1
+fi
+
+run_unit() {
+  local unit
+  unit=$(basename "$(dirname "$1")")
+  if bash "$1" > "$log_dir/$unit.log" 2>&1; then
+    echo "pass $unit"
+  else
+    echo "FAIL $unit"
+  fi
+}
+export -f run_unit
+export log_dir
+
+results=$(printf '%s\n' $scripts | xargs -P "$jobs" -I{} bash -c 'run_unit {}')
 passed=0
 failed=0
-
-for script in "$root"/tb/unit/*/run.sh; do
-  unit=$(basename "$(dirname "$script")")
-  if bash "$script" > "$log_dir/$unit.log" 2>&1; then
+while read -r verdict unit; do
+  if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
     echo "unit $unit: pass"
   else
@@ -21,10 +40,11 @@ for script in "$root"/tb/unit/*/run.sh; do
     echo "unit $unit: FAIL"
     tail -20 "$log_dir/$unit.log"
   fi
-done
+done < <(sort -k2 <<< "$results")
 
-if [ $((passed + failed)) -eq 0 ]; then
-  echo "run_unit_tests: no unit testbench found"
+expected=$(wc -w <<< "$scripts")
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "run_unit_tests: $expected testbenches, $((passed + failed)) results"
   exit 1
 fi
 echo "unit: $passed passed, $failed failed"
