@@ -138,9 +138,8 @@ mutation:
 # Release: every full-size result from committed files
 # ----------------------------------------------------------------------------
 
-release: ci model pnr-seeds tb-long coverage
-	$(MAKE) bitstream SEED=1
-	status=0; for seed in $(SEEDS); do scripts/pnr_report.py $(BUILD)/pnr/seed$$seed || status=1; done; exit $$status
+release:
+	scripts/release.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -155,19 +155,29 @@ if [ "$mode" = long ]; then
   done
 fi
 
-# A scenario listed in known_misses.tsv with its reason may fail; it is
-# reported as a listed miss, and any other failure fails the run.
+# One rule for listed misses: a scenario listed in known_misses.tsv with its
+# reason may fail and is reported by name, a listed scenario that passes
+# fails the run until its row goes, and the last line names the misses.
 misses=$root/tests/known_misses.tsv
 passed=0
 failed=0
-listed=0
+listed_names=()
 while read -r verdict name _; do
   [ -n "$verdict" ] || continue
+  is_listed=0
+  [ -f "$misses" ] && cut -f1 "$misses" | grep -qx "$name" && is_listed=1
   case $verdict in
-    PASS) passed=$((passed + 1)) ;;
+    PASS)
+      if [ $is_listed -eq 1 ]; then
+        echo "listed miss $name passes: remove its row from known_misses.tsv"
+        failed=$((failed + 1))
+      else
+        passed=$((passed + 1))
+      fi
+      ;;
     FAIL)
-      if [ -f "$misses" ] && cut -f1 "$misses" | grep -qx "$name"; then
-        listed=$((listed + 1))
+      if [ $is_listed -eq 1 ]; then
+        listed_names+=("$name")
         echo "listed miss $name: $(grep -P "^$name\t" "$misses" | cut -f2)"
       else
         failed=$((failed + 1))
@@ -175,6 +185,10 @@ while read -r verdict name _; do
       ;;
   esac
 done < <(grep -E '^(PASS|FAIL) ' <<< "$results")
-echo "listed misses: $listed"
-echo "$passed passed, $failed failed"
+echo "listed misses: ${#listed_names[@]}"
+if [ ${#listed_names[@]} -gt 0 ]; then
+  echo "$passed passed, $failed failed, ${#listed_names[@]} listed misses: ${listed_names[*]}"
+else
+  echo "$passed passed, $failed failed, no listed miss"
+fi
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

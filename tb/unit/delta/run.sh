@@ -105,10 +105,13 @@ printf '%s\n' "${runs[@]}" | xargs -P 2 -L 1 bash -c \
   'timeout 1800 "$0/obj/Vdelta_harness" +scenario=$1 +seed=$2 +soak='"$soak"' > "$0/$1_seed$2.log" 2>&1 || true' \
   "$build"
 
-# A scenario that failed is reported with its row in known_misses.tsv, if it
-# has one, and fails the run all the same
+# One rule for listed misses: a failed scenario with a row in
+# known_misses.tsv is reported by name and does not fail the run, a listed
+# scenario that passes fails it until its row goes, and the last line names
+# the misses.
 misses=$root/tests/known_misses.tsv
 failed=0
+listed_names=()
 for run in "${runs[@]}"; do
   read -r scenario seed <<< "$run"
   log=$build/${scenario}_seed$seed.log
@@ -121,12 +124,21 @@ for run in "${runs[@]}"; do
     continue
   fi
   echo "$result"
-  if [[ $result == FAIL* ]]; then
+  reason=$(awk -F '\t' -v name="delta_$scenario" '$1 == name { print $2 }' "$misses" 2>/dev/null || true)
+  if [[ $result == FAIL* ]] && [ -n "$reason" ]; then
+    echo "  listed miss delta_$scenario: $reason"
+    listed_names+=("delta_$scenario")
+  elif [[ $result == FAIL* ]]; then
     failed=$((failed + 1))
-    reason=$(awk -F '\t' -v name="delta_$scenario" '$1 == name { print $2 }' "$misses" 2>/dev/null || true)
-    [ -n "$reason" ] && echo "  listed miss delta_$scenario: $reason"
+  elif [ -n "$reason" ]; then
+    echo "  listed miss delta_$scenario passes: remove its row from known_misses.tsv"
+    failed=$((failed + 1))
   fi
 done
 
-echo "delta: ${#runs[@]} runs, $failed failed"
+if [ ${#listed_names[@]} -gt 0 ]; then
+  echo "delta: ${#runs[@]} runs, $failed failed, ${#listed_names[@]} listed misses: ${listed_names[*]}"
+else
+  echo "delta: ${#runs[@]} runs, $failed failed, no listed miss"
+fi
 [ "$failed" -eq 0 ]

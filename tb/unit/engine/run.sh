@@ -48,4 +48,14 @@ for side in $sides; do
   done
 done
 
+# Listed misses are named in the run's last line, so a pass with one is
+# never read as a clean pass
+names=$(cat "$build"/side*_seed*.log 2> /dev/null | sed -n 's/^MISS \([a-z_]*\) .*/\1/p' | sort -u | paste -sd' ' -)
+if [ $status -ne 0 ]; then
+  echo "engine: FAIL"
+elif [ -n "$names" ]; then
+  echo "engine: passed with $(wc -w <<< "$names") listed miss(es): $names"
+else
+  echo "engine: passed, no listed miss"
+fi
 exit $status
