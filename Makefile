@@ -20,7 +20,7 @@ RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
 .PHONY: all ci lint unit tb tb-long synth pack pnr pnr-check pnr-seeds bitstream \
-        model model-lib model-test lpf-check pll-check coverage mutation release clean
+        model model-lib model-test lpf-check pll-check crossings-test coverage mutation release clean
 
 all: ci
 
@@ -109,6 +109,10 @@ pnr: synth
 	@scripts/stage.sh $(BUILD)/pnr/seed$(SEED)/pnr.stamp "$(BUILD)/synth/cda_top.json $(LPF) flow/pnr.sh flow/floorplan.py" \
 	  flow/pnr.sh $(BUILD)/synth/cda_top.json $(LPF) $(BUILD)/pnr/seed$(SEED) $(SEED) $(ROUTER)
 	scripts/pnr_check.sh $(BUILD)/pnr/seed$(SEED)
+
+# Crossing check on cut-down routed designs
+crossings-test:
+	scripts/test_check_crossings.sh
 
 # Judge a routed seed again without routing it
 pnr-check:

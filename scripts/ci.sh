@@ -30,6 +30,7 @@ step() {
 
 step lint        make --no-print-directory lint
 step lpf-check   make --no-print-directory lpf-check
+step crossings-test make --no-print-directory crossings-test
 step model-test  make --no-print-directory model-test
 step unit        make --no-print-directory unit
 step tb          make --no-print-directory tb

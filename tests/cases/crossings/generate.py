@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# ============================================================================
+# generate.py
+# Cut-down routed designs for the crossing check test
+# ============================================================================
+
+import json
+import os
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+CLOCKS = {
+    "clk_eng":  ("$glbnet$clk_eng", 2),
+    "clk_sram": ("$glbnet$clk_sram", 3),
+    "clk_tx":   ("$glbnet$clk_tx", 4),
+    "clk_host": ("$glbnet$usb_clkout$TRELLIS_IO_IN", 5),
+}
+
+# Flop, clock, input flop or None, arrival at the input in ns
+FLOPS = [
+    ("sram.return_fifo.write_gray_TRELLIS_FF_Q",               "clk_sram", None, None),
+    ("sram.return_fifo.write_gray_stage[0]_TRELLIS_FF_Q",      "clk_eng",  "sram.return_fifo.write_gray_TRELLIS_FF_Q", 1.210),
+    ("sram.return_fifo.read_gray_TRELLIS_FF_Q",                "clk_eng",  None, None),
+    ("sram.return_fifo.read_gray_stage[0]_TRELLIS_FF_Q",       "clk_sram", "sram.return_fifo.read_gray_TRELLIS_FF_Q", 1.020),
+    ("publish[0].port.core.accepted_gray_TRELLIS_FF_Q",        "clk_eng",  None, None),
+    ("publish[0].port.core.accepted_stage[0]_TRELLIS_FF_Q",    "clk_tx",   "publish[0].port.core.accepted_gray_TRELLIS_FF_Q", 0.980),
+    ("publish[1].port.core.accepted_gray_TRELLIS_FF_Q",        "clk_eng",  None, None),
+    ("publish[1].port.core.accepted_stage[0]_TRELLIS_FF_Q",    "clk_tx",   "publish[1].port.core.accepted_gray_TRELLIS_FF_Q", 1.120),
+    ("host_registers.phy_reset_request_TRELLIS_FF_Q",          "clk_host", None, None),
+    ("phy_reset_request_sync.stages_TRELLIS_FF_Q",             "clk_tx",   "host_registers.phy_reset_request_TRELLIS_FF_Q", 1.530),
+    ("phy_reset_request_sync.stages_TRELLIS_FF_Q_1",           "clk_tx",   "phy_reset_request_sync.stages_TRELLIS_FF_Q", 0.610),
+]
+
+
+def build(flops, extra_arrival=None, drop_arrival=None):
+    cells, netnames, timings = {}, {}, []
+    for name, (net, bit) in CLOCKS.items():
+        netnames[net] = {"bits": [bit]}
+    output = {}
+    for index, (name, clock, _, _) in enumerate(flops):
+        output[name] = 100 + index
+        netnames[name.replace("_TRELLIS_FF_Q", "")] = {"bits": [output[name]]}
+    for name, clock, source, arrival in flops:
+        connections = {"CLK": [CLOCKS[clock][1]], "Q": [output[name]], "M": [], "LSR": [], "CE": []}
+        if source is not None:
+            connections["M"] = [output[source]]
+        cells[name] = {
+            "type": "TRELLIS_FF",
+            "parameters": {"REGSET": "RESET", "CLKMUX": "CLK"},
+            "port_directions": {"CLK": "input", "M": "input", "LSR": "input", "CE": "input", "Q": "output"},
+            "connections": connections,
+        }
+        if source is None or name == drop_arrival:
+            continue
+        launch = [clk for n, clk, _, _ in flops if n == source][0]
+        delay = extra_arrival[1] if extra_arrival and extra_arrival[0] == name else arrival
+        timings.append({
+            "driver": source, "port": "Q", "net": source.replace("_TRELLIS_FF_Q", ""),
+            "event": f"posedge {CLOCKS[launch][0]}", "sources": [],
+            "endpoints": [{"cell": name, "port": "M", "event": f"posedge {CLOCKS[clock][0]}",
+                           "delay": [delay / 2, delay]}],
+        })
+    routed = {"creator": "tests/cases/crossings/generate.py",
+              "modules": {"top": {"cells": cells, "netnames": netnames}}}
+    report = {"generator": "tests/cases/crossings/generate.py", "detailed_net_timings": timings}
+    return routed, report
+
+
+def write(case, routed, report):
+    folder = os.path.join(HERE, case)
+    os.makedirs(folder, exist_ok=True)
+    for name, body in (("routed.json", routed), ("report.json", report)):
+        with open(os.path.join(folder, name), "w") as handle:
+            json.dump(body, handle, indent=1, sort_keys=True)
+            handle.write("\n")
+
+
+# Good design
+write("good", *build(FLOPS))
+
+# A clk_eng flop captured in clk_host with no row for it
+stray = FLOPS + [
+    ("delta.stray_TRELLIS_FF_Q",          "clk_eng",  None, None),
+    ("bridge.stray_capture_TRELLIS_FF_Q", "clk_host", "delta.stray_TRELLIS_FF_Q", 1.400),
+]
+write("unlisted", *build(stray))
+
+# Return FIFO write pointer routed past its 8.0 ns bound
+write("over_bound", *build(FLOPS, extra_arrival=("sram.return_fifo.write_gray_stage[0]_TRELLIS_FF_Q", 9.100)))
+
+# PHY reset request synchronizer gone
+write("missing", *build([flop for flop in FLOPS if not flop[0].startswith("phy_reset_request_sync")]))
+
+# Report without the arrival of a crossing the netlist holds
+write("no_arrival", *build(FLOPS, drop_arrival="publish[1].port.core.accepted_stage[0]_TRELLIS_FF_Q"))
