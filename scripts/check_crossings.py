@@ -43,8 +43,9 @@ LOCK = "pll_lock"
 #
 # Each path: launch, capture (domain regexes), sink and source (cell or
 # output net name regexes, None for any), instance key (a format of the named
-# groups), and whether logic may sit between source and first synchronizer
-# flop. Every instance of an entry must have each of its paths.
+# groups), whether logic may sit between source and first synchronizer flop,
+# and the number of first synchronizer flops per instance (None for any).
+# Every instance of an entry must have each of its paths.
 
 RX = r"rx_clk\[\d\]"
 SLAVE = r"(rx_clk\[\d\]|clk_eng|clk_sram|clk_tx)"
@@ -52,26 +53,26 @@ REG_CDC = r"(?P<inst>feed\[\d\]\.crossing|sram_crossing|tx_crossing|eng_crossing
 ASYNC_FIFO = r"(?P<inst>sram\.g_request\[\d\]\.fifo|sram\.return_fifo|publish\[\d\]\.port\.core\.fifo)"
 STRETCH = r"(?P<inst>clocks\.domain\[\d\]\.stretch)"
 
-Path = collections.namedtuple("Path", "launch capture sink source key logic")
+Path = collections.namedtuple("Path", "launch capture sink source key logic bits", defaults=(1,))
 
 ROWS = [
     (1, "feed record FIFO", 6, 8.0, [
-        Path(RX, "clk_eng", r"(?P<inst>feed\[\d\]\.port\.fifo)\.write_gray_bit\[\d\]\.sync\.stages", None, "{inst}", False),
-        Path("clk_eng", RX, r"(?P<inst>feed\[\d\]\.port\.fifo)\.read_gray_bit\[\d\]\.sync\.stages", None, "{inst}", False),
+        Path(RX, "clk_eng", r"(?P<inst>feed\[\d\]\.port\.fifo)\.write_gray_bit\[\d\]\.sync\.stages", None, "{inst}", False, 8),
+        Path("clk_eng", RX, r"(?P<inst>feed\[\d\]\.port\.fifo)\.read_gray_bit\[\d\]\.sync\.stages", None, "{inst}", False, 8),
     ]),
     (2, "link up, clock alive", 12, "period", [
         Path(RX, "clk_eng", r"(?P<inst>feed\[\d\]\.port\.monitor\.sync_(link|toggle))\.stages", None, "{inst}", False),
     ]),
     (3, "SRAM request FIFOs", 3, 8.0, [
-        Path("clk_eng", "clk_sram", r"(?P<inst>sram\.g_request\[\d\]\.fifo)\.write_gray_stage", None, "{inst}", False),
-        Path("clk_sram", "clk_eng", r"(?P<inst>sram\.g_request\[\d\]\.fifo)\.read_gray_stage", None, "{inst}", False),
+        Path("clk_eng", "clk_sram", r"(?P<inst>sram\.g_request\[\d\]\.fifo)\.write_gray_stage", None, "{inst}", False, 5),
+        Path("clk_sram", "clk_eng", r"(?P<inst>sram\.g_request\[\d\]\.fifo)\.read_gray_stage", None, "{inst}", False, 5),
     ]),
     (3, "SRAM request FIFOs, memory", 3, "twice", [
-        Path("clk_eng", "clk_sram", r"(?P<inst>sram\.g_request\[\d\]\.fifo)\.read_data", r"\.fifo\.memory\.", "{inst}", False),
+        Path("clk_eng", "clk_sram", r"(?P<inst>sram\.g_request\[\d\]\.fifo)\.read_data", r"\.fifo\.memory\.", "{inst}", False, None),
     ]),
     (4, "SRAM return FIFO", 1, 8.0, [
-        Path("clk_sram", "clk_eng", r"(?P<inst>sram\.return_fifo)\.write_gray_stage", None, "{inst}", False),
-        Path("clk_eng", "clk_sram", r"(?P<inst>sram\.return_fifo)\.read_gray_stage", None, "{inst}", False),
+        Path("clk_sram", "clk_eng", r"(?P<inst>sram\.return_fifo)\.write_gray_stage", None, "{inst}", False, 10),
+        Path("clk_eng", "clk_sram", r"(?P<inst>sram\.return_fifo)\.read_gray_stage", None, "{inst}", False, 10),
     ]),
     (5, "sram_idle", 1, "period", [
         Path("clk_sram", "clk_eng", r"(?P<inst>sram\.sync_idle)\.stages", None, "{inst}", False),
@@ -81,20 +82,20 @@ ROWS = [
         Path("clk_sram", "clk_eng", r"sram\.return_fifo\.sync_write_reset\.stages", None, "sram_in_reset", False),
     ]),
     (6, "publish FIFOs", 2, 8.0, [
-        Path("clk_eng", "clk_tx", r"(?P<inst>publish\[\d\]\.port\.core\.fifo)\.write_gray_stage", None, "{inst}", False),
-        Path("clk_tx", "clk_eng", r"(?P<inst>publish\[\d\]\.port\.core\.fifo)\.read_gray_stage", None, "{inst}", False),
+        Path("clk_eng", "clk_tx", r"(?P<inst>publish\[\d\]\.port\.core\.fifo)\.write_gray_stage", None, "{inst}", False, 10),
+        Path("clk_tx", "clk_eng", r"(?P<inst>publish\[\d\]\.port\.core\.fifo)\.read_gray_stage", None, "{inst}", False, 10),
     ]),
     (7, "register bus, request toggle", 9, "period", [
         Path("clk_host", SLAVE, REG_CDC + r"\.request_sync\.stages", None, "{inst}", False),
     ]),
     (7, "register bus, fields", 9, "period", [
-        Path("clk_host", SLAVE, None, REG_CDC + r"\.(addr|wdata|write)_held", "{inst}", True),
+        Path("clk_host", SLAVE, None, REG_CDC + r"\.(addr|wdata|write)_held", "{inst}", True, None),
     ]),
     (8, "register response, answer toggle", 9, 16.7, [
         Path(SLAVE, "clk_host", REG_CDC + r"\.answer_sync\.stages", None, "{inst}", False),
     ]),
     (8, "register response, fields", 9, 16.7, [
-        Path(SLAVE, "clk_host", REG_CDC + r"\.host_(rdata|status)", None, "{inst}", True),
+        Path(SLAVE, "clk_host", REG_CDC + r"\.host_(rdata|status)", None, "{inst}", True, None),
     ]),
     (9, "venue enables", 6, "period", [
         Path("clk_host", "clk_eng", r"(?P<inst>host_registers\.venue\[\d\])\.enable_sync\.stages", None, "{inst}", False),
@@ -117,17 +118,22 @@ ROWS = [
     (14, "feed FIFO reset", 12, "period", [
         Path(".*", ".*", r"(?P<inst>feed\[\d\]\.port\.fifo\.sync_(read_hold|write_reset))\.stages", None, "{inst}", False),
     ]),
-    (15, "reset pin, PLL lock, domains", 9, None, [
-        Path(f"({PIN}|{LOCK})", ".*", STRETCH + r"\.hard_reset\.(stages|rst_out)", None, "{inst}", True),
+    (15, "reset pin, PLL lock, domains", 8, None, [
+        Path(f"({PIN}|{LOCK})", ".*", r"(?P<inst>clocks\.domain\[[0-7]\]\.stretch)\.hard_reset\.(stages|rst_out)", None, "{inst}", True, 3),
+    ]),
+    # Synthesis merges phy_reset_sync, which has the same inputs, into this one
+    (15, "reset pin, PLL lock, clk_tx", 1, None, [
+        Path(f"({PIN}|{LOCK})", "clk_tx", r"(clocks\.domain\[8\]\.stretch\.hard_reset\.(stages|rst_out)|phy_reset_sync\.stages)", None,
+             "clocks.domain[8].stretch", True, 3),
     ]),
     (15, "reset pin, clk_host", 1, None, [
-        Path(PIN, "clk_host", r"(clocks\.host_reset\.stages|bridge\.rst_host)", None, "clocks.host_reset", True),
+        Path(PIN, "clk_host", r"(clocks\.host_reset\.stages|bridge\.rst_host)", None, "clocks.host_reset", True, 3),
     ]),
     (16, "accepted-delta count", 2, 8.0, [
-        Path("clk_eng", "clk_tx", r"(?P<inst>publish\[\d\]\.port\.core)\.accepted_stage\[0\]", None, "{inst}", False),
+        Path("clk_eng", "clk_tx", r"(?P<inst>publish\[\d\]\.port\.core)\.accepted_stage\[0\]", None, "{inst}", False, 8),
     ]),
     (17, "read-delta count", 2, 8.0, [
-        Path("clk_tx", "clk_eng", r"(?P<inst>publish\[\d\]\.port\.core)\.read_deltas_stage\[0\]", None, "{inst}", False),
+        Path("clk_tx", "clk_eng", r"(?P<inst>publish\[\d\]\.port\.core)\.read_deltas_stage\[0\]", None, "{inst}", False, 8),
     ]),
     (18, "PHY reset", 1, "period", [
         Path("clk_host", "clk_tx", r"(?P<inst>phy_reset_request_sync)\.stages", None, "{inst}", False),
@@ -343,6 +349,11 @@ class Design:
 # ============================================================================
 
 
+def label(spec):
+    text = re.sub(r"\(\?P<\w+>", "", spec.sink or spec.source)
+    return text.replace(r"\d", "n").replace("\\", "").replace("(", "").replace(")", "")
+
+
 def bound_ns(rule, capture):
     if rule is None or isinstance(rule, float):
         return rule
@@ -390,6 +401,18 @@ def main():
     except (KeyError, IndexError, TypeError, ValueError) as error:
         fail(f"detailed_net_timings unparsed ({error})")
 
+    # Worst path of each pair of clocks, setup included. No endpoint of the
+    # pair has a larger arrival, which tells apart the arrivals at an endpoint
+    # that several clocks reach.
+    pair_worst = {}
+    try:
+        for path in report.get("critical_paths", []):
+            pair = (event_domain(path["from"]), event_domain(path["to"]))
+            if pair[0] != pair[1]:
+                pair_worst[pair] = sum(float(segment["delay"]) for segment in path["path"])
+    except (KeyError, IndexError, TypeError, ValueError) as error:
+        fail(f"critical_paths unparsed ({error})")
+
     # Every path whose launch and capture clocks differ
     crossings = []
     interface = collections.Counter()
@@ -434,8 +457,17 @@ def main():
                 basis = "routed"
             else:
                 # Several launch clocks meet here and report.json does not say
-                # which arrival is whose, so the largest is taken
-                delay = max(entries)
+                # which arrival is whose. The largest one within the worst path
+                # of this pair of clocks is taken.
+                cap = pair_worst.get((nextpnr_domain(launch), capture))
+                if cap is None:
+                    problems.append(f"{cell_name}.{port}: no worst path for {launch} -> {capture} in report.json")
+                    continue
+                candidates = [entry for entry in entries if entry <= cap + 0.0005]
+                if not candidates:
+                    problems.append(f"{cell_name}.{port}: every arrival exceeds the worst {launch} -> {capture} path")
+                    continue
+                delay = max(candidates)
                 basis = "shared"
             crossings.append({
                 "launch": launch, "capture": capture, "sink": cell_name, "port": port,
@@ -449,7 +481,7 @@ def main():
     failures = list(problems)
     lines = []
     for number, title, count, rule, paths in ROWS:
-        instances = collections.defaultdict(set)
+        instances = collections.defaultdict(lambda: collections.defaultdict(set))
         worst = None
         row_failures = []
         for index, crossing in enumerate(crossings):
@@ -476,7 +508,7 @@ def main():
                     groups = {**source_groups, **(groups or {})}
                 listed[index] = True
                 key = spec.key.format(**{k: v for k, v in groups.items() if v is not None})
-                instances[key].add(spec_index)
+                instances[key][spec_index].add(crossing["sink"])
                 bound = bound_ns(rule, crossing["capture"])
                 where = f"{', '.join(crossing['sources'][:2])} -> {crossing['sink']}.{crossing['port']}"
                 if bound is None and rule is not None:
@@ -495,9 +527,12 @@ def main():
             if len(instances) != count:
                 row_failures.append(f"{len(instances)} instances routed, the plan lists {count}")
             for key, found in sorted(instances.items()):
-                missing = set(range(len(paths))) - found
-                if missing:
-                    row_failures.append(f"{key}: no routed path for {', '.join(paths[i].sink or paths[i].source for i in missing)}")
+                for spec_index, spec in enumerate(paths):
+                    sinks = len(found.get(spec_index, ()))
+                    if sinks == 0:
+                        row_failures.append(f"{key}: no routed path for {label(spec)}")
+                    elif spec.bits is not None and sinks != spec.bits:
+                        row_failures.append(f"{key}: {sinks} synchronizer flops for {label(spec)}, {spec.bits} expected")
         if worst is None:
             figure = "-"
         else:

@@ -43,6 +43,8 @@ run_case unlisted   fail "unlisted crossing clk_eng -> clk_host"
 run_case over_bound fail "9.100 ns over 8.000 ns"
 run_case missing    fail "row 18 PHY reset: 0 instances routed"
 run_case no_arrival fail "0 arrivals in report.json"
+run_case short_pointer fail "7 synchronizer flops"
+run_case logic      fail "logic before the first synchronizer flop"
 
 # A run folder without its timing report
 mkdir -p "$work/no_report"

@@ -17,19 +17,27 @@ CLOCKS = {
 }
 
 # Flop, clock, input flop or None, arrival at the input in ns
-FLOPS = [
-    ("sram.return_fifo.write_gray_TRELLIS_FF_Q",               "clk_sram", None, None),
-    ("sram.return_fifo.write_gray_stage[0]_TRELLIS_FF_Q",      "clk_eng",  "sram.return_fifo.write_gray_TRELLIS_FF_Q", 1.210),
-    ("sram.return_fifo.read_gray_TRELLIS_FF_Q",                "clk_eng",  None, None),
-    ("sram.return_fifo.read_gray_stage[0]_TRELLIS_FF_Q",       "clk_sram", "sram.return_fifo.read_gray_TRELLIS_FF_Q", 1.020),
-    ("publish[0].port.core.accepted_gray_TRELLIS_FF_Q",        "clk_eng",  None, None),
-    ("publish[0].port.core.accepted_stage[0]_TRELLIS_FF_Q",    "clk_tx",   "publish[0].port.core.accepted_gray_TRELLIS_FF_Q", 0.980),
-    ("publish[1].port.core.accepted_gray_TRELLIS_FF_Q",        "clk_eng",  None, None),
-    ("publish[1].port.core.accepted_stage[0]_TRELLIS_FF_Q",    "clk_tx",   "publish[1].port.core.accepted_gray_TRELLIS_FF_Q", 1.120),
-    ("host_registers.phy_reset_request_TRELLIS_FF_Q",          "clk_host", None, None),
-    ("phy_reset_request_sync.stages_TRELLIS_FF_Q",             "clk_tx",   "host_registers.phy_reset_request_TRELLIS_FF_Q", 1.530),
-    ("phy_reset_request_sync.stages_TRELLIS_FF_Q_1",           "clk_tx",   "phy_reset_request_sync.stages_TRELLIS_FF_Q", 0.610),
-]
+def pointer(source, sink, launch, capture, bits, arrival):
+    flops = []
+    for bit in range(bits):
+        suffix = "" if bit == 0 else f"_{bit}"
+        flops.append((f"{source}_TRELLIS_FF_Q{suffix}", launch, None, None))
+        flops.append((f"{sink}_TRELLIS_FF_Q{suffix}", capture, f"{source}_TRELLIS_FF_Q{suffix}",
+                      round(arrival + 0.01 * bit, 3)))
+    return flops
+
+
+FLOPS = (
+    pointer("sram.return_fifo.write_gray", "sram.return_fifo.write_gray_stage[0]", "clk_sram", "clk_eng", 10, 1.210)
+    + pointer("sram.return_fifo.read_gray", "sram.return_fifo.read_gray_stage[0]", "clk_eng", "clk_sram", 10, 1.020)
+    + pointer("publish[0].port.core.accepted_gray", "publish[0].port.core.accepted_stage[0]", "clk_eng", "clk_tx", 8, 0.980)
+    + pointer("publish[1].port.core.accepted_gray", "publish[1].port.core.accepted_stage[0]", "clk_eng", "clk_tx", 8, 1.120)
+    + [
+        ("host_registers.phy_reset_request_TRELLIS_FF_Q", "clk_host", None, None),
+        ("phy_reset_request_sync.stages_TRELLIS_FF_Q",    "clk_tx",   "host_registers.phy_reset_request_TRELLIS_FF_Q", 1.530),
+        ("phy_reset_request_sync.stages_TRELLIS_FF_Q_1",  "clk_tx",   "phy_reset_request_sync.stages_TRELLIS_FF_Q", 0.610),
+    ]
+)
 
 
 def build(flops, extra_arrival=None, drop_arrival=None):
@@ -39,7 +47,7 @@ def build(flops, extra_arrival=None, drop_arrival=None):
     output = {}
     for index, (name, clock, _, _) in enumerate(flops):
         output[name] = 100 + index
-        netnames[name.replace("_TRELLIS_FF_Q", "")] = {"bits": [output[name]]}
+        netnames[name.replace("_TRELLIS_FF_Q", "_q")] = {"bits": [output[name]]}
     for name, clock, source, arrival in flops:
         connections = {"CLK": [CLOCKS[clock][1]], "Q": [output[name]], "M": [], "LSR": [], "CE": []}
         if source is not None:
@@ -55,7 +63,7 @@ def build(flops, extra_arrival=None, drop_arrival=None):
         launch = [clk for n, clk, _, _ in flops if n == source][0]
         delay = extra_arrival[1] if extra_arrival and extra_arrival[0] == name else arrival
         timings.append({
-            "driver": source, "port": "Q", "net": source.replace("_TRELLIS_FF_Q", ""),
+            "driver": source, "port": "Q", "net": source.replace("_TRELLIS_FF_Q", "_q"),
             "event": f"posedge {CLOCKS[launch][0]}", "sources": [],
             "endpoints": [{"cell": name, "port": "M", "event": f"posedge {CLOCKS[clock][0]}",
                            "delay": [delay / 2, delay]}],
@@ -86,10 +94,26 @@ stray = FLOPS + [
 write("unlisted", *build(stray))
 
 # Return FIFO write pointer routed past its 8.0 ns bound
-write("over_bound", *build(FLOPS, extra_arrival=("sram.return_fifo.write_gray_stage[0]_TRELLIS_FF_Q", 9.100)))
+write("over_bound", *build(FLOPS, extra_arrival=("sram.return_fifo.write_gray_stage[0]_TRELLIS_FF_Q_3", 9.100)))
 
 # PHY reset request synchronizer gone
 write("missing", *build([flop for flop in FLOPS if not flop[0].startswith("phy_reset_request_sync")]))
 
 # Report without the arrival of a crossing the netlist holds
-write("no_arrival", *build(FLOPS, drop_arrival="publish[1].port.core.accepted_stage[0]_TRELLIS_FF_Q"))
+write("no_arrival", *build(FLOPS, drop_arrival="publish[1].port.core.accepted_stage[0]_TRELLIS_FF_Q_5"))
+
+# One bit of a publish count pointer lost
+write("short_pointer", *build([flop for flop in FLOPS if "accepted_stage[0]_TRELLIS_FF_Q_7" not in flop[0]]))
+
+# A LUT between the PHY reset request and its first synchronizer flop
+routed, report = build(FLOPS)
+cells = routed["modules"]["top"]["cells"]
+sink = cells["phy_reset_request_sync.stages_TRELLIS_FF_Q"]
+cells["phy_reset_request_LUT4_Z"] = {
+    "type": "TRELLIS_COMB",
+    "parameters": {"MODE": "LOGIC", "INITVAL": "0101010101010101"},
+    "port_directions": {"A": "input", "F": "output"},
+    "connections": {"A": sink["connections"]["M"], "F": [90]},
+}
+sink["connections"]["M"] = [90]
+write("logic", routed, report)
