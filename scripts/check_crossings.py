@@ -539,7 +539,12 @@ def main():
             delay = "     -" if worst[0] is None else f"{worst[0]:6.3f}"
             bound = "   none" if worst[1] is None else f"{worst[1]:7.3f}"
             figure = f"{delay} {bound}  {worst[3]:7s} {worst[2]}"
-        result = "FAIL" if row_failures and required else ("met" if worst else "absent")
+        if row_failures and required:
+            result = "FAIL"
+        elif worst is None:
+            result = "absent"
+        else:
+            result = "met" if rule is not None else "found"
         lines.append(f"{number:3d}  {title:34s} {len(instances):3d}/{count:<3d} {result:6s} {figure}")
         failures += [f"row {number} {title}: {message}" for message in row_failures if required]
 
