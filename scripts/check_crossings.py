@@ -548,14 +548,16 @@ def main():
         lines.append(f"{number:3d}  {title:34s} {len(instances):3d}/{count:<3d} {result:6s} {figure}")
         failures += [f"row {number} {title}: {message}" for message in row_failures if required]
 
-    unlisted = collections.Counter()
+    unlisted = collections.defaultdict(list)
     for index, crossing in enumerate(crossings):
         if not listed[index]:
             source = re.sub(r"\[\d+\]", "[*]", crossing["sources"][0] if crossing["sources"] else "?")
             sink = re.sub(r"\[\d+\]", "[*]", crossing["sink"])
-            unlisted[(crossing["launch"], crossing["capture"], source, sink, crossing["port"])] += 1
-    for (launch, capture, source, sink, port), number in sorted(unlisted.items()):
-        failures.append(f"unlisted crossing {launch} -> {capture}, {number} path(s): {source} -> {sink}.{port}")
+            unlisted[(crossing["launch"], crossing["capture"], source, sink, crossing["port"])].append(crossing["delay"])
+    for (launch, capture, source, sink, port), delays in sorted(unlisted.items()):
+        timed = [delay for delay in delays if delay is not None]
+        worst = f", worst {max(timed):.3f} ns" if timed else ", not timed"
+        failures.append(f"unlisted crossing {launch} -> {capture}, {len(delays)} path(s){worst}: {source} -> {sink}.{port}")
 
     # Report
     print(f"run        {args.run}")
