@@ -81,29 +81,29 @@ dual-clock FIFO (cda_async_fifo), the feed port's own FIFO, and the
 four-phase toggle handshake of the register bus. The crossings are given in
 the following table.
 
-==== ============================ ======================== ===== ============================== =========================================
+==== ============================ ======================== ===== ============================== ==============================================
 No.  Crossing                     Direction                Count Synchronizer                   Bound
-==== ============================ ======================== ===== ============================== =========================================
+==== ============================ ======================== ===== ============================== ==============================================
 1    feed record FIFO             rx_clk[n] to clk_eng     6     feed FIFO, 128 records         pointer path at most 8.0
-2    link up, clock alive         rx_clk[n] to clk_eng     12    two-flop                       clock alive toggles every 64 ns
-3    SRAM request FIFOs           clk_eng to clk_sram      3     cda_async_fifo, 16 deep        pointer path at most 8.0
+2    link up, clock alive         rx_clk[n] to clk_eng     12    two-flop                       level, at most 10.667 (derived)
+3    SRAM request FIFOs           clk_eng to clk_sram      3     cda_async_fifo, 16 deep        pointer path at most 8.0, memory 16.0 (derived)
 4    SRAM return FIFO             clk_sram to clk_eng      1     cda_async_fifo, 512 deep       pointer path at most 8.0
-5    sram_idle, SRAM in reset     clk_sram to clk_eng      2     two-flop                       level
+5    sram_idle, SRAM in reset     clk_sram to clk_eng      2     two-flop                       level, at most 10.667 (derived)
 6    publish FIFOs                clk_eng to clk_tx        2     cda_async_fifo, 512 words      pointer path at most 8.0
 7    register bus                 clk_host to each slave   9     four-phase toggle handshake    field path at most the slave period
 8    register response            each slave to clk_host   9     same handshake                 field path at most 16.7
-9    venue enables                clk_host to clk_eng      6     two-flop per bit               independent levels
-10   host fault command           clk_host to clk_eng      6     toggle pulse                   pulses at least 3 clk_eng cycles apart
-11   DOMAIN_RESET                 clk_host to each domain  9     toggle pulse                   stretched to 16 cycles in the domain
-12   RESET_STATUS, PLL lock       each domain to clk_host  10    two-flop                       level
-13   cda_async_fifo reset         both sides of each FIFO  18    two-flop, three per FIFO       level, held until seen
-14   feed FIFO reset              both sides of each FIFO  12    two-flop, two per FIFO         level, held until seen
-15   reset pin, PLL lock          pin to every domain      10    reset synchronizer             asynchronous assert
-16   accepted-delta count         clk_eng to clk_tx        2     8-bit gray count, two-flop     changes by one per clk_eng cycle at most
-17   read-delta count             clk_tx to clk_eng        2     8-bit gray count, two-flop     changes by one per delta, every 80 ns at most
-18   PHY reset                    clk_host to clk_tx       1     two-flop                       level
-19   host reset                   clk_host to each slave   24    two-flop, one per toggle       level
-==== ============================ ======================== ===== ============================== =========================================
+9    venue enables                clk_host to clk_eng      6     two-flop per bit               levels, at most 10.667 (derived)
+10   host fault command           clk_host to clk_eng      6     toggle pulse                   toggle at most 10.667 (derived)
+11   DOMAIN_RESET                 clk_host to each domain  9     toggle pulse                   toggle at most the domain period (derived)
+12   RESET_STATUS, PLL lock       each domain to clk_host  10    two-flop                       level, at most 16.667, lock none (derived)
+13   cda_async_fifo reset         both sides of each FIFO  18    two-flop, three per FIFO       level, at most the receiving period (derived)
+14   feed FIFO reset              both sides of each FIFO  12    two-flop, two per FIFO         level, at most the receiving period (derived)
+15   reset pin, PLL lock          pin to every domain      10    reset synchronizer             none, asynchronous assert (derived)
+16   accepted-delta count         clk_eng to clk_tx        2     8-bit gray count, two-flop     gray path at most 8.0 (derived)
+17   read-delta count             clk_tx to clk_eng        2     8-bit gray count, two-flop     gray path at most 8.0 (derived)
+18   PHY reset                    clk_host to clk_tx       1     two-flop                       level, at most 8.0 (derived)
+19   host reset                   clk_host to each slave   24    two-flop, one per toggle       level, at most the receiving period (derived)
+==== ============================ ======================== ===== ============================== ==============================================
 
 cda_async_fifo is the one FIFO for every crossing but the feed ports. Its
 write_ready and write_used are registers. They count a write from the next
@@ -159,12 +159,46 @@ The bounds are the largest routed delay allowed from the source flop to the
 first synchronizer flop. A gray pointer changes one bit per step, so a
 sample is either the old or the new pointer as long as the bits arrive
 within one period of the faster clock, which is 8.0 ns for every FIFO here.
-Handshake fields are held from the request until the acknowledge returns and
-are sampled three destination cycles after the request toggle, so a field path
-within one destination period is safe. A toggle pulse survives only if the
-next pulse comes three destination cycles later, and a host write takes at
-least seven bridge cycles (117 ns). Single-bit levels need no bound. These
-bounds must be checked in the routed delays of every seed.
+The two gray counts of rows 16 and 17 follow the same rule. The accepted-delta
+count changes by one per clk_eng cycle at most and the read-delta count once
+per delta, every 80 ns at most. Handshake fields are held from the request
+until the acknowledge returns and are sampled three destination cycles after
+the request toggle, so a field path within one destination period is safe.
+A toggle pulse survives only if the next pulse comes three destination cycles
+later, and a host write takes at least seven bridge cycles (117 ns). The
+clock alive toggle of row 2 changes every 64 ns. These bounds must be checked
+in the routed delays of every seed.
+
+The bounds marked derived were added when the routed delays were first
+checked, because those rows had no figure. A level or toggle must reach its
+first synchronizer flop within one period of the receiving clock. The cycle
+counts of this section and of section 3 (the read side reset two or three
+clk_eng cycles after a port reset, a toggle lost within three destination
+cycles, the toggle compared one register after the host reset is seen)
+assume that the change is sampled on the first or second receiving edge after
+it, and the last of these needs the toggle and the reset to arrive within one
+period of each other. The SRAM request FIFOs keep their words in distributed
+RAM, so a path also runs from the write clock through the memory to the read
+data register. A word is read no sooner than two read cycles after its
+pointer reaches the first synchronizer flop, so that path is held to two
+clk_sram periods (16.0 ns). The block RAM FIFOs have no such path in the
+fabric. The reset pin and PLL lock have no clock, so no delay bound can be
+placed on them, and only their synchronizers are checked. Row 5 counts
+sram_idle and the SRAM controller's in_reset, which is the read side reset of
+the return FIFO and follows that FIFO's own reset synchronizers (row 13).
+
+``scripts/check_crossings.py`` applies this table to a routed seed, and
+``make pnr`` runs it. It finds every path whose launch and capture clocks
+differ, through any logic, in the routed netlist, asynchronous resets
+included, and fails on a path that no row lists, on a listed crossing or
+synchronizer flop that is missing, on logic before the first synchronizer
+flop outside the handshake fields and the reset sources, and on a delay over
+its bound. The delay is the arrival that nextpnr reports at the first
+synchronizer flop, which is the clock to output of the source flop with the
+routing and any logic. nextpnr does not time the write clock to output arc
+of distributed RAM, so the memory path of row 3 is bounded from the read
+address path through the same LUT instead. Clock insertion delay, setup time
+and the difference between corners are not part of the figure.
 
 clk_tx and clk_tx90 do not exchange data. The TXC output flops take the
 constants 1 and 0, so no path starts in clk_tx and ends in clk_tx90. The SRAM
@@ -463,6 +497,55 @@ pin and on sram_clk, I/O registers on the SRAM and bridge pins, and DELAYG
 warning, the PLL constraints were derived as shown in section 1.2, and the
 delay values appeared in the bitstream configuration. A second probe placed
 the DQ output enables in the output enable registers of all 36 pads in the
-form that section 4.4 gives. No routed delay of a crossing has been
-checked, because the design does not exist yet. Every assumed figure of
-section 4.1 is unmeasured.
+form that section 4.4 gives. Every assumed figure of section 4.1 is
+unmeasured.
+
+The routed crossings of the design at commit 91c37fd were checked on its four
+seeds with ``scripts/check_crossings.py build/pnr/seedN`` (the check of commit
+eed425a, on the runs of ``make pnr-seeds SEEDS="1 2 3 4"``). Every delay is
+within its bound on every seed, and the check still fails on each seed for
+the two reasons given after the table. The worst figure of each row is given
+in the following table, as the path with the least margin over the four seeds
+(ns).
+
+==== ============================== ======= ===== ======= ===========================================
+No.  Crossing                       Worst   Seed  Bound   Path
+==== ============================== ======= ===== ======= ===========================================
+1    feed record FIFO               1.962   3     8.000   feed[0] read pointer bit 7
+2    link up, clock alive           2.057   1     10.667  feed[4] link up
+3    SRAM request FIFOs             1.601   2     8.000   g_request[0] read pointer
+3    SRAM request FIFOs, memory     3.116   3     16.000  g_request[0] memory to read data, upper bound
+4    SRAM return FIFO               1.677   2     8.000   read pointer
+5    sram_idle, SRAM in reset       1.177   2     10.667  return FIFO write reset
+6    publish FIFOs                  1.404   4     8.000   publish[0] read pointer
+7    register bus                   3.141   2     8.000   tx_crossing address to answer toggle enable
+8    register response              3.881   4     16.700  feed[4] read data
+9    venue enables                  1.793   1     10.667  venue 5
+10   host fault command             1.715   1     10.667  venue 3
+11   DOMAIN_RESET                   1.619   1     8.000   rx_clk[3]
+12   RESET_STATUS, PLL lock         2.450   2     16.667  clk_tx status, PLL lock not timed
+13   cda_async_fifo reset           1.638   3     8.000   return FIFO read reset
+14   feed FIFO reset                1.431   3     8.000   feed[0] read hold
+15   reset pin, PLL lock            7.425   4     none    reset_n to the rx_clk[5] synchronizer
+16   accepted-delta count           1.122   4     8.000   publish[1]
+17   read-delta count               1.142   1     8.000   publish[0]
+18   PHY reset                      1.528   1     8.000   PHY_RESET request
+19   host reset                     4.354   2     8.000   feed[0] register crossing, 18 of 24 found
+==== ============================== ======= ===== ======= ===========================================
+
+The check fails for two reasons, the same on every seed. Synthesis merges
+the host reset synchronizers of the six fault command toggle pulses with that
+of the clk_eng register crossing, because they have the same input, clock and
+reset, so 18 of the 24 synchronizers of row 19 exist. Each feed port's
+monitor also synchronizes its receive reset into clk_eng (rx_reset_flag to
+sync_reset, which raises port_fault), a two-flop crossing that no row lists.
+The reset synchronizer of PHY_RESET, which has the inputs of the clk_tx
+domain reset, is merged into that one, so row 15 has its ten.
+
+The register field figures of rows 7 and 8 are taken at flops that the
+slave's own clock also reaches, where the report does not say which arrival
+belongs to which clock, and each is the largest arrival within the worst
+path of its pair of clocks. The memory figure of row 3 is an upper bound,
+because nextpnr does not time the write clock to output arc of distributed
+RAM. PLL lock has no timed path at all. Hold, clock insertion delay and
+corners other than the speed grade 8 figures of nextpnr were not checked.
