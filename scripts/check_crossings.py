@@ -219,6 +219,7 @@ class Design:
         self.forward = collections.defaultdict(set)
         self.backward = collections.defaultdict(set)
         self.lutram = {}
+        self.read_address = {}
         for cell_name, cell in self.cells.items():
             self.classify(cell_name, cell)
 
@@ -265,7 +266,8 @@ class Design:
                     self.ends.append((cell_name, port, self.bit(cell, port), domain))
             if "F" in connected:
                 self.lutram[self.bit(cell, "F")] = (domain, cell_name)
-                self.comb([self.bit(cell, port) for port in "ABCD" if port in connected], [self.bit(cell, "F")])
+                self.read_address[cell_name] = [self.bit(cell, port) for port in "ABCD" if port in connected]
+                self.comb(self.read_address[cell_name], [self.bit(cell, "F")])
 
         elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
             inputs = [self.bit(cell, port) for port in connected if directions[port] == "input" and port != "WCK"]
@@ -444,10 +446,17 @@ def main():
                 # the same LUT bounds the route from F to this flop, so the write
                 # path is at most the read-side arrival plus the difference of
                 # the two arcs into F.
-                if capture not in design.timed.get(bit, set()):
-                    problems.append(f"{cell_name}.{port}: distributed RAM read with no timed read path")
+                memories = [source for source in sources if source in design.memories]
+                addressed = all(design.read_address[memory]
+                                and all(capture in design.timed.get(address, ()) for address in design.read_address[memory])
+                                for memory in memories)
+                if len(sources) != len(memories) or timed != {capture} or not addressed:
+                    problems.append(f"{cell_name}.{port}: distributed RAM read without a read address path of its own clock alone")
                     continue
-                delay = max(entries) - clock_to_out - lut_delay + lutram_write_to_out
+                launchers = {source for memory in memories for address in design.read_address[memory]
+                             for source in design.sources(address, capture)[0]}
+                flops_only = all(design.cells[source]["type"] == "TRELLIS_FF" for source in launchers)
+                delay = max(entries) - (clock_to_out if flops_only else 0.0) - lut_delay + lutram_write_to_out
                 basis = "bound"
             elif launch == LOCK:
                 delay = None

@@ -12,8 +12,8 @@ work=${BUILD:-build}/crossings-test
 mkdir -p "$work"
 failures=0
 
-# The cut-down designs hold rows 4, 16 and 18 only
-rows=4,16,18
+# The cut-down designs hold rows 3, 4, 16 and 18 only
+rows=3,4,16,18
 
 run_case() {
   local name=$1 expect=$2 message=$3
@@ -30,11 +30,11 @@ run_case() {
   elif [ $status -eq 0 ]; then
     echo "FAIL bad case $name passed"
     failures=$((failures + 1))
-  elif ! grep -q -- "$message" "$log"; then
+  elif ! grep -qF -- "$message" "$log"; then
     echo "FAIL bad case $name rejected for another reason: $(grep -m1 '^FAIL\|check_crossings:' "$log")"
     failures=$((failures + 1))
   else
-    echo "pass bad case $name rejected: $(grep -m1 -- "$message" "$log")"
+    echo "pass bad case $name rejected: $(grep -m1 -F -- "$message" "$log")"
   fi
 }
 
@@ -45,6 +45,8 @@ run_case missing    fail "row 18 PHY reset: 0 instances routed"
 run_case no_arrival fail "0 arrivals in report.json"
 run_case short_pointer fail "7 synchronizer flops"
 run_case logic      fail "logic before the first synchronizer flop"
+run_case memory_over fail "16.142 ns over 16.000 ns"
+run_case reset_unlisted fail "unlisted crossing clk_eng -> clk_tx, 1 path(s), worst 1.800 ns: delta.reset_source_TRELLIS_FF_Q -> publish[*].port.core.reset_victim_TRELLIS_FF_Q.LSR"
 
 # A run folder without its timing report
 mkdir -p "$work/no_report"
