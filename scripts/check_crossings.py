@@ -6,10 +6,10 @@
 
 import argparse
 import collections
-import glob
 import json
 import os
 import re
+import shutil
 import sys
 
 # ============================================================================
@@ -163,7 +163,10 @@ def fail(message):
 
 def trellis_cells():
     candidates = [os.environ.get("TRELLIS_DB", "")]
-    candidates += glob.glob("/usr/local/share/trellis/database") + glob.glob("/usr/share/trellis/database")
+    ecppack = shutil.which("ecppack")
+    if ecppack:
+        candidates.append(os.path.normpath(os.path.join(os.path.dirname(os.path.realpath(ecppack)), "..", "share", "trellis", "database")))
+    candidates += ["/usr/local/share/trellis/database", "/usr/share/trellis/database"]
     for root in candidates:
         path = os.path.join(root, "ECP5", "timing", "speed_8", "cells.json")
         if root and os.path.exists(path):
