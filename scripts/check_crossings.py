@@ -423,9 +423,11 @@ def main():
     interface = collections.Counter()
     problems = []
     for cell_name, port, bit, capture in design.ends:
-        if capture is None:
-            continue
         launches = design.reach.get(bit, set())
+        if capture is None:
+            if launches:
+                problems.append(f"{cell_name}.{port}: register input with no clock")
+            continue
         foreign = [domain for domain in launches if domain != capture]
         if not foreign:
             continue
