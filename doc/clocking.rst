@@ -502,7 +502,7 @@ unmeasured.
 
 The routed crossings of the design at commit 91c37fd were checked on its four
 seeds with ``scripts/check_crossings.py build/pnr/seedN`` (the check of commit
-a636e64, on the runs of ``make pnr-seeds SEEDS="1 2 3 4"``). Every delay is
+e17a6c8, on the runs of ``make pnr-seeds SEEDS="1 2 3 4"``). Every delay is
 within its bound on every seed, and the check still fails on each seed for
 the two reasons given after the table. The worst figure of each row is given
 in the following table, as the path with the least margin over the four seeds

@@ -4,7 +4,7 @@
 
 The routed seeds 1 to 4 of commit 91c37fd, made by `make pnr-seeds
 SEEDS="1 2 3 4"` (nextpnr-ecp5 0.11.1, router1, `--detailed-timing-report`),
-were judged again with the crossing check of commit a636e64:
+were judged again with the crossing check of commit e17a6c8:
 
     scripts/check_crossings.py build/pnr/seedN > build/pnr/seedN/crossings.txt
 
