@@ -14,7 +14,10 @@ whose launch and capture clocks differ, through any logic, matches each to a
 row of the crossing table of the clock and reset plan (section 2) and takes
 the arrival that nextpnr reports at the first synchronizer flop as its delay.
 A seed takes about 12 s and 0.8 GB (seed 2). In `make crossings-test` the
-good cut-down design passes and each of the seven bad cases is rejected.
+good cut-down design passes and each of the nine bad cases is rejected (an
+unlisted crossing, an unlisted asynchronous reset crossing, a pointer and a
+memory read over their bounds, a missing synchronizer, a lost pointer bit,
+logic before a synchronizer, a missing arrival and a missing report).
 
 Every seed has 1,392 paths between clocks and one pad input outside the
 check (the MDIO input, which belongs to the interface budgets). The arrivals
