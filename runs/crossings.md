@@ -111,4 +111,7 @@ nextpnr uses, with its 0 ns clock network, so clock insertion delay, skew
 between the bits of a pointer (bounded by the largest delay here), setup,
 hold and other corners are not included. The number of flops per instance is
 checked for the pointers, counts and reset synchronizers, not for the
-register fields.
+register fields. Rows 12 to 14 accept any launch clock at their synchronizer
+flops rather than the one clock of each instance. Instances are found by the
+flop names that synthesis gives, so a renamed flop shows as a missing and an
+unlisted crossing, never as a pass.
