@@ -8,6 +8,14 @@ set -uo pipefail
 run=$1
 status=0
 
+# Clock pin delays for the hold check, from nextpnr's own model of the routed
+# design (about 2 minutes and 3.5 GB)
+rm -f "$run/clock_pins.json"
+CLOCK_PINS_OUT="$run/clock_pins.json" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$run/routed.json" --no-pack --no-place --no-route \
+  --run scripts/pnr_clock_pins.py > "$run/clock_pins.log" 2>&1 || status=1
+grep "^pnr_clock_pins:" "$run/clock_pins.log"
+
 scripts/pnr_report.py "$run" > "$run/summary.txt" || status=1
 cat "$run/summary.txt"
 
