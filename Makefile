@@ -19,7 +19,7 @@ RTL_FILES  := rtl/cda_pkg.sv \
 RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
-.PHONY: all ci lint unit tb tb-long synth pack pnr pnr-check pnr-seeds bitstream \
+.PHONY: all ci lint unit tb tb-long synth pack pnr pnr-check pnr-check-test pnr-seeds bitstream \
         model model-lib model-test lpf-check pll-check coverage mutation release clean
 
 all: ci
@@ -113,6 +113,10 @@ pnr: synth
 # Judge a routed seed again without routing it
 pnr-check:
 	scripts/pnr_check.sh $(BUILD)/pnr/seed$(SEED)
+
+# The judges on doctored inputs, a few seconds
+pnr-check-test:
+	BUILD=$(BUILD) scripts/test_pnr_check.sh
 
 pnr-seeds: synth
 	$(MAKE) -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))

@@ -28,15 +28,16 @@ step() {
   fi
 }
 
-step lint        make --no-print-directory lint
-step lpf-check   make --no-print-directory lpf-check
-step model-test  make --no-print-directory model-test
-step unit        make --no-print-directory unit
-step tb          make --no-print-directory tb
-step synth       make --no-print-directory synth
-step pll-check   make --no-print-directory pll-check
-step pack        make --no-print-directory pack
-step mutation    make --no-print-directory mutation
+step lint           make --no-print-directory lint
+step lpf-check      make --no-print-directory lpf-check
+step model-test     make --no-print-directory model-test
+step unit           make --no-print-directory unit
+step tb             make --no-print-directory tb
+step synth          make --no-print-directory synth
+step pll-check      make --no-print-directory pll-check
+step pnr-check-test make --no-print-directory pnr-check-test
+step pack           make --no-print-directory pack
+step mutation       make --no-print-directory mutation
 
 echo
 if [ "$failed" -ne 0 ]; then
