@@ -68,6 +68,17 @@ expect "report clock skew"      1 "clock clk_sram: hold slack -0.093 ns" 1 \
 expect "report no clock pins"   1 "missing" "" \
   report good.log report.json clock_pins_absent.json
 
+# A real violation: the log from "Routing complete." on of
+#   yosys -p "synth_ecp5 -top top -json hold_probe.json" hold_probe.v
+#   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json hold_probe.json --lpf hold_probe.lpf --log LOG
+# Its block must parse, and the probe's missing clocks fail as well
+expect "report probe violation" 1 "nextpnr hold/min time violation for posedge chain[16] -> posedge clk" "" \
+  report hold_probe.log report.json clock_pins.json
+if report hold_probe.log report.json clock_pins.json | grep -q "unparsed"; then
+  echo "FAIL report probe violation: a line of the block is unparsed"
+  failures=$((failures + 1))
+fi
+
 # ============================================================================
 # check_io_cells.py
 # ============================================================================
