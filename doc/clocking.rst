@@ -72,6 +72,40 @@ attribute match the table of 1.1.
 No false path is declared, because nextpnr ignores it. The crossings are
 bounded as section 2 states instead.
 
+1.3 Hold
+--------
+
+nextpnr 0.11 prints a hold path only when it violates, so the worst hold
+slack of each clock is computed after routing by ``scripts/pnr_report.py``.
+For every register input that is captured by the clock that launched it, the
+slack is the minimum arrival time less the capturing clock pin delay and the
+hold time of the input. The three terms are taken as given in the following
+table.
+
+==================== =========================================================
+Term                 Source
+==================== =========================================================
+Minimum arrival      nextpnr detailed net timing of the routed seed, with the
+                     launching clock pin delay, the fastest corner of every
+                     cell delay and the routed wire delays
+Capture clock delay  nextpnr routed delay to the clock pin, read through its
+                     Python interface (``scripts/pnr_clock_pins.py``)
+Hold time            largest of the three corner values of the pin in the
+                     Trellis speed grade 8 database
+==================== =========================================================
+
+This is the analysis that nextpnr applies to the paths it reports as
+violations. A probe with
+a LUT-delayed clock (``tests/cases/pnr_check/hold_probe.v``) gives a violation
+whose report shows the same clock-to-output (0.33 ns) and hold time (0.23 ns)
+for a flip-flop. The model leaves two things out. The primary clock network is
+modelled as 0 ns to every pin, so all 50,127 clock pins of the design read
+0 ps and clock skew does not enter the slack. Wire delays have one value for
+both corners, and no derate is applied. The delayed pad inputs, whose
+IOLOGIC feeds its own DI (40 pins), and the paths to or from a pad are left
+to the budgets of section 4, and paths between unrelated clocks to section 2.
+A slack at or below 0 fails the seed, as does any hold violation in the log.
+
 2 Clock crossings
 =================
 
@@ -318,7 +352,8 @@ Setup margin                                0.566   derived
 Hold margin                                 0.566   derived
 =========================================== ======= ========
 
-The same scheme drives the transmit pins of the feed PHYs, which carry idle.
+The feed PHYs get TXC in the same way from clk_tx90. Their TXD and TX_CTL
+are tied low, so they need no register and carry no timing.
 
 4.4 SRAM
 --------
@@ -452,6 +487,96 @@ The bridge starts to drive D only after it has sampled OE# low, so releasing
 the FPGA drivers in the cycle that asserts OE# leaves more than 10 ns
 between the two drivers.
 
+4.6 MDC and MDIO
+----------------
+
+MDC and MDIO are driven and sampled by flip-flops in the fabric on clk_host.
+MDC runs at 1.875 MHz, 32 clk_host cycles a bit, with 16 cycles high and 16
+low. MDIO changes on the clk_host edge that takes MDC low, so it is stable at
+the PHY for 266.7 ns before and after each rising MDC edge. The PHY needs
+10 ns of setup and hold, and on a read it drives MDIO 0 to 300 ns after the
+rising MDC edge (IEEE 802.3, clause 22). The input flip-flop loads MDIO on
+every cycle, and the bit is taken from it one cycle before the next rising
+MDC edge, 516.7 ns after the edge that started the PHY's output. The budget
+is given in the following table, in ns from the clk_host edge that launches
+MDC or MDIO.
+
+=============================================== ======= ======= =========
+Term                                            Min     Max     Source
+=============================================== ======= ======= =========
+MDC flip-flop to pad                            4.346   4.740   nextpnr
+MDIO data and enable flip-flops to pad          4.312   4.819   nextpnr
+MDIO pad to input flip-flop                     3.123   4.008   nextpnr
+PHY management trace, one way                   0.20    1.00    assumed
+MDC at the PHY                                  6.282   7.506   derived
+MDIO at the PHY                                 6.248   7.585   derived
+Write setup, 266.667 + 6.282 - 7.585 - 10       255.364         derived
+Write hold, 266.667 + 6.248 - 7.506 - 10        255.409         derived
+Read data at the input flip-flop, latest                313.390 derived
+Read setup, 516.667 - 313.390                   203.277         derived
+Read hold, 16.667 + 10.431 - 0.232              26.866          derived
+=============================================== ======= ======= =========
+
+The routed figures span seeds 1 to 4 and include the flip-flop's clock to
+output, and the buffers are the LVCMOS25 figures of section 4.1. The smallest
+margin, 26.9 ns of read hold, is many times the 0.9 ns by which the routed
+figures vary between seeds, and MDC and MDIO therefore need no I/O register. The fabric flip-flops
+also let the host reset hold MDC low and MDIO released before the bridge
+clock runs. The input flip-flop has no synchronizer. It can go metastable
+when the PHY changes MDIO, but its value is used only in the sampling cycle,
+when MDIO has been stable for more than 200 ns.
+
+4.7 I/O cells in the routed design
+----------------------------------
+
+The budgets above hold only while each register sits in the I/O cell of its
+pad. ``scripts/check_io_cells.py`` reads every pad of the routed design, the
+IOLOGIC or SIOLOGIC beside it, the registers in use, their clock and the
+DELAYG value, and compares them with the rules of the following table. A
+register in the fabric, a different clock or tap count, a pin that matches no
+rule, or a rule with the wrong number of pins fails the seed. The last column
+gives what was found on the routed seeds 1 to 4 of commit 91c37fd.
+
+=================================== ===== =================== ========== ===== ========================
+Pins                                Count Registers           Clock      Taps  Found on seeds 1 to 4
+=================================== ===== =================== ========== ===== ========================
+feed_rxd, feed_rx_ctl               30    IDDRX1F             rx_clk[n]  46    as planned
+pub_txd, pub_tx_ctl                 10    ODDRX1F             clk_tx     0     as planned
+pub_txc, feed_txc                   8     ODDRX1F             clk_tx90   0     as planned
+sram_clk, sram_clk_fb_out           2     ODDRX1F             clk_sram   0     as planned
+SRAM address, control, byte writes  31    output              clk_sram   0     as planned
+sram_dq[34:0]                       35    output, enable,     clk_sram   0     as planned
+                                          input
+sram_dq[35]                         1     output, enable      clk_sram   0     as planned
+usb_d                               8     output, enable,     clk_host   100   as planned
+                                          input
+usb_rxf_n, usb_txe_n                2     input               clk_host   100   as planned
+usb_rd_n, usb_wr_n, usb_oe_n        3     output              clk_host   0     in the fabric
+phy_mdc, phy_mdio                   2     none                clk_host         in the fabric, 4.6
+feed_txd, feed_tx_ctl, usb_siwu_n   31    none, constant                       as planned
+clock pins                          9     none, clock input                    as planned
+pub_rxc, pub_rx_ctl, pub_rxd        12    none, no load                        as planned
+reset_n, phy_reset_n, led           6     none                                 as planned
+=================================== ===== =================== ========== ===== ========================
+
+A feed_rxd bit belongs to port n = bit / 4. The clock pins are feed_rxc,
+usb_clkout, clk_25m and sram_clk_fb_in. sram_dq[35] holds the spare bit
+of the SRAM word, which is written 0 and ignored on read (specification,
+section 5.1), so synthesis leaves it no input register. The publish PHYs'
+receive pins are in the pin plan but unused.
+
+The plan and the routed design differ on the three bridge strobes. The RTL
+keeps RD#, WR# and OE# in fabric flip-flops with an asynchronous preset, so
+that they are high before the bridge clock runs, while the output budget of
+section 4.5 assumes output registers. nextpnr puts the routed flip-flop to
+pad delay at 1.110 to 1.814 ns on seeds 1 to 4, against 1.018 ns for the
+output register, but it models the clock insertion to a fabric flip-flop as
+0 ns, and the true difference is not known. The check therefore fails every
+seed. Either
+an output register with an asynchronous preset in each strobe pad (OFS1P3BX
+with the reset on PD) or a budget for the fabric path, with its insertion
+delay, would close it. Neither exists yet.
+
 5 Status
 ========
 
@@ -463,6 +588,27 @@ pin and on sram_clk, I/O registers on the SRAM and bridge pins, and DELAYG
 warning, the PLL constraints were derived as shown in section 1.2, and the
 delay values appeared in the bitstream configuration. A second probe placed
 the DQ output enables in the output enable registers of all 36 pads in the
-form that section 4.4 gives. No routed delay of a crossing has been
-checked, because the design does not exist yet. Every assumed figure of
-section 4.1 is unmeasured.
+form that section 4.4 gives.
+
+The routed seeds 1 to 4 of commit 91c37fd were judged by
+``scripts/pnr_check.sh`` with the judges of commit 9b087c3, and the results
+are given in the following table (MHz, hold slack in ns). Each receive clock
+column gives the lowest of the six.
+
+===== ======= ======= ======== ========= ======== ===== ===========================
+Seed  clk_eng clk_tx  clk_sram rx_clk    clk_host Hold  I/O cells
+===== ======= ======= ======== ========= ======== ===== ===========================
+1     103.21  127.40  169.41   136.13    115.41   0.407 fail, three bridge strobes
+2     102.29  147.45  168.41   147.02    117.94   0.407 fail, three bridge strobes
+3     100.94  148.17  165.26   142.59    119.59   0.407 fail, three bridge strobes
+4     102.68  151.29  153.33   141.96    119.77   0.407 fail, three bridge strobes
+===== ======= ======= ======== ========= ======== ===== ===========================
+
+Every clock meets its target of section 1 on every seed, and nextpnr reports
+no hold violation. The worst hold slack of every clock is 0.407 ns (0.408 ns
+for clk_host on seed 3), set by a flip-flop that feeds the M input of a
+flip-flop beside it, 0.639 ns of arrival against 0.232 ns of hold. It is
+larger than the assumed skew of one primary clock in section 4.1, which the
+model of section 1.3 leaves out. The I/O cells fail as section 4.7 states.
+No routed delay of a crossing has been checked against section 2. Every
+assumed figure of section 4.1 is unmeasured.
