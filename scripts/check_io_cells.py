@@ -182,8 +182,10 @@ def pads_of(cells, names):
             found["taps"] = taps_of(parameters)
             if parameters.get("DELAY.OUTDEL", "DISABLED") != "DISABLED":
                 found["registers"].add("output delay")
-            drives = lambda p: p in wired and p in connection and \
-                logic["connections"][p][0] == connection[p]
+
+            def drives(pin):
+                return pin in wired and pin in connection and logic["connections"][pin][0] == connection[pin]
+
             if mode == "IDDRX1_ODDRX1":
                 if {"RXDATA0", "RXDATA1", "PADDI"} <= wired:
                     found["registers"].add("IDDRX1F")

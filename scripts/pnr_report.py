@@ -277,7 +277,7 @@ def endpoint_rule(cell_type, port):
     return None
 
 
-def hold_analysis(report, pins, holds, clocks):
+def hold_analysis(report, pins, holds):
     """Worst same-clock hold slack per clock, and what could not be judged."""
     cells = pins["cells"]
     worst = {}
@@ -287,7 +287,14 @@ def hold_analysis(report, pins, holds, clocks):
         launch = net["event"]
         for endpoint in net["endpoints"]:
             capture = endpoint["event"]
-            if launch == "<async>" or capture != launch:
+            if launch == "<async>" or capture == "<async>":
+                continue
+
+            # nextpnr does not time a path between the two edges of one clock
+            # for hold either, so such a path cannot be judged here
+            if capture != launch:
+                if launch.split(" ", 1)[1] == capture.split(" ", 1)[1]:
+                    problems.append(f"{endpoint['cell']}.{endpoint['port']}: {launch} to {capture} not hold-checked")
                 continue
             cell, port = endpoint["cell"], endpoint["port"]
             entry = cells.get(cell)
@@ -393,7 +400,7 @@ def main():
             print(f"  {kind:<14} {entry['used']:>7} / {entry['available']:<7}")
 
     # Hold
-    worst, hold_problems, skipped = hold_analysis(report, pins, holds, clocks)
+    worst, hold_problems, skipped = hold_analysis(report, pins, holds)
     failures += [f"hold: {problem}" for problem in hold_problems[:20]]
     if len(hold_problems) > 20:
         failures.append(f"hold: {len(hold_problems) - 20} more endpoints not judged")
@@ -407,10 +414,8 @@ def main():
     log_clocks = dict(log["fmax"])
     json_fmax = report.get("fmax", {})
     for net in sorted(set(log_clocks) | set(json_fmax) | log["no_paths"]):
-        planned = plan_clock_for(net, clocks)
-        if planned is None:
+        if plan_clock_for(net, clocks) is None:
             failures.append(f"clock {net} is not in the clock plan")
-            continue
     for name, mhz, pin in clocks:
         nets = [net for net in set(log_clocks) | log["no_paths"] if plan_clock_for(net, clocks) == (name, mhz)]
         if not nets:

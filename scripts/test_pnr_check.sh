@@ -65,6 +65,7 @@ expect "report unparsed line"   1 "unparsed line" 2 \
 expect "report clock skew"      1 "clock clk_sram: hold slack -0.093 ns" 1 \
   report good.log report.json clock_pins_skewed.json
 
+# No clock pin file at all
 expect "report no clock pins"   1 "missing" "" \
   report good.log report.json clock_pins_absent.json
 
