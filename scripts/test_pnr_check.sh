@@ -112,6 +112,8 @@ merge "$cases/io_cells_seed1.json" "$work/io_bad_delay.json" \
   "$cases/io_cells_plan.patch.json" "$cases/io_cells_bad_delay.patch.json"
 merge "$cases/io_cells_seed1.json" "$work/io_bad_enable.json" \
   "$cases/io_cells_plan.patch.json" "$cases/io_cells_bad_enable.patch.json"
+merge "$cases/io_cells_seed1.json" "$work/io_bad_clock.json" \
+  "$cases/io_cells_plan.patch.json" "$cases/io_cells_bad_clock.patch.json"
 
 expect "io cells as routed"     1 "usb_oe_n (F4): OREG not in the I/O cell" 3 \
   python3 scripts/check_io_cells.py --cut-input "$cases/io_cells_seed1.json"
@@ -124,6 +126,9 @@ expect "io cells input delay"   1 "feed_rxd[5] (J1): DEL_VALUE 39, plan 46" 1 \
 
 expect "io cells output enable" 1 "sram_dq[7] (D6): TSREG not in the I/O cell" 1 \
   python3 scripts/check_io_cells.py --cut-input "$work/io_bad_enable.json"
+
+expect "io cells clock"         1 "clocked by \$glbnet\$clk_tx90, plan clk_tx" 1 \
+  python3 scripts/check_io_cells.py --cut-input "$work/io_bad_clock.json"
 
 if [ $failures -ne 0 ]; then
   echo "test_pnr_check: $failures failures"
