@@ -95,16 +95,16 @@ Hold time            largest of the three corner values of the pin in the
 ==================== =========================================================
 
 This is the analysis that nextpnr applies to the paths it reports as
-violations. A probe with
-a LUT-delayed clock (``tests/cases/pnr_check/hold_probe.v``) gives a violation
-whose report shows the same clock-to-output (0.33 ns) and hold time (0.23 ns)
-for a flip-flop. The model leaves two things out. The primary clock network is
-modelled as 0 ns to every pin, so all 50,127 clock pins of the design read
-0 ps and clock skew does not enter the slack. Wire delays have one value for
-both corners, and no derate is applied. The delayed pad inputs, whose
-IOLOGIC feeds its own DI (40 pins), and the paths to or from a pad are left
-to the budgets of section 4, and paths between unrelated clocks to section 2.
-A slack at or below 0 fails the seed, as does any hold violation in the log.
+violations. A probe with a LUT-delayed clock
+(``tests/cases/pnr_check/hold_probe.v``) gives a violation whose report shows
+the same clock-to-output (0.33 ns) and hold time (0.23 ns) for a flip-flop.
+The model leaves two things out. The primary clock network is modelled as 0
+ns to every pin, so all 50,127 clock pins of each routed seed read 0 ps and
+clock skew does not enter the slack. Wire delays have one value for both
+corners, and no derate is applied. The delayed pad inputs, whose IOLOGIC
+feeds its own DI (40 pins), and the paths to or from a pad are left to the
+budgets of section 4, and paths between unrelated clocks to section 2. A
+slack at or below 0 fails the seed, as does any hold violation in the log.
 
 2 Clock crossings
 =================
@@ -591,7 +591,7 @@ the DQ output enables in the output enable registers of all 36 pads in the
 form that section 4.4 gives.
 
 The routed seeds 1 to 4 of commit 91c37fd were judged by
-``scripts/pnr_check.sh`` with the judges of commit 9b087c3, and the results
+``scripts/pnr_check.sh`` with the judges of commit d4c8470, and the results
 are given in the following table (MHz, hold slack in ns). Each receive clock
 column gives the lowest of the six.
 

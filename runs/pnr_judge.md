@@ -2,7 +2,7 @@
 
 ## 1 Run
 
-`scripts/pnr_check.sh` of commit 9b087c3 was run on the routed seeds 1 to 4
+`scripts/pnr_check.sh` of commit d4c8470 was run on the routed seeds 1 to 4
 of commit 91c37fd (RTL and constraints as at 2339c71), each seed folder
 holding links to that run's `pnr.log`, `report.json` and `routed.json`. No
 seed was routed again. The clock pin step reloaded each routed design into
@@ -51,7 +51,7 @@ check_io_cells: FAILED, 3 failures
 What each judge found before and after the change is given in the following
 table, for all four seeds.
 
-| Check | Before (2339c71) | After (9b087c3) |
+| Check | Before (2339c71) | After (d4c8470) |
 |---|---|---|
 | Clocks | achieved against nextpnr's constraint | every clock of the plan met, lowest margins clk_tx 127.40 MHz (seed 1) and clk_eng 100.94 MHz (seed 3) |
 | Log | grep of some lines | every post-route line parsed, no hold violation, histograms from 151 to 927 ps |
