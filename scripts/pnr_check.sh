@@ -9,7 +9,7 @@ run=$1
 status=0
 
 # Clock pin delays for the hold check, from nextpnr's own model of the routed
-# design (about 2 minutes and 3.5 GB)
+# design (about 100 s and 3.2 GB)
 rm -f "$run/clock_pins.json"
 CLOCK_PINS_OUT="$run/clock_pins.json" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$run/routed.json" --no-pack --no-place --no-route \
