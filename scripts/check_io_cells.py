@@ -20,6 +20,7 @@ from pathlib import Path
 # clock:     pin or PLL clock of the registers, {port} is the RGMII port of a
 #            data bit (four bits a port)
 # taps:      DELAYG value in front of the input register
+#
 # sram_dq[35] is the spare bit of the SRAM word, written 0 and ignored on read
 # (specification, section 5.1), so synthesis leaves it no input register.
 Rule = namedtuple("Rule", "pins count kind registers clock taps section")
