@@ -74,12 +74,14 @@ module host_usb_fifo (
     .pad         (usb_d)
   );
 
-  // The strobes are fabric flops preset by the reset, because the bridge
-  // clock may not run yet and an I/O flop would come up with the strobes low
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) {usb_wr_n, usb_rd_n, usb_oe_n} <= 3'b111;
-    else     {usb_wr_n, usb_rd_n, usb_oe_n} <= {!wr_low_next, !rd_low_next, !oe_low_next};
-  end
+  // The strobe flops are preset by the reset, because the bridge clock may
+  // not run yet and the strobes must stay high until it does
+  cda_out_reg_preset #(.WIDTH(3)) strobe_flops (
+    .clk (clk),
+    .rst (rst),
+    .d   ({!wr_low_next, !rd_low_next, !oe_low_next}),
+    .q   ({usb_wr_n, usb_rd_n, usb_oe_n})
+  );
 
   assign usb_siwu_n = 1'b1;
 

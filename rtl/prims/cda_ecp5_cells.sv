@@ -3,7 +3,7 @@
 // Black boxes for ECP5 I/O cells used by name
 // ============================================================================
 
-// The installed cell library lacks these two. Synthesis reads them as empty
+// The installed cell library lacks these three. Synthesis reads them as empty
 // black boxes, and nextpnr packs the instances into the pad and its IOLOGIC.
 `ifdef CDA_SYNTH
 module BB (
@@ -18,6 +18,17 @@ module OFS1P3DX #(
   parameter GSR = "ENABLED"
 ) (
   input  CD,
+  input  D,
+  input  SP,
+  input  SCLK,
+  output Q
+);
+endmodule
+
+module OFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  PD,
   input  D,
   input  SP,
   input  SCLK,

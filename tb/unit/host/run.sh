@@ -30,7 +30,7 @@ status=0
 
 run_bench host_tb \
   "$rtl/cda_pkg.sv" "$rtl/common/cda_sync_bit.sv" "$rtl/common/cda_pulse_sync.sv" \
-  "$rtl/prims/cda_in_reg.sv" "$rtl/prims/cda_out_reg.sv" "$rtl/prims/cda_io_reg.sv" \
+  "$rtl/prims/cda_in_reg.sv" "$rtl/prims/cda_out_reg.sv" "$rtl/prims/cda_out_reg_preset.sv" "$rtl/prims/cda_io_reg.sv" \
   "$rtl/host/host_usb_fifo.sv" "$rtl/host/host_bridge.sv" "$rtl/host/mdio_master.sv" \
   "$rtl/host/host_regs.sv" \
   "$rtl/host/reg_cdc.sv" "$bench/reg_model.sv" "$bench/host_tb.sv" || status=1
