@@ -599,17 +599,10 @@ of the SRAM word, which is written 0 and ignored on read (specification,
 section 5.1), so synthesis leaves it no input register. The publish PHYs'
 receive pins are in the pin plan but unused.
 
-The plan and the routed design differ on the three bridge strobes. The RTL
-keeps RD#, WR# and OE# in fabric flip-flops with an asynchronous preset, so
-that they are high before the bridge clock runs, while the output budget of
-section 4.5 assumes output registers. nextpnr puts the routed flip-flop to
-pad delay at 1.110 to 1.814 ns on seeds 1 to 4, against 1.018 ns for the
-output register, but it models the clock insertion to a fabric flip-flop as
-0 ns, and the true difference is not known. The check therefore fails every
-seed. Either
-an output register with an asynchronous preset in each strobe pad (OFS1P3BX
-with the reset on PD) or a budget for the fabric path, with its insertion
-delay, would close it. Neither exists yet.
+The three bridge strobes RD#, WR# and OE# are output registers with an
+asynchronous preset (OFS1P3BX, the reset on PD), so that they are high from
+the reset on, before the bridge clock runs. Up to commit 91c37fd they were
+fabric flip-flops, and the check failed every seed of that commit on them.
 
 5 Status
 ========
