@@ -299,3 +299,94 @@ way. The findings are given in the following table.
        instrument, and the old port sends a CLEAR of both sides as its last
        deltas for it (7.5).
      - delta unit test (d6_move)
+
+6 Findings of the review of the loop walk and the wrap detection
+================================================================
+
+Two changes made after revision 2 were reviewed in the same way: READ and
+PURGE_LAST walk the top ten over the loop's own gather bus (PURGE_LAST holds
+the loop 22 cycles), and a CORRECT is trusted only while its group's epoch
+matches and fewer than 16 epoch rises of its engine have passed (4.2, 4.4).
+Four cases were worked through the specification and the RTL of commit
+2339c71: a sweep of two venues on a hot side, a wrap at the stamp modulus of
+4,096, an engine reset with CORRECT ops in flight, and a PURGE_LAST pair that
+meets a READ refresh still queued for its instrument. The findings are given in
+the following table. The long runs were made with ``tb/top/build.sh long``
+on that RTL, with the scenarios committed beside this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 4 34 20
+
+   * - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - Venue 4 faults 3.6 us after venue 5 under the hot model, so nearly
+       every instrument takes a group of two. The purges end 1,175.0 and
+       1,181.0 us after their faults, against 1 ms and the estimate of
+       0.87 ms (10.5). At full rate two venues take 959.4 and 1,033.7 us with
+       a balanced split, and 1,061.8 and 1,068.8 us at 60/40. The estimate
+       takes the engine or the SRAM as the pace, but the sweep ran one
+       instrument every 1.9 us at full rate and 2.3 us under the hot model,
+       with the engines 58% and 93% busy. A group of two fills both word
+       buffers one pair at a time at one word per clk_eng cycle (128 cycles),
+       and a buffer is freed only when both engines have finished the PURGE
+       that reads it, so the next instrument's words are not read while a
+       group waits at the merge and in the side queues.
+     - S
+     - Open. The word path has to overlap the next instrument's reads with
+       the group in flight (a third buffer, or a buffer freed after the
+       op's last pick rather than at its end), and 10.3 and 10.5 have to
+       count the word path.
+     - tb_long_purge_hot_join, tb_long_purge_pair,
+       tb_long_purge_pair_split (listed misses)
+   * - The per-port share of 10.5 (1.97 M records/s, marker out within
+       65 us) and the FIFO depth of 10.6 assume that an internal source
+       takes one grant in five, each a 6-cycle op. A PURGE group holds the
+       merge lock for all its ops, so after four port grants a group of two
+       takes four grants in a row and 34 cycles of the hot bid engine. With
+       words ready back to back the ports get 4 records per 58 cycles,
+       6.47 M/s or 1.08 M/s a port, and a marker behind 128 records leaves
+       after 119 us.
+     - M
+     - Open. The word path limits the groups in practice (one per 2.3 us
+       in tb_long_purge_hot_join), so the derivation has to use the group
+       rate rather than the grant share.
+     - budget arithmetic, no run
+   * - A hot ladder's refresh READs are given as under 3% of its side,
+       leaving about 20% (10.2), but 10.5 uses 4.98 M cycles/s, 17.9%. At
+       11 cycles the 414,700 READs/s that one port's capacity allows take
+       4.56 M cycles/s, 4.9%, which leaves 18.3%. During a sweep no READ is
+       requested, so the sweep has 23.2%.
+     - M
+     - Open. One derivation in 10.2, used by 10.5.
+     - budget arithmetic
+   * - 6.1 requires the delta unit to show a PURGE_LAST pair's refresh in
+       ``refresh_room`` within 64 cycles of the merge taking the pair. The
+       RTL adds the refresh to the queue only when the pair's completions
+       commit in merge order, which behind 16 hot UPDATEs in the side
+       queue and a PURGE_LAST of 22 cycles is more than 130 cycles later.
+       Up to three refreshes a port are then uncounted, inside the margin
+       of eight, and a pair that finds fewer than 24 free entries is marked
+       and refreshed after the sweep.
+     - M
+     - Open. The requirement in 6.1 has to be stated from the commit, or the
+       pair counted when the merge takes it.
+     - no test
+
+The other three cases gave no fault that could be shown. A CORRECT is judged
+young again after 4,096 epoch rises, and 4.4 puts the worst wait at about
+5,000 ops. Passing the bound needs slots parked at generation 15 beforehand
+and a CORRECT that waits through at least 4,096 ops, and no such wait was
+constructed, so the bound stays a design bound without a case against it. An
+engine reset empties both sides of the return FIFO, venue control starts its
+CLEAR sweep in the same cycle and drops every CORRECT until the sweep's fence
+returns, and that fence is ordered behind every request the controller took
+before the reset. No CORRECT stamped before the reset therefore reaches an
+engine whose wrap count restarted at 0. A PURGE_LAST pair that finds a READ
+refresh of its instrument still queued makes no refresh and marks the
+instrument, and no READ is requested while a sweep runs, so that instrument's
+purge is published by a READ refresh after the sweep. Under the hot model this
+can be the hot instrument, whose READ refreshes follow one another, and it
+adds one refresh to the end of the sweep rather than a failure of its own.
