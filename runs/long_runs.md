@@ -116,3 +116,36 @@ of 3f0e285, which had the rebuilt delta unit but the first merge, failed the
 fairness check in the hot purge and overflowed the FIFO of feed port 2,
 which faulted venue 2. The RTL of 8f739c5 and 8cdf8a0 passes both checks in
 every run.
+
+## 6 Two venues in one sweep
+
+Three more runs fault venue 5 and then venue 4 a few microseconds later, as
+the sweep of venue 5 starts, so nearly every instrument takes a group of two
+PURGE pairs. They were made with `tb/top/build.sh long` on the RTL of
+2339c71 (scenarios of 9669a8f and 30bb19f, `TB_JOBS=1` and `2`, 486 to
+521 s each). Every purge but one misses 1 ms, as given in the following table.
+
+| Case | Traffic, split | Venue 5 | Venue 4 | p99.9 outside the window | Result |
+|---|---|---|---|---|---|
+| tb_long_purge_hot_join | hot, balanced | 1,175.0 us | 1,181.0 us | 12,621 ns | missed |
+| tb_long_purge_pair | full rate, balanced | 959.4 us | 1,033.7 us | 4,717 ns | missed |
+| tb_long_purge_pair_split | full rate, 60/40 | 1,061.8 us | 1,068.8 us | 8,834 ns | missed |
+
+```
+FAIL 22806.184 us purge of venue 5 (gap): first PURGE op 2.4 us and last byte of the last refresh 1175.0 us after the fault, 1024 sides refreshed, limit 1000 us
+FAIL 23062.472 us purge of venue 4 (gap): first PURGE op 4.3 us and last byte of the last refresh 1033.7 us after the fault, 1022 sides refreshed, limit 1000 us
+```
+
+The specification estimates 0.87 ms for two venues on a hot side, with the
+engine setting the pace (10.5). The runs give one instrument every 1.9 us at
+full rate and 2.3 us in the hot model, while the engines are about 58% and
+93% busy, from the applied rates and the 34 cycles of a group's bid PURGE
+ops. The pace is that of the word path in venue control. A group of two
+fills both word buffers one pair at a time, one word per clk_eng cycle, and
+a buffer is freed only when both engines have finished the PURGE that reads
+it. The next instrument's reads therefore wait for the group's turn at the
+merge and its place in the side queues, which a hot side makes longest. The
+three runs are listed misses, and the fix is open (Consolidated Depth
+Appliance, Design Review, section 6). The hot and 60/40 runs also miss the
+p99.9 figure, as tb_long_hot and tb_long_purge_split do. Each case ran on one
+seed, and the engine busy figures are derived, not measured.
