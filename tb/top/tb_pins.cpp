@@ -103,6 +103,10 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
   while (preamble < bytes.size() && bytes[preamble] == 0x55) preamble++;
   if (preamble != 7 || bytes.size() < 8 || bytes[7] != 0xd5 || receiver.line_error) {
     top_publish_frame(port, receiver.frame_start, false, 0);
+    if (engine_cut) {
+      harness.decoders[port].skip();
+      harness.plain_decoders[port].skip();
+    }
     if (!excused) {
       std::ostringstream text;
       text << "publish " << port << ": bad preamble, SFD or TX_ER in frame at "
@@ -120,11 +124,20 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
   bool checked = receiver.frame_start >= harness.addresses_from[port];
   cda::PublishDecoder& decoder = checked ? harness.decoders[port] : harness.plain_decoders[port];
   size_t errors_before = decoder.errors().size();
+  uint32_t seq_before = harness.decoders[port].next_seq();
+  uint32_t plain_seq_before = harness.plain_decoders[port].next_seq();
   bool good = harness.decoders[port].decode(frame, decoded);
   bool plain_good = harness.plain_decoders[port].decode(frame, plain);
   if (!checked) {
     good = plain_good;
     decoded = plain;
+  }
+
+  // The framer counts a cut frame in frame_seq, so the decoders skip its
+  // number when its header was never read
+  if (!good && engine_cut) {
+    if (harness.decoders[port].next_seq() == seq_before) harness.decoders[port].skip();
+    if (harness.plain_decoders[port].next_seq() == plain_seq_before) harness.plain_decoders[port].skip();
   }
   if (!good) {
     top_publish_frame(port, receiver.frame_start, false, 0);
