@@ -384,7 +384,17 @@ engine reset empties both sides of the return FIFO, venue control starts its
 CLEAR sweep in the same cycle and drops every CORRECT until the sweep's fence
 returns, and that fence is ordered behind every request the controller took
 before the reset. No CORRECT stamped before the reset therefore reaches an
-engine whose wrap count restarted at 0. A PURGE_LAST pair that finds a READ
+engine whose wrap count restarted at 0. The scenario tb_reset_eng_correct
+resets the engines 1.5 us after four mismatches of venue 0, and its book and
+engine counters match the model. The run found two faults of the testbench,
+not of the RTL. A publish frame cut by the reset left the decoders one
+frame_seq behind, so the next good frame was rejected and its CLEAR pair
+dropped from the consumer book, which the testbench now corrects. The cut
+frame is also left out of ``tx_frames`` but counted in ``frame_seq`` by the
+framer, while the testbench counts it in both, and the specification does not
+say which is meant, so the scenario is a listed miss. With the reset 1 us after
+the frame the records are still in the engine, and the testbench expects three
+``sram_mismatch`` counts for updates that the reset removed. A PURGE_LAST pair that finds a READ
 refresh of its instrument still queued makes no refresh and marks the
 instrument, and no READ is requested while a sweep runs, so that instrument's
 purge is published by a READ refresh after the sweep. Under the hot model this
