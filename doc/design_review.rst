@@ -374,29 +374,48 @@ on that RTL, with the scenarios committed beside this section.
      - Open. The requirement in 6.1 has to be stated from the commit, or the
        pair counted when the merge takes it.
      - no test
+   * - An engine reset cuts a publish frame (tb_reset_eng_correct). The
+       decoders of the testbench stay one frame_seq behind, reject the next
+       good frame and drop its CLEAR pair from the consumer book, which then
+       differs from the model.
+     - M
+     - Fixed in the testbench: a cut frame whose header was not read takes
+       its frame_seq.
+     - tb_reset_eng_correct
+   * - The same cut frame is counted in ``frame_seq`` but not in
+       ``tx_frames`` by the framer, and in both by the testbench (264
+       against 265 on port 0). The specification does not say which is
+       meant.
+     - M
+     - Open. The register table has to define ``tx_frames``.
+     - tb_reset_eng_correct (listed miss)
+   * - With the engine reset 1 us after the four mismatches their updates
+       are still in the engine and are lost with it, but the testbench
+       expects three ``sram_mismatch`` counts.
+     - M
+     - Open. The testbench has to drop the SRAM requests of ops that an
+       engine reset removes.
+     - tb_reset_eng_correct with the reset 1 us after the frame, not
+       committed
 
-The other three cases gave no fault that could be shown. A CORRECT is judged
-young again after 4,096 epoch rises, and 4.4 puts the worst wait at about
-5,000 ops. Passing the bound needs slots parked at generation 15 beforehand
-and a CORRECT that waits through at least 4,096 ops, and no such wait was
-constructed, so the bound stays a design bound without a case against it. An
-engine reset empties both sides of the return FIFO, venue control starts its
-CLEAR sweep in the same cycle and drops every CORRECT until the sweep's fence
-returns, and that fence is ordered behind every request the controller took
-before the reset. No CORRECT stamped before the reset therefore reaches an
-engine whose wrap count restarted at 0. The scenario tb_reset_eng_correct
-resets the engines 1.5 us after four mismatches of venue 0, and its book and
-engine counters match the model. The run found two faults of the testbench,
-not of the RTL. A publish frame cut by the reset left the decoders one
-frame_seq behind, so the next good frame was rejected and its CLEAR pair
-dropped from the consumer book, which the testbench now corrects. The cut
-frame is also left out of ``tx_frames`` but counted in ``frame_seq`` by the
-framer, while the testbench counts it in both, and the specification does not
-say which is meant, so the scenario is a listed miss. With the reset 1 us after
-the frame the records are still in the engine, and the testbench expects three
-``sram_mismatch`` counts for updates that the reset removed. A PURGE_LAST pair that finds a READ
-refresh of its instrument still queued makes no refresh and marks the
-instrument, and no READ is requested while a sweep runs, so that instrument's
-purge is published by a READ refresh after the sweep. Under the hot model this
-can be the hot instrument, whose READ refreshes follow one another, and it
-adds one refresh to the end of the sweep rather than a failure of its own.
+The other three cases gave no fault of the design that could be shown. A
+CORRECT is judged young again after 4,096 epoch rises, and 4.4 puts the worst
+wait at about 5,000 ops. Passing the bound needs slots parked at generation 15
+beforehand and a CORRECT that waits through at least 4,096 ops, and no such
+wait was constructed, so the bound stays a design bound without a case against
+it. An engine reset empties both sides of the return FIFO, venue control
+starts its CLEAR sweep in the same cycle and drops every CORRECT until the
+sweep's fence returns, and that fence is ordered behind every request the
+controller took before the reset. No CORRECT stamped before the reset
+therefore reaches an engine whose wrap count restarted at 0. The scenario
+tb_reset_eng_correct resets the engines 1.5 us after four mismatches of venue
+0, and its book and engine counters match the model. The faults it found lie
+in the testbench and the specification, and are the last three rows of the
+table.
+
+A PURGE_LAST pair that finds a READ refresh of its instrument still queued
+makes no refresh and marks the instrument, and no READ is requested while a
+sweep runs, so that instrument's purge is published by a READ refresh after
+the sweep. Under the hot model this can be the hot instrument, whose READ
+refreshes follow one another, and it adds one refresh to the end of the sweep
+rather than a failure of its own.
