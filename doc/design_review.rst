@@ -387,8 +387,11 @@ on that RTL, with the scenarios committed beside this section.
        against 265 on port 0). The specification does not say which is
        meant.
      - M
-     - Open. The register table has to define ``tx_frames``.
-     - tb_reset_eng_correct (listed miss)
+     - Fixed in the register table (specification, section 9): a frame cut
+       by a reset takes a frame_seq and is not counted in ``tx_frames``, as
+       the framer does. The testbench compares ``tx_frames`` with the frames
+       it saw whole.
+     - tb_reset_eng_correct
    * - With the engine reset 1 us after the four mismatches their updates
        are still in the engine and are lost with it, but the testbench
        expects three ``sram_mismatch`` counts.

@@ -1012,8 +1012,8 @@ Offset           Name                         Type Meaning
 0x05             PUB_DST_IP                   RW
 0x06             PUB_UDP_PORTS                RW   bits 31:16 source, 15:0 destination
 0x07             PUB_FRAME_SEQ                RO   next frame sequence number
-0x10             tx_frames                    RO
-0x11             tx_deltas                    RO
+0x10             tx_frames                    RO   frames sent whole, a frame cut by a reset not counted
+0x11             tx_deltas                    RO   deltas of the frames that tx_frames counts
 ================ ============================ ==== ===================================================
 
 10 Budgets

@@ -736,8 +736,10 @@ static void check_counters(const Options& options) {
       if (done.result.size() != 2) return;
       const PublishCounts& counts = top.publish[port];
       std::string where = "port " + std::to_string(port) + " ";
-      if (done.result[0] != static_cast<uint32_t>(counts.frames))
-        fail(counter_text((where + "tx_frames").c_str(), done.result[0], counts.frames));
+      // A frame cut by a reset takes a frame_seq but is not counted as sent
+      uint64_t sent = counts.frames - counts.cut;
+      if (done.result[0] != static_cast<uint32_t>(sent))
+        fail(counter_text((where + "tx_frames").c_str(), done.result[0], sent));
       if (counts.cut) {
         note(where + "tx_deltas not compared: " + std::to_string(counts.cut) +
              " frames were cut by a reset and their deltas are not known");
