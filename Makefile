@@ -19,7 +19,7 @@ RTL_FILES  := rtl/cda_pkg.sv \
 RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
-.PHONY: all ci lint unit tb tb-long synth pack pnr pnr-check pnr-seeds bitstream \
+.PHONY: all ci lint unit tb tb-long tb-plants tb-fourstate tb-fourstate-test synth pack pnr pnr-check pnr-seeds bitstream \
         model model-lib model-test lpf-check pll-check crossings-test coverage mutation release clean
 
 all: ci
@@ -77,6 +77,13 @@ coverage:
 
 tb-plants:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh plants
+
+# Four-state run under Icarus, on the RTL as elaborated by yosys
+tb-fourstate:
+	FOURSTATE_BUILD=$(abspath $(BUILD))/fourstate tb/fourstate/run.sh check
+
+tb-fourstate-test:
+	FOURSTATE_BUILD=$(abspath $(BUILD))/fourstate tb/fourstate/run.sh self-test
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

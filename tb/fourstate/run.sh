@@ -1,0 +1,257 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Four-state run of cda_top under Icarus
+# ============================================================================
+#
+# usage: run.sh [check|self-test]
+#
+# Icarus cannot read the RTL as written (named struct patterns, inside, and
+# member selects on arrays of structs, the last of which crashes it), so the
+# run simulates the elaborated RTL that yosys writes, not the source text.
+# yosys reads the sources with read_slang, keeps the hierarchy, runs proc and
+# nothing else, and writes Verilog. The behavioural PLL model is left out of
+# the elaboration as a black box and compiled from its own source, because
+# read_slang drops delays.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$(realpath -m "${FOURSTATE_BUILD:-$root/build/fourstate}")
+mode=${1:-check}
+wall=${FOURSTATE_WALL:-900}
+mkdir -p "$build"
+
+# ----------------------------------------------------------------------------
+# Elaboration
+# ----------------------------------------------------------------------------
+
+# usage: elaborate DIR [mdio_reset]
+elaborate() {
+  local dir=$1
+  local plant=${2:-}
+  rm -rf "$dir"
+  mkdir -p "$dir/src"
+
+  local sources=(rtl/cda_pkg.sv $(cd "$root" && find rtl -name '*.sv' ! -name cda_pkg.sv | sort))
+  local checks=0
+
+  # read_slang refuses $error, so the simulation checks of the RTL print an
+  # ERROR line instead, which fails the run like any other failure
+  for file in "${sources[@]}"; do
+    mkdir -p "$dir/src/$(dirname "$file")"
+    checks=$((checks + $(grep -c '\$error("' "$root/$file")))
+    sed 's/\$error("/$display("ERROR: /' "$root/$file" > "$dir/src/$file"
+  done
+
+  if grep -rq '\$error' "$dir/src"; then
+    echo "run.sh: a \$error call was left unconverted" >&2
+    return 1
+  fi
+  echo "run.sh: $checks RTL checks converted to ERROR lines"
+
+  # Self-test fault: the MDIO master's busy flop loses its reset value
+  if [ "$plant" = mdio_reset ]; then
+    local target=$dir/src/rtl/host/mdio_master.sv
+    local line="^      busy         <= 1'b0;\$"
+    if [ "$(grep -c "$line" "$target")" -ne 1 ]; then
+      echo "run.sh: the busy reset line was not found exactly once" >&2
+      return 1
+    fi
+    sed -i "/$line/d" "$target"
+  fi
+
+  (cd "$dir/src" && yosys -q -l "$dir/yosys.log" -p "
+    read_slang --keep-hierarchy --blackboxed-module cda_pll ${sources[*]} --top cda_top
+    hierarchy -check -top cda_top
+    proc
+    setparam -unset LOCK_EDGES t:cda_pll
+    write_verilog -noattr $dir/cda_top_elab.v
+  ") || { echo "run.sh: yosys failed, see $dir/yosys.log" >&2; return 1; }
+
+  # Registers must start unknown. The only initial values allowed are the
+  # feed filter registers, which the RTL gives a power-up value, the 2-state
+  # walk counter of the delta unit's check, and the cost tables, which are
+  # block RAM contents.
+  awk '
+    BEGIN { split("mac_high mac_low ip_value port_value walk_cycles", names, " ")
+            for (i in names) allowed[names[i]] = 1 }
+    /^module / { module = $2 }
+    /^ *initial/ {
+      if (module ~ /^\\merge_cost_ram\$/) { tables++ }
+      else { print "run.sh: initial block in " module; bad++ }
+    }
+    /^ *reg .* = / {
+      line = $0
+      sub(/ =.*/, "", line)
+      count = split(line, words, " ")
+      if (words[count] in allowed) { values++ }
+      else { print "run.sh: register " words[count] " has an initial value in " module; bad++ }
+    }
+    END {
+      printf "run.sh: %d registers with a source initial value, %d cost tables\n", values, tables
+      exit bad > 0
+    }
+  ' "$dir/cda_top_elab.v" || return 1
+
+  iverilog -g2012 -o "$dir/sim.vvp" -s tb_fourstate \
+    "$root/tb/fourstate/tb_fourstate.sv" "$dir/cda_top_elab.v" "$root/rtl/prims/cda_pll.sv" \
+    > "$dir/iverilog.log" 2>&1 || { grep -v 'constant selects' "$dir/iverilog.log" | head -20; return 1; }
+}
+
+# ----------------------------------------------------------------------------
+# Simulation and verdict
+# ----------------------------------------------------------------------------
+
+# usage: simulate DIR LOG [PLUSARG...]; returns the status of vvp
+simulate() {
+  local dir=$1
+  local log=$2
+  shift 2
+  local start=$SECONDS
+  timeout "$wall" vvp -n "$dir/sim.vvp" "$@" > "$log" 2>&1
+  local status=$?
+  echo "run.sh: $(basename "$log") took $((SECONDS - start)) s" >> "$log.time"
+  return $status
+}
+
+# usage: judge DIR LOG STATUS; prints every reason the run fails
+judge() {
+  local dir=$1
+  local log=$2
+  local status=$3
+  local problems=0
+
+  if [ "$status" -eq 124 ]; then
+    echo "time-out after $wall s"
+    problems=$((problems + 1))
+  elif [ "$status" -ne 0 ]; then
+    echo "vvp exited $status"
+    problems=$((problems + 1))
+  fi
+
+  if grep -q '^FAIL ' "$log"; then
+    grep '^FAIL ' "$log" | head -20
+    problems=$((problems + 1))
+  fi
+
+  if grep -q '^ERROR: ' "$log"; then
+    grep '^ERROR: ' "$log" | head -5
+    problems=$((problems + 1))
+  fi
+
+  if ! grep -q '^fourstate: reset ends at ' "$log"; then
+    echo "reset end not seen"
+    problems=$((problems + 1))
+  fi
+
+  if ! grep -q '^fourstate: PASS' "$log" && ! grep -q '^fourstate: FAIL' "$log"; then
+    echo "run ended early, no verdict line"
+    problems=$((problems + 1))
+  fi
+
+  # Every output and bidirectional port of cda_top must be watched
+  local ports=$(awk '/^module cda_top\(/ { inside = 1 }
+                     inside && /^endmodule/ { exit }
+                     inside && /^  (output|inout) / { name = $NF; sub(/;$/, "", name); print name }' \
+                "$dir/cda_top_elab.v")
+  if [ -z "$ports" ]; then
+    echo "no output ports found in $dir/cda_top_elab.v"
+    problems=$((problems + 1))
+  fi
+  for port in $ports; do
+    if ! grep -qx "watch $port" "$log"; then
+      echo "not watched: $port"
+      problems=$((problems + 1))
+    fi
+  done
+
+  [ "$problems" -eq 0 ] && grep -q '^fourstate: PASS' "$log"
+}
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+if [ "$mode" = check ]; then
+  elaborate "$build/design" || exit 1
+  simulate "$build/design" "$build/run.log"
+  status=$?
+  grep -v '^watch ' "$build/run.log" | tail -8
+  cat "$build/run.log.time"
+  if judge "$build/design" "$build/run.log" $status; then
+    echo "tb-fourstate: pass"
+    exit 0
+  fi
+  echo "tb-fourstate: FAIL"
+  exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+
+if [ "$mode" != self-test ]; then
+  echo "run.sh: unknown mode $mode" >&2
+  exit 2
+fi
+
+test_dir=$build/self_test
+mkdir -p "$test_dir"
+rm -f "$test_dir"/*.log "$test_dir"/*.time
+failures=0
+
+elaborate "$test_dir/clean" || exit 1
+elaborate "$test_dir/mdio_reset" mdio_reset || exit 1
+
+# Three jobs at most: the two full runs, then the two short ones
+simulate "$test_dir/clean" "$test_dir/clean.log" &
+clean_job=$!
+simulate "$test_dir/mdio_reset" "$test_dir/mdio_reset.log" &
+mdio_job=$!
+wait $clean_job; clean_status=$?
+wait $mdio_job; mdio_status=$?
+
+simulate "$test_dir/clean" "$test_dir/early.log" +end_early &
+early_job=$!
+simulate "$test_dir/clean" "$test_dir/unwatch.log" +end_early +unwatch=usb_siwu_n &
+unwatch_job=$!
+wait $early_job; early_status=$?
+wait $unwatch_job; unwatch_status=$?
+
+cat "$test_dir"/*.time
+
+# usage: expect NAME STATUS PATTERN; PATTERN empty means the run must pass
+expect() {
+  local name=$1
+  local status=$2
+  local pattern=$3
+  local verdict
+  verdict=$(judge "$test_dir/clean" "$test_dir/$name.log" "$status")
+  local passed=$?
+  if [ -z "$pattern" ]; then
+    if [ $passed -eq 0 ]; then
+      echo "pass $name: the run passes"
+    else
+      echo "FAIL $name: the run should pass"
+      echo "$verdict"
+      failures=$((failures + 1))
+    fi
+  elif [ $passed -ne 0 ] && grep -q "$pattern" <<< "$verdict"; then
+    echo "pass $name: caught, $(grep -m1 "$pattern" <<< "$verdict")"
+  else
+    echo "FAIL $name: not caught as '$pattern'"
+    echo "$verdict"
+    failures=$((failures + 1))
+  fi
+}
+
+expect clean      $clean_status   ''
+expect mdio_reset $mdio_status    '^FAIL phy_mdc is x'
+expect early      $early_status   '^run ended early'
+expect unwatch    $unwatch_status '^not watched: usb_siwu_n$'
+
+if [ $failures -ne 0 ]; then
+  echo "tb-fourstate-test: FAIL, $failures cases"
+  exit 1
+fi
+echo "tb-fourstate-test: pass, 4 cases"
