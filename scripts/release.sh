@@ -39,6 +39,7 @@ make_step() { make --no-print-directory "$@"; }
   step tb-long make_step tb-long TB_JOBS=4 ) &
 ( step model make_step model
   step tb-fourstate make_step tb-fourstate
+  step tb-fourstate-test make_step tb-fourstate-test
   step tb-netlist make_step tb-netlist
   step coverage make_step coverage ) &
 wait
@@ -49,7 +50,7 @@ wait
 
 failed=0
 declare -A verdicts
-for name in ci model tb-long coverage tb-netlist tb-fourstate bitstream $(printf 'pnr-seed%s ' $seeds); do
+for name in ci model tb-long coverage tb-netlist tb-fourstate tb-fourstate-test bitstream $(printf 'pnr-seed%s ' $seeds); do
   if [ -f "$logs/$name.status" ]; then
     read -r verdict seconds < "$logs/$name.status"
   else
@@ -68,7 +69,7 @@ for seed in $seeds; do
 done
 [ "${verdicts[pnr-seed$committed_seed]}" = passed ] || { echo "release: committed seed $committed_seed fails"; failed=1; }
 [ "$others" -ge 1 ] || { echo "release: no other seed meets everything"; failed=1; }
-for name in ci model tb-long coverage tb-netlist tb-fourstate bitstream; do
+for name in ci model tb-long coverage tb-netlist tb-fourstate tb-fourstate-test bitstream; do
   [ "${verdicts[$name]}" = passed ] || failed=1
 done
 [ -f "$build/pnr/seed$committed_seed/cda_top.bit" ] || { echo "release: no bitstream"; failed=1; }
