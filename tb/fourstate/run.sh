@@ -25,7 +25,7 @@ mkdir -p "$build"
 # Elaboration
 # ----------------------------------------------------------------------------
 
-# usage: elaborate DIR [mdio_reset]
+# usage: elaborate DIR [mdio_reset|led_reset|zero_init]
 elaborate() {
   local dir=$1
   local plant=${2:-}
@@ -49,24 +49,53 @@ elaborate() {
   fi
   echo "run.sh: $checks RTL checks converted to ERROR lines"
 
-  # Self-test fault: the MDIO master's busy flop loses its reset value
-  if [ "$plant" = mdio_reset ]; then
-    local target=$dir/src/rtl/host/mdio_master.sv
-    local line="^      busy         <= 1'b0;\$"
+  # Self-test faults, each a reset assignment deleted from a scratch copy
+  local target=""
+  local line=""
+  case $plant in
+    "")
+      ;;
+    mdio_reset)
+      target=$dir/src/rtl/host/mdio_master.sv
+      line="^      busy         <= 1'b0;\$"
+      ;;
+    led_reset)
+      target=$dir/src/rtl/cda_top.sv
+      line="^      led_state <= '0;\$"
+      ;;
+    zero_init)
+      ;;
+    *)
+      echo "run.sh: unknown fault $plant" >&2
+      return 1
+      ;;
+  esac
+
+  if [ -n "$target" ]; then
     if [ "$(grep -c "$line" "$target")" -ne 1 ]; then
-      echo "run.sh: the busy reset line was not found exactly once" >&2
+      echo "run.sh: the reset line of $plant was not found exactly once" >&2
       return 1
     fi
     sed -i "/$line/d" "$target"
   fi
 
+  # The zero_init fault gives every flip-flop an initial value of 0
+  local zero_init=""
+  [ "$plant" = zero_init ] && zero_init="setundef -zero -init"
+
   (cd "$dir/src" && yosys -q -l "$dir/yosys.log" -p "
     read_slang --keep-hierarchy --blackboxed-module cda_pll ${sources[*]} --top cda_top
     hierarchy -check -top cda_top
     proc
+    $zero_init
     setparam -unset LOCK_EDGES t:cda_pll
     write_verilog -noattr $dir/cda_top_elab.v
   ") || { echo "run.sh: yosys failed, see $dir/yosys.log" >&2; return 1; }
+}
+
+# usage: check_inits DIR
+check_inits() {
+  local dir=$1
 
   # Registers must start unknown. The only initial values allowed are the
   # feed filter registers, which the RTL gives a power-up value, the 2-state
@@ -91,11 +120,20 @@ elaborate() {
       printf "run.sh: %d registers with a source initial value, %d cost tables\n", values, tables
       exit bad > 0
     }
-  ' "$dir/cda_top_elab.v" || return 1
+  ' "$dir/cda_top_elab.v"
+}
 
+# usage: compile DIR
+compile() {
+  local dir=$1
   iverilog -g2012 -o "$dir/sim.vvp" -s tb_fourstate \
     "$root/tb/fourstate/tb_fourstate.sv" "$dir/cda_top_elab.v" "$root/rtl/prims/cda_pll.sv" \
     > "$dir/iverilog.log" 2>&1 || { grep -v 'constant selects' "$dir/iverilog.log" | head -20; return 1; }
+}
+
+# usage: prepare DIR [FAULT]
+prepare() {
+  elaborate "$@" && check_inits "$1" && compile "$1"
 }
 
 # ----------------------------------------------------------------------------
@@ -110,7 +148,7 @@ simulate() {
   local start=$SECONDS
   timeout "$wall" vvp -n "$dir/sim.vvp" "$@" > "$log" 2>&1
   local status=$?
-  echo "run.sh: $(basename "$log") took $((SECONDS - start)) s" >> "$log.time"
+  echo "run.sh: $(basename "$log") took $((SECONDS - start)) s" >> "$log"
   return $status
 }
 
@@ -173,11 +211,10 @@ judge() {
 # ----------------------------------------------------------------------------
 
 if [ "$mode" = check ]; then
-  elaborate "$build/design" || exit 1
+  prepare "$build/design" || exit 1
   simulate "$build/design" "$build/run.log"
   status=$?
   grep -v '^watch ' "$build/run.log" | tail -8
-  cat "$build/run.log.time"
   if judge "$build/design" "$build/run.log" $status; then
     echo "tb-fourstate: pass"
     exit 0
@@ -197,28 +234,46 @@ fi
 
 test_dir=$build/self_test
 mkdir -p "$test_dir"
-rm -f "$test_dir"/*.log "$test_dir"/*.time
+rm -f "$test_dir"/*.log
 failures=0
 
-elaborate "$test_dir/clean" || exit 1
-elaborate "$test_dir/mdio_reset" mdio_reset || exit 1
+prepare "$test_dir/clean" || exit 1
+prepare "$test_dir/mdio_reset" mdio_reset || exit 1
+prepare "$test_dir/led_reset" led_reset || exit 1
 
-# Three jobs at most: the two full runs, then the two short ones
+# The initial value check must refuse the zero_init design, which is then
+# simulated anyway to see the power-up check fail
+elaborate "$test_dir/zero_init" zero_init || exit 1
+if inits=$(check_inits "$test_dir/zero_init"); then
+  echo "FAIL init_check: the zero_init design passed the initial value check"
+  failures=$((failures + 1))
+else
+  echo "pass init_check: zero_init refused, $(grep -c 'has an initial value' <<< "$inits") registers with an initial value"
+fi
+compile "$test_dir/zero_init" || exit 1
+
+# Three jobs at most: the three full runs, then the three short ones
 simulate "$test_dir/clean" "$test_dir/clean.log" &
 clean_job=$!
 simulate "$test_dir/mdio_reset" "$test_dir/mdio_reset.log" &
 mdio_job=$!
+simulate "$test_dir/led_reset" "$test_dir/led_reset.log" &
+led_job=$!
 wait $clean_job; clean_status=$?
 wait $mdio_job; mdio_status=$?
+wait $led_job; led_status=$?
 
 simulate "$test_dir/clean" "$test_dir/early.log" +end_early &
 early_job=$!
 simulate "$test_dir/clean" "$test_dir/unwatch.log" +end_early +unwatch=usb_siwu_n &
 unwatch_job=$!
+simulate "$test_dir/zero_init" "$test_dir/zero_init.log" +end_early &
+zero_job=$!
 wait $early_job; early_status=$?
 wait $unwatch_job; unwatch_status=$?
+wait $zero_job; zero_status=$?
 
-cat "$test_dir"/*.time
+grep -h '^run.sh: .* took ' "$test_dir"/*.log
 
 # usage: expect NAME STATUS PATTERN; PATTERN empty means the run must pass
 expect() {
@@ -247,11 +302,13 @@ expect() {
 
 expect clean      $clean_status   ''
 expect mdio_reset $mdio_status    '^FAIL phy_mdc is x'
+expect led_reset  $led_status     '^FAIL led is '
 expect early      $early_status   '^run ended early'
 expect unwatch    $unwatch_status '^not watched: usb_siwu_n$'
+expect zero_init  $zero_status    '^FAIL no pin is unknown at power-up'
 
 if [ $failures -ne 0 ]; then
   echo "tb-fourstate-test: FAIL, $failures cases"
   exit 1
 fi
-echo "tb-fourstate-test: pass, 4 cases"
+echo "tb-fourstate-test: pass, 7 cases"
