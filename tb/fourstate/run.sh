@@ -19,6 +19,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "${FOURSTATE_BUILD:-$root/build/fourstate}")
 mode=${1:-check}
 wall=${FOURSTATE_WALL:-900}
+window_ns=50000
 mkdir -p "$build"
 
 # ----------------------------------------------------------------------------
@@ -140,23 +141,25 @@ prepare() {
 # Simulation and verdict
 # ----------------------------------------------------------------------------
 
-# usage: simulate DIR LOG [PLUSARG...]; returns the status of vvp
+# usage: simulate DIR LOG WINDOW_NS [PLUSARG...]; returns the status of vvp
 simulate() {
   local dir=$1
   local log=$2
-  shift 2
+  local window=$3
+  shift 3
   local start=$SECONDS
-  timeout "$wall" vvp -n "$dir/sim.vvp" "$@" > "$log" 2>&1
+  timeout "$wall" vvp -n "$dir/sim.vvp" +window_ns=$window "$@" > "$log" 2>&1
   local status=$?
   echo "run.sh: $(basename "$log") took $((SECONDS - start)) s" >> "$log"
   return $status
 }
 
-# usage: judge DIR LOG STATUS; prints every reason the run fails
+# usage: judge DIR LOG STATUS WINDOW_NS; prints every reason the run fails
 judge() {
   local dir=$1
   local log=$2
   local status=$3
+  local window=$4
   local problems=0
 
   if [ "$status" -eq 124 ]; then
@@ -182,7 +185,10 @@ judge() {
     problems=$((problems + 1))
   fi
 
-  if ! grep -q '^fourstate: PASS' "$log" && ! grep -q '^fourstate: FAIL' "$log"; then
+  if grep -q '^fourstate: FAIL' "$log"; then
+    grep '^fourstate: FAIL' "$log"
+    problems=$((problems + 1))
+  elif ! grep -q '^fourstate: PASS' "$log"; then
     echo "run ended early, no verdict line"
     problems=$((problems + 1))
   fi
@@ -203,7 +209,13 @@ judge() {
     fi
   done
 
-  [ "$problems" -eq 0 ] && grep -q '^fourstate: PASS' "$log"
+  if grep -q '^fourstate: PASS' "$log" &&
+     ! grep -q "^fourstate: PASS, no unknown pin in a window of $window ns," "$log"; then
+    echo "the verdict line does not give the window of $window ns"
+    problems=$((problems + 1))
+  fi
+
+  [ "$problems" -eq 0 ]
 }
 
 # ----------------------------------------------------------------------------
@@ -212,10 +224,10 @@ judge() {
 
 if [ "$mode" = check ]; then
   prepare "$build/design" || exit 1
-  simulate "$build/design" "$build/run.log"
+  simulate "$build/design" "$build/run.log" $window_ns
   status=$?
   grep -v '^watch ' "$build/run.log" | tail -8
-  if judge "$build/design" "$build/run.log" $status; then
+  if judge "$build/design" "$build/run.log" $status $window_ns; then
     echo "tb-fourstate: pass"
     exit 0
   fi
@@ -252,36 +264,48 @@ else
 fi
 compile "$test_dir/zero_init" || exit 1
 
-# Three jobs at most: the three full runs, then the three short ones
-simulate "$test_dir/clean" "$test_dir/clean.log" &
-clean_job=$!
-simulate "$test_dir/mdio_reset" "$test_dir/mdio_reset.log" &
-mdio_job=$!
-simulate "$test_dir/led_reset" "$test_dir/led_reset.log" &
-led_job=$!
-wait $clean_job; clean_status=$?
-wait $mdio_job; mdio_status=$?
-wait $led_job; led_status=$?
+# Three jobs at most: the full clean run beside two short runs at a time.
+# A fault case needs only a short window, because each one fails at the end
+# of reset or at the end of its window.
+short_ns=5000
 
-simulate "$test_dir/clean" "$test_dir/early.log" +end_early &
-early_job=$!
-simulate "$test_dir/clean" "$test_dir/unwatch.log" +end_early +unwatch=usb_siwu_n &
-unwatch_job=$!
-simulate "$test_dir/zero_init" "$test_dir/zero_init.log" +end_early &
-zero_job=$!
-wait $early_job; early_status=$?
-wait $unwatch_job; unwatch_status=$?
-wait $zero_job; zero_status=$?
+simulate "$test_dir/clean" "$test_dir/clean.log" $window_ns &
+clean_job=$!
+
+simulate "$test_dir/mdio_reset" "$test_dir/mdio_reset.log" $short_ns &
+first=$!
+simulate "$test_dir/led_reset" "$test_dir/led_reset.log" $short_ns &
+second=$!
+wait $first; mdio_status=$?
+wait $second; led_status=$?
+
+simulate "$test_dir/clean" "$test_dir/early.log" $window_ns +end_early &
+first=$!
+simulate "$test_dir/clean" "$test_dir/unwatch.log" $short_ns +unwatch=usb_siwu_n &
+second=$!
+wait $first; early_status=$?
+wait $second; unwatch_status=$?
+
+simulate "$test_dir/clean" "$test_dir/stopped_clock.log" $short_ns +hold_feed_txc0 &
+first=$!
+simulate "$test_dir/zero_init" "$test_dir/zero_init.log" $short_ns &
+second=$!
+wait $first; stopped_status=$?
+wait $second; zero_status=$?
+
+wait $clean_job; clean_status=$?
 
 grep -h '^run.sh: .* took ' "$test_dir"/*.log
 
-# usage: expect NAME STATUS PATTERN; PATTERN empty means the run must pass
+# usage: expect NAME STATUS WINDOW_NS PATTERN; an empty PATTERN means the run
+# must pass
 expect() {
   local name=$1
   local status=$2
-  local pattern=$3
+  local window=$3
+  local pattern=$4
   local verdict
-  verdict=$(judge "$test_dir/clean" "$test_dir/$name.log" "$status")
+  verdict=$(judge "$test_dir/clean" "$test_dir/$name.log" "$status" "$window")
   local passed=$?
   if [ -z "$pattern" ]; then
     if [ $passed -eq 0 ]; then
@@ -300,15 +324,16 @@ expect() {
   fi
 }
 
-expect clean      $clean_status   ''
-expect mdio_reset $mdio_status    '^FAIL phy_mdc is x'
-expect led_reset  $led_status     '^FAIL led is '
-expect early      $early_status   '^run ended early'
-expect unwatch    $unwatch_status '^not watched: usb_siwu_n$'
-expect zero_init  $zero_status    '^FAIL no pin is unknown at power-up'
+expect clean         $clean_status   $window_ns ''
+expect mdio_reset    $mdio_status    $short_ns  '^FAIL phy_mdc is x'
+expect led_reset     $led_status     $short_ns  '^FAIL led is '
+expect early         $early_status   $window_ns '^run ended early'
+expect unwatch       $unwatch_status $short_ns  '^not watched: usb_siwu_n$'
+expect stopped_clock $stopped_status $short_ns  '^FAIL feed_txc\[0\] rose 0 times'
+expect zero_init     $zero_status    $short_ns  '^FAIL no pin is unknown at power-up'
 
 if [ $failures -ne 0 ]; then
   echo "tb-fourstate-test: FAIL, $failures cases"
   exit 1
 fi
-echo "tb-fourstate-test: pass, 7 cases"
+echo "tb-fourstate-test: pass, 8 cases"

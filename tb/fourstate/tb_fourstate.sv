@@ -13,9 +13,20 @@ module tb_fourstate;
   // ==========================================================================
 
   localparam realtime RESET_PIN_LOW  = 1000ns;
-  localparam realtime WINDOW         = 50us;
   localparam realtime RESET_DEADLINE = 20us;
   localparam int      FAILURES_SHOWN = 40;
+
+  // The run script gives the window after reset as +window_ns
+  int      window_ns;
+  realtime window;
+
+  initial begin
+    if (!$value$plusargs("window_ns=%d", window_ns) || window_ns <= 0) begin
+      $display("FAIL no +window_ns given");
+      $finish;
+    end
+    window = window_ns * 1ns;
+  end
 
   // ==========================================================================
   // Pins
@@ -320,15 +331,25 @@ module tb_fourstate;
   // Activity
   // ==========================================================================
 
-  // Counted in the window only, so that a stopped clock or an idle SRAM
-  // cannot pass the check unseen
+  // Counted in the window only, so that a stopped clock or an SRAM that is
+  // never selected cannot pass the check unseen
   localparam int CLOCK_PINS = 10;
 
   logic [CLOCK_PINS-1:0] clock_pins;
   int                    clock_edges [CLOCK_PINS];
-  int                    sram_selects = 0;
+  int                    sram_selects   = 0;
+  int                    feed_sends     = 0;
+  int                    publish_sends  = 0;
+  int                    bridge_strobes = 0;
 
   assign clock_pins = {sram_clk_fb_out, sram_clk, pub_txc, feed_txc};
+
+  function automatic string clock_name(input int k);
+    if (k < 6)  return $sformatf("feed_txc[%0d]", k);
+    if (k < 8)  return $sformatf("pub_txc[%0d]", k - 6);
+    if (k == 8) return "sram_clk";
+    return "sram_clk_fb_out";
+  endfunction
 
   for (genvar k = 0; k < CLOCK_PINS; k++) begin : clock_count
     initial clock_edges[k] = 0;
@@ -336,41 +357,54 @@ module tb_fourstate;
   end
 
   always @(posedge sram_clk) if (armed && sram_ce1_n === 1'b0) sram_selects++;
+  always @(posedge feed_txc[0]) if (armed && feed_tx_ctl !== '0) feed_sends++;
+  always @(posedge pub_txc[0]) if (armed && pub_tx_ctl !== '0) publish_sends++;
+  always @(posedge usb_clkout) if (armed && !(usb_rd_n && usb_wr_n && usb_oe_n)) bridge_strobes++;
+
+  // Self-test of the activity check
+  initial if ($test$plusargs("hold_feed_txc0")) force feed_txc[0] = 1'b0;
 
   // ==========================================================================
   // End of run
   // ==========================================================================
 
-  // 8 ns clocks give 6,250 edges in 50 us, and 90 percent of that is asked for
-  localparam int EDGES_EXPECTED = int'(WINDOW / 8ns * 0.9);
-
   initial begin
+    int edges_expected;
+
     wait (armed === 1'b1);
 
     if ($test$plusargs("end_early")) begin
-      #(WINDOW / 10);
+      #(window / 10);
       $display("fourstate: stopped early on request at %0.3f ns", $realtime);
       $finish;
     end
 
-    #(WINDOW);
+    #(window);
 
+    // 8 ns clocks, of which 90 percent of the edges are asked for
+    edges_expected = int'(window / 8ns * 0.9);
     for (int k = 0; k < CLOCK_PINS; k++) begin
-      if (clock_edges[k] < EDGES_EXPECTED) begin
+      if (clock_edges[k] < edges_expected) begin
         failures++;
-        $display("FAIL clock pin %0d of {sram_clk_fb_out, sram_clk, pub_txc, feed_txc} rose %0d times",
-                 k, clock_edges[k]);
+        $display("FAIL %s rose %0d times in the window", clock_name(k), clock_edges[k]);
       end
     end
 
-    $display("fourstate: %0d SRAM selects, %0d feed_txc[0] edges in the window",
-             sram_selects, clock_edges[0]);
+    if (sram_selects == 0) begin
+      failures++;
+      $display("FAIL the SRAM was never selected, so sram_a was never checked");
+    end
+
+    $display("fourstate: %0d rising edges of feed_txc[0], %0d SRAM selects", clock_edges[0], sram_selects);
+    $display("fourstate: %0d feed transmit cycles, %0d publish transmit cycles, %0d bridge strobe cycles",
+             feed_sends, publish_sends, bridge_strobes);
 
     if (failures > FAILURES_SHOWN)
       $display("fourstate: %0d failures, the first %0d shown", failures, FAILURES_SHOWN);
 
     if (failures == 0)
-      $display("fourstate: PASS, no unknown pin from %0.3f ns to %0.3f ns", reset_end, $realtime);
+      $display("fourstate: PASS, no unknown pin in a window of %0d ns, from %0.3f ns to %0.3f ns",
+               window_ns, reset_end, $realtime);
     else
       $display("fourstate: FAIL, %0d unknown pins or other failures", failures);
 
