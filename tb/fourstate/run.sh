@@ -103,9 +103,10 @@ check_inits() {
   # walk counter of the delta unit's check, and the cost tables, which are
   # block RAM contents.
   awk '
-    BEGIN { split("mac_high mac_low ip_value port_value walk_cycles", names, " ")
+    BEGIN { split("feed_registers:mac_high feed_registers:mac_low feed_registers:ip_value " \
+                  "feed_registers:port_value delta_unit:walk_cycles", names, " ")
             for (i in names) allowed[names[i]] = 1 }
-    /^module / { module = $2 }
+    /^module / { module = $2; kind = module; sub(/^\\/, "", kind); sub(/\$.*/, "", kind) }
     /^ *initial/ {
       if (module ~ /^\\merge_cost_ram\$/) { tables++ }
       else { print "run.sh: initial block in " module; bad++ }
@@ -114,7 +115,7 @@ check_inits() {
       line = $0
       sub(/ =.*/, "", line)
       count = split(line, words, " ")
-      if (words[count] in allowed) { values++ }
+      if ((kind ":" words[count]) in allowed) { values++ }
       else { print "run.sh: register " words[count] " has an initial value in " module; bad++ }
     }
     END {
