@@ -2,10 +2,10 @@
 
 ## 1 Run
 
-`make tb-fourstate` on commit d52d487 (Icarus Verilog 13.0, yosys 0.69 with
-read_slang) passed in 105 s of wall time, of which the simulation took 91 s
+`make tb-fourstate` on commit c553fc3 (Icarus Verilog 13.0, yosys 0.69 with
+read_slang) passed in 101 s of wall time, of which the simulation took 86 s
 and 0.4 GB. `make tb-fourstate-test` on the same commit passed all eight of
-its cases in 152 s.
+its cases in 153 s.
 
     fourstate: 11 of 18 register-driven pins unknown at 1 ns
     fourstate: reset ends at 2053.333 ns
