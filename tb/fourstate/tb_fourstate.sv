@@ -357,6 +357,13 @@ module tb_fourstate;
   end
 
   always @(posedge sram_clk) if (armed && sram_ce1_n === 1'b0) sram_selects++;
+
+  // Forwarded clocks between PLL lock and reset end, reported only
+  int locked_sram_edges = 0;
+  int locked_txc_edges  = 0;
+
+  always @(posedge sram_clk) if (!armed && dut.pll_locked === 1'b1) locked_sram_edges++;
+  always @(posedge feed_txc[0]) if (!armed && dut.pll_locked === 1'b1) locked_txc_edges++;
   always @(posedge feed_txc[0]) if (armed && feed_tx_ctl !== '0) feed_sends++;
   always @(posedge pub_txc[0]) if (armed && pub_tx_ctl !== '0) publish_sends++;
   always @(posedge usb_clkout) if (armed && !(usb_rd_n && usb_wr_n && usb_oe_n)) bridge_strobes++;
@@ -395,6 +402,8 @@ module tb_fourstate;
       $display("FAIL the SRAM was never selected, so sram_a was never checked");
     end
 
+    $display("fourstate: %0d rising edges of sram_clk and %0d of feed_txc[0] from PLL lock to reset end",
+             locked_sram_edges, locked_txc_edges);
     $display("fourstate: %0d rising edges of feed_txc[0], %0d SRAM selects", clock_edges[0], sram_selects);
     $display("fourstate: %0d feed transmit cycles, %0d publish transmit cycles, %0d bridge strobe cycles",
              feed_sends, publish_sends, bridge_strobes);
