@@ -2,13 +2,14 @@
 
 ## 1 Run
 
-`make tb-fourstate` on commit c553fc3 (Icarus Verilog 13.0, yosys 0.69 with
-read_slang) passed in 101 s of wall time, of which the simulation took 86 s
+`make tb-fourstate` on commit 0e15db4 (Icarus Verilog 13.0, yosys 0.69 with
+read_slang) passed in 109 s of wall time, of which the simulation took 95 s
 and 0.4 GB. `make tb-fourstate-test` on the same commit passed all eight of
-its cases in 153 s.
+its cases in 189 s.
 
     fourstate: 11 of 18 register-driven pins unknown at 1 ns
     fourstate: reset ends at 2053.333 ns
+    fourstate: 0 rising edges of sram_clk and 4 of feed_txc[0] from PLL lock to reset end
     fourstate: 6250 rising edges of feed_txc[0], 6248 SRAM selects
     fourstate: 0 feed transmit cycles, 0 publish transmit cycles, 0 bridge strobe cycles
     fourstate: PASS, no unknown pin in a window of 50000 ns, from 2053.333 ns to 52053.333 ns
@@ -72,6 +73,12 @@ and early cases.
 | stopped_clock | feed_txc[0] forced low | `FAIL feed_txc[0] rose 0 times in the window` |
 | init_check | every flop given an initial value of 0 by yosys | 3,149 registers refused |
 | zero_init | the same design simulated | `FAIL no pin is unknown at power-up` |
+
+sram_clk and sram_clk_fb_out are held low while clk_sram is in reset,
+because their output DDR registers take rst_sram. The interface
+specification (section 2.5) gives their state in reset as running while the
+PLL is locked. feed_txc and pub_txc run through reset as specified. The run
+reports this and does not judge it.
 
 ## 4 Not Covered
 
