@@ -17,10 +17,10 @@ its cases in 189 s.
 The testbench (`tb/fourstate/tb_fourstate.sv`) starts every design register
 at X and initialises none. It runs the 25 MHz oscillator, the six feed
 receive clocks at their own drift (+100 to -100 ppm), usb_clkout at 60 MHz
-and the SRAM feedback trace. reset_n is held low for 1 us, and the PLL model locks
-at 2,020 ns. Reset ends when reset_n is high, the PLL has locked and every
-domain reset and the PHY reset have been released, which is when clk_eng
-leaves reset. From then on, for 50 us, every output and
+and the SRAM feedback trace. reset_n is held low for 1 us, and the PLL model
+locks at 2,020 ns. Reset ends when reset_n is high, the PLL has locked and
+every domain reset and the PHY reset have been released, which is when
+clk_eng leaves reset. From then on, for 50 us, every output and
 bidirectional pin of cda_top is checked on each change, and the run fails on
 an X or Z with the pin and the time.
 
@@ -32,19 +32,20 @@ cda_top, the unpacked array parameter and the `inside` operator of
 publish_port. With those ten lines rewritten in a scratch copy, it then
 aborts on an assertion (`elab_expr.cc:2677`) at the first member select of
 an element of an unpacked array of packed structs (ladder_engine line 639).
-The same abort is given by a ten-line module, and the RTL has 60 such selects
-in four files, so the source route was given up without any RTL change.
+The same abort is given by a ten-line module, and the RTL has 60 such
+selects in four files, so the source route was given up without any RTL
+change.
 
 The run therefore simulates the RTL as elaborated by yosys. read_slang reads
 the sources with `--keep-hierarchy`, and `hierarchy` and `proc` are the only
-passes before `write_verilog`. The PLL model is kept out of the elaboration as
-a black box and compiled from its own source, because read_slang drops its
-delays. read_slang refuses `$error`, so the scratch copy turns the four RTL
-checks into `$display("ERROR: ...")`, which fails the run.
+passes before `write_verilog`. The PLL model is kept out of the elaboration
+as a black box and compiled from its own source, because read_slang drops
+its delays. read_slang refuses `$error`, so the scratch copy turns the four
+RTL checks into `$display("ERROR: ...")`, which fails the run.
 
-The script refuses an elaborated design in which any register has an
-initial value, except those that the source itself gives one. These are the
-feed filter registers with a declaration initialiser (24), the 2-state walk
+The script refuses an elaborated design in which any register has an initial
+value, except those that the source itself gives one. These are the feed
+filter registers with a declaration initialiser (24), the 2-state walk
 counter of the delta unit's check (1) and the six cost tables, which are
 block RAM contents.
 
@@ -60,8 +61,8 @@ The verdict before and after this run is given in the following table.
 | RTL changes for the run | none | none |
 
 The self-test cases and their outcome are given in the following table. Each
-fault is planted in a scratch copy and run in a 5 us window, except the clean
-and early cases.
+fault is planted in a scratch copy and run in a 5 us window, except the
+clean and early cases.
 
 | Case | Fault | Result |
 |---|---|---|
@@ -75,17 +76,17 @@ and early cases.
 | zero_init | the same design simulated | `FAIL no pin is unknown at power-up` |
 
 sram_clk and sram_clk_fb_out are held low while clk_sram is in reset,
-because their output DDR registers take rst_sram. The interface
-specification (section 2.5) gives their state in reset as running while the
-PLL is locked. feed_txc and pub_txc run through reset as specified. The run
-reports this and does not judge it.
+because their output DDR registers take rst_sram. The Interface document
+(section 2.5) gives their state in reset as running while the PLL is locked.
+feed_txc and pub_txc run through reset as specified. The run reports this
+and does not judge it.
 
 ## 4 Not Covered
 
 The run covers the elaborated RTL from yosys, not the source text that the
 Verilator testbench simulates. Both turn a `case` with an unknown selector
-into its default branch, which hides an X. The elaborated RTL propagates an X
-through an `if`, which the source would not. The primitives are their
+into its default branch, which hides an X. The elaborated RTL propagates an
+X through an `if`, which the source would not. The primitives are their
 behavioural models, not the device cells.
 
 Every input is held quiet. No feed frame arrives, the bridge has no byte to
@@ -99,10 +100,10 @@ data returns.
 Every clock domain runs, but only the board reset is applied. A DOMAIN_RESET
 of one domain, a loss of PLL lock, a stopped receive clock and the host
 configuring the bridge are not exercised. The pin values were not compared
-with the states in reset given in the interface specification (section 2).
-A flop whose reset was removed is caught only if it is still unknown when
-the window opens. The LED case is caught because clk_eng is the last domain
-to leave reset. The receive domains leave reset at about 1,030 ns and
-clk_host at 1,045 ns, so a reset-less flop in those domains whose next value
-does not depend on itself would be known again long before 2,053 ns. The ERROR lines of the RTL checks
-were not seen to fail the run, because no case fires one.
+with the states in reset given in the Interface document (section 2). A flop
+whose reset was removed is caught only if it is still unknown when the
+window opens. The LED case is caught because clk_eng is the last domain to
+leave reset. The receive domains leave reset at about 1,030 ns and clk_host
+at 1,045 ns, so a reset-less flop in those domains whose next value does not
+depend on itself would be known again long before 2,053 ns. The ERROR lines
+of the RTL checks were not seen to fail the run, because no case fires one.
