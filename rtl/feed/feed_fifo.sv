@@ -48,24 +48,36 @@ module feed_fifo
   // Reset handshake
   // --------------------------------------------------------------------------
 
-  // An engine reset holds the read side until the write side has been seen in
-  // reset, so both sides restart from empty even when rx_clk was stopped
-  // during the engine reset.
-  logic read_hold;
-  logic read_hold_at_write;
+  // A reset of either side empties the FIFO, with the handshake of the
+  // library FIFO. The side that starts it holds its request until the other
+  // side has been seen in reset. The write side clears the pointer it shows
+  // only while it sees the read side in reset, and stays in reset, showing
+  // full, until the read side has left. The read side clears its pointer only
+  // while it is in reset and sees the write side in reset. Neither pointer
+  // therefore jumps while the other side samples it, and a stopped rx_clk
+  // keeps the read side in reset until the clock returns.
+  logic write_hold;
   logic write_reset;
-  logic write_reset_at_read;
+  logic read_hold;
   logic read_reset;
+  logic read_reset_at_write;
+  logic write_hold_at_read;
+  logic write_reset_at_read;
 
   assign read_in_reset = read_reset;
 
-  cda_sync_bit #(.RESET_VALUE(1'b1)) sync_read_hold (
-    .clk (rx_clk), .rst (rx_rst), .d (read_hold), .q (read_hold_at_write)
+  cda_sync_bit sync_read_reset (
+    .clk (rx_clk), .rst (rx_rst), .d (read_reset), .q (read_reset_at_write)
   );
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
-    if (rx_rst) write_reset <= 1'b1;
-    else        write_reset <= read_hold_at_write;
+    if (rx_rst) begin
+      write_hold  <= 1'b1;
+      write_reset <= 1'b1;
+    end else begin
+      if (read_reset_at_write) write_hold <= 1'b0;
+      write_reset <= write_hold || read_reset_at_write;
+    end
   end
 
   // The reset is only ever a flop reset. Logic that needs its level, here and
@@ -75,7 +87,10 @@ module feed_fifo
     else             write_in_reset <= 1'b0;
   end
 
-  cda_sync_bit #(.RESET_VALUE(1'b0)) sync_write_reset (
+  cda_sync_bit sync_write_hold (
+    .clk (clk_eng), .rst (rst_eng), .d (write_hold), .q (write_hold_at_read)
+  );
+  cda_sync_bit sync_write_reset (
     .clk (clk_eng), .rst (rst_eng), .d (write_in_reset), .q (write_reset_at_read)
   );
 
@@ -85,7 +100,7 @@ module feed_fifo
       read_reset <= 1'b1;
     end else begin
       if (write_reset_at_read) read_hold <= 1'b0;
-      read_reset <= read_hold || write_reset_at_read;
+      read_reset <= (read_hold && !write_reset_at_read) || write_hold_at_read;
     end
   end
 
@@ -155,12 +170,10 @@ module feed_fifo
 
   always_ff @(posedge rx_clk or posedge write_reset) begin
     if (write_reset) begin
-      write_busy         <= 1'b0;
-      write_word         <= '0;
-      write_pointer      <= '0;
-      write_committed    <= '0;
-      write_visible      <= '0;
-      write_visible_gray <= '0;
+      write_busy      <= 1'b0;
+      write_word      <= '0;
+      write_pointer   <= '0;
+      write_committed <= '0;
     end else begin
       write_pointer <= write_pointer_next;
 
@@ -175,14 +188,20 @@ module feed_fifo
 
       // Frame end
       if (write_commit) write_committed <= write_pointer;
+    end
+  end
 
-      // A commit can move the pointer by a whole frame, which a gray crossing
-      // cannot carry, so the pointer shown to the read side follows it one
-      // entry per cycle.
-      if (write_visible != write_committed) begin
-        write_visible      <= write_visible + 1'b1;
-        write_visible_gray <= to_gray(write_visible + 1'b1);
-      end
+  // A commit can move the pointer by a whole frame, which a gray crossing
+  // cannot carry, so the pointer shown to the read side follows it one entry
+  // per cycle. It has no flop reset. It stands still through a reset and is
+  // cleared only while the read side is seen in reset.
+  always_ff @(posedge rx_clk) begin
+    if (read_reset_at_write) begin
+      write_visible      <= '0;
+      write_visible_gray <= '0;
+    end else if (!write_in_reset && write_visible != write_committed) begin
+      write_visible      <= write_visible + 1'b1;
+      write_visible_gray <= to_gray(write_visible + 1'b1);
     end
   end
 
@@ -248,11 +267,23 @@ module feed_fifo
     if (staged_moving)                  rec      <= feed_record_t'(staged);
   end
 
+  // An entry is freed only after its last row is read, so the writer can
+  // never overwrite a row still to be fetched. The read pointer has no flop
+  // reset either. It is cleared only while the write side is seen in reset,
+  // when the write side does not sample it.
+  always_ff @(posedge clk_eng) begin
+    if (read_reset && write_reset_at_read) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else if (fetch_phase[3]) begin
+      read_pointer <= read_pointer + 1'b1;
+      read_gray    <= to_gray(read_pointer + 1'b1);
+    end
+  end
+
   always_ff @(posedge clk_eng or posedge read_reset) begin
     if (read_reset) begin
       write_at_read <= '0;
-      read_pointer  <= '0;
-      read_gray     <= '0;
       fetch_allowed <= 1'b0;
       fetch_more    <= 1'b0;
       fetch_phase   <= '0;
@@ -277,13 +308,6 @@ module feed_fifo
       capture_valid <= fetch_active;
       capture_last  <= fetch_phase[3];
 
-      // Free the entry only after its last row is read, so the writer can
-      // never overwrite a row still to be fetched.
-      if (fetch_phase[3]) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray    <= to_gray(read_pointer + 1'b1);
-      end
-
       // Staging and output
       if (capture_last)       staged_valid <= 1'b1;
       else if (staged_moving) staged_valid <= 1'b0;
@@ -302,10 +326,36 @@ module feed_fifo
     end
   end
 
-
   // rst_eng sets read_reset asynchronously and read_reset clears
   // output_valid, so the output shows empty from the first cycle of an
   // engine reset.
   assign rec_valid = output_valid;
+
+  // --------------------------------------------------------------------------
+  // Pointer checks
+  // --------------------------------------------------------------------------
+
+  // A gray pointer may change by more than one bit only while the other side
+  // holds its synchronizer in reset
+`ifndef CDA_SYNTH
+  /* verilator lint_off PROCASSINIT */
+  logic            write_seen_reset = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [ADDR_W:0] visible_before;
+  logic [ADDR_W:0] read_gray_before;
+
+  always_ff @(posedge rx_clk) begin
+    visible_before <= write_visible_gray;
+    if (write_reset) write_seen_reset <= 1'b1;
+    if (write_seen_reset && !read_reset && $countones(write_visible_gray ^ visible_before) > 1)
+      $error("feed_fifo: the write pointer jumped while the read side sampled it");
+  end
+
+  always_ff @(posedge clk_eng) begin
+    read_gray_before <= read_gray;
+    if (seen_reset && !write_reset && $countones(read_gray ^ read_gray_before) > 1)
+      $error("feed_fifo: the read pointer jumped while the write side sampled it");
+  end
+`endif
 
 endmodule
