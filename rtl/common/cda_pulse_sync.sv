@@ -10,6 +10,10 @@
 // the source is seen in reset, nor for three cycles after that or after a
 // destination reset. The toggle is compared one register later than the
 // source reset is seen, which covers the skew of the two synchronizers.
+//
+// The source reset sets its synchronizer directly as well, so a destination
+// clock that is stopped through the whole source reset still sees it when
+// the clock returns.
 module cda_pulse_sync (
   input  logic src_clk,
   input  logic src_rst,
@@ -40,7 +44,7 @@ module cda_pulse_sync (
 
   cda_sync_bit #(.RESET_VALUE(1'b1)) reset_sync (
     .clk (dst_clk),
-    .rst (dst_rst),
+    .rst (dst_rst || src_rst),
     .d   (src_rst),
     .q   (src_reset_seen)
   );

@@ -71,6 +71,10 @@ module reg_cdc
   // The target reset clears its toggles, and ours is cleared while the
   // target is in reset so that it cannot pass for a new request. Every domain
   // reset outlasts the three clk_host cycles this takes.
+  //
+  // The fields have no reset. A request the target has already started
+  // keeps its own fields through a host reset, so a target never samples
+  // half-cleared fields.
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
       host_state     <= HOST_IDLE;
@@ -79,9 +83,6 @@ module reg_cdc
       host_rdata     <= '0;
       host_status    <= STATUS_OK;
       waited         <= '0;
-      write_held     <= 1'b0;
-      addr_held      <= '0;
-      wdata_held     <= '0;
     end else begin
       host_ack <= 1'b0;
       if (host_state != HOST_IDLE) waited <= waited + 1'b1;
@@ -156,8 +157,11 @@ module reg_cdc
 
   cda_sync_bit request_sync (.clk(clk), .rst(rst), .d(request_toggle), .q(request_seen));
 
+  // The host reset also sets this synchronizer directly. A target whose
+  // clock is stopped through a whole host reset still finds it set when the
+  // clock returns, and takes the cleared toggle as its new reference.
   cda_sync_bit #(.RESET_VALUE(1'b1)) host_reset_sync (
-    .clk (clk), .rst (rst), .d (rst_host), .q (host_reset_seen)
+    .clk (clk), .rst (rst || rst_host), .d (rst_host), .q (host_reset_seen)
   );
 
   assign reg_write = write_held;
@@ -170,6 +174,10 @@ module reg_cdc
   // synchronizers. While the host is in reset the answer toggle is held
   // unequal to the request toggle, and the host sends nothing until it
   // matches again.
+  //
+  // The reference follows the toggle even while an access is busy, so an
+  // access started before the host reset is answered once and never
+  // repeated. A request not yet started when the reset is seen is dropped.
   assign host_quiet = !host_reset_seen && !host_reset_recent;
 
   always_ff @(posedge clk) begin
@@ -187,16 +195,17 @@ module reg_cdc
       request_late      <= request_seen;
       host_reset_recent <= host_reset_seen;
 
-      if (busy) begin
-        if (reg_ack) begin
-          target_rdata  <= reg_rdata;
-          target_status <= reg_status;
-          answer_toggle <= request_taken;
-          busy          <= 1'b0;
-        end
-      end else if (!host_quiet) begin
+      if (busy && reg_ack) begin
+        target_rdata  <= reg_rdata;
+        target_status <= reg_status;
+        busy          <= 1'b0;
+      end
+
+      if (!host_quiet) begin
         request_taken <= request_seen;
         answer_toggle <= !request_seen;
+      end else if (busy) begin
+        if (reg_ack) answer_toggle <= request_taken;
       end else if (request_late != request_taken) begin
         request_taken <= request_late;
         reg_req       <= 1'b1;

@@ -78,7 +78,10 @@ module host_tb;
     .venue_fault_eng  (venue_fault_eng)
   );
 
-  // Target 1 is held in reset and target 2 has no clock
+  // Target 1 is held in reset. Target 2 runs on clk_fast until its clock is
+  // stopped, which happens only while clk_fast is low.
+  logic target_clock_run = 1'b1;
+
   for (genvar t = 1; t < NUM_TARGETS; t++) begin : target
     logic        clk;
     logic        rst;
@@ -94,8 +97,8 @@ module host_tb;
       assign clk = clk_fast;
       assign rst = 1'b1;
     end else if (t == TARGET_STOP) begin : stopped
-      assign clk = 1'b0;
-      assign rst = 1'b0;
+      assign clk = clk_fast && target_clock_run;
+      assign rst = rst_fast;
     end else if (t % 2 == 0) begin : slow
       assign clk = clk_slow;
       assign rst = rst_slow;
@@ -142,6 +145,10 @@ module host_tb;
   always @(target_taken)    if (reset_window && target_taken != 0)    taken_in_window++;
   always @(venue_fault_eng) if (reset_window && venue_fault_eng != 0) faults_in_window++;
   always @(posedge clk_fast) if (venue_fault_eng != 0) faults_seen++;
+
+  int   taken_stopped = 0;
+
+  always @(posedge clk_fast) if (target_taken[TARGET_STOP]) taken_stopped++;
 
   // ==========================================================================
   // Bridge chip model
@@ -344,7 +351,11 @@ module host_tb;
     for (int i = 0; i < words.size(); i++)
       check(words[i] == (i < 128 ? 32'h5A00_0000 + i : 0), $sformatf("burst word %0d is %08x", i, words[i]));
 
-    // Timeouts
+    // Timeouts. Target 2 answers once with its clock running, so its toggle
+    // is odd when the clock stops.
+    read_word(16'h1105, status, data);
+    check(status == 0 && data == 32'h5A00_0005, "target 2 read before its clock stops");
+    @(negedge clk_fast) target_clock_run = 1'b0;
     started = $time;
     read_word(16'h1000, status, data);
     check(status == 1 && data == 0, "domain in reset did not time out");
@@ -394,6 +405,18 @@ module host_tb;
     write_word(16'h0003, 32'h1, status);
     repeat (20) @(posedge clk_fast);
     check(faults_seen == 2, $sformatf("fault command after the host reset gave %0d pulses", faults_seen - 1));
+
+    // Target 2 missed both host resets with its clock stopped. When the clock
+    // returns it must take the cleared toggle as its reference, so the read
+    // left pending at the timeout is dropped.
+    taken_stopped = 0;
+    @(negedge clk_fast) target_clock_run = 1'b1;
+    repeat (200) @(posedge clk_fast);
+    check(taken_stopped == 0, $sformatf("%0d accesses from a clock stopped through the host reset", taken_stopped));
+    read_word(16'h1106, status, data);
+    check(status == 0 && data == 32'h5A00_0006, $sformatf("target 2 read after its clock returns %02x %08x",
+                                                          status, data));
+    check(taken_stopped == 1, $sformatf("%0d accesses for one read of target 2", taken_stopped));
 
     if (errors != 0) $fatal(1, "host_tb: %0d failures", errors);
     $display("host_tb: PASS");
