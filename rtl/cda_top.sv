@@ -267,6 +267,7 @@ module cda_top
   logic                     int_op_ready;
   engine_op_t               int_op;
   logic                     int_op_lock;
+  logic                     int_op_unlock;
   logic                     refresh_valid;
   logic                     refresh_ready;
   logic [INSTR_W-1:0]       refresh_instrument;
@@ -327,6 +328,7 @@ module cda_top
     .int_op_ready         (int_op_ready),
     .int_op               (int_op),
     .int_op_lock          (int_op_lock),
+    .int_op_unlock        (int_op_unlock),
     .refresh_valid        (refresh_valid),
     .refresh_ready        (refresh_ready),
     .refresh_instrument   (refresh_instrument),
@@ -437,6 +439,7 @@ module cda_top
     .int_op_ready              (int_op_ready),
     .int_op                    (int_op),
     .int_op_lock               (int_op_lock),
+    .int_op_unlock             (int_op_unlock),
     .sreq_valid                (sreq_valid[2]),
     .sreq_ready                (sreq_ready[2]),
     .sreq                      (sreq[2]),

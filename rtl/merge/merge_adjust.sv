@@ -29,6 +29,7 @@ module merge_adjust
   output logic                      int_op_ready,
   input  engine_op_t                int_op,
   input  logic                      int_op_lock,
+  input  logic                      int_op_unlock,
 
   input  logic                      refresh_valid,
   output logic                      refresh_ready,
@@ -364,9 +365,13 @@ module merge_adjust
       port_held           <= '0;
       for (int n = 0; n < NUM_VENUES; n++) holdoff[n] <= '0;
     end else begin
+      // Venue control releases a lock left by an aborted PURGE group only
+      // in a cycle when it offers no op, so no pair it still holds is split.
       if (internal_go) begin
         if (int_op_lock) lock <= LOCK_INTERNAL;
         else             lock <= LOCK_NONE;
+      end else if (int_op_unlock && !int_op_valid && lock == LOCK_INTERNAL) begin
+        lock <= LOCK_NONE;
       end
 
       if (refresh_go) begin

@@ -27,6 +27,7 @@ module venue_control
   input  logic                          int_op_ready,
   output engine_op_t                    int_op,
   output logic                          int_op_lock,
+  output logic                          int_op_unlock,
 
   // Purge reads to the SRAM controller
   output logic                          sreq_valid,
@@ -162,7 +163,6 @@ module venue_control
   logic                  second_lock;
   logic [SETTLE_W-1:0]   second_settle;
   logic                  second_port;
-  logic                  merge_locked;
   logic [SETTLE_W-1:0]   settle [2];
   logic [1:0]            room_ok;
 
@@ -450,17 +450,11 @@ module venue_control
     for (int p = 0; p < 2; p++) room_ok[p] = room_seen[p] && settle[p] == '0;
   end
 
-  // The merge is held from a locked op until it takes an unlocked one. An
-  // abort can leave it held by a cut-short PURGE group. The first CLEAR pair
-  // then goes without waiting for room, because the merge takes nothing else
-  // until that pair's ask op.
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      merge_locked <= 1'b0;
-      settle[0]    <= '0;
-      settle[1]    <= '0;
+      settle[0] <= '0;
+      settle[1] <= '0;
     end else begin
-      if (out_taken) merge_locked <= out_lock;
       for (int p = 0; p < 2; p++) begin
         if (out_taken && out_settle != '0 && out_port == p[0]) settle[p] <= out_settle;
         else if (settle[p] != '0)                              settle[p] <= settle[p] - 1'b1;
@@ -633,6 +627,19 @@ module venue_control
   assign int_op       = out_op;
   assign int_op_lock  = out_lock;
 
+  // Merge release after an abort
+  // The merge is held from a locked op until it takes an unlocked one, so an
+  // abort can leave it held by a cut-short PURGE group. The ops still in the
+  // output registers go out as they are, and the merge is then told to
+  // release in the first cycle with none offered. A CLEAR pair is issued only
+  // from an empty output, so every CLEAR pair finds the merge free and waits
+  // for room like any other pair.
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng)          int_op_unlock <= 1'b0;
+    else if (start_clear) int_op_unlock <= 1'b1;
+    else if (!out_valid)  int_op_unlock <= 1'b0;
+  end
+
   // ==========================================================================
   // CORRECT holding register
   // ==========================================================================
@@ -665,7 +672,7 @@ module venue_control
 
   // Each CLEAR pair makes a refresh on its instrument's port, so it waits
   // for that port's room like a PURGE group
-  assign clear_go = table_ready && (room_ok[table_bit] || merge_locked);
+  assign clear_go = table_ready && room_ok[table_bit];
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin

@@ -96,6 +96,7 @@ module eng_tb;
     .int_op_ready       (),
     .int_op             ('0),
     .int_op_lock        (1'b0),
+    .int_op_unlock      (1'b0),
     .refresh_valid      (1'b0),
     .refresh_ready      (),
     .refresh_instrument ('0),

@@ -29,6 +29,7 @@ module merge_tb;
   logic                  int_op_ready;
   engine_op_t            int_op;
   logic                  int_op_lock;
+  logic                  int_op_unlock;
   logic                  refresh_valid;
   logic                  refresh_ready;
   logic [INSTR_W-1:0]    refresh_instrument;
@@ -253,6 +254,7 @@ module merge_tb;
     int_op_valid         = 1'b0;
     int_op               = '0;
     int_op_lock          = 1'b0;
+    int_op_unlock        = 1'b0;
     refresh_valid        = 1'b0;
     refresh_instrument   = '0;
     host_read_valid      = 1'b0;
@@ -343,6 +345,26 @@ module merge_tb;
       check(sorted[10].kind == OP_READ && sorted[10].origin == READ_HOST,
             "host READ not after the ports emptied");
     end
+
+    // A lock left open by an aborted group holds the ports until int_op_unlock
+    taken = {};
+    @(negedge clk);
+    int_op_valid = 1'b1;
+    int_op       = '0;
+    int_op.kind  = OP_FENCE;
+    int_op_lock  = 1'b1;
+    #1ns;
+    while (!int_op_ready) begin @(negedge clk); #1ns; end
+    @(negedge clk);
+    int_op_valid = 1'b0;
+    int_op_lock  = 1'b0;
+    push(0, level(0, 0, 9, 100, 4000));
+    repeat (40) @(posedge clk);
+    check(taken.size() == 1, "port record passed an open internal lock");
+    @(negedge clk) int_op_unlock = 1'b1;
+    @(negedge clk) int_op_unlock = 1'b0;
+    wait_idle(30);
+    check(taken.size() == 2 && taken[$].kind == OP_UPDATE, "int_op_unlock did not release the lock");
 
     // Ports against a refresh flood
     taken = {};

@@ -38,6 +38,7 @@ module tb_venue_control;
   logic                          int_op_ready = 0;
   engine_op_t                    int_op;
   logic                          int_op_lock;
+  logic                          int_op_unlock;
   logic                          sreq_valid;
   sram_request_t                 sreq;
   logic                          sret_valid;
@@ -77,7 +78,7 @@ module tb_venue_control;
     .clk_eng, .rst_eng,
     .marker_valid, .marker_venue, .marker_kind,
     .venue_accept, .venue_wait, .venue_state, .port_fault, .venue_enable, .host_fault,
-    .int_op_valid, .int_op_ready, .int_op, .int_op_lock,
+    .int_op_valid, .int_op_ready, .int_op, .int_op_lock, .int_op_unlock,
     .sreq_valid, .sreq_ready (1'b1), .sreq,
     .sret_valid, .sret_ready, .sret,
     .purge_words_bid, .purge_words_ask,
@@ -206,7 +207,8 @@ module tb_venue_control;
 
   // The merge takes an op in about two cycles of three. While the last op it
   // took carried int_op_lock, only the ask op of the same pair, a CORRECT or
-  // the next PURGE pair of the same instrument may follow.
+  // the next PURGE pair of the same instrument may follow. int_op_unlock
+  // releases it in a cycle when no op is offered.
   int         purged [NUM_VENUES][NUM_INSTRUMENTS][2];
   int         clears;
   int         corrects;
@@ -247,8 +249,8 @@ module tb_venue_control;
       port = port_of(int_op.instrument);
       if (int_op.kind == OP_CLEAR && room_forced_low[port] && cycle > room_low_since[port] + 1) begin
         clears_in_hold++;
-        if (!dut.merge_locked) fail($sformatf("CLEAR of instrument %0d offered while port %0d had no room",
-                                              int_op.instrument, port));
+        fail($sformatf("CLEAR of instrument %0d offered while port %0d had no room",
+                       int_op.instrument, port));
       end
       if (int_op.kind == OP_PURGE && !locked) begin
         if (room_forced_low[port] && cycle > room_low_since[port] + 1)
@@ -279,6 +281,12 @@ module tb_venue_control;
       consume_ask.delete();
     end
 
+    if (int_op_unlock && !int_op_valid && !rst_eng && locked) begin
+      aborted_groups++;
+      locked   <= 1'b0;
+      in_group <= 1'b0;
+    end
+
     if (int_op_valid && int_op_ready && !rst_eng) begin
       if (locked) begin
         if (!last_op.side && last_op.kind != OP_CORRECT) begin
@@ -287,9 +295,6 @@ module tb_venue_control;
             fail($sformatf("pair split: %s after %s", int_op.kind.name(), last_op.kind.name()));
         end else if (int_op.kind == OP_CORRECT) begin
           escapes++;
-        end else if (int_op.kind == OP_CLEAR && !int_op.side && clear_active) begin
-          aborted_groups++;
-          in_group <= 1'b0;
         end else if (int_op.kind != OP_PURGE || int_op.side || !in_group
                      || int_op.instrument != group_instrument || group_venues[int_op.venue]) begin
           fail($sformatf("group split: %s venue %0d instrument %0d", int_op.kind.name(),
@@ -549,8 +554,8 @@ module tb_venue_control;
     $display("three venues: %0d groups of three, %0d CORRECT inside a group", groups_by_size[3], escapes);
 
     // An uncorrectable word while a group waits for its words aborts it with
-    // the merge still locked. The first CLEAR pair releases the merge even
-    // without room, and the next waits.
+    // the merge still locked. Venue control releases the merge, and no CLEAR
+    // pair goes while its port has no room, the first included.
     snapshot(0);
     snapshot(1);
     snapshot(2);
@@ -570,7 +575,7 @@ module tb_venue_control;
     marker(0, FEED_SNAP_BEGIN);
     check_state(0, VENUE_WAIT_SNAPSHOT, "snapshot begin during CLEAR sweep");
     repeat (2000) @(posedge clk_eng);
-    if (clears != 2 || locked || aborted_groups != 1)
+    if (clears != 0 || clears_in_hold != 0 || locked || aborted_groups != 1)
       fail($sformatf("%0d CLEAR ops without room, merge locked %0d, %0d groups cut short",
                      clears, locked, aborted_groups));
     force_room_low(0, 1'b0);
