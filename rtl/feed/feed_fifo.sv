@@ -48,35 +48,44 @@ module feed_fifo
   // Reset handshake
   // --------------------------------------------------------------------------
 
-  // A reset of either side empties the FIFO, with the handshake of the
-  // library FIFO. The side that starts it holds its request until the other
-  // side has been seen in reset. The write side clears the pointer it shows
-  // only while it sees the read side in reset, and stays in reset, showing
-  // full, until the read side has left. The read side clears its pointer only
-  // while it is in reset and sees the write side in reset. Neither pointer
-  // therefore jumps while the other side samples it, and a stopped rx_clk
-  // keeps the read side in reset until the clock returns.
+  // A reset of either side empties the FIFO. The side that starts it holds
+  // its request until the other side has been seen in reset, as in the
+  // library FIFO. Each pointer is cleared only while the other side holds its
+  // view of it in reset, and that view stays in reset until the clearing
+  // side has left reset, so neither side samples a pointer that jumps.
+  //
+  // The write state itself leaves a port reset two cycles after rx_rst, so a
+  // frame that starts at once is received. It is not shown to the read side
+  // until the handshake is over. An engine reset also resets the write state,
+  // and a stopped rx_clk keeps the read side in reset until the clock returns.
   logic write_hold;
   logic write_reset;
+  logic read_view_reset;
   logic read_hold;
   logic read_reset;
+  logic read_hold_at_write;
   logic read_reset_at_write;
   logic write_hold_at_read;
   logic write_reset_at_read;
 
   assign read_in_reset = read_reset;
 
+  cda_sync_bit #(.RESET_VALUE(1'b1)) sync_read_hold (
+    .clk (rx_clk), .rst (rx_rst), .d (read_hold), .q (read_hold_at_write)
+  );
   cda_sync_bit sync_read_reset (
     .clk (rx_clk), .rst (rx_rst), .d (read_reset), .q (read_reset_at_write)
   );
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
-      write_hold  <= 1'b1;
-      write_reset <= 1'b1;
+      write_hold      <= 1'b1;
+      read_view_reset <= 1'b1;
+      write_reset     <= 1'b1;
     end else begin
       if (read_reset_at_write) write_hold <= 1'b0;
-      write_reset <= write_hold || read_reset_at_write;
+      read_view_reset <= write_hold || read_reset_at_write || read_hold_at_write;
+      write_reset     <= read_hold_at_write;
     end
   end
 
@@ -130,7 +139,7 @@ module feed_fifo
 
   for (genvar i = 0; i <= ADDR_W; i++) begin : read_gray_bit
     cda_sync_bit sync (
-      .clk (rx_clk), .rst (write_reset), .d (read_gray[i]), .q (read_gray_at_write[i])
+      .clk (rx_clk), .rst (read_view_reset), .d (read_gray[i]), .q (read_gray_at_write[i])
     );
   end
 
@@ -146,14 +155,14 @@ module feed_fifo
   // Full is taken from the next write pointer, so it is exact in the cycle
   // after an entry completes. The read pointer is a cycle older, which only
   // delays freed space.
+  always_ff @(posedge rx_clk or posedge read_view_reset) begin
+    if (read_view_reset) read_pointer_at_write <= '0;
+    else                 read_pointer_at_write <= from_gray(read_gray_at_write);
+  end
+
   always_ff @(posedge rx_clk or posedge write_reset) begin
-    if (write_reset) begin
-      read_pointer_at_write <= '0;
-      write_full            <= 1'b1;
-    end else begin
-      read_pointer_at_write <= from_gray(read_gray_at_write);
-      write_full            <= write_used_next[ADDR_W];
-    end
+    if (write_reset) write_full <= 1'b1;
+    else             write_full <= write_used_next[ADDR_W];
   end
 
   // The shift register loads whenever the writer is idle, because a row is
@@ -193,13 +202,14 @@ module feed_fifo
 
   // A commit can move the pointer by a whole frame, which a gray crossing
   // cannot carry, so the pointer shown to the read side follows it one entry
-  // per cycle. It has no flop reset. It stands still through a reset and is
-  // cleared only while the read side is seen in reset.
+  // per cycle. It has no flop reset. It stands still from a reset until the
+  // read side is seen in reset, is cleared while it is, and moves again only
+  // once the read side has been seen to leave.
   always_ff @(posedge rx_clk) begin
     if (read_reset_at_write) begin
       write_visible      <= '0;
       write_visible_gray <= '0;
-    end else if (!write_in_reset && write_visible != write_committed) begin
+    end else if (!write_hold && !write_in_reset && write_visible != write_committed) begin
       write_visible      <= write_visible + 1'b1;
       write_visible_gray <= to_gray(write_visible + 1'b1);
     end
@@ -269,10 +279,10 @@ module feed_fifo
 
   // An entry is freed only after its last row is read, so the writer can
   // never overwrite a row still to be fetched. The read pointer has no flop
-  // reset either. It is cleared only while the write side is seen in reset,
-  // when the write side does not sample it.
+  // reset either. It is cleared only while the write side is seen in reset
+  // or holding its request, when its view of the pointer is held in reset.
   always_ff @(posedge clk_eng) begin
-    if (read_reset && write_reset_at_read) begin
+    if (read_reset && (write_reset_at_read || write_hold_at_read)) begin
       read_pointer <= '0;
       read_gray    <= '0;
     end else if (fetch_phase[3]) begin
@@ -341,19 +351,25 @@ module feed_fifo
   /* verilator lint_off PROCASSINIT */
   logic            write_seen_reset = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic            read_view_level;
   logic [ADDR_W:0] visible_before;
   logic [ADDR_W:0] read_gray_before;
 
+  always_ff @(posedge rx_clk or posedge read_view_reset) begin
+    if (read_view_reset) read_view_level <= 1'b1;
+    else                 read_view_level <= 1'b0;
+  end
+
   always_ff @(posedge rx_clk) begin
     visible_before <= write_visible_gray;
-    if (write_reset) write_seen_reset <= 1'b1;
+    if (write_in_reset) write_seen_reset <= 1'b1;
     if (write_seen_reset && !read_reset && $countones(write_visible_gray ^ visible_before) > 1)
       $error("feed_fifo: the write pointer jumped while the read side sampled it");
   end
 
   always_ff @(posedge clk_eng) begin
     read_gray_before <= read_gray;
-    if (seen_reset && !write_reset && $countones(read_gray ^ read_gray_before) > 1)
+    if (seen_reset && !read_view_level && $countones(read_gray ^ read_gray_before) > 1)
       $error("feed_fifo: the read pointer jumped while the write side sampled it");
   end
 `endif
