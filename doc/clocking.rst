@@ -97,12 +97,12 @@ No.  Crossing                     Direction                Count Synchronizer   
 11   DOMAIN_RESET                 clk_host to each domain  9     toggle pulse                   stretched to 16 cycles in the domain
 12   RESET_STATUS, PLL lock       each domain to clk_host  10    two-flop                       level
 13   cda_async_fifo reset         both sides of each FIFO  18    two-flop, three per FIFO       level, held until seen
-14   feed FIFO reset              both sides of each FIFO  12    two-flop, two per FIFO         level, held until seen
+14   feed FIFO reset              both sides of each FIFO  24    two-flop, four per FIFO        level, held until seen
 15   reset pin, PLL lock          pin to every domain      10    reset synchronizer             asynchronous assert
 16   accepted-delta count         clk_eng to clk_tx        2     8-bit gray count, two-flop     changes by one per clk_eng cycle at most
 17   read-delta count             clk_tx to clk_eng        2     8-bit gray count, two-flop     changes by one per delta, every 80 ns at most
 18   PHY reset                    clk_host to clk_tx       1     two-flop                       level
-19   host reset                   clk_host to each slave   24    two-flop, one per toggle       level
+19   host reset                   clk_host to each slave   24    two-flop, set by the reset     level
 ==== ============================ ======================== ===== ============================== =========================================
 
 cda_async_fifo is the one FIFO for every crossing but the feed ports. Its
@@ -127,12 +127,27 @@ because a commit moves the write pointer by a whole frame and a gray pointer
 may change by one step only. A 133-bit record is also written and read as
 four 36-bit rows, so 128 records fit one DP16KD, where the library FIFO keeps
 one entry per word and would need four. Its write-side full flag is a
-register. An engine reset holds its read side until the write side has been
-seen in reset, so a stopped receive clock keeps the engine side empty until
-the clock returns. A port reset, however, clears the write pointers at once
-and resets the read side two or three clk_eng cycles later, so in hardware
-the read side can sample the jumping pointer in that gap. The library FIFO
-no longer has this gap and the feed FIFO still does.
+register.
+
+The feed FIFO's reset is the handshake of the library FIFO, applied to the
+two pointers that cross. The side that is reset holds its request until it
+has seen the other side in reset. The write pointer shown to the read side
+stands still from the reset until the write side sees the read side in reset,
+is cleared while it does, and moves again only after the read side has been
+seen to leave. The read pointer is cleared only while the read side is in
+reset and sees the write side in reset or holding its request, and the write
+side holds its copy of the read pointer in reset until the read side has
+left. Neither side therefore samples a pointer that jumps.
+
+The rest of the write side leaves a port reset three rx_clk cycles after its
+domain, so a frame that starts at once is received. Its records are shown to
+the read side once the handshake has ended, which after a 16-cycle
+``DOMAIN_RESET`` is at most four rx_clk and three clk_eng cycles (64 ns) after
+the release, well before the FCS of the shortest accepted frame (70 bytes,
+560 ns) commits it. An engine reset resets the write side as well, and a
+stopped receive clock keeps the engine side empty until the clock returns. In
+simulation the FIFO stops with an error when either pointer changes by more
+than one bit while the other side samples it.
 
 A reset of the sending side clears its toggle, which the receiving side
 would read as a new transfer. Each receiver of a toggle from clk_host (the
@@ -146,9 +161,16 @@ toggle through first. A register crossing also holds its answer toggle
 unequal to the request while it sees the host in reset, so the host sends
 its first request only after the slave has seen the release. A toggle pulse
 sent within three destination cycles of that point is lost, which a host
-write, at least seven bridge cycles long, cannot do. A receive clock that is
-stopped for the whole host reset misses it, and takes the cleared toggle as
-a transfer when it runs again.
+write, at least seven bridge cycles long, cannot do.
+
+The host reset also sets each of these synchronizers directly, without the
+destination clock. A receiver whose clock is stopped for the whole host reset
+therefore finds the synchronizer set when its clock runs again, takes the
+cleared toggle as its reference and accepts nothing. A register crossing
+follows the request toggle in this way even while an access is under way.
+The host reset does not clear the request fields, so an access that the slave
+had started completes as it was sent and is answered once, to no one. A
+request that the slave had not started when it saw the reset is dropped.
 
 The register slaves are the six feed ports, the clk_eng block, the SRAM
 controller and the publish ports, which share clk_tx. Every register access
@@ -196,8 +218,8 @@ PLL lock resets clk_eng, clk_sram and clk_tx at once, and they are released
 independently after lock returns.
 
 Each dual-clock FIFO holds a reset of either side until the other side has
-seen it through its own two-flop synchronizer, so neither side accepts a
-transfer while the other is in reset (section 2). The register handshake answers
+seen it through its own two-flop synchronizer, so no transfer crosses while
+either side is in reset (section 2). The register handshake answers
 STATUS_TIMEOUT while its slave domain is in reset. What a reset of each
 domain does to the appliance's state is stated in the specification,
 section 8.

@@ -708,7 +708,16 @@ the specification and has not yet been checked against the RTL. A row marked
      - Answered ``STATUS_TIMEOUT`` after 1,024 clk_host cycles. The access
        stays pending and takes effect when the clock runs again. Later
        accesses to that domain wait for it and are answered
-       ``STATUS_TIMEOUT`` without effect until it has been answered.
+       ``STATUS_TIMEOUT`` without effect until it has been answered. A host
+       reset while the clock is stopped drops the pending access, and no
+       access of any kind follows when the clock returns.
+     - design
+   * - A host reset during a register access
+     - An access that its domain had started before it saw the reset
+       completes with the address, data and direction it was sent with, and
+       its answer is discarded. A request that the domain had not started is
+       dropped and reaches no register. The next command after the reset is
+       answered as usual.
      - design
    * - A ``DOMAIN_RESET`` during a purge
      - A port reset faults its venue. A venue in DRAIN or PURGE only latches

@@ -638,9 +638,12 @@ The CLEAR sweep after a reset, an uncorrectable word or an unsure CORRECT
 takes instruments 0 to 511 in order and issues each CLEAR pair only while
 ``refresh_room`` of the instrument's port in the live table is set, so it
 waits with that port. An
-abort can leave the merge locked by a PURGE group that was cut short. The
-first CLEAR pair is then issued without waiting for room, because the merge
-takes nothing else until that pair's ask op.
+abort can leave the merge locked by a PURGE group that was cut short. The ops
+already in venue control's output registers are issued as they are, and venue
+control then raises ``int_op_unlock`` until a cycle in which it offers no op.
+The merge releases a lock left by venue control only in such a cycle, so no
+pair is split, and every CLEAR pair, the first included, waits for
+``refresh_room`` of its port.
 
 7 Delta unit and conflation
 ===========================
@@ -919,6 +922,14 @@ write, address and write data, answered by one acknowledge pulse with read
 data and status. The crossing is a toggle handshake with the request fields
 held stable until the answer toggle matches. A request that timed out is
 still owed its answer, so the next one waits for it within its own budget.
+
+A host reset clears the request toggle and keeps the request fields. Every
+crossing sees the host reset at once, even when its own clock is stopped, and
+takes the cleared toggle as its reference instead of a new request. An access
+that its domain had already started completes as it was sent, and its answer
+is discarded. A request that had not started is dropped. No register read has
+a side effect in any domain, so a read that is carried out unanswered changes
+nothing.
 
 9.3 Register map
 ----------------
