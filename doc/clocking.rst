@@ -139,8 +139,8 @@ reset and sees the write side in reset or holding its request, and the write
 side holds its copy of the read pointer in reset until the read side has
 left. Neither side therefore samples a pointer that jumps.
 
-The rest of the write side leaves a port reset three rx_clk cycles after its
-domain, so a frame that starts at once is received. Its records are shown to
+The rest of the write side leaves a port reset on the fourth rx_clk edge after
+its domain, so a frame that starts at once is received. Its records are shown to
 the read side once the handshake has ended, which after a 16-cycle
 ``DOMAIN_RESET`` is at most four rx_clk and three clk_eng cycles (64 ns) after
 the release, well before the FCS of the shortest accepted frame (70 bytes,

@@ -54,7 +54,7 @@ module feed_fifo
   // view of it in reset, and that view stays in reset until the clearing
   // side has left reset, so neither side samples a pointer that jumps.
   //
-  // The write state itself leaves a port reset two cycles after rx_rst, so a
+  // The write state itself leaves a port reset four edges after rx_rst, so a
   // frame that starts at once is received. It is not shown to the read side
   // until the handshake is over. An engine reset also resets the write state,
   // and a stopped rx_clk keeps the read side in reset until the clock returns.
