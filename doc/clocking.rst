@@ -225,7 +225,8 @@ domain does to the appliance's state is stated in the specification,
 section 8.
 
 A receive domain whose clock has stopped can enter reset but cannot leave it,
-and its DOMAIN_RESET pulse arrives only when the clock runs again. Its port is
+and its DOMAIN_RESET pulse arrives only when the clock runs again. A host
+reset before that drops the pulse (section 2). Its port is
 faulted by the stopped-clock detector in either case. The bridge clock runs
 only while the bridge is in synchronous FIFO mode, so clk_host stays in reset
 until the host has configured the bridge.
