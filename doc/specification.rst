@@ -618,11 +618,17 @@ one venue, which includes every pair of a joining venue's own pass, is a single
 its last PURGE op has been taken by the merge.
 
 A group starts only while ``refresh_room`` of its port is set and is then
-issued to its end. After the merge takes a ``PURGE_LAST`` pair, that port's
-``refresh_room`` is ignored for 64 clk_eng cycles, and after a CLEAR pair for
-8 cycles, because the delta unit counts a refresh only once its pair has
-passed the merge. The delta unit must therefore show a refresh in
-``refresh_room`` within 64 cycles of the merge taking its pair. A cursor whose
+issued to its end. The delta unit counts a refresh only once its pair has
+passed the merge and the engines, which takes 130 cycles and more behind a
+full side queue. Venue control therefore counts the ``PURGE_LAST`` and CLEAR
+pairs that the merge has taken and the delta unit has not yet counted. The
+delta unit reports each such pair (``refresh_counted``) when its end beat has
+passed the write stage, delayed until ``refresh_room`` includes it. A refresh
+pair goes only while fewer than seven are uncounted, so the uncounted pairs
+never exceed the eight refreshes that ``refresh_room`` leaves room for,
+however long they wait. In addition, ``refresh_room`` of a port is ignored for
+64 clk_eng cycles after the merge takes a ``PURGE_LAST`` pair and for 8 after
+a CLEAR pair. A cursor whose
 port has no room, or still has a pair waiting to be issued, hands the turn to
 the other cursor, so a port that waits for room does not hold up the other.
 

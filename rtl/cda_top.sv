@@ -410,6 +410,7 @@ module cda_top
   logic                       sweep_start;
   logic                       sram_in_reset;
   logic [1:0]                 refresh_room;
+  logic                       refresh_counted;
 
   logic                       sram_idle;
   logic [NUM_INSTRUMENTS-1:0] port_table;
@@ -456,6 +457,7 @@ module cda_top
     .correct_unsure            (correct_unsure),
     .port_table                (port_table),
     .refresh_room              (refresh_room),
+    .refresh_counted           (refresh_counted),
     .clear_fault_status        ({NUM_VENUES{1'b1}}),
     .clear_ignored_status      ({NUM_VENUES{1'b1}}),
     .fault_status              (venue_fault_event),
@@ -586,6 +588,7 @@ module cda_top
     .sweep_active       (sweep_active),
     .sweep_start        (sweep_start),
     .refresh_room       (refresh_room),
+    .refresh_counted    (refresh_counted),
     .port_table         (port_table),
     .table_write        (port_table_write),
     .table_instrument   (port_table_instrument),

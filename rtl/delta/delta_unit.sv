@@ -20,6 +20,7 @@ module delta_unit
   input  logic                        sweep_active,
   input  logic                        sweep_start,
   output logic [1:0]                  refresh_room,
+  output logic                        refresh_counted,
 
   input  logic [NUM_INSTRUMENTS-1:0]  port_table,
   input  logic                        table_write,
@@ -224,6 +225,19 @@ module delta_unit
     carried_a.side_first = beat_first;
     carried_a.beat       = beat;
   end
+
+  // A PURGE_LAST or CLEAR pair has reached the refresh queue, or made no
+  // refresh, once its end beat has passed the write stage. The pulse is
+  // delayed until refresh_room shows the pair at venue control, eight
+  // cycles after stage A.
+  logic [7:0] counted_delay;
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) counted_delay <= '0;
+    else         counted_delay <= {counted_delay[6:0], pair_end && beat.kind != OP_READ};
+  end
+
+  assign refresh_counted = counted_delay[7];
 
   // The changed flags of a PURGE_EARLY group and of both halves of the pair
   // that follows it are gathered for the pair's decision.

@@ -49,6 +49,7 @@ module venue_control
   // Sweep order and the delta unit
   input  logic [NUM_INSTRUMENTS-1:0]    port_table,
   input  logic [1:0]                    refresh_room,
+  input  logic                          refresh_counted,
   output logic                          sweep_active,
   output logic                          sweep_start,
   output logic                          clear_active,
@@ -79,6 +80,13 @@ module venue_control
   localparam int                SETTLE_W     = 7;
   localparam logic [SETTLE_W-1:0] PURGE_SETTLE = SETTLE_W'(64);
   localparam logic [SETTLE_W-1:0] CLEAR_SETTLE = SETTLE_W'(8);
+
+  // refresh_room promises room for eight PURGE_LAST refreshes. The pairs
+  // taken that the delta unit has not yet counted use that promise, so a
+  // refresh pair goes only while fewer than seven are uncounted, however
+  // long they wait in the merge and the engines.
+  localparam int                UNCOUNTED_W     = 4;
+  localparam logic [UNCOUNTED_W-1:0] UNCOUNTED_LIMIT = UNCOUNTED_W'(7);
 
   // ==========================================================================
   // Declarations
@@ -446,8 +454,26 @@ module venue_control
   // Refresh pacing
   // ==========================================================================
 
+  logic [UNCOUNTED_W-1:0] uncounted;
+  logic                   counted_seen;
+
   always_comb begin
-    for (int p = 0; p < 2; p++) room_ok[p] = room_seen[p] && settle[p] == '0;
+    for (int p = 0; p < 2; p++)
+      room_ok[p] = room_seen[p] && settle[p] == '0 && uncounted < UNCOUNTED_LIMIT;
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      uncounted    <= '0;
+      counted_seen <= 1'b0;
+    end else begin
+      counted_seen <= refresh_counted;
+      case ({out_taken && out_settle != '0, counted_seen && uncounted != '0})
+        2'b10:   uncounted <= uncounted + 1'b1;
+        2'b01:   uncounted <= uncounted - 1'b1;
+        default: ;
+      endcase
+    end
   end
 
   // The merge is held from a locked op until it takes an unlocked one. An

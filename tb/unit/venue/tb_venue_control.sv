@@ -51,6 +51,7 @@ module tb_venue_control;
   logic                          purge_consumed_buffer_ask = 0;
   logic [NUM_INSTRUMENTS-1:0]    port_table;
   logic [1:0]                    refresh_room;
+  logic                          refresh_counted = 0;
   logic                          sweep_active;
   logic                          sweep_start;
   logic                          clear_active;
@@ -83,7 +84,7 @@ module tb_venue_control;
     .purge_words_bid, .purge_words_ask,
     .purge_consumed_bid, .purge_consumed_buffer_bid,
     .purge_consumed_ask, .purge_consumed_buffer_ask,
-    .port_table, .refresh_room, .sweep_active, .sweep_start, .clear_active,
+    .port_table, .refresh_room, .refresh_counted, .sweep_active, .sweep_start, .clear_active,
     .sram_in_reset, .sram_idle, .correct_unsure,
     .clear_fault_status (6'b0), .clear_ignored_status (6'b0),
     .fault_status, .ignored_status, .purge_sweeps, .snapshot_ignored_count
@@ -118,6 +119,7 @@ module tb_venue_control;
   localparam int DRAIN_PERIOD  = 8;
 
   int     queue_level [2];
+  int     counted_pending = 0;
   int     queue_peak  [2];
   int     arrivals    [$];
   longint arrival_at  [$];
@@ -135,9 +137,17 @@ module tb_venue_control;
       code = arrivals.pop_front();
       void'(arrival_at.pop_front());
       queue_level[code % 2] += code / 2;
+      counted_pending++;
       if (queue_level[code % 2] > queue_peak[code % 2]) queue_peak[code % 2] = queue_level[code % 2];
       if (queue_level[code % 2] > QUEUE_DEPTH) fail($sformatf("refresh queue %0d overflow", code % 2));
     end
+  end
+
+  // The delta unit counts each refresh pair as it reaches the queue
+  always @(posedge clk_eng) begin
+    refresh_counted <= counted_pending > 0;
+    if (counted_pending > 0) counted_pending--;
+    if (rst_eng) counted_pending = 0;
   end
 
   task automatic force_room_low(int port, bit low);
