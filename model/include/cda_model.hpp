@@ -642,6 +642,9 @@ class PublishDecoder {
   // After a clk_tx reset the next frame_seq is 0
   void reset() { next_seq_ = 0; }
 
+  // A frame cut short on the wire still used its frame_seq
+  void skip(uint32_t frame_seq) { next_seq_ = frame_seq + 1; }
+
   uint32_t next_seq() const { return next_seq_; }
   uint32_t frames() const { return frames_; }
   const std::vector<std::string>& errors() const { return errors_; }

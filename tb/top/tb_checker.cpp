@@ -459,11 +459,27 @@ void domain_reset(int64_t now, int domain, bool level) {
     FeedTransmitter& transmitter = harness.transmitters[domain];
     transmitter.in_reset = level;
     if (level) {
+      // The reset clears the port's counters, so a cut frame before it no
+      // longer counts
       transmitter.cut = transmitter.current.has_value();
       harness.ports[domain].reset();
-      harness.counters_uncertain[domain] = true;
+      harness.counters_uncertain[domain] = harness.clocks[domain].stopped;
       venue_fault_now(domain);
     } else {
+      // A frame on the line at the release reaches the port without its
+      // preamble. Its outcome is open only when the release falls within a
+      // few bytes of the SFD or of the frame's end, so only then are the
+      // port's counters left uncompared.
+      if (transmitter.current) {
+        size_t left = transmitter.current->bytes.size() - transmitter.position;
+        transmitter.cut = true;
+        if (transmitter.position < 12 || left < 6) {
+          note("feed port " + std::to_string(domain) + " released " +
+               std::to_string(transmitter.position) + " bytes into a frame");
+          harness.counters_uncertain[domain] = true;
+        }
+      }
+
       // Next frame in the first cycle after the reset
       transmitter.gap = 0;
     }

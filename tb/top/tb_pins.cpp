@@ -128,6 +128,18 @@ static void publish_frame_end(int port, PublishReceiver& receiver) {
   }
   if (!good) {
     top_publish_frame(port, receiver.frame_start, false, 0);
+
+    // An excused frame that got as far as its frame_seq used that number
+    const size_t seq_offset = 46;
+    if (excused && frame.size() >= seq_offset + 4) {
+      uint32_t seq = static_cast<uint32_t>(frame[seq_offset]) << 24 |
+                     static_cast<uint32_t>(frame[seq_offset + 1]) << 16 |
+                     static_cast<uint32_t>(frame[seq_offset + 2]) << 8 | frame[seq_offset + 3];
+      if (seq == harness.decoders[port].next_seq()) {
+        harness.decoders[port].skip(seq);
+        harness.plain_decoders[port].skip(seq);
+      }
+    }
     if (!excused) {
       std::ostringstream text;
       text << "publish " << port << ": malformed frame at "
@@ -594,6 +606,35 @@ void tb_crossing(long long now, int id, int held) {
   text << "crossing: " << crossing_name(id) << " took a transfer " << held
        << " edges into the reset behind it, at " << time_text(now);
   fail(text.str());
+}
+
+// Each kind of message, named by the text before its first colon, is
+// reported up to 16 times
+void tb_check_fail(long long now, const char* text) {
+  static std::map<std::string, int> reported;
+  std::string message(text);
+  if (reported[message.substr(0, message.find(':'))]++ < 16) fail(message + ", at " + time_text(now));
+}
+
+void tb_corner(int kind) {
+  if (kind >= 0 && kind < TopChecks::CORNERS) top.corners[kind]++;
+}
+
+// A write sent to the armed address starts the host reset in the next
+// oscillator half period, while the slave still has the request. The
+// command is never answered, so the bridge model drops it.
+void tb_request_sent(long long now, int id, int address) {
+  int64_t armed = top.reset_on_send;
+  if (armed < 0) return;
+  int block = static_cast<int>(armed >> 12 & 0xf);
+  int target = block == 1 ? static_cast<int>(armed >> 8 & 0xf) : block <= 5 ? 6 : block == 6 ? 7 : 8;
+  if (id != target || (address & 0xff) != (armed & 0xff)) return;
+  top.reset_on_send = -1;
+  top.host_until    = now + top.reset_hold_ps;
+  harness.bridge.waiting.clear();
+  harness.bridge.out.clear();
+  note("host reset started by the request to offset " + std::to_string(address) + " at " +
+       time_text(now));
 }
 
 void tb_watch_op(long long now, int kind, int merge_seq, int origin, int side, int instrument) {

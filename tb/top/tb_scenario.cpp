@@ -433,7 +433,7 @@ static const std::map<std::string, std::pair<size_t, size_t>> word_counts = {
 
 // Commands of the reset, bridge and venue tests, kept apart from the above
 static const std::map<std::string, std::pair<size_t, size_t>> top_word_counts = {
-  {"host_reset", {1, 3}},        {"board_reset", {1, 3}},      {"pll_unlock", {1, 3}},
+  {"host_reset", {1, 7}},        {"board_reset", {1, 3}},      {"pll_unlock", {1, 3}},
   {"check_release", {3, 8}},     {"arm_first_frame", {2, 2}},  {"sram_flip", {6, 7}},
   {"check_counters", {1, 11}},   {"reset_probe", {4, 8}},      {"venue_enable", {2, 2}},
   {"marker", {3, 3}},            {"raw", {2, 80}},             {"burst_costs", {4, 4}},
@@ -447,6 +447,7 @@ static const std::map<std::string, std::pair<size_t, size_t>> top_word_counts = 
   {"wait_line", {2, 2}},        {"expect_refresh_cut_case", {1, 1}},
   {"mdio_write", {4, 4}},       {"mdio_read", {3, 4}},      {"expect_phy_reset", {2, 2}},
   {"expect_mdio_frames", {2, 3}},
+  {"expect_corner", {2, 2}},    {"read_either", {4, 4}},
 };
 
 static const std::pair<size_t, size_t>* word_range(const std::string& verb) {
@@ -568,6 +569,8 @@ struct TopWait {
   double   within   = 0.0;
   uint32_t command  = 0;                 // MDIO_COMMAND of mdio_read and mdio_write
   bool     no_phy   = false;
+  int64_t  send_address = -1;            // host_reset on_write: the write in flight
+  uint32_t send_value   = 0;
   int64_t  next_poll = 0;
   uint32_t result   = 0;
   int      attempts = 0;
@@ -736,7 +739,11 @@ static void check_counters(const Options& options) {
       if (done.result.size() != 2) return;
       const PublishCounts& counts = top.publish[port];
       std::string where = "port " + std::to_string(port) + " ";
-      if (done.result[0] != static_cast<uint32_t>(counts.frames))
+      // The specification does not say whether a frame cut by a reset counts
+      // in tx_frames, so either count is taken for each cut frame
+      uint64_t least = counts.frames - counts.cut;
+      if (done.result[0] < static_cast<uint32_t>(least) ||
+          done.result[0] > static_cast<uint32_t>(counts.frames))
         fail(counter_text((where + "tx_frames").c_str(), done.result[0], counts.frames));
       if (counts.cut) {
         note(where + "tx_deltas not compared: " + std::to_string(counts.cut) +
@@ -810,7 +817,15 @@ static bool top_execute(const Command& command, int64_t now) {
     double hold = verb == "pll_unlock" ? 20.0 : 1.0;
     if (options.count("for_us") && !parse_double(options["for_us"], hold))
       return bad_line(command, "for_us");
+    int64_t send_address = -1;
+    if (options.count("on_write")) {
+      if (verb != "host_reset" || !option_number(options, "on_write", send_address) ||
+          !option_number(options, "value", value))
+        return bad_line(command, "host_reset on_write ADDRESS value V");
+    }
     top_wait = TopWait{};
+    top_wait.send_address = send_address;
+    top_wait.send_value   = static_cast<uint32_t>(value);
     top_wait.hold_ps  = static_cast<int64_t>(hold * PS_PER_US);
     top_wait.deadline = now + top_wait.hold_ps + 500 * PS_PER_US;
     waiting = true;
@@ -1265,6 +1280,34 @@ static bool top_execute(const Command& command, int64_t now) {
     top_wait.deadline = now + 200 * PS_PER_US;
     top_wait.status   = venue;
     waiting = true;
+  } else if (verb == "expect_corner") {
+    static const char* names[TopChecks::CORNERS] = {
+      "fifo_reset_with_records", "abort_in_group", "purge_last_late",
+      "request_at_host_reset", "toggle_set_at_host_reset"};
+    int kind = -1;
+    for (int i = 0; i < TopChecks::CORNERS; i++)
+      if (words[1] == names[i]) kind = i;
+    if (kind < 0) return bad_line(command, "expect_corner NAME");
+    note(words[1] + " seen " + std::to_string(top.corners[kind]) + " times");
+    if (top.corners[kind] == 0) fail("corner " + words[1] + " never seen, so the case was not made");
+  } else if (verb == "read_either") {
+    int64_t address = 0, first = 0, second = 0;
+    if (!number_at(command, 1, address) || !number_at(command, 2, first) ||
+        !number_at(command, 3, second))
+      return bad_line(command, "read_either ADDRESS VALUE VALUE");
+    BridgeCommand read = register_read(static_cast<uint16_t>(address));
+    std::string text = hex(static_cast<uint32_t>(address));
+    read.done = [text, first, second](const BridgeCommand& done) {
+      if (done.status != 0 || done.result.empty()) {
+        fail("read " + text + " answered status " + std::to_string(done.status));
+        return;
+      }
+      uint32_t got = done.result[0];
+      if (got != static_cast<uint32_t>(first) && got != static_cast<uint32_t>(second))
+        fail("read " + text + " gives " + hex(got) + ", expected " +
+             hex(static_cast<uint32_t>(first)) + " or " + hex(static_cast<uint32_t>(second)));
+    };
+    bridge_send(std::move(read));
   } else if (verb == "expect_clears") {
     if (!number_at(command, 1, value)) return false;
     if (top.engine.clear_ops != static_cast<uint64_t>(value))
@@ -1412,6 +1455,13 @@ static bool top_wait_done(const Command& command, int64_t now) {
   if (top_wait.stage == 0) {
     if (!bridge_idle() || poll_sent) return false;
     int64_t until = now + top_wait.hold_ps;
+    if (top_wait.send_address >= 0) {
+      top.reset_on_send = top_wait.send_address;
+      top.reset_hold_ps = top_wait.hold_ps;
+      bridge_send(register_write(static_cast<uint16_t>(top_wait.send_address), top_wait.send_value));
+      top_wait.stage = 1;
+      return false;
+    }
     if (verb == "host_reset") top.host_until = until;
     else if (verb == "board_reset") top.board_until = until;
     else top.pll_until = until;

@@ -935,6 +935,236 @@ module tb_top;
     .transfer (dut.host_fault != 6'd0)
   );
 
+  // ==========================================================================
+  // Reset and pacing corners
+  // ==========================================================================
+
+  import "DPI-C" function void tb_check_fail(input longint now, input string text);
+  import "DPI-C" function void tb_corner(input int kind);
+
+  localparam int CORNER_ABORT_IN_GROUP  = 1;
+  localparam int CORNER_PURGE_LAST_LATE = 2;
+  localparam logic [2:0] OP_KIND_PURGE  = 3'd2;
+  localparam logic [1:0] ORIGIN_LAST    = 2'd2;
+
+  // Feed FIFO write pointer as its read side samples it
+  for (genvar port = 0; port < 6; port++) begin : pointer_watch
+    tb_pointer_watch #(.PORT(port)) fifo (
+      .clk        (`TB_CLK_ENG),
+      .read_reset (dut.feed[port].port.fifo.read_reset),
+      .write_gray (dut.feed[port].port.fifo.write_visible_gray),
+      .read_gray  (dut.feed[port].port.fifo.read_gray)
+    );
+  end
+
+  // Register crossings
+  for (genvar port = 0; port < 6; port++) begin : feed_register_watch
+    tb_register_watch #(.ID(port)) crossing (
+      .clk_host       (usb_clkout),
+      .rst_host       (`TB_RST_HOST),
+      .host_wait      (dut.feed[port].crossing.host_state == 2'd2),
+      .request_toggle (dut.feed[port].crossing.request_toggle),
+      .write          (dut.feed[port].crossing.reg_write),
+      .address        (16'(dut.feed[port].crossing.reg_addr)),
+      .wdata          (dut.feed[port].crossing.reg_wdata),
+      .clk            (dut.feed[port].crossing.clk),
+      .rst            (dut.feed[port].crossing.rst),
+      .reg_req        (dut.feed[port].crossing.reg_req),
+      .request_seen   (dut.feed[port].crossing.request_seen),
+      .request_late   (dut.feed[port].crossing.request_late),
+      .request_taken  (dut.feed[port].crossing.request_taken),
+      .busy           (dut.feed[port].crossing.busy)
+    );
+  end
+
+  tb_register_watch #(.ID(6)) eng_register_watch (
+    .clk_host       (usb_clkout),
+    .rst_host       (`TB_RST_HOST),
+    .host_wait      (dut.eng_crossing.host_state == 2'd2),
+    .request_toggle (dut.eng_crossing.request_toggle),
+    .write          (dut.eng_crossing.reg_write),
+    .address        (dut.eng_crossing.reg_addr),
+    .wdata          (dut.eng_crossing.reg_wdata),
+    .clk            (dut.eng_crossing.clk),
+    .rst            (dut.eng_crossing.rst),
+    .reg_req        (dut.eng_crossing.reg_req),
+    .request_seen   (dut.eng_crossing.request_seen),
+    .request_late   (dut.eng_crossing.request_late),
+    .request_taken  (dut.eng_crossing.request_taken),
+    .busy           (dut.eng_crossing.busy)
+  );
+
+  tb_register_watch #(.ID(7)) sram_register_watch (
+    .clk_host       (usb_clkout),
+    .rst_host       (`TB_RST_HOST),
+    .host_wait      (dut.sram_crossing.host_state == 2'd2),
+    .request_toggle (dut.sram_crossing.request_toggle),
+    .write          (dut.sram_crossing.reg_write),
+    .address        (16'(dut.sram_crossing.reg_addr)),
+    .wdata          (dut.sram_crossing.reg_wdata),
+    .clk            (dut.sram_crossing.clk),
+    .rst            (dut.sram_crossing.rst),
+    .reg_req        (dut.sram_crossing.reg_req),
+    .request_seen   (dut.sram_crossing.request_seen),
+    .request_late   (dut.sram_crossing.request_late),
+    .request_taken  (dut.sram_crossing.request_taken),
+    .busy           (dut.sram_crossing.busy)
+  );
+
+  tb_register_watch #(.ID(8)) tx_register_watch (
+    .clk_host       (usb_clkout),
+    .rst_host       (`TB_RST_HOST),
+    .host_wait      (dut.tx_crossing.host_state == 2'd2),
+    .request_toggle (dut.tx_crossing.request_toggle),
+    .write          (dut.tx_crossing.reg_write),
+    .address        (16'(dut.tx_crossing.reg_addr)),
+    .wdata          (dut.tx_crossing.reg_wdata),
+    .clk            (dut.tx_crossing.clk),
+    .rst            (dut.tx_crossing.rst),
+    .reg_req        (dut.tx_crossing.reg_req),
+    .request_seen   (dut.tx_crossing.request_seen),
+    .request_late   (dut.tx_crossing.request_late),
+    .request_taken  (dut.tx_crossing.request_taken),
+    .busy           (dut.tx_crossing.busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Refresh room
+  // --------------------------------------------------------------------------
+
+  // Venue control starts a PURGE group or issues a CLEAR pair only while the
+  // port's refresh_room, as the delta unit drives it a cycle earlier, is set.
+  logic       room_group_start;
+  logic       room_clear_issue;
+  logic       room_port;
+  logic [1:0] room_seen_at_venues;
+
+  assign room_group_start    = dut.venues.purge_issue && !dut.venues.group_open;
+  assign room_clear_issue    = dut.venues.clear_issue;
+  assign room_port           = dut.venues.pair_settle_port;
+  assign room_seen_at_venues = dut.venues.room_seen;
+
+  // Nothing is checked before the first engine reset has been seen
+  logic eng_started = 1'b0;
+
+  always @(posedge `TB_CLK_ENG) if (`TB_RST_ENG) eng_started = 1'b1;
+
+  always @(posedge `TB_CLK_ENG) begin
+    if (eng_started && !`TB_RST_ENG && (room_group_start || room_clear_issue)
+        && !room_seen_at_venues[room_port])
+      tb_check_fail($time, $sformatf("refresh room: %s for instrument %0d issued while port %0d shows no refresh_room",
+                                     room_clear_issue ? "CLEAR pair" : "PURGE group",
+                                     dut.venues.first_op.instrument, room_port));
+  end
+
+  // Every sweep pair that starts at the delta unit finds room for its
+  // refresh in the port's refresh queue.
+  always @(posedge `TB_CLK_ENG) begin
+    if (eng_started && !`TB_RST_ENG && dut.deltas.action_x.valid && dut.deltas.action_x.kind == 3'd1
+        && dut.deltas.action_x.pair != 2'd0 && !dut.deltas.pair_room[dut.deltas.prev.port])
+      tb_check_fail($time, $sformatf("refresh room: %s pair of instrument %0d found port %0d's refresh queue full",
+                                     dut.deltas.action_x.pair == 2'd2 ? "CLEAR" : "PURGE",
+                                     dut.deltas.action_x.instrument, dut.deltas.prev.port));
+  end
+
+  // A PURGE_LAST pair's refresh reaches refresh_room four cycles after the
+  // delta unit ends the pair. Venue control ignores the port's room for 64
+  // cycles after the merge takes the pair and trusts it from then on, so
+  // the room it acts on must already count every such refresh.
+  localparam int ROOM_COUNTED = 4;
+  longint purge_last_latest = 0;
+
+  typedef struct {
+    int     port;
+    int     instrument;
+    longint taken;
+    longint ended;
+    longint used;
+    logic   committed;
+  } purge_last_t;
+
+  purge_last_t purge_lasts[$];
+  longint      eng_cycle = 0;
+
+  always @(posedge `TB_CLK_ENG) begin
+    eng_cycle++;
+    if (`TB_RST_ENG || !eng_started) begin
+      purge_lasts.delete();
+    end else begin
+      if (dut.venues.out_taken && dut.venues.out_op.kind == OP_KIND_PURGE && dut.venues.out_op.side
+          && dut.venues.out_op.origin == ORIGIN_LAST)
+        purge_lasts.push_back('{int'(dut.venues.out_port), int'(dut.venues.out_op.instrument),
+                                eng_cycle, 0, 0, 1'b0});
+
+      if (dut.deltas.action_x.valid && dut.deltas.action_x.kind == 3'd2
+          && dut.deltas.action_x.pair == 2'd1) begin
+        for (int i = 0; i < purge_lasts.size(); i++) begin
+          if (purge_lasts[i].ended == 0 && purge_lasts[i].instrument == int'(dut.deltas.action_x.instrument)) begin
+            purge_lasts[i].ended     = eng_cycle;
+            purge_lasts[i].committed = dut.deltas.x_commit;
+            if (eng_cycle - purge_lasts[i].taken + ROOM_COUNTED > 64) tb_corner(CORNER_PURGE_LAST_LATE);
+            if (purge_lasts[i].used != 0 && dut.deltas.x_commit)
+              tb_check_fail($time, $sformatf("refresh room: port %0d room taken as set %0d cycles after the merge took the PURGE_LAST pair of instrument %0d, %0d cycles before the delta unit counted its refresh",
+                                             purge_lasts[i].port, purge_lasts[i].used - purge_lasts[i].taken,
+                                             purge_lasts[i].instrument,
+                                             eng_cycle + ROOM_COUNTED - purge_lasts[i].used));
+            if (eng_cycle - purge_lasts[i].taken > purge_last_latest) begin
+              purge_last_latest = eng_cycle - purge_lasts[i].taken;
+              $display("NOTE PURGE_LAST pair of instrument %0d ended %0d cycles after the merge took it",
+                       purge_lasts[i].instrument, purge_last_latest);
+            end
+            break;
+          end
+        end
+      end
+
+      // A room taken as set before the refresh is counted is reported when
+      // the pair ends, and only if the pair makes a refresh
+      foreach (purge_lasts[i]) begin
+        if (purge_lasts[i].taken < eng_cycle && purge_lasts[i].used == 0
+            && dut.venues.room_ok[purge_lasts[i].port]) begin
+          if (purge_lasts[i].ended == 0) begin
+            purge_lasts[i].used = eng_cycle;
+          end else if (eng_cycle < purge_lasts[i].ended + ROOM_COUNTED && purge_lasts[i].committed) begin
+            purge_lasts[i].used = eng_cycle;
+            tb_check_fail($time, $sformatf("refresh room: port %0d room taken as set %0d cycles after the merge took the PURGE_LAST pair of instrument %0d, %0d cycles before the delta unit counted its refresh",
+                                           purge_lasts[i].port, eng_cycle - purge_lasts[i].taken,
+                                           purge_lasts[i].instrument,
+                                           purge_lasts[i].ended + ROOM_COUNTED - eng_cycle));
+          end
+        end
+      end
+
+      while (purge_lasts.size() != 0 && purge_lasts[0].ended != 0
+             && eng_cycle >= purge_lasts[0].ended + ROOM_COUNTED)
+        void'(purge_lasts.pop_front());
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Abort of a PURGE group
+  // --------------------------------------------------------------------------
+
+  // The merge stays held after a locked op only while the op that releases
+  // it is queued or its group is still open.
+  logic group_abort_seen = 1'b0;
+
+  always @(posedge `TB_CLK_ENG) begin
+    if (`TB_RST_ENG || !eng_started) begin
+      group_abort_seen = 1'b0;
+    end else begin
+      if (dut.venues.start_clear && (dut.venues.group_open || dut.venues.merge_locked)) begin
+        tb_corner(CORNER_ABORT_IN_GROUP);
+        group_abort_seen = 1'b1;
+      end
+      if (dut.venues.merge_locked && !dut.venues.group_open && !dut.venues.out_valid
+          && group_abort_seen) begin
+        tb_check_fail($time, "merge: held locked after an abort with no op queued to release it");
+        group_abort_seen = 1'b0;
+      end
+    end
+  end
+
 endmodule
 
 // ============================================================================
@@ -995,6 +1225,158 @@ module tb_release_watch #(
     if (edges != 0)
       tb_release_edge($time, DOMAIN, CHANNEL, edges, {31'd0, offered}, {31'd0, accepted});
     was_reset = reset;
+  end
+
+endmodule
+
+// ============================================================================
+// Feed FIFO pointer watch
+// ============================================================================
+
+// Models the hazard of a port reset in the read side's synchronizer. A
+// simulation samples a clean pointer, so any move of the write pointer other
+// than forward by at most two records between two clk_eng edges is taken as
+// a sample that hardware could have corrupted, unless the read side was held
+// in reset across it.
+module tb_pointer_watch #(
+  parameter int PORT = 0
+) (
+  input logic       clk,
+  input logic       read_reset,
+  input logic [7:0] write_gray,
+  input logic [7:0] read_gray
+);
+
+  import "DPI-C" function void tb_check_fail(input longint now, input string text);
+  import "DPI-C" function void tb_corner(input int kind);
+
+  function automatic logic [7:0] binary(input logic [7:0] gray);
+    logic [7:0] result;
+    result[7] = gray[7];
+    for (int i = 6; i >= 0; i--) result[i] = result[i+1] ^ gray[i];
+    return result;
+  endfunction
+
+  localparam int CORNER_FIFO_RESET = 0;
+
+  logic [7:0] last_write   = '0;
+  logic       last_pending = 1'b0;
+  logic       started      = 1'b0;
+
+  always @(posedge clk) begin
+    logic [7:0] step;
+    step = binary(write_gray) - binary(last_write);
+    if (started && step > 8'd2 && last_pending) tb_corner(CORNER_FIFO_RESET);
+    if (started && step > 8'd2 && !read_reset)
+      tb_check_fail($time, $sformatf("feed %0d FIFO: write pointer went from %0d to %0d while the read side was out of reset",
+                                     PORT, binary(last_write), binary(write_gray)));
+    last_write   = write_gray;
+    last_pending = !read_reset && write_gray != read_gray;
+    if (read_reset) started = 1'b1;
+  end
+
+endmodule
+
+// ============================================================================
+// Register crossing watch
+// ============================================================================
+
+// Every access the slave carries out must be one the host sent, and the
+// request fields must hold still while the slave has the request.
+module tb_register_watch #(
+  parameter int ID = 0
+) (
+  input logic        clk_host,
+  input logic        rst_host,
+  input logic        host_wait,
+  input logic        request_toggle,
+  input logic        write,
+  input logic [15:0] address,
+  input logic [31:0] wdata,
+  input logic        clk,
+  input logic        rst,
+  input logic        reg_req,
+  input logic        request_seen,
+  input logic        request_late,
+  input logic        request_taken,
+  input logic        busy
+);
+
+  import "DPI-C" function void tb_check_fail(input longint now, input string text);
+  import "DPI-C" function void tb_request_sent(input longint now, input int id, input int address);
+  import "DPI-C" function void tb_corner(input int kind);
+
+  localparam int CORNER_REQUEST_AT_HOST_RESET = 3;
+  localparam int CORNER_TOGGLE_SET_AT_HOST_RESET = 4;
+
+  typedef logic [48:0] request_t;
+
+  request_t sent [$];
+  logic     toggle_seen = 1'b0;
+  request_t held        = '0;
+
+  // Nothing is checked before both sides have been through their first reset
+  logic     host_started   = 1'b0;
+  logic     target_started = 1'b0;
+
+  always @(posedge clk_host) if (rst_host) host_started = 1'b1;
+
+  function automatic string target_name();
+    if (ID < 6)  return $sformatf("feed %0d", ID);
+    if (ID == 6) return "clk_eng";
+    if (ID == 7) return "clk_sram";
+    return "clk_tx";
+  endfunction
+
+  function automatic string describe(input request_t request);
+    if (request[48]) return $sformatf("write of 0x%08x to offset 0x%0x", request[31:0], request[47:32]);
+    return $sformatf("read of offset 0x%0x", request[47:32]);
+  endfunction
+
+  // Host side sends
+  always @(posedge clk_host) begin
+    if (host_started && !rst_host && host_wait && request_toggle != toggle_seen) begin
+      sent.push_back({write, address, wdata});
+      tb_request_sent($time, ID, {16'd0, address});
+    end
+    toggle_seen = request_toggle;
+  end
+
+  logic pending;
+  assign pending = busy || request_seen != request_taken || request_late != request_taken;
+
+  always @(posedge rst_host) begin
+    if (target_started && (pending || host_wait)) tb_corner(CORNER_REQUEST_AT_HOST_RESET);
+    if (target_started && request_taken) tb_corner(CORNER_TOGGLE_SET_AT_HOST_RESET);
+  end
+
+  // Slave side accesses
+  always @(posedge clk) begin
+    request_t access;
+    int       found;
+    access = {write, address, write ? wdata : 32'd0};
+    if (rst) begin
+      sent.delete();
+      target_started = host_started;
+    end else if (target_started) begin
+      if (pending && {write, address, wdata} != held)
+        tb_check_fail($time, $sformatf("register crossing %s: request changed from %s to %s while the slave held it",
+                                       target_name(), describe(held), describe({write, address, wdata})));
+      if (reg_req) begin
+        found = -1;
+        for (int i = 0; i < sent.size(); i++) begin
+          if (found < 0 && sent[i][48:32] == access[48:32] && (!access[48] || sent[i][31:0] == access[31:0]))
+            found = i;
+        end
+        if (found < 0) begin
+          tb_check_fail($time, $sformatf("register crossing %s: %s carried out that the host never sent",
+                                         target_name(), describe(access)));
+        end else begin
+          for (int i = 0; i <= found; i++) void'(sent.pop_front());
+        end
+      end
+    end
+    held = {write, address, wdata};
   end
 
 endmodule

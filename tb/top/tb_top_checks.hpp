@@ -185,6 +185,17 @@ struct TopChecks {
 
   uint64_t crossing_errors = 0;
   int      return_peak     = 0;
+
+  // Corner cases seen by the watches of tb_top.sv, by kind: port reset with
+  // records in the FIFO, abort inside a PURGE group, PURGE_LAST refresh
+  // counted after the settle time, request in flight at a host reset, and
+  // request toggle set at a host reset
+  static constexpr int CORNERS = 5;
+  std::array<uint64_t, CORNERS> corners{};
+
+  // Host reset started by the send of a write to this address
+  int64_t reset_on_send = -1;
+  int64_t reset_hold_ps = 0;
 };
 
 extern TopChecks top;
