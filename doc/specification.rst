@@ -247,9 +247,11 @@ sequence number of the op that produced the delta (section 7).
 ----------------------------
 
 A table of 512 bits (``PORT_TABLE``) maps each instrument to publish port 0 or
-1, and every delta of an instrument goes to its port. The budgets of section
-10 need a split within 60/40 by traffic. The table resets to even instruments
-on port 0 and odd ones on port 1, and an engine reset restores that.
+1, and every delta of an instrument goes to its port. The purge budget of
+10.5 needs a split within 60/40 by traffic, and the 5 us p99.9 at full rate
+holds only within 56/44 and with feed frames of 4 records (10.8). The table
+resets to even instruments on port 0 and odd ones on port 1, and an engine
+reset restores that.
 
 A change of an instrument's entry moves it to the other port without a gap,
 so routing desks can rebalance. During the move the instrument's new deltas
@@ -363,15 +365,50 @@ or CLEAR can free every slot of a group in one op, which is why the engine
 counts epoch rises rather than ops.
 
 The age is taken modulo 4,096, so the rule holds for a CORRECT that executes
-within 4,080 epoch rises of its UPDATE. That is a design bound, not a proof. A
-CORRECT waits behind at most 495 returns and 16 ops of its side queue (5.2,
-6). Every CORRECT ahead of it takes one internal turn of the merge after at
-most four port records, and up to two PURGE pairs can go between two of them,
-so an estimated 5,000 ops of the engine can pass in the worst case. Only a
-delete, an eviction, a purge or a CLEAR can raise an epoch, and only when it
-takes a generation from 15 to 0, which in steady traffic is about one of them
-in sixteen. The bound is passed only by traffic that frees slots whose
-generation is 15 one after another while the return FIFO is full.
+within 4,080 epoch rises of its UPDATE. That is a design bound, and the
+worst case passes it. An op raises the wrap count at most once, and only an
+UPDATE that deletes or evicts, a PURGE or a CLEAR can raise it. A CLEAR
+sweep drops every CORRECT that is held or returned while it runs (6), so a
+CORRECT that executes never waits through one. An UPDATE that can raise
+sends a request and takes room in its engine's request FIFO before it runs,
+and a PURGE needs 64 purge words from the same return stream as the CORRECT.
+The wait is therefore counted in the UPDATEs and PURGEs of the CORRECT's
+engine that run between its UPDATE and itself, as given in the following
+table. A return FIFO full of CORRECTs gives the longest wait, because 64
+returns spent on purge words allow one PURGE where 64 CORRECTs allow 256
+port records.
+
+=========================================== ============================================== ==========
+Part of the wait                            Limit                                          Raising ops
+=========================================== ============================================== ==========
+UPDATE's request not yet in the controller  request FIFO of the engine and crossing FIFO,  33
+                                            16 each, and the loop
+controller stages                           9 requests in flight                           9
+returns ahead in the return FIFO            495 CORRECTs, each issued at an internal       1,980
+                                            turn after at most four port records
+held CORRECT and venue control's registers  3 more CORRECTs                                12
+PURGE pairs of open groups                  the two word buffers                           2
+side queue ahead of the CORRECT             16 ops                                         16
+total without refresh READs                                                                2,052
+=========================================== ============================================== ==========
+
+A refresh READ pair (7.4) or a host READ takes an internal turn when the
+CORRECT at the head of venue control cannot go, which happens while its
+side queue is full, and four more port records follow that turn. A port
+has at most one READ pair outstanding, and its op on the CORRECT's side
+waits behind the full side queue, so the two ports take at most one turn per
+eight ops of that side. With n ops of the side per CORRECT ahead, n = 5 +
+5 n / 8, so n is 13.3, of which 10.7 are port records. The worst wait is
+then 495 x 10.7 + 72 = 5,350 raising ops, past the 4,080 of a 12-bit stamp.
+Host READs go one at a time over the bridge and are left out.
+
+It is reached only when nearly every port record deletes or evicts a level
+from a slot whose generation is 15, while the return FIFO is full of CORRECTs
+of one side. That needs hundreds of SRAM mismatches at once. A mismatch
+faults its venue only when venue control takes its return, so a faulty venue
+can keep adding them while the FIFO is blocked. In steady traffic only about
+one free in sixteen raises an epoch. A stamp of 14 bits would move the bound
+to 16,368 rises, three times the worst wait derived here.
 
 PURGE carries side, instrument, venue v and the 32 SRAM quantities of v at
 that ladder, one per slot. For every valid slot with map[v] set, the slot's
@@ -787,8 +824,42 @@ visits every instrument in turn. At 12 M UPDATEs/s about one cycle in seven
 carries an action, so a walker pass of 512 instruments takes about 600
 clk_eng cycles (6.4 us). Because skip positions are compared within half of
 their range, a pass must end before its port appends another 7,680 live
-deltas. A port appends at most one per cycle, and the simulation model of the
-unit stops on any pass longer than 7,680 cycles.
+deltas. A port appends at most one per cycle, so a pass of fewer than 7,680
+cycles is safe, and the simulation model of the unit stops on any longer pass.
+
+A pass takes one cycle per visit and one more for every other action taken
+while it runs. A completion makes at most one action (its first delta beat,
+or the start or end of its pair), a refresh makes one start event, and a
+READ pair one request. Each engine op therefore makes at most the actions
+given in the following table, at the loop costs of 10.2.
+
+======================== ======= ========================================= ===============
+Op                       Cycles  Actions per op                            Per engine cycle
+======================== ======= ========================================= ===============
+UPDATE, CORRECT          6       1                                         0.167
+FENCE, host READ         6, 11   0                                         0
+PURGE_EARLY              12      0                                         0
+READ of a refresh pair   11      2 (pair start or end, with the request    0.182
+                                 or the refresh start)
+CLEAR                    6       1.5 (pair start or end, half a refresh    0.250
+                                 start)
+PURGE_LAST               22      1.5                                       0.068
+======================== ======= ========================================= ===============
+
+Both engines in a CLEAR sweep give the most, 0.5 actions per cycle. A
+``PORT_TABLE`` write takes a visit without moving the walker, and the bridge
+carries at most one data word per 6.25 clk_eng cycles, so writes add at most
+one cycle in six. Actions already waiting when a pass begins are bounded by
+the buffers: 16 completions in each engine, 16 beats in each order-restore
+buffer, two registers per stream, 8 start events and two requests, 80 in all.
+A pass of P cycles thus satisfies P <= 512 + 80 + (0.5 + 1/6) P, so P is at
+most 1,776 cycles. The first pass after an engine reset also holds the 512
+cycles of initialization, in which the walker does not move, so no pass is
+longer than 2,288 cycles (24.4 us), 30% of the 7,680 allowed. The figure
+assumes the loop costs of 10.2, which verification holds each op to. An op
+faster than 6 cycles, or a source of actions other than those above, would
+need the derivation made again. The simulation check is kept. No short or
+long run has stopped on it, and the longest pass of a run is not recorded.
 
 Each port's service can hand its publish FIFO a delta every second clk_eng
 cycle, from either queue. A live delta is looked up before it is sent, and
@@ -1206,12 +1277,14 @@ its second gather bus left the whole design unroutable (Whole Design, Place
 and Route, section 8).
 
 A hot ladder that is conflated needs one READ pair per 22 deltas of its port.
-At the port capacity of 10.4 these READs take under 3% of the hot side, which
-leaves about 20% of it beside 12 M/s of updates.
+At the port capacity of 10.4 that is 415 K READs/s, which at 11 cycles take
+4.9% of the hot side and leave 18.3% of it beside the 76.8% of 12 M/s of
+updates.
 
 During a purge the side also carries 512 PURGE_LAST ops, 11,264 cycles. In
-the 20% that a hot ladder at 12 M/s leaves they take 0.60 ms, inside the
-sweep time of 10.5, which the publish ports set. A second venue in the same
+the 18.3% that a hot ladder at 12 M/s leaves beside its refresh READs they
+would take 0.66 ms. The sweep holds those READs back, which leaves 23.2% and
+0.52 ms, inside the sweep time of 10.5, which the publish ports set. A second venue in the same
 sweep adds 512 PURGE_EARLY ops, 6,144 cycles, and then the engine sets the
 pace of the sweep on a hot side (10.5).
 
@@ -1235,8 +1308,9 @@ Ethernet header, 20 of IPv4, 8 of UDP, 8 of publish header, 10 n of deltas, 4
 of FCS and 12 of gap. A frame of 20 is 274 bytes, 2.192 us at 1 Gb/s, so one
 port carries 9.124 M deltas/s and the two 18.25 M/s. The requirements' 12.8 M
 deltas/s split evenly loads each port to 70.1%, and a 60/40 split puts
-7.68 M/s, 84.2%, on the heavier port. That is the reason for the split limit
-in 3.3. The count of a frame is fixed 24 bytes after its start, when the
+7.68 M/s, 84.2%, on the heavier port, which is the purge budget's limit in
+3.3. A port that is not full sends short frames, so its wire is busier than
+these shares, and its latency is derived in 10.8. The count of a frame is fixed 24 bytes after its start, when the
 framer reaches the IPv4 total length field, so a delta that reaches the
 publish FIFO during the first 192 ns of a frame still joins it.
 
@@ -1245,9 +1319,9 @@ publish FIFO during the first 192 ns of a frame still joins it.
 
 A gap is detected when its marker leaves the port FIFO, behind at most 128
 records. While six ports keep a hot ladder saturated, the hot side has
-(93.75 M - 4.98 M) / 6 = 14.79 M UPDATE ops/s after its refresh READs, and an
+(93.75 M - 4.56 M) / 6 = 14.86 M UPDATE ops/s after its refresh READs, and an
 internal source takes at most one grant in five, so each port is guaranteed
-14.79 x 4/5 / 6 = 1.97 M records/s and the marker leaves within 65 us. A
+14.86 x 4/5 / 6 = 1.98 M records/s and the marker leaves within 65 us. A
 stopped receive clock is detected within 10.9 us and a lost link within
 0.2 us. The FENCE returns within about 2 us.
 
@@ -1260,7 +1334,7 @@ total for a gap at 60/40 is 0.065 + 0.002 + 0.740 + 0.002 (the last frame)
 = 0.81 ms, inside the requirements' 1 ms.
 
 The sweep's engine load is 512 PURGE_LAST ops per side of 22 cycles, 11,264
-cycles in 0.74 ms, which is 16.2% of a side and fits in the 17.9% that a hot
+cycles in 0.74 ms, which is 16.2% of a side and fits in the 18.3% that a hot
 ladder leaves (10.2). Two venues in one sweep add 512 PURGE_EARLY ops of 12
 cycles, 17,408 cycles in all, which need 25.1% of a side over 0.74 ms, more
 than the 23.2% that the hot ladder leaves while the sweep holds its refresh
@@ -1282,7 +1356,7 @@ spare, 2.0 ms, with a balanced split, and 6,750 deltas at 15.8% spare,
 
 With the feed contract of 2.6, a port bursts at most 96 records above its
 average. Frames of 64 records at line rate bring 7.3 M records/s, and round
-robin removes at least 1.97 M/s from the port while six ports keep a hot
+robin removes at least 1.98 M/s from the port while six ports keep a hot
 ladder saturated. The FIFO of 128 records holds the burst of 96 plus one
 frame of 32 records in flight of commit.
 
@@ -1315,6 +1389,84 @@ add at most about 0.2 us. At full rate the tail is made at the publish port,
 because a feed frame's records reach their ports together. The long runs
 measure the p99.9 at each feed framing of 10.1 and report it with the run
 that made it.
+
+10.8 Latency bounds
+-------------------
+
+Two bounds show how much of the tail at full rate and in the hot model the
+design adds. For the full-rate model an ideal publish port receives the
+deltas of every record at the last byte of its feed frame and frames them by
+the rules of 3.1: a frame starts as soon as one delta is queued, its count is
+fixed 24 bytes in, and it takes up to 20. For the hot model one engine side
+takes every record at the loop costs of 10.2, with a READ of 11 cycles for
+every 22 deltas of the hot port's capacity. An ideal refresh port then
+publishes each record at the end of the first READ after its UPDATE. A
+discrete-event model (``python3 scripts/latency_bounds.py``, commit
+917c5c6) runs each case on 20 seeds of 204,000 records with the traffic
+generator of 10.1. The p99.9 of one seed lies from 20% below to 60% above
+the median of the 20, and up to twice the median at a 60/40 split, which is
+also the spread to expect of a long run on one seed. The run record Latency
+Bounds of the Traffic Models holds every case.
+
+The bounds beside the design's figures are given in the following table.
+Bounds are the median p99.9 of the 20 seeds and their range, for the port
+with the higher median, and the design's figure is the p99.9 over both ports.
+The full-rate bounds are also given with the unloaded
+path of 10.7 (666 ns) added. The design's figures are from ``make tb-long`` on
+commit 91c37fd, with the same RTL on 2339c71 for tb_long_rate_8 and
+tb_long_hot.
+
+===================== ========================= ========== ========================== ========
+Case                  Bound, median (range)     With path  Design                     Listed
+===================== ========================= ========== ========================== ========
+tb_long_rate_4        2.54 (2.39 to 2.98) us    3.21 us    3.27 us                    no
+tb_long_rate_8        4.50 (4.15 to 6.45) us    5.17 us    5.88 us                    yes
+tb_long_rate_16       8.69 (6.26 to 11.61) us   9.35 us    10.14 us                   yes
+tb_long_drop          as tb_long_rate_8         5.17 us    5.69 us                    yes
+tb_long_purge_link    4.12 (3.61 to 5.99) us    4.78 us    6.69 us                    yes
+                      on five ports
+tb_long_purge_split,  10.60 (8.92 to 22.83) us  11.27 us   17.31 us, and 7.2 to 7.6   yes
+port 0                                                     us before the fault
+tb_long_hot, engine   8.01 (6.49 to 14.27) us              8.38 us in the feed FIFO
+wait
+tb_long_hot           9.47 (8.16 to 15.50) us              16.09 us                   yes
+tb_long_purge_hot     9.00 (7.58 to 14.49) us              14.67 us                   yes
+===================== ========================= ========== ========================== ========
+
+At full rate the design lies within 0.8 us of the bound with the unloaded
+path, and inside its range over seeds. The difference is the merge queue and
+the feed FIFO (p99.9 0.72 and 0.47 us with 8 records, 0.90 and 1.16 us with
+16), which wait in the same bursts that make the wire's tail, so no stage of
+the design adds a delay that a change could remove. tb_long_purge_link lies
+1.9 us above its bound with the path, at the top of the range over seeds,
+and its stage waits were not examined. The bound holds only for a port that sends every delta. A
+conflating port replaces queued deltas by a refresh, so the heavier port of
+the 60/40 split ran below its bound before the fault.
+
+The median p99.9 of the heavier port's wire alone, with each record sent to
+it at the share given, is given in the following table (us).
+
+=============== ======= ======= ======= ======= ======= =======
+Records a frame 50/50   52/48   54/46   56/44   58/42   60/40
+=============== ======= ======= ======= ======= ======= =======
+4               2.54    2.95    3.37    4.03    4.93    5.86
+8               4.72    5.55    6.68    8.25    9.82    11.48
+16              8.62    10.42   12.57   15.33   18.42   21.73
+=============== ======= ======= ======= ======= ======= =======
+
+With the unloaded path added, the 5 us p99.9 at full rate therefore holds
+only with feed frames of 4 records and a split within 56/44 by traffic
+(4.69 us). With 8 or 16 records a frame it does not hold at any split, and
+no design of the publish port under the framing rules of 3.1 can meet it.
+
+In the hot model the engine side alone gives a p99.9 wait of 8.0 us, which
+matches the design's feed FIFO wait of 8.4 us, so the 6-cycle loop at 82%
+busy sets it. An ideal refresh port adds 1.5 us to that. The design added
+6.6 us more on 91c37fd, in the port queue (median 2.9 us), where the live
+deltas of the hot instrument wait above ``HIGH_WATER``, and in the publish
+FIFO (median 3.1 us), which the saturated port kept at its fill limit of 40
+deltas. The 5 us is out of reach of the hot model at these loop costs,
+because the engine alone gives 8.0 us.
 
 11 Internal interfaces
 ======================
