@@ -848,14 +848,16 @@ PURGE_LAST               22      1.5                                       0.068
 
 Both engines in a CLEAR sweep give the most, 0.5 actions per cycle. A
 ``PORT_TABLE`` write takes a visit without moving the walker, and the bridge
-carries at most one data word per 6.25 clk_eng cycles, so writes add at most
-one cycle in six. Actions already waiting when a pass begins are bounded by
-the buffers: 16 completions in each engine, 16 beats in each order-restore
-buffer, two registers per stream, 8 start events and two requests, 80 in all.
-A pass of P cycles thus satisfies P <= 512 + 80 + (0.5 + 1/6) P, so P is at
-most 1,776 cycles. The first pass after an engine reset also holds the 512
-cycles of initialization, in which the walker does not move, so no pass is
-longer than 2,288 cycles (24.4 us), 30% of the 7,680 allowed. The figure
+carries at most one data word per 6.25 clk_eng cycles, so writes take at most
+0.16 of the cycles. A port move adds two start events, and each port tracks
+one move at a time for about 270 cycles (7.5), so moves take under 0.015.
+Actions already waiting when a pass begins are bounded by the buffers: 16
+completions in each engine, 16 beats in each order-restore buffer, two
+registers per stream, 8 start events and two requests, 80 in all. A pass of
+P cycles thus satisfies P <= 512 + 80 + 0.675 P, so P is at most 1,822
+cycles. The first pass after an engine reset also holds the 512 cycles of
+initialization, in which the walker does not move, so no pass is longer than
+2,334 cycles (24.9 us), 30% of the 7,680 allowed. The figure
 assumes the loop costs of 10.2, which verification holds each op to. An op
 faster than 6 cycles, or a source of actions other than those above, would
 need the derivation made again. The simulation check is kept. No short or
