@@ -304,7 +304,7 @@ to clk_tx. At the pins this means the following:
 * a delta accepted in between joins or waits, depending on the crossing.
 
 Deltas are sent in the order they are accepted. The delta unit stops filling
-a publish FIFO at 24 deltas, so a busy port sends frames of 20 deltas back to
+a publish FIFO at 40 deltas, so a busy port sends frames of 20 deltas back to
 back. The addresses and UDP ports are latched from the registers at the first
 preamble byte of each frame, so a register write in that byte's cycle or
 earlier takes effect in that frame.
@@ -347,7 +347,7 @@ section 3.2, gives. In addition, a consumer must:
 * when it follows both ports, take the deltas of an instrument only from the
   port that ``PORT_TABLE`` gives, and after a change switch to the new port at
   the first CLEAR of the instrument there. Deltas of the instrument that
-  arrive later on the old port are ignored, because up to 24 deltas can still
+  arrive later on the old port are ignored, because up to 40 deltas can still
   leave the old port after the refresh has started on the new one.
 
 The publish capacity and the unloaded latency are derived in the

@@ -868,11 +868,8 @@ cycle, from either queue. A live delta is looked up before it is sent, and
 the two ports take turns at the lookup, so a port reads one live delta every
 second cycle whether it sends or drops it. That is more than twice the
 9.12 M deltas/s of the wire. The delta unit stops filling a publish FIFO while
-that holds 24 or more deltas, one frame of 20 and four more, so a busy wire
-still sends full frames and deltas wait in the delta unit, where they can
-still be conflated. A saturated port keeps its FIFO at the limit, so every
-delta it sends has waited there for about as long as the limit takes on the
-wire, 2.6 us.
+that holds 40 or more deltas, so deltas wait in the delta unit, where they can
+still be conflated.
 
 7.5 Port move and transmit reset
 --------------------------------
@@ -900,8 +897,8 @@ been read once this reaches the ``pub_used`` at the handshake plus two, which
 is when ``pub_used`` is at least two below the count. ``pub_used`` is taken
 one cycle late with that cycle's handshake added back. The instrument's
 pending refresh then ends, and the next move from that port may take effect.
-Fewer than 24 deltas are ahead of the pair because of the fill limit, so a
-tracker is busy for about as long as 26 deltas take on the wire, near 2.9 us.
+Fewer than 40 deltas are ahead of the pair because of the fill limit, so a
+tracker is busy for about as long as 42 deltas take on the wire, near 5 us.
 
 A reset of clk_tx empties that port's publish FIFO, and every instrument of the
 port is marked, so each is refreshed as the request list reaches it. The mark

@@ -6,10 +6,7 @@
 module delta_port
   import cda_pkg::*;
 #(
-  // Filling stops at one frame of 20 and four more, which keeps a busy wire
-  // in full frames. Deltas held beyond that would only age where conflation
-  // can no longer reach them.
-  parameter int PUBLISH_LIMIT = 24
+  parameter int PUBLISH_LIMIT = 40
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -17,7 +17,7 @@ constexpr int INSTRUMENTS  = 512;
 constexpr int TOP          = 10;
 constexpr int REFRESH_SIZE = 22;
 constexpr int QUEUE_SIZE   = 512;
-constexpr int FILL_LIMIT   = 24;
+constexpr int FILL_LIMIT   = 40;
 
 enum OpKind : uint8_t { OP_UPDATE = 0, OP_CORRECT = 1, OP_PURGE = 2, OP_READ = 3, OP_CLEAR = 4, OP_FENCE = 5 };
 enum Origin : uint8_t { READ_REFRESH = 0, READ_HOST = 1, PURGE_LAST = 2, PURGE_EARLY = 3 };

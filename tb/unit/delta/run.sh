@@ -41,7 +41,7 @@ plants=(
   "reset_state d2_reset  live"
   "stall       rates     stall"
   "slow        rates     rate"
-  "order       d3_split  order"
+  "order       random    order"
   "drop        full_live book"
   "cut         rewire    contiguous"
   "stack       d4_hot    one_refresh"
