@@ -1467,8 +1467,12 @@ busy sets it. An ideal refresh port adds 1.5 us to that. The design added
 6.6 us more on 91c37fd, in the port queue (median 2.9 us), where the live
 deltas of the hot instrument wait above ``HIGH_WATER``, and in the publish
 FIFO (median 3.1 us), which the saturated port kept at its fill limit of 40
-deltas. The 5 us is out of reach of the hot model at these loop costs,
-because the engine alone gives 8.0 us.
+deltas. A fill limit of 24 took the hot p99.9 to 14.3 us, but the deltas
+it kept out of the FIFO waited in the live queue, passed ``HIGH_WATER`` more
+often and held back the refreshes after a purge at 60/40, so the limit stays
+at 40 and would have to move together with ``HIGH_WATER`` (Long Runs of the
+Traffic Models, section 6). The 5 us is out of reach of the hot model at
+these loop costs, because the engine alone gives 8.0 us.
 
 11 Internal interfaces
 ======================

@@ -116,3 +116,35 @@ of 3f0e285, which had the rebuilt delta unit but the first merge, failed the
 fairness check in the hot purge and overflowed the FIFO of feed port 2,
 which faulted venue 2. The RTL of 8f739c5 and 8cdf8a0 passes both checks in
 every run.
+
+## 6 Publish fill limit of 24
+
+The latency bounds (specification 10.8) put the hot model 6.6 us above an
+engine side with an ideal refresh port, and the stage waits showed a
+saturated port holding its publish FIFO at the fill limit of 40 deltas
+(publish FIFO median 3,093 ns in tb_long_hot). Commit c7918bb lowered the
+limit to 24, one frame and four more, and `make tb` passed 25 of 25 on it,
+with the delta unit's runs and planted faults. `make tb-long` on c7918bb
+(`TB_JOBS=3`, tb_long_rate_4 and tb_long_rate_8 stopped before their end)
+gave the following figures, beside 91c37fd.
+
+| Case | 91c37fd | c7918bb |
+|---|---|---|
+| tb_long_hot, p99.9 | 16,086 ns | 14,317 ns |
+| tb_long_hot, publish FIFO median | 3,093 ns | 1,149 ns |
+| tb_long_purge_hot, p99.9 | 14,668 ns | 12,476 ns |
+| tb_long_purge_clock, p99.9 | 4,991 ns | 5,047 ns, missed |
+| tb_long_purge_split, port 0 | never back at 5 us, p99.9 17,309 ns | back 12,975 us after the purge against 4,760 us, p99.9 71,067 ns |
+| tb_long_purge_rate, p99.9 | 4,947 ns | 4,947 ns |
+| tb_long_purge_join, p99.9 | 4,480 ns | 4,235 ns |
+| tb_long_rate_8, p99.9 (copy of the RTL, `TB_RTL`) | 5,883 ns | 5,883 ns, 427 deltas replaced by refreshes where none were |
+| tb_long_rate_16, drop, link, idle | 10,141, 5,688, 6,693, 662 ns | unchanged |
+
+At full rate the deltas that the FIFO no longer held waited in the live
+queue instead, which then passed ``HIGH_WATER`` more often. The port
+preferred live deltas for longer, so after the purge at 60/40 the refreshes
+of port 0 waited and the recovery bound was missed, and at full rate a few
+instruments were conflated. Commit ab8d686 put the limit back to 40. The
+fill limit and ``HIGH_WATER`` would have to move together, which was not
+tried, and the hot model stays above 5 us whatever the port does, because
+its engine side alone gives 8.0 us.
