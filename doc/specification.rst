@@ -1413,9 +1413,8 @@ Bounds of the Traffic Models holds every case.
 The bounds beside the design's figures are given in the following table.
 Bounds are the median p99.9 of the 20 seeds and their range, for the port
 with the higher median, and the design's figure is the p99.9 over both ports.
-The full-rate bounds are also given with the unloaded
-path of 10.7 (666 ns) added. The design's figures are from ``make tb-long`` on
-commit 91c37fd, with the same RTL on 2339c71 for tb_long_rate_8 and
+The full-rate bounds are also given with the unloaded path of 10.7 (666 ns)
+added. The design's figures are from ``make tb-long`` on commit 91c37fd, with the same RTL on 2339c71 for tb_long_rate_8 and
 tb_long_hot.
 
 ===================== ========================= ========== ========================== ========
@@ -1423,7 +1422,7 @@ Case                  Bound, median (range)     With path  Design               
 ===================== ========================= ========== ========================== ========
 tb_long_rate_4        2.54 (2.39 to 2.98) us    3.21 us    3.27 us                    no
 tb_long_rate_8        4.50 (4.15 to 6.45) us    5.17 us    5.88 us                    yes
-tb_long_rate_16       8.69 (6.26 to 11.61) us   9.35 us    10.14 us                   yes
+tb_long_rate_16       8.69 (6.73 to 11.61) us   9.35 us    10.14 us                   yes
 tb_long_drop          as tb_long_rate_8         5.17 us    5.69 us                    yes
 tb_long_purge_link    4.12 (3.61 to 5.99) us    4.78 us    6.69 us                    yes
                       on five ports
