@@ -1138,19 +1138,23 @@ module tb_top;
   // --------------------------------------------------------------------------
 
   // The merge stays held after a locked op only while the op that releases
-  // it is queued or its group is still open.
+  // it is queued or its group is still open. The merge's lock is 1 while
+  // venue control holds it.
   logic group_abort_seen = 1'b0;
+  logic merge_held_by_venues;
+
+  assign merge_held_by_venues = dut.merge.lock == 2'd1;
 
   always @(posedge `TB_CLK_ENG) begin
     if (`TB_RST_ENG || !eng_started) begin
       group_abort_seen = 1'b0;
     end else begin
-      if (dut.venues.start_clear && (dut.venues.group_open || dut.venues.merge_locked)) begin
+      if (dut.venues.start_clear && (dut.venues.group_open || merge_held_by_venues)) begin
         tb_corner(CORNER_ABORT_IN_GROUP);
         group_abort_seen = 1'b1;
       end
-      if (dut.venues.merge_locked && !dut.venues.group_open && !dut.venues.out_valid
-          && group_abort_seen) begin
+      if (merge_held_by_venues && !dut.venues.group_open && !dut.venues.out_valid
+          && !dut.venues.int_op_unlock && group_abort_seen) begin
         tb_check_fail($time, "merge: held locked after an abort with no op queued to release it");
         group_abort_seen = 1'b0;
       end
