@@ -303,7 +303,7 @@ it (delete, eviction, purge or CLEAR).
 The slots form four groups of eight (slots 0 to 7, 8 to 15, 16 to 23 and 24 to
 31), and every group of every ladder has a 4-bit epoch. An op that takes the
 generation of one or more slots of a group from 15 to 0 increments the
-group's epoch by one, modulo 16. Each engine keeps a 12-bit wrap count, which
+group's epoch by one, modulo 16. Each engine keeps a 14-bit wrap count, which
 an op increments by one when it raises the epoch of any group. Generations,
 epochs and the wrap count are 0 after an engine reset, and no other reset
 changes them.
@@ -344,7 +344,7 @@ count before the op as its stamp, and b.
 
 CORRECT carries side, instrument, slot, generation, epoch, stamp and a signed
 32-bit amount. Its age is the engine's wrap count minus the stamp, modulo
-4,096. The outcome is given in the following table.
+16,384. The outcome is given in the following table.
 
 ================================================ ================================ ===========================
 Slot at the CORRECT                              Outcome                          Counter
@@ -364,9 +364,9 @@ equal epoch with an age below 16 proves that the slot was not reused. A PURGE
 or CLEAR can free every slot of a group in one op, which is why the engine
 counts epoch rises rather than ops.
 
-The age is taken modulo 4,096, so the rule holds for a CORRECT that executes
-within 4,080 epoch rises of its UPDATE. That is a design bound, and the
-worst case passes it. An op raises the wrap count at most once, and only an
+The age is taken modulo 16,384, so the rule holds for a CORRECT that
+executes within 16,368 epoch rises of its UPDATE. That is a design bound,
+derived here against the worst wait. An op raises the wrap count at most once, and only an
 UPDATE that deletes or evicts, a PURGE or a CLEAR can raise it. A CLEAR
 sweep drops every CORRECT that is held or returned while it runs (6), so a
 CORRECT that executes never waits through one. An UPDATE that can raise
@@ -399,16 +399,18 @@ has at most one READ pair outstanding, and its op on the CORRECT's side
 waits behind the full side queue, so the two ports take at most one turn per
 eight ops of that side. With n ops of the side per CORRECT ahead, n = 5 +
 5 n / 8, so n is 13.3, of which 10.7 are port records. The worst wait is
-then 495 x 10.7 + 72 = 5,350 raising ops, past the 4,080 of a 12-bit stamp.
-Host READs go one at a time over the bridge and are left out.
+then 495 x 10.7 + 72 = 5,350 raising ops. A 12-bit stamp, which allowed
+4,080, was therefore widened to 14 bits, and the bound of 16,368 is about
+three times the worst wait. Host READs go one at a time over the bridge and
+are left out.
 
 It is reached only when nearly every port record deletes or evicts a level
 from a slot whose generation is 15, while the return FIFO is full of CORRECTs
 of one side. That needs hundreds of SRAM mismatches at once. A mismatch
 faults its venue only when venue control takes its return, so a faulty venue
 can keep adding them while the FIFO is blocked. In steady traffic only about
-one free in sixteen raises an epoch. A stamp of 14 bits would move the bound
-to 16,368 rises, three times the worst wait derived here.
+one free in sixteen raises an epoch. The two extra bits make the return
+FIFO's entry 74 bits, so it takes three block RAMs instead of two.
 
 PURGE carries side, instrument, venue v and the 32 SRAM quantities of v at
 that ladder, one per slot. For every valid slot with map[v] set, the slot's

@@ -24,7 +24,7 @@ package cda_pkg;
   localparam int SLOT_W   = 5;
   localparam int GEN_W    = 4;
   localparam int EPOCH_W  = 4;      // generation wraps of a slot group
-  localparam int STAMP_W  = 12;     // wrap count of an engine
+  localparam int STAMP_W  = 14;     // wrap count of an engine
   localparam int SEQ_W    = 16;     // merge sequence number, wraps
   localparam int COST_W   = 18;
 
@@ -163,8 +163,8 @@ package cda_pkg;
     SRET_UNCORRECTABLE= 3'd4
   } sram_ret_kind_e;
 
-  // The amount is 29 bits, enough for o - word, so that an entry with its
-  // epoch and stamp still fits the 72 bits of the return FIFO's two block RAMs
+  // The amount is 29 bits, enough for o - word. With the 14-bit stamp an
+  // entry is 74 bits, so the return FIFO takes three block RAMs
   typedef struct packed {
     sram_ret_kind_e           kind;
     logic [VENUE_W-1:0]       venue;
@@ -177,7 +177,7 @@ package cda_pkg;
     logic signed [QTY_W:0]    amount;         // CORRECT amount or purge word
     logic                     purge_buffer;
     logic                     last;           // last purge word of a ladder
-  } sram_return_t;                                  // 72 bits
+  } sram_return_t;                                  // 74 bits
 
   // ==========================================================================
   // Publish delta, 10 bytes on the wire, most significant byte first

@@ -33,7 +33,7 @@ constexpr int PRICE_W = 28;
 constexpr int QTY_W   = 28;
 constexpr int GEN_W   = 4;
 constexpr int EPOCH_W = 4;
-constexpr int STAMP_W = 12;
+constexpr int STAMP_W = 14;
 
 // A CORRECT is trusted only while fewer epoch rises than this have passed
 constexpr int GROUP_SLOTS = 8;

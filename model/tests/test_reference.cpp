@@ -60,7 +60,7 @@ class Reference {
       out.stale = true;
       return out;
     }
-    if (epochs_[index / GROUP_SLOTS] != epoch || ((wrap_count_ - stamp) & 4095) >= WRAP_LIMIT) {
+    if (epochs_[index / GROUP_SLOTS] != epoch || ((wrap_count_ - stamp) & ((1u << cda::STAMP_W) - 1)) >= WRAP_LIMIT) {
       out.unsure = true;
       return out;
     }
@@ -113,7 +113,7 @@ class Reference {
       rise = true;
     }
     if (rise)
-      wrap_count_ = (wrap_count_ + 1) % 4096;
+      wrap_count_ = (wrap_count_ + 1) % (1u << cda::STAMP_W);
   }
 
   Outcome apply_update(int venue, uint32_t price, uint32_t old_qty, uint32_t new_qty) {
@@ -364,7 +364,7 @@ TEST_CASE(ladder_random_against_reference) {
       if (random.next(8) == 0)
         epoch = static_cast<int>(random.next(16));
       uint32_t age = random.next(8) == 0 ? WRAP_LIMIT + random.next(40) : random.next(WRAP_LIMIT);
-      uint32_t stamp = (reference.wrap_count() - age) % 4096;
+      uint32_t stamp = (reference.wrap_count() - age) % (1u << cda::STAMP_W);
       int32_t amount = static_cast<int32_t>(random.next(400)) - 200;
       expected = reference.correct(slot, generation, epoch, stamp, amount);
       actual = bench.apply(make_correct(side, instrument, slot, generation, amount, epoch,

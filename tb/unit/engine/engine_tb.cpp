@@ -30,7 +30,7 @@ constexpr int SWEEP       = 512;
 constexpr int GROUP_SLOTS = 8;
 constexpr int GROUPS      = SLOTS / GROUP_SLOTS;
 constexpr int WRAP_LIMIT  = 16;
-constexpr uint32_t STAMP_MASK = 4095;
+constexpr uint32_t STAMP_MASK = (1u << 14) - 1;
 
 enum Kind { UPDATE = 0, CORRECT = 1, PURGE = 2, READ = 3, CLEAR = 4, FENCE = 5 };
 enum RequestKind { SREQ_UPDATE = 0, SREQ_FENCE = 1 };
