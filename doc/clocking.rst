@@ -119,7 +119,7 @@ the following table.
 No.  Crossing                     Direction                Count Synchronizer                   Bound
 ==== ============================ ======================== ===== ============================== ==============================================
 1    feed record FIFO             rx_clk[n] to clk_eng     6     feed FIFO, 128 records         pointer path at most 8.0
-2    link up, clock alive         rx_clk[n] to clk_eng     12    two-flop                       level, at most 10.667 (derived)
+2    link up, clock alive, reset  rx_clk[n] to clk_eng     18    two-flop                       level, at most 10.667 (derived)
 3    SRAM request FIFOs           clk_eng to clk_sram      3     cda_async_fifo, 16 deep        pointer path at most 8.0, memory 16.0 (derived)
 4    SRAM return FIFO             clk_sram to clk_eng      1     cda_async_fifo, 512 deep       pointer path at most 8.0
 5    sram_idle, SRAM in reset     clk_sram to clk_eng      2     two-flop                       level, at most 10.667 (derived)
@@ -194,7 +194,13 @@ toggle through first. A register crossing also holds its answer toggle
 unequal to the request while it sees the host in reset, so the host sends
 its first request only after the slave has seen the release. A toggle pulse
 sent within three destination cycles of that point is lost, which a host
-write, at least seven bridge cycles long, cannot do.
+write, at least seven bridge cycles long, cannot do. Synthesis merges the
+host reset synchronizers of the six fault command pulses into that of the
+clk_eng register crossing, because they have the same input, clock and
+reset, so the routed design has 18 of the 24, and the crossing check counts
+them so. The receive reset of each feed port reaches clk_eng through a
+third two-flop synchronizer of the port's monitor, which raises the port
+fault, and row 2 counts it.
 
 The host reset also sets each of these synchronizers directly, without the
 destination clock. A receiver whose clock is stopped for the whole host reset

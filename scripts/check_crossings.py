@@ -60,8 +60,8 @@ ROWS = [
         Path(RX, "clk_eng", r"(?P<inst>feed\[\d\]\.port\.fifo)\.write_gray_bit\[\d\]\.sync\.stages", None, "{inst}", False, 8),
         Path("clk_eng", RX, r"(?P<inst>feed\[\d\]\.port\.fifo)\.read_gray_bit\[\d\]\.sync\.stages", None, "{inst}", False, 8),
     ]),
-    (2, "link up, clock alive", 12, "period", [
-        Path(RX, "clk_eng", r"(?P<inst>feed\[\d\]\.port\.monitor\.sync_(link|toggle))\.stages", None, "{inst}", False),
+    (2, "link up, clock alive, in reset", 18, "period", [
+        Path(RX, "clk_eng", r"(?P<inst>feed\[\d\]\.port\.monitor\.sync_(link|toggle|reset))\.stages", None, "{inst}", False),
     ]),
     (3, "SRAM request FIFOs", 3, 8.0, [
         Path("clk_eng", "clk_sram", r"(?P<inst>sram\.g_request\[\d\]\.fifo)\.write_gray_stage", None, "{inst}", False, 5),
@@ -115,8 +115,8 @@ ROWS = [
     (13, "cda_async_fifo reset", 18, "period", [
         Path(".*", ".*", ASYNC_FIFO + r"\.(?P<side>sync_(read_reset|write_hold|write_reset))\.stages", None, "{inst}.{side}", False),
     ]),
-    (14, "feed FIFO reset", 12, "period", [
-        Path(".*", ".*", r"(?P<inst>feed\[\d\]\.port\.fifo\.sync_(read_hold|write_reset))\.stages", None, "{inst}", False),
+    (14, "feed FIFO reset", 24, "period", [
+        Path(".*", ".*", r"(?P<inst>feed\[\d\]\.port\.fifo\.sync_(read_hold|read_reset|write_hold|write_reset))\.stages", None, "{inst}", False),
     ]),
     (15, "reset pin, PLL lock, domains", 8, None, [
         Path(f"({PIN}|{LOCK})", ".*", r"(?P<inst>clocks\.domain\[[0-7]\]\.stretch)\.hard_reset\.(stages|rst_out)", None, "{inst}", True, 3),
@@ -139,11 +139,13 @@ ROWS = [
         Path("clk_host", "clk_tx", r"(?P<inst>phy_reset_request_sync)\.stages", None, "{inst}", False),
     ]),
     (19, "host reset, register crossings", 9, "period", [
-        Path("clk_host", SLAVE, REG_CDC + r"\.host_reset_sync\.stages", None, "{inst}", False),
+        Path("clk_host", SLAVE, REG_CDC + r"\.host_reset_sync\.stages", None, "{inst}", True, None),
     ]),
-    (19, "host reset, toggle pulses", 15, "period", [
+    # Synthesis merges the six fault command synchronizers of clk_eng into
+    # eng_crossing's, which has the same input, clock and reset
+    (19, "host reset, toggle pulses", 9, "period", [
         Path("clk_host", SLAVE, r"(?P<inst>(host_registers\.venue\[\d\]\.fault_sync|clocks\.domain\[\d\]\.stretch\.request_sync))\.reset_sync\.stages",
-             None, "{inst}", False),
+             None, "{inst}", True, None),
     ]),
 ]
 

@@ -57,7 +57,10 @@ simulator=$build/obj/tb_sim
 
 cases=$root/tests/cases
 plusargs="+verilator+rand+reset+2 +verilator+seed+7"
-wall=240
+
+# The wall-clock limit only catches a hung run. It is wide because CI runs
+# the scenarios beside synthesis and the planted faults on a loaded machine.
+wall=900
 
 case $mode in
   short)
@@ -66,7 +69,7 @@ case $mode in
   long)
     scenarios=${*:-$(ls "$cases"/tb_long_*.txt)}
     plusargs="$plusargs +long"
-    wall=1500
+    wall=3600
     ;;
   plants)
     scenarios=${*:-$cases/tb_basic.txt}

@@ -1257,16 +1257,19 @@ module tb_pointer_watch #(
 
   logic [7:0] last_write   = '0;
   logic       last_pending = 1'b0;
+  logic       last_reset   = 1'b1;
   logic       started      = 1'b0;
 
+  // The case is made when the read side enters a reset with records unread
   always @(posedge clk) begin
     logic [7:0] step;
     step = binary(write_gray) - binary(last_write);
-    if (started && step > 8'd2 && last_pending) tb_corner(CORNER_FIFO_RESET);
+    if (started && read_reset && !last_reset && last_pending) tb_corner(CORNER_FIFO_RESET);
     if (started && step > 8'd2 && !read_reset)
       tb_check_fail($time, $sformatf("feed %0d FIFO: write pointer went from %0d to %0d while the read side was out of reset",
                                      PORT, binary(last_write), binary(write_gray)));
     last_write   = write_gray;
+    last_reset   = read_reset;
     last_pending = !read_reset && write_gray != read_gray;
     if (read_reset) started = 1'b1;
   end
