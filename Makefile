@@ -20,7 +20,7 @@ RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
 .PHONY: all ci lint unit tb tb-long synth pack pnr pnr-check pnr-check-test pnr-seeds bitstream \
-        model model-lib model-test lpf-check pll-check crossings-test coverage mutation release clean
+        model model-lib model-test lpf-check pll-check crossings-test coverage coverage-test mutation release clean
 
 all: ci
 
@@ -74,6 +74,10 @@ tb-long:
 
 coverage:
 	COVERAGE_BUILD=$(abspath $(BUILD))/coverage tb/top/coverage.sh all
+
+# The coverage judge on doctored inputs, a few seconds
+coverage-test:
+	BUILD=$(BUILD) scripts/test_coverage_report.sh
 
 tb-plants:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh plants
