@@ -22,8 +22,8 @@ class Unparsed(Exception):
 # ----------------------------------------------------------------------------
 
 # Source lines from the lcov file of verilator_coverage --write-info. Verilator
-# writes one DA row for every line that a coverage point spans, with the
-# largest count of the points on it.
+# writes a DA row for every line that a coverage point spans, hit when a
+# point on it was hit. Lines that no point spans are not listed.
 def read_info(path):
     files = collections.OrderedDict()
     current = None
@@ -144,6 +144,7 @@ def main():
     args = parser.parse_args()
 
     failures = []
+    notes = []
     try:
         files = read_info(args.info)
         points = read_points(args.points)
@@ -173,7 +174,10 @@ def main():
         if unit not in expected:
             failures.append(f"unit {unit} is not in the RTL tree")
 
-    # Table
+    # Table. The target counts source lines. Line points are shown beside
+    # them and not judged, because Verilator leaves some executed points at
+    # zero: case items that return from a function and an initial block that
+    # begins with a delay.
     print(f"{'Unit':10s} {'Lines':>7s} {'Hit':>7s} {'Share':>7s}   {'Points':>7s} {'Hit':>7s} {'Share':>7s}")
     totals = [0, 0, 0, 0]
     for unit in sorted(expected | set(lines)):
@@ -188,19 +192,18 @@ def main():
             failures.append(f"unit {unit} has no coverage data")
             continue
         if share(hit, found) < args.minimum:
-            failures.append(f"unit {unit} covers {share(hit, found):.1f}% of its lines, "
+            failures.append(f"unit {unit} covers {share(hit, found):.1f}% of its source lines, "
                             f"below {args.minimum:.0f}%")
         if share(point_hit, point_found) < args.minimum:
-            failures.append(f"unit {unit} covers {share(point_hit, point_found):.1f}% of its points, "
-                            f"below {args.minimum:.0f}%")
+            notes.append(f"unit {unit} covers {share(point_hit, point_found):.1f}% of its points")
     found, hit, point_found, point_hit = totals
     print(f"{'all':10s} {found:7d} {hit:7d} {share(hit, found):6.1f}%   "
           f"{point_found:7d} {point_hit:7d} {share(point_hit, point_found):6.1f}%")
     if share(hit, found) < args.minimum:
-        failures.append(f"the design covers {share(hit, found):.1f}% of its lines, below {args.minimum:.0f}%")
-    if share(point_hit, point_found) < args.minimum:
-        failures.append(f"the design covers {share(point_hit, point_found):.1f}% of its points, "
+        failures.append(f"the design covers {share(hit, found):.1f}% of its source lines, "
                         f"below {args.minimum:.0f}%")
+    if share(point_hit, point_found) < args.minimum:
+        notes.append(f"the design covers {share(point_hit, point_found):.1f}% of its points")
 
     # Uncovered groups
     print()
@@ -215,14 +218,25 @@ def main():
         for size, path, first, last in runs[:args.groups]:
             print(f"  {unit:10s} {path}:{first}-{last}  {size}")
 
+    # Files with continuous assignments and instances only have no point
+    if not args.units:
+        seen = {os.path.relpath(path, args.root) if os.path.isabs(path) else path for path in files}
+        for directory, _, names in sorted(os.walk(os.path.join(args.root, "rtl"))):
+            for name in sorted(names):
+                path = os.path.relpath(os.path.join(directory, name), args.root)
+                if name.endswith(".sv") and path not in seen:
+                    notes.append(f"{path} has no coverage point")
+
     print()
+    for note in notes:
+        print(f"coverage_report: note, {note}, which is not judged")
     for failure in failures:
         print(f"coverage_report: FAIL {failure}")
     if failures:
         print(f"coverage_report: FAILED, {len(failures)} failures")
         return 1
-    print(f"coverage_report: passed, {share(hit, found):.1f}% of lines and "
-          f"{share(point_hit, point_found):.1f}% of points, every unit at {args.minimum:.0f}% or above")
+    print(f"coverage_report: passed, {share(hit, found):.1f}% of source lines "
+          f"({share(point_hit, point_found):.1f}% of line points), every unit at {args.minimum:.0f}% of its lines or above")
     return 0
 
 
