@@ -56,8 +56,10 @@ def read_info(path):
     return files
 
 
-# Line points from a coverage data file. The instances of one module share
-# their points: a point is hit when any instance hit it.
+# Line points from a coverage data file. --coverage-line writes blocks on
+# page v_line and the arms of if, case and ?: on page v_branch, and both are
+# taken. The instances of one module share their points: a point is hit when
+# any instance hit it.
 def read_points(path):
     points = collections.OrderedDict()
     with open(path) as handle:
@@ -83,7 +85,7 @@ def read_points(path):
                 fields[name] = value
             if "f" not in fields or not fields.get("l", "").isdigit():
                 raise Unparsed(f"{path}:{number}: point without file or line")
-            if not fields.get("page", "").startswith("v_line"):
+            if not fields.get("page", "").startswith(("v_line/", "v_branch/")):
                 continue
             location = (fields["f"], int(fields["l"]), fields.get("n", ""), fields.get("o", ""),
                         fields.get("S", ""))

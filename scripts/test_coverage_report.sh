@@ -45,8 +45,9 @@ judge() {
 # Good case
 # ----------------------------------------------------------------------------
 
-# Unit beta sits at exactly 90.0% of its lines and of its points, and the
-# testbench point is left out of every unit
+# Unit beta sits at exactly 90.0% of its lines and of its points, its missed
+# point being an if arm on page v_branch, and the testbench point is left out
+# of every unit
 points "$cases/good.points" "$work/good.dat"
 expect "good"                 0 "coverage_report: passed, 96.0% of source lines (96.0% of line points)" \
   judge "$cases/good.info" "$work/good.dat"
