@@ -176,10 +176,10 @@ def main():
         if unit not in expected:
             failures.append(f"unit {unit} is not in the RTL tree")
 
-    # Table. The target counts source lines. Line points are shown beside
-    # them and not judged, because Verilator leaves some executed points at
-    # zero: case items that return from a function and an initial block that
-    # begins with a delay.
+    # Table. Both measures are judged. Source lines hide an untaken arm that
+    # shares its line with a taken one, and line points count some executed
+    # code as missed (case items that return from a function, an initial
+    # block that begins with a delay).
     print(f"{'Unit':10s} {'Lines':>7s} {'Hit':>7s} {'Share':>7s}   {'Points':>7s} {'Hit':>7s} {'Share':>7s}")
     totals = [0, 0, 0, 0]
     for unit in sorted(expected | set(lines)):
@@ -197,7 +197,8 @@ def main():
             failures.append(f"unit {unit} covers {share(hit, found):.1f}% of its source lines, "
                             f"below {args.minimum:.0f}%")
         if share(point_hit, point_found) < args.minimum:
-            notes.append(f"unit {unit} covers {share(point_hit, point_found):.1f}% of its points")
+            failures.append(f"unit {unit} covers {share(point_hit, point_found):.1f}% of its line points, "
+                            f"below {args.minimum:.0f}%")
     found, hit, point_found, point_hit = totals
     print(f"{'all':10s} {found:7d} {hit:7d} {share(hit, found):6.1f}%   "
           f"{point_found:7d} {point_hit:7d} {share(point_hit, point_found):6.1f}%")
@@ -205,7 +206,8 @@ def main():
         failures.append(f"the design covers {share(hit, found):.1f}% of its source lines, "
                         f"below {args.minimum:.0f}%")
     if share(point_hit, point_found) < args.minimum:
-        notes.append(f"the design covers {share(point_hit, point_found):.1f}% of its points")
+        failures.append(f"the design covers {share(point_hit, point_found):.1f}% of its line points, "
+                        f"below {args.minimum:.0f}%")
 
     # Uncovered groups
     print()
@@ -237,8 +239,8 @@ def main():
     if failures:
         print(f"coverage_report: FAILED, {len(failures)} failures")
         return 1
-    print(f"coverage_report: passed, {share(hit, found):.1f}% of source lines "
-          f"({share(point_hit, point_found):.1f}% of line points), every unit at {args.minimum:.0f}% of its lines or above")
+    print(f"coverage_report: passed, {share(hit, found):.1f}% of source lines and "
+          f"{share(point_hit, point_found):.1f}% of line points, every unit at {args.minimum:.0f}% or above in both")
     return 0
 
 

@@ -49,7 +49,7 @@ judge() {
 # point being an if arm on page v_branch, and the testbench point is left out
 # of every unit
 points "$cases/good.points" "$work/good.dat"
-expect "good"                 0 "coverage_report: passed, 96.0% of source lines (96.0% of line points)" \
+expect "good"                 0 "coverage_report: passed, 96.0% of source lines and 96.0% of line points" \
   judge "$cases/good.info" "$work/good.dat"
 expect "good beta boundary"   0 "beta            20      18   90.0%        10       9   90.0%" \
   judge "$cases/good.info" "$work/good.dat"
@@ -65,10 +65,10 @@ expect "unit below target"    1 "unit beta covers 50.0% of its source lines, bel
 expect "design below target"  1 "the design covers 80.0% of its source lines, below 90%" \
   judge "$work/unit_low.info" "$work/good.dat"
 
-# Two points of alpha not hit in either instance are reported, not judged
+# Two points of alpha not hit in either instance
 sed -E '/l=1[02]\|.*alpha_1/s/ 5$/ 0/' "$cases/good.points" > "$work/points_low.points"
 points "$work/points_low.points" "$work/points_low.dat"
-expect "points below target"  0 "note, unit alpha covers 80.0% of its points, which is not judged" \
+expect "points below target"  1 "unit alpha covers 80.0% of its line points, below 90%" \
   judge "$cases/good.info" "$work/points_low.dat"
 
 expect "unit without data"    1 "unit gamma has no coverage data" \
