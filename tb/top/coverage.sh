@@ -28,7 +28,7 @@ export TB_COVERAGE=$data
 # A failing scenario still counts its lines, so its verdict is listed here
 # and judged by make tb. Every scenario run must leave its data file. The
 # instrumented model runs at about half speed, so the wall-clock limits are
-# raised.
+# raised. A short scenario took 387 s instrumented on a loaded machine.
 run() {
   local mode=$1 wall=$2
   shift 2
@@ -67,10 +67,10 @@ esac
 case $scope in
   all)
     rm -f "$data"/*.dat
-    run short 400
+    run short 1200
     run long 3600
     ;;
-  short) run short 400 "$@" ;;
+  short) run short 1200 "$@" ;;
   long)  run long 3600 "$@" ;;
 esac
 
