@@ -22,7 +22,7 @@ slowest short scenarios took 385 and 387 s (tb_bridge and tb_venue_sram)
 against a wall-clock limit of 400 s, which was raised to 1,200 s afterwards. Four of
 the 15 long runs (tb_long_purge_pair, tb_long_purge_pair_split,
 tb_long_purge_rate and tb_long_purge_split) were ended by a SIGTERM from
-outside the run after about 20 minutes (exit 143) and wrote no data, so the
+outside the run before they finished (exit 143) and wrote no data, so the
 target failed with the following line.
 
 ```
@@ -43,7 +43,7 @@ coverage_report: passed, 99.0% of source lines and 97.9% of line points, every u
 Of the 15 long runs five passed and ten failed as listed misses, on the same
 figures as in the long-run record (1,033.7 us for venue 4 of
 tb_long_purge_pair, 10,141 ns p99.9 in tb_long_rate_16), with no other
-failure. Each full-length long run took 11 to 15 minutes instrumented, on a
+failure. Each full-length long run took 9 to 15 minutes instrumented, on a
 machine with a load of 12 to 28 on its 15 cores.
 
 ## 2 What is counted
