@@ -19,8 +19,8 @@ are those of the main line at 88ad5c3, in a clean export of the commit. The
 26 short scenarios took 35 minutes. 25 passed, and the listed miss
 tb_reset_eng_correct failed on its tx_frames count as in `make tb`. The
 slowest short scenarios took 385 and 387 s (tb_bridge and tb_venue_sram)
-against a wall-clock limit of 400 s, which was raised to 1,200 s afterwards. Four of
-the 15 long runs (tb_long_purge_pair, tb_long_purge_pair_split,
+against a wall-clock limit of 400 s, which was raised to 1,200 s afterwards.
+Four of the 15 long runs (tb_long_purge_pair, tb_long_purge_pair_split,
 tb_long_purge_rate and tb_long_purge_split) were ended by a SIGTERM from
 outside the run before they finished (exit 143) and wrote no data, so the
 target failed with the following line.
