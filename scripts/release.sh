@@ -6,60 +6,88 @@
 set -uo pipefail
 
 build=${BUILD:-build}
-logs=$build/release
-rm -rf "$logs"
-mkdir -p "$logs"
+steps_dir=$build/release
+mkdir -p "$steps_dir"
 seeds=${SEEDS:-1 2 3 4}
 committed_seed=${SEED:-1}
 start=$SECONDS
 
-step() {
-  local name=$1
+# Each step is keyed on the content of its inputs and the command, as the
+# flow stages are. A step that passed on the same inputs is reused with its
+# log, so a release run can follow an earlier, interrupted one; a failed
+# step always runs again.
+rtl=$(git ls-files 'rtl/*' constraints flow)
+bench=$(git ls-files tb/top model 'tests/cases/tb_*' tests/known_misses.tsv Makefile)
+everything=$(git ls-files | grep -vE '\.(md|rst)$|^runs/')
+
+key_of() {
+  local inputs=$1
   shift
-  local begin=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "passed $((SECONDS - begin))" > "$logs/$name.status"
+  { for file in $inputs; do printf '%s ' "$file"; sha256sum < "$file"; done
+    printf '%s\n' "$*"; } | sha256sum | cut -d' ' -f1
+}
+
+step() {
+  local name=$1 inputs=$2
+  shift 2
+  local key begin=$SECONDS
+  key=$(key_of "$inputs" "$@")
+  if [ -f "$steps_dir/$name.stamp" ] && [ "$(cat "$steps_dir/$name.stamp")" = "$key" ]; then
+    echo "reused" > "$steps_dir/$name.status"
+    return 0
+  fi
+  rm -f "$steps_dir/$name.stamp"
+  if "$@" > "$steps_dir/$name.log" 2>&1; then
+    echo "passed $((SECONDS - begin))" > "$steps_dir/$name.status"
+    echo "$key" > "$steps_dir/$name.stamp"
   else
-    echo "FAILED $((SECONDS - begin))" > "$logs/$name.status"
+    echo "FAILED $((SECONDS - begin))" > "$steps_dir/$name.status"
     return 1
   fi
 }
 
 make_step() { make --no-print-directory "$@"; }
 
-# Routing is the long lane; the rest runs beside it. Each routed seed is
-# judged on its own, and the bitstream is packed from the committed seed.
-( make_step synth > "$logs/synth.log" 2>&1
+# Routing is the long lane; the rest runs beside it. Routing itself is a
+# flow stage keyed on the netlist, so every seed is judged again here.
+# RELEASE_ROUTING=0 leaves the lane out while seeds route elsewhere, and the
+# summary then fails for want of them.
+( [ "${RELEASE_ROUTING:-1}" = 1 ] || exit 0
+  make_step synth > "$steps_dir/synth.log" 2>&1
   for seed in $seeds; do
-    step "pnr-seed$seed" make_step pnr SEED=$seed &
+    ( rm -f "$steps_dir/pnr-seed$seed.stamp"
+      step "pnr-seed$seed" "$rtl" make_step pnr SEED=$seed ) &
   done
   wait
-  step bitstream make_step bitstream SEED=$committed_seed ) &
-( step ci make_step ci
-  step tb-long make_step tb-long TB_JOBS=4 ) &
-( step model make_step model
-  step tb-fourstate make_step tb-fourstate
-  step tb-fourstate-test make_step tb-fourstate-test
-  step tb-netlist make_step tb-netlist
-  step coverage make_step coverage ) &
+  rm -f "$steps_dir/bitstream.stamp"
+  step bitstream "$rtl" make_step bitstream SEED=$committed_seed ) &
+( step ci "$everything" make_step ci
+  step tb-long "$rtl $bench" make_step tb-long TB_JOBS=6 ) &
+( step model "$(git ls-files formal)" make_step model
+  step tb-fourstate "$rtl $(git ls-files tb/fourstate)" make_step tb-fourstate
+  step tb-fourstate-test "$rtl $(git ls-files tb/fourstate)" make_step tb-fourstate-test
+  step tb-netlist "$rtl $bench $(git ls-files tb/netlist)" make_step tb-netlist
+  step coverage "$rtl $bench $(git ls-files scripts/coverage_report.py)" make_step coverage TB_JOBS=6 ) &
 wait
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
+names="ci model tb-long coverage tb-netlist tb-fourstate tb-fourstate-test bitstream"
 failed=0
 declare -A verdicts
-for name in ci model tb-long coverage tb-netlist tb-fourstate tb-fourstate-test bitstream $(printf 'pnr-seed%s ' $seeds); do
-  if [ -f "$logs/$name.status" ]; then
-    read -r verdict seconds < "$logs/$name.status"
+for name in $names $(printf 'pnr-seed%s ' $seeds); do
+  if [ -f "$steps_dir/$name.status" ]; then
+    read -r verdict seconds < "$steps_dir/$name.status"
   else
     verdict="NOT RUN"
-    seconds=0
+    seconds=""
   fi
   verdicts[$name]=$verdict
-  printf '%-14s %-8s %6s s\n' "$name" "$verdict" "$seconds"
-  grep -h -E 'listed miss(es)?:|listed misses|^ci: |^pnr_check: ' "$logs/$name.log" 2> /dev/null | tail -4 | sed 's/^/    /'
+  printf '%-18s %-8s %6s\n' "$name" "$verdict" "${seconds:+$seconds s}"
+  grep -h -E 'listed miss(es)?:|^ci: |^pnr_check: |^coverage|passed, .* failed' "$steps_dir/$name.log" 2> /dev/null \
+    | tail -4 | sed 's/^/    /'
 done
 
 # The committed seed and at least one other must meet everything
@@ -69,8 +97,11 @@ for seed in $seeds; do
 done
 [ "${verdicts[pnr-seed$committed_seed]}" = passed ] || { echo "release: committed seed $committed_seed fails"; failed=1; }
 [ "$others" -ge 1 ] || { echo "release: no other seed meets everything"; failed=1; }
-for name in ci model tb-long coverage tb-netlist tb-fourstate tb-fourstate-test bitstream; do
-  [ "${verdicts[$name]}" = passed ] || failed=1
+for name in $names; do
+  case ${verdicts[$name]} in
+    passed|reused) ;;
+    *) failed=1 ;;
+  esac
 done
 [ -f "$build/pnr/seed$committed_seed/cda_top.bit" ] || { echo "release: no bitstream"; failed=1; }
 
