@@ -704,6 +704,7 @@ void tb_led(int value) { top.led = value; }
 void tb_venue_event(long long now, int event_kind, int venues, int states) {
   (void)now;
   if (event_kind < 0 || event_kind >= TopChecks::EVENTS) return;
+  if (event_kind == 3) top.fault_masks[venues]++;
   for (int venue = 0; venue < cda::NUM_VENUES; venue++) {
     if (!(venues >> venue & 1)) continue;
     int state = states >> (3 * venue) & 7;

@@ -446,7 +446,7 @@ static const std::map<std::string, std::pair<size_t, size_t>> top_word_counts = 
   {"expect_clears", {2, 2}},    {"expect_event", {4, 4}},   {"filler", {3, 3}},
   {"wait_line", {2, 2}},        {"expect_refresh_cut_case", {1, 1}},
   {"mdio_write", {4, 4}},       {"mdio_read", {3, 4}},      {"expect_phy_reset", {2, 2}},
-  {"expect_mdio_frames", {2, 3}},
+  {"expect_mdio_frames", {2, 3}}, {"fault_mask", {2, 2}},   {"expect_faults_together", {2, 2}},
 };
 
 static const std::pair<size_t, size_t>* word_range(const std::string& verb) {
@@ -1244,6 +1244,34 @@ static bool top_execute(const Command& command, int64_t now) {
     if (top.venue_events[venue][events.at(words[2])][state] == 0)
       fail("venue " + std::to_string(venue) + ": no " + words[2] + " in state " + words[3] +
            ", so the case was not made");
+  } else if (verb == "fault_mask") {
+    // One VENUE_FAULT write for several venues
+    if (!number_at(command, 1, value) || value <= 0 || value >= (1 << cda::NUM_VENUES))
+      return bad_line(command, "fault_mask MASK");
+    uint32_t mask = static_cast<uint32_t>(value);
+    BridgeCommand write = register_write(REG_VENUE_FAULT, mask);
+    write.done = [mask](const BridgeCommand&) {
+      for (int venue = 0; venue < cda::NUM_VENUES; venue++)
+        if (mask >> venue & 1) venue_fault_now(venue);
+    };
+    bridge_send(std::move(write));
+  } else if (verb == "expect_faults_together") {
+    // Every venue of MASK met a host fault in one clk_eng cycle
+    if (!number_at(command, 1, value) || value <= 0)
+      return bad_line(command, "expect_faults_together MASK");
+    int mask = static_cast<int>(value);
+    uint64_t cycles = 0;
+    for (const auto& [venues, count] : top.fault_masks)
+      if ((venues & mask) == mask) cycles += count;
+    if (cycles == 0) {
+      std::string seen;
+      for (const auto& [venues, count] : top.fault_masks) seen += " " + hex(static_cast<uint32_t>(venues));
+      fail("no clk_eng cycle had host faults of every venue in " + hex(static_cast<uint32_t>(mask)) +
+           ", cycles with faults of" + (seen.empty() ? " none" : seen));
+    } else {
+      note("host faults of " + hex(static_cast<uint32_t>(mask)) + " met venue control in one cycle " +
+           std::to_string(cycles) + " times");
+    }
   } else if (verb == "filler") {
     // Records far from every book, for a venue whose records are dropped
     int venue = 0;

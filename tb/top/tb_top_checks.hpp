@@ -165,6 +165,7 @@ struct TopChecks {
   static constexpr int EVENTS = 10;
   std::array<std::array<std::array<uint64_t, 8>, EVENTS>, cda::NUM_VENUES> venue_events{};
   std::array<uint64_t, cda::NUM_VENUES> marker_with_port_fault{};
+  std::map<int, uint64_t> fault_masks;           // host fault pulses by the venues of one cycle
 
   MdioModel mdio;
   bool      phy_in_reset   = true;
