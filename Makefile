@@ -19,7 +19,7 @@ RTL_FILES  := rtl/cda_pkg.sv \
 RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
-.PHONY: all ci lint unit tb tb-long synth pack pnr pnr-check pnr-seeds bitstream \
+.PHONY: all ci lint unit tb tb-long tb-extra synth pack pnr pnr-check pnr-seeds bitstream \
         model model-lib model-test lpf-check pll-check coverage mutation release clean
 
 all: ci
@@ -69,6 +69,10 @@ tb:
 
 tb-long:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh long
+
+# Short-mode scenarios that take too long for CI
+tb-extra:
+	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh extra
 
 coverage:
 	COVERAGE_BUILD=$(abspath $(BUILD))/coverage tb/top/coverage.sh all

@@ -4,7 +4,7 @@
 # Build the top-level testbench and run its scenarios
 # ============================================================================
 #
-# usage: build.sh [short|long|plants|build] [SCENARIO...]
+# usage: build.sh [short|extra|long|plants|build] [SCENARIO...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -61,7 +61,10 @@ wall=240
 
 case $mode in
   short)
-    scenarios=${*:-$(ls "$cases"/tb_*.txt | grep -v '/tb_long_' || true)}
+    scenarios=${*:-$(ls "$cases"/tb_*.txt | grep -v -e '/tb_long_' -e '/tb_extra_' || true)}
+    ;;
+  extra)
+    scenarios=${*:-$(ls "$cases"/tb_extra_*.txt)}
     ;;
   long)
     scenarios=${*:-$(ls "$cases"/tb_long_*.txt)}
