@@ -569,9 +569,8 @@ reset values are given in the following table.
 Domain       Registers reset                                                Kept
 ============ ============================================================== =====================================
 rx_clk[n]    ``FEED_STATUS``, ``FEED_EXPECTED_SEQ``, feed counters of n     feed filter registers
-clk_eng      ``VENUE_STATUS``, ``HOST_READ_STATUS`` and results,            cost tables, ``VENUE_ENABLE``
-             ``HIGH_WATER``, ``MERGE_SEQ``, ``PORT_TABLE``, engine
-             counters
+clk_eng      ``VENUE_STATUS``, ``HOST_READ_STATUS``, ``HIGH_WATER``,        cost tables, ``VENUE_ENABLE``,
+             ``MERGE_SEQ``, ``PORT_TABLE``, engine counters                 host READ results
 clk_sram     ``SRAM_STATUS``, SRAM counters
 clk_tx       ``PUB_*`` registers, ``PUB_FRAME_SEQ``, publish counters
 clk_host     ``SCRATCH``, ``VENUE_ENABLE``, ``PHY_RESET``, MDIO
@@ -629,14 +628,22 @@ after the reset pin included.
 7 Requests that meet on one address or resource
 ===============================================
 
-The outcome where two requests meet on one address or resource is given in
-the following table. A row marked *implied* gives the rule that follows from
-the specification and has not yet been checked against the RTL. A row marked
-*design* is fixed by the RTL.
+This section gives the outcome wherever two requests can meet on one
+address, table, venue or unit, or states that their order is free. The
+outcomes were read in the RTL of commit 2339c71, except the engine's own
+rules for two ops on one ladder and for a CORRECT, which are those of the
+specification, section 4, and are shown by the scenarios named. The basis
+column names the top-level scenarios that show an outcome, or gives *RTL*
+where no scenario is aimed at the case. Scenario tb_extra_collisions runs outside the short set (``make tb-extra``).
+
+7.1 Data path
+-------------
+
+The outcomes inside the data path are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 56 10
+   :widths: 22 56 14
 
    * - Case
      - Outcome
@@ -646,19 +653,19 @@ the specification and has not yet been checked against the RTL. A row marked
        first has written it, so its result includes the first. Ops on
        different ladders overlap in the engine, and the completions still
        leave the delta unit in merge order.
-     - design
+     - every scenario
    * - Two SRAM requests on one address
      - Completed in the order they were issued. A read after a write still in
        the controller takes the written value. Requests to different
        addresses are in free order.
-     - design
+     - RTL
    * - A PURGE against live updates of other venues
      - Ordered by merge sequence number on each ladder. The PURGE subtracts
        only the words of its venue from slots whose map bit is set, so the
        aggregate after both is the same in either order. The SRAM words of
        other venues are at other addresses, and their requests interleave
        freely with the purge reads.
-     - design
+     - tb_purge, tb_long_purge_*
    * - A CORRECT against slot reuse
      - A CORRECT whose slot has been freed or reused since its request
        carries an old generation and is dropped and counted in
@@ -668,31 +675,210 @@ the specification and has not yet been checked against the RTL. A row marked
        the book is cleared as after an uncorrectable word but with no SRAM
        rewrite (specification, sections 4.4 and 5.3). Otherwise it is added
        to the level. The outcome depends only on the merge order of the ops.
-     - design
-   * - A cost-table write against traffic of that venue
-     - Accepted only while the venue is OUT or WAIT_SNAPSHOT, when none of
-       its records reach the adjust, and then used by every later record of
-       the venue. Refused with ``STATUS_STATE`` and without effect in every
-       other state.
-     - design
+     - tb_correct_wrap
+   * - A FENCE against requests of other venues
+     - The controller takes each engine's requests in order and returns
+       their results in issue order. The FENCE therefore completes after
+       every request that its engine issued before it, of any venue, and
+       before every request that its engine issues after it. Requests of the
+       other engine and purge reads interleave with it in free order. The
+       draining venue issues no request after its FENCE.
+     - RTL
    * - A host READ against updates
      - The READ takes a merge sequence number and returns the top ten after
        every op with a lower number and before any with a higher one.
-     - design
+     - tb_bridge
+   * - A host READ during a purge sweep
+     - The merge does not take the READ while it is held by a PURGE group, a
+       refresh READ pair or the two ops of a CLEAR or FENCE pair, and it
+       takes internal ops and refresh READs first. The READ is therefore
+       numbered between two groups and returns the ladder at that number,
+       without the purged venue on the instruments that the sweep has
+       passed and with it on those still ahead.
+     - tb_extra_collisions
+   * - An uncorrectable word during a sweep
+     - The sweep ends, words of reads already issued are discarded, every
+       ladder is cleared, and the SRAM is written to 0 as at initialization.
+       Every venue that is not OUT goes to WAIT_SNAPSHOT, or to OUT when its
+       enable is clear.
+     - tb_venue_sram, tb_venue_sram_refresh, tb_venue_sram_refresh_late
+   * - An unsure CORRECT during a sweep
+     - As an uncorrectable word, except that the SRAM keeps its words. A
+       second unsure CORRECT already past venue control restarts the CLEAR
+       sweep from instrument 0.
+     - RTL
+   * - An engine reset during a publish frame
+     - The publish FIFO is emptied, and the frame being sent runs to its
+       length without data and ends with a bad FCS, so no consumer applies
+       it. Every instrument is then refreshed.
+     - RTL
+
+7.2 Venue enable
+----------------
+
+A write of ``VENUE_ENABLE`` reaches venue control within 4 clk_eng cycles
+(section 6.4). Each bit crosses on its own, so a write that changes several
+enables can reach the venues in different cycles, and each venue acts on its
+own bit. The outcome of a change in each venue state is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 30 14
+
+   * - State
+     - Enable cleared
+     - Enable set
+     - Basis
+   * - OUT
+     - No change.
+     - WAIT_SNAPSHOT in the next cycle.
+     - tb_venue_states
+   * - WAIT_SNAPSHOT
+     - OUT in the next cycle. A SNAPSHOT_BEGIN of the same cycle is dropped
+       and not counted.
+     - No change.
+     - tb_venue_states
+   * - SNAPSHOT, LIVE
+     - DRAIN with a FENCE pair, then PURGE. The venue joins the sweep and
+       leaves PURGE as below.
+     - No change.
+     - tb_venue_states
+   * - DRAIN, PURGE
+     - No change. The purge runs to its end.
+     - No change. The purge runs to its end.
+     - tb_venue_states, tb_extra_collisions (set in DRAIN not run)
+   * - leaving PURGE
+     - OUT.
+     - WAIT_SNAPSHOT.
+     - tb_venue_states, tb_extra_collisions
+   * - behind a CLEAR sweep
+     - OUT in the next cycle. ``VENUE_STATE`` then reads OUT.
+     - WAIT_SNAPSHOT. ``VENUE_STATE`` reads PURGE until the sweep ends.
+     - RTL
+
+A venue leaves PURGE with the enable it sees in the cycle after its last
+PURGE op has passed the merge, so an enable cleared in LIVE and set again
+before then sends the venue to WAIT_SNAPSHOT, and one set and cleared again
+sends it to OUT. During an engine reset every venue is OUT, and every
+enabled venue is WAIT_SNAPSHOT a few cycles after the release.
+
+7.3 Faults and markers
+----------------------
+
+Faults and markers that meet on one venue or in one sweep have the outcomes
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 14
+
+   * - Case
+     - Outcome
+     - Basis
+   * - Two venues faulted in one cycle
+     - Both enter DRAIN in that cycle, and their FENCE pairs are issued one
+       after the other, the lower venue first. The venue whose FENCE
+       completes first starts the sweep, and the other joins it a few cycles
+       later at the next instrument of each cursor. The instruments that the
+       sweep has already passed, which can include the first instrument of a
+       port, are visited for the joining venue in its own pass after its
+       round, so its purge takes about one sweep length however close the
+       faults were. The figures of two runs are given below this table.
+     - tb_extra_collisions
    * - Two venues faulting in one sweep
      - Each venue drains and sends its own FENCE. A venue that reaches PURGE
-       while a sweep runs joins it at the next instrument, and the sweep wraps
-       round to visit the instruments it had passed for that venue only. At
-       each instrument the PURGE ops of all member venues take adjacent merge
-       sequence numbers. Each venue leaves PURGE after its own last PURGE op.
-     - implied
-   * - A snapshot marker and a fault in the same cycle
-     - A GAP or LIMIT marker travels in FIFO order and meets no marker of its
-       own port. For any other fault the marker is taken first and the fault
-       second, so the fault takes effect. A venue in WAIT_SNAPSHOT, SNAPSHOT
-       or LIVE then ends in DRAIN, except that with port_fault a venue in
-       WAIT_SNAPSHOT ignores the snapshot and counts it.
-     - implied
+       while a sweep runs joins it at the next instrument of each cursor,
+       and the sweep wraps round to visit the instruments it had passed for
+       that venue only. At each instrument the PURGE pairs of all member
+       venues form one group, which holds the merge, so they take adjacent
+       merge sequence numbers unless a held CORRECT is issued inside the
+       group (specification, section 6.1). Each venue leaves PURGE after its
+       own last PURGE op.
+     - tb_long_purge_join, tb_reset_rx_join, tb_extra_collisions
+   * - A marker and a fault in the same cycle
+     - Venue control takes one marker per cycle, so a GAP or LIMIT marker
+       never meets another marker. A port_fault, host fault or SRAM mismatch
+       in the cycle of a SNAPSHOT_BEGIN acts as if it came first. A venue in
+       WAIT_SNAPSHOT with port_fault ignores the snapshot and counts it, and
+       one with a host fault or mismatch latches the fault and enters
+       SNAPSHOT. A venue in SNAPSHOT or LIVE goes to DRAIN, as the marker
+       alone would send it. A fault in the cycle of a SNAPSHOT_END sends a
+       venue in SNAPSHOT to DRAIN.
+     - RTL
+   * - A SNAPSHOT_BEGIN during a purge
+     - A venue in DRAIN or PURGE, or behind a CLEAR sweep, ignores the
+       marker, counts it in ``venue_snapshot_ignored`` and sets its
+       snapshot-ignored bit. The feed handler must send the snapshot again
+       once ``VENUE_STATE`` reads WAIT_SNAPSHOT.
+     - tb_venue_states
+   * - A ``VENUE_FAULT`` write while clk_eng is in reset
+     - Answered ``STATUS_OK`` by the host block and lost, because the fault
+       pulse is not passed on while clk_eng is in reset or for a few cycles
+       after its release. The reset has already sent the venue to
+       WAIT_SNAPSHOT or OUT.
+     - RTL
+
+The figures of two runs are given in the following table. In
+tb_extra_collisions, with light traffic, venues 3 and 4 were faulted by one
+write and met venue control in the same cycle. Venue 3 started the sweep and
+venue 4 joined it at instrument 1, so venue 4 was purged from instrument 0
+only at the end of the sweep. In tb_long_purge_pair venues 4 and 5 show a
+sequence gap 1.0 us apart under full traffic, and venue 5, which joins the
+sweep of venue 4, misses the 1 ms of the requirements. That run is a listed
+miss.
+
+============================== =============== =============== =============== ===============
+Figure                         Collisions, 3   Collisions, 4   Pair, 4         Pair, 5
+============================== =============== =============== =============== ===============
+first PURGE op after fault     1.9 us          3.4 us          1.9 us          3.7 us
+last refresh after fault       61.6 us         945.9 us        960.7 us        1,024.1 us
+sides refreshed                64              64              1,024           1,024
+============================== =============== =============== =============== ===============
+
+The collision figures come from ``make tb-extra`` on commit 5365108 and the
+pair figures from ``tb/top/build.sh long tests/cases/tb_long_purge_pair.txt``
+on commit f231aae.
+
+7.4 Tables and registers
+------------------------
+
+Register accesses that meet traffic, or each other, on one table or register
+have the outcomes given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 14
+
+   * - Case
+     - Outcome
+     - Basis
+   * - A cost-table write against traffic of that venue
+     - Accepted while the venue is OUT or WAIT_SNAPSHOT, when none of its
+       records reach the adjust, and used by every later record of the
+       venue. Refused with ``STATUS_STATE`` and without effect in SNAPSHOT,
+       LIVE, DRAIN and PURGE. The state is taken as the write reaches the
+       merge, and a write accepted in the cycle before a SNAPSHOT_BEGIN
+       takes effect still lands before the venue's next record reads its
+       cost.
+     - tb_bridge, tb_extra_collisions
+   * - A cost-table write behind a CLEAR sweep
+     - Accepted, although ``VENUE_STATE`` reads PURGE, because the venue is
+       WAIT_SNAPSHOT underneath (section 6.5). The new cost is used from
+       the venue's snapshot on.
+     - tb_extra_collisions
+   * - A cost-table write as a CLEAR sweep starts
+     - An uncorrectable word, an unsure CORRECT or an SRAM reset sends a
+       LIVE venue to WAIT_SNAPSHOT at once, while up to four of its records
+       can still be between the merge choice and the cost select. A write
+       accepted in those cycles moves each of them by either cost, and the
+       CLEAR sweep that follows removes them from the ladders.
+     - RTL
+   * - A cost-table read against traffic
+     - Answered in every venue state. The read takes its venue's cost RAM
+       read port for one cycle, and the venue's next record waits that
+       cycle.
+     - tb_bridge
    * - A port-table change against queued deltas
      - Every delta of the instrument queued for the old port leaves there
        first, sent or dropped by conflation, and the old port then sends a
@@ -700,57 +886,153 @@ the specification and has not yet been checked against the RTL. A row marked
        which replaces the deltas produced meanwhile. A second change before
        the move is done takes the table value at the time of the move, and
        the clears and the refresh are sent even if the table was set back.
-     - design
+     - tb_bridge
+   * - A port-table change during a purge sweep
+     - The sweep keeps the copy of the table taken at its start, so it
+       visits the instrument in the old port's turn and paces it by the old
+       port's ``refresh_room``. The delta unit moves the instrument as in the
+       specification, section 7.5, even while the sweep holds it. The
+       PURGE_LAST pair then makes its refresh on the new port if the old
+       port's framer has read the two CLEAR deltas and the new port's
+       refresh queue has room. Otherwise it marks the instrument, whose
+       refresh is requested after the sweep has ended, and until then the
+       new port sends nothing of it.
+     - tb_extra_collisions
+   * - A port-table change during a CLEAR sweep
+     - The CLEAR sweep reads the live table, so each CLEAR pair waits for the
+       room of the port that the table gives when the pair is issued. The
+       move is made by the delta unit as in any other state.
+     - RTL
+   * - Two host READs
+     - The second ``HOST_READ`` write is refused with ``STATUS_STATE`` while
+       the first is busy.
+     - tb_bridge
+   * - A read of the host READ results during a READ
+     - The ten ranks are written one per cycle as the READ completes, so
+       results read while ``HOST_READ_STATUS`` shows busy can mix ranks of
+       two READs.
+     - RTL
+   * - A counter read while it counts
+     - Every counter is read in its own domain in one cycle, so a read
+       returns all 32 bits of one value. ``engine_depth_drop``,
+       ``engine_correct_stale`` and ``engine_correct_unsure`` are sums of
+       both engines registered one cycle late. No counter is cleared by a
+       read, and only its domain's reset clears it. Each word of a burst
+       read is taken by its own access, so a burst is not a snapshot, and
+       counters that one frame or op adds to, such as ``rx_frames`` and
+       ``rx_records``, can be read on either side of it.
+     - RTL
+   * - A ``VENUE_STATUS`` clear against a new fault
+     - A fault in the cycle of the clearing write keeps its bit (section
+       6.5). A fault that arrives between the host's read of the register
+       and its clearing write is cleared with the bit and is not seen,
+       except that a port_fault still present sets the bit again.
+     - RTL
+   * - A value held in two registers
+     - ``FEED_MAC_HI`` and ``FEED_MAC_LO``, and each pair of publish MAC
+       registers, are written by two accesses, and no pair is written at
+       once. A feed frame checked between the two writes is filtered against
+       one old and one new half, and a publish frame that starts between
+       them carries such an address.
+     - RTL
+   * - A ``HIGH_WATER`` write against traffic
+     - Used within three cycles. An instrument is marked against the new
+       mark from then on, and a higher mark unmarks none.
+     - RTL
+
+7.5 Resets and the bridge
+-------------------------
+
+Resets and register accesses that meet in the bridge or in one domain have
+the outcomes given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 14
+
+   * - Case
+     - Outcome
+     - Basis
+   * - Bridge commands back to back
+     - Carried out in order, one access at a time, and answered in order. A
+       read after a write of the same register returns the written value.
+     - tb_bridge
    * - A register access to a domain in reset
      - Answered ``STATUS_TIMEOUT`` within two clk_host cycles, with no effect.
-     - design
+     - tb_reset_*
+   * - An access right behind a ``DOMAIN_RESET`` of its domain
+     - The ``DOMAIN_RESET`` write is answered by the host block before the
+       reset starts, and ``RESET_STATUS`` follows the reset two to three
+       clk_host cycles late. An access sent right behind the write is
+       therefore carried out before the reset, refused with
+       ``STATUS_TIMEOUT`` at once, or cut by the reset and answered
+       ``STATUS_TIMEOUT`` with its effect unknown. Once the domain answers
+       ``STATUS_OK`` again, it answers every later access, and each register
+       reads its value after the reset.
+     - tb_reset_eng, tb_reset_rx
    * - A register access to a domain with a stopped clock
      - Answered ``STATUS_TIMEOUT`` after 1,024 clk_host cycles. The access
        stays pending and takes effect when the clock runs again. Later
        accesses to that domain wait for it and are answered
        ``STATUS_TIMEOUT`` without effect until it has been answered.
-     - design
+     - tb_bridge
+   * - A ``DOMAIN_RESET`` of a domain whose clock is stopped, with an access
+       pending there
+     - The reset starts only when the clock runs again, and until then
+       ``RESET_STATUS`` does not show it. When the clock runs, the reset is
+       asserted in the cycle in which the crossing offers the pending
+       access, so the access is lost, even at a register that the reset
+       keeps (a feed filter keeps its old value).
+     - tb_extra_collisions
+   * - Several domains in one ``DOMAIN_RESET`` write
+     - Each domain whose bit is set is reset for 16 cycles of its own clock,
+       from within one clk_host and 4 of its own cycles of the write, so the
+       resets overlap without starting together. Their effects combine,
+       and no scenario resets two domains with one write.
+     - RTL
+   * - A ``DOMAIN_RESET`` of a domain already in a ``DOMAIN_RESET``
+     - Restarts its 16 cycles, because the stretch counter is loaded again
+       by the new request. A request during the board reset or a loss of
+       PLL lock is lost.
+     - RTL
    * - A ``DOMAIN_RESET`` during a purge
      - A port reset faults its venue. A venue in DRAIN or PURGE only latches
        the fault, a LIVE venue drains and joins the sweep, and the sweep goes
        on. An engine reset aborts the sweep through a handshake with the SRAM
-       controller, clears every ladder and sends every venue that is not OUT
-       to WAIT_SNAPSHOT. An SRAM reset is handled as an uncorrectable word. A
-       transmit reset leaves the sweep running and refreshes every
-       instrument. A host reset clears the enables, and a purging venue
-       finishes the sweep and goes OUT.
-     - implied
-   * - An uncorrectable word during a sweep
-     - The sweep ends, words of reads already issued are discarded, every
-       ladder is cleared, every venue not OUT goes to WAIT_SNAPSHOT, and the
-       SRAM is written to 0 as at initialization.
-     - implied
-   * - An unsure CORRECT during a sweep
-     - As an uncorrectable word, except that the SRAM keeps its words. A
-       second unsure CORRECT already past venue control restarts the CLEAR
-       sweep from instrument 0.
-     - design
-   * - A FENCE against requests of other venues
-     - The FENCE completes after every request issued before it on its side,
-       of any venue. Requests of other venues issued after it are in free
-       order with it. The draining venue issues no request after its FENCE.
-     - implied
-   * - An engine reset during a publish frame
-     - The publish FIFO is emptied, and the frame being sent ends with a bad
-       FCS, so no consumer applies it. Every instrument is then refreshed.
-     - implied
-   * - Bridge commands back to back
-     - Carried out in order, one access at a time, and answered in order. A
-       read after a write of the same register returns the written value.
-     - design
-   * - Two host READs
-     - The second ``HOST_READ`` write is refused with ``STATUS_STATE`` while
-       the first is busy.
-     - design
+       controller and clears every ladder. An SRAM reset is handled as an
+       uncorrectable word. After either, every enabled venue is
+       WAIT_SNAPSHOT and every other venue OUT. A transmit reset leaves the
+       sweep running and refreshes every instrument. A host reset clears the
+       enables, and a purging venue finishes the sweep and goes OUT.
+     - tb_reset_rx, tb_reset_rx_join, tb_reset_eng, tb_reset_sram,
+       tb_reset_tx, tb_reset_host
+   * - A host READ against an engine reset
+     - The READ is lost and ``HOST_READ_STATUS`` reads 0. The result
+       registers are not cleared and keep the last results until the next
+       READ completes.
+     - RTL
+
+7.6 PHY management
+------------------
+
+The management master serves one command at a time. The outcomes where
+requests meet on it are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 14
+
+   * - Case
+     - Outcome
+     - Basis
    * - An MDIO command while a frame runs
      - The write of ``MDIO_COMMAND`` is refused with ``STATUS_STATE`` and has
        no effect. The running frame completes and its result is kept.
-     - design
+     - tb_mdio
+   * - A ``PHY_RESET`` write during a frame
+     - The frame runs to its end. A PHY held in reset does not answer, so a
+       read returns 0xFFFF with the turnaround error set (section 8.2).
+     - RTL
 
 8 PHY management
 ================
