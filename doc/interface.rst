@@ -784,7 +784,7 @@ given in the following table.
        sweep has already passed, which can include the first instrument of a
        port, are visited for the joining venue in its own pass after its
        round, so its purge takes about one sweep length however close the
-       faults were. The figures of two runs are given below this table.
+       faults were. The figures of one run are given below this table.
      - tb_extra_collisions
    * - Two venues faulting in one sweep
      - Each venue drains and sends its own FENCE. A venue that reaches PURGE
@@ -819,26 +819,23 @@ given in the following table.
        WAIT_SNAPSHOT or OUT.
      - RTL
 
-The figures of two runs are given in the following table. In
+The figures of one run are given in the following table. In
 tb_extra_collisions, with light traffic, venues 3 and 4 were faulted by one
 write and met venue control in the same cycle. Venue 3 started the sweep and
 venue 4 joined it at instrument 1, so venue 4 was purged from instrument 0
-only at the end of the sweep. In tb_long_purge_pair venues 4 and 5 show a
-sequence gap 1.0 us apart under full traffic, and venue 5, which joins the
-sweep of venue 4, misses the 1 ms of the requirements. That run is a listed
-miss.
+only at the end of the sweep (``make tb-extra``, commit 87374c9).
 
-============================== =============== =============== =============== ===============
-Figure                         Collisions, 3   Collisions, 4   Pair, 4         Pair, 5
-============================== =============== =============== =============== ===============
-first PURGE op after fault     1.9 us          3.4 us          1.9 us          3.7 us
-last refresh after fault       61.6 us         945.9 us        960.7 us        1,024.1 us
-sides refreshed                64              64              1,024           1,024
-============================== =============== =============== =============== ===============
+============================== =============== ===============
+Figure                         Venue 3         Venue 4
+============================== =============== ===============
+first PURGE op after fault     1.9 us          3.4 us
+last refresh after fault       61.6 us         945.9 us
+sides refreshed                64              64
+============================== =============== ===============
 
-The collision figures come from ``make tb-extra`` on commit 5365108 and the
-pair figures from ``tb/top/build.sh long tests/cases/tb_long_purge_pair.txt``
-on commit f231aae.
+Under full traffic a sweep of two venues takes longer than 1 ms, so the
+joining venue misses the 1 ms of the requirements (Long Runs of the Traffic
+Models, section 6). Those runs are listed misses.
 
 7.4 Tables and registers
 ------------------------

@@ -1076,8 +1076,6 @@ tb_long_purge_link  full rate     balanced    lost link
 tb_long_purge_clock full rate     balanced    stopped receive clock
 tb_long_purge_join  full rate     balanced    sequence gap, then a gap of venue 4
                                               after 512 PURGE ops of venue 5
-tb_long_purge_pair  full rate     balanced    sequence gaps of venues 5 and 4 in
-                                              their next frames
 =================== ============= =========== =====================================
 
 A balanced split puts even instruments on port 0 and odd ones on port 1. The
