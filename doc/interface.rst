@@ -833,7 +833,7 @@ last refresh after fault       61.6 us         945.9 us
 sides refreshed                64              64
 ============================== =============== ===============
 
-Under full traffic a sweep of two venues takes longer than 1 ms, so the
+Under full traffic a sweep of two venues takes about 1 ms, and the
 joining venue misses the 1 ms of the requirements (Long Runs of the Traffic
 Models, section 6). Those runs are listed misses.
 
