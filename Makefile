@@ -19,8 +19,8 @@ RTL_FILES  := rtl/cda_pkg.sv \
 RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
-.PHONY: all ci lint unit tb tb-long tb-extra synth pack pnr pnr-check pnr-seeds bitstream \
-        model model-lib model-test lpf-check pll-check coverage mutation release clean
+.PHONY: all ci lint unit tb tb-long tb-extra tb-plants tb-fourstate tb-fourstate-test tb-netlist synth pack pnr pnr-check pnr-check-test pnr-seeds bitstream \
+        model model-lib model-test lpf-check pll-check crossings-test coverage mutation release clean
 
 all: ci
 
@@ -61,8 +61,10 @@ model-test: model-lib
 # Unit and top-level testbenches
 # ----------------------------------------------------------------------------
 
+UNIT_JOBS ?= 4
+
 unit:
-	scripts/run_unit_tests.sh $(BUILD)/unit
+	UNIT_JOBS=$(UNIT_JOBS) scripts/run_unit_tests.sh $(BUILD)/unit
 
 tb:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh short
@@ -79,6 +81,13 @@ coverage:
 
 tb-plants:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh plants
+
+# Four-state run under Icarus, on the RTL as elaborated by yosys
+tb-fourstate:
+	FOURSTATE_BUILD=$(abspath $(BUILD))/fourstate tb/fourstate/run.sh check
+
+tb-fourstate-test:
+	FOURSTATE_BUILD=$(abspath $(BUILD))/fourstate tb/fourstate/run.sh self-test
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -114,9 +123,17 @@ pnr: synth
 	  flow/pnr.sh $(BUILD)/synth/cda_top.json $(LPF) $(BUILD)/pnr/seed$(SEED) $(SEED) $(ROUTER)
 	scripts/pnr_check.sh $(BUILD)/pnr/seed$(SEED)
 
+# Crossing check on cut-down routed designs
+crossings-test:
+	scripts/test_check_crossings.sh
+
 # Judge a routed seed again without routing it
 pnr-check:
 	scripts/pnr_check.sh $(BUILD)/pnr/seed$(SEED)
+
+# The judges on doctored inputs, a few seconds
+pnr-check-test:
+	BUILD=$(BUILD) scripts/test_pnr_check.sh
 
 pnr-seeds: synth
 	$(MAKE) -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
@@ -131,16 +148,17 @@ bitstream: pnr
 # Planted faults
 # ----------------------------------------------------------------------------
 
+MUTATION_JOBS ?= 4
+
 mutation:
-	scripts/mutation.py --table tests/mutations.tsv --work $(BUILD)/mutation
+	scripts/mutation.py --table tests/mutations.tsv --work $(BUILD)/mutation --jobs $(MUTATION_JOBS)
 
 # ----------------------------------------------------------------------------
 # Release: every full-size result from committed files
 # ----------------------------------------------------------------------------
 
-release: ci model pnr-seeds tb-long coverage
-	$(MAKE) bitstream SEED=1
-	status=0; for seed in $(SEEDS); do scripts/pnr_report.py $(BUILD)/pnr/seed$$seed || status=1; done; exit $$status
+release:
+	scripts/release.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -72,6 +72,40 @@ attribute match the table of 1.1.
 No false path is declared, because nextpnr ignores it. The crossings are
 bounded as section 2 states instead.
 
+1.3 Hold
+--------
+
+nextpnr 0.11 prints a hold path only when it violates, so the worst hold
+slack of each clock is computed after routing by ``scripts/pnr_report.py``.
+For every register input that is captured by the clock that launched it, the
+slack is the minimum arrival time less the capturing clock pin delay and the
+hold time of the input. The three terms are taken as given in the following
+table.
+
+==================== =========================================================
+Term                 Source
+==================== =========================================================
+Minimum arrival      nextpnr detailed net timing of the routed seed, with the
+                     launching clock pin delay, the fastest corner of every
+                     cell delay and the routed wire delays
+Capture clock delay  nextpnr routed delay to the clock pin, read through its
+                     Python interface (``scripts/pnr_clock_pins.py``)
+Hold time            largest of the three corner values of the pin in the
+                     Trellis speed grade 8 database
+==================== =========================================================
+
+This is the analysis that nextpnr applies to the paths it reports as
+violations. A probe with a LUT-delayed clock
+(``tests/cases/pnr_check/hold_probe.v``) gives a violation whose report shows
+the same clock-to-output (0.33 ns) and hold time (0.23 ns) for a flip-flop.
+The model leaves two things out. The primary clock network is modelled as 0
+ns to every pin, so all 50,127 clock pins of each routed seed read 0 ps and
+clock skew does not enter the slack. Wire delays have one value for both
+corners, and no derate is applied. The delayed pad inputs, whose IOLOGIC
+feeds its own DI (40 pins), and the paths to or from a pad are left to the
+budgets of section 4, and paths between unrelated clocks to section 2. A
+slack at or below 0 fails the seed, as does any hold violation in the log.
+
 2 Clock crossings
 =================
 
@@ -81,29 +115,29 @@ dual-clock FIFO (cda_async_fifo), the feed port's own FIFO, and the
 four-phase toggle handshake of the register bus. The crossings are given in
 the following table.
 
-==== ============================ ======================== ===== ============================== =========================================
+==== ============================ ======================== ===== ============================== ==============================================
 No.  Crossing                     Direction                Count Synchronizer                   Bound
-==== ============================ ======================== ===== ============================== =========================================
+==== ============================ ======================== ===== ============================== ==============================================
 1    feed record FIFO             rx_clk[n] to clk_eng     6     feed FIFO, 128 records         pointer path at most 8.0
-2    link up, clock alive         rx_clk[n] to clk_eng     12    two-flop                       clock alive toggles every 64 ns
-3    SRAM request FIFOs           clk_eng to clk_sram      3     cda_async_fifo, 16 deep        pointer path at most 8.0
+2    link up, clock alive         rx_clk[n] to clk_eng     12    two-flop                       level, at most 10.667 (derived)
+3    SRAM request FIFOs           clk_eng to clk_sram      3     cda_async_fifo, 16 deep        pointer path at most 8.0, memory 16.0 (derived)
 4    SRAM return FIFO             clk_sram to clk_eng      1     cda_async_fifo, 512 deep       pointer path at most 8.0
-5    sram_idle, SRAM in reset     clk_sram to clk_eng      2     two-flop                       level
+5    sram_idle, SRAM in reset     clk_sram to clk_eng      2     two-flop                       level, at most 10.667 (derived)
 6    publish FIFOs                clk_eng to clk_tx        2     cda_async_fifo, 512 words      pointer path at most 8.0
 7    register bus                 clk_host to each slave   9     four-phase toggle handshake    field path at most the slave period
 8    register response            each slave to clk_host   9     same handshake                 field path at most 16.7
-9    venue enables                clk_host to clk_eng      6     two-flop per bit               independent levels
-10   host fault command           clk_host to clk_eng      6     toggle pulse                   pulses at least 3 clk_eng cycles apart
-11   DOMAIN_RESET                 clk_host to each domain  9     toggle pulse                   stretched to 16 cycles in the domain
-12   RESET_STATUS, PLL lock       each domain to clk_host  10    two-flop                       level
-13   cda_async_fifo reset         both sides of each FIFO  18    two-flop, three per FIFO       level, held until seen
-14   feed FIFO reset              both sides of each FIFO  12    two-flop, two per FIFO         level, held until seen
-15   reset pin, PLL lock          pin to every domain      10    reset synchronizer             asynchronous assert
-16   accepted-delta count         clk_eng to clk_tx        2     8-bit gray count, two-flop     changes by one per clk_eng cycle at most
-17   read-delta count             clk_tx to clk_eng        2     8-bit gray count, two-flop     changes by one per delta, every 80 ns at most
-18   PHY reset                    clk_host to clk_tx       1     two-flop                       level
-19   host reset                   clk_host to each slave   24    two-flop, one per toggle       level
-==== ============================ ======================== ===== ============================== =========================================
+9    venue enables                clk_host to clk_eng      6     two-flop per bit               levels, at most 10.667 (derived)
+10   host fault command           clk_host to clk_eng      6     toggle pulse                   toggle at most 10.667 (derived)
+11   DOMAIN_RESET                 clk_host to each domain  9     toggle pulse                   toggle at most the domain period (derived)
+12   RESET_STATUS, PLL lock       each domain to clk_host  10    two-flop                       level, at most 16.667, lock none (derived)
+13   cda_async_fifo reset         both sides of each FIFO  18    two-flop, three per FIFO       level, at most the receiving period (derived)
+14   feed FIFO reset              both sides of each FIFO  12    two-flop, two per FIFO         level, at most the receiving period (derived)
+15   reset pin, PLL lock          pin to every domain      10    reset synchronizer             none, asynchronous assert (derived)
+16   accepted-delta count         clk_eng to clk_tx        2     8-bit gray count, two-flop     gray path at most 8.0 (derived)
+17   read-delta count             clk_tx to clk_eng        2     8-bit gray count, two-flop     gray path at most 8.0 (derived)
+18   PHY reset                    clk_host to clk_tx       1     two-flop                       level, at most 8.0 (derived)
+19   host reset                   clk_host to each slave   24    two-flop, one per toggle       level, at most the receiving period (derived)
+==== ============================ ======================== ===== ============================== ==============================================
 
 cda_async_fifo is the one FIFO for every crossing but the feed ports. Its
 write_ready and write_used are registers. They count a write from the next
@@ -159,12 +193,46 @@ The bounds are the largest routed delay allowed from the source flop to the
 first synchronizer flop. A gray pointer changes one bit per step, so a
 sample is either the old or the new pointer as long as the bits arrive
 within one period of the faster clock, which is 8.0 ns for every FIFO here.
-Handshake fields are held from the request until the acknowledge returns and
-are sampled three destination cycles after the request toggle, so a field path
-within one destination period is safe. A toggle pulse survives only if the
-next pulse comes three destination cycles later, and a host write takes at
-least seven bridge cycles (117 ns). Single-bit levels need no bound. These
-bounds must be checked in the routed delays of every seed.
+The two gray counts of rows 16 and 17 follow the same rule. The accepted-delta
+count changes by one per clk_eng cycle at most and the read-delta count once
+per delta, every 80 ns at most. Handshake fields are held from the request
+until the acknowledge returns and are sampled three destination cycles after
+the request toggle, so a field path within one destination period is safe.
+A toggle pulse survives only if the next pulse comes three destination cycles
+later, and a host write takes at least seven bridge cycles (117 ns). The
+clock alive toggle of row 2 changes every 64 ns. These bounds must be checked
+in the routed delays of every seed.
+
+The bounds marked derived were added when the routed delays were first
+checked, because those rows had no figure. A level or toggle must reach its
+first synchronizer flop within one period of the receiving clock. The cycle
+counts of this section and of section 3 (the read side reset two or three
+clk_eng cycles after a port reset, a toggle lost within three destination
+cycles, the toggle compared one register after the host reset is seen)
+assume that the change is sampled on the first or second receiving edge after
+it, and the last of these needs the toggle and the reset to arrive within one
+period of each other. The SRAM request FIFOs keep their words in distributed
+RAM, so a path also runs from the write clock through the memory to the read
+data register. A word is read no sooner than two read cycles after its
+pointer reaches the first synchronizer flop, so that path is held to two
+clk_sram periods (16.0 ns). The block RAM FIFOs have no such path in the
+fabric. The reset pin and PLL lock have no clock, so no delay bound can be
+placed on them, and only their synchronizers are checked. Row 5 counts
+sram_idle and the SRAM controller's in_reset, which is the read side reset of
+the return FIFO and follows that FIFO's own reset synchronizers (row 13).
+
+``scripts/check_crossings.py`` applies this table to a routed seed, and
+``make pnr`` runs it. It finds every path whose launch and capture clocks
+differ, through any logic, in the routed netlist, asynchronous resets
+included, and fails on a path that no row lists, on a listed crossing or
+synchronizer flop that is missing, on logic before the first synchronizer
+flop outside the handshake fields and the reset sources, and on a delay over
+its bound. The delay is the arrival that nextpnr reports at the first
+synchronizer flop, which is the clock to output of the source flop with the
+routing and any logic. nextpnr does not time the write clock to output arc
+of distributed RAM, so the memory path of row 3 is bounded from the read
+address path through the same LUT instead. Clock insertion delay, setup time
+and the difference between corners are not part of the figure.
 
 clk_tx and clk_tx90 do not exchange data. The TXC output flops take the
 constants 1 and 0, so no path starts in clk_tx and ends in clk_tx90. The SRAM
@@ -318,7 +386,8 @@ Setup margin                                0.566   derived
 Hold margin                                 0.566   derived
 =========================================== ======= ========
 
-The same scheme drives the transmit pins of the feed PHYs, which carry idle.
+The feed PHYs get TXC in the same way from clk_tx90. Their TXD and TX_CTL
+are tied low, so they need no register and carry no timing.
 
 4.4 SRAM
 --------
@@ -452,6 +521,89 @@ The bridge starts to drive D only after it has sampled OE# low, so releasing
 the FPGA drivers in the cycle that asserts OE# leaves more than 10 ns
 between the two drivers.
 
+4.6 MDC and MDIO
+----------------
+
+MDC and MDIO are driven and sampled by flip-flops in the fabric on clk_host.
+MDC runs at 1.875 MHz, 32 clk_host cycles a bit, with 16 cycles high and 16
+low. MDIO changes on the clk_host edge that takes MDC low, so it is stable at
+the PHY for 266.7 ns before and after each rising MDC edge. The PHY needs
+10 ns of setup and hold, and on a read it drives MDIO 0 to 300 ns after the
+rising MDC edge (IEEE 802.3, clause 22). The input flip-flop loads MDIO on
+every cycle, and the bit is taken from it one cycle before the next rising
+MDC edge, 516.7 ns after the edge that started the PHY's output. The budget
+is given in the following table, in ns from the clk_host edge that launches
+MDC or MDIO.
+
+=============================================== ======= ======= =========
+Term                                            Min     Max     Source
+=============================================== ======= ======= =========
+MDC flip-flop to pad                            4.346   4.740   nextpnr
+MDIO data and enable flip-flops to pad          4.312   4.819   nextpnr
+MDIO pad to input flip-flop                     3.123   4.008   nextpnr
+PHY management trace, one way                   0.20    1.00    assumed
+MDC at the PHY                                  6.282   7.506   derived
+MDIO at the PHY                                 6.248   7.585   derived
+Write setup, 266.667 + 6.282 - 7.585 - 10       255.364         derived
+Write hold, 266.667 + 6.248 - 7.506 - 10        255.409         derived
+Read data at the input flip-flop, latest                313.390 derived
+Read setup, 516.667 - 313.390                   203.277         derived
+Read hold, 16.667 + 10.431 - 0.232              26.866          derived
+=============================================== ======= ======= =========
+
+The routed figures span seeds 1 to 4 and include the flip-flop's clock to
+output, and the buffers are the LVCMOS25 figures of section 4.1. The smallest
+margin, 26.9 ns of read hold, is many times the 0.9 ns by which the routed
+figures vary between seeds, and MDC and MDIO therefore need no I/O register. The fabric flip-flops
+also let the host reset hold MDC low and MDIO released before the bridge
+clock runs. The input flip-flop has no synchronizer. It can go metastable
+when the PHY changes MDIO, but its value is used only in the sampling cycle,
+when MDIO has been stable for more than 200 ns.
+
+4.7 I/O cells in the routed design
+----------------------------------
+
+The budgets above hold only while each register sits in the I/O cell of its
+pad. ``scripts/check_io_cells.py`` reads every pad of the routed design, the
+IOLOGIC or SIOLOGIC beside it, the registers in use, their clock and the
+DELAYG value, and compares them with the rules of the following table. A
+register in the fabric, a different clock or tap count, a pin that matches no
+rule, or a rule with the wrong number of pins fails the seed. The last column
+gives what was found on the routed seeds 1 to 4 of commit 91c37fd.
+
+=================================== ===== =================== ========== ===== ========================
+Pins                                Count Registers           Clock      Taps  Found on seeds 1 to 4
+=================================== ===== =================== ========== ===== ========================
+feed_rxd, feed_rx_ctl               30    IDDRX1F             rx_clk[n]  46    as planned
+pub_txd, pub_tx_ctl                 10    ODDRX1F             clk_tx     0     as planned
+pub_txc, feed_txc                   8     ODDRX1F             clk_tx90   0     as planned
+sram_clk, sram_clk_fb_out           2     ODDRX1F             clk_sram   0     as planned
+SRAM address, control, byte writes  31    output              clk_sram   0     as planned
+sram_dq[34:0]                       35    output, enable,     clk_sram   0     as planned
+                                          input
+sram_dq[35]                         1     output, enable      clk_sram   0     as planned
+usb_d                               8     output, enable,     clk_host   100   as planned
+                                          input
+usb_rxf_n, usb_txe_n                2     input               clk_host   100   as planned
+usb_rd_n, usb_wr_n, usb_oe_n        3     output              clk_host   0     in the fabric
+phy_mdc, phy_mdio                   2     none                clk_host         in the fabric, 4.6
+feed_txd, feed_tx_ctl, usb_siwu_n   31    none, constant                       as planned
+clock pins                          9     none, clock input                    as planned
+pub_rxc, pub_rx_ctl, pub_rxd        12    none, no load                        as planned
+reset_n, phy_reset_n, led           6     none                                 as planned
+=================================== ===== =================== ========== ===== ========================
+
+A feed_rxd bit belongs to port n = bit / 4. The clock pins are feed_rxc,
+usb_clkout, clk_25m and sram_clk_fb_in. sram_dq[35] holds the spare bit
+of the SRAM word, which is written 0 and ignored on read (specification,
+section 5.1), so synthesis leaves it no input register. The publish PHYs'
+receive pins are in the pin plan but unused.
+
+The three bridge strobes RD#, WR# and OE# are output registers with an
+asynchronous preset (OFS1P3BX, the reset on PD), so that they are high from
+the reset on, before the bridge clock runs. Up to commit 91c37fd they were
+fabric flip-flops, and the check failed every seed of that commit on them.
+
 5 Status
 ========
 
@@ -463,6 +615,76 @@ pin and on sram_clk, I/O registers on the SRAM and bridge pins, and DELAYG
 warning, the PLL constraints were derived as shown in section 1.2, and the
 delay values appeared in the bitstream configuration. A second probe placed
 the DQ output enables in the output enable registers of all 36 pads in the
-form that section 4.4 gives. No routed delay of a crossing has been
-checked, because the design does not exist yet. Every assumed figure of
-section 4.1 is unmeasured.
+form that section 4.4 gives. Every assumed figure of section 4.1 is
+unmeasured.
+
+The routed crossings of the design at commit 91c37fd were checked on its four
+seeds with ``scripts/check_crossings.py build/pnr/seedN`` (the check of commit
+e17a6c8, on the runs of ``make pnr-seeds SEEDS="1 2 3 4"``). Every delay is
+within its bound on every seed, and the check still fails on each seed for
+the two reasons given after the table. The worst figure of each row is given
+in the following table, as the path with the least margin over the four seeds
+(ns).
+
+==== ============================== ======= ===== ======= ===========================================
+No.  Crossing                       Worst   Seed  Bound   Path
+==== ============================== ======= ===== ======= ===========================================
+1    feed record FIFO               1.962   3     8.000   feed[0] read pointer bit 7
+2    link up, clock alive           2.057   1     10.667  feed[4] link up
+3    SRAM request FIFOs             1.601   2     8.000   g_request[0] read pointer
+3    SRAM request FIFOs, memory     3.116   3     16.000  g_request[0] memory to read data, upper bound
+4    SRAM return FIFO               1.677   2     8.000   read pointer
+5    sram_idle, SRAM in reset       1.177   2     10.667  return FIFO write reset
+6    publish FIFOs                  1.404   4     8.000   publish[0] read pointer
+7    register bus                   3.141   2     8.000   tx_crossing address to answer toggle enable
+8    register response              3.881   4     16.700  feed[4] read data
+9    venue enables                  1.793   1     10.667  venue 5
+10   host fault command             1.715   1     10.667  venue 3
+11   DOMAIN_RESET                   1.619   1     8.000   rx_clk[3]
+12   RESET_STATUS, PLL lock         2.450   2     16.667  clk_tx status, PLL lock not timed
+13   cda_async_fifo reset           1.638   3     8.000   return FIFO read reset
+14   feed FIFO reset                1.431   3     8.000   feed[0] read hold
+15   reset pin, PLL lock            7.425   4     none    reset_n to the rx_clk[5] synchronizer
+16   accepted-delta count           1.122   4     8.000   publish[1]
+17   read-delta count               1.142   1     8.000   publish[0]
+18   PHY reset                      1.528   1     8.000   PHY_RESET request
+19   host reset                     4.354   2     8.000   feed[0] register crossing, 18 of 24 found
+==== ============================== ======= ===== ======= ===========================================
+
+The check fails for two reasons, the same on every seed. Synthesis merges
+the host reset synchronizers of the six fault command toggle pulses with that
+of the clk_eng register crossing, because they have the same input, clock and
+reset, so 18 of the 24 synchronizers of row 19 exist. Each feed port's
+monitor also synchronizes its receive reset into clk_eng (rx_reset_flag to
+sync_reset, which raises port_fault), a two-flop crossing that no row lists.
+The reset synchronizer of PHY_RESET, which has the inputs of the clk_tx
+domain reset, is merged into that one, so row 15 has its ten.
+
+The register field figures of rows 7 and 8 are taken at flops that the
+slave's own clock also reaches, where the report does not say which arrival
+belongs to which clock, and each is the largest arrival within the worst
+path of its pair of clocks. The memory figure of row 3 is an upper bound,
+because nextpnr does not time the write clock to output arc of distributed
+RAM. PLL lock has no timed path at all. Hold, clock insertion delay and
+corners other than the speed grade 8 figures of nextpnr were not checked.
+
+The routed seeds 1 to 4 of commit 91c37fd were judged by
+``scripts/pnr_check.sh`` with the judges of commit d4c8470, and the results
+are given in the following table (MHz, hold slack in ns). Each receive clock
+column gives the lowest of the six.
+
+===== ======= ======= ======== ========= ======== ===== ===========================
+Seed  clk_eng clk_tx  clk_sram rx_clk    clk_host Hold  I/O cells
+===== ======= ======= ======== ========= ======== ===== ===========================
+1     103.21  127.40  169.41   136.13    115.41   0.407 fail, three bridge strobes
+2     102.29  147.45  168.41   147.02    117.94   0.407 fail, three bridge strobes
+3     100.94  148.17  165.26   142.59    119.59   0.407 fail, three bridge strobes
+4     102.68  151.29  153.33   141.96    119.77   0.407 fail, three bridge strobes
+===== ======= ======= ======== ========= ======== ===== ===========================
+
+Every clock meets its target of section 1 on every seed, and nextpnr reports
+no hold violation. The worst hold slack of every clock is 0.407 ns (0.408 ns
+for clk_host on seed 3), set by a flip-flop that feeds the M input of a
+flip-flop beside it, 0.639 ns of arrival against 0.232 ns of hold. It is
+larger than the assumed skew of one primary clock in section 4.1, which the
+model of section 1.3 leaves out. The I/O cells fail as section 4.7 states.

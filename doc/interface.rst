@@ -110,8 +110,8 @@ slew. They are given in the following table.
 ================ ===== ================================================ ================================
 Port             Dir   Function                                         State in reset
 ================ ===== ================================================ ================================
-sram_clk         out   clk_sram, rising at the falling edge of clk_sram runs while the PLL is locked
-sram_clk_fb_out  out   driven like sram_clk                             runs while the PLL is locked
+sram_clk         out   clk_sram, rising at the falling edge of clk_sram low
+sram_clk_fb_out  out   driven like sram_clk                             low
 sram_clk_fb_in   in    sram_clk_fb_out returned, no load in the logic
 sram_a[19:0]     out   word address (section 5.1)                       0
 sram_dq[35:0]    inout word (section 5.1)                               released

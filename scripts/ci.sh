@@ -1,46 +1,78 @@
 #!/usr/bin/env bash
 # ============================================================================
 # ci.sh
-# Continuous integration steps with a pass/fail tally
+# Continuous integration steps, four lanes side by side
 # ============================================================================
 set -uo pipefail
 
 build=${BUILD:-build}
-mkdir -p "$build/ci"
-passed=0
-failed=0
-failed_steps=()
+logs=$build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+cores=$(nproc)
+start=$SECONDS
 
+# Each lane runs its steps in order and stops at a failed one, since the
+# later steps of a lane need the earlier ones' results.
 step() {
   local name=$1
   shift
-  local start=$SECONDS
-  echo "=== $name"
-  if "$@" > "$build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "=== $name passed ($((SECONDS - start)) s)"
-    tail -5 "$build/ci/$name.log"
+  local begin=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "passed $((SECONDS - begin))" > "$logs/$name.status"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "=== $name FAILED ($((SECONDS - start)) s)"
-    tail -40 "$build/ci/$name.log"
+    echo "FAILED $((SECONDS - begin))" > "$logs/$name.status"
+    return 1
   fi
 }
 
-step lint        make --no-print-directory lint
-step lpf-check   make --no-print-directory lpf-check
-step model-test  make --no-print-directory model-test
-step unit        make --no-print-directory unit
-step tb          make --no-print-directory tb
-step synth       make --no-print-directory synth
-step pll-check   make --no-print-directory pll-check
-step pack        make --no-print-directory pack
-step mutation    make --no-print-directory mutation
+# The lanes share the cores: the testbench and the planted faults take the
+# most, synthesis one.
+tb_jobs=$(( cores / 4 > 2 ? cores / 4 : 2 ))
+mutation_jobs=$(( cores / 2 > 2 ? cores / 2 : 2 ))
+unit_jobs=$(( cores / 4 > 2 ? cores / 4 : 2 ))
+
+make_step() { make --no-print-directory "$@"; }
+
+( step lint make_step lint &&
+  step lpf-check make_step lpf-check &&
+  step pnr-check-test make_step pnr-check-test &&
+  step crossings-test make_step crossings-test &&
+  step model-test make_step model-test &&
+  step unit make_step unit UNIT_JOBS=$unit_jobs ) &
+( step tb make_step tb TB_JOBS=$tb_jobs ) &
+( step synth make_step synth &&
+  step pll-check make_step pll-check &&
+  step pack make_step pack ) &
+( step mutation make_step mutation MUTATION_JOBS=$mutation_jobs ) &
+wait
+
+steps="lint lpf-check pnr-check-test crossings-test model-test unit tb synth pll-check pack mutation"
+passed=0
+failed=0
+failed_steps=()
+for name in $steps; do
+  if [ -f "$logs/$name.status" ]; then
+    read -r verdict seconds < "$logs/$name.status"
+  else
+    verdict="NOT RUN"
+    seconds=0
+  fi
+  echo "=== $name $verdict ($seconds s)"
+  if [ "$verdict" = passed ]; then
+    passed=$((passed + 1))
+    tail -5 "$logs/$name.log"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    [ -f "$logs/$name.log" ] && tail -40 "$logs/$name.log"
+  fi
+done
 
 echo
+echo "load average at the end: $(cut -d' ' -f1-3 /proc/loadavg), $cores cores"
 if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failed_steps[*]}"
+  echo "failed or not run: ${failed_steps[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]
