@@ -4,7 +4,7 @@
 # Line coverage of the RTL under the top-level testbench
 # ============================================================================
 #
-# usage: coverage.sh [short|long|all]
+# usage: coverage.sh [short|extra|long|all]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -21,11 +21,13 @@ export TB_COVERAGE=$build/data
 # tb. The instrumented model runs at about half speed, so the wall-clock
 # limits are raised.
 short() { TB_WALL=400 "$root/tb/top/build.sh" short || true; }
+extra() { TB_WALL=400 "$root/tb/top/build.sh" extra || true; }
 long()  { TB_WALL=3600 "$root/tb/top/build.sh" long || true; }
 case $scope in
   short) short ;;
+  extra) extra ;;
   long)  long ;;
-  all)   short; long ;;
+  all)   short; extra; long ;;
   *)     echo "coverage.sh: unknown scope $scope" >&2; exit 2 ;;
 esac
 
