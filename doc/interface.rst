@@ -861,15 +861,15 @@ have the outcomes given in the following table.
      - tb_bridge, tb_extra_collisions
    * - A cost-table write behind a CLEAR sweep
      - Accepted, although ``VENUE_STATE`` reads PURGE, because the venue is
-       WAIT_SNAPSHOT underneath (section 6.5). The new cost is used from
-       the venue's snapshot on.
+       WAIT_SNAPSHOT underneath (specification, section 6). The new cost is
+       used from the venue's snapshot on.
      - tb_extra_collisions
    * - A cost-table write as a CLEAR sweep starts
      - An uncorrectable word, an unsure CORRECT or an SRAM reset sends a
-       LIVE venue to WAIT_SNAPSHOT at once, while up to four of its records
-       can still be between the merge choice and the cost select. A write
-       accepted in those cycles moves each of them by either cost, and the
-       CLEAR sweep that follows removes them from the ladders.
+       venue in SNAPSHOT or LIVE to WAIT_SNAPSHOT at once, while a few of its
+       records can still be between the merge choice and the cost select. A
+       write accepted in those cycles moves each of them by either cost, and
+       the CLEAR sweep that follows removes them from the ladders.
      - RTL
    * - A cost-table read against traffic
      - Answered in every venue state. The read takes its venue's cost RAM
