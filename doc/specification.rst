@@ -618,11 +618,17 @@ one venue, which includes every pair of a joining venue's own pass, is a single
 its last PURGE op has been taken by the merge.
 
 A group starts only while ``refresh_room`` of its port is set and is then
-issued to its end. After the merge takes a ``PURGE_LAST`` pair, that port's
-``refresh_room`` is ignored for 64 clk_eng cycles, and after a CLEAR pair for
-8 cycles, because the delta unit counts a refresh only once its pair has
-passed the merge. The delta unit must therefore show a refresh in
-``refresh_room`` within 64 cycles of the merge taking its pair. A cursor whose
+issued to its end. The delta unit counts a refresh only once its pair has
+passed the merge and the engines, which takes 130 cycles and more behind a
+full side queue. Venue control therefore counts the ``PURGE_LAST`` and CLEAR
+pairs that the merge has taken and the delta unit has not yet counted. The
+delta unit reports each such pair (``refresh_counted``) when its end beat has
+passed the write stage, delayed until ``refresh_room`` includes it. A refresh
+pair goes only while fewer than seven are uncounted, so the uncounted pairs
+never exceed the eight refreshes that ``refresh_room`` leaves room for,
+however long they wait. In addition, ``refresh_room`` of a port is ignored for
+64 clk_eng cycles after the merge takes a ``PURGE_LAST`` pair and for 8 after
+a CLEAR pair. A cursor whose
 port has no room, or still has a pair waiting to be issued, hands the turn to
 the other cursor, so a port that waits for room does not hold up the other.
 
@@ -638,9 +644,12 @@ The CLEAR sweep after a reset, an uncorrectable word or an unsure CORRECT
 takes instruments 0 to 511 in order and issues each CLEAR pair only while
 ``refresh_room`` of the instrument's port in the live table is set, so it
 waits with that port. An
-abort can leave the merge locked by a PURGE group that was cut short. The
-first CLEAR pair is then issued without waiting for room, because the merge
-takes nothing else until that pair's ask op.
+abort can leave the merge locked by a PURGE group that was cut short. The ops
+already in venue control's output registers are issued as they are, and venue
+control then raises ``int_op_unlock`` until a cycle in which it offers no op.
+The merge releases a lock left by venue control only in such a cycle, so no
+pair is split, and every CLEAR pair, the first included, waits for
+``refresh_room`` of its port.
 
 7 Delta unit and conflation
 ===========================
@@ -919,6 +928,14 @@ write, address and write data, answered by one acknowledge pulse with read
 data and status. The crossing is a toggle handshake with the request fields
 held stable until the answer toggle matches. A request that timed out is
 still owed its answer, so the next one waits for it within its own budget.
+
+A host reset clears the request toggle and keeps the request fields. Every
+crossing sees the host reset at once, even when its own clock is stopped, and
+takes the cleared toggle as its reference instead of a new request. An access
+that its domain had already started completes as it was sent, and its answer
+is discarded. A request that had not started is dropped. No register read has
+a side effect in any domain, so a read that is carried out unanswered changes
+nothing.
 
 9.3 Register map
 ----------------

@@ -645,6 +645,9 @@ class PublishDecoder {
   // A frame cut by a reset still takes its frame_seq
   void skip() { ++next_seq_; }
 
+  // A frame cut short on the wire still used its frame_seq
+  void skip(uint32_t frame_seq) { next_seq_ = frame_seq + 1; }
+
   uint32_t next_seq() const { return next_seq_; }
   uint32_t frames() const { return frames_; }
   const std::vector<std::string>& errors() const { return errors_; }

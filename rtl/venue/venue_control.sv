@@ -27,6 +27,7 @@ module venue_control
   input  logic                          int_op_ready,
   output engine_op_t                    int_op,
   output logic                          int_op_lock,
+  output logic                          int_op_unlock,
 
   // Purge reads to the SRAM controller
   output logic                          sreq_valid,
@@ -49,6 +50,7 @@ module venue_control
   // Sweep order and the delta unit
   input  logic [NUM_INSTRUMENTS-1:0]    port_table,
   input  logic [1:0]                    refresh_room,
+  input  logic                          refresh_counted,
   output logic                          sweep_active,
   output logic                          sweep_start,
   output logic                          clear_active,
@@ -79,6 +81,13 @@ module venue_control
   localparam int                SETTLE_W     = 7;
   localparam logic [SETTLE_W-1:0] PURGE_SETTLE = SETTLE_W'(64);
   localparam logic [SETTLE_W-1:0] CLEAR_SETTLE = SETTLE_W'(8);
+
+  // refresh_room promises room for eight PURGE_LAST refreshes. The pairs
+  // taken that the delta unit has not yet counted use that promise, so a
+  // refresh pair goes only while fewer than seven are uncounted, however
+  // long they wait in the merge and the engines.
+  localparam int                UNCOUNTED_W     = 4;
+  localparam logic [UNCOUNTED_W-1:0] UNCOUNTED_LIMIT = UNCOUNTED_W'(7);
 
   // ==========================================================================
   // Declarations
@@ -162,7 +171,6 @@ module venue_control
   logic                  second_lock;
   logic [SETTLE_W-1:0]   second_settle;
   logic                  second_port;
-  logic                  merge_locked;
   logic [SETTLE_W-1:0]   settle [2];
   logic [1:0]            room_ok;
 
@@ -446,21 +454,33 @@ module venue_control
   // Refresh pacing
   // ==========================================================================
 
+  logic [UNCOUNTED_W-1:0] uncounted;
+  logic                   counted_seen;
+
   always_comb begin
-    for (int p = 0; p < 2; p++) room_ok[p] = room_seen[p] && settle[p] == '0;
+    for (int p = 0; p < 2; p++)
+      room_ok[p] = room_seen[p] && settle[p] == '0 && uncounted < UNCOUNTED_LIMIT;
   end
 
-  // The merge is held from a locked op until it takes an unlocked one. An
-  // abort can leave it held by a cut-short PURGE group. The first CLEAR pair
-  // then goes without waiting for room, because the merge takes nothing else
-  // until that pair's ask op.
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
-      merge_locked <= 1'b0;
-      settle[0]    <= '0;
-      settle[1]    <= '0;
+      uncounted    <= '0;
+      counted_seen <= 1'b0;
     end else begin
-      if (out_taken) merge_locked <= out_lock;
+      counted_seen <= refresh_counted;
+      case ({out_taken && out_settle != '0, counted_seen && uncounted != '0})
+        2'b10:   uncounted <= uncounted + 1'b1;
+        2'b01:   uncounted <= uncounted - 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng) begin
+      settle[0] <= '0;
+      settle[1] <= '0;
+    end else begin
       for (int p = 0; p < 2; p++) begin
         if (out_taken && out_settle != '0 && out_port == p[0]) settle[p] <= out_settle;
         else if (settle[p] != '0)                              settle[p] <= settle[p] - 1'b1;
@@ -633,6 +653,19 @@ module venue_control
   assign int_op       = out_op;
   assign int_op_lock  = out_lock;
 
+  // Merge release after an abort
+  // The merge is held from a locked op until it takes an unlocked one, so an
+  // abort can leave it held by a cut-short PURGE group. The ops still in the
+  // output registers go out as they are, and the merge is then told to
+  // release in the first cycle with none offered. A CLEAR pair is issued only
+  // from an empty output, so every CLEAR pair finds the merge free and waits
+  // for room like any other pair.
+  always_ff @(posedge clk_eng) begin
+    if (rst_eng)          int_op_unlock <= 1'b0;
+    else if (start_clear) int_op_unlock <= 1'b1;
+    else if (!out_valid)  int_op_unlock <= 1'b0;
+  end
+
   // ==========================================================================
   // CORRECT holding register
   // ==========================================================================
@@ -665,7 +698,7 @@ module venue_control
 
   // Each CLEAR pair makes a refresh on its instrument's port, so it waits
   // for that port's room like a PURGE group
-  assign clear_go = table_ready && (room_ok[table_bit] || merge_locked);
+  assign clear_go = table_ready && room_ok[table_bit];
 
   always_ff @(posedge clk_eng) begin
     if (rst_eng) begin
