@@ -823,7 +823,7 @@ The figures of one run are given in the following table. In
 tb_extra_collisions, with light traffic, venues 3 and 4 were faulted by one
 write and met venue control in the same cycle. Venue 3 started the sweep and
 venue 4 joined it at instrument 1, so venue 4 was purged from instrument 0
-only at the end of the sweep (``make tb-extra``, commit bfbdb2d).
+only at the end of the sweep (``make tb-extra``, commit d68bc28).
 
 ============================== =============== ===============
 Figure                         Venue 3         Venue 4
