@@ -634,7 +634,10 @@ outcomes were read in the RTL of commit 2339c71, except the engine's own
 rules for two ops on one ladder and for a CORRECT, which are those of the
 specification, section 4, and are shown by the scenarios named. The basis
 column names the top-level scenarios that show an outcome, or gives *RTL*
-where no scenario is aimed at the case. Scenario tb_extra_collisions runs outside the short set (``make tb-extra``).
+where no scenario is aimed at the case. The scenarios were run on commit
+d68bc28, whose changes to the register crossing, the feed FIFO and venue
+control were not read against these rows. Scenario tb_extra_collisions runs
+outside the short set (``make tb-extra``).
 
 7.1 Data path
 -------------
