@@ -62,6 +62,7 @@ make_step() { make --no-print-directory "$@"; }
   rm -f "$steps_dir/bitstream.stamp"
   step bitstream "$rtl" make_step bitstream SEED=$committed_seed ) &
 ( step ci "$everything" make_step ci
+  step tb-extra "$rtl $bench" make_step tb-extra
   step tb-long "$rtl $bench" make_step tb-long TB_JOBS=6 ) &
 ( step model "$(git ls-files formal)" make_step model
   step tb-fourstate "$rtl $(git ls-files tb/fourstate)" make_step tb-fourstate
@@ -74,7 +75,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-names="ci model tb-long coverage tb-netlist tb-fourstate tb-fourstate-test bitstream"
+names="ci model tb-extra tb-long coverage tb-netlist tb-fourstate tb-fourstate-test bitstream"
 failed=0
 declare -A verdicts
 for name in $names $(printf 'pnr-seed%s ' $seeds); do

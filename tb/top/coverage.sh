@@ -4,7 +4,7 @@
 # Line coverage of the RTL under the top-level testbench
 # ============================================================================
 #
-# usage: coverage.sh [all|short|long|report] [SCENARIO...]
+# usage: coverage.sh [all|short|extra|long|report] [SCENARIO...]
 #
 # all starts from empty data. short and long replace the data of the
 # scenarios they run and keep the rest, and report judges the data as it is.
@@ -36,7 +36,9 @@ run() {
   if [ $# -gt 0 ]; then
     names=$(printf '%s\n' "$@")
   elif [ "$mode" = short ]; then
-    names=$(ls "$root"/tests/cases/tb_*.txt | grep -v '/tb_long_')
+    names=$(ls "$root"/tests/cases/tb_*.txt | grep -v -e '/tb_long_' -e '/tb_extra_')
+  elif [ "$mode" = extra ]; then
+    names=$(ls "$root"/tests/cases/tb_extra_*.txt)
   else
     names=$(ls "$root"/tests/cases/tb_long_*.txt)
   fi
@@ -54,7 +56,7 @@ run() {
 }
 
 case $scope in
-  all|short|long)
+  all|short|extra|long)
     "$root/tb/top/build.sh" build
     ;;
   report)
@@ -68,9 +70,11 @@ case $scope in
   all)
     rm -f "$data"/*.dat
     run short 1200
+    run extra 1200
     run long 3600
     ;;
   short) run short 1200 "$@" ;;
+  extra) run extra 1200 "$@" ;;
   long)  run long 3600 "$@" ;;
 esac
 
