@@ -206,7 +206,7 @@ module tb_venue_control;
     x.slot       = 5'd3;
     x.generation = 4'd6;
     x.epoch      = 4'd9;
-    x.stamp      = 12'hABC;
+    x.stamp      = STAMP_W'(14'h2ABC);
     x.amount     = -29'sd5;
     inject.push_back(x);
   endtask
@@ -377,7 +377,7 @@ module tb_venue_control;
         OP_CORRECT: begin
           corrects++;
           if (int_op.slot != 5'd3 || int_op.generation != 4'd6 || int_op.epoch != 4'd9
-              || int_op.stamp != 12'hABC || int_op.amount != -32'sd5)
+              || int_op.stamp != STAMP_W'(14'h2ABC) || int_op.amount != -32'sd5)
             fail($sformatf("CORRECT fields: slot %0d generation %0d epoch %0d stamp %h amount %0d",
                            int_op.slot, int_op.generation, int_op.epoch, int_op.stamp, int_op.amount));
         end
