@@ -422,3 +422,184 @@ sweep runs, so that instrument's purge is published by a READ refresh after
 the sweep. Under the hot model this can be the hot instrument, whose READ
 refreshes follow one another, and it adds one refresh to the end of the sweep
 rather than a failure of its own.
+
+7 Findings of the review of the corner fixes and the wider stamp
+=================================================================
+
+Five changes made after commit 2339c71 were reviewed in the same way, on the
+RTL of 37124c1. The feed FIFO's port reset became a handshake like that of
+the library FIFO. The host reset sets the host reset synchronizer of every
+clk_host toggle receiver directly, and a register access in flight at a host
+reset completes as sent if its slave had started it and is dropped if not.
+An abort in the middle of a PURGE group releases the merge lock through
+``int_op_unlock``, and every CLEAR pair waits for ``refresh_room``. Venue
+control counts the PURGE_LAST and CLEAR pairs taken by the merge and not yet
+counted by the delta unit (``refresh_counted``, delayed eight cycles), and
+sends a refresh pair only while fewer than seven are uncounted. The
+generation stamp grew from 12 to 14 bits. The findings are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 4 34 20
+
+   * - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - The four-state run (``tb/fourstate/run.sh check``) stops at its
+       initial value check on 37124c1 and simulates nothing. The register
+       ``write_seen_reset``, which the feed FIFO's new pointer check uses in
+       simulation, has a source initial value in each of the six ports.
+       The run is not a step of CI, so the merge did not show it. With the
+       register allowed in a scratch copy of the script the run passes, with
+       no unknown pin in 50,000 ns.
+     - M
+     - Open. The check has to allow ``feed_fifo:write_seen_reset``, or the
+       pointer check has to do without an initial value.
+     - tb-fourstate (fails)
+   * - tb_reset_rx_read fails on 37124c1 with "corner
+       fifo_reset_with_records never seen, so the case was not made", and
+       it was not a listed miss, so the short top-level run fails. The
+       pointer watch counts the corner only when the write pointer shown to
+       the read side jumps after a clk_eng sample in which the read side was
+       out of reset with records pending. The handshake clears that pointer
+       only after the write side has seen the read side in reset for two
+       rx_clk edges, so the sample before the jump always finds the read
+       side in reset, and the corner cannot occur. The other checks of the
+       scenario pass.
+     - M
+     - Open. The watch has to count the corner when the read side enters
+       reset with records pending. This was not run.
+     - tb_reset_rx_read (listed miss)
+   * - Port 2's clock stops, the last access before the stop leaves both
+       toggles of its crossing at 0, and the host is reset alone. The host
+       sees the old answer toggle equal to its cleared request toggle, sends
+       the next write at once and answers ``STATUS_TIMEOUT`` after 1,024
+       cycles. When the clock returns, the crossing still finds its host
+       reset synchronizer set and takes the toggle as its reference for three
+       cycles, so the write is dropped. The Interface (section 7) says that a
+       timed-out access takes effect when the clock runs again, and on
+       2339c71 it does. The Clock and Reset Plan (section 2) says that the
+       host sends its first request only after the slave has seen the
+       release, which does not hold while the slave's clock is stopped.
+     - M
+     - Open. After a host reset the host has to wait until each crossing
+       reports that it has seen the release, which takes one more
+       synchronized bit per crossing, or the Interface has to say that an
+       access sent before the clock returns is dropped as well.
+     - cdc_stop_tb in the host unit run (listed miss host_cdc_stop_write)
+   * - ``rst_host`` comes only from ``reset_n`` (cda_clocks), which resets
+       every other domain at the same time, and the Interface (section 6.7)
+       says that no pin or register resets clk_host alone. The host reset
+       cases of these changes therefore arise only when the testbench forces
+       the host reset synchronizer (tb_reset_host, tb_reset_host_clock,
+       tb_reset_host_request), while the Specification (section 8) gives the
+       effect of a clk_host reset alone as a device state.
+     - M
+     - Open. The Specification has to say that the host reset comes only
+       with the board reset. The forced scenarios stay as checks of the
+       crossings.
+     - reading of cda_clocks, no run
+   * - The Floorplan gives two block RAMs for the SRAM return FIFO and 168
+       of the 208 in use. With the 74-bit entry the FIFO takes three
+       (Specification, section 4.4), so 169 are used.
+     - M
+     - Open, in the Floorplan. No synthesis or place and route of 37124c1
+       was run for this review.
+     - no run
+   * - The venue control test passed a CORRECT with stamp 0xABC, so both new
+       stamp bits were 0 on each side of the compare, and a stamp cut back to
+       12 bits in venue control would have passed.
+     - M
+     - Fixed in the test. The stamp is 0x2ABC.
+     - venue control unit test
+   * - The trace call of the top-level testbench pads the 14-bit stamp with
+       20 zero bits and passes the 34-bit value to a 32-bit argument, which
+       the build's warning settings hide. The value is right, because only
+       padding is cut.
+     - M
+     - Open. The padding has to be 18 bits.
+     - no test
+
+The other cases gave no fault that could be shown.
+
+A port reset holds its domain for 16 rx_clk cycles. The read side is in
+reset two or three clk_eng cycles after rx_rst rises, the write state leaves
+the port reset on the fourth rx_clk edge, and the pointer shown to the read
+side stands still until the read side is seen in reset, is cleared while it
+is, and moves again only after the read side has been seen to leave. The
+read pointer is cleared only while the write side holds its copy in reset.
+In an engine reset alone, ``read_hold`` and ``read_reset`` rise together,
+so the shown write pointer is cleared on the third rx_clk edge, or the
+fourth if the two synchronizers resolve a cycle apart. ``read_reset`` falls
+at least two clk_eng cycles (21.3 ns) after ``write_in_reset`` rises, which
+is later than that clear (8.0 ns). A receive clock stopped at any point of
+the handshake leaves the read side either in reset, because
+``write_hold`` stays set, or out of reset with a shown pointer of 0. An
+engine reset during a port reset, and a second port reset during the
+handshake, only lengthen the overlap of the two holds. The feed unit test
+passes for seeds 1, 2 and 3.
+
+A host reset with the slave clock running drops a request that the slave
+has not started and lets a started one complete, and the host then waits in
+HOST_PREVIOUS until that access is answered. The directly set synchronizer
+changes its output without the slave clock and feeds the slave's decision
+flops, which could split their decision if it changed close to an edge. The
+slave domain's own reset rises with every host reset and holds those flops,
+so no such case can be shown.
+
+An abort leaves every op in venue control's output registers to go out as it
+is. ``int_op_unlock`` rises with the abort and falls after the first cycle
+with no op offered, and the merge releases its lock only in such a cycle and
+only from ``LOCK_INTERNAL``. The two ops of a pair are offered back to back,
+because the second moves forward in the cycle the first is taken, so no pair
+is split. The first CLEAR pair is offered no earlier than five cycles after
+the abort, because the table lookup restarts, and by then the lock is free.
+
+Venue control counts the ask op of every PURGE_LAST and CLEAR pair when the
+merge takes it, and the delta unit reports the end beat of every PURGE pair
+other than PURGE_EARLY and of every CLEAR pair at stage A, whether the pair
+makes a refresh or not (marked, no room, or a READ refresh still queued). The
+merge and the engines drop no internal op, every op gives one completion, a
+move clear is written by the delta unit itself, and an engine reset clears
+both counts together with the merge and the engines. An uncorrectable word
+or an SRAM reset lets the ops already offered go out and be counted, so the
+count neither rises nor falls without a pair. A pair's end beat at stage A in
+cycle k reaches the write stage at k + 5, the tail at k + 6,
+``refresh_room`` at k + 7, and both ``room_seen`` and ``refresh_counted`` at
+venue control at k + 8. The count falls at k + 10, so a pair is counted
+twice for two cycles and never left out. At most seven pairs are uncounted
+across both ports.
+
+Every RTL structure that carries the stamp takes its width from
+``STAMP_W``: the engine op, the SRAM request, the return entry, the CORRECT
+register of venue control and the engine's wrap count. The model uses 14
+bits, the engine unit test masks to 14 bits, and the SRAM controller test
+uses stamps above 4,096.
+
+The runs were made on the RTL of 37124c1 with the tests of this section. The
+top-level scenarios were run with ``tb/top/build.sh short`` and the unit
+tests with their ``run.sh``, and their results are given in the following
+table.
+
+=============================== ============================================================
+Run                             Result
+=============================== ============================================================
+``tb/top/build.sh short``       31 of the 32 scenarios pass. tb_reset_rx_read fails on its
+                                corner alone (row 2 above).
+venue control unit test         Passes with the 14-bit stamp. A copy of venue control that
+                                cuts the stamp to 12 bits fails it (CORRECT fields, stamp
+                                0abc).
+host unit run                   host_tb, eng_tb and clocks_tb pass. cdc_stop_tb fails its
+                                host reset round and is reported as the listed miss. With
+                                the crossing of 2339c71 cdc_stop_tb passes and the run
+                                fails, because a listed bench passed.
+feed unit test                  Passes for seeds 1, 2 and 3.
+``tb/fourstate/run.sh check``   Fails at the initial value check (row 1 above). With
+                                ``write_seen_reset`` allowed, no unknown pin in 50,000 ns.
+=============================== ============================================================
+
+The long runs, the delta unit, merge, engine and SRAM unit tests, the model
+tests, the formal models, synthesis, place and route and the crossing check
+of a routed seed were not run on 37124c1 for this review.
