@@ -451,9 +451,8 @@ following table.
        initial value check on 37124c1 and simulates nothing. The register
        ``write_seen_reset``, which the feed FIFO's new pointer check uses in
        simulation, has a source initial value in each of the six ports.
-       The run is not a step of CI, so the merge did not show it. With the
-       register allowed in a scratch copy of the script the run passes, with
-       no unknown pin in 50,000 ns.
+       The run is not a step of CI. With the register allowed in a scratch
+       copy of the script the run passes, with no unknown pin in 50,000 ns.
      - M
      - Open. The check has to allow ``feed_fifo:write_seen_reset``, or the
        pointer check has to do without an initial value.
