@@ -595,10 +595,13 @@ host unit run                   host_tb, eng_tb and clocks_tb pass. cdc_stop_tb 
                                 the crossing of 2339c71 cdc_stop_tb passes and the run
                                 fails, because a listed bench passed.
 feed unit test                  Passes for seeds 1, 2 and 3.
+delta unit test                 24 runs (12 scenarios, seeds 1 and 2) pass.
+merge, engine and SRAM tests    Pass. The engine test reports its one listed miss.
 ``tb/fourstate/run.sh check``   Fails at the initial value check (row 1 above). With
                                 ``write_seen_reset`` allowed, no unknown pin in 50,000 ns.
 =============================== ============================================================
 
-The long runs, the delta unit, merge, engine and SRAM unit tests, the model
-tests, the formal models, synthesis, place and route and the crossing check
-of a routed seed were not run on 37124c1 for this review.
+The long runs, the model tests, the formal models, synthesis, place and
+route and the crossing check of a routed seed were not run on 37124c1 for
+this review. The preset strobe flops of the bridge (cda_out_reg_preset),
+which came in the same commits, were not reviewed.
