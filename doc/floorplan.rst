@@ -7,7 +7,7 @@ Floorplan
 
 The LFE5U-85F has four rows of block RAM, at tile rows 22, 46, 70 and 82,
 each with 52 DP16KD sites numbered 0 to 51 from the left. The design uses
-168 of the 208. Every RAM except the two of the SRAM return FIFO is placed
+169 of the 208. Every RAM except the three of the SRAM return FIFO is placed
 by ``flow/floorplan.py`` before the placer runs, and the logic is placed
 freely around them. The placement is given in the following table.
 
@@ -26,7 +26,7 @@ Merge cost RAMs                 46    19-24    6     one per venue
 Bridge read buffer              46    25       1
 Delta unit                      70    18-32    15    live and refresh queues of ports 0 and 1,
                                                        then the list, lookup and state RAMs
-SRAM return FIFO                free           2     placed by the placer
+SRAM return FIFO                free           3     placed by the placer, 74-bit entries
 =============================== ===== ======== ===== ============================================
 
 2 Reasons

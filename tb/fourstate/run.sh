@@ -100,11 +100,13 @@ check_inits() {
 
   # Registers must start unknown. The only initial values allowed are the
   # feed filter registers, which the RTL gives a power-up value, the 2-state
-  # walk counter of the delta unit's check, and the cost tables, which are
-  # block RAM contents.
+  # walk counter of the delta unit's check, the flags of the feed FIFO's
+  # pointer checks, which exist only in simulation, and the cost tables,
+  # which are block RAM contents.
   awk '
     BEGIN { split("feed_registers:mac_high feed_registers:mac_low feed_registers:ip_value " \
-                  "feed_registers:port_value delta_unit:walk_cycles", names, " ")
+                  "feed_registers:port_value delta_unit:walk_cycles feed_fifo:write_seen_reset " \
+                  "feed_fifo:seen_reset", names, " ")
             for (i in names) allowed[names[i]] = 1 }
     /^module / { module = $2; kind = module; sub(/^\\/, "", kind); sub(/\$.*/, "", kind) }
     /^ *initial/ {
