@@ -61,7 +61,9 @@ make_step() { make --no-print-directory "$@"; }
   wait
   rm -f "$steps_dir/bitstream.stamp"
   step bitstream "$rtl" make_step bitstream SEED=$committed_seed ) &
-( step ci "$everything" make_step ci
+# CI runs as the CI service runs it, through .ci/run with an empty HOME
+empty_home=$(mktemp -d)
+( step ci "$everything" env HOME="$empty_home" .ci/run
   step tb-extra "$rtl $bench" make_step tb-extra
   step tb-long "$rtl $bench" make_step tb-long TB_JOBS=6 ) &
 ( step model "$(git ls-files formal)" make_step model
