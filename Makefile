@@ -19,7 +19,7 @@ RTL_FILES  := rtl/cda_pkg.sv \
 RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
-.PHONY: all ci lint unit tb tb-long synth pack pnr pnr-check pnr-seeds bitstream \
+.PHONY: all ci lint unit tb tb-long tb-netlist synth pack pnr pnr-check pnr-seeds bitstream \
         model model-lib model-test lpf-check pll-check coverage mutation release clean
 
 all: ci
@@ -75,6 +75,10 @@ coverage:
 
 tb-plants:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh plants
+
+# tb_basic and tb_purge on the synthesized netlist, beside an RTL copy
+tb-netlist: synth
+	NETLIST_BUILD=$(abspath $(BUILD))/netlist TB_JOBS=$(JOBS) tb/top/netlist.sh $(BUILD)/synth/cda_top.json
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -134,7 +138,7 @@ mutation:
 # Release: every full-size result from committed files
 # ----------------------------------------------------------------------------
 
-release: ci model pnr-seeds tb-long coverage
+release: ci model pnr-seeds tb-long coverage tb-netlist
 	$(MAKE) bitstream SEED=1
 	status=0; for seed in $(SEEDS); do scripts/pnr_report.py $(BUILD)/pnr/seed$$seed || status=1; done; exit $$status
 

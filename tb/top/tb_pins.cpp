@@ -394,6 +394,23 @@ void tb_pin_error(long long now, int pin) {
   fail(std::string("pins: ") + names[pin] + " at " + time_text(now));
 }
 
+// Netlist mode: an output of the netlist differs from the RTL copy's
+void tb_netlist_pin(long long now, int pin, long long netlist, long long rtl) {
+  static const char* names[] = {
+    "led", "feed_txc", "feed_txd", "feed_tx_ctl", "pub_txc", "pub_txd", "pub_tx_ctl",
+    "phy_mdc", "phy_mdio", "phy_reset_n", "sram_clk", "sram_clk_fb_out", "sram_a",
+    "sram_dq", "sram_adv_ld", "sram_we_n", "sram_cke_n", "sram_oe_n", "sram_ce1_n",
+    "sram_ce2", "sram_ce3_n", "sram_bw_n", "usb_d", "usb_rd_n", "usb_wr_n", "usb_oe_n",
+    "usb_siwu_n"};
+  constexpr int PINS = sizeof names / sizeof names[0];
+  static int reported[PINS] = {};
+  if (pin < 0 || pin >= PINS || reported[pin]++ >= 4) return;
+  std::ostringstream text;
+  text << "netlist: " << names[pin] << " is 0x" << std::hex << netlist << ", RTL copy 0x" << rtl
+       << std::dec << " at " << time_text(now);
+  fail(text.str());
+}
+
 void tb_domain_reset(long long now, int domain, int level) {
   domain_reset(now, domain, level != 0);
 }

@@ -13,6 +13,15 @@
 `define TB_RST_HOST  dut.rst_host
 `define TB_RST_RX    dut.rst_rx
 
+// In netlist mode the synthesized netlist drives the pins and the RTL copy
+// that the probes read drives its own copies of the outputs
+`ifdef TB_NETLIST
+`include "netlist_forces.svh"
+`define TB_RTL_PIN(name) rtl_``name
+`else
+`define TB_RTL_PIN(name) name
+`endif
+
 // Pin models step their own state in order within one edge, as a device does
 /* verilator lint_off BLKSEQ */
 module tb_top;
@@ -112,7 +121,38 @@ module tb_top;
 
   pullup (phy_mdio);
 
-  cda_top dut (
+`ifdef TB_NETLIST
+  logic [3:0]  rtl_led;
+  logic [5:0]  rtl_feed_txc;
+  logic [23:0] rtl_feed_txd;
+  logic [5:0]  rtl_feed_tx_ctl;
+  logic [1:0]  rtl_pub_txc;
+  logic [7:0]  rtl_pub_txd;
+  logic [1:0]  rtl_pub_tx_ctl;
+  logic        rtl_phy_mdc;
+  wire         rtl_phy_mdio;
+  logic        rtl_phy_reset_n;
+  logic        rtl_sram_clk;
+  logic        rtl_sram_clk_fb_out;
+  logic [19:0] rtl_sram_a;
+  wire  [35:0] rtl_sram_dq;
+  logic        rtl_sram_adv_ld;
+  logic        rtl_sram_we_n;
+  logic        rtl_sram_cke_n;
+  logic        rtl_sram_oe_n;
+  logic        rtl_sram_ce1_n;
+  logic        rtl_sram_ce2;
+  logic        rtl_sram_ce3_n;
+  logic [3:0]  rtl_sram_bw_n;
+  wire  [7:0]  rtl_usb_d;
+  logic        rtl_usb_rd_n;
+  logic        rtl_usb_wr_n;
+  logic        rtl_usb_oe_n;
+  logic        rtl_usb_siwu_n;
+
+  pullup (rtl_phy_mdio);
+
+  cda_top_gates gates (
     .clk_25m         (clk_25m),
     .reset_n         (reset_n),
     .led             (led),
@@ -152,6 +192,49 @@ module tb_top;
     .usb_wr_n        (usb_wr_n),
     .usb_oe_n        (usb_oe_n),
     .usb_siwu_n      (usb_siwu_n)
+  );
+`endif
+
+  cda_top dut (
+    .clk_25m         (clk_25m),
+    .reset_n         (reset_n),
+    .led             (`TB_RTL_PIN(led)),
+    .feed_rxc        (feed_rxc),
+    .feed_rxd        (feed_rxd),
+    .feed_rx_ctl     (feed_rx_ctl),
+    .feed_txc        (`TB_RTL_PIN(feed_txc)),
+    .feed_txd        (`TB_RTL_PIN(feed_txd)),
+    .feed_tx_ctl     (`TB_RTL_PIN(feed_tx_ctl)),
+    .pub_txc         (`TB_RTL_PIN(pub_txc)),
+    .pub_txd         (`TB_RTL_PIN(pub_txd)),
+    .pub_tx_ctl      (`TB_RTL_PIN(pub_tx_ctl)),
+    .pub_rxc         (2'b00),
+    .pub_rxd         (8'h00),
+    .pub_rx_ctl      (2'b00),
+    .phy_mdc         (`TB_RTL_PIN(phy_mdc)),
+    .phy_mdio        (`TB_RTL_PIN(phy_mdio)),
+    .phy_reset_n     (`TB_RTL_PIN(phy_reset_n)),
+    .sram_clk        (`TB_RTL_PIN(sram_clk)),
+    .sram_clk_fb_out (`TB_RTL_PIN(sram_clk_fb_out)),
+    .sram_clk_fb_in  (sram_clk_fb_in),
+    .sram_a          (`TB_RTL_PIN(sram_a)),
+    .sram_dq         (`TB_RTL_PIN(sram_dq)),
+    .sram_adv_ld     (`TB_RTL_PIN(sram_adv_ld)),
+    .sram_we_n       (`TB_RTL_PIN(sram_we_n)),
+    .sram_cke_n      (`TB_RTL_PIN(sram_cke_n)),
+    .sram_oe_n       (`TB_RTL_PIN(sram_oe_n)),
+    .sram_ce1_n      (`TB_RTL_PIN(sram_ce1_n)),
+    .sram_ce2        (`TB_RTL_PIN(sram_ce2)),
+    .sram_ce3_n      (`TB_RTL_PIN(sram_ce3_n)),
+    .sram_bw_n       (`TB_RTL_PIN(sram_bw_n)),
+    .usb_clkout      (usb_clkout),
+    .usb_d           (`TB_RTL_PIN(usb_d)),
+    .usb_rxf_n       (usb_rxf_n),
+    .usb_txe_n       (usb_txe_n),
+    .usb_rd_n        (`TB_RTL_PIN(usb_rd_n)),
+    .usb_wr_n        (`TB_RTL_PIN(usb_wr_n)),
+    .usb_oe_n        (`TB_RTL_PIN(usb_oe_n)),
+    .usb_siwu_n      (`TB_RTL_PIN(usb_siwu_n))
   );
 
   // ==========================================================================
@@ -681,6 +764,12 @@ module tb_top;
     if (!force_request[1] && force_applied[1]) release dut.clocks.host_reset.stages;
     if (force_request[2] && !force_applied[2]) force dut.clocks.pll.locked = 1'b0;
     if (!force_request[2] && force_applied[2]) release dut.clocks.pll.locked;
+`ifdef TB_NETLIST
+    if (force_request[1] && !force_applied[1]) `TB_NETLIST_FORCE_HOST
+    if (!force_request[1] && force_applied[1]) `TB_NETLIST_RELEASE_HOST
+    if (force_request[2] && !force_applied[2]) `TB_NETLIST_FORCE_LOCK ;
+    if (!force_request[2] && force_applied[2]) `TB_NETLIST_RELEASE_LOCK ;
+`endif
     force_applied = force_request;
   end
 
@@ -934,6 +1023,65 @@ module tb_top;
     .clk (`TB_CLK_ENG), .other_reset (`TB_RST_HOST),
     .transfer (dut.host_fault != 6'd0)
   );
+
+`ifdef TB_NETLIST
+  // ==========================================================================
+  // RTL copy beside the netlist
+  // ==========================================================================
+
+  // The pin models answer the netlist's pins, and the RTL copy's buses carry
+  // the same answers
+  assign rtl_sram_dq  = (sram_dq_enable && !sram_oe_n) ? sram_dq_out : 'z;
+  assign rtl_usb_d    = usb_oe_n ? 'z : bridge_data;
+  assign rtl_phy_mdio = mdio_phy_drive ? mdio_phy_bit : 1'bz;
+
+  // Every output of the netlist must equal the RTL copy's once the board
+  // reset has been released for 10 us. Samples fall 377 ps into each
+  // nanosecond, where no PLL clock has an edge.
+  import "DPI-C" function void tb_netlist_pin(input longint now, input int pin,
+                                              input longint netlist, input longint rtl);
+
+`define TB_COMPARE(number, name) \
+    if (name !== rtl_``name) tb_netlist_pin($time, number, 64'(name), 64'(rtl_``name));
+
+  initial begin
+    #377;
+    forever begin
+      if (reset_n && dut.pll_locked && $time - released_at > 64'd10_000_000) begin
+        `TB_COMPARE(0, led)
+        `TB_COMPARE(1, feed_txc)
+        `TB_COMPARE(2, feed_txd)
+        `TB_COMPARE(3, feed_tx_ctl)
+        `TB_COMPARE(4, pub_txc)
+        `TB_COMPARE(5, pub_txd)
+        `TB_COMPARE(6, pub_tx_ctl)
+        `TB_COMPARE(7, phy_mdc)
+        `TB_COMPARE(8, phy_mdio)
+        `TB_COMPARE(9, phy_reset_n)
+        `TB_COMPARE(10, sram_clk)
+        `TB_COMPARE(11, sram_clk_fb_out)
+        `TB_COMPARE(12, sram_a)
+        `TB_COMPARE(13, sram_dq)
+        `TB_COMPARE(14, sram_adv_ld)
+        `TB_COMPARE(15, sram_we_n)
+        `TB_COMPARE(16, sram_cke_n)
+        `TB_COMPARE(17, sram_oe_n)
+        `TB_COMPARE(18, sram_ce1_n)
+        `TB_COMPARE(19, sram_ce2)
+        `TB_COMPARE(20, sram_ce3_n)
+        `TB_COMPARE(21, sram_bw_n)
+        `TB_COMPARE(22, usb_d)
+        `TB_COMPARE(23, usb_rd_n)
+        `TB_COMPARE(24, usb_wr_n)
+        `TB_COMPARE(25, usb_oe_n)
+        `TB_COMPARE(26, usb_siwu_n)
+      end
+      #1000;
+    end
+  end
+
+`undef TB_COMPARE
+`endif
 
 endmodule
 
