@@ -1037,7 +1037,9 @@ module tb_top;
 
   // Every output of the netlist must equal the RTL copy's once the board
   // reset has been released for 10 us. Samples fall 377 ps into each
-  // nanosecond, where no PLL clock has an edge.
+  // nanosecond, where no PLL clock has an edge. The SRAM address is compared
+  // only while the SRAM is selected, because on a deselect cycle it comes
+  // from a register without reset, which starts random in the RTL copy.
   import "DPI-C" function void tb_netlist_pin(input longint now, input int pin,
                                               input longint netlist, input longint rtl);
 
@@ -1060,7 +1062,7 @@ module tb_top;
         `TB_COMPARE(9, phy_reset_n)
         `TB_COMPARE(10, sram_clk)
         `TB_COMPARE(11, sram_clk_fb_out)
-        `TB_COMPARE(12, sram_a)
+        if (!sram_ce1_n) `TB_COMPARE(12, sram_a)
         `TB_COMPARE(13, sram_dq)
         `TB_COMPARE(14, sram_adv_ld)
         `TB_COMPARE(15, sram_we_n)
