@@ -4,7 +4,9 @@
 // ============================================================================
 
 // Behaviour follows the ECP5 and ECP5-5G Memory Usage Guide, sections
-// Pseudo Dual-Port RAM and True Dual-Port RAM of the EBR description. Only
+// Pseudo Dual-Port RAM and True Dual-Port RAM of the EBR description, and the
+// pin use of a 36-bit DP16KD is that of the installed yosys mapping rules
+// (lattice/brams_map_16kd.v), which put such RAMs on that primitive. Only
 // the configurations that synthesis gives this design are modelled: every
 // port is 9, 18 or 36 bits wide, both ports of a block have the same width,
 // and the contents start at zero (the netlist script rejects any other
