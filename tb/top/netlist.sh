@@ -31,7 +31,7 @@ yosys -q -l "$build/write.log" -p "
 "
 
 # The block RAM models start at zero and do not read INITVAL
-if grep -E '\.INITVAL_[0-9A-F]{2}\(' "$build/cda_top_gates.v" | grep -vqE "\(320'h0+\)"; then
+if grep -qP "\.INITVAL_[0-9A-F]{2}\(320'h(?!0+\))" "$build/cda_top_gates.v"; then
   echo "netlist.sh: a block RAM has initial contents, which the model does not load" >&2
   exit 1
 fi
