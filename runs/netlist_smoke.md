@@ -50,7 +50,7 @@ follows.
 | Publish frames, FCS, wire deltas against the deltas written to the FIFO, book rebuild and conflation against the reference model | yes, on the netlist's publish pins |
 | SRAM setup and hold, SRAM contents against the model, purge words read | yes, on the netlist's SRAM pins |
 | Bridge protocol, register reads, MDIO timing, idle pins, TXC, phy_reset_n | yes, on the netlist's pins |
-| Every output equal to the RTL copy's | yes, netlist mode only |
+| Every output equal to the RTL copy's (the SRAM address only while selected) | yes, netlist mode only |
 | Merge order, adjusted fields, fairness, record sequence | read from the RTL copy; the netlist is held to it by the pin comparison |
 | Crossing refusals, first cycle after each reset, request and delta counts | read from the RTL copy, as above |
 
