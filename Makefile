@@ -93,6 +93,10 @@ tb-fourstate:
 tb-fourstate-test:
 	FOURSTATE_BUILD=$(abspath $(BUILD))/fourstate tb/fourstate/run.sh self-test
 
+# tb_basic and tb_purge on the synthesized netlist, beside an RTL copy
+tb-netlist: synth
+	NETLIST_BUILD=$(abspath $(BUILD))/netlist TB_JOBS=$(JOBS) tb/top/netlist.sh $(BUILD)/synth/cda_top.json
+
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
