@@ -69,8 +69,8 @@ empty_home=$(mktemp -d)
 ( step model "$(git ls-files formal)" make_step model
   step tb-fourstate "$rtl $(git ls-files tb/fourstate)" make_step tb-fourstate
   step tb-fourstate-test "$rtl $(git ls-files tb/fourstate)" make_step tb-fourstate-test
-  step tb-netlist "$rtl $bench $(git ls-files tb/netlist)" make_step tb-netlist
   step coverage "$rtl $bench $(git ls-files scripts/coverage_report.py)" make_step coverage TB_JOBS=6 ) &
+( step tb-netlist "$rtl $bench $(git ls-files tb/netlist tb/unit/ebr tb/unit/pll)" make_step tb-netlist JOBS=4 ) &
 wait
 
 # ----------------------------------------------------------------------------
