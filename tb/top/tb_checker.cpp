@@ -289,6 +289,8 @@ void trace_op(int64_t now, const cda::EngineOp& traced, uint16_t seq16, uint32_t
       break;
     case cda::OpKind::Purge: {
       cda::PurgeRead read = harness.sram_model.purge_read(op.venue, op.instrument, op.side);
+      if (!purge_words_read(op, read))
+        fail("merge: PURGE whose words were never read on the SRAM bus: " + op_text(op));
       op.purge_words = read.words;
       if (read.uncorrectable) note("model purge read found an uncorrectable word");
       break;

@@ -432,8 +432,15 @@ static std::string crossing_name(int id) {
   return "crossing " + std::to_string(id);
 }
 
+// Words the zero sweep writes, 0 up to the last used address
+constexpr uint32_t ZERO_SWEEP_WORDS = 1u << 18;
+
 // An uncorrectable word ends every venue's book as an SRAM reset does, and
 // the controller writes zero to every word before it takes requests again.
+// The model is zeroed here because every update request of an op that has
+// not yet passed the merge is carried out after the zero sweep. Reads
+// already on the bus, the rest of a purge among them, still return the old
+// words, so those are kept until the sweep writes each address.
 static void uncorrectable_found(uint32_t address) {
   top.uncorrectable_events++;
   top.last_uncorrectable = now_ps();
@@ -443,6 +450,12 @@ static void uncorrectable_found(uint32_t address) {
   for (int venue = 0; venue < cda::NUM_VENUES; venue++) venue_fault_now(venue);
   harness.expected_corrects.clear();
   harness.clears_pending = cda::NUM_INSTRUMENTS * 2;
+
+  top.words_before_zero.resize(ZERO_SWEEP_WORDS);
+  for (uint32_t word = 0; word < ZERO_SWEEP_WORDS; word++)
+    top.words_before_zero[word] = harness.sram_model.word(word);
+  top.zero_sweep_due  = true;
+  top.zero_sweep_next = 0;
   harness.sram_model.fill(cda::Sram::encode(0));
   for (const auto& refresh : top.open_refresh) {
     if (refresh.open && refresh.levels < refresh.expected) top.refresh_open_at_uncorrectable++;
@@ -457,8 +470,12 @@ void top_sram_read(uint32_t address, uint64_t word) {
     if (address != open[i].base + static_cast<uint32_t>(open[i].next)) continue;
     open.erase(open.begin(), open.begin() + static_cast<long>(i));
     top.sram.purge_words++;
-    if (++open.front().next == cda::NUM_SLOTS) {
+    OpenPurge& purge = open.front();
+    bool unswept = top.zero_sweep_due && address >= top.zero_sweep_next;
+    purge.words[purge.next] = unswept ? top.words_before_zero[address] : harness.sram_model.word(address);
+    if (++purge.next == cda::NUM_SLOTS) {
       top.sram.purges_read++;
+      top.purge_reads[purge.base].push_back(purge.words);
       open.pop_front();
     }
     break;
@@ -475,6 +492,11 @@ void top_sram_read(uint32_t address, uint64_t word) {
 }
 
 void top_sram_write(uint32_t address, uint64_t word) {
+  if (top.zero_sweep_due && address == top.zero_sweep_next && word == cda::Sram::encode(0) &&
+      ++top.zero_sweep_next == ZERO_SWEEP_WORDS) {
+    top.zero_sweep_due = false;
+    top.words_before_zero = std::vector<uint64_t>();
+  }
   if (word == cda::Sram::encode(0)) {
     for (auto it = top.flips_after_zero.begin(); it != top.flips_after_zero.end(); ++it) {
       if (it->address != address) continue;
@@ -488,6 +510,25 @@ void top_sram_write(uint32_t address, uint64_t word) {
     if (!held.written && held.address == address && word == cda::Sram::encode(held.quantity))
       held.written = true;
   }
+}
+
+// A PURGE takes the words its venue's read found on the bus. The model's
+// words can differ by then only where an uncorrectable word has zeroed them.
+bool purge_words_read(const cda::EngineOp& op, cda::PurgeRead& read) {
+  auto found = top.purge_reads.find(cda::Sram::address(op.venue, op.instrument, op.side, 0));
+  if (found == top.purge_reads.end() || found->second.empty()) return false;
+
+  // Reads of a sweep that was cut short are never issued, so the latest
+  // read of the ladder is the one this op carries
+  const auto& words = found->second.back();
+  read.uncorrectable = false;
+  for (int slot = 0; slot < cda::NUM_SLOTS; slot++) {
+    cda::DecodedWord decoded = cda::Sram::decode(words[slot]);
+    read.words[slot] = decoded.data;
+    if (decoded.status == cda::WordStatus::Uncorrectable) read.uncorrectable = true;
+  }
+  top.purge_reads.erase(found);
+  return true;
 }
 
 void top_publish_frame(int port, int64_t start, bool good, size_t deltas) {
@@ -527,6 +568,7 @@ void tb_top_reset(long long now, int domain, int level) {
              " with no DOMAIN_RESET request, board reset or loss of lock");
     }
     if (domain == DOMAIN_ENG) {
+      top.purge_reads.clear();
       top.engine = EngineCounts{};
       top.engine.depth_drop_base    = harness.ladders.depth_drop_count();
       top.engine.correct_stale_base = harness.ladders.correct_stale_count();
@@ -541,6 +583,8 @@ void tb_top_reset(long long now, int domain, int level) {
       top.sram.events_base        = top.uncorrectable_events;
       top.held_requests.clear();
       top.open_purges.clear();
+      top.purge_reads.clear();
+      top.zero_sweep_due = false;
       harness.sram_model.fill(cda::Sram::encode(0));
     } else if (domain == DOMAIN_TX) {
       top.publish = {};

@@ -88,6 +88,7 @@ struct SramCounts {
 struct OpenPurge {
   uint32_t base = 0;
   int      next = 0;
+  std::array<uint64_t, cda::NUM_SLOTS> words{};   // model words as the bus read them
 };
 
 struct PublishCounts {
@@ -148,6 +149,15 @@ struct TopChecks {
   std::vector<SramFlip> flips_after_zero;
   uint64_t uncorrectable_events = 0;
   int64_t  last_uncorrectable   = INT64_MIN;
+
+  // Zero sweep after an uncorrectable word, and the model words it has not
+  // yet written
+  bool     zero_sweep_due  = false;
+  uint32_t zero_sweep_next = 0;
+  std::vector<uint64_t> words_before_zero;
+
+  // Purges read in full on the bus, by the address of slot 0
+  std::map<uint32_t, std::deque<std::array<uint64_t, cda::NUM_SLOTS>>> purge_reads;
   uint64_t corrected_reads      = 0;
 
   // Requests accepted in the first edges after an SRAM reset, and the bus
