@@ -437,10 +437,14 @@ constexpr uint32_t ZERO_SWEEP_WORDS = 1u << 18;
 
 // An uncorrectable word ends every venue's book as an SRAM reset does, and
 // the controller writes zero to every word before it takes requests again.
-// The model is zeroed here because every update request of an op that has
-// not yet passed the merge is carried out after the zero sweep. Reads
-// already on the bus, the rest of a purge among them, still return the old
-// words, so those are kept until the sweep writes each address.
+// The model is zeroed here because the update request of every op that
+// passes the merge from now on is carried out after the zero sweep. Reads
+// already on the bus, the rest of a purge among them, return the old words,
+// so those are kept until the sweep writes each address. An update that
+// passed the merge earlier but still waits in the controller is carried out
+// after the sweep too, and the model loses it. The CLEAR sweep frees its
+// slot, so the book and word checks are unaffected, but a checked one reads
+// zero and counts in sram_mismatch, which the model does not.
 static void uncorrectable_found(uint32_t address) {
   top.uncorrectable_events++;
   top.last_uncorrectable = now_ps();
@@ -475,7 +479,9 @@ void top_sram_read(uint32_t address, uint64_t word) {
     purge.words[purge.next] = unswept ? top.words_before_zero[address] : harness.sram_model.word(address);
     if (++purge.next == cda::NUM_SLOTS) {
       top.sram.purges_read++;
-      top.purge_reads[purge.base].push_back(purge.words);
+      // A read whose sweep was cut short gives no op, so a later read of
+      // the ladder replaces it
+      top.purge_reads[purge.base] = purge.words;
       open.pop_front();
     }
     break;
@@ -512,22 +518,26 @@ void top_sram_write(uint32_t address, uint64_t word) {
   }
 }
 
-// A PURGE takes the words its venue's read found on the bus. The model's
-// words can differ by then only where an uncorrectable word has zeroed them.
+// A PURGE takes the model words as its read found them on the bus. The
+// model can have changed them since only by zeroing after an uncorrectable
+// word or by a damaged bit put in afterwards.
 bool purge_words_read(const cda::EngineOp& op, cda::PurgeRead& read) {
   auto found = top.purge_reads.find(cda::Sram::address(op.venue, op.instrument, op.side, 0));
-  if (found == top.purge_reads.end() || found->second.empty()) return false;
+  if (found == top.purge_reads.end()) return false;
 
-  // Reads of a sweep that was cut short are never issued, so the latest
-  // read of the ladder is the one this op carries
-  const auto& words = found->second.back();
+  const auto& words = found->second;
+  bool differs = false;
   read.uncorrectable = false;
   for (int slot = 0; slot < cda::NUM_SLOTS; slot++) {
     cda::DecodedWord decoded = cda::Sram::decode(words[slot]);
+    differs = differs || read.words[slot] != decoded.data;
     read.words[slot] = decoded.data;
     if (decoded.status == cda::WordStatus::Uncorrectable) read.uncorrectable = true;
   }
   top.purge_reads.erase(found);
+  if (differs)
+    note("PURGE of venue " + std::to_string(op.venue) + " instrument " + std::to_string(op.instrument) +
+         (op.side ? " ask" : " bid") + " takes the words read before the zero sweep");
   return true;
 }
 

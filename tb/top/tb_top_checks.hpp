@@ -149,6 +149,7 @@ struct TopChecks {
   std::vector<SramFlip> flips_after_zero;
   uint64_t uncorrectable_events = 0;
   int64_t  last_uncorrectable   = INT64_MIN;
+  uint64_t corrected_reads      = 0;
 
   // Zero sweep after an uncorrectable word, and the model words it has not
   // yet written
@@ -156,9 +157,8 @@ struct TopChecks {
   uint32_t zero_sweep_next = 0;
   std::vector<uint64_t> words_before_zero;
 
-  // Purges read in full on the bus, by the address of slot 0
-  std::map<uint32_t, std::deque<std::array<uint64_t, cda::NUM_SLOTS>>> purge_reads;
-  uint64_t corrected_reads      = 0;
+  // Latest purge read in full on the bus, by the address of slot 0
+  std::map<uint32_t, std::array<uint64_t, cda::NUM_SLOTS>> purge_reads;
 
   // Requests accepted in the first edges after an SRAM reset, and the bus
   // writes that carried them out
