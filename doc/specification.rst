@@ -1056,7 +1056,10 @@ ten.
 The hot model sends every record to one instrument side (instrument 5, bid) at
 12 M/s from the six ports, with the prices chosen as in the full-rate model.
 All of its deltas go to one publish port, whose capacity (10.4) is below the
-delta rate, so the instrument is conflated throughout.
+delta rate, so the instrument is conflated throughout. Its two-sided form
+(tb_long_hot_both) sends every record to instrument 5 with the side drawn
+evenly, so each engine carries 6 M/s and the publish port still carries all of
+it.
 
 In the purge model the faulted venue (venue 5) holds a quantity at every level
 of every side, so it holds every top-ten rank of the 1,024 sides and its purge
@@ -1066,17 +1069,21 @@ so the book keeps that property. The fault comes 3 ms into the traffic. The
 faulted venue then stops sending, and the other five ports carry the 12 M/s
 between them. The purge cases are given in the following table.
 
-=================== ============= =========== =====================================
-Case                Traffic       Split       Fault
-=================== ============= =========== =====================================
-tb_long_purge_rate  full rate     balanced    sequence gap
-tb_long_purge_hot   hot           balanced    sequence gap
-tb_long_purge_split full rate     60/40       sequence gap
-tb_long_purge_link  full rate     balanced    lost link
-tb_long_purge_clock full rate     balanced    stopped receive clock
-tb_long_purge_join  full rate     balanced    sequence gap, then a gap of venue 4
-                                              after 512 PURGE ops of venue 5
-=================== ============= =========== =====================================
+===================== ============= =========== =====================================
+Case                  Traffic       Split       Fault
+===================== ============= =========== =====================================
+tb_long_purge_rate    full rate     balanced    sequence gap
+tb_long_purge_hot     hot           balanced    sequence gap
+tb_long_purge_split   full rate     60/40       sequence gap
+tb_long_purge_link    full rate     balanced    lost link
+tb_long_purge_clock   full rate     balanced    stopped receive clock
+tb_long_purge_join    full rate     balanced    sequence gap, then a gap of venue 4
+                                                after 512 PURGE ops of venue 5
+tb_long_purge_two     full rate     balanced    sequence gaps of venues 5 and 4 sent
+                                                together
+tb_long_purge_hot_two hot           balanced    sequence gaps of venues 5 and 4 sent
+                                                together
+===================== ============= =========== =====================================
 
 A balanced split puts even instruments on port 0 and odd ones on port 1. The
 60/40 split puts instruments with i mod 5 below 3 on port 0, 308 of the 512.
@@ -1142,7 +1149,8 @@ tb_long_rate_8,
 tb_long_rate_16
 tb_long_idle         every record within 1 us, reported per feed port and per publish port,
                      and every port measured
-tb_long_hot          p99.9 within 5 us, 12 M updates/s applied
+tb_long_hot,         p99.9 within 5 us, 12 M updates/s applied
+tb_long_hot_both
 tb_long_purge_*      purge within 1 ms per venue, p99.9 within 5 us outside the windows,
                      recovery within the bound of each port, rates of the model (the
                      update rate alone in the hot model)
@@ -1270,6 +1278,14 @@ READs back. On a hot side the engine then sets the pace, 17,408 cycles at
 that faults half way through a sweep is published within one sweep length of
 its own fault, because its pairs join those of every unpassed instrument and
 the passed ones are visited again in a pass of their own (6.1).
+
+The estimate leaves out the word buffers of venue control. A group of two
+holds both buffers, so the words of the next instrument are read only after
+the group has passed the merge, and the visits do not overlap. Two venues
+faulted together took 1.17 ms each under the hot model
+(tb_long_purge_hot_two, commit e724855) and 0.96 and 1.02 ms under the
+full-rate model (tb_long_purge_two, commit fb4d9d1), so three of the four
+purges miss the requirements' 1 ms.
 
 Live deltas of instruments that the sweep has passed wait in the live queue
 and, once it is full, mark their instruments. Those are refreshed after the

@@ -116,3 +116,80 @@ of 3f0e285, which had the rebuilt delta unit but the first merge, failed the
 fairness check in the hot purge and overflowed the FIFO of feed port 2,
 which faulted venue 2. The RTL of 8f739c5 and 8cdf8a0 passes both checks in
 every run.
+
+## 6 Both sides hot and two venues in one sweep
+
+Three long runs were added. tb_long_hot_both (commit 24b4d61) sends the hot
+model to both sides of instrument 5, and tb_long_purge_hot_two (24b4d61) and
+tb_long_purge_two (fb4d9d1) fault venues 5 and 4 together under the hot and
+the full-rate model. Each has the checks and limits of its one-side or
+one-venue counterpart. All were run with the testbench of e724855, whose
+SRAM model change affects only purges read around an uncorrectable word.
+tb_long_hot, tb_long_hot_both and tb_long_purge_hot_two were run with
+`TB_JOBS=3 tb/top/build.sh long` on the three scenarios, in 1,028 s of wall
+time with the testbench build, on a machine shared with other runs (745, 749
+and 828 s for the runs themselves). tb_long_purge_two was run alone with the
+simulator and plusargs that build.sh uses, in 943 s. tb_long_hot gave the
+figure of 91c37fd again.
+
+The results are given in the following table.
+
+| Case | Result | Limit | Verdict |
+|---|---|---|---|
+| tb_long_hot, p99.9 | 16,086 ns | 5,000 ns | missed, listed |
+| tb_long_hot_both, p99.9 | 11,246 ns | 5,000 ns | missed |
+| tb_long_hot_both, updates applied | 11.94 M/s | 12 M/s, 5% | met |
+| tb_long_purge_hot_two, purges of venues 5 and 4 | 1,171.4, 1,175.1 us | 1,000 us | missed |
+| tb_long_purge_hot_two, p99.9 outside the window | 13,788 ns, port 1 never recovers | 5,000 ns | missed |
+| tb_long_purge_hot_two, updates applied | 12.09 M/s | 12 M/s, 5% | met |
+| tb_long_purge_two, purges of venues 5 and 4 | 1,019.6, 960.6 us | 1,000 us | missed for venue 5 |
+| tb_long_purge_two, recovery of ports 0 and 1 | 799.9, 793.3 us | 2,070 us | met |
+| tb_long_purge_two, p99.9 outside the window | 4,368 ns | 5,000 ns | met |
+| tb_long_purge_two, rates | 12.05 M updates/s, 12.78 M deltas/s | 5% | met |
+
+Every other check of the four runs passed, the book comparison and the
+conflation check among them. The three new runs are listed misses.
+
+```
+FAIL purge of venue 5 (gap): first PURGE op 1.8 us and last byte of the last refresh 1171.4 us after the fault, 1024 sides refreshed, limit 1000 us
+FAIL purge of venue 4 (gap): first PURGE op 3.9 us and last byte of the last refresh 1175.1 us after the fault, 1024 sides refreshed, limit 1000 us
+FAIL publish 1: p99.9 never back at 5000 ns within the run (150251 records after the purge)
+```
+
+The stage waits outside the purge windows are given in the following table,
+as median and p99.9 in ns.
+
+| Stage | tb_long_hot | tb_long_hot_both | tb_long_purge_hot_two | tb_long_purge_two |
+|---|---|---|---|---|
+| feed FIFO | 346 / 8,377 | 331 / 474 | 343 / 5,949 | 335 / 474 |
+| merge and adjust | 75 / 544 | 75 / 96 | 75 / 491 | 75 / 96 |
+| merge queue to engine | 491 / 960 | 21 / 736 | 459 / 960 | 11 / 619 |
+| engine input register and loop | 160 / 256 | 160 / 277 | 160 / 256 | 160 / 181 |
+| port queue (delta unit) | 2,901 / 5,205 | 3,061 / 7,008 | 2,869 / 5,216 | 192 / 693 |
+| publish FIFO and wire | 3,093 / 3,818 | 3,018 / 3,821 | 3,101 / 3,821 | 495 / 3,341 |
+| total | 7,152 / 16,086 | 6,718 / 11,246 | 7,090 / 13,788 | 1,323 / 4,368 |
+
+With both sides hot each engine takes 6 M/s, so the feed FIFO wait that made
+most of the one-side tail is gone. The publish port is the limit instead.
+Every delta goes to port 1, the model gives 12.14 M deltas/s against its
+9.12 M/s, and 104,268 of the 203,431 measured records were carried by a
+refresh, which waits in the port queue for up to 7.0 us.
+
+Two venues in one sweep take about 2.3 us an instrument under the hot model
+and 1.9 us at full rate, against the 1.56 us of the engine estimate
+(specification 10.5), where one venue takes 1.2 to 1.3 us. The stage waits
+do not cover the sweep, so the cause was read from the RTL of venue control.
+A group of two PURGE pairs starts only when both word buffers are full, and
+a buffer is read again only once its pair has passed the merge, so the 128
+words of the next instrument are read after the group and never beside it.
+At full rate the engines are half loaded and the sweep still misses by
+20 us, which rules out the engine as the main cause. The extra 0.4 us an
+instrument under the hot model fits the wait of the group behind the
+saturated bid queue of the merge (merge queue wait 960 ns at p99.9). Venue 5
+of tb_long_purge_two joined 2.8 us after venue 4 and finished 60 us after
+it, which was not traced. No probe of the sweep was added, so the cause is
+inferred.
+
+Not checked: each case ran on one seed, and the full-rate case was run
+through the simulator directly rather than through build.sh, so its
+verdict against known_misses.tsv was made by hand.
