@@ -128,9 +128,11 @@ SRAM model change affects only purges read around an uncorrectable word.
 tb_long_hot, tb_long_hot_both and tb_long_purge_hot_two were run with
 `TB_JOBS=3 tb/top/build.sh long` on the three scenarios, in 1,028 s of wall
 time with the testbench build, on a machine shared with other runs (745, 749
-and 828 s for the runs themselves). tb_long_purge_two was run alone with the
-simulator and plusargs that build.sh uses, in 943 s. tb_long_hot gave the
-figure of 91c37fd again.
+and 828 s for the runs themselves). tb_long_purge_two was first run alone
+with the simulator and plusargs that build.sh uses, in 943 s, and then with
+`TB_JOBS=1 tb/top/build.sh long tests/cases/tb_long_purge_two.txt` on
+d2b3b60, in 518 s, with the same figures. tb_long_hot gave the figure of
+91c37fd again.
 
 The results are given in the following table.
 
@@ -190,6 +192,47 @@ of tb_long_purge_two joined 2.8 us after venue 4 and finished 60 us after
 it, which was not traced. No probe of the sweep was added, so the cause is
 inferred.
 
-Not checked: each case ran on one seed, and the full-rate case was run
-through the simulator directly rather than through build.sh, so its
-verdict against known_misses.tsv was made by hand.
+Not checked: each case ran on one seed, and no probe shows where the sweep
+of two venues waits. tb_long_hot_both and tb_long_purge_hot_two were not
+run again on d2b3b60, whose testbench gives a PURGE the same words as that
+of e724855 and adds a note where they differ from the model's.
+
+## 7 Testbench SRAM model after an uncorrectable word
+
+The testbench used to zero its SRAM model as soon as an uncorrectable word
+was read on the bus. A PURGE pair whose words had been read before that word,
+and which passed the merge after it, then took zeros in the model while the
+RTL subtracted the words it had read. From e724855 a PURGE takes the model
+words as its read found them on the bus, and a read ahead of the zero sweep
+returns the words from before it. A PURGE whose words were never read on
+the bus fails the run.
+
+tb_venue_sram_purge (c2e42dd) damages a word of venue 5 at instrument 40
+while two venues keep the merge busy. The results are given in the
+following table, from the simulator of each testbench run on the scenario
+as build.sh runs it, and from `TB_JOBS=2 make tb` on d2b3b60.
+
+| Testbench | tb_venue_sram_purge | Other short scenarios |
+|---|---|---|
+| c20359f | 4 failed checks, conflation of instrument 39 | not run again |
+| d2b3b60 | passes, the PURGE pair of instrument 39 took the words read before the zero sweep | 25 of 25 pass |
+
+```
+NOTE 2547.395 us uncorrectable word read at address 0x28a00
+NOTE 2547.397 us PURGE of venue 5 instrument 39 bid takes the words read before the zero sweep
+FAIL 2554.290 us conflation: instrument 39 tag 68258 side 0: book { 1038996:974/0x03 ... }, model { 1038996:1713/0x03 ... }
+```
+
+The new check was seen to fail on a copy of the testbench that kept no
+read for one ladder in three (tb_purge, `merge: PURGE whose words were never
+read on the SRAM bus`). The scenario reports with a note, not a check, that
+a PURGE took the words read before the zero sweep, so a later timing change
+could leave the case unmade. Update requests that passed the merge before
+the word was found and still wait in the controller are carried out after
+the zero sweep and are lost in the model. Their slots are freed by the
+CLEAR sweep, so only `sram_mismatch` can differ, and no scenario has an
+update in that window. `sram_corrected` is still counted in the model when
+a PURGE passes the merge, so a corrected word in a read cut short by the
+sweep, or in a read taken before an uncorrectable word, is not counted.
+The 2 ms zero sweep was taken to write addresses 0 to 262,143 in order, as
+the controller does.
