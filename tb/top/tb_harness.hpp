@@ -279,6 +279,7 @@ void publish_frame(int port, int64_t start, const cda::PublishFrame& frame);
 void domain_reset(int64_t now, int domain, bool level);
 void venue_fault_now(int venue);
 bool purge_words_read(const cda::EngineOp& op, cda::PurgeRead& read);
+void sweep_report();
 void final_checks();
 void venue_summary();
 

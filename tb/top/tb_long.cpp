@@ -1061,6 +1061,7 @@ void long_final() {
   if (adjust_range_check) fail("adjust_range: read never answered");
 
   if (harness.long_mode && !outside.empty()) stage_table(outside);
+  if (harness.long_mode && purged) sweep_report();
 }
 
 }  // namespace tb

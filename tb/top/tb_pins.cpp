@@ -475,13 +475,26 @@ void top_sram_read(uint32_t address, uint64_t word) {
     open.erase(open.begin(), open.begin() + static_cast<long>(i));
     top.sram.purge_words++;
     OpenPurge& purge = open.front();
+    SweepTimes& sweep = top.sweep;
+    int64_t now = now_ps();
+    if (purge.next == 0) {
+      purge.start = now;
+      if (sweep.last_word != INT64_MIN)
+        sweep.idle_ns.push_back(static_cast<double>(now - sweep.last_word) / PS_PER_NS);
+      if (sweep.first_word == INT64_MIN) sweep.first_word = now;
+    }
     bool unswept = top.zero_sweep_due && address >= top.zero_sweep_next;
     purge.words[purge.next] = unswept ? top.words_before_zero[address] : harness.sram_model.word(address);
     if (++purge.next == cda::NUM_SLOTS) {
       top.sram.purges_read++;
+      double span = static_cast<double>(now - purge.start) / PS_PER_NS;
+      sweep.span_ns.push_back(span);
+      sweep.reading_ns += span;
+      sweep.last_word = now;
+
       // A read whose sweep was cut short gives no op, so a later read of
       // the ladder replaces it
-      top.purge_reads[purge.base] = purge.words;
+      top.purge_reads[purge.base] = PurgeWords{purge.words, now};
       open.pop_front();
     }
     break;
@@ -525,7 +538,8 @@ bool purge_words_read(const cda::EngineOp& op, cda::PurgeRead& read) {
   auto found = top.purge_reads.find(cda::Sram::address(op.venue, op.instrument, op.side, 0));
   if (found == top.purge_reads.end()) return false;
 
-  const auto& words = found->second;
+  const auto& words = found->second.words;
+  top.sweep.to_merge_ns.push_back(static_cast<double>(now_ps() - found->second.end) / PS_PER_NS);
   bool differs = false;
   read.uncorrectable = false;
   for (int slot = 0; slot < cda::NUM_SLOTS; slot++) {
@@ -539,6 +553,33 @@ bool purge_words_read(const cda::EngineOp& op, cda::PurgeRead& read) {
     note("PURGE of venue " + std::to_string(op.venue) + " instrument " + std::to_string(op.instrument) +
          (op.side ? " ask" : " bid") + " takes the words read before the zero sweep");
   return true;
+}
+
+// Purge reads of a long run, to show whether the bus, the return path or the
+// merge paces a sweep. Reads of different sweeps are taken together.
+void sweep_report() {
+  SweepTimes& sweep = top.sweep;
+  if (sweep.span_ns.empty()) return;
+  auto median = [](std::vector<double> values) {
+    if (values.empty()) return 0.0;
+    std::sort(values.begin(), values.end());
+    return values[values.size() / 2];
+  };
+  auto mean = [](const std::vector<double>& values) {
+    double sum = 0.0;
+    for (double value : values) sum += value;
+    return values.empty() ? 0.0 : sum / static_cast<double>(values.size());
+  };
+  double window = static_cast<double>(sweep.last_word - sweep.first_word) / PS_PER_NS;
+  char text[320];
+  std::snprintf(text, sizeof text,
+                "purge reads: %zu of 32 words over %.1f us, reading %.1f%% of it; "
+                "span median %.0f ns, mean %.0f; gap to the next read median %.0f ns, mean %.0f; "
+                "last word to the merge median %.0f ns, mean %.0f",
+                sweep.span_ns.size(), window / 1000.0, 100.0 * sweep.reading_ns / std::max(1.0, window),
+                median(sweep.span_ns), mean(sweep.span_ns), median(sweep.idle_ns), mean(sweep.idle_ns),
+                median(sweep.to_merge_ns), mean(sweep.to_merge_ns));
+  note(text);
 }
 
 void top_publish_frame(int port, int64_t start, bool good, size_t deltas) {

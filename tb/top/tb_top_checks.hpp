@@ -86,9 +86,25 @@ struct SramCounts {
 
 // Purge taken by the controller, and its next slot to be read on the bus
 struct OpenPurge {
-  uint32_t base = 0;
-  int      next = 0;
+  uint32_t base  = 0;
+  int      next  = 0;
+  int64_t  start = 0;
   std::array<uint64_t, cda::NUM_SLOTS> words{};   // model words as the bus read them
+};
+
+struct PurgeWords {
+  std::array<uint64_t, cda::NUM_SLOTS> words{};
+  int64_t end = 0;
+};
+
+// Where a purge sweep waits, from the bus reads and the merge
+struct SweepTimes {
+  std::vector<double> span_ns;          // first to last word of one read
+  std::vector<double> idle_ns;          // last word of a read to the first of the next
+  std::vector<double> to_merge_ns;      // last word to the PURGE op at the merge
+  int64_t first_word = INT64_MIN;
+  int64_t last_word  = INT64_MIN;
+  double  reading_ns = 0.0;
 };
 
 struct PublishCounts {
@@ -158,7 +174,8 @@ struct TopChecks {
   std::vector<uint64_t> words_before_zero;
 
   // Latest purge read in full on the bus, by the address of slot 0
-  std::map<uint32_t, std::array<uint64_t, cda::NUM_SLOTS>> purge_reads;
+  std::map<uint32_t, PurgeWords> purge_reads;
+  SweepTimes sweep;
 
   // Requests accepted in the first edges after an SRAM reset, and the bus
   // writes that carried them out
