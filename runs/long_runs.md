@@ -234,5 +234,5 @@ CLEAR sweep, so only `sram_mismatch` can differ, and no scenario has an
 update in that window. `sram_corrected` is still counted in the model when
 a PURGE passes the merge, so a corrected word in a read cut short by the
 sweep, or in a read taken before an uncorrectable word, is not counted.
-The 2 ms zero sweep was taken to write addresses 0 to 262,143 in order, as
+The zero sweep was taken to write addresses 0 to 262,143 in order, as
 the controller does.
