@@ -19,7 +19,7 @@ RTL_FILES  := rtl/cda_pkg.sv \
 RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
-.PHONY: all ci lint unit tb tb-long synth pack pnr pnr-check pnr-seeds bitstream \
+.PHONY: all ci lint unit tb tb-long tb-plants tb-fourstate tb-fourstate-test tb-netlist synth pack pnr pnr-check pnr-check-test pnr-seeds bitstream \
         model model-lib model-test lpf-check pll-check crossings-test coverage mutation release clean
 
 all: ci
@@ -78,6 +78,13 @@ coverage:
 tb-plants:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh plants
 
+# Four-state run under Icarus, on the RTL as elaborated by yosys
+tb-fourstate:
+	FOURSTATE_BUILD=$(abspath $(BUILD))/fourstate tb/fourstate/run.sh check
+
+tb-fourstate-test:
+	FOURSTATE_BUILD=$(abspath $(BUILD))/fourstate tb/fourstate/run.sh self-test
+
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
@@ -119,6 +126,10 @@ crossings-test:
 # Judge a routed seed again without routing it
 pnr-check:
 	scripts/pnr_check.sh $(BUILD)/pnr/seed$(SEED)
+
+# The judges on doctored inputs, a few seconds
+pnr-check-test:
+	BUILD=$(BUILD) scripts/test_pnr_check.sh
 
 pnr-seeds: synth
 	$(MAKE) -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))

@@ -267,6 +267,7 @@ module cda_top
   logic                     int_op_ready;
   engine_op_t               int_op;
   logic                     int_op_lock;
+  logic                     int_op_unlock;
   logic                     refresh_valid;
   logic                     refresh_ready;
   logic [INSTR_W-1:0]       refresh_instrument;
@@ -327,6 +328,7 @@ module cda_top
     .int_op_ready         (int_op_ready),
     .int_op               (int_op),
     .int_op_lock          (int_op_lock),
+    .int_op_unlock        (int_op_unlock),
     .refresh_valid        (refresh_valid),
     .refresh_ready        (refresh_ready),
     .refresh_instrument   (refresh_instrument),
@@ -410,6 +412,7 @@ module cda_top
   logic                       sweep_start;
   logic                       sram_in_reset;
   logic [1:0]                 refresh_room;
+  logic                       refresh_counted;
 
   logic                       sram_idle;
   logic [NUM_INSTRUMENTS-1:0] port_table;
@@ -437,6 +440,7 @@ module cda_top
     .int_op_ready              (int_op_ready),
     .int_op                    (int_op),
     .int_op_lock               (int_op_lock),
+    .int_op_unlock             (int_op_unlock),
     .sreq_valid                (sreq_valid[2]),
     .sreq_ready                (sreq_ready[2]),
     .sreq                      (sreq[2]),
@@ -456,6 +460,7 @@ module cda_top
     .correct_unsure            (correct_unsure),
     .port_table                (port_table),
     .refresh_room              (refresh_room),
+    .refresh_counted           (refresh_counted),
     .clear_fault_status        ({NUM_VENUES{1'b1}}),
     .clear_ignored_status      ({NUM_VENUES{1'b1}}),
     .fault_status              (venue_fault_event),
@@ -586,6 +591,7 @@ module cda_top
     .sweep_active       (sweep_active),
     .sweep_start        (sweep_start),
     .refresh_room       (refresh_room),
+    .refresh_counted    (refresh_counted),
     .port_table         (port_table),
     .table_write        (port_table_write),
     .table_instrument   (port_table_instrument),

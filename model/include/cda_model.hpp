@@ -33,7 +33,7 @@ constexpr int PRICE_W = 28;
 constexpr int QTY_W   = 28;
 constexpr int GEN_W   = 4;
 constexpr int EPOCH_W = 4;
-constexpr int STAMP_W = 12;
+constexpr int STAMP_W = 14;
 
 // A CORRECT is trusted only while fewer epoch rises than this have passed
 constexpr int GROUP_SLOTS = 8;
@@ -641,6 +641,12 @@ class PublishDecoder {
 
   // After a clk_tx reset the next frame_seq is 0
   void reset() { next_seq_ = 0; }
+
+  // A frame cut by a reset still takes its frame_seq
+  void skip() { ++next_seq_; }
+
+  // A frame cut short on the wire still used its frame_seq
+  void skip(uint32_t frame_seq) { next_seq_ = frame_seq + 1; }
 
   uint32_t next_seq() const { return next_seq_; }
   uint32_t frames() const { return frames_; }

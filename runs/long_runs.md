@@ -117,7 +117,72 @@ fairness check in the hot purge and overflowed the FIFO of feed port 2,
 which faulted venue 2. The RTL of 8f739c5 and 8cdf8a0 passes both checks in
 every run.
 
-## 6 Both sides hot and two venues in one sweep
+## 6 Two venues in one sweep
+
+Three more runs fault venue 5 and then venue 4 a few microseconds later, as
+the sweep of venue 5 starts, so nearly every instrument takes a group of two
+PURGE pairs. They were made with `tb/top/build.sh long` on the RTL of
+2339c71 (scenarios of 9669a8f and 30bb19f, `TB_JOBS=1` and `2`, 486 to
+521 s each). Every purge but one misses 1 ms, as given in the following table.
+
+| Case | Traffic, split | Venue 5 | Venue 4 | p99.9 outside the window | Result |
+|---|---|---|---|---|---|
+| tb_long_purge_hot_join | hot, balanced | 1,175.0 us | 1,181.0 us | 12,621 ns | missed |
+| tb_long_purge_pair | full rate, balanced | 959.4 us | 1,033.7 us | 4,717 ns | missed |
+| tb_long_purge_pair_split | full rate, 60/40 | 1,061.8 us | 1,068.8 us | 8,834 ns | missed |
+
+```
+FAIL 22806.184 us purge of venue 5 (gap): first PURGE op 2.4 us and last byte of the last refresh 1175.0 us after the fault, 1024 sides refreshed, limit 1000 us
+FAIL 23062.472 us purge of venue 4 (gap): first PURGE op 4.3 us and last byte of the last refresh 1033.7 us after the fault, 1022 sides refreshed, limit 1000 us
+```
+
+The specification estimates 0.87 ms for two venues on a hot side, with the
+engine setting the pace (10.5). The runs give one instrument every 1.9 us at
+full rate and 2.3 us in the hot model, while the engines are about 58% and
+93% busy, from the applied rates and the 34 cycles of a group's bid PURGE
+ops. The pace is that of the word path in venue control. A group of two
+fills both word buffers one pair at a time, one word per clk_eng cycle, and
+a buffer is freed only when both engines have finished the PURGE that reads
+it. The next instrument's reads therefore wait for the group's turn at the
+merge and its place in the side queues, which a hot side makes longest. The
+three runs are listed misses, and the fix is open (Consolidated Depth
+Appliance, Design Review, section 6). The hot and 60/40 runs also miss the
+p99.9 figure, as tb_long_hot and tb_long_purge_split do. Each case ran on one
+seed, and the engine busy figures are derived, not measured.
+
+## 7 Publish fill limit of 24
+
+The latency bounds (specification 10.8) put the hot model 6.6 us above an
+engine side with an ideal refresh port, and the stage waits showed a
+saturated port holding its publish FIFO at the fill limit of 40 deltas
+(publish FIFO median 3,093 ns in tb_long_hot). Commit c7918bb lowered the
+limit to 24, one frame and four more, and `make tb` passed 25 of 25 on it,
+with the delta unit's runs and planted faults. `make tb-long` on c7918bb
+(`TB_JOBS=3`, tb_long_rate_4 and tb_long_rate_8 stopped before their end)
+gave the following figures, beside 91c37fd.
+
+| Case | 91c37fd | c7918bb |
+|---|---|---|
+| tb_long_hot, p99.9 | 16,086 ns | 14,317 ns |
+| tb_long_hot, publish FIFO median | 3,093 ns | 1,149 ns |
+| tb_long_purge_hot, p99.9 | 14,668 ns | 12,476 ns |
+| tb_long_purge_clock, p99.9 | 4,991 ns | 5,047 ns, missed |
+| tb_long_purge_split, port 0 | never back at 5 us, p99.9 17,309 ns | back 12,975 us after the purge against 4,760 us, p99.9 71,067 ns |
+| tb_long_purge_rate, p99.9 | 4,947 ns | 4,947 ns |
+| tb_long_purge_join, p99.9 | 4,480 ns | 4,235 ns |
+| tb_long_rate_8, p99.9 (copy of the RTL, `TB_RTL`) | 5,883 ns | 5,883 ns, 427 deltas replaced by refreshes where none were |
+| tb_long_rate_16, drop, link, idle | 10,141, 5,688, 6,693, 662 ns | unchanged |
+
+At full rate the deltas that the FIFO no longer held waited in the live
+queue instead, which then passed ``HIGH_WATER`` more often. The port
+preferred live deltas for longer, so after the purge at 60/40 the refreshes
+of port 0 waited and the recovery bound was missed, and at full rate a few
+instruments were conflated. Commit ab8d686 put the limit back to 40. The
+fill limit and ``HIGH_WATER`` would have to move together, which was not
+tried, and the hot model stays above 5 us whatever the port does, because
+its engine side alone gives 8.0 us.
+
+## 8 Both sides hot
 
 Three long runs were added. tb_long_hot_both (commit 24b4d61) sends the hot
 model to both sides of instrument 5, and tb_long_purge_hot_two (24b4d61) and
@@ -197,7 +262,7 @@ of two venues waits. tb_long_hot_both and tb_long_purge_hot_two were not
 run again on d2b3b60, whose testbench gives a PURGE the same words as that
 of e724855 and adds a note where they differ from the model's.
 
-## 7 Testbench SRAM model after an uncorrectable word
+## 9 Testbench SRAM model after an uncorrectable word
 
 The testbench used to zero its SRAM model as soon as an uncorrectable word
 was read on the bus. A PURGE pair whose words had been read before that word,
