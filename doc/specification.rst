@@ -1382,6 +1382,9 @@ Two venues in one sweep took 1.18 ms under the hot model
 (tb_long_purge_hot_join) and 0.96 and 1.03 ms at full rate
 (tb_long_purge_pair), with the RTL of 2339c71 (Long Runs of the Traffic
 Models, section 6), so three of the four purges miss the requirements' 1 ms.
+The hot case gave the same figures on commit 25b5dda, where the purge reads
+kept the SRAM bus busy for 43% of the sweep and each group waited about
+1.3 us for its buffers after its last read (section 9 of that record).
 
 Live deltas of instruments that the sweep has passed wait in the live queue
 and, once it is full, mark their instruments. Those are refreshed after the

@@ -184,85 +184,90 @@ its engine side alone gives 8.0 us.
 
 ## 8 Both sides hot
 
-Three long runs were added. tb_long_hot_both (commit 24b4d61) sends the hot
-model to both sides of instrument 5, and tb_long_purge_hot_two (24b4d61) and
-tb_long_purge_two (fb4d9d1) fault venues 5 and 4 together under the hot and
-the full-rate model. Each has the checks and limits of its one-side or
-one-venue counterpart. All were run with the testbench of e724855, whose
-SRAM model change affects only purges read around an uncorrectable word.
-tb_long_hot, tb_long_hot_both and tb_long_purge_hot_two were run with
-`TB_JOBS=3 tb/top/build.sh long` on the three scenarios, in 1,028 s of wall
-time with the testbench build, on a machine shared with other runs (745, 749
-and 828 s for the runs themselves). tb_long_purge_two was first run alone
-with the simulator and plusargs that build.sh uses, in 943 s, and then with
-`TB_JOBS=1 tb/top/build.sh long tests/cases/tb_long_purge_two.txt` on
-d2b3b60, in 518 s, with the same figures. tb_long_hot gave the figure of
-91c37fd again.
-
-The results are given in the following table.
+tb_long_hot_both (commit 24b4d61) sends the hot model to both sides of
+instrument 5, with the checks and limits of tb_long_hot. It was run with
+`TB_JOBS=3 tb/top/build.sh long` on tb_long_hot, tb_long_hot_both and a
+two-venue case, first on e724855 (the RTL of c20359f) and again on 25b5dda,
+the merge of main, with the same figures on both. The runs took 610 to 749 s
+each on a machine shared with other runs, and 786 s for the three on 25b5dda
+with the testbench build.
 
 | Case | Result | Limit | Verdict |
 |---|---|---|---|
 | tb_long_hot, p99.9 | 16,086 ns | 5,000 ns | missed, listed |
-| tb_long_hot_both, p99.9 | 11,246 ns | 5,000 ns | missed |
+| tb_long_hot_both, p99.9 | 11,246 ns | 5,000 ns | missed, listed |
 | tb_long_hot_both, updates applied | 11.94 M/s | 12 M/s, 5% | met |
-| tb_long_purge_hot_two, purges of venues 5 and 4 | 1,171.4, 1,175.1 us | 1,000 us | missed |
-| tb_long_purge_hot_two, p99.9 outside the window | 13,788 ns, port 1 never recovers | 5,000 ns | missed |
-| tb_long_purge_hot_two, updates applied | 12.09 M/s | 12 M/s, 5% | met |
-| tb_long_purge_two, purges of venues 5 and 4 | 1,019.6, 960.6 us | 1,000 us | missed for venue 5 |
-| tb_long_purge_two, recovery of ports 0 and 1 | 799.9, 793.3 us | 2,070 us | met |
-| tb_long_purge_two, p99.9 outside the window | 4,368 ns | 5,000 ns | met |
-| tb_long_purge_two, rates | 12.05 M updates/s, 12.78 M deltas/s | 5% | met |
-
-Every other check of the four runs passed, the book comparison and the
-conflation check among them. The three new runs are listed misses.
+| tb_long_hot_both, book, conflation and SRAM words against the model | clean | | met |
 
 ```
-FAIL purge of venue 5 (gap): first PURGE op 1.8 us and last byte of the last refresh 1171.4 us after the fault, 1024 sides refreshed, limit 1000 us
-FAIL purge of venue 4 (gap): first PURGE op 3.9 us and last byte of the last refresh 1175.1 us after the fault, 1024 sides refreshed, limit 1000 us
-FAIL publish 1: p99.9 never back at 5000 ns within the run (150251 records after the purge)
+FAIL 20629.039 us p99.9 latency 11246 ns above 5000 ns, feed frames of 8 records
+NOTE 20629.039 us traffic: 204000 updates applied over 17089.8 us, 11.94 M updates/s, 12.14 M model deltas/s, 99.72% change the top ten, 0 records out of range, 0 redraws
 ```
 
-The stage waits outside the purge windows are given in the following table,
-as median and p99.9 in ns.
+The stage waits are given in the following table, as median and p99.9 in ns.
 
-| Stage | tb_long_hot | tb_long_hot_both | tb_long_purge_hot_two | tb_long_purge_two |
-|---|---|---|---|---|
-| feed FIFO | 346 / 8,377 | 331 / 474 | 343 / 5,949 | 335 / 474 |
-| merge and adjust | 75 / 544 | 75 / 96 | 75 / 491 | 75 / 96 |
-| merge queue to engine | 491 / 960 | 21 / 736 | 459 / 960 | 11 / 619 |
-| engine input register and loop | 160 / 256 | 160 / 277 | 160 / 256 | 160 / 181 |
-| port queue (delta unit) | 2,901 / 5,205 | 3,061 / 7,008 | 2,869 / 5,216 | 192 / 693 |
-| publish FIFO and wire | 3,093 / 3,818 | 3,018 / 3,821 | 3,101 / 3,821 | 495 / 3,341 |
-| total | 7,152 / 16,086 | 6,718 / 11,246 | 7,090 / 13,788 | 1,323 / 4,368 |
+| Stage | tb_long_hot | tb_long_hot_both |
+|---|---|---|
+| feed FIFO | 346 / 8,377 | 331 / 474 |
+| merge and adjust | 75 / 544 | 75 / 96 |
+| merge queue to engine | 491 / 960 | 21 / 736 |
+| engine input register and loop | 160 / 256 | 160 / 277 |
+| port queue (delta unit) | 2,901 / 5,205 | 3,061 / 7,008 |
+| publish FIFO and wire | 3,093 / 3,818 | 3,018 / 3,821 |
+| total | 7,152 / 16,086 | 6,718 / 11,246 |
 
 With both sides hot each engine takes 6 M/s, so the feed FIFO wait that made
 most of the one-side tail is gone. The publish port is the limit instead.
 Every delta goes to port 1, the model gives 12.14 M deltas/s against its
 9.12 M/s, and 104,268 of the 203,431 measured records were carried by a
-refresh, which waits in the port queue for up to 7.0 us.
+refresh, which waits in the port queue for up to 7.0 us. The run ran on one
+seed.
 
-Two venues in one sweep take about 2.3 us an instrument under the hot model
-and 1.9 us at full rate, against the 1.56 us of the engine estimate
-(specification 10.5), where one venue takes 1.2 to 1.3 us. The stage waits
-do not cover the sweep, so the cause was read from the RTL of venue control.
-A group of two PURGE pairs starts only when both word buffers are full, and
-a buffer is read again only once its pair has passed the merge, so the 128
-words of the next instrument are read after the group and never beside it.
-At full rate the engines are half loaded and the sweep still misses by
-20 us, which rules out the engine as the main cause. The extra 0.4 us an
-instrument under the hot model fits the wait of the group behind the
-saturated bid queue of the merge (merge queue wait 960 ns at p99.9). Venue 5
-of tb_long_purge_two joined 2.8 us after venue 4 and finished 60 us after
-it, which was not traced. No probe of the sweep was added, so the cause is
-inferred.
+## 9 Where a sweep of two venues waits
 
-Not checked: each case ran on one seed, and no probe shows where the sweep
-of two venues waits. tb_long_hot_both and tb_long_purge_hot_two were not
-run again on d2b3b60, whose testbench gives a PURGE the same words as that
-of e724855 and adds a note where they differ from the model's.
+From 50552ff the long runs report the purge reads on the SRAM bus: how long
+each 32-word read takes from its first word to its last, the gap to the
+next read, the time from a read's last word to its PURGE op at the merge,
+and the share of the sweep spent reading. On 50552ff (RTL of c20359f),
+tb_long_purge_hot, tb_long_purge_hot_two and tb_long_purge_two were run with
+`TB_JOBS=3 tb/top/build.sh long`, and tb_long_purge_rate with the simulator
+alone and the plusargs of build.sh. tb_long_purge_hot_join was run on
+25b5dda as in section 8, and tb_long_purge_pair with the simulator alone.
+tb_long_purge_hot_two and tb_long_purge_two, in the scenarios of 50552ff,
+fault venues 5 and 4 together and were the branch's own two-venue cases.
+The merge replaced them with tb_long_purge_hot_join and tb_long_purge_pair,
+which make the same case on other seeds, and their purge times (1,171.4 and
+1,175.1 us, 1,019.6 and 960.6 us) agree with those of section 6.
 
-## 9 Testbench SRAM model after an uncorrectable word
+| Case | Purges | Reads | Reading | Gap to the next read, median / mean | Last word to the merge, median |
+|---|---|---|---|---|---|
+| tb_long_purge_rate | 678.4 us | 1,024 | 44.4% | 48 / 310 ns | 1,482 ns |
+| tb_long_purge_hot | 626.7 us | 1,024 | 44.2% | 32 / 314 ns | 634 ns |
+| tb_long_purge_two | 1,019.6, 960.6 us | 2,048 | 53.3% | 8 / 218 ns | 853 ns |
+| tb_long_purge_hot_two | 1,171.4, 1,175.1 us | 2,048 | 43.4% | 8 / 323 ns | 973 ns |
+| tb_long_purge_hot_join, 25b5dda | 1,175.0, 1,181.0 us | 2,048 | 43.2% | 8 / 326 ns | 973 ns |
+| tb_long_purge_pair, 25b5dda | 959.4, 1,033.7 us | 2,048 | 53.3% | 8 / 218 ns | 853 ns |
+
+```
+NOTE 22806.184 us purge reads: 2048 of 32 words over 1175.8 us, reading 43.2% of it; span median 248 ns, mean 248; gap to the next read median 8 ns, mean 326; last word to the merge median 973 ns, mean 974
+```
+
+Every read takes 248 ns, 31 bus cycles after its first word, so no update
+request goes between the words of a read and the bus is busy with purge
+reads for under 54% of a sweep. With two venues the four reads of a group
+follow each other within a few cycles, and the group then waits about
+1.3 us under the hot model and 0.9 us at full rate before the next group's
+first read, so an instrument takes 4 x 248 ns of reading and one such wait,
+2.28 and 1.86 us. The wait is the time for the group to pass the merge and
+for both engines to carry out its PURGE ops, which free its two word
+buffers. The SRAM bus does not pace the sweep, and the engine does so only
+through the ops queued ahead of the group. The probe does not time the
+engines' use of the buffers, so that last step is taken from the RTL of
+venue control. The venue that joins second finishes 60 to 75 us after the
+other in both full-rate runs, although only two or three instruments are
+visited for it in a pass of its own, and that was not traced.
+
+## 10 Testbench SRAM model after an uncorrectable word
 
 The testbench used to zero its SRAM model as soon as an uncorrectable word
 was read on the bus. A PURGE pair whose words had been read before that word,
@@ -295,8 +300,9 @@ a PURGE took the words read before the zero sweep, so a later timing change
 could leave the case unmade. Update requests that passed the merge before
 the word was found and still wait in the controller are carried out after
 the zero sweep and are lost in the model. Their slots are freed by the
-CLEAR sweep, so only `sram_mismatch` can differ, and no scenario has an
-update in that window. `sram_corrected` is still counted in the model when
+CLEAR sweep, so only `sram_mismatch` can differ. tb_venue_sram_purge can
+have such updates but does not compare the SRAM counters, and the scenarios
+that do compare them send no traffic when the word is found. `sram_corrected` is still counted in the model when
 a PURGE passes the merge, so a corrected word in a read cut short by the
 sweep, or in a read taken before an uncorrectable word, is not counted.
 The zero sweep was taken to write addresses 0 to 262,143 in order, as
