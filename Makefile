@@ -19,8 +19,8 @@ RTL_FILES  := rtl/cda_pkg.sv \
 RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
-.PHONY: all ci lint unit tb tb-long tb-plants tb-fourstate tb-fourstate-test tb-netlist synth pack pnr pnr-check pnr-check-test pnr-seeds bitstream \
-        model model-lib model-test lpf-check pll-check crossings-test coverage mutation release clean
+.PHONY: all ci lint unit tb tb-long tb-extra tb-plants tb-fourstate tb-fourstate-test tb-netlist synth pack pnr pnr-check pnr-check-test pnr-seeds bitstream \
+        model model-lib model-test lpf-check pll-check crossings-test coverage coverage-test mutation release clean
 
 all: ci
 
@@ -72,8 +72,16 @@ tb:
 tb-long:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh long
 
+# Short-mode scenarios that take too long for CI
+tb-extra:
+	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh extra
+
 coverage:
 	COVERAGE_BUILD=$(abspath $(BUILD))/coverage tb/top/coverage.sh all
+
+# The coverage judge on doctored inputs, a few seconds
+coverage-test:
+	BUILD=$(BUILD) scripts/test_coverage_report.sh
 
 tb-plants:
 	TB_BUILD=$(abspath $(BUILD))/tb tb/top/build.sh plants

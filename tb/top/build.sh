@@ -4,7 +4,7 @@
 # Build the top-level testbench and run its scenarios
 # ============================================================================
 #
-# usage: build.sh [short|long|plants|build] [SCENARIO...]
+# usage: build.sh [short|extra|long|plants|build] [SCENARIO...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -57,16 +57,22 @@ simulator=$build/obj/tb_sim
 
 cases=$root/tests/cases
 plusargs="+verilator+rand+reset+2 +verilator+seed+7"
-wall=240
+
+# The wall-clock limit only catches a hung run. It is wide because CI runs
+# the scenarios beside synthesis and the planted faults on a loaded machine.
+wall=900
 
 case $mode in
   short)
-    scenarios=${*:-$(ls "$cases"/tb_*.txt | grep -v '/tb_long_' || true)}
+    scenarios=${*:-$(ls "$cases"/tb_*.txt | grep -v -e '/tb_long_' -e '/tb_extra_' || true)}
+    ;;
+  extra)
+    scenarios=${*:-$(ls "$cases"/tb_extra_*.txt)}
     ;;
   long)
     scenarios=${*:-$(ls "$cases"/tb_long_*.txt)}
     plusargs="$plusargs +long"
-    wall=1500
+    wall=3600
     ;;
   plants)
     scenarios=${*:-$cases/tb_basic.txt}
