@@ -280,12 +280,19 @@ the bus fails the run.
 tb_venue_sram_purge (c2e42dd) damages a word of venue 5 at instrument 40
 while two venues keep the merge busy. The results are given in the
 following table, from the simulator of each testbench run on the scenario
-as build.sh runs it, and from `TB_JOBS=2 make tb` on d2b3b60.
+as build.sh runs it, and from `make tb` on d2b3b60 (`TB_JOBS=2`, 1,412 s)
+and on 9bd3023, the merge of main (`TB_JOBS=4`, 860 s).
 
 | Testbench | tb_venue_sram_purge | Other short scenarios |
 |---|---|---|
 | c20359f | 4 failed checks, conflation of instrument 39 | not run again |
 | d2b3b60 | passes, the PURGE pair of instrument 39 took the words read before the zero sweep | 25 of 25 pass |
+| 9bd3023 | passes, as on d2b3b60 | 32 of 32 pass |
+
+On 25b5dda, the first merge of main, tb_reset_rx_read failed with its corner
+never seen, as main's own corner watch did before main mended it, and it
+passes on 9bd3023. An earlier run on 52a702d stopped tb_bridge at its 240 s
+wall-clock limit on a loaded machine, and it passed in 139 s on d2b3b60.
 
 ```
 NOTE 2547.395 us uncorrectable word read at address 0x28a00
