@@ -290,7 +290,7 @@ and on 9bd3023, the merge of main (`TB_JOBS=4`, 860 s).
 | 9bd3023 | passes, as on d2b3b60 | 32 of 32 pass |
 
 On 25b5dda, the first merge of main, tb_reset_rx_read failed with its corner
-never seen, as main's own corner watch did before main mended it, and it
+never seen. Main mended that watch afterwards (5243322), and the scenario
 passes on 9bd3023. An earlier run on 52a702d stopped tb_bridge at its 240 s
 wall-clock limit on a loaded machine, and it passed in 139 s on d2b3b60.
 
