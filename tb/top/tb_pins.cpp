@@ -474,8 +474,19 @@ static std::string crossing_name(int id) {
   return "crossing " + std::to_string(id);
 }
 
+// Words the zero sweep writes, 0 up to the last used address
+constexpr uint32_t ZERO_SWEEP_WORDS = 1u << 18;
+
 // An uncorrectable word ends every venue's book as an SRAM reset does, and
 // the controller writes zero to every word before it takes requests again.
+// The model is zeroed here because the update request of every op that
+// passes the merge from now on is carried out after the zero sweep. Reads
+// already on the bus, the rest of a purge among them, return the old words,
+// so those are kept until the sweep writes each address. An update that
+// passed the merge earlier but still waits in the controller is carried out
+// after the sweep too, and the model loses it. The CLEAR sweep frees its
+// slot, so the book and word checks are unaffected, but a checked one reads
+// zero and counts in sram_mismatch, which the model does not.
 static void uncorrectable_found(uint32_t address) {
   top.uncorrectable_events++;
   top.last_uncorrectable = now_ps();
@@ -485,6 +496,12 @@ static void uncorrectable_found(uint32_t address) {
   for (int venue = 0; venue < cda::NUM_VENUES; venue++) venue_fault_now(venue);
   harness.expected_corrects.clear();
   harness.clears_pending = cda::NUM_INSTRUMENTS * 2;
+
+  top.words_before_zero.resize(ZERO_SWEEP_WORDS);
+  for (uint32_t word = 0; word < ZERO_SWEEP_WORDS; word++)
+    top.words_before_zero[word] = harness.sram_model.word(word);
+  top.zero_sweep_due  = true;
+  top.zero_sweep_next = 0;
   harness.sram_model.fill(cda::Sram::encode(0));
   for (const auto& refresh : top.open_refresh) {
     if (refresh.open && refresh.levels < refresh.expected) top.refresh_open_at_uncorrectable++;
@@ -499,8 +516,27 @@ void top_sram_read(uint32_t address, uint64_t word) {
     if (address != open[i].base + static_cast<uint32_t>(open[i].next)) continue;
     open.erase(open.begin(), open.begin() + static_cast<long>(i));
     top.sram.purge_words++;
-    if (++open.front().next == cda::NUM_SLOTS) {
+    OpenPurge& purge = open.front();
+    SweepTimes& sweep = top.sweep;
+    int64_t now = now_ps();
+    if (purge.next == 0) {
+      purge.start = now;
+      if (sweep.last_word != INT64_MIN)
+        sweep.idle_ns.push_back(static_cast<double>(now - sweep.last_word) / PS_PER_NS);
+      if (sweep.first_word == INT64_MIN) sweep.first_word = now;
+    }
+    bool unswept = top.zero_sweep_due && address >= top.zero_sweep_next;
+    purge.words[purge.next] = unswept ? top.words_before_zero[address] : harness.sram_model.word(address);
+    if (++purge.next == cda::NUM_SLOTS) {
       top.sram.purges_read++;
+      double span = static_cast<double>(now - purge.start) / PS_PER_NS;
+      sweep.span_ns.push_back(span);
+      sweep.reading_ns += span;
+      sweep.last_word = now;
+
+      // A read whose sweep was cut short gives no op, so a later read of
+      // the ladder replaces it
+      top.purge_reads[purge.base] = PurgeWords{purge.words, now};
       open.pop_front();
     }
     break;
@@ -517,6 +553,11 @@ void top_sram_read(uint32_t address, uint64_t word) {
 }
 
 void top_sram_write(uint32_t address, uint64_t word) {
+  if (top.zero_sweep_due && address == top.zero_sweep_next && word == cda::Sram::encode(0) &&
+      ++top.zero_sweep_next == ZERO_SWEEP_WORDS) {
+    top.zero_sweep_due = false;
+    top.words_before_zero = std::vector<uint64_t>();
+  }
   if (word == cda::Sram::encode(0)) {
     for (auto it = top.flips_after_zero.begin(); it != top.flips_after_zero.end(); ++it) {
       if (it->address != address) continue;
@@ -530,6 +571,57 @@ void top_sram_write(uint32_t address, uint64_t word) {
     if (!held.written && held.address == address && word == cda::Sram::encode(held.quantity))
       held.written = true;
   }
+}
+
+// A PURGE takes the model words as its read found them on the bus. The
+// model can have changed them since only by zeroing after an uncorrectable
+// word or by a damaged bit put in afterwards.
+bool purge_words_read(const cda::EngineOp& op, cda::PurgeRead& read) {
+  auto found = top.purge_reads.find(cda::Sram::address(op.venue, op.instrument, op.side, 0));
+  if (found == top.purge_reads.end()) return false;
+
+  const auto& words = found->second.words;
+  top.sweep.to_merge_ns.push_back(static_cast<double>(now_ps() - found->second.end) / PS_PER_NS);
+  bool differs = false;
+  read.uncorrectable = false;
+  for (int slot = 0; slot < cda::NUM_SLOTS; slot++) {
+    cda::DecodedWord decoded = cda::Sram::decode(words[slot]);
+    differs = differs || read.words[slot] != decoded.data;
+    read.words[slot] = decoded.data;
+    if (decoded.status == cda::WordStatus::Uncorrectable) read.uncorrectable = true;
+  }
+  top.purge_reads.erase(found);
+  if (differs)
+    note("PURGE of venue " + std::to_string(op.venue) + " instrument " + std::to_string(op.instrument) +
+         (op.side ? " ask" : " bid") + " takes the words read before the zero sweep");
+  return true;
+}
+
+// Purge reads of a long run, to show whether the bus, the return path or the
+// merge paces a sweep. Reads of different sweeps are taken together.
+void sweep_report() {
+  SweepTimes& sweep = top.sweep;
+  if (sweep.span_ns.empty()) return;
+  auto median = [](std::vector<double> values) {
+    if (values.empty()) return 0.0;
+    std::sort(values.begin(), values.end());
+    return values[values.size() / 2];
+  };
+  auto mean = [](const std::vector<double>& values) {
+    double sum = 0.0;
+    for (double value : values) sum += value;
+    return values.empty() ? 0.0 : sum / static_cast<double>(values.size());
+  };
+  double window = static_cast<double>(sweep.last_word - sweep.first_word) / PS_PER_NS;
+  char text[320];
+  std::snprintf(text, sizeof text,
+                "purge reads: %zu of 32 words over %.1f us, reading %.1f%% of it; "
+                "span median %.0f ns, mean %.0f; gap to the next read median %.0f ns, mean %.0f; "
+                "last word to the merge median %.0f ns, mean %.0f",
+                sweep.span_ns.size(), window / 1000.0, 100.0 * sweep.reading_ns / std::max(1.0, window),
+                median(sweep.span_ns), mean(sweep.span_ns), median(sweep.idle_ns), mean(sweep.idle_ns),
+                median(sweep.to_merge_ns), mean(sweep.to_merge_ns));
+  note(text);
 }
 
 void top_publish_frame(int port, int64_t start, bool good, size_t deltas) {
@@ -569,6 +661,7 @@ void tb_top_reset(long long now, int domain, int level) {
              " with no DOMAIN_RESET request, board reset or loss of lock");
     }
     if (domain == DOMAIN_ENG) {
+      top.purge_reads.clear();
       top.engine = EngineCounts{};
       top.engine.depth_drop_base    = harness.ladders.depth_drop_count();
       top.engine.correct_stale_base = harness.ladders.correct_stale_count();
@@ -583,6 +676,8 @@ void tb_top_reset(long long now, int domain, int level) {
       top.sram.events_base        = top.uncorrectable_events;
       top.held_requests.clear();
       top.open_purges.clear();
+      top.purge_reads.clear();
+      top.zero_sweep_due = false;
       harness.sram_model.fill(cda::Sram::encode(0));
     } else if (domain == DOMAIN_TX) {
       top.publish = {};

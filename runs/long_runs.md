@@ -181,3 +181,136 @@ instruments were conflated. Commit ab8d686 put the limit back to 40. The
 fill limit and ``HIGH_WATER`` would have to move together, which was not
 tried, and the hot model stays above 5 us whatever the port does, because
 its engine side alone gives 8.0 us.
+
+## 8 Both sides hot
+
+tb_long_hot_both (commit 24b4d61) sends the hot model to both sides of
+instrument 5, with the checks and limits of tb_long_hot. It was run with
+`TB_JOBS=3 tb/top/build.sh long` on tb_long_hot, tb_long_hot_both and a
+two-venue case, first on e724855 (the RTL of c20359f) and again on 25b5dda,
+the merge of main, with the same figures on both. The runs took 610 to 749 s
+each on a machine shared with other runs, and 786 s for the three on 25b5dda
+with the testbench build.
+
+| Case | Result | Limit | Verdict |
+|---|---|---|---|
+| tb_long_hot, p99.9 | 16,086 ns | 5,000 ns | missed, listed |
+| tb_long_hot_both, p99.9 | 11,246 ns | 5,000 ns | missed, listed |
+| tb_long_hot_both, updates applied | 11.94 M/s | 12 M/s, 5% | met |
+| tb_long_hot_both, book, conflation and SRAM words against the model | clean | | met |
+
+```
+FAIL 20629.039 us p99.9 latency 11246 ns above 5000 ns, feed frames of 8 records
+NOTE 20629.039 us traffic: 204000 updates applied over 17089.8 us, 11.94 M updates/s, 12.14 M model deltas/s, 99.72% change the top ten, 0 records out of range, 0 redraws
+```
+
+The stage waits are given in the following table, as median and p99.9 in ns.
+
+| Stage | tb_long_hot | tb_long_hot_both |
+|---|---|---|
+| feed FIFO | 346 / 8,377 | 331 / 474 |
+| merge and adjust | 75 / 544 | 75 / 96 |
+| merge queue to engine | 491 / 960 | 21 / 736 |
+| engine input register and loop | 160 / 256 | 160 / 277 |
+| port queue (delta unit) | 2,901 / 5,205 | 3,061 / 7,008 |
+| publish FIFO and wire | 3,093 / 3,818 | 3,018 / 3,821 |
+| total | 7,152 / 16,086 | 6,718 / 11,246 |
+
+With both sides hot each engine takes 6 M/s, so the feed FIFO wait that made
+most of the one-side tail is gone. The publish port is the limit instead.
+Every delta goes to port 1, the model gives 12.14 M deltas/s against its
+9.12 M/s, and 104,268 of the 203,431 measured records were carried by a
+refresh, which waits in the port queue for up to 7.0 us. The run ran on one
+seed.
+
+## 9 Where a sweep of two venues waits
+
+From 50552ff the long runs report the purge reads on the SRAM bus: how long
+each 32-word read takes from its first word to its last, the gap to the
+next read, the time from a read's last word to its PURGE op at the merge,
+and the share of the sweep spent reading. On 50552ff (RTL of c20359f),
+tb_long_purge_hot, tb_long_purge_hot_two and tb_long_purge_two were run with
+`TB_JOBS=3 tb/top/build.sh long`, and tb_long_purge_rate with the simulator
+alone and the plusargs of build.sh. tb_long_purge_hot_join was run on
+25b5dda as in section 8, and tb_long_purge_pair with the simulator alone.
+tb_long_purge_hot_two and tb_long_purge_two, in the scenarios of 50552ff,
+fault venues 5 and 4 together and were the branch's own two-venue cases.
+The merge replaced them with tb_long_purge_hot_join and tb_long_purge_pair,
+which make the same case on other seeds, and their purge times (1,171.4 and
+1,175.1 us, 1,019.6 and 960.6 us) agree with those of section 6.
+
+| Case | Purges | Reads | Reading | Gap to the next read, median / mean | Last word to the merge, median |
+|---|---|---|---|---|---|
+| tb_long_purge_rate | 678.4 us | 1,024 | 44.4% | 48 / 310 ns | 1,482 ns |
+| tb_long_purge_hot | 626.7 us | 1,024 | 44.2% | 32 / 314 ns | 634 ns |
+| tb_long_purge_two | 1,019.6, 960.6 us | 2,048 | 53.3% | 8 / 218 ns | 853 ns |
+| tb_long_purge_hot_two | 1,171.4, 1,175.1 us | 2,048 | 43.4% | 8 / 323 ns | 973 ns |
+| tb_long_purge_hot_join, 25b5dda | 1,175.0, 1,181.0 us | 2,048 | 43.2% | 8 / 326 ns | 973 ns |
+| tb_long_purge_pair, 25b5dda | 959.4, 1,033.7 us | 2,048 | 53.3% | 8 / 218 ns | 853 ns |
+
+```
+NOTE 22806.184 us purge reads: 2048 of 32 words over 1175.8 us, reading 43.2% of it; span median 248 ns, mean 248; gap to the next read median 8 ns, mean 326; last word to the merge median 973 ns, mean 974
+```
+
+Every read takes 248 ns, 31 bus cycles after its first word, so no update
+request goes between the words of a read and the bus is busy with purge
+reads for under 54% of a sweep. With two venues the four reads of a group
+follow each other within a few cycles, and the group then waits about
+1.3 us under the hot model and 0.9 us at full rate before the next group's
+first read, so an instrument takes 4 x 248 ns of reading and one such wait,
+2.28 and 1.86 us. The wait is the time for the group to pass the merge and
+for both engines to carry out its PURGE ops, which free its two word
+buffers. The SRAM bus does not pace the sweep, and the engine does so only
+through the ops queued ahead of the group. The probe does not time the
+engines' use of the buffers, so that last step is taken from the RTL of
+venue control. The venue that joins second finishes 60 to 75 us after the
+other in both full-rate runs, although only two or three instruments are
+visited for it in a pass of its own, and that was not traced.
+
+## 10 Testbench SRAM model after an uncorrectable word
+
+The testbench used to zero its SRAM model as soon as an uncorrectable word
+was read on the bus. A PURGE pair whose words had been read before that word,
+and which passed the merge after it, then took zeros in the model while the
+RTL subtracted the words it had read. From e724855 a PURGE takes the model
+words as its read found them on the bus, and a read ahead of the zero sweep
+returns the words from before it. A PURGE whose words were never read on
+the bus fails the run.
+
+tb_venue_sram_purge (c2e42dd) damages a word of venue 5 at instrument 40
+while two venues keep the merge busy. The results are given in the
+following table, from the simulator of each testbench run on the scenario
+as build.sh runs it, and from `make tb` on d2b3b60 (`TB_JOBS=2`, 1,412 s)
+and on 9bd3023, the merge of main (`TB_JOBS=4`, 860 s).
+
+| Testbench | tb_venue_sram_purge | Other short scenarios |
+|---|---|---|
+| c20359f | 4 failed checks, conflation of instrument 39 | not run again |
+| d2b3b60 | passes, the PURGE pair of instrument 39 took the words read before the zero sweep | 25 of 25 pass |
+| 9bd3023 | passes, as on d2b3b60 | 32 of 32 pass |
+
+On 25b5dda, the first merge of main, tb_reset_rx_read failed with its corner
+never seen. Main mended that watch afterwards (5243322), and the scenario
+passes on 9bd3023. An earlier run on 52a702d stopped tb_bridge at its 240 s
+wall-clock limit on a loaded machine, and it passed in 139 s on d2b3b60.
+
+```
+NOTE 2547.395 us uncorrectable word read at address 0x28a00
+NOTE 2547.397 us PURGE of venue 5 instrument 39 bid takes the words read before the zero sweep
+FAIL 2554.290 us conflation: instrument 39 tag 68258 side 0: book { 1038996:974/0x03 ... }, model { 1038996:1713/0x03 ... }
+```
+
+The new check was seen to fail on a copy of the testbench that kept no
+read for one ladder in three (tb_purge, `merge: PURGE whose words were never
+read on the SRAM bus`). The scenario reports with a note, not a check, that
+a PURGE took the words read before the zero sweep, so a later timing change
+could leave the case unmade. Update requests that passed the merge before
+the word was found and still wait in the controller are carried out after
+the zero sweep and are lost in the model. Their slots are freed by the
+CLEAR sweep, so only `sram_mismatch` can differ. tb_venue_sram_purge can
+have such updates but does not compare the SRAM counters, and the scenarios
+that do compare them send no traffic when the word is found. `sram_corrected` is still counted in the model when
+a PURGE passes the merge, so a corrected word in a read cut short by the
+sweep, or in a read taken before an uncorrectable word, is not counted.
+The zero sweep was taken to write addresses 0 to 262,143 in order, as
+the controller does.
