@@ -137,7 +137,8 @@ No.  Crossing                     Direction                Count Synchronizer   
 17   read-delta count             clk_tx to clk_eng        2     8-bit gray count, two-flop     gray path at most 8.0 (derived)
 18   PHY reset                    clk_host to clk_tx       1     two-flop                       level, at most 8.0 (derived)
 19   host reset                   clk_host to each slave   24    two-flop, set by the reset     level, at most the receiving period (derived)
-==== ============================ ======================== ===== ============================== =======================================
+==== ============================ ======================== ===== ============================== ==============================================
+
 cda_async_fifo is the one FIFO for every crossing but the feed ports. Its
 write_ready and write_used are registers. They count a write from the next
 cycle and see a read on the fourth write clock edge after it, so write_used
