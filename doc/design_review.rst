@@ -371,9 +371,12 @@ on that RTL, with the scenarios committed beside this section.
        of eight, and a pair that finds fewer than 24 free entries is marked
        and refreshed after the sweep.
      - M
-     - Open. The requirement in 6.1 has to be stated from the commit, or the
-       pair counted when the merge takes it.
-     - no test
+     - Fixed in 44e501b: venue control counts the PURGE_LAST and CLEAR
+       pairs taken and not yet counted by the delta unit
+       (``refresh_counted``) and sends a refresh pair only while fewer than
+       seven are uncounted (specification 6.1). The 64-cycle settle stays.
+     - tb_purge_last_room and the refresh room watch of the top-level
+       testbench
    * - An engine reset cuts a publish frame (tb_reset_eng_correct). The
        decoders of the testbench stay one frame_seq behind, reject the next
        good frame and drop its CLEAR pair from the consumer book, which then
