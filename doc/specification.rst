@@ -667,7 +667,10 @@ pair goes only while fewer than seven are uncounted, so the uncounted pairs
 never exceed the eight refreshes that ``refresh_room`` leaves room for,
 however long they wait. In addition, ``refresh_room`` of a port is ignored for
 64 clk_eng cycles after the merge takes a ``PURGE_LAST`` pair and for 8 after
-a CLEAR pair. A cursor whose
+a CLEAR pair. The two word buffers allow only two groups at a time, so a
+sweep seldom has more than one ``PURGE_LAST`` refresh uncounted (one at most
+in the short scenarios of the top-level testbench), and the count binds
+mainly on CLEAR pairs behind a full side queue. A cursor whose
 port has no room, or still has a pair waiting to be issued, hands the turn to
 the other cursor, so a port that waits for room does not hold up the other.
 
