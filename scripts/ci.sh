@@ -26,10 +26,11 @@ step() {
   fi
 }
 
-# The lanes share the cores: the testbench and the planted faults take the
-# most, synthesis one.
-tb_jobs=$(( cores / 4 > 2 ? cores / 4 : 2 ))
-mutation_jobs=$(( cores / 2 > 2 ? cores / 2 : 2 ))
+# The lanes share the cores. The short top-level scenarios are the longest
+# lane (33 runs of one to three minutes), so they take half the cores, and
+# each planted-fault job builds with two.
+tb_jobs=$(( cores / 2 > 2 ? cores / 2 : 2 ))
+mutation_jobs=$(( cores / 3 > 2 ? cores / 3 : 2 ))
 unit_jobs=$(( cores / 4 > 2 ? cores / 4 : 2 ))
 
 make_step() { make --no-print-directory "$@"; }
