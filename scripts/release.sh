@@ -63,11 +63,11 @@ make_step() { make --no-print-directory "$@"; }
   step bitstream "$rtl" make_step bitstream SEED=$committed_seed ) &
 # CI runs as the CI service runs it, through .ci/run with an empty HOME
 empty_home=$(mktemp -d)
-( step ci "$everything" env HOME="$empty_home" .ci/run
+( step model "$(git ls-files formal)" make_step model
+  step ci "$everything" env HOME="$empty_home" .ci/run
   step tb-extra "$rtl $bench" make_step tb-extra
   step tb-long "$rtl $bench" make_step tb-long TB_JOBS=6 ) &
-( step model "$(git ls-files formal)" make_step model
-  step tb-fourstate "$rtl $(git ls-files tb/fourstate)" make_step tb-fourstate
+( step tb-fourstate "$rtl $(git ls-files tb/fourstate)" make_step tb-fourstate
   step tb-fourstate-test "$rtl $(git ls-files tb/fourstate)" make_step tb-fourstate-test
   step coverage "$rtl $bench $(git ls-files scripts/coverage_report.py)" make_step coverage TB_JOBS=6 ) &
 ( step tb-netlist "$rtl $bench $(git ls-files tb/netlist tb/unit/ebr tb/unit/pll)" make_step tb-netlist JOBS=4 ) &
