@@ -18,7 +18,7 @@ start=$SECONDS
 # step always runs again.
 rtl=$(git ls-files 'rtl/*' constraints flow)
 bench=$(git ls-files tb/top model 'tests/cases/tb_*' tests/known_misses.tsv Makefile)
-everything=$(git ls-files | grep -vE '\.(md|rst)$|^runs/')
+everything=$(git ls-files | grep -vE '\.(md|rst)$|^runs/|^scripts/release\.sh$')
 
 key_of() {
   local inputs=$1
