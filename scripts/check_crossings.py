@@ -139,7 +139,7 @@ ROWS = [
         Path("clk_host", "clk_tx", r"(?P<inst>phy_reset_request_sync)\.stages", None, "{inst}", False),
     ]),
     (19, "host reset, register crossings", 9, "period", [
-        Path("clk_host", SLAVE, REG_CDC + r"\.host_reset_sync\.stages", None, "{inst}", True, None),
+        Path("clk_host", SLAVE, REG_CDC + r"\.(host_reset_sync\.stages|host_reset_seen)", None, "{inst}", True, None),
     ]),
     # Synthesis merges the six fault command synchronizers of clk_eng into
     # eng_crossing's, which has the same input, clock and reset
