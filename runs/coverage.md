@@ -146,3 +146,25 @@ of `make coverage` was not run again after the judge was corrected, because
 the scenario stages of 4c362fb and 8e61986 are the same and only the judge
 changed. Verilator's handling of the two constructs of section 4 was seen in
 a small module outside the repository, not in its documentation.
+
+## 6 Release run
+
+`make coverage TB_JOBS=6` ran end to end in the release (Release 1.0, step 2,
+commit 2b48d8d, RTL of 37124c1) in 3,363 s, beside four routing runs. The
+target merged 50 data files of the short, extra and long scenarios itself and
+passed, as given in the following table.
+
+| Unit | Source lines | Hit | Share | Line points | Hit | Share |
+|---|---|---|---|---|---|---|
+| common | 93 | 93 | 100.0% | 57 | 57 | 100.0% |
+| delta | 872 | 867 | 99.4% | 464 | 462 | 99.6% |
+| engine | 629 | 629 | 100.0% | 306 | 306 | 100.0% |
+| feed | 461 | 459 | 99.6% | 310 | 293 | 94.5% |
+| host | 541 | 516 | 95.4% | 332 | 311 | 93.7% |
+| merge | 314 | 310 | 98.7% | 161 | 160 | 99.4% |
+| prims | 48 | 44 | 91.7% | 29 | 27 | 93.1% |
+| publish | 225 | 225 | 100.0% | 150 | 150 | 100.0% |
+| sram | 256 | 256 | 100.0% | 126 | 124 | 98.4% |
+| top | 30 | 30 | 100.0% | 16 | 16 | 100.0% |
+| venue | 490 | 489 | 99.8% | 277 | 276 | 99.6% |
+| all | 3,959 | 3,918 | 99.0% | 2,228 | 2,182 | 97.9% |

@@ -314,3 +314,15 @@ a PURGE passes the merge, so a corrected word in a read cut short by the
 sweep, or in a read taken before an uncorrectable word, is not counted.
 The zero sweep was taken to write addresses 0 to 262,143 in order, as
 the controller does.
+
+## 11 Release run
+
+`make tb-long TB_JOBS=6` ran in the release (Release 1.0, step 2, commit
+2b48d8d, RTL of 37124c1: the corner fixes, the count of uncounted refresh
+pairs and the 14-bit stamp) in 1,917 s. Five runs passed and eleven failed as
+listed misses, with no other failure. Every figure of section 2 and of
+sections 6 and 8 came out the same as on the RTL before those changes, for
+example 3,270 ns for tb_long_rate_4, 678.4 us for the purge of
+tb_long_purge_rate, 751.3 and 853.2 us for tb_long_purge_join, 1,033.7 us for
+venue 4 of tb_long_purge_pair and 11,246 ns for tb_long_hot_both. Full rate
+was 11.90 to 12.15 M updates/s over the runs. Each run used one seed.

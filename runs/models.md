@@ -42,3 +42,11 @@ and two sources, four requests per round, a return stream of two, read
 latency 4 and forwarding depth 3, and leaves out the code word, the zero
 sweep and resets. The generation wrap of a CORRECT held for 16 reuses of its
 slot is not modelled and is a known issue.
+
+## 4 Release run
+
+`make model` ran both models unchanged in the release (Release 1.0). Beside
+four routing runs and CI, venue_protocol first passed its limit of 300 s and
+failed, as the script requires; run again in step 2 ahead of CI it passed,
+with 16,993,564 states in 162 s, and sram_pipeline with 17,469,488 states in
+128 s. The state counts are those of section 1.

@@ -157,3 +157,11 @@ read, and only the unit test against the behavioural ladder RAM confirms it.
 That test does not exercise the X of a same-edge read of a written word, and
 no check looks for such a read in the netlist runs. The TRELLIS_IO model
 relies on Verilator keeping the first of two definitions of a module.
+
+## 6 Release run
+
+`make tb-netlist JOBS=4` ran in the release (Release 1.0, step 2, commit
+2b48d8d) on the netlist that `make synth` made from the RTL of 37124c1, with
+the 14-bit stamp and the three-RAM return FIFO. tb_basic and tb_purge passed
+with no failed check. The testbench took 2,542 s to build and the two
+scenarios 1,137 s, beside four routing runs.
