@@ -61,8 +61,11 @@ make_step() { make --no-print-directory "$@"; }
   wait
   rm -f "$steps_dir/bitstream.stamp"
   step bitstream "$rtl" make_step bitstream SEED=$committed_seed ) &
-# CI runs as the CI service runs it, through .ci/run with an empty HOME
-empty_home=$(mktemp -d)
+# CI runs as the CI service runs it, through .ci/run with an empty HOME. The
+# folder has a fixed name, because the command is part of the step's key.
+empty_home=$(realpath -m "$steps_dir/home")
+rm -rf "$empty_home"
+mkdir -p "$empty_home"
 ( step model "$(git ls-files formal)" make_step model
   step ci "$everything" env HOME="$empty_home" .ci/run
   step tb-extra "$rtl $bench" make_step tb-extra
