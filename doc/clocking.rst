@@ -647,73 +647,67 @@ the DQ output enables in the output enable registers of all 36 pads in the
 form that section 4.4 gives. Every assumed figure of section 4.1 is
 unmeasured.
 
-The routed crossings of the design at commit 91c37fd were checked on its four
-seeds with ``scripts/check_crossings.py build/pnr/seedN`` (the check of commit
-e17a6c8, on the runs of ``make pnr-seeds SEEDS="1 2 3 4"``). Every delay is
-within its bound on every seed, and the check still fails on each seed for
-the two reasons given after the table. The worst figure of each row is given
-in the following table, as the path with the least margin over the four seeds
-(ns).
+The release seeds 1 to 4 were routed from commit 37124c1 and judged by
+``scripts/pnr_check.sh`` in ``make release`` (Release 1.0). Every seed meets
+every clock of section 1, reports no hold violation, has every pad as
+section 4.7 expects and every crossing of section 2 within its bound. The
+results are given in the following table (MHz, hold slack in ns). Each
+receive clock column gives the lowest of the six.
 
-==== ============================== ======= ===== ======= ===========================================
-No.  Crossing                       Worst   Seed  Bound   Path
-==== ============================== ======= ===== ======= ===========================================
-1    feed record FIFO               1.962   3     8.000   feed[0] read pointer bit 7
-2    link up, clock alive           2.057   1     10.667  feed[4] link up
-3    SRAM request FIFOs             1.601   2     8.000   g_request[0] read pointer
-3    SRAM request FIFOs, memory     3.116   3     16.000  g_request[0] memory to read data, upper bound
-4    SRAM return FIFO               1.677   2     8.000   read pointer
-5    sram_idle, SRAM in reset       1.177   2     10.667  return FIFO write reset
-6    publish FIFOs                  1.404   4     8.000   publish[0] read pointer
-7    register bus                   3.141   2     8.000   tx_crossing address to answer toggle enable
-8    register response              3.881   4     16.700  feed[4] read data
-9    venue enables                  1.793   1     10.667  venue 5
-10   host fault command             1.715   1     10.667  venue 3
-11   DOMAIN_RESET                   1.619   1     8.000   rx_clk[3]
-12   RESET_STATUS, PLL lock         2.450   2     16.667  clk_tx status, PLL lock not timed
-13   cda_async_fifo reset           1.638   3     8.000   return FIFO read reset
-14   feed FIFO reset                1.431   3     8.000   feed[0] read hold
-15   reset pin, PLL lock            7.425   4     none    reset_n to the rx_clk[5] synchronizer
-16   accepted-delta count           1.122   4     8.000   publish[1]
-17   read-delta count               1.142   1     8.000   publish[0]
-18   PHY reset                      1.528   1     8.000   PHY_RESET request
-19   host reset                     4.354   2     8.000   feed[0] register crossing, 18 of 24 found
-==== ============================== ======= ===== ======= ===========================================
+===== ======= ======= ======== ========= ======== ===== ========= =========
+Seed  clk_eng clk_tx  clk_sram rx_clk    clk_host Hold  I/O cells Crossings
+===== ======= ======= ======== ========= ======== ===== ========= =========
+1     97.52   140.69  168.07   140.51    123.52   0.407 pass      pass
+2     96.66   144.63  161.68   134.81    122.23   0.407 pass      pass
+3     99.33   145.37  156.03   148.59    121.36   0.407 pass      pass
+4     102.19  140.94  161.42   142.67    129.87   0.407 pass      pass
+===== ======= ======= ======== ========= ======== ===== ========= =========
 
-The check fails for two reasons, the same on every seed. Synthesis merges
-the host reset synchronizers of the six fault command toggle pulses with that
-of the clk_eng register crossing, because they have the same input, clock and
-reset, so 18 of the 24 synchronizers of row 19 exist. Each feed port's
-monitor also synchronizes its receive reset into clk_eng (rx_reset_flag to
-sync_reset, which raises port_fault), a two-flop crossing that no row lists.
-The reset synchronizer of PHY_RESET, which has the inputs of the clk_tx
-domain reset, is merged into that one, so row 15 has its ten.
+The worst hold slack of every clock is 0.407 ns, set by a flip-flop that
+feeds the M input of a flip-flop beside it, 0.639 ns of arrival against
+0.232 ns of hold. It is larger than the assumed skew of one primary clock in
+section 4.1, which the model of section 1.3 leaves out.
+
+The worst routed delay of each crossing over the four seeds is given in the
+following table (ns), with the number of instances found on every seed.
+Synthesis merges the host reset synchronizers of the six fault command
+pulses into that of the clk_eng register crossing, so row 19 finds 18 of
+its 24, as section 2 states.
+
+==== ================================== ====== ===== ====== =========
+No.  Crossing                           Worst  Seed  Bound  Instances
+==== ================================== ====== ===== ====== =========
+1    feed record FIFO                   2.397  4     8.000  6
+2    link up, clock alive, in reset     2.326  3     10.667 18
+3    SRAM request FIFOs                 1.631  3     8.000  3
+3    SRAM request FIFOs, memory         3.263  1     16.000 3
+4    SRAM return FIFO                   1.391  1     8.000  1
+5    sram_idle, SRAM in reset           1.451  4     10.667 2
+6    publish FIFOs                      1.373  1     8.000  2
+7    register bus, fields               3.691  4     8.000  9
+7    register bus, request toggle       2.551  3     8.000  9
+8    register response, answer toggle   2.133  4     16.700 9
+8    register response, fields          3.882  3     16.700 9
+9    venue enables                      1.659  1     10.667 6
+10   host fault command                 1.581  4     10.667 6
+11   DOMAIN_RESET                       1.545  3     8.000  9
+12   RESET_STATUS                       2.872  3     16.667 9
+12   PLL lock                           none   -     none   1
+13   cda_async_fifo reset               1.200  3     8.000  18
+14   feed FIFO reset                    1.865  3     8.000  24
+15   reset pin, PLL lock                7.814  4     none   10
+16   accepted-delta count               1.122  3     8.000  2
+17   read-delta count                   1.173  4     8.000  2
+18   PHY reset                          1.686  2     8.000  1
+19   host reset, register crossings     5.031  3     8.000  9
+19   host reset, toggle pulses          2.961  4     8.000  9
+==== ================================== ====== ===== ====== =========
 
 The register field figures of rows 7 and 8 are taken at flops that the
 slave's own clock also reaches, where the report does not say which arrival
 belongs to which clock, and each is the largest arrival within the worst
 path of its pair of clocks. The memory figure of row 3 is an upper bound,
 because nextpnr does not time the write clock to output arc of distributed
-RAM. PLL lock has no timed path at all. Hold, clock insertion delay and
-corners other than the speed grade 8 figures of nextpnr were not checked.
-
-The routed seeds 1 to 4 of commit 91c37fd were judged by
-``scripts/pnr_check.sh`` with the judges of commit d4c8470, and the results
-are given in the following table (MHz, hold slack in ns). Each receive clock
-column gives the lowest of the six.
-
-===== ======= ======= ======== ========= ======== ===== ===========================
-Seed  clk_eng clk_tx  clk_sram rx_clk    clk_host Hold  I/O cells
-===== ======= ======= ======== ========= ======== ===== ===========================
-1     103.21  127.40  169.41   136.13    115.41   0.407 fail, three bridge strobes
-2     102.29  147.45  168.41   147.02    117.94   0.407 fail, three bridge strobes
-3     100.94  148.17  165.26   142.59    119.59   0.407 fail, three bridge strobes
-4     102.68  151.29  153.33   141.96    119.77   0.407 fail, three bridge strobes
-===== ======= ======= ======== ========= ======== ===== ===========================
-
-Every clock meets its target of section 1 on every seed, and nextpnr reports
-no hold violation. The worst hold slack of every clock is 0.407 ns (0.408 ns
-for clk_host on seed 3), set by a flip-flop that feeds the M input of a
-flip-flop beside it, 0.639 ns of arrival against 0.232 ns of hold. It is
-larger than the assumed skew of one primary clock in section 4.1, which the
-model of section 1.3 leaves out. The I/O cells fail as section 4.7 states.
+RAM. PLL lock has no timed path at all. Clock insertion delay and corners
+other than the speed grade 8 figures of nextpnr were not checked. Every
+assumed figure of section 4.1 is unmeasured.
