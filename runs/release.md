@@ -8,7 +8,7 @@ in three steps, each a committed make target:
 | Step | Commit | Command | What it did |
 |---|---|---|---|
 | 1 | 37124c1 | `make pnr-seeds SEEDS="1 2 3 4"` | synthesis and four routing runs side by side, each judged by `scripts/pnr_check.sh` as it ended |
-| 2 | 2b48d8d | `RELEASE_ROUTING=0 make release` | every other lane of the release while the seeds routed |
+| 2 | 2b48d8d, then 65ab9ae | `RELEASE_ROUTING=0 make release` | every other lane of the release while the seeds routed; the second run repeated the models, which had failed, and CI, whose job sizes had changed |
 | 3 | 6ef5e8c | `make release` | the whole release: steps that had passed on the same input content were reused with their logs, the failed and changed ones ran again, and every seed was judged again |
 
 The RTL, constraints and flow are the same in all three commits (`git diff
@@ -53,7 +53,8 @@ allow-unconstrained option. The results are given in the following table
 
 Targets are 93.75 MHz for clk_eng, 60 for clk_host and 125 for the others.
 Every seed uses 58,249 LUT cells (69%), 48,200 flip-flops, 169 of 208
-block RAM sites, 190 I/O, 61 IOLOGIC and 69 SIOLOGIC. From seed 1:
+block RAM sites, 190 I/O, 61 IOLOGIC and 69 SIOLOGIC. The placement of
+seed 1 is runs/placement_seed1.png. From its report:
 
 ```
   clock          nextpnr net                           target  constr achieved  setup     hold    ends
