@@ -49,7 +49,7 @@ provides them.
 
 Release 1.0 is commit 6ef5e8c. Its RTL, constraints and flow are those
 of commit 37124c1, from which the four seeds were routed, and every figure
-below comes from the release run (Release 1.0, runs/release.md) unless its
+below comes from the release run (Release 1.0) unless its
 row names another run. Later commits change the documents, and the release
 script's key for its CI step, only.
 
@@ -84,7 +84,7 @@ What is met, as the runs named here show:
 | Long runs | 5 pass, 11 listed misses, no other failure | same |
 | Line coverage | 99.0% of source lines (3,918 of 3,959) and 97.9% of Verilator's line points (2,182 of 2,228) under the short, extra and long scenarios merged by the target, every unit at 91.7% or above in both | `make coverage` (Line Coverage, Top-Level Testbench) |
 | Netlist smoke test | tb_basic and tb_purge pass on the synthesized netlist, with the ladder RAMs as PDPW16KD models, every output compared with an RTL copy | `make tb-netlist` (Netlist Smoke Test) |
-| Four-state run | no output pin X or Z in the 50 us after reset ends; 8 of 8 planted cases caught | `make tb-fourstate`, `make tb-fourstate-test` (Four-State Run After Reset) |
+| Four-state run | no output pin X or Z in the 50 us after reset ends; 8 of 8 planted cases caught | `make tb-fourstate`, `make tb-fourstate-test` (Four-State Run after Reset) |
 | Latency bounds | the publish wire alone allows a p99.9 of 3.21 / 5.17 / 9.35 us at 4 / 8 / 16 records, one engine side 8.0 us for the hot model; each listed miss carries its bound | `python3 scripts/latency_bounds.py` at 917c5c6 (specification 10.8) |
 
 Every unit was also placed and routed alone, at a target a third above its
@@ -93,9 +93,9 @@ was run again on the release RTL.
 
 | Unit | Clock, target | Result | Run |
 |---|---|---|---|
-| ladder_engine | clk_eng, 125 | 128.73 / 124.02 / 117.25, missed on two seeds (known issue 6) | `flow/ooc_engine.sh`, commit f0ca774 (runs/engine_ooc.md, section 9) |
-| delta_unit | clk_eng, 125 | 128.32 / 137.51 / 126.26 | `flow/ooc.sh`, commit e43d2d2 (runs/delta_ooc.md) |
-| merge_adjust | clk_eng, 125 | 147.73 / 150.42 / 141.68 | `flow/ooc.sh`, commit 4220d38 (runs/merge_ooc.md) |
+| ladder_engine | clk_eng, 125 | 128.73 / 124.02 / 117.25, missed on two seeds (known issue 6) | `flow/ooc_engine.sh`, commit f0ca774 (Ladder Engine, Out-of-Context Timing, section 9) |
+| delta_unit | clk_eng, 125 | 128.32 / 137.51 / 126.26 | `flow/ooc.sh`, commit e43d2d2 (Delta Unit, Out-of-Context Timing) |
+| merge_adjust | clk_eng, 125 | 147.73 / 150.42 / 141.68 | `flow/ooc.sh`, commit 4220d38 (Merge, Out-of-Context Timing) |
 | venue_control | clk_eng, 125 | 144.40 / 138.75 / 134.68 | `flow/ooc.sh`, commit ac30083 |
 | sram_controller | clk_sram, 166 | 172.21 / 181.49 / 192.16 | `flow/ooc.sh`, commit 363b297 |
 | feed_port | rx_clk, 166 | 210.0 / 191.2 / 192.2 | `tb/unit/feed/ooc.sh`, commit 53d8d09 (before the feed FIFO's read change) |
