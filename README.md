@@ -58,7 +58,7 @@ What is met, as the runs named here show:
 | Check | Result | Run |
 |---|---|---|
 | Release | passed: every step passed or was reused from a pass on the same inputs, all four seeds meet everything, the bitstream packs (955 s for the last step) | `make release` on a fresh clone, steps 1 to 3 of Release 1.0, section 1 |
-| CI on a clean clone | 12 of 12 steps in 996 s (16 min 36 s) with synthesis from scratch, beside the release's own CI run (load up to 38 on 15 cores, 6.4 at the end); 952 s inside the release | `.ci/run` with an empty HOME on a fresh clone of 6ef5e8c, and inside `make release` |
+| CI on a clean clone | 12 of 12 steps in 599 s (10 min) on an otherwise idle machine (load 0.2 before, 3.9 at the end, 15 cores), synthesis from scratch; 996 s beside another CI run, and 952 s inside the release | `.ci/run` with an empty HOME on fresh clones of 40ab9e9 and 6ef5e8c |
 | Lint of the whole design | clean (Verilator -Wall) | `make lint` in CI |
 | Pin plan | 190 ports on 190 of 259 pins, 13 bad cases rejected | `make lpf-check` in CI |
 | PLL settings | dividers, phases and attributes match the clock plan; 11 bad settings rejected | `make pll-check` in CI |
@@ -282,8 +282,7 @@ Targets are never eased; each item says what was run and what limits it.
     With 169 block RAMs used, its twelve RAMs fit.
 23. **Out-of-context feed timing** models the IDDR stage with fabric flops,
     which adds a half-cycle path that exists only in that build.
-24. **CI time.** CI took 996 s on a fresh clone of 6ef5e8c with synthesis from scratch (tb lane 996 s, planted faults 934 s, synthesis 831 s), run beside the release's own CI, at a load of up to 38 on 15 cores. It was not timed on an idle machine, where its four lanes should take well under the aim of about 20 minutes. The netlist smoke test, the four-state run, coverage and the long runs are in `make release`, not CI.
-25. **Murphi models** do not include refresh_room pacing, the count of
+24. **Murphi models** do not include refresh_room pacing, the count of
     uncounted refresh pairs, the PURGE_LAST origin or the SRAM controller's
     deselect cycle, and a model that runs past five minutes fails, which a
     loaded machine can cause (venue_protocol took 209 s on a lightly loaded
