@@ -97,6 +97,7 @@ The Murphi models failed their 300 s limit once in step 2, beside four
 routing runs and CI, and passed when run again ahead of CI. CI in step 3 ran
 again only because its empty HOME had a temporary name in its key (fixed
 after the release). CI on a second fresh clone of 6ef5e8c passed in 996 s
-with synthesis from scratch, beside the release's CI; no CI run was timed on
-an idle machine. Known issues of the README list what
+with synthesis from scratch, beside the release's CI, and on a fresh clone
+of 40ab9e9, which changes only documents and the release script, in 599 s
+on an otherwise idle machine. Known issues of the README list what
 each listed miss and each unmet target is, with its best figure and cause.
