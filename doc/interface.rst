@@ -319,8 +319,8 @@ that the next frame will carry, and no other reset changes it.
 A delta has the format of the specification, section 3.2, and its reserved
 bits are 0. A CLEAR delta carries its instrument and side, with price,
 quantity and map 0. A LEVEL delta with quantity 0 has map 0, except for a
-level whose aggregate is negative, which is published with quantity 0 and its
-map (specification, section 4.5).
+level whose aggregate is zero or negative, which is published with quantity 0
+and its map (specification, section 4.5).
 
 After a reset of clk_eng, power-up included, every instrument is refreshed on
 its port. With empty ladders that is one CLEAR delta per side, 1,024 in all.
@@ -431,6 +431,7 @@ corrected word is not written back, except by the write of its own
 read-modify-write. An uncorrectable word is handled as the specification,
 section 5.3, gives, and the controller then writes 0 to every used word as it
 does at initialization, so that the damaged word cannot fault a later purge.
+``SRAM_STATUS`` bit 0 is clear until this sweep has finished.
 
 6 Bridge and registers
 ======================
@@ -454,9 +455,11 @@ section 9.1. They are carried out by the following rules:
 * Commands are carried out one at a time in the order of their bytes, and
   each command is answered before the first access of the next one. The host
   may send further commands without waiting for a response.
-* A command starts only when all its bytes have arrived. A command whose next
-  byte does not arrive within 65,536 clk_host cycles (1.09 ms) is dropped
-  unanswered; words of a burst write already written stay written.
+* A command other than a burst write starts only when all its bytes have
+  arrived. A burst write writes each word once its four bytes have arrived. A
+  command whose next byte does not arrive within 65,536 clk_host cycles
+  (1.09 ms) is dropped unanswered; words of a burst write already written stay
+  written.
 * Every access of a burst is decoded on its own, so a burst may cross address
   blocks, and the address wraps from 0xFFFF to 0x0000. An address with no
   register answers ``STATUS_ADDRESS``, has no effect and reads 0.

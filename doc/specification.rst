@@ -426,8 +426,9 @@ ladder. FENCE changes nothing and is passed to the SRAM controller.
 Every op that leaves the merge produces exactly one completion from the engine
 of its side, in the order of its merge sequence number within that engine.
 The top ten of a ladder is the set of valid levels of rank 0 to 9. The
-published quantity of a level is its quantity, or 0 when that is negative; a
-negative quantity is counted in ``delta_negative``.
+published quantity of a level is its quantity, or 0 when that is negative.
+Every completion beat other than a host READ's that carries a valid level with
+a negative quantity is counted in ``delta_negative``.
 
 An UPDATE or CORRECT completion carries zero, one or two deltas, in the order
 given in the following table. A level's delta is emitted only when its price,
@@ -597,7 +598,7 @@ PURGE            last PURGE op passed the merge   WAIT_SNAPSHOT    OUT if enable
 LIVE, SNAPSHOT   SNAPSHOT_BEGIN                   DRAIN            fault: the snapshot would land
                                                                    on the venue's own levels
 OUT              fault                            OUT              latched in status
-OUT              any marker                       OUT              ignored, not counted
+OUT              SNAPSHOT_BEGIN or SNAPSHOT_END   OUT              ignored, not counted
 any but SNAPSHOT SNAPSHOT_END                     unchanged        ignored
 ================ ================================ ================ ===========================
 
@@ -734,11 +735,15 @@ refresh      512       refreshes, each a CLEAR delta of one side followed by the
 An UPDATE or CORRECT completion appends its deltas (section 4.5) to the live
 queue of its instrument's port, unless the instrument is absorbing (7.3). The
 two deltas of one op are always sent together or dropped together, so a
-consumer never sees half an op. A READ_REFRESH pair, a PURGE_LAST pair or a
+consumer never sees half an op, except across a reset of clk_tx (7.5), after
+which a consumer holds every instrument of the port stale until its refresh
+(interface, section 4.3). A READ_REFRESH pair, a PURGE_LAST pair or a
 CLEAR pair appends a two-sided refresh of at most 22 deltas to the refresh
 queue, as 7.4 gives. A refresh is sent to its end once its first delta has
 left the delta unit, and no other delta of its port is sent between its first
-and last delta, so a consumer never holds half a side.
+and last delta, so a consumer never holds half a side, except across a reset
+of clk_tx (7.5), after which a consumer holds every instrument of the port
+stale until its refresh (interface, section 4.3).
 
 7.3 Conflation
 --------------
@@ -1089,15 +1094,16 @@ Offset           Name                         Type Meaning
 0x45             delta_refreshes              RO   sides refreshed, two per refresh pair queued
 0x46             purge_sweeps                 RO
 0x47             venue_snapshot_ignored       RO
-0x48             merge_ops                    RO
+0x48             merge_ops                    RO   ops given a merge sequence number
 0x49             engine_correct_unsure        RO   CORRECT ops dropped as unsure, both sides
 **clk_sram**
 0x00             SRAM_STATUS                  RO   bit 0 idle
-0x10             sram_requests                RO
+0x10             sram_requests                RO   requests taken from the engines: each UPDATE,
+                                                   each FENCE and one per purged ladder
 0x11             sram_mismatch                RO
 0x12             sram_corrected               RO
 0x13             sram_uncorrectable           RO
-0x14             sram_purge_reads             RO
+0x14             sram_purge_reads             RO   words read by purges, 32 per ladder
 **publish p**
 0x00             PUB_DST_MAC_HI               RW
 0x01             PUB_DST_MAC_LO               RW
