@@ -20,7 +20,7 @@ RTL_DIRS   := $(sort $(dir $(RTL_FILES)))
 LPF        := constraints/cda.lpf
 
 .PHONY: all ci lint unit tb tb-long tb-extra tb-plants tb-fourstate tb-fourstate-test tb-netlist synth pack pnr pnr-check pnr-check-test pnr-seeds bitstream \
-        model model-lib model-test lpf-check pll-check crossings-test coverage coverage-test mutation release clean
+        model model-lib model-test lpf-check pll-check crossings-test misses-test coverage coverage-test mutation release clean
 
 all: ci
 
@@ -134,6 +134,10 @@ pnr: synth
 # Crossing check on cut-down routed designs
 crossings-test:
 	scripts/test_check_crossings.sh
+
+# Listed-miss gates on planted logs, a few seconds
+misses-test:
+	BUILD=$(BUILD) scripts/test_listed_misses.sh
 
 # Judge a routed seed again without routing it
 pnr-check:

@@ -39,6 +39,7 @@ make_step() { make --no-print-directory "$@"; }
   step lpf-check make_step lpf-check &&
   step pnr-check-test make_step pnr-check-test &&
   step crossings-test make_step crossings-test &&
+  step misses-test make_step misses-test &&
   step coverage-test make_step coverage-test &&
   step model-test make_step model-test &&
   step unit make_step unit UNIT_JOBS=$unit_jobs ) &
@@ -49,7 +50,7 @@ make_step() { make --no-print-directory "$@"; }
 ( step mutation make_step mutation MUTATION_JOBS=$mutation_jobs ) &
 wait
 
-steps="lint lpf-check pnr-check-test crossings-test coverage-test model-test unit tb synth pll-check pack mutation"
+steps="lint lpf-check pnr-check-test crossings-test misses-test coverage-test model-test unit tb synth pll-check pack mutation"
 passed=0
 failed=0
 failed_steps=()

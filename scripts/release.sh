@@ -17,7 +17,7 @@ start=$SECONDS
 # log, so a release run can follow an earlier, interrupted one; a failed
 # step always runs again.
 rtl=$(git ls-files 'rtl/*' constraints flow)
-bench=$(git ls-files tb/top model 'tests/cases/tb_*' tests/known_misses.tsv Makefile)
+bench=$(git ls-files tb/top model 'tests/cases/tb_*' tests/known_misses.tsv scripts/listed_misses.py Makefile)
 everything=$(git ls-files | grep -vE '\.(md|rst)$|^runs/|^scripts/release\.sh$')
 
 key_of() {

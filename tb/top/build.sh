@@ -99,10 +99,12 @@ run_one() {
   local name log status
   name=$(basename "$scenario" .txt)${plant:+_$plant}
   log=$build/runs/$name.log
+  rm -f "$log" "$build/runs/$name.exit"
   status=0
   timeout $((wall + 60)) "$simulator" +scenario="$scenario" +wall_seconds=$wall \
     $plusargs ${plant:++plant=$plant} ${TB_COVERAGE:++verilator+coverage+file+$TB_COVERAGE/$name.dat} \
     > "$log" 2>&1 || status=$?
+  echo $status > "$build/runs/$name.exit"
   if [ $status -eq 0 ] && grep -q '^RESULT .* PASS' "$log"; then
     echo "PASS $name"
   else
@@ -161,40 +163,5 @@ if [ "$mode" = long ]; then
   done
 fi
 
-# One rule for listed misses: a scenario listed in known_misses.tsv with its
-# reason may fail and is reported by name, a listed scenario that passes
-# fails the run until its row goes, and the last line names the misses.
-misses=$root/tests/known_misses.tsv
-passed=0
-failed=0
-listed_names=()
-while read -r verdict name _; do
-  [ -n "$verdict" ] || continue
-  is_listed=0
-  [ -f "$misses" ] && cut -f1 "$misses" | grep -qx "$name" && is_listed=1
-  case $verdict in
-    PASS)
-      if [ $is_listed -eq 1 ]; then
-        echo "listed miss $name passes: remove its row from known_misses.tsv"
-        failed=$((failed + 1))
-      else
-        passed=$((passed + 1))
-      fi
-      ;;
-    FAIL)
-      if [ $is_listed -eq 1 ]; then
-        listed_names+=("$name")
-        echo "listed miss $name: $(grep -P "^$name\t" "$misses" | cut -f2)"
-      else
-        failed=$((failed + 1))
-      fi
-      ;;
-  esac
-done < <(grep -E '^(PASS|FAIL) ' <<< "$results")
-echo "listed misses: ${#listed_names[@]}"
-if [ ${#listed_names[@]} -gt 0 ]; then
-  echo "$passed passed, $failed failed, ${#listed_names[@]} listed misses: ${listed_names[*]}"
-else
-  echo "$passed passed, $failed failed, no listed miss"
-fi
-[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+# Listed misses are judged check by check
+"$root/tb/top/verdict.sh" "$build/runs" $scenarios

@@ -105,11 +105,9 @@ printf '%s\n' "${runs[@]}" | xargs -P 2 -L 1 bash -c \
   'timeout 1800 "$0/obj/Vdelta_harness" +scenario=$1 +seed=$2 +soak='"$soak"' > "$0/$1_seed$2.log" 2>&1 || true' \
   "$build"
 
-# One rule for listed misses: a failed scenario with a row in
-# known_misses.tsv is reported by name and does not fail the run, a listed
-# scenario that passes fails it until its row goes, and the last line names
-# the misses.
-misses=$root/tests/known_misses.tsv
+# A scenario with rows in known_misses.tsv passes the gate only when it
+# fails on exactly the checks of its rows, and the last line names the
+# misses.
 failed=0
 listed_names=()
 for run in "${runs[@]}"; do
@@ -124,16 +122,14 @@ for run in "${runs[@]}"; do
     continue
   fi
   echo "$result"
-  reason=$(awk -F '\t' -v name="delta_$scenario" '$1 == name { print $2 }' "$misses" 2>/dev/null || true)
-  if [[ $result == FAIL* ]] && [ -n "$reason" ]; then
-    echo "  listed miss delta_$scenario: $reason"
-    listed_names+=("delta_$scenario")
-  elif [[ $result == FAIL* ]]; then
-    failed=$((failed + 1))
-  elif [ -n "$reason" ]; then
-    echo "  listed miss delta_$scenario passes: remove its row from known_misses.tsv"
-    failed=$((failed + 1))
-  fi
+  verdict=0
+  python3 "$root/scripts/listed_misses.py" judge --format delta --run "$scenario" "delta_$scenario" "$log" \
+    | sed 's/^/  /' || verdict=${PIPESTATUS[0]}
+  case $verdict in
+    0) ;;
+    3) listed_names+=("delta_$scenario") ;;
+    *) failed=$((failed + 1)) ;;
+  esac
 done
 
 if [ ${#listed_names[@]} -gt 0 ]; then

@@ -794,27 +794,26 @@ static void check_rate(Bench &bench, const std::vector<int> &instruments, uint64
 // Loop occupancy
 // ============================================================================
 
-// Limits of the op cost table, each with the name of its check. A check
-// that known_misses.tsv lists has its measured hold pinned, so a slower op
-// fails and one that meets its limit is flagged for the row to go.
+// Limits of the op cost table, each with the name of its check. A listed
+// check over its limit is reported as a miss, and run.sh holds the hold it
+// reports to the band of its row.
 struct Cost {
   const char *name;
   const char *check;
   int         kind;
   int         origin;
   uint64_t    limit;
-  uint64_t    listed_hold;
 };
 
 const Cost COSTS[] = {
-    {"UPDATE",                   "engine_update_occupancy",       UPDATE,  0,            6,  0},
-    {"CORRECT",                  "engine_correct_occupancy",      CORRECT, 0,            6,  0},
-    {"READ_REFRESH",             "engine_read_refresh_occupancy", READ,    READ_REFRESH, 12, 0},
-    {"READ_HOST",                "engine_read_host_occupancy",    READ,    READ_HOST,    12, 0},
-    {"PURGE_EARLY, full ladder", "engine_purge_early_occupancy",  PURGE,   PURGE_EARLY,  12, 0},
-    {"PURGE_LAST, full ladder",  "engine_purge_last_occupancy",   PURGE,   PURGE_LAST,   12, 22},
-    {"CLEAR",                    "engine_clear_occupancy",        CLEAR,   0,            12, 0},
-    {"FENCE",                    "engine_fence_occupancy",        FENCE,   0,            6,  0},
+    {"UPDATE",                   "engine_update_occupancy",       UPDATE,  0,            6},
+    {"CORRECT",                  "engine_correct_occupancy",      CORRECT, 0,            6},
+    {"READ_REFRESH",             "engine_read_refresh_occupancy", READ,    READ_REFRESH, 12},
+    {"READ_HOST",                "engine_read_host_occupancy",    READ,    READ_HOST,    12},
+    {"PURGE_EARLY, full ladder", "engine_purge_early_occupancy",  PURGE,   PURGE_EARLY,  12},
+    {"PURGE_LAST, full ladder",  "engine_purge_last_occupancy",   PURGE,   PURGE_LAST,   12},
+    {"CLEAR",                    "engine_clear_occupancy",        CLEAR,   0,            12},
+    {"FENCE",                    "engine_fence_occupancy",        FENCE,   0,            6},
 };
 
 static const Cost &cost_of(const Op &op) {
@@ -858,14 +857,7 @@ static void check_stream(Bench &bench, const std::vector<Op> &ops, bool mixed) {
     printf("  occupancy %-44s %2llu cycles (at most %llu)\n", name.c_str(), (unsigned long long)worst[name],
            (unsigned long long)cost->limit);
     std::string hold = std::to_string(worst[name]) + " cycles";
-    bool listed = bench.listed.count(cost->check) > 0;
-    if (listed && worst[name] <= cost->limit)
-      bench.fail(std::string(cost->check) + " is listed as a miss but " + name + " holds " + hold +
-                 " within its limit: remove the row");
-    else if (listed && worst[name] != cost->listed_hold)
-      bench.fail(std::string(cost->check) + " is listed at " + std::to_string(cost->listed_hold) +
-                 " cycles but " + name + " holds " + hold);
-    else if (worst[name] > cost->limit)
+    if (worst[name] > cost->limit)
       bench.fail_check(cost->check, "occupancy over the limit for " + name + ", " + hold + " against " +
                                         std::to_string(cost->limit));
   }

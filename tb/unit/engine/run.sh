@@ -21,11 +21,13 @@ sources=(
 )
 
 # A named check with a row in known_misses.tsv is reported by the testbench
-# as a miss and does not fail its run
-misses=$root/tests/known_misses.tsv
-listed=$( [ -f "$misses" ] && cut -f1 "$misses" | paste -sd, - || true)
+# as a miss and does not fail its run. The misses are judged against their
+# rows after every run.
+judge=(python3 "$root/scripts/listed_misses.py")
+listed=$("${judge[@]}" names --prefix engine_ | paste -sd, -) || { "${judge[@]}" check; exit 1; }
 
 status=0
+logs=()
 for side in $sides; do
   verilator --cc --exe --build -j 2 -O2 -Wno-fatal --x-assign unique --x-initial unique \
     -GSIDE=$side --top-module engine_harness -Mdir "$build/side$side" \
@@ -34,6 +36,7 @@ for side in $sides; do
 
   for seed in 1 2; do
     log=$build/side${side}_seed$seed.log
+    logs+=("$log")
     result=0
     "$build/side$side/Vengine_harness" +side=$side +seed=$seed +ops=$ops +listed="$listed" \
       +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 || result=$?
@@ -42,15 +45,22 @@ for side in $sides; do
       echo "side $side seed $seed: FAIL (exit $result)"
       status=1
     fi
-    while read -r _ name _; do
-      echo "listed miss $name: $(awk -F '\t' -v name="$name" '$1 == name { print $2 }' "$misses")"
-    done < <(grep '^MISS ' "$log" | sort -u -k2,2)
   done
 done
 
-# Listed misses are named in the run's last line, so a pass with one is
-# never read as a clean pass
-names=$(cat "$build"/side*_seed*.log 2> /dev/null | sed -n 's/^MISS \([a-z_]*\) .*/\1/p' | sort -u | paste -sd' ' -)
+# Each listed check must miss in exactly the way its rows give, and the
+# run's last line names the misses, so a pass with one is never read as a
+# clean pass
+names=
+for name in ${listed//,/ }; do
+  verdict=0
+  "${judge[@]}" judge --format engine "$name" "${logs[@]}" || verdict=$?
+  case $verdict in
+    3) names="$names $name" ;;
+    *) status=1 ;;
+  esac
+done
+names=${names# }
 if [ $status -ne 0 ]; then
   echo "engine: FAIL"
 elif [ -n "$names" ]; then

@@ -39,27 +39,19 @@ run_bench eng_tb \
   "$rtl/cda_pkg.sv" "$rtl/host/eng_regs.sv" "$rtl/merge/merge_cost_ram.sv" \
   "$rtl/merge/merge_adjust.sv" "$bench/eng_tb.sv" || status=1
 
-# A bench with a row in known_misses.tsv may fail its checks and is reported
-# by name. It fails the run if it passes, or if it does not build or run.
-misses=$root/tests/known_misses.tsv
-
+# A listed bench passes the gate only when it fails on exactly the checks of
+# its rows in known_misses.tsv. A bench that does not build or finish fails.
 run_listed() {
   local name=$1
   local miss=$2
   shift 2
-  local reason
-  reason=$(awk -F '\t' -v name="$miss" '$1 == name { print $2 }' "$misses" 2>/dev/null || true)
+  local verdict=0
   rm -f "$work/$name/run.log"
-  if run_bench "$name" "$@"; then
-    [ -z "$reason" ] && return 0
-    echo "listed miss $miss passes: remove its row from known_misses.tsv"
-    return 1
-  fi
-  if [ -n "$reason" ] && [ -f "$work/$name/run.log" ] && grep -q '^FAIL: ' "$work/$name/run.log"; then
-    echo "listed miss $miss: $reason"
-    return 0
-  fi
-  return 1
+  run_bench "$name" "$@"
+  [ -f "$work/$name/run.log" ] || return 1
+  python3 "$root/scripts/listed_misses.py" judge --format bench --run "$name" "$miss" "$work/$name/run.log" \
+    || verdict=$?
+  [ $verdict -eq 0 ] || [ $verdict -eq 3 ]
 }
 
 run_listed cdc_stop_tb host_cdc_stop_write \
