@@ -26,7 +26,7 @@ Test command: `make ci`
 
 | Target | What it does |
 |---|---|
-| `make ci` | four lanes side by side: lint, pin check, the self-tests of the place-and-route, crossing and coverage judges, model tests and unit tests; the short top-level testbench; synthesis, PLL check and packing; planted faults |
+| `make ci` | four lanes side by side: lint, pin check, the self-tests of the place-and-route, crossing, coverage and listed-miss judges, model tests and unit tests; the short top-level testbench; synthesis, PLL check and packing; planted faults |
 | `make release` | every full-size result from committed files, with one summary: CI through `.ci/run`, the Murphi models, four routed seeds judged, the extra and long top-level runs, coverage, the netlist smoke test, the four-state run and its self-test, and the bitstream; a step that passed on the same input content is reused |
 | `make model` | the two Murphi models (needs Debian's rumur) |
 | `make pnr SEED=n` | place and route of one seed into build/pnr/seedn, then `make pnr-check` on it |
@@ -50,8 +50,9 @@ provides them.
 Release 1.0 is commit 6ef5e8c. Its RTL, constraints and flow are those
 of commit 37124c1, from which the four seeds were routed, and every figure
 below comes from the release run (Release 1.0) unless its
-row names another run. Later commits change the documents, and the release
-script's key for its CI step, only.
+row names another run. Later commits change the documents, the release
+script's keys and the listed-miss gates of the testbenches, and leave the
+RTL, constraints and flow as they were.
 
 What is met, as the runs named here show:
 
@@ -63,7 +64,8 @@ What is met, as the runs named here show:
 | Pin plan | 190 ports on 190 of 259 pins, 13 bad cases rejected | `make lpf-check` in CI |
 | PLL settings | dividers, phases and attributes match the clock plan; 11 bad settings rejected | `make pll-check` in CI |
 | Reference model tests | 105 passed, 0 failed | `make model-test` in CI |
-| Unit tests | 12 of 12 units pass (the engine with its one listed miss pinned at 22 cycles, the host with host_cdc_stop_write listed) | `make unit` in CI |
+| Unit tests | 12 of 12 units pass; the engine fails only on engine_purge_last_occupancy at 22 cycles and the host only on host_cdc_stop_write, the checks their rows name | `make unit` in CI |
+| Listed-miss gates | 34 planted logs and tables judged as the rule expects, among them a listed run that also misses a purge and a model check, which the earlier gate let pass | `make misses-test` in CI |
 | Top-level testbench, short | 33 of 33 scenarios pass against the model, no listed miss: resets of each domain alone and in mid-traffic, the four reset corners, the bridge and every register, venue lifecycle, MDIO, generation wrap, engine reset with CORRECTs in flight, PURGE_LAST pairs behind a full side queue | `make tb` in CI |
 | Collision scenario | tb_extra_collisions passes | `make tb-extra` |
 | Planted faults in CI | 9 of 9 caught, one of them in the constraints and one in the PLL settings; every check first passes without its fault | `make mutation` in CI |
@@ -81,7 +83,7 @@ What is met, as the runs named here show:
 | Full-rate p99.9, 4-record feed frames | 3,270 ns (limit 5 us) | same |
 | Unloaded latency | 662 ns at most over every feed and publish port (limit 1 us) | tb_long_idle, same |
 | Full rate sustained | 11.90 to 12.15 M updates/s giving up to 12.83 M deltas/s, the model check clean, the hot models on one and both sides included | same |
-| Long runs | 5 pass, 11 listed misses, no other failure | same |
+| Long runs | 5 pass and 11 fail only on the 19 checks that their rows in tests/known_misses.tsv name, each figure within its row's band; the gate fails any other failure of a listed run, a row whose check no longer fails and a figure outside its band | `make tb-long` on 4ad45e9 (Long Runs of the Traffic Models, section 12) |
 | Line coverage | 99.0% of source lines (3,918 of 3,959) and 97.9% of Verilator's line points (2,182 of 2,228) under the short, extra and long scenarios merged by the target, every unit at 91.7% or above in both | `make coverage` (Line Coverage, Top-Level Testbench) |
 | Netlist smoke test | tb_basic and tb_purge pass on the synthesized netlist, with the ladder RAMs as PDPW16KD models, every output compared with an RTL copy | `make tb-netlist` (Netlist Smoke Test) |
 | Four-state run | no output pin X or Z in the 50 us after reset ends; 8 of 8 planted cases caught | `make tb-fourstate`, `make tb-fourstate-test` (Four-State Run after Reset) |
@@ -145,7 +147,7 @@ Targets are never eased; each item says what was run and what limits it.
    gives the heavier port 10.6 us at 60/40.
 6. **Engine op cost, size and margin.** A PURGE_LAST holds the loop 22
    cycles against its limit of 12 (listed miss engine_purge_last_occupancy,
-   pinned at 22 by the engine unit test). Three designs were tried: the
+   held at 22 by its row). Three designs were tried: the
    ladder copy in every slot with its own walk bus (f35b808, 12 cycles, but
    the whole design had 32,000 arcs left after 100 minutes of routing), the
    same with the level kept in the block RAM output register (349d4a5, 64,000

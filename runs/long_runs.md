@@ -326,3 +326,46 @@ example 3,270 ns for tb_long_rate_4, 678.4 us for the purge of
 tb_long_purge_rate, 751.3 and 853.2 us for tb_long_purge_join, 1,033.7 us for
 venue 4 of tb_long_purge_pair and 11,246 ns for tb_long_hot_both. Full rate
 was 11.90 to 12.15 M updates/s over the runs. Each run used one seed.
+
+## 12 Listed misses check by check
+
+The gate of `make tb-long` used to take any failure of a listed run as its
+listed miss, so a purge over 1 ms or a wrong book in a listed run would have
+passed. tests/known_misses.tsv now gives one row for each check that a run
+may fail, with the band of its figure, from the limit to 5% above the figure
+listed. A listed run passes only when it finished, fails on exactly the
+checks of its rows with each figure in its band, and every row still fails
+(scripts/listed_misses.py, called by the verdict of build.sh and by the
+unit benches). Of the planted logs of `make misses-test`, a listed run that
+also missed a purge and a model check passed the verdict loop of build.sh
+before the change ("1 passed, 0 failed, 1 listed misses", exit 0 beside a
+passing run) and fails it now.
+
+`make tb-long TB_JOBS=8` on 4ad45e9 (RTL of 37124c1) ran in 787 s, the
+testbench build included, with the figures of the release run. The logs of
+the same run on 3c8baeb gave the same failed checks. Five runs passed, and the eleven listed runs failed only
+on the checks in the following table, 19 in all. Full rate was 11.90 to
+12.15 M updates/s, and the model check was clean in every run.
+
+| Run | Failed checks and figures |
+|---|---|
+| tb_long_rate_8 | p99.9 latency 5,883 ns |
+| tb_long_rate_16 | p99.9 latency 10,141 ns |
+| tb_long_drop | p99.9 latency 5,688 ns |
+| tb_long_hot | p99.9 latency 16,086 ns |
+| tb_long_hot_both | p99.9 latency 11,246 ns |
+| tb_long_purge_link | p99.9 latency 6,693 ns |
+| tb_long_purge_hot | p99.9 latency 14,668 ns, publish 1 never back at 5 us |
+| tb_long_purge_split | p99.9 latency 17,309 ns, publish 0 never back at 5 us |
+| tb_long_purge_pair | purge of venue 4 1,033.7 us |
+| tb_long_purge_pair_split | purges of venues 5 and 4 1,061.8 and 1,068.8 us, p99.9 latency 8,834 ns, publish 0 never back at 5 us |
+| tb_long_purge_hot_join | purges of venues 5 and 4 1,175.0 and 1,181.0 us, p99.9 latency 12,621 ns, publish 1 never back at 5 us |
+
+Each "never back" check is a row of its own now. That of
+tb_long_purge_hot_join was not named in the run's earlier reason, and
+follows from the hot model as in tb_long_purge_hot. The purge of venue 5 in
+tb_long_purge_pair (959.4 us) is within 1 ms, so only venue 4 has a row.
+The host bench cdc_stop_tb fails only on its round with a host reset (the
+register it reads is random at start, so the row takes any value), and the
+engine bench only on PURGE_LAST at 22 cycles, both under `make unit`. Each
+run used one seed.
