@@ -59,7 +59,7 @@ What is met, as the runs named here show:
 | Check | Result | Run |
 |---|---|---|
 | Release | passed: every step passed or was reused from a pass on the same inputs, all four seeds meet everything, the bitstream packs (955 s for the last step) | `make release` on a fresh clone, steps 1 to 3 of Release 1.0, section 1 |
-| CI on a clean clone | 12 of 12 steps in 599 s (10 min) on an otherwise idle machine (load 0.2 before, 3.9 at the end, 15 cores), synthesis from scratch; 996 s beside another CI run, and 952 s inside the release | `.ci/run` with an empty HOME on fresh clones of 40ab9e9 and 6ef5e8c |
+| CI on a clean clone | 13 of 13 steps in 395 s (7 min) with synthesis from scratch, load 2.4 before and 5.5 at the end on 15 cores; release 1.0 had 12 steps in 952 s inside the release | `.ci/run` with an empty HOME on a fresh clone of 52301a5 |
 | Lint of the whole design | clean (Verilator -Wall) | `make lint` in CI |
 | Pin plan | 190 ports on 190 of 259 pins, 13 bad cases rejected | `make lpf-check` in CI |
 | PLL settings | dividers, phases and attributes match the clock plan; 11 bad settings rejected | `make pll-check` in CI |
