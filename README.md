@@ -289,3 +289,9 @@ Targets are never eased; each item says what was run and what limits it.
     deselect cycle, and a model that runs past five minutes fails, which a
     loaded machine can cause (venue_protocol took 209 s on a lightly loaded
     one).
+25. **Listed-miss bands.** A listed figure may grow up to 5% above the figure
+    in its row before the gate fails, so a smaller change of a listed
+    latency or purge time shows only in the printed figure. The delta unit's
+    gate judges failed check names and counts, because its result line
+    gives no figure, and a top-level run with more than eight failures of
+    one kind fails as unjudged even where its row would take them.
